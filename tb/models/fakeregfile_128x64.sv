@@ -1,0 +1,70 @@
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        rclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] mem [128];
+  logic [63:0] stuck_mask;
+  logic [63:0] stuck_value;
+
+  function automatic bit contains(string text, string part);
+    if (part.len() == 0) return 1'b0;
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // planted fault
+  initial begin
+    string target;
+    int bit_index;
+    int bit_value;
+    stuck_mask = '0;
+    stuck_value = '0;
+    bit_index = 0;
+    bit_value = 1;
+    if ($value$plusargs("sram_fault=%s", target) && contains($sformatf("%m"), target)) begin
+      void'($value$plusargs("sram_fault_bit=%d", bit_index));
+      void'($value$plusargs("sram_fault_val=%d", bit_value));
+      stuck_mask[bit_index] = 1'b1;
+      stuck_value[bit_index] = bit_value[0];
+      $display("%m: bit %0d of every read stuck at %0d", bit_index, bit_value);
+    end
+  end
+
+  // masked write, sampled on the rising edge and stored on the falling edge
+  // so that a read on the same edge sees the old row even when the two clocks
+  // are gated apart and their edges are evaluated in either order
+  logic        write_pending;
+  logic [6:0]  write_addr;
+  logic [63:0] write_data;
+  logic [63:0] write_mask;
+
+  always @(posedge wclk) begin
+    write_pending <= wen_in;
+    write_addr <= waddr_in;
+    write_data <= wdata_in;
+    write_mask <= wmask_in;
+  end
+
+  always @(negedge wclk) begin
+    if (write_pending === 1'b1) begin
+      mem[write_addr] <= (mem[write_addr] & ~write_mask) | (write_data & write_mask);
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= (mem[raddr_in] & ~stuck_mask) | stuck_value;
+    end
+  end
+
+endmodule
