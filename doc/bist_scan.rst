@@ -1,0 +1,142 @@
+Panaro-SNI BIST and scan
+========================
+
+Panaro-SNI tests its 43 SRAM macros with five memory BIST controllers that run at the full core clock,
+and all of its flops but the reset synchronizers are on scan chains that the chip's tester shifts at
+100 MHz. Figures marked as estimates rest on the abstract SRAM models of the ASAP7 kit (fakeram7 and
+fakeregfile), whose timing, area and power are placeholders rather than the views of real memories.
+
+Memory BIST
+-----------
+
+One controller, sni_bist, sits at the top and one in each lane, each next to the macros it tests. Every
+SRAM wrapper holds a collar of one 2:1 mux on each macro input, which passes the controller's signals
+when the BIST mode register is 1. Read data goes from the macro to both the function and the
+controller, which compares it one 32-bit chunk at a time.
+
+.. table:: Controllers
+
+   ============ ======= ============================================== ======= ======= ==========
+   controller   macros  macro types                                    width   depth   mask pass
+   ============ ======= ============================================== ======= ======= ==========
+   top          3       fakeram7_256x256 (2), fakeram7_64x256 (1)      256     256     no
+   each lane    10      fakeregfile_128x64 (8), fakeregfile_64x64 (2)  64      128     yes
+   ============ ======= ============================================== ======= ======= ==========
+
+Each controller drives all of its macros in parallel over the addresses of its deepest macro, and a
+shallower macro is enabled only for the addresses it has. The single-ported macros take an enable and a
+write strobe from the controller's read and write strobes. The register files' write mask is tested
+because the window writes them under a byte mask. The staging banks and the name store are written whole
+words, so they get no mask pass.
+
+.. table:: Test sequence
+
+   ======= =================================================== ============ ==========
+   steps   element                                             background   operations
+   ======= =================================================== ============ ==========
+   0 to 5  up (w0), up (r0, w1), up (r1, w0), down (r0, w1),   solid        10 N
+           down (r1, w0), up (r0)
+   6 to 11 the same March C- elements                          checkerboard 10 N
+   12      up (w0)                                             mask pass    N
+   13      up (w1 through a mask of the even bits)             mask pass    N
+   14      up (r, w0 through a mask of the odd bits)           mask pass    2 N
+   15      up (r)                                              mask pass    N
+   ======= =================================================== ============ ==========
+
+The checkerboard alternates between words by address parity. The mask pass checks that a write changes
+exactly the bits its mask selects, and the reads of steps 14 and 15 expect ones in the even bits and
+zeros in the odd bits. A controller runs 20 N operations, or 25 N with the mask pass, one a cycle.
+
+.. table:: Run length
+
+   ============ ======== ==================== ============
+   controller   N        operations           cycles
+   ============ ======== ==================== ============
+   top          256      20 N                 5,120
+   each lane    128      25 N                 3,200
+   ============ ======== ==================== ============
+
+The top controller sets the length. The run counted in BIST_CYCLES also holds the 8-cycle settling of the
+hold, the wait for the output to finish its record and the registered done, about 5,200 cycles in all
+against the limit of 12,000. The bist run of the testbench prints the figure as bist_cycles (from the
+bist run).
+
+Start and results
+~~~~~~~~~~~~~~~~~
+
+A write of 1 to BIST_CTRL bit 0 over AHB-Lite raises the hold, which drops seg_ready and stops the output
+from starting a new record. After the hold has settled for 8 cycles and the output is between records,
+sni_regs sets the BIST mode register and pulses bist_start. The lanes' copies pass the register stage
+beside each lane and the lane's own input flop, so the top controller's copy is delayed by as many flops
+and all five controllers start in the same cycle.
+
+Each controller reports done, a level, and one sticky fail bit for each macro. sni_regs registers them
+into BIST_STATUS, BIST_FAIL0 and BIST_FAIL1 (Panaro-SNI interface, Memory BIST, for the bit order). The
+block stays in BIST mode until a core reset, because the run has overwritten the staging banks, the name
+store and every window.
+
+Timing
+~~~~~~
+
+The mbist mode holds the BIST mode register at 1 by case analysis, so the paths from each controller
+through the collars into the macros, and from the macros back to the compare flops, are timed at
+0.889 ns. The func mode holds it at 0 and times the functional paths with the collar mux in them,
+including the merge's valid-map loop. Both rest on the macros' abstract Liberty views, and the register
+files have a typical view only, which the constraints derate by 10% either way. The slack of both modes
+is therefore an estimate. It is reported from the sign-off runs.
+
+A planted fault checks the fail path in simulation. The SRAM models take a plusarg that makes one bit of
+every word read from a chosen instance stuck, and the bist run expects that macro's fail bit alone.
+March C- on the behavioural models shows that the controllers, collars and compare work. It says nothing
+of the coverage of real memory defects, which depends on the memories that replace the abstract ones.
+
+Scan
+----
+
+Every flop is a scan flop except the two flops of each reset synchronizer, which have an asynchronous
+reset that no ASAP7 scan flop offers. The scan flops are swapped in after the floorplan and stitched by
+location after the first global placement, so the RTL ties scan_out low.
+
+.. list-table:: Chains
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - level
+     - chains
+     - ports
+   * - top
+     - SCAN_CHAINS_TOP
+     - scan_in and scan_out bits 0 to SCAN_CHAINS_TOP - 1, west edge
+   * - each lane
+     - SCAN_CHAINS_LANE
+     - top bits from SCAN_CHAINS_TOP + l x SCAN_CHAINS_LANE, passed to the lane's scan pins on its south
+       edge
+
+A chain holds at most 400 flops, and all chains of the block are within 5% of one another, so the lane
+and the top use one chain length L. With F_lane and F_top the flop counts of the first synthesis, each
+level gets ceil(F / L) chains, and L is the largest length up to 400 for which the two levels' chain
+lengths differ by at most 5%. The flops of each level are dealt evenly over its chains. A synchronizer's
+first flop is never the last flop of a chain, so no scan_out comes straight from a flop that samples an
+asynchronous input.
+
+.. table:: Chain figures
+
+   ================================== ======================================
+   figure                             value
+   ================================== ======================================
+   flops in a lane, F_lane            from the first synthesis
+   flops at the top, F_top            from the first synthesis
+   chain length L and chain counts    from the first synthesis
+   longest and shortest chain         from the first placement
+   scan wire share of signal wire     from the first placement
+   ================================== ======================================
+
+In shift mode test_mode is 1, both clock muxes select scan_clk, and the reset synchronizers pass their
+pins, so the tester controls both resets. scan_en is left free, so the constraints time both shift and
+capture at scan_clk (10 ns), with the scan ports at 4 ns input and output delay. Every clock gate is an
+ICG cell whose test enable is scan_en, so the gated clocks run during shift.
+
+Scan wire must stay under 5% of routed signal wire. Stitching by location keeps the chains short within
+each level, and the longest scan routes are the lane chain pairs that run from the west pins along
+the south strip to the lanes. A scan shift simulation passes a pattern through every chain of the
+netlist, and the placed design is measured against the chain and wire limits from the first placement.

@@ -1,0 +1,163 @@
+Panaro-SNI design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. The
+table keeps each fault they could show with a failing case, the change made to the plan and the test that
+covers it. Runs are those of the top-level testbench. The message model and the pipeline model are the
+Murphi models of Panaro-SNI protocol models.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A 512-byte ClientHello in one segment has a beat with seven header steps, so at two steps a cycle
+       the walker needs seven extra cycles, the latency reaches 24 cycles and the lane takes 783 beats in
+       1000 cycles. A 10 KB ClientHello of empty extensions throttles the whole block.
+     - serious
+     - The walker takes one beat a cycle for any number of extension headers, with at most two extra
+       cycles for each ClientHello, absorbed by a four-entry in-order queue. In-order bytes no longer pass
+       through the window.
+     - workload (seg_beats_per_kcycle of 1000), walker (dense empty extensions at line rate into one
+       lane), latency
+   * - 2
+     - With first segments resent after the rest, the merge, the bypass check and the drain need 1.25
+       valid-map reads a cycle in each bank.
+     - serious
+     - Row states in flops. The trimmer and the drain decide from them, and the valid maps are read only
+       by the merge for rows that are not empty and by the drain for a partial row that ends a run.
+     - pipeline model, reorder (line-rate unaligned reordering into one lane, checking data and
+       seg_ready)
+   * - 3
+     - Next expected byte 1000, window holding 1016 to 1047. A beat of 1000 to 1031 went straight to the
+       walker, which took 1016 to 1031 from the second copy, unseen and uncounted.
+     - serious
+     - A beat bypasses the window only when every row it covers is empty.
+     - reorder (a differing gap-filling beat, expecting the first copy and one conflict)
+   * - 4
+     - Flow A times out holding 0x1100 to 0x111F in row 52 of bank 0. Flow B opens in the same context
+       at 0x5000, its byte 0x5100 maps to row 52, and A's bytes win and reach B's walker. A window ending
+       at the next expected byte plus 1 KB also reaches the head row's earlier lap.
+     - serious
+     - Allocation clears the context's row states, and the valid bits of an empty row are never used.
+       Each beat carries its context's allocation number and a stale beat is dropped. The window is
+       counted from a row start.
+     - contexts (timeouts of flows with held bytes, then reuse), reorder (a three-segment ClientHello cut
+       at 536 bytes, out of order), message model
+   * - 5
+     - Two lanes send a name word in the same cycle to the single-ported name store. One word is lost and
+       the name is marked truncated while most words are free. Buffering instead lets a record overtake
+       its last name word.
+     - serious
+     - Each result bus carries name words and records in order and holds a transfer until the store
+       grants
+       it. The output read takes the port once in four cycles and the lanes share the rest round robin.
+     - workload (no truncation), backpressure (names on two lanes in the same cycle)
+   * - 6
+     - Eight flows that stop after sending 253-byte names hold all 64 name words until they time out, and
+       every other name is truncated.
+     - serious
+     - Names are packed per context in the lane. Each context owns one word and is not reopened until its
+       record has left, and longer names take words from a pool of 64 - 4 x CONTEXTS. Long names can be
+       truncated while name_ready is stalled.
+     - backpressure (long names held back by a stalled output, every name of up to 32 bytes whole and
+       each truncation flagged)
+   * - 7
+     - With synchronous resets on the crossing's held fields, a fabric reset 2 ns after a request lets
+       the
+       core write reset values, and a core reset clears the held read data so the master sees OKAY with
+       zero instead of ERROR.
+     - serious
+     - The held address, write data, direction and read data have no reset. A requested write completes
+       on the core side, and a transfer waiting at a core reset ends with ERROR.
+     - resets (each reset in each cycle of a transfer that crosses to the core)
+   * - 8
+     - Dropping a whole segment on a rule break in its last beat means holding every segment to its end,
+       15 cycles of latency, and a 280-beat segment never fits a 128-beat ring.
+     - moderate
+     - Beats cut through. A rule break drops the offending beat and the rest of its segment.
+     - rules (breaks inside data segments, a 280-beat segment)
+   * - 9
+     - A one-beat out-of-order segment and its identical retransmission back to back read the held data
+       on the edge of the first write, or found the read port taken by the drain, and counted a false
+       conflict.
+     - moderate
+     - The held data is read one cycle after the valid word, only on overlap, ahead of the drain.
+     - reorder (identical and differing retransmissions of held segments)
+   * - 10
+     - With 12 contexts, sequence 0xFFFFFFC0 maps to row 3 and the next row, 0x00000000, to row 0 instead
+       of row 4.
+     - moderate
+     - Each context owns floor(128 / CONTEXTS) rows a bank through a ring pointer, and sequence numbers
+       compare in serial-number arithmetic.
+     - reorder (across the sequence wrap), message model
+   * - 11
+     - BIST started under traffic sends queued records with March patterns as names.
+     - moderate
+     - A BIST start holds seg_ready low, lets the output finish at a record boundary and abandons open
+       flows. Only a core reset leaves BIST.
+     - bist (started in mid-traffic)
+   * - 12
+     - The height is set by the 84 um staging banks, the 136 um lanes and the 46.8 um name store, about
+       278 um, so the width must be about 445 um, while four lanes and three channels span 304 to 376 um.
+       The rest cannot go between lanes.
+     - moderate
+     - A full-height west column holds the AHB slave, register file, BIST control, test logic, clock
+       muxes and reset synchronizers, and the outline is derived from the first placement.
+     - the first placement's run record (outline, aspect ratio, channel widths)
+
+Later review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - The trimmer reads the row states of a beat's rows before the merge of the previous beat has set
+       them, finds them empty and sends the beat straight to the walker ahead of the held bytes.
+     - serious
+     - Rows of beats in flight between the trimmer and the merge count as not empty.
+     - reorder (a beat in the shadow of the previous merge), pipeline model
+   * - 14
+     - A close frees the context while the flow's last data is still in the lane, and the data then
+       reaches the walker for a context that is closed or reused.
+     - serious
+     - Close is a pending flag. It enters the in-order queue after all contiguous window data, and the
+       context is free only after the close has passed the walker and the record has left.
+     - contexts (close right behind the last data beat, in order and after a gap), message model
+   * - 15
+     - When the drain is behind, contiguous data beyond the window counted from the head row is dropped
+       at the window limit.
+     - serious
+     - The limit counts from the row of the first missing byte, and a beat that reaches rows still
+       holding
+       undrained data is held, not dropped.
+     - reorder (contiguous data behind a long drain is not dropped), message model
+   * - 16
+     - A new flow gets "no context" because a finished flow's record has not yet left.
+     - moderate
+     - The open is held while any context is closing or waits only for its record. "No context" is given
+       only when every context belongs to an unfinished flow.
+     - contexts (a new open while a finished flow's record waits to leave), message model
+   * - 17
+     - ClientHellos fragmented into many TLS records cost the walker one cycle for each record boundary
+       and exceed its bound on extra cycles, so the lane stalls.
+     - moderate
+     - Record headers are removed in a pipelined stage ahead of the walker, which takes one beat a cycle
+       for any number of boundaries.
+     - workload (fragmented ClientHellos steered to one lane), walker (fragmented ClientHellos back to
+       back into one lane at full rate)

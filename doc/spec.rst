@@ -1,0 +1,597 @@
+Panaro-SNI specification
+========================
+
+Panaro-SNI rebuilds the byte streams of new TLS flows from the segments that the classifier steers to
+it, walks the TLS records of each flow's ClientHello and sends the server name, with a flag for an
+encrypted ClientHello, to the policy engine. It is built in ASAP7 for a core clock of 1.125 GHz. The
+chip holds two copies, one for each packet pipeline.
+
+The block has two levels. The top, panaro_sni, holds the segment input, a staging buffer of two
+256x256 SRAMs, the dispatch to four lanes, the name store and output, the AHB-Lite register block and
+the test control. The lane, sni_lane, is one hardened partition placed four times as u_lane0 to u_lane3,
+west to east. A lane maps flow handles to reassembly contexts, trims and merges out-of-order bytes in an
+8 KB window and walks the in-order bytes. What is seen at the ports and registers is specified in
+Panaro-SNI interface, which this document does not repeat.
+
+.. table:: Names fixed for both levels
+
+   ========================= ============================================================================
+   item                      name
+   ========================= ============================================================================
+   levels                    panaro_sni, sni_lane
+   clocks                    core_clk 0.889 ns, hclk 2.0 ns, scan_clk 10 ns, asynchronous to one another
+   modes                     func, mbist, shift
+   resets                    core_rst_n, hresetn, both active low
+   lane instances            u_lane0, u_lane1, u_lane2, u_lane3
+   sizing parameter          CONTEXTS in sni_lane_pkg, 8, allowed from 6 to 12
+   ========================= ============================================================================
+
+Units
+-----
+
+.. table:: Top units
+
+   ================ ==============================================================================
+   unit             job
+   ================ ==============================================================================
+   sni_seg_in       input register and skid buffer, stream rule checks, lane select
+   sni_stage        a ring of 128 beats for each lane across the two staging banks, 8 segment
+                    descriptors for each lane, read arbitration and the empty-ring bypass
+   sni_dispatch     four dispatch buses with one register stage each, and the credit return
+   sni_name_store   four result buses, the 64x256 name store, word ownership and pool, record queue
+   sni_name_out     64-bit output stream
+   sni_ahb          AHB-Lite slave on hclk and the fabric side of the register crossing
+   sni_regs         core side of the crossing, top registers and counters, lane register bus, BIST
+                    sequence
+   sni_bist         memory BIST controller, one at the top and one in each lane
+   sni_clk_rst      clock muxes and reset synchronizers
+   ================ ==============================================================================
+
+.. table:: Lane units
+
+   ==================== ==========================================================================
+   unit                 job
+   ==================== ==========================================================================
+   sni_lane_buffer      input buffer of LANE_CREDITS beats, credit return
+   sni_lane_ctx         handle-to-context map, context table, allocation, idle timeout, pending close
+   sni_lane_trim        trims each beat against the next expected byte and the window, and steers it
+                        to the in-order queue or the window
+   sni_lane_merge       window write, row states, valid-map read-modify-write with forwarding, first
+                        copy wins, conflict compare
+   sni_lane_drain       delivers window bytes that have become contiguous
+   sni_lane_feed        merges the trimmer's bypass and the drain into the in-order queue, with its
+                        credits
+   sni_lane_walk_queue  in-order queue
+   sni_lane_walk_strip  record-header removal
+   sni_lane_walker      ClientHello walker, with sni_lane_walk_jump for chains of headers in a beat
+   sni_lane_name        packs name fragments into words and drives the result bus
+   sni_lane_regs        configuration copy and counters
+   ==================== ==========================================================================
+
+SRAMs, clock gates, clock muxes and synchronizers are instantiated only through the wrappers
+sni_sram_256x256, sni_sram_64x256, sni_sram_128x64, sni_sram_64x64, sni_clock_gate, sni_clock_mux,
+sni_sync and sni_reset_sync. The SRAM wrappers hold the BIST collars, which are one 2:1 mux on each
+macro input.
+
+Data path and latency
+---------------------
+
+A beat passes the input register, where it is checked and its lane is chosen, and is written into its
+lane's staging ring or, when the ring is empty, passed straight on. It then crosses the die on the lane's
+dispatch bus into the lane's input buffer. In the lane the context stage finds the flow's context and
+the trimmer decides which bytes to keep. Bytes that start at the next expected byte, on rows the window
+does not use, go straight to the in-order queue, and all other kept bytes go through the window. The
+walker reads the in-order queue one beat a cycle, and the name unit sends name words and records to the
+name store, from which the output sends each record as a header and name words.
+
+.. table:: Latency from the last beat of a ClientHello to its record header, without contention
+
+   ================================================================================ ======
+   step                                                                             cycles
+   ================================================================================ ======
+   input register, rule check and lane select                                       1
+   staging write or bypass, and read register                                       3
+   dispatch bus stage and lane input register                                       2
+   context lookup and trim                                                          2
+   record-header removal                                                            1
+   in-order queue and walker on the last beat, with at most two cycles of backlog   5
+   record commit and lane output register                                           1
+   result bus register                                                              1
+   record header and output register                                                1
+   total, against the limit of 20                                                   17
+   ================================================================================ ======
+
+The table assumes that the name's last word has left the lane before the last beat, which holds for a
+ClientHello whose server_name extension ends before its final beat. A name that ends in the final beat
+puts one more result transfer ahead of the record, and the record then waits for that transfer's grant,
+which comes back through one register each way. The latency run measures the figure on a reference
+ClientHello. The sustained rate is one beat a cycle at the input and in each lane, whether the beats are
+in order or not. A lane stalls only when its in-order queue is full, which needs a ClientHello that
+breaks the walker's bound, when it holds an open for a context (`Contexts`_), when it holds a beat at the
+window limit (`Trim`_), or when the name store holds a result transfer.
+
+Segment input
+~~~~~~~~~~~~~
+
+sni_seg_in has an input register and a one-beat skid buffer, so seg_ready comes from a flop, gated with
+the synchronized core reset and with the BIST hold. The rule checks of Panaro-SNI interface, Segment
+stream, need only the previous beat's handle, sequence number and last flag, and they drop a broken beat
+in the cycle it is checked. The lane is the XOR fold of the handle's eight 2-bit groups, so that handles
+assigned in sequence spread evenly.
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+Each lane has a ring of 128 beats across the two staging banks. Beat i of lane l's ring is in bank
+i mod 2 at word 64 x l + floor(i / 2), so the two banks together hold 512 beats. A beat is written into its
+ring unless the ring is empty and the lane has a credit, in which case it goes straight to the dispatch
+bus. The ring keeps eight segment descriptors for each lane in flops, from which the sideband of every
+stored beat is rebuilt, since the banks hold only the 256 data bits. A beat waits at the input register
+when its ring is full, or when it starts a segment and all eight descriptors are in use. A continuing beat
+never needs a descriptor.
+
+The banks are single ported. In each cycle a bank serves either the write of the beat at the input or
+one read, and the reads of each bank go round robin over the lanes that have a beat and a credit. The
+write goes first and a read that meets it waits one cycle, so the input never waits for an SRAM.
+
+Dispatch and credits
+~~~~~~~~~~~~~~~~~~~~
+
+Each dispatch bus carries disp_valid, disp_data and disp_side through one register stage in the south
+strip, to a boundary register just below its lane. The top keeps LANE_CREDITS credits for each lane and
+sends a beat only with a credit. The credit loop is six cycles long: the read register, the bus stage, the
+lane's input register, the lane's credit flop, the credit's bus stage and the counter. Eight credits cover
+it with two to spare, so one beat a cycle is sustained, and the lane's input buffer of eight beats never
+overflows, which is why the bus has no ready.
+
+Lane
+----
+
+Contexts
+~~~~~~~~
+
+The context table holds, for each of the CONTEXTS contexts, the flow handle, the next expected byte,
+the ring offsets of its window, an allocation number, an idle count and the state below. The handle
+map compares a beat's handle with every context in the open state in one cycle.
+
+.. table:: Context states
+
+   ======== ================================================================================================
+   state    meaning
+   ======== ================================================================================================
+   free     The context can be allocated.
+   open     It holds an unfinished flow, and beats for the flow's handle map to it.
+   closing  A close or timeout is pending, and its entry waits until every contiguous byte is delivered.
+   closed   The close or timeout has passed the walker, and the context waits for its record to leave.
+   ======== ================================================================================================
+
+An open beat allocates the lowest free context, sets its next expected byte to the open's sequence
+number, clears all of its row states and steps its allocation number. It also puts an open entry into
+the in-order queue, which starts the walker's state for the context. If no context is free, the open
+waits at the context stage, and the lane takes no further beat, while any context is closing or closed.
+Only when every context is open does the open get a record with status no context, sent as a no-context
+entry through the in-order queue so that records keep the walker's order. An open whose handle maps to an
+open context first closes that context, as a close beat would, and is then handled as above.
+
+A close does not free its context. It sets the pending close in the context table and moves the context
+to closing, and from then on the handle no longer maps. The close entry enters the in-order queue only
+once no earlier beat of the context is in the trimmer, the merge or the drain, and the drain has delivered
+every byte that the window holds contiguously from the next expected byte.
+When the walker has processed it, it reports close_done, the record is committed if it was not already,
+and the context is closed. The context is free when both close_done and slot_free have arrived for it,
+that is when the flow's last data has passed the walker and its record has left name_data. The record can
+leave first, when the ClientHello ended before the close. A timeout takes the same path with a timeout
+entry.
+
+The idle count of each context is cleared by every beat that maps to it and steps on a tick every 64
+cycles. The context times out when the count reaches IDLE_TIMEOUT. Every beat carries its context's
+allocation number through the lane, and a beat whose number no longer matches is dropped, so a beat
+cannot reach a flow that reused its context.
+
+Window
+~~~~~~
+
+The window of a lane is 8 KB in two banks. A row holds 32 bytes aligned to the sequence number, so bit 5
+of a byte's sequence number selects its bank and bits 31:6 give its row index k within the bank. A bank
+holds 128 rows in four 128x64 data macros, where macro m holds bytes 8m to 8m + 7 of each row and is
+written with a byte mask. Word w of the bank's 64x64 valid map holds the valid bits of rows 2w (bits 31:0)
+and 2w + 1 (bits 63:32). A beat that does not start on a row boundary covers one row in each bank and
+writes both in the same cycle.
+
+Each context owns R = floor(128 / CONTEXTS) rows in each bank, rows c x R to c x R + R - 1 for context c,
+used as a ring. A byte of row index k is placed at row c x R + ((k - k_a) mod R), where k_a is the row
+index of the open's sequence number. The context keeps an offset for its current lap of the ring and
+steps it by R whenever the head wraps, and because the window limit keeps k within R rows of the head,
+the modulo is a choice among three offsets. The mapping is therefore right for every CONTEXTS and across
+the 32-bit sequence wrap. With 8 contexts R is 16 and a context owns 1 KB.
+
+.. table:: Shares by context count
+
+   ======== ==== =========== =============== ==================
+   CONTEXTS R    spare rows  window (bytes)  name pool (words)
+   ======== ==== =========== =============== ==================
+   6        21   2           1,344           40
+   8        16   0           1,024           32
+   12       10   8           640             16
+   ======== ==== =========== =============== ==================
+
+Every row of the lane has a two-bit state in flops (empty, partial, complete), 256 in all. The merge sets
+a row's state from the valid word it writes, the drain sets it to empty as the head leaves the row, and
+allocation sets all of a context's rows to empty. The trimmer and the drain decide from the row states
+alone, so the valid maps are read only by the merge, for rows that are not empty, and by the drain, for a
+partial row that ends a run. The valid bits of an empty row are never used, which covers the rows left
+by an earlier flow or an earlier lap of the ring, and the valid maps need no clearing after reset.
+
+Trim
+~~~~
+
+The trimmer keeps the bytes of a data beat from the next expected byte up to the end of the window,
+which is the start of the next expected byte's row plus the share of 2 R rows. It counts the bytes it
+drops below and beyond. The next expected byte is the first byte not yet delivered to the walker, and
+the window is counted from its row so that a drain that falls behind never shrinks it.
+
+A beat that reaches past the window while the next expected byte is held in the window, or while an
+earlier beat of the same context is between the trimmer and the merge and may fill it, is not trimmed
+there. It waits at the trimmer until the drain has delivered the held run, and it is then judged again,
+so contiguous data is never dropped because the drain is behind. The wait cannot block the drain, which
+uses the merge's idle cycles. The window limit also stops a beat from reaching the rows of an earlier
+lap that still hold undrained data.
+
+A kept beat that starts at the next expected byte goes straight to the in-order queue when every row it
+covers is empty. The rows written by beats between the trimmer and the merge count as not empty, because
+their states are set only when the merge writes them. Every other kept beat goes to the window.
+
+Merge
+~~~~~
+
+The merge reads the valid words of the rows a beat covers, when they are not empty, and writes the beat's
+bytes that are not yet valid into the data macros under a byte mask, together with the new valid words,
+so the first copy of each byte wins. It must see the previous beat's valid bits in the next cycle, while
+the valid map returns the old word for a row written in the same cycle. The loop from the valid-map read
+through a 7-bit compare against the last written row, the forward mux and the byte mask to the write is
+the lane's critical loop, and the BIST collar adds one mux to it.
+
+Where a beat meets valid bytes, the merge reads the held data one cycle after the valid word, when the
+previous write has landed, and compares it. If any byte differs, the segment counts once as a conflict
+and the held byte stays. This read goes ahead of the drain.
+
+Drain
+~~~~~
+
+The drain delivers a context's window bytes from the next expected byte onward, a row at a time, into the
+in-order queue once that byte is held, in every cycle in which the merge leaves the read ports free. It
+uses the row states to run over complete rows, and reads the valid word of a partial row that ends a run
+no later than that row's data, so that a byte landing between the two reads is delivered on a later pass.
+Delivery moves the next expected byte, and a row whose bytes are all delivered becomes empty. The drain
+sends an entry only with an in-order queue credit, and it serves the contexts round robin.
+
+Walker and name unit
+~~~~~~~~~~~~~~~~~~~~
+
+The in-order queue holds IQ_DEPTH (4) entries of data, open, close, timeout and no-context kinds. Its
+producer, sni_lane_feed, takes the trimmer's bypass and the drain, starts with IQ_DEPTH credits and gets
+one back for each entry the walker removes.
+
+A pipelined stage ahead of the walker removes the five-byte TLS record headers from each context's stream
+and checks their content type. It takes one beat a cycle for any number of record boundaries in a beat,
+so fragmented ClientHellos cost the walker nothing. The walker then takes one beat a cycle for every legal
+ClientHello, whatever number of extension headers a beat holds (a beat can hold eight empty extensions).
+The chained fields of the fixed part can cost it at most two extra cycles for each ClientHello, which the
+queue absorbs, and the two data-free control beats of each flow give the cycles back. The walker's state
+for each context is saved and restored on a context switch without a lost cycle. Its parse rules and the
+statuses are those of Panaro-SNI interface, Records.
+
+The name unit packs each context's name fragments into 32-byte words, so only a name's last word is
+partial, and sends the words and then the record on the result bus. Names longer than 255 bytes are cut
+there.
+
+Results and names
+-----------------
+
+A record is a header word, with the flow handle, the status, the name length and the lane, followed by
+the name in 8-byte words (Panaro-SNI interface, Name stream, and Records for the status bits). The lane
+supplies the handle from its context table and the status and length from the walker, and the name
+store corrects the length and sets the truncated bit when a name lost words to an empty pool.
+
+Each lane drives its result bus from flops and holds a transfer until res_grant for it returns, so a
+lane's name words and records stay in order. The name store takes a transfer when res_valid is high and
+res_seq differs from the value it last took from that lane.
+
+The name store is a single-ported 64x256 SRAM. Word l x CONTEXTS + c belongs to context c of lane l and
+holds word 0 of its name. Words 1 to 7 of a name come from the shared pool of the other 64 - 4 x CONTEXTS
+words, a free list in flops. A word that finds the pool empty is discarded, with every later word of the
+same name, and the record is marked truncated. A context is not reopened until its record has left, so
+its own word is never overwritten early and a name of up to 32 bytes always completes. Name words
+therefore never wait for space, and incomplete names cannot block the stream that would complete them.
+Records wait for room in the record queue of 8 entries, which only the output frees. A stalled name_ready
+backs up to seg_ready, and while it lasts long names can be truncated.
+
+The output read takes the store's port in one cycle of every four while it has a record to send, which
+gives four output words, and the lanes share the other cycles round robin. A departing record's pool
+words return to the free list in one step, and slot_free goes to the lane when the record's last word has
+been taken.
+
+Memories
+--------
+
+.. table:: Macros
+
+   ============== ===================== ============ ================== ===============================================
+   role           macro                 count        where              addressing
+   ============== ===================== ============ ================== ===============================================
+   staging banks  fakeram7_256x256      2            top, south centre  word 64 x l + floor(i / 2) in bank i mod 2
+   name store     fakeram7_64x256       1            top, north centre  owned word l x CONTEXTS + c, or a pool word
+   window data    fakeregfile_128x64    8 per lane   lane side edges    row c x R + place in share
+   valid maps     fakeregfile_64x64     2 per lane   lane centre        word floor(r / 2) for row r
+   ============== ===================== ============ ================== ===============================================
+
+The block holds 43 macros. The single-ported macros return read data in the cycle after the read. The
+register files have one write and one read port on separate clock pins, both driven by core_clk, and a
+read of the row being written in the same cycle returns the old contents.
+
+Registers and crossing
+----------------------
+
+The register map, with reset values and access types, is in Panaro-SNI interface, Registers.
+
+.. table:: Register map summary
+
+   ============== ======== ===================================================================
+   addresses      clock    contents
+   ============== ======== ===================================================================
+   0x000 to 0x03F hclk     ID, CORE_STATE, SCRATCH
+   0x040 to 0x07F core     IDLE_TIMEOUT, BIST control, status, fail bits and cycle count
+   0x080 to 0x0FF core     top counters
+   0x100 to 0x1FF core     four lane windows of 16 words, read over the lane register bus
+   0x200 to 0xFFF core     unmapped
+   ============== ======== ===================================================================
+
+ID, CORE_STATE and SCRATCH answer at once. Every other address is on core_clk and is reached through a
+four-phase request and acknowledge crossing. The fabric side holds the address, direction and
+write data, raises the request and inserts wait states, and the core side captures the fields, performs
+the access, holds the read data and raises the acknowledge. Both request and acknowledge pass a two-flop
+synchronizer. The held fields have no reset and load only with the request or the acknowledge, so a reset
+on one side cannot change what the other side samples. The fabric side raises a new request only when it
+sees the acknowledge low, so a transfer cut by a fabric reset finishes on the core side before the next
+one starts. CORE_STATE bit 0 is the synchronized core reset, and the fabric side ends a transfer with
+ERROR when it sees the core in reset.
+
+sni_regs reaches each lane's registers over a lane register bus of fixed latency. A lane registers the
+access in and the read data out, so read data returns LREG_LATENCY (3) cycles after lreg_valid, and
+IDLE_TIMEOUT writes go to all four lanes at once.
+
+A core-side access costs one hclk cycle to raise the request, at most three core cycles to synchronize
+it, eight core cycles to capture, decode and wait for a lane's read data, and at most three hclk cycles to
+synchronize the acknowledge, about ten hclk cycles in all. The return to idle of the previous access adds
+about five, since the request's fall and the acknowledge's fall each cross once more. The bound of
+20 hclk cycles in Panaro-SNI interface, Registers, leaves a quarter of it in hand.
+
+Resets
+------
+
+Both resets assert asynchronously and release through sni_reset_sync, two flops with a synchronous
+release. In test_mode the raw pin passes, so scan controls the reset. No other flop has an asynchronous
+reset, because ASAP7 has no scan flop with one. Datapath registers have no reset, and every control flop
+(valid bits, states, pointers, counters) has a synchronous reset. seg_ready and name_valid are gated with
+the synchronized core reset, so they fall with the reset pin. The lanes take the synchronized core reset
+on their core_rst_n port.
+
+A core reset alone clears every flow, staged beat, record and counter on the core side and ends BIST
+mode. Because every row state becomes empty, the window needs no clearing. It must last until every
+core flop has seen a clock edge in reset and the register crossing has come back to idle. The crossing
+sets the bound. The core reset reaches CORE_STATE on hclk after at most three hclk edges, the fabric side
+ends its transfer with ERROR and drops its request on the next edge, and the request must then be low at
+the core's request synchronizer before the core leaves reset. If the reset were shorter, a request raised
+before it would be served after it. This chain takes at most four hclk cycles plus one core cycle, about
+10 core cycles. The minimum of 64 core cycles is six times that, which leaves room for re-timing the
+reset's distribution across the die.
+
+A fabric reset alone clears the AHB slave and drops the request. A core access already requested still
+runs. It takes at most three core cycles to see the request, eight to answer, one to drop the
+acknowledge once it sees the request low, and three hclk cycles for the fabric side to see the
+acknowledge fall, at most ten hclk cycles in all. The minimum of 16 hclk cycles covers it, so the
+crossing is idle on both sides when the reset ends. The fabric side also waits for the acknowledge to be
+low before any new request, so a shorter reset is still safe but delays the first access.
+
+While hresetn is released the slave's synchronizer holds it in reset for two more hclk edges. hreadyout is
+held low in that interval, so that an address phase offered in the first cycle after the reset is
+extended until the slave can take it.
+
+Clocks and modes
+----------------
+
+core_clk enters at the south centre and hclk and scan_clk on the west edge. sni_clk_rst, in the west
+column, holds two clock muxes, core_clk or scan_clk and hclk or scan_clk, both selected by test_mode. The
+muxed core clock drives the top and the four lanes through one tree, balanced to the lanes' insertion
+delay at their clock pins, and the muxed fabric clock drives only the AHB slave.
+
+.. table:: Modes
+
+   ======== ============ ============================== =========================================
+   mode     test_mode    clocks                         what is timed
+   ======== ============ ============================== =========================================
+   func     0            core_clk 0.889 ns, hclk 2.0 ns function, with the BIST mode register at 0
+   mbist    0            core_clk 0.889 ns, hclk 2.0 ns the BIST mode register held at 1 by case
+                                                        analysis, so the collars pass the controllers
+   shift    1            scan_clk 10 ns on both muxes   shift and capture at scan_clk, scan_en free
+   ======== ============ ============================== =========================================
+
+Only three signals cross between core_clk and hclk: the request, the acknowledge and the core reset state,
+each through sni_sync. The held fields of the crossing are sampled only under the handshake. Clock gates
+are ICG cells behind sni_clock_gate with their test enable on scan_en.
+
+Memory BIST and scan
+--------------------
+
+Memory BIST and scan are described for integration in Panaro-SNI BIST and scan. Five controllers, one at
+the top and one in each lane, run March C- (10 N operations) with a solid and a checkerboard background,
+and the lane controllers add a mask pass of 5 N on their masked register files. All macros of a
+controller run in parallel over the deepest macro's addresses, so the 256-word staging banks set the
+length.
+
+.. table:: BIST length
+
+   ============ ===================== ========================= ==========
+   controller   deepest macro         operations                cycles
+   ============ ===================== ========================= ==========
+   top          256 words             2 x 10 N                  5,120
+   lane         128 words             2 x 10 N + 5 N            3,200
+   ============ ===================== ========================= ==========
+
+With the hold, the wait for the output to reach a record boundary and the registered done, the run takes
+about 5,200 cycles against the limit of 12,000.
+
+Every flop but the reset synchronizers is a scan flop. A chain holds at most 400 flops, and all chains of
+the block, lane and top, are within 5% of one another, so both levels share one chain length L. With
+F_lane and F_top the flop counts of the first synthesis, a lane has SCAN_CHAINS_LANE = ceil(F_lane / L)
+chains and the top SCAN_CHAINS_TOP = ceil(F_top / L), and L is the largest length up to 400 for which
+F_lane / SCAN_CHAINS_LANE and F_top / SCAN_CHAINS_TOP differ by no more than 5%. The two counts are set in
+sni_lane_pkg and sni_pkg, and chains are stitched by location after the first placement.
+
+Floorplan
+---------
+
+Top outline
+~~~~~~~~~~~
+
+The outline is about 1.6 times as wide as tall, and its height is set by the macros. The south strip
+must hold the 84.0 um staging banks, the lanes are 136 um tall, and the north strip must hold the 46.8 um
+name store and clear the 40 um fuse square. These add up to 266.8 um, and with the gaps between the
+strips and the lanes and the edge clearance the outline is about 278 um tall and 1.6 x 278 = 445 um wide.
+The north strip is then about 50 um tall, so the fuse square lies inside it and cuts no lane.
+
+The four lanes stand in one row with channels of at most 12 um, between a full-height west column and the
+east edge. A channel holds the register stage for the next lane's west pins and carries their 86 signals
+north and south on M5 and M7, which need well under a tenth of its tracks, and the top's straps. Four
+lanes of 85 um and three channels take 376 um, which leaves about 64 um for the west column after the
+edge clearance. The column holds the AHB slave, the register file, the top BIST controller, the test
+logic, the clock muxes and the reset synchronizers beside their west pins. The south strip holds the
+segment input, the two staging banks back to back at the centre of the lane row with their pins facing a
+logic column between them, and the dispatch registers below each lane. The north strip holds the result
+registers above each lane, the name store at the centre of the lane row and the output registers. The
+northeast 40 um square is a placement and routing blockage on M1 to M7. The result register of u_lane3
+stands west of it, in the band between the lane and the square, and its bus goes round the square. Macros
+are placed R0 or MY only. The final outline and the top's own utilization come from the first placement.
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane's height is set by its macros. Bank 0's four data macros stand in a column on the west edge,
+mirrored so that their pins face east, and bank 1's stand on the east edge facing west. The two valid
+maps sit back to back at mid height in the centre, each facing its bank's merge logic. The input, context
+map and trimmer are in the south, the merge in the middle, and the walker, name unit and result
+registers in the north. Four 33.6 um register files take 134.4 um, which rounds up to 500 rows of
+0.27 um (135.0 um), and a 0.54 um margin on each side makes the lane 136.08 um tall.
+
+The width follows from a standard-cell utilization of 53% in the area left by the macros. With A the
+standard-cell area, a 2.0 um macro halo, two columns of 8.36 + 2.0 um and a centre block of
+(2 x 8.36 + 4.0) x (28.0 + 4.0) = 663 um²,
+
+   W = 2 x 10.36 + (A / 0.53 + 663) / 135.0 + 2 x 0.54 um.
+
+With the planned 26,000 cells, an average cell of 0.16 um² gives A = 4,200 um² and a lane of about
+85 um. The figures below are taken from the first placement, and the top's west column and channels
+follow from W.
+
+.. table:: Lane outline
+
+   ============================ ===================================
+   figure                       value
+   ============================ ===================================
+   cells                        from the first placement
+   standard-cell area A         from the first placement
+   width W                      from the first placement
+   outline                      W x 136.08 um
+   ============================ ===================================
+
+Lane boundary
+~~~~~~~~~~~~~
+
+Dispatch buses enter each lane on its south edge and result buses leave on its north edge, both on M5
+between the macro columns. The register bus, BIST signals and reset enter on the west edge on M6, above
+the macro column, and reach it through the channel or the west column. Scan ports are on the south edge,
+one chain's pair after every sixteenth of the dispatch pins.
+
+.. list-table:: Lane pins by edge
+   :header-rows: 1
+   :widths: 8 8 54 30
+
+   * - edge
+     - pins
+     - ports
+     - layer and span
+   * - south
+     - 356
+     - disp_valid, disp_data, disp_side, disp_credit, core_clk, scan_en, scan_in, scan_out
+     - M5, between the macro columns (about 63 um)
+   * - north
+     - 302
+     - res_valid, res_seq, res_record, res_ctx, res_slot, res_data, res_meta, res_grant, slot_free,
+       slot_free_ctx
+     - M5, between the macro columns
+   * - west
+     - 86
+     - core_rst_n, lreg_valid, lreg_write, lreg_addr, lreg_wdata, lreg_rdata, bist_mode, bist_start,
+       bist_done, bist_fail
+     - M6, over the macro column
+
+At three M5 tracks (0.144 um) a pin, the south edge needs 51 um of the 63 um between the columns.
+
+Every lane port is registered on both sides. The top's dispatch registers stand in the south strip just
+below the lane, and its result registers just above it. The top also re-registers the lane register bus
+and the BIST start beside each lane's west edge, one stage each way, because the west column is up to
+300 um from u_lane3, and it delays its own controller's start by the same stage so that all five
+controllers still start together. Each boundary path is therefore a flop, a route of less than about
+30 um across the edge, and a flop. The long legs, up to about 200 um from the staging read register to
+the dispatch registers, from the result registers to the name store and from the west column to the
+register stages, are register to register inside the top and have a whole cycle.
+
+.. table:: Lane port budgets (external delay at the lane pin, core_clk at 0.889 ns)
+
+   ======================================= ========== ===================================================
+   ports                                   budget     basis
+   ======================================= ========== ===================================================
+   disp_valid, disp_data, disp_side (in)   150 ps     top flop's clock to output and a short route
+   disp_credit (out)                       100 ps     short route and the top flop's setup
+   res_grant, slot_free* (in)              200 ps     top flop, fanout of the grant, short route
+   res_* (out)                             150 ps     short route and the top flop's setup
+   lreg_*, bist_start (in)                 200 ps     register bus flops of the west column, buffered
+   lreg_rdata, bist_done, bist_fail (out)  150 ps     buffered route to the west column
+   core_rst_n (in)                         350 ps     reset tree from the synchronizer in the west column
+   ======================================= ========== ===================================================
+
+The budgets leave the lane most of the cycle for its side of each path, and the top checks its side in
+flat timing, with skew at the port registers measured across the boundary.
+
+Power
+~~~~~
+
+The lane has M1 and M2 rails, M5 and M6 straps and its supply pins on M6, and the register files' M4
+rails meet the M5 straps that cross them. The top adds rails and straps in its strips, M7 straps over the
+lanes onto their M6 pins, and an M8 and M9 mesh with the block's supply pins on M9. Static IR drop is
+limited to 3% of 0.63 V for each rail, shared as 1.0% (6.3 mV) in the lane, measured from its M6 pins, and
+2.0% (12.6 mV) at the top, measured from the M9 pins to the lane pins and to every top cell, because the
+two drops add. SRAM power is taken as 1.0 mW for each 128x64, 0.6 mW for each 64x64, 4.5 mW for each
+256x256 and 3.0 mW for the 64x256, which gives 9.2 mW in each lane and 12.0 mW at the top.
+
+Cells and scan wire
+~~~~~~~~~~~~~~~~~~~
+
+SLVT cells are at most 28% of the cells at each level, so they are at most 28% of the block. Scan wire
+is held under 5% of routed signal wire by stitching chains by location within each level. The longest
+scan routes are the lanes' chain ends, which run from the west pins along the south strip, each up to
+about 400 um long. The share is measured from the first placement.
+
+Models and tests
+----------------
+
+The reassembly rules and the lane's trim, merge, drain and walker pipeline with its row states are
+model-checked in Murphi before their RTL, at the smallest sizes at which segments collide, for data,
+order and deadlock. The models and what they leave out are described in Panaro-SNI protocol models. The
+rules they fixed are stated above where they apply: the pending close, the held open, the hold at the
+window limit, the closing of a context by a second open, and the clearing of row states at allocation.
+Each counterexample is a test.
+
+The top-level testbench checks the block against a reference model and has the runs workload, latency,
+reorder, walker, contexts, backpressure, rules, registers, resets and bist. Panaro-SNI design review
+names the run that covers each fault found in the plan.
