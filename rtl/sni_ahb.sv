@@ -58,6 +58,10 @@ module sni_ahb
   logic        size_ok;
   logic        fabric_page;
   logic [31:0] fabric_rdata;
+  logic        ready_q;
+
+  // no transfer is taken while the fabric side is in reset, so wait states cover the synchronizer
+  assign hreadyout = ready_q && hresetn;
 
   assign accept = hsel && hready && htrans[1];
   assign size_ok = hsize == 3'b010;
@@ -93,7 +97,7 @@ module sni_ahb
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       state <= IDLE;
-      hreadyout <= 1'b1;
+      ready_q <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
       scratch_pending <= 1'b0;
@@ -105,17 +109,17 @@ module sni_ahb
           scratch_pending <= 1'b0;
           if (accept && (!size_ok || (!fabric_page && !core_up))) begin
             state <= ERROR;
-            hreadyout <= 1'b0;
+            ready_q <= 1'b0;
             hresp <= 1'b1;
           end else if (accept && fabric_page) begin
-            hreadyout <= 1'b1;
+            ready_q <= 1'b1;
             hrdata <= hwrite ? '0 : fabric_rdata;
             scratch_pending <= hwrite && haddr[5:2] == REG_SCRATCH[5:2];
           end else if (accept) begin
             state <= CORE;
-            hreadyout <= 1'b0;
+            ready_q <= 1'b0;
           end else begin
-            hreadyout <= 1'b1;
+            ready_q <= 1'b1;
           end
         end
 
@@ -123,7 +127,7 @@ module sni_ahb
           if (xfer_req && ack_seen) begin
             state <= IDLE;
             xfer_req <= 1'b0;
-            hreadyout <= 1'b1;
+            ready_q <= 1'b1;
             hrdata <= core_write ? '0 : xfer_rdata;
           end else if (!core_up) begin
             state <= ERROR;
@@ -136,7 +140,7 @@ module sni_ahb
 
         default: begin
           state <= IDLE;
-          hreadyout <= 1'b1;
+          ready_q <= 1'b1;
         end
       endcase
     end
