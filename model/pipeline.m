@@ -1,0 +1,1069 @@
+-- sizes
+const
+  CONTEXTS: 2;
+  FLOWS: 1;
+  HANDLES: 1;
+  ROW_BYTES: 2;
+  WINDOW_BYTES: 4;
+  SEQ_SPAN: 16;
+  FLOW_START: 14;
+  FLOW_BYTES: 5;
+  DATA_BEATS: 3;
+  FIRST_FLOW_BEATS: 3;
+  SECOND_FLOW_BEATS: 1;
+  QUEUE_DEPTH: 2;
+  CHECK_PROGRESS: true;
+
+-- each fix can be set false to reproduce the fault it removes
+  TRIM_SEES_FLIGHT: true;
+  CLOSE_AFTER_DATA: true;
+  HOLD_AT_LIMIT: true;
+  HOLD_OPEN: true;
+
+type
+  context_t: 0..CONTEXTS-1;
+  flow_t: 0..FLOWS-1;
+  handle_t: 0..HANDLES-1;
+  seq_t: 0..SEQ_SPAN-1;
+  offset_t: 0..FLOW_BYTES-1;
+  position_t: 0..ROW_BYTES-1;
+  bank_t: 0..1;
+  count_t: 0..ROW_BYTES;
+  value_t: 0..1;
+  alloc_t: 0..1;
+  queue_index_t: 0..QUEUE_DEPTH-1;
+  queue_count_t: 0..QUEUE_DEPTH;
+  record_index_t: 0..FLOWS-1;
+  record_count_t: 0..FLOWS;
+
+  beat_kind_t: enum { BEAT_OPEN, BEAT_DATA, BEAT_CLOSE, BEAT_NOCTX };
+  beat_t: record
+    kind: beat_kind_t;
+    handle: handle_t;
+    seq: seq_t;
+    count: count_t;
+    value: value_t;
+    flow: flow_t;
+  end;
+
+  stage_t: record
+    full: boolean;
+    beat: beat_t;
+    ctx: context_t;
+    alloc: alloc_t;
+  end;
+
+  word_t: array [position_t] of boolean;
+  flags_t: array [context_t] of boolean;
+  merge_t: record
+    full: boolean;
+    ctx: context_t;
+    alloc: alloc_t;
+    flow: flow_t;
+    seq: seq_t;
+    count: count_t;
+    value: value_t;
+    read: array [bank_t] of boolean;
+    old: array [bank_t] of word_t;
+  end;
+
+  forward_t: record
+    full: boolean;
+    ctx: context_t;
+    word: word_t;
+  end;
+
+  drain_t: record
+    full: boolean;
+    ctx: context_t;
+    touched: boolean;
+    valid: word_t;
+    value: array [position_t] of value_t;
+    owner: array [position_t] of flow_t;
+  end;
+
+  entry_kind_t: enum { IQ_OPEN, IQ_DATA, IQ_CLOSE, IQ_TIMEOUT, IQ_NOCTX };
+  entry_t: record
+    kind: entry_kind_t;
+    ctx: context_t;
+    flow: flow_t;
+    seq: seq_t;
+    count: count_t;
+    value: array [position_t] of value_t;
+    owner: array [position_t] of flow_t;
+  end;
+
+  row_state_t: enum { ROW_EMPTY, ROW_PARTIAL, ROW_COMPLETE };
+  row_t: record
+    valid: word_t;
+    value: array [position_t] of value_t;
+    owner: array [position_t] of flow_t;
+  end;
+
+  phase_t: enum { FREE, ACTIVE, CLOSING, CLOSE_QUEUED, CLOSED };
+  context_entry_t: record
+    phase: phase_t;
+    handle: handle_t;
+    flow: flow_t;
+    alloc: alloc_t;
+    next: seq_t;
+    ending: entry_kind_t;
+    record_left: boolean;
+    head_ready: boolean;
+    rows: array [bank_t] of row_state_t;
+  end;
+
+  walker_phase_t: enum { WALK_IDLE, WALK_OPEN, WALK_COMMITTED };
+  walker_entry_t: record
+    phase: walker_phase_t;
+    flow: flow_t;
+    next: seq_t;
+  end;
+
+  result_t: record
+    full: boolean;
+    seq: boolean;
+    ctx: context_t;
+    slot: boolean;
+    flow: flow_t;
+  end;
+
+  pulse_t: record
+    full: boolean;
+    ctx: context_t;
+  end;
+
+  lane_t: record
+    input: stage_t;
+    lookup: stage_t;
+    trim: stage_t;
+    merge1: merge_t;
+    merge2: merge_t;
+    forward: array [bank_t] of forward_t;
+    conflict_read: boolean;
+    drain: drain_t;
+    contexts: array [context_t] of context_entry_t;
+    window: array [context_t] of array [bank_t] of row_t;
+    queue: array [queue_index_t] of entry_t;
+    queue_count: queue_count_t;
+    credits: queue_count_t;
+    credit_return: boolean;
+    walker: array [context_t] of walker_entry_t;
+    close_done: pulse_t;
+    result: result_t;
+    grant: boolean;
+    slot_free: pulse_t;
+  end;
+
+  source_phase_t: enum { NOT_OPENED, LIVE, ENDED };
+  record_t: record
+    flow: flow_t;
+    ctx: context_t;
+    slot: boolean;
+  end;
+
+var
+  source: array [flow_t] of source_phase_t;
+  beats_left: array [flow_t] of 0..DATA_BEATS;
+  lane: lane_t;
+  top_seq: boolean;
+  top_grant: boolean;
+  top_records: array [record_index_t] of record_t;
+  top_count: record_count_t;
+  finished: boolean;
+
+  -- reference state, not in the design
+  first_copy: array [flow_t] of array [offset_t] of value_t;
+  records_of: array [flow_t] of 0..1;
+
+-- sequence arithmetic
+function serial(a: seq_t; b: seq_t): -8..7;
+begin
+  return ((a - b + SEQ_SPAN + SEQ_SPAN / 2) % SEQ_SPAN) - SEQ_SPAN / 2;
+end;
+
+function add(a: seq_t; n: 0..SEQ_SPAN): seq_t;
+begin
+  return (a + n) % SEQ_SPAN;
+end;
+
+function bank_of(s: seq_t): bank_t;
+begin
+  return (s / ROW_BYTES) % 2;
+end;
+
+function position_of(s: seq_t): position_t;
+begin
+  return s % ROW_BYTES;
+end;
+
+function row_start(s: seq_t): seq_t;
+begin
+  return s - s % ROW_BYTES;
+end;
+
+function offset_of(s: seq_t): 0..SEQ_SPAN-1;
+begin
+  return (s - FLOW_START + SEQ_SPAN) % SEQ_SPAN;
+end;
+
+function handle_of(f: flow_t): handle_t;
+begin
+  return f % HANDLES;
+end;
+
+function beat_budget(f: flow_t): 0..DATA_BEATS;
+begin
+  return f = 0 ? FIRST_FLOW_BEATS : SECOND_FLOW_BEATS;
+end;
+
+function contiguous_end(f: flow_t): 0..FLOW_BYTES;
+begin
+  for r: offset_t do
+    if isundefined(first_copy[f][r]) then
+      return r;
+    end;
+  end;
+  return FLOW_BYTES;
+end;
+
+function covers(s: seq_t; n: count_t; b: bank_t): boolean;
+begin
+  return exists k: position_t do k < n & bank_of(add(s, k)) = b endexists;
+end;
+
+function row_state_of(word: word_t): row_state_t;
+begin
+  if forall p: position_t do word[p] endforall then
+    return ROW_COMPLETE;
+  end;
+  if exists p: position_t do word[p] endexists then
+    return ROW_PARTIAL;
+  end;
+  return ROW_EMPTY;
+end;
+
+-- lookups on a lane snapshot
+function mapped(old: lane_t; h: handle_t): boolean;
+begin
+  return exists c: context_t do
+    old.contexts[c].phase = ACTIVE & old.contexts[c].handle = h
+  endexists;
+end;
+
+function context_of(old: lane_t; h: handle_t): context_t;
+begin
+  for c: context_t do
+    if old.contexts[c].phase = ACTIVE & old.contexts[c].handle = h then
+      return c;
+    end;
+  end;
+  error "handle not mapped";
+end;
+
+function lowest_free(old: lane_t): context_t;
+begin
+  for c: context_t do
+    if old.contexts[c].phase = FREE then
+      return c;
+    end;
+  end;
+  error "no free context";
+end;
+
+function in_flight(old: lane_t; c: context_t): boolean;
+begin
+  return (old.merge1.full & old.merge1.ctx = c)
+       | (old.merge2.full & old.merge2.ctx = c);
+end;
+
+function row_in_flight(old: lane_t; c: context_t; b: bank_t): boolean;
+begin
+  return (old.merge1.full & old.merge1.ctx = c & covers(old.merge1.seq, old.merge1.count, b))
+       | (old.merge2.full & old.merge2.ctx = c & covers(old.merge2.seq, old.merge2.count, b));
+end;
+
+function current(old: lane_t; c: context_t; a: alloc_t): boolean;
+begin
+  return old.contexts[c].phase != FREE & old.contexts[c].alloc = a;
+end;
+
+function below(old: lane_t; c: context_t; s: seq_t): boolean;
+begin
+  return serial(s, old.contexts[c].next) < 0;
+end;
+
+function beyond(old: lane_t; c: context_t; s: seq_t): boolean;
+begin
+  return !below(old, c, s)
+       & serial(s, add(row_start(old.contexts[c].next), WINDOW_BYTES)) >= 0;
+end;
+
+function kept_first(old: lane_t; c: context_t; beat: beat_t): 0..ROW_BYTES;
+begin
+  for k := 0 to beat.count - 1 do
+    if !below(old, c, add(beat.seq, k)) then
+      return k;
+    end;
+  end;
+  return beat.count;
+end;
+
+function kept_end(old: lane_t; c: context_t; beat: beat_t): 0..ROW_BYTES;
+begin
+  for k := 0 to beat.count - 1 do
+    if beyond(old, c, add(beat.seq, k)) then
+      return k;
+    end;
+  end;
+  return beat.count;
+end;
+
+function queue_free(old: lane_t): boolean;
+begin
+  return old.credits > 0;
+end;
+
+procedure push_entry(kind: entry_kind_t; c: context_t; f: flow_t);
+begin
+  assert lane.queue_count < QUEUE_DEPTH "in-order queue overflow";
+  assert lane.credits > 0 "in-order queue write without a credit";
+  lane.credits := lane.credits - 1;
+  undefine lane.queue[lane.queue_count];
+  lane.queue[lane.queue_count].kind := kind;
+  lane.queue[lane.queue_count].ctx := c;
+  lane.queue[lane.queue_count].flow := f;
+  lane.queue_count := lane.queue_count + 1;
+end;
+
+procedure accept_first_copy(f: flow_t; s: seq_t; v: value_t);
+begin
+  assert offset_of(s) < FLOW_BYTES "byte outside its flow";
+  if isundefined(first_copy[f][offset_of(s)]) then
+    first_copy[f][offset_of(s)] := v;
+  end;
+end;
+
+procedure clear_row(c: context_t; b: bank_t);
+begin
+  lane.contexts[c].rows[b] := ROW_EMPTY;
+  undefine lane.window[c][b];
+end;
+
+procedure free_context(c: context_t);
+var a: alloc_t;
+begin
+  undefine first_copy[lane.contexts[c].flow];
+  a := lane.contexts[c].alloc;
+  undefine lane.contexts[c];
+  lane.contexts[c].phase := FREE;
+  lane.contexts[c].alloc := a;
+  -- allocation clears the rows again, so clearing them here only keeps the state count down
+  for b: bank_t do
+    clear_row(c, b);
+  end;
+end;
+
+procedure commit_record(f: flow_t; c: context_t; slot: boolean);
+begin
+  assert !lane.result.full "record committed while the result register is busy";
+  lane.result.full := true;
+  lane.result.seq := !lane.result.seq;
+  lane.result.ctx := c;
+  lane.result.slot := slot;
+  lane.result.flow := f;
+end;
+
+-- walker, one entry a cycle
+procedure walker_cycle(old: lane_t; finish: boolean);
+var e: entry_t; c: context_t;
+begin
+  if old.queue_count = 0 then
+    return;
+  end;
+  e := old.queue[0];
+  c := e.ctx;
+  if (e.kind = IQ_NOCTX | ((e.kind = IQ_CLOSE | e.kind = IQ_TIMEOUT) & old.walker[c].phase = WALK_OPEN)
+      | (e.kind = IQ_DATA & finish & old.walker[c].phase = WALK_OPEN)) & old.result.full then
+    return;
+  end;
+
+  for i: queue_index_t do
+    if i + 1 < QUEUE_DEPTH then
+      lane.queue[i] := lane.queue[i + 1];
+    end;
+  end;
+  undefine lane.queue[QUEUE_DEPTH - 1];
+  lane.queue_count := lane.queue_count - 1;
+  lane.credit_return := true;
+
+  switch e.kind
+  case IQ_OPEN:
+    assert old.walker[c].phase = WALK_IDLE "open for a context the walker holds";
+    lane.walker[c].phase := WALK_OPEN;
+    lane.walker[c].flow := e.flow;
+    lane.walker[c].next := FLOW_START;
+  case IQ_DATA:
+    assert old.walker[c].phase != WALK_IDLE "data for a context the walker does not hold";
+    assert e.flow = old.walker[c].flow "data entry of another flow";
+    assert e.seq = old.walker[c].next "data out of order";
+    for k := 0 to e.count - 1 do
+      assert e.owner[k] = old.walker[c].flow "byte of another flow";
+      assert !isundefined(first_copy[e.flow][offset_of(add(e.seq, k))])
+           & e.value[k] = first_copy[e.flow][offset_of(add(e.seq, k))] "byte is not the first copy";
+    end;
+    lane.walker[c].next := add(old.walker[c].next, e.count);
+    if finish & old.walker[c].phase = WALK_OPEN then
+      commit_record(e.flow, c, true);
+      lane.walker[c].phase := WALK_COMMITTED;
+    end;
+  case IQ_CLOSE, IQ_TIMEOUT:
+    assert old.walker[c].phase != WALK_IDLE "close for a context the walker does not hold";
+    assert offset_of(old.walker[c].next) = contiguous_end(old.walker[c].flow)
+      "flow closed before its contiguous bytes were delivered";
+    if old.walker[c].phase = WALK_OPEN then
+      commit_record(old.walker[c].flow, c, true);
+    end;
+    undefine lane.walker[c];
+    lane.walker[c].phase := WALK_IDLE;
+    lane.close_done.full := true;
+    lane.close_done.ctx := c;
+  case IQ_NOCTX:
+    commit_record(e.flow, 0, false);
+  end;
+end;
+
+-- merge write, second merge stage
+procedure merge_write(old: lane_t; var head_set: flags_t);
+var m: merge_t; c: context_t; word: word_t; fresh: boolean; s: seq_t; p: position_t; overlap: boolean;
+begin
+  m := old.merge2;
+  if !m.full then
+    return;
+  end;
+  c := m.ctx;
+  if !current(old, c, m.alloc) then
+    return;
+  end;
+  assert old.contexts[c].phase = ACTIVE | old.contexts[c].phase = CLOSING
+    "merge writes a context whose close has passed";
+  overlap := false;
+  fresh := false;
+  for b: bank_t do
+    if covers(m.seq, m.count, b) then
+      -- valid bits of an empty row are never used, whatever was read or forwarded
+      if old.contexts[c].rows[b] = ROW_EMPTY then
+        for q: position_t do
+          word[q] := false;
+        end;
+      elsif old.forward[b].full & old.forward[b].ctx = c then
+        word := old.forward[b].word;
+      else
+        assert m.read[b] "merge found a filled row it did not read";
+        word := m.old[b];
+      end;
+      for k := 0 to m.count - 1 do
+        s := add(m.seq, k);
+        p := position_of(s);
+        if bank_of(s) = b & !below(old, c, s) then
+          if word[p] then
+            overlap := true;
+          else
+            word[p] := true;
+            lane.window[c][b].valid[p] := true;
+            lane.window[c][b].value[p] := m.value;
+            lane.window[c][b].owner[p] := m.flow;
+            fresh := true;
+          end;
+        end;
+      end;
+      for q: position_t do
+        if !word[q] then
+          lane.window[c][b].valid[q] := false;
+        end;
+      end;
+      lane.contexts[c].rows[b] := row_state_of(word);
+      if lane.contexts[c].rows[b] = ROW_EMPTY then
+        undefine lane.window[c][b];
+      end;
+      lane.forward[b].full := true;
+      lane.forward[b].ctx := c;
+      lane.forward[b].word := word;
+    end;
+  end;
+  lane.conflict_read := overlap;
+  if fresh then
+    head_set[c] := true;
+  end;
+end;
+
+-- merge read, first merge stage
+procedure merge_read(old: lane_t);
+var c: context_t;
+begin
+  lane.merge2 := old.merge1;
+  undefine lane.merge1;
+  lane.merge1.full := false;
+  if !old.merge1.full then
+    return;
+  end;
+  c := old.merge1.ctx;
+  for b: bank_t do
+    lane.merge2.read[b] := false;
+    undefine lane.merge2.old[b];
+    if covers(old.merge1.seq, old.merge1.count, b) & old.contexts[c].rows[b] != ROW_EMPTY then
+      lane.merge2.read[b] := true;
+      lane.merge2.old[b] := old.window[c][b].valid;
+    end;
+  end;
+end;
+
+function merge_reads(old: lane_t): boolean;
+begin
+  return old.merge1.full
+       & exists b: bank_t do
+           covers(old.merge1.seq, old.merge1.count, b)
+           & old.contexts[old.merge1.ctx].rows[b] != ROW_EMPTY
+         endexists;
+end;
+
+-- drain delivery, second drain stage
+function drain_run(old: lane_t): count_t;
+var n: count_t; p: position_t;
+begin
+  n := 0;
+  p := position_of(old.contexts[old.drain.ctx].next);
+  for q: position_t do
+    if q >= p & q - p = n & old.drain.valid[q] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- trim stage decisions
+function trim_straight(old: lane_t): boolean;
+var c: context_t; beat: beat_t; low: 0..ROW_BYTES; high: 0..ROW_BYTES;
+begin
+  beat := old.trim.beat;
+  c := old.trim.ctx;
+  low := kept_first(old, c, beat);
+  high := kept_end(old, c, beat);
+  if low >= high | add(beat.seq, low) != old.contexts[c].next then
+    return false;
+  end;
+  for b: bank_t do
+    if covers(add(beat.seq, low), high - low, b) then
+      if old.contexts[c].rows[b] != ROW_EMPTY then
+        return false;
+      end;
+      if TRIM_SEES_FLIGHT & row_in_flight(old, c, b) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function trim_holds_for_limit(old: lane_t): boolean;
+begin
+  return old.trim.full & old.trim.beat.kind = BEAT_DATA
+       & current(old, old.trim.ctx, old.trim.alloc)
+       & HOLD_AT_LIMIT & kept_end(old, old.trim.ctx, old.trim.beat) < old.trim.beat.count
+       & (old.contexts[old.trim.ctx].head_ready | in_flight(old, old.trim.ctx));
+end;
+
+-- close waits for every byte of its context ahead of it
+function close_ready(old: lane_t; c: context_t): boolean;
+begin
+  if old.contexts[c].phase != CLOSING then
+    return false;
+  end;
+  if !CLOSE_AFTER_DATA then
+    return true;
+  end;
+  return !old.contexts[c].head_ready & !in_flight(old, c)
+       & !(old.trim.full & old.trim.ctx = c & old.trim.beat.kind = BEAT_DATA)
+       & !(old.drain.full & old.drain.ctx = c);
+end;
+
+function lookup_holds(old: lane_t): boolean;
+var beat: beat_t;
+begin
+  if !old.lookup.full then
+    return false;
+  end;
+  beat := old.lookup.beat;
+  if beat.kind != BEAT_OPEN then
+    return false;
+  end;
+  if mapped(old, beat.handle) then
+    return true;
+  end;
+  if exists c: context_t do old.contexts[c].phase = FREE endexists then
+    return false;
+  end;
+  return HOLD_OPEN & exists c: context_t do old.contexts[c].phase != ACTIVE endexists;
+end;
+
+-- one core clock cycle
+procedure cycle(expire: 0..CONTEXTS; grant: boolean; leave: boolean; finish: boolean);
+var old: lane_t; c: context_t; beat: beat_t; port_taken: boolean; trim_moves: boolean;
+    low: 0..ROW_BYTES; high: 0..ROW_BYTES; s: seq_t; n: count_t; r: record_t; b: bank_t;
+    lookup_moves: boolean; drain_reads: boolean; head_set: flags_t; head_clear: flags_t;
+begin
+  old := lane;
+  for i: context_t do
+    head_set[i] := false;
+    head_clear[i] := false;
+  end;
+  lane.credit_return := false;
+  lane.close_done.full := false;
+  undefine lane.close_done.ctx;
+  lane.slot_free.full := false;
+  undefine lane.slot_free.ctx;
+  lane.conflict_read := false;
+  for i: bank_t do
+    lane.forward[i].full := false;
+    undefine lane.forward[i].ctx;
+    undefine lane.forward[i].word;
+  end;
+
+  -- registered pulses into the context table
+  if old.credit_return then
+    lane.credits := lane.credits + 1;
+  end;
+  if old.close_done.full then
+    c := old.close_done.ctx;
+    assert old.contexts[c].phase = CLOSE_QUEUED "close_done for a context that is not closing";
+    lane.contexts[c].phase := CLOSED;
+  end;
+  if old.slot_free.full then
+    c := old.slot_free.ctx;
+    assert old.contexts[c].phase != FREE & !old.contexts[c].record_left
+      "slot_free for a context that does not wait for it";
+    lane.contexts[c].record_left := true;
+  end;
+  for i: context_t do
+    if lane.contexts[i].phase = CLOSED & lane.contexts[i].record_left then
+      free_context(i);
+    end;
+  end;
+
+  -- result handshake
+  if old.grant then
+    assert old.result.full "grant without a transfer";
+    lane.result.full := false;
+    undefine lane.result.ctx;
+    undefine lane.result.slot;
+    undefine lane.result.flow;
+  end;
+  lane.grant := top_grant;
+  top_grant := false;
+  if grant then
+    r.flow := old.result.flow;
+    r.ctx := old.result.ctx;
+    r.slot := old.result.slot;
+    assert records_of[r.flow] = 0 "second record for a flow";
+    records_of[r.flow] := 1;
+    top_records[top_count] := r;
+    top_count := top_count + 1;
+    top_seq := old.result.seq;
+    top_grant := true;
+  end;
+  if leave then
+    r := top_records[0];
+    for i: record_index_t do
+      if i + 1 < FLOWS then
+        top_records[i] := top_records[i + 1];
+      end;
+    end;
+    undefine top_records[FLOWS - 1];
+    top_count := top_count - 1;
+    if r.slot then
+      lane.slot_free.full := true;
+      lane.slot_free.ctx := r.ctx;
+    end;
+  end;
+
+  -- walker
+  walker_cycle(old, finish);
+
+  -- idle timeout
+  if expire < CONTEXTS then
+    lane.contexts[expire].phase := CLOSING;
+    lane.contexts[expire].ending := IQ_TIMEOUT;
+  end;
+
+  -- merge
+  merge_write(old, head_set);
+  merge_read(old);
+
+  -- queue write port: drain first, then trim, then pending closes
+  port_taken := false;
+
+  -- drain delivery
+  if old.drain.full then
+    c := old.drain.ctx;
+    assert old.contexts[c].phase = ACTIVE | old.contexts[c].phase = CLOSING
+      "drain delivers for a context whose close has passed";
+    n := drain_run(old);
+    if n = 0 then
+      lane.drain.full := false;
+      if !old.drain.touched then
+        head_clear[c] := true;
+      end;
+    elsif old.credits > 0 then
+      port_taken := true;
+      push_entry(IQ_DATA, c, old.contexts[c].flow);
+      lane.queue[lane.queue_count - 1].seq := old.contexts[c].next;
+      lane.queue[lane.queue_count - 1].count := n;
+      for k := 0 to n - 1 do
+        lane.queue[lane.queue_count - 1].value[k] := old.drain.value[position_of(old.contexts[c].next) + k];
+        lane.queue[lane.queue_count - 1].owner[k] := old.drain.owner[position_of(old.contexts[c].next) + k];
+      end;
+      lane.contexts[c].next := add(old.contexts[c].next, n);
+      lane.drain.full := false;
+      if position_of(old.contexts[c].next) + n = ROW_BYTES then
+        clear_row(c, bank_of(old.contexts[c].next));
+      elsif !old.drain.touched then
+        head_clear[c] := true;
+      end;
+    else
+      lane.drain.touched := old.drain.touched | (old.merge2.full & old.merge2.ctx = c);
+    end;
+    if !lane.drain.full then
+      undefine lane.drain;
+      lane.drain.full := false;
+    end;
+  end;
+
+  -- trim
+  trim_moves := !old.trim.full;
+  if old.trim.full then
+    beat := old.trim.beat;
+    c := old.trim.ctx;
+    switch beat.kind
+    case BEAT_OPEN, BEAT_NOCTX:
+      if !port_taken & old.credits > 0 then
+        port_taken := true;
+        push_entry(beat.kind = BEAT_OPEN ? IQ_OPEN : IQ_NOCTX, c, beat.flow);
+        trim_moves := true;
+      end;
+    case BEAT_CLOSE:
+      if !port_taken & old.credits > 0 then
+        port_taken := true;
+        push_entry(IQ_CLOSE, c, beat.flow);
+        lane.contexts[c].phase := CLOSE_QUEUED;
+        trim_moves := true;
+      end;
+    case BEAT_DATA:
+      if !current(old, c, old.trim.alloc) then
+        trim_moves := true;
+      elsif !trim_holds_for_limit(old) then
+        low := kept_first(old, c, beat);
+        high := kept_end(old, c, beat);
+        if trim_straight(old) then
+          if !port_taken & old.credits > 0 then
+            port_taken := true;
+            trim_moves := true;
+            push_entry(IQ_DATA, c, beat.flow);
+            lane.queue[lane.queue_count - 1].seq := add(beat.seq, low);
+            lane.queue[lane.queue_count - 1].count := high - low;
+            for k := low to high - 1 do
+              lane.queue[lane.queue_count - 1].value[k - low] := beat.value;
+              lane.queue[lane.queue_count - 1].owner[k - low] := beat.flow;
+              accept_first_copy(beat.flow, add(beat.seq, k), beat.value);
+            end;
+            s := add(beat.seq, high);
+            lane.contexts[c].next := s;
+            if old.contexts[c].rows[bank_of(s)] != ROW_EMPTY then
+              head_set[c] := true;
+            end;
+          end;
+        else
+          trim_moves := true;
+          if high < beat.count then
+            assert offset_of(beat.seq) > contiguous_end(beat.flow) "in-order bytes dropped at the window limit";
+          end;
+          if low < high then
+            for k := low to high - 1 do
+              accept_first_copy(beat.flow, add(beat.seq, k), beat.value);
+            end;
+            lane.merge1.full := true;
+            lane.merge1.ctx := c;
+            lane.merge1.alloc := old.trim.alloc;
+            lane.merge1.flow := beat.flow;
+            lane.merge1.seq := add(beat.seq, low);
+            lane.merge1.count := high - low;
+            lane.merge1.value := beat.value;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- pending close into the queue
+  for i: context_t do
+    if !port_taken & old.credits > 0 & close_ready(old, i) then
+      port_taken := true;
+      push_entry(old.contexts[i].ending, i, old.contexts[i].flow);
+      lane.contexts[i].phase := CLOSE_QUEUED;
+    end;
+  end;
+
+  -- drain read, only in a cycle the merge leaves the ports free
+  drain_reads := false;
+  if !merge_reads(old) & !old.conflict_read & (!old.drain.full | !lane.drain.full) then
+    for i: context_t do
+      if !drain_reads & old.contexts[i].phase != FREE & old.contexts[i].head_ready
+         & !(old.drain.full & old.drain.ctx = i) then
+        drain_reads := true;
+        b := bank_of(old.contexts[i].next);
+        if old.contexts[i].rows[b] = ROW_EMPTY then
+          head_clear[i] := true;
+        else
+          lane.drain.full := true;
+          lane.drain.ctx := i;
+          lane.drain.touched := old.merge2.full & old.merge2.ctx = i;
+          lane.drain.valid := old.window[i][b].valid;
+          for q: position_t do
+            if old.window[i][b].valid[q] then
+              lane.drain.value[q] := old.window[i][b].value[q];
+              lane.drain.owner[q] := old.window[i][b].owner[q];
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- a set of the drain flag wins over a clear in the same cycle
+  for i: context_t do
+    if old.contexts[i].phase != FREE then
+      if head_set[i] then
+        lane.contexts[i].head_ready := true;
+      elsif head_clear[i] then
+        lane.contexts[i].head_ready := false;
+      end;
+    end;
+  end;
+
+  -- lookup
+  lookup_moves := old.lookup.full & trim_moves & !lookup_holds(old);
+  if trim_moves then
+    undefine lane.trim;
+    lane.trim.full := false;
+  end;
+  if old.lookup.full & trim_moves then
+    beat := old.lookup.beat;
+    switch beat.kind
+    case BEAT_OPEN:
+      if mapped(old, beat.handle) then
+        c := context_of(old, beat.handle);
+        lane.contexts[c].phase := CLOSING;
+        lane.contexts[c].ending := IQ_CLOSE;
+      elsif exists i: context_t do old.contexts[i].phase = FREE endexists then
+        c := lowest_free(old);
+        lane.contexts[c].phase := ACTIVE;
+        lane.contexts[c].handle := beat.handle;
+        lane.contexts[c].flow := beat.flow;
+        lane.contexts[c].alloc := (old.contexts[c].alloc + 1) % 2;
+        lane.contexts[c].next := beat.seq;
+        lane.contexts[c].record_left := false;
+        lane.contexts[c].head_ready := false;
+        for i: bank_t do
+          clear_row(c, i);
+        end;
+        lane.trim.full := true;
+        lane.trim.beat := beat;
+        lane.trim.ctx := c;
+        lane.trim.alloc := lane.contexts[c].alloc;
+      elsif !lookup_holds(old) then
+        assert forall i: context_t do old.contexts[i].phase = ACTIVE endforall
+          "no-context record while a context was finishing";
+        lane.trim.full := true;
+        lane.trim.beat := beat;
+        lane.trim.beat.kind := BEAT_NOCTX;
+        lane.trim.ctx := 0;
+        lane.trim.alloc := 0;
+      end;
+    case BEAT_CLOSE:
+      if mapped(old, beat.handle) then
+        c := context_of(old, beat.handle);
+        lane.contexts[c].phase := CLOSE_AFTER_DATA ? CLOSING : CLOSE_QUEUED;
+        lane.contexts[c].ending := IQ_CLOSE;
+        if !CLOSE_AFTER_DATA then
+          lane.trim.full := true;
+          lane.trim.beat := beat;
+          lane.trim.ctx := c;
+          lane.trim.alloc := old.contexts[c].alloc;
+        end;
+      end;
+    case BEAT_DATA:
+      if mapped(old, beat.handle) then
+        c := context_of(old, beat.handle);
+        lane.trim.full := true;
+        lane.trim.beat := beat;
+        lane.trim.ctx := c;
+        lane.trim.alloc := old.contexts[c].alloc;
+      end;
+    end;
+  end;
+  if lookup_moves then
+    lane.lookup := old.input;
+    undefine lane.input;
+    lane.input.full := false;
+  elsif !old.lookup.full then
+    lane.lookup := old.input;
+    undefine lane.input;
+    lane.input.full := false;
+  end;
+end;
+
+-- quiescence
+function quiescent(): boolean;
+begin
+  return !lane.input.full & !lane.lookup.full & !lane.trim.full & !lane.merge1.full
+       & !lane.merge2.full & !lane.drain.full & lane.queue_count = 0 & !lane.result.full
+       & !lane.grant & !top_grant & top_count = 0 & !lane.credit_return & !lane.close_done.full & !lane.slot_free.full
+       & (forall f: flow_t do source[f] = ENDED endforall)
+       & (forall c: context_t do lane.contexts[c].phase = FREE endforall);
+end;
+
+startstate
+begin
+  for f: flow_t do
+    source[f] := NOT_OPENED;
+    beats_left[f] := 0;
+    undefine first_copy[f];
+    records_of[f] := 0;
+  end;
+  undefine lane;
+  lane.input.full := false;
+  lane.lookup.full := false;
+  lane.trim.full := false;
+  lane.merge1.full := false;
+  lane.merge2.full := false;
+  for b: bank_t do
+    lane.forward[b].full := false;
+  end;
+  lane.conflict_read := false;
+  lane.drain.full := false;
+  for c: context_t do
+    lane.contexts[c].phase := FREE;
+    lane.contexts[c].alloc := 0;
+    for b: bank_t do
+      clear_row(c, b);
+    end;
+    lane.walker[c].phase := WALK_IDLE;
+  end;
+  lane.queue_count := 0;
+  lane.credits := QUEUE_DEPTH;
+  lane.credit_return := false;
+  lane.close_done.full := false;
+  lane.result.full := false;
+  lane.result.seq := false;
+  lane.grant := false;
+  lane.slot_free.full := false;
+  top_seq := false;
+  top_grant := false;
+  undefine top_records;
+  top_count := 0;
+  finished := false;
+end;
+
+-- source, into the lane input buffer
+ruleset f: flow_t do
+  rule "source opens a flow"
+    source[f] = NOT_OPENED & !lane.input.full & (f < HANDLES | source[f - HANDLES] = ENDED)
+  ==>
+  begin
+    lane.input.full := true;
+    lane.input.beat.kind := BEAT_OPEN;
+    lane.input.beat.handle := handle_of(f);
+    lane.input.beat.seq := FLOW_START;
+    lane.input.beat.count := 0;
+    lane.input.beat.value := 0;
+    lane.input.beat.flow := f;
+    source[f] := LIVE;
+    beats_left[f] := beat_budget(f);
+  end;
+
+  rule "source closes a flow"
+    source[f] = LIVE & !lane.input.full
+  ==>
+  begin
+    lane.input.full := true;
+    lane.input.beat.kind := BEAT_CLOSE;
+    lane.input.beat.handle := handle_of(f);
+    lane.input.beat.seq := FLOW_START;
+    lane.input.beat.count := 0;
+    lane.input.beat.value := 0;
+    lane.input.beat.flow := f;
+    source[f] := ENDED;
+    beats_left[f] := 0;
+  end;
+
+  rule "source goes silent"
+    source[f] = LIVE
+  ==>
+  begin
+    source[f] := ENDED;
+    beats_left[f] := 0;
+  end;
+end;
+
+ruleset f: flow_t; start: offset_t; n: 1..ROW_BYTES; v: value_t do
+  rule "source sends data"
+    source[f] = LIVE & beats_left[f] > 0 & start + n <= FLOW_BYTES & !lane.input.full
+    & (v = 0 | beats_left[f] < beat_budget(f))
+  ==>
+  begin
+    lane.input.full := true;
+    lane.input.beat.kind := BEAT_DATA;
+    lane.input.beat.handle := handle_of(f);
+    lane.input.beat.seq := add(FLOW_START, start);
+    lane.input.beat.count := n;
+    lane.input.beat.value := v;
+    lane.input.beat.flow := f;
+    beats_left[f] := beats_left[f] - 1;
+  end;
+end;
+
+-- clock, with the inputs the environment chooses for this cycle
+ruleset expire: 0..CONTEXTS; grant: boolean; leave: boolean; finish: boolean do
+  rule "core clock"
+    !quiescent()
+    & (expire = CONTEXTS | lane.contexts[expire].phase = ACTIVE)
+    & (!grant | (lane.result.full & lane.result.seq != top_seq))
+    & (!leave | top_count > 0)
+    & (!finish | (lane.queue_count > 0 & lane.queue[0].kind = IQ_DATA
+                  & lane.walker[lane.queue[0].ctx].phase = WALK_OPEN))
+  ==>
+  begin
+    cycle(expire, grant, leave, finish);
+  end;
+end;
+
+-- toggling keeps the idle state from reading as a stuttering deadlock
+rule "idle"
+  quiescent()
+==>
+begin
+  finished := !finished;
+end;
+
+invariant "every flow has exactly one record"
+  quiescent() -> forall f: flow_t do records_of[f] = 1 endforall;
+
+invariant "a held head byte has the drain pending"
+  forall c: context_t do
+    lane.contexts[c].phase != FREE
+    & lane.contexts[c].rows[bank_of(lane.contexts[c].next)] != ROW_EMPTY
+    & lane.window[c][bank_of(lane.contexts[c].next)].valid[position_of(lane.contexts[c].next)]
+    -> lane.contexts[c].head_ready
+  endforall;
+
+liveness "the lane can always return to idle"
+  !CHECK_PROGRESS | quiescent();
