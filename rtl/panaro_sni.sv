@@ -1,0 +1,508 @@
+module panaro_sni (
+  input  logic                            core_clk,
+  input  logic                            core_rst_n,
+  input  logic                            seg_valid,
+  output logic                            seg_ready,
+  input  logic [255:0]                    seg_data,
+  input  logic [63:0]                     seg_side,
+  output logic                            name_valid,
+  input  logic                            name_ready,
+  output logic [63:0]                     name_data,
+  output logic                            name_last,
+  input  logic                            hclk,
+  input  logic                            hresetn,
+  input  logic                            hsel,
+  input  logic [11:0]                     haddr,
+  input  logic [1:0]                      htrans,
+  input  logic                            hwrite,
+  input  logic [2:0]                      hsize,
+  input  logic [2:0]                      hburst,
+  input  logic [3:0]                      hprot,
+  input  logic [31:0]                     hwdata,
+  input  logic                            hready,
+  output logic                            hreadyout,
+  output logic                            hresp,
+  output logic [31:0]                     hrdata,
+  input  logic                            scan_clk,
+  input  logic                            scan_en,
+  input  logic                            test_mode,
+  input  logic [sni_pkg::SCAN_CHAINS-1:0] scan_in,
+  output logic [sni_pkg::SCAN_CHAINS-1:0] scan_out
+);
+
+  import sni_pkg::*;
+
+  localparam int LANE_CHAINS = sni_lane_pkg::SCAN_CHAINS_LANE;
+  localparam int LANE_MACROS = sni_lane_pkg::LANE_MACROS;
+
+  // clocks and resets
+  logic core_clock;
+  logic fabric_clock;
+  logic core_reset_n;
+  logic fabric_reset_n;
+
+  sni_clk_rst u_clk_rst (
+    .core_clk(core_clk),
+    .hclk(hclk),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .core_rst_n(core_rst_n),
+    .hresetn(hresetn),
+    .core_clk_out(core_clock),
+    .hclk_out(fabric_clock),
+    .core_rst_n_sync(core_reset_n),
+    .hresetn_sync(fabric_reset_n)
+  );
+
+  // top chains are stitched in layout
+  assign scan_out[SCAN_CHAINS_TOP-1:0] = '0;
+
+  // register access
+  logic        xfer_req;
+  logic        xfer_write;
+  logic [11:0] xfer_addr;
+  logic [31:0] xfer_wdata;
+  logic        xfer_ack;
+  logic [31:0] xfer_rdata;
+
+  sni_ahb u_ahb (
+    .hclk(fabric_clock),
+    .hresetn(fabric_reset_n),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hburst(hburst),
+    .hprot(hprot),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .core_rst_n(core_reset_n),
+    .xfer_req(xfer_req),
+    .xfer_write(xfer_write),
+    .xfer_addr(xfer_addr),
+    .xfer_wdata(xfer_wdata),
+    .xfer_ack(xfer_ack),
+    .xfer_rdata(xfer_rdata)
+  );
+
+  logic                     ev_seg_beat;
+  logic                     ev_rule_drop;
+  logic                     ev_record_out;
+  logic                     ev_name_trunc;
+  logic                     bist_hold;
+  logic                     out_idle;
+  logic                     bist_mode;
+  logic                     bist_start;
+  logic [4:0]               bist_done;
+  logic [ALL_MACROS-1:0]    bist_fail;
+  logic [LANES-1:0]         lreg_valid;
+  logic                     lreg_write;
+  logic [5:0]               lreg_addr;
+  logic [31:0]              lreg_wdata;
+  logic [LANES*32-1:0]      lreg_rdata;
+
+  sni_regs #(
+    .LANE_PIPE_STAGES(0)
+  ) u_regs (
+    .core_clk(core_clock),
+    .core_rst_n(core_reset_n),
+    .xfer_req(xfer_req),
+    .xfer_write(xfer_write),
+    .xfer_addr(xfer_addr),
+    .xfer_wdata(xfer_wdata),
+    .xfer_ack(xfer_ack),
+    .xfer_rdata(xfer_rdata),
+    .ev_seg_beat(ev_seg_beat),
+    .ev_rule_drop(ev_rule_drop),
+    .ev_record_out(ev_record_out),
+    .ev_name_trunc(ev_name_trunc),
+    .bist_hold(bist_hold),
+    .out_idle(out_idle),
+    .bist_mode(bist_mode),
+    .bist_start(bist_start),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .lreg_valid(lreg_valid),
+    .lreg_write(lreg_write),
+    .lreg_addr(lreg_addr),
+    .lreg_wdata(lreg_wdata),
+    .lreg_rdata(lreg_rdata)
+  );
+
+  // memory bist of the staging banks and the name store
+  // the lanes register bist_start on entry, so the top controller's copy is delayed to match
+  logic                 bist_start_top;
+  logic [TOP_MACROS-1:0] bist_ren;
+  logic [TOP_MACROS-1:0] bist_wen;
+  logic [7:0]           bist_addr;
+  logic [BEAT_BITS-1:0] bist_wdata;
+  logic [BEAT_BITS-1:0] bist_wmask;
+  logic [BEAT_BITS-1:0] bank0_rdata;
+  logic [BEAT_BITS-1:0] bank1_rdata;
+  logic [BEAT_BITS-1:0] store_rdata;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      bist_start_top <= 1'b0;
+    end else begin
+      bist_start_top <= bist_start;
+    end
+  end
+
+  sni_bist #(
+    .MACROS(TOP_MACROS),
+    .DATA_BITS(BEAT_BITS),
+    .ADDR_BITS(8),
+    .MACRO_ADDR_BITS({4'd6, 4'd8, 4'd8}),
+    .MACRO_MASKED(3'b000),
+    .MACRO_DATA_BITS({3{10'd256}})
+  ) u_bist (
+    .clk(core_clock),
+    .rst_n(core_reset_n),
+    .start(bist_start_top),
+    .done(bist_done[0]),
+    .fail(bist_fail[TOP_MACROS-1:0]),
+    .bist_ren(bist_ren),
+    .bist_wen(bist_wen),
+    .bist_addr(bist_addr),
+    .bist_wdata(bist_wdata),
+    .bist_wmask(bist_wmask),
+    .rdata({store_rdata, bank1_rdata, bank0_rdata})
+  );
+
+  // segment input
+  logic                 beat_valid;
+  logic [1:0]           beat_lane;
+  logic [BEAT_BITS-1:0] beat_data;
+  logic [SIDE_BITS-1:0] beat_side;
+  logic                 beat_stall;
+
+  sni_seg_in u_seg_in (
+    .core_clk(core_clock),
+    .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .bist_hold(bist_hold),
+    .seg_valid(seg_valid),
+    .seg_ready(seg_ready),
+    .seg_data(seg_data),
+    .seg_side(seg_side),
+    .beat_valid(beat_valid),
+    .beat_lane(beat_lane),
+    .beat_data(beat_data),
+    .beat_side(beat_side),
+    .beat_stall(beat_stall),
+    .ev_seg_beat(ev_seg_beat),
+    .ev_rule_drop(ev_rule_drop)
+  );
+
+  // staging banks
+  logic [LANES-1:0]       disp_credit;
+  logic [1:0]             bank_ce;
+  logic [1:0]             bank_we;
+  logic [15:0]            bank_addr;
+  logic [BEAT_BITS-1:0]   bank_wdata;
+  logic [1:0]             read_valid;
+  logic [3:0]             read_lane;
+  logic [2*BEAT_BITS-1:0] read_data;
+  logic [2*SIDE_BITS-1:0] read_side;
+  logic [LANES-1:0]       bypass;
+
+  sni_stage u_stage (
+    .core_clk(core_clock),
+    .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .beat_valid(beat_valid),
+    .beat_lane(beat_lane),
+    .beat_data(beat_data),
+    .beat_side(beat_side),
+    .beat_stall(beat_stall),
+    .disp_credit(disp_credit),
+    .bank_ce(bank_ce),
+    .bank_we(bank_we),
+    .bank_addr(bank_addr),
+    .bank_wdata(bank_wdata),
+    .bank_rdata({bank1_rdata, bank0_rdata}),
+    .read_valid(read_valid),
+    .read_lane(read_lane),
+    .read_data(read_data),
+    .read_side(read_side),
+    .bypass(bypass)
+  );
+
+  sni_sram_256x256 u_bank0 (
+    .clk(core_clock),
+    .ce(bank_ce[0]),
+    .we(bank_we[0]),
+    .addr(bank_addr[7:0]),
+    .wdata(bank_wdata),
+    .rdata(bank0_rdata),
+    .bist_mode(bist_mode),
+    .bist_ce(bist_ren[MACRO_STAGE0] | bist_wen[MACRO_STAGE0]),
+    .bist_we(bist_wen[MACRO_STAGE0]),
+    .bist_addr(bist_addr),
+    .bist_wdata(bist_wdata)
+  );
+
+  sni_sram_256x256 u_bank1 (
+    .clk(core_clock),
+    .ce(bank_ce[1]),
+    .we(bank_we[1]),
+    .addr(bank_addr[15:8]),
+    .wdata(bank_wdata),
+    .rdata(bank1_rdata),
+    .bist_mode(bist_mode),
+    .bist_ce(bist_ren[MACRO_STAGE1] | bist_wen[MACRO_STAGE1]),
+    .bist_we(bist_wen[MACRO_STAGE1]),
+    .bist_addr(bist_addr),
+    .bist_wdata(bist_wdata)
+  );
+
+  // dispatch buses
+  logic [LANES-1:0]           disp_valid;
+  logic [LANES*BEAT_BITS-1:0] disp_data;
+  logic [LANES*SIDE_BITS-1:0] disp_side;
+
+  sni_dispatch u_dispatch (
+    .core_clk(core_clock),
+    .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .read_valid(read_valid),
+    .read_lane(read_lane),
+    .read_data(read_data),
+    .read_side(read_side),
+    .bypass(bypass),
+    .beat_data(beat_data),
+    .beat_side(beat_side),
+    .disp_valid(disp_valid),
+    .disp_data(disp_data),
+    .disp_side(disp_side)
+  );
+
+  // lanes, west to east
+  logic [LANES-1:0]           res_valid;
+  logic [LANES-1:0]           res_seq;
+  logic [LANES-1:0]           res_record;
+  logic [LANES*4-1:0]         res_ctx;
+  logic [LANES-1:0]           res_slot;
+  logic [LANES*BEAT_BITS-1:0] res_data;
+  logic [LANES*32-1:0]        res_meta;
+  logic [LANES-1:0]           res_grant;
+  logic [LANES-1:0]           slot_free;
+  logic [LANES*4-1:0]         slot_free_ctx;
+
+  sni_lane u_lane0 (
+    .core_clk(core_clock),
+    .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[SCAN_CHAINS_TOP + 0*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out(scan_out[SCAN_CHAINS_TOP + 0*LANE_CHAINS +: LANE_CHAINS]),
+    .disp_valid(disp_valid[0]),
+    .disp_data(disp_data[BEAT_BITS*0 +: BEAT_BITS]),
+    .disp_side(disp_side[SIDE_BITS*0 +: SIDE_BITS]),
+    .disp_credit(disp_credit[0]),
+    .res_valid(res_valid[0]),
+    .res_seq(res_seq[0]),
+    .res_record(res_record[0]),
+    .res_ctx(res_ctx[4*0 +: 4]),
+    .res_slot(res_slot[0]),
+    .res_data(res_data[BEAT_BITS*0 +: BEAT_BITS]),
+    .res_meta(res_meta[32*0 +: 32]),
+    .res_grant(res_grant[0]),
+    .slot_free(slot_free[0]),
+    .slot_free_ctx(slot_free_ctx[4*0 +: 4]),
+    .lreg_valid(lreg_valid[0]),
+    .lreg_write(lreg_write),
+    .lreg_addr(lreg_addr),
+    .lreg_wdata(lreg_wdata),
+    .lreg_rdata(lreg_rdata[32*0 +: 32]),
+    .bist_mode(bist_mode),
+    .bist_start(bist_start),
+    .bist_done(bist_done[1+0]),
+    .bist_fail(bist_fail[TOP_MACROS + 0*LANE_MACROS +: LANE_MACROS])
+  );
+
+  sni_lane u_lane1 (
+    .core_clk(core_clock),
+    .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[SCAN_CHAINS_TOP + 1*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out(scan_out[SCAN_CHAINS_TOP + 1*LANE_CHAINS +: LANE_CHAINS]),
+    .disp_valid(disp_valid[1]),
+    .disp_data(disp_data[BEAT_BITS*1 +: BEAT_BITS]),
+    .disp_side(disp_side[SIDE_BITS*1 +: SIDE_BITS]),
+    .disp_credit(disp_credit[1]),
+    .res_valid(res_valid[1]),
+    .res_seq(res_seq[1]),
+    .res_record(res_record[1]),
+    .res_ctx(res_ctx[4*1 +: 4]),
+    .res_slot(res_slot[1]),
+    .res_data(res_data[BEAT_BITS*1 +: BEAT_BITS]),
+    .res_meta(res_meta[32*1 +: 32]),
+    .res_grant(res_grant[1]),
+    .slot_free(slot_free[1]),
+    .slot_free_ctx(slot_free_ctx[4*1 +: 4]),
+    .lreg_valid(lreg_valid[1]),
+    .lreg_write(lreg_write),
+    .lreg_addr(lreg_addr),
+    .lreg_wdata(lreg_wdata),
+    .lreg_rdata(lreg_rdata[32*1 +: 32]),
+    .bist_mode(bist_mode),
+    .bist_start(bist_start),
+    .bist_done(bist_done[1+1]),
+    .bist_fail(bist_fail[TOP_MACROS + 1*LANE_MACROS +: LANE_MACROS])
+  );
+
+  sni_lane u_lane2 (
+    .core_clk(core_clock),
+    .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[SCAN_CHAINS_TOP + 2*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out(scan_out[SCAN_CHAINS_TOP + 2*LANE_CHAINS +: LANE_CHAINS]),
+    .disp_valid(disp_valid[2]),
+    .disp_data(disp_data[BEAT_BITS*2 +: BEAT_BITS]),
+    .disp_side(disp_side[SIDE_BITS*2 +: SIDE_BITS]),
+    .disp_credit(disp_credit[2]),
+    .res_valid(res_valid[2]),
+    .res_seq(res_seq[2]),
+    .res_record(res_record[2]),
+    .res_ctx(res_ctx[4*2 +: 4]),
+    .res_slot(res_slot[2]),
+    .res_data(res_data[BEAT_BITS*2 +: BEAT_BITS]),
+    .res_meta(res_meta[32*2 +: 32]),
+    .res_grant(res_grant[2]),
+    .slot_free(slot_free[2]),
+    .slot_free_ctx(slot_free_ctx[4*2 +: 4]),
+    .lreg_valid(lreg_valid[2]),
+    .lreg_write(lreg_write),
+    .lreg_addr(lreg_addr),
+    .lreg_wdata(lreg_wdata),
+    .lreg_rdata(lreg_rdata[32*2 +: 32]),
+    .bist_mode(bist_mode),
+    .bist_start(bist_start),
+    .bist_done(bist_done[1+2]),
+    .bist_fail(bist_fail[TOP_MACROS + 2*LANE_MACROS +: LANE_MACROS])
+  );
+
+  sni_lane u_lane3 (
+    .core_clk(core_clock),
+    .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[SCAN_CHAINS_TOP + 3*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out(scan_out[SCAN_CHAINS_TOP + 3*LANE_CHAINS +: LANE_CHAINS]),
+    .disp_valid(disp_valid[3]),
+    .disp_data(disp_data[BEAT_BITS*3 +: BEAT_BITS]),
+    .disp_side(disp_side[SIDE_BITS*3 +: SIDE_BITS]),
+    .disp_credit(disp_credit[3]),
+    .res_valid(res_valid[3]),
+    .res_seq(res_seq[3]),
+    .res_record(res_record[3]),
+    .res_ctx(res_ctx[4*3 +: 4]),
+    .res_slot(res_slot[3]),
+    .res_data(res_data[BEAT_BITS*3 +: BEAT_BITS]),
+    .res_meta(res_meta[32*3 +: 32]),
+    .res_grant(res_grant[3]),
+    .slot_free(slot_free[3]),
+    .slot_free_ctx(slot_free_ctx[4*3 +: 4]),
+    .lreg_valid(lreg_valid[3]),
+    .lreg_write(lreg_write),
+    .lreg_addr(lreg_addr),
+    .lreg_wdata(lreg_wdata),
+    .lreg_rdata(lreg_rdata[32*3 +: 32]),
+    .bist_mode(bist_mode),
+    .bist_start(bist_start),
+    .bist_done(bist_done[1+3]),
+    .bist_fail(bist_fail[TOP_MACROS + 3*LANE_MACROS +: LANE_MACROS])
+  );
+
+  // name store and output
+  logic                 store_ce;
+  logic                 store_we;
+  logic [5:0]           store_addr;
+  logic [BEAT_BITS-1:0] store_wdata;
+  logic                 record_valid;
+  logic [15:0]          record_handle;
+  logic [7:0]           record_status;
+  logic [7:0]           record_length;
+  logic [1:0]           record_lane;
+  logic                 arrive_valid;
+  logic [63:0]          arrive_header;
+  logic                 word_valid;
+  logic [BEAT_BITS-1:0] word_data;
+  logic                 word_pop;
+  logic                 record_done;
+
+  sni_name_store u_name_store (
+    .core_clk(core_clock),
+    .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .res_valid(res_valid),
+    .res_seq(res_seq),
+    .res_record(res_record),
+    .res_ctx(res_ctx),
+    .res_slot(res_slot),
+    .res_data(res_data),
+    .res_meta(res_meta),
+    .res_grant(res_grant),
+    .slot_free(slot_free),
+    .slot_free_ctx(slot_free_ctx),
+    .store_ce(store_ce),
+    .store_we(store_we),
+    .store_addr(store_addr),
+    .store_wdata(store_wdata),
+    .store_rdata(store_rdata),
+    .record_valid(record_valid),
+    .record_handle(record_handle),
+    .record_status(record_status),
+    .record_length(record_length),
+    .record_lane(record_lane),
+    .arrive_valid(arrive_valid),
+    .arrive_header(arrive_header),
+    .word_valid(word_valid),
+    .word_data(word_data),
+    .word_pop(word_pop),
+    .record_done(record_done),
+    .ev_name_trunc(ev_name_trunc)
+  );
+
+  sni_sram_64x256 u_names (
+    .clk(core_clock),
+    .ce(store_ce),
+    .we(store_we),
+    .addr(store_addr),
+    .wdata(store_wdata),
+    .rdata(store_rdata),
+    .bist_mode(bist_mode),
+    .bist_ce(bist_ren[MACRO_NAMES] | bist_wen[MACRO_NAMES]),
+    .bist_we(bist_wen[MACRO_NAMES]),
+    .bist_addr(bist_addr[5:0]),
+    .bist_wdata(bist_wdata)
+  );
+
+  sni_name_out u_name_out (
+    .core_clk(core_clock),
+    .core_rst_n(core_reset_n),
+    .bist_hold(bist_hold),
+    .record_valid(record_valid),
+    .record_handle(record_handle),
+    .record_status(record_status),
+    .record_length(record_length),
+    .record_lane(record_lane),
+    .arrive_valid(arrive_valid),
+    .arrive_header(arrive_header),
+    .word_valid(word_valid),
+    .word_data(word_data),
+    .word_pop(word_pop),
+    .record_done(record_done),
+    .name_valid(name_valid),
+    .name_ready(name_ready),
+    .name_data(name_data),
+    .name_last(name_last),
+    .out_idle(out_idle),
+    .ev_record_out(ev_record_out)
+  );
+
+endmodule
