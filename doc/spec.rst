@@ -63,7 +63,7 @@ Units
                         credits
    sni_lane_walk_queue  in-order queue
    sni_lane_walk_strip  record-header removal
-   sni_lane_walker      ClientHello walker, with sni_lane_walk_jump for chains of headers in a beat
+   sni_lane_walker      ClientHello walker, with exit tables for chains of headers in a beat
    sni_lane_name        packs name fragments into words and drives the result bus
    sni_lane_regs        configuration copy and counters
    ==================== ==========================================================================

@@ -1,0 +1,1446 @@
+module sni_lane_walk_parse
+  import sni_pkg::*;
+  import sni_lane_pkg::*;
+#(
+  parameter int CONTEXT_COUNT = CONTEXTS
+) (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  output logic         accept,
+  input  logic         name_ready,
+  output logic         hold,
+
+  input  logic         open_valid,
+  input  logic [3:0]   open_ctx,
+  input  logic [15:0]  open_handle,
+
+  input  logic [3:0]   stage_ctx,
+
+  input  logic         chunk_valid,
+  input  logic         chunk_data,
+  input  logic [3:0]   chunk_ctx,
+  input  logic [255:0] chunk_bytes,
+  input  logic [5:0]   chunk_count,
+  input  logic [23:0]  chunk_offset,
+  input  logic         chunk_bad,
+  input  logic [1:0]   chunk_close,
+  input  logic         chunk_noctx,
+  input  logic [15:0]  chunk_handle,
+
+  output logic         close_done,
+  output logic [3:0]   close_done_ctx,
+  output logic         nm_valid,
+  output logic [3:0]   nm_ctx,
+  output logic [255:0] nm_data,
+  output logic [5:0]   nm_count,
+  output logic         rec_valid,
+  output logic [3:0]   rec_ctx,
+  output logic         rec_slot,
+  output logic [15:0]  rec_handle,
+  output logic [7:0]   rec_status,
+  output logic         ev_record
+);
+
+  // window: three bytes carried from the flow's previous chunk, then the chunk
+  localparam int SPAN = 35;
+  localparam int PW = 6;
+  localparam int RW = 19;
+  localparam logic [15:0] EXT_SERVER_NAME = 16'h0000;
+  localparam logic [15:0] EXT_ECH = 16'hfe0d;
+  localparam logic [7:0] CLIENT_HELLO = 8'd1;
+  localparam logic [1:0] CLOSE_END = 2'd1;
+  localparam logic [1:0] CLOSE_TIMEOUT = 2'd2;
+
+  localparam logic [2:0] PH_FIXED = 3'd0;
+  localparam logic [2:0] PH_METHODS = 3'd1;
+  localparam logic [2:0] PH_EXTLEN = 3'd2;
+  localparam logic [2:0] PH_EXT = 3'd3;
+  localparam logic [2:0] PH_WAIT = 3'd4;
+  localparam logic [2:0] PH_DONE = 3'd5;
+
+  localparam logic [1:0] SNI_IDLE = 2'd0;
+  localparam logic [1:0] SNI_HEAD = 2'd1;
+  localparam logic [1:0] SNI_DONE = 2'd2;
+
+  function automatic logic [7:0] byte_at(input logic [8*SPAN-1:0] bytes, input logic [PW-1:0] index);
+    byte_at = (index < PW'(SPAN)) ? bytes[8*index +: 8] : 8'd0;
+  endfunction
+
+  // window of the chunk in the first stage
+  logic [23:0] tail_read;
+  logic [23:0] tail_table [CONTEXT_COUNT];
+  logic [23:0] tail_new;
+  logic [8*SPAN-1:0] window;
+  logic [5:0]  count_now;
+
+  assign count_now = chunk_data ? chunk_count : 6'd0;
+  assign window = {chunk_bytes, tail_read};
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      tail_new[8*k +: 8] = window[8*(int'(count_now) + k) +: 8];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (accept) begin
+      if (chunk_valid && chunk_data && !chunk_noctx && (chunk_ctx == stage_ctx)) begin
+        tail_read <= tail_new;
+      end else begin
+        tail_read <= tail_table[stage_ctx];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int c = 0; c < CONTEXT_COUNT; c++) begin
+        tail_table[c] <= '0;
+      end
+    end else begin
+      if (accept && chunk_valid && chunk_data && !chunk_noctx) begin
+        tail_table[chunk_ctx] <= tail_new;
+      end
+      if (open_valid) begin
+        tail_table[open_ctx] <= '0;
+      end
+    end
+  end
+
+  // extension header tables and flags
+  logic [32*8-1:0] ext_step;
+  logic [32*8-1:0] quarter_one;
+  logic [32*4-1:0] follow_one;
+  logic [31:0]     ending_one;
+  logic [SPAN-1:0] is_name;
+  logic [SPAN-1:0] is_ech;
+
+  sni_lane_walk_table #(.HEADER(4), .LENGTH_AT(2), .TAIL(3), .RECORD(1'b0)) u_table (
+    .window  (window),
+    .count   (count_now),
+    .step    (ext_step),
+    .quarter (quarter_one),
+    .follow  (follow_one),
+    .ending  (ending_one)
+  );
+
+  always_comb begin
+    for (int i = 0; i < SPAN; i++) begin
+      logic [15:0] kind_field;
+      logic        complete;
+      kind_field = {byte_at(window, PW'(i)), byte_at(window, PW'(i + 1))};
+      complete = (i < int'(count_now));
+      is_name[i] = complete && (kind_field == EXT_SERVER_NAME);
+      is_ech[i] = complete && (kind_field == EXT_ECH);
+    end
+  end
+
+  // handshake header and session id, both at fixed offsets
+  logic [31:0] header_table [CONTEXT_COUNT];
+  logic [31:0] header_now;
+  logic [31:0] header_new;
+  logic [23:0] end_offset;
+  logic        end_known;
+  logic        type_bad;
+  logic        suites_known_table [CONTEXT_COUNT];
+  logic [8:0]  suites_table [CONTEXT_COUNT];
+  logic        session_here;
+  logic [5:0]  session_index;
+  logic [7:0]  session_length;
+  logic [23:0] suites_here;
+  logic        session_bad;
+  logic        suites_valid;
+  logic [23:0] suites_offset;
+  logic [RW-1:0] suites_index;
+  logic [24:0] chunk_end;
+
+  assign header_now = header_table[chunk_ctx];
+  assign chunk_end = {1'b0, chunk_offset} + 25'(count_now);
+
+  always_comb begin
+    header_new = header_now;
+    for (int b = 0; b < 4; b++) begin
+      if ((chunk_offset <= 24'(b)) && (25'(b) < chunk_end)) begin
+        header_new[8*b +: 8] = chunk_bytes[8*(b - int'(chunk_offset[1:0])) +: 8];
+      end
+    end
+  end
+
+  assign end_offset = 24'd4 + {header_new[15:8], header_new[23:16], header_new[31:24]};
+  assign end_known = (chunk_end >= 25'd4);
+  assign type_bad = chunk_data && (chunk_offset == 24'd0) && (count_now != 6'd0) && (chunk_bytes[7:0] != CLIENT_HELLO);
+
+  assign session_here = chunk_data && (chunk_offset <= 24'd38) && (25'd38 < chunk_end);
+  assign session_index = 6'd38 - chunk_offset[5:0];
+  assign session_length = chunk_bytes[8*session_index[4:0] +: 8];
+  assign suites_here = 24'd39 + 24'(session_length);
+  assign session_bad = session_here && (session_length > 8'd32);
+
+  always_comb begin
+    suites_valid = session_here || suites_known_table[chunk_ctx];
+    if (session_here) begin
+      suites_offset = suites_here;
+      suites_index = RW'(session_index) + RW'(4) + RW'(session_length);
+    end else begin
+      suites_offset = 24'(suites_table[chunk_ctx]);
+      suites_index = RW'(suites_table[chunk_ctx]) - RW'(chunk_offset) + RW'(3);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int c = 0; c < CONTEXT_COUNT; c++) begin
+        header_table[c] <= '0;
+        suites_known_table[c] <= 1'b0;
+        suites_table[c] <= '0;
+      end
+    end else begin
+      if (accept && chunk_valid && chunk_data && !chunk_noctx) begin
+        header_table[chunk_ctx] <= header_new;
+        if (session_here) begin
+          suites_known_table[chunk_ctx] <= 1'b1;
+          suites_table[chunk_ctx] <= suites_here[8:0];
+        end
+      end
+      if (open_valid) begin
+        header_table[open_ctx] <= '0;
+        suites_known_table[open_ctx] <= 1'b0;
+      end
+    end
+  end
+
+  logic         s5_valid;
+  logic         s5_data;
+  logic [3:0]   s5_ctx;
+  logic [8*SPAN-1:0] s5_window;
+  logic [5:0]   s5_count;
+  logic [23:0]  s5_offset;
+  logic [32*8-1:0] s5_quarter;
+  logic [32*4-1:0] s5_follow;
+  logic [31:0]     s5_ending;
+  logic [SPAN-1:0] s5_name;
+  logic [SPAN-1:0] s5_ech;
+  logic [23:0]  s5_end;
+  logic         s5_end_known;
+  logic         s5_type_bad;
+  logic         s5_session_bad;
+  logic         s5_suites_valid;
+  logic [23:0]  s5_suites_offset;
+  logic [RW-1:0] s5_suites_index;
+  logic         s5_bad;
+  logic [1:0]   s5_close;
+  logic         s5_noctx;
+  logic [15:0]  s5_handle;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      s5_valid <= 1'b0;
+    end else if (accept) begin
+      s5_valid <= chunk_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (accept) begin
+      s5_data <= chunk_data;
+      s5_ctx <= chunk_ctx;
+      s5_window <= window;
+      s5_count <= count_now;
+      s5_offset <= chunk_offset;
+      s5_quarter <= quarter_one;
+      s5_follow <= follow_one;
+      s5_ending <= ending_one;
+      s5_name <= is_name;
+      s5_ech <= is_ech;
+      s5_end <= end_offset;
+      s5_end_known <= end_known;
+      s5_type_bad <= type_bad;
+      s5_session_bad <= session_bad;
+      s5_suites_valid <= suites_valid;
+      s5_suites_offset <= suites_offset;
+      s5_suites_index <= suites_index;
+      s5_bad <= chunk_bad;
+      s5_close <= chunk_close;
+      s5_noctx <= chunk_noctx;
+      s5_handle <= chunk_handle;
+    end
+  end
+
+  // exit of every chain start, and the cipher suites field
+  logic [32*8-1:0] leave_two;
+  logic [8*4-1:0]  cross_low_two;
+  logic [8*4-1:0]  cross_high_two;
+  logic [16*5-1:0] cross_half_two;
+
+  sni_lane_walk_exit u_exit (
+    .quarter    (s5_quarter),
+    .count      (s5_count),
+    .leave      (leave_two),
+    .cross_low  (cross_low_two),
+    .cross_high (cross_high_two),
+    .cross_half (cross_half_two)
+  );
+
+  logic          suites_done_table [CONTEXT_COUNT];
+  logic [16:0]   methods_table [CONTEXT_COUNT];
+  logic          suites_go;
+  logic [15:0]   suites_length;
+  logic [23:0]   methods_here;
+  logic          suites_bad;
+  logic          methods_valid;
+  logic [RW-1:0] methods_index;
+  logic [RW-1:0] end_index;
+  logic          end_inside;
+  logic [RW-1:0] chunk_limit;
+
+  assign chunk_limit = RW'(s5_count) + RW'(2);
+  assign suites_go = s5_data && s5_suites_valid && !suites_done_table[s5_ctx]
+                  && !s5_suites_index[RW-1] && (s5_suites_index + RW'(1) <= chunk_limit);
+  assign suites_length = {byte_at(s5_window, s5_suites_index[PW-1:0]), byte_at(s5_window, s5_suites_index[PW-1:0] + PW'(1))};
+  assign methods_here = s5_suites_offset + 24'd2 + 24'(suites_length);
+  assign suites_bad = suites_go && (methods_here >= s5_end);
+
+  always_comb begin
+    methods_valid = suites_go || suites_done_table[s5_ctx];
+    if (suites_go) begin
+      methods_index = s5_suites_index + RW'(2) + RW'(suites_length);
+    end else begin
+      methods_index = RW'(methods_table[s5_ctx]) - RW'(s5_offset) + RW'(3);
+    end
+  end
+
+  always_comb begin
+    logic [24:0] distance;
+    distance = {1'b0, s5_end} - {1'b0, s5_offset} + 25'd3;
+    end_inside = s5_end_known && (distance <= 25'(s5_count) + 25'd3);
+    end_index = (distance[24:RW-1] != '0) ? {1'b0, {(RW-1){1'b1}}} : distance[RW-1:0];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int c = 0; c < CONTEXT_COUNT; c++) begin
+        suites_done_table[c] <= 1'b0;
+        methods_table[c] <= '0;
+      end
+    end else begin
+      if (accept && s5_valid && suites_go && !s5_noctx) begin
+        suites_done_table[s5_ctx] <= 1'b1;
+        methods_table[s5_ctx] <= methods_here[16:0];
+      end
+      if (open_valid) begin
+        suites_done_table[open_ctx] <= 1'b0;
+      end
+    end
+  end
+
+  // parse state of each flow, read a stage early and forwarded
+  logic [2:0]    phase_table [CONTEXT_COUNT];
+  logic [RW-1:0] point_table [CONTEXT_COUNT];
+  logic          pending_table [CONTEXT_COUNT];
+
+  logic         s6_valid;
+  logic         s6_data;
+  logic [3:0]   s6_ctx;
+  logic [8*SPAN-1:0] s6_window;
+  logic [5:0]   s6_count;
+  logic [32*8-1:0] s6_leave;
+  logic [32*4-1:0] s6_follow;
+  logic [31:0]     s6_ending;
+  logic [8*4-1:0]  s6_cross_low;
+  logic [8*4-1:0]  s6_cross_high;
+  logic [16*5-1:0] s6_cross_half;
+  logic [SPAN-1:0] s6_name;
+  logic [SPAN-1:0] s6_ech;
+  logic [RW-1:0] s6_end_index;
+  logic         s6_end_inside;
+  logic         s6_type_bad;
+  logic         s6_length_bad;
+  logic         s6_methods_valid;
+  logic [RW-1:0] s6_methods_index;
+  logic         s6_bad;
+  logic [1:0]   s6_close;
+  logic         s6_noctx;
+  logic [15:0]  s6_handle;
+  logic [2:0]   s6_phase_read;
+  logic [RW-1:0] s6_point_read;
+  logic         s6_pending_read;
+  logic         s6_forward;
+  logic [2:0]   phase_written;
+  logic [RW-1:0] point_written;
+  logic         pending_written;
+  logic         resolve_valid;
+  logic [3:0]   resolve_ctx;
+  logic [RW-1:0] resolve_skip;
+  logic [RW-1:0] resolved_point;
+
+  // the resolved position of the waiting flow, ready before the context of the next entry is known
+  assign resolved_point = point_table[resolve_ctx] + resolve_skip;
+
+  // a field step holds s6 alone; the entry behind it waits in the skid register and s5 stops a cycle later
+  localparam int S6_BITS = 1 + 4 + 8*SPAN + 6 + 256 + 128 + 32 + 32 + 32 + 80 + SPAN + SPAN + RW + 4 + RW + 1 + 2 + 1 + 16;
+
+  logic [S6_BITS-1:0] s6_in;
+  logic [S6_BITS-1:0] s6_skid;
+  logic               s6_skid_valid;
+  logic [S6_BITS-1:0] s6_next;
+  logic [3:0]         s6_next_ctx;
+  logic               s6_take;
+  logic               s7_take;
+
+  assign s6_in = {s5_data, s5_ctx, s5_window, s5_count, leave_two, s5_follow, s5_ending,
+                  cross_low_two, cross_high_two, cross_half_two, s5_name, s5_ech, end_index,
+                  end_inside, s5_type_bad, s5_session_bad || suites_bad, methods_valid, methods_index,
+                  s5_bad, s5_close, s5_noctx, s5_handle};
+  assign s6_next = s6_skid_valid ? s6_skid : s6_in;
+  assign s6_next_ctx = s6_next[S6_BITS-2 -: 4];
+  assign accept = !s6_skid_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      s6_skid_valid <= 1'b0;
+    end else if (s6_take) begin
+      s6_skid_valid <= 1'b0;
+    end else if (s5_valid) begin
+      s6_skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (accept) begin
+      s6_skid <= s6_in;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      s6_valid <= 1'b0;
+      s6_forward <= 1'b0;
+    end else if (s6_take) begin
+      s6_valid <= s6_skid_valid || s5_valid;
+      s6_forward <= s6_valid && !s6_noctx && (s6_ctx == s6_next_ctx);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (s6_take) begin
+      {s6_data, s6_ctx, s6_window, s6_count, s6_leave, s6_follow, s6_ending,
+       s6_cross_low, s6_cross_high, s6_cross_half, s6_name, s6_ech, s6_end_index,
+       s6_end_inside, s6_type_bad, s6_length_bad, s6_methods_valid, s6_methods_index,
+       s6_bad, s6_close, s6_noctx, s6_handle} <= s6_next;
+      s6_phase_read <= phase_table[s6_next_ctx];
+      if (resolve_valid && (resolve_ctx == s6_next_ctx)) begin
+        s6_point_read <= resolved_point;
+        s6_pending_read <= 1'b0;
+      end else begin
+        s6_point_read <= point_table[s6_next_ctx];
+        s6_pending_read <= pending_table[s6_next_ctx];
+      end
+    end
+  end
+
+  // parse loop: compression methods and extensions length take one step each
+  logic          work_active;
+  logic [2:0]    work_phase;
+  logic [RW-1:0] work_point;
+  logic [2:0]    phase_now;
+  logic [RW-1:0] point_now;
+  logic [2:0]    phase_in;
+  logic [RW-1:0] point_in;
+  logic [RW-1:0] limit;
+  logic          methods_go;
+  logic          extlen_go;
+  logic          step;
+  logic [2:0]    phase_step;
+  logic [RW-1:0] point_step;
+  logic          step_bad;
+  logic [7:0]    methods_length;
+  logic [15:0]   extensions_length;
+  logic [RW-1:0] extlen_at;
+  logic [RW-1:0] first_extension;
+  logic          chain_here;
+  logic          chain_live;
+  logic          pending_in;
+  logic          pending_next;
+  logic [7:0]    exit_code;
+  logic          resolve_here;
+  logic          went_beyond;
+  logic [31:0]   member_now;
+  logic [31:0]   last_now;
+  logic [2:0]    phase_next;
+  logic [RW-1:0] point_next;
+  logic          commit_parse;
+  logic          commit_type;
+  logic          commit_overrun;
+  logic          check_landing;
+  logic          exit_at_end;
+  logic          entry_at_end;
+  logic          step_bad_seen;
+
+  assign limit = RW'(s6_count) + RW'(2);
+  assign phase_in = work_active ? work_phase : (s6_forward ? phase_written : s6_phase_read);
+  assign point_in = work_active ? work_point : (s6_forward ? point_written : s6_point_read);
+
+  always_comb begin
+    phase_now = phase_in;
+    point_now = point_in;
+    if ((phase_in == PH_FIXED) && s6_methods_valid) begin
+      phase_now = PH_METHODS;
+      point_now = s6_methods_index;
+    end
+  end
+
+  // field bytes and bounds for every source of the position, chosen afterwards
+  logic [15:0] pair_work;
+  logic [15:0] pair_written;
+  logic [15:0] pair_read;
+  logic [15:0] pair_methods;
+  logic [15:0] pair_now;
+  logic [1:0]  fits_work;
+  logic [1:0]  fits_written;
+  logic [1:0]  fits_read;
+  logic [1:0]  fits_methods;
+  logic [1:0]  fits_now;
+
+  function automatic logic [15:0] pair_at(input logic [8*SPAN-1:0] bytes, input logic [RW-1:0] index);
+    pair_at = {byte_at(bytes, index[PW-1:0]), byte_at(bytes, index[PW-1:0] + PW'(1))};
+  endfunction
+
+  function automatic logic [1:0] fits(input logic [RW-1:0] index, input logic [RW-1:0] bound);
+    fits = {!index[RW-1] && (index < bound), !index[RW-1] && (index <= bound)};
+  endfunction
+
+  // next field position and its checks against the handshake end
+  function automatic logic [RW+2:0] view(input logic [RW-1:0] index, input logic [15:0] pair, input logic [RW-1:0] last);
+    logic [RW-1:0] after;
+    after = index + RW'(1) + RW'(pair[15:8]);
+    view = {after, after == last, after + RW'(2) > last, index + RW'(2) + RW'(pair) != last};
+  endfunction
+
+  logic [RW+2:0] view_now;
+
+  assign pair_work = pair_at(s6_window, work_point);
+  assign pair_written = pair_at(s6_window, point_written);
+  assign pair_read = pair_at(s6_window, s6_point_read);
+  assign pair_methods = pair_at(s6_window, s6_methods_index);
+  assign fits_work = fits(work_point, limit);
+  assign fits_written = fits(point_written, limit);
+  assign fits_read = fits(s6_point_read, limit);
+  assign fits_methods = fits(s6_methods_index, limit);
+
+  always_comb begin
+    if ((phase_in == PH_FIXED) && s6_methods_valid) begin
+      pair_now = pair_methods;
+      fits_now = fits_methods;
+      view_now = view(s6_methods_index, pair_methods, s6_end_index);
+    end else if (work_active) begin
+      pair_now = pair_work;
+      fits_now = fits_work;
+      view_now = view(work_point, pair_work, s6_end_index);
+    end else if (s6_forward) begin
+      pair_now = pair_written;
+      fits_now = fits_written;
+      view_now = view(point_written, pair_written, s6_end_index);
+    end else begin
+      pair_now = pair_read;
+      fits_now = fits_read;
+      view_now = view(s6_point_read, pair_read, s6_end_index);
+    end
+  end
+
+  assign methods_go = s6_valid && s6_data && !s6_noctx && !s6_type_bad && !s6_length_bad
+                   && (phase_now == PH_METHODS) && fits_now[0];
+  assign extlen_go = s6_valid && s6_data && !s6_noctx && !s6_type_bad && !s6_length_bad
+                  && (phase_now == PH_EXTLEN) && fits_now[1];
+  assign step = methods_go || extlen_go;
+
+  assign methods_length = pair_now[15:8];
+  assign extensions_length = pair_now;
+  assign extlen_at = view_now[RW+2:3];
+  assign first_extension = point_now + RW'(2);
+
+  // one field per cycle, so the fixed part costs at most two cycles
+  always_comb begin
+    phase_step = phase_now;
+    point_step = point_now;
+    step_bad = 1'b0;
+    if (methods_go) begin
+      if (view_now[2]) begin
+        phase_step = PH_WAIT;
+      end else if (view_now[1]) begin
+        phase_step = PH_DONE;
+        step_bad = 1'b1;
+      end else begin
+        phase_step = PH_EXTLEN;
+        point_step = extlen_at;
+      end
+    end
+    if (extlen_go) begin
+      if (view_now[0]) begin
+        phase_step = PH_DONE;
+        step_bad = 1'b1;
+      end else if (extensions_length == 16'd0) begin
+        phase_step = PH_WAIT;
+      end else begin
+        phase_step = PH_EXT;
+        point_step = first_extension;
+      end
+    end
+  end
+
+  // extension chain: one lookup of the exit table
+  assign pending_in = work_active ? 1'b0 : (s6_forward ? pending_written : s6_pending_read);
+  assign chain_here = (phase_now == PH_EXT) && !pending_in && !point_now[RW-1] && (point_now < RW'(s6_count));
+  assign chain_live = s6_data && !s6_noctx && (phase_in != PH_DONE) && !s6_type_bad && !s6_length_bad;
+  assign exit_code = s6_leave[8*point_now[4:0] +: 8];
+  assign resolve_here = resolve_valid && (resolve_ctx == s6_ctx);
+
+  sni_lane_walk_member u_member (
+    .start      (point_now[4:0]),
+    .active     (chain_here && chain_live),
+    .count      (s6_count),
+    .follow     (s6_follow),
+    .ending     (s6_ending),
+    .cross_low  (s6_cross_low),
+    .cross_high (s6_cross_high),
+    .cross_half (s6_cross_half),
+    .member     (member_now),
+    .last       (last_now)
+  );
+
+  // a skip of 96 bytes or more leaves at least two entries without a header, which covers the resolve delay
+  always_comb begin
+    pending_next = pending_in;
+    went_beyond = 1'b0;
+    if (pending_in) begin
+      pending_next = !resolve_here;
+    end else if (chain_live && chain_here && exit_code[7]) begin
+      pending_next = 1'b1;
+      went_beyond = 1'b1;
+    end
+  end
+
+  always_comb begin
+    phase_next = phase_now;
+    point_next = point_now;
+    commit_parse = 1'b0;
+    commit_type = 1'b0;
+    commit_overrun = 1'b0;
+    check_landing = 1'b0;
+    if (s6_data && !s6_noctx && (phase_in != PH_DONE)) begin
+      if (s6_type_bad) begin
+        phase_next = PH_DONE;
+        commit_parse = 1'b1;
+        commit_type = 1'b1;
+      end else if (s6_length_bad) begin
+        phase_next = PH_DONE;
+        commit_parse = 1'b1;
+        commit_overrun = 1'b1;
+      end else begin
+        if ((phase_now == PH_METHODS) || (phase_now == PH_EXTLEN)) begin
+          point_next = point_now - RW'(s6_count);
+        end
+        if (phase_now == PH_EXT) begin
+          if (pending_in) begin
+            point_next = point_now - RW'(s6_count) + (resolve_here ? resolve_skip : RW'(0));
+          end else if (chain_here) begin
+            point_next = exit_code[7] ? RW'(0) : RW'(exit_code[6:0]);
+          end else begin
+            point_next = point_now - RW'(s6_count);
+          end
+        end
+        if (s6_end_inside && (phase_now != PH_DONE)) begin
+          phase_next = PH_DONE;
+          commit_parse = 1'b1;
+          if (phase_now == PH_EXT) begin
+            check_landing = 1'b1;
+          end else if (phase_now != PH_WAIT) begin
+            commit_overrun = 1'b1;
+          end
+        end else if (s6_bad && (phase_now != PH_DONE)) begin
+          phase_next = PH_DONE;
+          commit_parse = 1'b1;
+          commit_type = 1'b1;
+        end
+      end
+    end
+    if (pending_in && !(s6_data && !s6_noctx) && resolve_here) begin
+      point_next = point_now + resolve_skip;
+    end
+  end
+
+  assign exit_at_end = chain_here && !exit_code[7] && (RW'(exit_code[6:0]) + RW'(s6_count) == s6_end_index);
+  assign entry_at_end = !pending_in && (point_now == s6_end_index);
+
+  assign s6_take = s7_take && !step;
+  assign hold = step || redo;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      work_active <= 1'b0;
+    end else if (s6_take) begin
+      work_active <= 1'b0;
+    end else if (s7_take) begin
+      work_active <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (s7_take && step) begin
+      work_phase <= phase_step;
+      work_point <= point_step;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int c = 0; c < CONTEXT_COUNT; c++) begin
+        phase_table[c] <= PH_FIXED;
+        point_table[c] <= '0;
+        pending_table[c] <= 1'b0;
+      end
+    end else begin
+      if (s7_take && resolve_valid) begin
+        point_table[resolve_ctx] <= resolved_point;
+        pending_table[resolve_ctx] <= 1'b0;
+      end
+      if (s6_take && s6_valid && !s6_noctx) begin
+        phase_table[s6_ctx] <= phase_next;
+        point_table[s6_ctx] <= point_next;
+        pending_table[s6_ctx] <= pending_next;
+      end
+      if (open_valid) begin
+        phase_table[open_ctx] <= PH_FIXED;
+        point_table[open_ctx] <= '0;
+        pending_table[open_ctx] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (s6_take) begin
+      phase_written <= phase_next;
+      point_written <= point_next;
+      pending_written <= pending_next;
+    end
+  end
+
+  logic         s7_valid;
+  logic         s7_data;
+  logic [3:0]   s7_ctx;
+  logic [8*SPAN-1:0] s7_window;
+  logic [5:0]   s7_count;
+  logic [SPAN-1:0] s7_name;
+  logic [SPAN-1:0] s7_ech;
+  logic [31:0]  s7_member;
+  logic [31:0]  s7_last;
+  logic         s7_beyond;
+  logic [RW-1:0] s7_end_index;
+  logic         s7_end_inside;
+  logic         s7_commit;
+  logic         s7_commit_type;
+  logic         s7_commit_overrun;
+  logic         s7_check_landing;
+  logic         s7_exit_at_end;
+  logic         s7_entry_at_end;
+  logic [1:0]   s7_close;
+  logic         s7_noctx;
+  logic [15:0]  s7_handle;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      s7_valid <= 1'b0;
+      s7_beyond <= 1'b0;
+    end else if (s7_take) begin
+      s7_valid <= s6_valid && !step;
+      s7_beyond <= s6_valid && !s6_noctx && went_beyond;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (s7_take) begin
+      s7_data <= s6_data;
+      s7_ctx <= s6_ctx;
+      s7_window <= s6_window;
+      s7_count <= s6_count;
+      s7_name <= s6_name;
+      s7_ech <= s6_ech;
+      s7_member <= member_now;
+      s7_last <= last_now;
+      s7_end_index <= s6_end_index;
+      s7_end_inside <= s6_end_inside;
+      s7_commit <= commit_parse || step_bad_seen;
+      s7_commit_type <= commit_type;
+      s7_commit_overrun <= commit_overrun || step_bad_seen;
+      s7_check_landing <= check_landing;
+      s7_exit_at_end <= exit_at_end;
+      s7_entry_at_end <= entry_at_end;
+      s7_close <= s6_close;
+      s7_noctx <= s6_noctx;
+      s7_handle <= s6_handle;
+    end
+  end
+
+  // an overrun found by a field step commits when the chunk leaves
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      step_bad_seen <= 1'b0;
+    end else if (s6_take) begin
+      step_bad_seen <= 1'b0;
+    end else if (s7_take && step_bad) begin
+      step_bad_seen <= 1'b1;
+    end
+  end
+
+  // chain members, extension flags and the landing on the handshake end
+  logic [SPAN-1:0] member;
+  logic [SPAN-1:0] flag_ok;
+  logic [SPAN-1:0] name_hits;
+  logic [SPAN-1:0] ech_hits;
+  logic            name_here;
+  logic [PW-1:0]   name_start;
+  logic            ech_here;
+  logic            landed;
+
+  always_comb begin
+    member = SPAN'(s7_member);
+    for (int p = 0; p < SPAN; p++) begin
+      flag_ok[p] = !s7_end_inside || (RW'(p) + RW'(4) <= s7_end_index);
+    end
+    name_hits = member & s7_name & flag_ok;
+    ech_hits = member & s7_ech & flag_ok;
+    name_here = (name_hits != '0);
+    ech_here = (ech_hits != '0);
+    name_start = '0;
+    for (int p = SPAN - 1; p >= 0; p--) begin
+      if (name_hits[p]) begin
+        name_start = PW'(p);
+      end
+    end
+    landed = s7_exit_at_end || s7_entry_at_end;
+    for (int p = 0; p < SPAN; p++) begin
+      if (member[p] && (RW'(p) == s7_end_index)) begin
+        landed = 1'b1;
+      end
+    end
+  end
+
+  // long skip of the last extension, in the coordinates of the flow's next entry
+  logic [15:0]   last_length;
+  logic [4:0]    last_at;
+
+  always_comb begin
+    last_length = '0;
+    last_at = '0;
+    for (int p = 0; p < 32; p++) begin
+      if (s7_last[p]) begin
+        last_length = last_length | {s7_window[8*(p+2) +: 8], s7_window[8*(p+3) +: 8]};
+        last_at = last_at | 5'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      resolve_valid <= 1'b0;
+    end else if (s7_take) begin
+      resolve_valid <= s7_valid && s7_beyond;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (s7_take) begin
+      resolve_ctx <= s7_ctx;
+      resolve_skip <= RW'(last_length) + RW'($signed(7'(last_at) + 7'd4 - 7'(s7_count)));
+    end
+  end
+
+  // nothing past the end of the handshake is read
+  logic [RW-1:0] stop_seven;
+
+  always_comb begin
+    stop_seven = RW'(s7_count) + RW'(3);
+    if (s7_end_inside && (s7_end_index < stop_seven)) begin
+      stop_seven = s7_end_index;
+    end
+  end
+
+  // server_name list and entry headers, read from a seven-byte field when the chunk holds their last byte;
+  // positions are kept as the first byte of that field
+  localparam int S8_BITS = 1 + 4 + 8*SPAN + 6 + 1 + RW + 1 + 1 + RW + 4 + 2 + 1 + 16;
+
+  logic [1:0]    head_phase_table [CONTEXT_COUNT];
+  logic          head_entry_table [CONTEXT_COUNT];
+  logic [RW-1:0] head_first_table [CONTEXT_COUNT];
+  logic [15:0]   list_left_table [CONTEXT_COUNT];
+
+  logic          s8_valid;
+  logic          s8_data;
+  logic [3:0]    s8_ctx;
+  logic [8*SPAN-1:0] s8_window;
+  logic [5:0]    s8_count;
+  logic          s8_name_here;
+  logic [RW-1:0] s8_name_field;
+  logic          s8_ech_here;
+  logic          s8_landed;
+  logic [RW-1:0] s8_stop;
+  logic          s8_commit;
+  logic          s8_commit_type;
+  logic          s8_commit_overrun;
+  logic          s8_check_landing;
+  logic [1:0]    s8_close;
+  logic          s8_noctx;
+  logic [15:0]   s8_handle;
+  logic          s8_forward;
+  logic          s8_overrun_before;
+  logic [1:0]    s8_phase_read;
+  logic          s8_entry_read;
+  logic [RW-1:0] s8_first_read;
+  logic [15:0]   s8_left_read;
+
+  logic [S8_BITS-1:0] s8_in;
+  logic [S8_BITS-1:0] s8_own;
+  logic [S8_BITS-1:0] s8_skid;
+  logic               s8_skid_valid;
+  logic [S8_BITS-1:0] s8_next;
+  logic [3:0]         s8_next_ctx;
+  logic               s8_take;
+  logic               redo;
+  logic               redo_want;
+
+  logic [1:0]    head_phase_written;
+  logic          head_entry_written;
+  logic [RW-1:0] head_first_written;
+  logic [15:0]   list_left_written;
+
+  assign s8_in = {s7_data, s7_ctx, s7_window, s7_count, name_here, RW'(name_start) + RW'(2), ech_here, landed,
+                  stop_seven, s7_commit, s7_commit_type, s7_commit_overrun, s7_check_landing, s7_close,
+                  s7_noctx, s7_handle};
+  assign s8_own = {s8_data, s8_ctx, s8_window, s8_count, s8_name_here, s8_name_field, s8_ech_here, s8_landed,
+                   s8_stop, s8_commit, s8_commit_type, s8_commit_overrun, s8_check_landing, s8_close,
+                   s8_noctx, s8_handle};
+  assign s8_next = s8_skid_valid ? s8_skid : s8_in;
+  assign s8_next_ctx = s8_next[S8_BITS-2 -: 4];
+
+  // a skipped entry with another behind it goes round again through s9; s7 waits while it does
+  assign s8_take = name_ready && !redo;
+  assign s7_take = !s8_skid_valid && !redo;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      redo <= 1'b0;
+    end else if (name_ready) begin
+      redo <= !redo && redo_want;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      s8_skid_valid <= 1'b0;
+    end else if (name_ready && redo) begin
+      s8_skid_valid <= s8_valid;
+    end else if (name_ready) begin
+      s8_skid_valid <= 1'b0;
+    end else if (s7_take) begin
+      s8_skid_valid <= s7_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (name_ready && redo) begin
+      s8_skid <= s8_own;
+    end else if (s7_take) begin
+      s8_skid <= s8_in;
+    end
+  end
+
+  // server_name state, from the entry ahead or the table
+  logic [1:0]    sni_phase;
+  logic          sni_entry;
+  logic [RW-1:0] sni_first;
+  logic [15:0]   sni_left;
+
+  always_comb begin
+    if (s8_forward) begin
+      sni_phase = head_phase_written;
+      sni_entry = head_entry_written;
+      sni_first = head_first_written;
+      sni_left = list_left_written;
+    end else begin
+      sni_phase = s8_phase_read;
+      sni_entry = s8_entry_read;
+      sni_first = s8_first_read;
+      sni_left = s8_left_read;
+    end
+  end
+
+  // both fields are cut out at once, for a server_name starting here and for one carried over
+  logic          head_go;
+  logic          starting;
+  logic [55:0]   field_start;
+  logic [55:0]   field_carried;
+  logic [55:0]   field;
+  logic [RW-1:0] seen_first;
+  logic          seen_entry;
+  logic          seen_head;
+  logic [RW-1:0] field_limit;
+  logic          near_here;
+  logic          far_here;
+  logic [RW-1:0] start_minus;
+  logic [RW-1:0] start_plus;
+  logic [RW-1:0] carried_minus;
+  logic [RW-1:0] carried_plus;
+
+  assign head_go = s8_valid && s8_data && !s8_noctx;
+  assign starting = (sni_phase == SNI_IDLE) && s8_name_here;
+  assign field_start = 56'(s8_window >> (8 * s8_name_field[PW-1:0]));
+  assign field_carried = 56'(s8_window >> (8 * sni_first[PW-1:0]));
+  assign field = starting ? field_start : field_carried;
+  assign seen_first = starting ? s8_name_field : sni_first;
+  assign seen_entry = starting ? 1'b0 : sni_entry;
+  assign seen_head = head_go && (starting || (sni_phase == SNI_HEAD));
+  assign field_limit = s8_stop - RW'(3);
+  assign near_here = starting ? (!s8_name_field[RW-1] && ($signed(s8_name_field) < $signed(field_limit)))
+                              : (!sni_first[RW-1] && ($signed(sni_first) < $signed(field_limit)));
+  assign far_here = starting ? (!s8_name_field[RW-1] && ($signed(s8_name_field + RW'(3)) < $signed(field_limit)))
+                             : (!sni_first[RW-1] && ($signed(sni_first + RW'(3)) < $signed(field_limit)));
+  assign start_minus = s8_name_field - RW'(s8_count);
+  assign start_plus = s8_name_field + RW'(3) - RW'(s8_count);
+  assign carried_minus = sni_first - RW'(s8_count);
+  assign carried_plus = sni_first + RW'(3) - RW'(s8_count);
+
+  // list header: extension length and list length; entry header: type and length
+  logic          list_here;
+  logic [15:0]   list_length;
+  logic          list_overrun;
+  logic          list_ok;
+  logic          entry_here;
+  logic [7:0]    entry_type;
+  logic [15:0]   entry_length;
+  logic [17:0]   rest_listed;
+  logic [17:0]   rest_carried;
+  logic [17:0]   entry_rest;
+  logic          skip;
+  logic [1:0]    result_phase;
+  logic          result_entry;
+  logic [RW-1:0] result_first;
+  logic [15:0]   result_left;
+  logic          result_overrun;
+  logic          result_named;
+
+  // list checks for both fields, chosen afterwards
+  function automatic logic [35:0] list_check(input logic [55:0] bytes);
+    logic [15:0] extension;
+    logic [15:0] listed;
+    logic        overrun;
+    logic [17:0] rest;
+    extension = {bytes[7:0], bytes[15:8]};
+    listed = {bytes[23:16], bytes[31:24]};
+    overrun = (17'(listed) + 17'd2 > 17'(extension)) || ((listed != 16'd0) && (listed < 16'd3));
+    rest = 18'(listed) - 18'({bytes[47:40], bytes[55:48]});
+    list_check = {overrun, !overrun && (listed != 16'd0), listed, rest};
+  endfunction
+
+  logic [35:0] check_start;
+  logic [35:0] check_carried;
+
+  assign check_start = list_check(field_start);
+  assign check_carried = list_check(field_carried);
+  assign list_here = seen_head && !seen_entry && near_here;
+  assign {list_overrun, list_ok, list_length, rest_listed} = starting ? check_start : check_carried;
+  assign rest_carried = 18'(sni_left) - 18'({field[23:16], field[31:24]});
+
+  always_comb begin
+    if (seen_entry) begin
+      entry_here = seen_head && near_here;
+      entry_type = field[15:8];
+      entry_length = {field[23:16], field[31:24]};
+      entry_rest = rest_carried;
+    end else begin
+      entry_here = list_here && list_ok && far_here;
+      entry_type = field[39:32];
+      entry_length = {field[47:40], field[55:48]};
+      entry_rest = rest_listed;
+    end
+  end
+
+  // an entry of another kind goes round once more, which also covers a list that ends early
+  assign redo_want = seen_head && (seen_entry ? near_here : far_here)
+                  && ((seen_entry ? field[15:8] : field[39:32]) != 8'd0);
+
+  always_comb begin
+    result_phase = starting ? SNI_HEAD : sni_phase;
+    result_entry = seen_entry;
+    result_first = starting ? start_minus : carried_minus;
+    result_left = sni_left;
+    result_overrun = 1'b0;
+    result_named = 1'b0;
+    skip = 1'b0;
+    if (list_here) begin
+      if (!list_ok) begin
+        result_phase = SNI_DONE;
+        result_overrun = list_overrun;
+      end else begin
+        result_entry = 1'b1;
+        result_first = starting ? start_plus : carried_plus;
+        result_left = list_length;
+      end
+    end
+    if (entry_here) begin
+      if (entry_rest[17] || (entry_rest < 18'd3)) begin
+        result_phase = SNI_DONE;
+        result_overrun = 1'b1;
+      end else if (entry_type == 8'd0) begin
+        result_phase = SNI_DONE;
+        result_named = 1'b1;
+      end else if (entry_rest == 18'd3) begin
+        result_phase = SNI_DONE;
+      end else if (entry_rest < 18'd6) begin
+        result_phase = SNI_DONE;
+        result_overrun = 1'b1;
+      end else begin
+        skip = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      s8_valid <= 1'b0;
+      s8_forward <= 1'b0;
+    end else if (name_ready && redo) begin
+      s8_valid <= s9_valid;
+      s8_forward <= 1'b0;
+    end else if (s8_take) begin
+      s8_valid <= s8_skid_valid || s7_valid;
+      s8_forward <= s8_valid && !s8_noctx && (s8_ctx == s8_next_ctx);
+    end
+  end
+
+  // an entry going round restarts at the header after the skipped one
+  always_ff @(posedge core_clk) begin
+    if (name_ready && redo) begin
+      {s8_data, s8_ctx, s8_window, s8_count, s8_name_here, s8_name_field, s8_ech_here, s8_landed,
+       s8_stop, s8_commit, s8_commit_type, s8_commit_overrun, s8_check_landing, s8_close,
+       s8_noctx, s8_handle} <= s9_own;
+      s8_overrun_before <= s9_name_overrun;
+      s8_phase_read <= s9_skip ? SNI_HEAD : SNI_DONE;
+      s8_entry_read <= 1'b1;
+      s8_first_read <= s9_name_at - RW'(1) + RW'(s9_name_length);
+      s8_left_read <= s9_left;
+    end else if (s8_take) begin
+      {s8_data, s8_ctx, s8_window, s8_count, s8_name_here, s8_name_field, s8_ech_here, s8_landed,
+       s8_stop, s8_commit, s8_commit_type, s8_commit_overrun, s8_check_landing, s8_close,
+       s8_noctx, s8_handle} <= s8_next;
+      s8_overrun_before <= 1'b0;
+      s8_phase_read <= head_phase_table[s8_next_ctx];
+      s8_entry_read <= head_entry_table[s8_next_ctx];
+      s8_first_read <= head_first_table[s8_next_ctx];
+      s8_left_read <= list_left_table[s8_next_ctx];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int c = 0; c < CONTEXT_COUNT; c++) begin
+        head_phase_table[c] <= SNI_IDLE;
+        head_entry_table[c] <= 1'b0;
+        head_first_table[c] <= '0;
+        list_left_table[c] <= '0;
+      end
+    end else begin
+      if (s8_take && s8_valid && !s8_noctx) begin
+        head_phase_table[s8_ctx] <= result_phase;
+        head_entry_table[s8_ctx] <= result_entry;
+        head_first_table[s8_ctx] <= result_first;
+        list_left_table[s8_ctx] <= result_left;
+      end
+      if (open_valid) begin
+        head_phase_table[open_ctx] <= SNI_IDLE;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (s8_take) begin
+      head_phase_written <= result_phase;
+      head_entry_written <= result_entry;
+      head_first_written <= result_first;
+      list_left_written <= result_left;
+    end
+  end
+
+  // name delivery and record state of each flow
+  logic          name_active_table [CONTEXT_COUNT];
+  logic [RW-1:0] name_base_table [CONTEXT_COUNT];
+  logic [15:0]   name_left_table [CONTEXT_COUNT];
+  logic [7:0]    name_kept_table [CONTEXT_COUNT];
+  logic [4:0]    flags_table [CONTEXT_COUNT];
+  logic [15:0]   handle_table [CONTEXT_COUNT];
+
+  localparam int F_COMMITTED = 0;
+  localparam int F_FOUND = 1;
+  localparam int F_TRUNC = 2;
+  localparam int F_ECH = 3;
+  localparam int F_OVERRUN = 4;
+
+  logic         s9_valid;
+  logic         s9_data;
+  logic [3:0]   s9_ctx;
+  logic [8*SPAN-1:0] s9_window;
+  logic [5:0]   s9_count;
+  logic         s9_named;
+  logic [RW-1:0] s9_name_at;
+  logic [15:0]  s9_name_length;
+  logic         s9_name_overrun;
+  logic         s9_ech_here;
+  logic         s9_landed;
+  logic [RW-1:0] s9_stop;
+  logic         s9_commit;
+  logic         s9_commit_type;
+  logic         s9_commit_overrun;
+  logic         s9_check_landing;
+  logic [1:0]   s9_close;
+  logic         s9_noctx;
+  logic [15:0]  s9_handle;
+  logic         s9_forward;
+  logic         s9_skip;
+  logic [15:0]  s9_left;
+  logic [S8_BITS-1:0] s9_own;
+  logic         s9_live;
+  logic         s9_active_read;
+  logic [RW-1:0] s9_base_read;
+  logic [15:0]  s9_left_read;
+  logic [7:0]   s9_kept_read;
+  logic [4:0]   s9_flags_read;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      s9_valid <= 1'b0;
+      s9_forward <= 1'b0;
+    end else if (name_ready) begin
+      s9_valid <= s8_valid && !redo;
+      s9_forward <= s9_valid && !s9_noctx && (s9_ctx == s8_ctx);
+    end
+  end
+
+  // the entry in s9 is not delivered while it goes round again
+  assign s9_live = s9_valid && !redo;
+  assign s9_own = {s9_data, s9_ctx, s9_window, s9_count, 1'b0, RW'(0), s9_ech_here, s9_landed,
+                   s9_stop, s9_commit, s9_commit_type, s9_commit_overrun, s9_check_landing, s9_close,
+                   s9_noctx, s9_handle};
+
+  always_ff @(posedge core_clk) begin
+    if (name_ready) begin
+      s9_data <= s8_data;
+      s9_ctx <= s8_ctx;
+      s9_window <= s8_window;
+      s9_count <= s8_count;
+      s9_named <= head_go && result_named;
+      s9_name_at <= seen_first + (seen_entry ? RW'(4) : RW'(7));
+      s9_name_length <= entry_length;
+      s9_name_overrun <= (head_go && result_overrun) || s8_overrun_before;
+      s9_skip <= skip;
+      s9_left <= 16'(entry_rest - 18'd3);
+      s9_ech_here <= s8_ech_here;
+      s9_landed <= s8_landed;
+      s9_stop <= s8_stop;
+      s9_commit <= s8_commit;
+      s9_commit_type <= s8_commit_type;
+      s9_commit_overrun <= s8_commit_overrun;
+      s9_check_landing <= s8_check_landing;
+      s9_close <= s8_close;
+      s9_noctx <= s8_noctx;
+      s9_handle <= s8_handle;
+      s9_active_read <= name_active_table[s8_ctx];
+      s9_base_read <= name_base_table[s8_ctx];
+      s9_left_read <= name_left_table[s8_ctx];
+      s9_kept_read <= name_kept_table[s8_ctx];
+      s9_flags_read <= flags_table[s8_ctx];
+    end
+  end
+
+  logic          active_written;
+  logic [RW-1:0] base_written;
+  logic [15:0]   left_written;
+  logic [7:0]    kept_written;
+  logic [4:0]    flags_written;
+
+  logic          name_active;
+  logic [RW-1:0] name_base;
+  logic [15:0]   name_left;
+  logic [7:0]    name_kept;
+  logic [4:0]    name_flags;
+  logic          live;
+  logic [RW-1:0] name_from;
+  logic [RW-1:0] name_avail;
+  logic [15:0]   name_span;
+  logic [8:0]    name_room;
+  logic [5:0]    send_count;
+  logic          cut;
+  logic          send;
+  logic [15:0]   left_after;
+  logic [RW-1:0] base_after;
+  logic [7:0]    kept_after;
+  logic          active_after;
+  logic [255:0]  shifted;
+
+  always_comb begin
+    name_active = s9_forward ? active_written : s9_active_read;
+    name_base = s9_forward ? base_written : s9_base_read;
+    name_left = s9_forward ? left_written : s9_left_read;
+    name_kept = s9_forward ? kept_written : s9_kept_read;
+    name_flags = s9_forward ? flags_written : s9_flags_read;
+    live = s9_live && s9_data && !s9_noctx && !name_flags[F_COMMITTED];
+    if (s9_named) begin
+      name_active = 1'b1;
+      name_base = s9_name_at;
+      name_left = s9_name_length;
+    end
+  end
+
+  // name bytes of this chunk, at most 255 kept, placed at their position in the name word
+  // a chunk holds at most 32 name bytes, so the counts are kept to six bits
+  always_comb begin
+    logic       near;
+    logic [5:0] from_low;
+    logic [5:0] avail;
+    near = !name_base[RW-1] && (name_base[RW-2:PW] == '0);
+    from_low = (!near || (name_base[PW-1:0] < PW'(3))) ? PW'(3) : name_base[PW-1:0];
+    name_from = RW'(from_low);
+    avail = (name_active && (name_base[RW-1] || near) && (from_low < s9_stop[PW-1:0])) ? s9_stop[PW-1:0] - from_low : PW'(0);
+    name_span = ((name_left[15:PW] == '0) && (name_left[PW-1:0] < avail)) ? name_left : 16'(avail);
+    if (!live) begin
+      name_span = '0;
+    end
+    name_room = 9'd255 - {1'b0, name_kept};
+    cut = (name_kept > 8'd220) && (name_span[PW-1:0] > name_room[PW-1:0]);
+    send_count = cut ? name_room[PW-1:0] : name_span[PW-1:0];
+    send = (send_count != 6'd0);
+    left_after = name_left - name_span;
+    kept_after = name_kept + 8'(send_count);
+    base_after = (name_span != 16'd0) ? RW'(3) : name_base - RW'(s9_count);
+    active_after = name_active && (name_left != name_span);
+  end
+
+  always_comb begin
+    logic [4:0]   turn;
+    logic [511:0] doubled;
+    turn = name_kept[4:0] + 5'd3 - name_from[4:0];
+    doubled = {s9_window[279:24], s9_window[279:24]} << (8 * turn);
+    shifted = doubled[511:256];
+  end
+
+  // record assembly
+  logic [4:0]    flags_final;
+  logic          commit_now;
+  logic [7:0]    status_now;
+
+  always_comb begin
+    flags_final = name_flags;
+    if (live && name_active && (left_after == 16'd0)) begin
+      flags_final[F_FOUND] = 1'b1;
+    end
+    if (live && cut) begin
+      flags_final[F_TRUNC] = 1'b1;
+    end
+    if (live && s9_ech_here) begin
+      flags_final[F_ECH] = 1'b1;
+    end
+    if (live && s9_name_overrun) begin
+      flags_final[F_OVERRUN] = 1'b1;
+    end
+    commit_now = 1'b0;
+    status_now = '0;
+    if (s9_live && s9_noctx) begin
+      commit_now = 1'b1;
+      status_now[ST_NO_CONTEXT] = 1'b1;
+    end else if (s9_live && !name_flags[F_COMMITTED]) begin
+      status_now[ST_FOUND] = flags_final[F_FOUND];
+      status_now[ST_TRUNC] = flags_final[F_TRUNC];
+      status_now[ST_ECH] = flags_final[F_ECH];
+      status_now[ST_OVERRUN] = flags_final[F_OVERRUN];
+      if (s9_data && s9_commit) begin
+        commit_now = 1'b1;
+        status_now[ST_NOT_CH] = s9_commit_type;
+        if (s9_commit_overrun || (s9_check_landing && !s9_landed)) begin
+          status_now[ST_OVERRUN] = 1'b1;
+        end
+      end else if (s9_close == CLOSE_END) begin
+        commit_now = 1'b1;
+        status_now[ST_CLOSED_EARLY] = 1'b1;
+      end else if (s9_close == CLOSE_TIMEOUT) begin
+        commit_now = 1'b1;
+        status_now[ST_TIMEOUT] = 1'b1;
+      end
+      if (commit_now) begin
+        flags_final[F_COMMITTED] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int c = 0; c < CONTEXT_COUNT; c++) begin
+        name_active_table[c] <= 1'b0;
+        name_base_table[c] <= '0;
+        name_left_table[c] <= '0;
+        name_kept_table[c] <= '0;
+        flags_table[c] <= '0;
+        handle_table[c] <= '0;
+      end
+    end else begin
+      if (name_ready && s9_live && !s9_noctx) begin
+        name_active_table[s9_ctx] <= active_after;
+        name_base_table[s9_ctx] <= base_after;
+        name_left_table[s9_ctx] <= left_after;
+        name_kept_table[s9_ctx] <= kept_after;
+        flags_table[s9_ctx] <= flags_final;
+      end
+      if (open_valid) begin
+        name_active_table[open_ctx] <= 1'b0;
+        name_kept_table[open_ctx] <= '0;
+        flags_table[open_ctx] <= '0;
+        handle_table[open_ctx] <= open_handle;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (name_ready) begin
+      active_written <= active_after;
+      base_written <= base_after;
+      left_written <= left_after;
+      kept_written <= kept_after;
+      flags_written <= flags_final;
+    end
+  end
+
+  // outputs, from flops
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      nm_valid <= 1'b0;
+      rec_valid <= 1'b0;
+      close_done <= 1'b0;
+      ev_record <= 1'b0;
+    end else begin
+      nm_valid <= name_ready && live && send;
+      rec_valid <= name_ready && commit_now;
+      close_done <= name_ready && s9_live && !s9_noctx && (s9_close != 2'd0);
+      ev_record <= name_ready && commit_now;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (name_ready) begin
+      nm_ctx <= s9_ctx;
+      nm_data <= shifted;
+      nm_count <= send_count;
+      rec_ctx <= s9_ctx;
+      rec_slot <= !s9_noctx;
+      rec_handle <= s9_noctx ? s9_handle : handle_table[s9_ctx];
+      rec_status <= status_now;
+      close_done_ctx <= s9_ctx;
+    end
+  end
+
+endmodule

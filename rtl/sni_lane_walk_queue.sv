@@ -1,0 +1,193 @@
+module sni_lane_walk_queue
+  import sni_lane_pkg::*;
+#(
+  parameter int CONTEXT_COUNT = CONTEXTS
+) (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+
+  input  logic         iq_valid,
+  input  logic [2:0]   iq_kind,
+  input  logic [3:0]   iq_ctx,
+  input  logic [15:0]  iq_handle,
+  input  logic [255:0] iq_data,
+  input  logic [5:0]   iq_count,
+  output logic         iq_credit,
+
+  output logic         open_valid,
+  output logic [3:0]   open_ctx,
+  output logic [15:0]  open_handle,
+
+  output logic         head_valid,
+  output logic         head_data,
+  output logic [3:0]   head_ctx,
+  output logic [255:0] head_bytes,
+  output logic [5:0]   head_count,
+  output logic [31:0]  head_tail,
+  output logic [1:0]   head_close,
+  output logic         head_noctx,
+  output logic [15:0]  head_handle,
+  input  logic         head_take
+);
+
+  localparam int IW = $clog2(IQ_DEPTH);
+  localparam int FW = $clog2(IQ_DEPTH + 1);
+  localparam logic [1:0] CLOSE_NONE = 2'd0;
+  localparam logic [1:0] CLOSE_END = 2'd1;
+  localparam logic [1:0] CLOSE_TIMEOUT = 2'd2;
+
+  logic [2:0]   entry_kind [IQ_DEPTH];
+  logic [3:0]   entry_ctx [IQ_DEPTH];
+  logic [255:0] entry_bytes [IQ_DEPTH];
+  logic [5:0]   entry_count [IQ_DEPTH];
+  logic [31:0]  entry_tail [IQ_DEPTH];
+
+  logic [IW-1:0] read_index;
+  logic [FW-1:0] fill;
+  logic [FW:0]   owed;
+  logic [31:0] raw_tail [CONTEXT_COUNT];
+
+  logic        store;
+  logic        opening;
+  logic [IW-1:0] write_index;
+  logic [IW-1:0] next_index;
+  logic [2:0]  first_kind;
+  logic [2:0]  second_kind;
+  logic        merge;
+  logic [1:0]  popped;
+  logic [FW:0] removed;
+  logic [31:0] tail_before;
+  logic [31:0] tail_after;
+
+  // entry classes
+  assign opening = iq_valid && (iq_kind == IQ_OPEN);
+  assign store = iq_valid && (iq_kind != IQ_OPEN);
+  function automatic logic [IW-1:0] wrap(input int index);
+    wrap = IW'(index % IQ_DEPTH);
+  endfunction
+
+  assign write_index = wrap(int'(read_index) + int'(fill));
+  assign next_index = wrap(int'(read_index) + 1);
+  assign first_kind = entry_kind[read_index];
+  assign second_kind = entry_kind[next_index];
+
+  // a close right behind the last data entry of its own flow leaves with it
+  assign merge = (fill >= FW'(2))
+              && (first_kind == IQ_DATA)
+              && ((second_kind == IQ_CLOSE) || (second_kind == IQ_TIMEOUT))
+              && (entry_ctx[next_index] == entry_ctx[read_index]);
+
+  // head slot
+  assign head_valid = (fill != '0);
+  assign head_data = (first_kind == IQ_DATA);
+  assign head_ctx = entry_ctx[read_index];
+  assign head_bytes = entry_bytes[read_index];
+  assign head_count = (first_kind == IQ_DATA) ? entry_count[read_index] : 6'd0;
+  assign head_tail = entry_tail[read_index];
+  assign head_noctx = (first_kind == IQ_NOCTX);
+  // a no-context entry carries no bytes, so its handle rides in the first two
+  assign head_handle = entry_bytes[read_index][15:0];
+
+  always_comb begin
+    head_close = CLOSE_NONE;
+    if (first_kind == IQ_CLOSE) begin
+      head_close = CLOSE_END;
+    end
+    if (first_kind == IQ_TIMEOUT) begin
+      head_close = CLOSE_TIMEOUT;
+    end
+    if (merge) begin
+      head_close = (second_kind == IQ_TIMEOUT) ? CLOSE_TIMEOUT : CLOSE_END;
+    end
+  end
+
+  always_comb begin
+    popped = 2'd0;
+    if (head_take && head_valid) begin
+      popped = merge ? 2'd2 : 2'd1;
+    end
+    removed = (FW+1)'(popped) + (FW+1)'(opening);
+  end
+
+  // last four raw bytes of each flow, for headers that straddle entries
+  always_comb begin
+    tail_before = raw_tail[iq_ctx];
+    for (int k = 0; k < 4; k++) begin
+      int source;
+      source = int'(iq_count) - 4 + k;
+      if (source >= 0) begin
+        tail_after[8*k +: 8] = iq_data[8*source +: 8];
+      end else begin
+        tail_after[8*k +: 8] = tail_before[8*(source + 4) +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int k = 0; k < IQ_DEPTH; k++) begin
+        entry_kind[k] <= IQ_DATA;
+      end
+    end else if (store) begin
+      entry_kind[write_index] <= iq_kind;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (store) begin
+      entry_ctx[write_index] <= iq_ctx;
+      entry_bytes[write_index] <= (iq_kind == IQ_NOCTX) ? {240'd0, iq_handle} : iq_data;
+      entry_count[write_index] <= iq_count;
+      entry_tail[write_index] <= tail_before;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int c = 0; c < CONTEXT_COUNT; c++) begin
+        raw_tail[c] <= '0;
+      end
+    end else if (opening) begin
+      raw_tail[iq_ctx] <= '0;
+    end else if (store && (iq_kind == IQ_DATA)) begin
+      raw_tail[iq_ctx] <= tail_after;
+    end
+  end
+
+  // occupancy and credits
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_index <= '0;
+      fill <= '0;
+      owed <= '0;
+      iq_credit <= 1'b0;
+    end else begin
+      read_index <= wrap(int'(read_index) + int'(popped));
+      fill <= fill + FW'(store) - FW'(popped);
+      if ((owed + removed) != '0) begin
+        iq_credit <= 1'b1;
+        owed <= owed + removed - (FW+1)'(1);
+      end else begin
+        iq_credit <= 1'b0;
+        owed <= '0;
+      end
+    end
+  end
+
+  // open is applied one cycle later, before any entry of the new flow can leave
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      open_valid <= 1'b0;
+    end else begin
+      open_valid <= opening;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (opening) begin
+      open_ctx <= iq_ctx;
+      open_handle <= iq_handle;
+    end
+  end
+
+endmodule
