@@ -1,0 +1,342 @@
+module sni_lane_ctx
+  import sni_pkg::*;
+  import sni_lane_pkg::*;
+(
+  input  logic                         core_clk,
+  input  logic                         core_rst_n,
+
+  // input buffer head
+  input  logic                         head_valid,
+  input  logic [BEAT_BITS-1:0]         head_data,
+  input  logic [SIDE_BITS-1:0]         head_side,
+  output logic                         head_pop,
+
+  // looked-up beat toward the trimmer
+  output logic                         look_valid,
+  output logic [2:0]                   look_kind,
+  output logic [CTX_BITS-1:0]          look_ctx,
+  output logic [3:0]                   look_alloc,
+  output logic [15:0]                  look_handle,
+  output logic [31:0]                  look_seq,
+  output logic [31:0]                  look_end,
+  output logic [8:0]                   look_next_row,
+  output logic [5:0]                   look_len,
+  output logic                         look_first,
+  output logic                         look_last,
+  output logic [BEAT_BITS-1:0]         look_data,
+  input  logic                         look_take,
+
+  // context table
+  output logic [CONTEXTS*32-1:0]       table_head,
+  output logic [CONTEXTS*8-1:0]        table_lap,
+  output logic [CONTEXTS*8-1:0]        table_offset0,
+  output logic [CONTEXTS*8-1:0]        table_offset1,
+  output logic [CONTEXTS*8-1:0]        table_offset2,
+  output logic [CONTEXTS*4-1:0]        table_alloc,
+  output logic [CONTEXTS-1:0]          table_live,
+  output logic [CONTEXTS-1:0]          table_closing,
+  output logic [CONTEXTS-1:0]          table_timeout,
+  output logic                         alloc_valid,
+  output logic [CTX_BITS-1:0]          alloc_ctx,
+
+  // head advance
+  input  logic                         bypass_valid,
+  input  logic [CTX_BITS-1:0]          bypass_ctx,
+  input  logic [31:0]                  bypass_head,
+  input  logic                         drain_valid,
+  input  logic [CTX_BITS-1:0]          drain_ctx,
+  input  logic [31:0]                  drain_head,
+
+  // end of flow
+  input  logic                         close_sent,
+  input  logic [CTX_BITS-1:0]          close_sent_ctx,
+  input  logic                         close_direct,
+  input  logic [CTX_BITS-1:0]          close_direct_ctx,
+  input  logic                         close_done,
+  input  logic [CTX_BITS-1:0]          close_done_ctx,
+  input  logic                         slot_free,
+  input  logic [CTX_BITS-1:0]          slot_free_ctx,
+  input  logic [15:0]                  timeout_cfg,
+
+  // events
+  output logic                         ev_beat,
+  output logic                         ev_unknown,
+  output logic                         ev_open,
+  output logic                         ev_noctx,
+  output logic                         ev_timeout
+);
+
+  localparam int R = ROWS_PER_CTX;
+  localparam logic [1:0] ST_FREE = 2'd0;
+  localparam logic [1:0] ST_ACTIVE = 2'd1;
+  localparam logic [1:0] ST_CLOSING = 2'd2;
+  localparam logic [1:0] ST_CLOSED = 2'd3;
+
+  logic [1:0]  state [CONTEXTS];
+  logic [15:0] handle [CONTEXTS];
+  logic [3:0]  alloc [CONTEXTS];
+  logic [31:0] head [CONTEXTS];
+  logic [7:0]  lap [CONTEXTS];
+  logic [7:0]  offset0 [CONTEXTS];
+  logic [7:0]  offset1 [CONTEXTS];
+  logic [7:0]  offset2 [CONTEXTS];
+  logic        timed_out [CONTEXTS];
+  logic        done_seen [CONTEXTS];
+  logic        slot_seen [CONTEXTS];
+  logic [15:0] idle [CONTEXTS];
+
+  // beat fields
+  logic [15:0] beat_handle;
+  logic [31:0] beat_seq;
+  logic [5:0]  beat_len;
+  logic        beat_open;
+  logic        beat_close;
+
+  assign beat_handle = head_side[SIDE_HANDLE_LSB +: 16];
+  assign beat_seq = head_side[SIDE_SEQ_LSB +: 32];
+  assign beat_len = head_side[SIDE_LEN_LSB +: 6];
+  assign beat_open = head_side[SIDE_OPEN];
+  assign beat_close = head_side[SIDE_CLOSE];
+
+  // handle match and free search
+  logic [CONTEXTS-1:0] match;
+  logic [CONTEXTS-1:0] free;
+  logic                any_ended;
+  logic                hit;
+  logic [CTX_BITS-1:0] hit_ctx;
+  logic                any_free;
+  logic [CTX_BITS-1:0] free_ctx;
+
+  always_comb begin
+    any_ended = 1'b0;
+    hit = 1'b0;
+    hit_ctx = '0;
+    any_free = 1'b0;
+    free_ctx = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      match[c] = state[c] == ST_ACTIVE && handle[c] == beat_handle;
+      free[c] = state[c] == ST_FREE;
+      if (state[c] == ST_CLOSING || state[c] == ST_CLOSED) begin
+        any_ended = 1'b1;
+      end
+    end
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (match[c]) begin
+        hit = 1'b1;
+        hit_ctx = CTX_BITS'(c);
+      end
+      if (free[c]) begin
+        any_free = 1'b1;
+        free_ctx = CTX_BITS'(c);
+      end
+    end
+  end
+
+  // decision for the head beat
+  logic look_ready;
+  logic wait_free;
+  logic drop_unknown;
+  logic do_alloc;
+  logic do_noctx;
+  logic do_close;
+  logic pop;
+
+  assign look_ready = !look_valid || look_take;
+  assign wait_free = beat_open && !hit && !any_free && any_ended;
+  assign drop_unknown = beat_open ? hit : !hit;
+  assign do_alloc = beat_open && !hit && any_free;
+  assign do_noctx = beat_open && !hit && !any_free && !any_ended;
+  assign do_close = beat_close && hit;
+  assign pop = head_valid && look_ready && !wait_free;
+  assign head_pop = pop;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      look_valid <= 1'b0;
+    end else if (look_ready) begin
+      look_valid <= pop && !drop_unknown;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (pop) begin
+      if (beat_open) begin
+        look_kind <= do_noctx ? IQ_NOCTX : IQ_OPEN;
+      end else if (beat_close) begin
+        look_kind <= IQ_CLOSE;
+      end else begin
+        look_kind <= IQ_DATA;
+      end
+      look_ctx <= beat_open ? free_ctx : hit_ctx;
+      look_alloc <= beat_open ? alloc[free_ctx] + 4'd1 : alloc[hit_ctx];
+      look_handle <= beat_handle;
+      look_seq <= beat_seq;
+      look_end <= beat_seq + {26'd0, beat_len};
+      look_next_row <= beat_seq[13:5] + 9'd1;
+      look_len <= beat_len;
+      look_first <= head_side[SIDE_FIRST];
+      look_last <= head_side[SIDE_LAST];
+      look_data <= head_data;
+    end
+  end
+
+  // idle tick every 64 cycles
+  logic [5:0] prescale;
+  logic       tick;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      prescale <= '0;
+    end else begin
+      prescale <= prescale + 6'd1;
+    end
+  end
+
+  assign tick = prescale == 6'd63;
+
+  // lap step for each head source
+  logic [7:0] bypass_step;
+  logic [7:0] drain_step;
+  logic       bypass_wrap;
+  logic       drain_wrap;
+
+  assign bypass_step = bypass_head[13:6] - lap[bypass_ctx];
+  assign drain_step = drain_head[13:6] - lap[drain_ctx];
+  assign bypass_wrap = bypass_step == 8'(R);
+  assign drain_wrap = drain_step == 8'(R);
+
+  // context table
+  logic [CONTEXTS-1:0] timeout_due;
+  logic [CONTEXTS-1:0] timeout_now;
+
+  // one timeout a cycle, so that each is counted
+  always_comb begin
+    timeout_now = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      timeout_due[c] = state[c] == ST_ACTIVE && timeout_cfg != 16'd0 && idle[c] >= timeout_cfg
+                       && !(pop && do_close && hit_ctx == CTX_BITS'(c));
+    end
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (timeout_due[c]) begin
+        timeout_now = '0;
+        timeout_now[c] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic claimed;
+      logic closed_here;
+      claimed = pop && do_alloc && free_ctx == CTX_BITS'(c);
+      closed_here = pop && do_close && hit_ctx == CTX_BITS'(c);
+
+      // flow state
+      if (!core_rst_n) begin
+        state[c] <= ST_FREE;
+        alloc[c] <= '0;
+        timed_out[c] <= 1'b0;
+        done_seen[c] <= 1'b0;
+        slot_seen[c] <= 1'b0;
+      end else begin
+        if (claimed) begin
+          state[c] <= ST_ACTIVE;
+          alloc[c] <= alloc[c] + 4'd1;
+          timed_out[c] <= 1'b0;
+        end else if (closed_here) begin
+          state[c] <= ST_CLOSING;
+          timed_out[c] <= 1'b0;
+        end else if (timeout_now[c]) begin
+          state[c] <= ST_CLOSING;
+          timed_out[c] <= 1'b1;
+        end else if (state[c] == ST_CLOSING && ((close_sent && close_sent_ctx == CTX_BITS'(c))
+                                                || (close_direct && close_direct_ctx == CTX_BITS'(c)))) begin
+          state[c] <= ST_CLOSED;
+        end else if (state[c] == ST_CLOSED && done_seen[c] && slot_seen[c]) begin
+          state[c] <= ST_FREE;
+        end
+        if (claimed) begin
+          done_seen[c] <= 1'b0;
+        end else if (close_done && close_done_ctx == CTX_BITS'(c)) begin
+          done_seen[c] <= 1'b1;
+        end
+        if (claimed) begin
+          slot_seen[c] <= 1'b0;
+        end else if (slot_free && slot_free_ctx == CTX_BITS'(c)) begin
+          slot_seen[c] <= 1'b1;
+        end
+      end
+
+      // idle timer
+      if (!core_rst_n) begin
+        idle[c] <= '0;
+      end else if (claimed || (pop && hit && hit_ctx == CTX_BITS'(c))) begin
+        idle[c] <= '0;
+      end else if (tick && state[c] == ST_ACTIVE && idle[c] != 16'hffff) begin
+        idle[c] <= idle[c] + 16'd1;
+      end
+
+      // handle and head
+      if (claimed) begin
+        handle[c] <= beat_handle;
+        head[c] <= beat_seq;
+        lap[c] <= beat_seq[13:6];
+        offset0[c] <= 8'(c * R) - beat_seq[13:6];
+        offset1[c] <= 8'(c * R - R) - beat_seq[13:6];
+        offset2[c] <= 8'(c * R - 2 * R) - beat_seq[13:6];
+      end else if (drain_valid && drain_ctx == CTX_BITS'(c)) begin
+        head[c] <= drain_head;
+        if (drain_wrap) begin
+          lap[c] <= lap[c] + 8'(R);
+          offset0[c] <= offset0[c] - 8'(R);
+          offset1[c] <= offset1[c] - 8'(R);
+          offset2[c] <= offset2[c] - 8'(R);
+        end
+      end else if (bypass_valid && bypass_ctx == CTX_BITS'(c)) begin
+        head[c] <= bypass_head;
+        if (bypass_wrap) begin
+          lap[c] <= lap[c] + 8'(R);
+          offset0[c] <= offset0[c] - 8'(R);
+          offset1[c] <= offset1[c] - 8'(R);
+          offset2[c] <= offset2[c] - 8'(R);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      table_head[32*c +: 32] = head[c];
+      table_lap[8*c +: 8] = lap[c];
+      table_offset0[8*c +: 8] = offset0[c];
+      table_offset1[8*c +: 8] = offset1[c];
+      table_offset2[8*c +: 8] = offset2[c];
+      table_alloc[4*c +: 4] = alloc[c];
+      table_live[c] = state[c] == ST_ACTIVE || state[c] == ST_CLOSING;
+      table_closing[c] = state[c] == ST_CLOSING;
+      table_timeout[c] = timed_out[c];
+    end
+  end
+
+  // allocation notice and events
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      alloc_valid <= 1'b0;
+      alloc_ctx <= '0;
+      ev_beat <= 1'b0;
+      ev_unknown <= 1'b0;
+      ev_open <= 1'b0;
+      ev_noctx <= 1'b0;
+      ev_timeout <= 1'b0;
+    end else begin
+      alloc_valid <= pop && do_alloc;
+      alloc_ctx <= free_ctx;
+      ev_beat <= pop;
+      ev_unknown <= pop && drop_unknown;
+      ev_open <= pop && do_alloc;
+      ev_noctx <= pop && do_noctx;
+      ev_timeout <= |timeout_now;
+    end
+  end
+
+endmodule

@@ -1,0 +1,364 @@
+module sni_lane_drain
+  import sni_pkg::*;
+  import sni_lane_pkg::*;
+(
+  input  logic                         core_clk,
+  input  logic                         core_rst_n,
+
+  // context table
+  input  logic [CONTEXTS*32-1:0]       table_head,
+  input  logic [CONTEXTS*8-1:0]        table_offset0,
+  input  logic [CONTEXTS-1:0]          table_closing,
+  input  logic [CONTEXTS-1:0]          table_timeout,
+  input  logic                         alloc_valid,
+  input  logic [CTX_BITS-1:0]          alloc_ctx,
+  input  logic                         bypass_valid,
+  input  logic [CTX_BITS-1:0]          bypass_ctx,
+
+  // row states and work from the merge
+  input  logic [4*BANK_ROWS-1:0]       row_state,
+  input  logic                         work_valid,
+  input  logic [CTX_BITS-1:0]          work_ctx,
+
+  // beats in flight
+  input  logic                         look_valid,
+  input  logic [CTX_BITS-1:0]          look_ctx,
+  input  logic                         trim_valid,
+  input  logic [CTX_BITS-1:0]          trim_ctx,
+  input  logic                         trim_block,
+  input  logic [2*ROW_BITS-1:0]        trim_row,
+  input  logic [1:0]                   merge_write,
+  input  logic [2*ROW_BITS-1:0]        merge_row,
+  input  logic                         merge_busy,
+  input  logic [CTX_BITS-1:0]          merge_busy_ctx,
+
+  // shared ports
+  input  logic [1:0]                   read_busy,
+  input  logic [1:0]                   trim_vmap_read,
+  input  logic                         credit_one,
+  input  logic                         credit_two,
+  input  logic                         queue_potential,
+  input  logic                         queue_wait,
+  input  logic [127:0]                 vmap_rdata,
+
+  // head advance
+  output logic                         drain_valid,
+  output logic [CTX_BITS-1:0]          drain_ctx,
+  output logic [31:0]                  drain_head,
+  output logic [5:0]                   drain_count,
+  output logic                         drain_pass,
+
+  // row state clear and reads
+  output logic                         drain_clear,
+  output logic                         drain_clear_bank,
+  output logic [ROW_BITS-1:0]          drain_clear_row,
+  output logic [1:0]                   drain_data_read,
+  output logic [2*ROW_BITS-1:0]        drain_data_row,
+  output logic                         drain_vmap_read,
+  output logic                         drain_vmap_bank,
+  output logic [5:0]                   drain_vmap_word,
+
+  // entry toward the in-order queue, a cycle after the read
+  output logic                         queue_claim,
+  output logic                         entry_valid,
+  output logic [2:0]                   entry_kind,
+  output logic [CTX_BITS-1:0]          entry_ctx,
+  output logic [5:0]                   entry_count,
+  output logic [4:0]                   entry_shift,
+  output logic                         entry_bank,
+
+  // end of flow
+  output logic                         close_sent,
+  output logic [CTX_BITS-1:0]          close_sent_ctx
+);
+
+  localparam int R = ROWS_PER_CTX;
+  localparam logic [1:0] PH_EVAL = 2'd0;
+  localparam logic [1:0] PH_WAIT = 2'd1;
+  localparam logic [1:0] PH_RUN = 2'd2;
+
+  // work hints
+  logic [CONTEXTS-1:0] work;
+  logic [CONTEXTS-1:0] want;
+
+  // current context
+  logic                cur_valid;
+  logic [1:0]          phase;
+  logic [CTX_BITS-1:0] cur_ctx;
+  logic [31:0]         cur_head;
+  logic                cur_bank;
+  logic [ROW_BITS-1:0] cur_row;
+  logic [ROW_BITS-1:0] cur_base;
+  logic [ROW_BITS-1:0] cur_last;
+  logic [5:0]          run_end;
+  logic [CTX_BITS-1:0] last_pick;
+
+  // choice of the next context, round robin
+  logic                pick_valid;
+  logic [CTX_BITS-1:0] pick_ctx;
+
+  always_comb begin
+    logic                above_valid;
+    logic [CTX_BITS-1:0] above_ctx;
+    want = work | table_closing;
+    pick_valid = 1'b0;
+    pick_ctx = '0;
+    above_valid = 1'b0;
+    above_ctx = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (want[c]) begin
+        pick_valid = 1'b1;
+        pick_ctx = CTX_BITS'(c);
+      end
+      if (want[c] && CTX_BITS'(c) > last_pick) begin
+        above_valid = 1'b1;
+        above_ctx = CTX_BITS'(c);
+      end
+    end
+    if (above_valid) begin
+      pick_ctx = above_ctx;
+    end
+  end
+
+  // head row
+  logic [1:0]  head_state;
+  logic [1:0]  next_state;
+  logic        blocked;
+  logic        next_blocked;
+  logic        span_ok;
+  logic        credit_ok;
+  logic        port_ok;
+  logic        closing;
+  logic        quiet;
+  logic [ROW_BITS-1:0] next_row;
+
+  // one lookup in each bank: the head row and the row after it
+  logic [ROW_BITS-1:0] bank_row [2];
+  logic [1:0]          bank_state [2];
+
+  always_comb begin
+    bank_row[0] = cur_bank ? next_row : cur_row;
+    bank_row[1] = cur_row;
+    for (int b = 0; b < 2; b++) begin
+      bank_state[b] = row_state[2 * (b * BANK_ROWS + int'(bank_row[b])) +: 2];
+    end
+  end
+
+  assign head_state = bank_state[cur_bank];
+  assign next_state = bank_state[!cur_bank];
+  assign blocked = (trim_block && trim_row[ROW_BITS*cur_bank +: ROW_BITS] == cur_row)
+                   || (merge_write[cur_bank] && merge_row[ROW_BITS*cur_bank +: ROW_BITS] == cur_row);
+  assign next_blocked = (trim_block && trim_row[ROW_BITS*(!cur_bank) +: ROW_BITS] == next_row)
+                        || (merge_write[!cur_bank] && merge_row[ROW_BITS*(!cur_bank) +: ROW_BITS] == next_row);
+  // an open or refusal waiting for the queue port gets the next slot
+  assign credit_ok = (credit_two || (credit_one && !queue_potential)) && !queue_wait;
+  assign port_ok = !read_busy[cur_bank];
+  assign closing = table_closing[cur_ctx];
+  assign quiet = !(look_valid && look_ctx == cur_ctx) && !(trim_valid && trim_ctx == cur_ctx)
+                 && !(merge_busy && merge_busy_ctx == cur_ctx);
+  assign next_row = cur_bank ? (cur_row == cur_last ? cur_base : cur_row + ROW_BITS'(1)) : cur_row;
+
+  // an unaligned head takes the rest of its row and the start of the next in one entry
+  assign span_ok = cur_head[4:0] != 5'd0 && next_state == ROW_COMPLETE && !next_blocked && !read_busy[!cur_bank];
+
+  // run of held bytes from the head in a partial row, bytes below the head counted as held
+  logic [31:0] run_word;
+  logic [31:0] head_below;
+
+  always_comb begin
+    logic [31:0] wider;
+    head_below = '0;
+    head_below[0] = cur_head[0];
+    for (int k = 1; k < 5; k++) begin
+      wider = '0;
+      for (int i = 0; i < (1 << k); i++) begin
+        wider[i] = cur_head[k] | head_below[i];
+        wider[i + (1 << k)] = cur_head[k] & head_below[i];
+      end
+      head_below = wider;
+    end
+  end
+  logic [5:0]  run_found;
+
+  always_comb begin
+    logic [31:0] stored;
+    stored = cur_row[0] ? vmap_rdata[64*cur_bank + 32 +: 32] : vmap_rdata[64*cur_bank +: 32];
+    run_word = stored | head_below;
+    run_found = 6'd32;
+    for (int i = 31; i >= 0; i--) begin
+      if (!run_word[i]) begin
+        run_found = 6'(i);
+      end
+    end
+  end
+
+  // actions
+  logic deliver_full;
+  logic deliver_span;
+  logic deliver_part;
+  logic read_valid;
+  logic send_close;
+  logic release_ctx;
+  logic run_ready;
+  logic cur_lost;
+
+  always_comb begin
+    deliver_full = 1'b0;
+    deliver_span = 1'b0;
+    deliver_part = 1'b0;
+    read_valid = 1'b0;
+    send_close = 1'b0;
+    release_ctx = 1'b0;
+    run_ready = run_end > {1'b0, cur_head[4:0]};
+    cur_lost = (alloc_valid && alloc_ctx == cur_ctx) || (bypass_valid && bypass_ctx == cur_ctx);
+    if (cur_valid && !cur_lost) begin
+      case (phase)
+        PH_EVAL: begin
+          if (head_state == ROW_COMPLETE) begin
+            deliver_full = !blocked && port_ok && credit_ok;
+            deliver_span = !blocked && port_ok && credit_ok && span_ok;
+          end else if (head_state == ROW_PARTIAL) begin
+            read_valid = !blocked && !trim_vmap_read[cur_bank];
+          end else if (closing) begin
+            send_close = quiet && credit_ok;
+          end else begin
+            release_ctx = 1'b1;
+          end
+        end
+        PH_RUN: begin
+          if (run_ready) begin
+            deliver_part = !blocked && port_ok && credit_ok;
+          end else if (closing) begin
+            send_close = quiet && credit_ok;
+            release_ctx = !quiet;
+          end else begin
+            release_ctx = 1'b1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // head advance
+  logic        fire;
+  logic        pass;
+  logic [31:0] row_start_next;
+
+  assign fire = deliver_full || deliver_part;
+  assign pass = deliver_full || (deliver_part && run_end == 6'd32);
+  assign row_start_next = {cur_head[31:5] + 27'd1, 5'd0};
+
+  assign drain_valid = fire;
+  assign drain_ctx = cur_ctx;
+  assign drain_head = deliver_span ? {cur_head[31:5] + 27'd1, cur_head[4:0]} : pass ? row_start_next : {cur_head[31:5], run_end[4:0]};
+  assign drain_count = deliver_span ? 6'd32 : pass ? 6'd32 - {1'b0, cur_head[4:0]} : run_end - {1'b0, cur_head[4:0]};
+  assign drain_pass = pass;
+
+  assign drain_clear = pass;
+  assign drain_clear_bank = cur_bank;
+  assign drain_clear_row = cur_row;
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      drain_data_read[b] = (fire && cur_bank == b[0]) || (deliver_span && cur_bank != b[0]);
+      drain_data_row[ROW_BITS*b +: ROW_BITS] = cur_bank == b[0] ? cur_row : next_row;
+    end
+  end
+  assign drain_vmap_read = read_valid;
+  assign drain_vmap_bank = cur_bank;
+  assign drain_vmap_word = cur_row[ROW_BITS-1:1];
+
+  assign queue_claim = fire || send_close;
+  assign close_sent = send_close;
+  assign close_sent_ctx = cur_ctx;
+
+  // current context and phase
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cur_valid <= 1'b0;
+      phase <= PH_EVAL;
+      last_pick <= '0;
+    end else if (!cur_valid || cur_lost) begin
+      cur_valid <= pick_valid && !cur_lost;
+      phase <= PH_EVAL;
+      if (pick_valid && !cur_lost) begin
+        last_pick <= pick_ctx;
+      end
+    end else begin
+      case (phase)
+        PH_EVAL: begin
+          if (read_valid) begin
+            phase <= PH_WAIT;
+          end else if (send_close || release_ctx) begin
+            cur_valid <= 1'b0;
+          end
+        end
+        PH_WAIT: begin
+          phase <= PH_RUN;
+        end
+        default: begin
+          if (pass) begin
+            phase <= PH_EVAL;
+          end else if (deliver_part || send_close || release_ctx) begin
+            cur_valid <= 1'b0;
+            phase <= PH_EVAL;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!cur_valid || cur_lost) begin
+      cur_ctx <= pick_ctx;
+      cur_head <= table_head[32*pick_ctx +: 32];
+      cur_bank <= table_head[32*pick_ctx + 5];
+      cur_row <= ROW_BITS'(table_head[32*pick_ctx + 6 +: 8] + table_offset0[8*pick_ctx +: 8]);
+      cur_base <= ROW_BITS'(pick_ctx * R);
+      cur_last <= ROW_BITS'(pick_ctx * R + R - 1);
+    end else if (fire) begin
+      cur_head <= drain_head;
+      if (pass) begin
+        cur_bank <= !cur_bank;
+        cur_row <= next_row;
+      end
+    end
+    if (phase == PH_WAIT) begin
+      run_end <= run_found;
+    end
+  end
+
+  // work hints, consumed when a context is picked
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!core_rst_n) begin
+        work[c] <= 1'b0;
+      end else if (work_valid && work_ctx == CTX_BITS'(c)) begin
+        work[c] <= 1'b1;
+      end else if (alloc_valid && alloc_ctx == CTX_BITS'(c)) begin
+        work[c] <= 1'b0;
+      end else if ((!cur_valid || cur_lost) && pick_valid && pick_ctx == CTX_BITS'(c)) begin
+        work[c] <= 1'b0;
+      end
+    end
+  end
+
+  // entry stage
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= fire || send_close;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    entry_kind <= send_close ? (table_timeout[cur_ctx] ? IQ_TIMEOUT : IQ_CLOSE) : IQ_DATA;
+    entry_ctx <= cur_ctx;
+    entry_count <= drain_count;
+    entry_shift <= cur_head[4:0];
+    entry_bank <= cur_bank;
+  end
+
+endmodule

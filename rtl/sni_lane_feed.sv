@@ -1,0 +1,94 @@
+module sni_lane_feed
+  import sni_pkg::*;
+  import sni_lane_pkg::*;
+(
+  input  logic                         core_clk,
+  input  logic                         core_rst_n,
+
+  // entry from the trimmer
+  input  logic                         trim_valid,
+  input  logic [2:0]                   trim_kind,
+  input  logic [CTX_BITS-1:0]          trim_ctx,
+  input  logic [15:0]                  trim_handle,
+  input  logic [5:0]                   trim_count,
+  input  logic [4:0]                   trim_shift,
+  input  logic [BEAT_BITS-1:0]         trim_data,
+  input  logic                         trim_claim,
+
+  // entry from the drain, data from the window read
+  input  logic                         drain_valid,
+  input  logic [2:0]                   drain_kind,
+  input  logic [CTX_BITS-1:0]          drain_ctx,
+  input  logic [5:0]                   drain_count,
+  input  logic [4:0]                   drain_shift,
+  input  logic                         drain_bank,
+  input  logic                         drain_claim,
+  input  logic [2*BEAT_BITS-1:0]       window_data,
+
+  // credit state
+  output logic                         credit_one,
+  output logic                         credit_two,
+  output logic                         busy,
+
+  // in-order queue
+  output logic                         iq_valid,
+  output logic [2:0]                   iq_kind,
+  output logic [CTX_BITS-1:0]          iq_ctx,
+  output logic [15:0]                  iq_handle,
+  output logic [BEAT_BITS-1:0]         iq_data,
+  output logic [5:0]                   iq_count,
+  input  logic                         iq_credit
+);
+
+  // credits for the queue entries
+  logic [2:0] credits;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      credits <= 3'(IQ_DEPTH);
+    end else begin
+      credits <= credits - {2'd0, trim_claim} - {2'd0, drain_claim} + {2'd0, iq_credit};
+    end
+  end
+
+  assign credit_one = credits != 3'd0;
+  assign credit_two = credits > 3'd1;
+  assign busy = drain_valid;
+
+  // source select, the drain entry was reserved first
+  logic [BEAT_BITS-1:0]   source;
+  logic [4:0]             shift;
+  logic [2*BEAT_BITS-1:0] rotate_wide;
+
+  // bytes below the shift come from the next row, in the other bank
+  always_comb begin
+    for (int i = 0; i < BEAT_BITS / 8; i++) begin
+      if (!drain_valid) begin
+        source[8*i +: 8] = trim_data[8*i +: 8];
+      end else if (5'(i) >= drain_shift) begin
+        source[8*i +: 8] = window_data[BEAT_BITS*drain_bank + 8*i +: 8];
+      end else begin
+        source[8*i +: 8] = window_data[BEAT_BITS*(!drain_bank) + 8*i +: 8];
+      end
+    end
+  end
+  assign shift = drain_valid ? drain_shift : trim_shift;
+  assign rotate_wide = {source, source} >> (8 * shift);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      iq_valid <= 1'b0;
+    end else begin
+      iq_valid <= drain_valid || trim_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    iq_kind <= drain_valid ? drain_kind : trim_kind;
+    iq_ctx <= drain_valid ? drain_ctx : trim_ctx;
+    iq_handle <= trim_handle;
+    iq_count <= drain_valid ? drain_count : trim_count;
+    iq_data <= rotate_wide[BEAT_BITS-1:0];
+  end
+
+endmodule
