@@ -79,7 +79,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=reorder +seed=1",
+      "+test=walker +seed=1",
+      "+test=contexts +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=rules +seed=1",
+      "+test=registers +seed=1",
+      "+test=resets +seed=1",
+      "+test=bist +seed=1",
+      "+test=bist +seed=2 +sram_fault=u_lane2.g_bank1[3].u_bank1_data +expect_fail=30"
     ],
     "timescale": "1ns/1ps"
   },

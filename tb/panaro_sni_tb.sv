@@ -1,0 +1,2442 @@
+module panaro_sni_tb;
+
+  import sni_pkg::*;
+  import sni_lane_pkg::*;
+  import sni_hello_gen::*;
+  import sni_ref_model::*;
+
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic seg_valid = 1'b0;
+  logic seg_ready;
+  logic [255:0] seg_data = '0;
+  logic [63:0] seg_side = '0;
+  logic name_valid;
+  logic name_ready = 1'b0;
+  logic [63:0] name_data;
+  logic name_last;
+  logic hclk = 1'b0;
+  logic hresetn = 1'b0;
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'b010;
+  logic [2:0] hburst = 3'b000;
+  logic [3:0] hprot = 4'b0011;
+  logic [31:0] hwdata = '0;
+  logic hready;
+  logic hreadyout;
+  logic hresp;
+  logic [31:0] hrdata;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  panaro_sni dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .seg_valid(seg_valid),
+    .seg_ready(seg_ready),
+    .seg_data(seg_data),
+    .seg_side(seg_side),
+    .name_valid(name_valid),
+    .name_ready(name_ready),
+    .name_data(name_data),
+    .name_last(name_last),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hburst(hburst),
+    .hprot(hprot),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  localparam logic [1:0] TRANS_IDLE = 2'b00;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] TRANS_SEQ = 2'b11;
+
+  localparam int CORE_RESET_CYCLES = 64;
+  localparam int FABRIC_RESET_CYCLES = 16;
+
+  sni_reference model;
+  string section = "";
+
+  string test_name;
+  int seed;
+
+  // clocks
+  int core_high_ps;
+  int core_low_ps;
+  int hclk_start_ps;
+
+  initial begin
+    real period_ns;
+    int period_ps;
+    period_ns = 0.889;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    core_high_ps = period_ps / 2;
+    core_low_ps = period_ps - core_high_ps;
+    core_clk = 1'b0;
+    forever begin
+      #(real'(core_low_ps) / 1000.0);
+      core_clk = 1'b1;
+      #(real'(core_high_ps) / 1000.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #0.001;
+    #(real'(hclk_start_ps) / 1000.0);
+    forever begin
+      #1.0;
+      hclk = 1'b1;
+      #1.0;
+      hclk = 1'b0;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // segment stream driver and monitors
+  segment_source source;
+  bit presenting = 0;
+  longint core_cycle = 0;
+  longint beats_accepted = 0;
+  longint stall_cycles = 0;
+  longint last_accept_cycle = 0;
+  bit measuring = 0;
+  longint measure_cycles = 0;
+  longint measure_beats = 0;
+  bit core_up = 0;
+  bit expect_quiet = 0;
+  bit trace = 0;
+  bit seg_noise = 1;
+
+  // name_ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_BURSTS = 2;
+  localparam int READY_NEVER = 3;
+  int ready_mode = READY_ALWAYS;
+  int ready_low_percent = 0;
+  int ready_stall_left = 0;
+
+  function automatic logic next_name_ready();
+    case (ready_mode)
+      READY_RANDOM:
+        return (source.noise_word() % 100) >= 32'(ready_low_percent);
+      READY_BURSTS: begin
+        if (ready_stall_left > 0) begin
+          ready_stall_left--;
+          return 1'b0;
+        end
+        if ((source.noise_word() % 100) < 32'(ready_low_percent))
+          ready_stall_left = int'(source.noise_word() % 300);
+        return 1'b1;
+      end
+      READY_NEVER:
+        return 1'b0;
+      default:
+        return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void drive_core();
+    if (!presenting) begin
+      if (source.queue.size() > 0 && source.queue[0].idle) begin
+        void'(source.queue.pop_front());
+        seg_valid = 1'b0;
+        seg_data = source.noise_data();
+        seg_side = {source.noise_word(), source.noise_word()};
+      end else if (source.queue.size() > 0) begin
+        seg_valid = 1'b1;
+        seg_data = source.queue[0].data;
+        seg_side = source.queue[0].side;
+        presenting = 1;
+      end else begin
+        seg_valid = seg_noise ? 1'(source.noise_word()) : 1'b0;
+        seg_data = source.noise_data();
+        seg_side = {source.noise_word(), source.noise_word()};
+      end
+    end
+    name_ready = next_name_ready();
+  endfunction
+
+  // name stream monitor
+  bit name_was_held = 0;
+  logic [63:0] held_data;
+  logic held_last;
+  bit in_record = 0;
+  bit took_inside_record = 0;
+  longint record_gaps = 0;
+  string first_gap = "";
+  logic [15:0] record_handle;
+  byte unsigned record_status;
+  int record_length;
+  int record_lane;
+  int words_left;
+  byte_queue_t record_name;
+  longint record_seen;
+  longint header_seen[int];
+  longint words_taken = 0;
+  longint record_seen_pending = 0;
+
+  function automatic void restart_name_monitor();
+    name_was_held = 0;
+    in_record = 0;
+    took_inside_record = 0;
+  endfunction
+
+  function automatic void take_word(logic [63:0] word, logic last, longint seen);
+    if (!in_record) begin
+      record_handle = word[15:0];
+      record_status = word[23:16];
+      record_length = int'(word[31:24]);
+      record_lane = int'(word[33:32]);
+      record_seen = seen;
+      record_name = {};
+      words_left = (record_length + 7) / 8;
+      if (word[63:34] != 0)
+        bench_fail($sformatf("record header %016x has bits above 33 set", word));
+      if (last !== (words_left == 0)) begin
+        bench_fail($sformatf("record header of handle %04x: name_last %0b with %0d name bytes", record_handle, last, record_length));
+        return;
+      end
+      if (words_left == 0)
+        finish_record();
+      else
+        in_record = 1;
+      return;
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (record_name.size() < record_length)
+        record_name.push_back(word[8*k +: 8]);
+      else if (word[8*k +: 8] != 0)
+        bench_fail($sformatf("name word of handle %04x: unused byte %0d is %02x", record_handle, k, word[8*k +: 8]));
+    end
+    words_left--;
+    if (last !== (words_left == 0)) begin
+      bench_fail($sformatf("name word of handle %04x: name_last %0b with %0d words to go", record_handle, last, words_left));
+      in_record = 0;
+      return;
+    end
+    if (words_left == 0) begin
+      in_record = 0;
+      finish_record();
+    end
+  endfunction
+
+  function automatic void finish_record();
+    header_seen[int'(record_handle)] = record_seen;
+    model.record_out(record_handle, record_lane, record_status, record_name, record_seen);
+  endfunction
+
+  function automatic void sample_core();
+    core_cycle++;
+    bench_cycle = core_cycle;
+
+    // ports held while the core is in reset, judged once the reset has seen a few clock edges
+    if (core_rst_n === 1'b0 && core_cycle > 4) begin
+      if (seg_ready !== 1'b0)
+        bench_fail("seg_ready is not low during core reset");
+      if (name_valid !== 1'b0)
+        bench_fail("name_valid is not low during core reset");
+    end
+    if (core_up && core_rst_n === 1'b1) begin
+      if ($isunknown(seg_ready) || $isunknown(name_valid))
+        bench_fail("seg_ready or name_valid is unknown");
+      if (name_valid === 1'b1 && ($isunknown(name_data) || $isunknown(name_last)))
+        bench_fail("name_data or name_last is unknown while name_valid is high");
+    end
+    if (expect_quiet && seg_ready === 1'b1)
+      bench_fail("seg_ready is high while BIST holds the input");
+
+    // segment handshake
+    if (presenting) begin
+      if (measuring)
+        measure_cycles++;
+      if (seg_ready === 1'b1) begin
+        if (trace)
+          $display("trace %0d: beat %016x", core_cycle, seg_side);
+        beats_accepted++;
+        last_accept_cycle = core_cycle;
+        if (measuring)
+          measure_beats++;
+        model.beat(seg_side, seg_data, core_cycle);
+        if (source.queue.size() > 0)
+          void'(source.queue.pop_front());
+        presenting = 0;
+      end else
+        stall_cycles++;
+    end
+
+    // name stream
+    if (core_rst_n === 1'b1) begin
+      if (name_was_held) begin
+        if (name_valid !== 1'b1 || name_data !== held_data || name_last !== held_last)
+          bench_fail("name stream changed before its word was taken");
+      end
+      if (took_inside_record && name_valid !== 1'b1) begin
+        if (record_gaps == 0)
+          first_gap = $sformatf("record of handle %04x at core cycle %0d", record_handle, core_cycle);
+        record_gaps++;
+      end
+      took_inside_record = 0;
+      if (trace && (name_valid === 1'b1 || in_record))
+        $display("trace %0d: name_valid %b name_ready %b last %b data %016x", core_cycle, name_valid, name_ready,
+                 name_last, name_data);
+      if (name_valid === 1'b1 && name_ready === 1'b1) begin
+        words_taken++;
+        take_word(name_data, name_last, name_was_held ? record_seen_pending : core_cycle);
+        took_inside_record = in_record;
+      end
+      if (name_valid === 1'b1 && name_ready !== 1'b1 && !name_was_held)
+        record_seen_pending = core_cycle;
+      name_was_held = name_valid === 1'b1 && name_ready !== 1'b1;
+      held_data = name_data;
+      held_last = name_last;
+    end else
+      restart_name_monitor();
+  endfunction
+
+  initial begin : core_tick
+    forever begin
+      @(negedge core_clk);
+      drive_core();
+      #(real'(core_low_ps - 20) / 1000.0);
+      sample_core();
+    end
+  end
+
+  // AHB-Lite master
+  typedef struct packed {
+    logic select;
+    logic [1:0] trans;
+    logic write;
+    logic [11:0] address;
+    logic [2:0] size;
+    logic [2:0] burst;
+    logic [31:0] wdata;
+    logic [3:0] waits;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests[$];
+  logic [31:0] ahb_rdata[];
+  logic ahb_error[];
+  bit ahb_aborted = 0;
+  bit ahb_busy = 0;
+  realtime fabric_release = -1.0;
+  longint fabric_release_cycle = 0;
+  logic other_phase = 1'b0;
+  logic other_ready = 1'b1;
+  longint hclk_cycle = 0;
+  longint core_release_cycle = 0;
+
+  assign hready = other_phase ? other_ready : hreadyout;
+
+  function automatic ahb_request_t request(bit write, logic [11:0] address, logic [31:0] wdata);
+    ahb_request_t item;
+    item.select = 1'b1;
+    item.trans = TRANS_NONSEQ;
+    item.write = write;
+    item.address = address;
+    item.size = 3'b010;
+    item.burst = 3'b000;
+    item.wdata = wdata;
+    item.waits = 0;
+    return item;
+  endfunction
+
+  function automatic void ahb_idle_bus();
+    hsel = 1'b0;
+    htrans = TRANS_IDLE;
+    haddr = source.noise_word();
+    hwrite = source.noise_word() & 1;
+    hsize = 3'b010;
+    hburst = 3'b000;
+    hwdata = source.noise_word();
+    other_phase = 1'b0;
+    other_ready = 1'b1;
+  endfunction
+
+  always @(posedge hclk)
+    hclk_cycle <= hclk_cycle + 1;
+
+  // runs ahb_requests back to back, address phase of one beside the data phase of the one before
+  task automatic ahb_execute();
+    int issued = 0;
+    int data_index = -1;
+    bit data_ours = 0;
+    int other_waits = 0;
+    bit error_wait = 0;
+    int guard = 0;
+    longint data_start = 0;
+    ahb_busy = 1;
+    ahb_aborted = 0;
+    ahb_rdata = new[ahb_requests.size()];
+    ahb_error = new[ahb_requests.size()];
+    foreach (ahb_rdata[i]) begin
+      ahb_rdata[i] = 'x;
+      ahb_error[i] = 1'b0;
+    end
+    while (issued < ahb_requests.size() || data_index >= 0) begin
+      // an access may start in the very cycle the fabric reset ends
+      if ($realtime != fabric_release)
+        @(negedge hclk);
+      if (hresetn !== 1'b1) begin
+        ahb_aborted = 1;
+        break;
+      end
+      if (issued < ahb_requests.size()) begin
+        hsel = ahb_requests[issued].select;
+        htrans = ahb_requests[issued].trans;
+        haddr = ahb_requests[issued].address;
+        hwrite = ahb_requests[issued].write;
+        hsize = ahb_requests[issued].size;
+        hburst = ahb_requests[issued].burst;
+        hprot = 4'b0011;
+      end else begin
+        hsel = 1'b0;
+        htrans = TRANS_IDLE;
+        haddr = source.noise_word();
+        hwrite = source.noise_word() & 1;
+      end
+      if (data_index >= 0 && ahb_requests[data_index].write)
+        hwdata = ahb_requests[data_index].wdata;
+      else
+        hwdata = source.noise_word();
+      other_phase = data_index >= 0 && !data_ours;
+      other_ready = !other_phase || other_waits == 0;
+      #0.98;
+      if (hresetn !== 1'b1) begin
+        ahb_aborted = 1;
+        break;
+      end
+      if ($isunknown(hreadyout) || (data_ours && data_index >= 0 && $isunknown(hresp)))
+        bench_fail("hreadyout or hresp is unknown");
+      if (error_wait && !(hresp === 1'b1 && hreadyout === 1'b1))
+        bench_fail("ERROR response is not two cycles long");
+      if (data_index >= 0 && data_ours && hclk_cycle - data_start > 20)
+        bench_fail($sformatf("access to %03x takes more than 20 hclk cycles", ahb_requests[data_index].address));
+      if (hready === 1'b1) begin
+        if (data_index >= 0 && data_ours) begin
+          ahb_rdata[data_index] = hrdata;
+          ahb_error[data_index] = hresp;
+          if (hresp === 1'b1 && !error_wait)
+            bench_fail($sformatf("ERROR response to %03x without its first cycle", ahb_requests[data_index].address));
+        end
+        error_wait = 0;
+        data_index = -1;
+        if (issued < ahb_requests.size()) begin
+          if (ahb_requests[issued].trans[1]) begin
+            data_index = issued;
+            data_start = hclk_cycle;
+            data_ours = ahb_requests[issued].select;
+            other_waits = ahb_requests[issued].waits;
+          end
+          issued++;
+        end
+        guard = 0;
+      end else begin
+        if (data_index < 0 && hclk_cycle > fabric_release_cycle + 3)
+          bench_fail("hreadyout low with no transfer in its data phase");
+        if (data_ours && data_index >= 0) begin
+          if (hresp === 1'b1)
+            error_wait = 1;
+        end else if (other_waits > 0)
+          other_waits--;
+        guard++;
+        if (guard > 4000) begin
+          bench_fail($sformatf("AHB transfer to %03x never completes", haddr));
+          ahb_aborted = 1;
+          break;
+        end
+      end
+    end
+    @(negedge hclk);
+    ahb_idle_bus();
+    ahb_busy = 0;
+  endtask
+
+  // every transfer list runs through this one process
+  int ahb_calls = 0;
+  int ahb_served = 0;
+
+  initial begin : ahb_server
+    forever begin
+      wait (ahb_calls != ahb_served);
+      ahb_execute();
+      ahb_served = ahb_calls;
+    end
+  end
+
+  task automatic ahb_run();
+    ahb_calls++;
+    wait (ahb_served == ahb_calls);
+  endtask
+
+  task automatic ahb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata, output logic error);
+    ahb_requests = {};
+    ahb_requests.push_back(request(write, address, wdata));
+    ahb_run();
+    rdata = ahb_rdata[0];
+    error = ahb_aborted ? 1'bx : ahb_error[0];
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    logic error;
+    ahb_access(0, address, 0, data, error);
+    if (error !== 1'b0)
+      bench_fail($sformatf("read of %03x ended with response %b", address, error));
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    ahb_access(1, address, data, unused, error);
+    if (error !== 1'b0)
+      bench_fail($sformatf("write of %03x ended with response %b", address, error));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, longint expected, string what);
+    logic [31:0] data;
+    longint saturated = expected > 64'hffff_ffff ? 64'hffff_ffff : expected;
+    reg_read(address, data);
+    if (data !== saturated[31:0])
+      bench_fail($sformatf("%s%s (%03x) reads %0d, expected %0d", section == "" ? "" : {section, ": "}, what, address,
+                           data, saturated));
+  endtask
+
+  function automatic logic [11:0] lane_register(int lane, logic [5:0] word);
+    return REG_LANE_BASE + 12'(lane * REG_LANE_STRIDE) + 12'(4 * word);
+  endfunction
+
+  // counter checks, each group only where the run makes it exact
+  localparam int CHECK_TOP = 1;
+  localparam int CHECK_FLOWS = 2;
+  localparam int CHECK_BYTES = 4;
+  localparam int CHECK_CONFLICTS = 8;
+  localparam int CHECK_BELOW = 16;
+
+  // counters are compared as changes since their last check, so that one miss is reported once
+  longint counter_read[int];
+  longint counter_model[int];
+
+  function automatic void forget_counters();
+    counter_read.delete();
+    counter_model.delete();
+  endfunction
+
+  task automatic check_counters(int groups);
+    model.plan_counter_checks((groups & CHECK_TOP) != 0, (groups & CHECK_FLOWS) != 0, (groups & CHECK_BYTES) != 0,
+                              (groups & CHECK_BELOW) != 0, (groups & CHECK_CONFLICTS) != 0);
+    foreach (model.check_addresses[i]) begin
+      int address = int'(model.check_addresses[i]);
+      longint value = model.check_values[i];
+      longint read_before = counter_read.exists(address) ? counter_read[address] : 0;
+      longint model_before = counter_model.exists(address) ? counter_model[address] : 0;
+      logic [31:0] data;
+      reg_read(model.check_addresses[i], data);
+      if (longint'(data) - read_before != value - model_before)
+        bench_fail($sformatf("%s%s (%03x) reads %0d, expected %0d", section == "" ? "" : {section, ": "},
+                             model.check_labels[i], address, longint'(data) - read_before + model_before, value));
+      counter_read[address] = longint'(data);
+      counter_model[address] = value;
+    end
+  endtask
+
+  function automatic byte_queue_t realistic_hello(int size, int records);
+    hello_builder builder = new();
+    byte_queue_t stream;
+    builder.realistic(size);
+    if (records > 1)
+      builder.fragment(records, size);
+    stream = builder.stream();
+    return stream;
+  endfunction
+
+  // where a name starts in a stream, -1 if it is not there
+  function automatic int find_bytes(byte_queue_t stream, byte_queue_t pattern);
+    for (int i = 0; i + pattern.size() <= stream.size(); i++) begin
+      bit same = 1;
+      foreach (pattern[k])
+        if (stream[i + k] != pattern[k]) begin
+          same = 0;
+          break;
+        end
+      if (same)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // waits
+  task automatic core_wait(int cycles);
+    repeat (cycles)
+      @(posedge core_clk);
+  endtask
+
+  task automatic hclk_wait(int cycles);
+    repeat (cycles)
+      @(posedge hclk);
+  endtask
+
+  task automatic wait_sent(int limit);
+    int waited = 0;
+    while (source.queue.size() > 0 || presenting) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        bench_fail($sformatf("segment stream stalled with %0d beats left", source.queue.size()));
+        source.queue = {};
+        presenting = 0;
+        seg_valid = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_records(int limit);
+    int waited = 0;
+    while (model.pending() > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        bench_fail($sformatf("%0d records still missing after %0d cycles", model.pending(), limit));
+        model.give_up();
+        return;
+      end
+    end
+    core_wait(8);
+  endtask
+
+  task automatic drain(int limit);
+    wait_sent(limit);
+    wait_records(limit);
+  endtask
+
+  // resets
+  function automatic void assert_core_reset();
+    core_rst_n = 1'b0;
+    core_up = 0;
+    expect_quiet = 0;
+    model.core_reset();
+    forget_counters();
+    restart_name_monitor();
+  endfunction
+
+  // random valid beats while the reset is held, quiet for the last few cycles
+  task automatic hold_core_reset(int cycles);
+    seg_noise = 1;
+    repeat (cycles - 4)
+      @(negedge core_clk);
+    seg_noise = 0;
+    repeat (4)
+      @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_up = 1;
+    core_release_cycle = hclk_cycle;
+  endtask
+
+  // CORE_STATE follows a core reset within four hclk cycles of its end
+  task automatic expect_core_state();
+    logic [31:0] state;
+    while (hclk_cycle < core_release_cycle + 5)
+      @(posedge hclk);
+    reg_read(REG_CORE_STATE, state);
+    if (state !== 32'h1)
+      bench_fail($sformatf("CORE_STATE reads %08x five hclk cycles after core reset", state));
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(negedge core_clk);
+    assert_core_reset();
+    hold_core_reset(cycles);
+  endtask
+
+  task automatic wait_core_ready();
+    int waited = 0;
+    while (seg_ready !== 1'b1) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2000) begin
+        bench_fail("seg_ready does not rise after reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic start_up();
+    logic [31:0] id;
+    fork
+      hold_core_reset(CORE_RESET_CYCLES);
+      begin
+        repeat (FABRIC_RESET_CYCLES)
+          @(negedge hclk);
+        ahb_idle_bus();
+        hresetn = 1'b1;
+        fabric_release = $realtime;
+        fabric_release_cycle = hclk_cycle;
+      end
+    join
+    wait_core_ready();
+    hclk_wait(2);
+    reg_read(REG_ID, id);
+    if (id !== ID_VALUE)
+      bench_fail($sformatf("ID reads %08x", id));
+  endtask
+
+  // sustained workload
+  class workload_flow;
+    logic [15:0] handle;
+    logic [31:0] first_sequence;
+    byte_queue_t stream;
+    piece_queue_t pieces;
+    int next_piece;
+    int lane;
+  endclass
+
+  // queue position at which each context is taken to be free again, per lane
+  longint lane_release[LANES][$];
+
+  function automatic int lane_load(int lane, longint now);
+    int busy = 0;
+    for (int i = 0; i < lane_release[lane].size(); i++)
+      if (lane_release[lane][i] < 0 || lane_release[lane][i] > now)
+        busy++;
+    return busy;
+  endfunction
+
+  function automatic workload_flow start_flow(int lane, bit in_order, bit single_record);
+    workload_flow flow = new();
+    int records = single_record ? 1 : random_range(2, 4);
+    flow.handle = source.new_handle(lane);
+    flow.lane = lane_of(flow.handle);
+    flow.first_sequence = random_word();
+    flow.stream = realistic_hello(random_range(380, 500), records);
+    if (in_order)
+      flow.pieces = cut(flow.stream.size(), random_chance(50) ? 1460 : random_range(200, 600));
+    else begin
+      flow.pieces = cut_random(flow.stream.size(), 24, 200);
+      flow.pieces = shuffled(flow.pieces);
+      if (random_chance(30))
+        flow.pieces.insert(random_range(1, flow.pieces.size()), flow.pieces[random_range(0, flow.pieces.size() - 1)]);
+    end
+    flow.next_piece = 0;
+    source.push_open(flow.handle, flow.first_sequence);
+    lane_release[flow.lane].push_back(-1);
+    return flow;
+  endfunction
+
+  int one_lane_flows = 2;
+
+  function automatic void build_workload(int total);
+    workload_flow active[$];
+    int single_lane = random_range(0, LANES - 1);
+    while (source.queue.size() < total || active.size() > 0) begin
+      longint now = source.queue.size();
+      bit one_lane = now >= total * 4 / 10 && now < total * 6 / 10;
+      int limit = one_lane ? one_lane_flows : 8;
+      int lane = -1;
+
+      // a new flow where a lane has a context to spare
+      if (active.size() < limit && now < total) begin
+        if (one_lane && lane_load(single_lane, now) < 6)
+          lane = single_lane;
+        else if (!one_lane || active.size() == 0) begin
+          int start = random_range(0, LANES - 1);
+          for (int i = 0; i < LANES; i++)
+            if (lane < 0 && lane_load((start + i) % LANES, now) < 6)
+              lane = (start + i) % LANES;
+        end
+      end
+      if (lane >= 0 && (active.size() == 0 || random_chance(35))) begin
+        bit simple = one_lane || random_chance(40);
+        active.push_back(start_flow(lane, simple, simple || random_chance(40)));
+        continue;
+      end
+      if (active.size() == 0) begin
+        source.push_idle(1);
+        continue;
+      end
+
+      // next segment of one open flow
+      begin
+        int pick = random_range(0, active.size() - 1);
+        workload_flow flow = active[pick];
+        piece_t piece = flow.pieces[flow.next_piece];
+        source.push_piece(flow.handle, flow.first_sequence, flow.stream, piece.offset, piece.length);
+        flow.next_piece++;
+        if (flow.next_piece == flow.pieces.size()) begin
+          source.push_close(flow.handle, flow.first_sequence + 32'(flow.stream.size()));
+          for (int i = 0; i < lane_release[flow.lane].size(); i++)
+            if (lane_release[flow.lane][i] < 0) begin
+              lane_release[flow.lane][i] = source.queue.size() + 80;
+              break;
+            end
+          active.delete(pick);
+        end
+      end
+    end
+  endfunction
+
+  task automatic test_workload();
+    int total = 12000;
+    longint figure;
+    longint idle_before;
+    void'($value$plusargs("beats=%d", total));
+    void'($value$plusargs("one_lane_flows=%d", one_lane_flows));
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 10;
+    build_workload(total);
+    if (source.queue[0].idle || source.queue[source.queue.size() - 1].idle)
+      bench_fail("workload does not hold seg_valid high");
+    foreach (source.queue[i])
+      if (source.queue[i].idle) begin
+        bench_fail("workload has an idle cycle");
+        break;
+      end
+    $display("workload: %0d beats", source.queue.size());
+    measure_cycles = 0;
+    measure_beats = 0;
+    idle_before = stall_cycles;
+    measuring = 1;
+    wait_sent(total * 4);
+    measuring = 0;
+    figure = measure_cycles == 0 ? 0 : measure_beats * 1000 / measure_cycles;
+    $display("workload: %0d beats in %0d cycles, %0d stall cycles", measure_beats, measure_cycles, stall_cycles - idle_before);
+    $display("FIGURE seg_beats_per_kcycle %0d", figure);
+    if (figure < 1000)
+      bench_fail($sformatf("seg_beats_per_kcycle is %0d, below 1000", figure));
+    wait_records(20000);
+    ready_mode = READY_ALWAYS;
+    core_wait(50);
+    check_counters(CHECK_TOP | CHECK_FLOWS);
+    $display("workload: %0d records", model.records_out);
+  endtask
+
+  // latency without contention
+  task automatic test_latency();
+    longint worst = 0;
+    ready_mode = READY_ALWAYS;
+    for (int i = 0; i < 8; i++) begin
+      logic [15:0] handle = source.new_handle(i % LANES);
+      logic [31:0] first_sequence = random_word();
+      byte_queue_t stream = realistic_hello(random_range(400, 500), 1);
+      longint latency;
+      source.push_open(handle, first_sequence);
+      wait_sent(100);
+      core_wait(30);
+      source.push_piece(handle, first_sequence, stream, 0, stream.size());
+      wait_sent(200);
+      wait_records(500);
+      if (!header_seen.exists(int'(handle))) begin
+        bench_fail($sformatf("no record for latency flow %04x", handle));
+        continue;
+      end
+      latency = header_seen[int'(handle)] - 1 - last_accept_cycle;
+      $display("latency: flow %0d lane %0d, %0d cycles", i, i % LANES, latency);
+      if (latency > worst)
+        worst = latency;
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+      drain(500);
+      core_wait(30);
+    end
+    $display("FIGURE sni_latency_cycles %0d", worst);
+    if (worst > 20)
+      bench_fail($sformatf("latency %0d cycles is over 20", worst));
+  endtask
+
+  // builders for hellos whose bytes matter to the record
+  function automatic hello_builder dense_builder(int size, int name_bytes);
+    hello_builder builder = new();
+    builder.host = random_host(name_bytes);
+    builder.session_id_bytes = 32;
+    builder.cipher_suites = 8;
+    builder.empty_extensions = size / 4;
+    return builder;
+  endfunction
+
+  function automatic void push_rest(logic [15:0] handle, logic [31:0] first_sequence, byte_queue_t stream, int from);
+    if (from < stream.size())
+      source.push_pieces(handle, first_sequence, stream, cut_random(stream.size() - from, 32, 300));
+  endfunction
+
+  task automatic send_in_order_from(logic [15:0] handle, logic [31:0] first_sequence, byte_queue_t stream, int from);
+    piece_queue_t pieces = cut_random(stream.size() - from, 40, 300);
+    foreach (pieces[i])
+      source.push_piece(handle, first_sequence, stream, from + pieces[i].offset, pieces[i].length);
+  endtask
+
+  // counterexamples of the protocol models, at full size: S is one row below the sequence wrap, and the
+  // hello is placed so that its host name starts name_shift bytes after S, with the bytes before S sent in order
+  localparam logic [31:0] CASE_S = 32'hffff_ffe0;
+
+  logic [15:0] case_handle;
+  logic [31:0] case_first;
+  byte_queue_t case_stream;
+  byte_queue_t case_other;
+  int case_prefix;
+
+  task automatic case_open(int name_shift, int name_bytes, int empties_before, bit send_prefix);
+    hello_builder builder = new();
+    int name_at;
+    builder.host = random_host(name_bytes);
+    builder.session_id_bytes = 32;
+    builder.cipher_suites = 8;
+    builder.shuffle = 0;
+    builder.with_grease = 0;
+    builder.empty_before_name = empties_before;
+    builder.empty_extensions = 40;
+    case_stream = builder.stream();
+    name_at = find_bytes(case_stream, builder.host);
+    case_prefix = name_at - name_shift;
+    case_first = CASE_S - 32'(case_prefix);
+    case_other = case_stream;
+    foreach (case_other[i])
+      case_other[i] = case_other[i] ^ 8'h55;
+    case_handle = source.new_handle(0);
+    source.push_open(case_handle, case_first);
+    if (send_prefix)
+      source.push_pieces(case_handle, case_first, case_stream, cut(case_prefix, 256));
+  endtask
+
+  // one beat of the case at S + offset, from the hello (A) or from its complement (B)
+  function automatic void case_beat(int offset, int length, bit other, int gap);
+    source.push_piece(case_handle, case_first, other ? case_other : case_stream, case_prefix + offset, length);
+    source.push_idle(gap);
+  endfunction
+
+  function automatic void case_close();
+    source.push_close(case_handle, case_first + 32'(case_stream.size()));
+  endfunction
+
+  localparam int CASE_CHECKS = CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW;
+
+  task automatic model_cases_reassembly();
+    ready_mode = READY_ALWAYS;
+
+    // M1, trim and merge in flight
+    section = "case M1";
+    for (int gap = 0; gap < 4; gap++) begin
+      case_open(4, 44, 0, 1);
+      case_beat(0, 16, 0, gap);
+      case_beat(32, 32, 0, gap);
+      case_beat(16, 32, 1, gap);
+      case_close();
+      drain(3000);
+    end
+    check_counters(CASE_CHECKS);
+
+    // M3, in-order beat at the window limit while the drain is behind
+    section = "case M3";
+    for (int gap = 0; gap < 4; gap++) begin
+      case_open(1010, 40, 270, 1);
+      case_beat(16, 32, 0, gap);
+      for (int k = 0; k < 30; k++)
+        case_beat(48 + 32 * k, 32, 0, gap);
+      case_beat(1008, 16, 0, gap);
+      case_beat(0, 16, 0, gap);
+      case_beat(1024, 32, 0, gap);
+      case_close();
+      drain(4000);
+    end
+    check_counters(CASE_CHECKS);
+
+    // M6, drain flag race
+    section = "case M6";
+    for (int gap = 0; gap < 7; gap++) begin
+      case_open(4, 40, 0, 1);
+      case_beat(32, 16, 0, gap);
+      case_beat(0, 32, 0, 0);
+      case_close();
+      drain(3000);
+    end
+    check_counters(CASE_CHECKS);
+    section = "";
+  endtask
+
+  task automatic model_cases_contexts();
+    ready_mode = READY_ALWAYS;
+
+    // M2, close behind data in the merge
+    section = "case M2";
+    for (int gap = 0; gap < 4; gap++) begin
+      case_open(4, 40, 0, 1);
+      case_beat(16, 32, 0, gap);
+      case_beat(0, 16, 0, gap);
+      case_close();
+      drain(3000);
+    end
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+
+    // M5, stale rows after reuse: B opens in the context A had, at the same sequence number, and holds only the
+    // first 8 bytes of its 40-byte name, so a byte of A reaching it would complete the name
+    section = "case M5";
+    for (int gap = 0; gap < 4; gap++) begin
+      case_open(8, 40, 0, 0);
+      case_beat(16, 32, 0, gap);
+      case_close();
+      drain(3000);
+      core_wait(50);
+      case_handle = source.new_handle(0);
+      source.push_open(case_handle, case_first);
+      source.push_pieces(case_handle, case_first, case_stream, cut(case_prefix, 256));
+      case_beat(0, 16, 0, gap);
+      case_close();
+      drain(3000);
+    end
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+
+    // M4, an open while a context finishes, then an open with every context held
+    section = "case M4";
+    begin
+      logic [15:0] handles[CONTEXTS];
+      logic [31:0] sequences[CONTEXTS];
+      byte_queue_t streams[CONTEXTS];
+      longint refused = model.counters[0].no_context;
+      ready_mode = READY_NEVER;
+      for (int i = 0; i < CONTEXTS; i++) begin
+        handles[i] = source.new_handle(0);
+        sequences[i] = random_word();
+        streams[i] = realistic_hello(400, 1);
+        source.push_open(handles[i], sequences[i]);
+        source.push_piece(handles[i], sequences[i], streams[i], 0, 40);
+      end
+      source.push_close(handles[0], sequences[0] + 32'(40));
+      handles[0] = source.new_handle(0);
+      sequences[0] = random_word();
+      source.push_open(handles[0], sequences[0]);
+      source.push_piece(handles[0], sequences[0], streams[0], 0, 40);
+      wait_sent(2000);
+      core_wait(300);
+      ready_mode = READY_ALWAYS;
+      wait_records(2000);
+      if (model.counters[0].no_context != refused)
+        bench_fail("reference refused an open while a context finished");
+      source.push_flow(source.new_handle(0), random_word(), streams[1], cut(streams[1].size(), 1460), 1);
+      drain(2000);
+      if (model.counters[0].no_context != refused + 1)
+        bench_fail("reference did not refuse an open with every context held");
+      for (int i = 0; i < CONTEXTS; i++) begin
+        source.push_piece(handles[i], sequences[i], streams[i], 40, streams[i].size() - 40);
+        source.push_close(handles[i], sequences[i] + 32'(streams[i].size()));
+      end
+      drain(3000);
+    end
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+    section = "";
+  endtask
+
+  // M2 with the shortest timeout and no close, so that it can fire while the last beat is in the merge;
+  // the timeout may fall between any two beats, so every such ending is accepted, and counters are not read after it
+  task automatic model_case_timeout();
+    section = "case M2 timeout";
+    reg_write(REG_IDLE_TIMEOUT, 1);
+    core_wait(80);
+    model.track_timeouts = 1;
+    for (int gap = 0; gap < 4; gap++) begin
+      case_open(4, 40, 0, 1);
+      case_beat(16, 32, 0, gap);
+      case_beat(0, 16, 0, gap);
+      wait_sent(500);
+      core_wait(300);
+      model.expire(core_cycle, 200);
+      wait_records(1000);
+    end
+    model.track_timeouts = 0;
+    reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+    section = "";
+  endtask
+
+  // reordering, overlaps and retransmissions
+  task automatic test_reorder();
+    int lane = random_range(0, LANES - 1);
+    ready_mode = READY_ALWAYS;
+
+    // line-rate unaligned reordering into one lane
+    section = "line-rate reordering";
+    begin
+      workload_flow active[$];
+      int flows_left = 24;
+      longint stalls_before;
+      while (flows_left > 0 || active.size() > 0) begin
+        if (flows_left > 0 && active.size() < 4 && (active.size() == 0 || random_chance(30))) begin
+          workload_flow flow = new();
+          hello_builder builder = dense_builder(random_range(300, 460), random_range(6, 30));
+          flow.handle = source.new_handle(lane);
+          flow.lane = lane;
+          flow.first_sequence = random_word();
+          flow.stream = builder.stream();
+          flow.pieces = cut_random(flow.stream.size(), 20, 150);
+          flow.pieces = shuffled(flow.pieces);
+          flow.next_piece = 0;
+          source.push_open(flow.handle, flow.first_sequence);
+          active.push_back(flow);
+          flows_left--;
+        end else begin
+          int pick = random_range(0, active.size() - 1);
+          workload_flow flow = active[pick];
+          source.push_piece(flow.handle, flow.first_sequence, flow.stream, flow.pieces[flow.next_piece].offset,
+                     flow.pieces[flow.next_piece].length);
+          flow.next_piece++;
+          if (flow.next_piece == flow.pieces.size()) begin
+            source.push_close(flow.handle, flow.first_sequence + 32'(flow.stream.size()));
+            active.delete(pick);
+          end
+        end
+      end
+      $display("reorder: %0d beats of unaligned segments into lane %0d", source.queue.size(), lane);
+      stalls_before = stall_cycles;
+      wait_sent(20000);
+      if (stall_cycles != stalls_before)
+        bench_fail($sformatf("reordering into one lane stalled the input for %0d cycles", stall_cycles - stalls_before));
+      wait_records(5000);
+      check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+    end
+
+    // identical and differing retransmissions of held segments
+    section = "retransmissions";
+    begin
+      hello_builder builder = dense_builder(400, 40);
+      byte_queue_t stream;
+      byte_queue_t changed;
+      logic [15:0] handle = source.new_handle(lane);
+      logic [31:0] first_sequence = random_word();
+      int name_at;
+      int gap = 64;
+      stream = builder.stream();
+      name_at = find_bytes(stream, builder.host);
+      if (trace)
+        $display("retransmissions: handle %04x name at %0d", handle, name_at);
+      changed = stream;
+      changed[name_at + 3] = changed[name_at + 3] ^ 8'h20;
+      source.push_open(handle, first_sequence);
+      source.push_piece(handle, first_sequence, stream, 0, gap);
+      source.push_piece(handle, first_sequence, stream, name_at - 10, 20);
+      source.push_piece(handle, first_sequence, stream, name_at - 10, 20);
+      source.push_piece(handle, first_sequence, changed, name_at - 10, 20);
+      source.push_piece(handle, first_sequence, stream, name_at + 10, 30);
+      source.push_piece(handle, first_sequence, changed, name_at - 20, 100);
+      source.push_piece(handle, first_sequence, stream, gap, name_at - 20 - gap);
+      send_in_order_from(handle, first_sequence, stream, name_at + 80);
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+      drain(3000);
+      check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+    end
+
+    // a gap-filling beat that differs from held bytes, and a beat in the shadow of the previous merge,
+    // each followed by more than a lap of the window
+    section = "merge shadow";
+    for (int variant = 0; variant < 3; variant++) begin
+      hello_builder builder = dense_builder(1320, 48);
+      byte_queue_t stream;
+      byte_queue_t changed;
+      logic [15:0] handle = source.new_handle(lane);
+      logic [31:0] first_sequence = random_word();
+      int name_at;
+      int start;
+      builder.shuffle = 0;
+      stream = builder.stream();
+      name_at = find_bytes(stream, builder.host);
+      start = name_at - 16;
+      changed = stream;
+      for (int i = 0; i < 16; i++)
+        changed[name_at + i] = changed[name_at + i] ^ 8'h01;
+      source.push_open(handle, first_sequence);
+      source.push_piece(handle, first_sequence, stream, 0, start);
+      if (variant == 0) begin
+        source.push_piece(handle, first_sequence, stream, start + 16, 32);
+        source.push_piece(handle, first_sequence, changed, start, 32);
+      end else begin
+        source.push_piece(handle, first_sequence, stream, start + 16, 16);
+        source.push_piece(handle, first_sequence, variant == 1 ? stream : changed, start, 32);
+      end
+      send_in_order_from(handle, first_sequence, stream, variant == 0 ? start + 48 : start + 32);
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+      drain(3000);
+      check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+    end
+
+    // a three-segment hello cut at 536 bytes, out of order
+    section = "536-byte segments";
+    for (int variant = 0; variant < 2; variant++) begin
+      hello_builder builder = dense_builder(1300, 20);
+      byte_queue_t stream;
+      piece_queue_t pieces;
+      logic [15:0] handle = source.new_handle(lane);
+      logic [31:0] first_sequence = random_word();
+      builder.shuffle = 0;
+      stream = builder.stream();
+      pieces = cut(stream.size(), 536);
+      if (pieces.size() != 3)
+        bench_fail($sformatf("536-byte hello has %0d segments", pieces.size()));
+      source.push_open(handle, first_sequence);
+      if (variant == 0) begin
+        source.push_piece(handle, first_sequence, stream, pieces[1].offset, pieces[1].length);
+        source.push_piece(handle, first_sequence, stream, pieces[2].offset, pieces[2].length);
+        source.push_piece(handle, first_sequence, stream, pieces[0].offset, pieces[0].length);
+      end else begin
+        source.push_piece(handle, first_sequence, stream, pieces[2].offset, pieces[2].length);
+        source.push_piece(handle, first_sequence, stream, pieces[0].offset, pieces[0].length);
+        source.push_piece(handle, first_sequence, stream, pieces[1].offset, pieces[1].length);
+      end
+      wait_sent(2000);
+      core_wait(200);
+      source.push_piece(handle, first_sequence, stream, pieces[1].offset, pieces[1].length);
+      source.push_piece(handle, first_sequence, stream, pieces[2].offset, pieces[2].length);
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+      drain(3000);
+      check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+    end
+
+    // across the sequence wrap, out of order and in order
+    section = "sequence wrap";
+    for (int variant = 0; variant < 4; variant++) begin
+      hello_builder builder = dense_builder(420, random_range(8, 40));
+      byte_queue_t stream = builder.stream();
+      logic [15:0] handle = source.new_handle(variant < 2 ? lane : -1);
+      logic [31:0] first_sequence = 32'hffff_ffff - 32'(random_range(0, stream.size()));
+      piece_queue_t pieces = cut_random(stream.size(), 20, 120);
+      if (variant % 2 == 0)
+        pieces = shuffled(pieces);
+      source.push_flow(handle, first_sequence, stream, pieces, 1);
+    end
+    drain(5000);
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+
+    // bytes beyond the window are dropped and counted
+    section = "beyond the window";
+    begin
+      hello_builder builder = dense_builder(1400, 30);
+      byte_queue_t stream;
+      logic [15:0] handle = source.new_handle(lane);
+      logic [31:0] first_sequence = random_word() & ~32'h1f;
+      builder.shuffle = 0;
+      stream = builder.stream();
+      source.push_open(handle, first_sequence);
+      source.push_piece(handle, first_sequence, stream, 1100, 300);
+      wait_sent(500);
+      core_wait(100);
+      source.push_pieces(handle, first_sequence, stream, cut(stream.size(), 500));
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+      drain(3000);
+      if (model.counters[lane].beyond < 300)
+        bench_fail("reference did not drop the bytes beyond the window");
+      check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+    end
+
+    // contiguous data behind a long drain is not dropped
+    section = "behind a long drain";
+    for (int variant = 0; variant < 2; variant++) begin
+      hello_builder builder = dense_builder(1300, 30);
+      byte_queue_t stream;
+      piece_queue_t held;
+      logic [15:0] handle = source.new_handle(lane);
+      logic [31:0] first_sequence = random_word() & ~32'h1f;
+      int held_from = variant == 0 ? 32 : 40;
+      builder.shuffle = 0;
+      stream = builder.stream();
+      source.push_open(handle, first_sequence);
+      held = cut_random(1000 - held_from, 40, 200);
+      held = shuffled(held);
+      foreach (held[i])
+        source.push_piece(handle, first_sequence, stream, held_from + held[i].offset, held[i].length);
+      source.push_piece(handle, first_sequence, stream, 0, held_from + 8 * variant);
+      source.push_piece(handle, first_sequence, stream, 1000, stream.size() - 1000);
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+      drain(3000);
+    end
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+
+    // held data behind a gap whose in-order filler ends on a row boundary, then a close right behind the
+    // filler, or a pause first, or a pause after a beat beyond the window
+    section = "filler on a row boundary";
+    for (int variant = 0; variant < 12; variant++) begin
+      hello_builder builder = dense_builder(400, 30);
+      byte_queue_t stream;
+      piece_queue_t held;
+      logic [15:0] handle = source.new_handle(lane);
+      int alignment = 8 * (variant % 4);
+      int mode = variant / 4;
+      logic [31:0] first_sequence = (random_word() & ~32'h1f) + 32'(alignment);
+      int boundary = 64 - alignment;
+      builder.shuffle = 0;
+      stream = builder.stream();
+      source.push_open(handle, first_sequence);
+      held = cut_random(stream.size() - boundary, 40, 200);
+      held = shuffled(held);
+      foreach (held[i])
+        source.push_piece(handle, first_sequence, stream, boundary + held[i].offset, held[i].length);
+      if (mode == 2)
+        source.push_piece(handle, first_sequence, stream, 1000, 100);
+      source.push_piece(handle, first_sequence, stream, 0, boundary);
+      if (mode != 0) begin
+        wait_sent(1000);
+        core_wait(300);
+      end
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+      drain(3000);
+    end
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+
+    model_cases_reassembly();
+    section = "";
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+  endtask
+
+  // walker corner cases
+  task automatic send_hello_flow(int lane, byte_queue_t stream, int segment_bytes);
+    logic [15:0] handle = source.new_handle(lane);
+    logic [31:0] first_sequence = random_word();
+    source.push_flow(handle, first_sequence, stream, cut(stream.size(), segment_bytes), 1);
+  endtask
+
+  task automatic test_walker();
+    int lane = random_range(0, LANES - 1);
+    byte_queue_t empty;
+    ready_mode = READY_ALWAYS;
+
+    // dense empty extensions at line rate, no stall
+    begin
+      longint stalls_before = stall_cycles;
+      int sizes[3] = '{8000, 2000, 2400};
+      foreach (sizes[i]) begin
+        hello_builder builder = dense_builder(sizes[i], 20 + i);
+        byte_queue_t stream;
+        builder.shuffle = 0;
+        stream = builder.stream();
+        model.expect_walk(stream, 8'(1 << ST_FOUND), builder.host, "dense extensions");
+        send_hello_flow(lane, stream, 1460);
+      end
+      wait_sent(5000);
+      if (stall_cycles != stalls_before)
+        bench_fail($sformatf("dense extensions stalled the input for %0d cycles", stall_cycles - stalls_before));
+      wait_records(3000);
+    end
+
+    // GREASE, session ids, name lengths, ECH and odd name lists
+    begin
+      int session_ids[4] = '{0, 1, 17, 32};
+      int names[6] = '{1, 32, 33, 64, 253, 300};
+      foreach (session_ids[i]) begin
+        hello_builder builder = new();
+        builder.realistic(450);
+        builder.session_id_bytes = session_ids[i];
+        model.expect_walk(builder.stream(), 8'(1 << ST_FOUND) | (builder.with_ech ? 8'(1 << ST_ECH) : 8'h00), builder.host,
+                    "session id");
+        send_hello_flow(random_range(0, LANES - 1), builder.stream(), 1460);
+      end
+      foreach (names[i]) begin
+        hello_builder builder = new();
+        byte_queue_t stored;
+        builder.realistic(300);
+        builder.with_ech = 0;
+        builder.host = random_host(names[i]);
+        stored = builder.host;
+        while (stored.size() > NAME_MAX_BYTES)
+          void'(stored.pop_back());
+        model.expect_walk(builder.stream(), 8'(1 << ST_FOUND) | (names[i] > NAME_MAX_BYTES ? 8'(1 << ST_TRUNC) : 8'h00),
+                    stored, "long name");
+        send_hello_flow(lane, builder.stream(), random_range(100, 1460));
+      end
+      for (int i = 0; i < 4; i++) begin
+        hello_builder builder = new();
+        builder.realistic(480);
+        builder.with_ech = 1;
+        builder.with_name = i != 0;
+        builder.extra_entry = i == 2;
+        model.expect_walk(builder.stream(), 8'(1 << ST_ECH) | (i != 0 ? 8'(1 << ST_FOUND) : 8'h00), i != 0 ? builder.host : empty,
+                    "encrypted hello");
+        send_hello_flow(random_range(0, LANES - 1), builder.stream(), 1460);
+      end
+      begin
+        hello_builder builder = new();
+        builder.realistic(400);
+        builder.with_name = 0;
+        builder.with_ech = 0;
+        model.expect_walk(builder.stream(), 8'h00, empty, "hello without a name");
+        send_hello_flow(lane, builder.stream(), 1460);
+      end
+      begin
+        hello_builder builder = new();
+        builder.realistic(400);
+        builder.with_ech = 0;
+        builder.name_type = 1;
+        model.expect_walk(builder.stream(), 8'h00, empty, "name of another type");
+        send_hello_flow(lane, builder.stream(), 1460);
+      end
+      drain(5000);
+    end
+
+    // not a ClientHello
+    begin
+      hello_builder builder = new();
+      byte_queue_t text;
+      builder.realistic(300);
+      builder.content_type = 'h17;
+      model.expect_walk(builder.stream(), 8'(1 << ST_NOT_CH), empty, "application data record");
+      send_hello_flow(lane, builder.stream(), 1460);
+      builder = new();
+      builder.realistic(300);
+      builder.handshake_type = 'h02;
+      model.expect_walk(builder.stream(), 8'(1 << ST_NOT_CH), empty, "server hello");
+      send_hello_flow(lane, builder.stream(), 1460);
+      text = text_bytes("GET /index.html HTTP/1.1\r\nHost: www.example.com\r\n\r\n");
+      model.expect_walk(text, 8'(1 << ST_NOT_CH), empty, "plain HTTP");
+      send_hello_flow(lane, text, 1460);
+      drain(3000);
+    end
+
+    // length overruns
+    begin
+      overrun_t cases[6] = '{OVERRUN_SESSION, OVERRUN_EXTENSIONS, OVERRUN_EXTENSION, OVERRUN_NAME_LIST, OVERRUN_NAME,
+                             OVERRUN_FIXED};
+      foreach (cases[i]) begin
+        hello_builder builder = new();
+        tls_walker walker;
+        builder.realistic(400);
+        builder.with_ech = 0;
+        builder.overrun = cases[i];
+        walker = walk(builder.stream());
+        if (!walker.overrun)
+          bench_fail($sformatf("reference walk does not see overrun case %0d", i));
+        send_hello_flow(random_range(0, LANES - 1), builder.stream(), random_range(64, 1460));
+      end
+      drain(3000);
+    end
+
+    // records of one byte, and record boundaries inside the name
+    begin
+      hello_builder builder = new();
+      byte_queue_t stream;
+      builder.realistic(260);
+      builder.with_ech = 0;
+      for (int i = 0; i < 400; i++)
+        builder.record_bytes.push_back(1);
+      stream = builder.stream();
+      model.expect_walk(stream, 8'(1 << ST_FOUND), builder.host, "one-byte records");
+      send_hello_flow(lane, stream, 1460);
+      for (int i = 0; i < 6; i++) begin
+        byte_queue_t message;
+        int name_at;
+        builder = new();
+        builder.realistic(420);
+        builder.with_ech = 0;
+        message = builder.handshake();
+        name_at = find_bytes(message, builder.host);
+        builder.record_bytes = {};
+        builder.record_bytes.push_back(name_at - 2 + i);
+        builder.record_bytes.push_back(3 + i);
+        stream = builder.stream();
+        model.expect_walk(stream, 8'(1 << ST_FOUND), builder.host, "record boundary near the name");
+        send_hello_flow(lane, stream, random_range(50, 1460));
+      end
+      drain(8000);
+    end
+
+    // fragmented hellos back to back into one lane at full rate
+    begin
+      for (int i = 0; i < 12; i++) begin
+        hello_builder builder = new();
+        builder.realistic(random_range(380, 500));
+        builder.fragment(random_range(2, 5), 400);
+        send_hello_flow(lane, builder.stream(), random_range(100, 1460));
+      end
+      drain(8000);
+    end
+
+    check_counters(CHECK_FLOWS | CHECK_CONFLICTS);
+  endtask
+
+  // contexts: exhaustion, close, timeout and reuse
+  task automatic test_contexts();
+    int lane = random_range(0, LANES - 1);
+    ready_mode = READY_ALWAYS;
+
+    // exhaustion and close
+    section = "exhaustion";
+    begin
+      logic [15:0] handles[CONTEXTS + 2];
+      logic [31:0] sequences[CONTEXTS + 2];
+      byte_queue_t streams[CONTEXTS + 2];
+      for (int i = 0; i < CONTEXTS + 1; i++) begin
+        handles[i] = source.new_handle(lane);
+        sequences[i] = random_word();
+        streams[i] = realistic_hello(420, 1);
+        source.push_open(handles[i], sequences[i]);
+        source.push_piece(handles[i], sequences[i], streams[i], 0, 100);
+      end
+      source.push_piece(handles[CONTEXTS], sequences[CONTEXTS], streams[CONTEXTS], 100, streams[CONTEXTS].size() - 100);
+      source.push_close(handles[CONTEXTS], sequences[CONTEXTS] + 32'(streams[CONTEXTS].size()));
+      wait_sent(2000);
+      wait_records(2000);
+      if (model.counters[lane].no_context != 1)
+        bench_fail("exhaustion case did not refuse the ninth flow in the reference");
+
+      // closing one flow early lets a new one in
+      source.push_close(handles[0], sequences[0] + 32'(100));
+      handles[CONTEXTS + 1] = source.new_handle(lane);
+      sequences[CONTEXTS + 1] = random_word();
+      streams[CONTEXTS + 1] = realistic_hello(420, 1);
+      source.push_flow(handles[CONTEXTS + 1], sequences[CONTEXTS + 1], streams[CONTEXTS + 1],
+                cut(streams[CONTEXTS + 1].size(), 1460), 1);
+      for (int i = 1; i < CONTEXTS; i++) begin
+        source.push_piece(handles[i], sequences[i], streams[i], 100, streams[i].size() - 100);
+        source.push_close(handles[i], sequences[i] + 32'(streams[i].size()));
+      end
+      drain(4000);
+    end
+
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+
+    // an open on the handle of an unfinished flow closes that flow first, with or without its record out
+    section = "open on a live handle";
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [15:0] handle = source.new_handle(lane);
+      logic [31:0] first_sequence = random_word();
+      logic [31:0] second_sequence = random_word();
+      byte_queue_t first_stream = realistic_hello(400, 1);
+      byte_queue_t second_stream = realistic_hello(420, 1);
+      source.push_open(handle, first_sequence);
+      if (variant == 0)
+        source.push_piece(handle, first_sequence, first_stream, 0, 90);
+      else
+        source.push_pieces(handle, first_sequence, first_stream, cut(first_stream.size(), 1460));
+      source.push_idle(20);
+      source.push_flow(handle, second_sequence, second_stream, cut(second_stream.size(), 300), 1);
+      drain(3000);
+    end
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+
+    // close right behind the last data beat, in order and after a gap
+    section = "close behind data";
+    for (int i = 0; i < 4; i++) begin
+      byte_queue_t stream = realistic_hello(480, 1 + i % 2);
+      logic [15:0] handle = source.new_handle(i < 2 ? lane : -1);
+      logic [31:0] first_sequence = random_word();
+      source.push_open(handle, first_sequence);
+      if (i % 2 == 0)
+        source.push_pieces(handle, first_sequence, stream, cut(stream.size(), 1460));
+      else begin
+        source.push_piece(handle, first_sequence, stream, 40, stream.size() - 40);
+        source.push_piece(handle, first_sequence, stream, 0, 40);
+      end
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+    end
+    drain(3000);
+
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+
+    // a new open while a finished flow's record waits to leave
+    section = "open while a record waits";
+    begin
+      logic [15:0] handles[CONTEXTS + 1];
+      logic [31:0] sequences[CONTEXTS + 1];
+      byte_queue_t streams[CONTEXTS + 1];
+      ready_mode = READY_NEVER;
+      for (int i = 0; i < CONTEXTS + 1; i++) begin
+        handles[i] = source.new_handle(lane);
+        sequences[i] = random_word();
+        streams[i] = realistic_hello(400, 1);
+      end
+      for (int i = 0; i < CONTEXTS - 1; i++) begin
+        source.push_open(handles[i], sequences[i]);
+        source.push_piece(handles[i], sequences[i], streams[i], 0, 64);
+      end
+      source.push_flow(handles[CONTEXTS - 1], sequences[CONTEXTS - 1], streams[CONTEXTS - 1],
+                cut(streams[CONTEXTS - 1].size(), 1460), 1);
+      wait_sent(2000);
+      core_wait(100);
+      source.push_flow(handles[CONTEXTS], sequences[CONTEXTS], streams[CONTEXTS], cut(streams[CONTEXTS].size(), 1460), 1);
+      core_wait(200);
+      ready_mode = READY_ALWAYS;
+      for (int i = 0; i < CONTEXTS - 1; i++) begin
+        source.push_piece(handles[i], sequences[i], streams[i], 64, streams[i].size() - 64);
+        source.push_close(handles[i], sequences[i] + 32'(streams[i].size()));
+      end
+      drain(4000);
+      if (model.counters[lane].no_context != 1)
+        bench_fail("reference refused a flow while a finished one waited to leave");
+    end
+
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+
+    // timeouts of flows with held bytes, then reuse of their contexts
+    section = "timeout with held bytes";
+    begin
+      logic [15:0] handles[CONTEXTS];
+      logic [31:0] sequences[CONTEXTS];
+      byte_queue_t streams[CONTEXTS];
+      logic [31:0] timeout_value;
+      reg_write(REG_IDLE_TIMEOUT, 2);
+      reg_read(REG_IDLE_TIMEOUT, timeout_value);
+      if (timeout_value[15:0] !== 16'd2)
+        bench_fail($sformatf("IDLE_TIMEOUT reads %08x after writing 2", timeout_value));
+      core_wait(20);
+      for (int i = 0; i < CONTEXTS; i++) begin
+        byte_queue_t stream = realistic_hello(400, 1);
+        handles[i] = source.new_handle(lane);
+        sequences[i] = {16'(random_word()), 16'h0100};
+        source.push_open(handles[i], sequences[i]);
+        if (i % 2 == 1)
+          source.push_piece(handles[i], sequences[i], stream, 0, 20);
+        source.push_piece(handles[i], sequences[i], stream, 64, 300);
+      end
+      wait_sent(2000);
+      core_wait(700);
+      model.expire(core_cycle, 600);
+      wait_records(2000);
+
+      check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+      section = "reuse after timeout";
+
+      // a longer timeout while the contexts are reused, so that none of the new flows can time out
+      reg_write(REG_IDLE_TIMEOUT, 8);
+      core_wait(20);
+      for (int i = 0; i < CONTEXTS; i++) begin
+        handles[i] = source.new_handle(lane);
+        sequences[i] = {16'(random_word()), 16'h0100};
+        streams[i] = realistic_hello(400, 1);
+        source.push_open(handles[i], sequences[i]);
+        source.push_piece(handles[i], sequences[i], streams[i], 0, 64);
+      end
+      source.push_idle(30);
+      for (int i = 0; i < CONTEXTS; i++) begin
+        source.push_piece(handles[i], sequences[i], streams[i], 64, streams[i].size() - 64);
+        source.push_close(handles[i], sequences[i] + 32'(streams[i].size()));
+      end
+      drain(4000);
+
+      check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+      section = "timeout after the record";
+
+      // a flow whose record has left times out without a second record
+      begin
+        byte_queue_t stream = realistic_hello(400, 1);
+        logic [15:0] handle = source.new_handle(lane);
+        logic [31:0] first_sequence = random_word();
+        source.push_flow(handle, first_sequence, stream, cut(stream.size(), 1460), 0);
+        drain(2000);
+        core_wait(900);
+        model.expire(core_cycle, 800);
+        core_wait(50);
+      end
+
+      check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+      section = "timeout off";
+
+      // timeout zero turns the timeout off
+      reg_write(REG_IDLE_TIMEOUT, 0);
+      core_wait(20);
+      begin
+        byte_queue_t stream = realistic_hello(400, 1);
+        logic [15:0] handle = source.new_handle(lane);
+        logic [31:0] first_sequence = random_word();
+        source.push_open(handle, first_sequence);
+        source.push_piece(handle, first_sequence, stream, 0, 100);
+        wait_sent(500);
+        core_wait(1500);
+        source.push_piece(handle, first_sequence, stream, 100, stream.size() - 100);
+        source.push_close(handle, first_sequence + 32'(stream.size()));
+        drain(2000);
+      end
+      reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+    end
+
+    model_cases_contexts();
+    section = "";
+    check_counters(CHECK_TOP | CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+    model_case_timeout();
+  endtask
+
+  // output back-pressure
+  task automatic test_backpressure();
+    longint cuts_before;
+    model.pool_may_cut = 1;
+
+    // random stalls under mixed traffic
+    ready_mode = READY_BURSTS;
+    ready_low_percent = 3;
+    for (int i = 0; i < 60; i++) begin
+      hello_builder builder = new();
+      byte_queue_t stream;
+      piece_queue_t pieces;
+      builder.realistic(random_range(300, 480));
+      builder.host = random_host(random_range(4, 120));
+      stream = builder.stream();
+      pieces = cut_random(stream.size(), 40, 400);
+      if (random_chance(30))
+        pieces = shuffled(pieces);
+      source.push_flow(source.new_handle(-1), random_word(), stream, pieces, 1);
+    end
+    wait_sent(30000);
+    ready_mode = READY_ALWAYS;
+    wait_records(5000);
+
+    // long names held back by a stalled output
+    cuts_before = model.pool_cuts;
+    ready_mode = READY_NEVER;
+    for (int i = 0; i < 24; i++) begin
+      hello_builder builder = new();
+      builder.realistic(random_range(300, 400));
+      builder.with_ech = 0;
+      builder.host = random_host(i % 3 == 0 ? random_range(4, 32) : 253);
+      send_hello_flow(i % LANES, builder.stream(), 1460);
+    end
+    core_wait(3000);
+    ready_mode = READY_ALWAYS;
+    drain(20000);
+    $display("backpressure: %0d names cut for lack of name words", model.pool_cuts - cuts_before);
+
+    // names on two lanes in the same cycle
+    for (int pair = 0; pair < 12; pair++) begin
+      hello_builder first_builder = new();
+      hello_builder second_builder = new();
+      byte_queue_t first_stream;
+      byte_queue_t second_stream;
+      int first_lane = pair % LANES;
+      int second_lane = (pair + 1 + pair / LANES) % LANES;
+      logic [15:0] first_handle = source.new_handle(first_lane);
+      logic [15:0] second_handle = source.new_handle(second_lane);
+      logic [31:0] first_sequence = random_word();
+      logic [31:0] second_sequence = random_word();
+      first_builder.realistic(400);
+      first_builder.with_ech = 0;
+      first_builder.shuffle = 0;
+      second_builder.realistic(400);
+      second_builder.with_ech = 0;
+      second_builder.shuffle = 0;
+      second_builder.host = random_host(first_builder.host.size());
+      if (pair % 3 == 1)
+        second_builder.record_bytes.push_back(100);
+      if (pair % 3 == 2) begin
+        second_builder.record_bytes.push_back(60);
+        second_builder.record_bytes.push_back(60);
+      end
+      first_stream = first_builder.stream();
+      second_stream = second_builder.stream();
+      source.push_open(first_handle, first_sequence);
+      source.push_open(second_handle, second_sequence);
+      for (int position = 0; position < first_stream.size() || position < second_stream.size(); position += BEAT_BYTES) begin
+        if (position < first_stream.size())
+          source.push_raw(source.side_word(first_handle, first_sequence + 32'(position),
+                             (first_stream.size() - position < BEAT_BYTES) ? first_stream.size() - position : BEAT_BYTES,
+                             1, 1, 0, 0),
+                   source.beat_bytes(first_stream, position, BEAT_BYTES));
+        if (position < second_stream.size())
+          source.push_raw(source.side_word(second_handle, second_sequence + 32'(position),
+                             (second_stream.size() - position < BEAT_BYTES) ? second_stream.size() - position : BEAT_BYTES,
+                             1, 1, 0, 0),
+                   source.beat_bytes(second_stream, position, BEAT_BYTES));
+      end
+      source.push_close(first_handle, first_sequence + 32'(first_stream.size()));
+      source.push_close(second_handle, second_sequence + 32'(second_stream.size()));
+    end
+    drain(5000);
+    check_counters(CHECK_TOP | CHECK_FLOWS | CHECK_CONFLICTS);
+  endtask
+
+  // stream rule breaks and unknown handles
+  task automatic test_rules();
+    int lane = random_range(0, LANES - 1);
+    byte_queue_t stream;
+    logic [15:0] handle;
+    logic [31:0] first_sequence;
+    ready_mode = READY_ALWAYS;
+
+    // reserved bits and bad lengths on control beats
+    handle = source.new_handle(lane);
+    first_sequence = random_word();
+    stream = realistic_hello(420, 1);
+    source.push_raw(source.side_word(handle, first_sequence, 0, 1, 1, 1, 0) | (64'h1 << 60), source.noise_data());
+    source.push_raw(source.side_word(handle, first_sequence, 4, 1, 1, 1, 0), source.noise_data());
+    source.push_raw(source.side_word(handle, first_sequence, 0, 1, 0, 1, 0), source.noise_data());
+    source.push_raw(source.side_word(handle, first_sequence, 0, 1, 1, 1, 1), source.noise_data());
+    source.push_raw(source.side_word(handle, first_sequence, 0, 0, 1, 1, 0), source.noise_data());
+    source.push_piece(handle, first_sequence, stream, 0, 64);
+    source.push_open(handle, first_sequence);
+    source.push_pieces(handle, first_sequence, stream, cut(stream.size(), 1460));
+    source.push_raw(source.side_word(handle, first_sequence, 0, 1, 0, 0, 1), source.noise_data());
+    source.push_close(handle, first_sequence + 32'(stream.size()));
+    drain(3000);
+    if (model.counters[lane].opens != 1)
+      bench_fail("reference opened the rule-break flow more than once");
+
+    // breaks inside data segments, each followed by the good copy
+    for (int variant = 0; variant < 8; variant++) begin
+      handle = source.new_handle(variant % 2 == 0 ? lane : -1);
+      first_sequence = random_word();
+      stream = realistic_hello(440, 1);
+      source.push_open(handle, first_sequence);
+      case (variant)
+        0: begin
+          source.push_piece(handle, first_sequence, stream, 0, 64);
+          source.push_raw(source.side_word(handle, first_sequence + 64, 32, 1, 0, 0, 0), source.beat_bytes(stream, 64, 32));
+          source.push_raw(source.side_word(handle, first_sequence + 80, 32, 0, 0, 0, 0), source.beat_bytes(stream, 80, 32));
+          source.push_raw(source.side_word(handle, first_sequence + 112, 32, 0, 1, 0, 0), source.beat_bytes(stream, 112, 32));
+        end
+        1: begin
+          source.push_raw(source.side_word(handle, first_sequence, 32, 1, 0, 0, 0), source.beat_bytes(stream, 0, 32));
+          source.push_raw(source.side_word(handle, first_sequence + 32, 20, 0, 0, 0, 0), source.beat_bytes(stream, 32, 20));
+          source.push_raw(source.side_word(handle, first_sequence + 64, 32, 0, 1, 0, 0), source.beat_bytes(stream, 64, 32));
+        end
+        2: begin
+          source.push_raw(source.side_word(handle, first_sequence, 32, 1, 0, 0, 0), source.beat_bytes(stream, 0, 32));
+          source.push_raw(source.side_word(handle ^ 16'h0100, first_sequence + 32, 10, 0, 1, 0, 0), source.beat_bytes(stream, 32, 10));
+        end
+        3: begin
+          source.push_raw(source.side_word(handle, first_sequence, 32, 1, 0, 0, 0) | (64'h1 << 63), source.beat_bytes(stream, 0, 32));
+          source.push_raw(source.side_word(handle, first_sequence + 32, 32, 0, 1, 0, 0), source.beat_bytes(stream, 32, 32));
+        end
+        4: begin
+          source.push_raw(source.side_word(handle, first_sequence, 33, 1, 1, 0, 0), source.beat_bytes(stream, 0, 32));
+          source.push_raw(source.side_word(handle, first_sequence, 0, 1, 1, 0, 0), source.beat_bytes(stream, 0, 32));
+        end
+        5: begin
+          source.push_raw(source.side_word(handle, first_sequence + 32, 32, 0, 1, 0, 0), source.beat_bytes(stream, 32, 32));
+          source.push_raw(source.side_word(handle, first_sequence, 32, 1, 0, 0, 0), source.beat_bytes(stream, 0, 32));
+          source.push_raw(source.side_word(handle, first_sequence + 32, 32, 1, 1, 0, 0), source.beat_bytes(stream, 32, 32));
+        end
+        6: begin
+          source.push_raw(source.side_word(handle, first_sequence, 32, 1, 0, 0, 0), source.beat_bytes(stream, 0, 32));
+          source.push_raw(source.side_word(handle, first_sequence + 32, 32, 0, 0, 0, 0), source.beat_bytes(stream, 32, 32));
+          source.push_raw(source.side_word(handle, first_sequence + 64, 32, 0, 0, 0, 1), source.beat_bytes(stream, 64, 32));
+          source.push_raw(source.side_word(handle, first_sequence + 96, 32, 0, 1, 0, 0), source.beat_bytes(stream, 96, 32));
+        end
+        7: begin
+          source.push_raw(source.side_word(handle, first_sequence, 32, 1, 0, 0, 0), source.beat_bytes(stream, 0, 32));
+          source.push_raw(source.side_word(handle, first_sequence + 32, 32, 0, 1, 0, 0) | (64'h1 << 58), source.beat_bytes(stream, 32, 32));
+          source.push_raw(source.side_word(handle, first_sequence + 64, 32, 0, 1, 0, 0), source.beat_bytes(stream, 64, 32));
+        end
+      endcase
+      source.push_pieces(handle, first_sequence, stream, cut(stream.size(), 400));
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+    end
+    drain(4000);
+
+    // a segment that is still open when the next one starts
+    handle = source.new_handle(lane);
+    first_sequence = random_word();
+    stream = realistic_hello(420, 1);
+    source.push_open(handle, first_sequence);
+    source.push_raw(source.side_word(handle, first_sequence, 32, 1, 0, 0, 0), source.beat_bytes(stream, 0, 32));
+    source.push_raw(source.side_word(handle, first_sequence + 32, 32, 0, 0, 0, 0), source.beat_bytes(stream, 32, 32));
+    source.push_pieces(handle, first_sequence, stream, cut(stream.size(), 300));
+    source.push_close(handle, first_sequence + 32'(stream.size()));
+    drain(3000);
+
+    // a 280-beat segment passes through the staging ring
+    begin
+      hello_builder builder = new();
+      byte_queue_t long_stream;
+      builder.realistic(480);
+      long_stream = builder.stream();
+      while (long_stream.size() < 280 * BEAT_BYTES)
+        long_stream.push_back(8'(random_word()));
+      handle = source.new_handle(lane);
+      first_sequence = random_word();
+      source.push_open(handle, first_sequence);
+      source.push_piece(handle, first_sequence, long_stream, 0, 280 * BEAT_BYTES);
+      source.push_close(handle, first_sequence + 32'(280 * BEAT_BYTES));
+      source.push_flow(source.new_handle(-1), random_word(), stream, cut(stream.size(), 200), 1);
+      drain(4000);
+    end
+
+    // unknown handles
+    for (int i = 0; i < 6; i++) begin
+      handle = source.new_handle(i % LANES);
+      source.push_piece(handle, random_word(), stream, 0, 100);
+      source.push_close(handle, random_word());
+    end
+    drain(2000);
+
+    check_counters(CHECK_TOP | CHECK_FLOWS | CHECK_CONFLICTS | CHECK_BYTES);
+  endtask
+
+  // register map
+  task automatic test_registers();
+    logic [31:0] data;
+    logic error;
+    ready_mode = READY_ALWAYS;
+
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_SCRATCH, 0, "SCRATCH after reset");
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] value = random_word();
+      reg_write(REG_SCRATCH, value);
+      reg_expect(REG_SCRATCH, value, "SCRATCH");
+    end
+    reg_expect(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET, "IDLE_TIMEOUT after reset");
+    reg_write(REG_IDLE_TIMEOUT, 32'h0000_1234);
+    reg_expect(REG_IDLE_TIMEOUT, 32'h0000_1234, "IDLE_TIMEOUT");
+    core_wait(20);
+    for (int l = 0; l < LANES; l++)
+      reg_expect(lane_register(l, LREG_TIMEOUT), 32'h0000_1234, $sformatf("lane %0d TIMEOUT", l));
+    reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+    reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS before BIST");
+    reg_expect(REG_BIST_FAIL0, 0, "BIST_FAIL0 before BIST");
+    reg_expect(REG_BIST_FAIL1, 0, "BIST_FAIL1 before BIST");
+
+    // unmapped addresses read zero and ignore writes
+    begin
+      logic [11:0] unmapped[4] = '{12'h00c, 12'h03c, 12'h0fc, 12'hffc};
+      foreach (unmapped[i]) begin
+        reg_write(unmapped[i], 32'hffff_ffff);
+        reg_expect(unmapped[i], 0, $sformatf("unmapped %03x", unmapped[i]));
+      end
+    end
+
+    // sizes other than a word are refused
+    for (int size = 0; size < 4; size++) begin
+      if (size == 2)
+        continue;
+      ahb_requests = {};
+      ahb_requests.push_back(request(0, REG_SCRATCH, 0));
+      ahb_requests[0].size = 3'(size);
+      ahb_requests.push_back(request(1, REG_SCRATCH, 32'hdead_beef));
+      ahb_requests[1].size = 3'(size);
+      ahb_requests.push_back(request(1, REG_IDLE_TIMEOUT, 32'h0000_0077));
+      ahb_requests[2].size = 3'(size);
+      ahb_run();
+      foreach (ahb_error[i])
+        if (ahb_error[i] !== 1'b1)
+          bench_fail($sformatf("access of size %0d was not refused", size));
+    end
+    reg_expect(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET, "IDLE_TIMEOUT after refused writes");
+
+    // traffic for the counters
+    for (int i = 0; i < 12; i++) begin
+      byte_queue_t stream = realistic_hello(random_range(380, 480), 1 + i % 2);
+      source.push_flow(source.new_handle(-1), random_word(), stream, cut(stream.size(), 300), 1);
+    end
+    source.push_raw(source.side_word(16'h0, 32'h0, 0, 0, 1, 0, 0), source.noise_data());
+    source.push_piece(source.new_handle(-1), random_word(), realistic_hello(300, 1), 0, 70);
+    drain(4000);
+    check_counters(CHECK_TOP | CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+    reg_write(REG_SEG_BEATS, 0);
+    reg_write(REG_RECORDS_OUT, 0);
+    reg_write(lane_register(0, LREG_BEATS), 0);
+    check_counters(CHECK_TOP | CHECK_FLOWS);
+
+    // pipelined transfers mixed with another slave's wait states and idle cycles
+    begin
+      logic [31:0] values[4];
+      foreach (values[i])
+        values[i] = random_word();
+      ahb_requests = {};
+      ahb_requests.push_back(request(1, REG_SCRATCH, values[0]));
+      ahb_requests.push_back(request(0, REG_SCRATCH, 0));
+      ahb_requests.push_back(request(1, REG_SCRATCH, values[1]));
+      ahb_requests.push_back(request(0, REG_ID, 0));
+      ahb_requests[3].select = 1'b0;
+      ahb_requests[3].waits = 3;
+      ahb_requests.push_back(request(0, REG_SCRATCH, 0));
+      ahb_requests.push_back(request(1, REG_IDLE_TIMEOUT, 32'h0000_0321));
+      ahb_requests.push_back(request(0, REG_IDLE_TIMEOUT, 0));
+      ahb_requests.push_back(request(0, REG_ID, 0));
+      ahb_requests[7].trans = TRANS_IDLE;
+      ahb_requests.push_back(request(1, REG_SCRATCH, values[2]));
+      ahb_requests[8].select = 1'b0;
+      ahb_requests[8].waits = 2;
+      ahb_requests.push_back(request(0, REG_SCRATCH, 0));
+      ahb_requests.push_back(request(0, REG_SEG_BEATS, 0));
+      ahb_requests[10].burst = 3'b011;
+      ahb_requests.push_back(request(0, REG_RULE_DROPS, 0));
+      ahb_requests[11].trans = TRANS_SEQ;
+      ahb_requests[11].burst = 3'b011;
+      ahb_requests.push_back(request(0, REG_RECORDS_OUT, 0));
+      ahb_requests[12].trans = TRANS_SEQ;
+      ahb_requests[12].burst = 3'b011;
+      ahb_requests.push_back(request(0, REG_NAMES_TRUNCATED, 0));
+      ahb_requests[13].trans = TRANS_SEQ;
+      ahb_requests[13].burst = 3'b011;
+      ahb_run();
+      if (ahb_rdata[1] !== values[0])
+        bench_fail($sformatf("pipelined SCRATCH read %08x, expected %08x", ahb_rdata[1], values[0]));
+      if (ahb_rdata[4] !== values[1])
+        bench_fail($sformatf("SCRATCH read behind another slave's wait states %08x, expected %08x", ahb_rdata[4], values[1]));
+      if (ahb_rdata[6] !== 32'h0000_0321)
+        bench_fail($sformatf("pipelined IDLE_TIMEOUT read %08x", ahb_rdata[6]));
+      if (ahb_rdata[9] !== values[1])
+        bench_fail($sformatf("SCRATCH took a write addressed to another slave (%08x)", ahb_rdata[9]));
+      if (ahb_rdata[10] !== model.seg_beats[31:0] || ahb_rdata[11] !== model.rule_drops[31:0]
+          || ahb_rdata[12] !== model.records_out[31:0] || ahb_rdata[13] !== model.names_cut[31:0])
+        bench_fail("counter burst reads differ from the reference");
+      foreach (ahb_error[i])
+        if (ahb_requests[i].select && ahb_requests[i].trans[1] && ahb_error[i] !== 1'b0)
+          bench_fail($sformatf("pipelined transfer %0d was refused", i));
+      reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+    end
+
+    // CORE_STATE with the core running
+    reg_expect(REG_CORE_STATE, 1, "CORE_STATE with the core running");
+    ahb_access(0, REG_BIST_CYCLES, 0, data, error);
+    if (error !== 1'b0 || data !== 0)
+      bench_fail($sformatf("BIST_CYCLES before BIST reads %08x response %b", data, error));
+  endtask
+
+  // resets
+  logic [31:0] timeout_value = IDLE_TIMEOUT_RESET;
+
+  task automatic fabric_reset(int cycles);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (cycles) begin
+      @(negedge hclk);
+      hsel = source.noise_word() & 1;
+      htrans = 2'(source.noise_word());
+      haddr = source.noise_word();
+      hwrite = source.noise_word() & 1;
+      hwdata = source.noise_word();
+    end
+    ahb_idle_bus();
+    hresetn = 1'b1;
+    fabric_release = $realtime;
+    fabric_release_cycle = hclk_cycle;
+  endtask
+
+  task automatic traffic_burst(int flows);
+    for (int i = 0; i < flows; i++) begin
+      byte_queue_t stream = realistic_hello(random_range(380, 480), 1 + i % 2);
+      piece_queue_t pieces = cut_random(stream.size(), 40, 300);
+      if (i % 3 == 0)
+        pieces = shuffled(pieces);
+      source.push_flow(source.new_handle(-1), random_word(), stream, pieces, 1);
+    end
+  endtask
+
+  // an access to a core register while one reset lands at a chosen point of the transfer
+  task automatic reset_during_transfer(bit core_side, bit fabric_side, bit write, int delay_ps);
+    logic [31:0] value = {16'h0, 16'(random_word())};
+    logic [31:0] previous = timeout_value;
+    logic [31:0] data;
+    logic [31:0] after;
+    logic error;
+    bit core_hit = 0;
+    bit fabric_hit = 0;
+    fork
+      ahb_access(write, REG_IDLE_TIMEOUT, value, data, error);
+      begin
+        #(real'(delay_ps) / 1000.0);
+        fork
+          if (core_side) begin
+            core_hit = 1;
+            assert_core_reset();
+            hold_core_reset(CORE_RESET_CYCLES);
+          end
+          if (fabric_side && ahb_busy) begin
+            fabric_hit = 1;
+            hresetn = 1'b0;
+            repeat (FABRIC_RESET_CYCLES)
+              @(negedge hclk);
+            hresetn = 1'b1;
+            fabric_release_cycle = hclk_cycle;
+          end
+        join
+      end
+    join
+    if (!ahb_aborted && error === 1'b0 && !write && data !== previous)
+      bench_fail($sformatf("IDLE_TIMEOUT read %08x with a reset %0d ps into the transfer, expected %08x",
+                           data, delay_ps, previous));
+    if (!ahb_aborted && !core_hit && error !== 1'b0)
+      bench_fail($sformatf("transfer refused with no core reset (%0d ps)", delay_ps));
+    hclk_wait(4);
+    wait_core_ready();
+    if (core_hit)
+      expect_core_state();
+
+    // a write lands whole or not at all, and never after a core reset
+    reg_read(REG_IDLE_TIMEOUT, after);
+    if (core_hit)
+      timeout_value = IDLE_TIMEOUT_RESET;
+    else if (write && fabric_hit) begin
+      if (after === value)
+        timeout_value = value;
+    end else if (write)
+      timeout_value = value;
+    if (after !== timeout_value)
+      bench_fail($sformatf("IDLE_TIMEOUT reads %08x after a reset %0d ps into a %s, expected %08x",
+                           after, delay_ps, write ? "write" : "read", timeout_value));
+    if (fabric_hit)
+      reg_expect(REG_SCRATCH, 0, "SCRATCH after fabric reset");
+  endtask
+
+  // hclk cycles that one access to a core register takes
+  task automatic transfer_length(output int cycles);
+    logic [31:0] data;
+    logic error;
+    longint begin_cycle = hclk_cycle;
+    ahb_access(0, REG_IDLE_TIMEOUT, 0, data, error);
+    cycles = int'(hclk_cycle - begin_cycle);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic error;
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 5;
+
+    // core reset alone in mid-traffic, with the fabric side still answering
+    traffic_burst(16);
+    core_wait(150 + random_range(0, 60));
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        hclk_wait(3);
+        reg_expect(REG_ID, ID_VALUE, "ID during core reset");
+        reg_write(REG_SCRATCH, 32'h5a5a_0001);
+        reg_expect(REG_SCRATCH, 32'h5a5a_0001, "SCRATCH during core reset");
+        ahb_access(0, REG_SEG_BEATS, 0, data, error);
+        if (error !== 1'b1)
+          bench_fail($sformatf("core register read during core reset ended with response %b", error));
+        ahb_access(1, REG_IDLE_TIMEOUT, 32'h99, data, error);
+        if (error !== 1'b1)
+          bench_fail($sformatf("core register write during core reset ended with response %b", error));
+        reg_expect(REG_CORE_STATE, 0, "CORE_STATE during core reset");
+      end
+    join
+    drain(20000);
+    reg_expect(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET, "IDLE_TIMEOUT after core reset");
+    check_counters(CHECK_TOP | CHECK_FLOWS);
+
+    // a beat and an access in the first cycle after the core reset ends
+    begin
+      byte_queue_t stream = realistic_hello(400, 1);
+      logic [15:0] handle = source.new_handle(-1);
+      logic [31:0] first_sequence = random_word();
+      @(negedge core_clk);
+      assert_core_reset();
+      fork
+        hold_core_reset(CORE_RESET_CYCLES);
+        begin
+          repeat (CORE_RESET_CYCLES - 1)
+            @(negedge core_clk);
+          source.push_flow(handle, first_sequence, stream, cut(stream.size(), 1460), 1);
+        end
+      join
+      ahb_access(0, REG_SEG_BEATS, 0, data, error);
+      if (error === 1'b0 && data > 32'd1)
+        bench_fail($sformatf("SEG_BEATS reads %0d right after core reset", data));
+      expect_core_state();
+      drain(3000);
+    end
+
+    // fabric reset alone in mid-traffic, and an access in the first cycle after it
+    traffic_burst(16);
+    core_wait(100);
+    reg_write(REG_SCRATCH, 32'h1234_5678);
+    fabric_reset(FABRIC_RESET_CYCLES);
+    ahb_access(1, REG_SCRATCH, 32'hcafe_f00d, data, error);
+    if (error !== 1'b0)
+      bench_fail($sformatf("SCRATCH write in the first cycle after fabric reset ended with response %b", error));
+    reg_expect(REG_SCRATCH, 32'hcafe_f00d, "SCRATCH written in the first cycle after fabric reset");
+    drain(20000);
+    check_counters(CHECK_TOP | CHECK_FLOWS);
+
+    // both resets together at their minimum lengths
+    traffic_burst(8);
+    core_wait(80);
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      fabric_reset(FABRIC_RESET_CYCLES);
+    join
+    ahb_access(0, REG_ID, 0, data, error);
+    if (error !== 1'b0 || data !== ID_VALUE)
+      bench_fail($sformatf("ID after both resets reads %08x response %b", data, error));
+    wait_core_ready();
+    traffic_burst(6);
+    drain(20000);
+    check_counters(CHECK_TOP | CHECK_FLOWS);
+
+    // each reset in each cycle of a transfer that crosses to the core
+    begin
+      int length;
+      transfer_length(length);
+      $display("resets: a core register access takes %0d hclk cycles", length);
+      timeout_value = IDLE_TIMEOUT_RESET;
+      for (int kind = 0; kind < 3; kind++)
+        for (int write = 0; write < 2; write++)
+          for (int step = 0; step < 2 * length + 4; step++)
+            reset_during_transfer(kind != 1, kind != 0, write, step * 1000 + random_range(0, 900));
+    end
+    traffic_burst(6);
+    drain(20000);
+    check_counters(CHECK_TOP | CHECK_FLOWS);
+  endtask
+
+  // memory BIST
+  task automatic test_bist();
+    string fault;
+    int expect_fail = -1;
+    bit faulty = $value$plusargs("sram_fault=%s", fault);
+    logic [31:0] status;
+    logic [31:0] fail0;
+    logic [31:0] fail1;
+    logic [31:0] counted;
+    logic [42:0] fails;
+    longint started;
+    longint finished;
+    int polls = 0;
+    void'($value$plusargs("expect_fail=%d", expect_fail));
+    if (faulty && expect_fail < 0)
+      bench_fail("a planted fault needs +expect_fail=<fail bit>");
+
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 20;
+    if (!faulty) begin
+      traffic_burst(40);
+      core_wait(300);
+    end
+
+    ready_mode = READY_ALWAYS;
+    started = core_cycle;
+    reg_write(REG_BIST_CTRL, 1);
+    model.bist_start();
+    core_wait(4);
+    expect_quiet = 1;
+    do begin
+      reg_read(REG_BIST_STATUS, status);
+      polls++;
+      if (polls > 20000) begin
+        bench_fail("BIST does not finish");
+        break;
+      end
+    end while (status[0] !== 1'b1);
+    finished = core_cycle;
+    if (seg_ready === 1'b1)
+      bench_fail("seg_ready is high in BIST mode");
+    if (in_record)
+      bench_fail("name output stopped inside a record for BIST");
+    reg_read(REG_BIST_FAIL0, fail0);
+    reg_read(REG_BIST_FAIL1, fail1);
+    reg_read(REG_BIST_CYCLES, counted);
+    fails = {fail1[10:0], fail0};
+    $display("bist: status %08x fail %011x, %0d cycles counted, %0d cycles seen from the write to the last poll",
+             status, fails, counted, finished - started);
+    if (counted > finished - started || counted + 400 < finished - started)
+      bench_fail($sformatf("BIST_CYCLES %0d does not fit the %0d cycles seen on the bus", counted, finished - started));
+    $display("FIGURE bist_cycles %0d", counted);
+    if (counted > 12000)
+      bench_fail($sformatf("BIST took %0d cycles, over 12000", counted));
+    if (!faulty) begin
+      if (fails != 0)
+        bench_fail($sformatf("BIST fails %011x with no fault planted", fails));
+    end else begin
+      logic [42:0] wanted = 43'(1) << expect_fail;
+      if (fails != wanted)
+        bench_fail($sformatf("BIST fails %011x with a fault planted in %s, expected only bit %0d", fails, fault, expect_fail));
+    end
+    if (fail1[31:11] != 0)
+      bench_fail($sformatf("BIST_FAIL1 has bits above 42 set (%08x)", fail1));
+    if (status[31:9] != 0 || status[8:4] != 5'h1f || status[1] !== 1'b1 || status[2] !== (fails != 0))
+      bench_fail($sformatf("BIST_STATUS reads %08x at done with fail bits %011x", status, fails));
+    reg_expect(REG_BIST_CTRL, 1, "BIST_CTRL once started");
+    reg_write(REG_BIST_CTRL, 1);
+    reg_expect(REG_BIST_CYCLES, counted, "BIST_CYCLES after a second start");
+
+    // the block stays in BIST until a core reset
+    core_wait(200);
+    source.queue = {};
+    presenting = 0;
+    core_reset(CORE_RESET_CYCLES);
+    wait_core_ready();
+    expect_core_state();
+    if (!faulty) begin
+      reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS after core reset");
+      ready_mode = READY_ALWAYS;
+      traffic_burst(10);
+      drain(10000);
+      check_counters(CHECK_TOP | CHECK_FLOWS);
+    end
+  endtask
+
+  // run control
+  longint watchdog_ns = 100000;
+
+  task automatic finish_run();
+    model.final_check();
+    if (record_gaps > 0)
+      bench_fail($sformatf("name output left %0d gaps inside records with name_ready high, first in the %s",
+                           record_gaps, first_gap));
+    $display("run %s: %0d beats, %0d records, %0d core cycles, %0d stall cycles", test_name, beats_accepted,
+             model.records_out, core_cycle, stall_cycles);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed", failures);
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    #(real'(watchdog_ns));
+    bench_fail($sformatf("watchdog at %0d ns", watchdog_ns));
+    finish_run();
+  end
+
+  always @(posedge core_clk)
+    if (failures > 20) begin
+      $display("too many failures, stopping");
+      finish_run();
+    end
+
+  initial begin
+    model = new();
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("debug_handle=%h", model.debug_handle));
+    random_seed(longint'(seed));
+    source = new(seed);
+    hclk_start_ps = random_range(0, 1999);
+
+    // random stimulus state while both resets are held
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    seg_valid = 1'(source.noise_word());
+    seg_data = source.noise_data();
+    seg_side = {source.noise_word(), source.noise_word()};
+    hsel = 1'(source.noise_word());
+    htrans = 2'(source.noise_word());
+    haddr = 12'(source.noise_word());
+    hwrite = 1'(source.noise_word());
+    hwdata = source.noise_word();
+    other_phase = 1'b0;
+    other_ready = 1'b1;
+    start_up();
+    started = 1;
+  end
+
+  // one process for each run, so that no compiled process holds every test
+  bit started = 0;
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reorder") begin
+      test_reorder();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "walker") begin
+      test_walker();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "contexts") begin
+      test_contexts();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "rules") begin
+      test_rules();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist") begin
+      test_bist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    string known[10];
+    bit found;
+    known = '{"workload", "latency", "reorder", "walker", "contexts", "backpressure", "rules", "registers", "resets",
+              "bist"};
+    found = 0;
+    wait (started);
+    foreach (known[i])
+      if (test_name == known[i])
+        found = 1;
+    if (!found) begin
+      bench_fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+endmodule
