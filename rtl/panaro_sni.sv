@@ -106,7 +106,7 @@ module panaro_sni (
   logic [LANES*32-1:0]      lreg_rdata;
 
   sni_regs #(
-    .LANE_PIPE_STAGES(0)
+    .LANE_PIPE_STAGES(2)
   ) u_regs (
     .core_clk(core_clock),
     .core_rst_n(core_reset_n),
@@ -133,8 +133,57 @@ module panaro_sni (
     .lreg_rdata(lreg_rdata)
   );
 
+  // lane register bus and bist start, registered beside each lane's west edge
+  logic [LANES-1:0]    lane_lreg_valid;
+  logic [LANES-1:0]    lane_lreg_write;
+  logic [LANES*6-1:0]  lane_lreg_addr;
+  logic [LANES*32-1:0] lane_lreg_wdata;
+  logic [LANES*32-1:0] lane_lreg_rdata;
+  logic [LANES-1:0]    lane_bist_start;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_bus
+    logic        gclk_access;
+    logic [5:0]  addr_q;
+    logic [31:0] wdata_q;
+    logic [31:0] rdata_q;
+
+    always_ff @(posedge core_clock) begin
+      if (!core_reset_n) begin
+        lane_lreg_valid[l] <= 1'b0;
+        lane_lreg_write[l] <= 1'b0;
+        lane_bist_start[l] <= 1'b0;
+      end else begin
+        lane_lreg_valid[l] <= lreg_valid[l];
+        lane_lreg_write[l] <= lreg_write;
+        lane_bist_start[l] <= bist_start;
+      end
+    end
+
+    sni_clock_gate u_access_gate (
+      .clk(core_clock),
+      .en(lreg_valid[l]),
+      .test_en(scan_en),
+      .gclk(gclk_access)
+    );
+
+    always_ff @(posedge gclk_access) begin
+      addr_q <= lreg_addr;
+      wdata_q <= lreg_wdata;
+    end
+
+    always_ff @(posedge core_clock) begin
+      rdata_q <= lane_lreg_rdata[32*l +: 32];
+    end
+
+    assign lane_lreg_addr[6*l +: 6] = addr_q;
+    assign lane_lreg_wdata[32*l +: 32] = wdata_q;
+    assign lreg_rdata[32*l +: 32] = rdata_q;
+  end
+
   // memory bist of the staging banks and the name store
-  // the lanes register bist_start on entry, so the top controller's copy is delayed to match
+  // the lanes see bist_start through the stage above and their own input register, so the
+  // top controller's copy is delayed by two cycles to start in the same cycle
+  logic                 bist_start_stage;
   logic                 bist_start_top;
   logic [TOP_MACROS-1:0] bist_ren;
   logic [TOP_MACROS-1:0] bist_wen;
@@ -147,9 +196,11 @@ module panaro_sni (
 
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
+      bist_start_stage <= 1'b0;
       bist_start_top <= 1'b0;
     end else begin
-      bist_start_top <= bist_start;
+      bist_start_stage <= bist_start;
+      bist_start_top <= bist_start_stage;
     end
   end
 
@@ -314,13 +365,13 @@ module panaro_sni (
     .res_grant(res_grant[0]),
     .slot_free(slot_free[0]),
     .slot_free_ctx(slot_free_ctx[4*0 +: 4]),
-    .lreg_valid(lreg_valid[0]),
-    .lreg_write(lreg_write),
-    .lreg_addr(lreg_addr),
-    .lreg_wdata(lreg_wdata),
-    .lreg_rdata(lreg_rdata[32*0 +: 32]),
+    .lreg_valid(lane_lreg_valid[0]),
+    .lreg_write(lane_lreg_write[0]),
+    .lreg_addr(lane_lreg_addr[6*0 +: 6]),
+    .lreg_wdata(lane_lreg_wdata[32*0 +: 32]),
+    .lreg_rdata(lane_lreg_rdata[32*0 +: 32]),
     .bist_mode(bist_mode),
-    .bist_start(bist_start),
+    .bist_start(lane_bist_start[0]),
     .bist_done(bist_done[1+0]),
     .bist_fail(bist_fail[TOP_MACROS + 0*LANE_MACROS +: LANE_MACROS])
   );
@@ -345,13 +396,13 @@ module panaro_sni (
     .res_grant(res_grant[1]),
     .slot_free(slot_free[1]),
     .slot_free_ctx(slot_free_ctx[4*1 +: 4]),
-    .lreg_valid(lreg_valid[1]),
-    .lreg_write(lreg_write),
-    .lreg_addr(lreg_addr),
-    .lreg_wdata(lreg_wdata),
-    .lreg_rdata(lreg_rdata[32*1 +: 32]),
+    .lreg_valid(lane_lreg_valid[1]),
+    .lreg_write(lane_lreg_write[1]),
+    .lreg_addr(lane_lreg_addr[6*1 +: 6]),
+    .lreg_wdata(lane_lreg_wdata[32*1 +: 32]),
+    .lreg_rdata(lane_lreg_rdata[32*1 +: 32]),
     .bist_mode(bist_mode),
-    .bist_start(bist_start),
+    .bist_start(lane_bist_start[1]),
     .bist_done(bist_done[1+1]),
     .bist_fail(bist_fail[TOP_MACROS + 1*LANE_MACROS +: LANE_MACROS])
   );
@@ -376,13 +427,13 @@ module panaro_sni (
     .res_grant(res_grant[2]),
     .slot_free(slot_free[2]),
     .slot_free_ctx(slot_free_ctx[4*2 +: 4]),
-    .lreg_valid(lreg_valid[2]),
-    .lreg_write(lreg_write),
-    .lreg_addr(lreg_addr),
-    .lreg_wdata(lreg_wdata),
-    .lreg_rdata(lreg_rdata[32*2 +: 32]),
+    .lreg_valid(lane_lreg_valid[2]),
+    .lreg_write(lane_lreg_write[2]),
+    .lreg_addr(lane_lreg_addr[6*2 +: 6]),
+    .lreg_wdata(lane_lreg_wdata[32*2 +: 32]),
+    .lreg_rdata(lane_lreg_rdata[32*2 +: 32]),
     .bist_mode(bist_mode),
-    .bist_start(bist_start),
+    .bist_start(lane_bist_start[2]),
     .bist_done(bist_done[1+2]),
     .bist_fail(bist_fail[TOP_MACROS + 2*LANE_MACROS +: LANE_MACROS])
   );
@@ -407,13 +458,13 @@ module panaro_sni (
     .res_grant(res_grant[3]),
     .slot_free(slot_free[3]),
     .slot_free_ctx(slot_free_ctx[4*3 +: 4]),
-    .lreg_valid(lreg_valid[3]),
-    .lreg_write(lreg_write),
-    .lreg_addr(lreg_addr),
-    .lreg_wdata(lreg_wdata),
-    .lreg_rdata(lreg_rdata[32*3 +: 32]),
+    .lreg_valid(lane_lreg_valid[3]),
+    .lreg_write(lane_lreg_write[3]),
+    .lreg_addr(lane_lreg_addr[6*3 +: 6]),
+    .lreg_wdata(lane_lreg_wdata[32*3 +: 32]),
+    .lreg_rdata(lane_lreg_rdata[32*3 +: 32]),
     .bist_mode(bist_mode),
-    .bist_start(bist_start),
+    .bist_start(lane_bist_start[3]),
     .bist_done(bist_done[1+3]),
     .bist_fail(bist_fail[TOP_MACROS + 3*LANE_MACROS +: LANE_MACROS])
   );
@@ -430,9 +481,13 @@ module panaro_sni (
   logic [1:0]           record_lane;
   logic                 arrive_valid;
   logic [63:0]          arrive_header;
+  logic                 words_ready;
   logic                 word_valid;
+  logic                 word_held;
   logic [BEAT_BITS-1:0] word_data;
+  logic [63:0]          word_fresh;
   logic                 word_pop;
+  logic                 record_start;
   logic                 record_done;
 
   sni_name_store u_name_store (
@@ -459,11 +514,15 @@ module panaro_sni (
     .record_status(record_status),
     .record_length(record_length),
     .record_lane(record_lane),
+    .words_ready(words_ready),
     .arrive_valid(arrive_valid),
     .arrive_header(arrive_header),
     .word_valid(word_valid),
+    .word_held(word_held),
     .word_data(word_data),
+    .word_fresh(word_fresh),
     .word_pop(word_pop),
+    .record_start(record_start),
     .record_done(record_done),
     .ev_name_trunc(ev_name_trunc)
   );
@@ -491,11 +550,15 @@ module panaro_sni (
     .record_status(record_status),
     .record_length(record_length),
     .record_lane(record_lane),
+    .words_ready(words_ready),
     .arrive_valid(arrive_valid),
     .arrive_header(arrive_header),
     .word_valid(word_valid),
+    .word_held(word_held),
     .word_data(word_data),
+    .word_fresh(word_fresh),
     .word_pop(word_pop),
+    .record_start(record_start),
     .record_done(record_done),
     .name_valid(name_valid),
     .name_ready(name_ready),

@@ -7,11 +7,15 @@ module sni_name_out (
   input  logic [7:0]                    record_status,
   input  logic [7:0]                    record_length,
   input  logic [1:0]                    record_lane,
+  input  logic                          words_ready,
   input  logic                          arrive_valid,
   input  logic [63:0]                   arrive_header,
   input  logic                          word_valid,
+  input  logic                          word_held,
   input  logic [sni_pkg::BEAT_BITS-1:0] word_data,
+  input  logic [63:0]                   word_fresh,
   output logic                          word_pop,
+  output logic                          record_start,
   output logic                          record_done,
   output logic                          name_valid,
   input  logic                          name_ready,
@@ -21,18 +25,18 @@ module sni_name_out (
   output logic                          ev_record_out
 );
 
-  logic       out_valid;
-  logic       out_load;
-  logic       accepted;
-  logic       in_record;
-  logic       final_loaded;
-  logic [4:0] chunk_index;
-  logic [5:0] chunk_total;
-  logic       chunk_last;
-  logic       start;
-  logic       start_arrive;
-  logic [7:0] start_length;
-  logic       chunk_load;
+  logic        out_valid;
+  logic        out_load;
+  logic        accepted;
+  logic        in_record;
+  logic [7:0]  length;
+  logic [4:0]  chunk_index;
+  logic [5:0]  chunk_total;
+  logic        chunk_last;
+  logic        start;
+  logic        start_arrive;
+  logic [7:0]  start_length;
+  logic        chunk_load;
   logic [63:0] chunk;
   logic [63:0] chunk_mask;
   logic [63:0] header;
@@ -43,27 +47,31 @@ module sni_name_out (
   assign out_load = ~out_valid | name_ready;
 
   // next item, a header between records or eight bytes of the name
-  assign chunk_total = 6'(({1'b0, record_length} + 9'd7) >> 3);
-  assign chunk_last = 6'(chunk_index) == chunk_total - 6'd1;
-  assign start = ~in_record & record_valid & ~bist_hold & out_load;
+  // a header leaves only when the name's first store word is read or being read, so the
+  // name words follow it without a gap
+  assign start = ~in_record & record_valid & ((record_length == 8'd0) | words_ready) & ~bist_hold & out_load;
   assign start_arrive = ~in_record & arrive_valid & ~bist_hold & out_load;
-  assign start_length = arrive_header[31:24];
-  assign chunk_load = in_record & ~final_loaded & word_valid & out_load;
+  assign start_length = start_arrive ? arrive_header[31:24] : record_length;
+  assign record_start = start | start_arrive;
+  assign chunk_total = 6'(({1'b0, length} + 9'd7) >> 3);
+  assign chunk_last = 6'(chunk_index) == chunk_total - 6'd1;
+  assign chunk_load = in_record & word_valid & out_load;
   assign word_pop = chunk_load & ((chunk_index[1:0] == 2'd3) | chunk_last);
-  assign out_idle = ~in_record;
+  assign out_idle = ~in_record & ~out_valid;
 
   assign header = {30'd0, record_lane, record_length, record_status, record_handle};
 
+  // a word still on the store's output is at its first chunk
   always_comb begin
     chunk_mask = '1;
-    if (chunk_last && record_length[2:0] != 3'd0) begin
+    if (chunk_last && length[2:0] != 3'd0) begin
       for (int k = 0; k < 8; k++) begin
-        if (3'(k) >= record_length[2:0]) begin
+        if (3'(k) >= length[2:0]) begin
           chunk_mask[8*k +: 8] = 8'd0;
         end
       end
     end
-    chunk = word_data[64*chunk_index[1:0] +: 64] & chunk_mask;
+    chunk = (word_held ? word_data[64*chunk_index[1:0] +: 64] : word_fresh) & chunk_mask;
   end
 
   always_ff @(posedge core_clk) begin
@@ -72,37 +80,27 @@ module sni_name_out (
       name_data <= '0;
       name_last <= 1'b0;
       in_record <= 1'b0;
-      final_loaded <= 1'b0;
+      length <= '0;
       chunk_index <= '0;
       record_done <= 1'b0;
     end else begin
-      if (start_arrive) begin
+      if (record_start) begin
         out_valid <= 1'b1;
-        name_data <= arrive_header;
+        name_data <= start_arrive ? arrive_header : header;
         name_last <= start_length == 8'd0;
-        in_record <= 1'b1;
-        final_loaded <= start_length == 8'd0;
-        chunk_index <= '0;
-      end else if (start) begin
-        out_valid <= 1'b1;
-        name_data <= header;
-        name_last <= record_length == 8'd0;
-        in_record <= 1'b1;
-        final_loaded <= record_length == 8'd0;
+        in_record <= start_length != 8'd0;
+        length <= start_length;
         chunk_index <= '0;
       end else if (chunk_load) begin
         out_valid <= 1'b1;
         name_data <= chunk;
         name_last <= chunk_last;
-        final_loaded <= chunk_last;
+        in_record <= ~chunk_last;
         chunk_index <= chunk_index + 1'b1;
       end else if (out_load) begin
         out_valid <= 1'b0;
       end
       record_done <= accepted & name_last;
-      if (record_done) begin
-        in_record <= 1'b0;
-      end
     end
   end
 

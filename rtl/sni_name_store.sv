@@ -22,11 +22,15 @@ module sni_name_store (
   output logic [7:0]                                  record_status,
   output logic [7:0]                                  record_length,
   output logic [1:0]                                  record_lane,
+  output logic                                        words_ready,
   output logic                                        arrive_valid,
   output logic [63:0]                                 arrive_header,
   output logic                                        word_valid,
+  output logic                                        word_held,
   output logic [sni_pkg::BEAT_BITS-1:0]               word_data,
+  output logic [63:0]                                 word_fresh,
   input  logic                                        word_pop,
+  input  logic                                        record_start,
   input  logic                                        record_done,
   output logic                                        ev_name_trunc
 );
@@ -38,8 +42,8 @@ module sni_name_store (
   localparam int WORD_BITS = $clog2(NAME_WORDS);
   localparam int OWNED_WORDS = LANES * CONTEXTS;
   localparam int POOL_WORDS = NAME_WORDS - OWNED_WORDS;
-  localparam int QUEUE_DEPTH = 4;
-  localparam int QUEUE_BITS = 2;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS = 3;
 
   // result bus register
   logic [LANES-1:0]     bus_valid;
@@ -102,7 +106,7 @@ module sni_name_store (
   logic [3:0]            pool_ctx [POOL_WORDS];
   logic [2:0]            pool_index [POOL_WORDS];
 
-  // record queue
+  // record queue, released from the head, started by the output, read ahead by the reader
   logic [15:0]           queue_handle [QUEUE_DEPTH];
   logic [7:0]            queue_status [QUEUE_DEPTH];
   logic [7:0]            queue_length [QUEUE_DEPTH];
@@ -114,28 +118,56 @@ module sni_name_store (
   logic [QUEUE_BITS-1:0] queue_tail;
   logic [QUEUE_BITS:0]   queue_count;
   logic                  queue_full;
-
-  assign queue_full = queue_count == (QUEUE_BITS+1)'(QUEUE_DEPTH);
+  logic [QUEUE_BITS-1:0] out_entry;
+  logic [QUEUE_BITS:0]   out_count;
+  logic [QUEUE_BITS-1:0] read_entry;
+  logic [QUEUE_BITS:0]   read_count;
+  logic [2:0]            read_word;
 
   function automatic logic [WORD_BITS-1:0] owned(input logic [1:0] lane, input logic [3:0] ctx);
     return WORD_BITS'(lane) * WORD_BITS'(CONTEXTS) + WORD_BITS'(ctx);
   endfunction
+
+  // words a name of this many bytes fills
+  function automatic logic [3:0] name_words(input logic [7:0] length);
+    return 4'((9'(length) + 9'd31) >> 5);
+  endfunction
+
+  // reader: the next store word the output will need, one read ahead in a two-word buffer
+  logic [1:0] buffer_count;
+  logic       read_want;
+  logic       read_skip;
+  logic       read_finish;
+
+  assign read_skip = read_count != '0 && queue_words[read_entry] == '0;
+  assign read_want = read_count != '0 && queue_words[read_entry] != '0 && buffer_count != 2'd2;
+  assign read_finish = read_skip | (read_want & (4'(read_word) + 4'd1 == queue_words[read_entry]));
 
   // transfers waiting per lane, with their context state looked up
   logic [LANES-1:0] taken_once;
   logic [LANES-1:0] taken_seq;
   logic [LANES-1:0] pending;
   logic [LANES-1:0] candidate;
+  logic [LANES-1:0] lane_carry;
+  logic [LANES-1:0] lane_read;
+  logic [LANES-1:0] lane_bypass;
   logic [3:0]       lane_words [LANES];
   logic             lane_trunc [LANES];
-  logic             read_claim;
 
+  // a record whose name still lacks its last word carries that word in res_data
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
+      logic [7:0] length;
+      length = bus_meta[l][31:24];
       pending[l] = bus_valid[l] & (~taken_once[l] | (bus_seq[l] != taken_seq[l]));
-      candidate[l] = pending[l] & (bus_record[l] ? ~queue_full : ~read_claim);
       lane_words[l] = context_words[l][bus_ctx[l][CONTEXT_BITS-1:0]];
       lane_trunc[l] = context_trunc[l][bus_ctx[l][CONTEXT_BITS-1:0]];
+      lane_carry[l] = bus_record[l] & bus_slot[l] & bus_meta[l][16 + ST_FOUND] & (length != 8'd0) &
+                      ~lane_trunc[l] & (lane_words[l] == name_words(length) - 4'd1);
+      lane_read[l] = bus_record[l] & bus_slot[l] & bus_meta[l][16 + ST_FOUND] & (length != 8'd0) & (lane_words[l] != '0);
+      lane_bypass[l] = lane_carry[l] & (length <= 8'd32);
+      candidate[l] = pending[l] & (bus_record[l] ? ~queue_full : 1'b1) &
+                     ((~bus_record[l] | lane_carry[l]) ? ~read_want : 1'b1);
     end
   end
 
@@ -187,13 +219,7 @@ module sni_name_store (
   logic [BEAT_BITS-1:0] win_data;
   logic [3:0]           win_words;
   logic                 win_trunc;
-  logic [7:0]           win_length;
-  logic                 word_take;
-  logic                 record_take;
-  logic                 first_word;
-  logic                 word_alloc;
-  logic                 word_write;
-  logic [WORD_BITS-1:0] word_address;
+  logic                 win_carry;
 
   always_comb begin
     win_data = '0;
@@ -206,6 +232,7 @@ module sni_name_store (
     win_meta = bus_meta[winner];
     win_words = lane_words[winner];
     win_trunc = lane_trunc[winner];
+    win_carry = lane_carry[winner];
   end
 
   // free pool word, lowest first
@@ -228,11 +255,27 @@ module sni_name_store (
     pool_empty = &pool_used;
   end
 
+  // placement of a name word or of the word a record carries
+  logic                 word_take;
+  logic                 record_take;
+  logic [7:0]           win_length;
+  logic [3:0]           win_need;
+  logic [2:0]           place_index;
+  logic                 place_take;
+  logic                 first_word;
+  logic                 word_alloc;
+  logic                 word_write;
+  logic [WORD_BITS-1:0] word_address;
+
   assign word_take = take & ~win_record;
   assign record_take = take & win_record;
-  assign first_word = win_meta[8:6] == 3'd0;
-  assign word_alloc = word_take & ~first_word & ~win_trunc & ~pool_empty;
-  assign word_write = word_take & (first_word | word_alloc);
+  assign win_length = win_meta[31:24];
+  assign win_need = name_words(win_length);
+  assign place_index = win_record ? 3'(win_need - 4'd1) : win_meta[8:6];
+  assign place_take = word_take | (record_take & win_carry);
+  assign first_word = place_index == 3'd0;
+  assign word_alloc = place_take & ~first_word & ~win_trunc & ~pool_empty;
+  assign word_write = place_take & (first_word | word_alloc);
   assign word_address = first_word ? owned(winner, win_ctx) : free_word;
 
   always_ff @(posedge core_clk) begin
@@ -266,17 +309,29 @@ module sni_name_store (
     end
   end
 
-  // record queue
-  logic       queue_push;
-  logic       queue_pop;
+  // record as it enters the queue
+  // a record without a found name sends no name, and its words go back with the record
+  logic       win_named;
+  logic [3:0] win_stored;
+  logic       win_whole;
+  logic       win_cut;
+  logic [3:0] push_words;
+  logic [7:0] push_length;
   logic [7:0] push_status;
+
+  assign win_named = win_slot & win_meta[16 + ST_FOUND] & (win_length != 8'd0);
+  assign win_stored = win_words + 4'(win_carry & word_write);
+  assign win_whole = win_stored >= win_need;
+  assign win_cut = win_named & ~win_whole;
+  assign push_words = ~win_named ? 4'd0 : win_whole ? win_need : win_stored;
+  assign push_length = ~win_named ? 8'd0 : win_whole ? win_length : {win_stored[2:0], 5'd0};
+  assign push_status = win_meta[23:16] | (8'(win_cut) << ST_TRUNC);
+
+  logic queue_push;
+  logic queue_pop;
 
   assign queue_push = record_take;
   assign queue_pop = record_done;
-  assign push_status = win_meta[23:16] | (8'(win_slot & win_trunc) << ST_TRUNC);
-
-  // every stored word but a name's last is full, so a name cut here holds 32 bytes a word
-  assign win_length = ~win_slot ? 8'd0 : win_trunc ? {win_words[2:0], 5'd0} : win_meta[31:24];
 
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_queue
     logic        gclk_entry;
@@ -298,11 +353,11 @@ module sni_name_store (
     always_ff @(posedge gclk_entry) begin
       handle_q <= win_meta[15:0];
       status_q <= push_status;
-      length_q <= win_length;
+      length_q <= push_length;
       lane_q <= winner;
       ctx_q <= win_ctx;
       slot_q <= win_slot;
-      words_q <= win_slot ? win_words : 4'd0;
+      words_q <= push_words;
     end
 
     assign queue_handle[q] = handle_q;
@@ -314,11 +369,36 @@ module sni_name_store (
     assign queue_words[q] = words_q;
   end
 
+  // a record that finds the output and the reader idle is fetched as it arrives
+  logic                 port_read;
+  logic                 port_write;
+  logic [WORD_BITS-1:0] port_address;
+  logic [LANES-1:0]     port_lane;
+  logic                 port_busy;
+  logic                 arrive_idle;
+  logic                 arrive_read;
+  logic                 arrive_bypass;
+  logic                 arrive_fetch;
+
+  assign arrive_idle = record_take & (out_count == '0) & (read_count == '0) & (buffer_count != 2'd2) & ~port_read;
+  // word 0 is in the store when the context holds a word; it is on the bus when it is the carried word
+  assign arrive_bypass = arrive_idle & |(grant & lane_bypass);
+  assign arrive_read = arrive_idle & |(grant & lane_read) & ~port_busy;
+  assign arrive_fetch = arrive_read | arrive_bypass;
+  assign arrive_valid = record_take & (out_count == '0) & ((push_length == '0) | arrive_fetch);
+  assign arrive_header = {30'd0, winner, push_length, push_status, win_meta[15:0]};
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
+      queue_full <= 1'b0;
+      out_entry <= '0;
+      out_count <= '0;
+      read_entry <= '0;
+      read_count <= '0;
+      read_word <= '0;
     end else begin
       if (queue_push) begin
         queue_tail <= queue_tail + 1'b1;
@@ -327,45 +407,68 @@ module sni_name_store (
         queue_head <= queue_head + 1'b1;
       end
       queue_count <= queue_count + (QUEUE_BITS+1)'(queue_push) - (QUEUE_BITS+1)'(queue_pop);
+      queue_full <= queue_count + (QUEUE_BITS+1)'(queue_push) - (QUEUE_BITS+1)'(queue_pop) == (QUEUE_BITS+1)'(QUEUE_DEPTH);
+
+      // output position
+      if (record_start) begin
+        out_entry <= out_entry + 1'b1;
+      end
+      out_count <= out_count + (QUEUE_BITS+1)'(queue_push) - (QUEUE_BITS+1)'(record_start);
+
+      // reader position, which passes records without a name in one cycle each
+      if (queue_push && read_count == '0) begin
+        if (push_words == '0 || (arrive_fetch && push_words == 4'd1)) begin
+          read_entry <= read_entry + 1'b1;
+        end else begin
+          read_count <= (QUEUE_BITS+1)'(1);
+          read_word <= 3'(arrive_fetch);
+        end
+      end else begin
+        if (read_finish) begin
+          read_entry <= read_entry + 1'b1;
+          read_word <= '0;
+        end else if (read_want) begin
+          read_word <= read_word + 1'b1;
+        end
+        read_count <= read_count + (QUEUE_BITS+1)'(queue_push) - (QUEUE_BITS+1)'(read_finish);
+      end
     end
   end
 
   logic [1:0] head_lane;
   logic [3:0] head_ctx;
   logic       head_slot;
-  logic [3:0] head_words;
 
-  assign record_valid = queue_count != '0;
-
-  // a record that arrives at an empty queue is offered to the output in the same cycle
-  assign arrive_valid = record_take & (queue_count == '0);
-  assign arrive_header = {30'd0, winner, win_length, push_status, win_meta[15:0]};
-  assign record_handle = queue_handle[queue_head];
-  assign record_status = queue_status[queue_head];
-  assign record_length = queue_length[queue_head];
-  assign record_lane = queue_lane[queue_head];
+  assign record_valid = out_count != '0;
+  assign record_handle = queue_handle[out_entry];
+  assign record_status = queue_status[out_entry];
+  assign record_length = queue_length[out_entry];
+  assign record_lane = queue_lane[out_entry];
   assign head_lane = queue_lane[queue_head];
   assign head_ctx = queue_ctx[queue_head];
   assign head_slot = queue_slot[queue_head];
-  assign head_words = queue_words[queue_head];
 
   // pool words of the head record are found by tag and released when it leaves
-  logic [3:0]            read_issued;
-  logic [POOL_WORDS-1:0] head_match;
   logic [POOL_WORDS-1:0] head_release;
   logic [WORD_BITS-1:0]  pool_read_word;
   logic [WORD_BITS-1:0]  read_address;
+  logic [1:0]            read_lane;
+  logic [3:0]            read_ctx;
+
+  assign read_lane = queue_lane[read_entry];
+  assign read_ctx = queue_ctx[read_entry];
 
   always_comb begin
     pool_read_word = '0;
     for (int w = 0; w < POOL_WORDS; w++) begin
-      head_match[w] = pool_used[w] & (pool_lane[w] == head_lane) & (pool_ctx[w] == head_ctx);
-      head_release[w] = head_match[w] & queue_pop & head_slot;
-      if (head_match[w] && pool_index[w] == read_issued[2:0]) begin
+      head_release[w] = pool_used[w] & (pool_lane[w] == head_lane) & (pool_ctx[w] == head_ctx) & queue_pop & head_slot;
+      if (pool_used[w] && pool_lane[w] == read_lane && pool_ctx[w] == read_ctx && pool_index[w] == read_word) begin
         pool_read_word = pool_read_word | WORD_BITS'(OWNED_WORDS + w);
       end
     end
   end
+
+  assign read_address = (read_word == '0) ? owned(read_lane, read_ctx) : pool_read_word;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -391,7 +494,7 @@ module sni_name_store (
     always_ff @(posedge gclk_tag) begin
       lane_q <= winner;
       ctx_q <= win_ctx;
-      index_q <= win_meta[8:6];
+      index_q <= place_index;
     end
 
     assign pool_lane[w] = lane_q;
@@ -399,52 +502,100 @@ module sni_name_store (
     assign pool_index[w] = index_q;
   end
 
-  // output reads of the head record, into a one-word buffer
-  logic in_flight;
-  logic buffer_full;
-  logic gclk_buffer;
-
-  assign read_address = (read_issued == '0) ? owned(head_lane, head_ctx) : pool_read_word;
-  assign read_claim = record_valid & (read_issued < head_words) & ~in_flight & ~buffer_full;
+  // store port, decided a cycle ahead: a reader read or the write of the granted word
+  // the written word is still on the result bus register then, because the lane holds it
+  // until it has seen the grant
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      read_issued <= '0;
-      in_flight <= 1'b0;
-      buffer_full <= 1'b0;
+      port_read <= 1'b0;
+      port_write <= 1'b0;
+      port_lane <= '0;
     end else begin
-      if (queue_pop) begin
-        read_issued <= '0;
-      end else if (read_claim) begin
-        read_issued <= read_issued + 1'b1;
-      end
-      in_flight <= read_claim;
-      if (in_flight) begin
-        buffer_full <= 1'b1;
-      end else if (word_pop) begin
-        buffer_full <= 1'b0;
-      end
+      port_read <= read_want;
+      port_write <= word_write;
+      port_lane <= grant;
     end
   end
 
-  sni_clock_gate u_buffer_gate (
-    .clk(core_clk),
-    .en(in_flight),
-    .test_en(scan_en),
-    .gclk(gclk_buffer)
-  );
-
-  always_ff @(posedge gclk_buffer) begin
-    word_data <= store_rdata;
+  always_ff @(posedge core_clk) begin
+    if (read_want || word_write) begin
+      port_address <= read_want ? read_address : word_address;
+    end
   end
 
-  assign word_valid = buffer_full;
+  assign port_busy = port_read | port_write;
 
-  // a claim blocks name words in its own cycle, so the two never meet on the port
-  assign store_ce = read_claim | word_write;
-  assign store_we = word_write;
-  assign store_addr = read_claim ? read_address : word_address;
-  assign store_wdata = win_data;
+  always_comb begin
+    store_wdata = '0;
+    for (int l = 0; l < LANES; l++) begin
+      store_wdata = store_wdata | ({BEAT_BITS{port_lane[l]}} & bus_data[l]);
+    end
+  end
+
+  assign store_ce = port_busy | arrive_read;
+  assign store_we = port_write;
+  assign store_addr = port_busy ? port_address : owned(winner, win_ctx);
+
+  // word buffer of two store words, filled in read order; a word still on the store's
+  // output is offered as it arrives
+  logic [BEAT_BITS-1:0] buffer_data [2];
+  logic [1:0]           buffer_filled;
+  logic                 fill_pointer;
+  logic                 front_pointer;
+  logic                 in_flight;
+  logic [1:0]           fill;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      fill[s] = (in_flight & (fill_pointer == 1'(s))) |
+                (arrive_bypass & ((fill_pointer ^ in_flight) == 1'(s)));
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      in_flight <= 1'b0;
+      buffer_filled <= '0;
+      fill_pointer <= 1'b0;
+      front_pointer <= 1'b0;
+      buffer_count <= '0;
+    end else begin
+      in_flight <= port_read | arrive_read;
+      for (int s = 0; s < 2; s++) begin
+        buffer_filled[s] <= (buffer_filled[s] | fill[s]) & ~(word_pop & (front_pointer == 1'(s)));
+      end
+      fill_pointer <= fill_pointer ^ in_flight ^ arrive_bypass;
+      if (word_pop) begin
+        front_pointer <= ~front_pointer;
+      end
+      buffer_count <= buffer_count + 2'(read_want) + 2'(arrive_fetch) - 2'(word_pop);
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_buffer
+    logic                 gclk_buffer;
+    logic [BEAT_BITS-1:0] data_q;
+
+    sni_clock_gate u_buffer_gate (
+      .clk(core_clk),
+      .en(fill[s]),
+      .test_en(scan_en),
+      .gclk(gclk_buffer)
+    );
+
+    always_ff @(posedge gclk_buffer) begin
+      data_q <= (in_flight && fill_pointer == 1'(s)) ? store_rdata : win_data;
+    end
+
+    assign buffer_data[s] = data_q;
+  end
+
+  assign words_ready = buffer_count != '0;
+  assign word_held = buffer_filled[front_pointer];
+  assign word_valid = word_held | in_flight;
+  assign word_data = buffer_data[front_pointer];
+  assign word_fresh = store_rdata[63:0];
 
   // back toward the lanes, one register each way
   always_ff @(posedge core_clk) begin
@@ -457,7 +608,7 @@ module sni_name_store (
       for (int l = 0; l < LANES; l++) begin
         slot_free[l] <= queue_pop & head_slot & (head_lane == 2'(l));
       end
-      ev_name_trunc <= record_take & win_slot & win_trunc;
+      ev_name_trunc <= record_take & win_cut;
     end
   end
 

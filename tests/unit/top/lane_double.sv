@@ -50,8 +50,11 @@ module sni_lane (
   bit          active;
   bit          waiting;
 
+  bit carry;
+
   initial begin
     if (!$value$plusargs("name_length=%d", name_length)) name_length = 40;
+    carry = $test$plusargs("carry");
   end
 
   always @(posedge core_clk) begin
@@ -94,7 +97,8 @@ module sni_lane (
           ctx = 4'(free);
           busy[free] = 1;
           word = 0;
-          words = (name_length + 31) / 32;
+          // with +carry the record brings the name's last word
+          words = (name_length + 31) / 32 - ((carry && name_length > 0) ? 1 : 0);
           active = 1;
         end
       end
@@ -111,6 +115,7 @@ module sni_lane (
           res_meta <= {23'd0, 3'(word), 6'(count)};
         end else begin
           res_record <= 1'b1;
+          for (int k = 0; k < 32; k++) res_data[8*k +: 8] <= 8'(handle[7:0] + 32 * word + k);
           res_meta <= {8'(name_length), 8'h01, handle};
         end
         word++;

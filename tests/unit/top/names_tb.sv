@@ -29,9 +29,13 @@ module names_tb;
   logic [1:0]    record_lane;
   logic          arrive_valid;
   logic [63:0]   arrive_header;
+  logic          words_ready;
   logic          word_valid;
+  logic          word_held;
   logic [255:0]  word_data;
+  logic [63:0]   word_fresh;
   logic          word_pop;
+  logic          record_start;
   logic          record_done;
   logic          ev_name_trunc;
   logic          name_valid;
@@ -65,11 +69,15 @@ module names_tb;
     .record_status(record_status),
     .record_length(record_length),
     .record_lane(record_lane),
+    .words_ready(words_ready),
     .arrive_valid(arrive_valid),
     .arrive_header(arrive_header),
     .word_valid(word_valid),
+    .word_held(word_held),
     .word_data(word_data),
+    .word_fresh(word_fresh),
     .word_pop(word_pop),
+    .record_start(record_start),
     .record_done(record_done),
     .ev_name_trunc(ev_name_trunc)
   );
@@ -97,11 +105,15 @@ module names_tb;
     .record_status(record_status),
     .record_length(record_length),
     .record_lane(record_lane),
+    .words_ready(words_ready),
     .arrive_valid(arrive_valid),
     .arrive_header(arrive_header),
     .word_valid(word_valid),
+    .word_held(word_held),
     .word_data(word_data),
+    .word_fresh(word_fresh),
     .word_pop(word_pop),
+    .record_start(record_start),
     .record_done(record_done),
     .name_valid(name_valid),
     .name_ready(name_ready),
@@ -130,7 +142,11 @@ module names_tb;
   int record_events;
   int slot_frees;
   int slot_records;
-  int last_read_cycle = -100;
+  int carry_percent;
+  int carried;
+  int inside_gaps;
+  int waiting_idle;
+  bit took_inside;
   int latency_min = 1000;
   int latency_max;
 
@@ -157,9 +173,11 @@ module names_tb;
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     initial begin
-      record_t r;
-      int      words;
-      int      free_count;
+      record_t      r;
+      int           words;
+      int           free_count;
+      bit           carry;
+      logic [255:0] record_data;
       wait (rst_n);
       if (((lane_mask >> l) & 1) == 0) begin
         lane_done[l] = 1;
@@ -184,6 +202,9 @@ module names_tb;
             context_busy[l][r.ctx] = 1;
           end
           words = (r.length + 31) / 32;
+          // the record may carry the name's last word
+          carry = words > 0 && $urandom_range(0, 99) < carry_percent;
+          record_data = {8{$urandom}};
           for (int w = 0; w < words; w++) begin
             logic [255:0] data;
             int           count;
@@ -192,10 +213,12 @@ module names_tb;
             for (int k = 0; k < count; k++) data[8*k +: 8] = r.name[32 * w + k];
             // bytes above the count are left as noise; the top must not send them
             for (int k = count; k < 32; k++) data[8*k +: 8] = 8'($urandom);
-            send(l, 1'b0, r.ctx, 1'b0, data, {23'd0, 3'(w), 6'(count)});
+            if (carry && w == words - 1) record_data = data;
+            else send(l, 1'b0, r.ctx, 1'b0, data, {23'd0, 3'(w), 6'(count)});
           end
+          if (carry) carried++;
           expected[l].push_back(r);
-          send(l, 1'b1, r.ctx, r.slot, {8{$urandom}}, {r.length, r.status, r.handle});
+          send(l, 1'b1, r.ctx, r.slot, record_data, {r.length, r.status, r.handle});
           lane_sent[l]++;
         end
         lane_done[l] = 1;
@@ -266,13 +289,14 @@ module names_tb;
     if (rst_n) begin
       if (ev_name_trunc) trunc_events++;
       if (ev_record_out) record_events++;
-      if (store_ce && !store_we) begin
-        if (cycle - last_read_cycle < 4) begin
-          $display("ERROR output reads %0d cycles apart", cycle - last_read_cycle);
-          errors++;
-        end
-        last_read_cycle = cycle;
+      // once a record has started, its words follow one a cycle while name_ready is high
+      if (took_inside && !name_valid) begin
+        if (inside_gaps == 0) $display("ERROR gap inside the record of handle %h at cycle %0d", current.handle, cycle);
+        inside_gaps++;
+        errors++;
       end
+      if (!name_valid && !bist_hold && record_valid) waiting_idle++;
+      took_inside = 0;
       if (name_valid && name_ready) begin
         if (!in_record) begin
           logic [1:0] lane;
@@ -287,6 +311,7 @@ module names_tb;
           end else begin
             int latency;
             current = expected[lane].pop_front();
+            if (!current.status[0]) current.length = 0;
             latency = cycle - record_cycle[lane].pop_front();
             if (latency < latency_min) latency_min = latency;
             if (latency > latency_max) latency_max = latency;
@@ -311,6 +336,7 @@ module names_tb;
             word_index = 0;
             word_total = (current.length + 7) / 8;
             in_record = word_total != 0;
+            took_inside = in_record;
             if (name_last != (word_total == 0)) begin
               $display("ERROR name_last %0d on a header of length %0d", name_last, current.length);
               errors++;
@@ -329,6 +355,7 @@ module names_tb;
             end
           end
           word_index++;
+          took_inside = word_index != word_total;
           if (name_last != (word_index == word_total)) begin
             $display("ERROR name_last %0d at word %0d of %0d", name_last, word_index, word_total);
             errors++;
@@ -354,6 +381,7 @@ module names_tb;
     if (!$value$plusargs("stall_to=%d", stall_to)) stall_to = -1;
     if (!$value$plusargs("hold_from=%d", hold_from)) hold_from = -1;
     if (!$value$plusargs("hold_to=%d", hold_to)) hold_to = -1;
+    if (!$value$plusargs("carry=%d", carry_percent)) carry_percent = 0;
     repeat (5) @(posedge clk);
     #1;
     if (name_valid !== 1'b0) begin
@@ -403,8 +431,8 @@ module names_tb;
       $display("ERROR %0d names truncated", trunc_seen);
       errors++;
     end
-    $display("records %0d in %0d cycles, %0d truncated, %0d slots freed, latency %0d to %0d cycles",
-             records_out, cycle - start_cycle, trunc_seen, slot_frees, latency_min, latency_max);
+    $display("records %0d in %0d cycles, %0d truncated, %0d carried a word, %0d slots freed, latency %0d to %0d cycles, %0d idle cycles with a record queued",
+             records_out, cycle - start_cycle, trunc_seen, carried, slot_frees, latency_min, latency_max, waiting_idle);
     if (errors == 0) $display("TEST PASS");
     else $display("TEST FAIL %0d errors", errors);
     $finish;

@@ -69,12 +69,16 @@ run names_backpressure "$out/names/names_tb" +seed=23 +ready=40 +long=30
 run names_pool_exhaust "$out/names/names_tb" +seed=24 +long=100 +gap=0 +stall_from=100 +stall_to=3000 +records=60 +expect_trunc
 run names_bist_hold "$out/names/names_tb" +seed=30 +long=50 +hold_from=300 +hold_to=800 +ready=70
 run names_bist_hold_sparse "$out/names/names_tb" +seed=31 +long=20 +gap=95 +hold_from=300 +hold_to=1500 +records=40
+run names_carry "$out/names/names_tb" +seed=32 +long=30 +carry=60
+run names_carry_exhaust "$out/names/names_tb" +seed=33 +long=100 +gap=0 +carry=50 +stall_from=100 +stall_to=3000 +records=60 +expect_trunc
 run names_one_lane "$out/names/names_tb" +seed=25 +lanes=2 +long=50 +expect_whole
 run names_contexts_6 "$out/names_6/names_tb" +seed=26 +long=40
-run names_contexts_12 "$out/names_12/names_tb" +seed=27 +long=40
+run names_contexts_12 "$out/names_12/names_tb" +seed=27 +long=40 +carry=50
 run names_contexts_12_exhaust "$out/names_12/names_tb" +seed=28 +long=100 +gap=0 +stall_from=100 +stall_to=2000 +records=40 +expect_trunc
 run stage_contexts_12 "$out/stage_12/stage_tb" +seed=29 +pop=85
 run top_latency "$out/top/top_tb" +seed=31 +spaced +flows=20 +name_length=0
+run top_latency_carry "$out/top/top_tb" +seed=34 +spaced +flows=20 +name_length=20 +carry
 run top_flows "$out/top/top_tb" +seed=32 +flows=300
+run top_flows_carry "$out/top/top_tb" +seed=35 +flows=300 +name_length=90 +carry
 run top_backpressure "$out/top/top_tb" +seed=33 +flows=300 +ready=30 +name_length=70
 exit $status
