@@ -1,0 +1,65 @@
+# synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
+
+# place and route; a script runs in one session and leaves it at the end
+PNR_TOOL := laypnr
+PNR_CMD = $(PNR_TOOL) -exit
+FLOW_HOOKS := tools/hooks
+
+# pictures come from OpenROAD, which reads the stage's DEF
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# simulation
+SIM_TOOL := poppy
+SIM_CMD = $(SIM_TOOL) sim
+
+# equivalence
+EQUIV_TOOL := eqcheck
+EQUIV_CMD = $(EQUIV_TOOL) --config
+
+
+# equivalence of a stage's netlist with the RTL: the reference comes from the synthesis tool, the
+# scan outputs leave both sides, and the check runs in the real build folder with its inputs one below
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+	$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+EQUIV_STAGE ?= place
+EQUIV_CLOCKS_sni_lane = core_clk
+EQUIV_CONSTANTS_sni_lane = scan_en: 0
+EQUIV_RESET_sni_lane = core_rst_n: 0
+EQUIV_OPTIONS_sni_lane =
+EQUIV_CLOCKS_panaro_sni = core_clk, hclk, scan_clk
+EQUIV_CONSTANTS_panaro_sni = scan_en: 0, test_mode: 0
+EQUIV_RESET_panaro_sni = core_rst_n: 0, hresetn: 0
+EQUIV_OPTIONS_panaro_sni = --blackbox sni_lane
+# several clocks: the guard against pulses on crossings would refuse the synchronizers
+EQUIV_JOB_panaro_sni = control_rule: off
+
+define equiv_rules
+$(1)-equivalence: $(BUILD_DIR)/$(1)/$(EQUIV_STAGE).odb
+	@rm -rf $$(realpath $(BUILD_DIR))/$(1)/equiv && mkdir -p $$(realpath $(BUILD_DIR))/$(1)/equiv/in
+	$(SYNTH_TOOL) ref --top $(1) $$(addprefix --lib ,$$(EQUIV_LIBS)) $$(EQUIV_OPTIONS_$(1)) --remove-port scan_out \
+		--findings $$(realpath $(BUILD_DIR))/$(1)/equiv/in/findings.txt \
+		-o $$(realpath $(BUILD_DIR))/$(1)/equiv/in/ref.v $$(RTL_$(1)) > $(BUILD_DIR)/$(1)/equiv.log 2>&1
+	python3 scripts/netlist_without_ports.py scan_out < $(BUILD_DIR)/$(1)/$(EQUIV_STAGE).v > $$(realpath $(BUILD_DIR))/$(1)/equiv/in/net.v
+	cp -r $(BUILD_DIR)/$(1)/synth_stages $$(realpath $(BUILD_DIR))/$(1)/equiv/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v'$$$$(test -f $$(realpath $(BUILD_DIR))/$(1)/equiv/in/ref.v.boxes && echo ", 'in/ref.v.boxes'")]"; \
+	   echo "  - ['in/net.v'$$$$(test -f $$(realpath $(BUILD_DIR))/$(1)/equiv/in/ref.v.boxes && echo ", 'in/ref.v.boxes'")]"; \
+	   echo "verilog_design1_top: '$(1)'"; echo "verilog_design2_top: '$(1)'"; \
+	   echo "liberty_files: [$$(subst $$(eval) ,$$(comma) ,$$(foreach lib,$$(EQUIV_LIBS),'$$(lib)'))]"; \
+	   echo "clock: [$$(EQUIV_CLOCKS_$(1))]"; echo "constants: {$$(EQUIV_CONSTANTS_$(1))}"; \
+	   echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; \
+	   echo "reset: {$$(EQUIV_RESET_$(1))}"; echo "reset_cycles: 64"; \
+	   echo "hints: ['in/stages']"; echo "budget_wall_s: 3600"; echo "threads: $(NUM)"; \
+	   $$(if $$(EQUIV_JOB_$(1)),echo "$$(EQUIV_JOB_$(1))";) } > $$(realpath $(BUILD_DIR))/$(1)/equiv/job.yaml
+	cd $$(realpath $(BUILD_DIR))/$(1)/equiv && $(PIN) $(EQUIV_CMD) job.yaml >> $$(realpath $(BUILD_DIR))/$(1)/equiv.log 2>&1 \
+		|| { tail -20 $$(realpath $(BUILD_DIR))/$(1)/equiv.log; exit 1; }
+	@tail -3 $$(realpath $(BUILD_DIR))/$(1)/equiv.log
+.PHONY: $(1)-equivalence
+endef
+comma := ,
