@@ -1,0 +1,143 @@
+NUM ?= 8
+CPUS ?= 0-$(shell expr $(NUM) - 1)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD_DIR ?= build
+PIN = taskset -c $(CPUS)
+
+include tools/tools.mk
+
+export PLATFORM_DIR
+export NUM_THREADS := $(NUM)
+
+.PHONY: all lane top clean-lane clean-top
+.DELETE_ON_ERROR:
+
+all: lane top
+
+# design sources, from the level's design file where there is one
+design_files = $(or $(shell test -f designs/$(1).json && python3 -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' designs/$(1).json),$(sort $(wildcard rtl/*.sv)))
+RTL_sni_lane ?= $(call design_files,sni_lane)
+RTL_panaro_sni ?= $(call design_files,panaro_sni)
+
+# A stage runs again only when its inputs change in content. Its stamp holds a hash of them and is
+# rewritten only when that hash moves, so a file written again with the same bytes starts nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_LIB = flow/lib/setup.tcl flow/lib/procs.tcl flow/lib/scan.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+STAGES = floorplan place cts route final
+previous_floorplan = synth
+previous_place = floorplan
+previous_cts = place
+previous_route = cts
+previous_final = route
+
+# per level: synthesis, then one layout stage after another
+define level_rules
+$(BUILD_DIR)/$(1)/synth.inputs: $$(RTL_$(1)) constraints/$(1)/func.sdc tools/synth.tcl $(2)
+	$$(call stamp,$$(RTL_$(1)) $$(SYNTH_ENV_$(1)))
+
+$(BUILD_DIR)/$(1)/synth.v: $(BUILD_DIR)/$(1)/synth.inputs
+	SYNTH_TOP=$(1) SYNTH_FILES="$$(RTL_$(1))" SYNTH_SDC=constraints/$(1)/func.sdc \
+	SYNTH_NETLIST=$$@ SYNTH_STAGES=$(BUILD_DIR)/$(1)/synth_stages $$(SYNTH_ENV_$(1)) \
+	$$(PIN) $$(SYNTH_CMD) > $(BUILD_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|FLOW-040)|FLOW-04[012]" $(BUILD_DIR)/$(1)/synth.log || true
+
+$(1)-synth: $(BUILD_DIR)/$(1)/synth.v
+.PHONY: $(1)-synth
+
+$(foreach stage,$(STAGES),$$(eval $$(call stage_rules,$(1),$(stage),$(previous_$(stage)),$(3))))
+endef
+
+define stage_rules
+$(BUILD_DIR)/$(1)/$(2).inputs: $(BUILD_DIR)/$(1)/$(3)$(if $(filter synth,$(3)),.v,.odb) $(FLOW_LIB) flow/lib/$(2).tcl \
+		$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(if $(filter floorplan,$(2)),flow/$(1)/pdn.tcl)) constraints/$(1)/func.sdc $(4)
+	$$(call stamp,)
+
+$(BUILD_DIR)/$(1)/$(2).odb: $(BUILD_DIR)/$(1)/$(2).inputs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) FLOW_NETLIST=$(BUILD_DIR)/$(1)/synth.v \
+	FLOW_SDC=constraints/$(1)/func.sdc FLOW_HOOKS=$(FLOW_HOOKS) $$(FLOW_ENV_$(1)) \
+	$$(PIN) $$(PNR_CMD) flow/lib/$(2).tcl > $(BUILD_DIR)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
+	@cat $(BUILD_DIR)/$(1)/$(2).summary
+
+$(1)-$(2): $(BUILD_DIR)/$(1)/$(2).odb
+.PHONY: $(1)-$(2)
+endef
+
+# the top takes the lane as a block: its abstract and timing views
+LANE_VIEWS = $(BUILD_DIR)/sni_lane/sni_lane.lef $(BUILD_DIR)/sni_lane/sni_lane_slow.lib $(BUILD_DIR)/sni_lane/sni_lane_fast.lib \
+	$(BUILD_DIR)/sni_lane/sni_lane_typical.lib
+# the lane's walker misses 889 ps under the balanced build; a free period traded at 3 reaches it
+SYNTH_ENV_sni_lane = SYNTH_EFFORT=medium SYNTH_TRADEOFF=3
+SYNTH_ENV_panaro_sni = SYNTH_BLACKBOX=sni_lane SYNTH_BLOCK_LIBS=$(BUILD_DIR)/sni_lane/sni_lane_slow.lib
+FLOW_ENV_panaro_sni = FLOW_BLOCK_LEFS=$(BUILD_DIR)/sni_lane/sni_lane.lef \
+	FLOW_BLOCK_LIBS_SLOW=$(BUILD_DIR)/sni_lane/sni_lane_slow.lib FLOW_BLOCK_LIBS_FAST=$(BUILD_DIR)/sni_lane/sni_lane_fast.lib
+
+$(eval $(call level_rules,sni_lane,,))
+$(eval $(call level_rules,panaro_sni,$(BUILD_DIR)/sni_lane/sni_lane_slow.lib,$(LANE_VIEWS)))
+
+# the lane's abstract and one timing view a corner, from the stage named by VIEW_SOURCE
+VIEW_SOURCE ?= place
+VIEW_ENV = FLOW_LEVEL=sni_lane FLOW_BUILD=$(BUILD_DIR)/sni_lane FLOW_SDC=constraints/sni_lane/func.sdc \
+	FLOW_HOOKS=$(FLOW_HOOKS) FLOW_VIEW_SOURCE=$(VIEW_SOURCE)
+$(BUILD_DIR)/sni_lane/views.inputs: $(BUILD_DIR)/sni_lane/$(VIEW_SOURCE).odb flow/lib/abstract.tcl $(FLOW_LIB) constraints/sni_lane/func.sdc
+	$(call stamp,$(VIEW_SOURCE))
+$(BUILD_DIR)/sni_lane/sni_lane_slow.lib $(BUILD_DIR)/sni_lane/sni_lane.lef &: $(BUILD_DIR)/sni_lane/views.inputs
+	$(VIEW_ENV) FLOW_CORNERS=slow $(PIN) $(PNR_CMD) flow/lib/abstract.tcl > $(BUILD_DIR)/sni_lane/views_slow.log 2>&1 || { tail -20 $(BUILD_DIR)/sni_lane/views_slow.log; exit 1; }
+$(BUILD_DIR)/sni_lane/sni_lane_%.lib: $(BUILD_DIR)/sni_lane/views.inputs
+	$(VIEW_ENV) FLOW_CORNERS=$* $(PIN) $(PNR_CMD) flow/lib/abstract.tcl > $(BUILD_DIR)/sni_lane/views_$*.log 2>&1 || { tail -20 $(BUILD_DIR)/sni_lane/views_$*.log; exit 1; }
+sni_lane-views: $(LANE_VIEWS)
+.PHONY: sni_lane-views
+
+$(foreach level,sni_lane panaro_sni,$(eval $(call equiv_rules,$(level))))
+
+lane: sni_lane-place
+top: panaro_sni-place
+
+# the stream of the final layout; cells take their drawn layout and a block its own stream
+$(BUILD_DIR)/%/final.gds: $(BUILD_DIR)/%/final.odb flow/lib/gds.py
+	FLOW_DEF=$(BUILD_DIR)/$*/final.def FLOW_GDS=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(if $(filter panaro_sni,$*),FLOW_BLOCK_LEFS=$(BUILD_DIR)/sni_lane/sni_lane.lef FLOW_BLOCK_GDS=$(BUILD_DIR)/sni_lane/final.gds) \
+	klayout -zz -r flow/lib/gds.py > $(BUILD_DIR)/$*/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/$*/gds.log; exit 1; }
+
+# pictures of a stage, drawn from its DEF
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/lib/picture.tcl
+	FLOW_DEF=$(BUILD_DIR)/$*.def FLOW_PICTURE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(if $(findstring panaro_sni,$*),FLOW_BLOCK_LEFS=$(BUILD_DIR)/sni_lane/sni_lane.lef) \
+	$(PICTURE_CMD) flow/lib/picture.tcl > $(BUILD_DIR)/$*.picture.log 2>&1
+
+clean-lane:
+	rm -rf $(BUILD_DIR)/sni_lane
+clean-top:
+	rm -rf $(BUILD_DIR)/panaro_sni
+
+# floorplan and scan targets on the placed layout
+.PHONY: check-floorplan check-floorplan-all check-floorplan-sni_lane check-floorplan-panaro_sni check-floorplan-bad
+check-floorplan: check-floorplan-sni_lane
+check-floorplan-all: check-floorplan-sni_lane check-floorplan-panaro_sni
+check-floorplan-sni_lane: $(BUILD_DIR)/sni_lane/place.odb
+	python3 scripts/check_floorplan.py sni_lane --def $(BUILD_DIR)/sni_lane/place.def
+check-floorplan-panaro_sni: $(BUILD_DIR)/panaro_sni/place.odb $(BUILD_DIR)/sni_lane/place.odb
+	python3 scripts/check_floorplan.py panaro_sni --def $(BUILD_DIR)/panaro_sni/place.def \
+		--lef $(BUILD_DIR)/sni_lane/sni_lane.lef --chains-of $(BUILD_DIR)/sni_lane/place.def
+
+# the check must reject a layout that breaks the targets, and name each fault
+check-floorplan-bad:
+	@mkdir -p $(BUILD_DIR)/checks
+	@if python3 scripts/check_floorplan.py sni_lane --def tests/cases/floorplan_bad/place.def \
+		--settings tests/cases/floorplan_bad/setup.tcl > $(BUILD_DIR)/checks/floorplan_bad.txt; then \
+		echo "the floorplan check passed a layout that breaks its targets"; exit 1; fi
+	@while read -r line; do grep -qF "$$line" $(BUILD_DIR)/checks/floorplan_bad.txt || \
+		{ echo "the floorplan check missed: $$line"; exit 1; }; done < tests/cases/floorplan_bad/expected.txt
+	@echo "floorplan check rejects tests/cases/floorplan_bad as expected"
+
+# protocol models, outside CI
+include model/model.mk
+
+# landing checks, the README's test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] setup.tcl]
+flow_load route
+
+global_connect
+check_placement
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+flow_save final
+
+# extraction comes after the save, since it drops the router's patches
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_checks -path_delay max -group_path_count 5 -format end > $build/final.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $build/final.hold.rpt
+flow_report final

@@ -1,0 +1,2 @@
+set place_density 0.62
+set setup_margin 10

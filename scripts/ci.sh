@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# landing checks; every step runs, and the summary line counts them
+set -u
+cd "$(dirname "$0")/.."
+
+cores="${CI_CORES:-8}"
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+missed=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    tail -3 "$out/$name.log"
+    echo "ok: $name"
+  else
+    failed=$((failed + 1))
+    missed+=("$name")
+    tail -40 "$out/$name.log"
+    echo "FAILED: $name"
+  fi
+}
+
+# sources, testbench and mutants at both levels
+step lock signoff lock
+step function_panaro_sni signoff run signoff/panaro_sni.toml -j "$cores" --only lock,design,bench,mutants --out "$out/signoff_panaro_sni"
+step function_sni_lane signoff run signoff/sni_lane.toml -j "$cores" --only lock,design,bench,mutants --out "$out/signoff_sni_lane"
+
+# lane through placement, equivalence of its netlist, floorplan and scan targets
+step flow_sni_lane make NUM="$cores" sni_lane-place
+step equivalence_sni_lane make NUM="$cores" sni_lane-equivalence
+step floorplan_sni_lane make check-floorplan
+step floorplan_bad_case make check-floorplan-bad
+
+# constraints of both levels before routing
+step early_sni_lane signoff run signoff/sni_lane.toml -j "$cores" --early build/sni_lane/place.def --out "$out/early_sni_lane"
+step early_panaro_sni signoff run signoff/panaro_sni.toml -j "$cores" --early build/panaro_sni/synth.v --out "$out/early_panaro_sni"
+
+if [ "$failed" -gt 0 ]; then
+  echo "missed: ${missed[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
