@@ -7,6 +7,7 @@ module sni_reset_sync (
 
   logic meta;
   logic held;
+  logic test_mode_n;
 
   // asynchronous assert, synchronous release
   always_ff @(posedge clk or negedge rst_n_in) begin
@@ -19,7 +20,19 @@ module sni_reset_sync (
     end
   end
 
-  // scan drives the reset pin directly
-  assign rst_n_out = test_mode ? rst_n_in : held;
+  // scan drives the reset pin directly; the bypass is built from kit cells so that case analysis
+  // on test_mode cuts the raw pin, which a mapped mux with a consensus term would not allow
+  INVx1_ASAP7_75t_L u_test_inv (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1(test_mode),
+    .A2(rst_n_in),
+    .B1(test_mode_n),
+    .B2(held),
+    .Y(rst_n_out)
+  );
 
 endmodule

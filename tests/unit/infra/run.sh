@@ -8,12 +8,12 @@ cd "$root"
 flags="--binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --x-initial unique --x-assign unique -j 4"
 
 verilator $flags --top-module ahb_tb -Mdir "$out/ahb" -o ahb_tb \
-  rtl/sni_lane_pkg.sv rtl/sni_pkg.sv rtl/sni_sync.sv rtl/sni_reset_sync.sv rtl/sni_clock_mux.sv \
+  rtl/sni_lane_pkg.sv rtl/sni_pkg.sv rtl/sni_sync.sv rtl/sni_reset_sync.sv rtl/sni_clock_mux.sv tb/models/INVx1_ASAP7_75t_L.sv tb/models/AO22x1_ASAP7_75t_L.sv \
   rtl/sni_clk_rst.sv rtl/sni_ahb.sv rtl/sni_regs.sv rtl/sni_lane_regs.sv \
   tests/unit/infra/lane_regs_stage.sv tests/unit/infra/ahb_tb.sv > "$out/ahb_build.log" 2>&1
 
 verilator $flags --top-module bist_tb -Mdir "$out/bist" -o bist_tb \
-  rtl/sni_lane_pkg.sv rtl/sni_pkg.sv rtl/sni_sync.sv rtl/sni_reset_sync.sv rtl/sni_clock_mux.sv \
+  rtl/sni_lane_pkg.sv rtl/sni_pkg.sv rtl/sni_sync.sv rtl/sni_reset_sync.sv rtl/sni_clock_mux.sv tb/models/INVx1_ASAP7_75t_L.sv tb/models/AO22x1_ASAP7_75t_L.sv \
   rtl/sni_clk_rst.sv rtl/sni_ahb.sv rtl/sni_regs.sv rtl/sni_bist.sv \
   rtl/sni_sram_256x256.sv rtl/sni_sram_64x256.sv rtl/sni_sram_128x64.sv rtl/sni_sram_64x64.sv \
   tb/models/fakeram7_256x256.sv tb/models/fakeram7_64x256.sv \

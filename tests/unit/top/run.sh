@@ -7,7 +7,7 @@ mkdir -p "$out"
 cd "$root"
 
 flags="--binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --x-initial unique --x-assign unique -j 4"
-gate="rtl/sni_clock_gate.sv tb/models/ICGx2_ASAP7_75t_L.sv"
+gate="rtl/sni_clock_gate.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/models/INVx1_ASAP7_75t_L.sv tb/models/AO22x1_ASAP7_75t_L.sv"
 
 build() {
   name=$1
