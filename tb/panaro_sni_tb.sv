@@ -7,6 +7,7 @@ module panaro_sni_tb;
 
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
+  realtime core_reset_at = 0.0;
   logic seg_valid = 1'b0;
   logic seg_ready;
   logic [255:0] seg_data = '0;
@@ -261,7 +262,8 @@ module panaro_sni_tb;
     bench_cycle = core_cycle;
 
     // ports held while the core is in reset, judged once the reset has seen a few clock edges
-    if (core_rst_n === 1'b0 && core_cycle > 4) begin
+    // a reset driven in this very time step may not have reached the ports yet
+    if (core_rst_n === 1'b0 && core_cycle > 4 && $realtime > core_reset_at) begin
       if (seg_ready !== 1'b0)
         bench_fail("seg_ready is not low during core reset");
       if (name_valid !== 1'b0)
@@ -643,6 +645,7 @@ module panaro_sni_tb;
   // resets
   function automatic void assert_core_reset();
     core_rst_n = 1'b0;
+    core_reset_at = $realtime;
     core_up = 0;
     expect_quiet = 0;
     model.core_reset();
