@@ -138,6 +138,7 @@ module sni_lane
   logic                       drain_valid;
   logic [CTX_BITS-1:0]        drain_ctx;
   logic [31:0]                drain_head;
+  logic                       drain_wrap;
   logic [5:0]                 drain_count;
   logic                       drain_pass;
   logic                       close_sent;
@@ -153,9 +154,11 @@ module sni_lane
   logic                       ev_noctx;
   logic                       ev_timeout;
 
+  // the memories hold test patterns in BIST mode, so the lane takes no beat and drains nothing
   sni_lane_ctx u_ctx (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
+    .test_hold(bist_mode_q),
     .head_valid(head_valid),
     .head_data(head_data),
     .head_side(head_side),
@@ -190,6 +193,7 @@ module sni_lane
     .drain_valid(drain_valid),
     .drain_ctx(drain_ctx),
     .drain_head(drain_head),
+    .drain_wrap(drain_wrap),
     .close_sent(close_sent),
     .close_sent_ctx(close_sent_ctx),
     .close_direct(close_direct),
@@ -222,7 +226,6 @@ module sni_lane
   logic [5:0]             queue_count;
   logic [4:0]             queue_shift;
   logic [BEAT_BITS-1:0]   queue_data;
-  logic                   queue_claim;
   logic                   queue_potential;
   logic                   queue_wait;
   logic                   merge_load;
@@ -230,7 +233,7 @@ module sni_lane
   logic [CTX_BITS-1:0]    merge_ctx;
   logic                   merge_first;
   logic                   merge_last;
-  logic [2*ROW_BITS-1:0]  merge_next_row;
+  logic [2*ROW_BITS-1:0]  merge_rows;
   logic [63:0]            merge_mask;
   logic [63:0]            merge_below;
   logic [1:0]             merge_empty;
@@ -288,7 +291,6 @@ module sni_lane
     .queue_count(queue_count),
     .queue_shift(queue_shift),
     .queue_data(queue_data),
-    .queue_claim(queue_claim),
     .queue_potential(queue_potential),
     .queue_wait(queue_wait),
     .close_sent(close_direct),
@@ -302,7 +304,7 @@ module sni_lane
     .merge_ctx(merge_ctx),
     .merge_first(merge_first),
     .merge_last(merge_last),
-    .merge_next_row(merge_next_row),
+    .merge_rows(merge_rows),
     .merge_mask(merge_mask),
     .merge_below(merge_below),
     .merge_empty(merge_empty),
@@ -355,7 +357,7 @@ module sni_lane
     .merge_ctx(merge_ctx),
     .merge_first(merge_first),
     .merge_last(merge_last),
-    .merge_next_row(merge_next_row),
+    .merge_rows(merge_rows),
     .merge_mask(merge_mask),
     .merge_below(merge_below),
     .merge_empty(merge_empty),
@@ -409,6 +411,7 @@ module sni_lane
   sni_lane_drain u_drain (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
+    .test_hold(bist_mode_q),
     .table_head(table_head),
     .table_offset0(table_offset0),
     .table_closing(table_closing),
@@ -440,6 +443,7 @@ module sni_lane
     .drain_valid(drain_valid),
     .drain_ctx(drain_ctx),
     .drain_head(drain_head),
+    .drain_wrap(drain_wrap),
     .drain_count(drain_count),
     .drain_pass(drain_pass),
     .drain_clear(drain_clear),
@@ -480,7 +484,7 @@ module sni_lane
     .trim_count(queue_count),
     .trim_shift(queue_shift),
     .trim_data(queue_data),
-    .trim_claim(queue_claim),
+    .trim_claim(queue_valid),
     .drain_valid(entry_valid),
     .drain_kind(entry_kind),
     .drain_ctx(entry_ctx),

@@ -5,7 +5,8 @@ module sni_lane_ctx
   input  logic                         core_clk,
   input  logic                         core_rst_n,
 
-  // input buffer head
+  // input buffer head, held while the memories run their test
+  input  logic                         test_hold,
   input  logic                         head_valid,
   input  logic [BEAT_BITS-1:0]         head_data,
   input  logic [SIDE_BITS-1:0]         head_side,
@@ -46,6 +47,7 @@ module sni_lane_ctx
   input  logic                         drain_valid,
   input  logic [CTX_BITS-1:0]          drain_ctx,
   input  logic [31:0]                  drain_head,
+  input  logic                         drain_wrap,
 
   // end of flow
   input  logic                         close_sent,
@@ -132,6 +134,23 @@ module sni_lane_ctx
     end
   end
 
+  // table entries of the matched and the free context
+  logic [3:0] hit_alloc;
+  logic [3:0] free_alloc;
+
+  always_comb begin
+    hit_alloc = '0;
+    free_alloc = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (hit_ctx == CTX_BITS'(c)) begin
+        hit_alloc = alloc[c];
+      end
+      if (free_ctx == CTX_BITS'(c)) begin
+        free_alloc = alloc[c];
+      end
+    end
+  end
+
   // decision for the head beat
   logic look_ready;
   logic wait_free;
@@ -147,7 +166,7 @@ module sni_lane_ctx
   assign do_alloc = beat_open && !hit && any_free;
   assign do_noctx = beat_open && !hit && !any_free && !any_ended;
   assign do_close = beat_close && hit;
-  assign pop = head_valid && look_ready && !wait_free;
+  assign pop = head_valid && look_ready && !wait_free && !test_hold;
   assign head_pop = pop;
 
   always_ff @(posedge core_clk) begin
@@ -168,7 +187,7 @@ module sni_lane_ctx
         look_kind <= IQ_DATA;
       end
       look_ctx <= beat_open ? free_ctx : hit_ctx;
-      look_alloc <= beat_open ? alloc[free_ctx] + 4'd1 : alloc[hit_ctx];
+      look_alloc <= beat_open ? free_alloc + 4'd1 : hit_alloc;
       look_handle <= beat_handle;
       look_seq <= beat_seq;
       look_end <= beat_seq + {26'd0, beat_len};
@@ -194,16 +213,20 @@ module sni_lane_ctx
 
   assign tick = prescale == 6'd63;
 
-  // lap step for each head source
-  logic [7:0] bypass_step;
-  logic [7:0] drain_step;
+  // lap step of the bypass; the drain reports its own
+  logic [7:0] bypass_lap;
   logic       bypass_wrap;
-  logic       drain_wrap;
 
-  assign bypass_step = bypass_head[13:6] - lap[bypass_ctx];
-  assign drain_step = drain_head[13:6] - lap[drain_ctx];
-  assign bypass_wrap = bypass_step == 8'(R);
-  assign drain_wrap = drain_step == 8'(R);
+  always_comb begin
+    bypass_lap = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (bypass_ctx == CTX_BITS'(c)) begin
+        bypass_lap = lap[c];
+      end
+    end
+  end
+
+  assign bypass_wrap = bypass_head[13:6] - bypass_lap == 8'(R);
 
   // context table
   logic [CONTEXTS-1:0] timeout_due;

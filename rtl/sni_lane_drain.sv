@@ -5,6 +5,8 @@ module sni_lane_drain
   input  logic                         core_clk,
   input  logic                         core_rst_n,
 
+  input  logic                         test_hold,
+
   // context table
   input  logic [CONTEXTS*32-1:0]       table_head,
   input  logic [CONTEXTS*8-1:0]        table_offset0,
@@ -45,6 +47,7 @@ module sni_lane_drain
   output logic                         drain_valid,
   output logic [CTX_BITS-1:0]          drain_ctx,
   output logic [31:0]                  drain_head,
+  output logic                         drain_wrap,
   output logic [5:0]                   drain_count,
   output logic                         drain_pass,
 
@@ -153,7 +156,19 @@ module sni_lane_drain
   // an open or refusal waiting for the queue port gets the next slot
   assign credit_ok = (credit_two || (credit_one && !queue_potential)) && !queue_wait;
   assign port_ok = !read_busy[cur_bank];
-  assign closing = table_closing[cur_ctx];
+  // table entries of the current context
+  logic        cur_timeout;
+
+  always_comb begin
+    closing = 1'b0;
+    cur_timeout = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (cur_ctx == CTX_BITS'(c)) begin
+        closing = table_closing[c];
+        cur_timeout = table_timeout[c];
+      end
+    end
+  end
   assign quiet = !(look_valid && look_ctx == cur_ctx) && !(trim_valid && trim_ctx == cur_ctx)
                  && !(merge_busy && merge_busy_ctx == cur_ctx);
   assign next_row = cur_bank ? (cur_row == cur_last ? cur_base : cur_row + ROW_BITS'(1)) : cur_row;
@@ -211,7 +226,7 @@ module sni_lane_drain
     release_ctx = 1'b0;
     run_ready = run_end > {1'b0, cur_head[4:0]};
     cur_lost = (alloc_valid && alloc_ctx == cur_ctx) || (bypass_valid && bypass_ctx == cur_ctx);
-    if (cur_valid && !cur_lost) begin
+    if (cur_valid && !cur_lost && !test_hold) begin
       case (phase)
         PH_EVAL: begin
           if (head_state == ROW_COMPLETE) begin
@@ -255,6 +270,7 @@ module sni_lane_drain
   assign drain_head = deliver_span ? {cur_head[31:5] + 27'd1, cur_head[4:0]} : pass ? row_start_next : {cur_head[31:5], run_end[4:0]};
   assign drain_count = deliver_span ? 6'd32 : pass ? 6'd32 - {1'b0, cur_head[4:0]} : run_end - {1'b0, cur_head[4:0]};
   assign drain_pass = pass;
+  assign drain_wrap = pass && cur_bank && cur_row == cur_last;
 
   assign drain_clear = pass;
   assign drain_clear_bank = cur_bank;
@@ -273,14 +289,42 @@ module sni_lane_drain
   assign close_sent = send_close;
   assign close_sent_ctx = cur_ctx;
 
+  // a picked context is loaded in the next cycle
+  logic                load_valid;
+  logic [CTX_BITS-1:0] load_ctx;
+  logic                load_lost;
+  logic                picking;
+  logic [31:0]         load_head;
+  logic [7:0]          load_offset;
+
+  assign picking = !cur_valid && !load_valid;
+  assign load_lost = (alloc_valid && alloc_ctx == load_ctx) || (bypass_valid && bypass_ctx == load_ctx);
+
+  always_comb begin
+    load_head = '0;
+    load_offset = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (load_ctx == CTX_BITS'(c)) begin
+        load_head = table_head[32*c +: 32];
+        load_offset = table_offset0[8*c +: 8];
+      end
+    end
+  end
+
   // current context and phase
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cur_valid <= 1'b0;
+      load_valid <= 1'b0;
       phase <= PH_EVAL;
       last_pick <= '0;
+    end else if (load_valid) begin
+      load_valid <= 1'b0;
+      cur_valid <= !load_lost;
+      phase <= PH_EVAL;
     end else if (!cur_valid || cur_lost) begin
-      cur_valid <= pick_valid && !cur_lost;
+      cur_valid <= 1'b0;
+      load_valid <= pick_valid && !cur_lost;
       phase <= PH_EVAL;
       if (pick_valid && !cur_lost) begin
         last_pick <= pick_ctx;
@@ -310,13 +354,16 @@ module sni_lane_drain
   end
 
   always_ff @(posedge core_clk) begin
-    if (!cur_valid || cur_lost) begin
-      cur_ctx <= pick_ctx;
-      cur_head <= table_head[32*pick_ctx +: 32];
-      cur_bank <= table_head[32*pick_ctx + 5];
-      cur_row <= ROW_BITS'(table_head[32*pick_ctx + 6 +: 8] + table_offset0[8*pick_ctx +: 8]);
-      cur_base <= ROW_BITS'(pick_ctx * R);
-      cur_last <= ROW_BITS'(pick_ctx * R + R - 1);
+    if (picking) begin
+      load_ctx <= pick_ctx;
+    end
+    if (load_valid) begin
+      cur_ctx <= load_ctx;
+      cur_head <= load_head;
+      cur_bank <= load_head[5];
+      cur_row <= ROW_BITS'(load_head[13:6] + load_offset);
+      cur_base <= ROW_BITS'(load_ctx * R);
+      cur_last <= ROW_BITS'(load_ctx * R + R - 1);
     end else if (fire) begin
       cur_head <= drain_head;
       if (pass) begin
@@ -338,7 +385,7 @@ module sni_lane_drain
         work[c] <= 1'b1;
       end else if (alloc_valid && alloc_ctx == CTX_BITS'(c)) begin
         work[c] <= 1'b0;
-      end else if ((!cur_valid || cur_lost) && pick_valid && pick_ctx == CTX_BITS'(c)) begin
+      end else if (picking && pick_valid && pick_ctx == CTX_BITS'(c)) begin
         work[c] <= 1'b0;
       end
     end
@@ -354,7 +401,7 @@ module sni_lane_drain
   end
 
   always_ff @(posedge core_clk) begin
-    entry_kind <= send_close ? (table_timeout[cur_ctx] ? IQ_TIMEOUT : IQ_CLOSE) : IQ_DATA;
+    entry_kind <= send_close ? (cur_timeout ? IQ_TIMEOUT : IQ_CLOSE) : IQ_DATA;
     entry_ctx <= cur_ctx;
     entry_count <= drain_count;
     entry_shift <= cur_head[4:0];

@@ -11,7 +11,7 @@ module sni_lane_merge
   input  logic [CTX_BITS-1:0]          merge_ctx,
   input  logic                         merge_first,
   input  logic                         merge_last,
-  input  logic [2*ROW_BITS-1:0]        merge_next_row,
+  input  logic [2*ROW_BITS-1:0]        merge_rows,
   input  logic [63:0]                  merge_mask,
   input  logic [63:0]                  merge_below,
   input  logic [1:0]                   merge_empty,
@@ -68,6 +68,23 @@ module sni_lane_merge
 
   localparam int R = ROWS_PER_CTX;
 
+  // row decoder in two levels
+  function automatic logic [BANK_ROWS-1:0] row_hot(input logic enable, input logic [ROW_BITS-1:0] row);
+    logic [15:0] high;
+    logic [7:0]  low;
+    logic [BANK_ROWS-1:0] hot;
+    for (int i = 0; i < 16; i++) begin
+      high[i] = enable && row[6:3] == 4'(i);
+    end
+    for (int i = 0; i < 8; i++) begin
+      low[i] = row[2:0] == 3'(i);
+    end
+    for (int r = 0; r < BANK_ROWS; r++) begin
+      hot[r] = high[r / 8] && low[r % 8];
+    end
+    return hot;
+  endfunction
+
   function automatic logic [255:0] byte_bits(input logic [31:0] bytes);
     logic [255:0] bits;
     for (int i = 0; i < 32; i++) begin
@@ -113,11 +130,11 @@ module sni_lane_merge
     write_ctx <= merge_ctx;
     write_data <= merge_data;
     for (int b = 0; b < 2; b++) begin
-      write_row[b] <= merge_next_row[ROW_BITS*b +: ROW_BITS];
+      write_row[b] <= merge_rows[ROW_BITS*b +: ROW_BITS];
       write_mask[b] <= merge_mask[32*b +: 32];
       write_below[b] <= merge_below[32*b +: 32];
       write_empty[b] <= merge_empty[b];
-      forward[b] <= write_bank[b] && write_row[b] == merge_next_row[ROW_BITS*b +: ROW_BITS];
+      forward[b] <= write_bank[b] && write_row[b] == merge_rows[ROW_BITS*b +: ROW_BITS];
     end
   end
 
@@ -184,8 +201,8 @@ module sni_lane_merge
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      write_hot[b] = write_bank[b] ? BANK_ROWS'(1) << write_row[b] : '0;
-      clear_hot[b] = (drain_clear && drain_clear_bank == b[0]) ? BANK_ROWS'(1) << drain_clear_row : '0;
+      write_hot[b] = row_hot(write_bank[b], write_row[b]);
+      clear_hot[b] = row_hot(drain_clear && drain_clear_bank == b[0], drain_clear_row);
     end
     for (int c = 0; c < CONTEXTS; c++) begin
       alloc_hot[c] = alloc_valid && alloc_ctx == CTX_BITS'(c);

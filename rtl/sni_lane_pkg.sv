@@ -47,6 +47,6 @@ package sni_lane_pkg;
   localparam int MACRO_VMAP1 = 9;
 
   // scan chains of one lane
-  localparam int SCAN_CHAINS_LANE = 16;
+  localparam int SCAN_CHAINS_LANE = 58;
 
 endpackage

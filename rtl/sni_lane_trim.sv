@@ -55,7 +55,6 @@ module sni_lane_trim
   output logic [5:0]                   queue_count,
   output logic [4:0]                   queue_shift,
   output logic [BEAT_BITS-1:0]         queue_data,
-  output logic                         queue_claim,
   output logic                         queue_potential,
   output logic                         queue_wait,
   output logic                         close_sent,
@@ -73,7 +72,7 @@ module sni_lane_trim
   output logic [CTX_BITS-1:0]          merge_ctx,
   output logic                         merge_first,
   output logic                         merge_last,
-  output logic [2*ROW_BITS-1:0]        merge_next_row,
+  output logic [2*ROW_BITS-1:0]        merge_rows,
   output logic [63:0]                  merge_mask,
   output logic [63:0]                  merge_below,
   output logic [1:0]                   merge_empty,
@@ -176,11 +175,22 @@ module sni_lane_trim
   logic [5:0]  advance;
   logic [8:0]  head_next_row;
 
-  assign ctx_head = table_head[32*src_ctx +: 32];
-  assign ctx_lap = table_lap[8*src_ctx +: 8];
-  assign ctx_offset0 = table_offset0[8*src_ctx +: 8];
-  assign ctx_offset1 = table_offset1[8*src_ctx +: 8];
-  assign ctx_offset2 = table_offset2[8*src_ctx +: 8];
+  always_comb begin
+    ctx_head = '0;
+    ctx_lap = '0;
+    ctx_offset0 = '0;
+    ctx_offset1 = '0;
+    ctx_offset2 = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (src_ctx == CTX_BITS'(c)) begin
+        ctx_head = table_head[32*c +: 32];
+        ctx_lap = table_lap[8*c +: 8];
+        ctx_offset0 = table_offset0[8*c +: 8];
+        ctx_offset1 = table_offset1[8*c +: 8];
+        ctx_offset2 = table_offset2[8*c +: 8];
+      end
+    end
+  end
   assign diff = src_seq - ctx_head;
 
   // ring rows of the beat, or of the head for a close
@@ -212,6 +222,30 @@ module sni_lane_trim
 
   assign rotate_wide = {look_data, look_data} << (8 * look_seq[4:0]);
   assign rotated = rotate_wide[2*BEAT_BITS-1:BEAT_BITS];
+
+  // table entries of the judged beat's context
+  logic        ctx_live;
+  logic        ctx_closing;
+  logic [3:0]  ctx_alloc;
+  logic [7:0]  walk_offset;
+  logic [31:0] walk_head;
+
+  always_comb begin
+    ctx_live = 1'b0;
+    ctx_closing = 1'b0;
+    ctx_alloc = '0;
+    walk_head = '0;
+    walk_offset = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (ctx == CTX_BITS'(c)) begin
+        ctx_live = table_live[c];
+        ctx_closing = table_closing[c];
+        ctx_alloc = table_alloc[4*c +: 4];
+        walk_head = table_head[32*c +: 32];
+        walk_offset = table_offset0[8*c +: 8];
+      end
+    end
+  end
 
   // judgement
   logic        judge;
@@ -251,6 +285,14 @@ module sni_lane_trim
   logic                walk_active;
   logic                walk_done;
   logic [6:0]          walk_count;
+  logic                walk_bank;
+  logic [ROW_BITS-1:0] walk_row;
+  logic [ROW_BITS-1:0] walk_base;
+  logic [ROW_BITS-1:0] walk_last;
+  logic                walk_complete;
+  logic                walk_step;
+  logic                walk_start;
+  logic                walk_pass;
 
   assign judge = trim_valid && !refresh;
   assign head_bank = seq[5];
@@ -304,7 +346,7 @@ module sni_lane_trim
     beyond_bytes = (drop_beyond[0] ? half_bytes[0] : 6'd0) + (drop_beyond[1] ? half_bytes[1] : 6'd0);
 
     is_data = kind == IQ_DATA;
-    stale = is_data && !(table_live[ctx] && table_alloc[4*ctx +: 4] == alloc);
+    stale = is_data && !(ctx_live && ctx_alloc == alloc);
     hold = judge && is_data && !stale && |wait_beyond;
 
     // straight to the in-order queue
@@ -315,7 +357,7 @@ module sni_lane_trim
     needs_queue = kind == IQ_OPEN || kind == IQ_NOCTX;
 
     // a close with nothing left in the window goes straight to the queue
-    close_now = judge && kind == IQ_CLOSE && table_closing[ctx] && half_empty[row_step]
+    close_now = judge && kind == IQ_CLOSE && ctx_closing && half_empty[row_step]
                 && !(merge_busy && merge_busy_ctx == ctx) && queue_ok;
     take = judge && !hold && !(needs_queue && !queue_ok);
 
@@ -377,17 +419,6 @@ module sni_lane_trim
   end
 
   // walk of complete rows, started when a beat waits beyond the window
-  logic                walk_bank;
-  logic [ROW_BITS-1:0] walk_row;
-  logic [ROW_BITS-1:0] walk_base;
-  logic [ROW_BITS-1:0] walk_last;
-  logic                walk_complete;
-  logic                walk_step;
-  logic                walk_start;
-  logic                walk_pass;
-  logic [31:0]         walk_head;
-
-  assign walk_head = table_head[32*ctx +: 32];
   assign walk_complete = row_state[2 * ({walk_bank, walk_row}) +: 2] == ROW_COMPLETE;
   assign walk_step = walk_active && !walk_done && walk_complete && walk_count != 7'(WINDOW_ROWS);
   assign walk_start = refresh && !walk_active && !(drain_valid && drain_ctx == ctx);
@@ -422,7 +453,7 @@ module sni_lane_trim
   always_ff @(posedge core_clk) begin
     if (walk_start) begin
       walk_bank <= walk_head[5];
-      walk_row <= ROW_BITS'(walk_head[13:6] + table_offset0[8*ctx +: 8]);
+      walk_row <= ROW_BITS'(walk_head[13:6] + walk_offset);
       walk_base <= ROW_BITS'(ctx * R);
       walk_last <= ROW_BITS'(ctx * R + R - 1);
     end else if (walk_step || (walk_pass && walk_count == 7'd0)) begin
@@ -435,7 +466,6 @@ module sni_lane_trim
 
   // in-order queue request
   assign queue_valid = bypass || (take && needs_queue) || close_now;
-  assign queue_claim = queue_valid;
   assign close_sent = close_now;
   assign close_sent_ctx = ctx;
   assign queue_potential = judge && !queue_busy
@@ -470,7 +500,7 @@ module sni_lane_trim
     for (int b = 0; b < 2; b++) begin
       int h;
       h = (b == 1) ^ head_bank ? 1 : 0;
-      merge_next_row[ROW_BITS*b +: ROW_BITS] = bank_row[b];
+      merge_rows[ROW_BITS*b +: ROW_BITS] = bank_row[b];
       merge_mask[32*b +: 32] = half_mask[h];
       merge_below[32*b +: 32] = half_below[h];
       merge_empty[b] = half_state_empty[h];
