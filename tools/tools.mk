@@ -18,7 +18,6 @@ SIM_CMD = $(SIM_TOOL) sim
 EQUIV_TOOL := eqcheck
 EQUIV_CMD = $(EQUIV_TOOL) --config
 
-
 # equivalence of a stage's netlist with the RTL: the reference comes from the synthesis tool, the
 # scan outputs leave both sides, and the check runs in the real build folder with its inputs one below
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -28,6 +27,8 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
 	$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 EQUIV_STAGE ?= place
+# seconds of wall time before the proof counts as undecided, which fails
+EQUIV_BUDGET ?= 3600
 EQUIV_CLOCKS_sni_lane = core_clk
 EQUIV_CONSTANTS_sni_lane = scan_en: 0
 EQUIV_RESET_sni_lane = core_rst_n: 0
@@ -54,8 +55,8 @@ $(1)-equivalence: $(BUILD_DIR)/$(1)/$(EQUIV_STAGE).odb
 	   echo "liberty_files: [$$(subst $$(eval) ,$$(comma) ,$$(foreach lib,$$(EQUIV_LIBS),'$$(lib)'))]"; \
 	   echo "clock: [$$(EQUIV_CLOCKS_$(1))]"; echo "constants: {$$(EQUIV_CONSTANTS_$(1))}"; \
 	   echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; \
-	   echo "reset: {$$(EQUIV_RESET_$(1))}"; echo "reset_cycles: 64"; \
-	   echo "hints: ['in/stages']"; echo "budget_wall_s: 3600"; echo "threads: $(NUM)"; \
+	   echo "reset: {$$(EQUIV_RESET_$(1))}"; echo "reset_cycles: 64"; echo "unset_registers: chosen_after_reset"; \
+	   echo "hints: ['in/stages']"; echo "budget_wall_s: $(EQUIV_BUDGET)"; echo "threads: $(NUM)"; \
 	   $$(if $$(EQUIV_JOB_$(1)),echo "$$(EQUIV_JOB_$(1))";) } > $$(realpath $(BUILD_DIR))/$(1)/equiv/job.yaml
 	cd $$(realpath $(BUILD_DIR))/$(1)/equiv && $(PIN) $(EQUIV_CMD) job.yaml >> $$(realpath $(BUILD_DIR))/$(1)/equiv.log 2>&1 \
 		|| { tail -20 $$(realpath $(BUILD_DIR))/$(1)/equiv.log; exit 1; }
