@@ -45,7 +45,7 @@ step function_sni_lane signoff run signoff/sni_lane.toml -j "$cores" --only lock
 
 # lane through placement, equivalence of its netlist, floorplan and scan targets
 step flow_sni_lane make NUM="$cores" sni_lane-place
-step equivalence_sni_lane make NUM="$cores" sni_lane-equivalence
+step equivalence_sni_lane make NUM="$cores" EQUIV_BUDGET=900 sni_lane-equivalence
 step floorplan_sni_lane make check-floorplan
 step floorplan_bad_case make check-floorplan-bad
 

@@ -42,10 +42,6 @@ set_max_delay 889 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
-# the synchronizers' scan bypass is closed while test_mode is low, but its glitch-free gate keeps a
-# consensus term that case analysis cannot cut, so paths from the pins through the synchronized resets are false
-set_false_path -from [get_ports core_rst_n] -through [get_nets core_reset_n]
-set_false_path -from [get_ports hresetn] -through [get_nets fabric_reset_n]
 
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival core_clk]

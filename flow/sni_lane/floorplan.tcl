@@ -53,15 +53,17 @@ foreach {pattern x orient} [list $bank0_valid [expr {$middle - $data_width}] R0 
 # pins, placed once the grid stands
 set pin_plan {}
 
-# south edge: dispatch bus with a chain's scan pair after each sixteenth, clock and controls in the middle
+# south edge: dispatch bus with a chain's scan pair after each equal share, clock and controls in the middle
 set low [expr {$core_margin + $column}]
 set high [expr {$core_margin + $width - $column}]
 set beat [concat [bus_ports disp_data*] [bus_ports disp_side*]]
 set chains [llength [bus_ports scan_in*]]
 set south {}
-set share [expr {[llength $beat] / $chains}]
+set bits [llength $beat]
 for {set chain 0} {$chain < $chains} {incr chain} {
-    lappend south {*}[lrange $beat [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]] "scan_in\[$chain\]" "scan_out\[$chain\]"
+    set first [expr {$chain * $bits / $chains}]
+    set last [expr {($chain + 1) * $bits / $chains - 1}]
+    lappend south {*}[lrange $beat $first $last] "scan_in\[$chain\]" "scan_out\[$chain\]"
     if {$chain == $chains / 2 - 1} {
         lappend south disp_valid disp_credit core_clk scan_en
     }

@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] setup.tcl]
+flow_load final
+source $flow_dir/$level/eco.tcl
+
+# a timing round on the extracted wires of the frozen layout: fill leaves, the repairs go in, and
+# only the nets that they touch are routed again
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $build/eco.drc.rpt
+
+# plain fill only: decap cells beside the new wires could break their spacing
+set fillers {}
+foreach vt {L R SL} {
+    lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement
+flow_save eco
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_checks -path_delay max -group_path_count 5 -format end > $build/eco.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $build/eco.hold.rpt
+flow_report eco
