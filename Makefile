@@ -28,12 +28,13 @@ define stamp
 endef
 
 FLOW_LIB = flow/lib/setup.tcl flow/lib/procs.tcl flow/lib/scan.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
-STAGES = floorplan place cts route final
+STAGES = floorplan place cts route final eco
 previous_floorplan = synth
 previous_place = floorplan
 previous_cts = place
 previous_route = cts
 previous_final = route
+previous_eco = final
 
 # per level: synthesis, then one layout stage after another
 define level_rules
