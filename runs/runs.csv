@@ -1,0 +1,6 @@
+run,level,source,stage,wns_ps,tns_ps,hold_ps,overflow,router_violations,cells,area_um2,outline_um,record
+r01,sni_lane,working tree 04:50 (between b02fb09 and d0b3e88),synth,-744,,,,,119241,19540,,runs/r01_lane_first_synthesis.rst
+r02,sni_lane,working tree 05:20,place,-594.4,-2540100,-4.7,,,123968,,289.98 x 136.08,runs/r02_lane_first_placement.rst
+r03,sni_lane,working tree 05:40,route,-186.2,-805411,9.4,,0,,,244.9 x 136.1,runs/r03_lane_first_route.rst
+r04,panaro_sni,working tree 05:40 (lane views of r03's placement),place,-184.8,-1313,1.9,,,20141,,1082 x 282,runs/r04_top_first_placement.rst
+r05,sni_lane,working tree 06:20 (walker with exit tables),place,-40.2,-721.2,0.2,,,102126,17165,251.3 x 136.1,runs/r05_lane_placement_exit_tables.rst
