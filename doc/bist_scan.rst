@@ -67,8 +67,8 @@ Start and results
 A write of 1 to BIST_CTRL bit 0 over AHB-Lite raises the hold, which drops seg_ready and stops the output
 from starting a new record. After the hold has settled for 8 cycles and the output is between records,
 sni_regs sets the BIST mode register and pulses bist_start. The lanes' copies pass the register stage
-beside each lane and the lane's own input flop, so the top controller's copy is delayed by as many flops
-and all five controllers start in the same cycle.
+beside each lane and the lane's own input flop, so the top controller's copy is delayed by the same two
+flops and all five controllers start in the same cycle.
 
 Each controller reports done, a level, and one sticky fail bit for each macro. sni_regs registers them
 into BIST_STATUS, BIST_FAIL0 and BIST_FAIL1 (Panaro-SNI interface, Memory BIST, for the bit order). The
@@ -105,38 +105,45 @@ location after the first global placement, so the RTL ties scan_out low.
      - chains
      - ports
    * - top
-     - SCAN_CHAINS_TOP
-     - scan_in and scan_out bits 0 to SCAN_CHAINS_TOP - 1, west edge
+     - SCAN_CHAINS_TOP (18)
+     - scan_in and scan_out bits 0 to 17, west edge
    * - each lane
-     - SCAN_CHAINS_LANE
-     - top bits from SCAN_CHAINS_TOP + l x SCAN_CHAINS_LANE, passed to the lane's scan pins on its south
-       edge
+     - SCAN_CHAINS_LANE (58)
+     - top bits from 18 + 58 x l, passed to the lane's scan pins on its south edge
 
-A chain holds at most 400 flops, and all chains of the block are within 5% of one another, so the lane
-and the top use one chain length L. With F_lane and F_top the flop counts of the first synthesis, each
-level gets ceil(F / L) chains, and L is the largest length up to 400 for which the two levels' chain
-lengths differ by at most 5%. The flops of each level are dealt evenly over its chains. A synchronizer's
-first flop is never the last flop of a chain, so no scan_out comes straight from a flop that samples an
-asynchronous input.
+The block's scan_in and scan_out are 18 + 4 x 58 = 250 bits wide. A chain holds at most 400 flops, and all
+chains of the block are within 5% of one another, so the lane and the top use one chain length L. With
+F_lane and F_top the flop counts of the first synthesis, each level gets ceil(F / L) chains. L is 370,
+which leaves room for 8% more flops at either level before a chain passes 400. The flops of each level are
+dealt evenly over its chains. A synchronizer's first flop is never the last flop of a chain, so no
+scan_out comes straight from a flop that samples an asynchronous input.
 
 .. table:: Chain figures
 
-   ================================== ======================================
+   ================================== ===================================================
    figure                             value
-   ================================== ======================================
-   flops in a lane, F_lane            from the first synthesis
-   flops at the top, F_top            from the first synthesis
-   chain length L and chain counts    from the first synthesis
-   longest and shortest chain         from the first placement
-   scan wire share of signal wire     from the first placement
-   ================================== ======================================
+   ================================== ===================================================
+   flops in a lane, F_lane            21,440 (run r05)
+   flops at the top, F_top            6,549, four of them in reset synchronizers (run r04)
+   chains                             58 a lane and 18 at the top
+   flops a chain                      369.7 a lane and 363.8 at the top, 1.6% apart
+   longest and shortest chain         not yet measured on a stitched layout
+   scan wire share of signal wire     not yet measured
+   ================================== ===================================================
+
+The chain figures are derived from the flop counts of the first synthesis. The lane placed in run r05
+still had 16 chains of 1,340 flops, so no layout at the present counts has been measured.
 
 In shift mode test_mode is 1, both clock muxes select scan_clk, and the reset synchronizers pass their
-pins, so the tester controls both resets. scan_en is left free, so the constraints time both shift and
-capture at scan_clk (10 ns), with the scan ports at 4 ns input and output delay. Every clock gate is an
-ICG cell whose test enable is scan_en, so the gated clocks run during shift.
+pins, so the tester controls both resets. Each clock mux and each reset bypass is an inverter on test_mode
+and an AO22 kit cell, so that case analysis on test_mode cuts the other arc in each mode. scan_en is left
+free, so the constraints time both shift and capture at scan_clk (10 ns), with the scan ports at 4 ns
+input and output delay. Every clock gate is an ICG cell whose test enable is scan_en, so the gated clocks
+run during shift.
 
 Scan wire must stay under 5% of routed signal wire. Stitching by location keeps the chains short within
-each level, and the longest scan routes are the lane chain pairs that run from the west pins along
-the south strip to the lanes. A scan shift simulation passes a pattern through every chain of the
-netlist, and the placed design is measured against the chain and wire limits from the first placement.
+each level, and the longest scan routes are the lane chain pairs that run from the west pins along the
+south strip to the lanes. In the first top placement (run r04) those of u_lane3 ran about 1 mm and their
+scan_out ports missed the 4 ns budget by up to 156 ps. A scan shift simulation passes a pattern through
+every chain of the netlist, and the placed design is measured against the chain and wire limits from the
+first placement.

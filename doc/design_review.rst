@@ -3,7 +3,8 @@ Panaro-SNI design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. The
 table keeps each fault they could show with a failing case, the change made to the plan and the test that
-covers it. Runs are those of the top-level testbench. The message model and the pipeline model are the
+covers it. Runs are those of the top-level testbench, except r01 to r05, which are the recorded
+synthesis and layout runs. The message model and the pipeline model are the
 Murphi models of Panaro-SNI protocol models.
 
 Plan review
@@ -24,8 +25,8 @@ Plan review
        1000 cycles. A 10 KB ClientHello of empty extensions throttles the whole block.
      - serious
      - The walker takes one beat a cycle for any number of extension headers, with at most two extra
-       cycles for each ClientHello, absorbed by a four-entry in-order queue. In-order bytes no longer pass
-       through the window.
+       cycles for each ClientHello, absorbed by the in-order queue (four entries in the plan, IQ_DEPTH of
+       six in the RTL). In-order bytes no longer pass through the window.
      - workload (seg_beats_per_kcycle of 1000), walker (dense empty extensions at line rate into one
        lane), latency
    * - 2
@@ -58,8 +59,9 @@ Plan review
        its last name word.
      - serious
      - Each result bus carries name words and records in order and holds a transfer until the store
-       grants
-       it. The output read takes the port once in four cycles and the lanes share the rest round robin.
+       grants it. The plan gave the output read the port once in four cycles. The RTL gives it to the
+       output's read-ahead into a two-word buffer first, whenever the buffer has room, and to the lanes
+       round robin in the other cycles.
      - workload (no truncation), backpressure (names on two lanes in the same cycle)
    * - 6
      - Eight flows that stop after sending 253-byte names hold all 64 name words until they time out, and
@@ -117,6 +119,9 @@ Plan review
 Later review
 ------------
 
+These faults were found after the plan's review, in the models, the benches and the first synthesis and
+layout runs.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 32 26
@@ -161,3 +166,39 @@ Later review
        for any number of boundaries.
      - workload (fragmented ClientHellos steered to one lane), walker (fragmented ClientHellos back to
        back into one lane at full rate)
+   * - 18
+     - A transfer started in the first hclk cycle after hresetn rose completed with OKAY while the reset
+       synchronizer still held the AHB slave in reset, and the access was lost.
+     - serious
+     - hreadyout is held low while the fabric side is in reset, so the transfer waits until the slave is
+       out of reset and is then served.
+     - resets (an access in the first cycle after each reset)
+   * - 19
+     - The reset synchronizer's test bypass, a mux left to synthesis, was mapped to an OA222 with a
+       consensus term. Case analysis on test_mode could not cut the raw reset pin, which reached every
+       flop in func mode and failed name_valid by 18.8 ps.
+     - serious
+     - The bypass and the clock muxes are an inverter and an AO22 kit cell, so that case analysis on
+       test_mode cuts the other arc.
+     - found by the first top placement, run r04
+   * - 20
+     - A close arriving right behind the in-order beat that fills a gap was entered into the in-order
+       queue ahead of the delivery of the held run behind the gap, so flows ended early and their records
+       missed bytes.
+     - serious
+     - The drain keeps a pending flag for each context, set by a merge write or by a bypass into a row
+       that is not empty and cleared only by an empty head row or a finished run. A close enters the queue
+       only when the flag is clear and no beat of the context is in flight.
+     - workload, reorder
+   * - 21
+     - The walker's first design found chains of headers in a beat by pointer doubling. The lane came to
+       119,241 cells, most of them in the walker and the name unit, and missed 889 ps by 744 ps at
+       synthesis.
+     - serious
+     - Exit tables composed by quarters, halves and the whole beat, and registered stalls with skid
+       registers in place of the global stall. The lane is 102,126 cells and still about four times its
+       planned size, which is listed as open.
+     - runs r01 and r05
+
+The workload, latency, reorder and contexts runs still fail on the current RTL, for the reasons that the
+README lists, so a row that names one of them is not yet closed by that run.

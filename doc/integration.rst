@@ -1,11 +1,13 @@
 Panaro-SNI integration
 ======================
 
-Panaro-SNI is a hard block of about 445 x 278 um in ASAP7 that contains four placed copies of one lane
-partition. The chip holds two copies of the block, one for each packet pipeline. The block is delivered
-for R0 placement, with the 40 um square of the chip's fuse bank at its northeast corner. That square
-holds no cells and no signal routing of the block. Segments enter on the south edge, names leave on the
-north edge, and AHB-Lite, clocks other than core_clk, and test are on the west edge.
+Panaro-SNI is a hard block in ASAP7 that contains four placed copies of one lane partition. The chip holds
+two copies of the block, one for each packet pipeline. Its outline is planned at about 445 x 278 um. The
+first placement of the top (run r04) is 1,082 x 282 um, because the lanes are about three times their
+planned width, so the outline is not yet final (Panaro-SNI specification, Top outline). The block is
+delivered for R0 placement, with the 40 um square of the chip's fuse bank at its northeast corner. That
+square holds no cells and no signal routing of the block. Segments enter on the south edge, names leave on
+the north edge, and AHB-Lite, clocks other than core_clk, and test are on the west edge.
 
 Clocks
 ------
@@ -43,8 +45,9 @@ rises. Each must be held low for at least its minimum length, with its clock run
    =========== ================= ==================================================================
 
 The two resets can be applied alone or together, in any order. After either ends, a transfer offered in
-the first cycle waits until the block can take it. Panaro-SNI interface, Resets, gives the exact
-behaviour.
+the first cycle waits until the block can take it. hreadyout is low while the fabric side is in reset,
+from the fall of hresetn until two hclk edges after it rises. Panaro-SNI interface, Resets, gives the
+exact behaviour.
 
 Pins
 ----
@@ -86,12 +89,13 @@ the IR-drop figures are estimates.
 Lane abstract
 -------------
 
-The lane, sni_lane, is a hard partition of about 85 x 136 um, placed four times. Its abstract is a LEF
+The lane, sni_lane, is a hard partition, placed four times. It is planned at about 85 x 136 um and
+measures 251.3 x 136.1 um at its first floorplan with the reworked walker (run r05). Its abstract is a LEF
 with signal pins on M5 on the south and north edges and on M6 on the west edge, supply pins on M6, and
-routing blockages on M1 to M6 over its whole area. Liberty views at the slow corner (SS, 0.63 V,
-100 C) and the fast corner carry the timing of every port, written from an SDC with the lane's port
-budgets (Panaro-SNI specification, Lane boundary). The lane's macros are register files, so the lane's
-Liberty timing and the power in its views rest on abstract SRAM models and are estimates.
+routing blockages on M1 to M6 over its whole area. Liberty views at the slow corner (SS, 0.63 V, 100 C)
+and the fast corner carry the timing of every port, written from an SDC with the lane's port budgets
+(Panaro-SNI specification, Lane boundary). The lane's macros are register files, so the lane's Liberty
+timing and the power in its views rest on abstract SRAM models and are estimates.
 
 Hand-off views
 --------------
@@ -129,7 +133,8 @@ quiet and the name stream drained, normally at power-up.
 Scan
 ----
 
-The block has SCAN_CHAINS scan chains (sni_pkg) of at most 400 flops. For shift, set test_mode to 1, run
-scan_clk at up to 100 MHz and raise scan_en. test_mode also passes both reset pins straight to the logic,
-so the tester controls the resets. The chains stay within the block, and each lane's chains are reached
-through the block's own scan_in and scan_out bits. Panaro-SNI BIST and scan gives the chain map.
+The block has SCAN_CHAINS (250) scan chains (sni_pkg) of at most 400 flops, 18 at the top and 58 in each
+lane, so scan_in and scan_out are 250 bits wide. For shift, set test_mode to 1, run scan_clk at up to 100
+MHz and raise scan_en. test_mode also passes both reset pins straight to the logic, so the tester controls
+the resets. The chains stay within the block, and each lane's chains are reached through the block's own
+scan_in and scan_out bits. Panaro-SNI BIST and scan gives the chain map.

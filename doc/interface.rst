@@ -46,9 +46,9 @@ Ports
    scan_out       out   SCAN_CHAINS  scan_clk   W    chain outputs
    ============== ===== ============ ========== ==== =========================================================
 
-SCAN_CHAINS is SCAN_CHAINS_TOP + 4 x SCAN_CHAINS_LANE (sni_pkg and sni_lane_pkg). Bits from
-SCAN_CHAINS_TOP + l x SCAN_CHAINS_LANE upward belong to lane l. In the RTL scan_out is tied low, and the
-chains are stitched in layout.
+SCAN_CHAINS is SCAN_CHAINS_TOP + 4 x SCAN_CHAINS_LANE (sni_pkg and sni_lane_pkg), 18 + 4 x 58 = 250 in
+this build. Bits from SCAN_CHAINS_TOP + l x SCAN_CHAINS_LANE upward belong to lane l. In the RTL scan_out
+is tied low, and the chains are stitched in layout.
 
 Segment stream
 --------------
@@ -57,7 +57,9 @@ A beat is transferred on a rising edge of core_clk at which seg_valid and seg_re
 seg_ready does not depend on seg_valid, and the block puts no rule on seg_valid, seg_data or seg_side
 between transfers. seg_ready is low while the core is in reset and from the start of memory BIST until
 the next core reset. Otherwise it falls only when the beat ahead of the input waits for room in its
-lane's staging ring, which holds 128 beats of at most 8 segments.
+lane's staging ring. The ring holds 128 beats in at most four segment records of up to 127 beats each. A
+beat waits when its ring is full, or when its lane already holds four queued segments and the beat starts
+a segment or continues one whose record is full.
 
 .. table:: seg_side
 
@@ -228,8 +230,8 @@ Name stream
 A word is transferred on a rising edge of core_clk at which name_valid and name_ready are both high.
 name_valid does not depend on name_ready. Once name_valid is high, it stays high, and name_data and
 name_last stay unchanged, until the word is taken. The only exception is a core reset, which drops
-name_valid at once and can cut a record short. The block sends one word in every cycle while name_ready
-is high and records are waiting.
+name_valid at once and can cut a record short. Inside a record the block sends one word in every cycle
+while name_ready is high. Records may be separated by one or two idle cycles.
 
 A record leaves as a header word followed by ceil(n / 8) name words, where n is the name length. name_last
 is set on the final word, which is the header when n is 0. Records of one lane leave in the order their
@@ -256,11 +258,11 @@ Registers
 The slave answers 32-bit transfers (hsize 2). haddr[1:0] are ignored. hburst and hprot are ignored, so a
 burst is served as a sequence of single transfers. IDLE and BUSY transfers get a zero-wait OKAY.
 
-Registers at 0x000 to 0x03F are on hclk and answer with no wait state. All other addresses, mapped or
-not, are on the core side and are reached through a request and acknowledge crossing. Such an access
-holds hreadyout low until the core has answered, and completes within 20 hclk cycles of its address
-phase, including the return to idle of the access before it. Unmapped addresses read 0 with OKAY and
-ignore writes.
+Addresses 0x000 to 0x03F are on hclk and answer with no wait state, whether the core is in reset or not.
+All other addresses, mapped or not, are on the core side and are reached through a request and acknowledge
+crossing. Such an access holds hreadyout low until the core has answered, and completes within 20 hclk
+cycles of its address phase, including the return to idle of the access before it. Unmapped addresses read
+0 with OKAY and ignore writes.
 
 .. table:: Register map
 
@@ -280,7 +282,9 @@ ignore writes.
    0x080    SEG_BEATS          RO     0            core  beats transferred on the segment stream
    0x084    RULE_DROPS         RO     0            core  beats dropped by the stream rules
    0x088    RECORDS_OUT        RO     0            core  records whose last word was taken
-   0x08C    NAMES_TRUNCATED    RO     0            core  records sent with status bit 1
+   0x08C    NAMES_TRUNCATED    RO     0            core  names cut by the name store for lack of
+                                                         words, counted as the record enters the
+                                                         record queue
    0x100    lane 0 registers   RO                  core  see `Lane registers`_
    0x140    lane 1 registers   RO                  core
    0x180    lane 2 registers   RO                  core
@@ -288,7 +292,9 @@ ignore writes.
    ======== ================== ====== ============ ===== ==================================================
 
 Bits not named read 0, and writes to RO registers and bits are ignored. Counters are 32 bits wide,
-saturate at 0xFFFFFFFF and are cleared only by a core reset.
+saturate at 0xFFFFFFFF and are cleared only by a core reset. NAMES_TRUNCATED counts only the names that
+the name store cut because a word found the pool empty. A name that the lane cut at 255 bytes has status
+bit 1 but is not counted there.
 
 .. table:: BIST_STATUS
 
@@ -385,15 +391,18 @@ covers every synchronizer, pipeline and handshake that it clears (Panaro-SNI spe
                 cycles         record and counter is lost, IDLE_TIMEOUT returns to 0x400 and BIST mode
                                ends. CORE_STATE bit 0 falls, core-side accesses end with ERROR, and the
                                hclk-side registers stay readable.
-   hresetn      16 hclk        The AHB side stops and SCRATCH clears. A core-side write already
-                cycles         requested completes on the core side with its own address and data. The
-                               crossing is idle on both sides when the reset ends. Traffic continues.
+   hresetn      16 hclk        The AHB side stops, hreadyout is low and SCRATCH clears. A core-side
+                cycles         write already requested completes on the core side with its own address
+                               and data. The crossing is idle on both sides when the reset ends. Traffic
+                               continues.
    ============ ============== ==========================================================================
 
 After core_rst_n rises, seg_ready stays low until the core has left reset, so a beat offered in the first
 cycle is taken later, never lost. CORE_STATE bit 0 reads 1 within 4 hclk cycles after core_rst_n rises,
-and core-side accesses before that end with ERROR. After hresetn rises, hreadyout is held low until the
-slave has left reset, so an address phase in the first cycle is extended, never lost.
+and core-side accesses before that end with ERROR. hreadyout is held low while the fabric side is in
+reset, from the fall of hresetn until the slave's synchronizer releases it two hclk edges after the pin
+rises. An address phase offered in the first cycle after hresetn rises is therefore extended and then
+served, never lost.
 
 Where requests meet
 -------------------
@@ -405,9 +414,11 @@ Where requests meet
    * - requests
      - outcome
    * - two lanes and the output on the name store
-     - The output read takes the store in one cycle of every four while a record is being sent. The lanes
-       share the other cycles round robin, and a lane's transfer waits at its result bus until it is
-       taken. No word is lost, and a lane's words and records keep their order.
+     - The output's read-ahead goes first. It reads the next name word of the records queued for output
+       whenever its buffer of two store words has room. The lanes are served round robin, one transfer a
+       cycle, and a name word, or a record carrying one, is granted only in a cycle that the read-ahead
+       does not claim. A lane's transfer waits at its result bus until it is taken. No word is lost, and
+       a lane's words and records keep their order.
    * - a merge and a drain on one window bank
      - The merge goes first. The drain uses the cycles that the merge leaves free, and the merge's read
        of held data for a compare also goes ahead of the drain. The delivered bytes are the same in every
@@ -488,10 +499,15 @@ one back for each disp_credit pulse. The lane's input buffer holds LANE_CREDITS 
 has no ready.
 
 A result transfer stays on res_* unchanged until res_grant for it has arrived. The top takes a transfer
-when res_valid is high and res_seq differs from the value it last took from that lane. A name's words go
-before its record, in word order. The name store gives context c of lane l its own word l x CONTEXTS + c
-for word 0 of the name, and words 1 to 7 from a shared pool of 64 - 4 x CONTEXTS words. The lane cuts
-names at 255 bytes.
+when res_valid is high and res_seq differs from the value it last took from that lane, and writes a name
+word into the name store in the cycle after its grant, from its register of the bus. A name's words go
+before its record, in word order. The record may instead carry the name's last word in res_data, and the
+store takes it that way when the record has status bit 0 and a name length n above 0 and the store holds
+ceil(n / 32) - 1 words of the name, none of them lost. Otherwise res_data of a record is ignored. The lane
+in this build sends every word before its record, and the store accepts both forms. A record without
+status bit 0 carries no name, and the store discards any words the lane sent for it. The name store gives
+context c of lane l its own word l x CONTEXTS + c for word 0 of the name, and words 1 to 7 from a shared
+pool of 64 - 4 x CONTEXTS words. The lane cuts names at 255 bytes.
 
 Measured figures
 ----------------

@@ -72,7 +72,7 @@ beat                 1 to 32 bytes            1 or 2 bytes, any alignment
 sequence number      32 bits                  4 bits, serial arithmetic
 flow                 any length               5 bytes from sequence 14,
                                               so every flow crosses the wrap
-in-order queue       4 entries                2 entries
+in-order queue       6 entries                2 entries
 lane input buffer    8 beats                  1 beat (2 in messages_reorder)
 allocation number    not fixed by the plan    1 bit
 ==================== ======================== =================================
@@ -163,7 +163,10 @@ Findings
 --------
 
 Writing and running the pipeline model settled the following rules, which
-the plan left open. They hold for the RTL as the models state them.
+the plan left open. The specification adopts them as the models state them.
+The lane RTL departs from them for the reused handle below, where it drops
+the open instead of closing the earlier flow, and the testbench's contexts run
+fails on it.
 
 Drain flag. Each context has a flag that tells the drain to look at its head
 row. A merge write of a new byte sets it, and so does a bypass that moves the

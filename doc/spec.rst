@@ -35,8 +35,8 @@ Units
    unit             job
    ================ ==============================================================================
    sni_seg_in       input register and skid buffer, stream rule checks, lane select
-   sni_stage        a ring of 128 beats for each lane across the two staging banks, 8 segment
-                    descriptors for each lane, read arbitration and the empty-ring bypass
+   sni_stage        a ring of 128 beats for each lane across the two staging banks, 4 segment
+                    records for each lane, read arbitration and the empty-ring bypass
    sni_dispatch     four dispatch buses with one register stage each, and the credit return
    sni_name_store   four result buses, the 64x256 name store, word ownership and pool, record queue
    sni_name_out     64-bit output stream
@@ -104,11 +104,13 @@ name store, from which the output sends each record as a header and name words.
 The table assumes that the name's last word has left the lane before the last beat, which holds for a
 ClientHello whose server_name extension ends before its final beat. A name that ends in the final beat
 puts one more result transfer ahead of the record, and the record then waits for that transfer's grant,
-which comes back through one register each way. The latency run measures the figure on a reference
-ClientHello. The sustained rate is one beat a cycle at the input and in each lane, whether the beats are
-in order or not. A lane stalls only when its in-order queue is full, which needs a ClientHello that
-breaks the walker's bound, when it holds an open for a context (`Contexts`_), when it holds a beat at the
-window limit (`Trim`_), or when the name store holds a result transfer.
+which comes back through one register each way. A record may instead carry that last word (`Results and
+names`_), which removes the round trip, but the lane in this build still sends every word ahead of its
+record. The latency run measures the figure on a reference ClientHello. The sustained rate is one beat a
+cycle at the input and in each lane, whether the beats are in order or not. A lane stalls only when its
+in-order queue is full, which needs a ClientHello that breaks the walker's bound, when it holds an open
+for a context (`Contexts`_), when it holds a beat at the window limit (`Trim`_), or when the name store
+holds a result transfer.
 
 Segment input
 ~~~~~~~~~~~~~
@@ -122,13 +124,15 @@ assigned in sequence spread evenly.
 Staging buffer
 ~~~~~~~~~~~~~~
 
-Each lane has a ring of 128 beats across the two staging banks. Beat i of lane l's ring is in bank
-i mod 2 at word 64 x l + floor(i / 2), so the two banks together hold 512 beats. A beat is written into its
-ring unless the ring is empty and the lane has a credit, in which case it goes straight to the dispatch
-bus. The ring keeps eight segment descriptors for each lane in flops, from which the sideband of every
-stored beat is rebuilt, since the banks hold only the 256 data bits. A beat waits at the input register
-when its ring is full, or when it starts a segment and all eight descriptors are in use. A continuing beat
-never needs a descriptor.
+Each lane has a ring of 128 beats across the two staging banks. Beat i of lane l's ring is in bank i mod 2
+at word 64 x l + floor(i / 2), so the two banks together hold 512 beats. A beat is written into its ring
+unless the ring is empty and the lane has a credit, in which case it goes straight to the dispatch bus.
+Each lane keeps four segment records in flops, from which the sideband of every stored beat is rebuilt,
+since the banks hold only the 256 data bits. A record covers one segment's stored beats, at most 127 of
+them, and a longer segment whose ring never empties goes on in a new record. A stored beat takes a new
+record when it starts a segment, when its ring is empty or when its segment's record is full, and
+otherwise it extends the last record. A beat waits at the input register when its ring is full, or when it
+needs a new record while its lane holds four queued segments.
 
 The banks are single ported. In each cycle a bank serves either the write of the beat at the input or
 one read, and the reads of each bank go round robin over the lanes that have a beat and a credit. The
@@ -268,7 +272,7 @@ sends an entry only with an in-order queue credit, and it serves the contexts ro
 Walker and name unit
 ~~~~~~~~~~~~~~~~~~~~
 
-The in-order queue holds IQ_DEPTH (4) entries of data, open, close, timeout and no-context kinds. Its
+The in-order queue holds IQ_DEPTH (6) entries of data, open, close, timeout and no-context kinds. Its
 producer, sni_lane_feed, takes the trimmer's bypass and the drain, starts with IQ_DEPTH credits and gets
 one back for each entry the walker removes.
 
@@ -294,22 +298,44 @@ supplies the handle from its context table and the status and length from the wa
 store corrects the length and sets the truncated bit when a name lost words to an empty pool.
 
 Each lane drives its result bus from flops and holds a transfer until res_grant for it returns, so a
-lane's name words and records stay in order. The name store takes a transfer when res_valid is high and
-res_seq differs from the value it last took from that lane.
+lane's name words and records stay in order. The name store registers each bus and takes a transfer when
+res_valid is high and res_seq differs from the value it last took from that lane. A name word is written
+into the store in the cycle after its grant, from the bus register, which still holds it because the lane
+keeps the transfer until the grant has come back.
+
+A record may carry its name's last word in res_data. The store takes the word from a record that has the
+found bit and a name length n above 0 when it holds ceil(n / 32) - 1 words of that name and none was lost,
+and places it as the name's last word. Otherwise the res_data of a record is ignored. The lane in this
+build still sends every word ahead of its record, and the store accepts both forms. A record whose status
+lacks the found bit carries no name, whatever words the lane sent for it. The store gives it a name length
+of 0 and discards those words, whose pool words return with the record.
 
 The name store is a single-ported 64x256 SRAM. Word l x CONTEXTS + c belongs to context c of lane l and
 holds word 0 of its name. Words 1 to 7 of a name come from the shared pool of the other 64 - 4 x CONTEXTS
-words, a free list in flops. A word that finds the pool empty is discarded, with every later word of the
-same name, and the record is marked truncated. A context is not reopened until its record has left, so
-its own word is never overwritten early and a name of up to 32 bytes always completes. Name words
+words, each with a used bit and a tag of lane, context and word index in flops, and the lowest free word
+is taken first. A word that finds the pool empty is discarded, with every later word of the same name, and
+the record is marked truncated and counted in NAMES_TRUNCATED. A name that the lane cut at 255 bytes is
+marked truncated by the lane and is not counted there. A context is not reopened until its record has
+left, so its own word is never overwritten early and a name of up to 32 bytes always completes. Name words
 therefore never wait for space, and incomplete names cannot block the stream that would complete them.
 Records wait for room in the record queue of 8 entries, which only the output frees. A stalled name_ready
 backs up to seg_ready, and while it lasts long names can be truncated.
 
-The output read takes the store's port in one cycle of every four while it has a record to send, which
-gives four output words, and the lanes share the other cycles round robin. A departing record's pool
-words return to the free list in one step, and slot_free goes to the lane when the record's last word has
-been taken.
+The output sends the queued records in order. A reader runs ahead of it through the record queue and reads
+the records' name words into a buffer of two store words, one read in every cycle in which the record at
+the reader has a word left and the buffer has room, and it passes a record without a name in one cycle.
+The output starts a record's header only when the record has no name or its first word is in the buffer or
+being read, so the header and the ceil(n / 8) name words leave back to back, four from each store word,
+while name_ready is high. Records may be separated by one or two idle cycles, and inside a record there is
+none. A record that arrives while the output and the reader are idle and the port is free has its first
+word read in the cycle of its grant, or taken from the bus when the record carries it and n is at most 32,
+and its header is offered in the next cycle.
+
+The store's port is decided a cycle ahead from flops. The reader goes first. A name word, or a record
+that carries one, is granted only in a cycle that the reader does not claim, while a record that carries
+no word needs only room in the queue. The lanes are served round robin, one transfer a cycle. A departing
+record's pool words return to the pool in one step, and slot_free goes to the lane when the record's last
+word has been taken.
 
 Memories
 --------
@@ -346,22 +372,24 @@ The register map, with reset values and access types, is in Panaro-SNI interface
    0x200 to 0xFFF core     unmapped
    ============== ======== ===================================================================
 
-ID, CORE_STATE and SCRATCH answer at once. Every other address is on core_clk and is reached through a
-four-phase request and acknowledge crossing. The fabric side holds the address, direction and
-write data, raises the request and inserts wait states, and the core side captures the fields, performs
-the access, holds the read data and raises the acknowledge. Both request and acknowledge pass a two-flop
-synchronizer. The held fields have no reset and load only with the request or the acknowledge, so a reset
-on one side cannot change what the other side samples. The fabric side raises a new request only when it
-sees the acknowledge low, so a transfer cut by a fabric reset finishes on the core side before the next
-one starts. CORE_STATE bit 0 is the synchronized core reset, and the fabric side ends a transfer with
-ERROR when it sees the core in reset.
+Addresses 0x000 to 0x03F, which hold ID, CORE_STATE and SCRATCH, answer on hclk at once. Every other
+address is on core_clk and is reached through a four-phase request and acknowledge crossing. The fabric
+side holds the address, direction and write data, raises the request and inserts wait states, and the core
+side captures the fields, performs the access, holds the read data and raises the acknowledge. Both
+request and acknowledge pass a two-flop synchronizer. The held fields have no reset and load only with the
+request or the acknowledge, so a reset on one side cannot change what the other side samples. The fabric
+side raises a new request only when it sees the acknowledge low, so a transfer cut by a fabric reset
+finishes on the core side before the next one starts. CORE_STATE bit 0 is the synchronized core reset, and
+the fabric side ends a transfer with ERROR when it sees the core in reset.
 
 sni_regs reaches each lane's registers over a lane register bus of fixed latency. A lane registers the
-access in and the read data out, so read data returns LREG_LATENCY (3) cycles after lreg_valid, and
-IDLE_TIMEOUT writes go to all four lanes at once.
+access in and the read data out, so read data returns LREG_LATENCY (3) cycles after lreg_valid at the
+lane. The top adds one register stage each way beside each lane (`Lane boundary`_), which sni_regs counts
+as LANE_PIPE_STAGES = 2, so it waits LREG_LATENCY + LANE_PIPE_STAGES + 1 = 6 cycles for a lane's read
+data. IDLE_TIMEOUT writes go to all four lanes at once.
 
 A core-side access costs one hclk cycle to raise the request, at most three core cycles to synchronize
-it, eight core cycles to capture, decode and wait for a lane's read data, and at most three hclk cycles to
+it, ten core cycles to capture, decode and wait for a lane's read data, and at most three hclk cycles to
 synchronize the acknowledge, about ten hclk cycles in all. The return to idle of the previous access adds
 about five, since the request's fall and the acknowledge's fall each cross once more. The bound of
 20 hclk cycles in Panaro-SNI interface, Registers, leaves a quarter of it in hand.
@@ -370,7 +398,10 @@ Resets
 ------
 
 Both resets assert asynchronously and release through sni_reset_sync, two flops with a synchronous
-release. In test_mode the raw pin passes, so scan controls the reset. No other flop has an asynchronous
+release. In test_mode the raw pin passes, so scan controls the reset. The bypass is an inverter on
+test_mode and an AO22 cell of the kit, one AND term taking the pin and the other the synchronizer, so that
+case analysis on test_mode cuts the other arc in each mode. A mux left to synthesis was mapped with a
+consensus term, which kept the raw pin on every func-mode path. No other flop has an asynchronous
 reset, because ASAP7 has no scan flop with one. Datapath registers have no reset, and every control flop
 (valid bits, states, pointers, counters) has a synchronous reset. seg_ready and name_valid are gated with
 the synchronized core reset, so they fall with the reset pin. The lanes take the synchronized core reset
@@ -387,23 +418,25 @@ before it would be served after it. This chain takes at most four hclk cycles pl
 reset's distribution across the die.
 
 A fabric reset alone clears the AHB slave and drops the request. A core access already requested still
-runs. It takes at most three core cycles to see the request, eight to answer, one to drop the
+runs. It takes at most three core cycles to see the request, ten to answer, one to drop the
 acknowledge once it sees the request low, and three hclk cycles for the fabric side to see the
 acknowledge fall, at most ten hclk cycles in all. The minimum of 16 hclk cycles covers it, so the
 crossing is idle on both sides when the reset ends. The fabric side also waits for the acknowledge to be
 low before any new request, so a shorter reset is still safe but delays the first access.
 
-While hresetn is released the slave's synchronizer holds it in reset for two more hclk edges. hreadyout is
-held low in that interval, so that an address phase offered in the first cycle after the reset is
-extended until the slave can take it.
+hreadyout is held low while the fabric side is in reset, that is from the fall of hresetn until the
+slave's synchronizer releases it two hclk edges after the pin rises. An address phase offered in the
+first cycle after the reset is therefore extended until the slave can take it, and it is then served.
 
 Clocks and modes
 ----------------
 
 core_clk enters at the south centre and hclk and scan_clk on the west edge. sni_clk_rst, in the west
-column, holds two clock muxes, core_clk or scan_clk and hclk or scan_clk, both selected by test_mode. The
-muxed core clock drives the top and the four lanes through one tree, balanced to the lanes' insertion
-delay at their clock pins, and the muxed fabric clock drives only the AHB slave.
+column, holds two clock muxes, core_clk or scan_clk and hclk or scan_clk, both selected by test_mode. Each
+mux is built like the reset bypass from an inverter and an AO22 kit cell, so that case analysis on
+test_mode leaves one clock arc in each mode. The muxed core clock drives the top and the four lanes
+through one tree, balanced to the lanes' insertion delay at their clock pins, and the muxed fabric clock
+drives only the AHB slave.
 
 .. table:: Modes
 
@@ -444,9 +477,23 @@ about 5,200 cycles against the limit of 12,000.
 Every flop but the reset synchronizers is a scan flop. A chain holds at most 400 flops, and all chains of
 the block, lane and top, are within 5% of one another, so both levels share one chain length L. With
 F_lane and F_top the flop counts of the first synthesis, a lane has SCAN_CHAINS_LANE = ceil(F_lane / L)
-chains and the top SCAN_CHAINS_TOP = ceil(F_top / L), and L is the largest length up to 400 for which
-F_lane / SCAN_CHAINS_LANE and F_top / SCAN_CHAINS_TOP differ by no more than 5%. The two counts are set in
-sni_lane_pkg and sni_pkg, and chains are stitched by location after the first placement.
+chains and the top SCAN_CHAINS_TOP = ceil(F_top / L). L is 370 rather than 400, which leaves room for 8%
+more flops at either level before a chain passes the limit.
+
+.. table:: Scan chains derived from the flop counts of the first synthesis
+
+   ==================== ========= ======== =============== ==========
+   level                flops     chains   flops a chain   source
+   ==================== ========= ======== =============== ==========
+   sni_lane             21,440    58       369.7           run r05
+   panaro_sni, own      6,549     18       363.8           run r04
+   ==================== ========= ======== =============== ==========
+
+The two chain lengths differ by 1.6%. The counts are set as SCAN_CHAINS_LANE in sni_lane_pkg and
+SCAN_CHAINS_TOP in sni_pkg, so the block has 18 + 4 x 58 = 250 chains and its scan_in and scan_out are
+250 bits wide. Chains are stitched by location after the first placement. The top's count includes the
+four flops of the reset synchronizers, which are not on a chain. Chain lengths and scan wire at these
+counts have not yet been measured on a stitched layout.
 
 Floorplan
 ---------
@@ -473,6 +520,14 @@ northeast 40 um square is a placement and routing blockage on M1 to M7. The resu
 stands west of it, in the band between the lane and the square, and its bus goes round the square. Macros
 are placed R0 or MY only. The final outline and the top's own utilization come from the first placement.
 
+The first placement of the top (run r04) used the views of the lane placed in run r03, which is 244.9 um
+wide. With the flow's west column of 64.0 um, channels of 10.0 um, an east margin of 4.0 um, a south
+strip of 88.02 um, a north strip of 54.0 um and 2.16 um of edge clearance on each side, the outline is
+1,082 x 282 um, an aspect ratio of 3.8, against the planned 445 x 278 um. The channels measure 9.98 um.
+The top's own 20,141 cells (run r04) fill about 3% of the area that the lanes and macros leave. With the
+lane of run r05 the same sum gives 1,108 x 282 um. The outline target of about 1.6 to 1 is missed
+because of the lane's size (`Lane outline`_), while the height holds.
+
 Lane outline
 ~~~~~~~~~~~~
 
@@ -490,19 +545,24 @@ standard-cell area, a 2.0 um macro halo, two columns of 8.36 + 2.0 um and a cent
    W = 2 x 10.36 + (A / 0.53 + 663) / 135.0 + 2 x 0.54 um.
 
 With the planned 26,000 cells, an average cell of 0.16 um² gives A = 4,200 um² and a lane of about
-85 um. The figures below are taken from the first placement, and the top's west column and channels
-follow from W.
+85 um. The measured figures below are those of the first synthesis and floorplan of the lane with the
+reworked walker (run r05), and the top's west column and channels follow from W.
 
 .. table:: Lane outline
 
-   ============================ ===================================
-   figure                       value
-   ============================ ===================================
-   cells                        from the first placement
-   standard-cell area A         from the first placement
-   width W                      from the first placement
-   outline                      W x 136.08 um
-   ============================ ===================================
+   ============================ =================== ===================================
+   figure                       plan                measured (run r05)
+   ============================ =================== ===================================
+   cells                        26,000              102,126 at synthesis
+   standard-cell area A         4,200 um²           16,068 um² at the floorplan
+   width W                      about 85 um         251.3 um
+   outline                      85 x 136.08 um      251.3 x 136.08 um
+   ============================ =================== ===================================
+
+The synthesis report gives 17,165 um² for the same netlist, while the floorplan counts 16,068 um² of
+standard cells, and W is computed from the latter. The average cell is 0.157 um², as planned, so the width
+follows the cell count. The lane has four times the planned cells, most of them in the walker and the name
+unit, and is three times the planned width.
 
 Lane boundary
 ~~~~~~~~~~~~~
@@ -510,7 +570,7 @@ Lane boundary
 Dispatch buses enter each lane on its south edge and result buses leave on its north edge, both on M5
 between the macro columns. The register bus, BIST signals and reset enter on the west edge on M6, above
 the macro column, and reach it through the channel or the west column. Scan ports are on the south edge,
-one chain's pair after every sixteenth of the dispatch pins.
+one chain's pair after each of 58 equal shares of the dispatch pins.
 
 .. list-table:: Lane pins by edge
    :header-rows: 1
@@ -521,9 +581,9 @@ one chain's pair after every sixteenth of the dispatch pins.
      - ports
      - layer and span
    * - south
-     - 356
+     - 440
      - disp_valid, disp_data, disp_side, disp_credit, core_clk, scan_en, scan_in, scan_out
-     - M5, between the macro columns (about 63 um)
+     - M5, between the macro columns
    * - north
      - 302
      - res_valid, res_seq, res_record, res_ctx, res_slot, res_data, res_meta, res_grant, slot_free,
@@ -535,16 +595,20 @@ one chain's pair after every sixteenth of the dispatch pins.
        bist_done, bist_fail
      - M6, over the macro column
 
-At three M5 tracks (0.144 um) a pin, the south edge needs 51 um of the 63 um between the columns.
+At three M5 tracks (0.144 um) a pin, the south edge needs 63.4 um. The lane of run r05 has 229.5 um
+between its columns, while a lane of the planned 85 um would have had 63 um, too little for 58 chains.
 
 Every lane port is registered on both sides. The top's dispatch registers stand in the south strip just
 below the lane, and its result registers just above it. The top also re-registers the lane register bus
-and the BIST start beside each lane's west edge, one stage each way, because the west column is up to
-300 um from u_lane3, and it delays its own controller's start by the same stage so that all five
-controllers still start together. Each boundary path is therefore a flop, a route of less than about
-30 um across the edge, and a flop. The long legs, up to about 200 um from the staging read register to
-the dispatch registers, from the result registers to the name store and from the west column to the
-register stages, are register to register inside the top and have a whole cycle.
+and the BIST start beside each lane's west edge, one stage each way, because the west column is up to 300
+um from u_lane3. sni_regs counts these stages as LANE_PIPE_STAGES = 2 in its wait for lane read data. The
+lanes see bist_start through the stage and their own input flop, and the top delays its own controller's
+start by two flops to match, so all five controllers still start together. Each boundary path is therefore
+a flop, a route of less than about 30 um across the edge, and a flop. The long legs, up to about 200 um
+from the staging read register to the dispatch registers, from the result registers to the name store and
+from the west column to the register stages, are register to register inside the top and have a whole
+cycle. In the outline of the first top placement (run r04) u_lane3 stands about 830 um from the west
+column and the outer lanes about 400 um from the staging banks, because of the lane's width.
 
 .. table:: Lane port budgets (external delay at the lane pin, core_clk at 0.889 ns)
 
@@ -580,7 +644,9 @@ Cells and scan wire
 SLVT cells are at most 28% of the cells at each level, so they are at most 28% of the block. Scan wire
 is held under 5% of routed signal wire by stitching chains by location within each level. The longest
 scan routes are the lanes' chain ends, which run from the west pins along the south strip, each up to
-about 400 um long. The share is measured from the first placement.
+about 400 um long in the planned outline. In the first top placement (run r04) those of u_lane3 are about
+1 mm long, and their scan_out ports missed the 4 ns budget by up to 156 ps. The share has not yet been
+measured.
 
 Models and tests
 ----------------
@@ -594,4 +660,6 @@ Each counterexample is a test.
 
 The top-level testbench checks the block against a reference model and has the runs workload, latency,
 reorder, walker, contexts, backpressure, rules, registers, resets and bist. Panaro-SNI design review
-names the run that covers each fault found in the plan.
+names the run that covers each fault found in the plan. The README lists the runs that fail on the
+current RTL. Among them, the contexts run fails because the lane drops an open for a handle that is still
+open, where this specification closes the earlier flow first (`Contexts`_).
