@@ -238,6 +238,7 @@ module sni_lane
   logic [63:0]            merge_below;
   logic [1:0]             merge_empty;
   logic [BEAT_BITS-1:0]   merge_data;
+  logic [5:0]             merge_start;
   logic [1:0]             trim_vmap_read;
   logic [11:0]            trim_vmap_word;
   logic                   trim_block;
@@ -309,6 +310,7 @@ module sni_lane
     .merge_below(merge_below),
     .merge_empty(merge_empty),
     .merge_data(merge_data),
+    .merge_start(merge_start),
     .vmap_read(trim_vmap_read),
     .vmap_read_word(trim_vmap_word),
     .trim_block(trim_block),
@@ -362,6 +364,7 @@ module sni_lane
     .merge_below(merge_below),
     .merge_empty(merge_empty),
     .merge_data(merge_data),
+    .merge_start(merge_start),
     .trim_vmap_read(trim_vmap_read),
     .trim_vmap_word(trim_vmap_word),
     .drain_vmap_read(drain_vmap_read),

@@ -213,7 +213,7 @@ module sni_lane_ctx
 
   assign tick = prescale == 6'd63;
 
-  // lap step of the bypass; the drain reports its own
+  // lap step of the bypass
   logic [7:0] bypass_lap;
   logic       bypass_wrap;
 

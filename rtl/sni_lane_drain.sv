@@ -135,7 +135,7 @@ module sni_lane_drain
   logic        quiet;
   logic [ROW_BITS-1:0] next_row;
 
-  // one lookup in each bank: the head row and the row after it
+  // head row and the row after it, one in each bank
   logic [ROW_BITS-1:0] bank_row [2];
   logic [1:0]          bank_state [2];
 

@@ -16,15 +16,16 @@ module sni_lane_merge
   input  logic [63:0]                  merge_below,
   input  logic [1:0]                   merge_empty,
   input  logic [BEAT_BITS-1:0]         merge_data,
+  input  logic [5:0]                   merge_start,
 
-  // valid map reads: trimmer first, then the drain
+  // valid map reads, trimmer before drain
   input  logic [1:0]                   trim_vmap_read,
   input  logic [11:0]                  trim_vmap_word,
   input  logic                         drain_vmap_read,
   input  logic                         drain_vmap_bank,
   input  logic [5:0]                   drain_vmap_word,
 
-  // data reads: held-byte compare first, then the drain
+  // data reads, held-byte compare before drain
   input  logic [1:0]                   drain_data_read,
   input  logic [2*ROW_BITS-1:0]        drain_data_row,
 
@@ -105,6 +106,7 @@ module sni_lane_merge
   logic [1:0]             write_empty;
   logic [1:0]             forward;
   logic [BEAT_BITS-1:0]   write_data;
+  logic [5:0]             write_start;
 
   // last written valid word of each bank
   logic [1:0]             last_write;
@@ -129,6 +131,7 @@ module sni_lane_merge
     write_last <= merge_last;
     write_ctx <= merge_ctx;
     write_data <= merge_data;
+    write_start <= merge_start;
     for (int b = 0; b < 2; b++) begin
       write_row[b] <= merge_rows[ROW_BITS*b +: ROW_BITS];
       write_mask[b] <= merge_mask[32*b +: 32];
@@ -252,6 +255,7 @@ module sni_lane_merge
   logic [ROW_BITS-1:0]  read_row [2];
   logic [31:0]          read_overlap [2];
   logic [BEAT_BITS-1:0] read_data;
+  logic [5:0]           read_start;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -269,6 +273,7 @@ module sni_lane_merge
     read_first <= write_first;
     read_last <= write_last;
     read_data <= write_data;
+    read_start <= write_start;
     for (int b = 0; b < 2; b++) begin
       read_row[b] <= write_row[b];
       read_overlap[b] <= overlap[b];
@@ -291,19 +296,17 @@ module sni_lane_merge
   logic                 compare_valid;
   logic                 compare_first;
   logic                 compare_last;
-  logic [1:0]           compare_bank;
   logic [31:0]          compare_overlap [2];
   logic [BEAT_BITS-1:0] compare_data;
+  logic [5:0]           compare_start;
   logic                 counted;
   logic                 conflict;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       compare_valid <= 1'b0;
-      compare_bank <= '0;
     end else begin
       compare_valid <= read_valid;
-      compare_bank <= read_bank;
     end
   end
 
@@ -311,18 +314,25 @@ module sni_lane_merge
     compare_first <= read_first;
     compare_last <= read_last;
     compare_data <= read_data;
+    compare_start <= read_start;
     for (int b = 0; b < 2; b++) begin
       compare_overlap[b] <= read_overlap[b];
     end
   end
 
+  // a byte at or above the start offset lies in the first row's bank
   always_comb begin
-    conflict = 1'b0;
-    for (int b = 0; b < 2; b++) begin
-      if (compare_bank[b] && |((data_rdata[BEAT_BITS*b +: BEAT_BITS] ^ compare_data) & byte_bits(compare_overlap[b]))) begin
-        conflict = 1'b1;
-      end
+    logic [31:0] held_differs;
+    for (int i = 0; i < 32; i++) begin
+      logic       bank;
+      logic [7:0] stored;
+      logic       overlapped;
+      bank = 5'(i) >= compare_start[4:0] ? compare_start[5] : !compare_start[5];
+      stored = bank ? data_rdata[BEAT_BITS + 8*i +: 8] : data_rdata[8*i +: 8];
+      overlapped = bank ? compare_overlap[1][i] : compare_overlap[0][i];
+      held_differs[i] = overlapped && stored != compare_data[8*i +: 8];
     end
+    conflict = |held_differs;
   end
 
   // one count for each segment

@@ -77,6 +77,7 @@ module sni_lane_trim
   output logic [63:0]                  merge_below,
   output logic [1:0]                   merge_empty,
   output logic [BEAT_BITS-1:0]         merge_data,
+  output logic [5:0]                   merge_start,
 
   // valid map read for the merge
   output logic [1:0]                   vmap_read,
@@ -153,7 +154,7 @@ module sni_lane_trim
   logic [4:0]             head_low;
   logic [BEAT_BITS-1:0]   data;
 
-  // source of the computation: the next beat, or the held beat on a refresh
+  // the next beat, or the held beat on a refresh
   logic [2:0]             src_kind;
   logic [CTX_BITS-1:0]    src_ctx;
   logic [31:0]            src_seq;
@@ -227,22 +228,16 @@ module sni_lane_trim
   logic        ctx_live;
   logic        ctx_closing;
   logic [3:0]  ctx_alloc;
-  logic [7:0]  walk_offset;
-  logic [31:0] walk_head;
 
   always_comb begin
     ctx_live = 1'b0;
     ctx_closing = 1'b0;
     ctx_alloc = '0;
-    walk_head = '0;
-    walk_offset = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (ctx == CTX_BITS'(c)) begin
         ctx_live = table_live[c];
         ctx_closing = table_closing[c];
         ctx_alloc = table_alloc[4*c +: 4];
-        walk_head = table_head[32*c +: 32];
-        walk_offset = table_offset0[8*c +: 8];
       end
     end
   end
@@ -452,8 +447,8 @@ module sni_lane_trim
   // the head row passed by the drain moves the walk when nothing is counted yet
   always_ff @(posedge core_clk) begin
     if (walk_start) begin
-      walk_bank <= walk_head[5];
-      walk_row <= ROW_BITS'(walk_head[13:6] + walk_offset);
+      walk_bank <= ctx_head[5];
+      walk_row <= ROW_BITS'(ctx_head[13:6] + ctx_offset0);
       walk_base <= ROW_BITS'(ctx * R);
       walk_last <= ROW_BITS'(ctx * R + R - 1);
     end else if (walk_step || (walk_pass && walk_count == 7'd0)) begin
@@ -497,6 +492,7 @@ module sni_lane_trim
     merge_first = first;
     merge_last = last;
     merge_data = data;
+    merge_start = seq[5:0];
     for (int b = 0; b < 2; b++) begin
       int h;
       h = (b == 1) ^ head_bank ? 1 : 0;

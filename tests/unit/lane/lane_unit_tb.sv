@@ -188,6 +188,26 @@ module lane_unit_tb;
     end
   end
 
+  // no unknown control output once reset has acted
+  int reset_age = 0;
+  always @(posedge core_clk) begin
+    reset_age <= core_rst_n ? reset_age + 1 : 0;
+    if (reset_age > 2) begin
+      if ($isunknown({disp_credit, res_valid, lreg_rdata, bist_done, bist_fail})) begin
+        $display("ERROR %0d unknown value on a lane output", cycle);
+        errors++;
+      end
+      if (res_valid && $isunknown({res_seq, res_record, res_ctx, res_slot, res_meta})) begin
+        $display("ERROR %0d unknown result fields", cycle);
+        errors++;
+      end
+      if ($isunknown(dut.iq_valid) || (dut.iq_valid && $isunknown({dut.iq_kind, dut.iq_ctx, dut.iq_count}))) begin
+        $display("ERROR %0d unknown queue entry", cycle);
+        errors++;
+      end
+    end
+  end
+
   // trace
   bit trace = 0;
   initial trace = $test$plusargs("trace");
@@ -567,6 +587,11 @@ module lane_unit_tb;
     push_segment(f, 64, 64, 90);
     wait_idle(50);
     expect_count("differing copies", LREG_CONFLICTS, 2);
+    // unaligned copies across both banks, the second differing in its second row
+    push_segment(f, 80, 32);
+    push_segment(f, 80, 32, 100);
+    wait_idle(50);
+    expect_count("unaligned copies", LREG_CONFLICTS, 3);
     push_segment(f, 0, 64);
     push_close(f);
     wait_idle();
