@@ -672,6 +672,9 @@ module sni_lane_walk_parse
   assign entry_at_end = !pending_in && (point_now == s6_end_index);
 
   assign s6_take = s7_take && !step;
+
+  logic               redo;
+
   assign hold = step || redo;
 
   always_ff @(posedge core_clk) begin
@@ -904,7 +907,6 @@ module sni_lane_walk_parse
   logic [S8_BITS-1:0] s8_next;
   logic [3:0]         s8_next_ctx;
   logic               s8_take;
-  logic               redo;
   logic               redo_want;
 
   logic [1:0]    head_phase_written;
@@ -1103,6 +1105,14 @@ module sni_lane_walk_parse
     end
   end
 
+  logic         s9_valid;
+  logic [S8_BITS-1:0] s9_own;
+  logic         s9_name_overrun;
+  logic         s9_skip;
+  logic [RW-1:0] s9_name_at;
+  logic [15:0]  s9_name_length;
+  logic [15:0]  s9_left;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       s8_valid <= 1'b0;
@@ -1183,15 +1193,11 @@ module sni_lane_walk_parse
   localparam int F_ECH = 3;
   localparam int F_OVERRUN = 4;
 
-  logic         s9_valid;
   logic         s9_data;
   logic [3:0]   s9_ctx;
   logic [8*SPAN-1:0] s9_window;
   logic [5:0]   s9_count;
   logic         s9_named;
-  logic [RW-1:0] s9_name_at;
-  logic [15:0]  s9_name_length;
-  logic         s9_name_overrun;
   logic         s9_ech_here;
   logic         s9_landed;
   logic [RW-1:0] s9_stop;
@@ -1203,9 +1209,6 @@ module sni_lane_walk_parse
   logic         s9_noctx;
   logic [15:0]  s9_handle;
   logic         s9_forward;
-  logic         s9_skip;
-  logic [15:0]  s9_left;
-  logic [S8_BITS-1:0] s9_own;
   logic         s9_live;
   logic         s9_active_read;
   logic [RW-1:0] s9_base_read;
