@@ -486,14 +486,16 @@ more flops at either level before a chain passes the limit.
    level                flops     chains   flops a chain   source
    ==================== ========= ======== =============== ==========
    sni_lane             21,440    58       369.7           run r05
-   panaro_sni, own      6,549     18       363.8           run r04
+   panaro_sni, own      ~7,300    20       ~365            run r08
    ==================== ========= ======== =============== ==========
 
-The two chain lengths differ by 1.6%. The counts are set as SCAN_CHAINS_LANE in sni_lane_pkg and
-SCAN_CHAINS_TOP in sni_pkg, so the block has 18 + 4 x 58 = 250 chains and its scan_in and scan_out are
-250 bits wide. Chains are stitched by location after the first placement. The top's count includes the
-four flops of the reset synchronizers, which are not on a chain. Chain lengths and scan wire at these
-counts have not yet been measured on a stitched layout.
+The top first had 18 chains from run r04's 6,549 flops, and run r08 stitched them at 406 flops, since the
+name path's later changes added flops, so the top now has 20. The two chain lengths differ by about 1%. The
+counts are set as SCAN_CHAINS_LANE in sni_lane_pkg and
+SCAN_CHAINS_TOP in sni_pkg, so the block has 20 + 4 x 58 = 252 chains and its scan_in and scan_out are
+252 bits wide. Chains are stitched by location after the first placement. The top's count includes the
+four flops of the reset synchronizers, which are not on a chain. The lane's 58 chains measured 369 to 370
+flops on run r06's stitched placement; the top's 20 and the scan wire share have not yet been measured.
 
 Floorplan
 ---------

@@ -4,3 +4,6 @@ r02,sni_lane,working tree 05:20,place,-594.4,-2540100,-4.7,,,123968,,289.98 x 13
 r03,sni_lane,working tree 05:40,route,-186.2,-805411,9.4,,0,,,244.9 x 136.1,runs/r03_lane_first_route.rst
 r04,panaro_sni,working tree 05:40 (lane views of r03's placement),place,-184.8,-1313,1.9,,,20141,,1082 x 282,runs/r04_top_first_placement.rst
 r05,sni_lane,working tree 06:20 (walker with exit tables),place,-40.2,-721.2,0.2,,,102126,17165,251.3 x 136.1,runs/r05_lane_placement_exit_tables.rst
+r06,sni_lane,commit ea71b98 (landing script run in a clean clone),place,20.4,0.0,0.2,,,94677,17444,255.2 x 136.08,runs/r06_lane_placement_clean_clone.rst
+r07,sni_lane,commit ea71b98 (clean clone),route (failed),,,,global congestion,1493,,,255.2 x 136.08,runs/r07_lane_route_clean_clone.rst
+r08,panaro_sni,commit ea71b98 (clean clone; lane views of r06),place,-220.4,-13160,1.9,,,,,1123.1 x 282.4,runs/r08_top_placement_clean_clone.rst

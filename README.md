@@ -11,8 +11,9 @@ and registers is in doc/interface.rst.
 
 ![sni_lane after routing](doc/images/sni_lane_routed.png)
 
-The picture shows one lane after clock tree and routing (run r03, see runs/): the bank-0 register files on
-the west edge, bank 1 on the east edge and the two valid maps at the centre.
+The picture shows one lane after clock tree and routing in run r03 (runs/), made on a working tree before
+the scan chains were sized: the bank-0 register files on the west edge, bank 1 on the east edge and the
+two valid maps at the centre.
 
 ## Status
 
@@ -23,30 +24,35 @@ placement. Each miss stands in signoff/pending with its figure and cause.
 
 | target (requirements) | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane placed -40.2 ps; lane routed -186.2 ps; top placed -184.8 ps | runs r05, r03, r04 | open |
-| hold at the fast corner, 8 ps uncertainty | slack >= 0 | not yet timed at sign-off | | open |
-| throughput, workload run | 1000 beats per 1000 cycles | 951 | testbench, commit of this README | open |
-| latency, in-order segment end to first name word | at most 20 cycles | 26 | testbench, commit of this README | open |
+| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane placed +20.4 ps, after the clock tree +7.5 ps; top placed -220.4 ps (scan outputs only) | runs r06, r07, r08 | open: no routed or sign-off timing |
+| hold at the fast corner, 8 ps uncertainty | slack >= 0 | lane after the clock tree +10.0 ps (flow estimate) | run r07 | open: not timed at sign-off |
+| routing | no router violations | lane: 1,493 violations left after detailed routing | run r07 | open |
+| throughput, workload run | 1000 beats per 1000 cycles | 951 | testbench | open |
+| latency, in-order segment end to first name word | at most 20 cycles | 26 | testbench | open |
 | BIST length in simulation | at most 12,000 cycles | 5,138 (estimate: abstract SRAM models) | testbench bist run | met |
 | BIST pass or fail per macro | 43 fail bits | a planted fault sets exactly its macro's bit | testbench bist run, seed 2 | met |
-| scan chain length and balance | at most 400 flops, within 5% | 58 chains a lane and 18 at the top, about 370 flops each by the first synthesis's flop counts | rtl packages | not yet measured on a stitched layout at this count |
+| scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 369 to 370; top 18 chains of 406 in r08, now 20 chains (about 365, not yet stitched) | runs r06, r08 | open at the top |
 | scan wire share | under 5% of signal wire | not measured | | open |
-| lane utilization | 53% | 53.0% at the floorplan, 57.3% placed | run r05 | met at the floorplan |
-| channels between lanes | at most 12 um | 9.98 um | run r04 | met |
-| outline aspect ratio | about 1.6 | 3.8 (1,082 x 282 um) | run r04 | open |
-| SLVT share | at most 28% of cells | 14.6% of the lane's logic cells | run r05 | met in the lane |
+| lane utilization | 53% | 53.0% at the floorplan, 55.3% placed | run r06 | met at the floorplan |
+| channels between lanes | at most 12 um | 9.95 to 10.00 um | run r08 | met |
+| outline aspect ratio | about 1.6 | 4.0 (1,123 x 282 um) | run r08 | open |
+| SLVT share | at most 28% of cells | lane 13.8% of placed cells | run r06 | met in the lane |
 | static IR drop | 1.0% lane, 2.0% top, 3% together | not run | | open |
-| cells | 26,000 a lane, 15,000 at the top | 102,126 a lane, 20,141 at the top | runs r05, r04 | open |
+| cells | 26,000 a lane, 15,000 at the top | 94,677 a lane; top about 20,000 | runs r06, r04 | open |
 
-Runs r01 to r05 were made on working trees between the commits named in runs/runs.csv; the testbench
-figures come from the commit that carries this README. The locked planned sizes (52,000 cells for the lane,
-30,000 for the top) are twice the requirements' estimates; signoff/pending lists that as well.
+Runs r06 to r08 were made from commit ea71b98 in a clean clone by the landing script and the stage
+targets; r01 to r05 were made on working trees between commits (runs/runs.csv). Testbench figures come
+from the commit that carries this README. The locked planned sizes (52,000 cells for the lane, 30,000 for
+the top) are twice the requirements' estimates; signoff/pending lists that as well.
 
 Main open items, in the order they block the rest: the walker and name unit are about 67,000 cells and take
 14 cycles, which sets the lane's size, the die's aspect ratio and the latency miss; the workload, reorder and
-contexts runs fail on lane behaviour (signoff/pending gives each cause); the equivalence proof of the placed
-lane stays undecided; the top has not been through clock tree and routing, and no level has had a whole
-sign-off run.
+contexts runs fail on lane behaviour (signoff/pending gives each cause); the lane's last routing left
+1,493 violations; the equivalence proof of the placed lane stays undecided; the top has not been through
+clock tree and routing, and no level has had a whole sign-off run.
+
+Pictures of the lane placed in run r06 (doc/images/sni_lane_placed.png) and of the top placed in run r08
+(doc/images/panaro_sni_placed.png) are committed beside the routed one.
 
 ## Building and testing
 
