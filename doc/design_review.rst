@@ -1,9 +1,8 @@
 Panaro-SNI design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. The
-table keeps each fault they could show with a failing case, the change made to the plan and the test that
-covers it. Runs are those of the top-level testbench, except r01 to r05, which are the recorded
+The plan was reviewed against the requirements before design work. The table keeps each fault that was
+shown with a failing case, the change made to the plan and the test that covers it. Runs are those of the top-level testbench, except r01 to r05, which are the recorded
 synthesis and layout runs. The message model and the pipeline model are the
 Murphi models of Panaro-SNI protocol models.
 
