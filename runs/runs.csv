@@ -7,3 +7,4 @@ r05,sni_lane,working tree 06:20 (walker with exit tables),place,-40.2,-721.2,0.2
 r06,sni_lane,commit ea71b98 (landing script run in a clean clone),place,20.4,0.0,0.2,,,94677,17444,255.2 x 136.08,runs/r06_lane_placement_clean_clone.rst
 r07,sni_lane,commit ea71b98 (clean clone),route (failed),,,,global congestion,1493,,,255.2 x 136.08,runs/r07_lane_route_clean_clone.rst
 r08,panaro_sni,commit ea71b98 (clean clone; lane views of r06),place,-220.4,-13160,1.9,,,,,1123.1 x 282.4,runs/r08_top_placement_clean_clone.rst
+r09,sni_lane,commit 728d163 (landing script in a clean clone),place,32.4,0.0,0.2,,,94991,17470,255.6 x 136.08,runs/r09_landing_check_728d163.rst

@@ -24,7 +24,7 @@ placement. Each miss stands in signoff/pending with its figure and cause.
 
 | target (requirements) | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane placed +20.4 ps, after the clock tree +7.5 ps; top placed -220.4 ps (scan outputs only) | runs r06, r07, r08 | open: no routed or sign-off timing |
+| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane placed +32.4 ps (r09; +20.4 ps in r06), after the clock tree +7.5 ps; top placed -220.4 ps (scan outputs only) | runs r09, r06, r07, r08 | open: no routed or sign-off timing |
 | hold at the fast corner, 8 ps uncertainty | slack >= 0 | lane after the clock tree +10.0 ps (flow estimate) | run r07 | open: not timed at sign-off |
 | routing | no router violations | lane: 1,493 violations left after detailed routing | run r07 | open |
 | throughput, workload run | 1000 beats per 1000 cycles | 951 | testbench | open |
@@ -40,8 +40,9 @@ placement. Each miss stands in signoff/pending with its figure and cause.
 | static IR drop | 1.0% lane, 2.0% top, 3% together | not run | | open |
 | cells | 26,000 a lane, 15,000 at the top | 94,677 a lane; top about 20,000 | runs r06, r04 | open |
 
-Runs r06 to r08 were made from commit ea71b98 in a clean clone by the landing script and the stage
-targets; r01 to r05 were made on working trees between commits (runs/runs.csv). Testbench figures come
+Runs r06 to r08 were made from commit ea71b98 and run r09 from commit 728d163, each in a clean clone by
+the landing script and the stage targets; the landing script's last run on 728d163 ended with 9 steps
+passed and the listed equivalence miss; r01 to r05 were made on working trees between commits (runs/runs.csv). Testbench figures come
 from the commit that carries this README. The locked planned sizes (52,000 cells for the lane, 30,000 for
 the top) are twice the requirements' estimates; signoff/pending lists that as well.
 
