@@ -14,7 +14,7 @@ proc flow_constraints {} {
 # stages behind the clock tree read the constraints with the tree built, so that port budgets count
 # from the registers' mean clock arrival
 proc flow_load {previous} {
-    if {$previous in {cts route}} {
+    if {$previous in {cts route eco final}} {
         set ::clock_tree_built 1
     }
     if {$previous eq "netlist"} {
@@ -200,5 +200,44 @@ proc flow_gate {stage} {
     close $file
     if {$text ne ""} {
         utl::error FLW 40 "constraints leave gaps, see $report"
+    }
+}
+
+# a band clear of cells beside each macro's pin edge, so that the pins' wires can fan out
+proc keep_pin_edges_clear {width} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set band [expr {round($width * $dbu)}]
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set sum 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set sum [expr {$sum + ([$pin xMin] + [$pin xMax]) / 2.0}]
+            incr count
+        }
+        if {$count == 0} {
+            continue
+        }
+        if {$sum / $count < ([$box xMin] + [$box xMax]) / 2.0} {
+            set x1 [expr {max([$core xMin], [$box xMin] - $band)}]
+            set x2 [$box xMin]
+        } else {
+            set x1 [$box xMax]
+            set x2 [expr {min([$core xMax], [$box xMax] + $band)}]
+        }
+        if {$x2 > $x1} {
+            # soft, since the row ends' end caps and taps stand inside the band
+            set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
+            $blockage setSoft
+        }
     }
 }

@@ -21,11 +21,11 @@ utl::info FLW 20 [format "lane outline %.3f x %.3f um, cells %.0f um2" $die_widt
 # bank 0 on the west edge mirrored so its pins face east, bank 1 on the east edge facing west
 set data_height 33.6
 set bottom [expr {$core_margin + round(($height - 4 * $data_height) / 2 / $row_height) * $row_height}]
-# both columns keep their pin edge at one phase of the 0.144 um via grid; mirrored columns off that phase
-# left M4 corner-spacing faults at every pin
+# both pin edges stand 0.028 um past a line of the 0.144 um via grid, which routed clean in either
+# orientation; at 0.06 past it the mirrored column left M4 spacing faults at nearly every pin
 set grid 0.144
-set east [expr {$core_margin + $width - $data_width}]
-set phase [expr {$east - floor($east / $grid) * $grid}]
+set phase 0.028
+set east [expr {floor(($core_margin + $width - $data_width - $phase) / $grid) * $grid + $phase}]
 set west_edge [expr {ceil(($core_margin + $data_width - $phase) / $grid) * $grid + $phase}]
 set west [expr {$west_edge - $data_width}]
 foreach {pattern x orient} [list $bank0_data $west MY $bank1_data $east R0] {
@@ -38,17 +38,21 @@ foreach {pattern x orient} [list $bank0_data $west MY $bank1_data $east R0] {
     }
 }
 
-# valid maps back to back at mid height, each facing its own bank
+# valid maps back to back at mid height, each facing its own bank, pin edges at the columns' phase
 set middle [expr {$core_margin + $width / 2}]
-set middle [expr {round($middle / $site_width) * $site_width}]
+set valid_west [expr {floor(($middle - $data_width - $phase) / $grid) * $grid + $phase}]
+set valid_east [expr {ceil(($valid_west + 2 * $data_width - $phase) / $grid) * $grid + $phase - $data_width}]
 set valid_y [expr {$core_margin + round(($height - $valid_height) / 2 / $row_height) * $row_height}]
-foreach {pattern x orient} [list $bank0_valid [expr {$middle - $data_width}] R0 $bank1_valid $middle MY] {
+foreach {pattern x orient} [list $bank0_valid $valid_west R0 $bank1_valid $valid_east MY] {
     foreach inst [macro_insts fakeregfile_64x64] {
         if {[string match $pattern [$inst getName]]} {
             place_macro -macro_name [$inst getName] -location [list $x $valid_y] -orientation $orient
         }
     }
 }
+
+# the register files bring about 7 pins a micron to their pin edges, on every M4 track there
+keep_pin_edges_clear 5.0
 
 # pins, placed once the grid stands
 set pin_plan {}
