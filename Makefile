@@ -28,13 +28,13 @@ define stamp
 endef
 
 FLOW_LIB = flow/lib/setup.tcl flow/lib/procs.tcl flow/lib/scan.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
-STAGES = floorplan place cts route final eco
+STAGES = floorplan place cts route eco final
 previous_floorplan = synth
 previous_place = floorplan
 previous_cts = place
 previous_route = cts
-previous_final = route
-previous_eco = final
+previous_eco = route
+previous_final = eco
 
 # per level: synthesis, then one layout stage after another
 define level_rules
@@ -75,23 +75,59 @@ LANE_VIEWS = $(BUILD_DIR)/sni_lane/sni_lane.lef $(BUILD_DIR)/sni_lane/sni_lane_s
 SYNTH_ENV_sni_lane = SYNTH_EFFORT=medium SYNTH_TRADEOFF=3
 SYNTH_ENV_panaro_sni = SYNTH_BLACKBOX=sni_lane SYNTH_BLOCK_LIBS=$(BUILD_DIR)/sni_lane/sni_lane_slow.lib
 FLOW_ENV_panaro_sni = FLOW_BLOCK_LEFS=$(BUILD_DIR)/sni_lane/sni_lane.lef \
-	FLOW_BLOCK_LIBS_SLOW=$(BUILD_DIR)/sni_lane/sni_lane_slow.lib FLOW_BLOCK_LIBS_FAST=$(BUILD_DIR)/sni_lane/sni_lane_fast.lib
+	FLOW_BLOCK_LIBS_SLOW=$(BUILD_DIR)/sni_lane/sni_lane_slow.lib FLOW_BLOCK_LIBS_FAST=$(BUILD_DIR)/sni_lane/sni_lane_fast.lib \
+	FLOW_BLOCK_LIBS_TYPICAL=$(BUILD_DIR)/sni_lane/sni_lane_typical.lib
 
 $(eval $(call level_rules,sni_lane,,))
 $(eval $(call level_rules,panaro_sni,$(BUILD_DIR)/sni_lane/sni_lane_slow.lib,$(LANE_VIEWS)))
 
-# the lane's abstract and one timing view a corner, from the stage named by VIEW_SOURCE
+# abstract and one timing view a corner, each corner in a session of its own so that each view keeps its
+# own corner's clock-to-output; the lane's come from the stage named by VIEW_SOURCE, the top's from the end
 VIEW_SOURCE ?= place
-VIEW_ENV = FLOW_LEVEL=sni_lane FLOW_BUILD=$(BUILD_DIR)/sni_lane FLOW_SDC=constraints/sni_lane/func.sdc \
-	FLOW_HOOKS=$(FLOW_HOOKS) FLOW_VIEW_SOURCE=$(VIEW_SOURCE)
-$(BUILD_DIR)/sni_lane/views.inputs: $(BUILD_DIR)/sni_lane/$(VIEW_SOURCE).odb flow/lib/abstract.tcl $(FLOW_LIB) constraints/sni_lane/func.sdc
-	$(call stamp,$(VIEW_SOURCE))
-$(BUILD_DIR)/sni_lane/sni_lane_slow.lib $(BUILD_DIR)/sni_lane/sni_lane.lef &: $(BUILD_DIR)/sni_lane/views.inputs
-	$(VIEW_ENV) FLOW_CORNERS=slow $(PIN) $(PNR_CMD) flow/lib/abstract.tcl > $(BUILD_DIR)/sni_lane/views_slow.log 2>&1 || { tail -20 $(BUILD_DIR)/sni_lane/views_slow.log; exit 1; }
-$(BUILD_DIR)/sni_lane/sni_lane_%.lib: $(BUILD_DIR)/sni_lane/views.inputs
-	$(VIEW_ENV) FLOW_CORNERS=$* $(PIN) $(PNR_CMD) flow/lib/abstract.tcl > $(BUILD_DIR)/sni_lane/views_$*.log 2>&1 || { tail -20 $(BUILD_DIR)/sni_lane/views_$*.log; exit 1; }
-sni_lane-views: $(LANE_VIEWS)
-.PHONY: sni_lane-views
+VIEW_SOURCE_sni_lane = $(VIEW_SOURCE)
+VIEW_SOURCE_panaro_sni = final
+VIEW_CORNERS = slow typical fast
+define view_rules
+# the views' constraints leave out the driving cell, which write_timing_model would count into every arc
+$(BUILD_DIR)/$(1)/views.sdc: constraints/$(1)/func.sdc
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(BUILD_DIR)/$(1)/views.inputs: $(BUILD_DIR)/$(1)/$$(VIEW_SOURCE_$(1)).odb flow/lib/abstract.tcl $(FLOW_LIB) $(BUILD_DIR)/$(1)/views.sdc
+	$$(call stamp,$$(VIEW_SOURCE_$(1)))
+
+$(BUILD_DIR)/$(1)/$(1)_slow.lib $(BUILD_DIR)/$(1)/$(1).lef &: $(BUILD_DIR)/$(1)/views.inputs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) FLOW_SDC=$(BUILD_DIR)/$(1)/views.sdc FLOW_HOOKS=$(FLOW_HOOKS) \
+	FLOW_VIEW_SOURCE=$$(VIEW_SOURCE_$(1)) FLOW_CORNERS=slow $$(FLOW_ENV_$(1)) \
+	$$(PIN) $$(PNR_CMD) flow/lib/abstract.tcl > $(BUILD_DIR)/$(1)/views_slow.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/views_slow.log; exit 1; }
+
+$(BUILD_DIR)/$(1)/$(1)_typical.lib $(BUILD_DIR)/$(1)/$(1)_fast.lib: $(BUILD_DIR)/$(1)/$(1)_%.lib: $(BUILD_DIR)/$(1)/views.inputs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) FLOW_SDC=$(BUILD_DIR)/$(1)/views.sdc FLOW_HOOKS=$(FLOW_HOOKS) \
+	FLOW_VIEW_SOURCE=$$(VIEW_SOURCE_$(1)) FLOW_CORNERS=$$* $$(FLOW_ENV_$(1)) \
+	$$(PIN) $$(PNR_CMD) flow/lib/abstract.tcl > $(BUILD_DIR)/$(1)/views_$$*.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/views_$$*.log; exit 1; }
+
+$(1)-views: $(BUILD_DIR)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).lib)
+.PHONY: $(1)-views
+
+# hand-off views: stream, abstract, timing views, netlist, parasitics and constraints
+$(1)-handoff: $(1)-views $(BUILD_DIR)/$(1)/final.gds
+	@rm -rf $(BUILD_DIR)/handoff/$(1) && mkdir -p $(BUILD_DIR)/handoff/$(1)
+	cp $(BUILD_DIR)/$(1)/final.gds $(BUILD_DIR)/handoff/$(1)/$(1).gds
+	cp $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/handoff/$(1)/$(1).v
+	cp $(BUILD_DIR)/$(1)/final.spef $(BUILD_DIR)/handoff/$(1)/$(1).spef
+	cp $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/handoff/$(1)/$(1).def
+	cp $(BUILD_DIR)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).lib) $(BUILD_DIR)/handoff/$(1)/
+	for mode in func mbist shift; do cp constraints/$(1)/$$$$mode.sdc $(BUILD_DIR)/handoff/$(1)/$(1)_$$$$mode.sdc; done
+	@ls $(BUILD_DIR)/handoff/$(1)
+.PHONY: $(1)-handoff
+$(1)-gds: $(BUILD_DIR)/$(1)/final.gds
+$(1)-lef: $(BUILD_DIR)/$(1)/$(1).lef
+$(1)-liberty: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).lib)
+$(1)-netlist $(1)-spef: $(BUILD_DIR)/$(1)/final.odb
+$(1)-sdc: constraints/$(1)/func.sdc constraints/$(1)/mbist.sdc constraints/$(1)/shift.sdc
+.PHONY: $(1)-gds $(1)-lef $(1)-liberty $(1)-netlist $(1)-spef $(1)-sdc
+endef
+$(foreach level,sni_lane panaro_sni,$(eval $(call view_rules,$(level))))
 
 $(foreach level,sni_lane panaro_sni,$(eval $(call equiv_rules,$(level))))
 
@@ -138,7 +174,15 @@ check-floorplan-bad:
 # protocol models, outside CI
 include model/model.mk
 
+# the project's own checks of the layouts, and coverage of the testbench
+-include scripts/checks.mk scripts/coverage.mk
+
 # landing checks, the README's test command
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# every level to the stream, the sign-off command and the project's own checks
+.PHONY: signoff
+signoff:
+	NUM=$(NUM) bash scripts/signoff.sh

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set source_stage $::env(FLOW_VIEW_SOURCE)
 flow_load $source_stage
 
-if {$source_stage eq "route"} {
+if {$source_stage in {route eco final}} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
     estimate_parasitics -placement

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-flow_load final
+flow_load route
 source $flow_dir/$level/eco.tcl
 
 # a timing round on the extracted wires of the frozen layout: fill leaves, the repairs go in, and

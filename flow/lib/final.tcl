@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-flow_load route
+flow_load eco
 
 global_connect
 check_placement
@@ -10,6 +10,7 @@ flow_save final
 
 # extraction comes after the save, since it drops the router's patches
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
 report_checks -path_delay max -group_path_count 5 -format end > $build/final.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $build/final.hold.rpt
 flow_report final

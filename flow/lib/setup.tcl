@@ -36,7 +36,7 @@ foreach {corner tag} {slow SS typical TT fast FF} {
         read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
     }
 }
-foreach {corner variable} {slow FLOW_BLOCK_LIBS_SLOW fast FLOW_BLOCK_LIBS_FAST} {
+foreach {corner variable} {slow FLOW_BLOCK_LIBS_SLOW typical FLOW_BLOCK_LIBS_TYPICAL fast FLOW_BLOCK_LIBS_FAST} {
     if {$corner ni $corners} {
         continue
     }
