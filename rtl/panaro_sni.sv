@@ -57,6 +57,11 @@ module panaro_sni (
   // top chains are stitched in layout
   assign scan_out[SCAN_CHAINS_TOP-1:0] = '0;
 
+  // lane chains reach the ports only while shifting, so their far ends are not timed in function
+  logic [LANES*LANE_CHAINS-1:0] lane_scan_out;
+
+  assign scan_out[SCAN_CHAINS-1:SCAN_CHAINS_TOP] = lane_scan_out & {LANES*LANE_CHAINS{scan_en}};
+
   // register access
   logic        xfer_req;
   logic        xfer_write;
@@ -350,7 +355,7 @@ module panaro_sni (
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
     .scan_in(scan_in[SCAN_CHAINS_TOP + 0*LANE_CHAINS +: LANE_CHAINS]),
-    .scan_out(scan_out[SCAN_CHAINS_TOP + 0*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out(lane_scan_out[0*LANE_CHAINS +: LANE_CHAINS]),
     .disp_valid(disp_valid[0]),
     .disp_data(disp_data[BEAT_BITS*0 +: BEAT_BITS]),
     .disp_side(disp_side[SIDE_BITS*0 +: SIDE_BITS]),
@@ -381,7 +386,7 @@ module panaro_sni (
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
     .scan_in(scan_in[SCAN_CHAINS_TOP + 1*LANE_CHAINS +: LANE_CHAINS]),
-    .scan_out(scan_out[SCAN_CHAINS_TOP + 1*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out(lane_scan_out[1*LANE_CHAINS +: LANE_CHAINS]),
     .disp_valid(disp_valid[1]),
     .disp_data(disp_data[BEAT_BITS*1 +: BEAT_BITS]),
     .disp_side(disp_side[SIDE_BITS*1 +: SIDE_BITS]),
@@ -412,7 +417,7 @@ module panaro_sni (
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
     .scan_in(scan_in[SCAN_CHAINS_TOP + 2*LANE_CHAINS +: LANE_CHAINS]),
-    .scan_out(scan_out[SCAN_CHAINS_TOP + 2*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out(lane_scan_out[2*LANE_CHAINS +: LANE_CHAINS]),
     .disp_valid(disp_valid[2]),
     .disp_data(disp_data[BEAT_BITS*2 +: BEAT_BITS]),
     .disp_side(disp_side[SIDE_BITS*2 +: SIDE_BITS]),
@@ -443,7 +448,7 @@ module panaro_sni (
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
     .scan_in(scan_in[SCAN_CHAINS_TOP + 3*LANE_CHAINS +: LANE_CHAINS]),
-    .scan_out(scan_out[SCAN_CHAINS_TOP + 3*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out(lane_scan_out[3*LANE_CHAINS +: LANE_CHAINS]),
     .disp_valid(disp_valid[3]),
     .disp_data(disp_data[BEAT_BITS*3 +: BEAT_BITS]),
     .disp_side(disp_side[SIDE_BITS*3 +: SIDE_BITS]),
