@@ -3,7 +3,7 @@ set source_stage $::env(FLOW_VIEW_SOURCE)
 flow_load $source_stage
 
 if {$source_stage in {route eco final}} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    flow_extract
 } else {
     estimate_parasitics -placement
 }

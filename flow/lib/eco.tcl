@@ -4,7 +4,7 @@ source $flow_dir/$level/eco.tcl
 
 # a timing round on the extracted wires of the frozen layout: fill leaves, the repairs go in, and
 # only the nets that they touch are routed again
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+flow_extract
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -23,7 +23,7 @@ global_connect
 check_placement
 flow_save eco
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+flow_extract
 report_checks -path_delay max -group_path_count 5 -format end > $build/eco.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $build/eco.hold.rpt
 flow_report eco

@@ -9,7 +9,7 @@ foreach net {VDD VSS} {
 flow_save final
 
 # extraction comes after the save, since it drops the router's patches
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+flow_extract
 write_spef $build/final.spef
 report_checks -path_delay max -group_path_count 5 -format end > $build/final.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $build/final.hold.rpt

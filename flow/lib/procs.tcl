@@ -241,3 +241,10 @@ proc keep_pin_edges_clear {width} {
         }
     }
 }
+
+# extracted wires for the timer; the constraints are read again, since the port budgets count from the
+# registers' mean clock arrival, which the wires move
+proc flow_extract {} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+    flow_constraints
+}

@@ -29,7 +29,7 @@ flow_hook routed
 check_placement
 flow_save route
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+flow_extract
 report_checks -path_delay max -group_path_count 5 -format end > $build/route.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $build/route.hold.rpt
 flow_report route
