@@ -50,17 +50,22 @@ $(BUILD_DIR)/$(1)/synth.v: $(BUILD_DIR)/$(1)/synth.inputs
 $(1)-synth: $(BUILD_DIR)/$(1)/synth.v
 .PHONY: $(1)-synth
 
+# the layout's constraints: function mode with the scan and BIST controls free
+$(BUILD_DIR)/$(1)/flow.sdc: constraints/$(1)/func.sdc constraints/$(1)/flow.sdc
+	@mkdir -p $$(@D)
+	cat $$^ > $$@
+
 $(foreach stage,$(STAGES),$$(eval $$(call stage_rules,$(1),$(stage),$(previous_$(stage)),$(3))))
 endef
 
 define stage_rules
 $(BUILD_DIR)/$(1)/$(2).inputs: $(BUILD_DIR)/$(1)/$(3)$(if $(filter synth,$(3)),.v,.odb) $(FLOW_LIB) flow/lib/$(2).tcl \
-		$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(if $(filter floorplan,$(2)),flow/$(1)/pdn.tcl)) constraints/$(1)/func.sdc $(4)
+		$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(if $(filter floorplan,$(2)),flow/$(1)/pdn.tcl)) $(BUILD_DIR)/$(1)/flow.sdc $(4)
 	$$(call stamp,)
 
 $(BUILD_DIR)/$(1)/$(2).odb: $(BUILD_DIR)/$(1)/$(2).inputs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) FLOW_NETLIST=$(BUILD_DIR)/$(1)/synth.v \
-	FLOW_SDC=constraints/$(1)/func.sdc FLOW_HOOKS=$(FLOW_HOOKS) $$(FLOW_ENV_$(1)) \
+	FLOW_SDC=$(BUILD_DIR)/$(1)/flow.sdc FLOW_HOOKS=$(FLOW_HOOKS) $$(FLOW_ENV_$(1)) \
 	$$(PIN) $$(PNR_CMD) flow/lib/$(2).tcl > $(BUILD_DIR)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
 	@cat $(BUILD_DIR)/$(1)/$(2).summary
 
@@ -89,8 +94,7 @@ VIEW_SOURCE_panaro_sni = final
 VIEW_CORNERS = slow typical fast
 define view_rules
 # the views' constraints leave out the driving cell, which write_timing_model would count into every arc
-$(BUILD_DIR)/$(1)/views.sdc: constraints/$(1)/func.sdc
-	@mkdir -p $$(@D)
+$(BUILD_DIR)/$(1)/views.sdc: $(BUILD_DIR)/$(1)/flow.sdc
 	grep -v '^set_driving_cell' $$< > $$@
 
 $(BUILD_DIR)/$(1)/views.inputs: $(BUILD_DIR)/$(1)/$$(VIEW_SOURCE_$(1)).odb flow/lib/abstract.tcl $(FLOW_LIB) $(BUILD_DIR)/$(1)/views.sdc

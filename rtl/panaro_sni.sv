@@ -57,9 +57,12 @@ module panaro_sni (
   // top chains are stitched in layout
   assign scan_out[SCAN_CHAINS_TOP-1:0] = '0;
 
-  // lane chains reach the ports only while shifting, so their far ends are not timed in function
+  // lane chains meet the ports only while shifting, so their far ends are not timed in function
   logic [LANES*LANE_CHAINS-1:0] lane_scan_out;
 
+  logic [LANES*LANE_CHAINS-1:0] lane_scan_in;
+
+  assign lane_scan_in = scan_in[SCAN_CHAINS-1:SCAN_CHAINS_TOP] & {LANES*LANE_CHAINS{scan_en}};
   assign scan_out[SCAN_CHAINS-1:SCAN_CHAINS_TOP] = lane_scan_out & {LANES*LANE_CHAINS{scan_en}};
 
   // register access
@@ -354,7 +357,7 @@ module panaro_sni (
     .core_clk(core_clock),
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[SCAN_CHAINS_TOP + 0*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_in(lane_scan_in[0*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out(lane_scan_out[0*LANE_CHAINS +: LANE_CHAINS]),
     .disp_valid(disp_valid[0]),
     .disp_data(disp_data[BEAT_BITS*0 +: BEAT_BITS]),
@@ -385,7 +388,7 @@ module panaro_sni (
     .core_clk(core_clock),
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[SCAN_CHAINS_TOP + 1*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_in(lane_scan_in[1*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out(lane_scan_out[1*LANE_CHAINS +: LANE_CHAINS]),
     .disp_valid(disp_valid[1]),
     .disp_data(disp_data[BEAT_BITS*1 +: BEAT_BITS]),
@@ -416,7 +419,7 @@ module panaro_sni (
     .core_clk(core_clock),
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[SCAN_CHAINS_TOP + 2*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_in(lane_scan_in[2*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out(lane_scan_out[2*LANE_CHAINS +: LANE_CHAINS]),
     .disp_valid(disp_valid[2]),
     .disp_data(disp_data[BEAT_BITS*2 +: BEAT_BITS]),
@@ -447,7 +450,7 @@ module panaro_sni (
     .core_clk(core_clock),
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[SCAN_CHAINS_TOP + 3*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_in(lane_scan_in[3*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out(lane_scan_out[3*LANE_CHAINS +: LANE_CHAINS]),
     .disp_valid(disp_valid[3]),
     .disp_data(disp_data[BEAT_BITS*3 +: BEAT_BITS]),

@@ -8,6 +8,7 @@ global_placement -timing_driven -density $place_density
 # the new wires
 scan_stitch $scan_edge
 buffer_ports
+buffer_bare_inputs BUFx4_ASAP7_75t_L
 global_placement -timing_driven -incremental -density $place_density
 
 estimate_parasitics -placement

@@ -248,3 +248,26 @@ proc flow_extract {} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
     flow_constraints
 }
+
+# inputs that buffer_ports passes by (constants under case analysis, clocks into a mux) get a buffer too
+proc buffer_bare_inputs {cell} {
+    set block [ord::get_db_block]
+    set index 0
+    foreach term [$block getBTerms] {
+        set net [$term getNet]
+        if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {$bare} {
+            insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name port_buffer_$index -net_name port_net_$index
+            incr index
+        }
+    }
+    utl::info FLW 12 "buffered $index more inputs"
+}

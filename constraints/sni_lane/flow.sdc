@@ -1,0 +1,7 @@
+
+# layout: scan and BIST paths are timed as well, so that placement, the tree and the ECO repair them
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports bist_mode]
+foreach pin [get_pins -of_objects [get_cells bist_mode_q*] -filter "direction == output"] {
+    unset_case_analysis $pin
+}
