@@ -501,10 +501,10 @@ has no ready.
 A result transfer stays on res_* unchanged until res_grant for it has arrived. The top takes a transfer
 when res_valid is high and res_seq differs from the value it last took from that lane, and writes a name
 word into the name store in the cycle after its grant, from its register of the bus. A name's words go
-before its record, in word order. The record may instead carry the name's last word in res_data, and the
-store takes it that way when the record has status bit 0 and a name length n above 0 and the store holds
-ceil(n / 32) - 1 words of the name, none of them lost. Otherwise res_data of a record is ignored. The lane
-in this build sends every word before its record, and the store accepts both forms. A record without
+before its record, in word order, except that the record carries the name's last word in res_data. The
+store takes that word when the record has status bit 0 and a name length n above 0 and the store holds
+ceil(n / 32) - 1 words of the name, none of them lost. Otherwise res_data of a record is ignored. The store
+also accepts a name whose words all precede its record, as a lane of an earlier build sent them. A record without
 status bit 0 carries no name, and the store discards any words the lane sent for it. The name store gives
 context c of lane l its own word l x CONTEXTS + c for word 0 of the name, and words 1 to 7 from a shared
 pool of 64 - 4 x CONTEXTS words. The lane cuts names at 255 bytes.

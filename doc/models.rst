@@ -164,9 +164,9 @@ Findings
 
 Writing and running the pipeline model settled the following rules, which
 the plan left open. The specification adopts them as the models state them.
-The lane RTL departs from them for the reused handle below, where it drops
-the open instead of closing the earlier flow, and the testbench's contexts run
-fails on it.
+The pipeline model has no holding register in front of the in-order queue,
+which the RTL adds, so a trimmer entry that waits there one cycle is not
+modelled.
 
 Drain flag. Each context has a flag that tells the drain to look at its head
 row. A merge write of a new byte sets it, and so does a bypass that moves the

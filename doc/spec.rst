@@ -89,24 +89,27 @@ name store, from which the output sends each record as a header and name words.
    ================================================================================ ======
    step                                                                             cycles
    ================================================================================ ======
-   input register, rule check and lane select                                       1
-   staging write or bypass, and read register                                       3
-   dispatch bus stage and lane input register                                       2
-   context lookup and trim                                                          2
-   record-header removal                                                            1
-   in-order queue and walker on the last beat, with at most two cycles of backlog   5
-   record commit and lane output register                                           1
-   result bus register                                                              1
+   staging bypass and dispatch bus stage                                            2
+   lane input register, context lookup and trim                                     3
+   in-order queue producer                                                          1
+   in-order queue, one cycle of backlog from the fixed part of the ClientHello      1
+   record-header removal                                                            4
+   walker                                                                           5
+   record commit                                                                    1
+   lane result register and result bus register                                     2
    record header and output register                                                1
-   total, against the limit of 20                                                   17
+   total, against the limit of 20                                                   20
    ================================================================================ ======
 
-The table assumes that the name's last word has left the lane before the last beat, which holds for a
-ClientHello whose server_name extension ends before its final beat. A name that ends in the final beat
-puts one more result transfer ahead of the record, and the record then waits for that transfer's grant,
-which comes back through one register each way. A record may instead carry that last word (`Results and
-names`_), which removes the round trip, but the lane in this build still sends every word ahead of its
-record. The latency run measures the figure on a reference ClientHello. The sustained rate is one beat a
+The counts are those of the latency run, on a ClientHello of one segment that reaches the lane one beat a
+cycle. An entry that finds the in-order queue empty passes it in the cycle it arrives, so the queue
+costs a cycle only when the walker has fallen behind. The walker falls behind by the cycle of the
+compression methods step (`Walker and name unit`_), which the rest of the ClientHello cannot win back
+because its beats follow at the full rate. The record carries its name's last word (`Results and
+names`_), so it leaves the lane in the cycle after its commit, whether or not the name ends in the final
+beat.
+
+The sustained rate is one beat a
 cycle at the input and in each lane, whether the beats are in order or not. A lane stalls only when its
 in-order queue is full, which needs a ClientHello that breaks the walker's bound, when it holds an open
 for a context (`Contexts`_), when it holds a beat at the window limit (`Trim`_), or when the name store
@@ -274,20 +277,27 @@ Walker and name unit
 
 The in-order queue holds IQ_DEPTH (6) entries of data, open, close, timeout and no-context kinds. Its
 producer, sni_lane_feed, takes the trimmer's bypass and the drain, starts with IQ_DEPTH credits and gets
-one back for each entry the walker removes.
+one back for each entry the walker removes. An entry that arrives while the queue is empty goes straight
+to the record-header stage in the same cycle. A close or timeout that directly follows the last data entry
+of its own flow leaves with that entry, whether the two meet in the queue or the data entry has just
+entered the record-header stage, so a close costs the walker no cycle.
 
 A pipelined stage ahead of the walker removes the five-byte TLS record headers from each context's stream
 and checks their content type. It takes one beat a cycle for any number of record boundaries in a beat,
 so fragmented ClientHellos cost the walker nothing. The walker then takes one beat a cycle for every legal
 ClientHello, whatever number of extension headers a beat holds (a beat can hold eight empty extensions).
-The chained fields of the fixed part can cost it at most two extra cycles for each ClientHello, which the
-queue absorbs, and the two data-free control beats of each flow give the cycles back. The walker's state
+The chained fields of the fixed part cost it one extra cycle for each ClientHello when the compression
+methods field and the extensions length are in the same beat, and at most two when a beat boundary
+falls between them. The session ID and cipher suites fields are resolved without a stall. The methods
+step moves straight to the first extension and the extensions length is checked against the end of the
+ClientHello in the extra cycle, which also walks that beat's extension chain. The queue absorbs the extra
+cycles, and the two data-free control beats of each flow give them back. The walker's state
 for each context is saved and restored on a context switch without a lost cycle. Its parse rules and the
 statuses are those of Panaro-SNI interface, Records.
 
 The name unit packs each context's name fragments into 32-byte words, so only a name's last word is
-partial, and sends the words and then the record on the result bus. Names longer than 255 bytes are cut
-there.
+partial. It sends every full word on the result bus as it fills, and the record then carries the name's
+last word, partial or full, in res_data. Names longer than 255 bytes are cut there.
 
 Results and names
 -----------------
@@ -305,9 +315,9 @@ keeps the transfer until the grant has come back.
 
 A record may carry its name's last word in res_data. The store takes the word from a record that has the
 found bit and a name length n above 0 when it holds ceil(n / 32) - 1 words of that name and none was lost,
-and places it as the name's last word. Otherwise the res_data of a record is ignored. The lane in this
-build still sends every word ahead of its record, and the store accepts both forms. A record whose status
-lacks the found bit carries no name, whatever words the lane sent for it. The store gives it a name length
+and places it as the name's last word. Otherwise the res_data of a record is ignored. The lane sends its
+name's last word in this way, and the store also accepts a name whose words all precede the record. A
+record whose status lacks the found bit carries no name, whatever words the lane sent for it. The store gives it a name length
 of 0 and discards those words, whose pool words return with the record.
 
 The name store is a single-ported 64x256 SRAM. Word l x CONTEXTS + c belongs to context c of lane l and
@@ -663,5 +673,10 @@ Each counterexample is a test.
 The top-level testbench checks the block against a reference model and has the runs workload, latency,
 reorder, walker, contexts, backpressure, rules, registers, resets and bist. Panaro-SNI design review
 names the run that covers each fault found in the plan. The README lists the runs that fail on the
-current RTL. Among them, the contexts run fails because the lane drops an open for a handle that is still
-open, where this specification closes the earlier flow first (`Contexts`_).
+current RTL.
+
+An open for a handle that is still mapped first closes the earlier flow: the lane sends a close for the
+old context, holds the open for one cycle, and then handles it as any other open. A trimmer entry for the
+in-order queue (an open, a no-context record or an in-order beat) that meets a drain entry waits one
+cycle in a holding register of the feed, and the drain leaves the next cycle free for it, so neither the
+input nor the flow falls back to the window.

@@ -158,36 +158,41 @@ module sni_lane_ctx
   logic do_alloc;
   logic do_noctx;
   logic do_close;
+  logic reopen;
   logic pop;
+  logic send;
 
+  // an open on a handle that still maps sends a close for that flow first and stays one cycle
   assign look_ready = !look_valid || look_take;
   assign wait_free = beat_open && !hit && !any_free && any_ended;
-  assign drop_unknown = beat_open ? hit : !hit;
+  assign drop_unknown = !beat_open && !hit;
   assign do_alloc = beat_open && !hit && any_free;
   assign do_noctx = beat_open && !hit && !any_free && !any_ended;
   assign do_close = beat_close && hit;
-  assign pop = head_valid && look_ready && !wait_free && !test_hold;
+  assign reopen = beat_open && hit;
+  assign pop = head_valid && look_ready && !wait_free && !reopen && !test_hold;
+  assign send = head_valid && look_ready && reopen && !test_hold;
   assign head_pop = pop;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       look_valid <= 1'b0;
     end else if (look_ready) begin
-      look_valid <= pop && !drop_unknown;
+      look_valid <= (pop && !drop_unknown) || send;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (pop) begin
-      if (beat_open) begin
+    if (pop || send) begin
+      if (beat_open && !hit) begin
         look_kind <= do_noctx ? IQ_NOCTX : IQ_OPEN;
-      end else if (beat_close) begin
+      end else if (beat_open || beat_close) begin
         look_kind <= IQ_CLOSE;
       end else begin
         look_kind <= IQ_DATA;
       end
-      look_ctx <= beat_open ? free_ctx : hit_ctx;
-      look_alloc <= beat_open ? free_alloc + 4'd1 : hit_alloc;
+      look_ctx <= hit ? hit_ctx : free_ctx;
+      look_alloc <= hit ? hit_alloc : free_alloc + 4'd1;
       look_handle <= beat_handle;
       look_seq <= beat_seq;
       look_end <= beat_seq + {26'd0, beat_len};
@@ -237,7 +242,7 @@ module sni_lane_ctx
     timeout_now = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       timeout_due[c] = state[c] == ST_ACTIVE && timeout_cfg != 16'd0 && idle[c] >= timeout_cfg
-                       && !(pop && do_close && hit_ctx == CTX_BITS'(c));
+                       && !(((pop && do_close) || send) && hit_ctx == CTX_BITS'(c));
     end
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
       if (timeout_due[c]) begin
@@ -252,7 +257,7 @@ module sni_lane_ctx
       logic claimed;
       logic closed_here;
       claimed = pop && do_alloc && free_ctx == CTX_BITS'(c);
-      closed_here = pop && do_close && hit_ctx == CTX_BITS'(c);
+      closed_here = ((pop && do_close) || send) && hit_ctx == CTX_BITS'(c);
 
       // flow state
       if (!core_rst_n) begin

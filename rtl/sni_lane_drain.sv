@@ -342,7 +342,8 @@ module sni_lane_drain
           phase <= PH_RUN;
         end
         default: begin
-          if (pass) begin
+          // a closing context stays, so that its close follows the partial run at once
+          if (pass || (deliver_part && closing)) begin
             phase <= PH_EVAL;
           end else if (deliver_part || send_close || release_ctx) begin
             cur_valid <= 1'b0;

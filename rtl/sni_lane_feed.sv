@@ -53,18 +53,53 @@ module sni_lane_feed
 
   assign credit_one = credits != 3'd0;
   assign credit_two = credits > 3'd1;
-  assign busy = drain_valid;
 
-  // source select, the drain entry was reserved first
+  // a trimmer entry that meets a drain or parked entry waits here one cycle instead of stalling the
+  // trimmer or falling back to the window, and the drain leaves the next cycle free for it
+  logic                park_valid;
+  logic [2:0]          park_kind;
+  logic [CTX_BITS-1:0] park_ctx;
+  logic [15:0]         park_handle;
+  logic [5:0]          park_count;
+  logic [4:0]          park_shift;
+  logic [BEAT_BITS-1:0] park_data;
+  logic                park_load;
+
+  assign park_load = trim_valid && (drain_valid || park_valid);
+  assign busy = drain_valid || park_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      park_valid <= 1'b0;
+    end else begin
+      park_valid <= park_load;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (park_load) begin
+      park_kind <= trim_kind;
+      park_ctx <= trim_ctx;
+      park_handle <= trim_handle;
+      park_count <= trim_count;
+      park_shift <= trim_shift;
+      park_data <= trim_data;
+    end
+  end
+
+  // source select, the drain entry was reserved first and a parked entry goes ahead of the trimmer
+  logic [BEAT_BITS-1:0]   staged;
   logic [BEAT_BITS-1:0]   source;
   logic [4:0]             shift;
   logic [2*BEAT_BITS-1:0] rotate_wide;
+
+  assign staged = park_valid ? park_data : trim_data;
 
   // bytes below the shift come from the next row, in the other bank
   always_comb begin
     for (int i = 0; i < BEAT_BITS / 8; i++) begin
       if (!drain_valid) begin
-        source[8*i +: 8] = trim_data[8*i +: 8];
+        source[8*i +: 8] = staged[8*i +: 8];
       end else if (5'(i) >= drain_shift) begin
         source[8*i +: 8] = window_data[BEAT_BITS*drain_bank + 8*i +: 8];
       end else begin
@@ -72,23 +107,40 @@ module sni_lane_feed
       end
     end
   end
-  assign shift = drain_valid ? drain_shift : trim_shift;
+  assign shift = drain_valid ? drain_shift : park_valid ? park_shift : trim_shift;
   assign rotate_wide = {source, source} >> (8 * shift);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       iq_valid <= 1'b0;
     end else begin
-      iq_valid <= drain_valid || trim_valid;
+      iq_valid <= drain_valid || park_valid || trim_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    iq_kind <= drain_valid ? drain_kind : trim_kind;
-    iq_ctx <= drain_valid ? drain_ctx : trim_ctx;
-    iq_handle <= trim_handle;
-    iq_count <= drain_valid ? drain_count : trim_count;
+    if (drain_valid) begin
+      iq_kind <= drain_kind;
+      iq_ctx <= drain_ctx;
+      iq_count <= drain_count;
+    end else if (park_valid) begin
+      iq_kind <= park_kind;
+      iq_ctx <= park_ctx;
+      iq_count <= park_count;
+    end else begin
+      iq_kind <= trim_kind;
+      iq_ctx <= trim_ctx;
+      iq_count <= trim_count;
+    end
+    iq_handle <= park_valid ? park_handle : trim_handle;
     iq_data <= rotate_wide[BEAT_BITS-1:0];
+  end
+
+  // the drain never meets a parked entry
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (!(drain_valid && park_valid));
+    end
   end
 
 endmodule

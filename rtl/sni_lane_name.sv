@@ -59,7 +59,7 @@ module sni_lane_name
   assign record_ctx = record_head[RECORD_BITS-1 -: 4];
   assign record_slot = record_head[RECORD_BITS-5];
 
-  // one word port, shared by fragments and the flush of a waiting record
+  // one word port, shared by fragments and the record that takes the last word
   logic [3:0]   ctx;
   logic [255:0] word_now;
   logic [4:0]   fill_now;
@@ -105,27 +105,28 @@ module sni_lane_name
   logic [255:0] word_data [2];
   logic [2:0]   word_index [2];
 
-  // output: waiting word, new full word, then the head record's partial word and the record
+  // output: waiting word, new full word, then the head record, which carries its flow's last word
   logic        out_free;
   logic        send_waiting;
   logic        send_full;
   logic        keep_full;
+  logic        carry_full;
   logic        record_ready;
-  logic        send_flush;
   logic        send_record;
   logic        record_new;
   logic        port_free;
   logic [1:0]  record_fill_next;
   logic [1:0]  waiting_next;
 
+  // a fragment that ends the name exactly on a word boundary leaves with its record
   assign out_free = !res_valid || res_grant;
+  assign carry_full = word_full && (reach == 6'd32) && record_direct && rec_valid && out_free && (waiting == 2'd0);
   assign send_waiting = out_free && (waiting != 2'd0);
-  assign send_full = out_free && (waiting == 2'd0) && word_full;
-  assign keep_full = word_full && !send_full;
-  assign record_ready = record_present && (waiting == 2'd0) && !word_full;
+  assign send_full = out_free && (waiting == 2'd0) && word_full && !carry_full;
+  assign keep_full = word_full && !send_full && !carry_full;
+  assign record_ready = record_present && (waiting == 2'd0) && (!word_full || carry_full);
   assign port_free = !nm_valid || record_direct;
-  assign send_flush = out_free && record_ready && port_free && record_slot && (reach[4:0] != 5'd0);
-  assign send_record = out_free && record_ready && port_free && !(record_slot && (reach[4:0] != 5'd0));
+  assign send_record = out_free && record_ready && port_free;
 
   assign record_new = rec_valid && !(record_direct && send_record);
   assign record_fill_next = record_fill + 2'(record_new) - 2'(send_record && !record_direct);
@@ -178,10 +179,8 @@ module sni_lane_name
         index_table[nm_ctx] <= (reach >= 6'd32) ? index_now + 3'd1 : index_now;
         total_table[nm_ctx] <= total_table[nm_ctx] + 8'(nm_count);
       end
-      if (send_flush) begin
-        fill_table[record_ctx] <= '0;
-      end
       if (send_record && record_slot) begin
+        fill_table[record_ctx] <= '0;
         index_table[record_ctx] <= '0;
         total_table[record_ctx] <= '0;
       end
@@ -199,7 +198,7 @@ module sni_lane_name
         record_read <= RW'((int'(record_read) + 1) % RECORDS);
       end
       record_fill <= record_fill_next;
-      if (send_waiting || send_full || send_flush || send_record) begin
+      if (send_waiting || send_full || send_record) begin
         res_valid <= 1'b1;
         res_seq <= !res_seq;
       end else if (res_grant) begin
@@ -221,17 +220,11 @@ module sni_lane_name
       res_slot <= 1'b0;
       res_data <= merged;
       res_meta <= {23'd0, index_now, 6'd32};
-    end else if (send_flush) begin
-      res_record <= 1'b0;
-      res_ctx <= record_ctx;
-      res_slot <= 1'b0;
-      res_data <= merged;
-      res_meta <= {23'd0, index_now, 1'b0, reach[4:0]};
     end else if (send_record) begin
       res_record <= 1'b1;
       res_ctx <= record_ctx;
       res_slot <= record_slot;
-      res_data <= '0;
+      res_data <= merged;
       res_meta <= record_head[31:0];
     end
   end

@@ -344,17 +344,17 @@ module sni_lane_trim
     stale = is_data && !(ctx_live && ctx_alloc == alloc);
     hold = judge && is_data && !stale && |wait_beyond;
 
-    // straight to the in-order queue
+    // straight to the in-order queue, through the feed's parking register when its port is taken
     queue_ok = queue_credit && !queue_busy;
     bypass = judge && is_data && !stale && !hold && near && (distance_now[12] || distance_now == 13'd0)
-             && any_kept && (!kept[0] || half_empty[0]) && (!kept[1] || half_empty[1]) && queue_ok;
+             && any_kept && (!kept[0] || half_empty[0]) && (!kept[1] || half_empty[1]) && queue_credit;
     window = judge && is_data && !stale && !hold && !bypass && |(kept & in_window);
     needs_queue = kind == IQ_OPEN || kind == IQ_NOCTX;
 
     // a close with nothing left in the window goes straight to the queue
     close_now = judge && kind == IQ_CLOSE && ctx_closing && half_empty[row_step]
                 && !(merge_busy && merge_busy_ctx == ctx) && queue_ok;
-    take = judge && !hold && !(needs_queue && !queue_ok);
+    take = judge && !hold && !(needs_queue && !queue_credit);
 
     range_mask = below_bits(keep_end[5:0]) & ~below_bits(keep_start[5:0]);
     below_wide = below_bits({1'b0, head_low_now});
@@ -463,9 +463,10 @@ module sni_lane_trim
   assign queue_valid = bypass || (take && needs_queue) || close_now;
   assign close_sent = close_now;
   assign close_sent_ctx = ctx;
-  assign queue_potential = judge && !queue_busy
+  // the drain leaves the port free in the cycle after one in which the trimmer may park an entry
+  assign queue_potential = judge
                            && (needs_queue || kind == IQ_CLOSE || (is_data && (distance_now[12] || distance_now == 13'd0)));
-  assign queue_wait = judge && needs_queue && !queue_ok;
+  assign queue_wait = queue_potential && queue_busy;
   assign queue_kind = bypass ? IQ_DATA : kind;
   assign queue_ctx = ctx;
   assign queue_handle = handle;

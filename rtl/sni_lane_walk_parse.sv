@@ -140,6 +140,7 @@ module sni_lane_walk_parse
   logic [31:0] header_now;
   logic [31:0] header_new;
   logic [23:0] end_offset;
+  logic [24:0] end_reach;
   logic        end_known;
   logic        type_bad;
   logic        suites_known_table [CONTEXT_COUNT];
@@ -167,6 +168,9 @@ module sni_lane_walk_parse
   end
 
   assign end_offset = 24'd4 + {header_new[15:8], header_new[23:16], header_new[31:24]};
+  // distance from the chunk to the end, three tail bytes on; the offset term needs no header byte, so
+  // it is ready before the header mux and the next stage only compares
+  assign end_reach = {1'b0, header_new[15:8], header_new[23:16], header_new[31:24]} + (25'd7 - {1'b0, chunk_offset});
   assign end_known = (chunk_end >= 25'd4);
   assign type_bad = chunk_data && (chunk_offset == 24'd0) && (count_now != 6'd0) && (chunk_bytes[7:0] != CLIENT_HELLO);
 
@@ -221,6 +225,7 @@ module sni_lane_walk_parse
   logic [SPAN-1:0] s5_name;
   logic [SPAN-1:0] s5_ech;
   logic [23:0]  s5_end;
+  logic [24:0]  s5_end_reach;
   logic         s5_end_known;
   logic         s5_type_bad;
   logic         s5_session_bad;
@@ -253,6 +258,7 @@ module sni_lane_walk_parse
       s5_name <= is_name;
       s5_ech <= is_ech;
       s5_end <= end_offset;
+      s5_end_reach <= end_reach;
       s5_end_known <= end_known;
       s5_type_bad <= type_bad;
       s5_session_bad <= session_bad;
@@ -311,7 +317,7 @@ module sni_lane_walk_parse
 
   always_comb begin
     logic [24:0] distance;
-    distance = {1'b0, s5_end} - {1'b0, s5_offset} + 25'd3;
+    distance = s5_end_reach;
     end_inside = s5_end_known && (distance <= 25'(s5_count) + 25'd3);
     end_index = (distance[24:RW-1] != '0) ? {1'b0, {(RW-1){1'b1}}} : distance[RW-1:0];
   end
@@ -442,6 +448,12 @@ module sni_lane_walk_parse
   logic          work_active;
   logic [2:0]    work_phase;
   logic [RW-1:0] work_point;
+  logic          work_check;
+  logic [PW-1:0] work_extlen;
+  logic          check_step;
+  logic [RW-1:0] first_after_methods;
+  logic [15:0]   extlen_checked;
+  logic          extlen_bad;
   logic [2:0]    phase_now;
   logic [RW-1:0] point_now;
   logic [2:0]    phase_in;
@@ -558,17 +570,31 @@ module sni_lane_walk_parse
   assign extlen_at = view_now[RW+2:3];
   assign first_extension = point_now + RW'(2);
 
-  // one field per cycle, so the fixed part costs at most two cycles
+  // the compression methods step also passes the extensions length when the beat holds it, and the
+  // length is checked in the next cycle, so the fixed part usually costs one cycle and never more than two
+  // a methods field that passes the check lies in the window, so nine bits hold these positions
+  logic [8:0] extlen_near;
+  logic       extlen_fits;
+
+  assign extlen_near = 9'(point_now[PW-1:0]) + 9'd1 + 9'(pair_now[15:8]);
+  assign extlen_fits = (extlen_near < 9'(limit));
+  assign first_after_methods = RW'(extlen_near) + RW'(2);
+
   always_comb begin
     phase_step = phase_now;
     point_step = point_now;
     step_bad = 1'b0;
+    check_step = 1'b0;
     if (methods_go) begin
       if (view_now[2]) begin
         phase_step = PH_WAIT;
       end else if (view_now[1]) begin
         phase_step = PH_DONE;
         step_bad = 1'b1;
+      end else if (extlen_fits) begin
+        phase_step = PH_EXT;
+        point_step = first_after_methods;
+        check_step = 1'b1;
       end else begin
         phase_step = PH_EXTLEN;
         point_step = extlen_at;
@@ -587,10 +613,15 @@ module sni_lane_walk_parse
     end
   end
 
+  // extensions length passed by the methods step: it must reach the end of the handshake exactly
+  assign extlen_checked = pair_at(s6_window, RW'(work_extlen));
+  assign extlen_bad = work_active && work_check && s6_valid && s6_data && !s6_noctx
+                   && (work_point + RW'(extlen_checked) != s6_end_index);
+
   // extension chain: one lookup of the exit table
   assign pending_in = work_active ? 1'b0 : (s6_forward ? pending_written : s6_pending_read);
   assign chain_here = (phase_now == PH_EXT) && !pending_in && !point_now[RW-1] && (point_now < RW'(s6_count));
-  assign chain_live = s6_data && !s6_noctx && (phase_in != PH_DONE) && !s6_type_bad && !s6_length_bad;
+  assign chain_live = s6_data && !s6_noctx && (phase_in != PH_DONE) && !s6_type_bad && !s6_length_bad && !extlen_bad;
   assign exit_code = s6_leave[8*point_now[4:0] +: 8];
   assign resolve_here = resolve_valid && (resolve_ctx == s6_ctx);
 
@@ -666,6 +697,13 @@ module sni_lane_walk_parse
     if (pending_in && !(s6_data && !s6_noctx) && resolve_here) begin
       point_next = point_now + resolve_skip;
     end
+    if (extlen_bad) begin
+      phase_next = PH_DONE;
+      commit_parse = 1'b1;
+      commit_type = 1'b0;
+      commit_overrun = 1'b1;
+      check_landing = 1'b0;
+    end
   end
 
   assign exit_at_end = chain_here && !exit_code[7] && (RW'(exit_code[6:0]) + RW'(s6_count) == s6_end_index);
@@ -691,6 +729,8 @@ module sni_lane_walk_parse
     if (s7_take && step) begin
       work_phase <= phase_step;
       work_point <= point_step;
+      work_check <= check_step;
+      work_extlen <= extlen_near[PW-1:0];
     end
   end
 

@@ -77,23 +77,40 @@ module sni_lane_walk_queue
               && ((second_kind == IQ_CLOSE) || (second_kind == IQ_TIMEOUT))
               && (entry_ctx[next_index] == entry_ctx[read_index]);
 
-  // head slot
-  assign head_valid = (fill != '0);
-  assign head_data = (first_kind == IQ_DATA);
-  assign head_ctx = entry_ctx[read_index];
-  assign head_bytes = entry_bytes[read_index];
-  assign head_count = (first_kind == IQ_DATA) ? entry_count[read_index] : 6'd0;
-  assign head_tail = entry_tail[read_index];
-  assign head_noctx = (first_kind == IQ_NOCTX);
-  // a no-context entry carries no bytes, so its handle rides in the first two
-  assign head_handle = entry_bytes[read_index][15:0];
+  // head slot; an entry that finds the queue empty is offered in the cycle it arrives
+  // the empty flag is kept in several flops, each selecting one slice, because one would drive
+  // the whole head mux
+  logic         direct;
+  logic [8:0]   empty_copy;
+  logic [255:0] arriving_bytes;
+  logic [255:0] queued_bytes;
+
+  assign direct = empty_copy[8];
+  assign arriving_bytes = (iq_kind == IQ_NOCTX) ? {240'd0, iq_handle} : iq_data;
+  assign queued_bytes = entry_bytes[read_index];
+  assign head_valid = direct ? store : 1'b1;
+  assign head_data = direct ? (iq_kind == IQ_DATA) : (first_kind == IQ_DATA);
+  assign head_ctx = direct ? iq_ctx : entry_ctx[read_index];
+  assign head_count = !head_data ? 6'd0 : direct ? iq_count : entry_count[read_index];
+  assign head_tail = direct ? tail_before : entry_tail[read_index];
 
   always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      head_bytes[32*k +: 32] = empty_copy[k] ? arriving_bytes[32*k +: 32] : queued_bytes[32*k +: 32];
+    end
+  end
+  assign head_noctx = direct ? (iq_kind == IQ_NOCTX) : (first_kind == IQ_NOCTX);
+  // a no-context entry carries no bytes, so its handle rides in the first two
+  assign head_handle = head_bytes[15:0];
+
+  always_comb begin
+    logic [2:0] kind;
+    kind = direct ? iq_kind : first_kind;
     head_close = CLOSE_NONE;
-    if (first_kind == IQ_CLOSE) begin
+    if (kind == IQ_CLOSE) begin
       head_close = CLOSE_END;
     end
-    if (first_kind == IQ_TIMEOUT) begin
+    if (kind == IQ_TIMEOUT) begin
       head_close = CLOSE_TIMEOUT;
     end
     if (merge) begin
@@ -155,6 +172,14 @@ module sni_lane_walk_queue
   end
 
   // occupancy and credits
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      empty_copy <= '1;
+    end else begin
+      empty_copy <= {9{(fill + FW'(store) - FW'(popped)) == '0}};
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       read_index <= '0;

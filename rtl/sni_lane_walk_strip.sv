@@ -70,11 +70,18 @@ module sni_lane_walk_strip
   logic [32*4-1:0] s1_follow;
   logic [31:0]     s1_ending;
 
+  // a close that follows its flow's last data entry into the pipeline leaves with that entry, as it
+  // would have in the queue, so the close costs no cycle
+  logic chase;
+
+  assign chase = head_valid && !head_data && !head_noctx && (head_close != 2'd0)
+              && s1_valid && s1_data && !s1_noctx && (s1_ctx == head_ctx) && (s1_close == 2'd0);
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       s1_valid <= 1'b0;
     end else if (advance) begin
-      s1_valid <= head_valid;
+      s1_valid <= head_valid && !chase;
     end
   end
 
@@ -163,7 +170,7 @@ module sni_lane_walk_strip
       s2_bytes <= s1_bytes;
       s2_count <= s1_count;
       s2_tail <= s1_tail;
-      s2_close <= s1_close;
+      s2_close <= chase ? head_close : s1_close;
       s2_noctx <= s1_noctx;
       s2_handle <= s1_handle;
       s2_leave <= leave_two;

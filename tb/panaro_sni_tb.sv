@@ -1308,6 +1308,66 @@ module panaro_sni_tb;
     end
     check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
 
+    // beats more than 4 KB above and below the next expected byte, around an in-order flow
+    section = "far from the window";
+    begin
+      byte_queue_t stream = dense_builder(600, 24).stream();
+      logic [15:0] handle = source.new_handle(lane);
+      logic [31:0] first_sequence = random_word();
+      int offsets[4] = '{20000, -20000, 5000, -4200};
+      source.push_open(handle, first_sequence);
+      source.push_piece(handle, first_sequence, stream, 0, 100);
+      foreach (offsets[i])
+        source.push_raw(source.side_word(handle, first_sequence + 32'(100 + offsets[i]), 20 + i, 1, 1, 0, 0),
+                        source.noise_data());
+      source.push_piece(handle, first_sequence, stream, 100, stream.size() - 100);
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+      drain(3000);
+      check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+    end
+
+    // a head row that is held from the next expected byte to its end, but never from its start
+    section = "partial head row";
+    for (int variant = 0; variant < 3; variant++) begin
+      hello_builder builder = dense_builder(420, 24);
+      byte_queue_t stream = builder.stream();
+      logic [15:0] handle = source.new_handle(lane);
+      int alignment = 8 + 8 * variant;
+      logic [31:0] first_sequence = (random_word() & ~32'h1f) + 32'(alignment);
+      int split = (32 - alignment) / 2;
+      source.push_open(handle, first_sequence);
+      source.push_piece(handle, first_sequence, stream, split, 96 - split);
+      source.push_piece(handle, first_sequence, stream, 0, split);
+      send_in_order_from(handle, first_sequence, stream, 96);
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+      drain(3000);
+    end
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+
+    // short unaligned pieces keep the merge busy while the drain delivers a long held run
+    section = "merge busy behind a long drain";
+    for (int variant = 0; variant < 2; variant++) begin
+      hello_builder builder = dense_builder(1300, 30);
+      byte_queue_t stream;
+      piece_queue_t pieces;
+      logic [15:0] handle = source.new_handle(lane);
+      logic [31:0] first_sequence = random_word() & ~32'h1f;
+      int held_from = 32 + 8 * variant;
+      builder.shuffle = 0;
+      stream = builder.stream();
+      source.push_open(handle, first_sequence);
+      pieces = shuffled(cut_random(1000 - held_from, 40, 200));
+      foreach (pieces[i])
+        source.push_piece(handle, first_sequence, stream, held_from + pieces[i].offset, pieces[i].length);
+      source.push_piece(handle, first_sequence, stream, 0, held_from);
+      pieces = shuffled(cut_random(stream.size() - 1000, 20, 40));
+      foreach (pieces[i])
+        source.push_piece(handle, first_sequence, stream, 1000 + pieces[i].offset, pieces[i].length);
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+      drain(3000);
+    end
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+
     model_cases_reassembly();
     section = "";
     check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
@@ -1473,6 +1533,63 @@ module panaro_sni_tb;
       end
       drain(8000);
     end
+
+    // no extension block, an empty one, and compression methods past the end
+    for (int variant = 0; variant < 3; variant++) begin
+      hello_builder builder = new();
+      builder.realistic(300);
+      builder.with_extensions = variant == 1;
+      builder.extensions_empty = variant == 1;
+      builder.overrun = variant == 2 ? OVERRUN_METHODS : OVERRUN_NONE;
+      model.expect_walk(builder.stream(), variant == 2 ? 8'(1 << ST_OVERRUN) : 8'h00, empty, "hello without extensions");
+      send_hello_flow(lane, builder.stream(), random_range(40, 1460));
+    end
+    drain(3000);
+
+    // an entry of another type that ends the name list or leaves one or two stray bytes, and short entries
+    // ahead of the host name
+    for (int variant = 0; variant < 6; variant++) begin
+      hello_builder builder = new();
+      builder.realistic(360);
+      builder.with_ech = 0;
+      if (variant < 3) begin
+        builder.name_type = 1;
+        builder.host = random_host(2 * variant);
+        builder.list_tail_bytes = variant;
+        model.expect_walk(builder.stream(), variant == 0 ? 8'h00 : 8'(1 << ST_OVERRUN), empty, "entry of another type");
+      end else begin
+        builder.extra_entry = 1;
+        builder.extra_entry_bytes = variant - 3;
+        model.expect_walk(builder.stream(), 8'(1 << ST_FOUND), builder.host, "short entry before the name");
+      end
+      send_hello_flow(lane, builder.stream(), 1460);
+    end
+    drain(3000);
+
+    // an empty extension list, an overrun one and a normal one, with a segment ending one byte before the
+    // extensions length, on it, or one byte into it
+    for (int variant = 0; variant < 9; variant++) begin
+      hello_builder builder = new();
+      byte_queue_t stream;
+      logic [15:0] handle = source.new_handle(lane);
+      logic [31:0] first_sequence = random_word();
+      int length_at;
+      int cut_at;
+      builder.realistic(320);
+      builder.with_ech = 0;
+      builder.extensions_empty = variant % 3 == 0;
+      builder.overrun = variant % 3 == 1 ? OVERRUN_EXTENSIONS : OVERRUN_NONE;
+      stream = builder.stream();
+      model.expect_walk(stream, variant % 3 == 0 ? 8'h00 : variant % 3 == 1 ? 8'(1 << ST_OVERRUN) : 8'(1 << ST_FOUND),
+                        variant % 3 == 2 ? builder.host : empty, "extensions length at a segment end");
+      length_at = 48 + builder.session_id_bytes + 2 * builder.cipher_suites;
+      cut_at = length_at - 1 + variant / 3;
+      source.push_open(handle, first_sequence);
+      source.push_piece(handle, first_sequence, stream, 0, cut_at);
+      source.push_piece(handle, first_sequence, stream, cut_at, stream.size() - cut_at);
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+    end
+    drain(3000);
 
     check_counters(CHECK_FLOWS | CHECK_CONFLICTS);
   endtask
@@ -1763,6 +1880,45 @@ module panaro_sni_tb;
     end
     drain(5000);
     check_counters(CHECK_TOP | CHECK_FLOWS | CHECK_CONFLICTS);
+
+    // a timeout right behind a flow's data in the in-order queue: records of the other lanes fill the
+    // record queue, two records hold the name unit of the lane, so its walker stops while the flow times out;
+    // counters are not read after it, because the timeout may fall between any two beats
+    section = "timeout behind a stopped walker";
+    begin
+      int lane = random_range(0, LANES - 1);
+      byte_queue_t stream = realistic_hello(400, 1);
+      logic [15:0] handle = source.new_handle(lane);
+      logic [31:0] first_sequence = random_word();
+      reg_write(REG_IDLE_TIMEOUT, 1);
+      core_wait(80);
+      model.track_timeouts = 1;
+      ready_mode = READY_NEVER;
+      for (int i = 0; i < 9; i++) begin
+        hello_builder builder = new();
+        builder.realistic(300);
+        builder.host = random_host(random_range(4, 30));
+        send_hello_flow((lane + 1 + i % (LANES - 1)) % LANES, builder.stream(), 1460);
+      end
+      for (int i = 0; i < 2; i++) begin
+        hello_builder builder = new();
+        builder.realistic(300);
+        builder.host = random_host(random_range(4, 30));
+        send_hello_flow(lane, builder.stream(), 1460);
+      end
+      wait_sent(3000);
+      core_wait(100);
+      source.push_open(handle, first_sequence);
+      source.push_piece(handle, first_sequence, stream, 0, 100);
+      wait_sent(500);
+      core_wait(400);
+      model.expire(core_cycle, 300);
+      ready_mode = READY_ALWAYS;
+      wait_records(5000);
+      model.track_timeouts = 0;
+      reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+    end
+    section = "";
   endtask
 
   // stream rule breaks and unknown handles
@@ -1915,6 +2071,17 @@ module panaro_sni_tb;
         reg_write(unmapped[i], 32'hffff_ffff);
         reg_expect(unmapped[i], 0, $sformatf("unmapped %03x", unmapped[i]));
       end
+    end
+
+    // lane words 11 to 15 read zero, and lane words are read only
+    for (int l = 0; l < LANES; l++) begin
+      for (int word = 11; word < 16; word++)
+        reg_expect(lane_register(l, 6'(word)), 0, $sformatf("lane %0d word %0d", l, word));
+      reg_write(lane_register(l, LREG_TIMEOUT), 32'h0000_0077);
+      reg_write(lane_register(l, 6'(15)), 32'hffff_ffff);
+      core_wait(20);
+      reg_expect(lane_register(l, LREG_TIMEOUT), IDLE_TIMEOUT_RESET, $sformatf("lane %0d TIMEOUT after a direct write", l));
+      reg_expect(lane_register(l, 6'(15)), 0, $sformatf("lane %0d word 15 after a write", l));
     end
 
     // sizes other than a word are refused

@@ -19,7 +19,8 @@ package sni_hello_gen;
     OVERRUN_EXTENSION,
     OVERRUN_NAME_LIST,
     OVERRUN_NAME,
-    OVERRUN_FIXED
+    OVERRUN_FIXED,
+    OVERRUN_METHODS
   } overrun_t;
 
   // stimulus random numbers, the same sequence on every simulator
@@ -133,8 +134,12 @@ package sni_hello_gen;
     bit with_name = 1;
     int name_type = 0;
     bit extra_entry = 0;
+    int extra_entry_bytes = 3;
+    int list_tail_bytes = 0;
     bit with_ech = 0;
     bit with_grease = 1;
+    bit with_extensions = 1;
+    bit extensions_empty = 0;
     bit shuffle = 1;
     int session_id_bytes = 32;
     int cipher_suites = 16;
@@ -162,8 +167,8 @@ package sni_hello_gen;
       int name_bytes = host.size();
       if (extra_entry) begin
         put8(list, 1);
-        put16(list, 3);
-        put_random(list, 3);
+        put16(list, extra_entry_bytes);
+        put_random(list, extra_entry_bytes);
       end
       put8(list, name_type);
       if (overrun == OVERRUN_NAME)
@@ -171,6 +176,7 @@ package sni_hello_gen;
       else
         put16(list, name_bytes);
       append(list, host);
+      put_random(list, list_tail_bytes);
       if (overrun == OVERRUN_NAME_LIST)
         put16(body, list.size() + 7);
       else
@@ -284,8 +290,16 @@ package sni_hello_gen;
       put16(bytes, 2 * cipher_suites);
       for (int i = 0; i < cipher_suites; i++)
         put16(bytes, (i == 0 && with_grease) ? grease_value() : 'h1301 + i);
-      put8(bytes, 1);
+      put8(bytes, overrun == OVERRUN_METHODS ? 3 : 1);
       put8(bytes, 0);
+
+      // a hello may end after its compression methods, or carry an empty extension list
+      if (!with_extensions)
+        return bytes;
+      if (extensions_empty) begin
+        put16(bytes, 0);
+        return bytes;
+      end
 
       // extension list
       common_extensions(list);

@@ -240,8 +240,9 @@ module lane_unit_tb;
   longint count_entries = 0;
   longint count_s2_stall = 0;
   always @(posedge core_clk) begin
-    if (core_rst_n && dut.u_feed.trim_valid && dut.u_feed.drain_valid) begin
-      $display("ERROR %0d queue entries from both sources", cycle);
+    // a trimmer entry that meets the drain waits one cycle in the feed; the drain never meets it there
+    if (core_rst_n && dut.u_feed.drain_valid && dut.u_feed.park_valid) begin
+      $display("ERROR %0d queue entry from the drain meets a parked entry", cycle);
       errors++;
     end
     if (core_rst_n && int'(dut.u_feed.credits) > IQ_DEPTH) begin

@@ -172,6 +172,7 @@ module walker_tb;
       end else begin
         logic [2095:0] row;
         int want_length;
+        int carried;
         row = expect_rows[record_index];
         want_length = int'(row[2055:2048]);
         if (record_index >= records) begin
@@ -185,13 +186,24 @@ module walker_tb;
                      res_meta[23:16], row[2063:2056], res_meta[31:24], want_length);
             errors++;
           end
-          if (res_slot && (name_length[res_ctx] != want_length)) begin
-            $display("ERROR record %0d: %0d name bytes arrived, %0d expected", record_index, name_length[res_ctx], want_length);
+          // the record carries the bytes past the name's last full word
+          carried = want_length - name_length[res_ctx];
+          if (res_slot && (carried < 0 || carried > 32 || (name_length[res_ctx] % 32) != 0)) begin
+            $display("ERROR record %0d: %0d name bytes arrived in words, %0d expected in all", record_index, name_length[res_ctx], want_length);
             errors++;
           end
+          for (int b = 0; b < 32; b++) begin
+            if (res_slot && b >= carried && res_data[8*b +: 8] != 8'd0) begin
+              $display("ERROR record %0d has nonzero byte %0d beyond its name", record_index, b);
+              errors++;
+              break;
+            end
+          end
           for (int b = 0; b < 255; b++) begin
-            if (res_slot && b < want_length && name_bytes[res_ctx][8*b +: 8] != row[8*b +: 8]) begin
-              $display("ERROR record %0d: name byte %0d is %h, expected %h", record_index, b, name_bytes[res_ctx][8*b +: 8], row[8*b +: 8]);
+            logic [7:0] seen;
+            seen = (b < name_length[res_ctx]) ? name_bytes[res_ctx][8*b +: 8] : res_data[8*(b - name_length[res_ctx]) +: 8];
+            if (res_slot && b < want_length && seen != row[8*b +: 8]) begin
+              $display("ERROR record %0d: name byte %0d is %h, expected %h", record_index, b, seen, row[8*b +: 8]);
               errors++;
               break;
             end
