@@ -50,3 +50,19 @@ reason = "scan flops are swapped in and chained by location after the first plac
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+
+# coverage exclusions, each with its reason
+[[coverage.exclude]]
+module = "sni_bist"
+text = ["default: code = 8'b0_0_0_00_00_0;"]
+reason = "the march table lists every step and operation that the controller sequences, so its default is never selected"
+
+[[coverage.exclude]]
+module = "sni_bist"
+text = ["if (index < DATA_BITS && index < int'(MACRO_DATA_BITS[i*10 +: 10])) begin"]
+reason = "every macro of a controller is as wide as the controller (64 bits in a lane, 256 at the top), so no compared bit lies beyond a macro's width"
+
+[[coverage.exclude]]
+module = "sni_lane_regs"
+text = ["end else if (sum[32]) begin", "count[i] <= '1;"]
+reason = "a lane counter saturates only after 2^32 events, over 3.8 s of traffic at the core clock"
