@@ -147,3 +147,25 @@ south strip to the lanes. In the first top placement (run r04) those of u_lane3 
 scan_out ports missed the 4 ns budget by up to 156 ps. A scan shift simulation passes a pattern through
 every chain of the netlist, and the placed design is measured against the chain and wire limits from the
 first placement.
+
+Scan shift check
+~~~~~~~~~~~~~~~~
+
+``make check-scan-shift`` shifts a pattern through every chain of the routed netlists, once for the lane
+alone (``check-scan-shift-lane``) and once for the top with its four lanes (``check-scan-shift-top``). The
+script first traces each chain from its scan_in bit through SI pins, buffers, inverters and lockup latches
+to its scan_out bit, and at the top through the lanes' own chains. A chain that stops, forks, loops or ends
+on another scan_out bit fails. Each level's own chain lengths must equal those that the stitching step
+wrote into its placement log.
+
+The simulator then runs the netlist in four states with cell models taken from the kit's Liberty, to which
+the script adds the ICG model that Liberty leaves out. The SRAMs are empty stubs. test_mode and scan_en are
+held at 1 and the shift clock (core_clk of the lane, scan_clk of the top) runs at 100 MHz. After as many
+shifts as the longest chain holds, every flop's QN must show the bit that its traced position and the
+inversions ahead of it predict. At the top this holds for the top's own flops, since the lane's flops are
+checked in the lane's own run on the same netlist. Shifting then goes on for as many cycles again, and every scan_out bit must
+show the bit shifted in exactly L - 1 cycles before, through the chain's inversions, where L is the chain's
+length. Any difference fails.
+
+The bad case, tests/cases/scan_shift_bad, is a two-chain lane in which one flop has its SE pin tied low and
+the placement log records four flops for a chain of three. The check must reject it for both faults.

@@ -138,3 +138,69 @@ lane, so scan_in and scan_out are 252 bits wide. For shift, set test_mode to 1, 
 MHz and raise scan_en. test_mode also passes both reset pins straight to the logic, so the tester controls
 the resets. The chains stay within the block, and each lane's chains are reached through the block's own
 scan_in and scan_out bits. Panaro-SNI BIST and scan gives the chain map.
+Checks beyond sign-off
+----------------------
+
+The sign-off command judges each level alone. The project's own checks below read the routed results of
+both levels and build nothing. ``make check-own`` runs all four and ``make check-own-bad`` runs each on a
+bad case under tests/cases, which it must reject. The scan shift check is described in Panaro-SNI BIST and
+scan, Scan shift check.
+
+Outputs after reset
+~~~~~~~~~~~~~~~~~~~
+
+``make check-reset-known`` simulates the top's routed netlist with the lane's netlist in four states, with
+every flop and SRAM word unknown at the start. Both resets are held low at once for 70 core_clk cycles and
+released, with test_mode and scan_en at 0 and no traffic. From the fourth core_clk edge after the release,
+seg_ready, name_valid and name_last are sampled on every core_clk edge and hreadyout and hresp on every hclk
+edge, for 200 core cycles. AHB-Lite reads of CORE_STATE, BIST_STATUS (bits 8 to 0), BIST_FAIL0 and
+BIST_FAIL1 (bits 10 to 0) follow. A single unknown bit in any of these fails. The bad case,
+tests/cases/reset_known_bad, drives seg_ready from a flop that no reset reaches.
+
+Flat timing
+~~~~~~~~~~~
+
+``make check-flat-timing`` links the top's final netlist with the lane's, reads the top's SPEF and the
+lane's SPEF at each of u_lane0 to u_lane3, and times the block in the func, mbist and shift modes of
+constraints/panaro_sni at the slow and fast corners, one router session for each pair, since a session must
+hold the libraries of one corner only. The SPEF of each level is the one that sign-off extracted for the
+corner. Where sign-off has not run, the router extracts the level's final database with the kit's rules,
+which have one corner, so both corners then read the same parasitics. The check prints setup and hold WNS
+and TNS for each mode and corner, and fails on a negative slack or on a level without parasitics. It also
+writes, for the func mode, the hold paths through each lane's dispatch and result pins with the clock
+expanded at both ends, for the boundary check below. The bad case, tests/cases/flat_timing_bad, holds a
+long wire between two lane flops in the lane's SPEF alone, so it fails only if that SPEF is read at every
+lane instance.
+
+Targets
+~~~~~~~
+
+``make check-targets`` holds the routed layouts, the lane's views and sign-off's reports to the targets that
+sign-off does not measure.
+
+.. table:: Targets checked
+
+   ============================ ================================================================ ==============
+   target                       measured                                                         limit
+   ============================ ================================================================ ==============
+   lane utilization             standard-cell area over row area, lane floorplan DEF             53% +- 0.5
+   lane utilization, routed     the same, lane final DEF                                         52.5% to 60%
+   channels between lanes       gap between neighbouring lane instances in the top's DEF         0 to 12 um
+   SLVT share                   SLVT cells of each level, and of the top with four lanes         at most 28%
+   chain length                 flops from each scan_in bit, traced in both DEFs                 at most 400
+   chain balance                longest minus shortest over all chains of both levels            5% of longest
+   scan wire                    scan wire over routed signal wire, the lane counted four times   under 5%
+   IR drop                      sign-off's ir_drop_pct of the lane plus that of the top          at most 3%
+   boundary skew                capture minus launch clock arrival, hold paths across lane pins  44.5 ps
+   lane insertion delay         flat latency inside the lane against the lane's timing view      8 ps
+   ============================ ================================================================ ==============
+
+The floorplan sizes the lane's rows so that its netlist fills 53% of them, and whole sites beside macros of
+fixed height move that by a few tenths of a point, so half a point is allowed. Timing repair, the clock tree
+and hold buffers add area after the floorplan, and the lane leaves room for 13% more cell area, which is 60%
+routed. Scan wire is the routed wire of every net that only scan uses, and for a net that a flop's output
+shares between its function and the next scan input, the distance from the flop to that input. The boundary
+skew is held to 5% of the core period, the bar that sign-off puts on registers at a level's ports. The top's
+clock tree is balanced to the latency in the lane's view, so an error in that latency larger than the hold
+uncertainty of 8 ps would eat hold margin that nothing else covers. The bad case, tests/cases/targets_bad,
+breaks every one of these targets.

@@ -1,0 +1,349 @@
+#!/usr/bin/env python3
+"""Hold both routed levels to the targets that sign-off does not measure."""
+
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import CHAIN_BALANCE, CHAIN_MAX, PHYSICAL_ONLY, read_lef_sizes, trace_chains  # noqa: E402
+
+LANE_UTILIZATION = 0.53
+# rows come in whole sites beside macros of fixed height, which moves the floorplan's share by a few tenths
+FLOORPLAN_TOLERANCE = 0.005
+# repair, the clock tree and hold buffers grow cell area after the floorplan; the lane leaves room for 13%
+ROUTED_UTILIZATION_MAX = 0.60
+CHANNEL_MAX_UM = 12.0
+SLVT_MAX = 0.28
+SCAN_WIRE_MAX = 0.05
+IR_DROP_MAX_PCT = 3.0
+PERIOD_PS = 889.0
+# the bar that sign-off puts on registers at a level's ports, applied across the lane boundary
+BOUNDARY_SKEW_MAX_PS = 0.05 * PERIOD_PS
+# the top's tree is balanced to the view's latency, so an error beyond the hold uncertainty eats hold margin
+VIEW_LATENCY_ERROR_MAX_PS = 8.0
+LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def route_length(words):
+    """Length in database units of the wires of one net's ROUTED and NEW segments."""
+    length = 0
+    index = 0
+    previous = None
+    while index < len(words):
+        word = words[index]
+        if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
+            previous = None
+            index += 2
+            continue
+        if word == "RECT":
+            index += 7
+            continue
+        if word in ("MASK", "STYLE", "TAPERRULE", "SHAPE"):
+            index += 2
+            continue
+        if word == "VIRTUAL":
+            previous = None
+            index += 5
+            continue
+        if word == "(":
+            close = words.index(")", index)
+            x, y = words[index + 1], words[index + 2]
+            if previous is None:
+                point = (int(x), int(y))
+            else:
+                point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
+                length += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+            previous = point
+            index = close + 1
+            continue
+        if word == "+":
+            previous = None
+        index += 1
+    return length
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "wire": {}}
+    section = None
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "UNITS":
+                    design["dbu"] = int(words[3])
+                elif words[0] == "DIEAREA":
+                    design["die"] = [int(words[2]), int(words[3]), int(words[6]), int(words[7])]
+                elif words[0] == "ROW":
+                    design["rows"].append((words[2], int(words[7]) * int(words[9])))
+                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            statement += words
+            if statement[-1] != ";":
+                continue
+            if statement[0] == "-":
+                if section == "COMPONENTS":
+                    entry = {"master": statement[2], "location": None, "orient": None}
+                    for index, word in enumerate(statement):
+                        if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                            entry["location"] = (int(statement[index + 2]), int(statement[index + 3]))
+                            entry["orient"] = statement[index + 5]
+                    design["components"][unescape(statement[1])] = entry
+                elif section == "PINS":
+                    design["pins"][unescape(statement[1])] = {"supply": "POWER" in statement or "GROUND" in statement}
+                elif section == "NETS":
+                    name = unescape(statement[1])
+                    connections = []
+                    index = 2
+                    while index < len(statement) and statement[index] == "(":
+                        connections.append((unescape(statement[index + 1]), unescape(statement[index + 2])))
+                        index += 4
+                    design["nets"][name] = {"connections": connections, "layers": set()}
+                    design["wire"][name] = route_length(statement[index:])
+            statement = []
+    return design
+
+
+def utilization(design, sizes, classes):
+    site_area = {key[5:]: size[0] * size[1] for key, size in sizes.items() if key.startswith("site:")}
+    rows = sum(site_area.get(site, 0.0) * count for site, count in design["rows"])
+    cells = 0.0
+    for component in design["components"].values():
+        master = component["master"]
+        if classes.get(master) == "CORE" and not master.startswith(PHYSICAL_ONLY) and master in sizes:
+            cells += sizes[master][0] * sizes[master][1]
+    return cells / rows if rows else 0.0
+
+
+def slvt_share(design, classes):
+    cells = [component["master"] for component in design["components"].values()
+             if classes.get(component["master"]) == "CORE" and not component["master"].startswith(PHYSICAL_ONLY)]
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    return slvt, len(cells)
+
+
+def scan_wire(design):
+    """Routed wire of the nets that only scan uses, and for a net that a flop's output shares with its
+    function, the distance from its driver to the scan input that it feeds."""
+    dbu = design["dbu"]
+    drivers = {}
+    for name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            if pin in ("QN", "Q", "Y") or (instance == "PIN" and pin.startswith("scan_in")):
+                drivers[name] = (instance, pin)
+    total, scan = 0, 0
+    for name, net in design["nets"].items():
+        total += design["wire"][name]
+        scan_loads = [(instance, pin) for instance, pin in net["connections"]
+                      if pin == "SI" or pin.startswith(("scan_in[", "scan_out[")) or (instance == "PIN" and pin.startswith("scan_"))]
+        if not scan_loads:
+            continue
+        other = [connection for connection in net["connections"] if connection not in scan_loads and connection != drivers.get(name)]
+        if not other:
+            scan += design["wire"][name]
+            continue
+        driver = drivers.get(name)
+        start = design["components"].get(driver[0], {}).get("location") if driver else None
+        for instance, pin in scan_loads:
+            end = design["components"].get(instance, {}).get("location")
+            if start and end:
+                scan += abs(start[0] - end[0]) + abs(start[1] - end[1])
+    return scan / dbu, total / dbu
+
+
+def report_figure(path, figure):
+    if not path or not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        report = json.load(handle)
+    values = []
+    for figures in [report.get("figures", {})] + [check.get("figures", {}) for check in report.get("checks", {}).values()]:
+        for key, value in figures.items():
+            if (key == figure or key.startswith(figure + "_")) and isinstance(value, (int, float)):
+                values.append(value)
+    return max(values) if values else None
+
+
+def liberty_latency(path):
+    """Clock tree latency inside the lane, as its timing view gives it on core_clk, in ps."""
+    with open(path) as handle:
+        text = handle.read()
+    unit = 1000.0 if re.search(r'time_unit\s*:\s*"1ns"', text) else 1.0
+    values = {}
+    for kind in ("min", "max"):
+        found = re.findall(r"timing_type\s*:\s*%s_clock_tree_path\s*;.*?values\s*\(\s*\"([-\d.e]+)" % kind, text, re.S)
+        if found:
+            values[kind] = max(float(value) for value in found) * unit
+    return values
+
+
+def boundary_paths(path):
+    """Clock arrivals, in ps, at both registers of each hold path across a lane pin, from the flat timing
+    report with expanded clocks, and where the capture register is in a lane, the arrival at its first cell."""
+    paths = []
+    with open(path) as handle:
+        text = handle.read()
+    line = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+) \(", re.M)
+    for block in re.split(r"\n(?=Startpoint:)", text):
+        start = re.search(r"Startpoint: (\S+)", block)
+        end = re.search(r"Endpoint: (\S+)", block)
+        if not start or not end or "data arrival time" not in block:
+            continue
+        launch_part, capture_part = block.split("data arrival time", 1)
+        launch = [float(match.group(2)) for match in line.finditer(launch_part) if match.group(3) == start.group(1) + "/CLK"]
+        capture = [float(match.group(2)) for match in line.finditer(capture_part) if match.group(3) == end.group(1) + "/CLK"]
+        entry = [(match.group(3).split("/")[0], float(match.group(2))) for match in line.finditer(capture_part)
+                 if re.match(r"u_lane\d/", match.group(3))]
+        if launch and capture:
+            paths.append({"from": start.group(1), "to": end.group(1), "launch": launch[0], "capture": capture[0],
+                          "lane_pin": entry[0] if entry else None})
+    return paths
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lane-def", required=True, help="routed lane")
+    parser.add_argument("--lane-floorplan-def", help="lane after the floorplan")
+    parser.add_argument("--top-def", required=True, help="routed top")
+    parser.add_argument("--lane-lef", required=True, help="the lane's abstract")
+    parser.add_argument("--lane-liberty", action="append", default=[], help="the lane's timing views")
+    parser.add_argument("--lane-report", help="sign-off report.json of the lane")
+    parser.add_argument("--top-report", help="sign-off report.json of the top")
+    parser.add_argument("--boundary", action="append", default=[], help="flat timing reports of the paths across the lane pins")
+    arguments = parser.parse_args()
+
+    platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+    sizes, classes = read_lef_sizes(sorted(glob.glob(os.path.join(platform, "lef", "*.lef"))) + [arguments.lane_lef])
+    failures, notes = [], []
+
+    def result(ok, text):
+        (notes if ok else failures).append(text)
+
+    lane = read_def(arguments.lane_def)
+    top = read_def(arguments.top_def)
+
+    # lane utilization
+    if arguments.lane_floorplan_def:
+        share = utilization(read_def(arguments.lane_floorplan_def), sizes, classes)
+        result(abs(share - LANE_UTILIZATION) <= FLOORPLAN_TOLERANCE,
+               "lane utilization at the floorplan %.1f%% against %.0f%% +- %.1f" % (100 * share, 100 * LANE_UTILIZATION, 100 * FLOORPLAN_TOLERANCE))
+    share = utilization(lane, sizes, classes)
+    result(LANE_UTILIZATION - FLOORPLAN_TOLERANCE <= share <= ROUTED_UTILIZATION_MAX,
+           "lane utilization routed %.1f%% against %.1f%% to %.0f%%" % (100 * share, 100 * (LANE_UTILIZATION - FLOORPLAN_TOLERANCE), 100 * ROUTED_UTILIZATION_MAX))
+
+    # channels between the lanes, west to east
+    width = sizes.get("sni_lane", (0, 0))[0]
+    placed = sorted((top["components"][name]["location"][0], name) for name in LANES
+                    if name in top["components"] and top["components"][name]["location"])
+    if len(placed) != len(LANES):
+        failures.append("the top places %d of the %d lanes" % (len(placed), len(LANES)))
+    for (left, left_name), (right, right_name) in zip(placed, placed[1:]):
+        channel = (right - left) / top["dbu"] - width
+        if channel < 0:
+            failures.append("%s and %s overlap by %.2f um" % (left_name, right_name, -channel))
+        else:
+            result(channel <= CHANNEL_MAX_UM, "channel %s to %s %.2f um against at most %.0f" % (left_name, right_name, channel, CHANNEL_MAX_UM))
+
+    # SLVT share of each level's cells, and of the block with its four lanes
+    lane_slvt, lane_cells = slvt_share(lane, classes)
+    top_slvt, top_cells = slvt_share(top, classes)
+    for level, slvt, cells in (("sni_lane", lane_slvt, lane_cells), ("panaro_sni own", top_slvt, top_cells),
+                               ("block", top_slvt + 4 * lane_slvt, top_cells + 4 * lane_cells)):
+        share = slvt / cells if cells else 1.0
+        result(share <= SLVT_MAX, "SLVT %s %d of %d cells, %.1f%% against at most %.0f%%" % (level, slvt, cells, 100 * share, 100 * SLVT_MAX))
+
+    # chains of both levels
+    lane_chains = trace_chains(lane, "scan_in")
+    top_chains = trace_chains(top, "scan_in", lane_chains)
+    lengths = list(lane_chains.values()) + list(top_chains.values())
+    if not lane_chains or not top_chains:
+        failures.append("no chains traced (lane %d, top %d)" % (len(lane_chains), len(top_chains)))
+    else:
+        longest, shortest = max(lengths), min(lengths)
+        result(longest <= CHAIN_MAX, "chains: lane %d of %d to %d flops, top %d of %d to %d, longest %d against at most %d"
+               % (len(lane_chains), min(lane_chains.values()), max(lane_chains.values()),
+                  len(top_chains), min(top_chains.values()), max(top_chains.values()), longest, CHAIN_MAX))
+        spread = (longest - shortest) / longest if longest else 1.0
+        result(spread <= CHAIN_BALANCE, "chain balance %d to %d flops, %.1f%% of the longest against at most %.0f%%"
+               % (shortest, longest, 100 * spread, 100 * CHAIN_BALANCE))
+
+    # scan wire against routed signal wire, the lane counted four times
+    lane_scan, lane_wire = scan_wire(lane)
+    top_scan, top_wire = scan_wire(top)
+    if not lane_wire or not top_wire:
+        failures.append("no routed signal wire in %s" % " and ".join(
+            path for path, wire in ((arguments.lane_def, lane_wire), (arguments.top_def, top_wire)) if not wire))
+    scan = top_scan + 4 * lane_scan
+    wire = top_wire + 4 * lane_wire
+    if wire:
+        result(scan / wire <= SCAN_WIRE_MAX, "scan wire %.0f of %.0f um of signal wire, %.2f%% against under %.0f%% (lane %.2f%%, top %.2f%%)"
+               % (scan, wire, 100 * scan / wire, 100 * SCAN_WIRE_MAX,
+                  100 * lane_scan / lane_wire if lane_wire else 0, 100 * top_scan / top_wire if top_wire else 0))
+
+    # IR drop of the two levels together
+    lane_drop = report_figure(arguments.lane_report, "ir_drop_pct")
+    top_drop = report_figure(arguments.top_report, "ir_drop_pct")
+    if lane_drop is None or top_drop is None:
+        failures.append("IR drop not in the sign-off reports (lane %s, top %s)" % (
+            arguments.lane_report if lane_drop is None else lane_drop, arguments.top_report if top_drop is None else top_drop))
+    else:
+        result(lane_drop + top_drop <= IR_DROP_MAX_PCT, "IR drop %.2f%% in the lane and %.2f%% at the top, %.2f%% against at most %.0f%%"
+               % (lane_drop, top_drop, lane_drop + top_drop, IR_DROP_MAX_PCT))
+
+    # clock skew and insertion delay across the lane boundary
+    views = {}
+    for path in arguments.lane_liberty:
+        if os.path.exists(path):
+            views[os.path.basename(path)] = liberty_latency(path)
+    reports = [path for pattern in arguments.boundary for path in sorted(glob.glob(pattern))]
+    if not reports:
+        failures.append("no flat timing report of the lane boundary")
+    for path in reports:
+        paths = boundary_paths(path)
+        corner = os.path.basename(path).split(".")[1] if "." in os.path.basename(path) else ""
+        if not paths:
+            failures.append("%s holds no path with propagated clocks at both ends" % path)
+            continue
+        worst = max(paths, key=lambda entry: abs(entry["capture"] - entry["launch"]))
+        skew = worst["capture"] - worst["launch"]
+        result(abs(skew) <= BOUNDARY_SKEW_MAX_PS,
+               "%s: boundary skew %.1f ps on %s -> %s (launch %.1f ps, capture %.1f ps) against at most %.1f"
+               % (os.path.basename(path), skew, worst["from"], worst["to"], worst["launch"], worst["capture"], BOUNDARY_SKEW_MAX_PS))
+        view = next((latency for name, latency in views.items() if corner and corner in name), None)
+        inside = [entry for entry in paths if entry["lane_pin"] and "/" in entry["to"] and entry["to"].startswith(entry["lane_pin"][0])]
+        if view is None or "max" not in view:
+            failures.append("%s: no clock tree latency in a %s view of the lane" % (os.path.basename(path), corner))
+        elif inside:
+            entry = max(inside, key=lambda item: item["capture"])
+            flat = entry["capture"] - entry["lane_pin"][1]
+            error = flat - view["max"]
+            result(abs(error) <= VIEW_LATENCY_ERROR_MAX_PS,
+                   "%s: insertion delay %.1f ps at %s, %.1f ps of it inside the lane, where the view gives %.1f (%+.1f against at most %.0f)"
+                   % (os.path.basename(path), entry["capture"], entry["to"], flat, view["max"], error, VIEW_LATENCY_ERROR_MAX_PS))
+        else:
+            failures.append("%s: no path that ends inside a lane shows the clock at the lane's core_clk pin" % os.path.basename(path))
+
+    for note in notes:
+        print("note: " + note)
+    for failure in failures:
+        print("FAIL: " + failure)
+    print("targets check: %s" % ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
