@@ -8,3 +8,6 @@ r06,sni_lane,commit ea71b98 (landing script run in a clean clone),place,20.4,0.0
 r07,sni_lane,commit ea71b98 (clean clone),route (failed),,,,global congestion,1493,,,255.2 x 136.08,runs/r07_lane_route_clean_clone.rst
 r08,panaro_sni,commit ea71b98 (clean clone; lane views of r06),place,-220.4,-13160,1.9,,,,,1123.1 x 282.4,runs/r08_top_placement_clean_clone.rst
 r09,sni_lane,commit 728d163 (landing script in a clean clone),place,32.4,0.0,0.2,,,94991,17470,255.6 x 136.08,runs/r09_landing_check_728d163.rst
+r10,sni_lane,commit d3a3cc5 (RTL of 728d163),route,11.1,0.0,9.9,39 edges over adjusted capacity (free tracks),0,,17464,255.6 x 136.08,runs/r10_lane_route_pin_phase.rst
+r11,sni_lane,commit 4763a9c (RTL of b16fad5),final,10.4,0.0,9.7,,0,99433,17862,263.3 x 136.08,runs/r11_both_levels_to_gds.rst
+r11,panaro_sni,commit 4763a9c (lane views of r11),final,-734.6,-1039734,11.6,,1,,7191,1155.5 x 333.2,runs/r11_both_levels_to_gds.rst

@@ -11,49 +11,47 @@ and registers is in doc/interface.rst.
 
 ![sni_lane after routing](doc/images/sni_lane_routed.png)
 
-The picture shows one lane after clock tree and routing in run r03 (runs/), made on a working tree before
-the scan chains were sized: the bank-0 register files on the west edge, bank 1 on the east edge and the
-two valid maps at the centre.
+The picture shows one lane after routing in run r11 (runs/), from commit 4763a9c: the bank-0 register
+files on the west edge, bank 1 on the east edge and the two valid maps at the centre. The routed top of
+the same run is doc/images/panaro_sni_routed.png.
 
 ## Status
 
-The design is **not signed off**, and RTL freeze has not been declared. The whole block is built at full
-size: all RTL units, the 43 SRAMs, the testbench with its reference model, the protocol models, constraints
-for the three modes at both levels, and a flow that takes the lane to a routed database and the top to
-placement. Each miss stands in signoff/pending with its figure and cause.
+The design is **not signed off**, and RTL freeze has not been declared. Both levels reach GDS from the RTL
+of commit b16fad5 (run r11, commit 4763a9c), but no whole sign-off run has been made at either level, and
+the top's routed timing fails on scan paths that its layout constraints wrongly time at the core clock.
+Each known miss stands in signoff/pending or below.
 
 | target (requirements) | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane placed +32.4 ps (r09; +20.4 ps in r06), after the clock tree +7.5 ps; top placed -220.4 ps (scan outputs only) | runs r09, r06, r07, r08 | open: no routed or sign-off timing |
-| hold at the fast corner, 8 ps uncertainty | slack >= 0 | lane after the clock tree +10.0 ps (flow estimate) | run r07 | open: not timed at sign-off |
-| routing | no router violations | lane: 1,493 violations left after detailed routing | run r07 | open |
-| throughput, workload run | 1000 beats per 1000 cycles | 951 | testbench | open |
-| latency, in-order segment end to first name word | at most 20 cycles | 26 | testbench | open |
-| BIST length in simulation | at most 12,000 cycles | 5,138 (estimate: abstract SRAM models) | testbench bist run | met |
+| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane final +10.4 ps (flow timing); top final -734.6 ps, all on scan_en and scan_in paths to far lanes | run r11 | open: no sign-off timing on r11 |
+| hold | slack >= 0 | lane final +9.7 ps, top +11.6 ps (flow timing); sign-off of r10's lane found mbist and shift misses of up to 31 ps, which r11's layout constraints now time | runs r10, r11 | open |
+| routing | no router violations | lane 0; top 1 (M4 spacing between the back-to-back staging banks) | run r11 | open at the top |
+| throughput, workload run | 1000 beats per 1000 cycles | 998 | testbench on b16fad5 | open |
+| latency | at most 20 cycles | 20 | testbench on b16fad5 | met |
+| BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models) | testbench bist run | met |
 | BIST pass or fail per macro | 43 fail bits | a planted fault sets exactly its macro's bit | testbench bist run, seed 2 | met |
-| scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 369 to 370; top 18 chains of 406 in r08, now 20 chains (about 365, not yet stitched) | runs r06, r08 | open at the top |
-| scan wire share | under 5% of signal wire | not measured | | open |
-| lane utilization | 53% | 53.0% at the floorplan, 55.3% placed | run r06 | met at the floorplan |
-| channels between lanes | at most 12 um | 9.95 to 10.00 um | run r08 | met |
-| outline aspect ratio | about 1.6 | 4.0 (1,123 x 282 um) | run r08 | open |
-| SLVT share | at most 28% of cells | lane 13.8% of placed cells | run r06 | met in the lane |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches (own script, Verilator) | make coverage, working tree before b16fad5 | met by the own script; sign-off's coverage check not run |
+| mutants | sign-off's bars | 22 of 30 caught (bar 85%), control draw 14 of 20, on a trial copy without the workload and reorder runs | sign-off mutants trial | open |
+| scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of about 370; the top's own 20 chains held 467 to 468 flops in the placed top checked before r11 | own targets check | open at the top |
+| scan wire share | under 5% | lane 3.5% (own targets check on r10's lane) | own check | open for the block |
+| lane utilization | 53% | 53.1% at the floorplan, 56.0% routed | run r11 | met at the floorplan |
+| channels between lanes | at most 12 um | 10 um by the floorplan setting | run r11 | not measured on r11 |
+| outline aspect ratio | about 1.6 | 3.5 (1,155.5 x 333.2 um) | run r11 | open |
+| SLVT share | at most 28% of cells | lane 14.8%, top's own cells 11.3% (own check on r10's lane and the placed top) | own check | met where measured |
 | static IR drop | 1.0% lane, 2.0% top, 3% together | not run | | open |
-| cells | 26,000 a lane, 15,000 at the top | 94,677 a lane; top about 20,000 | runs r06, r04 | open |
+| cells | 26,000 a lane, 15,000 at the top | 99,433 a lane; top about 23,600 | run r11 | open |
 
-Runs r06 to r08 were made from commit ea71b98 and run r09 from commit 728d163, each in a clean clone by
-the landing script and the stage targets; the landing script's last run on 728d163 ended with 9 steps
-passed and the listed equivalence miss; r01 to r05 were made on working trees between commits (runs/runs.csv). Testbench figures come
-from the commit that carries this README. The locked planned sizes (52,000 cells for the lane, 30,000 for
-the top) are twice the requirements' estimates; signoff/pending lists that as well.
+Testbench figures come from the sign-off command's lock, design and bench checks on the RTL of b16fad5:
+9 of 11 runs pass; workload (998) and reorder (a 16-cycle stall) fail and are listed. The locked planned
+sizes (52,000 cells for the lane, 30,000 for the top) are twice the requirements' estimates; signoff/pending
+lists that as well.
 
-Main open items, in the order they block the rest: the walker and name unit are about 67,000 cells and take
-14 cycles, which sets the lane's size, the die's aspect ratio and the latency miss; the workload, reorder and
-contexts runs fail on lane behaviour (signoff/pending gives each cause); the lane's last routing left
-1,493 violations; the equivalence proof of the placed lane stays undecided; the top has not been through
-clock tree and routing, and no level has had a whole sign-off run.
-
-Pictures of the lane placed in run r06 (doc/images/sni_lane_placed.png) and of the top placed in run r08
-(doc/images/panaro_sni_placed.png) are committed beside the routed one.
+Main open items: the top's layout constraints must hold scan_en low and leave shift to its own mode before
+the top's routed timing can be read; the staging banks need a gap for M4 spacing; no whole sign-off run of
+either level (make signoff) has been made; the top's own scan chains exceed 400 flops; the walker and name
+unit set the lane's size and the die's aspect ratio; the drain's context switch costs the last two beats
+per thousand in the workload run; the equivalence proof of the lane is undecided.
 
 ## Building and testing
 
@@ -69,10 +67,14 @@ Other targets:
 
 | target | what it builds |
 |---|---|
-| `make sni_lane-synth`, `sni_lane-place`, `sni_lane-cts`, `sni_lane-route`, `sni_lane-final`, `sni_lane-eco` | one stage of the lane, each from the previous stage's database |
+| `make sni_lane-synth`, `sni_lane-place`, `sni_lane-cts`, `sni_lane-route`, `sni_lane-eco`, `sni_lane-final` | one stage of the lane, each from the previous stage's database |
 | `make sni_lane-views` | the lane's LEF abstract and Liberty views for the top |
 | `make panaro_sni-synth` ... `panaro_sni-eco` | the stages of the top |
 | `make build/LEVEL/final.gds`, `build/LEVEL/STAGE.png` | GDS and pictures |
+| `make LEVEL-handoff`, `LEVEL-gds`, `LEVEL-lef`, `LEVEL-liberty`, `LEVEL-netlist`, `LEVEL-spef`, `LEVEL-sdc` | hand-off views, collected under build/handoff/LEVEL |
+| `make signoff` | both levels to GDS, the sign-off command on each, the own checks, and runs/signoff.csv (not yet run through) |
+| `make check-own`, `check-own-bad` | scan shift, outputs known after reset, flat timing and the targets sign-off does not measure, and their bad cases |
+| `make coverage`, `coverage-bad` | line and branch coverage of the RTL under the testbench, and its bad case |
 | `make check-floorplan`, `check-floorplan-all`, `check-floorplan-bad` | floorplan and scan targets |
 | `make model`, `make model-faults` | the Murphi models, outside CI |
 
