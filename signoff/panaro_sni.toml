@@ -47,6 +47,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location after the first placement"
 
+# scan ports outside shift mode: no chain moves while scan_en is low, so the whole period is the inside's
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.0]
+
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000

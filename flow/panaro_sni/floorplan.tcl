@@ -38,7 +38,8 @@ set bank_width 33.25
 set bank_y [on_rows [expr {$core_margin + $macro_halo}]]
 set west_bank [expr {$centre - $bank_width}]
 set phase [expr {$west_bank - floor($west_bank / $grid) * $grid}]
-set east_edge [expr {ceil(($centre + $bank_width - $phase) / $grid) * $grid + $phase}]
+# the banks' M4 obstructions reach their backs, so a 28 nm seam broke M4 spacing: four grid steps apart
+set east_edge [expr {ceil(($centre + $bank_width - $phase) / $grid) * $grid + $phase + 4 * $grid}]
 set banks [macro_insts fakeram7_256x256]
 place_macro -macro_name [[lindex $banks 0] getName] -location [list $west_bank $bank_y] -orientation R0
 place_macro -macro_name [[lindex $banks 1] getName] -location [list [expr {$east_edge - $bank_width}] $bank_y] -orientation MY
