@@ -47,16 +47,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location after the first placement"
 
-# scan ports outside shift mode: no chain moves while scan_en is low, so the whole period is the inside's
+# scan ports outside shift mode, gated by scan_en low; the segment stream's budgets
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.355]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.355]
 
 [[goal]]
 figure = "bench_bist_cycles"

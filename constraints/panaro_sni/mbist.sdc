@@ -70,7 +70,9 @@ set_output_delay {*}$fabric_clock -max 900 [get_ports {hreadyout hresp hrdata*}]
 set_output_delay {*}$fabric_clock -min 0 [get_ports {hreadyout hresp hrdata*}]
 
 # scan ports, west edge
-# no chain shifts while scan_en is low; the lanes' timing views still show their chains' ports, so the
-# budgets are zero and those paths stay timed at the core clock
-set_input_delay {*}$core_clock 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock 0 [get_ports scan_out*]
+# scan_en low gates every chain port, so these budgets only keep the ports constrained; they are the
+# segment stream's
+set_input_delay {*}$core_clock -max 355 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 355 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
