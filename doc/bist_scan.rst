@@ -105,13 +105,13 @@ location after the first global placement, so the RTL ties scan_out low.
      - chains
      - ports
    * - top
-     - SCAN_CHAINS_TOP (25)
-     - scan_in and scan_out bits 0 to 24, west edge
+     - SCAN_CHAINS_TOP (20)
+     - scan_in and scan_out bits 0 to 19, west edge
    * - each lane
      - SCAN_CHAINS_LANE (58)
-     - top bits from 25 + 58 x l, passed to the lane's scan pins on its south edge
+     - top bits from 20 + 58 x l, passed to the lane's scan pins on its south edge
 
-The block's scan_in and scan_out are 25 + 4 x 58 = 257 bits wide. A chain holds at most 400 flops, and all
+The block's scan_in and scan_out are 20 + 4 x 58 = 252 bits wide. A chain holds at most 400 flops, and all
 chains of the block are within 5% of one another, so the lane and the top use one chain length L. With
 F_lane and F_top the flop counts of the first synthesis, each level gets ceil(F / L) chains. L is 370,
 which leaves room for 8% more flops at either level before a chain passes 400. The flops of each level are
@@ -124,10 +124,10 @@ scan_out comes straight from a flop that samples an asynchronous input.
    figure                             value
    ================================== ===================================================
    flops in a lane, F_lane            21,440 (run r05)
-   flops at the top, F_top            about 9,350 on chains, 20 chains of 467 to 468 (run r11)
-   chains                             58 a lane and 25 at the top
-   flops a chain                      375 to 376 a lane (run r11) and about 374 at the top
-   longest and shortest chain         lane 375 to 376 (run r11); top measured by the targets check
+   flops at the top, F_top            7,312 on chains (run r12, stitched at 25 chains)
+   chains                             58 a lane and 20 at the top
+   flops a chain                      375 to 376 a lane (runs r11, r12) and 365.6 at the top, 2.8% apart
+   longest and shortest chain         lane 375 to 376 (run r12); top measured by the targets check
    scan wire share of signal wire     not yet measured
    ================================== ===================================================
 

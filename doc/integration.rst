@@ -133,8 +133,8 @@ quiet and the name stream drained, normally at power-up.
 Scan
 ----
 
-The block has SCAN_CHAINS (257) scan chains (sni_pkg) of at most 400 flops, 25 at the top and 58 in each
-lane, so scan_in and scan_out are 257 bits wide. For shift, set test_mode to 1, run scan_clk at up to 100
+The block has SCAN_CHAINS (252) scan chains (sni_pkg) of at most 400 flops, 20 at the top and 58 in each
+lane, so scan_in and scan_out are 252 bits wide. For shift, set test_mode to 1, run scan_clk at up to 100
 MHz and raise scan_en. test_mode also passes both reset pins straight to the logic, so the tester controls
 the resets. The chains stay within the block, and each lane's chains are reached through the block's own
 scan_in and scan_out bits. Panaro-SNI BIST and scan gives the chain map.

@@ -496,16 +496,17 @@ more flops at either level before a chain passes the limit.
    level                flops     chains   flops a chain   source
    ==================== ========= ======== =============== ==========
    sni_lane             21,440    58       369.7           run r05
-   panaro_sni, own      ~9,350    25       ~374            run r11
+   panaro_sni, own      ~7,300    20       ~365            run r08
    ==================== ========= ======== =============== ==========
 
-The top first had 18 chains from run r04's 6,549 flops and then 20, but later RTL changes brought it to
-about 9,350 flops, which run r11 stitched at 467 to 468 a chain. The top now has 25 chains, the count that brings its chains nearest the lane's 375, rather than
-ceil(9,350 / 370) = 26, which would leave them 4% shorter than the lane's. The counts are set as
-SCAN_CHAINS_LANE in sni_lane_pkg and SCAN_CHAINS_TOP in sni_pkg, so the block has 25 + 4 x 58 = 257 chains
-and its scan_in and scan_out are 257 bits wide. Chains are stitched by location after the first placement.
-The top's count includes the four flops of the reset synchronizers, which are not on a chain. The lane's 58
-chains measured 375 to 376 flops on run r11's stitched placement.
+The top first had 18 chains from run r04's 6,549 flops, and run r08 stitched them at 406 flops, since the
+name path's later changes added flops, so the top now has 20. The two chain lengths differ by about 1%. The
+counts are set as SCAN_CHAINS_LANE in sni_lane_pkg and
+SCAN_CHAINS_TOP in sni_pkg, so the block has 20 + 4 x 58 = 252 chains and its scan_in and scan_out are
+252 bits wide. Chains are stitched by location after the first placement. The top's count includes the
+four flops of the reset synchronizers, which are not on a chain. The lane's 58 chains measured 369 to 370
+flops on run r06's stitched placement and 375 to 376 on run r12's. Run r12 stitched the top at 25 chains for a
+trial and counted 7,312 flops on them, so its 20 chains hold 365 to 366, 2.8% shorter than the lane's.
 
 Floorplan
 ---------
