@@ -198,6 +198,18 @@ layout runs.
        registers in place of the global stall. The lane is 102,126 cells and still about four times its
        planned size, which is listed as open.
      - runs r01 and r05
+   * - 22
+     - Line-rate unaligned reordering into one lane stalled the input for 16 cycles, because an open
+       waited while four contexts were closing. The drain took two cycles to choose and load each
+       context, visited a context for every merge write even when its head row was empty, and left a
+       partial row that it had fully delivered in the partial state, so the flow's later in-order beats
+       went to the window and needed the drain too. A bypass also set no work flag, so a held row that
+       the next expected byte had reached by bypass waited for the close.
+     - serious
+     - The next context is chosen and loaded while the current one delivers and is dropped there when
+       its head row is empty. A partial row whose held bytes are all delivered becomes empty, and a bypass
+       sets the context's work flag.
+     - reorder, and the lane unit case bypass_onto_held
 
 The workload, latency, reorder and contexts runs still fail on the current RTL, for the reasons that the
 README lists, so a row that names one of them is not yet closed by that run.

@@ -269,8 +269,18 @@ The drain delivers a context's window bytes from the next expected byte onward, 
 in-order queue once that byte is held, in every cycle in which the merge leaves the read ports free. It
 uses the row states to run over complete rows, and reads the valid word of a partial row that ends a run
 no later than that row's data, so that a byte landing between the two reads is delivered on a later pass.
-Delivery moves the next expected byte, and a row whose bytes are all delivered becomes empty. The drain
-sends an entry only with an in-order queue credit, and it serves the contexts round robin.
+Delivery moves the next expected byte, and a row whose bytes are all delivered becomes empty. This holds
+for a partial row too: when the valid word shows no held byte above the delivered run and no beat of the
+context has reached the row since the read, the row is set to empty, so that the flow's next in-order
+beat can bypass the window again. The drain sends an entry only with an in-order queue credit.
+
+Each context has a work flag, set by a merge write of one of its rows and by a bypass that moves its next
+expected byte. The drain picks contexts round robin among those with the flag set or a pending close,
+and the pick clears the flag. A set and a clear in the same cycle leave it set. The picked context's
+table entry is loaded in the next cycle into a one-entry prefetch register, which is dropped when the
+context's head row is empty and it has no close pending, and which otherwise becomes the current context
+in the cycle after the current one leaves. Contexts therefore follow one another without a lost cycle,
+and a context whose head row holds nothing costs the drain no cycle.
 
 Walker and name unit
 ~~~~~~~~~~~~~~~~~~~~

@@ -94,16 +94,38 @@ module sni_lane_drain
   logic [ROW_BITS-1:0] cur_base;
   logic [ROW_BITS-1:0] cur_last;
   logic [5:0]          run_end;
+  logic                run_last;
+  logic                touched;
   logic [CTX_BITS-1:0] last_pick;
+
+  // prefetched context, waiting to become current
+  logic                next_valid;
+  logic [CTX_BITS-1:0] next_ctx;
+  logic [31:0]         next_head;
+  logic                next_bank;
+  logic [ROW_BITS-1:0] next_row;
+  logic [ROW_BITS-1:0] next_base;
+  logic [ROW_BITS-1:0] next_last;
+
+  // context picked in the previous cycle, loaded from the table in this one
+  logic                load_valid;
+  logic [CTX_BITS-1:0] load_ctx;
 
   // choice of the next context, round robin
   logic                pick_valid;
   logic [CTX_BITS-1:0] pick_ctx;
 
+  // contexts already loaded or loading are not picked again
+  logic [CONTEXTS-1:0] taken;
+
   always_comb begin
     logic                above_valid;
     logic [CTX_BITS-1:0] above_ctx;
-    want = work | table_closing;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      taken[c] = (cur_valid && cur_ctx == CTX_BITS'(c)) || (next_valid && next_ctx == CTX_BITS'(c))
+                 || (load_valid && load_ctx == CTX_BITS'(c));
+    end
+    want = (work | table_closing) & ~taken;
     pick_valid = 1'b0;
     pick_ctx = '0;
     above_valid = 1'b0;
@@ -125,22 +147,22 @@ module sni_lane_drain
 
   // head row
   logic [1:0]  head_state;
-  logic [1:0]  next_state;
+  logic [1:0]  follow_state;
   logic        blocked;
-  logic        next_blocked;
+  logic        follow_blocked;
   logic        span_ok;
   logic        credit_ok;
   logic        port_ok;
   logic        closing;
   logic        quiet;
-  logic [ROW_BITS-1:0] next_row;
+  logic [ROW_BITS-1:0] follow_row;
 
   // head row and the row after it, one in each bank
   logic [ROW_BITS-1:0] bank_row [2];
   logic [1:0]          bank_state [2];
 
   always_comb begin
-    bank_row[0] = cur_bank ? next_row : cur_row;
+    bank_row[0] = cur_bank ? follow_row : cur_row;
     bank_row[1] = cur_row;
     for (int b = 0; b < 2; b++) begin
       bank_state[b] = row_state[2 * (b * BANK_ROWS + int'(bank_row[b])) +: 2];
@@ -148,11 +170,11 @@ module sni_lane_drain
   end
 
   assign head_state = bank_state[cur_bank];
-  assign next_state = bank_state[!cur_bank];
+  assign follow_state = bank_state[!cur_bank];
   assign blocked = (trim_block && trim_row[ROW_BITS*cur_bank +: ROW_BITS] == cur_row)
                    || (merge_write[cur_bank] && merge_row[ROW_BITS*cur_bank +: ROW_BITS] == cur_row);
-  assign next_blocked = (trim_block && trim_row[ROW_BITS*(!cur_bank) +: ROW_BITS] == next_row)
-                        || (merge_write[!cur_bank] && merge_row[ROW_BITS*(!cur_bank) +: ROW_BITS] == next_row);
+  assign follow_blocked = (trim_block && trim_row[ROW_BITS*(!cur_bank) +: ROW_BITS] == follow_row)
+                        || (merge_write[!cur_bank] && merge_row[ROW_BITS*(!cur_bank) +: ROW_BITS] == follow_row);
   // an open or refusal waiting for the queue port gets the next slot
   assign credit_ok = (credit_two || (credit_one && !queue_potential)) && !queue_wait;
   assign port_ok = !read_busy[cur_bank];
@@ -171,10 +193,10 @@ module sni_lane_drain
   end
   assign quiet = !(look_valid && look_ctx == cur_ctx) && !(trim_valid && trim_ctx == cur_ctx)
                  && !(merge_busy && merge_busy_ctx == cur_ctx);
-  assign next_row = cur_bank ? (cur_row == cur_last ? cur_base : cur_row + ROW_BITS'(1)) : cur_row;
+  assign follow_row = cur_bank ? (cur_row == cur_last ? cur_base : cur_row + ROW_BITS'(1)) : cur_row;
 
   // an unaligned head takes the rest of its row and the start of the next in one entry
-  assign span_ok = cur_head[4:0] != 5'd0 && next_state == ROW_COMPLETE && !next_blocked && !read_busy[!cur_bank];
+  assign span_ok = cur_head[4:0] != 5'd0 && follow_state == ROW_COMPLETE && !follow_blocked && !read_busy[!cur_bank];
 
   // run of held bytes from the head in a partial row, bytes below the head counted as held
   logic [31:0] run_word;
@@ -194,7 +216,9 @@ module sni_lane_drain
     end
   end
   logic [5:0]  run_found;
+  logic        run_alone;
 
+  // the run holds every byte of the row when no held byte lies above a gap
   always_comb begin
     logic [31:0] stored;
     stored = cur_row[0] ? vmap_rdata[64*cur_bank + 32 +: 32] : vmap_rdata[64*cur_bank +: 32];
@@ -205,6 +229,7 @@ module sni_lane_drain
         run_found = 6'(i);
       end
     end
+    run_alone = !(|(run_word[31:1] & ~run_word[30:0]));
   end
 
   // actions
@@ -272,13 +297,13 @@ module sni_lane_drain
   assign drain_pass = pass;
   assign drain_wrap = pass && cur_bank && cur_row == cur_last;
 
-  assign drain_clear = pass;
+  assign drain_clear = pass || (deliver_part && run_last && !touched);
   assign drain_clear_bank = cur_bank;
   assign drain_clear_row = cur_row;
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       drain_data_read[b] = (fire && cur_bank == b[0]) || (deliver_span && cur_bank != b[0]);
-      drain_data_row[ROW_BITS*b +: ROW_BITS] = cur_bank == b[0] ? cur_row : next_row;
+      drain_data_row[ROW_BITS*b +: ROW_BITS] = cur_bank == b[0] ? cur_row : follow_row;
     end
   end
   assign drain_vmap_read = read_valid;
@@ -289,16 +314,13 @@ module sni_lane_drain
   assign close_sent = send_close;
   assign close_sent_ctx = cur_ctx;
 
-  // a picked context is loaded in the next cycle
-  logic                load_valid;
-  logic [CTX_BITS-1:0] load_ctx;
-  logic                load_lost;
+  // a picked context is loaded in the next cycle and then waits as the next context, so that it
+  // becomes current in the cycle after the current one leaves
   logic                picking;
+  logic                load_lost;
+  logic                load_move;
   logic [31:0]         load_head;
   logic [7:0]          load_offset;
-
-  assign picking = !cur_valid && !load_valid;
-  assign load_lost = (alloc_valid && alloc_ctx == load_ctx) || (bypass_valid && bypass_ctx == load_ctx);
 
   always_comb begin
     load_head = '0;
@@ -311,31 +333,66 @@ module sni_lane_drain
     end
   end
 
+  // next context, dropped while its head row is empty and it has no close to send
+  logic       next_lost;
+  logic       next_closing;
+  logic [1:0] next_state;
+  logic       next_drop;
+  logic       next_ready;
+
+  always_comb begin
+    next_closing = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (next_ctx == CTX_BITS'(c)) begin
+        next_closing = table_closing[c];
+      end
+    end
+  end
+
+  assign next_state = row_state[2 * {next_bank, next_row} +: 2];
+  assign next_lost = (alloc_valid && alloc_ctx == next_ctx) || (bypass_valid && bypass_ctx == next_ctx);
+  assign next_drop = next_state == ROW_EMPTY && !next_closing;
+  assign next_ready = next_valid && !next_lost && !next_drop;
+  assign load_lost = (alloc_valid && alloc_ctx == load_ctx) || (bypass_valid && bypass_ctx == load_ctx);
+
+  // current context leaves
+  logic leave;
+  logic promote;
+
+  always_comb begin
+    leave = !cur_valid || cur_lost;
+    if (cur_valid && !cur_lost) begin
+      case (phase)
+        PH_EVAL: begin
+          leave = !read_valid && (send_close || release_ctx);
+        end
+        PH_WAIT: begin
+          leave = 1'b0;
+        end
+        default: begin
+          leave = !(pass || (deliver_part && closing)) && (deliver_part || send_close || release_ctx);
+        end
+      endcase
+    end
+  end
+
+  assign promote = leave && next_ready;
+  assign load_move = load_valid && (!next_valid || next_drop || promote);
+  assign picking = !load_valid || load_move;
+
   // current context and phase
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cur_valid <= 1'b0;
-      load_valid <= 1'b0;
       phase <= PH_EVAL;
-      last_pick <= '0;
-    end else if (load_valid) begin
-      load_valid <= 1'b0;
-      cur_valid <= !load_lost;
+    end else if (leave) begin
+      cur_valid <= next_ready;
       phase <= PH_EVAL;
-    end else if (!cur_valid || cur_lost) begin
-      cur_valid <= 1'b0;
-      load_valid <= pick_valid && !cur_lost;
-      phase <= PH_EVAL;
-      if (pick_valid && !cur_lost) begin
-        last_pick <= pick_ctx;
-      end
     end else begin
       case (phase)
         PH_EVAL: begin
           if (read_valid) begin
             phase <= PH_WAIT;
-          end else if (send_close || release_ctx) begin
-            cur_valid <= 1'b0;
           end
         end
         PH_WAIT: begin
@@ -345,12 +402,30 @@ module sni_lane_drain
           // a closing context stays, so that its close follows the partial run at once
           if (pass || (deliver_part && closing)) begin
             phase <= PH_EVAL;
-          end else if (deliver_part || send_close || release_ctx) begin
-            cur_valid <= 1'b0;
-            phase <= PH_EVAL;
           end
         end
       endcase
+    end
+  end
+
+  // prefetch stages
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      load_valid <= 1'b0;
+      next_valid <= 1'b0;
+      last_pick <= '0;
+    end else begin
+      if (picking) begin
+        load_valid <= pick_valid;
+      end
+      if (picking && pick_valid) begin
+        last_pick <= pick_ctx;
+      end
+      if (load_move) begin
+        next_valid <= !load_lost;
+      end else if (promote || next_lost || next_drop) begin
+        next_valid <= 1'b0;
+      end
     end
   end
 
@@ -358,22 +433,40 @@ module sni_lane_drain
     if (picking) begin
       load_ctx <= pick_ctx;
     end
-    if (load_valid) begin
-      cur_ctx <= load_ctx;
-      cur_head <= load_head;
-      cur_bank <= load_head[5];
-      cur_row <= ROW_BITS'(load_head[13:6] + load_offset);
-      cur_base <= ROW_BITS'(load_ctx * R);
-      cur_last <= ROW_BITS'(load_ctx * R + R - 1);
+    if (load_move) begin
+      next_ctx <= load_ctx;
+      next_head <= load_head;
+      next_bank <= load_head[5];
+      next_row <= ROW_BITS'(load_head[13:6] + load_offset);
+      next_base <= ROW_BITS'(load_ctx * R);
+      next_last <= ROW_BITS'(load_ctx * R + R - 1);
+    end
+    if (promote) begin
+      cur_ctx <= next_ctx;
+      cur_head <= next_head;
+      cur_bank <= next_bank;
+      cur_row <= next_row;
+      cur_base <= next_base;
+      cur_last <= next_last;
     end else if (fire) begin
       cur_head <= drain_head;
       if (pass) begin
         cur_bank <= !cur_bank;
-        cur_row <= next_row;
+        cur_row <= follow_row;
       end
     end
     if (phase == PH_WAIT) begin
       run_end <= run_found;
+      run_last <= run_alone;
+    end
+  end
+
+  // a beat that may write the head row after its valid word was read keeps the row from emptying
+  always_ff @(posedge core_clk) begin
+    if (read_valid) begin
+      touched <= 1'b0;
+    end else if (blocked) begin
+      touched <= 1'b1;
     end
   end
 
@@ -382,7 +475,7 @@ module sni_lane_drain
     for (int c = 0; c < CONTEXTS; c++) begin
       if (!core_rst_n) begin
         work[c] <= 1'b0;
-      end else if (work_valid && work_ctx == CTX_BITS'(c)) begin
+      end else if ((work_valid && work_ctx == CTX_BITS'(c)) || (bypass_valid && bypass_ctx == CTX_BITS'(c))) begin
         work[c] <= 1'b1;
       end else if (alloc_valid && alloc_ctx == CTX_BITS'(c)) begin
         work[c] <= 1'b0;

@@ -491,6 +491,28 @@ module lane_unit_tb;
     check("close_behind_data", start_errors);
   endtask
 
+  // in-order beats that bypass the window up to a held row: the held row leaves before the close
+  task automatic case_bypass_onto_held();
+    int f;
+    int start_errors;
+    start_errors = errors;
+    f = new_flow(32'h0008_0000);
+    push_open(f);
+    push_segment(f, 64, 32);
+    wait_idle(50);
+    push_segment(f, 0, 32);
+    push_segment(f, 32, 32);
+    wait_idle(100);
+    if (got_count[f] != 96) begin
+      $display("ERROR bypass onto held: %0d bytes delivered before the close, expected 96", got_count[f]);
+      errors++;
+    end
+    push_close(f);
+    wait_idle();
+    expect_stream("bypass onto held", f, 96, 1);
+    check("bypass_onto_held", start_errors);
+  endtask
+
   // queue credits withheld: in-order data fills the window and waits, none is dropped
   task automatic case_drain_behind();
     int f;
@@ -830,6 +852,7 @@ module lane_unit_tb;
     if (which == "all" || which == "gap_conflict") case_gap_conflict();
     if (which == "all" || which == "three_segments") case_three_segments();
     if (which == "all" || which == "wrap") case_wrap();
+    if (which == "all" || which == "bypass_onto_held") case_bypass_onto_held();
     if (which == "all" || which == "drain_behind") case_drain_behind();
     if (which == "all" || which == "timeout_reuse") case_timeout_reuse();
     if (which == "all" || which == "context_exhaustion") case_context_exhaustion();
