@@ -97,6 +97,17 @@ load_ff = 15
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 
+# inputs that the lane leaves unread
+[[allow]]
+what = "unread_input"
+names = ["disp_side[55]", "disp_side[58]", "disp_side[59]", "disp_side[60]", "disp_side[61]", "disp_side[62]", "disp_side[63]"]
+reason = "the top's stream check judges a beat's last flag and reserved bits before dispatch, and no lane unit uses them"
+
+[[allow]]
+what = "unread_input"
+names = ["lreg_wdata[16]", "lreg_wdata[17]", "lreg_wdata[18]", "lreg_wdata[19]", "lreg_wdata[20]", "lreg_wdata[21]", "lreg_wdata[22]", "lreg_wdata[23]", "lreg_wdata[24]", "lreg_wdata[25]", "lreg_wdata[26]", "lreg_wdata[27]", "lreg_wdata[28]", "lreg_wdata[29]", "lreg_wdata[30]", "lreg_wdata[31]"]
+reason = "the lane's only writable field, IDLE_TIMEOUT, is bits 15:0 of the register map"
+
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
