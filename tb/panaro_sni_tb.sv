@@ -1591,7 +1591,157 @@ module panaro_sni_tb;
     end
     drain(3000);
 
+    // one-byte records on every lane
+    for (int l = 0; l < LANES; l++) begin
+      hello_builder builder = new();
+      builder.realistic(260);
+      builder.with_ech = 0;
+      for (int i = 0; i < 400; i++)
+        builder.record_bytes.push_back(1);
+      send_hello_flow(l, builder.stream(), 1460);
+      drain(3000);
+    end
+
+    // a second record header at every position of a beat, its record reaching past the beat and a third
+    // header ahead of the name
+    for (int l = 0; l < LANES; l++) begin
+      for (int position = 0; position < BEAT_BYTES; position++) begin
+        hello_builder builder = new();
+        int first_payload = (position - 5 + BEAT_BYTES) % BEAT_BYTES;
+        builder.realistic(420);
+        builder.with_ech = 0;
+        builder.empty_before_name = 40;
+        builder.record_bytes.push_back(first_payload == 0 ? BEAT_BYTES : first_payload);
+        builder.record_bytes.push_back(random_range(33, 160) & ~16 | 32);
+        send_hello_flow(l, builder.stream(), 1460);
+      end
+      drain(6000);
+    end
+
+    // names of two to four store words on every context of every lane
+    for (int l = 0; l < LANES; l++) begin
+      logic [15:0] handles[CONTEXTS];
+      logic [31:0] sequences[CONTEXTS];
+      for (int c = 0; c < CONTEXTS; c++) begin
+        handles[c] = source.new_handle(l);
+        sequences[c] = random_word();
+        source.push_open(handles[c], sequences[c]);
+      end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        hello_builder builder = new();
+        byte_queue_t stream;
+        builder.realistic(400);
+        builder.with_ech = 0;
+        builder.host = random_host(random_range(33, 120));
+        stream = builder.stream();
+        source.push_pieces(handles[c], sequences[c], stream, cut(stream.size(), 1460));
+        source.push_close(handles[c], sequences[c] + 32'(stream.size()));
+      end
+      drain(4000);
+    end
+
     check_counters(CHECK_FLOWS | CHECK_CONFLICTS);
+  endtask
+
+  // window use, late closes and reuse on every context of every lane
+  task automatic contexts_every_lane();
+    ready_mode = READY_ALWAYS;
+
+    // every context holds nearly its whole window, and four held rows of each are sent again with one byte
+    // changed, so that the 32 flows of a lane change every byte position of a row once
+    section = "full windows on every context";
+    for (int l = 0; l < LANES; l++) begin
+      logic [15:0] handles[CONTEXTS];
+      logic [31:0] sequences[CONTEXTS];
+      byte_queue_t streams[CONTEXTS];
+      for (int c = 0; c < CONTEXTS; c++) begin
+        hello_builder builder = dense_builder(1300, random_range(8, 40));
+        builder.shuffle = 0;
+        handles[c] = source.new_handle(l);
+        sequences[c] = random_word() & ~32'h1f;
+        streams[c] = builder.stream();
+        source.push_open(handles[c], sequences[c]);
+      end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        piece_queue_t held = shuffled(cut_random(1000 - ROW_BYTES, 40, 200));
+        foreach (held[i])
+          source.push_piece(handles[c], sequences[c], streams[c], ROW_BYTES + held[i].offset, held[i].length);
+      end
+      source.push_idle(80);
+      for (int c = 0; c < CONTEXTS; c++)
+        for (int j = 0; j < 4; j++) begin
+          int position = 4 * c + j;
+          int row_start = ROW_BYTES * (2 + 3 * j);
+          byte_queue_t changed = streams[c];
+          changed[row_start + position] = changed[row_start + position] ^ 8'h5a;
+          source.push_piece(handles[c], sequences[c], changed, row_start + position / 2, BEAT_BYTES);
+        end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        source.push_piece(handles[c], sequences[c], streams[c], 0, ROW_BYTES);
+        source.push_piece(handles[c], sequences[c], streams[c], 1000, streams[c].size() - 1000);
+        source.push_close(handles[c], sequences[c] + 32'(streams[c].size()));
+      end
+      drain(8000);
+      check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+    end
+
+    // a close that reaches the lane while the drain delivers the held run in front of it
+    section = "close during a drain";
+    for (int gap = 0; gap < 16; gap++) begin
+      for (int l = 0; l < LANES; l++) begin
+        hello_builder builder = dense_builder(600, random_range(8, 40));
+        byte_queue_t stream;
+        logic [15:0] handle = source.new_handle(l);
+        logic [31:0] first_sequence = random_word() & ~32'h1f;
+        piece_queue_t held;
+        builder.shuffle = 0;
+        stream = builder.stream();
+        held = shuffled(cut_random(stream.size() - ROW_BYTES, 40, 200));
+        source.push_open(handle, first_sequence);
+        foreach (held[i])
+          source.push_piece(handle, first_sequence, stream, ROW_BYTES + held[i].offset, held[i].length);
+        source.push_piece(handle, first_sequence, stream, 0, ROW_BYTES);
+        source.push_idle(gap);
+        source.push_close(handle, first_sequence + 32'(stream.size()));
+      end
+      drain(4000);
+    end
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+
+    // with every context held, a flow whose record has left is closed and a waiting open takes its context
+    // while the close is still on its way through the walker
+    section = "open behind a late close";
+    for (int variant = 0; variant < 2 * LANES; variant++) begin
+      int l = variant % LANES;
+      logic [15:0] handles[CONTEXTS];
+      logic [31:0] sequences[CONTEXTS];
+      byte_queue_t streams[CONTEXTS];
+      logic [15:0] next_handle = source.new_handle(l);
+      logic [31:0] next_sequence = random_word();
+      byte_queue_t next_stream = realistic_hello(400, 1);
+      for (int c = 0; c < CONTEXTS; c++) begin
+        handles[c] = source.new_handle(l);
+        sequences[c] = random_word();
+        streams[c] = realistic_hello(400, 1);
+        source.push_open(handles[c], sequences[c]);
+        if (c == CONTEXTS - 1)
+          source.push_pieces(handles[c], sequences[c], streams[c], cut(streams[c].size(), 1460));
+        else
+          source.push_piece(handles[c], sequences[c], streams[c], 0, 40);
+      end
+      wait_sent(2000);
+      core_wait(150);
+      source.push_close(handles[CONTEXTS - 1], sequences[CONTEXTS - 1] + 32'(streams[CONTEXTS - 1].size()));
+      source.push_idle(3 * (variant / LANES));
+      source.push_flow(next_handle, next_sequence, next_stream, cut(next_stream.size(), 1460), 1);
+      for (int c = 0; c < CONTEXTS - 1; c++) begin
+        source.push_piece(handles[c], sequences[c], streams[c], 40, streams[c].size() - 40);
+        source.push_close(handles[c], sequences[c] + 32'(streams[c].size()));
+      end
+      drain(4000);
+    end
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+    section = "";
   endtask
 
   // contexts: exhaustion, close, timeout and reuse
@@ -1788,6 +1938,8 @@ module panaro_sni_tb;
       end
       reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
     end
+
+    contexts_every_lane();
 
     model_cases_contexts();
     section = "";
@@ -2296,6 +2448,48 @@ module panaro_sni_tb;
     drain(20000);
     reg_expect(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET, "IDLE_TIMEOUT after core reset");
     check_counters(CHECK_TOP | CHECK_FLOWS);
+
+    // a core reset while every context of every lane has part of its name, then new flows on those contexts
+    section = "reset with names in progress";
+    for (int l = 0; l < LANES; l++)
+      for (int c = 0; c < CONTEXTS; c++) begin
+        hello_builder builder = new();
+        byte_queue_t stream;
+        logic [15:0] handle = source.new_handle(l);
+        logic [31:0] first_sequence = random_word();
+        builder.realistic(400);
+        builder.with_ech = 0;
+        builder.host = random_host(random_range(40, 120));
+        stream = builder.stream();
+        source.push_open(handle, first_sequence);
+        source.push_piece(handle, first_sequence, stream, 0, find_bytes(stream, builder.host) + random_range(1, 36));
+      end
+    wait_sent(3000);
+    core_wait(200);
+    core_reset(CORE_RESET_CYCLES);
+    wait_core_ready();
+    for (int l = 0; l < LANES; l++) begin
+      logic [15:0] handles[CONTEXTS];
+      logic [31:0] sequences[CONTEXTS];
+      for (int c = 0; c < CONTEXTS; c++) begin
+        handles[c] = source.new_handle(l);
+        sequences[c] = random_word();
+        source.push_open(handles[c], sequences[c]);
+      end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        hello_builder builder = new();
+        byte_queue_t stream;
+        builder.realistic(400);
+        builder.with_ech = 0;
+        builder.host = random_host(random_range(4, 100));
+        stream = builder.stream();
+        source.push_pieces(handles[c], sequences[c], stream, cut(stream.size(), 1460));
+        source.push_close(handles[c], sequences[c] + 32'(stream.size()));
+      end
+    end
+    drain(20000);
+    check_counters(CHECK_TOP | CHECK_FLOWS);
+    section = "";
 
     // a beat and an access in the first cycle after the core reset ends
     begin
