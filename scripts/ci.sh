@@ -43,6 +43,10 @@ step lock signoff lock
 step function_panaro_sni signoff run signoff/panaro_sni.toml -j "$cores" --only lock,design,bench --out "$out/signoff_panaro_sni"
 step function_sni_lane signoff run signoff/sni_lane.toml -j "$cores" --only lock,design,bench --out "$out/signoff_sni_lane"
 
+# line and branch coverage of the RTL, run in CI from the RTL freeze on
+step coverage make NUM="$cores" coverage
+step coverage_bad_case make NUM="$cores" coverage-bad
+
 # lane through placement, equivalence of its netlist, floorplan and scan targets
 step flow_sni_lane make NUM="$cores" sni_lane-place
 step equivalence_sni_lane make NUM="$cores" EQUIV_BUDGET=900 sni_lane-equivalence

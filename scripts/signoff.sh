@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # every level from its sources to the stream, then the sign-off command and the project's own checks;
-# runs/signoff.csv is written from the reports
+# the sign-off command records its figures in runs/signoff.csv, and runs/signoff_checks.csv lists each check
 set -u
 cd "$(dirname "$0")/.."
 
@@ -11,7 +11,7 @@ run_level() {
   local level=$1
   shift
   make NUM="$cores" "$@" "$level-handoff" || return 1
-  signoff run "signoff/$level.toml" -j "${SIGNOFF_JOBS:-4}" > "build/signoff_$level.log" 2>&1
+  signoff run "signoff/$level.toml" -j "${SIGNOFF_JOBS:-4}" --record > "build/signoff_$level.log" 2>&1
   local result=$?
   tail -5 "build/signoff_$level.log"
   return $result
@@ -30,5 +30,5 @@ for level in sni_lane panaro_sni; do
     status=1
   fi
 done
-[ ${#reports[@]} -gt 0 ] && python3 scripts/signoff_table.py runs/signoff.csv "${reports[@]}"
+[ ${#reports[@]} -gt 0 ] && python3 scripts/signoff_table.py runs/signoff_checks.csv "${reports[@]}"
 exit $status

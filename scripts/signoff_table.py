@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes runs/signoff.csv from the sign-off reports of each level (generated file)."""
+"""Writes runs/signoff_checks.csv from the sign-off reports of each level (generated file)."""
 import csv
 import json
 import subprocess
