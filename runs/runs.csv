@@ -11,3 +11,6 @@ r09,sni_lane,commit 728d163 (landing script in a clean clone),place,32.4,0.0,0.2
 r10,sni_lane,commit d3a3cc5 (RTL of 728d163),route,11.1,0.0,9.9,39 edges over adjusted capacity (free tracks),0,,17464,255.6 x 136.08,runs/r10_lane_route_pin_phase.rst
 r11,sni_lane,commit 4763a9c (RTL of b16fad5),final,10.4,0.0,9.7,,0,99433,17862,263.3 x 136.08,runs/r11_both_levels_to_gds.rst
 r11,panaro_sni,commit 4763a9c (lane views of r11),final,-734.6,-1039734,11.6,,1,,7191,1155.5 x 333.2,runs/r11_both_levels_to_gds.rst
+r12,panaro_sni,commit f59defc (lane as r11),final,4.5,0.0,10.5,none,0,23684,,1155.5 x 333.2,runs/r12_top_scan_timing.rst
+r13,sni_lane,commit a1c793f,final,6.2,0.0,9.9,,0,98570,,261.36 x 136.08,runs/r13_drain_prefetch.rst
+r13,panaro_sni,commit a1c793f (lane views of r13),place,33.0,,,,,23613,,1147.77 x 333.18,runs/r13_drain_prefetch.rst
