@@ -16,8 +16,9 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# lanes: their M6 supply pins meet the M7 straps
-define_pdn_grid -name lanes -macro -cells sni_lane -halo 0.0
+# lanes: their M6 supply pins meet the M7 straps; the top's M5 and M6 straps stop 1 um short of each
+# lane, since an M6 strap ending 0.1 um from the west edge left the router no way onto the register pins
+define_pdn_grid -name lanes -macro -cells sni_lane -halo 1.0
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: their M4 rails meet the M5 straps that cross them
