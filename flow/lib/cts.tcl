@@ -4,8 +4,7 @@ source $flow_dir/$level/cts.tcl
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter \
-    {*}[expr {[info exists clock_balance_levels] && $clock_balance_levels ? "-balance_levels" : ""}]
+    -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 
 # port budgets move to the mean arrival at the registers now that the tree stands

@@ -4,6 +4,3 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set setup_margin 5
 set hold_margin 10
-# the clock gates' branches are balanced level by level against the free branches; without it the name
-# output's registers were clocked about 90 ps ahead of the mean arrival that the name ports count from
-set clock_balance_levels 1
