@@ -14,3 +14,6 @@ r11,panaro_sni,commit 4763a9c (lane views of r11),final,-734.6,-1039734,11.6,,1,
 r12,panaro_sni,commit f59defc (lane as r11),final,4.5,0.0,10.5,none,0,23684,,1155.5 x 333.2,runs/r12_top_scan_timing.rst
 r13,sni_lane,commit a1c793f,final,6.2,0.0,9.9,,0,98570,,261.36 x 136.08,runs/r13_drain_prefetch.rst
 r13,panaro_sni,commit a1c793f (lane views of r13),place,33.0,,,,,23613,,1147.77 x 333.18,runs/r13_drain_prefetch.rst
+r14,sni_lane,commit a441da6 (RTL of a1c793f),final,6.2,0.0,9.9,,0,98570,17873,261.36 x 136.08,runs/r14_rebuild_strap_ends.rst
+r14,panaro_sni,commit a441da6 (lane views of r14),final (failed),-82.5,-4452.5,11.0,none,20,23613,,1147.77 x 333.18,runs/r14_rebuild_strap_ends.rst
+r15,panaro_sni,commit 912b511 (lane views of r14),final,6.4,0.0,10.8,none,0,23613,,1147.77 x 333.18,runs/r15_top_lane_halo.rst
