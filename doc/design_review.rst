@@ -210,6 +210,21 @@ layout runs.
        its head row is empty. A partial row whose held bytes are all delivered becomes empty, and a bypass
        sets the context's work flag.
      - reorder, and the lane unit case bypass_onto_held
+   * - 23
+     - The workload run measured 998 beats per 1000 cycles (15 stall cycles). In its one-lane phase a
+       drain entry met a trimmer entry, which then stayed in the feed's holding register behind every
+       following in-order beat. While the register was full the trimmer refused its direct closes and
+       the drain sent nothing, except once a flow when a refused close left the port free. Closes of
+       in-order flows waited for the drain, all eight contexts were closing, and an open waited 21
+       cycles. The queue also returned at most one credit a cycle, so a merged close or an open left
+       credits owed for as long as the walker took an entry every cycle.
+     - serious
+     - An open passes the feed beside the entry port and takes no entry or credit, so each open beat
+       gives the drain the port. A direct close may wait in the holding register, but not beside a drain
+       entry. The queue returns every removed entry's credit in the next cycle.
+     - workload, and the lane unit case drain_under_stream (a held flow finishing behind 40 back-to-back
+       in-order flows into one lane, which stalled the input for 14 cycles on the earlier RTL)
 
-The workload, latency, reorder and contexts runs still fail on the current RTL, for the reasons that the
-README lists, so a row that names one of them is not yet closed by that run.
+Every run of the testbench passes on the current RTL in the sign-off command's bench check at both
+levels. The rows above are closed by their runs only as far as that check reaches, since no whole sign-off
+run has been made.

@@ -165,8 +165,9 @@ Findings
 Writing and running the pipeline model settled the following rules, which
 the plan left open. The specification adopts them as the models state them.
 The pipeline model has no holding register in front of the in-order queue,
-which the RTL adds, so a trimmer entry that waits there one cycle is not
-modelled.
+which the RTL adds, so a trimmer entry that waits there is not modelled. Nor
+is the open's path beside the queue's entry port, and the models were not run
+again after it was added.
 
 Drain flag. Each context has a flag that tells the drain to look at its head
 row. A merge write of a new byte sets it, and so does a bypass that moves the

@@ -115,6 +115,15 @@ in-order queue is full, which needs a ClientHello that breaks the walker's bound
 for a context (`Contexts`_), when it holds a beat at the window limit (`Trim`_), or when the name store
 holds a result transfer.
 
+The rate holds while window data is delivered under in-order traffic. An in-order flow of N data beats
+arrives in N + 2 beats, with its open and close. The walker spends N + e cycles on it, where e is at most
+two (`Walker and name unit`_), because the open takes no queue entry and the close leaves with the last
+data entry. This leaves 2 - e spare walker cycles for each flow. The queue port takes one entry a cycle
+and the trimmer fills it with every data beat and close of such a stream, but the open beat leaves it free,
+so the drain can send one entry at each open. Held data of other flows therefore drains at about the
+walker's spare rate, and the in-order flows end without the drain, so they never hold a context that an
+open waits for.
+
 Segment input
 ~~~~~~~~~~~~~
 
@@ -173,8 +182,8 @@ map compares a beat's handle with every context in the open state in one cycle.
    ======== ================================================================================================
 
 An open beat allocates the lowest free context, sets its next expected byte to the open's sequence
-number, clears all of its row states and steps its allocation number. It also puts an open entry into
-the in-order queue, which starts the walker's state for the context. If no context is free, the open
+number, clears all of its row states and steps its allocation number. It also sends an open to the
+in-order queue, which starts the walker's state for the context. If no context is free, the open
 waits at the context stage, and the lane takes no further beat, while any context is closing or closed.
 Only when every context is open does the open get a record with status no context, sent as a no-context
 entry through the in-order queue so that records keep the walker's order. An open whose handle maps to an
@@ -272,7 +281,8 @@ no later than that row's data, so that a byte landing between the two reads is d
 Delivery moves the next expected byte, and a row whose bytes are all delivered becomes empty. This holds
 for a partial row too: when the valid word shows no held byte above the delivered run and no beat of the
 context has reached the row since the read, the row is set to empty, so that the flow's next in-order
-beat can bypass the window again. The drain sends an entry only with an in-order queue credit.
+beat can bypass the window again. The drain sends an entry only with an in-order queue credit, and only
+in a cycle in which the queue port is free of trimmer entries (`Walker and name unit`_).
 
 Each context has a work flag, set by a merge write of one of its rows and by a bypass that moves its next
 expected byte. The drain picks contexts round robin among those with the flag set or a pending close,
@@ -285,10 +295,13 @@ and a context whose head row holds nothing costs the drain no cycle.
 Walker and name unit
 ~~~~~~~~~~~~~~~~~~~~
 
-The in-order queue holds IQ_DEPTH (6) entries of data, open, close, timeout and no-context kinds. Its
-producer, sni_lane_feed, takes the trimmer's bypass and the drain, starts with IQ_DEPTH credits and gets
-one back for each entry the walker removes. An entry that arrives while the queue is empty goes straight
-to the record-header stage in the same cycle. A close or timeout that directly follows the last data entry
+The in-order queue holds IQ_DEPTH (6) entries of data, close, timeout and no-context kinds, and takes
+one entry a cycle. Its producer, sni_lane_feed, takes the trimmer's bypass, no-context records and direct
+closes and the drain's entries, starts with IQ_DEPTH credits and gets back every entry the walker
+removes, up to two in a cycle. An open takes neither an entry nor a credit. It passes the feed in a
+register of its own beside the entry port and starts the walker's state for its context one cycle after
+it reaches the queue, so an open beat leaves the port free. An entry that arrives while the queue is
+empty goes straight to the record-header stage in the same cycle. A close or timeout that directly follows the last data entry
 of its own flow leaves with that entry, whether the two meet in the queue or the data entry has just
 entered the record-header stage, so a close costs the walker no cycle.
 
@@ -688,6 +701,28 @@ current RTL.
 
 An open for a handle that is still mapped first closes the earlier flow: the lane sends a close for the
 old context, holds the open for one cycle, and then handles it as any other open. A trimmer entry for the
-in-order queue (an open, a no-context record or an in-order beat) that meets a drain entry waits one
-cycle in a holding register of the feed, and the drain leaves the next cycle free for it, so neither the
-input nor the flow falls back to the window.
+in-order queue (a no-context record, a direct close or an in-order beat) that meets a drain entry waits in
+a holding register of the feed, so neither the input nor the flow falls back to the window. The register
+empties only in a cycle in which the trimmer sends no entry, and the drain sends nothing while it is
+full. A direct close may enter the register behind a held entry, but not beside a drain entry, so it
+never goes ahead of drained bytes of its flow.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a1c793f, the last change that the first full pass to GDS called for (the
+drain's prefetch of the next context). From then on CI also runs the coverage script and its bad case,
+and a change to rtl/ must give its reason from a report, a review or a failing test. The changes since
+the freeze are listed below.
+
+.. table:: RTL changes after the freeze
+
+   ================================ ==================================================================
+   change                           reason
+   ================================ ==================================================================
+   opens pass beside the in-order   the workload run gave 998 beats per 1000 cycles (design review
+   queue's port, direct closes may  row 23): the feed's holding register stayed full through bursts
+   wait in the holding register,    of in-order beats, so the drain lost the port, and the queue
+   and the queue returns every      returned at most one credit a cycle
+   credit in the next cycle
+   ================================ ==================================================================

@@ -219,6 +219,8 @@ module sni_lane
   logic                   credit_one;
   logic                   credit_two;
   logic                   feed_busy;
+  logic                   feed_draining;
+  logic                   queue_open;
   logic                   queue_valid;
   logic [2:0]             queue_kind;
   logic [CTX_BITS-1:0]    queue_ctx;
@@ -285,7 +287,9 @@ module sni_lane
     .drain_pass(drain_pass),
     .queue_credit(credit_one),
     .queue_busy(feed_busy),
+    .queue_draining(feed_draining),
     .queue_valid(queue_valid),
+    .queue_open(queue_open),
     .queue_kind(queue_kind),
     .queue_ctx(queue_ctx),
     .queue_handle(queue_handle),
@@ -475,7 +479,10 @@ module sni_lane
   logic [15:0]          iq_handle;
   logic [BEAT_BITS-1:0] iq_data;
   logic [5:0]           iq_count;
-  logic                 iq_credit;
+  logic [1:0]           iq_credit;
+  logic                 iq_open_valid;
+  logic [3:0]           iq_open_ctx;
+  logic [15:0]          iq_open_handle;
 
   sni_lane_feed u_feed (
     .core_clk(core_clk),
@@ -488,6 +495,7 @@ module sni_lane
     .trim_shift(queue_shift),
     .trim_data(queue_data),
     .trim_claim(queue_valid),
+    .trim_open(queue_open),
     .drain_valid(entry_valid),
     .drain_kind(entry_kind),
     .drain_ctx(entry_ctx),
@@ -499,13 +507,17 @@ module sni_lane
     .credit_one(credit_one),
     .credit_two(credit_two),
     .busy(feed_busy),
+    .draining(feed_draining),
     .iq_valid(iq_valid),
     .iq_kind(iq_kind),
     .iq_ctx(iq_ctx),
     .iq_handle(iq_handle),
     .iq_data(iq_data),
     .iq_count(iq_count),
-    .iq_credit(iq_credit)
+    .iq_credit(iq_credit),
+    .iq_open_valid(iq_open_valid),
+    .iq_open_ctx(iq_open_ctx),
+    .iq_open_handle(iq_open_handle)
   );
 
   // record walker and name unit
@@ -532,6 +544,9 @@ module sni_lane
     .iq_data(iq_data),
     .iq_count(iq_count),
     .iq_credit(iq_credit),
+    .iq_open_valid(iq_open_valid),
+    .iq_open_ctx(iq_open_ctx),
+    .iq_open_handle(iq_open_handle),
     .close_done(close_done),
     .close_done_ctx(close_done_ctx),
     .nm_valid(nm_valid),

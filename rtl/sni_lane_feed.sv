@@ -14,6 +14,7 @@ module sni_lane_feed
   input  logic [4:0]                   trim_shift,
   input  logic [BEAT_BITS-1:0]         trim_data,
   input  logic                         trim_claim,
+  input  logic                         trim_open,
 
   // entry from the drain, data from the window read
   input  logic                         drain_valid,
@@ -29,6 +30,7 @@ module sni_lane_feed
   output logic                         credit_one,
   output logic                         credit_two,
   output logic                         busy,
+  output logic                         draining,
 
   // in-order queue
   output logic                         iq_valid,
@@ -37,7 +39,12 @@ module sni_lane_feed
   output logic [15:0]                  iq_handle,
   output logic [BEAT_BITS-1:0]         iq_data,
   output logic [5:0]                   iq_count,
-  input  logic                         iq_credit
+  input  logic [1:0]                   iq_credit,
+
+  // open beside the port
+  output logic                         iq_open_valid,
+  output logic [CTX_BITS-1:0]          iq_open_ctx,
+  output logic [15:0]                  iq_open_handle
 );
 
   // credits for the queue entries
@@ -47,7 +54,7 @@ module sni_lane_feed
     if (!core_rst_n) begin
       credits <= 3'(IQ_DEPTH);
     end else begin
-      credits <= credits - {2'd0, trim_claim} - {2'd0, drain_claim} + {2'd0, iq_credit};
+      credits <= credits - {2'd0, trim_claim} - {2'd0, drain_claim} + {1'd0, iq_credit};
     end
   end
 
@@ -67,6 +74,7 @@ module sni_lane_feed
 
   assign park_load = trim_valid && (drain_valid || park_valid);
   assign busy = drain_valid || park_valid;
+  assign draining = drain_valid;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -134,6 +142,22 @@ module sni_lane_feed
     end
     iq_handle <= park_valid ? park_handle : trim_handle;
     iq_data <= rotate_wide[BEAT_BITS-1:0];
+  end
+
+  // an open needs no entry, so the port stays free for a parked or drain entry
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      iq_open_valid <= 1'b0;
+    end else begin
+      iq_open_valid <= trim_open;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (trim_open) begin
+      iq_open_ctx <= trim_ctx;
+      iq_open_handle <= trim_handle;
+    end
   end
 
   // the drain never meets a parked entry

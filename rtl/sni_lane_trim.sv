@@ -48,7 +48,9 @@ module sni_lane_trim
   // in-order queue port
   input  logic                         queue_credit,
   input  logic                         queue_busy,
+  input  logic                         queue_draining,
   output logic                         queue_valid,
+  output logic                         queue_open,
   output logic [2:0]                   queue_kind,
   output logic [CTX_BITS-1:0]          queue_ctx,
   output logic [15:0]                  queue_handle,
@@ -344,12 +346,14 @@ module sni_lane_trim
     stale = is_data && !(ctx_live && ctx_alloc == alloc);
     hold = judge && is_data && !stale && |wait_beyond;
 
-    // straight to the in-order queue, through the feed's parking register when its port is taken
-    queue_ok = queue_credit && !queue_busy;
+    // straight to the in-order queue, through the feed's parking register when its port is taken; a
+    // direct close also waits out a drain entry in the feed, so that it stays behind the drained bytes
+    queue_ok = queue_credit && !queue_draining;
     bypass = judge && is_data && !stale && !hold && near && (distance_now[12] || distance_now == 13'd0)
              && any_kept && (!kept[0] || half_empty[0]) && (!kept[1] || half_empty[1]) && queue_credit;
     window = judge && is_data && !stale && !hold && !bypass && |(kept & in_window);
-    needs_queue = kind == IQ_OPEN || kind == IQ_NOCTX;
+    // an open takes no queue entry and passes beside the port
+    needs_queue = kind == IQ_NOCTX;
 
     // a close with nothing left in the window goes straight to the queue
     close_now = judge && kind == IQ_CLOSE && ctx_closing && half_empty[row_step]
@@ -461,6 +465,7 @@ module sni_lane_trim
 
   // in-order queue request
   assign queue_valid = bypass || (take && needs_queue) || close_now;
+  assign queue_open = take && kind == IQ_OPEN;
   assign close_sent = close_now;
   assign close_sent_ctx = ctx;
   // the drain leaves the port free in the cycle after one in which the trimmer may park an entry

@@ -12,7 +12,10 @@ module sni_lane_walk_queue
   input  logic [15:0]  iq_handle,
   input  logic [255:0] iq_data,
   input  logic [5:0]   iq_count,
-  output logic         iq_credit,
+  output logic [1:0]   iq_credit,
+  input  logic         iq_open_valid,
+  input  logic [3:0]   iq_open_ctx,
+  input  logic [15:0]  iq_open_handle,
 
   output logic         open_valid,
   output logic [3:0]   open_ctx,
@@ -44,7 +47,6 @@ module sni_lane_walk_queue
 
   logic [IW-1:0] read_index;
   logic [FW-1:0] fill;
-  logic [FW:0]   owed;
   logic [31:0] raw_tail [CONTEXT_COUNT];
 
   logic        store;
@@ -55,13 +57,12 @@ module sni_lane_walk_queue
   logic [2:0]  second_kind;
   logic        merge;
   logic [1:0]  popped;
-  logic [FW:0] removed;
   logic [31:0] tail_before;
   logic [31:0] tail_after;
 
-  // entry classes
-  assign opening = iq_valid && (iq_kind == IQ_OPEN);
-  assign store = iq_valid && (iq_kind != IQ_OPEN);
+  // an open arrives beside the entries and takes no place
+  assign opening = iq_open_valid;
+  assign store = iq_valid;
   function automatic logic [IW-1:0] wrap(input int index);
     wrap = IW'(index % IQ_DEPTH);
   endfunction
@@ -123,7 +124,6 @@ module sni_lane_walk_queue
     if (head_take && head_valid) begin
       popped = merge ? 2'd2 : 2'd1;
     end
-    removed = (FW+1)'(popped) + (FW+1)'(opening);
   end
 
   // last four raw bytes of each flow, for headers that straddle entries
@@ -160,14 +160,14 @@ module sni_lane_walk_queue
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      for (int c = 0; c < CONTEXT_COUNT; c++) begin
+    for (int c = 0; c < CONTEXT_COUNT; c++) begin
+      if (!core_rst_n) begin
         raw_tail[c] <= '0;
+      end else if (opening && (iq_open_ctx == 4'(c))) begin
+        raw_tail[c] <= '0;
+      end else if (store && (iq_kind == IQ_DATA) && (iq_ctx == 4'(c))) begin
+        raw_tail[c] <= tail_after;
       end
-    end else if (opening) begin
-      raw_tail[iq_ctx] <= '0;
-    end else if (store && (iq_kind == IQ_DATA)) begin
-      raw_tail[iq_ctx] <= tail_after;
     end
   end
 
@@ -184,18 +184,11 @@ module sni_lane_walk_queue
     if (!core_rst_n) begin
       read_index <= '0;
       fill <= '0;
-      owed <= '0;
-      iq_credit <= 1'b0;
+      iq_credit <= '0;
     end else begin
       read_index <= wrap(int'(read_index) + int'(popped));
       fill <= fill + FW'(store) - FW'(popped);
-      if ((owed + removed) != '0) begin
-        iq_credit <= 1'b1;
-        owed <= owed + removed - (FW+1)'(1);
-      end else begin
-        iq_credit <= 1'b0;
-        owed <= '0;
-      end
+      iq_credit <= popped;
     end
   end
 
@@ -210,8 +203,8 @@ module sni_lane_walk_queue
 
   always_ff @(posedge core_clk) begin
     if (opening) begin
-      open_ctx <= iq_ctx;
-      open_handle <= iq_handle;
+      open_ctx <= iq_open_ctx;
+      open_handle <= iq_open_handle;
     end
   end
 

@@ -277,19 +277,20 @@ module lane_unit_tb;
   int     noctx_count = 0;
 
   always @(posedge core_clk) begin
+    if (core_rst_n && dut.iq_open_valid) begin
+      int f;
+      f = flow_of_handle(dut.iq_open_handle);
+      if (f < 0) begin
+        $display("ERROR open for unknown handle %h", dut.iq_open_handle);
+        errors++;
+      end else begin
+        ctx_flow[dut.iq_open_ctx] = f;
+        flow_opened[f] = 1;
+      end
+    end
     if (core_rst_n && dut.iq_valid) begin
       int f;
       case (dut.iq_kind)
-        IQ_OPEN: begin
-          f = flow_of_handle(dut.iq_handle);
-          if (f < 0) begin
-            $display("ERROR open for unknown handle %h", dut.iq_handle);
-            errors++;
-          end else begin
-            ctx_flow[dut.iq_ctx] = f;
-            flow_opened[f] = 1;
-          end
-        end
         IQ_NOCTX: begin
           f = flow_of_handle(dut.iq_handle);
           if (f >= 0) flow_noctx[f] = 1;
@@ -836,6 +837,48 @@ module lane_unit_tb;
     check("sustained_in_order", start_errors);
   endtask
 
+  // a window flow that finishes behind a back-to-back stream of in-order flows: the drain gets the
+  // queue port at each open, the in-order closes go straight to the queue, and the input never waits
+  task automatic case_drain_under_stream();
+    int held;
+    int flows [$];
+    int lengths [$];
+    int start_errors;
+    longint start_stall;
+    start_errors = errors;
+    held = new_flow(32'h0009_0000);
+    push_open(held);
+    push_segment(held, 64, 320);
+    wait_idle(50);
+    repeat (3) @(posedge core_clk);
+    start_stall = stall_cycles;
+    push_segment(held, 0, 64);
+    push_close(held);
+    for (int n = 0; n < 40; n++) begin
+      int f;
+      f = new_flow(32'($urandom));
+      flows.push_back(f);
+      lengths.push_back(400 + int'($urandom % 100));
+      push_open(f);
+      push_segment(f, 0, lengths[n]);
+      push_close(f);
+    end
+    while (send_data.size() != 0) @(posedge core_clk);
+    if (got_count[held] != 384 || !flow_closed[held]) begin
+      $display("ERROR drain under stream: held flow has %0d of 384 bytes and closed %0b when the stream ends",
+        got_count[held], flow_closed[held]);
+      errors++;
+    end
+    if (stall_cycles != start_stall) begin
+      $display("ERROR drain under stream: the input waited %0d cycles for credit", stall_cycles - start_stall);
+      errors++;
+    end
+    wait_idle();
+    expect_stream("drain under stream", held, 384, 1);
+    foreach (flows[i]) expect_stream("drain under stream", flows[i], lengths[i], 1);
+    check("drain_under_stream", start_errors);
+  endtask
+
   initial begin
     string which;
     for (int c = 0; c < 16; c++) ctx_flow[c] = 0;
@@ -858,6 +901,7 @@ module lane_unit_tb;
     if (which == "all" || which == "context_exhaustion") case_context_exhaustion();
     if (which == "all" || which == "line_rate") case_line_rate();
     if (which == "all" || which == "sustained") case_sustained();
+    if (which == "all" || which == "drain_under_stream") case_drain_under_stream();
     if (errors == 0) $display("TEST PASS");
     else $display("TEST FAIL (%0d errors)", errors);
     $finish;

@@ -16,7 +16,7 @@ module walker_tb;
   logic [15:0]  iq_handle;
   logic [255:0] iq_data;
   logic [5:0]   iq_count;
-  logic         iq_credit;
+  logic [1:0]   iq_credit;
   logic         close_done;
   logic [3:0]   close_done_ctx;
   logic         nm_valid;
@@ -43,13 +43,16 @@ module walker_tb;
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .scan_en        (1'b0),
-    .iq_valid       (iq_valid),
+    .iq_valid       (iq_valid && iq_kind != IQ_OPEN),
     .iq_kind        (iq_kind),
     .iq_ctx         (iq_ctx),
     .iq_handle      (iq_handle),
     .iq_data        (iq_data),
     .iq_count       (iq_count),
     .iq_credit      (iq_credit),
+    .iq_open_valid  (iq_valid && iq_kind == IQ_OPEN),
+    .iq_open_ctx    (iq_ctx),
+    .iq_open_handle (iq_handle),
     .close_done     (close_done),
     .close_done_ctx (close_done_ctx),
     .nm_valid       (nm_valid),
@@ -267,7 +270,7 @@ module walker_tb;
         busy[c] <= 1'b0;
       end
     end else begin
-      credits <= credits - (iq_valid ? 1 : 0) + (iq_credit ? 1 : 0);
+      credits <= credits - ((iq_valid && iq_kind != IQ_OPEN) ? 1 : 0) + int'(iq_credit);
       if (gap > 0) begin
         gap <= gap - 1;
       end
