@@ -17,3 +17,5 @@ r13,panaro_sni,commit a1c793f (lane views of r13),place,33.0,,,,,23613,,1147.77 
 r14,sni_lane,commit a441da6 (RTL of a1c793f),final,6.2,0.0,9.9,,0,98570,17873,261.36 x 136.08,runs/r14_rebuild_strap_ends.rst
 r14,panaro_sni,commit a441da6 (lane views of r14),final (failed),-82.5,-4452.5,11.0,none,20,23613,,1147.77 x 333.18,runs/r14_rebuild_strap_ends.rst
 r15,panaro_sni,commit 912b511 (lane views of r14),final,6.4,0.0,10.8,none,0,23613,,1147.77 x 333.18,runs/r15_top_lane_halo.rst
+r16,sni_lane,commit 2d36299,final,1.9,0.0,10.3,,0,98594,17845,261.468 x 136.08,runs/r16_workload_fix.rst
+r16,panaro_sni,commit 2d36299 (lane views of r16),final,3.4,0.0,11.3,none,0,23212,,1148.202 x 333.18,runs/r16_workload_fix.rst
