@@ -12,6 +12,8 @@ import time
 
 PASS_CELLS = re.compile(r"^(BUF|HB|INV|CKINV|DLL|DHL)")
 INVERTING = re.compile(r"^(INV|CKINV)")
+# the top gates the lanes' scan inputs with scan_en
+GATES = re.compile(r"^AND2x")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out", "rdata_out"}
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bh][0-9a-fA-Fx]+|[(){},.;:\[\]]|\d+")
 RECORD = re.compile(r"chain (\d+) from (scan_in\[\d+\]): (\d+) flops")
@@ -135,6 +137,24 @@ class Graph:
             self.loads.setdefault(right, []).append(("=", left))
 
 
+def enabled_by_shift(graph, instance, pin):
+    """An AND gate passes a scan bit when its other input is scan_en, which shift holds high."""
+    other = graph.pins[instance].get("B" if pin == "A" else "A")
+    inverted = False
+    for _ in range(64):
+        if other == "scan_en":
+            return not inverted
+        driver = graph.driver.get(other)
+        if driver is None:
+            return False
+        master = graph.masters.get(driver[0], "")
+        if not PASS_CELLS.match(master):
+            return False
+        inverted ^= bool(INVERTING.match(master))
+        other = graph.pins[driver[0]].get("A")
+    return False
+
+
 def trace(graph, block_chains, port_count):
     """Chains from each scan_in bit: a list of (flop path, parity at its QN) and the parity at scan_out."""
     chains, faults = {}, []
@@ -159,6 +179,11 @@ def trace(graph, block_chains, port_count):
                             found.append(("flop", instance, current_parity))
                         elif pin.startswith("scan_in[") and master in block_chains:
                             found.append(("block", (instance, pin), current_parity))
+                        elif GATES.match(master) and pin in ("A", "B") and enabled_by_shift(graph, instance, pin):
+                            output = graph.pins[instance].get("Y")
+                            if output and output not in seen:
+                                seen.add(output)
+                                following.append((output, current_parity))
                         elif PASS_CELLS.match(master) and pin in ("A", "D"):
                             output = graph.pins[instance].get("Y") or graph.pins[instance].get("Q")
                             if output and output not in seen:
