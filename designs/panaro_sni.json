@@ -83,6 +83,7 @@
       "+test=latency +seed=1",
       "+test=reorder +seed=1",
       "+test=walker +seed=1",
+      "+test=empty_records +seed=1",
       "+test=contexts +seed=1",
       "+test=backpressure +seed=1",
       "+test=rules +seed=1",

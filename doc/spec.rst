@@ -695,8 +695,8 @@ window limit, the closing of a context by a second open, and the clearing of row
 Each counterexample is a test.
 
 The top-level testbench checks the block against a reference model and has the runs workload, latency,
-reorder, walker, contexts, backpressure, rules, registers, resets and bist. Panaro-SNI design review
-names the run that covers each fault found in the plan. The README lists the runs that fail on the
+reorder, walker, empty_records, contexts, backpressure, rules, registers, resets and bist. Panaro-SNI
+design review names the run that covers each fault found in the plan. The README lists the runs that fail on the
 current RTL.
 
 An open for a handle that is still mapped first closes the earlier flow: the lane sends a close for the

@@ -9,32 +9,151 @@ below send their stimulus to every lane, and to every context of a lane where it
 
 .. table:: Sections on every lane
 
-   ============ =============================== ===========================================================
-   run          section                         what is checked
-   ============ =============================== ===========================================================
-   walker       one-byte records                A ClientHello in 400 records of one byte gives its name,
-                                                on each lane (Panaro-SNI interface, Records, rule 1).
-   walker       record header at every position A second record header at each of the 32 byte positions of
-                                                a beat, with a record that reaches past the beat and a third
-                                                header ahead of the name (Records, rule 1).
-   walker       long names on every context     Names of 33 to 120 bytes on all contexts of each lane at
-                                                once, with no truncation allowed (Results and names).
-   contexts     full windows on every context   All contexts of a lane hold bytes 32 to 999 of their flow,
-                                                then four held rows of each are sent again with one byte
-                                                changed. The 32 changed bytes of a lane cover every byte
-                                                position of a row, and CONFLICTS must count each segment
-                                                once (Interface, Reassembly).
-   contexts     close during a drain            The close follows the gap filler by 0 to 15 idle cycles, so
-                                                it meets the drain of the held run. The record must hold
-                                                every contiguous byte (Interface, Close and timeout).
-   contexts     open behind a late close        With every context held, a flow whose record has left is
-                                                closed, and an open that waits for its context follows
-                                                after 0 or 3 idle cycles. Its record must be whole
-                                                (Interface, Flows, and Where requests meet).
-   resets       reset with names in progress    A core reset while every context of every lane holds part
-                                                of a name, then new flows on all contexts. Their records
-                                                must be exact (Interface, Resets).
-   ============ =============================== ===========================================================
+   ============= =============================== ===========================================================
+   run           section                         what is checked
+   ============= =============================== ===========================================================
+   walker        one-byte records                A ClientHello in 400 records of one byte gives its name,
+                                                 on each lane (Panaro-SNI interface, Records, rule 1).
+   walker        record header at every position A second record header at each of the 32 byte positions of
+                                                 a beat, with a record that reaches past the beat and a third
+                                                 header ahead of the name (Records, rule 1).
+   walker        long names on every context     Names of 33 to 120 bytes on all contexts of each lane at
+                                                 once, with no truncation allowed (Results and names).
+   contexts      full windows on every context   All contexts of a lane hold bytes 32 to 999 of their flow,
+                                                 then four held rows of each are sent again with one byte
+                                                 changed. The 32 changed bytes of a lane cover every byte
+                                                 position of a row, and CONFLICTS must count each segment
+                                                 once (Interface, Reassembly).
+   contexts      close during a drain            The close follows the gap filler by 0 to 15 idle cycles, so
+                                                 it meets the drain of the held run. The record must hold
+                                                 every contiguous byte (Interface, Close and timeout).
+   contexts      open behind a late close        With every context held, a flow whose record has left is
+                                                 closed, and an open that waits for its context follows
+                                                 after 0 or 3 idle cycles. Its record must be whole
+                                                 (Interface, Flows, and Where requests meet).
+   resets        reset with names in progress    A core reset while every context of every lane holds part
+                                                 of a name, then new flows on all contexts. Their records
+                                                 must be exact (Interface, Resets).
+   walker        skipped extension at every      An extension header at each of the 32 byte positions of a
+                 position                        beat, first with a length of 40 to 232 bytes that has bit
+                                                 4 clear, then with a length that puts the next header 16
+                                                 or 24 bytes into the second beat on (Records, rule 3).
+   walker        short records in short segments Records of one to four bytes sent in segments of 17 to 48
+                                                 bytes, so that record headers meet short beats at every
+                                                 position (Records, rule 1).
+   walker        short extensions                Eighty extensions of 0 to 12 bytes ahead of the name, on
+                                                 every lane (Records, rule 3).
+   contexts      window laps                     Every context of every lane moves its window three times
+                                                 its size, once by a drained run and twice by in-order
+                                                 beats, and holds bytes at the far end of the window after
+                                                 each move (Interface, Reassembly).
+   registers     bytes below after a quiet spell Delivered bytes are sent again on every lane after 80
+                                                 idle cycles, and BYTES_BELOW must count each of them
+                                                 (Interface, Reassembly).
+   empty_records records of length zero          Records of length 0 at the start of the handshake,
+                                                 inside its header, inside the fixed part and two in a row
+                                                 ahead of the name, on every lane (Records, rule 1).
+   ============= =============================== ===========================================================
 
 The conflict check waits 80 cycles after the held bytes before the changed copies arrive, because
 CONFLICTS is exact only for retransmissions that arrive after the lane has been idle for 64 cycles.
+
+Mutants
+-------
+
+Sign-off judges mutants only when every run passes, and the workload run (998 beats per 1000 cycles) and the
+empty_records run fail on the current RTL. The mutant figures below therefore come from a trial of the
+sign-off mutant check on a copy of each level's configuration and design file that leaves out the
+workload, reorder and empty_records runs. The committed configuration was not changed, and the figures
+are not a sign-off result. Each draw has its bar: 26 of 30 over all modules and 14 of 20 in control logic.
+
+.. table:: Mutant trial, caught of drawn
+
+   ========== ======= ======== ========
+   level      draw    before   after
+   ========== ======= ======== ========
+   sni_lane   all     23 of 30 25 of 30
+   sni_lane   control 18 of 20 19 of 20
+   panaro_sni all     24 of 30 26 of 30
+   panaro_sni control 17 of 20 17 of 20
+   ========== ======= ======== ========
+
+The numbers are sign-off's own for its draw at each level, and both trials drew the same mutants. A lane
+mutant of the top's draw sits in one lane instance alone, while a mutant of the lane's draw is in all four
+lanes, and a mutant inside a loop over contexts changes one context alone. Lane mutants 2 and 92 and top
+mutant 4 are now caught in the contexts run, which gained the window laps section, lane mutant 13 in the
+registers run, and top mutant 19 in the walker run. The new sections also move the random stimulus of the
+sections after them, so a catch is not proof of which section made it. The lane stays one mutant under
+its bar of 26.
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - place
+     - mutation
+     - why no port differs
+   * - rtl/sni_name_out.sv:69 (top draw, 17)
+     - bit 0 of length held at 0 in the mask compare of byte 3
+     - The netlist shows the compare 3 >= length[2:0]. For an odd byte index k, k >= n and k >= n with bit 0
+       cleared agree for every n from 0 to 7, so the mask of the last name word never changes.
+   * - rtl/sni_name_store.sv:523 (top draw, 5)
+     - bit 0 of port_address held at 1 on its hold path
+     - The store address takes port_address only while port_busy is high, and port_busy is the registered
+       copy of the condition that loads port_address. The held value therefore never reaches the macro.
+
+Weaknesses
+~~~~~~~~~~
+
+These survivors can be seen at the ports, but no run shows them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - place
+     - mutation
+     - what a test needs
+   * - rtl/sni_lane_walk_parse.sv:175 (lane draw, 27)
+     - count_now != 0 held at 1 in the handshake type check
+     - A record of length 0 at the start of the handshake. The empty_records run sends it, but the RTL gives
+       every ClientHello with a record of length 0 the status not a ClientHello (0x08), so the run fails
+       and is left out of the trial.
+   * - rtl/sni_lane_walk_table.sv:59 (lane draw, 5)
+     - bit 4 of the step of byte 18 cleared in the end compare of the record table
+     - A record header at byte 18 of a beat of 19 to 31 bytes whose record reaches the end of the beat.
+       The short records section has not hit it.
+   * - rtl/sni_lane_walk_exit.sv:34 (lane draw, 11)
+     - bit 5 of one entry of half_moved held at 0
+     - An extension chain whose next header lands 32 to 63 bytes into the following beat from one entry
+       position. The skipped extension section has not hit it.
+   * - u_walker.u_parse.pending_table and u_walker.u_strip.pending_table (lane draw, 22 and 23)
+     - a write address or data bit of the per-context saved skip inverted
+     - Flows on two contexts whose numbers differ in that bit, each with a skip pending across a beat when
+       the walker switches between them.
+   * - rtl/sni_lane_ctx.sv:287 (lane control draw, 96)
+     - done_seen set instead of cleared when a context is taken
+     - Caught only by the workload run, which fails, with a record closed early. A context that is freed
+       and reopened while the walker is still behind its close needs its own section.
+   * - rtl/sni_lane_walk_strip.sv:377 (top draw, 2, u_lane1)
+     - bit 4 of the length of the last record header in a beat held at 1
+     - A record header at the mutated byte position with a long record whose length has bit 4 clear. A
+       trial pass of the record header section with records of 160 bytes or more at every position did not
+       catch it on a repeat of the mutant's run, so the position or the condition is not yet understood.
+   * - rtl/sni_lane_walk_parse.sv:661 (top draw, 1, u_lane0)
+     - bit 0 of phase_now held at 1 in the input of phase_next beside the type check
+     - Not analysed. Whether a port can show it is open.
+   * - rtl/sni_lane_walk_strip.sv:77 (top control draw, 93, u_lane2)
+     - the close chase never taken
+     - A close then costs the walker one cycle. Only a throughput measure with closes at line rate can show
+       it, which the failing workload run does not reach.
+   * - rtl/sni_lane_walk_parse.sv:249 (top control draw, 97, u_lane0)
+     - s6_skid_valid inverted as the load condition of s5_session_bad
+     - Not analysed. A session ID length above 32 while the walker stalls is the likely stimulus.
+   * - rtl/sni_name_store.sv:293 (top control draw, 104)
+     - the context's own grant inverted as the condition of clearing its truncation flag
+     - A name cut for lack of pool words on that lane and context, followed on the same context by a record
+       without a name word, or by another context's record before its own.

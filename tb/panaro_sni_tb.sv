@@ -1618,6 +1618,59 @@ module panaro_sni_tb;
       drain(6000);
     end
 
+    // a skipped extension whose header starts at every position of a beat, first with a length of 40 to 232
+    // that has bit 4 clear, then with one that puts the next header 16 or 24 bytes into the second beat on;
+    // sequence numbers are row aligned, so beat and row positions agree
+    for (int flow = 0; flow < 2 * BEAT_BYTES; flow++) begin
+      int position = flow % BEAT_BYTES;
+      hello_builder builder = new();
+      byte_queue_t stream;
+      logic [15:0] handle = source.new_handle(flow % LANES);
+      logic [31:0] first_sequence = random_word() & ~32'h1f;
+      builder.host = random_host(random_range(8, 40));
+      builder.with_grease = 0;
+      builder.shuffle = 0;
+      builder.cipher_suites = (position - 2 + BEAT_BYTES) % BEAT_BYTES < 16 ? 8 : 16;
+      builder.session_id_bytes = (position - 50 - 2 * builder.cipher_suites + 4 * BEAT_BYTES) % BEAT_BYTES;
+      if (flow < BEAT_BYTES)
+        builder.skipped_first = 40 + 64 * random_range(0, 3);
+      else
+        builder.skipped_first = 76 - position + 8 * random_range(0, 1);
+      stream = builder.stream();
+      model.expect_walk(stream, 8'(1 << ST_FOUND), builder.host,
+                        $sformatf("skipped extension at position %0d", position));
+      source.push_flow(handle, first_sequence, stream, cut(stream.size(), 1460), 1);
+    end
+    drain(6000);
+
+    // records of one to four bytes, sent in segments of 17 to 48 bytes, so that record headers meet short
+    // beats at every position
+    for (int size = 17; size <= 48; size++) begin
+      hello_builder builder = new();
+      byte_queue_t stream;
+      builder.realistic(260);
+      builder.with_ech = 0;
+      for (int i = 0; i < 120; i++)
+        builder.record_bytes.push_back(random_range(1, 4));
+      stream = builder.stream();
+      model.expect_walk(stream, 8'(1 << ST_FOUND), builder.host, "short records in short segments");
+      send_hello_flow(size % LANES, stream, size);
+    end
+    drain(8000);
+
+    // runs of short extensions of random lengths ahead of the name, on every lane
+    for (int flow = 0; flow < 4 * LANES; flow++) begin
+      hello_builder builder = new();
+      byte_queue_t stream;
+      builder.host = random_host(random_range(8, 40));
+      builder.short_first = 80;
+      builder.session_id_bytes = random_range(0, 32);
+      stream = builder.stream();
+      model.expect_walk(stream, 8'(1 << ST_FOUND), builder.host, "short extensions");
+      send_hello_flow(flow % LANES, stream, random_range(100, 1460));
+    end
+    drain(4000);
+
     // names of two to four store words on every context of every lane
     for (int l = 0; l < LANES; l++) begin
       logic [15:0] handles[CONTEXTS];
@@ -1640,6 +1693,35 @@ module panaro_sni_tb;
       drain(4000);
     end
 
+    check_counters(CHECK_FLOWS | CHECK_CONFLICTS);
+  endtask
+
+  // records of length zero at the start of the handshake, inside its header, inside the fixed part and
+  // two in a row ahead of the name, on every lane
+  task automatic test_empty_records();
+    ready_mode = READY_ALWAYS;
+    for (int l = 0; l < LANES; l++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        hello_builder builder = new();
+        byte_queue_t stream;
+        byte_queue_t message;
+        int name_at;
+        builder.realistic(random_range(300, 420));
+        builder.with_ech = 0;
+        message = builder.handshake();
+        name_at = find_bytes(message, builder.host);
+        case (variant)
+          0: builder.record_bytes = '{0, 0};
+          1: builder.record_bytes = '{1, 0, 3, 0};
+          2: builder.record_bytes = '{random_range(5, 40), 0};
+          default: builder.record_bytes = '{name_at - 3, 0, 0};
+        endcase
+        stream = builder.stream();
+        model.expect_walk(stream, 8'(1 << ST_FOUND), builder.host, "records of length zero");
+        send_hello_flow(l, stream, random_range(60, 1460));
+      end
+    end
+    drain(4000);
     check_counters(CHECK_FLOWS | CHECK_CONFLICTS);
   endtask
 
@@ -1684,6 +1766,56 @@ module panaro_sni_tb;
       drain(8000);
       check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
     end
+
+    // the window moves three times its size on every context of every lane, by drained runs and by in-order
+    // beats, and bytes are held at its far end after each move; sequence numbers are aligned to two rows
+    section = "window laps";
+    for (int l = 0; l < LANES; l++) begin
+      logic [15:0] handles[CONTEXTS];
+      logic [31:0] sequences[CONTEXTS];
+      byte_queue_t streams[CONTEXTS];
+      int window = 2 * ROWS_PER_CTX * ROW_BYTES;
+      int third = 2 * window + 2 * ROW_BYTES;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        hello_builder builder = dense_builder(3400, random_range(8, 40));
+        builder.shuffle = 0;
+        handles[c] = source.new_handle(l);
+        sequences[c] = random_word() & ~32'h3f;
+        streams[c] = builder.stream();
+        model.expect_walk(streams[c], 8'(1 << ST_FOUND), builder.host, "window laps");
+        source.push_open(handles[c], sequences[c]);
+      end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        piece_queue_t held = shuffled(cut_random(window - ROW_BYTES, 40, 200));
+        foreach (held[i])
+          source.push_piece(handles[c], sequences[c], streams[c], ROW_BYTES + held[i].offset, held[i].length);
+        source.push_piece(handles[c], sequences[c], streams[c], 0, ROW_BYTES);
+      end
+      source.push_idle(300);
+      for (int c = 0; c < CONTEXTS; c++)
+        source.push_piece(handles[c], sequences[c], streams[c], window, 76);
+      source.push_idle(20);
+      for (int c = 0; c < CONTEXTS; c++) begin
+        source.push_piece(handles[c], sequences[c], streams[c], 2 * window, 2 * ROW_BYTES);
+        source.push_piece(handles[c], sequences[c], streams[c], window + 76, window - 76);
+      end
+      source.push_idle(100);
+      for (int c = 0; c < CONTEXTS; c++)
+        source.push_piece(handles[c], sequences[c], streams[c], third, 88);
+      source.push_idle(20);
+      for (int c = 0; c < CONTEXTS; c++) begin
+        source.push_piece(handles[c], sequences[c], streams[c], 3 * window, 2 * ROW_BYTES);
+        source.push_piece(handles[c], sequences[c], streams[c], third + 88, window - 2 * ROW_BYTES - 88);
+      end
+      source.push_idle(100);
+      for (int c = 0; c < CONTEXTS; c++) begin
+        source.push_piece(handles[c], sequences[c], streams[c], 3 * window + 2 * ROW_BYTES,
+                          streams[c].size() - 3 * window - 2 * ROW_BYTES);
+        source.push_close(handles[c], sequences[c] + 32'(streams[c].size()));
+      end
+      drain(8000);
+    end
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
 
     // a close that reaches the lane while the drain delivers the held run in front of it
     section = "close during a drain";
@@ -2261,6 +2393,20 @@ module panaro_sni_tb;
     end
     source.push_raw(source.side_word(16'h0, 32'h0, 0, 0, 1, 0, 0), source.noise_data());
     source.push_piece(source.new_handle(-1), random_word(), realistic_hello(300, 1), 0, 70);
+
+    // delivered bytes sent again on every lane after a quiet spell, so that BYTES_BELOW is exact
+    for (int l = 0; l < LANES; l++) begin
+      logic [15:0] handle = source.new_handle(l);
+      logic [31:0] first_sequence = random_word();
+      byte_queue_t stream = realistic_hello(300, 1);
+      source.push_open(handle, first_sequence);
+      source.push_piece(handle, first_sequence, stream, 0, 100);
+      source.push_idle(80);
+      source.push_piece(handle, first_sequence, stream, 0, 64 + 8 * l);
+      source.push_piece(handle, first_sequence, stream, 90, 40);
+      source.push_piece(handle, first_sequence, stream, 130, stream.size() - 130);
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+    end
     drain(4000);
     check_counters(CHECK_TOP | CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
     reg_write(REG_SEG_BEATS, 0);
@@ -2781,6 +2927,14 @@ module panaro_sni_tb;
 
   initial begin
     wait (started);
+    if (test_name == "empty_records") begin
+      test_empty_records();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "bist") begin
       test_bist();
       finish_run();
@@ -2788,10 +2942,10 @@ module panaro_sni_tb;
   end
 
   initial begin
-    string known[10];
+    string known[11];
     bit found;
-    known = '{"workload", "latency", "reorder", "walker", "contexts", "backpressure", "rules", "registers", "resets",
-              "bist"};
+    known = '{"workload", "latency", "reorder", "walker", "empty_records", "contexts", "backpressure", "rules",
+              "registers", "resets", "bist"};
     found = 0;
     wait (started);
     foreach (known[i])

@@ -145,6 +145,8 @@ package sni_hello_gen;
     int cipher_suites = 16;
     int empty_extensions = 0;
     int empty_before_name = 0;
+    int skipped_first = -1;
+    int short_first = 0;
     int pad_to = 0;
     int record_bytes[$];
     int content_type = 'h16;
@@ -317,6 +319,16 @@ package sni_hello_gen;
         list.insert(random_range(0, list.size()), name_extension());
       for (int i = 0; i < empty_before_name; i++)
         list.push_front(extension('h0eee + (i % 16), empty));
+      for (int i = 0; i < short_first; i++) begin
+        byte_queue_t data;
+        put_random(data, random_range(0, 12));
+        list.push_front(extension('h0fd0 + (i % 16), data));
+      end
+      if (skipped_first >= 0) begin
+        byte_queue_t skipped;
+        put_random(skipped, skipped_first);
+        list.push_front(extension('h0ff0, skipped));
+      end
       for (int i = 0; i < empty_extensions; i++)
         list.push_back(extension('h0f00 + (i % 64), empty));
       if (with_grease) begin
