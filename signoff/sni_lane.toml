@@ -125,5 +125,5 @@ reason = "every macro of a controller is as wide as the controller (64 bits in a
 
 [[coverage.exclude]]
 module = "sni_lane_regs"
-text = ["end else if (sum[32]) begin", "count[i] <= '1;"]
+text = ["end else if (sum[32]) begin"]
 reason = "a lane counter saturates only after 2^32 events, over 3.8 s of traffic at the core clock"
