@@ -61,10 +61,12 @@ CONFLICTS is exact only for retransmissions that arrive after the lane has been 
 Mutants
 -------
 
-Sign-off judges mutants only when every run passes, and the workload run (998 beats per 1000 cycles) and the
-empty_records run fail on the current RTL. The mutant figures below therefore come from a trial of the
-sign-off mutant check on a copy of each level's configuration and design file that leaves out the
-workload, reorder and empty_records runs. The committed configuration was not changed, and the figures
+Sign-off judges mutants only when every run passes. The empty_records run fails on the current RTL, and
+the workload run (998 beats per 1000 cycles) still failed on the RTL of commit a441da6, on which the trial
+below was made. The mutant figures therefore come from a trial of the sign-off mutant check on that RTL,
+with a copy of each level's configuration and design file that leaves out the workload, reorder and
+empty_records runs. The trial was not repeated on the RTL of commit 2d36299, whose lane feed, trimmer and
+queue changed. The committed configuration was not changed, and the figures
 are not a sign-off result. Each draw has its bar: 26 of 30 over all modules and 14 of 20 in control logic.
 
 .. table:: Mutant trial, caught of drawn
