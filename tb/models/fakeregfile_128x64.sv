@@ -14,12 +14,32 @@ module fakeregfile_128x64 (
   logic [63:0] stuck_mask;
   logic [63:0] stuck_value;
 
-  function automatic bit contains(string text, string part);
-    if (part.len() == 0) return 1'b0;
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+  // a gate-level netlist renames the instances inside a flattened level (\g_bank1[3].u_bank1_data.u_macro,
+  // u_g_bank1[3]...), so the target's names are looked for in order, each anywhere after the last
+  function automatic bit names_in_order(string path, string target);
+    int from;
+    int start;
+    from = 0;
+    start = 0;
+    if (target.len() == 0) return 1'b0;
+    for (int i = 0; i <= target.len(); i++) begin
+      if (i == target.len() || target[i] == ".") begin
+        string name;
+        bit found;
+        name = target.substr(start, i - 1);
+        found = 1'b0;
+        for (int j = from; j + name.len() <= path.len(); j++) begin
+          if (path.substr(j, j + name.len() - 1) == name) begin
+            from = j + name.len();
+            found = 1'b1;
+            break;
+          end
+        end
+        if (!found) return 1'b0;
+        start = i + 1;
+      end
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
   // planted fault
@@ -31,7 +51,7 @@ module fakeregfile_128x64 (
     stuck_value = '0;
     bit_index = 0;
     bit_value = 1;
-    if ($value$plusargs("sram_fault=%s", target) && contains($sformatf("%m"), target)) begin
+    if ($value$plusargs("sram_fault=%s", target) && names_in_order($sformatf("%m"), target)) begin
       void'($value$plusargs("sram_fault_bit=%d", bit_index));
       void'($value$plusargs("sram_fault_val=%d", bit_value));
       stuck_mask[bit_index] = 1'b1;
