@@ -224,6 +224,17 @@ layout runs.
        entry. The queue returns every removed entry's credit in the next cycle.
      - workload, and the lane unit case drain_under_stream (a held flow finishing behind 40 back-to-back
        in-order flows into one lane, which stalled the input for 14 cycles on the earlier RTL)
+   * - 24
+     - In the empty_records run every ClientHello whose stream held a TLS record of length 0 ended with
+       status 0x08 (not a ClientHello) instead of its name. The record header table marked a header of
+       length 0 as bad, as it does a wrong content type, so the record stage stopped the flow. The walker
+       unit model had the same rule, so the unit cases passed.
+     - serious
+     - The record header table checks the content type alone, and a header of length 0 steps to the next
+       header five bytes on.
+     - empty_records, and the walker unit cases empty_s10_c8, empty_s11_c12 and empty_rate_c8 (runs of up
+       to seven records of length 0 that start at every byte of an entry and cross entries, which failed
+       on the earlier RTL)
 
 Every run of the testbench passes on the current RTL in the sign-off command's bench check at both
 levels. The rows above are closed by their runs only as far as that check reaches, since no whole sign-off

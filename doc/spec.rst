@@ -717,12 +717,16 @@ the freeze are listed below.
 
 .. table:: RTL changes after the freeze
 
-   ================================ ==================================================================
-   change                           reason
-   ================================ ==================================================================
-   opens pass beside the in-order   the workload run gave 998 beats per 1000 cycles (design review
-   queue's port, direct closes may  row 23): the feed's holding register stayed full through bursts
-   wait in the holding register,    of in-order beats, so the drain lost the port, and the queue
-   and the queue returns every      returned at most one credit a cycle
-   credit in the next cycle
-   ================================ ==================================================================
+   ======= ========================================== ==================================================
+   commit  change                                     reason
+   ======= ========================================== ==================================================
+   2d36299 Opens pass beside the in-order queue's     The workload run gave 998 beats per 1000 cycles
+           port, direct closes may wait in the        (design review row 23). The feed's holding
+           holding register, and the queue returns    register stayed full through bursts of in-order
+           every credit in the next cycle.            beats, so the drain lost the port, and the queue
+                                                      returned at most one credit a cycle.
+   (next)  A record header of length 0 is taken as    The empty_records run failed (design review row
+           any other.                                 24). Every ClientHello with a record of length 0
+                                                      ended as not a ClientHello (0x08), where Panaro-SNI
+                                                      interface, Records, allows such records.
+   ======= ========================================== ==================================================

@@ -61,13 +61,13 @@ CONFLICTS is exact only for retransmissions that arrive after the lane has been 
 Mutants
 -------
 
-Sign-off judges mutants only when every run passes. The empty_records run fails on the current RTL, and
-the workload run (998 beats per 1000 cycles) still failed on the RTL of commit a441da6, on which the trial
-below was made. The mutant figures therefore come from a trial of the sign-off mutant check on that RTL,
-with a copy of each level's configuration and design file that leaves out the workload, reorder and
-empty_records runs. The trial was not repeated on the RTL of commit 2d36299, whose lane feed, trimmer and
-queue changed. The committed configuration was not changed, and the figures
-are not a sign-off result. Each draw has its bar: 26 of 30 over all modules and 14 of 20 in control logic.
+Sign-off judges mutants only when every run passes. On the RTL of commit a441da6, on which the trial
+below was made, the workload run (998 beats per 1000 cycles) and the empty_records run failed. The mutant
+figures therefore come from a trial of the sign-off mutant check on that RTL, with a copy of each level's
+configuration and design file that leaves out the workload, reorder and empty_records runs. Both runs pass
+on the current RTL, whose lane feed, trimmer, queue and record table have changed since, and the trial
+was not repeated on it. The committed configuration was not changed, and the figures are not a sign-off
+result. Each draw has its bar: 26 of 30 over all modules and 14 of 20 in control logic.
 
 .. table:: Mutant trial, caught of drawn
 
@@ -121,9 +121,10 @@ These survivors can be seen at the ports, but no run shows them yet.
      - what a test needs
    * - rtl/sni_lane_walk_parse.sv:175 (lane draw, 27)
      - count_now != 0 held at 1 in the handshake type check
-     - A record of length 0 at the start of the handshake. The empty_records run sends it, but the RTL gives
-       every ClientHello with a record of length 0 the status not a ClientHello (0x08), so the run fails
-       and is left out of the trial.
+     - A record of length 0 at the start of the handshake. The empty_records run sends it. It failed on
+       the trial's RTL, which gave every ClientHello with a record of length 0 the status not a
+       ClientHello (0x08), so it was left out of the trial, and it has not been judged against this
+       mutant since the fix.
    * - rtl/sni_lane_walk_table.sv:59 (lane draw, 5)
      - bit 4 of the step of byte 18 cleared in the end compare of the record table
      - A record header at byte 18 of a beat of 19 to 31 bytes whose record reaches the end of the beat.

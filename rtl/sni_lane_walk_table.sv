@@ -26,7 +26,7 @@ module sni_lane_walk_table #(
       reach = 9'(p + HEADER) + {1'b0, length[7:0]};
       if (p >= int'(count)) begin
         step[8*p +: 8] = 8'(p);
-      end else if (RECORD && ((window[8*p +: 8] != HANDSHAKE) || (length == 16'd0))) begin
+      end else if (RECORD && (window[8*p +: 8] != HANDSHAKE)) begin
         step[8*p +: 8] = BAD;
       end else if ((length[15:8] != 8'd0) || (reach[8:7] != 2'd0)) begin
         step[8*p +: 8] = BEYOND;

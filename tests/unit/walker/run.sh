@@ -46,6 +46,21 @@ run mixed_s5_c12 12 2 --seed 5 --flows 300 --mode mixed --active 10
 run dense_c8 8 0 --seed 6 --flows 60 --mode dense --active 1
 run latency_c8 8 0 --seed 7 --flows 1 --mode latency --active 1
 
+# records of length 0, up to seven in a row, must start at every byte of an entry and cross entries
+empty() {
+  name=$1; shift
+  run "$name" "$@"
+  spread=$(sed -n 's/^empty records [0-9]* starts \([0-9]*\) split \([0-9]*\)$/\1 \2/p' "$work/$name.model")
+  set -- $spread
+  if [ "${1:-0}" -ne 32 ] || [ "${2:-0}" -eq 0 ]; then
+    echo "$name: SPREAD FAIL starts ${1:-?} of 32, split ${2:-?}"
+    status=1
+  fi
+}
+
+empty empty_s10_c8 8 1 --seed 10 --flows 300 --mode empty
+empty empty_s11_c12 12 2 --seed 11 --flows 300 --mode empty --active 10
+
 # line rate: the queue may refuse an entry at most twice per flow, for the fixed-part field steps
 rate() {
   name=$1; flows=$2; shift 2
@@ -61,5 +76,6 @@ rate() {
 
 rate dense_rate_c8 40 --seed 8 --mode dense
 rate fragments_rate_c8 40 --seed 9 --mode fragments
+rate empty_rate_c8 40 --seed 12 --mode empty_rate
 
 exit $status

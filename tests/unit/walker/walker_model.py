@@ -23,6 +23,7 @@ class Flow:
         self.commit_entry = None
         # record layer
         self.header = []
+        self.header_start = None
         self.record_left = 0
         self.record_stop = False
         # handshake layer
@@ -50,25 +51,29 @@ class Flow:
         self.commit_entry = entry
         self.status = status | self.flags
 
-    def feed(self, entry, data):
-        for value in data:
+    def feed(self, entry, data, empties):
+        for offset, value in enumerate(data):
             if self.committed:
                 return
-            self.raw_byte(entry, value)
+            self.raw_byte(entry, offset, value, empties)
 
-    def raw_byte(self, entry, value):
+    def raw_byte(self, entry, offset, value, empties):
         if self.record_stop:
             return
         if self.record_left > 0:
             self.record_left -= 1
             self.payload_byte(entry, value)
             return
+        if not self.header:
+            self.header_start = (entry, offset)
         self.header.append(value)
         if len(self.header) == 5:
             length = (self.header[3] << 8) | self.header[4]
-            if self.header[0] != 22 or length == 0:
+            if self.header[0] != 22:
                 self.record_stop = True
                 self.commit(entry, ST_NOT_CH)
+            elif length == 0:
+                empties.append((self.header_start, entry))
             else:
                 self.record_left = length
             self.header = []
@@ -244,8 +249,13 @@ def records(rng, message, style, content=22):
             size = 1
         elif style == "small":
             size = rng.randrange(1, 9)
+        elif style == "empty":
+            size = rng.choice([rng.randrange(1, 9), rng.randrange(1, 60), rng.randrange(1, 300)])
         else:
             size = rng.randrange(1, 300)
+        if style == "empty":
+            for _ in range(rng.choice([0, 1, 1, 2, 3, 7])):
+                out += bytes([content, 3, 1]) + u16(0)
         piece = message[at:at + size]
         out += bytes([content, 3, 1]) + u16(len(piece)) + piece
         at += len(piece)
@@ -380,8 +390,10 @@ def build(args):
         case = CASES[index % len(CASES)] if args.mode != "latency" else "plain"
         if args.mode == "dense":
             case = "dense" if index % 2 == 0 else "plain"
-        line_rate = args.mode in ("dense", "latency", "fragments")
-        style = "tiny" if args.mode == "fragments" else None
+        line_rate = args.mode in ("dense", "latency", "fragments", "empty_rate")
+        style = {"fragments": "tiny", "empty": "empty", "empty_rate": "empty"}.get(args.mode)
+        if args.mode == "empty_rate":
+            case = "plain"
         raw, ending = make_flow_bytes(rng, case, line_rate, style)
         if line_rate:
             ending = "close"
@@ -408,9 +420,9 @@ def build(args):
             number = waiting.pop(0)
             context_of[number] = free.pop(0)
             active.append([number, 0])
-        if args.mode not in ("latency", "fragments") and rng.random() < 0.04:
+        if args.mode not in ("latency", "fragments", "empty_rate") and rng.random() < 0.04:
             stimulus.append(("noctx", rng.randrange(16), 0xE000 + rng.randrange(0x1000)))
-        pick = rng.randrange(len(active)) if args.mode == "mixed" else 0
+        pick = rng.randrange(len(active)) if args.mode in ("mixed", "empty") else 0
         number, at = active[pick]
         kind, value = queues[number][at]
         stimulus.append((kind, context_of[number], value, number))
@@ -424,7 +436,7 @@ def build(args):
 def run_model(stimulus):
     flows = {}
     expected = []
-    pending = []
+    empties = []
     for index, item in enumerate(stimulus):
         kind = item[0]
         if kind == "noctx":
@@ -436,24 +448,24 @@ def run_model(stimulus):
             continue
         flow = flows[number]
         if kind == "data":
-            flow.feed(index, value)
+            flow.feed(index, value, empties)
         else:
             flow.commit(index, ST_TIMEOUT if kind == "timeout" else ST_CLOSED_EARLY)
         if flow.committed and not getattr(flow, "reported", False):
             flow.reported = True
             expected.append((flow.commit_entry, context, 1, flow.handle, flow.status, bytes(flow.name)))
     expected.sort(key=lambda row: row[0])
-    return expected
+    return expected, empties
 
 
-def write(stimulus, expected, args):
+def write(stimulus, expected, empties, args):
     codes = {"open": IQ_OPEN, "data": IQ_DATA, "close": IQ_CLOSE, "timeout": IQ_TIMEOUT, "noctx": IQ_NOCTX}
     rng = random.Random(args.seed + 1)
     with open(args.stim, "w") as out:
         for item in stimulus:
             kind = item[0]
             gap = 0
-            if args.mode == "mixed" and rng.random() < 0.1:
+            if args.mode in ("mixed", "empty") and rng.random() < 0.1:
                 gap = rng.randrange(1, 4)
             if kind == "noctx":
                 context, handle, data = item[1], item[2], b""
@@ -476,6 +488,9 @@ def write(stimulus, expected, args):
         counts[status] = counts.get(status, 0) + 1
     print("entries %d records %d" % (len(stimulus), len(expected)))
     print("status counts " + " ".join("%02x:%d" % (k, v) for k, v in sorted(counts.items())))
+    offsets = set(start[1] for start, _ in empties)
+    split = sum(1 for start, end in empties if start[0] != end)
+    print("empty records %d starts %d split %d" % (len(empties), len(offsets), split))
 
 
 def main():
@@ -484,13 +499,14 @@ def main():
     parser.add_argument("--flows", type=int, default=200)
     parser.add_argument("--contexts", type=int, default=8)
     parser.add_argument("--active", type=int, default=6)
-    parser.add_argument("--mode", choices=["mixed", "dense", "latency", "fragments"], default="mixed")
+    parser.add_argument("--mode", choices=["mixed", "dense", "latency", "fragments", "empty", "empty_rate"],
+                        default="mixed")
     parser.add_argument("--stim", default="stim.hex")
     parser.add_argument("--expect", default="expect.hex")
     args = parser.parse_args()
     stimulus = build(args)
-    expected = run_model(stimulus)
-    write(stimulus, expected, args)
+    expected, empties = run_model(stimulus)
+    write(stimulus, expected, empties, args)
 
 
 if __name__ == "__main__":
