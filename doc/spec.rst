@@ -725,7 +725,7 @@ the freeze are listed below.
            holding register, and the queue returns    register stayed full through bursts of in-order
            every credit in the next cycle.            beats, so the drain lost the port, and the queue
                                                       returned at most one credit a cycle.
-   (next)  A record header of length 0 is taken as    The empty_records run failed (design review row
+   b10f453 A record header of length 0 is taken as    The empty_records run failed (design review row
            any other.                                 24). Every ClientHello with a record of length 0
                                                       ended as not a ClientHello (0x08), where Panaro-SNI
                                                       interface, Records, allows such records.
