@@ -19,3 +19,5 @@ r14,panaro_sni,commit a441da6 (lane views of r14),final (failed),-82.5,-4452.5,1
 r15,panaro_sni,commit 912b511 (lane views of r14),final,6.4,0.0,10.8,none,0,23613,,1147.77 x 333.18,runs/r15_top_lane_halo.rst
 r16,sni_lane,commit 2d36299,final,1.9,0.0,10.3,,0,98594,17845,261.468 x 136.08,runs/r16_workload_fix.rst
 r16,panaro_sni,commit 2d36299 (lane views of r16),final,3.4,0.0,11.3,none,0,23212,,1148.202 x 333.18,runs/r16_workload_fix.rst
+r17,sni_lane,commit b10f453,final,11.0,0.0,10.4,,0,99097,17905,261.684 x 136.08,runs/r17_record_table_fix.rst
+r17,panaro_sni,commit b10f453 (lane views of r17),final,0.6,0.0,8.8,none,0,23026,,1149.066 x 333.18,runs/r17_record_table_fix.rst
