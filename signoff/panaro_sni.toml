@@ -58,6 +58,18 @@ name = "scan_out*"
 modes = ["func", "mbist"]
 output_ns = [0.0, 0.355]
 
+# scan stitching puts a lockup latch where a top chain passes from one clock's flops to the other's
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the core clock's and the fabric clock's flops of a top chain, open in the low phase so that shift has no hold race"
+
+# AHB-Lite inputs that the slave ignores by its interface
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst", "hprot"]
+reason = "transfers are 32 bits wide, so the low address bits are ignored; SEQ and NONSEQ are treated alike; burst and protection are ignored (Panaro-SNI interface, Registers)"
+
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000

@@ -11,47 +11,52 @@ and registers is in doc/interface.rst.
 
 ![sni_lane after routing](doc/images/sni_lane_routed.png)
 
-The picture shows one lane after routing in run r11 (runs/), from commit 4763a9c: the bank-0 register
+The picture shows one lane after routing in run r17 (runs/), from commit b10f453: the bank-0 register
 files on the west edge, bank 1 on the east edge and the two valid maps at the centre. The routed top of
 the same run is doc/images/panaro_sni_routed.png.
 
 ## Status
 
-The design is **not signed off**, and RTL freeze has not been declared. Both levels reach GDS from the RTL
-of commit b16fad5 (run r11, commit 4763a9c), but no whole sign-off run has been made at either level, and
-the top's routed timing fails on scan paths that its layout constraints wrongly time at the core clock.
-Each known miss stands in signoff/pending or below.
+The design is **not signed off**. RTL freeze was declared at commit a1c793f, and two changes have
+followed it, each for a failing test (Panaro-SNI specification, RTL freeze). Both levels reach GDS with
+no router violations and positive flow slack in run r17, from commit b10f453, the current RTL. The lane
+has had one whole sign-off run, on run r16 (commit 2d36299, whose RTL differs from the current RTL by one
+line of the walker's record table), which failed on IR drop and on two faults of the project's own
+configuration and models that were mended after it. TOP_SIGNOFF_SENTENCE Each known miss stands in
+signoff/pending or below.
 
 | target (requirements) | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane final +10.4 ps (flow timing); top final -734.6 ps, all on scan_en and scan_in paths to far lanes | run r11 | open: no sign-off timing on r11 |
-| hold | slack >= 0 | lane final +9.7 ps, top +11.6 ps (flow timing); sign-off of r10's lane found mbist and shift misses of up to 31 ps, which r11's layout constraints now time | runs r10, r11 | open |
-| routing | no router violations | lane 0; top 1 (M4 spacing between the back-to-back staging banks) | run r11 | open at the top |
-| throughput, workload run | 1000 beats per 1000 cycles | 998 | testbench on b16fad5 | open |
-| latency | at most 20 cycles | 20 | testbench on b16fad5 | met |
-| BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models) | testbench bist run | met |
-| BIST pass or fail per macro | 43 fail bits | a planted fault sets exactly its macro's bit | testbench bist run, seed 2 | met |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches (own script, Verilator) | make coverage, working tree before b16fad5 | met by the own script; sign-off's coverage check not run |
-| mutants | sign-off's bars | 22 of 30 caught (bar 85%), control draw 14 of 20, on a trial copy without the workload and reorder runs | sign-off mutants trial | open |
-| scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of about 370; the top's own 20 chains held 467 to 468 flops in the placed top checked before r11 | own targets check | open at the top |
-| scan wire share | under 5% | lane 3.5% (own targets check on r10's lane) | own check | open for the block |
-| lane utilization | 53% | 53.1% at the floorplan, 56.0% routed | run r11 | met at the floorplan |
-| channels between lanes | at most 12 um | 10 um by the floorplan setting | run r11 | not measured on r11 |
-| outline aspect ratio | about 1.6 | 3.5 (1,155.5 x 333.2 um) | run r11 | open |
-| SLVT share | at most 28% of cells | lane 14.8%, top's own cells 11.3% (own check on r10's lane and the placed top) | own check | met where measured |
-| static IR drop | 1.0% lane, 2.0% top, 3% together | not run | | open |
-| cells | 26,000 a lane, 15,000 at the top | 99,433 a lane; top about 23,600 | run r11 | open |
+| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane: sign-off +3.2 ps in every mode and corner (r16); flow +11.0 ps (r17). Top: flow +0.6 ps (r17) TOP_SETUP | lane sign-off of r16; runs r16, r17 | lane met at sign-off (r16); top TOP_SETUP_STATE |
+| hold | slack >= 0 | lane: sign-off +10.1 ps (r16); flow +10.4 ps (r17). Top: flow +8.8 ps (r17) TOP_HOLD | as above | lane met at sign-off (r16) |
+| routing | no router violations | 0 at both levels | run r17 | met |
+| throughput, workload run | 1000 beats per 1000 cycles | 1000 | bench at sign-off of r16; bench on b10f453 | met |
+| latency | at most 20 cycles | 20 | bench latency run | met |
+| BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | bench bist run | met |
+| BIST pass or fail per macro | 43 fail bits | a planted fault sets exactly its macro's bit | bench bist run, seed 2 | met in RTL simulation; gate-level LANE_GATESIM |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.9% of branches (own script); sign-off's check LANE_COVERAGE | make coverage on cb79482; sign-off | met by the own script |
+| mutants | sign-off's bars (85% of 30, 14 of 20 in control) | lane 24 of 30 (80%) at sign-off of r16; top: TOP_MUTANTS | sign-off | open at the lane |
+| scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 377 to 378; top 20 of 365 to 366; 252 chains of the block within 3.6% | own scan shift check on r17 | met |
+| scan shift through every chain | every flop shifts | 252 chains, 94,775 flops, pass | own scan shift check on r17 | met |
+| outputs known after reset | no unknown control output | pass | own four-state check on r17 | met |
+| static IR drop | 1.0% lane, 2.0% top, 3% together | lane 1.55% (VDD), 1.33% (VSS) at the centre valid maps; top TOP_IR | sign-off of r16 (lane) | open |
+| lane utilization | 53% | 53.0% at the floorplan, 56.5% routed | run r17 | met at the floorplan |
+| outline aspect ratio | about 1.6 | 3.45 (1,149.1 x 333.2 um) | run r17 | open |
+| channels between lanes | at most 12 um | 10 um by the floorplan setting | flow setting | not measured on r17 |
+| SLVT share | at most 28% of cells | lane 14.8%, top's own cells 11.3% | own check on r10's lane and an earlier placed top | not measured on r17 |
+| scan wire share | under 5% | lane 3.5% | own check on r10's lane | not measured on r17 |
+| cells | 26,000 a lane, 15,000 at the top | 99,097 a lane, 23,026 at the top (synthesis, r17) | run r17 | open |
 
-Testbench figures come from the sign-off command's lock, design and bench checks on the RTL of b16fad5:
-9 of 11 runs pass; workload (998) and reorder (a 16-cycle stall) fail and are listed. The locked planned
-sizes (52,000 cells for the lane, 30,000 for the top) are twice the requirements' estimates; signoff/pending
-lists that as well.
+Testbench figures come from the sign-off command's lock, design and bench checks: all 12 runs pass on
+commit b10f453. The locked planned sizes (52,000 cells for the lane, 30,000 for the top) are twice the
+requirements' estimates, and signoff/pending lists that as well. The equivalence proof of the placed lane
+netlist in CI stays undecided within its budget and is a listed miss; sign-off's own equivalence check
+passed on r16's lane.
 
-Main open items: the top's layout constraints must hold scan_en low and leave shift to its own mode before
-the top's routed timing can be read; the staging banks need a gap for M4 spacing; no whole sign-off run of
-either level (make signoff) has been made; the top's own scan chains exceed 400 flops; the walker and name
-unit set the lane's size and the die's aspect ratio; the drain's context switch costs the last two beats
-per thousand in the workload run; the equivalence proof of the lane is undecided.
+Main open items: the lane's IR drop at its centre macros, the lane's mutant score, the lane's size and the
+die's aspect ratio (the walker and name unit set both), OPEN_TOP a whole sign-off run of the lane on the
+current RTL, and the flat timing and target checks of the project (make check-own), which need both
+levels' sign-off parasitics from one RTL.
 
 ## Building and testing
 
@@ -59,9 +64,9 @@ The test command, which CI runs through .ci/run, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at both levels, the lane through placement,
-the equivalence of its placed netlist, the floorplan and scan check with its bad case, and the early
-sign-off of both levels. A failing step that is listed in signoff/pending is reported as a listed miss.
+It runs the sign-off command's lock, design and bench checks at both levels, the coverage script and its
+bad case, the lane through placement, the equivalence of its placed netlist, the floorplan and scan check
+with its bad case, and the early sign-off of both levels. A failing step that is listed in signoff/pending is reported as a listed miss.
 
 Other targets:
 
@@ -72,7 +77,7 @@ Other targets:
 | `make panaro_sni-synth` ... `panaro_sni-eco` | the stages of the top |
 | `make build/LEVEL/final.gds`, `build/LEVEL/STAGE.png` | GDS and pictures |
 | `make LEVEL-handoff`, `LEVEL-gds`, `LEVEL-lef`, `LEVEL-liberty`, `LEVEL-netlist`, `LEVEL-spef`, `LEVEL-sdc` | hand-off views, collected under build/handoff/LEVEL |
-| `make signoff` | both levels to GDS, the sign-off command on each, the own checks, and runs/signoff.csv (not yet run through) |
+| `make signoff` | both levels to GDS, the sign-off command on each with --record (runs/signoff.csv), the own checks, and runs/signoff_checks.csv (not yet run through in one call) |
 | `make check-own`, `check-own-bad` | scan shift, outputs known after reset, flat timing and the targets sign-off does not measure, and their bad cases |
 | `make coverage`, `coverage-bad` | line and branch coverage of the RTL under the testbench, and its bad case |
 | `make check-floorplan`, `check-floorplan-all`, `check-floorplan-bad` | floorplan and scan targets |
