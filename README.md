@@ -22,24 +22,24 @@ followed it, each for a failing test (Panaro-SNI specification, RTL freeze). Bot
 no router violations and positive flow slack in run r17, from commit b10f453, the current RTL. The lane
 has had one whole sign-off run, on run r16 (commit 2d36299, whose RTL differs from the current RTL by one
 line of the walker's record table), which failed on IR drop and on two faults of the project's own
-configuration and models that were mended after it. TOP_SIGNOFF_SENTENCE Each known miss stands in
+configuration and models that were mended after it. The top's whole sign-off run on r17 was still running when this was written (DRC, LVS and routing not yet reported). Of its checks reported, size, design, equiv, bench, coverage, gatesim, mutants' bars, placement, power, parasitics, corners and grid passed, and structure, rtl, crossings, electrical and slack failed, as listed in signoff/pending and runs/r17_record_table_fix.rst. On r17's lane, sign-off's slack, corners, electrical, clocks and gate simulation passed in a partial run. Each known miss stands in
 signoff/pending or below.
 
 | target (requirements) | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane: sign-off +3.2 ps in every mode and corner (r16); flow +11.0 ps (r17). Top: flow +0.6 ps (r17) TOP_SETUP | lane sign-off of r16; runs r16, r17 | lane met at sign-off (r16); top TOP_SETUP_STATE |
-| hold | slack >= 0 | lane: sign-off +10.1 ps (r16); flow +10.4 ps (r17). Top: flow +8.8 ps (r17) TOP_HOLD | as above | lane met at sign-off (r16) |
+| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane: sign-off +3.2 ps in every mode and corner (r16); flow +11.0 ps (r17). Top: flow +0.6 ps (r17); top sign-off of r17: the scan ports, timed at the core clock in function and BIST modes, miss by up to 751.7 ps | sign-off of r16 (lane) and r17 (top); runs r16, r17 | lane met at sign-off (r16, and r17 in a partial run); top open (scan port budgets) |
+| hold | slack >= 0 | lane: sign-off +10.1 ps (r16); flow +10.4 ps (r17). Top: flow +8.8 ps (r17); top sign-off of r17: shift mode misses by up to 560.1 ps at outputs and 182.0 ps inside | as above | lane met at sign-off (r16) |
 | routing | no router violations | 0 at both levels | run r17 | met |
 | throughput, workload run | 1000 beats per 1000 cycles | 1000 | bench at sign-off of r16; bench on b10f453 | met |
 | latency | at most 20 cycles | 20 | bench latency run | met |
 | BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | bench bist run | met |
-| BIST pass or fail per macro | 43 fail bits | a planted fault sets exactly its macro's bit | bench bist run, seed 2 | met in RTL simulation; gate-level LANE_GATESIM |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.9% of branches (own script); sign-off's check LANE_COVERAGE | make coverage on cb79482; sign-off | met by the own script |
-| mutants | sign-off's bars (85% of 30, 14 of 20 in control) | lane 24 of 30 (80%) at sign-off of r16; top: TOP_MUTANTS | sign-off | open at the lane |
+| BIST pass or fail per macro | 43 fail bits | a planted fault sets exactly its macro's bit | bench bist run, seed 2 | met in RTL simulation; gate-level passed at sign-off on r17's lane and at the top |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.9% of branches (own script); sign-off's check passed on r17's lane and at the top | make coverage on cb79482; sign-off | met by the own script |
+| mutants | sign-off's bars (85% of 30, 14 of 20 in control) | lane 24 of 30 (80%) at sign-off of r16; top: meets both bars at sign-off of r17 | sign-off | open at the lane |
 | scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 377 to 378; top 20 of 365 to 366; 252 chains of the block within 3.6% | own scan shift check on r17 | met |
 | scan shift through every chain | every flop shifts | 252 chains, 94,775 flops, pass | own scan shift check on r17 | met |
 | outputs known after reset | no unknown control output | pass | own four-state check on r17 | met |
-| static IR drop | 1.0% lane, 2.0% top, 3% together | lane 1.55% (VDD), 1.33% (VSS) at the centre valid maps; top TOP_IR | sign-off of r16 (lane) | open |
+| static IR drop | 1.0% lane, 2.0% top, 3% together | lane 1.55% (VDD), 1.33% (VSS) at the centre valid maps; top not yet reported | sign-off of r16 (lane) | open |
 | lane utilization | 53% | 53.0% at the floorplan, 56.5% routed | run r17 | met at the floorplan |
 | outline aspect ratio | about 1.6 | 3.45 (1,149.1 x 333.2 um) | run r17 | open |
 | channels between lanes | at most 12 um | 10 um by the floorplan setting | flow setting | not measured on r17 |
@@ -54,7 +54,7 @@ netlist in CI stays undecided within its budget and is a listed miss; sign-off's
 passed on r16's lane.
 
 Main open items: the lane's IR drop at its centre macros, the lane's mutant score, the lane's size and the
-die's aspect ratio (the walker and name unit set both), OPEN_TOP a whole sign-off run of the lane on the
+die's aspect ratio (the walker and name unit set both), the top's scan port budgets and shift-mode hold at sign-off, the top's unlisted crossings and unbuffered AHB inputs, the top's DRC and LVS, a whole sign-off run of the lane on the
 current RTL, and the flat timing and target checks of the project (make check-own), which need both
 levels' sign-off parasitics from one RTL.
 
