@@ -53,6 +53,9 @@ requirements' estimates, and signoff/pending lists that as well. The equivalence
 netlist in CI stays undecided within its budget and is a listed miss; sign-off's own equivalence check
 passed on r16's lane.
 
+runs/signoff.csv holds the figures that the lane's sign-off of r16 recorded (--record); the top's run of r17
+had not ended, so its figures are not in it.
+
 Main open items: the lane's IR drop at its centre macros, the lane's mutant score, the lane's size and the
 die's aspect ratio (the walker and name unit set both), the top's scan port budgets and shift-mode hold at sign-off, the top's unlisted crossings and unbuffered AHB inputs, the top's DRC and LVS, a whole sign-off run of the lane on the
 current RTL, and the flat timing and target checks of the project (make check-own), which need both
