@@ -80,3 +80,20 @@ A partial sign-off run of r17's lane (--only slack,corners,electrical,clocks,gat
 slack 54 of 54, corners 14 of 14, electrical 19 of 19, clocks 15 of 15 and gate simulation 24 of 24.
 Its coverage check passed 6 of 6 in an earlier partial run that was stopped to free memory. The
 project's equivalence run of the top (RTL against the final netlist, 1,200 s) was inconclusive.
+
+Flat timing
+-----------
+
+The project's flat timing script (make check-flat-timing) read the r17 netlists of both levels with the
+parasitics of the top's sign-off and of the lane's partial sign-off. Its first try counted the port
+budgets from an ideal clock and reported hold misses of 556 ps at every input; the script now reads the
+constraints with the tree taken as built, as the flow's later stages and sign-off do (commit after
+b8570cd). Function mode then gave::
+
+   mode   corner   setup WNS     setup TNS    hold WNS      hold TNS
+   func   slow       -751.6       -5228.6        21.9           0.0
+   func   fast        -56.6        -108.0         9.1           0.0
+
+The setup misses are the scan outputs at the core clock that the top's sign-off also reports (-751.7 ps
+there). The script stops at the first failing mode, so the mbist and shift modes were not run, and its
+bad case was not run again after the change.

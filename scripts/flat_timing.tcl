@@ -24,6 +24,9 @@ foreach {path spef} [concat [list "" $::env(FLAT_TOP_SPEF)] $::env(FLAT_LANE_SPE
     }
 }
 
+# the routed trees stand, so the port budgets count from the registers' mean clock arrival, as in
+# sign-off and in the flow's stages after the tree
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC_DIR)/$flat_mode.sdc
 set_propagated_clock [all_clocks]
 

@@ -58,8 +58,8 @@ had not ended, so its figures are not in it.
 
 Main open items: the lane's IR drop at its centre macros, the lane's mutant score, the lane's size and the
 die's aspect ratio (the walker and name unit set both), the top's scan port budgets and shift-mode hold at sign-off, the top's unlisted crossings and unbuffered AHB inputs, the top's DRC and LVS, a whole sign-off run of the lane on the
-current RTL, and the flat timing and target checks of the project (make check-own), which need both
-levels' sign-off parasitics from one RTL.
+current RTL, the flat timing check, which in function mode on r17 repeats the top's scan output misses (-751.6 ps,
+hold met) and has not run in the mbist and shift modes, and the project's target check (make check-targets).
 
 ## Building and testing
 
