@@ -95,5 +95,5 @@ b8570cd). Function mode then gave::
    func   fast        -56.6        -108.0         9.1           0.0
 
 The setup misses are the scan outputs at the core clock that the top's sign-off also reports (-751.7 ps
-there). The script stops at the first failing mode, so the mbist and shift modes were not run, and its
-bad case was not run again after the change.
+there). The script stops at the first failing mode, so the mbist and shift modes were not run. After the
+change, make check-own-bad still rejected all four bad cases (scan shift, reset, flat timing, targets).
