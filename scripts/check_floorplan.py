@@ -55,7 +55,8 @@ MACRO_ORIENTATIONS = {"N", "FN"}
 CHAIN_MAX = 400
 CHAIN_BALANCE = 0.05
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
-CHAIN_PASS = re.compile(r"^(BUF|HB|INV|DLL)")
+# the chain passes buffers, inverters, lockup latches and the gates that scan_en opens at the ports
+CHAIN_PASS = re.compile(r"^(BUF|HB|INV|DLL|AND2)")
 
 
 def layer_number(name):

@@ -51,12 +51,9 @@ def main():
     environment = dict(os.environ)
     failures, notes, rows = [], [], []
 
-    for path in (arguments.top_netlist, arguments.lane_netlist):
-        if not os.path.exists(path):
-            failures.append("no netlist %s" % path)
-    for mode in arguments.modes.split():
-        if failures:
-            break
+    missing = [path for path in (arguments.top_netlist, arguments.lane_netlist) if not os.path.exists(path)]
+    failures.extend("no netlist %s" % path for path in missing)
+    for mode in [] if missing else arguments.modes.split():
         for corner in arguments.corners.split():
             top = parasitics(arguments.top_parasitics, corner, arguments.top_database, arguments.work, arguments.router, environment, notes)
             lane = parasitics(arguments.lane_parasitics, corner, arguments.lane_database, arguments.work, arguments.router, environment, notes)
