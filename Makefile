@@ -29,12 +29,16 @@ endef
 
 FLOW_LIB = flow/lib/setup.tcl flow/lib/procs.tcl flow/lib/scan.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 STAGES = floorplan place cts route eco final
+# the top repairs shift-mode hold in a stage of its own, against the shift mode's constraints
+STAGES_panaro_sni = floorplan place cts route shift eco final
 previous_floorplan = synth
 previous_place = floorplan
 previous_cts = place
 previous_route = cts
 previous_eco = route
+previous_shift = route
 previous_final = eco
+previous_eco_panaro_sni = shift
 
 # per level: synthesis, then one layout stage after another
 define level_rules
@@ -55,16 +59,17 @@ $(BUILD_DIR)/$(1)/flow.sdc: constraints/$(1)/func.sdc constraints/$(1)/flow.sdc
 	@mkdir -p $$(@D)
 	cat $$^ > $$@
 
-$(foreach stage,$(STAGES),$$(eval $$(call stage_rules,$(1),$(stage),$(previous_$(stage)),$(3))))
+$(foreach stage,$(or $(STAGES_$(1)),$(STAGES)),$$(eval $$(call stage_rules,$(1),$(stage),$(or $(previous_$(stage)_$(1)),$(previous_$(stage))),$(3))))
 endef
 
 define stage_rules
 $(BUILD_DIR)/$(1)/$(2).inputs: $(BUILD_DIR)/$(1)/$(3)$(if $(filter synth,$(3)),.v,.odb) $(FLOW_LIB) flow/lib/$(2).tcl \
-		$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(if $(filter floorplan,$(2)),flow/$(1)/pdn.tcl)) $(BUILD_DIR)/$(1)/flow.sdc $(4)
+		$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(if $(filter floorplan,$(2)),flow/$(1)/pdn.tcl) \
+		$(if $(filter shift,$(2)),constraints/$(1)/shift.sdc)) $(BUILD_DIR)/$(1)/flow.sdc $(4)
 	$$(call stamp,)
 
 $(BUILD_DIR)/$(1)/$(2).odb: $(BUILD_DIR)/$(1)/$(2).inputs
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) FLOW_NETLIST=$(BUILD_DIR)/$(1)/synth.v \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) FLOW_NETLIST=$(BUILD_DIR)/$(1)/synth.v FLOW_PREVIOUS=$(3) \
 	FLOW_SDC=$(BUILD_DIR)/$(1)/flow.sdc FLOW_HOOKS=$(FLOW_HOOKS) $$(FLOW_ENV_$(1)) \
 	$$(PIN) $$(PNR_CMD) flow/lib/$(2).tcl > $(BUILD_DIR)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
 	@cat $(BUILD_DIR)/$(1)/$(2).summary

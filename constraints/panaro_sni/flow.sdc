@@ -13,6 +13,9 @@ create_clock -name shift_fabric -period 10000 -add [get_ports hclk]
 set_clock_uncertainty -setup 25 [get_clocks {shift_core shift_fabric}]
 set_clock_uncertainty -hold 8 [get_clocks {shift_core shift_fabric}]
 set_clock_groups -physically_exclusive -group {core_clk hclk} -group {shift_core shift_fabric}
+# the copies start at the functional clock pins, ahead of the scan clock's own branches, so they cannot
+# time the paths between the two trees; the shift stage times those against scan_clk itself
+set_clock_groups -asynchronous -group shift_core -group shift_fabric
 
 # scan ports against the shift clock only, as in shift mode
 unset_input_delay [get_ports scan_in*]

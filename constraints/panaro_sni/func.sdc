@@ -47,9 +47,10 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival core_clk]
 set fabric_clock [at_mean_arrival hclk]
 
-# reset pins, counted from the clock that each synchronizer releases on
-set_input_delay {*}$core_clock 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric_clock 0 [get_ports hresetn]
+# reset pins, counted from the edge at the clock pin of the clock that each synchronizer releases on,
+# since their bound above leaves clock latency out
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 
 # segment stream, south edge
 set_input_delay {*}$core_clock -max 355 [get_ports {seg_valid seg_data* seg_side*}]

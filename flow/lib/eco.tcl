@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
-flow_load route
+set ::clock_tree_built 1
+flow_load $::env(FLOW_PREVIOUS)
 source $flow_dir/$level/eco.tcl
 
 # a timing round on the extracted wires of the frozen layout: fill leaves, the repairs go in, and

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
-flow_load eco
+set ::clock_tree_built 1
+flow_load $::env(FLOW_PREVIOUS)
 
 global_connect
 check_placement

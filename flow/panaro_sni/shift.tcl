@@ -1,0 +1,47 @@
+set shift_hold_margin 5
+
+# registers behind a clock root, through the tree's buffers and inverters
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend sinks {*}[clock_sinks [$output getNet]]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+# in shift both muxes pass scan_clk, but the fabric tree is short and the core tree spans the lanes; a
+# delay line on the scan clock's fabric branch brings the fabric registers to the core's mean arrival,
+# since hold repair alone would have to add that difference to the register crossing, which function
+# mode bounds at one core period
+set mux [[ord::get_db_block] findInst u_clk_rst.u_fabric_clock_mux.u_mux]
+set sinks [get_pins [clock_sinks [[$mux findITerm Y] getNet]]]
+set target [mean_clock_arrival scan_clk slow]
+set fabric 0.0
+set stages 0
+$mux setDoNotTouch 0
+while {$stages < 120} {
+    set fabric [expr {[tcl::mathop::+ {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]] / [llength $sinks]}]
+    if {$fabric >= $target - 10} {
+        break
+    }
+    set buffer [insert_buffer -load_pins [get_pins u_clk_rst.u_fabric_clock_mux.u_mux/A2] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name shift_balance -net_name shift_balance]
+    [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
+    incr stages
+}
+$mux setDoNotTouch 1
+utl::info FLW 15 [format "fabric branch of the scan clock: %d stages, fabric registers at %.1f ps against a mean of %.1f ps" \
+    $stages $fabric $target]
