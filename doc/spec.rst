@@ -486,6 +486,16 @@ Only three signals cross between core_clk and hclk: the request, the acknowledge
 each through sni_sync. The held fields of the crossing are sampled only under the handshake. Clock gates
 are ICG cells behind sni_clock_gate with their test enable on scan_en.
 
+In shift mode scan_clk clocks both trees, and the two must then arrive together, because capture paths
+cross between them. The core tree spans the die and the lanes' own insertion delay, while the fabric tree
+serves the AHB slave alone, so the fabric registers would clock about 0.9 ns ahead of the core's at the
+slow corner. Hold buffers cannot make up that difference on the register crossing, whose fields function
+mode bounds at one core period. The layout therefore puts a delay line on the scan clock's input of the
+fabric clock mux, sized so that the fabric registers reach the mean clock arrival of the core registers
+at the slow corner. The line is passed only in shift, since test_mode selects it, and function and BIST
+timing do not see it. The layout gates the ports of the top's own 20 chains with scan_en, as the RTL gates
+the lanes' chains, so that outside shift no functional register reaches scan_out.
+
 Memory BIST and scan
 --------------------
 

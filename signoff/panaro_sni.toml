@@ -89,3 +89,25 @@ reason = "every macro of a controller is as wide as the controller (64 bits in a
 module = "sni_lane_regs"
 text = ["end else if (sum[32]) begin"]
 reason = "a lane counter saturates only after 2^32 events, over 3.8 s of traffic at the core clock"
+
+# clock-domain crossings between the fabric and core clocks (Panaro-SNI specification, Registers and crossing)
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func", "mbist"]
+reason = "each reset pin is asserted asynchronously and released through the two-flop synchronizer of the clock it resets; the fabric side also samples the core reset through a synchronizer to report the core's state"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.xfer_req", "u_regs.xfer_ack"]
+reason = "request and acknowledge of the four-phase handshake that carries a register access between the fabric and core clocks"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.xfer_addr", "u_ahb.xfer_write", "u_ahb.xfer_wdata"]
+reason = "held by the fabric side from before the request rises until the acknowledge is seen, and taken by the core side only once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_rdata"]
+reason = "written by the core side before the acknowledge rises and held until the request falls, and taken by the fabric side only once the synchronized acknowledge is high"
