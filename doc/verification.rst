@@ -53,6 +53,22 @@ below send their stimulus to every lane, and to every context of a lane where it
    empty_records records of length zero          Records of length 0 at the start of the handshake,
                                                  inside its header, inside the fixed part and two in a row
                                                  ahead of the name, on every lane (Records, rule 1).
+   empty_records no handshake byte in a beat     First segments of 5, 7 and 32 bytes that end inside the
+                                                 record headers ahead of the handshake, so that a beat
+                                                 carries none of its bytes (Records, rule 1).
+   walker        chain exits past the next beat  From each of the 32 entry positions of a beat, a second
+                                                 skipped extension, and in other flows a second record, whose
+                                                 next header lies 32 to 63 bytes into the following beat
+                                                 (Records, rules 1 and 3).
+   walker        header near a short beat's end  A record header at byte 14 of a last beat of 19 to 31
+                                                 bytes, with a record of 0 to 8 bytes (Records, rule 1).
+   walker        context switch on every beat    Six flows at a time on each lane, sent as one-beat segments
+                                                 in random order with long records and extensions, and each
+                                                 finished flow followed at once by an open (Records).
+   backpressure  open behind a stopped walker    With the walker stopped by a stalled name_ready and every
+                                                 other context holding a flow, a flow whose record has left
+                                                 is closed and an open follows at once, for each context in
+                                                 turn. The open must wait for the close (Interface, Flows).
    ============= =============================== ===========================================================
 
 The conflict check waits 80 cycles after the held bytes before the changed copies arrive, because
@@ -88,6 +104,45 @@ registers run, and top mutant 19 in the walker run. The new sections also move t
 sections after them, so a catch is not proof of which section made it. The lane stays one mutant under
 its bar of 26.
 
+Lane survivors made by hand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last whole sign-off run (r16) caught 24 of the lane's 30 mutants. Its six survivors are answered by the
+sections no handshake byte in a beat, chain exits past the next beat, header near a short beat's end,
+context switch on every beat and open behind a stopped walker. Each survivor was made by hand in a copy of
+the RTL outside the repository, with the change selected by a plusarg so that one Verilator build served
+all of them. Where the survivor's description leaves a bit, entry or context open, every candidate was
+made. Each variant was run first in the run that holds its new section, and a variant that passed there
+was run in all twelve runs. The table gives the run that failed. With no mutant selected every run
+passed, and the unmodified RTL passed the bench check of sign-off at both levels (lock, design and bench
+only), with 1000 beats per 1000 cycles, a latency of 20 cycles and 21.6 s (sni_lane) and 20.6 s
+(panaro_sni) of simulation for the twelve runs. The sign-off mutant check itself was not run on this
+bench, so the draw's own verdicts are still to come.
+
+.. table:: Lane survivors of run r16 made by hand
+
+   ===== ======================================= =========================== ======= ===========================
+   draw  place                                   variants made               caught  first failing run
+   ===== ======================================= =========================== ======= ===========================
+   27    rtl/sni_lane_walk_parse.sv:175          1                           1       empty_records, status 08
+                                                                                     for 01
+   11    rtl/sni_lane_walk_exit.sv:34            32 entries in each of the   64      walker
+                                                 exit tables of u_parse and
+                                                 u_strip
+   22    u_walker.u_parse.pending_table          4 address bits and the data 10      walker, status 11 or 15
+                                                 bit of each of the three                for 01 or 05
+                                                 write ports
+   23    u_walker.u_strip.pending_table          as for 22                   12      walker, status 08 or 15
+                                                                                     for 01 or 05, and resets
+   96    rtl/sni_lane_ctx.sv:287                 one for each context        8       backpressure, status 40
+                                                                                     for 01
+   5     rtl/sni_lane_walk_table.sv:59           1                           0
+   ===== ======================================= =========================== ======= ===========================
+
+Every variant of 22 and 23 on the resolve and entry write ports is caught in the walker run. Of those on
+the open's write port, only the inverted data bit of u_strip (walker run) and its address bit 0 (resets
+run, status 08 for 05) are caught (see Weaknesses).
+
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
@@ -110,7 +165,8 @@ Equivalent mutants
 Weaknesses
 ~~~~~~~~~~
 
-These survivors can be seen at the ports, but no run shows them yet.
+No run shows these survivors yet. Each entry gives what a test needs, or why no port is expected to show
+the mutant.
 
 .. list-table::
    :header-rows: 1
@@ -119,28 +175,24 @@ These survivors can be seen at the ports, but no run shows them yet.
    * - place
      - mutation
      - what a test needs
-   * - rtl/sni_lane_walk_parse.sv:175 (lane draw, 27)
-     - count_now != 0 held at 1 in the handshake type check
-     - A record of length 0 at the start of the handshake. The empty_records run sends it. It failed on
-       the trial's RTL, which gave every ClientHello with a record of length 0 the status not a
-       ClientHello (0x08), so it was left out of the trial, and it has not been judged against this
-       mutant since the fix.
    * - rtl/sni_lane_walk_table.sv:59 (lane draw, 5)
      - bit 4 of the step of byte 18 cleared in the end compare of the record table
-     - A record header at byte 18 of a beat of 19 to 31 bytes whose record reaches the end of the beat.
-       The short records section has not hit it.
-   * - rtl/sni_lane_walk_exit.sv:34 (lane draw, 11)
-     - bit 5 of one entry of half_moved held at 0
-     - An extension chain whose next header lands 32 to 63 bytes into the following beat from one entry
-       position. The skipped extension section has not hit it.
-   * - u_walker.u_parse.pending_table and u_walker.u_strip.pending_table (lane draw, 22 and 23)
-     - a write address or data bit of the per-context saved skip inverted
-     - Flows on two contexts whose numbers differ in that bit, each with a skip pending across a beat when
-       the walker switches between them.
-   * - rtl/sni_lane_ctx.sv:287 (lane control draw, 96)
-     - done_seen set instead of cleared when a context is taken
-     - Caught only by the workload run, which fails, with a record closed early. A context that is freed
-       and reopened while the walker is still behind its close needs its own section.
+     - Position 18 of the record table is byte 14 of the beat, because the table counts four bytes carried
+       from the beat before. The end flag feeds only the mask of a chain's last header, which is read
+       only when the chain ends on a bad content type or on a skip past the table. The mutant changes the
+       flag only when the header at position 18 is the last of its chain and its next header lies at a
+       position of 23 to 31, so neither read sees it. No port is expected to differ, but no proof was
+       run. The section header near a short beat's end sends the case and does not catch it.
+   * - u_walker.u_parse.pending_table and u_walker.u_strip.pending_table (lane draw, 22 and 23), open port
+     - a write address bit of the open's clear of the saved skip inverted, and in u_parse its data bit
+     - An address bit clears the skip of another context whose number differs in that bit. A port can show
+       it only when the open lands in the cycle in which that context's skip has been saved and not yet
+       resolved, and the context's next beat follows one beat of another context, which needs a queue
+       backlog of one or more entries. Bit 3 and the data bit of u_parse are expected to change no port,
+       because a context's saved skip is always resolved before it is opened again, and the methods step
+       clears it before the extensions. A trial section of 60 such opens, from three beats before to six
+       beats after the beat that saves the skip, caught none of them and was not kept. Whether sign-off drew
+       these ports is not known.
    * - rtl/sni_lane_walk_strip.sv:377 (top draw, 2, u_lane1)
      - bit 4 of the length of the last record header in a beat held at 1
      - A record header at the mutated byte position with a long record whose length has bit 4 clear. A

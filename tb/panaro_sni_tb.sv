@@ -1693,6 +1693,107 @@ module panaro_sni_tb;
       drain(4000);
     end
 
+    // a chain entered at every position of a beat whose next header lies 32 to 63 bytes into the beat after,
+    // by a second skipped extension and by a second record; sequence numbers are row aligned, and an entry
+    // counts the three bytes of handshake or four bytes of record stream carried from the beat before
+    for (int entry = 0; entry < BEAT_BYTES; entry++) begin
+      hello_builder builder = new();
+      byte_queue_t stream;
+      int position = random_range(0, BEAT_BYTES - 1);
+      int header_at = (entry - 3 + BEAT_BYTES) % BEAT_BYTES;
+      logic [15:0] handle = source.new_handle(entry % LANES);
+      logic [31:0] first_sequence = random_word() & ~32'h1f;
+      builder.host = random_host(random_range(8, 40));
+      builder.with_grease = 0;
+      builder.shuffle = 0;
+      builder.cipher_suites = (position - 2 + BEAT_BYTES) % BEAT_BYTES < 16 ? 8 : 16;
+      builder.session_id_bytes = (position - 50 - 2 * builder.cipher_suites + 4 * BEAT_BYTES) % BEAT_BYTES;
+      builder.skipped_first = 2 * BEAT_BYTES + (header_at - position - 4 + 2 * BEAT_BYTES) % BEAT_BYTES;
+      builder.skipped_second = 2 * BEAT_BYTES - 4 - entry + random_range(0, BEAT_BYTES - 1);
+      stream = builder.stream();
+      model.expect_walk(stream, 8'(1 << ST_FOUND), builder.host, $sformatf("extension chain entered at %0d", entry));
+      source.push_flow(handle, first_sequence, stream, cut(stream.size(), 1460), 1);
+    end
+    for (int entry = 0; entry < BEAT_BYTES; entry++) begin
+      hello_builder builder = new();
+      byte_queue_t stream;
+      logic [15:0] handle = source.new_handle(entry % LANES);
+      logic [31:0] first_sequence = random_word() & ~32'h1f;
+      builder.realistic(random_range(300, 420));
+      builder.with_ech = 0;
+      builder.record_bytes.push_back(2 * BEAT_BYTES - 5 + (entry - 4 + BEAT_BYTES) % BEAT_BYTES);
+      builder.record_bytes.push_back(2 * BEAT_BYTES - 5 - entry + random_range(0, BEAT_BYTES - 1));
+      stream = builder.stream();
+      model.expect_walk(stream, 8'(1 << ST_FOUND), builder.host, $sformatf("record chain entered at %0d", entry));
+      source.push_flow(handle, first_sequence, stream, cut(stream.size(), 1460), 1);
+    end
+    drain(6000);
+
+    // a record header at byte 14 of a short last beat of 19 to 31 bytes, its next header 19 to 27 bytes
+    // into the beat, in its last four bytes or past its end
+    for (int count = 19; count < BEAT_BYTES; count++) begin
+      for (int length = (count > 23 ? count - 23 : 0); length <= 8; length++) begin
+        hello_builder builder = new();
+        byte_queue_t stream;
+        logic [15:0] handle = source.new_handle((count + length) % LANES);
+        logic [31:0] first_sequence = random_word() & ~32'h1f;
+        int first_segment = 2 * BEAT_BYTES + count;
+        builder.realistic(random_range(300, 420));
+        builder.with_ech = 0;
+        builder.record_bytes.push_back(2 * BEAT_BYTES + 14 - 5);
+        builder.record_bytes.push_back(length);
+        stream = builder.stream();
+        model.expect_walk(stream, 8'(1 << ST_FOUND), builder.host, "record header at byte 14 of a short beat");
+        source.push_open(handle, first_sequence);
+        source.push_piece(handle, first_sequence, stream, 0, first_segment);
+        source.push_piece(handle, first_sequence, stream, first_segment, stream.size() - first_segment);
+        source.push_close(handle, first_sequence + 32'(stream.size()));
+      end
+    end
+    drain(6000);
+
+    // one-beat segments of six flows at a time on each lane in random order, so that the walker switches
+    // context between most beats with long records and long extensions pending, and each finished flow is
+    // followed at once by a new open
+    for (int l = 0; l < LANES; l++) begin
+      logic [15:0] handles[$];
+      logic [31:0] sequences[$];
+      byte_queue_t streams[$];
+      int sent[$];
+      int started = 0;
+      while (started < 6 || handles.size() > 0) begin
+        int pick;
+        if (started < 16 && handles.size() < 6) begin
+          hello_builder builder = new();
+          builder.realistic(random_range(420, 640));
+          builder.with_ech = random_chance(50);
+          builder.host = random_host(random_range(4, 32));
+          builder.fragment(random_range(1, 4), 600);
+          handles.push_back(source.new_handle(l));
+          sequences.push_back(random_word());
+          streams.push_back(builder.stream());
+          sent.push_back(0);
+          source.push_open(handles[$], sequences[$]);
+          started++;
+          continue;
+        end
+        pick = random_range(0, handles.size() - 1);
+        begin
+          int length = streams[pick].size() - sent[pick] < BEAT_BYTES ? streams[pick].size() - sent[pick] : BEAT_BYTES;
+          source.push_piece(handles[pick], sequences[pick], streams[pick], sent[pick], length);
+          sent[pick] += length;
+        end
+        if (sent[pick] == streams[pick].size()) begin
+          source.push_close(handles[pick], sequences[pick] + 32'(streams[pick].size()));
+          handles.delete(pick);
+          sequences.delete(pick);
+          streams.delete(pick);
+          sent.delete(pick);
+        end
+      end
+      drain(6000);
+    end
+
     check_counters(CHECK_FLOWS | CHECK_CONFLICTS);
   endtask
 
@@ -1719,6 +1820,32 @@ module panaro_sni_tb;
         stream = builder.stream();
         model.expect_walk(stream, 8'(1 << ST_FOUND), builder.host, "records of length zero");
         send_hello_flow(l, stream, random_range(60, 1460));
+      end
+    end
+    drain(4000);
+
+    // beats that carry no handshake byte ahead of the handshake: a first segment of the first record header
+    // alone, of an empty record and two bytes of the next header, and of six empty records and two bytes of
+    // a seventh
+    for (int l = 0; l < LANES; l++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        hello_builder builder = new();
+        byte_queue_t stream;
+        logic [15:0] handle = source.new_handle(l);
+        logic [31:0] first_sequence = random_word();
+        int first_segment = variant == 0 ? 5 : variant == 1 ? 7 : BEAT_BYTES;
+        builder.realistic(random_range(300, 420));
+        builder.with_ech = 0;
+        if (variant == 1)
+          builder.record_bytes = '{0};
+        if (variant == 2)
+          builder.record_bytes = '{0, 0, 0, 0, 0, 0, 0};
+        stream = builder.stream();
+        model.expect_walk(stream, 8'(1 << ST_FOUND), builder.host, "no handshake byte in the first beat");
+        source.push_open(handle, first_sequence);
+        source.push_piece(handle, first_sequence, stream, 0, first_segment);
+        source.push_piece(handle, first_sequence, stream, first_segment, stream.size() - first_segment);
+        source.push_close(handle, first_sequence + 32'(stream.size()));
       end
     end
     drain(4000);
@@ -2201,6 +2328,67 @@ module panaro_sni_tb;
       wait_records(5000);
       model.track_timeouts = 0;
       reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+    end
+
+    // a flow whose record has left is closed while the lane's walker is stopped as above, and a new flow
+    // opens on the lane at once; every other context holds an unfinished flow, so the open must wait until
+    // the walker has passed the close, and two of those flows finish their hellos to stop the walker
+    section = "open behind a stopped walker";
+    for (int c = 0; c < CONTEXTS; c++) begin
+      int l = c % LANES;
+      int finished = 0;
+      logic [15:0] handles[CONTEXTS];
+      logic [31:0] sequences[CONTEXTS];
+      byte_queue_t streams[CONTEXTS];
+      for (int k = 0; k < CONTEXTS; k++) begin
+        hello_builder builder = new();
+        builder.realistic(300);
+        builder.with_ech = 0;
+        builder.host = random_host(random_range(4, 30));
+        handles[k] = source.new_handle(l);
+        sequences[k] = random_word();
+        streams[k] = builder.stream();
+      end
+      ready_mode = READY_ALWAYS;
+      for (int k = 0; k < CONTEXTS; k++) begin
+        source.push_open(handles[k], sequences[k]);
+        source.push_piece(handles[k], sequences[k], streams[k], 0, k == c ? streams[k].size() : 40);
+      end
+      wait_sent(3000);
+      core_wait(300);
+      ready_mode = READY_NEVER;
+      for (int i = 0; i < 9; i++) begin
+        hello_builder builder = new();
+        builder.realistic(300);
+        builder.host = random_host(random_range(4, 30));
+        send_hello_flow((l + 1 + i % (LANES - 1)) % LANES, builder.stream(), 1460);
+      end
+      for (int k = 0; k < CONTEXTS; k++)
+        if (k != c && finished < 2) begin
+          source.push_piece(handles[k], sequences[k], streams[k], 40, streams[k].size() - 40);
+          finished++;
+        end
+      wait_sent(3000);
+      core_wait(100);
+      source.push_close(handles[c], sequences[c] + 32'(streams[c].size()));
+      begin
+        hello_builder builder = new();
+        builder.realistic(300);
+        builder.host = random_host(random_range(4, 30));
+        send_hello_flow(l, builder.stream(), 1460);
+      end
+      wait_sent(3000);
+      core_wait(100);
+      ready_mode = READY_ALWAYS;
+      finished = 0;
+      for (int k = 0; k < CONTEXTS; k++)
+        if (k != c) begin
+          if (finished >= 2)
+            source.push_piece(handles[k], sequences[k], streams[k], 40, streams[k].size() - 40);
+          source.push_close(handles[k], sequences[k] + 32'(streams[k].size()));
+          finished++;
+        end
+      drain(5000);
     end
     section = "";
   endtask
