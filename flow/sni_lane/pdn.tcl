@@ -10,4 +10,8 @@ add_pdn_connect -grid lane -layers {M5 M6}
 
 # register files: their M4 rails meet the M5 straps that cross them
 define_pdn_grid -name register_files -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -halo 1.0
+# strap pairs every 1.08 um over each macro, 1.3 um clear of both pin edges, because with the lane's
+# 5.4 um straps alone each 8 um M4 supply rail carried the macro's current up to 5 um to one via
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.324 -number_of_straps 6
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
