@@ -21,3 +21,6 @@ r16,sni_lane,commit 2d36299,final,1.9,0.0,10.3,,0,98594,17845,261.468 x 136.08,r
 r16,panaro_sni,commit 2d36299 (lane views of r16),final,3.4,0.0,11.3,none,0,23212,,1148.202 x 333.18,runs/r16_workload_fix.rst
 r17,sni_lane,commit b10f453,final,11.0,0.0,10.4,,0,99097,17905,261.684 x 136.08,runs/r17_record_table_fix.rst
 r17,panaro_sni,commit b10f453 (lane views of r17),final,0.6,0.0,8.8,none,0,23026,,1149.066 x 333.18,runs/r17_record_table_fix.rst
+r18,sni_lane,commit 9a03183 (lane as r17),final,11.0,0.0,10.4,,0,99097,17905,261.684 x 136.08,runs/r18_shift_balance.rst
+r18,panaro_sni,commit 9a03183 (lane views of r18),final,-5.5,-5.5,8.7,none,0,23026,,1149.066 x 333.18,runs/r18_shift_balance.rst
+r19,sni_lane,commit a89b08d,final,8.2,0.0,10.0,,0,99097,17912,261.684 x 136.08,runs/r19_lane_macro_straps.rst
