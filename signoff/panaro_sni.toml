@@ -95,7 +95,12 @@ reason = "a lane counter saturates only after 2^32 events, over 3.8 s of traffic
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 modes = ["func", "mbist"]
-reason = "each reset pin is asserted asynchronously and released through the two-flop synchronizer of the clock it resets; the fabric side also samples the core reset through a synchronizer to report the core's state"
+reason = "each reset pin is asserted asynchronously and released through the two-flop synchronizer of the clock it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_rst.u_core_reset_sync.held"]
+reason = "the released core reset, a level, crosses into the fabric clock through a two-flop synchronizer so that the core state register reports it"
 
 [[crossing]]
 scheme = "synchroniser"
