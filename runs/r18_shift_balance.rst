@@ -67,3 +67,23 @@ setup. The stage now repairs only the ends that miss (114 buffers).
 The top's last flow miss is one endpoint, from name_ready to u_name_store.out_count[3] (-5.5 ps), which
 was -5.6 ps after routing. The ECO found no move that pays for it at the repair's price of area, even
 with set_opt_config -area_per_period 10.
+
+Sign-off
+--------
+
+The top's first whole run of r18 stopped when the kernel ended it for memory (another job had been
+started beside it). Before that its LVS check showed a fault of the stream script::
+
+   fail gds/cells: 1 cells differ between the GDS and the database: sni_lane is not drawn as in its library
+
+The stream script gave the DEF reader the lane's LEF by a relative path, which the reader takes from the
+DEF's folder, so it made an empty stand-in for every lane. Earlier tops had the same fault; their DRC and
+LVS never finished. Commit 51f14ca gives the paths absolute and reads the lane's stream over its
+abstract. The stream was written again with it, and the whole run started again at 06:02 (-j 6). Its
+crossings check left one crossing unlisted, which ee26019 lists::
+
+   fail unlisted/func: 1 crossings with no [[crossing]] entry: u_clk_rst.u_core_reset_sync.held (core_clk) to u_ahb.u_core_state_sync.meta (hclk)
+
+The lane's whole run of r18 was stopped after 2 h 12 min, before mutants, rtl and record, to leave memory
+to the top. It passed every other check but size and IR drop (both in signoff/pending), with setup
++15.3 ps and hold +10.4 ps at its worst mode and corner.
