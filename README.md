@@ -31,7 +31,7 @@ r18's lane is the same layout as r17's (the same final DEF).
   sign-off run, and the top has not been built with it.
 - Top: r18 gates the top's own scan chains at their ports, keeps each clock mux single, balances the scan
   clock's fabric branch in shift mode and keeps the port buffers (runs/r18_shift_balance.rst). The flow
-  ends at -5.5 ps setup on one endpoint and +8.7 ps hold. Its whole sign-off run of r18 (signoff run signoff/panaro_sni.toml -j 6 --record) started at 06:02 and had not ended when this was written. Reported so far: size, structure, design, equivalence, bench, coverage, gate simulation, placement, the power grid, LVS (with the lanes now drawn) and both mutant bars passed; rtl is open (listed as a tool item); crossings failed on one crossing, the released core reset into the fabric clock, which was listed in the configuration after the run started (ee26019) and has not been checked since. Timing, electrical, power, IR drop, routing and DRC had not reported. An earlier start of the same run was killed by the kernel for memory, after its LVS had shown that the lanes were empty in the top's stream, which commit 51f14ca mends.
+  ends at -5.5 ps setup on one endpoint and +8.7 ps hold. Its whole sign-off run of r18 (signoff run signoff/panaro_sni.toml -j 6 --record) started at 06:02 and had not ended when this was written. Reported so far: size, structure, design, equivalence, bench, coverage, gate simulation, placement, the power grid, DRC and LVS (with the lanes now drawn) and both mutant bars passed; rtl is open (listed as a tool item); crossings failed on one crossing, the released core reset into the fabric clock, which was listed in the configuration after the run started (ee26019) and has not been checked since. Timing, electrical, power, IR drop and routing had not reported. An earlier start of the same run was killed by the kernel for memory, after its LVS had shown that the lanes were empty in the top's stream, which commit 51f14ca mends.
 - Each known miss stands in signoff/pending or below.
 
 | target (requirements) | limit | measured | source | state |
