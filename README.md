@@ -31,13 +31,13 @@ r18's lane is the same layout as r17's (the same final DEF).
   sign-off run, and the top has not been built with it.
 - Top: r18 gates the top's own scan chains at their ports, keeps each clock mux single, balances the scan
   clock's fabric branch in shift mode and keeps the port buffers (runs/r18_shift_balance.rst). The flow
-  ends at -5.5 ps setup on one endpoint and +8.7 ps hold. Its whole sign-off run of r18 (signoff run signoff/panaro_sni.toml -j 6 --record) started at 06:02 and had not ended when this was written. Reported so far: size, structure, design, equivalence, bench, coverage, gate simulation, placement, the power grid, DRC and LVS (with the lanes now drawn) and both mutant bars passed; rtl is open (listed as a tool item); crossings failed on one crossing, the released core reset into the fabric clock, which was listed in the configuration after the run started (ee26019) and has not been checked since. Timing, electrical, power, IR drop and routing had not reported. An earlier start of the same run was killed by the kernel for memory, after its LVS had shown that the lanes were empty in the top's stream, which commit 51f14ca mends.
+  ends at -5.5 ps setup on one endpoint and +8.7 ps hold. Its whole sign-off run of r18 (signoff run signoff/panaro_sni.toml -j 6 --record) started at 06:02. By 10:16 it had passed size, structure, design, equivalence, bench, coverage, gate simulation, placement, the power grid, DRC, LVS (with the lanes now drawn), electrical (every port buffered), corners and both mutant bars. slack passed 63 of 66 items: setup in function and BIST modes misses by 7.3 ps on one endpoint (name_ready to out_count[3]), and shift-mode hold at the fast corner by 10.3 ps on 15 endpoints. parasitics failed on 97 of 53,986 nets with no or partial parasitics, which has not been analysed. rtl is open (listed as a tool item). crossings failed on one crossing, the released core reset into the fabric clock, which was listed in the configuration after the run started (ee26019) and has not been checked since. Power, IR drop and routing had not reported, and the run had no verdict, when this was written. An earlier start of the same run was killed by the kernel for memory, after its LVS had shown that the lanes were empty in the top's stream, which commit 51f14ca mends.
 - Each known miss stands in signoff/pending or below.
 
 | target (requirements) | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane: sign-off +15.3 ps in every mode and corner (r18). Top: flow -5.5 ps on one endpoint (r18); top sign-off of r18 not yet reported | sign-off of r18 | lane met; top open |
-| hold | slack >= 0 | lane: sign-off +10.4 ps (r18). Top: flow +8.7 ps, shift stage +5.7 ps (r18); top sign-off of r18 not yet reported | sign-off of r18 | lane met; top open |
+| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane: sign-off +15.3 ps in every mode and corner (r18). Top: flow -5.5 ps, sign-off -7.3 ps, both on one endpoint in function and BIST modes (r18) | sign-off of r18 | lane met; top open |
+| hold | slack >= 0 | lane: sign-off +10.4 ps (r18). Top: flow +8.7 ps, shift stage +5.7 ps; sign-off met in function and BIST modes, -10.3 ps in shift mode at the fast corner on 15 endpoints (r18) | sign-off of r18 | lane met; top open in shift mode |
 | routing | no router violations | 0 at both levels | runs r18, r19 | met |
 | throughput, workload run | 1000 beats per 1000 cycles | 1000 | bench at sign-off of r18 (both levels) | met |
 | latency | at most 20 cycles | 20 | bench latency run | met |
@@ -67,7 +67,7 @@ ended with a record when this was written.
 
 Main open items: the lane's mutant score under sign-off with the new testbench sections, the lane's size
 and the die's aspect ratio (the walker and name unit set both), a whole sign-off run of r19's lane and a
-top built with it, the end of the top's sign-off run of r18, the top's one flow miss of -5.5 ps, the flat
+top built with it, the end of the top's sign-off run of r18, its setup miss of 7.3 ps on one endpoint, its shift-mode hold at the fast corner, its 97 nets without parasitics, the flat
 timing check and the project's target check (make check-targets) on r18.
 
 ## Building and testing
