@@ -8,6 +8,9 @@ source $flow_dir/$level/eco.tcl
 flow_extract
 remove_fillers
 global_route -start_incremental
+if {[info procs eco_before_repair] ne ""} {
+    eco_before_repair
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

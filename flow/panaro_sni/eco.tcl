@@ -4,3 +4,40 @@ set eco_hold_margin 5
 # the last misses are single endpoints of a few picoseconds, which the repair's default price of area
 # per picosecond leaves open
 set_opt_config -area_per_period 10
+
+# useful skew: a register whose setup misses by a few picoseconds while its own outputs and its hold
+# have room takes one buffer on its clock pin. In run r18 the name stream's input budget left
+# u_name_store.out_count[3] at -5.9 ps in the flow (-7.3 ps at sign-off), and no repair move was
+# found, while the same register's outputs had +282 ps and its input hold +42 ps at the slow corner.
+set skew_setup_below 5
+set skew_output_above 80
+set skew_hold_above 30
+set skew_cell BUFx2_ASAP7_75t_R
+
+proc eco_before_repair {} {
+    set skewed 0
+    foreach d [get_pins -hierarchical */D] {
+        set setup [get_property $d slack_max]
+        if {$setup eq "INF" || $setup >= $::skew_setup_below} {
+            continue
+        }
+        set inst [get_property [get_property $d instance] full_name]
+        set clock [get_pins -quiet $inst/CLK]
+        set output [get_pins -quiet $inst/QN]
+        if {$clock eq "" || $output eq ""} {
+            continue
+        }
+        set hold [get_property $d slack_min]
+        set after [get_property $output slack_max]
+        if {$hold eq "INF" || $hold < $::skew_hold_above || ($after ne "INF" && $after < $::skew_output_above)} {
+            utl::info FLW 16 [format "no skew for %s: setup %.1f, hold %.1f, outputs %s ps" $inst $setup $hold $after]
+            continue
+        }
+        insert_buffer -load_pins $clock -buffer_cell $::skew_cell -buffer_name useful_skew_$skewed -net_name useful_skew_$skewed
+        [[ord::get_db_block] findInst useful_skew_$skewed] setDoNotTouch 1
+        utl::info FLW 17 [format "clock of %s delayed by one %s: setup %.1f, hold %.1f, outputs %s ps" \
+            $inst $::skew_cell $setup $hold $after]
+        incr skewed
+    }
+    utl::info FLW 18 "useful skew on $skewed registers"
+}

@@ -41,7 +41,7 @@ proc scan_stitch {edge} {
         }
         set first [lindex $first 0]
         $first disconnect
-        $first connect [scan_gate $head [$first getInst] scan_in_gate$index]
+        $first connect [scan_gate $head [$first getInst] scan_in_gate_[string trim $index {[]}]]
 
         set out [$block findBTerm scan_out$index]
         set tail [$out getNet]
@@ -51,7 +51,7 @@ proc scan_stitch {edge} {
             }
         }
         $out disconnect
-        $out connect [scan_gate $tail $last scan_out_gate$index]
+        $out connect [scan_gate $tail $last scan_out_gate_[string trim $index {[]}]]
         incr gated
     }
     utl::info FLW 13 "gated $gated chains at their ports"

@@ -1,4 +1,6 @@
-set shift_hold_margin 5
+# sign-off read the fabric-to-core shift paths at the fast corner 17 to 19 ps tighter than this stage did
+# in run r18 (capture clock later on the long core tree), so the margin covers that gap
+set shift_hold_margin 25
 
 # registers behind a clock root, through the tree's buffers and inverters
 proc clock_sinks {net} {
