@@ -27,7 +27,13 @@ module sni_name_out (
 
   logic        out_valid;
   logic        out_load;
+  logic        out_ready;
   logic        accepted;
+  logic [63:0] out_data;
+  logic        out_last;
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        skid_last;
   logic        in_record;
   logic [7:0]  length;
   logic [4:0]  chunk_index;
@@ -41,10 +47,15 @@ module sni_name_out (
   logic [63:0] chunk_mask;
   logic [63:0] header;
 
-  // output handshake
-  assign name_valid = out_valid & core_rst_n;
+  // output handshake through a skid register: name_ready reaches only the skid register and
+  // record_done, and the output register moves on whenever the skid register is empty, since its word
+  // is then either taken or parked there
+  assign name_valid = (skid_valid | out_valid) & core_rst_n;
+  assign name_data = skid_valid ? skid_data : out_data;
+  assign name_last = skid_valid ? skid_last : out_last;
   assign accepted = name_valid & name_ready;
-  assign out_load = ~out_valid | name_ready;
+  assign out_ready = ~skid_valid;
+  assign out_load = ~out_valid | out_ready;
 
   // next item, a header between records or eight bytes of the name
   // a header leaves only when the name's first store word is read or being read, so the
@@ -57,7 +68,7 @@ module sni_name_out (
   assign chunk_last = 6'(chunk_index) == chunk_total - 6'd1;
   assign chunk_load = in_record & word_valid & out_load;
   assign word_pop = chunk_load & ((chunk_index[1:0] == 2'd3) | chunk_last);
-  assign out_idle = ~in_record & ~out_valid;
+  assign out_idle = ~in_record & ~out_valid & ~skid_valid;
 
   assign header = {30'd0, record_lane, record_length, record_status, record_handle};
 
@@ -77,8 +88,8 @@ module sni_name_out (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       out_valid <= 1'b0;
-      name_data <= '0;
-      name_last <= 1'b0;
+      out_data <= '0;
+      out_last <= 1'b0;
       in_record <= 1'b0;
       length <= '0;
       chunk_index <= '0;
@@ -86,21 +97,40 @@ module sni_name_out (
     end else begin
       if (record_start) begin
         out_valid <= 1'b1;
-        name_data <= start_arrive ? arrive_header : header;
-        name_last <= start_length == 8'd0;
+        out_data <= start_arrive ? arrive_header : header;
+        out_last <= start_length == 8'd0;
         in_record <= start_length != 8'd0;
         length <= start_length;
         chunk_index <= '0;
       end else if (chunk_load) begin
         out_valid <= 1'b1;
-        name_data <= chunk;
-        name_last <= chunk_last;
+        out_data <= chunk;
+        out_last <= chunk_last;
         in_record <= ~chunk_last;
         chunk_index <= chunk_index + 1'b1;
       end else if (out_load) begin
         out_valid <= 1'b0;
       end
       record_done <= accepted & name_last;
+    end
+  end
+
+  // the skid register takes the output register's word when the port does not
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      skid_valid <= 1'b0;
+      skid_data <= '0;
+      skid_last <= 1'b0;
+    end else begin
+      if (skid_valid) begin
+        if (name_ready) begin
+          skid_valid <= 1'b0;
+        end
+      end else if (out_valid && !name_ready) begin
+        skid_valid <= 1'b1;
+        skid_data <= out_data;
+        skid_last <= out_last;
+      end
     end
   end
 
