@@ -12,6 +12,9 @@ remove_fillers
 global_route -start_incremental
 source $flow_dir/$level/shift.tcl
 repair_timing -hold -hold_margin $shift_hold_margin -hold_missed_only
+if {[info procs shift_after_repair] ne ""} {
+    shift_after_repair
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $build/shift.drc.rpt

@@ -10,8 +10,10 @@ set_opt_config -area_per_period 10
 # u_name_store.out_count[3] at -5.9 ps in the flow (-7.3 ps at sign-off), and no repair move was
 # found, while the same register's outputs had +282 ps and its input hold +42 ps at the slow corner.
 set skew_setup_below 5
-set skew_output_above 80
-set skew_hold_above 30
+set skew_output_above 60
+# the buffer takes about 28 ps at the slow corner from the end's hold; the repair pads ends that keep
+# only a few picoseconds (run r20), which undid the gain
+set skew_hold_above 45
 set skew_cell BUFx2_ASAP7_75t_R
 
 proc eco_before_repair {} {
@@ -33,8 +35,8 @@ proc eco_before_repair {} {
             utl::info FLW 16 [format "no skew for %s: setup %.1f, hold %.1f, outputs %s ps" $inst $setup $hold $after]
             continue
         }
-        insert_buffer -load_pins $clock -buffer_cell $::skew_cell -buffer_name useful_skew_$skewed -net_name useful_skew_$skewed
-        [[ord::get_db_block] findInst useful_skew_$skewed] setDoNotTouch 1
+        set buffer [insert_buffer -load_pins $clock -buffer_cell $::skew_cell -buffer_name useful_skew -net_name useful_skew]
+        [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
         utl::info FLW 17 [format "clock of %s delayed by one %s: setup %.1f, hold %.1f, outputs %s ps" \
             $inst $::skew_cell $setup $hold $after]
         incr skewed

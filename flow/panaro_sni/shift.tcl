@@ -1,6 +1,10 @@
+set shift_hold_margin 5
 # sign-off read the fabric-to-core shift paths at the fast corner 17 to 19 ps tighter than this stage did
-# in run r18 (capture clock later on the long core tree), so the margin covers that gap
-set shift_hold_margin 25
+# in run r18 (capture clock later on the long core tree); a margin of 25 ps on every endpoint (run r20)
+# took 2,819 hold buffers, some on the name stream's setup paths, so only paths launched on the fabric
+# branch get it, by delay buffers at their ends
+set shift_crossing_margin 25
+set shift_crossing_cell BUFx2_ASAP7_75t_R
 
 # registers behind a clock root, through the tree's buffers and inverters
 proc clock_sinks {net} {
@@ -29,7 +33,8 @@ proc clock_sinks {net} {
 # since hold repair alone would have to add that difference to the register crossing, which function
 # mode bounds at one core period
 set mux [[ord::get_db_block] findInst u_clk_rst.u_fabric_clock_mux.u_mux]
-set sinks [get_pins [clock_sinks [[$mux findITerm Y] getNet]]]
+set fabric_sinks [clock_sinks [[$mux findITerm Y] getNet]]
+set sinks [get_pins $fabric_sinks]
 set target [mean_clock_arrival scan_clk slow]
 set fabric 0.0
 set stages 0
@@ -47,3 +52,37 @@ while {$stages < 120} {
 $mux setDoNotTouch 1
 utl::info FLW 15 [format "fabric branch of the scan clock: %d stages, fabric registers at %.1f ps against a mean of %.1f ps" \
     $stages $fabric $target]
+
+# fabric-to-core ends below the crossing margin get a buffer at the end, up to three rounds; in function
+# mode these paths are the AHB transfer's qualified crossings, which have a core period to spare
+proc shift_after_repair {} {
+    set fabric [dict create]
+    foreach pin $::fabric_sinks {
+        dict set fabric [string range $pin 0 [expr {[string last / $pin] - 1}]] 1
+    }
+    set added 0
+    for {set round 0} {$round < 3} {incr round} {
+        set ends {}
+        foreach d [get_pins -hierarchical */D] {
+            set hold [get_property $d slack_min]
+            if {$hold eq "INF" || $hold >= $::shift_crossing_margin} {
+                continue
+            }
+            set path [find_timing_paths -to $d -path_delay min]
+            if {[catch {get_full_name [get_property [get_property $path startpoint] instance]} start]} {
+                continue
+            }
+            if {[dict exists $fabric $start]} {
+                lappend ends $d
+            }
+        }
+        if {$ends eq {}} {
+            break
+        }
+        foreach d $ends {
+            insert_buffer -load_pins $d -buffer_cell $::shift_crossing_cell -buffer_name shift_crossing -net_name shift_crossing
+            incr added
+        }
+    }
+    utl::info FLW 19 "fabric-to-core shift ends: $added buffers for a hold margin of $::shift_crossing_margin ps"
+}
