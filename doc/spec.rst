@@ -354,7 +354,11 @@ therefore never wait for space, and incomplete names cannot block the stream tha
 Records wait for room in the record queue of 8 entries, which only the output frees. A stalled name_ready
 backs up to seg_ready, and while it lasts long names can be truncated.
 
-The output sends the queued records in order. A reader runs ahead of it through the record queue and reads
+The output sends the queued records in order. Its output register is followed by a skid register: a
+word that the port does not take moves into the skid register, and the output register goes on loading
+while the skid register is empty. name_ready thus reaches only the skid register and the record-done
+flag, and the port shows the skid register's word while it holds one, so the order of words and the
+interface's rules are unchanged and no cycle is added when name_ready is high. A reader runs ahead of it through the record queue and reads
 the records' name words into a buffer of two store words, one read in every cycle in which the record at
 the reader has a word left and the buffer has room, and it passes a record without a name in one cycle.
 The output starts a record's header only when the record has no name or its first word is in the buffer or
@@ -739,4 +743,9 @@ the freeze are listed below.
            any other.                                 24). Every ClientHello with a record of length 0
                                                       ended as not a ClientHello (0x08), where Panaro-SNI
                                                       interface, Records, allows such records.
+   1c6038c The name output gains a skid register      Timing reports: the top's sign-off of run r18 missed
+           behind its output register, so that        setup by 7.3 ps from name_ready to the name store's
+           name_ready no longer reaches the name      record count, and the top's layout flow of run r20
+           store's read and queue logic.              by 36.9 ps on the same paths; the port's 445 ps
+                                                      input budget left too little for the store's logic.
    ======= ========================================== ==================================================
