@@ -47,8 +47,8 @@ module sni_name_out (
   logic [63:0] chunk_mask;
   logic [63:0] header;
 
-  // output handshake through a skid register: name_ready reaches only the skid register and
-  // record_done, and the output register moves on whenever the skid register is empty, since its word
+  // output handshake through a skid register: name_ready reaches only the skid register's valid flag
+  // and record_done, and the output register moves on whenever the skid register is empty, since its word
   // is then either taken or parked there
   assign name_valid = (skid_valid | out_valid) & core_rst_n;
   assign name_data = skid_valid ? skid_data : out_data;
@@ -128,6 +128,9 @@ module sni_name_out (
         end
       end else if (out_valid && !name_ready) begin
         skid_valid <= 1'b1;
+      end
+      // the word is copied whenever the skid register is free, so that name_ready enables no data bit
+      if (!skid_valid && out_valid) begin
         skid_data <= out_data;
         skid_last <= out_last;
       end
