@@ -357,7 +357,8 @@ backs up to seg_ready, and while it lasts long names can be truncated.
 The output sends the queued records in order. Its output register is followed by a skid register: a
 word that the port does not take moves into the skid register, and the output register goes on loading
 while the skid register is empty. name_ready thus reaches only the skid register and the record-done
-flag, and the port shows the skid register's word while it holds one, so the order of words and the
+flag (the skid register copies the output word whenever it is free), and the port shows the skid
+register's word while it holds one, so the order of words and the
 interface's rules are unchanged and no cycle is added when name_ready is high. A reader runs ahead of it through the record queue and reads
 the records' name words into a buffer of two store words, one read in every cycle in which the record at
 the reader has a word left and the buffer has room, and it passes a record without a name in one cycle.
@@ -748,4 +749,7 @@ the freeze are listed below.
            name_ready no longer reaches the name      record count, and the top's layout flow of run r20
            store's read and queue logic.              by 36.9 ps on the same paths; the port's 445 ps
                                                       input budget left too little for the store's logic.
+   57767c3 The skid register copies the output word   Timing report: the clock-tree stage of the next top
+           whenever it is free.                       read -20 ps from name_ready to the 64 data enables
+                                                      of the skid register.
    ======= ========================================== ==================================================
