@@ -1,4 +1,5 @@
-set eco_setup_margin 0
+# sign-off read the name stream 1.8 ps worse than the flow in run r18, and r21 ended at +2.2 ps in the flow
+set eco_setup_margin 5
 set eco_hold_margin 5
 
 # the last misses are single endpoints of a few picoseconds, which the repair's default price of area
