@@ -24,3 +24,6 @@ r17,panaro_sni,commit b10f453 (lane views of r17),final,0.6,0.0,8.8,none,0,23026
 r18,sni_lane,commit 9a03183 (lane as r17),final,11.0,0.0,10.4,,0,99097,17905,261.684 x 136.08,runs/r18_shift_balance.rst
 r18,panaro_sni,commit 9a03183 (lane views of r18),final,-5.5,-5.5,8.7,none,0,23026,,1149.066 x 333.18,runs/r18_shift_balance.rst
 r19,sni_lane,commit a89b08d,final,8.2,0.0,10.0,,0,99097,17912,261.684 x 136.08,runs/r19_lane_macro_straps.rst
+r20,panaro_sni,commit 85abd6e (lane of r19),final,-36.9,-502.3,4.8,none,0,,,1149.066 x 333.18,runs/r20_r22_name_stream.rst
+r21,panaro_sni,commit 57767c3 (lane of r19),final,2.2,0.0,11.0,none,0,23247,,1149.066 x 333.18,runs/r20_r22_name_stream.rst
+r22,panaro_sni,commit 00cdc67 (lane of r19),final,5.3,0.0,11.0,none,0,23247,,1149.066 x 333.18,runs/r20_r22_name_stream.rst
