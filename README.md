@@ -11,64 +11,74 @@ and registers is in doc/interface.rst.
 
 ![sni_lane after routing](doc/images/sni_lane_routed.png)
 
-The picture shows one lane after routing in run r18 (runs/), whose lane is r17's layout from commit
-b10f453: the bank-0 register files on the west edge, bank 1 on the east edge and the two valid maps at the
-centre. The routed top of r18 is doc/images/panaro_sni_routed.png.
+The picture shows one lane after routing in run r19 (runs/), from commit a89b08d: the bank-0 register
+files on the west edge, bank 1 on the east edge, the two valid maps at the centre, and the M5 straps over
+the register files. The routed top of r22 is doc/images/panaro_sni_routed.png.
 
 ## Status
 
-The design is **not signed off**. RTL freeze was declared at commit a1c793f, and two changes have
-followed it, each for a failing test (Panaro-SNI specification, RTL freeze). The figures below come from
-run r18, built from commit 9a03183 with the top's stream written by the stream script of commit 51f14ca.
-r18's lane is the same layout as r17's (the same final DEF).
+The design is **not signed off**. RTL freeze was declared at commit a1c793f. Four changes have followed
+it, two for failing tests and two for setup misses of the top's name stream (Panaro-SNI specification,
+RTL freeze). The figures below come from run r19 for the lane (commit a89b08d; the head's lane rebuilds to
+the same final DEF) and run r22 for the top (commit 00cdc67, with r19's lane).
 
-- Lane: a whole sign-off run of r18 was stopped after 2 h 12 min, before its mutants, rtl and record
-  checks, to free memory for the top. Every other check passed, with setup +15.3 ps and hold +10.4 ps in
-  every mode and corner, DRC and LVS included, except size (listed) and static IR drop (1.43% VDD and
-  1.28% VSS against 1%).
-- Lane IR drop: run r19 (commit a89b08d, the head's lane) adds M5 straps over the register files. Sign-off's
-  ir then reads 0.39% VDD and 0.55% VSS, and its routing check passes. r19's lane has had no whole
-  sign-off run, and the top has not been built with it.
-- Top: r18 gates the top's own scan chains at their ports, keeps each clock mux single, balances the scan
-  clock's fabric branch in shift mode and keeps the port buffers (runs/r18_shift_balance.rst). The flow
-  ends at -5.5 ps setup on one endpoint and +8.7 ps hold. Its whole sign-off run of r18 (signoff run signoff/panaro_sni.toml -j 6 --record) started at 06:02. By 10:16 it had passed size, structure, design, equivalence, bench, coverage, gate simulation, placement, the power grid, DRC, LVS (with the lanes now drawn), electrical (every port buffered), corners and both mutant bars. slack passed 63 of 66 items: setup in function and BIST modes misses by 7.3 ps on one endpoint (name_ready to out_count[3]), and shift-mode hold at the fast corner by 10.3 ps on 15 endpoints. parasitics failed on 97 of 53,986 nets with no or partial parasitics, which has not been analysed. rtl is open (listed as a tool item). crossings failed on one crossing, the released core reset into the fabric clock, which was listed in the configuration after the run started (ee26019) and has not been checked since. Power, IR drop and routing had not reported, and the run had no verdict, when this was written. An earlier start of the same run was killed by the kernel for memory, after its LVS had shown that the lanes were empty in the top's stream, which commit 51f14ca mends.
+- Lane, whole sign-off of r19 (signoff run signoff/sni_lane.toml -j 5 --record, 11:10 to 14:00):
+  SIGNOFF FAIL on rtl alone, open on mutants and size (both listed). The other 25 checks pass: setup
+  +12.4 ps and hold +9.8 ps in every mode and corner, static IR drop 0.39% VDD and 0.55% VSS, DRC, LVS,
+  routing, equivalence, gate-level simulation, power (118.1 mW), coverage, crossings and electrical.
+  - rtl: 3,961 of 21,694 registers differ from the RTL. The check leaves registers unpaired that carry
+    the same name in the RTL and in the netlist (u_walker.u_parse.flags_table[3][0]), all in the context
+    tables, and so it is listed as a tool item. The own stand-in is the gate-level simulation of every
+    testbench run on the final netlist, which passed. No check proves the two equal.
+  - mutants: 25 of 30 (83.3%) against 85%, with the testbench sections for earlier survivors (24 of 30
+    before). Survivors 5, 10, 11, 22 and 23 are listed.
+- Top, run r22 (runs/r20_r22_name_stream.rst): the fixes for r18's sign-off misses are in.
+  - The scan port gates are named without brackets, which had left 97 nets without parasitics.
+  - Shift hold has a 25 ps margin on fabric-to-core ends.
+  - The name output has a skid register, so name_ready reaches only one flag.
+  - The ECO has a 5 ps setup margin.
+  - The flow ends at +5.3 ps setup and +11.0 ps hold, with 0 router violations.
+  - The whole sign-off run of r22 (signoff run signoff/panaro_sni.toml -j 6 --record) started at 14:00. Its
+    results are below as they are known.
+- The top's sign-off of r18 (commit 9a03183) ended without a verdict. Its misses, and their causes, are
+  recorded in runs/r20_r22_name_stream.rst.
 - Each known miss stands in signoff/pending or below.
 
 | target (requirements) | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane: sign-off +15.3 ps in every mode and corner (r18). Top: flow -5.5 ps, sign-off -7.3 ps, both on one endpoint in function and BIST modes (r18) | sign-off of r18 | lane met; top open |
-| hold | slack >= 0 | lane: sign-off +10.4 ps (r18). Top: flow +8.7 ps, shift stage +5.7 ps; sign-off met in function and BIST modes, -10.3 ps in shift mode at the fast corner on 15 endpoints (r18) | sign-off of r18 | lane met; top open in shift mode |
-| routing | no router violations | 0 at both levels | runs r18, r19 | met |
-| throughput, workload run | 1000 beats per 1000 cycles | 1000 | bench at sign-off of r18 (both levels) | met |
+| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane: sign-off +12.4 ps in every mode and corner (r19). Top: flow +5.3 ps (r22); sign-off of r18 -7.3 ps on the name stream, since fixed | lane sign-off of r19; top flow of r22 | lane met; top pending its sign-off |
+| hold | slack >= 0 | lane: sign-off +9.8 ps (r19). Top: flow +11.0 ps (r22); sign-off of r18 -10.3 ps in shift mode at the fast corner, since fixed | lane sign-off of r19; top flow of r22 | lane met; top pending its sign-off |
+| routing | no router violations | 0 at both levels (flow); lane routing check passes (r19) | runs r19, r22; lane sign-off of r19 | met in the flow |
+| throughput, workload run | 1000 beats per 1000 cycles | 1000 | bench at sign-off (lane r19, top on 57767c3) | met |
 | latency | at most 20 cycles | 20 | bench latency run | met |
 | BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | bench bist run | met |
-| BIST pass or fail per macro | 43 fail bits | a planted fault sets exactly its macro's bit | bench bist run; gate-level simulation at sign-off of r18 (both levels) | met |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.9% of branches (own script on cb79482); sign-off's check passed at both levels of r18 | make coverage; sign-off | met |
-| mutants | sign-off's bars (85% of 30, 14 of 20 in control) | lane 24 of 30 (80%) at sign-off of r16, before the new sections; top: both bars met at sign-off of r18 | sign-off | open at the lane (not re-run) |
-| scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 377 to 378; top 20 of 365 to 366; 252 chains of the block within 3.6% | own scan shift check on r18 | met |
-| scan shift through every chain | every flop shifts | 252 chains, 94,775 flops, pass | own scan shift check on r18 | met |
-| outputs known after reset | no unknown control output | pass | own four-state check on r18 | met |
-| static IR drop | 1.0% lane, 2.0% top, 3% together | lane 1.43% VDD, 1.28% VSS (r18); 0.39% and 0.55% with r19's grid; top not yet reported | sign-off of r18 (lane, top) and r19 (lane, ir alone) | lane met by r19's grid, not yet at a whole run; top open |
-| lane utilization | 53% | 53.0% at the floorplan, 56.5% routed | run r18 | met at the floorplan |
-| outline aspect ratio | about 1.6 | 3.45 (1,149.1 x 333.2 um) | run r18 | open |
-| channels between lanes | at most 12 um | 9.95 to 10.00 um | floorplan check on r18's placed top | met |
-| SLVT share | at most 28% of cells | lane 14.8%, top's own cells 11.3% (r10 and an earlier top) | own target check on earlier runs | not measured on r18 |
-| scan wire share | under 5% | lane 3.5% (r10) | own target check on earlier runs | not measured on r18 |
-| cells | 26,000 a lane, 15,000 at the top | 99,097 a lane, 23,026 at the top (synthesis, r18) | run r18 | open |
+| BIST pass or fail per macro | 43 fail bits | a planted fault sets exactly its macro's bit | bench bist run; gate-level simulation at sign-off of r19 (lane) | met |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.9% of branches (own script on 00cdc67); sign-off's check passed on the lane of r19 | make coverage; sign-off | met |
+| mutants | sign-off's bars (85% of 30, 14 of 20 in control) | lane 25 of 30 (83.3%) at sign-off of r19; top: both bars met at sign-off of r18 | sign-off | open at the lane (listed) |
+| scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 377 to 378; 252 chains of the block, 368 to 378 flops (within 2.7%) | own scan shift check on r22 | met |
+| scan shift through every chain | every flop shifts | 252 chains, 94,841 flops, pass | own scan shift check on r22 | met |
+| outputs known after reset | no unknown control output | pass | own four-state check on r22 | met |
+| static IR drop | 1.0% lane, 2.0% top, 3% together | lane 0.39% VDD, 0.55% VSS (r19); top pending its sign-off | lane sign-off of r19 | lane met; top pending |
+| lane utilization | 53% | 53.0% at the floorplan, 56.5% routed | run r19 | met at the floorplan |
+| outline aspect ratio | about 1.6 | 3.45 (1,149.1 x 333.2 um) | run r22 | open |
+| channels between lanes | at most 12 um | 9.95 to 10.00 um | floorplan check on r22's placed top | met |
+| SLVT share | at most 28% of cells | lane 14.8%, top's own cells 11.3% (r10 and an earlier top) | own target check on earlier runs | not measured on r22 |
+| scan wire share | under 5% | lane 3.5% (r10) | own target check on earlier runs | not measured on r22 |
+| cells | 26,000 a lane, 15,000 at the top | 99,087 a lane, 23,247 at the top (synthesis, r19 and r22) | runs r19, r22 | open |
 
-Testbench figures come from the sign-off command's bench check: all 12 runs pass on commit 9a03183 at
-both levels. The locked planned sizes (52,000 cells for the lane, 30,000 for the top) are twice the
-requirements' estimates, and signoff/pending lists that as well. The equivalence proof of the placed lane
-netlist in CI stays undecided within its budget and is a listed miss; sign-off's own equivalence check
-passed at both levels of r18.
+Testbench figures come from the sign-off command's bench check. All runs pass on the lane of r19 (commit
+a89b08d) and on the top of commit 57767c3. The locked planned sizes (52,000 cells for the lane, 30,000 for
+the top) are twice the requirements' estimates, and signoff/pending lists that as well. The equivalence
+proof of the placed lane netlist in CI stays undecided within its budget, and this is a listed miss.
+Sign-off's own equivalence check (synthesis against final netlist) passed on the lane of r19.
 
-runs/signoff.csv holds the figures that the lane's sign-off of r16 recorded (--record); neither r18 run had
-ended with a record when this was written.
+runs/signoff.csv holds the figures that the lane's whole sign-off of r19 recorded (--record).
 
-Main open items: the lane's mutant score under sign-off with the new testbench sections, the lane's size
-and the die's aspect ratio (the walker and name unit set both), a whole sign-off run of r19's lane and a
-top built with it, the end of the top's sign-off run of r18, its setup miss of 7.3 ps on one endpoint, its shift-mode hold at the fast corner, its 97 nets without parasitics, the flat
-timing check and the project's target check (make check-targets) on r18.
+Main open items are:
+- the top's whole sign-off of r22;
+- the flat timing check and the project's target check (make check-targets) on r19 and r22;
+- the lane's rtl check (a tool item), its mutant score and its size;
+- the die's aspect ratio (the walker and name unit set both the size and the ratio).
 
 ## Building and testing
 
