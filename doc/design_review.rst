@@ -235,6 +235,19 @@ layout runs.
      - empty_records, and the walker unit cases empty_s10_c8, empty_s11_c12 and empty_rate_c8 (runs of up
        to seven records of length 0 that start at every byte of an entry and cross entries, which failed
        on the earlier RTL)
+   * - 25
+     - The top's sign-off of run r18 missed setup by 7.3 ps from name_ready to the name store's record
+       count, and the layout flow of run r20 by 36.9 ps on the same paths. name_ready passed through the
+       output's load condition into the store's read, queue and count logic. The port's budget is 445 ps
+       from the mean clock arrival, and the name store's registers are clocked about 100 ps before that
+       mean at the slow corner.
+     - serious (timing)
+     - A skid register behind the name output's register. The output register moves on whenever the skid
+       register is empty, and the skid register copies its word whenever it is free, so name_ready
+       reaches only the skid register's valid flag and the record-done flag. The port's rules are
+       unchanged, and no cycle is added while name_ready is high.
+     - the bench check's runs with name_ready patterns (stalls held, no gaps inside records), the top unit
+       case top_backpressure, and the top's sign-off slack check (run r22)
 
 Every run of the testbench passes on the current RTL in the sign-off command's bench check at both
 levels. The rows above are closed by their runs only as far as that check reaches, since no whole sign-off
