@@ -139,6 +139,13 @@ bench, so the draw's own verdicts are still to come.
    5     rtl/sni_lane_walk_table.sv:59           1                           0
    ===== ======================================= =========================== ======= ===========================
 
+The lane's whole sign-off of run r19, on this bench, caught 25 of the 30 drawn mutants (83.3%, bar 85%),
+and proved 2 more equivalent. Its survivors are 5, 11, 22 and 23 from the table above, and 10
+(rtl/sni_lane_feed.sv:129, bit 0 of u_feed.iq_handle stuck at 0), which r16 caught. The hand-made copies of
+11, 22 and 23 were caught, but the sign-off draw's own variants were not: the draw picks one bit or entry,
+and the hand-made set above shows that some entries of 22 and 23 stay unseen (see Weaknesses). 27 and 96
+are caught. The score is listed in the pending list.
+
 Every variant of 22 and 23 on the resolve and entry write ports is caught in the walker run. Of those on
 the open's write port, only the inverted data bit of u_strip (walker run) and its address bit 0 (resets
 run, status 08 for 05) are caught (see Weaknesses).
@@ -153,7 +160,7 @@ Equivalent mutants
    * - place
      - mutation
      - why no port differs
-   * - rtl/sni_name_out.sv:69 (top draw, 17)
+   * - rtl/sni_name_out.sv:69 before commit 1c6038c (top draw, 17)
      - bit 0 of length held at 0 in the mask compare of byte 3
      - The netlist shows the compare 3 >= length[2:0]. For an odd byte index k, k >= n and k >= n with bit 0
        cleared agree for every n from 0 to 7, so the mask of the last name word never changes.
