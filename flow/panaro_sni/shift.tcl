@@ -3,7 +3,9 @@ set shift_hold_margin 5
 # in run r18 (capture clock later on the long core tree); a margin of 25 ps on every endpoint (run r20)
 # took 2,819 hold buffers, some on the name stream's setup paths, so only paths launched on the fabric
 # branch get it, by delay buffers at their ends
-set shift_crossing_margin 25
+# Flat timing of r22 with sign-off's parasitics read u_regs.access_addr[9] at -6.5 ps where this flow read
+# +15.6 ps: the core tree's leaves came 20 ps later at the fast corner, so the margin is 45 ps
+set shift_crossing_margin 45
 set shift_crossing_cell BUFx2_ASAP7_75t_R
 
 # registers behind a clock root, through the tree's buffers and inverters
