@@ -60,7 +60,8 @@ utl::info FLW 15 [format "fabric branch of the scan clock: %d stages, fabric reg
 proc shift_after_repair {} {
     set fabric [dict create]
     foreach pin $::fabric_sinks {
-        dict set fabric [string range $pin 0 [expr {[string last / $pin] - 1}]] 1
+        # the database escapes brackets in names (u_ahb.hrdata\[4\]...), which timing reports do not
+        dict set fabric [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]] 1
     }
     set added 0
     for {set round 0} {$round < 3} {incr round} {
