@@ -63,3 +63,33 @@ r22 (commit 00cdc67)
 The ECO's setup margin is 5 ps, since sign-off read the name stream 1.8 ps worse than the flow in r18.
 Flow: +5.3 ps setup, TNS 0, +11.0 ps hold, 0 router violations; 7,358 um2 of standard cells at the top
 (6,648.6 in r21).
+
+Own checks on r22, and r23 (commit 310beb8)
+-------------------------------------------
+
+On r22 (the build that the top's whole sign-off run reads), with the lane's sign-off parasitics of r19
+and the top's sign-off parasitics of r22:
+
+- scan shift passes on 252 chains (94,841 flops, 368 to 378 a chain) and the four-state reset check passes;
+- flat timing: function and BIST modes pass (setup +1.0 ps at u_seg_in.u_skid_gate's enable, hold +9.7 ps
+  at the fast corner); shift mode at the fast corner fails, hold -13.1 ps (TNS -148.5 ps) on scan_out[1],
+  hrdata[*] and u_regs.access_addr[9] (-6.5 ps), where the flow read access_addr[9] at +15.6 ps;
+- check-targets passes utilization (53.0% at the floorplan, 56.5% routed), channels (9.95 to 10.00 um),
+  SLVT share (lane 13.8%, top's own cells 19.8%, block 14.5%), chains and their balance (2.6%) and scan
+  wire (3.50%), and fails on skew across the lane boundary (196.9 ps at the slow corner, 136.3 ps at the
+  fast, against 44.5 ps: u_lane0's u_name.res_data[144] launches 197 ps before the name store's bus
+  register captures), on the lanes' insertion delay against their views (-24.9 ps at the slow corner,
+  against at most 8 ps), and on the IR drop sum, since the top's report did not exist yet.
+
+The shift stage's crossing step had added 4 buffers in r22: it compared the database's names, which escape
+brackets (u_ahb.hrdata\[4\]), with the timing report's, so only registers without a bracket matched. Run r23
+compares them without the escapes and sets the crossing margin to 45 ps (commits 8600802, 310beb8). The
+step then adds 41 buffers. The flow ends at +5.3 ps setup and +11.0 ps hold (7,361 um2 of cells).
+
+Flat timing of r23, with the top's parasitics extracted as sign-off extracts them (the router's extraction
+rules and the platform's via resistances, one set for both corners) and the lane's sign-off parasitics of
+r19: function and BIST modes pass (setup +0.9 ps, hold +9.7 ps). Shift mode at the fast corner still fails
+on output ports alone (-13.1 ps at scan_out[1], TNS -137.6 ps, hrdata[*]): the flat check counts the
+outputs' hold from the mean clock arrival over every register of the block, the lanes' included. Sign-off
+times the top with the lanes as timing views and counts from the top's own registers. u_regs.access_addr[9]
+is no longer among the ten worst ends. r23 has had no sign-off run.

@@ -27,3 +27,4 @@ r19,sni_lane,commit a89b08d,final,8.2,0.0,10.0,,0,99097,17912,261.684 x 136.08,r
 r20,panaro_sni,commit 85abd6e (lane of r19),final,-36.9,-502.3,4.8,none,0,,,1149.066 x 333.18,runs/r20_r22_name_stream.rst
 r21,panaro_sni,commit 57767c3 (lane of r19),final,2.2,0.0,11.0,none,0,23247,,1149.066 x 333.18,runs/r20_r22_name_stream.rst
 r22,panaro_sni,commit 00cdc67 (lane of r19),final,5.3,0.0,11.0,none,0,23247,,1149.066 x 333.18,runs/r20_r22_name_stream.rst
+r23,panaro_sni,commit 310beb8 (lane of r19),final,5.3,0.0,11.0,none,0,23247,,1149.066 x 333.18,runs/r20_r22_name_stream.rst
