@@ -40,6 +40,13 @@ the same final DEF) and run r22 for the top (commit 00cdc67, with r19's lane).
   - The flow ends at +5.3 ps setup and +11.0 ps hold, with 0 router violations.
   - The whole sign-off run of r22 (signoff run signoff/panaro_sni.toml -j 6 --record) started at 14:00. Its
     results are below as they are known.
+- Own checks on r22 (runs/r20_r22_name_stream.rst): scan shift (252 chains) and the four-state reset
+  check pass. The floorplan check fails only on the listed outline. Flat timing fails in shift mode at the
+  fast corner, and check-targets fails on skew and insertion delay across the lane boundary. Run r23 (commit
+  310beb8, the head) applies the shift stage's crossing margin to every fabric register; in r22 it had
+  missed each register with a bracket in its name. Flat timing of r23 fails only on output ports in shift
+  mode: the flat check counts their budget from the mean arrival over the lanes' registers too. r23 has
+  had no sign-off run.
 - The top's sign-off of r18 (commit 9a03183) ended without a verdict. Its misses, and their causes, are
   recorded in runs/r20_r22_name_stream.rst.
 - Each known miss stands in signoff/pending or below.
@@ -62,8 +69,11 @@ the same final DEF) and run r22 for the top (commit 00cdc67, with r19's lane).
 | lane utilization | 53% | 53.0% at the floorplan, 56.5% routed | run r19 | met at the floorplan |
 | outline aspect ratio | about 1.6 | 3.45 (1,149.1 x 333.2 um) | run r22 | open |
 | channels between lanes | at most 12 um | 9.95 to 10.00 um | floorplan check on r22's placed top | met |
-| SLVT share | at most 28% of cells | lane 14.8%, top's own cells 11.3% (r10 and an earlier top) | own target check on earlier runs | not measured on r22 |
-| scan wire share | under 5% | lane 3.5% (r10) | own target check on earlier runs | not measured on r22 |
+| SLVT share | at most 28% of cells | lane 13.8%, top's own cells 19.8%, block 14.5% | own target check on r22 | met |
+| scan wire share | under 5% | 3.50% of signal wire (lane 3.79%, top 2.89%) | own target check on r22 | met |
+| skew across the lane boundary | at most 44.5 ps | 196.9 ps at the slow corner, 136.3 ps at the fast (u_lane0's u_name.res_data[144] to the name store's bus register) | own target check on r22, from flat timing | open |
+| lanes' insertion delay against their views | within 8 ps | -24.9 ps (slow), -16.7 ps (fast) | own target check on r22 | open |
+| flat timing, every mode and corner | slack >= 0 | function and BIST pass (setup +1.0 ps, hold +9.7 ps); shift at the fast corner -13.1 ps on output ports and -6.5 ps on u_regs.access_addr[9] (r22); r23: output ports alone, -13.1 ps | own flat timing check on r22 and r23 | open |
 | cells | 26,000 a lane, 15,000 at the top | 99,087 a lane, 23,247 at the top (synthesis, r19 and r22) | runs r19, r22 | open |
 
 Testbench figures come from the sign-off command's bench check. All runs pass on the lane of r19 (commit
@@ -76,7 +86,9 @@ runs/signoff.csv holds the figures that the lane's whole sign-off of r19 recorde
 
 Main open items are:
 - the top's whole sign-off of r22;
-- the flat timing check and the project's target check (make check-targets) on r19 and r22;
+- the top's shift-mode hold at the fast corner in flat timing (output ports, -13.1 ps), the skew and
+  insertion delay across the lane boundary, and the IR drop sum (which waits for the top's report);
+- a sign-off run of r23, the head's top, which mends the crossing hold that flat timing found in r22;
 - the lane's rtl check (a tool item), its mutant score and its size;
 - the die's aspect ratio (the walker and name unit set both the size and the ratio).
 
