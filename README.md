@@ -38,8 +38,12 @@ the same final DEF) and run r22 for the top (commit 00cdc67, with r19's lane).
   - The name output has a skid register, so name_ready reaches only one flag.
   - The ECO has a 5 ps setup margin.
   - The flow ends at +5.3 ps setup and +11.0 ps hold, with 0 router violations.
-  - The whole sign-off run of r22 (signoff run signoff/panaro_sni.toml -j 6 --record) started at 14:00. Its
-    results are below as they are known.
+  - The whole sign-off run of r22 (signoff run signoff/panaro_sni.toml -j 6 --record) started at 14:00
+    and had no verdict at 17:41. By then it had passed lock, size, structure, design, bench, equivalence,
+    coverage, gate simulation, mutants (both bars), placement, grid, crossings (11 of 11) and power (5 of
+    5, now that every net has parasitics). rtl is open (a listed tool item). The timing reports that were
+    written by then (function and BIST at the fast corner, BIST at the typical corner) show no violated
+    path. IR drop, LVS, DRC, parasitics, slack, electrical, corners and routing were still running.
 - Own checks on r22 (runs/r20_r22_name_stream.rst): scan shift (252 chains) and the four-state reset
   check pass. The floorplan check fails only on the listed outline. Flat timing fails in shift mode at the
   fast corner, and check-targets fails on skew and insertion delay across the lane boundary. Run r23 (commit
