@@ -2,13 +2,14 @@ set row_height 0.27
 set site_width 0.054
 set height [expr {$core_rows * $row_height}]
 
-# outline: side columns of register files and the valid maps in the centre, the rest at 53% cells
+# outline: rows at 53% cells around the register files' and valid maps' footprints with their halos
 set data_width 8.36
+set data_height 33.6
 set valid_height 28.0
 set column [expr {$data_width + $macro_halo}]
 set centre_area [expr {(2 * $data_width + 2 * $macro_halo) * ($valid_height + 2 * $macro_halo)}]
-set free_area [expr {[std_cell_area] / $utilization + $centre_area}]
-set width [expr {2 * $column + $free_area / $height}]
+set column_area [expr {2 * $column * (4 * $data_height + 2 * $macro_halo)}]
+set width [expr {([std_cell_area] / $utilization + $column_area + $centre_area) / $height}]
 set width [expr {ceil($width / $site_width / 2) * 2 * $site_width}]
 set die_width [expr {$width + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]
@@ -19,7 +20,6 @@ source $platform/openRoad/make_tracks.tcl
 utl::info FLW 20 [format "lane outline %.3f x %.3f um, cells %.0f um2" $die_width $die_height [std_cell_area]]
 
 # bank 0 on the west edge mirrored so its pins face east, bank 1 on the east edge facing west
-set data_height 33.6
 set bottom [expr {$core_margin + round(($height - 4 * $data_height) / 2 / $row_height) * $row_height}]
 # both pin edges stand 0.028 um past a line of the 0.144 um via grid, which routed clean in either
 # orientation; at 0.06 past it the mirrored column left M4 spacing faults at nearly every pin
