@@ -7,6 +7,11 @@ set shift_hold_margin 5
 # +15.6 ps: the core tree's leaves came 20 ps later at the fast corner, so the margin is 45 ps
 set shift_crossing_margin 45
 set shift_crossing_cell BUFx2_ASAP7_75t_R
+# the output ports' hold budget counts from the mean clock arrival, which flat timing takes over the lanes'
+# registers too: their deeper trees put it 30 ps later than over the top's own registers (run r24), so
+# hrdata read +8.9 ps here and -21.5 ps in flat timing at the fast corner
+set shift_port_margin 45
+set shift_port_step 10
 
 # registers behind a clock root, through the tree's buffers and inverters
 proc clock_sinks {net} {
@@ -88,4 +93,38 @@ proc shift_after_repair {} {
         }
     }
     utl::info FLW 19 "fabric-to-core shift ends: $added buffers for a hold margin of $::shift_crossing_margin ps"
+
+    # output ports below the port margin get delay buffers ahead of their port buffer, one for each
+    # buffer delay short
+    set added 0
+    for {set round 0} {$round < 3} {incr round} {
+        set loads {}
+        foreach port [get_ports -filter "direction == output" *] {
+            set hold [get_property $port slack_min]
+            if {$hold eq "INF" || $hold >= $::shift_port_margin} {
+                continue
+            }
+            set driver [lindex [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] 0]
+            if {$driver eq ""} {
+                continue
+            }
+            set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+            set count [expr {int(ceil(($::shift_port_margin - $hold) / $::shift_port_step))}]
+            lappend loads $input $count
+        }
+        if {$loads eq {}} {
+            break
+        }
+        # the port buffers are kept from repair, so each is released for the insertion and kept again
+        foreach {input count} $loads {
+            set port_buffer [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $input]]]
+            $port_buffer setDoNotTouch 0
+            for {set i 0} {$i < $count} {incr i} {
+                insert_buffer -load_pins $input -buffer_cell $::shift_crossing_cell -buffer_name shift_port -net_name shift_port
+                incr added
+            }
+            $port_buffer setDoNotTouch 1
+        }
+    }
+    utl::info FLW 22 "output ports in shift: $added buffers for a hold margin of $::shift_port_margin ps"
 }
