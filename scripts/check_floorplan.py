@@ -12,7 +12,7 @@ TARGETS = {
     "sni_lane": {
         "utilization": 0.53,
         "placed_utilization": (0.49, 0.62),
-        "height_um": (134.0, 138.0),
+        "height_um": (237.0, 241.0),
         "top_layer": "M6",
         "supply_layer": "M6",
         "sides": [
@@ -31,7 +31,7 @@ TARGETS = {
     "panaro_sni": {
         "utilization": None,
         "placed_utilization": None,
-        "height_um": (260.0, 300.0),
+        "height_um": (430.0, 445.0),
         "aspect": (1.5, 1.7),
         "top_layer": "M7",
         "supply_layer": "M9",
