@@ -1794,6 +1794,30 @@ module panaro_sni_tb;
       drain(6000);
     end
 
+    // a chain entered at each of the first eight positions of a beat, whose second header at position 12
+    // skips to 32 to 63 bytes into the beat after; positions count the three bytes carried from the beat before
+    for (int flow = 0; flow < 16; flow++) begin
+      hello_builder builder = new();
+      byte_queue_t stream;
+      int entry = flow % 8;
+      int position = random_range(0, BEAT_BYTES - 1);
+      int header_at = (entry - 3 + BEAT_BYTES) % BEAT_BYTES;
+      logic [15:0] handle = source.new_handle(flow % LANES);
+      logic [31:0] first_sequence = random_word() & ~32'h1f;
+      builder.host = random_host(random_range(8, 40));
+      builder.with_grease = 0;
+      builder.shuffle = 0;
+      builder.cipher_suites = (position - 2 + BEAT_BYTES) % BEAT_BYTES < 16 ? 8 : 16;
+      builder.session_id_bytes = (position - 50 - 2 * builder.cipher_suites + 4 * BEAT_BYTES) % BEAT_BYTES;
+      builder.skipped_first = 2 * BEAT_BYTES + (header_at - position - 4 + 2 * BEAT_BYTES) % BEAT_BYTES;
+      builder.skipped_second = 8 - entry;
+      builder.skipped_third = 48 + random_range(0, BEAT_BYTES - 1);
+      stream = builder.stream();
+      model.expect_walk(stream, 8'(1 << ST_FOUND), builder.host, $sformatf("chain through position 12 from %0d", entry));
+      source.push_flow(handle, first_sequence, stream, cut(stream.size(), 1460), 1);
+    end
+    drain(4000);
+
     check_counters(CHECK_FLOWS | CHECK_CONFLICTS);
   endtask
 
@@ -2204,6 +2228,36 @@ module panaro_sni_tb;
     section = "";
     check_counters(CHECK_TOP | CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
     model_case_timeout();
+
+    // refused opens whose handles have bit 0 set, since the record of a refused flow carries the handle
+    // through the queue entry alone
+    section = "refused odd handles";
+    for (int l = 0; l < LANES; l++) begin
+      logic [15:0] handles[CONTEXTS];
+      logic [31:0] sequences[CONTEXTS];
+      byte_queue_t streams[CONTEXTS];
+      for (int c = 0; c < CONTEXTS; c++) begin
+        handles[c] = source.new_handle(l);
+        sequences[c] = random_word();
+        streams[c] = realistic_hello(400, 1);
+        source.push_open(handles[c], sequences[c]);
+        source.push_piece(handles[c], sequences[c], streams[c], 0, 60);
+      end
+      for (int i = 0; i < 2; i++) begin
+        logic [15:0] refused;
+        do
+          refused = source.new_handle(l);
+        while (!refused[0]);
+        source.push_open(refused, random_word());
+      end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        source.push_piece(handles[c], sequences[c], streams[c], 60, streams[c].size() - 60);
+        source.push_close(handles[c], sequences[c] + 32'(streams[c].size()));
+      end
+      drain(4000);
+    end
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+    section = "";
   endtask
 
   // output back-pressure

@@ -147,6 +147,7 @@ package sni_hello_gen;
     int empty_before_name = 0;
     int skipped_first = -1;
     int skipped_second = -1;
+    int skipped_third = -1;
     int short_first = 0;
     int pad_to = 0;
     int record_bytes[$];
@@ -324,6 +325,11 @@ package sni_hello_gen;
         byte_queue_t data;
         put_random(data, random_range(0, 12));
         list.push_front(extension('h0fd0 + (i % 16), data));
+      end
+      if (skipped_third >= 0) begin
+        byte_queue_t skipped;
+        put_random(skipped, skipped_third);
+        list.push_front(extension('h0ff2, skipped));
       end
       if (skipped_second >= 0) begin
         byte_queue_t skipped;
