@@ -139,16 +139,65 @@ bench, so the draw's own verdicts are still to come.
    5     rtl/sni_lane_walk_table.sv:59           1                           0
    ===== ======================================= =========================== ======= ===========================
 
-The lane's whole sign-off of run r19, on this bench, caught 25 of the 30 drawn mutants (83.3%, bar 85%),
+The lane's whole sign-off of run r19, on that bench, caught 25 of the 30 drawn mutants (83.3%, bar 85%),
 and proved 2 more equivalent. Its survivors are 5, 11, 22 and 23 from the table above, and 10
-(rtl/sni_lane_feed.sv:129, bit 0 of u_feed.iq_handle stuck at 0), which r16 caught. The hand-made copies of
-11, 22 and 23 were caught, but the sign-off draw's own variants were not: the draw picks one bit or entry,
-and the hand-made set above shows that some entries of 22 and 23 stay unseen (see Weaknesses). 27 and 96
-are caught. The score is listed in the pending list.
-
+(rtl/sni_lane_feed.sv:129, bit 0 of u_feed.iq_handle stuck at 0), which r16 caught. 27 and 96 are caught.
 Every variant of 22 and 23 on the resolve and entry write ports is caught in the walker run. Of those on
 the open's write port, only the inverted data bit of u_strip (walker run) and its address bit 0 (resets
-run, status 08 for 05) are caught (see Weaknesses).
+run, status 08 for 05) are caught.
+
+Lane survivors of run r19
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-made copies of 11, 22 and 23 above were caught, but they were not the draw's own variants, which
+the descriptions of r19 pin down further. The net half_moved[101] of mutant 11 is byte 12 of u_parse's exit
+table, and entry 12 looks up no later position, so the net is bit 5 of the moved value of position 12 as
+pin B of the lookup of an entry of 0 to 7 whose chain reaches position 12. The description does not say
+which of those eight entries, so all eight were made. Mutant 23 gives a constant address of three bits,
+and the only write ports of pending_table with a constant address are the eight of the reset, one for
+each context. Mutant 22 names no pin, as for every one-bit pin, so it is the constant data of a reset, open
+or resolve port. Each variant was made by hand in a copy of the RTL outside the repository and selected by
+a plusarg, and run in all twelve runs from random initial values, as in sign-off's mutant check.
+
+.. table:: Lane survivors of run r19 made by hand
+
+   ===== ============================================= ======== ======= ===============================
+   draw  change made                                   variants caught  failing run
+   ===== ============================================= ======== ======= ===============================
+   10    bit 0 of the queue handle held at 0           1        1       contexts, no record for two
+                                                                        refused handles
+   11    bit 5 of position 12's moved value held at 0  8        8       walker, status 10 for 01
+         in the lookup of entry 0 to 7 (u_parse)
+   5     bit 4 of step 18 held at 0 in the end         1        0
+         compare of u_strip's record table
+   22    data of a u_parse write port set: each reset  18       1       resolve port: workload, walker,
+         port, the open and the resolve port, and                       contexts, resets and bist
+         address bit 0 of each reset port
+   23    bit 2 of the address of each reset port of    8        0
+         u_strip inverted
+   ===== ============================================= ======== ======= ===============================
+
+The record of a refused flow takes its handle from the queue entry that the feed writes and from nowhere
+else, so mutant 10 shows only on a refused open with an odd handle, which earlier runs sent only by chance. The
+contexts run now ends with the section refused odd handles, in which every context of each lane is opened
+and two further opens with odd handles are refused. Mutant 11 shows only when a chain enters a beat at
+position 0 to 7, steps to position 12 and leaves the beat from there, with its next header 32 to 63 bytes
+into the following beat. The cleared bit then moves that header 32 bytes back. The walker run now ends with
+the section chain through position 12, which sends this chain from each of the eight entry positions on
+each of the four lanes, with a third skipped extension of 48 to 79 bytes at position 12. Both sections stand
+at the end of their runs, so the stimulus before them, and every catch that it made, is unchanged. With no
+mutant selected all twelve runs pass. Mutants 5, 22 and 23 are not expected to change any port (see
+Weaknesses).
+
+Both catches hold for a mutant in one lane alone, as the top's draw places it: variants of 10 and of each
+entry of 11 in each of u_lane0 to u_lane3 were made by hand, and all 36 are caught in the contexts and
+walker runs.
+
+The sign-off mutant check of the lane, run alone on the bench of commit adfa1bd (sixteen flows in the
+position 12 section), caught 27 of the 30 drawn mutants (90%, bar 85%) and 20 of the 20 in control logic
+(bar 70%), with 3 proved equivalent as before. Its survivors are 5, 22 and 23. Its item for the pending
+list fails, because the list still holds the lane's mutant score, which now passes. The check's own
+equivalence try of the survivors did not run, since its Yosys process was killed for lack of memory.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
@@ -184,22 +233,26 @@ the mutant.
      - what a test needs
    * - rtl/sni_lane_walk_table.sv:59 (lane draw, 5)
      - bit 4 of the step of byte 18 cleared in the end compare of the record table
-     - Position 18 of the record table is byte 14 of the beat, because the table counts four bytes carried
-       from the beat before. The end flag feeds only the mask of a chain's last header, which is read
-       only when the chain ends on a bad content type or on a skip past the table. The mutant changes the
-       flag only when the header at position 18 is the last of its chain and its next header lies at a
-       position of 23 to 31, so neither read sees it. No port is expected to differ, but no proof was
-       run. The section header near a short beat's end sends the case and does not catch it.
-   * - u_walker.u_parse.pending_table and u_walker.u_strip.pending_table (lane draw, 22 and 23), open port
-     - a write address bit of the open's clear of the saved skip inverted, and in u_parse its data bit
-     - An address bit clears the skip of another context whose number differs in that bit. A port can show
-       it only when the open lands in the cycle in which that context's skip has been saved and not yet
-       resolved, and the context's next beat follows one beat of another context, which needs a queue
-       backlog of one or more entries. Bit 3 and the data bit of u_parse are expected to change no port,
-       because a context's saved skip is always resolved before it is opened again, and the methods step
-       clears it before the extensions. A trial section of 60 such opens, from three beats before to six
-       beats after the beat that saves the skip, caught none of them and was not kept. Whether sign-off drew
-       these ports is not known.
+     - None is expected to exist. Position 18 of the record table is byte 14 of the beat, because the table
+       counts four bytes carried from the beat before. The mutant clears the end flag of position 18 only in
+       a last beat of 19 to 31 bytes, when the header there is the last of its chain and its next header
+       lies at a position of 23 to 31. The end flag feeds only the mask of a chain's last header, which is
+       read only when the chain ends on a bad content type or on a skip past the table, and both end on a
+       mark with bit 7 set, which the mutated compare still sees. A SAT proof over the record, exit and
+       member tables, for every window, every count up to 32 and every start below the count, shows that
+       the mask changes only where the chain's exit is neither mark. The same proof without that condition
+       finds a change (a beat of 21 bytes). That the pipeline carries the three tables of one entry together
+       is read from the RTL, not proved.
+   * - u_walker.u_parse.pending_table and u_walker.u_strip.pending_table (lane draw, 22 and 23)
+     - a reset port's address bit inverted or its data set, and in u_parse the open's data set
+     - None is expected to exist. A context that a reset leaves with a stale or set skip flag is opened
+       before any entry of its flow reaches the walker, and the open clears the flag. An open of u_parse
+       that sets the flag is undone by the methods step, which clears it before the extensions. A probe in
+       the hand-made copy, which reported any entry that used a context's flag before that context's first
+       open after a reset, stayed silent in all twelve runs, and reported such entries in the walker and
+       resets runs when it was made to ignore the opens. The address bits of the open port were also tried
+       earlier: a trial section of 60 opens, from three beats before to six beats after the beat that saves
+       a skip, caught none of them and was not kept.
    * - rtl/sni_lane_walk_strip.sv:377 (top draw, 2, u_lane1)
      - bit 4 of the length of the last record header in a beat held at 1
      - A record header at the mutated byte position with a long record whose length has bit 4 clear. A

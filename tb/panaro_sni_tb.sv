@@ -1794,15 +1794,16 @@ module panaro_sni_tb;
       drain(6000);
     end
 
-    // a chain entered at each of the first eight positions of a beat, whose second header at position 12
-    // skips to 32 to 63 bytes into the beat after; positions count the three bytes carried from the beat before
-    for (int flow = 0; flow < 16; flow++) begin
+    // a chain entered at each of the first eight positions of a beat on every lane, whose second header at
+    // position 12 skips to 32 to 63 bytes into the beat after; positions count the three bytes carried from the
+    // beat before
+    for (int flow = 0; flow < 8 * LANES; flow++) begin
       hello_builder builder = new();
       byte_queue_t stream;
       int entry = flow % 8;
       int position = random_range(0, BEAT_BYTES - 1);
       int header_at = (entry - 3 + BEAT_BYTES) % BEAT_BYTES;
-      logic [15:0] handle = source.new_handle(flow % LANES);
+      logic [15:0] handle = source.new_handle(flow / 8);
       logic [31:0] first_sequence = random_word() & ~32'h1f;
       builder.host = random_host(random_range(8, 40));
       builder.with_grease = 0;
