@@ -195,9 +195,10 @@ walker runs.
 
 The sign-off mutant check of the lane, run alone on the bench of commit adfa1bd (sixteen flows in the
 position 12 section), caught 27 of the 30 drawn mutants (90%, bar 85%) and 20 of the 20 in control logic
-(bar 70%), with 3 proved equivalent as before. Its survivors are 5, 22 and 23. Its item for the pending
-list fails, because the list still holds the lane's mutant score, which now passes. The check's own
-equivalence try of the survivors did not run, since its Yosys process was killed for lack of memory.
+(bar 70%), and proved 2 and 1 more equivalent, as in r19. Its survivors are 5, 22 and 23. Its item for
+the pending list fails, because the list still holds the lane's mutant score, which now passes. The
+check's own equivalence try of the survivors did not finish, because its Yosys process was killed
+(signal 9) while the machine was short of memory.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
