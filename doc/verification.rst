@@ -194,11 +194,12 @@ entry of 11 in each of u_lane0 to u_lane3 were made by hand, and all 36 are caug
 walker runs.
 
 The sign-off mutant check of the lane, run alone on the bench of commit adfa1bd (sixteen flows in the
-position 12 section), caught 27 of the 30 drawn mutants (90%, bar 85%) and 20 of the 20 in control logic
-(bar 70%), and proved 2 and 1 more equivalent, as in r19. Its survivors are 5, 22 and 23. Its item for
-the pending list fails, because the list still holds the lane's mutant score, which now passes. The
-check's own equivalence try of the survivors did not finish, because its Yosys process was killed
-(signal 9) while the machine was short of memory.
+position 12 section) and again on the bench of commit 7b1be49 (32 flows), caught 27 of the 30 drawn
+mutants (90%, bar 85%) and 20 of the 20 in control logic (bar 70%) both times, and proved 2 and 1 more
+equivalent, as in r19. Mutant 10 fails in the contexts run and 11 in the walker run. The survivors are
+5, 22 and 23. The check's own equivalence try of the survivors was killed (signal 9) in the first run
+while the machine was short of memory, and ran in the second without proving them. Its item for the
+pending list fails in both, because the list still holds the lane's mutant score, which now passes.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
