@@ -12,6 +12,9 @@ foreach block_lef [split [string trim [expr {[info exists ::env(FLOW_BLOCK_LEFS)
 read_def $::env(FLOW_DEF)
 
 set die [ord::get_die_area]
+# the longer side at 1600 pixels, for the tall lane as for the wide top
+lassign $die x0 y0 x1 y1
+set width [expr {int(1600 * min(1.0, double($x1 - $x0) / ($y1 - $y0)))}]
 # cells and macros show, the supply straps that would cover them do not
-save_image -area $die -width 2400 \
+save_image -area $die -width $width \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_PICTURE)
