@@ -248,6 +248,21 @@ layout runs.
        unchanged, and no cycle is added while name_ready is high.
      - the bench check's runs with name_ready patterns (stalls held, no gaps inside records), the top unit
        case top_backpressure, and the top's sign-off slack check (run r22)
+   * - 26
+     - The lane holds four times the planned cells, so at the planned 136 um height the row of four lanes
+       made the die 1,149 x 333 um, an aspect ratio of 3.45 against about 1.6.
+     - moderate
+     - The lane's height is derived from the top's outline (882 rows, 239.22 um) and its width from 53%
+       utilization in the rows around the macros.
+     - the floorplan check at both levels (run r24: 698.9 x 436.3 um, 1.60)
+   * - 27
+     - In shift mode the output ports' hold budget counts from the scan clock's mean arrival. The flow and
+       sign-off take it over the top's own registers, flat timing over the lanes' registers too, whose
+       deeper trees put it 30 ps later, so hrdata read +8.9 ps in the flow and -21.5 ps in flat timing.
+     - moderate (timing)
+     - The shift stage gives every output port a 45 ps hold margin with delay buffers ahead of its port
+       buffer.
+     - the project's flat timing check in shift mode at the fast corner (run r24)
 
 Every run of the testbench passes on the current RTL in the sign-off command's bench check at both
 levels. The rows above are closed by their runs only as far as that check reaches, since no whole sign-off

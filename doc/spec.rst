@@ -571,13 +571,19 @@ northeast 40 um square is a placement and routing blockage on M1 to M7. The resu
 stands west of it, in the band between the lane and the square, and its bus goes round the square. Macros
 are placed R0 or MY only. The final outline and the top's own utilization come from the first placement.
 
-The first placement of the top (run r04) used the views of the lane placed in run r03, which is 244.9 um
-wide. With the flow's west column of 64.0 um, channels of 10.0 um, an east margin of 4.0 um, a south
-strip of 88.02 um, a north strip of 54.0 um and 2.16 um of edge clearance on each side, the outline is
-1,082 x 282 um, an aspect ratio of 3.8, against the planned 445 x 278 um. The channels measure 9.98 um.
-The top's own 20,141 cells (run r04) fill about 3% of the area that the lanes and macros leave. With the
-lane of run r05 the same sum gives 1,108 x 282 um. The outline target of about 1.6 to 1 is missed
-because of the lane's size (`Lane outline`_), while the height holds.
+The first placement of the top (run r04) used a lane of 244.9 x 136.08 um, and the outline came to
+1,082 x 282 um, an aspect ratio of 3.8. The lane holds four times the planned cells (`Lane outline`_), so at
+the planned height the row of lanes alone is over 1 mm wide. The lane is therefore made taller and
+narrower, until the outline comes to 1.6 to 1. With the flow's west column of 64.0 um, channels of 10.0 um,
+an east margin of 4.0 um, a south strip of 127.98 um, a north strip of 64.8 um and 2.16 um of edge
+clearance on each side, lanes of width w and height h give an outline of
+
+   W = 102.32 + 4 w and H = 197.1 + h um.
+
+The lane's area is fixed by its cells, so W = 1.6 H sets its core height at 238.3 um, which rounds to 882
+rows. Run r24 gives a lane of 149.15 x 239.22 um and an outline of 698.9 x 436.3 um, an aspect ratio of
+1.60, with channels of 9.97 to 10.02 um. The top's own cells (6,539 um² routed) fill 4.6% of its rows.
+The north strip is 64.8 um tall, so the fuse square lies inside it and cuts no lane.
 
 Lane outline
 ~~~~~~~~~~~~
@@ -586,29 +592,33 @@ The lane's height is set by its macros. Bank 0's four data macros stand in a col
 mirrored so that their pins face east, and bank 1's stand on the east edge facing west. The two valid
 maps sit back to back at mid height in the centre, each facing its bank's merge logic. The input, context
 map and trimmer are in the south, the merge in the middle, and the walker, name unit and result
-registers in the north. Four 33.6 um register files take 134.4 um, which rounds up to 500 rows of
-0.27 um (135.0 um), and a 0.54 um margin on each side makes the lane 136.08 um tall.
+registers in the north. Four 33.6 um register files take 134.4 um, the least height a lane can have,
+and the plan's lane is 136.08 um tall. The lane's height is set instead by the top's outline (`Top
+outline`_): 882 rows of 0.27 um (238.14 um) and a 0.54 um margin on each side make it 239.22 um tall, with
+the register file columns at mid height.
 
-The width follows from a standard-cell utilization of 53% in the area left by the macros. With A the
-standard-cell area, a 2.0 um macro halo, two columns of 8.36 + 2.0 um and a centre block of
-(2 x 8.36 + 4.0) x (28.0 + 4.0) = 663 um²,
+The width follows from a standard-cell utilization of 53% in the rows left by the macros. With A the
+standard-cell area, h the core height, a 2.0 um macro halo, two columns of four 8.36 x 33.6 um register
+files with their halos (2 x 10.36 x 138.4 = 2,868 um²) and a centre block of (2 x 8.36 + 4.0) x
+(28.0 + 4.0) = 663 um²,
 
-   W = 2 x 10.36 + (A / 0.53 + 663) / 135.0 + 2 x 0.54 um.
+   W = (A / 0.53 + 2,868 + 663) / h + 2 x 0.54 um.
 
-With the planned 26,000 cells, an average cell of 0.16 um² gives A = 4,200 um² and a lane of about
-85 um. The measured figures below are those of the first synthesis and floorplan of the lane with the
-reworked walker (run r05), and the top's west column and channels follow from W.
+With the planned 26,000 cells, an average cell of 0.16 um² gives A = 4,200 um² and, at the planned height,
+a lane of about 85 um. The measured figures below are those of the first synthesis and floorplan of the
+lane with the reworked walker (run r05) and of run r24, whose height follows from the top's outline.
 
 .. table:: Lane outline
 
-   ============================ =================== ===================================
-   figure                       plan                measured (run r05)
-   ============================ =================== ===================================
-   cells                        26,000              102,126 at synthesis
-   standard-cell area A         4,200 um²           16,068 um² at the floorplan
-   width W                      about 85 um         251.3 um
-   outline                      85 x 136.08 um      251.3 x 136.08 um
-   ============================ =================== ===================================
+   ============================ =================== ===================== ===================
+   figure                       plan                run r05               run r24
+   ============================ =================== ===================== ===================
+   cells                        26,000              102,126 at synthesis  99,087 at synthesis
+   standard-cell area A         4,200 um²           16,068 um²            16,812 um²
+   height                       136.08 um           136.08 um             239.22 um
+   width W                      about 85 um         251.3 um              149.15 um
+   utilization at floorplan     53%                 53%                   53.1%
+   ============================ =================== ===================== ===================
 
 The synthesis report gives 17,165 um² for the same netlist, while the floorplan counts 16,068 um² of
 standard cells, and W is computed from the latter. The average cell is 0.157 um², as planned, so the width
@@ -646,7 +656,7 @@ one chain's pair after each of 58 equal shares of the dispatch pins.
        bist_done, bist_fail
      - M6, over the macro column
 
-At three M5 tracks (0.144 um) a pin, the south edge needs 63.4 um. The lane of run r05 has 229.5 um
+At three M5 tracks (0.144 um) a pin, the south edge needs 63.4 um. The lane of run r24 has 127.3 um
 between its columns, while a lane of the planned 85 um would have had 63 um, too little for 58 chains.
 
 Every lane port is registered on both sides. The top's dispatch registers stand in the south strip just
@@ -658,8 +668,8 @@ start by two flops to match, so all five controllers still start together. Each 
 a flop, a route of less than about 30 um across the edge, and a flop. The long legs, up to about 200 um
 from the staging read register to the dispatch registers, from the result registers to the name store and
 from the west column to the register stages, are register to register inside the top and have a whole
-cycle. In the outline of the first top placement (run r04) u_lane3 stands about 830 um from the west
-column and the outer lanes about 400 um from the staging banks, because of the lane's width.
+cycle. In the outline of run r24 u_lane3 stands about 480 um from the west column, and the centres of
+the outer lanes stand about 240 um from the staging banks.
 
 .. table:: Lane port budgets (external delay at the lane pin, core_clk at 0.889 ns)
 

@@ -69,6 +69,13 @@ below send their stimulus to every lane, and to every context of a lane where it
                                                  other context holding a flow, a flow whose record has left
                                                  is closed and an open follows at once, for each context in
                                                  turn. The open must wait for the close (Interface, Flows).
+   contexts      odd handles without a context   Every context of a lane is opened, then two opens with odd
+                                                 handles find none free, and each must give a record with
+                                                 status no context and its own handle (Interface, Flows).
+   walker        chain through position 12       An extension chain enters a beat at each of positions 0
+                                                 to 7, steps to position 12 and skips 32 to 63 bytes into
+                                                 the next beat, on every entry of every lane (Records,
+                                                 rule 3).
    ============= =============================== ===========================================================
 
 The conflict check waits 80 cycles after the held bytes before the changed copies arrive, because
