@@ -187,7 +187,8 @@ def liberty_latency(path):
     for kind in ("min", "max"):
         found = re.findall(r"timing_type\s*:\s*%s_clock_tree_path\s*;.*?values\s*\(\s*\"([-\d.e]+)" % kind, text, re.S)
         if found:
-            values[kind] = max(float(value) for value in found) * unit
+            pick = min if kind == "min" else max
+            values[kind] = pick(float(value) for value in found) * unit
     return values
 
 
@@ -325,15 +326,19 @@ def main():
                % (os.path.basename(path), skew, worst["from"], worst["to"], worst["launch"], worst["capture"], BOUNDARY_SKEW_MAX_PS))
         view = next((latency for name, latency in views.items() if corner and corner in name), None)
         inside = [entry for entry in paths if entry["lane_pin"] and "/" in entry["to"] and entry["to"].startswith(entry["lane_pin"][0])]
-        if view is None or "max" not in view:
+        if view is None or "max" not in view or "min" not in view:
             failures.append("%s: no clock tree latency in a %s view of the lane" % (os.path.basename(path), corner))
         elif inside:
-            entry = max(inside, key=lambda item: item["capture"])
-            flat = entry["capture"] - entry["lane_pin"][1]
-            error = flat - view["max"]
-            result(abs(error) <= VIEW_LATENCY_ERROR_MAX_PS,
-                   "%s: insertion delay %.1f ps at %s, %.1f ps of it inside the lane, where the view gives %.1f (%+.1f against at most %.0f)"
-                   % (os.path.basename(path), entry["capture"], entry["to"], flat, view["max"], error, VIEW_LATENCY_ERROR_MAX_PS))
+            # the view gives the lane's registers a range of latency, from its earliest to its latest, and
+            # each register in flat timing must fall inside it
+            def outside(item):
+                flat = item["capture"] - item["lane_pin"][1]
+                return max(view["min"] - flat, flat - view["max"], 0.0), flat
+            entry = max(inside, key=outside)
+            error, flat = outside(entry)
+            result(error <= VIEW_LATENCY_ERROR_MAX_PS,
+                   "%s: insertion delay %.1f ps at %s, %.1f ps of it inside the lane, where the view gives %.1f to %.1f (%.1f outside against at most %.0f)"
+                   % (os.path.basename(path), entry["capture"], entry["to"], flat, view["min"], view["max"], error, VIEW_LATENCY_ERROR_MAX_PS))
         else:
             failures.append("%s: no path that ends inside a lane shows the clock at the lane's core_clk pin" % os.path.basename(path))
 
