@@ -11,90 +11,86 @@ and registers is in doc/interface.rst.
 
 ![sni_lane after routing](doc/images/sni_lane_routed.png)
 
-The picture shows one lane after routing in run r19 (runs/), from commit a89b08d: the bank-0 register
-files on the west edge, bank 1 on the east edge, the two valid maps at the centre, and the M5 straps over
-the register files. The routed top of r22 is doc/images/panaro_sni_routed.png.
+The picture shows one lane after routing in run r24 (runs/), from commit 700e7ae: the bank-0 register
+files on the west edge, bank 1 on the east edge and the two valid maps at the centre. The routed top of
+r24 is doc/images/panaro_sni_routed.png.
 
 ## Status
 
 The design is **not signed off**. RTL freeze was declared at commit a1c793f. Four changes have followed
 it, two for failing tests and two for setup misses of the top's name stream (Panaro-SNI specification,
-RTL freeze). The figures below come from run r19 for the lane (commit a89b08d; the head's lane rebuilds to
-the same final DEF) and run r22 for the top (commit 00cdc67, with r19's lane).
+RTL freeze). The head's layout is run r24 (commits 700e7ae and 4e5e44d): the lane is 239.22 um tall, so
+that the top's outline is 698.9 x 436.3 um, 1.60 to 1. No sign-off run has been made on r24. The last
+whole sign-off runs are of the earlier, 136 um lane: r19 for the lane (commit a89b08d) and r23 for the top
+(commit 310beb8, with r19's lane).
 
-- Lane, whole sign-off of r19 (signoff run signoff/sni_lane.toml -j 5 --record, 11:10 to 14:00):
-  SIGNOFF FAIL on rtl alone, open on mutants and size (both listed). The other 25 checks pass: setup
-  +12.4 ps and hold +9.8 ps in every mode and corner, static IR drop 0.39% VDD and 0.55% VSS, DRC, LVS,
-  routing, equivalence, gate-level simulation, power (118.1 mW), coverage, crossings and electrical.
+- Run r24 (runs/r24_outline.rst), flow figures: lane +15.8 ps setup and +10.0 ps hold, top +6.7 ps and
+  +10.3 ps, 0 router violations at both levels. The shift stage now also gives the output ports a 45 ps
+  hold margin.
+- Own checks on r24: flat timing passes in every mode and corner (setup +15.4 ps, hold +9.9 ps), and so do
+  the floorplan check at both levels, scan shift (252 chains) and the reset check. The targets check
+  passes everything but the skew across the lane boundary (81.5 ps fast, 119.7 ps slow, against 44.5) and
+  the IR sum, which waits for the top's sign-off report. The boundary paths all capture later than they
+  launch, so hold gains the skew.
+- Lane, whole sign-off of r19 (signoff run signoff/sni_lane.toml -j 5 --record): SIGNOFF FAIL on rtl
+  alone, open on mutants and size. The other 25 checks pass: setup +12.4 ps and hold +9.8 ps in every
+  mode and corner, static IR drop 0.39% VDD and 0.55% VSS, DRC, LVS, routing, equivalence, gate-level
+  simulation, power (118.1 mW), coverage, crossings and electrical.
   - rtl: 3,961 of 21,694 registers differ from the RTL. The check leaves registers unpaired that carry
     the same name in the RTL and in the netlist (u_walker.u_parse.flags_table[3][0]), all in the context
     tables, and so it is listed as a tool item. The own stand-in is the gate-level simulation of every
     testbench run on the final netlist, which passed. No check proves the two equal.
-  - mutants: 25 of 30 (83.3%) against 85%, with the testbench sections for earlier survivors (24 of 30
-    before). Survivors 5, 10, 11, 22 and 23 are listed.
-- Top, run r22 (runs/r20_r22_name_stream.rst): the fixes for r18's sign-off misses are in.
-  - The scan port gates are named without brackets, which had left 97 nets without parasitics.
-  - Shift hold has a 25 ps margin on fabric-to-core ends.
-  - The name output has a skid register, so name_ready reaches only one flag.
-  - The ECO has a 5 ps setup margin.
-  - The flow ends at +5.3 ps setup and +11.0 ps hold, with 0 router violations.
-  - The whole sign-off run of r22 (signoff run signoff/panaro_sni.toml -j 6 --record) started at 14:00
-    and had no verdict at 17:41. By then it had passed lock, size, structure, design, bench, equivalence,
-    coverage, gate simulation, mutants (both bars), placement, grid, crossings (11 of 11) and power (5 of
-    5, now that every net has parasitics). rtl is open (a listed tool item). The timing reports that were
-    written by then (function and BIST at the fast corner, BIST at the typical corner) show no violated
-    path. IR drop, LVS, DRC, parasitics, slack, electrical, corners and routing were still running.
-- Own checks on r22 (runs/r20_r22_name_stream.rst): scan shift (252 chains) and the four-state reset
-  check pass. The floorplan check fails only on the listed outline. Flat timing fails in shift mode at the
-  fast corner, and check-targets fails on skew and insertion delay across the lane boundary. Run r23 (commit
-  310beb8, the head) applies the shift stage's crossing margin to every fabric register; in r22 it had
-  missed each register with a bracket in its name. Flat timing of r23 fails only on output ports in shift
-  mode: the flat check counts their budget from the mean arrival over the lanes' registers too. r23 has
-  had no sign-off run.
-- The top's sign-off of r18 (commit 9a03183) ended without a verdict. Its misses, and their causes, are
-  recorded in runs/r20_r22_name_stream.rst.
+  - mutants: the testbench now has sections for the survivors 10 and 11, and the lane's mutant check
+    (--only mutants, on the head's testbench) catches 27 of 30 (90%) and 20 of 20 in control logic. The
+    survivors 5, 22 and 23 are expected to change no port (Panaro-SNI verification, Weaknesses).
+- Top, whole sign-off of r23 (signoff run signoff/panaro_sni.toml -j 6 --record, started 19:39): by
+  22:10 it had passed lock, size, structure, design, equivalence, bench (17 of 17), coverage, gate-level
+  simulation (24 of 24), mutants and grid. rtl is open on the listed tool item (1,311 of 7,224
+  registers, all fed from the name store's two-dimensional arrays). Timing, IR drop, DRC, LVS,
+  parasitics, routing and the rest were still running. The top's run of r22 was stopped by the kernel
+  when the sign-off command's own process reached 47 GB, three hours in.
 - Each known miss stands in signoff/pending or below.
 
 | target (requirements) | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane: sign-off +12.4 ps in every mode and corner (r19). Top: flow +5.3 ps (r22); sign-off of r18 -7.3 ps on the name stream, since fixed | lane sign-off of r19; top flow of r22 | lane met; top pending its sign-off |
-| hold | slack >= 0 | lane: sign-off +9.8 ps (r19). Top: flow +11.0 ps (r22); sign-off of r18 -10.3 ps in shift mode at the fast corner, since fixed | lane sign-off of r19; top flow of r22 | lane met; top pending its sign-off |
-| routing | no router violations | 0 at both levels (flow); lane routing check passes (r19) | runs r19, r22; lane sign-off of r19 | met in the flow |
-| throughput, workload run | 1000 beats per 1000 cycles | 1000 | bench at sign-off (lane r19, top on 57767c3) | met |
+| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane: sign-off +12.4 ps in every mode and corner (r19); flow +15.8 ps (r24). Top: flow +6.7 ps (r24); flat timing +15.4 ps (r24) | lane sign-off of r19; run r24 and its flat timing | lane met at sign-off; r24 pending its sign-off |
+| hold | slack >= 0 | lane: sign-off +9.8 ps (r19); flow +10.0 ps (r24). Top: flow +10.3 ps; flat timing +9.9 ps in every mode (r24) | as above | lane met at sign-off; r24 pending its sign-off |
+| routing | no router violations | 0 at both levels (flow, r24); lane routing check passes (r19) | run r24; lane sign-off of r19 | met in the flow |
+| throughput, workload run | 1000 beats per 1000 cycles | 1000 | bench check at sign-off | met |
 | latency | at most 20 cycles | 20 | bench latency run | met |
 | BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | bench bist run | met |
 | BIST pass or fail per macro | 43 fail bits | a planted fault sets exactly its macro's bit | bench bist run; gate-level simulation at sign-off of r19 (lane) | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.9% of branches (own script on 00cdc67); sign-off's check passed on the lane of r19 | make coverage; sign-off | met |
-| mutants | sign-off's bars (85% of 30, 14 of 20 in control) | lane 25 of 30 (83.3%) at sign-off of r19; top: both bars met at sign-off of r18 | sign-off | open at the lane (listed) |
-| scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 377 to 378; 252 chains of the block, 368 to 378 flops (within 2.7%) | own scan shift check on r22 | met |
-| scan shift through every chain | every flop shifts | 252 chains, 94,841 flops, pass | own scan shift check on r22 | met |
-| outputs known after reset | no unknown control output | pass | own four-state check on r22 | met |
-| static IR drop | 1.0% lane, 2.0% top, 3% together | lane 0.39% VDD, 0.55% VSS (r19); top pending its sign-off | lane sign-off of r19 | lane met; top pending |
-| lane utilization | 53% | 53.0% at the floorplan, 56.5% routed | run r19 | met at the floorplan |
-| outline aspect ratio | about 1.6 | 3.45 (1,149.1 x 333.2 um) | run r22 | open |
-| channels between lanes | at most 12 um | 9.95 to 10.00 um | floorplan check on r22's placed top | met |
-| SLVT share | at most 28% of cells | lane 13.8%, top's own cells 19.8%, block 14.5% | own target check on r22 | met |
-| scan wire share | under 5% | 3.50% of signal wire (lane 3.79%, top 2.89%) | own target check on r22 | met |
-| skew across the lane boundary | at most 44.5 ps | 196.9 ps at the slow corner, 136.3 ps at the fast (u_lane0's u_name.res_data[144] to the name store's bus register) | own target check on r22, from flat timing | open |
-| lanes' insertion delay against their views | within 8 ps | -24.9 ps (slow), -16.7 ps (fast) | own target check on r22 | open |
-| flat timing, every mode and corner | slack >= 0 | function and BIST pass (setup +1.0 ps, hold +9.7 ps); shift at the fast corner -13.1 ps on output ports and -6.5 ps on u_regs.access_addr[9] (r22); r23: output ports alone, -13.1 ps | own flat timing check on r22 and r23 | open |
-| cells | 26,000 a lane, 15,000 at the top | 99,087 a lane, 23,247 at the top (synthesis, r19 and r22) | runs r19, r22 | open |
+| mutants | sign-off's bars (85% of 30, 14 of 20 in control) | lane 27 of 30 (90%), 20 of 20 in control (mutant check alone, head's bench); top: both bars met | sign-off | met |
+| scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 377 to 378; 252 chains of the block, 368 to 378 flops (within 2.6%) | own scan shift check on r24 | met |
+| scan shift through every chain | every flop shifts | 252 chains, 94,841 flops, pass | own scan shift check on r24 | met |
+| outputs known after reset | no unknown control output | pass | own four-state check on r24 | met |
+| static IR drop | 1.0% lane, 2.0% top, 3% together | lane 0.39% VDD, 0.55% VSS (r19, 136 um lane); top: not yet reported | lane sign-off of r19 | lane met on r19; r24 not run |
+| lane utilization | 53% | 53.1% at the floorplan, 56.7% routed | run r24 | met at the floorplan |
+| outline aspect ratio | about 1.6 | 1.60 (698.9 x 436.3 um) | run r24, floorplan check | met in the flow |
+| channels between lanes | at most 12 um | 9.97 to 10.02 um | floorplan check on r24 | met |
+| SLVT share | at most 28% of cells | lane 15.8%, top's own cells 8.7%, block 15.1% | own targets check on r24 | met |
+| scan wire share | under 5% | 4.90% of signal wire (lane 5.31%, top 3.84%) | own targets check on r24 | met, with little room |
+| skew across the lane boundary | at most 44.5 ps | 81.5 ps at the fast corner, 119.7 ps at the slow (capture later than launch on every path) | own targets check on r24, from flat timing | open |
+| lanes' insertion delay against their views | within 8 ps of the views' range | inside 155.7 to 178.1 ps (fast) and 263.3 to 303.2 ps (slow) | own targets check on r24 | met |
+| flat timing, every mode and corner | slack >= 0 | setup +15.4 ps, hold +9.9 ps | own flat timing check on r24 | met |
+| cells | 26,000 a lane, 15,000 at the top | 99,087 a lane, 23,319 at the top (synthesis) | runs r19, r24 | open |
 
-Testbench figures come from the sign-off command's bench check. All runs pass on the lane of r19 (commit
-a89b08d) and on the top of commit 57767c3. The locked planned sizes (52,000 cells for the lane, 30,000 for
-the top) are twice the requirements' estimates, and signoff/pending lists that as well. The equivalence
-proof of the placed lane netlist in CI stays undecided within its budget, and this is a listed miss.
-Sign-off's own equivalence check (synthesis against final netlist) passed on the lane of r19.
+Testbench figures come from the sign-off command's bench check, which passes on the head's testbench at
+both levels (lock, design and bench only: 15 of 15 items on the lane, 17 of 17 on the top). The locked
+planned sizes (52,000 cells for the lane, 30,000 for the top) are twice the requirements' estimates, and
+signoff/pending lists that as well. The equivalence proof of the placed lane netlist in CI stays
+undecided within its budget, and this is a listed miss. Sign-off's own equivalence check (synthesis
+against final netlist) passed on the lane of r19 and on the top of r23.
 
 runs/signoff.csv holds the figures that the lane's whole sign-off of r19 recorded (--record).
 
 Main open items are:
-- the top's whole sign-off of r22;
-- the top's shift-mode hold at the fast corner in flat timing (output ports, -13.1 ps), the skew and
-  insertion delay across the lane boundary, and the IR drop sum (which waits for the top's report);
-- a sign-off run of r23, the head's top, which mends the crossing hold that flat timing found in r22;
-- the lane's rtl check (a tool item), its mutant score and its size;
-- the die's aspect ratio (the walker and name unit set both the size and the ratio).
+- a whole sign-off run of r24 at both levels (the layout changed with the outline);
+- the skew across the lane boundary, which needs the lane's input registers and the top's result
+  registers clocked earlier (runs/r24_outline.rst);
+- the rtl check's tool items at both levels, and the lane's size;
+- the equivalence proof of the placed lane netlist in CI, which stays undecided.
 
 ## Building and testing
 
