@@ -66,9 +66,23 @@ resistances:
   (lane 5.31%, top 3.84%). The taller lane lengthens the chains' way to the scan ports on its south edge,
   so the share rose from 3.50% (r22) and has little room left.
 
-The targets check fails where it failed before. Boundary skew is 81.5 ps at the fast corner and 119.7 ps
-at the slow (r22: 136.3 and 196.9) against at most 44.5. The lanes' insertion delay differs from their
-views by -18.1 and -37.1 ps against 8. The IR drop sum has no top report yet, and the lane's figure in
-that check is r19's, from the 500-row lane.
+The targets check fails on boundary skew, 81.5 ps at the fast corner and 119.7 ps at the slow (r22: 136.3
+and 196.9) against at most 44.5, and on the IR drop sum, which has no top report yet. The lane's figure in
+that sum is r19's, from the 500-row lane.
+
+The check first also failed the lanes' insertion delay, by -18.1 ps (fast) and -37.1 ps (slow), because it
+compared a boundary register's latency inside the lane with the latest register's that the views give.
+The views give a range, from the earliest register to the latest, and the top's tree is built against
+that range. The check now holds each register to the range within 8 ps, and r24 passes (160.1 to 167.9 ps
+inside 155.7 to 178.1 ps at the fast corner, 266.1 to 274.8 ps inside 263.3 to 303.2 ps at the slow). Its
+bad case still fails, 25 ps outside.
+
+Every one of the 40 boundary paths in the report captures later than it launches, in both directions.
+At the slow corner, the lanes' input registers (in_data, in_side) are clocked about 90 ps after their
+result registers (u_name.res_data), and on the top's side the result bus and credit registers of
+u_name_store and u_stage about 90 ps after the dispatch registers. Hold across the boundary therefore
+gains the skew and setup pays it, and flat setup still passes. Bringing the skew within 44.5 ps needs
+both trees changed, the lane's input registers earlier and the top's result registers earlier, and was not
+tried.
 
 Not run on r24: any sign-off check other than the bench check of the top, the lane's IR drop, DRC and LVS.
