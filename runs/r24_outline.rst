@@ -73,8 +73,8 @@ that sum is r19's, from the 500-row lane.
 The check first also failed the lanes' insertion delay, by -18.1 ps (fast) and -37.1 ps (slow), because it
 compared a boundary register's latency inside the lane with the latest register's that the views give.
 The views give a range, from the earliest register to the latest, and the top's tree is built against
-that range. The check now holds each register to the range within 8 ps, and r24 passes (160.1 to 167.9 ps
-inside 155.7 to 178.1 ps at the fast corner, 266.1 to 274.8 ps inside 263.3 to 303.2 ps at the slow). Its
+that range. The check now holds each register to the range within 8 ps, and r24 passes (156.6 to 167.9 ps
+inside 155.7 to 178.1 ps at the fast corner, 265.1 to 274.8 ps inside 263.3 to 303.2 ps at the slow). Its
 bad case still fails, 25 ps outside.
 
 Every one of the 40 boundary paths in the report captures later than it launches, in both directions.
