@@ -191,8 +191,10 @@ sign-off does not measure.
    chain balance                longest minus shortest over all chains of both levels            5% of longest
    scan wire                    scan wire over routed signal wire, the lane counted four times   under 5%
    IR drop                      sign-off's ir_drop_pct of the lane plus that of the top          at most 3%
-   boundary skew                capture minus launch clock arrival, hold paths across lane pins  44.5 ps
-   lane insertion delay         flat latency inside the lane against the lane's timing view      8 ps
+   boundary skew                capture minus launch clock arrival less the common path's        44.5 ps
+                                pessimism, hold paths across lane pins
+   lane insertion delay         flat latency inside the lane against the range of the lane's     8 ps
+                                timing views
    ============================ ================================================================ ==============
 
 The floorplan sizes the lane's rows so that its netlist fills 53% of them, and whole sites beside macros of

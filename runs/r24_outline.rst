@@ -68,7 +68,10 @@ resistances:
 
 The targets check fails on boundary skew, 81.5 ps at the fast corner and 119.7 ps at the slow (r22: 136.3
 and 196.9) against at most 44.5, and on the IR drop sum, which has no top report yet. The lane's figure in
-that sum is r19's, from the 500-row lane.
+that sum is r19's, from the 500-row lane. The skew was read as the capture clock's late arrival less the
+launch clock's early arrival, so the derates on the clock path that both ends share counted as skew. With
+that pessimism taken off, as the hold check itself does, the skew is 57.2 ps at the fast corner and 79.7 ps
+at the slow, and the check now reads it so.
 
 The check first also failed the lanes' insertion delay, by -18.1 ps (fast) and -37.1 ps (slow), because it
 compared a boundary register's latency inside the lane with the latest register's that the views give.
@@ -77,12 +80,11 @@ that range. The check now holds each register to the range within 8 ps, and r24 
 inside 155.7 to 178.1 ps at the fast corner, 265.1 to 274.8 ps inside 263.3 to 303.2 ps at the slow). Its
 bad case still fails, 25 ps outside.
 
-Every one of the 40 boundary paths in the report captures later than it launches, in both directions.
-At the slow corner, the lanes' input registers (in_data, in_side) are clocked about 90 ps after their
-result registers (u_name.res_data), and on the top's side the result bus and credit registers of
-u_name_store and u_stage about 90 ps after the dispatch registers. Hold across the boundary therefore
-gains the skew and setup pays it, and flat setup still passes. Bringing the skew within 44.5 ps needs
-both trees changed, the lane's input registers earlier and the top's result registers earlier, and was not
-tried.
+Every one of the 40 boundary paths in the report captures later than it launches, in both directions, by
+22.9 to 79.7 ps at the slow corner with the shared path's pessimism taken off. The rest of the difference
+lies on the branches that the two ends do not share, with the late derate on the capture branch and the
+early one on the launch branch, and on the depth of the trees: the lanes' clock passes a root tree and a
+second tree below its port buffer, and the top's dispatch registers sit behind clock gates. Hold across the
+boundary gains the skew and setup pays it, and flat setup still passes. Nothing was changed for it in r24.
 
 Not run on r24: any sign-off check other than the bench check of the top, the lane's IR drop, DRC and LVS.

@@ -194,7 +194,8 @@ def liberty_latency(path):
 
 def boundary_paths(path):
     """Clock arrivals, in ps, at both registers of each hold path across a lane pin, from the flat timing
-    report with expanded clocks, and where the capture register is in a lane, the arrival at its first cell."""
+    report with expanded clocks, the common path's pessimism credit, and where the capture register is in a
+    lane, the arrival at its first cell."""
     paths = []
     with open(path) as handle:
         text = handle.read()
@@ -209,9 +210,12 @@ def boundary_paths(path):
         capture = [float(match.group(2)) for match in line.finditer(capture_part) if match.group(3) == end.group(1) + "/CLK"]
         entry = [(match.group(3).split("/")[0], float(match.group(2))) for match in line.finditer(capture_part)
                  if re.match(r"u_lane\d/", match.group(3))]
+        # the common path's early and late derates are pessimism, not skew; a report without the line gets
+        # no credit
+        credit = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock reconvergence pessimism", capture_part, re.M)
         if launch and capture:
             paths.append({"from": start.group(1), "to": end.group(1), "launch": launch[0], "capture": capture[0],
-                          "lane_pin": entry[0] if entry else None})
+                          "credit": float(credit.group(1)) if credit else 0.0, "lane_pin": entry[0] if entry else None})
     return paths
 
 
@@ -319,11 +323,12 @@ def main():
         if not paths:
             failures.append("%s holds no path with propagated clocks at both ends" % path)
             continue
-        worst = max(paths, key=lambda entry: abs(entry["capture"] - entry["launch"]))
-        skew = worst["capture"] - worst["launch"]
+        worst = max(paths, key=lambda entry: abs(entry["capture"] - entry["launch"] + entry["credit"]))
+        skew = worst["capture"] - worst["launch"] + worst["credit"]
         result(abs(skew) <= BOUNDARY_SKEW_MAX_PS,
-               "%s: boundary skew %.1f ps on %s -> %s (launch %.1f ps, capture %.1f ps) against at most %.1f"
-               % (os.path.basename(path), skew, worst["from"], worst["to"], worst["launch"], worst["capture"], BOUNDARY_SKEW_MAX_PS))
+               "%s: boundary skew %.1f ps on %s -> %s (launch %.1f ps, capture %.1f ps, common path %.1f ps) against at most %.1f"
+               % (os.path.basename(path), skew, worst["from"], worst["to"], worst["launch"], worst["capture"], worst["credit"],
+                  BOUNDARY_SKEW_MAX_PS))
         view = next((latency for name, latency in views.items() if corner and corner in name), None)
         inside = [entry for entry in paths if entry["lane_pin"] and "/" in entry["to"] and entry["to"].startswith(entry["lane_pin"][0])]
         if view is None or "max" not in view or "min" not in view:

@@ -29,7 +29,7 @@ whole sign-off runs are of the earlier, 136 um lane: r19 for the lane (commit a8
   hold margin.
 - Own checks on r24: flat timing passes in every mode and corner (setup +15.4 ps, hold +9.9 ps), and so do
   the floorplan check at both levels, scan shift (252 chains) and the reset check. The targets check
-  passes everything but the skew across the lane boundary (81.5 ps fast, 119.7 ps slow, against 44.5) and
+  passes everything but the skew across the lane boundary (57.2 ps fast, 79.7 ps slow, against 44.5) and
   the IR sum, which waits for the top's sign-off report. The boundary paths all capture later than they
   launch, so hold gains the skew.
 - Lane, whole sign-off of r19 (signoff run signoff/sni_lane.toml -j 5 --record): SIGNOFF FAIL on rtl
@@ -71,7 +71,7 @@ whole sign-off runs are of the earlier, 136 um lane: r19 for the lane (commit a8
 | channels between lanes | at most 12 um | 9.97 to 10.02 um | floorplan check on r24 | met |
 | SLVT share | at most 28% of cells | lane 15.8%, top's own cells 8.7%, block 15.1% | own targets check on r24 | met |
 | scan wire share | under 5% | 4.90% of signal wire (lane 5.31%, top 3.84%) | own targets check on r24 | met, with little room |
-| skew across the lane boundary | at most 44.5 ps | 81.5 ps at the fast corner, 119.7 ps at the slow (capture later than launch on every path) | own targets check on r24, from flat timing | open |
+| skew across the lane boundary | at most 44.5 ps | 57.2 ps at the fast corner, 79.7 ps at the slow, less the shared clock path's pessimism (capture later than launch on every path) | own targets check on r24, from flat timing | open |
 | lanes' insertion delay against their views | within 8 ps of the views' range | inside 155.7 to 178.1 ps (fast) and 263.3 to 303.2 ps (slow) | own targets check on r24 | met |
 | flat timing, every mode and corner | slack >= 0 | setup +15.4 ps, hold +9.9 ps | own flat timing check on r24 | met |
 | cells | 26,000 a lane, 15,000 at the top | 99,087 a lane, 23,319 at the top (synthesis) | runs r19, r24 | open |
