@@ -38,8 +38,8 @@ whole sign-off runs are of the earlier, 136 um lane: r19 for the lane (commit a8
   simulation, power (118.1 mW), coverage, crossings and electrical.
   - rtl: 3,961 of 21,694 registers differ from the RTL. The check leaves registers unpaired that carry
     the same name in the RTL and in the netlist (u_walker.u_parse.flags_table[3][0]), all in the context
-    tables, and so it is listed as a tool item. The own stand-in is the gate-level simulation of every
-    testbench run on the final netlist, which passed. No check proves the two equal.
+    tables, and so it is listed as a tool item. The own stand-in is the project's equivalence proof of
+    the lane, which is decided equal on r24 (below), and the gate-level simulation of every testbench run.
   - mutants: the testbench now has sections for the survivors 10 and 11, and the lane's mutant check
     (--only mutants, on the head's testbench) catches 27 of 30 (90%) and 20 of 20 in control logic. The
     survivors 5, 22 and 23 are expected to change no port (Panaro-SNI verification, Weaknesses).
@@ -79,18 +79,20 @@ whole sign-off runs are of the earlier, 136 um lane: r19 for the lane (commit a8
 Testbench figures come from the sign-off command's bench check, which passes on the head's testbench at
 both levels (lock, design and bench only: 15 of 15 items on the lane, 17 of 17 on the top). The locked
 planned sizes (52,000 cells for the lane, 30,000 for the top) are twice the requirements' estimates, and
-signoff/pending lists that as well. The equivalence proof of the placed lane netlist in CI stays
-undecided within its budget, and this is a listed miss. Sign-off's own equivalence check (synthesis
-against final netlist) passed on the lane of r19 and on the top of r23.
+signoff/pending lists that as well. The project's equivalence proof of the lane, which CI runs on the
+placed netlist, is now decided equal in two steps that meet at the synthesis netlist (tools/README.rst):
+the RTL against the synthesis netlist, with the RTL's unknown values as don't-care (40 table reads can
+pass the end of their table), and the synthesis netlist against the placed or final netlist, register by
+register. Both steps passed on r24's placed and final netlists in under three minutes each. Sign-off's
+own equivalence check (synthesis against final netlist) passed on the lane of r19 and on the top of r23.
 
 runs/signoff.csv holds the figures that the lane's whole sign-off of r19 recorded (--record).
 
 Main open items are:
 - a whole sign-off run of r24 at both levels (the layout changed with the outline);
-- the skew across the lane boundary, which needs the lane's input registers and the top's result
-  registers clocked earlier (runs/r24_outline.rst);
-- the rtl check's tool items at both levels, and the lane's size;
-- the equivalence proof of the placed lane netlist in CI, which stays undecided.
+- the skew across the lane boundary (runs/r24_outline.rst);
+- the rtl check's tool items at both levels, and the cell counts of both levels against the estimates;
+- `make signoff` has not yet run through in one call.
 
 ## Building and testing
 
