@@ -206,7 +206,8 @@ mutants (90%, bar 85%) and 20 of the 20 in control logic (bar 70%) both times, a
 equivalent, as in r19. Mutant 10 fails in the contexts run and 11 in the walker run. The survivors are
 5, 22 and 23. The check's own equivalence try of the survivors was killed (signal 9) in the first run
 while the machine was short of memory, and ran in the second without proving them. Its item for the
-pending list fails in both, because the list still holds the lane's mutant score, which now passes.
+pending list failed in both, because the list still held the lane's mutant score, and that row has
+since been removed.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
@@ -281,3 +282,15 @@ the mutant.
      - the context's own grant inverted as the condition of clearing its truncation flag
      - A name cut for lack of pool words on that lane and context, followed on the same context by a record
        without a name word, or by another context's record before its own.
+
+Equivalence
+-----------
+
+The lane's netlists are proved equal to its RTL in two steps that meet at the synthesis netlist: the RTL
+against the synthesis netlist, and the synthesis netlist against the placed or final netlist, register by
+register. On run r24 both steps are decided equal for the placed and the final netlist. The first step
+treats unknown values of the RTL as don't-care, because 40 table reads in the RTL can pass the end of
+their table (an index of 4 bits into a table of 10 entries, for example) and the netlist returns some
+word there. The proof says nothing about states that reach such a read, and whether any state reaches one
+has not been checked. Synthesis removes 370 register bits that nothing reads, which have no counterpart in
+the netlist.
