@@ -38,10 +38,10 @@ step() {
   fi
 }
 
-# sources and testbench at both levels; mutants join once every run of the testbench passes
+# sources, testbench and mutants at both levels
 step lock signoff lock
-step function_panaro_sni signoff run signoff/panaro_sni.toml -j "$cores" --only lock,design,bench --out "$out/signoff_panaro_sni"
-step function_sni_lane signoff run signoff/sni_lane.toml -j "$cores" --only lock,design,bench --out "$out/signoff_sni_lane"
+step function_panaro_sni signoff run signoff/panaro_sni.toml -j "$cores" --only lock,design,bench,mutants --out "$out/signoff_panaro_sni"
+step function_sni_lane signoff run signoff/sni_lane.toml -j "$cores" --only lock,design,bench,mutants --out "$out/signoff_sni_lane"
 
 # line and branch coverage of the RTL, run in CI from the RTL freeze on
 step coverage make NUM="$cores" coverage

@@ -100,7 +100,7 @@ The test command, which CI runs through .ci/run, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at both levels, the coverage script and its
+It runs the sign-off command's lock, design, bench and mutant checks at both levels, the coverage script and its
 bad case, the lane through placement, the equivalence of its placed netlist, the floorplan and scan check
 with its bad case, and the early sign-off of both levels. A failing step that is listed in signoff/pending is reported as a listed miss.
 
