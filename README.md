@@ -43,17 +43,20 @@ whole sign-off runs are of the earlier, 136 um lane: r19 for the lane (commit a8
   - mutants: the testbench now has sections for the survivors 10 and 11, and the lane's mutant check
     (--only mutants, on the head's testbench) catches 27 of 30 (90%) and 20 of 20 in control logic. The
     survivors 5, 22 and 23 are expected to change no port (Panaro-SNI verification, Weaknesses).
-- Top, whole sign-off of r23 (signoff run signoff/panaro_sni.toml -j 6 --record, started 19:39): by
-  00:30 it had passed lock, size, structure, design, equivalence, bench (17 of 17), coverage, gate-level
-  simulation (24 of 24), mutants, grid, LVS (7 of 7) and power (5 of 5). rtl is open on the listed tool
-  item (1,311 of 7,224 registers, all fed from the name store's two-dimensional arrays). Of the timing
-  reports written by then, function mode at the slow corner shows one miss of -0.7 ps, the clock gating
-  check from seg_valid to u_seg_in.u_skid_gate's enable. r24's flat timing reads every core_clk end at
-  +15.4 ps or better. The routing check had found 10 markers in its westmost strip, M3 spacing and
-  end-of-line keep-out at x = 53.0 um inside single wires of two nets, where the stream holds one
-  rectangle 18 nm wide and no spacing fault. IR drop, DRC (738 of 782 windows done) and three timing
-  reports were still running. The top's run of r22 was stopped by the kernel when the sign-off
-  command's own process reached 47 GB, three hours in.
+- Top, whole sign-off of r23 (signoff run signoff/panaro_sni.toml -j 6 --record, 19:39 to 01:00): the
+  kernel stopped it at 01:00, when the sign-off command's own process held 30 GB and a timing run 19 GB
+  of the machine's 47 GB, so it has no verdict. It had passed lock, size, structure, design, equivalence,
+  bench (17 of 17), coverage, gate-level simulation (24 of 24), mutants, grid, LVS (7 of 7), power (5 of
+  5), macros (15 of 15) and DRC (3 of 3). rtl is open on the listed tool item (1,311 of 7,224 registers,
+  all fed from the name store's two-dimensional arrays). Of the timing reports written, function mode at
+  the slow corner shows one miss of -0.7 ps, the clock gating check from seg_valid to
+  u_seg_in.u_skid_gate's enable. r24's flat timing reads every core_clk end at +15.4 ps or better. The
+  routing check had found 14 markers in two strips, M3 spacing and end-of-line keep-out at x = 53.0 um
+  and M3 and M5 minimum width, each on a piece of a single wire. Where it was looked at (x = 53.0 um) the
+  stream holds one 18 nm rectangle and no other M3 shape within 72 nm, and DRC on the stream passed. IR
+  drop, slack, electrical, corners and routing did not finish. The top's run of r22 was stopped the same
+  way, three hours in, so a whole top run does not fit this machine's memory and its remaining checks
+  must run in groups (--only).
 - Each known miss stands in signoff/pending or below.
 
 | target (requirements) | limit | measured | source | state |
