@@ -3,31 +3,66 @@ Panaro-SNI BIST and scan
 
 Panaro-SNI tests its 43 SRAM macros with five memory BIST controllers that run at the full core clock,
 and all of its flops but the reset synchronizers are on scan chains that the chip's tester shifts at
-100 MHz. Figures marked as estimates rest on the abstract SRAM models of the ASAP7 kit (fakeram7 and
-fakeregfile), whose timing, area and power are placeholders rather than the views of real memories.
+100 MHz. The macros are the abstract models of the ASAP7 kit (fakeram7 and fakeregfile), whose timing,
+area and power are placeholders rather than the views of real memories, and the register files have a
+typical view only. Every figure below that rests on these models is marked as an estimate.
 
 Memory BIST
 -----------
 
-One controller, sni_bist, sits at the top and one in each lane, each next to the macros it tests. Every
-SRAM wrapper holds a collar of one 2:1 mux on each macro input, which passes the controller's signals
-when the BIST mode register is 1. Read data goes from the macro to both the function and the
-controller, which compares it one 32-bit chunk at a time.
+Controllers
+~~~~~~~~~~~
+
+One controller, sni_bist, sits at the top and one in each lane, each next to the macros it tests.
 
 .. table:: Controllers
 
-   ============ ======= ============================================== ======= ======= ==========
-   controller   macros  macro types                                    width   depth   mask pass
-   ============ ======= ============================================== ======= ======= ==========
-   top          3       fakeram7_256x256 (2), fakeram7_64x256 (1)      256     256     no
-   each lane    10      fakeregfile_128x64 (8), fakeregfile_64x64 (2)  64      128     yes
-   ============ ======= ============================================== ======= ======= ==========
+   ============ ========= ============================================== ======= ======= ==========
+   controller   instance  macros                                         width   depth   mask pass
+   ============ ========= ============================================== ======= ======= ==========
+   top          u_bist    fakeram7_256x256 (2), fakeram7_64x256 (1)      256     256     no
+   each lane    u_bist    fakeregfile_128x64 (8), fakeregfile_64x64 (2)  64      128     yes
+   ============ ========= ============================================== ======= ======= ==========
 
 Each controller drives all of its macros in parallel over the addresses of its deepest macro, and a
-shallower macro is enabled only for the addresses it has. The single-ported macros take an enable and a
-write strobe from the controller's read and write strobes. The register files' write mask is tested
-because the window writes them under a byte mask. The staging banks and the name store are written whole
-words, so they get no mask pass.
+shallower macro is enabled only for the addresses it has. Its strobes, address, write data and mask leave
+it from flops. Read data is compared one 16-bit chunk at a time against the expected value, one mismatch
+flop for each chunk, and any mismatch sets the macro's sticky fail bit. The register files' write mask is
+tested because the window writes them under a byte mask. The staging banks and the name store are written
+in whole words, so they get no mask pass.
+
+Collars
+~~~~~~~
+
+The collar is part of each SRAM wrapper (sni_sram_256x256, sni_sram_64x256, sni_sram_128x64 and
+sni_sram_64x64). It is a 2:1 mux on every macro input, selected by the BIST mode register, which passes
+the function's inputs at 0 and the controller's at 1. Read data has no mux and goes from the macro to
+both the function and the controller.
+
+.. table:: Collars on the functional SRAM paths
+
+   ================== ====================== ============================== ===============================
+   macro              functional writer      functional reader              inputs behind the collar
+   ================== ====================== ============================== ===============================
+   staging banks      sni_stage, from the    sni_stage, onto the dispatch   ce, we, addr, wdata
+                      input register         buses
+   name store         sni_name_store, from   sni_name_store, for            ce, we, addr, wdata
+                      the result bus         sni_name_out
+                      registers
+   window data        sni_lane_merge, under  merge conflict compare, drain  wen, waddr, wdata, wmask, ren,
+                      a byte mask                                           raddr
+   valid maps         sni_lane_merge, read   sni_lane_merge, drain          wen, waddr, wdata, wmask, ren,
+                      modify write                                          raddr
+   ================== ====================== ============================== ===============================
+
+The valid maps carry the lane's tightest SRAM loop. The merge must see the previous beat's valid bits in
+the next cycle, so its read data passes the 7-bit row compare, the forward mux and the byte mask, and the
+merged word goes back through the collar's write data and mask mux into the macro. The collar adds one
+mux to that path and to every read address. Both the func and the mbist modes time these paths with the
+mux in place.
+
+March
+~~~~~
 
 .. table:: Test sequence
 
@@ -57,9 +92,11 @@ zeros in the odd bits. A controller runs 20 N operations, or 25 N with the mask 
    ============ ======== ==================== ============
 
 The top controller sets the length. The run counted in BIST_CYCLES also holds the 8-cycle settling of the
-hold, the wait for the output to finish its record and the registered done, about 5,200 cycles in all
-against the limit of 12,000. The bist run of the testbench prints the figure as bist_cycles (from the
-bist run).
+hold, the wait for the output to finish its record, the last reads' compare and
+the registered done. The testbench's bist run counted 5,138 cycles in the lane's sign-off of run r19 against
+the limit of 12,000. That count is an estimate, since it comes from behavioural models of the abstract
+macros with one access a cycle, and a real memory that needs more than one cycle an access would lengthen
+it.
 
 Start and results
 ~~~~~~~~~~~~~~~~~
@@ -71,24 +108,67 @@ beside each lane and the lane's own input flop, so the top controller's copy is 
 flops and all five controllers start in the same cycle.
 
 Each controller reports done, a level, and one sticky fail bit for each macro. sni_regs registers them
-into BIST_STATUS, BIST_FAIL0 and BIST_FAIL1 (Panaro-SNI interface, Memory BIST, for the bit order). The
-block stays in BIST mode until a core reset, because the run has overwritten the staging banks, the name
-store and every window.
+into the result registers below. The block stays in BIST mode until a core reset, because the run has
+overwritten the staging banks, the name store and every window.
 
-Timing
-~~~~~~
+.. table:: Result registers
 
-The mbist mode holds the BIST mode register at 1 by case analysis, so the paths from each controller
-through the collars into the macros, and from the macros back to the compare flops, are timed at
-0.889 ns. The func mode holds it at 0 and times the functional paths with the collar mux in them,
-including the merge's valid-map loop. Both rest on the macros' abstract Liberty views, and the register
-files have a typical view only, which the constraints derate by 10% either way. The slack of both modes
-is therefore an estimate. It is reported from the sign-off runs.
+   ======== ============ =====================================================================
+   address  register     contents
+   ======== ============ =====================================================================
+   0x044    BIST_CTRL    bit 0, write 1 to start, reads 1 once started
+   0x048    BIST_STATUS  bit 0 done of all five, 1 BIST mode, 2 any fail, 3 hold, 8:4 done of
+                         the top and of lanes 0 to 3
+   0x04C    BIST_FAIL0   fail bits 31:0
+   0x050    BIST_FAIL1   fail bits 42:32 in bits 10:0
+   0x054    BIST_CYCLES  core cycles from the start write reaching the core to done
+   ======== ============ =====================================================================
 
-A planted fault checks the fail path in simulation. The SRAM models take a plusarg that makes one bit of
-every word read from a chosen instance stuck, and the bist run expects that macro's fail bit alone.
+.. table:: Fail bits
+
+   ============== ====================================================
+   bit            macro
+   ============== ====================================================
+   0, 1           staging banks 0 and 1
+   2              name store
+   3 + 10l + m    lane l, macro m: 0 to 3 window data bank 0,
+                  4 to 7 window data bank 1, 8 and 9 valid maps 0 and 1
+   ============== ====================================================
+
+Per-macro result
+~~~~~~~~~~~~~~~~
+
+The SRAM models take a plusarg (sram_fault) that makes one bit of every word read from a chosen instance
+stuck, and the bist run then expects that macro's fail bit alone. The testbench's bist run plants one such
+fault a run. No sweep over all 43 macros has been recorded yet.
+
+Modes and timing
+~~~~~~~~~~~~~~~~
+
+.. table:: Modes
+
+   ======== ============ ============================== =========================================
+   mode     test_mode    clocks                         BIST mode register
+   ======== ============ ============================== =========================================
+   func     0            core_clk 0.889 ns, hclk 2.0 ns held at 0, collars pass the function
+   mbist    0            core_clk 0.889 ns, hclk 2.0 ns held at 1, collars pass the controllers
+   shift    1            scan_clk 10 ns on both muxes   free, shift and capture at scan_clk
+   ======== ============ ============================== =========================================
+
+The mbist mode times the paths from each controller through the collars into the macros, and from the
+macros back to the compare flops, at 0.889 ns. The func mode times the functional paths with the collar
+mux in them, including the merge's valid-map loop. Both rest on the macros' abstract Liberty views, which
+the constraints derate by 10% either way, so every slack of these paths, the macro timing in the views
+and the BIST length are estimates. Flat timing of run r24 on the hand-off views (Panaro-SNI integration,
+Flat timing on the hand-off views) gives the slack of both modes.
+
+BIST runs all 43 macros at once, one access a cycle. With the estimated SRAM power of 1.0 mW for each
+128x64, 0.6 mW for each 64x64, 4.5 mW for each 256x256 and 3.0 mW for the 64x256, the macros draw about
+48.8 mW together during the run, an estimate that no power analysis of the BIST mode has checked.
+
 March C- on the behavioural models shows that the controllers, collars and compare work. It says nothing
-of the coverage of real memory defects, which depends on the memories that replace the abstract ones.
+of the coverage of real memory defects, which depends on the memories that replace the abstract ones, so
+no defect coverage is claimed.
 
 Scan
 ----
@@ -97,56 +177,57 @@ Every flop is a scan flop except the two flops of each reset synchronizer, which
 reset that no ASAP7 scan flop offers. The scan flops are swapped in after the floorplan and stitched by
 location after the first global placement, so the RTL ties scan_out low.
 
-.. list-table:: Chains
-   :header-rows: 1
-   :widths: 15 25 60
+.. table:: Chains
 
-   * - level
-     - chains
-     - ports
-   * - top
-     - SCAN_CHAINS_TOP (20)
-     - scan_in and scan_out bits 0 to 19, west edge
-   * - each lane
-     - SCAN_CHAINS_LANE (58)
-     - top bits from 20 + 58 x l, passed to the lane's scan pins on its south edge
+   ============ ======================= =============================================================
+   level        chains                  ports
+   ============ ======================= =============================================================
+   top          SCAN_CHAINS_TOP (20)    scan_in and scan_out bits 0 to 19, west edge
+   each lane    SCAN_CHAINS_LANE (58)   block bits 20 + 58 l to 77 + 58 l for lane l, passed to the
+                                        lane's scan pins on its south edge
+   ============ ======================= =============================================================
 
-The block's scan_in and scan_out are 20 + 4 x 58 = 252 bits wide. A chain holds at most 400 flops, and all
-chains of the block are within 5% of one another, so the lane and the top use one chain length L. With
-F_lane and F_top the flop counts of the first synthesis, each level gets ceil(F / L) chains. L is 370,
-which leaves room for 8% more flops at either level before a chain passes 400. The flops of each level are
-dealt evenly over its chains. A synchronizer's first flop is never the last flop of a chain, so no
-scan_out comes straight from a flop that samples an asynchronous input.
+The block's scan_in and scan_out are 20 + 4 x 58 = 252 bits wide. A chain holds at most 400 flops, and
+all chains of the block are within 5% of one another, so the lane and the top use one chain length L.
+With F_lane and F_top the flop counts of the first synthesis, each level gets ceil(F / L) chains. L is
+370, which leaves room for 8% more flops at either level before a chain passes 400. The flops of each
+level are dealt evenly over its chains.
 
-.. table:: Chain figures
+.. table:: Chain figures of run r24 (stitching step's log, scan shift check)
 
    ================================== ===================================================
    figure                             value
    ================================== ===================================================
-   flops in a lane, F_lane            21,440 (run r05)
-   flops at the top, F_top            7,312 on chains (run r12, stitched at 25 chains)
-   chains                             58 a lane and 20 at the top
-   flops a chain                      375 to 376 a lane (runs r11, r12) and 365.6 at the top, 2.8% apart
-   longest and shortest chain         lane 375 to 376 (run r12); top measured by the targets check
-   scan wire share of signal wire     not yet measured
+   flops on chains, a lane            21,867 on 58 chains of 377 to 378
+   flops on chains, top               7,373 on 20 chains of 368 to 369
+   flops on chains, block             94,841 on 252 chains
+   longest against shortest           378 and 368, 2.6% apart
+   lockup latches                     2, in two top chains that change clock
+   scan wire share of signal wire     4.90% (lane 5.31%, top 3.84%)
    ================================== ===================================================
 
-The chain figures are derived from the flop counts of the first synthesis. The lane placed in run r05
-still had 16 chains of 1,340 flops, so no layout at the present counts has been measured.
+Chain order
+~~~~~~~~~~~
+
+The stitching step sorts a level's scan flops across its scan edge (the lane's south edge, the top's west
+edge) and cuts them into strips of equal count, one for each chain in the order of its scan_in pin along
+the edge. Each chain runs out from the edge along one half of its strip and back along the other half, so
+both of its ends lie near its pins. Flops of the chain's first clock come first and those of another
+clock follow as a group of their own, behind a lockup latch (DLLx1) that is open while the launching clock
+is low. At the top the core and fabric registers meet in two chains in this way. A chain never ends on a
+synchronizer's first flop, so no scan_out comes straight from a flop that samples an asynchronous input.
+ASAP7's scan flop (SDFHx1) has only an inverted output, so the data inverts at every flop of a chain.
+
+Shift mode
+~~~~~~~~~~
 
 In shift mode test_mode is 1, both clock muxes select scan_clk, and the reset synchronizers pass their
 pins, so the tester controls both resets. Each clock mux and each reset bypass is an inverter on test_mode
 and an AO22 kit cell, so that case analysis on test_mode cuts the other arc in each mode. scan_en is left
 free, so the constraints time both shift and capture at scan_clk (10 ns), with the scan ports at 4 ns
 input and output delay. Every clock gate is an ICG cell whose test enable is scan_en, so the gated clocks
-run during shift.
-
-Scan wire must stay under 5% of routed signal wire. Stitching by location keeps the chains short within
-each level, and the longest scan routes are the lane chain pairs that run from the west pins along the
-south strip to the lanes. In the first top placement (run r04) those of u_lane3 ran about 1 mm and their
-scan_out ports missed the 4 ns budget by up to 156 ps. A scan shift simulation passes a pattern through
-every chain of the netlist, and the placed design is measured against the chain and wire limits from the
-first placement.
+run during shift. The top gates the ports of its own 20 chains with scan_en, as the RTL gates the lanes'
+chains, so that outside shift no functional register reaches scan_out.
 
 Scan shift check
 ~~~~~~~~~~~~~~~~
@@ -163,9 +244,10 @@ the script adds the ICG model that Liberty leaves out. The SRAMs are empty stubs
 held at 1 and the shift clock (core_clk of the lane, scan_clk of the top) runs at 100 MHz. After as many
 shifts as the longest chain holds, every flop's QN must show the bit that its traced position and the
 inversions ahead of it predict. At the top this holds for the top's own flops, since the lane's flops are
-checked in the lane's own run on the same netlist. Shifting then goes on for as many cycles again, and every scan_out bit must
-show the bit shifted in exactly L - 1 cycles before, through the chain's inversions, where L is the chain's
-length. Any difference fails.
+checked in the lane's own run on the same netlist. Shifting then goes on for as many cycles again, and
+every scan_out bit must show the bit shifted in exactly L - 1 cycles before, through the chain's
+inversions, where L is the chain's length. Any difference fails. The check passed on run r24 (252 chains,
+94,841 flops).
 
 The bad case, tests/cases/scan_shift_bad, is a two-chain lane in which one flop has its SE pin tied low and
 the placement log records four flops for a chain of three. The check must reject it for both faults.
