@@ -97,6 +97,12 @@ VIEW_SOURCE ?= place
 VIEW_SOURCE_sni_lane = $(VIEW_SOURCE)
 VIEW_SOURCE_panaro_sni = final
 VIEW_CORNERS = slow typical fast
+# ASAP7's extraction rules hold a single model, so every corner takes model 0 and the corners' SPEF
+# files carry the same wires; the corners differ in their Liberty alone
+SPEF_CORNERS = slow typical fast
+SPEF_MODEL_slow = 0
+SPEF_MODEL_typical = 0
+SPEF_MODEL_fast = 0
 define view_rules
 # the views' constraints leave out the driving cell, which write_timing_model would count into every arc
 $(BUILD_DIR)/$(1)/views.sdc: $(BUILD_DIR)/$(1)/flow.sdc
@@ -118,25 +124,67 @@ $(BUILD_DIR)/$(1)/$(1)_typical.lib $(BUILD_DIR)/$(1)/$(1)_fast.lib: $(BUILD_DIR)
 $(1)-views: $(BUILD_DIR)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).lib)
 .PHONY: $(1)-views
 
-# hand-off views: stream, abstract, timing views, netlist, parasitics and constraints
-$(1)-handoff: $(1)-views $(BUILD_DIR)/$(1)/final.gds
+# parasitics a corner, extracted from the final database with the corner's model of the kit's rules
+$(foreach corner,$(SPEF_CORNERS),$(BUILD_DIR)/$(1)/spef_$(corner).inputs): $(BUILD_DIR)/$(1)/spef_%.inputs: \
+		$(BUILD_DIR)/$(1)/final.odb scripts/extract_spef.tcl
+	$$(call stamp,$$* $$(SPEF_MODEL_$$*))
+
+$(foreach corner,$(SPEF_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).spef): $(BUILD_DIR)/$(1)/$(1)_%.spef: $(BUILD_DIR)/$(1)/spef_%.inputs
+	SPEF_DATABASE=$(BUILD_DIR)/$(1)/final.odb SPEF_OUT=$$@ SPEF_MODEL=$$(SPEF_MODEL_$$*) PLATFORM_DIR=$(PLATFORM_DIR) \
+	NUM_THREADS=$(NUM) $$(PIN) $$(PNR_CMD) scripts/extract_spef.tcl > $(BUILD_DIR)/$(1)/spef_$$*.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/$(1)/spef_$$*.log; exit 1; }
+
+# hand-off views: stream, abstract, timing views, netlist, parasitics and constraints; the abstract
+# leaves open the keep-outs that hold nothing of the level (the top's fuse square), which
+# write_abstract_lef covers with the rest of the outline
+$(1)-handoff: $(1)-views $(1)-spef $(BUILD_DIR)/$(1)/final.gds
 	@rm -rf $(BUILD_DIR)/handoff/$(1) && mkdir -p $(BUILD_DIR)/handoff/$(1)
 	cp $(BUILD_DIR)/$(1)/final.gds $(BUILD_DIR)/handoff/$(1)/$(1).gds
 	cp $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/handoff/$(1)/$(1).v
-	cp $(BUILD_DIR)/$(1)/final.spef $(BUILD_DIR)/handoff/$(1)/$(1).spef
 	cp $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/handoff/$(1)/$(1).def
-	cp $(BUILD_DIR)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).lib) $(BUILD_DIR)/handoff/$(1)/
+	python3 scripts/abstract_keepout.py --def $(BUILD_DIR)/$(1)/final.def --lef $(BUILD_DIR)/$(1)/$(1).lef \
+		-o $(BUILD_DIR)/handoff/$(1)/$(1).lef
+	cp $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).lib) $(BUILD_DIR)/handoff/$(1)/
+	cp $(foreach corner,$(SPEF_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).spef) $(BUILD_DIR)/handoff/$(1)/
 	for mode in func mbist shift; do cp constraints/$(1)/$$$$mode.sdc $(BUILD_DIR)/handoff/$(1)/$(1)_$$$$mode.sdc; done
 	@ls $(BUILD_DIR)/handoff/$(1)
 .PHONY: $(1)-handoff
 $(1)-gds: $(BUILD_DIR)/$(1)/final.gds
 $(1)-lef: $(BUILD_DIR)/$(1)/$(1).lef
 $(1)-liberty: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).lib)
-$(1)-netlist $(1)-spef: $(BUILD_DIR)/$(1)/final.odb
+$(1)-netlist: $(BUILD_DIR)/$(1)/final.odb
+$(1)-spef: $(foreach corner,$(SPEF_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).spef)
 $(1)-sdc: constraints/$(1)/func.sdc constraints/$(1)/mbist.sdc constraints/$(1)/shift.sdc
 .PHONY: $(1)-gds $(1)-lef $(1)-liberty $(1)-netlist $(1)-spef $(1)-sdc
 endef
 $(foreach level,sni_lane panaro_sni,$(eval $(call view_rules,$(level))))
+
+# both levels' hand-off views, and flat timing on them in every mode and corner; the lane's views come
+# from its routed database, as in the sign-off build, so a top built against the placed lane's views is
+# laid out again
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+.PHONY: handoff handoff-views handoff-flat-timing
+handoff:
+	$(MAKE) VIEW_SOURCE=final handoff-views
+	$(MAKE) VIEW_SOURCE=final handoff-flat-timing
+
+handoff-views: sni_lane-handoff panaro_sni-handoff
+
+# a lane's views from another stage would also start the top's layout again, since its stages read them
+ifneq ($(filter sni_lane-handoff handoff-views,$(MAKECMDGOALS)),)
+ifneq ($(VIEW_SOURCE_sni_lane),final)
+$(error the lane's hand-off views come from its final stage: run make handoff, or give VIEW_SOURCE=final)
+endif
+endif
+
+# flat timing reads the hand-off netlists and each corner's hand-off parasitics, and fails on a missing file
+handoff-flat-timing:
+	@rm -rf $(HANDOFF_DIR)/flat_timing && mkdir -p $(HANDOFF_DIR)/flat_timing
+	$(CHECK_ENV) $(PIN) python3 scripts/flat_timing.py --top-netlist $(HANDOFF_DIR)/panaro_sni/panaro_sni.v \
+		--lane-netlist $(HANDOFF_DIR)/sni_lane/sni_lane.v --top-parasitics "$(HANDOFF_DIR)/panaro_sni/panaro_sni_{corner}.spef" \
+		--lane-parasitics "$(HANDOFF_DIR)/sni_lane/sni_lane_{corner}.spef" --sdc-dir constraints/panaro_sni \
+		--modes "$(FLAT_MODES)" --corners "$(SPEF_CORNERS)" --router "$(FLAT_CMD)" --work $(HANDOFF_DIR)/flat_timing \
+		> $(HANDOFF_DIR)/flat_timing/summary.txt; status=$$?; cat $(HANDOFF_DIR)/flat_timing/summary.txt; exit $$status
 
 $(foreach level,sni_lane panaro_sni,$(eval $(call equiv_rules,$(level))))
 
