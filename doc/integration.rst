@@ -1,16 +1,67 @@
 Panaro-SNI integration
 ======================
 
-Panaro-SNI is a hard block in ASAP7 that contains four placed copies of one lane partition. The chip holds
-two copies of the block, one for each packet pipeline. Its outline is planned at about 445 x 278 um. The
-first placement of the top (run r04) is 1,082 x 282 um, because the lanes are about three times their
-planned width, so the outline is not yet final (Panaro-SNI specification, Top outline). The block is
-delivered for R0 placement, with the 40 um square of the chip's fuse bank at its northeast corner. That
-square holds no cells and no signal routing of the block. Segments enter on the south edge, names leave on
-the north edge, and AHB-Lite, clocks other than core_clk, and test are on the west edge.
+Panaro-SNI is a hard block in ASAP7 that contains four placed copies of one lane partition, sni_lane. The
+outline of run r24 is 698.92 x 436.32 um, 1.60 times as wide as tall. Segments enter on the south edge,
+names leave on the north edge, and AHB-Lite, the fabric and scan clocks and test are on the west edge. The
+block is not yet signed off, and the README gives its state and the figures of each level.
 
-Clocks
-------
+Placement on the chip
+---------------------
+
+The chip holds two copies of the block, one for each packet pipeline. Each copy is a separate instance of
+panaro_sni with its own ports, supplies, clocks, resets, AHB-Lite select and scan chains, and the copies
+share no signal. Both are placed R0, so that each has its fuse square at its northeast corner and its
+pins on the edges given below. A mirrored copy moves the fuse square and the pin edges and has not been
+built or checked.
+
+The 40 x 40 um square at the northeast corner, from (658.92, 396.32) to (698.92, 436.32) um in the block's
+coordinates, belongs to the chip's fuse bank. Inside the block it is a placement blockage and a routing
+obstruction on M1 to M7, so it holds no cell and no wire of the block on those layers. The block's power
+mesh crosses it on M8 and M9. The result bus of u_lane3 goes round the square through the north strip.
+
+.. table:: Fuse square in run r24
+
+   ========================= ==========================================================
+   layer                     content of the block inside the square
+   ========================= ==========================================================
+   cells, M1 to M7           none
+   M8                        two VDD and VSS straps (y = 414.56 and 417.16 um)
+   M9                        three straps (x = 673.76, 676.36 and 695.36 um)
+   ========================= ==========================================================
+
+write_abstract_lef obstructs every layer over the whole outline. The hand-off LEF of the top leaves the
+fuse square open on M1 to M7 and on the threshold-voltage layers, where the block has nothing, and keeps
+M8 and M9 obstructed (scripts/abstract_keepout.py, which takes the square from the blockages in the final
+DEF). The abstract's outline is still the full rectangle, because ASAP7's technology LEF has no overlap
+layer for a rectilinear outline, so the chip's placement must allow its fuse bank inside the block's
+outline.
+
+Pins
+----
+
+Signal pins are spread evenly over a span of each edge, in the order of the ports, on the layer given
+below. The spans are measured from the block's southwest corner in the abstract of run r24.
+
+.. table:: Block pins by edge
+
+   ====== ===== ====== ===================== ============================================================
+   edge   layer pins   span                  ports
+   ====== ===== ====== ===================== ============================================================
+   south  M5    324    x = 259.8 to 498.8 um seg_valid, seg_ready, seg_data[255:0], seg_side[63:0],
+                                             core_clk, core_rst_n
+   north  M5    67     x = 340.0 to 418.9 um name_valid, name_ready, name_data[63:0], name_last
+   west   M4    602    y = 12.5 to 423.8 um  hclk, hresetn, hsel, haddr[11:0], htrans[1:0], hwrite,
+                                             hsize[2:0], hburst[2:0], hprot[3:0], hwdata[31:0], hready,
+                                             hreadyout, hresp, hrdata[31:0], scan_clk, scan_en, test_mode,
+                                             scan_in[251:0], scan_out[251:0]
+   ====== ===== ====== ===================== ============================================================
+
+The south span is centred on the lane row, 120 um either side, and the north span 40 um either side. The
+ports, their clocks and their protocols are specified in Panaro-SNI interface.
+
+Clocks and resets
+-----------------
 
 .. table:: Clocks
 
@@ -22,99 +73,266 @@ Clocks
    scan_clk   10 ns        west      scan shift and capture, on both clock muxes in shift mode
    ========== ============ ========= =============================================================
 
-The three clocks are asynchronous to one another, and the block synchronizes every crossing inside. No
-clock is divided inside the block. The block's clock tree starts at the clock muxes in the west column,
-and its insertion delay is given in the block's Liberty view.
-
-Resets
-------
+The three clocks come from the chip and are asynchronous to one another. The block synchronizes every
+crossing inside and divides no clock. Its core tree starts at the clock mux in the west column and drives
+the top and the four lanes. The insertion delay at each corner is in the block's Liberty views.
 
 core_rst_n and hresetn are active low and may be asserted at any time, asynchronously. Each is released
 through a two-flop synchronizer inside, so the logic behind it leaves reset two clock edges after the pin
-rises. Each must be held low for at least its minimum length, with its clock running.
+rises. Each must be held low for at least its minimum length with its clock running (Panaro-SNI
+specification, Resets, derives both lengths).
 
-.. table:: Reset lengths
+.. table:: Resets
 
    =========== ================= ==================================================================
-   reset       minimum low       what the integrator sees
+   reset       minimum low       effect
    =========== ================= ==================================================================
    core_rst_n  64 core_clk       seg_ready and name_valid fall at once, and a record being sent is
-               cycles            cut short. Flows, queued records and counters are lost.
-                                 Core-side registers answer ERROR until CORE_STATE bit 0 is 1.
-   hresetn     16 hclk cycles    The AHB side restarts. Traffic on the streams continues.
+               cycles            cut short. Flows, queued records and counters are lost, and BIST
+                                 mode ends. Core-side registers answer ERROR until CORE_STATE bit 0
+                                 is 1.
+   hresetn     16 hclk cycles    The AHB side restarts and hreadyout is low until two hclk edges
+                                 after the pin rises. Traffic on the streams continues.
    =========== ================= ==================================================================
 
 The two resets can be applied alone or together, in any order. After either ends, a transfer offered in
-the first cycle waits until the block can take it. hreadyout is low while the fabric side is in reset,
-from the fall of hresetn until two hclk edges after it rises. Panaro-SNI interface, Resets, gives the
-exact behaviour.
-
-Pins
-----
-
-.. list-table:: Pins by edge
-   :header-rows: 1
-   :widths: 10 60 30
-
-   * - edge
-     - pins
-     - budget at the pin
-   * - south
-     - core_clk, core_rst_n, seg_valid, seg_ready, seg_data[255:0], seg_side[63:0]
-     - 355 ps input and output delay (classifier adjacent)
-   * - north
-     - name_valid, name_ready, name_data[63:0], name_last
-     - 445 ps input and output delay (policy engine far)
-   * - west
-     - hclk, hresetn, hsel, haddr[11:0], htrans[1:0], hwrite, hsize[2:0], hburst[2:0], hprot[3:0],
-       hwdata[31:0], hready, hreadyout, hresp, hrdata[31:0]
-     - 900 ps input and output delay at hclk
-   * - west
-     - scan_clk, scan_en, test_mode, scan_in, scan_out (SCAN_CHAINS bits)
-     - 4 ns at scan_clk
-
-The segment pins stand at the centre of the south edge and the name pins at the centre of the north
-edge. core_rst_n is asynchronous and test_mode is static in each mode, so neither has a budget.
+the first cycle waits until the block can take it. In shift mode (test_mode at 1) both reset pins pass
+straight to the logic, so the tester controls the resets.
 
 Power
 -----
 
-The block's supply pins, VDD and VSS, are on M9 over a mesh of M8 and M9. Signals route on M1 to M7
-inside the block, and M8 and M9 carry only power. The block's static IR-drop limit of 3% of 0.63 V for
-each rail is counted from its M9 pins and shared as 2.0% at the top and 1.0% in the lanes. The chip's
-grid down to the M9 pins is outside that figure. The drop is computed with the estimated SRAM power of
-1.0 mW for each 128x64, 0.6 mW for each 64x64, 4.5 mW for each 256x256 and 3.0 mW for the 64x256, so
-the IR-drop figures are estimates.
+The block's supply pins, VDD and VSS, are on M9. Signals route on M1 to M7 inside the block, and M8 and M9
+carry only power.
+
+.. table:: Power grid
+
+   ========= ========================================= =============================================
+   level     layers                                    supply pins
+   ========= ========================================= =============================================
+   top       M1 and M2 rails, M5 and M6 straps in the  M9, 32 VDD and 33 VSS straps of 1.6 um, north
+             strips and the west column, M7 straps     to south, at a pitch of 21.6 um
+             over the lanes, M8 and M9 mesh at 21.6 um
+   sni_lane  M1 and M2 rails, M5 and M6 straps at      M6, 44 VDD and 45 VSS straps of 0.288 um, east
+             5.4 um, M5 straps over each register file to west, at a pitch of 5.4 um
+   ========= ========================================= =============================================
+
+The chip feeds each M9 strap of each copy. The static IR-drop limit is 3% of 0.63 V for each rail, counted
+from the block's M9 pins, and it is shared between the levels because their drops add.
+
+.. table:: Static IR drop
+
+   ================ ================== =====================================================
+   part             limit              measured
+   ================ ================== =====================================================
+   sni_lane         1.0% (6.3 mV)      0.39% VDD and 0.55% VSS (run r19, 136 um lane)
+   top              2.0% (12.6 mV)     not yet reported
+   block            3% (18.9 mV)       not yet reported
+   ================ ================== =====================================================
+
+The lane's figure is measured from its M6 pins, and the top's from the M9 pins to the lanes' pins and to
+every top cell. The chip's grid down to the M9 pins is outside these figures. SRAM power is the estimate
+of 1.0 mW for each 128x64, 0.6 mW for each 64x64, 4.5 mW for each 256x256 and 3.0 mW for the 64x256, so
+every IR-drop figure is an estimate. The lane of run r24 has had no IR-drop run.
+
+Port budgets of the block
+-------------------------
+
+Each budget is an external delay at the block's pin, counted from the mean clock arrival at the block's
+registers, so the chip's tree must bring the clock to the block's pin at the chip's own mean arrival. The
+minimum delay is 0 ps on every port in every mode. Every input is driven by BUFx4_ASAP7_75t_L in the
+constraints.
+
+.. table:: Block port budgets in func and mbist modes (constraints/panaro_sni)
+
+   ========================================== ========== =========== ========= ==========
+   ports                                      direction  clock       maximum   load
+   ========================================== ========== =========== ========= ==========
+   seg_valid, seg_data, seg_side              in         core_clk    355 ps
+   seg_ready                                  out        core_clk    355 ps    5 fF
+   name_ready                                 in         core_clk    445 ps
+   name_valid, name_data, name_last           out        core_clk    445 ps    10 fF
+   hsel, haddr, htrans, hwrite, hsize,        in         hclk        900 ps
+   hburst, hprot, hwdata, hready
+   hreadyout, hresp, hrdata                   out        hclk        900 ps    5 fF
+   scan_in                                    in         core_clk    355 ps
+   scan_out                                   out        core_clk    355 ps    5 fF
+   core_rst_n                                 in         core_clk    0 ps
+   hresetn                                    in         hclk        0 ps
+   ========================================== ========== =========== ========= ==========
+
+scan_en and test_mode are held at 0 in both modes, so the scan ports bound no path there. The reset pins
+are asynchronous. Each is bounded by one period of its clock (889 ps and 2,000 ps) to the synchronizer,
+with clock latency left out, and has no hold check. In shift mode scan_clk runs at 10 ns on both clock
+muxes and every port is timed against it.
+
+.. table:: Block port budgets in shift mode
+
+   ============================================================ ========== ========= =========
+   ports                                                        direction  clock     maximum
+   ============================================================ ========== ========= =========
+   scan_en, scan_in, core_rst_n, hresetn                        in         scan_clk  4,000 ps
+   seg_valid, seg_data, seg_side, name_ready, AHB-Lite inputs   in         scan_clk  4,000 ps
+   scan_out                                                     out        scan_clk  4,000 ps
+   seg_ready, name_valid, name_data, name_last, AHB-Lite        out        scan_clk  4,000 ps
+   outputs
+   ============================================================ ========== ========= =========
+
+The SDC files count budgets from the mean arrival with at_mean_arrival, which they take from the sign-off
+command's sdc.tcl (/opt/signoff/sdc.tcl). A chip flow without that file needs its own procedure of that
+name, or -clock with the clock's name in its place.
 
 Lane abstract
 -------------
 
-The lane, sni_lane, is a hard partition, placed four times. It is planned at about 85 x 136 um and
-measures 251.3 x 136.1 um at its first floorplan with the reworked walker (run r05). Its abstract is a LEF
-with signal pins on M5 on the south and north edges and on M6 on the west edge, supply pins on M6, and
-routing blockages on M1 to M6 over its whole area. Liberty views at the slow corner (SS, 0.63 V, 100 C)
-and the fast corner carry the timing of every port, written from an SDC with the lane's port budgets
-(Panaro-SNI specification, Lane boundary). The lane's macros are register files, so the lane's Liberty
-timing and the power in its views rest on abstract SRAM models and are estimates.
+sni_lane is 149.15 x 239.22 um in run r24 and is placed four times, R0, as u_lane0 to u_lane3 from west to
+east, with channels of 9.97 to 10.02 um. Its abstract obstructs M1 to M6 over its whole area, so the top
+routes over it on M7 only.
+
+.. table:: Lane pins by edge
+
+   ====== ===== ====== ===================== ============================================================
+   edge   layer pins   span                  ports
+   ====== ===== ====== ===================== ============================================================
+   south  M5    440    x = 11.0 to 138.1 um  disp_valid, disp_data[255:0], disp_side[63:0], disp_credit,
+                                             core_clk, scan_en, scan_in[57:0], scan_out[57:0]
+   north  M5    302    x = 11.1 to 138.1 um  res_valid, res_seq, res_record, res_ctx[3:0], res_slot,
+                                             res_data[255:0], res_meta[31:0], res_grant, slot_free,
+                                             slot_free_ctx[3:0]
+   west   M6    86     y = 11.6 to 226.8 um  core_rst_n, lreg_valid, lreg_write, lreg_addr[5:0],
+                                             lreg_wdata[31:0], lreg_rdata[31:0], bist_mode, bist_start,
+                                             bist_done, bist_fail[9:0]
+   ====== ===== ====== ===================== ============================================================
+
+The south edge carries one chain's scan_in and scan_out after each of 58 equal shares of the dispatch
+bits. The supply pins are on M6 (table above), and the top reaches them from its M7 straps.
+
+The lane's budgets are written in constraints/sni_lane from the top floorplan's wire lengths. Every lane
+port is registered on both sides, and each boundary path is a top flop, a route of under about 30 um and a
+lane flop (Panaro-SNI specification, Lane boundary). The minimum delay is 0 ps on every port.
+
+.. table:: Lane port budgets in func and mbist modes (core_clk at 0.889 ns)
+
+   ================================================= ========== ========= ==========
+   ports                                             direction  maximum   load
+   ================================================= ========== ========= ==========
+   disp_valid, disp_data, disp_side                  in         150 ps
+   disp_credit                                       out        100 ps    8 fF
+   res_grant, slot_free, slot_free_ctx               in         200 ps
+   res_valid, res_seq, res_record, res_ctx,          out        150 ps    15 fF
+   res_slot, res_data, res_meta
+   lreg_valid, lreg_write, lreg_addr, lreg_wdata,    in         200 ps
+   bist_start
+   lreg_rdata, bist_done, bist_fail                  out        150 ps    15 fF
+   core_rst_n                                        in         350 ps
+   scan_in                                           in         150 ps
+   scan_out                                          out        100 ps    8 fF
+   ================================================= ========== ========= ==========
+
+bist_mode is held at 0 in func mode and at 1 in mbist mode, and scan_en at 0 in both, so the scan ports
+bound no path there. In shift mode the lane's core_clk pin carries scan_clk at 10 ns, and the budgets
+below apply against it.
+
+.. table:: Lane port budgets in shift mode (scan_clk at 10 ns on core_clk)
+
+   ================================================= ========== =========
+   ports                                             direction  maximum
+   ================================================= ========== =========
+   scan_en, scan_in, core_rst_n                      in         4,300 ps
+   scan_out                                          out        4,300 ps
+   disp_valid, disp_data, disp_side                  in         150 ps
+   disp_credit                                       out        100 ps
+   res_grant, slot_free, slot_free_ctx               in         200 ps
+   res_* outputs                                     out        150 ps
+   lreg_valid, lreg_write, lreg_addr, lreg_wdata,    in         200 ps
+   bist_mode, bist_start
+   lreg_rdata, bist_done, bist_fail                  out        150 ps
+   ================================================= ========== =========
+
+The lane's Liberty views carry these budgets as the timing of its ports. Its register files have abstract
+views with typical timing only, which the constraints derate by 10% either way, so the lane's views and
+the power in them are estimates. The lane's insertion delay in its views of run r24 ranges from 155.7 to
+178.1 ps over its registers at the fast corner and from 263.3 to 303.2 ps at the slow corner, and the top's
+tree is balanced to that range.
 
 Hand-off views
 --------------
 
-.. table:: Views
+``make handoff`` collects the views of both levels under build/handoff/LEVEL from the routed databases,
+and then runs flat timing on them. The lane's views for hand-off are always written from its final stage.
 
-   ============================ ===================================================================
-   view                         contents
-   ============================ ===================================================================
-   GDS                          panaro_sni with the lanes merged, and sni_lane alone
-   LEF                          panaro_sni and sni_lane abstracts
-   Liberty                      panaro_sni and sni_lane, slow and fast corners
-   netlist                      panaro_sni with lane instances, and sni_lane
-   SPEF                         each level, from its routed database
-   SDC                          each level in the func, mbist and shift modes
-   ============================ ===================================================================
+.. table:: Hand-off views and their targets
 
-Make builds every view from a clean checkout. The README lists the targets and the sign-off state of
-each level.
+   ========== ================================= ====================== ===============================================
+   view       files                             target                 how it is made
+   ========== ================================= ====================== ===============================================
+   GDS        LEVEL.gds                         build/LEVEL/final.gds  KLayout merges the final DEF with the cells'
+                                                                       layouts, and the top with the lane's stream
+   LEF        LEVEL.lef                         LEVEL-lef              write_abstract_lef on the final database, in
+                                                                       the slow view's session, with the top's fuse
+                                                                       square opened by
+                                                                       scripts/abstract_keepout.py
+   Liberty    LEVEL_slow.lib, _typical.lib,     LEVEL-liberty          write_timing_model on the final database with
+              _fast.lib                                                extracted wires, one session a corner, from an
+                                                                       SDC without set_driving_cell
+   netlist    LEVEL.v                           LEVEL-netlist          the final stage's netlist without physical
+                                                                       cells
+   SPEF       LEVEL_slow.spef, _typical.spef,   LEVEL-spef             scripts/extract_spef.tcl on the final
+              _fast.spef                                               database, one session a corner
+   SDC        LEVEL_func.sdc, _mbist.sdc,       LEVEL-sdc              copies of constraints/LEVEL
+              _shift.sdc
+   DEF        LEVEL.def                                                the final stage's DEF
+   ========== ================================= ====================== ===============================================
+
+``make VIEW_SOURCE=final LEVEL-handoff`` builds one level's set, and ``make handoff-flat-timing`` times the collected set
+again. Each corner's SPEF has a content stamp of its own, so it is extracted again only when the final
+database or the script changes. ASAP7's extraction rules hold a single model, so every corner takes model
+0, and the slow, typical and fast SPEF of a level carry the same wires. The corners differ in their
+Liberty only.
+
+.. table:: Hand-off of run r24 (make handoff)
+
+   ========================== ================ ================
+   file                       sni_lane         panaro_sni
+   ========================== ================ ================
+   GDS                        186.3 MB         621.4 MB
+   LEF                        132 kB           154 kB
+   Liberty, each corner       2.1 to 2.2 MB    3.1 MB
+   netlist                    15.3 MB          5.4 MB
+   SPEF, each corner          148.0 MB         150.6 MB
+   SDC, each mode             2.5 to 3.1 kB    1.8 to 4.2 kB
+   DEF                        171.1 MB         494.6 MB
+   ========================== ================ ================
+
+Flat timing on the hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` links the top's hand-off netlist with the lane's, reads each level's SPEF of the corner
+(the lane's at u_lane0 to u_lane3) and times every mode of constraints/panaro_sni at every corner, one
+session each, with the reports in build/handoff/flat_timing. Run r24 passes in every mode and corner
+(runs/flat_timing_r24.rst).
+
+.. table:: Flat timing of run r24 on the hand-off views (worst slack, ps)
+
+   ====== ======== ========= ========
+   mode   corner   setup     hold
+   ====== ======== ========= ========
+   func   slow     +6.7      +26.9
+   func   typical  +145.9    +15.8
+   func   fast     +216.4    +10.0
+   mbist  slow     +6.7      +26.9
+   mbist  typical  +145.9    +15.8
+   mbist  fast     +216.4    +10.0
+   shift  slow     +469.4    +1.3
+   shift  typical  +959.8    +15.8
+   shift  fast     +1226.6   +10.0
+   ====== ======== ========= ========
+
+The worst setup end is inside the top's register file (u_regs.lreg_addr[1]), and the lanes' worst reads
++15.75 ps. The smallest hold margin is from haddr[10] to the fabric registers in shift mode, because the
+port's budget counts from the mean scan clock arrival over the whole block and the fabric registers take
+the scan clock about 70 ps later. The SRAM paths rest on the abstract views, so their slack is an
+estimate.
 
 Memory BIST
 -----------
@@ -133,11 +351,11 @@ quiet and the name stream drained, normally at power-up.
 Scan
 ----
 
-The block has SCAN_CHAINS (252) scan chains (sni_pkg) of at most 400 flops, 20 at the top and 58 in each
-lane, so scan_in and scan_out are 252 bits wide. For shift, set test_mode to 1, run scan_clk at up to 100
-MHz and raise scan_en. test_mode also passes both reset pins straight to the logic, so the tester controls
-the resets. The chains stay within the block, and each lane's chains are reached through the block's own
-scan_in and scan_out bits. Panaro-SNI BIST and scan gives the chain map.
+The block has 252 scan chains, 20 at the top and 58 in each lane, so scan_in and scan_out are 252 bits
+wide. For shift, set test_mode to 1, run scan_clk at up to 100 MHz and raise scan_en. The chains stay
+within the block, and each lane's chains are reached through the block's own scan_in and scan_out bits.
+Panaro-SNI BIST and scan gives the chain map.
+
 Checks beyond sign-off
 ----------------------
 
@@ -165,12 +383,13 @@ lane's SPEF at each of u_lane0 to u_lane3, and times the block in the func, mbis
 constraints/panaro_sni at the slow and fast corners, one router session for each pair, since a session must
 hold the libraries of one corner only. The SPEF of each level is the one that sign-off extracted for the
 corner. Where sign-off has not run, the router extracts the level's final database with the kit's rules,
-which have one corner, so both corners then read the same parasitics. The check prints setup and hold WNS
-and TNS for each mode and corner, and fails on a negative slack or on a level without parasitics. It also
-writes, for the func mode, the hold paths through each lane's dispatch and result pins with the clock
-expanded at both ends, for the boundary check below. The bad case, tests/cases/flat_timing_bad, holds a
-long wire between two lane flops in the lane's SPEF alone, so it fails only if that SPEF is read at every
-lane instance.
+which have one corner, so both corners then read the same parasitics. ``make handoff`` runs the same
+script on the hand-off netlists and SPEF at all three corners. The check prints setup and hold WNS and TNS
+for each mode and corner, and fails on a negative slack or on a level without parasitics. It also writes,
+for the func mode, the hold paths through each lane's dispatch and result pins with the clock expanded at
+both ends, for the boundary check below. The bad case, tests/cases/flat_timing_bad, holds a long wire
+between two lane flops in the lane's SPEF alone, so it fails only if that SPEF is read at every lane
+instance.
 
 Targets
 ~~~~~~~
