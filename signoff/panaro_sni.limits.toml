@@ -76,3 +76,7 @@ min = 1000
 [[goal]]
 figure = "bench_sni_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 308000
