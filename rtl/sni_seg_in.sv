@@ -42,7 +42,9 @@ module sni_seg_in (
   assign out_load = ~beat_valid | ~beat_stall;
   assign in_load = ~in_valid | out_load;
   assign in_fill = in_load & (skid_full | accept);
-  assign skid_fill = ~in_load & accept;
+  // the skid loads whenever it is free and the input register holds, so that its gate enable
+  // does not wait for seg_valid's input delay; skid_full alone says whether it holds a beat
+  assign skid_fill = ~in_load & seg_ready;
   assign in_move = in_valid & out_load;
 
   always_ff @(posedge core_clk) begin
