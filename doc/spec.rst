@@ -128,7 +128,8 @@ Segment input
 ~~~~~~~~~~~~~
 
 sni_seg_in has an input register and a one-beat skid buffer, so seg_ready comes from a flop, gated with
-the synchronized core reset and with the BIST hold. The rule checks of Panaro-SNI interface, Segment
+the synchronized core reset and with the BIST hold. The skid buffer loads whenever it is free and the
+input register holds, so that its clock gate's enable does not depend on seg_valid. The rule checks of Panaro-SNI interface, Segment
 stream, need only the previous beat's handle, sequence number and last flag, and they drop a broken beat
 in the cycle it is checked. The lane is the XOR fold of the handle's eight 2-bit groups, so that handles
 assigned in sequence spread evenly.
@@ -762,4 +763,8 @@ the freeze are listed below.
    57767c3 The skid register copies the output word   Timing report: the clock-tree stage of the next top
            whenever it is free.                       read -20 ps from name_ready to the 64 data enables
                                                       of the skid register.
+   71f3531 The segment input's skid buffer loads      Timing report: the top's sign-off of run r23 missed
+           whenever it is free and the input          the clock gating check from seg_valid to the skid
+           register holds, and skid_full alone marks  buffer's gate enable by 0.7 ps in function mode at
+           a held beat.                               the slow corner, after the port's 355 ps budget.
    ======= ========================================== ==================================================
