@@ -2946,6 +2946,20 @@ module panaro_sni_tb;
   endtask
 
   // memory BIST
+  function automatic string bist_macro_name(int index);
+    int lane;
+    int macro;
+    if (index < 2)
+      return $sformatf("staging_bank%0d", index);
+    if (index == 2)
+      return "name_store";
+    lane = (index - 3) / 10;
+    macro = (index - 3) % 10;
+    if (macro < 8)
+      return $sformatf("lane%0d_window_bank%0d_data%0d", lane, macro / 4, macro % 4);
+    return $sformatf("lane%0d_valid_map%0d", lane, macro - 8);
+  endfunction
+
   task automatic test_bist();
     string fault;
     int expect_fail = -1;
@@ -2994,6 +3008,8 @@ module panaro_sni_tb;
     fails = {fail1[10:0], fail0};
     $display("bist: status %08x fail %011x, %0d cycles counted, %0d cycles seen from the write to the last poll",
              status, fails, counted, finished - started);
+    for (int i = 0; i < 43; i++)
+      $display("bist macro %2d %-26s %s", i, bist_macro_name(i), fails[i] ? "fail" : "pass");
     if (counted > finished - started || counted + 400 < finished - started)
       bench_fail($sformatf("BIST_CYCLES %0d does not fit the %0d cycles seen on the bus", counted, finished - started));
     $display("FIGURE bist_cycles %0d", counted);

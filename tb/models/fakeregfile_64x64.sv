@@ -13,6 +13,7 @@ module fakeregfile_64x64 (
   logic [63:0] mem [64];
   logic [63:0] stuck_mask;
   logic [63:0] stuck_value;
+  int stuck_address;
 
   // a gate-level netlist renames the instances inside a flattened level (\g_bank1[3].u_bank1_data.u_macro,
   // u_g_bank1[3]...), so the target's names are looked for in order, each anywhere after the last
@@ -42,6 +43,18 @@ module fakeregfile_64x64 (
     return 1'b1;
   endfunction
 
+  // a target that starts at the testbench top is a whole path, so that an instance whose names
+  // recur inside a longer path (u_bank0 in u_lane0.g_bank0[0].u_bank0_data) can be chosen alone
+  function automatic bit is_target(string path, string target);
+    int top_end;
+    top_end = 0;
+    while (top_end < path.len() && path[top_end] != ".")
+      top_end++;
+    if (target.len() > top_end && target.substr(0, top_end) == path.substr(0, top_end))
+      return target == path;
+    return names_in_order(path, target);
+  endfunction
+
   // planted fault
   initial begin
     string target;
@@ -49,14 +62,19 @@ module fakeregfile_64x64 (
     int bit_value;
     stuck_mask = '0;
     stuck_value = '0;
+    stuck_address = -1;
     bit_index = 0;
     bit_value = 1;
-    if ($value$plusargs("sram_fault=%s", target) && names_in_order($sformatf("%m"), target)) begin
+    if ($value$plusargs("sram_fault=%s", target) && is_target($sformatf("%m"), target)) begin
       void'($value$plusargs("sram_fault_bit=%d", bit_index));
       void'($value$plusargs("sram_fault_val=%d", bit_value));
+      void'($value$plusargs("sram_fault_addr=%d", stuck_address));
       stuck_mask[bit_index] = 1'b1;
       stuck_value[bit_index] = bit_value[0];
-      $display("%m: bit %0d of every read stuck at %0d", bit_index, bit_value);
+      if (stuck_address < 0)
+        $display("%m: bit %0d of every read stuck at %0d", bit_index, bit_value);
+      else
+        $display("%m: bit %0d of every read of address %0d stuck at %0d", bit_index, stuck_address, bit_value);
     end
   end
 
@@ -83,7 +101,10 @@ module fakeregfile_64x64 (
 
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= (mem[raddr_in] & ~stuck_mask) | stuck_value;
+      if (stuck_address < 0 || int'(raddr_in) == stuck_address)
+        rdata_out <= (mem[raddr_in] & ~stuck_mask) | stuck_value;
+      else
+        rdata_out <= mem[raddr_in];
     end
   end
 
