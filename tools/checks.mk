@@ -11,3 +11,7 @@ KNOWN_SIM = $(SIM_CMD) --top reset_known_tb -nospecify --timescale 1ns/1ps --thr
 
 # flat timing and extraction run as router scripts, one session each
 FLAT_CMD = $(PNR_CMD)
+
+# memory BIST sweep: the top-level bench built once into the cache, then one run for each planted fault
+BIST_SIM = $(SIM_CMD) --top panaro_sni_tb --timescale 1ns/1ps --threads 1 --build-threads $(CHECK_THREADS) \
+	--cache $(CHECKS_DIR)/bist_cache --seed 1
