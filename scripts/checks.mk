@@ -73,6 +73,15 @@ check-targets:
 		--top-def $(TOP_DEF) --lane-lef $(LANE_LEF) $(addprefix --lane-liberty ,$(LANE_LIBERTY)) \
 		--lane-report $(LANE_REPORT) --top-report $(TOP_REPORT) --boundary "$(BOUNDARY_REPORTS)"
 
+# memory BIST fail bits: a fault planted in each of the 43 macros in turn, at the edges of each macro type,
+# and a clean run, each as one run of the testbench's bist test
+BIST_JOBS ?= 2
+BIST_CASES ?=
+.PHONY: check-bist-sweep check-bist-sweep-bad
+check-bist-sweep:
+	$(PIN) python3 scripts/bist_sweep.py --simulator "$(BIST_SIM)" --work $(CHECKS_DIR)/bist_sweep --jobs $(BIST_JOBS) \
+		$(if $(BIST_CASES),--cases $(BIST_CASES))
+
 # every check must reject its bad case, for the reason that the case names
 BAD = $(CHECKS_DIR)/bad
 define expect_failure
@@ -94,6 +103,9 @@ check-own-bad:
 		LANE_LEF=tests/cases/targets_bad/sni_lane.lef LANE_LIBERTY=tests/cases/targets_bad/sni_lane_slow.lib \
 		LANE_REPORT=tests/cases/targets_bad/lane_report.json TOP_REPORT=tests/cases/targets_bad/top_report.json \
 		BOUNDARY_REPORTS=tests/cases/targets_bad/func.slow.boundary.rpt,targets_bad)
+
+check-bist-sweep-bad:
+	$(call expect_failure,check-bist-sweep BIST_CASES=tests/cases/bist_sweep_bad/cases.txt CHECKS_DIR=$(BAD)/bist_sweep,bist_sweep_bad)
 
 # the flat timing case carries its own constraints and parasitics
 .PHONY: check-flat-timing-bad

@@ -20,6 +20,7 @@ run_level() {
 run_level sni_lane VIEW_SOURCE=final || status=1
 run_level panaro_sni VIEW_SOURCE=final || status=1
 make NUM="$cores" VIEW_SOURCE=final check-own || status=1
+make NUM="$cores" check-bist-sweep || status=1
 
 reports=()
 for level in sni_lane panaro_sni; do

@@ -123,6 +123,7 @@ Other targets:
 | `make LEVEL-handoff`, `LEVEL-gds`, `LEVEL-lef`, `LEVEL-liberty`, `LEVEL-netlist`, `LEVEL-spef`, `LEVEL-sdc` | hand-off views, collected under build/handoff/LEVEL |
 | `make signoff` | both levels to GDS, the sign-off command on each with --record (runs/signoff.csv), the own checks, and runs/signoff_checks.csv (not yet run through in one call) |
 | `make check-own`, `check-own-bad` | scan shift, outputs known after reset, flat timing and the targets sign-off does not measure, and their bad cases |
+| `make check-bist-sweep`, `check-bist-sweep-bad` | memory BIST with a fault planted in each of the 43 macros in turn and at the edges of each macro type, one bench run each, and its bad case |
 | `make coverage`, `coverage-bad` | line and branch coverage of the RTL under the testbench, and its bad case |
 | `make check-floorplan`, `check-floorplan-all`, `check-floorplan-bad` | floorplan and scan targets |
 | `make model`, `make model-faults` | the Murphi models, outside CI |
