@@ -2717,6 +2717,47 @@ module panaro_sni_tb;
   // resets
   logic [31:0] timeout_value = IDLE_TIMEOUT_RESET;
 
+  // no port takes a transfer while the logic behind it is in reset, which lasts until the second rising
+  // edge after the pin rises; each port is sampled just before the edges that could take a transfer
+  initial begin : core_ports_in_reset
+    int edges_up = 2;
+    forever begin
+      @(negedge core_clk);
+      #(real'(core_low_ps - 20) / 1000.0);
+      if (core_rst_n !== 1'b1)
+        edges_up = 0;
+      else if (edges_up < 2) begin
+        edges_up++;
+        if (core_cycle > 4 && (seg_ready !== 1'b0 || name_valid !== 1'b0))
+          bench_fail($sformatf("seg_ready %b name_valid %b at core edge %0d after core_rst_n rises", seg_ready,
+                               name_valid, edges_up));
+      end
+    end
+  end
+
+  initial begin : fabric_ports_in_reset
+    int edges_up = 2;
+    forever begin
+      @(negedge hclk);
+      #0.98;
+      if (hresetn !== 1'b1) begin
+        edges_up = 0;
+        if (hclk_cycle > 4 && hreadyout !== 1'b0)
+          bench_fail("hreadyout is high while hresetn is low");
+      end else if (edges_up < 2) begin
+        edges_up++;
+        if (hclk_cycle > 4 && hreadyout !== 1'b0)
+          bench_fail($sformatf("hreadyout is high at hclk edge %0d after hresetn rises", edges_up));
+      end
+    end
+  end
+
+  always @(negedge hresetn) begin
+    #0.05;
+    if (hclk_cycle > 4 && hreadyout !== 1'b0)
+      bench_fail("hreadyout does not fall with hresetn");
+  end
+
   task automatic fabric_reset(int cycles);
     @(negedge hclk);
     hresetn = 1'b0;
@@ -2744,8 +2785,10 @@ module panaro_sni_tb;
     end
   endtask
 
-  // an access to a core register while one reset lands at a chosen point of the transfer
-  task automatic reset_during_transfer(bit core_side, bit fabric_side, bit write, int delay_ps);
+  // an access to a core register while a reset lands in a chosen cycle of the transfer, counted in rising
+  // edges of core_clk for a core reset alone and of hclk otherwise from the address phase on, and the
+  // chosen time after that edge
+  task automatic reset_during_transfer(bit core_side, bit fabric_side, bit write, int cycle, int delay_ps);
     logic [31:0] value = {16'h0, 16'(random_word())};
     logic [31:0] previous = timeout_value;
     logic [31:0] data;
@@ -2753,9 +2796,20 @@ module panaro_sni_tb;
     logic error;
     bit core_hit = 0;
     bit fabric_hit = 0;
+    bit aborted = 0;
     fork
-      ahb_access(write, REG_IDLE_TIMEOUT, value, data, error);
       begin
+        ahb_access(write, REG_IDLE_TIMEOUT, value, data, error);
+        aborted = ahb_aborted;
+      end
+      begin
+        wait (ahb_busy && hsel === 1'b1);
+        if (core_side && !fabric_side)
+          repeat (cycle)
+            @(posedge core_clk);
+        else
+          repeat (cycle)
+            @(posedge hclk);
         #(real'(delay_ps) / 1000.0);
         fork
           if (core_side) begin
@@ -2763,7 +2817,7 @@ module panaro_sni_tb;
             assert_core_reset();
             hold_core_reset(CORE_RESET_CYCLES);
           end
-          if (fabric_side && ahb_busy) begin
+          if (fabric_side) begin
             fabric_hit = 1;
             hresetn = 1'b0;
             repeat (FABRIC_RESET_CYCLES)
@@ -2774,11 +2828,11 @@ module panaro_sni_tb;
         join
       end
     join
-    if (!ahb_aborted && error === 1'b0 && !write && data !== previous)
-      bench_fail($sformatf("IDLE_TIMEOUT read %08x with a reset %0d ps into the transfer, expected %08x",
-                           data, delay_ps, previous));
-    if (!ahb_aborted && !core_hit && error !== 1'b0)
-      bench_fail($sformatf("transfer refused with no core reset (%0d ps)", delay_ps));
+    if (!aborted && error === 1'b0 && !write && data !== previous)
+      bench_fail($sformatf("IDLE_TIMEOUT read %08x with a reset in cycle %0d of the transfer, expected %08x",
+                           data, cycle, previous));
+    if (!aborted && !core_hit && error !== 1'b0)
+      bench_fail($sformatf("transfer refused with no core reset (cycle %0d)", cycle));
     hclk_wait(4);
     wait_core_ready();
     if (core_hit)
@@ -2788,14 +2842,15 @@ module panaro_sni_tb;
     reg_read(REG_IDLE_TIMEOUT, after);
     if (core_hit)
       timeout_value = IDLE_TIMEOUT_RESET;
-    else if (write && fabric_hit) begin
+    else if (write && aborted) begin
       if (after === value)
         timeout_value = value;
     end else if (write)
       timeout_value = value;
     if (after !== timeout_value)
-      bench_fail($sformatf("IDLE_TIMEOUT reads %08x after a reset %0d ps into a %s, expected %08x",
-                           after, delay_ps, write ? "write" : "read", timeout_value));
+      bench_fail($sformatf("IDLE_TIMEOUT reads %08x after a %s reset in cycle %0d of a %s, expected %08x", after,
+                           core_hit ? (fabric_hit ? "core and fabric" : "core") : "fabric", cycle,
+                           write ? "write" : "read", timeout_value));
     if (fabric_hit)
       reg_expect(REG_SCRATCH, 0, "SCRATCH after fabric reset");
   endtask
@@ -2929,20 +2984,121 @@ module panaro_sni_tb;
     drain(20000);
     check_counters(CHECK_TOP | CHECK_FLOWS);
 
-    // each reset in each cycle of a transfer that crosses to the core
+    // each reset, and both, in each cycle of a transfer that crosses to the core, from its address phase
+    // through the return to idle of the handshake after it
     begin
       int length;
+      int core_period_ps = core_high_ps + core_low_ps;
+      int hclk_cycles;
+      int core_cycles;
       transfer_length(length);
-      $display("resets: a core register access takes %0d hclk cycles", length);
+      hclk_cycles = length + 6;
+      core_cycles = (hclk_cycles * 2000 + core_period_ps - 1) / core_period_ps;
+      $display("resets: a core register access takes %0d hclk cycles, reset in each of %0d hclk and %0d core cycles",
+               length, hclk_cycles, core_cycles);
       timeout_value = IDLE_TIMEOUT_RESET;
       for (int kind = 0; kind < 3; kind++)
         for (int write = 0; write < 2; write++)
-          for (int step = 0; step < 2 * length + 4; step++)
-            reset_during_transfer(kind != 1, kind != 0, write, step * 1000 + random_range(0, 900));
+          for (int cycle = 0; cycle < (kind == 0 ? core_cycles : hclk_cycles); cycle++)
+            reset_during_transfer(kind != 1, kind != 0, write, cycle,
+                                  random_range(0, (kind == 0 ? core_period_ps : 2000) - 1));
     end
     traffic_burst(6);
     drain(20000);
     check_counters(CHECK_TOP | CHECK_FLOWS);
+
+    // each reset at its minimum length from a random state, alone and overlapping the other in either order,
+    // with a register read under way, then a beat and an access in the first cycle after the reset ends
+    for (int round = 0; round < 6; round++) begin
+      bit core_side = round % 3 != 1;
+      bit fabric_side = round % 3 != 0;
+      int fabric_lag_ps = random_range(-30000, 50000);
+      int first_access = random_range(0, 2);
+      logic [31:0] scratch = random_word();
+      logic [31:0] idle_timeout = {16'h0, 16'(random_range(256, 4095))};
+      logic [31:0] scratch_after;
+      byte_queue_t stream = realistic_hello(random_range(300, 500), 1);
+      logic [15:0] handle = source.new_handle(-1);
+      logic [31:0] first_sequence = random_word();
+      section = $sformatf("minimum resets, round %0d (%s)", round,
+                          core_side ? (fabric_side ? "both" : "core") : "fabric");
+      ready_mode = random_chance(50) ? READY_RANDOM : READY_BURSTS;
+      ready_low_percent = random_range(5, 20);
+      reg_write(REG_SCRATCH, scratch);
+      reg_write(REG_IDLE_TIMEOUT, idle_timeout);
+      traffic_burst(random_range(2, 6));
+      core_wait(random_range(0, 400));
+      fork
+        if (core_side) begin
+          if (fabric_side && fabric_lag_ps < 0)
+            #(real'(-fabric_lag_ps) / 1000.0);
+          @(negedge core_clk);
+          assert_core_reset();
+          fork
+            hold_core_reset(CORE_RESET_CYCLES);
+            begin
+              repeat (CORE_RESET_CYCLES - 1)
+                @(negedge core_clk);
+              source.push_flow(handle, first_sequence, stream, cut(stream.size(), 1460), 1);
+            end
+          join
+        end
+        if (fabric_side) begin
+          if (core_side && fabric_lag_ps > 0)
+            #(real'(fabric_lag_ps) / 1000.0);
+          fabric_reset(FABRIC_RESET_CYCLES);
+        end
+        begin
+          logic [31:0] data;
+          logic error;
+          #(real'(random_range(0, 30000)) / 1000.0);
+          ahb_access(0, REG_SEG_BEATS, 0, data, error);
+        end
+      join
+      if (!core_side)
+        source.push_flow(handle, first_sequence, stream, cut(stream.size(), 1460), 1);
+
+      // first access, in the cycle after the later reset ends
+      scratch_after = fabric_side ? 32'h0 : scratch;
+      case (first_access)
+        0: begin
+          logic [31:0] data;
+          logic error;
+          ahb_access(0, REG_ID, 0, data, error);
+          if (error !== 1'b0 || data !== ID_VALUE)
+            bench_fail($sformatf("%s: ID in the first cycle after reset reads %08x response %b", section, data, error));
+        end
+        1: begin
+          logic [31:0] data;
+          logic error;
+          scratch_after = random_word();
+          ahb_access(1, REG_SCRATCH, scratch_after, data, error);
+          if (error !== 1'b0)
+            bench_fail($sformatf("%s: SCRATCH write in the first cycle after reset ended with response %b", section,
+                                 error));
+        end
+        default: begin
+          logic [31:0] data;
+          logic error;
+          ahb_access(0, REG_IDLE_TIMEOUT, 0, data, error);
+          if (core_side ? (error === 1'b0 && data !== IDLE_TIMEOUT_RESET) : (error !== 1'b0 || data !== idle_timeout))
+            bench_fail($sformatf("%s: IDLE_TIMEOUT in the first cycle after reset reads %08x response %b", section,
+                                 data, error));
+        end
+      endcase
+
+      if (core_side)
+        expect_core_state();
+      wait_core_ready();
+      reg_expect(REG_SCRATCH, scratch_after, "SCRATCH after reset");
+      reg_expect(REG_IDLE_TIMEOUT, core_side ? IDLE_TIMEOUT_RESET : idle_timeout, "IDLE_TIMEOUT after reset");
+      drain(20000);
+      check_counters(CHECK_TOP | CHECK_FLOWS);
+    end
+    section = "";
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 5;
+    reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
   endtask
 
   // memory BIST
