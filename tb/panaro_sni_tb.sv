@@ -2811,16 +2811,18 @@ module panaro_sni_tb;
           repeat (cycle)
             @(posedge hclk);
         #(real'(delay_ps) / 1000.0);
+
+        // asserted between edges, so one more edge keeps each reset at least its minimum length
         fork
           if (core_side) begin
             core_hit = 1;
             assert_core_reset();
-            hold_core_reset(CORE_RESET_CYCLES);
+            hold_core_reset(CORE_RESET_CYCLES + 1);
           end
           if (fabric_side) begin
             fabric_hit = 1;
             hresetn = 1'b0;
-            repeat (FABRIC_RESET_CYCLES)
+            repeat (FABRIC_RESET_CYCLES + 1)
               @(negedge hclk);
             hresetn = 1'b1;
             fabric_release_cycle = hclk_cycle;
