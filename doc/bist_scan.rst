@@ -58,8 +58,9 @@ zeros in the odd bits. A controller runs 20 N operations, or 25 N with the mask 
 
 The top controller sets the length. The run counted in BIST_CYCLES also holds the 8-cycle settling of the
 hold, the wait for the output to finish its record and the registered done, about 5,200 cycles in all
-against the limit of 12,000. The bist run of the testbench prints the figure as bist_cycles (from the
-bist run).
+against the limit of 12,000. The bist run of the testbench prints the figure as bist_cycles, and it reads
+5,138 cycles in every run of the BIST sweep below. The figure is an estimate, because it rests on the
+abstract SRAM models, whose read data arrives one cycle after the address.
 
 Start and results
 ~~~~~~~~~~~~~~~~~
@@ -85,10 +86,65 @@ including the merge's valid-map loop. Both rest on the macros' abstract Liberty 
 files have a typical view only, which the constraints derate by 10% either way. The slack of both modes
 is therefore an estimate. It is reported from the sign-off runs.
 
-A planted fault checks the fail path in simulation. The SRAM models take a plusarg that makes one bit of
-every word read from a chosen instance stuck, and the bist run expects that macro's fail bit alone.
-March C- on the behavioural models shows that the controllers, collars and compare work. It says nothing
-of the coverage of real memory defects, which depends on the memories that replace the abstract ones.
+Fail path in simulation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A planted fault checks the fail path in simulation. The SRAM models take the plusargs below, and the bist
+test of the testbench then expects the fail bit given by +expect_fail and no other. It prints one pass or
+fail line for each of the 43 macros.
+
+.. table:: Fault plusargs of the SRAM models
+
+   ================== ==================================================================================
+   plusarg            meaning
+   ================== ==================================================================================
+   +sram_fault=T      the instance that takes the fault. A target that starts with the testbench's top
+                      name (panaro_sni_tb.dut.u_bank0.u_macro) must equal the instance path. Any other
+                      target is matched name by name in order, as a gate-level netlist renames the
+                      instances of a flattened level.
+   +sram_fault_bit=B  data bit that is stuck, 0 by default
+   +sram_fault_val=V  stuck value, 1 by default
+   +sram_fault_addr=A the only address whose reads see the fault. By default every read does.
+   ================== ==================================================================================
+
+``make check-bist-sweep`` builds the testbench once with the simulator and runs the bist test once for
+each case, two at a time. There is one clean run, one run with a fault in each of the 43 macros, and 32
+runs with a fault at the first and last address and the first and last data bit of each macro type, with
+each stuck value. A case passes when the testbench passes, every macro has its report line, the expected
+fail bit is the only one set, exactly the named macro took the fault, and BIST_CYCLES is at most 12,000.
+
+.. table:: BIST sweep (make check-bist-sweep, 76 runs)
+
+   ================== ======= ========== ==================================== ===============================
+   macro type         macros  fail bits  faults planted                       result
+   ================== ======= ========== ==================================== ===============================
+   fakeram7_256x256   2       0, 1       each macro, every address; 8 at the  own fail bit alone in all 10
+                                         edges (address 0 and 255, bit 0 and
+                                         255, stuck at 0 and 1)
+   fakeram7_64x256    1       2          every address; 8 at the edges        own fail bit alone in all 9
+                                         (address 0 and 63, bit 0 and 255)
+   fakeregfile_128x64 32      3 + 10l +  each macro, every address; 8 at the  own fail bit alone in all 40
+                              0 to 7     edges (address 0 and 127, bit 0 and
+                                         63)
+   fakeregfile_64x64  8       3 + 10l +  each macro, every address; 8 at the  own fail bit alone in all 16
+                              8 and 9    edges (address 0 and 63, bit 0 and
+                                         63)
+   none               43                 clean run, started under traffic     all 43 pass
+   ================== ======= ========== ==================================== ===============================
+
+All 76 cases passed, so each of the 43 macros sets its own fail bit and no other, and every run counted
+5,138 cycles (an estimate, as above). The single-macro runs stick data bit 37 x b modulo the width for
+fail bit b, at 0 for an even b and at 1 for an odd one. Of the sixteen 16-bit compare chunks of a 256-bit
+macro, they and the edge runs reach chunks 0, 2, 4 and 15 only, and of the four chunks of a 64-bit macro
+all four. A fault at address 63 of the name store shows that the
+top controller, which runs over the staging banks' 256 addresses, still reads the last word of the
+shallower macro. ``make check-bist-sweep-bad`` runs tests/cases/bist_sweep_bad, in which one case expects
+valid map 0's bit for a fault in valid map 1, one names a macro that does not exist and one plants its
+fault past the name store's last address. The sweep must fail each of them.
+
+March C- on the behavioural models shows that the controllers, collars, compare and fail bits work. It
+says nothing of the coverage of real memory defects, which depends on the memories that replace the
+abstract ones.
 
 Scan
 ----

@@ -81,6 +81,120 @@ below send their stimulus to every lane, and to every context of a lane where it
 The conflict check waits 80 cycles after the held bytes before the changed copies arrive, because
 CONFLICTS is exact only for retransmissions that arrive after the lane has been idle for 64 cycles.
 
+Resets
+------
+
+Panaro-SNI interface, Resets, gives what each reset alone does and its minimum length, 64 core_clk cycles
+for core_rst_n and 16 hclk cycles for hresetn. Every reset that the testbench applies has exactly that
+length, except where one lands between clock edges in the transfer section below, where it is up to one
+cycle longer. Throughout every run the testbench also checks that no port takes a transfer while the
+logic behind it is in reset. seg_ready and name_valid must be low at every core_clk edge while core_rst_n
+is low and at the first two edges after it rises. hreadyout must be low 50 ps after hresetn falls, at
+every hclk edge while it is low, and at the first two edges after it rises. The resets run has these
+sections, in this order.
+
+.. table:: Sections of the resets run
+
+   ============================== ============================================================================
+   section                        stimulus and checks
+   ============================== ============================================================================
+   core reset in mid-traffic      A core reset 150 to 210 cycles after 16 flows were queued. During it, ID
+                                  and SCRATCH answer with OKAY, a read and a write of core registers end
+                                  with ERROR and CORE_STATE reads 0. Afterwards every record and counter must
+                                  match the reference model and IDLE_TIMEOUT reads 0x400.
+   reset with names in progress   A core reset while every context of every lane holds part of a name, then
+                                  new flows on all contexts, whose records must be exact.
+   first cycle after core reset   A flow is offered from the last cycle of the reset on, and SEG_BEATS is
+                                  read in the first hclk cycle after it, which must end with ERROR or read
+                                  at most 1. CORE_STATE must read 1 five hclk cycles after the reset.
+   fabric reset in mid-traffic    A fabric reset with random bus inputs while 16 flows pass. A SCRATCH write
+                                  in the first cycle after it must end with OKAY and read back, and the
+                                  traffic's records and counters must be exact.
+   both resets together           Both resets started together while 8 flows pass, then an ID read and six
+                                  more flows.
+   each cycle of a transfer       A read and a write of IDLE_TIMEOUT, with a core reset, a fabric reset or
+                                  both landing at a random point of one chosen cycle, counted from the
+                                  address phase. The core reset alone takes each of 32 core cycles, the
+                                  others each of 14 hclk cycles, which is the 8 cycles of the access and
+                                  the return to idle of its handshake. A read that ends with OKAY must
+                                  return the old value, a transfer may end with ERROR only after a core
+                                  reset, a write that ends with OKAY must land unless a core reset follows,
+                                  and SCRATCH must read 0 after a fabric reset.
+   minimum resets from a random   Six rounds, two each of the core reset alone, the fabric reset alone and
+   state                          both, with the fabric reset starting 30 ns before to 50 ns after the core
+                                  reset, so that either can end first. Each round writes random values to
+                                  SCRATCH and IDLE_TIMEOUT, queues two to six flows, picks a random
+                                  name_ready pattern and waits 0 to 400 cycles, and a read of a core
+                                  register is under way when the resets land. A flow is offered from the
+                                  last cycle of a core reset, and an ID read, a SCRATCH write or an
+                                  IDLE_TIMEOUT read goes in the first hclk cycle after the later reset
+                                  ends. SCRATCH must read 0 after a fabric reset and its own value after a
+                                  core reset alone, IDLE_TIMEOUT 0x400 after a core reset and its own value
+                                  after a fabric reset alone, and records and counters must be exact.
+   ============================== ============================================================================
+
+.. list-table:: Reset cases of Panaro-SNI interface, Resets, and the runs that cover them
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - case
+     - run and section
+     - result
+   * - core reset alone in mid-traffic
+     - resets: core reset in mid-traffic, reset with names in progress, minimum resets rounds 0 and 3;
+       bist: the core reset that ends BIST mode
+     - pass
+   * - fabric reset alone in mid-traffic
+     - resets: fabric reset in mid-traffic, minimum resets rounds 1 and 4
+     - pass
+   * - access in the first cycle after the core reset
+     - resets: first cycle after core reset, minimum resets rounds 0 and 3
+     - pass
+   * - access in the first cycle after the fabric reset
+     - resets: fabric reset in mid-traffic, minimum resets rounds 1 and 4
+     - pass
+   * - each reset at its minimum length alone
+     - resets: all sections; the start-up of every run
+     - pass
+   * - both at their minimum lengths together
+     - resets: both resets together, minimum resets rounds 2 and 5; the start-up of every run
+     - pass
+   * - from a random start state
+     - resets: minimum resets rounds 0 to 5. The start-up of every run begins from the simulator's initial
+       state, and sign-off's gate-level runs begin it from random states, which were not run for this
+       table.
+     - pass
+   * - a reset in each cycle of a register transfer
+     - resets: each cycle of a transfer
+     - pass
+   * - no port takes a transfer while its logic is in reset
+     - every run: the seg_ready, name_valid and hreadyout checks above; resets: ERROR for core registers
+       during a core reset
+     - pass
+
+The results are from the bench check of sign-off on the top at commit b7d1c54 (``signoff run
+signoff/panaro_sni.toml --only bench``), in which all twelve runs passed, with 27.8 s of simulation for
+the twelve (its figure rtl_simulation_s). The resets run now lasts 27,172 core cycles, against 18,516 before
+the rounds from a random state and the transfer section by cycles were added, and took 10.1 s of wall time
+while two runs shared three loaded cores. The port checks were seen to
+fail on copies of the RTL outside the repository: hreadyout left ungated by the fabric reset failed the
+check while hresetn is low, and a reset synchronizer of one flop failed the checks at the second edge
+after either reset rises.
+
+Memory BIST
+-----------
+
+The bist run starts BIST in mid-traffic with no fault and expects every fail bit clear, and the second
+bist run plants a fault in lane 2's window bank 1 macro 3 and expects fail bit 30 alone. Both print one
+pass or fail line for each of the 43 macros. The per-macro fail path is shown outside the twelve runs by
+the BIST sweep (``make check-bist-sweep``), which is described in Panaro-SNI BIST and scan, Fail path in
+simulation. It ran 76 cases with the simulator: a clean run, a fault in each of the 43 macros, and 32
+faults at the first and last address and data bit of each of the four macro types with each stuck value.
+All 76 passed, so each of the 43 macros set its own fail bit and no other, and every run counted 5,138
+cycles in BIST_CYCLES against the limit of 12,000. The cycle count is an estimate, because it rests on
+the abstract SRAM models, and so does every result of the sweep. ``make check-bist-sweep-bad`` shows the
+sweep failing on a wrong expected bit, a target that names no macro and a fault past the last address.
+
 Mutants
 -------
 
