@@ -174,7 +174,8 @@ sections, in this order.
 
 The results are from the bench check of sign-off on the top at commit b7d1c54 (``signoff run
 signoff/panaro_sni.toml --only bench``), in which all twelve runs passed, with 27.8 s of simulation for
-the twelve (its figure rtl_simulation_s). The resets run now lasts 27,172 core cycles, against 18,516 before
+the twelve (its figure rtl_simulation_s). The lane's bench check (``signoff run signoff/sni_lane.toml
+--only bench``) on the same commit also passed all twelve, with 30.4 s of simulation. The resets run now lasts 27,172 core cycles, against 18,516 before
 the rounds from a random state and the transfer section by cycles were added, and took 10.1 s of wall time
 while two runs shared three loaded cores. The port checks were seen to
 fail on copies of the RTL outside the repository: hreadyout left ungated by the fabric reset failed the
