@@ -26,7 +26,7 @@ mesh crosses it on M8 and M9. The result bus of u_lane3 goes round the square th
    layer                     content of the block inside the square
    ========================= ==========================================================
    cells, M1 to M7           none
-   M8                        two VDD and VSS straps (y = 414.56 and 417.16 um)
+   M8                        two straps (y = 414.56 and 417.16 um)
    M9                        three straps (x = 673.76, 676.36 and 695.36 um)
    ========================= ==========================================================
 
