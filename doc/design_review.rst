@@ -263,7 +263,106 @@ layout runs.
      - The shift stage gives every output port a 45 ps hold margin with delay buffers ahead of its port
        buffer.
      - the project's flat timing check in shift mode at the fast corner (run r24)
+   * - 28
+     - The specification gives one beat a cycle for reordered traffic and counts an open held for a
+       context among the stalls, but does not say for how many flows in flight the rate holds. A context
+       stays held after its close for the drain of its held run, the close's 10 cycles through the queue
+       producer, record-header removal and the walker, and its record's departure. With 8 contexts, five
+       reordered flows of 512 bytes whose first rows and closes arrive back to back (cycles 0 to 9, each
+       first row in front of 15 held rows) are followed by five opens in cycles 10 to 14. With no other
+       context held, three opens take the free contexts, and the fourth, at cycle 13, waits until the
+       first closing context is free, no earlier than cycle 26. With 6 contexts the reorder run's four
+       flows stalled the input for 33 cycles (run r25).
+     - moderate
+     - None in the design, since CONTEXTS stays 8. The specification is to state the bound, which it
+       does not yet: a lane takes reordered flows at one beat a cycle while at most CONTEXTS / 2 are in
+       flight (four at 8, three at 6), because all of them can close within one release time and as many
+       new flows can open behind them (Sizing review).
+     - reorder (line-rate reordering keeps four flows in flight, the bound at 8). No run puts more than
+       CONTEXTS / 2 reordered flows into one lane.
 
 Every run of the testbench passes on the current RTL in the sign-off command's bench check at both
 levels. The rows above are closed by their runs only as far as that check reaches, since no whole sign-off
-run has been made.
+run has been made. Row 28 stays open until the specification states its bound.
+
+Sizing review
+-------------
+
+CONTEXTS may be set from 6 to 12 and is 8. Run r25 synthesized the lane at 6, 8 and 12 contexts (95,346,
+99,097 and 106,584 cells, 644 registers a context). With 6, the reorder run's line-rate section, which
+keeps four reordered flows in flight into one lane, stalled the input for 33 cycles, so CONTEXTS stays 8.
+The cases below were worked through the window, allocation and name pool rules of the Panaro-SNI
+specification at both values, with the lane and name store RTL read where the specification leaves a
+detail open. Only the line rate gives a fault (row 28). The runs named are those of this testbench, which
+is built with 8 contexts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 22 8 22
+
+   * - case
+     - 6 contexts
+     - 8 contexts
+     - result
+     - covered by
+   * - last row of a share, written by an unaligned beat
+     - Context 5 owns rows 105 to 125. An open at 0x00001020 gives a lap of 64 and offsets 41, 20 and
+       255, and the window ends at 0x1560. The beat 0x1530 to 0x154F writes bank 1 row 125 (step 20) and
+       bank 0 row 105 (step 21, place 0 of the next lap) in one cycle. Row 105 shares valid word 52 with
+       row 104 of context 4, and the valid map's write mask takes only its own half.
+     - Context 7 owns rows 112 to 127. An open at 0x1020 gives offsets 48, 32 and 16. The beat 0x13F0
+       to 0x140F writes bank 1 row 127 (step 15) and bank 0 row 112 (step 16). With R even, no valid
+       word holds rows of two contexts.
+     - no fault
+     - contexts, full windows on every context (a beat across offset 992 when bit 5 of the open is
+       set). At 6 no section writes place 20 and the next lap's place 0 in one beat.
+   * - spare rows 126 and 127
+     - The trimmer forms steps of 0 to 2R (42), since the head is less than R rows past the lap, one row
+       of head advance can be in flight and the window is R rows of each bank. A spare row needs a step
+       of 3R (63). Allocation clears rows 0 to 125 only.
+     - none
+     - no fault
+     - by construction, no run
+   * - ring wrap and 8-bit lap
+     - When the drain passes bank 1 row 125, the head moves to 0x1540 (k = 85, 21 rows past the lap),
+       the lap becomes 85 and the offsets 20, 255 and 234. The next window ends at 0x1A80, and its last
+       rows (k = 105, step 20) are row 125 of each bank. An open at 0xFFFFFF90 gives a lap of 254 and
+       offset 107, and byte 0x00000010 (k = 0) has step 2 and row 107, as the 32-bit difference gives.
+     - The lap steps by 16. Steps stay at most 32, and bits 13:6 wrap with the 32-bit sequence number
+       because 2^32 is a multiple of 2^14.
+     - no fault
+     - contexts, window laps (three window lengths on every context), reorder, sequence wrap
+   * - every context busy
+     - With six flows open, a seventh open gets a no-context record through the in-order queue. With
+       five open and one closing, the open waits at the context stage and the lane takes no beat. Once
+       close_done and slot_free have reached the closing context, the open takes it, clears its 21 rows
+       in each bank and steps its allocation number.
+     - The same with eight flows and 16 rows.
+     - no fault, the stall is row 28
+     - contexts (exhaustion, open while a record waits, open behind a late close, case M4)
+   * - name pool empty
+     - Words 0 to 23 (6 l + c) are owned and 24 to 63 form a pool of 40. With name_ready low, five
+       names of 253 bytes take 35 pool words and a sixth takes 5. Its seventh word finds the pool empty,
+       and its record gives 192 bytes, truncated and counted in NAMES_TRUNCATED. A name of up to 32
+       bytes travels in its record into the context's own word, which is not reused before the record
+       has left.
+     - Words 0 to 31 are owned and 32 to 63 form a pool of 32. Four long names take 28 pool words, the
+       fifth takes 4 and gives 160 bytes, truncated.
+     - no fault
+     - backpressure (16 names of 253 bytes and 8 of up to 32 bytes behind a stalled output, a cut name
+       accepted only flagged and at a multiple of 32 bytes)
+   * - line rate with N reordered flows in one lane
+     - At most 3 flows.
+     - At most 4 flows.
+     - fault, row 28
+     - reorder (line-rate reordering, 4 flows)
+
+The line-rate bound follows from the context's lifetime. A context is held from its open until
+close_done and slot_free have both reached it. After the close reaches the trimmer, that takes the drain
+of the held run at one row a cycle, 10 cycles through the queue producer, record-header removal and the
+walker, and the record's departure if the record has not already left. A flow that lasts longer than
+this release time was open at its start, so at any open at most N flows are open, the new one included,
+and at most N more are being released. N flows in flight therefore need at most 2N contexts. They need
+exactly that when all N close within a few cycles and N new flows open behind them, which the case of
+row 28 shows. The reorder run's section sits at the bound with 8 contexts and beyond it with 6, where an
+open can find three flows open and three being released.
