@@ -274,16 +274,16 @@ layout runs.
        first closing context is free, no earlier than cycle 26. With 6 contexts the reorder run's four
        flows stalled the input for 33 cycles (run r25).
      - moderate
-     - None in the design, since CONTEXTS stays 8. The specification is to state the bound, which it
-       does not yet: a lane takes reordered flows at one beat a cycle while at most CONTEXTS / 2 are in
-       flight (four at 8, three at 6), because all of them can close within one release time and as many
-       new flows can open behind them (Sizing review).
+     - None in the design, since CONTEXTS stays 8. The specification (Context table) states the bound: a
+       lane takes reordered flows at one beat a cycle while at most CONTEXTS / 2 are in flight (four at 8,
+       three at 6), because all of them can close within one release time and as many new flows can open
+       behind them (Sizing review).
      - reorder (line-rate reordering keeps four flows in flight, the bound at 8). No run puts more than
        CONTEXTS / 2 reordered flows into one lane.
 
 Every run of the testbench passes on the current RTL in the sign-off command's bench check at both
 levels. The rows above are closed by their runs only as far as that check reaches, since no whole sign-off
-run has been made. Row 28 stays open until the specification states its bound.
+run has been made.
 
 Sizing review
 -------------
