@@ -274,7 +274,7 @@ layout runs.
        first closing context is free, no earlier than cycle 26. With 6 contexts the reorder run's four
        flows stalled the input for 33 cycles (run r25).
      - moderate
-     - None in the design, since CONTEXTS stays 8. The specification (Context table) states the bound: a
+     - None in the design, since CONTEXTS stays 8. The specification (Contexts) states the bound: a
        lane takes reordered flows at one beat a cycle while at most CONTEXTS / 2 are in flight (four at 8,
        three at 6), because all of them can close within one release time and as many new flows can open
        behind them (Sizing review).
