@@ -545,6 +545,10 @@ module panaro_sni_tb;
   localparam int CHECK_CONFLICTS = 8;
   localparam int CHECK_BELOW = 16;
 
+  // a flow's window and the shared name words
+  localparam int WINDOW_BYTES = 2 * ROWS_PER_CTX * ROW_BYTES;
+  localparam int POOL_WORDS = 64 - LANES * CONTEXTS;
+
   // counters are compared as changes since their last check, so that one miss is reported once
   longint counter_read[int];
   longint counter_model[int];
@@ -959,13 +963,13 @@ module panaro_sni_tb;
     // M3, in-order beat at the window limit while the drain is behind
     section = "case M3";
     for (int gap = 0; gap < 4; gap++) begin
-      case_open(1010, 40, 270, 1);
+      case_open(WINDOW_BYTES - 14, 40, 270 + (WINDOW_BYTES - 1024) / 4, 1);
       case_beat(16, 32, 0, gap);
-      for (int k = 0; k < 30; k++)
+      for (int k = 0; k < WINDOW_BYTES / 32 - 2; k++)
         case_beat(48 + 32 * k, 32, 0, gap);
-      case_beat(1008, 16, 0, gap);
+      case_beat(WINDOW_BYTES - 16, 16, 0, gap);
       case_beat(0, 16, 0, gap);
-      case_beat(1024, 32, 0, gap);
+      case_beat(WINDOW_BYTES, 32, 0, gap);
       case_close();
       drain(4000);
     end
@@ -1157,7 +1161,7 @@ module panaro_sni_tb;
     // each followed by more than a lap of the window
     section = "merge shadow";
     for (int variant = 0; variant < 3; variant++) begin
-      hello_builder builder = dense_builder(1320, 48);
+      hello_builder builder = dense_builder(WINDOW_BYTES + 296, 48);
       byte_queue_t stream;
       byte_queue_t changed;
       logic [15:0] handle = source.new_handle(lane);
@@ -1233,17 +1237,18 @@ module panaro_sni_tb;
     drain(5000);
     check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
 
-    // bytes beyond the window are dropped and counted
+    // bytes beyond the window are dropped and counted; the held beat covers the last row of the flow's
+    // share in both banks (row 20 of 21 with 6 contexts) and runs 300 bytes past it
     section = "beyond the window";
     begin
-      hello_builder builder = dense_builder(1400, 30);
+      hello_builder builder = dense_builder(WINDOW_BYTES + 400, 30);
       byte_queue_t stream;
       logic [15:0] handle = source.new_handle(lane);
       logic [31:0] first_sequence = random_word() & ~32'h1f;
       builder.shuffle = 0;
       stream = builder.stream();
       source.push_open(handle, first_sequence);
-      source.push_piece(handle, first_sequence, stream, 1100, 300);
+      source.push_piece(handle, first_sequence, stream, WINDOW_BYTES - 52, 352);
       wait_sent(500);
       core_wait(100);
       source.push_pieces(handle, first_sequence, stream, cut(stream.size(), 500));
@@ -1881,8 +1886,8 @@ module panaro_sni_tb;
   task automatic contexts_every_lane();
     ready_mode = READY_ALWAYS;
 
-    // every context holds nearly its whole window, and four held rows of each are sent again with one byte
-    // changed, so that the 32 flows of a lane change every byte position of a row once
+    // every context holds most of its window, and held rows of each are sent again with one byte changed,
+    // so that the flows of a lane change every byte position of a row at least once
     section = "full windows on every context";
     for (int l = 0; l < LANES; l++) begin
       logic [15:0] handles[CONTEXTS];
@@ -1903,8 +1908,8 @@ module panaro_sni_tb;
       end
       source.push_idle(80);
       for (int c = 0; c < CONTEXTS; c++)
-        for (int j = 0; j < 4; j++) begin
-          int position = 4 * c + j;
+        for (int j = 0; j < (ROW_BYTES + CONTEXTS - 1) / CONTEXTS; j++) begin
+          int position = ((ROW_BYTES + CONTEXTS - 1) / CONTEXTS * c + j) % ROW_BYTES;
           int row_start = ROW_BYTES * (2 + 3 * j);
           byte_queue_t changed = streams[c];
           changed[row_start + position] = changed[row_start + position] ^ 8'h5a;
@@ -1929,7 +1934,7 @@ module panaro_sni_tb;
       int window = 2 * ROWS_PER_CTX * ROW_BYTES;
       int third = 2 * window + 2 * ROW_BYTES;
       for (int c = 0; c < CONTEXTS; c++) begin
-        hello_builder builder = dense_builder(3400, random_range(8, 40));
+        hello_builder builder = dense_builder(3 * window + 328, random_range(8, 40));
         builder.shuffle = 0;
         handles[c] = source.new_handle(l);
         sequences[c] = random_word() & ~32'h3f;
@@ -2051,7 +2056,7 @@ module panaro_sni_tb;
       wait_sent(2000);
       wait_records(2000);
       if (model.counters[lane].no_context != 1)
-        bench_fail("exhaustion case did not refuse the ninth flow in the reference");
+        bench_fail("exhaustion case did not refuse the flow beyond CONTEXTS in the reference");
 
       // closing one flow early lets a new one in
       source.push_close(handles[0], sequences[0] + 32'(100));
@@ -2299,6 +2304,37 @@ module panaro_sni_tb;
     ready_mode = READY_ALWAYS;
     drain(20000);
     $display("backpressure: %0d names cut for lack of name words", model.pool_cuts - cuts_before);
+
+    // the name pool runs out: with the output stopped, whole flows with 253-byte names take their own word
+    // and seven pool words each, one flow after another, so the flow that finds the pool empty keeps its own
+    // word and the pool words left, and its record is marked truncated
+    section = "name pool empty";
+    begin
+      int whole_names = POOL_WORDS / 7;
+      longint cuts = model.pool_cuts;
+      model.pool_may_cut = 0;
+      ready_mode = READY_NEVER;
+      for (int i = 0; i <= whole_names; i++) begin
+        hello_builder builder = new();
+        builder.realistic(random_range(300, 400));
+        builder.with_ech = 0;
+        builder.host = random_host(253);
+        if (i == whole_names) begin
+          model.pool_may_cut = 1;
+          model.pool_cut_bytes = ROW_BYTES * (1 + POOL_WORDS - 7 * whole_names);
+        end
+        send_hello_flow(i % LANES, builder.stream(), 1460);
+        wait_sent(3000);
+        core_wait(200);
+      end
+      model.pool_cut_bytes = -1;
+      ready_mode = READY_ALWAYS;
+      drain(10000);
+      if (model.pool_cuts != cuts + 1)
+        bench_fail($sformatf("%0d names cut with %0d pool words, expected the last of %0d", model.pool_cuts - cuts,
+                             POOL_WORDS, whole_names + 1));
+    end
+    section = "";
 
     // names on two lanes in the same cycle
     for (int pair = 0; pair < 12; pair++) begin

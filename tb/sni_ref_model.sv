@@ -319,6 +319,7 @@ package sni_ref_model;
     bit optional;
     bit matched;
     bit pool_may_cut;
+    int pool_cut_bytes;
     longint cycle;
     expected_record alternates[$];
   endclass
@@ -399,6 +400,7 @@ package sni_ref_model;
     longint pool_cuts;
 
     bit pool_may_cut;
+    int pool_cut_bytes;
     bit abandon;
     int debug_handle = -1;
     bit track_timeouts;
@@ -414,6 +416,7 @@ package sni_ref_model;
       for (int l = 0; l < LANES; l++)
         counters[l] = new();
       pool_may_cut = 0;
+      pool_cut_bytes = -1;
       track_timeouts = 0;
       core_reset();
     endfunction
@@ -474,6 +477,7 @@ package sni_ref_model;
       item.optional = abandon;
       item.matched = 0;
       item.pool_may_cut = pool_may_cut;
+      item.pool_cut_bytes = pool_cut_bytes;
       item.cycle = cycle;
       expected.push_back(item);
       counters[item.lane].records++;
@@ -660,6 +664,8 @@ package sni_ref_model;
       if (got.name.size() < ROW_BYTES || got.name.size() % ROW_BYTES != 0)
         return 0;
       if (got.name.size() >= want.name.size())
+        return 0;
+      if (want.pool_cut_bytes >= 0 && got.name.size() != want.pool_cut_bytes)
         return 0;
       for (int i = 0; i < got.name.size(); i++)
         if (got.name[i] != want.name[i])
