@@ -97,6 +97,24 @@ and the fast corner carry the timing of every port, written from an SDC with the
 (Panaro-SNI specification, Lane boundary). The lane's macros are register files, so the lane's Liberty
 timing and the power in its views rest on abstract SRAM models and are estimates.
 
+Each lane holds 6 reassembly contexts (CONTEXTS in sni_lane_pkg, allowed from 6 to 12), so the block
+follows 24 flows at once and a flow's window is 1,344 bytes. The requirements take the number of contexts
+as the main lever on the lane's size, and in this design it is a small one. A context costs 644 registers
+and about 1,870 cells, while the walker and the name unit, which take one beat a cycle at any density of
+extension headers, hold most of the rest. Run r25 synthesized the lane at the three values:
+
+.. table:: Lane at synthesis by context count (run r25)
+
+   ========= ========= ==========
+   CONTEXTS  cells     registers
+   ========= ========= ==========
+   6         95,346    20,579
+   8         99,097    21,867
+   12        106,584   24,443
+   ========= ========= ==========
+
+The lane's layouts up to run r24 were built with 8 contexts, and none has yet been built with 6.
+
 Hand-off views
 --------------
 

@@ -23,7 +23,7 @@ Panaro-SNI interface, which this document does not repeat.
    modes                     func, mbist, shift
    resets                    core_rst_n, hresetn, both active low
    lane instances            u_lane0, u_lane1, u_lane2, u_lane3
-   sizing parameter          CONTEXTS in sni_lane_pkg, 8, allowed from 6 to 12
+   sizing parameter          CONTEXTS in sni_lane_pkg, 6, allowed from 6 to 12
    ========================= ============================================================================
 
 Units
@@ -219,7 +219,8 @@ used as a ring. A byte of row index k is placed at row c x R + ((k - k_a) mod R)
 index of the open's sequence number. The context keeps an offset for its current lap of the ring and
 steps it by R whenever the head wraps, and because the window limit keeps k within R rows of the head,
 the modulo is a choice among three offsets. The mapping is therefore right for every CONTEXTS and across
-the 32-bit sequence wrap. With 8 contexts R is 16 and a context owns 1 KB.
+the 32-bit sequence wrap. With 6 contexts R is 21, a context owns 1,344 bytes, and rows 126 and 127 of
+each bank are never used.
 
 .. table:: Shares by context count
 
@@ -345,8 +346,8 @@ of 0 and discards those words, whose pool words return with the record.
 
 The name store is a single-ported 64x256 SRAM. Word l x CONTEXTS + c belongs to context c of lane l and
 holds word 0 of its name. Words 1 to 7 of a name come from the shared pool of the other 64 - 4 x CONTEXTS
-words, each with a used bit and a tag of lane, context and word index in flops, and the lowest free word
-is taken first. A word that finds the pool empty is discarded, with every later word of the same name, and
+words (40 with 6 contexts), each with a used bit and a tag of lane, context and word index in flops, and
+the lowest free word is taken first. A word that finds the pool empty is discarded, with every later word of the same name, and
 the record is marked truncated and counted in NAMES_TRUNCATED. A name that the lane cut at 255 bytes is
 marked truncated by the lane and is not counted there. A context is not reopened until its record has
 left, so its own word is never overwritten early and a name of up to 32 bytes always completes. Name words
@@ -762,4 +763,8 @@ the freeze are listed below.
    57767c3 The skid register copies the output word   Timing report: the clock-tree stage of the next top
            whenever it is free.                       read -20 ps from name_ready to the 64 data enables
                                                       of the skid register.
+   66f83de CONTEXTS is 6 instead of 8, so a context   Size report: the sizing synthesis of run r25 gave
+           owns 21 rows a bank and the name pool      the lane 99,097 cells at 8 contexts, 3.8 times its
+           holds 40 words.                            estimate of 26,000, and 95,346 at 6, the allowed
+                                                      value nearest it.
    ======= ========================================== ==================================================

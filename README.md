@@ -17,12 +17,13 @@ r24 is doc/images/panaro_sni_routed.png.
 
 ## Status
 
-The design is **not signed off**. RTL freeze was declared at commit a1c793f. Four changes have followed
-it, two for failing tests and two for setup misses of the top's name stream (Panaro-SNI specification,
-RTL freeze). The head's layout is run r24 (commits 700e7ae and 4e5e44d): the lane is 239.22 um tall, so
+The design is **not signed off**. RTL freeze was declared at commit a1c793f. Five changes have followed
+it, two for failing tests, two for setup misses of the top's name stream and one for the lane's size
+(Panaro-SNI specification, RTL freeze). The head's layout is run r24 (commits 700e7ae and 4e5e44d): the lane is 239.22 um tall, so
 that the top's outline is 698.9 x 436.3 um, 1.60 to 1. No sign-off run has been made on r24. The last
 whole sign-off runs are of the earlier, 136 um lane: r19 for the lane (commit a89b08d) and r23 for the top
-(commit 310beb8, with r19's lane).
+(commit 310beb8, with r19's lane). Every layout so far, r24 included, was built with 8 contexts a lane,
+and the RTL now has 6 (run r25, below).
 
 - Run r24 (runs/r24_outline.rst), flow figures: lane +15.8 ps setup and +10.0 ps hold, top +6.7 ps and
   +10.3 ps, 0 router violations at both levels. The shift stage now also gives the output ports a 45 ps
@@ -82,7 +83,7 @@ whole sign-off runs are of the earlier, 136 um lane: r19 for the lane (commit a8
 | skew across the lane boundary | at most 44.5 ps | 57.2 ps at the fast corner, 79.7 ps at the slow, less the shared clock path's pessimism (capture later than launch on every path) | own targets check on r24, from flat timing | open |
 | lanes' insertion delay against their views | within 8 ps of the views' range | inside 155.7 to 178.1 ps (fast) and 263.3 to 303.2 ps (slow) | own targets check on r24 | met |
 | flat timing, every mode and corner | slack >= 0 | setup +15.4 ps, hold +9.9 ps | own flat timing check on r24 | met |
-| cells | 26,000 a lane, 15,000 at the top | 99,087 a lane, 23,319 at the top (synthesis) | runs r19, r24 | open |
+| cells | 26,000 a lane, 15,000 at the top | 95,346 a lane with 6 contexts (synthesis, r25); 23,319 at the top with 8 (r24) | runs r25, r24 | open |
 
 Testbench figures come from the sign-off command's bench check, which passes on the head's testbench at
 both levels (lock, design and bench only: 15 of 15 items on the lane, 17 of 17 on the top). The locked
@@ -101,6 +102,21 @@ Main open items are:
 - the skew across the lane boundary (runs/r24_outline.rst);
 - the rtl check's tool items at both levels, and the cell counts of both levels against the estimates;
 - `make signoff` has not yet run through in one call.
+
+## Contexts and lane size
+
+Each lane holds 6 reassembly contexts, the value within the allowed 6 to 12 whose lane comes nearest the
+estimate of 26,000 cells (CONTEXTS in rtl/sni_lane_pkg.sv). The requirements take the number of contexts
+as the main lever on the size, and in this design it is a small one: a context costs 644 registers and
+about 1,870 cells, while the walker and the name unit take one beat a cycle at any density of extension
+headers and hold most of the rest. Run r25 (runs/r25_contexts.rst) synthesized the lane at the three
+values:
+
+| CONTEXTS | lane cells | lane registers |
+|---|---|---|
+| 6 | 95,346 | 20,579 |
+| 8 | 99,097 | 21,867 |
+| 12 | 106,584 | 24,443 |
 
 ## Building and testing
 
