@@ -1245,17 +1245,24 @@ module panaro_sni_tb;
       byte_queue_t stream;
       logic [15:0] handle = source.new_handle(lane);
       logic [31:0] first_sequence = random_word() & ~32'h1f;
+      longint beyond_before = model.counters[lane].beyond;
       builder.shuffle = 0;
       stream = builder.stream();
       source.push_open(handle, first_sequence);
       source.push_piece(handle, first_sequence, stream, WINDOW_BYTES - 52, 352);
       wait_sent(500);
       core_wait(100);
-      source.push_pieces(handle, first_sequence, stream, cut(stream.size(), 500));
+
+      // the gap up to the held bytes, then after their drain the dropped bytes, so that no byte is sent
+      // twice and BYTES_BELOW stays exact
+      source.push_pieces(handle, first_sequence, stream, cut(WINDOW_BYTES - 52, 500));
+      source.push_idle(50);
+      source.push_piece(handle, first_sequence, stream, WINDOW_BYTES, stream.size() - WINDOW_BYTES);
       source.push_close(handle, first_sequence + 32'(stream.size()));
       drain(3000);
-      if (model.counters[lane].beyond < 300)
-        bench_fail("reference did not drop the bytes beyond the window");
+      if (model.counters[lane].beyond != beyond_before + 300)
+        bench_fail($sformatf("reference dropped %0d bytes beyond the window, expected 300",
+                             model.counters[lane].beyond - beyond_before));
       check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
     end
 
