@@ -70,7 +70,7 @@ and the RTL now has 6 (run r25, below).
 | BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | bench bist run | met |
 | BIST pass or fail per macro | 43 fail bits | a planted fault sets exactly its macro's bit | bench bist run; gate-level simulation at sign-off of r19 (lane) | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.9% of branches (own script on 00cdc67); sign-off's check passed on the lane of r19 | make coverage; sign-off | met |
-| mutants | sign-off's bars (85% of 30, 14 of 20 in control) | lane 27 of 30 (90%), 20 of 20 in control (mutant check alone, head's bench); top: both bars met | sign-off | met |
+| mutants | sign-off's bars (85% of 30, 14 of 20 in control) | with 8 contexts: lane 27 of 30 (90%), 20 of 20 in control (mutant check alone); top: both bars met. With 6: not judged while the reorder run fails | sign-off | open with 6 contexts |
 | scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 377 to 378; 252 chains of the block, 368 to 378 flops (within 2.6%) | own scan shift check on r24 | met |
 | scan shift through every chain | every flop shifts | 252 chains, 94,841 flops, pass | own scan shift check on r24 | met |
 | outputs known after reset | no unknown control output | pass | own four-state check on r24 | met |
@@ -85,8 +85,12 @@ and the RTL now has 6 (run r25, below).
 | flat timing, every mode and corner | slack >= 0 | setup +15.4 ps, hold +9.9 ps | own flat timing check on r24 | met |
 | cells | 26,000 a lane, 15,000 at the top | 95,346 a lane with 6 contexts (synthesis, r25); 23,319 at the top with 8 (r24) | runs r25, r24 | open |
 
-Testbench figures come from the sign-off command's bench check, which passes on the head's testbench at
-both levels (lock, design and bench only: 15 of 15 items on the lane, 17 of 17 on the top). The locked
+Testbench figures come from the sign-off command's bench check. With 6 contexts it passes 14 of 15 items
+on the lane and 16 of 17 on the top (--only bench, run r25). The reorder run fails: its line-rate section
+keeps four reordered flows in flight into one lane, and an open waited for a free context while the
+flows before it were still leaving, so the input stalled for 33 cycles (runs/r25_contexts.rst). The same
+testbench passes all 12 runs with 8 contexts. While a run fails, sign-off does not judge mutants, so the
+mutant figures below are those of 8 contexts. The locked
 planned sizes (52,000 cells for the lane, 30,000 for the top) are twice the requirements' estimates, and
 signoff/pending lists that as well. The project's equivalence proof of the lane, which CI runs on the
 placed netlist, is now decided equal in two steps that meet at the synthesis netlist (tools/README.rst):
@@ -100,6 +104,8 @@ runs/signoff.csv holds the figures that the lane's whole sign-off of r19 recorde
 Main open items are:
 - a whole sign-off run of r24 at both levels (the layout changed with the outline);
 - the skew across the lane boundary (runs/r24_outline.rst);
+- the reorder run with 6 contexts (above), which needs either fewer flows in flight at line rate in a lane
+  or more contexts;
 - the rtl check's tool items at both levels, and the cell counts of both levels against the estimates;
 - `make signoff` has not yet run through in one call.
 
