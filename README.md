@@ -90,9 +90,8 @@ on the lane and 16 of 17 on the top (--only bench, run r25). The reorder run fai
 keeps four reordered flows in flight into one lane, and an open waited for a free context while the
 flows before it were still leaving, so the input stalled for 33 cycles (runs/r25_contexts.rst). The same
 testbench passes all 12 runs with 8 contexts. While a run fails, sign-off does not judge mutants, so the
-mutant figures below are those of 8 contexts. The locked
-planned sizes (52,000 cells for the lane, 30,000 for the top) are twice the requirements' estimates, and
-signoff/pending lists that as well. The project's equivalence proof of the lane, which CI runs on the
+table's mutant figures are those of 8 contexts. The locked planned sizes (52,000 cells for the lane,
+30,000 for the top) are twice the requirements' estimates, and signoff/pending lists that as well. The project's equivalence proof of the lane, which CI runs on the
 placed netlist, is now decided equal in two steps that meet at the synthesis netlist (tools/README.rst):
 the RTL against the synthesis netlist, with the RTL's unknown values as don't-care (40 table reads can
 pass the end of their table), and the synthesis netlist against the placed or final netlist, register by
