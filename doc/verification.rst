@@ -96,15 +96,15 @@ CONTEXTS, so they hold at any allowed value, and the figures given are those of 
    reorder       case M3                         An in-order beat at the window's end arrives while the
                                                  drain delivers the whole window (Panaro-SNI protocol
                                                  models, M3).
-   contexts      window laps                     The ring of every context wraps three times, for contexts
-                                                 0 to 5, whose shares end on row 125 beside the two unused
-                                                 rows of each bank.
+   contexts      window laps                     The ring of every context of every lane wraps three
+                                                 times. The share of context 5 ends on row 125, beside the
+                                                 two unused rows of each bank.
    contexts      exhaustion                      Six flows hold every context of a lane and a seventh open
                                                  gets a record with status no context (Interface, Flows).
    backpressure  name pool empty                 With name_ready low, whole flows with 253-byte names take
                                                  one flow after another from the 40 pool words. The sixth
-                                                 finds the pool empty after five words and its record must
-                                                 carry the first 192 bytes, marked truncated (Results and
+                                                 takes the last five, and its record must carry the first
+                                                 192 bytes of its name, marked truncated (Results and
                                                  names).
    ============= =============================== ===========================================================
 
