@@ -1,7 +1,7 @@
 package sni_lane_pkg;
 
   // contexts per lane, 6 to 12 allowed
-  localparam int CONTEXTS = 6;
+  localparam int CONTEXTS = 8;
   localparam int CTX_BITS = 4;
 
   // window

@@ -1238,7 +1238,7 @@ module panaro_sni_tb;
     check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
 
     // bytes beyond the window are dropped and counted; the held beat covers the last row of the flow's
-    // share in both banks (row 20 of 21 with 6 contexts) and runs 300 bytes past it
+    // share in both banks (row 15 of 16 with 8 contexts) and runs 300 bytes past it
     section = "beyond the window";
     begin
       hello_builder builder = dense_builder(WINDOW_BYTES + 400, 30);

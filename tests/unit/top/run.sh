@@ -25,8 +25,8 @@ build seg_in seg_in rtl/sni_lane_pkg.sv rtl/sni_seg_in.sv
 names_files="rtl/sni_name_store.sv rtl/sni_name_out.sv rtl/sni_sram_64x256.sv tb/models/fakeram7_64x256.sv"
 build names names rtl/sni_lane_pkg.sv $names_files
 
-# the name store at the other context counts, beside the package's 6
-for contexts in 8 12; do
+# the name store at the smallest and largest context counts
+for contexts in 6 12; do
   sed "s/localparam int CONTEXTS = [0-9]*;/localparam int CONTEXTS = $contexts;/" rtl/sni_lane_pkg.sv > "$out/sni_lane_pkg_$contexts.sv"
   build names_$contexts names "$out/sni_lane_pkg_$contexts.sv" $names_files
   build stage_$contexts stage "$out/sni_lane_pkg_$contexts.sv" rtl/sni_seg_in.sv rtl/sni_stage.sv rtl/sni_dispatch.sv rtl/sni_sram_256x256.sv tb/models/fakeram7_256x256.sv
@@ -72,7 +72,7 @@ run names_bist_hold_sparse "$out/names/names_tb" +seed=31 +long=20 +gap=95 +hold
 run names_carry "$out/names/names_tb" +seed=32 +long=30 +carry=60
 run names_carry_exhaust "$out/names/names_tb" +seed=33 +long=100 +gap=0 +carry=50 +stall_from=100 +stall_to=3000 +records=60 +expect_trunc
 run names_one_lane "$out/names/names_tb" +seed=25 +lanes=2 +long=50 +expect_whole
-run names_contexts_8 "$out/names_8/names_tb" +seed=26 +long=40
+run names_contexts_6 "$out/names_6/names_tb" +seed=26 +long=40
 run names_contexts_12 "$out/names_12/names_tb" +seed=27 +long=40 +carry=50
 run names_contexts_12_exhaust "$out/names_12/names_tb" +seed=28 +long=100 +gap=0 +stall_from=100 +stall_to=2000 +records=40 +expect_trunc
 run stage_contexts_12 "$out/stage_12/stage_tb" +seed=29 +pop=85
