@@ -255,11 +255,12 @@ the power in them are estimates. The lane's insertion delay in its views of run 
 178.1 ps over its registers at the fast corner and from 263.3 to 303.2 ps at the slow corner, and the top's
 tree is balanced to that range.
 
-Each lane holds 6 reassembly contexts (CONTEXTS in sni_lane_pkg, allowed from 6 to 12), so the block
-follows 24 flows at once and a flow's window is 1,344 bytes. The requirements take the number of contexts
-as the main lever on the lane's size, and in this design it is a small one. A context costs 644 registers
-and about 1,870 cells, while the walker and the name unit, which take one beat a cycle at any density of
-extension headers, hold most of the rest. Run r25 synthesized the lane at the three values:
+Each lane holds 8 reassembly contexts (CONTEXTS in sni_lane_pkg, allowed from 6 to 12), so the block
+follows 32 flows at once and a flow's window is 1 KB. The requirements take the number of contexts as the
+main lever on the lane's size, and in this design it is a small one. A context costs 644 registers and
+about 1,870 cells, and about 84,000 cells of the lane do not depend on the count, because the walker and
+the name unit take one beat a cycle at any density of extension headers. Run r25 synthesized the lane at
+three values:
 
 .. table:: Lane at synthesis by context count (run r25)
 
@@ -271,7 +272,10 @@ extension headers, hold most of the rest. Run r25 synthesized the lane at the th
    12        106,584   24,443
    ========= ========= ==========
 
-The lane's layouts up to run r24 were built with 8 contexts, and none has yet been built with 6.
+Six contexts would save only 3,751 cells (3.8%) and leave the lane at 3.7 times its estimate of 26,000
+cells, and at 6 the lane no longer takes one beat a cycle with four reordered flows in flight, because a
+context stays held until its record has left (Panaro-SNI specification, Sizing parameter). Every layout
+of the lane, r24 included, was built with 8 contexts.
 
 Hand-off views
 --------------

@@ -102,7 +102,7 @@ h[15:14], where h is the flow handle. Every beat of a flow therefore meets the s
 Flows
 -----
 
-Each lane holds CONTEXTS reassembly contexts (sni_lane_pkg, 6 in this build). A flow's context is found
+Each lane holds CONTEXTS reassembly contexts (sni_lane_pkg, 8 in this build). A flow's context is found
 by its handle. The counters named below are the lane's registers (`Lane registers`_).
 
 .. list-table:: Beats at a lane
@@ -146,7 +146,7 @@ The next expected byte of a flow is the first byte that the lane has not yet del
 It starts at the open's sequence number. The lane delivers each flow's bytes to the walker in sequence
 order, with the first copy of each byte that it accepted, and stops at the first byte it does not hold.
 
-Each flow owns a window of W = 2 x floor(128 / CONTEXTS) x 32 bytes (1,344 bytes for 6 contexts),
+Each flow owns a window of W = 2 x floor(128 / CONTEXTS) x 32 bytes (1,024 bytes for 8 contexts),
 counted from the start of the 32-byte row that holds the next expected byte. A data beat's bytes are
 treated as follows:
 

@@ -65,9 +65,9 @@ sequence number wrap.
 ==================== ======================== =================================
 item                 design                   models
 ==================== ======================== =================================
-contexts             6 (6 to 12)              2
+contexts             8 (6 to 12)              2
 row                  32 bytes                 2 bytes
-rows per context     2 x 21                   2 x 1
+rows per context     2 x 16                   2 x 1
 beat                 1 to 32 bytes            1 or 2 bytes, any alignment
 sequence number      32 bits                  4 bits, serial arithmetic
 flow                 any length               5 bytes from sequence 14,
@@ -284,19 +284,19 @@ cycle     kind      sequence         bytes   content
 ========= ========= ================ ======= =========
 0         open      S
 1         data      S+16             32      A
-2 to 41   data      S+48+32k,        32      A
-                    k = 0 to 39
-42        data      S+1328           16      A
-43        data      S                16      A
-44        data      S+1344           32      A
-45        close
+2 to 31   data      S+48+32k,        32      A
+                    k = 0 to 29
+32        data      S+1008           16      A
+33        data      S                16      A
+34        data      S+1024           32      A
+35        close
 ========= ========= ================ ======= =========
 
-With 6 contexts the window ends at S+1344, and the test derives every
-sequence number above from the window for any context count. The beat in
-cycle 43 makes the whole window contiguous at once and the beat in cycle 44
-arrives while the drain is still behind. All 1,376 bytes are delivered in
-order, and the count of bytes beyond the window stays 0. The lane may stall.
+With 8 contexts the window ends at S+1024. The test derives every sequence
+number above from the window, so it holds for any context count. The beat in
+cycle 33 makes 1 KB contiguous at once and the beat in cycle 34 arrives while
+the drain is still behind. All 1056 bytes are delivered in order, and the count
+of bytes beyond the window stays 0. The lane may stall.
 
 M4, open while a context finishes (messages_open, pipeline_open)
 

@@ -23,7 +23,7 @@ Panaro-SNI interface, which this document does not repeat.
    modes                     func, mbist, shift
    resets                    core_rst_n, hresetn, both active low
    lane instances            u_lane0, u_lane1, u_lane2, u_lane3
-   sizing parameter          CONTEXTS in sni_lane_pkg, 6, allowed from 6 to 12
+   sizing parameter          CONTEXTS in sni_lane_pkg, 8, allowed from 6 to 12
    ========================= ============================================================================
 
 Units
@@ -220,8 +220,7 @@ used as a ring. A byte of row index k is placed at row c x R + ((k - k_a) mod R)
 index of the open's sequence number. The context keeps an offset for its current lap of the ring and
 steps it by R whenever the head wraps, and because the window limit keeps k within R rows of the head,
 the modulo is a choice among three offsets. The mapping is therefore right for every CONTEXTS and across
-the 32-bit sequence wrap. With 6 contexts R is 21, a context owns 1,344 bytes, and rows 126 and 127 of
-each bank are never used.
+the 32-bit sequence wrap. With 8 contexts R is 16 and a context owns 1 KB.
 
 .. table:: Shares by context count
 
@@ -324,6 +323,35 @@ The name unit packs each context's name fragments into 32-byte words, so only a 
 partial. It sends every full word on the result bus as it fills, and the record then carries the name's
 last word, partial or full, in res_data. Names longer than 255 bytes are cut there.
 
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+CONTEXTS is 8, the planned value, and every value from 6 to 12 is allowed. Run r25 synthesized the lane
+at 6, 8 and 12 contexts, with only CONTEXTS changed.
+
+.. table:: Lane at synthesis by context count (run r25)
+
+   ======== ======== ==========
+   CONTEXTS cells    registers
+   ======== ======== ==========
+   6        95,346   20,579
+   8        99,097   21,867
+   12       106,584  24,443
+   ======== ======== ==========
+
+A context costs 644 registers and about 1,870 cells, most of them in the walker's parse stage, the name
+unit and the context table. About 84,000 cells do not depend on the count, because the walker and the
+name unit take one beat a cycle at any density of extension headers, the input buffer holds eight beats
+and the merge works on whole 32-byte rows. The context count is therefore a small lever on the lane's
+size, and even 6 contexts leave the lane at 3.7 times the estimate of 26,000 cells.
+
+CONTEXTS stays at 8 because 6 would save only 3,751 cells (3.8%) and would break the lane's rate of one
+beat a cycle with four reordered flows in flight. A context is held after its close until the walker has
+passed the close and its record has left, and an open that finds no context free waits while one is
+closing or closed (Contexts). At 6 contexts the four flows in flight and the two before them therefore hold every context. The line-rate
+section of the testbench's reorder run keeps four reordered flows in flight into one lane, and at 6
+contexts its input stalled for 33 cycles and the run failed at both levels, while it passes at 8.
+
 Results and names
 -----------------
 
@@ -347,11 +375,12 @@ of 0 and discards those words, whose pool words return with the record.
 
 The name store is a single-ported 64x256 SRAM. Word l x CONTEXTS + c belongs to context c of lane l and
 holds word 0 of its name. Words 1 to 7 of a name come from the shared pool of the other 64 - 4 x CONTEXTS
-words (40 with 6 contexts), each with a used bit and a tag of lane, context and word index in flops, and
-the lowest free word is taken first. A word that finds the pool empty is discarded, with every later word of the same name, and
-the record is marked truncated and counted in NAMES_TRUNCATED. A name that the lane cut at 255 bytes is
-marked truncated by the lane and is not counted there. A context is not reopened until its record has
-left, so its own word is never overwritten early and a name of up to 32 bytes always completes. Name words
+words (32 with 8 contexts), each with a used bit and a tag of lane, context and word index in flops, and
+the lowest free word is taken first. A word that finds the pool empty is discarded, with every later word
+of the same name, and the record is marked truncated and counted in NAMES_TRUNCATED. A name that the lane
+cut at 255 bytes is marked truncated by the lane and is not counted there. A context is not reopened until
+its record has left, so its own word is never overwritten early and a name of up to 32 bytes always
+completes. Name words
 therefore never wait for space, and incomplete names cannot block the stream that would complete them.
 Records wait for room in the record queue of 8 entries, which only the output frees. A stalled name_ready
 backs up to seg_ready, and while it lasts long names can be truncated.

@@ -20,8 +20,8 @@ below send their stimulus to every lane, and to every context of a lane where it
    walker        long names on every context     Names of 33 to 120 bytes on all contexts of each lane at
                                                  once, with no truncation allowed (Results and names).
    contexts      full windows on every context   All contexts of a lane hold bytes 32 to 999 of their flow,
-                                                 then held rows of each are sent again with one byte
-                                                 changed. The changed bytes of a lane cover every byte
+                                                 then four held rows of each are sent again with one byte
+                                                 changed. The 32 changed bytes of a lane cover every byte
                                                  position of a row, and CONFLICTS must count each segment
                                                  once (Interface, Reassembly).
    contexts      close during a drain            The close follows the gap filler by 0 to 15 idle cycles, so
@@ -82,7 +82,7 @@ The conflict check waits 80 cycles after the held bytes before the changed copie
 CONFLICTS is exact only for retransmissions that arrive after the lane has been idle for 64 cycles.
 
 The sections below reach the limits that follow from the context count. Their sizes are derived from
-CONTEXTS, so they hold at any allowed value, and the figures given are those of 6 contexts.
+CONTEXTS, so they hold at any allowed value, and the figures given are those of 8 contexts.
 
 .. table:: Sections at the limits of the context count
 
@@ -90,21 +90,21 @@ CONTEXTS, so they hold at any allowed value, and the figures given are those of 
    run           section                         what is checked
    ============= =============================== ===========================================================
    reorder       beyond the window               A held beat covers the last row of the flow's share in
-                                                 both banks (row 20 of 21) and runs 300 bytes past the
-                                                 window of 1,344 bytes, which BYTES_BEYOND must count
+                                                 both banks (row 15 of 16) and runs 300 bytes past the
+                                                 window of 1,024 bytes, which BYTES_BEYOND must count
                                                  (Interface, Reassembly).
    reorder       case M3                         An in-order beat at the window's end arrives while the
                                                  drain delivers the whole window (Panaro-SNI protocol
                                                  models, M3).
    contexts      window laps                     The ring of every context of every lane wraps three
-                                                 times. The share of context 5 ends on row 125, beside the
-                                                 two unused rows of each bank.
-   contexts      exhaustion                      Six flows hold every context of a lane and a seventh open
+                                                 times. The share of context 7 ends on row 127, the last
+                                                 row of each bank.
+   contexts      exhaustion                      Eight flows hold every context of a lane and a ninth open
                                                  gets a record with status no context (Interface, Flows).
    backpressure  name pool empty                 With name_ready low, whole flows with 253-byte names take
-                                                 one flow after another from the 40 pool words. The sixth
-                                                 takes the last five, and its record must carry the first
-                                                 192 bytes of its name, marked truncated (Results and
+                                                 one flow after another from the 32 pool words. The fifth
+                                                 takes the last four, and its record must carry the first
+                                                 160 bytes of its name, marked truncated (Results and
                                                  names).
    ============= =============================== ===========================================================
 

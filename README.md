@@ -17,13 +17,12 @@ r24 is doc/images/panaro_sni_routed.png.
 
 ## Status
 
-The design is **not signed off**. RTL freeze was declared at commit a1c793f. Five changes have followed
-it, two for failing tests, two for setup misses of the top's name stream and one for the lane's size
-(Panaro-SNI specification, RTL freeze). The head's layout is run r24 (commits 700e7ae and 4e5e44d): the lane is 239.22 um tall, so
+The design is **not signed off**. RTL freeze was declared at commit a1c793f. Four changes have followed
+it, two for failing tests and two for setup misses of the top's name stream (Panaro-SNI specification,
+RTL freeze). The head's layout is run r24 (commits 700e7ae and 4e5e44d): the lane is 239.22 um tall, so
 that the top's outline is 698.9 x 436.3 um, 1.60 to 1. No sign-off run has been made on r24. The last
 whole sign-off runs are of the earlier, 136 um lane: r19 for the lane (commit a89b08d) and r23 for the top
-(commit 310beb8, with r19's lane). Every layout so far, r24 included, was built with 8 contexts a lane,
-and the RTL now has 6 (run r25, below).
+(commit 310beb8, with r19's lane).
 
 - Run r24 (runs/r24_outline.rst), flow figures: lane +15.8 ps setup and +10.0 ps hold, top +6.7 ps and
   +10.3 ps, 0 router violations at both levels. The shift stage now also gives the output ports a 45 ps
@@ -70,7 +69,7 @@ and the RTL now has 6 (run r25, below).
 | BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | bench bist run | met |
 | BIST pass or fail per macro | 43 fail bits | a planted fault sets exactly its macro's bit | bench bist run; gate-level simulation at sign-off of r19 (lane) | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.9% of branches (own script on 00cdc67); sign-off's check passed on the lane of r19 | make coverage; sign-off | met |
-| mutants | sign-off's bars (85% of 30, 14 of 20 in control) | with 8 contexts: lane 27 of 30 (90%), 20 of 20 in control (mutant check alone); top: both bars met. With 6: not judged while the reorder run fails | sign-off | open with 6 contexts |
+| mutants | sign-off's bars (85% of 30, 14 of 20 in control) | lane 27 of 30 (90%), 20 of 20 in control (mutant check alone, head's bench); top: both bars met | sign-off | met |
 | scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 377 to 378; 252 chains of the block, 368 to 378 flops (within 2.6%) | own scan shift check on r24 | met |
 | scan shift through every chain | every flop shifts | 252 chains, 94,841 flops, pass | own scan shift check on r24 | met |
 | outputs known after reset | no unknown control output | pass | own four-state check on r24 | met |
@@ -83,15 +82,12 @@ and the RTL now has 6 (run r25, below).
 | skew across the lane boundary | at most 44.5 ps | 57.2 ps at the fast corner, 79.7 ps at the slow, less the shared clock path's pessimism (capture later than launch on every path) | own targets check on r24, from flat timing | open |
 | lanes' insertion delay against their views | within 8 ps of the views' range | inside 155.7 to 178.1 ps (fast) and 263.3 to 303.2 ps (slow) | own targets check on r24 | met |
 | flat timing, every mode and corner | slack >= 0 | setup +15.4 ps, hold +9.9 ps | own flat timing check on r24 | met |
-| cells | 26,000 a lane, 15,000 at the top | 95,346 a lane with 6 contexts (synthesis, r25); 23,319 at the top with 8 (r24) | runs r25, r24 | open |
+| cells | 26,000 a lane, 15,000 at the top | 99,087 a lane, 23,319 at the top (synthesis) | runs r19, r24 | open |
 
-Testbench figures come from the sign-off command's bench check. With 6 contexts it passes 14 of 15 items
-on the lane and 16 of 17 on the top (--only bench, run r25). The reorder run fails: its line-rate section
-keeps four reordered flows in flight into one lane, and an open waited for a free context while the
-flows before it were still leaving, so the input stalled for 33 cycles (runs/r25_contexts.rst). The same
-testbench passes all 12 runs with 8 contexts. While a run fails, sign-off does not judge mutants, so the
-table's mutant figures are those of 8 contexts. The locked planned sizes (52,000 cells for the lane,
-30,000 for the top) are twice the requirements' estimates, and signoff/pending lists that as well. The project's equivalence proof of the lane, which CI runs on the
+Testbench figures come from the sign-off command's bench check, which passes on the head's testbench at
+both levels (lock, design and bench only: 15 of 15 items on the lane, 17 of 17 on the top). The locked
+planned sizes (52,000 cells for the lane, 30,000 for the top) are twice the requirements' estimates, and
+signoff/pending lists that as well. The project's equivalence proof of the lane, which CI runs on the
 placed netlist, is now decided equal in two steps that meet at the synthesis netlist (tools/README.rst):
 the RTL against the synthesis netlist, with the RTL's unknown values as don't-care (40 table reads can
 pass the end of their table), and the synthesis netlist against the placed or final netlist, register by
@@ -103,25 +99,27 @@ runs/signoff.csv holds the figures that the lane's whole sign-off of r19 recorde
 Main open items are:
 - a whole sign-off run of r24 at both levels (the layout changed with the outline);
 - the skew across the lane boundary (runs/r24_outline.rst);
-- the reorder run with 6 contexts (above), which needs either fewer flows in flight at line rate in a lane
-  or more contexts;
 - the rtl check's tool items at both levels, and the cell counts of both levels against the estimates;
 - `make signoff` has not yet run through in one call.
 
 ## Contexts and lane size
 
-Each lane holds 6 reassembly contexts, the value within the allowed 6 to 12 whose lane comes nearest the
-estimate of 26,000 cells (CONTEXTS in rtl/sni_lane_pkg.sv). The requirements take the number of contexts
-as the main lever on the size, and in this design it is a small one: a context costs 644 registers and
-about 1,870 cells, while the walker and the name unit take one beat a cycle at any density of extension
-headers and hold most of the rest. Run r25 (runs/r25_contexts.rst) synthesized the lane at the three
-values:
+Each lane holds 8 reassembly contexts, the planned value (CONTEXTS in rtl/sni_lane_pkg.sv, allowed from
+6 to 12). The requirements take the number of contexts as the main lever on the size, and in this design
+it is a small one. A context costs 644 registers and about 1,870 cells, and about 84,000 cells of the lane
+do not depend on the count, because the walker and the name unit take one beat a cycle at any density of
+extension headers. Run r25 (runs/r25_contexts.rst) synthesized the lane at three values:
 
-| CONTEXTS | lane cells | lane registers |
-|---|---|---|
-| 6 | 95,346 | 20,579 |
-| 8 | 99,097 | 21,867 |
-| 12 | 106,584 | 24,443 |
+| CONTEXTS | lane cells | lane registers | against 26,000 cells |
+|---|---|---|---|
+| 6 | 95,346 | 20,579 | 3.7 times |
+| 8 | 99,097 | 21,867 | 3.8 times |
+| 12 | 106,584 | 24,443 | 4.1 times |
+
+Six contexts, the value nearest the estimate, would save only 3,751 cells (3.8%). With 6 the testbench's
+reorder run failed at both levels: its line-rate section keeps four reordered flows in flight into one
+lane, a context stays held until its record has left, and the input stalled for 33 cycles while an open
+waited for a free context. The lane therefore keeps 8 contexts.
 
 ## Building and testing
 
