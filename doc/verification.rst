@@ -108,6 +108,9 @@ CONTEXTS, so they hold at any allowed value, and the figures given are those of 
                                                  names).
    ============= =============================== ===========================================================
 
+Every section of this table passed at 8 contexts in the bench checks of both levels at commit 263b0a2
+(``signoff run signoff/panaro_sni.toml --only lock,design,bench`` and the same for the lane).
+
 Resets
 ------
 
