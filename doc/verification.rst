@@ -354,6 +354,11 @@ while the machine was short of memory, and ran in the second without proving the
 pending list failed in both, because the list still held the lane's mutant score, and that row has
 since been removed.
 
+The lane's mutant check on the bench of commit 263b0a2, after the BIST sweep and resets work was merged
+and with the sizes of the reorder, contexts and backpressure runs derived from the window, again caught
+27 of 30 (90%) and 20 of 20 in control logic, proved 2 more equivalent (1 in control logic), and left
+5, 22 and 23.
+
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
