@@ -292,10 +292,11 @@ cycle     kind      sequence         bytes   content
 35        close
 ========= ========= ================ ======= =========
 
-With 8 contexts the window ends at S+1024. The beat in cycle 33 makes 1 KB
-contiguous at once and the beat in cycle 34 arrives while the drain is still
-behind. All 1056 bytes are delivered in order, and the count of bytes beyond
-the window stays 0. The lane may stall.
+With 8 contexts the window ends at S+1024. The test derives every sequence
+number above from the window, so it holds for any context count. The beat in
+cycle 33 makes 1 KB contiguous at once and the beat in cycle 34 arrives while
+the drain is still behind. All 1056 bytes are delivered in order, and the count
+of bytes beyond the window stays 0. The lane may stall.
 
 M4, open while a context finishes (messages_open, pipeline_open)
 

@@ -81,6 +81,36 @@ below send their stimulus to every lane, and to every context of a lane where it
 The conflict check waits 80 cycles after the held bytes before the changed copies arrive, because
 CONFLICTS is exact only for retransmissions that arrive after the lane has been idle for 64 cycles.
 
+The sections below reach the limits that follow from the context count. Their sizes are derived from
+CONTEXTS, so they hold at any allowed value, and the figures given are those of 8 contexts.
+
+.. table:: Sections at the limits of the context count
+
+   ============= =============================== ===========================================================
+   run           section                         what is checked
+   ============= =============================== ===========================================================
+   reorder       beyond the window               A held beat covers the last row of the flow's share in
+                                                 both banks (row 15 of 16) and runs 300 bytes past the
+                                                 window of 1,024 bytes, which BYTES_BEYOND must count
+                                                 (Interface, Reassembly).
+   reorder       case M3                         An in-order beat at the window's end arrives while the
+                                                 drain delivers the whole window (Panaro-SNI protocol
+                                                 models, M3).
+   contexts      window laps                     The ring of every context of every lane wraps three
+                                                 times. The share of context 7 ends on row 127, the last
+                                                 row of each bank.
+   contexts      exhaustion                      Eight flows hold every context of a lane and a ninth open
+                                                 gets a record with status no context (Interface, Flows).
+   backpressure  name pool empty                 With name_ready low, whole flows with 253-byte names take
+                                                 one flow after another from the 32 pool words. The fifth
+                                                 takes the last four, and its record must carry the first
+                                                 160 bytes of its name, marked truncated (Results and
+                                                 names).
+   ============= =============================== ===========================================================
+
+Every section of this table passed at 8 contexts in the bench checks of both levels at commit 263b0a2
+(``signoff run signoff/panaro_sni.toml --only lock,design,bench`` and the same for the lane).
+
 Resets
 ------
 
@@ -323,6 +353,11 @@ equivalent, as in r19. Mutant 10 fails in the contexts run and 11 in the walker 
 while the machine was short of memory, and ran in the second without proving them. Its item for the
 pending list failed in both, because the list still held the lane's mutant score, and that row has
 since been removed.
+
+The lane's mutant check on the bench of commit 263b0a2, after the BIST sweep and resets work was merged
+and with the sizes of the reorder, contexts and backpressure runs derived from the window, again caught
+27 of 30 (90%) and 20 of 20 in control logic, proved 2 more equivalent (1 in control logic), and left
+5, 22 and 23.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~

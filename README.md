@@ -102,6 +102,25 @@ Main open items are:
 - the rtl check's tool items at both levels, and the cell counts of both levels against the estimates;
 - `make signoff` has not yet run through in one call.
 
+## Contexts and lane size
+
+Each lane holds 8 reassembly contexts, the planned value (CONTEXTS in rtl/sni_lane_pkg.sv, allowed from
+6 to 12). The requirements take the number of contexts as the main lever on the size, and in this design
+it is a small one. A context costs 644 registers and about 1,870 cells, and about 84,000 cells of the lane
+do not depend on the count, because the walker and the name unit take one beat a cycle at any density of
+extension headers. Run r25 (runs/r25_contexts.rst) synthesized the lane at three values:
+
+| CONTEXTS | lane cells | lane registers | against 26,000 cells |
+|---|---|---|---|
+| 6 | 95,346 | 20,579 | 3.7 times |
+| 8 | 99,097 | 21,867 | 3.8 times |
+| 12 | 106,584 | 24,443 | 4.1 times |
+
+Six contexts, the value nearest the estimate, would save only 3,751 cells (3.8%). With 6 the testbench's
+reorder run failed at both levels: its line-rate section keeps four reordered flows in flight into one
+lane, a context stays held until its record has left, and the input stalled for 33 cycles while an open
+waited for a free context. The lane therefore keeps 8 contexts.
+
 ## Building and testing
 
 The test command, which CI runs through .ci/run, is:
