@@ -47,13 +47,16 @@ module sni_dispatch (
     assign stage_side[0] = source_side;
 
     for (genvar s = 1; s <= STAGES; s++) begin : g_stage
-      logic gclk_stage;
+      logic                 gclk_stage;
+      logic                 valid_q;
+      logic [BEAT_BITS-1:0] data_q;
+      logic [SIDE_BITS-1:0] side_q;
 
       always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
-          stage_valid[s] <= 1'b0;
+          valid_q <= 1'b0;
         end else begin
-          stage_valid[s] <= stage_valid[s-1];
+          valid_q <= stage_valid[s-1];
         end
       end
 
@@ -65,9 +68,13 @@ module sni_dispatch (
       );
 
       always_ff @(posedge gclk_stage) begin
-        stage_data[s] <= stage_data[s-1];
-        stage_side[s] <= stage_side[s-1];
+        data_q <= stage_data[s-1];
+        side_q <= stage_side[s-1];
       end
+
+      assign stage_valid[s] = valid_q;
+      assign stage_data[s] = data_q;
+      assign stage_side[s] = side_q;
     end
 
     assign disp_valid[l] = stage_valid[STAGES];

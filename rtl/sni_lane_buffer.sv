@@ -15,8 +15,8 @@ module sni_lane_buffer
   localparam int DEPTH = LANE_CREDITS;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  logic [BEAT_BITS-1:0]    store_data [DEPTH];
-  logic [SIDE_BITS-1:0]    store_side [DEPTH];
+  logic [DEPTH-1:0][BEAT_BITS-1:0] store_data;
+  logic [DEPTH-1:0][SIDE_BITS-1:0] store_side;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS:0]   count;

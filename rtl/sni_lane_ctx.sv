@@ -74,18 +74,18 @@ module sni_lane_ctx
   localparam logic [1:0] ST_CLOSING = 2'd2;
   localparam logic [1:0] ST_CLOSED = 2'd3;
 
-  logic [1:0]  state [CONTEXTS];
-  logic [15:0] handle [CONTEXTS];
-  logic [3:0]  alloc [CONTEXTS];
-  logic [31:0] head [CONTEXTS];
-  logic [7:0]  lap [CONTEXTS];
-  logic [7:0]  offset0 [CONTEXTS];
-  logic [7:0]  offset1 [CONTEXTS];
-  logic [7:0]  offset2 [CONTEXTS];
-  logic        timed_out [CONTEXTS];
-  logic        done_seen [CONTEXTS];
-  logic        slot_seen [CONTEXTS];
-  logic [15:0] idle [CONTEXTS];
+  logic [CONTEXTS-1:0][1:0]  state;
+  logic [CONTEXTS-1:0][15:0] handle;
+  logic [CONTEXTS-1:0][3:0]  alloc;
+  logic [CONTEXTS-1:0][31:0] head;
+  logic [CONTEXTS-1:0][7:0]  lap;
+  logic [CONTEXTS-1:0][7:0]  offset0;
+  logic [CONTEXTS-1:0][7:0]  offset1;
+  logic [CONTEXTS-1:0][7:0]  offset2;
+  logic [CONTEXTS-1:0]       timed_out;
+  logic [CONTEXTS-1:0]       done_seen;
+  logic [CONTEXTS-1:0]       slot_seen;
+  logic [CONTEXTS-1:0][15:0] idle;
 
   // beat fields
   logic [15:0] beat_handle;

@@ -100,9 +100,9 @@ module sni_lane_merge
   logic                   write_last;
   logic [CTX_BITS-1:0]    write_ctx;
   logic [1:0]             write_bank;
-  logic [ROW_BITS-1:0]    write_row [2];
-  logic [31:0]            write_mask [2];
-  logic [31:0]            write_below [2];
+  logic [1:0][ROW_BITS-1:0] write_row;
+  logic [1:0][31:0] write_mask;
+  logic [1:0][31:0] write_below;
   logic [1:0]             write_empty;
   logic [1:0]             forward;
   logic [BEAT_BITS-1:0]   write_data;
@@ -110,8 +110,8 @@ module sni_lane_merge
 
   // last written valid word of each bank
   logic [1:0]             last_write;
-  logic [ROW_BITS-1:0]    last_row [2];
-  logic [31:0]            last_word [2];
+  logic [1:0][ROW_BITS-1:0] last_row;
+  logic [1:0][31:0] last_word;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -196,7 +196,7 @@ module sni_lane_merge
   end
 
   // row states, with one decoder for each source
-  logic [1:0]           state [2][BANK_ROWS];
+  logic [1:0][BANK_ROWS-1:0][1:0] state;
   logic [BANK_ROWS-1:0] write_hot [2];
   logic [BANK_ROWS-1:0] clear_hot [2];
   logic [CONTEXTS-1:0]  alloc_hot;
@@ -252,8 +252,8 @@ module sni_lane_merge
   logic                 read_first;
   logic                 read_last;
   logic [1:0]           read_bank;
-  logic [ROW_BITS-1:0]  read_row [2];
-  logic [31:0]          read_overlap [2];
+  logic [1:0][ROW_BITS-1:0] read_row;
+  logic [1:0][31:0] read_overlap;
   logic [BEAT_BITS-1:0] read_data;
   logic [5:0]           read_start;
 
@@ -296,7 +296,7 @@ module sni_lane_merge
   logic                 compare_valid;
   logic                 compare_first;
   logic                 compare_last;
-  logic [31:0]          compare_overlap [2];
+  logic [1:0][31:0] compare_overlap;
   logic [BEAT_BITS-1:0] compare_data;
   logic [5:0]           compare_start;
   logic                 counted;

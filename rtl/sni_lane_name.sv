@@ -33,13 +33,13 @@ module sni_lane_name
   localparam int RECORD_BITS = 4 + 1 + 8 + 8 + 16;
 
   // partial word of each flow's name; fragments arrive already at their byte position
-  logic [247:0] word_table [CONTEXT_COUNT];
-  logic [4:0]   fill_table [CONTEXT_COUNT];
-  logic [2:0]   index_table [CONTEXT_COUNT];
-  logic [7:0]   total_table [CONTEXT_COUNT];
+  logic [CONTEXT_COUNT-1:0][247:0] word_table;
+  logic [CONTEXT_COUNT-1:0][4:0]   fill_table;
+  logic [CONTEXT_COUNT-1:0][2:0]   index_table;
+  logic [CONTEXT_COUNT-1:0][7:0]   total_table;
 
   // records wait here until their flow's last word has left
-  logic [RECORD_BITS-1:0] record_item [RECORDS];
+  logic [RECORDS-1:0][RECORD_BITS-1:0] record_item;
   logic [RW-1:0]          record_read;
   logic [1:0]             record_fill;
   logic [RW-1:0]          record_write;
@@ -101,9 +101,9 @@ module sni_lane_name
   // full words waiting for the output register, oldest first
   logic [1:0]   waiting;
   logic         waiting_read;
-  logic [3:0]   word_ctx [2];
-  logic [255:0] word_data [2];
-  logic [2:0]   word_index [2];
+  logic [1:0][3:0] word_ctx;
+  logic [1:0][255:0] word_data;
+  logic [1:0][2:0] word_index;
 
   // output: waiting word, new full word, then the head record, which carries its flow's last word
   logic        out_free;

@@ -41,7 +41,7 @@ module sni_lane_regs
   end
 
   // saturating counters, indexed by word address minus one
-  logic [31:0] count [COUNTERS];
+  logic [COUNTERS-1:0][31:0] count;
   logic [5:0]  increment [COUNTERS];
 
   always_comb begin

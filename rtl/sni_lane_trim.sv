@@ -151,7 +151,7 @@ module sni_lane_trim
   logic                   far_above;
   logic [12:0]            distance;
   logic [8:0]             row_delta;
-  logic [ROW_BITS-1:0]    bank_row [2];
+  logic [1:0][ROW_BITS-1:0] bank_row;
   logic [5:0]             correction;
   logic [4:0]             head_low;
   logic [BEAT_BITS-1:0]   data;

@@ -68,7 +68,7 @@ module sni_lane_walk_parse
 
   // window of the chunk in the first stage
   logic [23:0] tail_read;
-  logic [23:0] tail_table [CONTEXT_COUNT];
+  logic [CONTEXT_COUNT-1:0][23:0] tail_table;
   logic [23:0] tail_new;
   logic [8*SPAN-1:0] window;
   logic [5:0]  count_now;
@@ -136,15 +136,15 @@ module sni_lane_walk_parse
   end
 
   // handshake header and session id, both at fixed offsets
-  logic [31:0] header_table [CONTEXT_COUNT];
+  logic [CONTEXT_COUNT-1:0][31:0] header_table;
   logic [31:0] header_now;
   logic [31:0] header_new;
   logic [23:0] end_offset;
   logic [24:0] end_reach;
   logic        end_known;
   logic        type_bad;
-  logic        suites_known_table [CONTEXT_COUNT];
-  logic [8:0]  suites_table [CONTEXT_COUNT];
+  logic [CONTEXT_COUNT-1:0] suites_known_table;
+  logic [CONTEXT_COUNT-1:0][8:0] suites_table;
   logic        session_here;
   logic [5:0]  session_index;
   logic [7:0]  session_length;
@@ -287,8 +287,8 @@ module sni_lane_walk_parse
     .cross_half (cross_half_two)
   );
 
-  logic          suites_done_table [CONTEXT_COUNT];
-  logic [16:0]   methods_table [CONTEXT_COUNT];
+  logic [CONTEXT_COUNT-1:0] suites_done_table;
+  logic [CONTEXT_COUNT-1:0][16:0] methods_table;
   logic          suites_go;
   logic [15:0]   suites_length;
   logic [23:0]   methods_here;
@@ -340,9 +340,9 @@ module sni_lane_walk_parse
   end
 
   // parse state of each flow, read a stage early and forwarded
-  logic [2:0]    phase_table [CONTEXT_COUNT];
-  logic [RW-1:0] point_table [CONTEXT_COUNT];
-  logic          pending_table [CONTEXT_COUNT];
+  logic [CONTEXT_COUNT-1:0][2:0]    phase_table;
+  logic [CONTEXT_COUNT-1:0][RW-1:0] point_table;
+  logic [CONTEXT_COUNT-1:0]         pending_table;
 
   logic         s6_valid;
   logic         s6_data;
@@ -911,10 +911,10 @@ module sni_lane_walk_parse
   // positions are kept as the first byte of that field
   localparam int S8_BITS = 1 + 4 + 8*SPAN + 6 + 1 + RW + 1 + 1 + RW + 4 + 2 + 1 + 16;
 
-  logic [1:0]    head_phase_table [CONTEXT_COUNT];
-  logic          head_entry_table [CONTEXT_COUNT];
-  logic [RW-1:0] head_first_table [CONTEXT_COUNT];
-  logic [15:0]   list_left_table [CONTEXT_COUNT];
+  logic [CONTEXT_COUNT-1:0][1:0]    head_phase_table;
+  logic [CONTEXT_COUNT-1:0]         head_entry_table;
+  logic [CONTEXT_COUNT-1:0][RW-1:0] head_first_table;
+  logic [CONTEXT_COUNT-1:0][15:0]   list_left_table;
 
   logic          s8_valid;
   logic          s8_data;
@@ -1220,12 +1220,12 @@ module sni_lane_walk_parse
   end
 
   // name delivery and record state of each flow
-  logic          name_active_table [CONTEXT_COUNT];
-  logic [RW-1:0] name_base_table [CONTEXT_COUNT];
-  logic [15:0]   name_left_table [CONTEXT_COUNT];
-  logic [7:0]    name_kept_table [CONTEXT_COUNT];
-  logic [4:0]    flags_table [CONTEXT_COUNT];
-  logic [15:0]   handle_table [CONTEXT_COUNT];
+  logic [CONTEXT_COUNT-1:0]         name_active_table;
+  logic [CONTEXT_COUNT-1:0][RW-1:0] name_base_table;
+  logic [CONTEXT_COUNT-1:0][15:0]   name_left_table;
+  logic [CONTEXT_COUNT-1:0][7:0]    name_kept_table;
+  logic [CONTEXT_COUNT-1:0][4:0]    flags_table;
+  logic [CONTEXT_COUNT-1:0][15:0]   handle_table;
 
   localparam int F_COMMITTED = 0;
   localparam int F_FOUND = 1;

@@ -39,15 +39,15 @@ module sni_lane_walk_queue
   localparam logic [1:0] CLOSE_END = 2'd1;
   localparam logic [1:0] CLOSE_TIMEOUT = 2'd2;
 
-  logic [2:0]   entry_kind [IQ_DEPTH];
-  logic [3:0]   entry_ctx [IQ_DEPTH];
-  logic [255:0] entry_bytes [IQ_DEPTH];
-  logic [5:0]   entry_count [IQ_DEPTH];
-  logic [31:0]  entry_tail [IQ_DEPTH];
+  logic [IQ_DEPTH-1:0][2:0]   entry_kind;
+  logic [IQ_DEPTH-1:0][3:0]   entry_ctx;
+  logic [IQ_DEPTH-1:0][255:0] entry_bytes;
+  logic [IQ_DEPTH-1:0][5:0]   entry_count;
+  logic [IQ_DEPTH-1:0][31:0]  entry_tail;
 
   logic [IW-1:0] read_index;
   logic [FW-1:0] fill;
-  logic [31:0] raw_tail [CONTEXT_COUNT];
+  logic [CONTEXT_COUNT-1:0][31:0] raw_tail;
 
   logic        store;
   logic        opening;

@@ -117,9 +117,9 @@ module sni_lane_walk_strip
   );
 
   // record state of each flow: next header position, or a skip still being resolved
-  logic [PW-1:0] point_table [CONTEXT_COUNT];
-  logic          pending_table [CONTEXT_COUNT];
-  logic          stop_table [CONTEXT_COUNT];
+  logic [CONTEXT_COUNT-1:0][PW-1:0] point_table;
+  logic [CONTEXT_COUNT-1:0]         pending_table;
+  logic [CONTEXT_COUNT-1:0]         stop_table;
 
   logic          resolve_valid;
   logic [3:0]    resolve_ctx;
@@ -402,7 +402,7 @@ module sni_lane_walk_strip
   logic       lane_live [6][32];
   logic [5:0] payload_count;
   logic [23:0] offset_now;
-  logic [23:0] handshake_offset [CONTEXT_COUNT];
+  logic [CONTEXT_COUNT-1:0][23:0] handshake_offset;
   logic [255:0] packed_bytes;
 
   always_comb begin

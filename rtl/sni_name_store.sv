@@ -97,8 +97,8 @@ module sni_name_store (
   end
 
   // context state: words stored and truncation
-  logic [3:0] context_words [LANES][CONTEXTS];
-  logic       context_trunc [LANES][CONTEXTS];
+  logic [LANES-1:0][CONTEXTS-1:0][3:0] context_words;
+  logic [LANES-1:0][CONTEXTS-1:0]      context_trunc;
 
   // pool words, tagged with the lane, context and word index that took them
   logic [POOL_WORDS-1:0] pool_used;

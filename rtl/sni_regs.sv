@@ -173,7 +173,7 @@ module sni_regs
 
   // top counters
   logic [3:0]  event_q;
-  logic [31:0] count [4];
+  logic [3:0][31:0] count;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

@@ -41,14 +41,14 @@ module sni_stage (
   assign beat_last = beat_side[SIDE_LAST];
 
   // ring and segment state per lane
-  logic [INDEX_BITS:0]   count [LANES];
-  logic [INDEX_BITS-1:0] write_index [LANES];
-  logic [INDEX_BITS-1:0] read_index [LANES];
-  logic [CREDIT_BITS-1:0] credits [LANES];
-  logic [SEGMENT_BITS-1:0] segment_head [LANES];
-  logic [SEGMENT_BITS-1:0] segment_tail [LANES];
-  logic [SEGMENT_BITS:0]  segment_used [LANES];
-  logic [INDEX_BITS-1:0] segment_offset [LANES];
+  logic [LANES-1:0][INDEX_BITS:0]     count;
+  logic [LANES-1:0][INDEX_BITS-1:0]   write_index;
+  logic [LANES-1:0][INDEX_BITS-1:0]   read_index;
+  logic [LANES-1:0][CREDIT_BITS-1:0]  credits;
+  logic [LANES-1:0][SEGMENT_BITS-1:0] segment_head;
+  logic [LANES-1:0][SEGMENT_BITS-1:0] segment_tail;
+  logic [LANES-1:0][SEGMENT_BITS:0]   segment_used;
+  logic [LANES-1:0][INDEX_BITS-1:0]   segment_offset;
 
   // segment descriptors
   logic [15:0] desc_handle [LANES][SEGMENTS];
@@ -111,7 +111,7 @@ module sni_stage (
   logic [LANES-1:0] grant [2];
   logic [1:0]       grant_lane [2];
   logic [1:0]       grant_any;
-  logic [1:0]       round_robin [2];
+  logic [1:0][1:0] round_robin;
   logic [LANES-1:0] read;
   logic [LANES-1:0] take;
 
