@@ -598,13 +598,15 @@ module sni_name_store (
   assign word_fresh = store_rdata[63:0];
 
   // back toward the lanes, one register each way
+  // the store port's grant register also drives the grant back to the lanes. A second register with the
+  // same input and reset would be a duplicate that the register comparison against the RTL cannot pair.
+  assign res_grant = port_lane;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      res_grant <= '0;
       slot_free <= '0;
       ev_name_trunc <= 1'b0;
     end else begin
-      res_grant <= grant;
       for (int l = 0; l < LANES; l++) begin
         slot_free[l] <= queue_pop & head_slot & (head_lane == 2'(l));
       end
