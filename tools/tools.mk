@@ -45,6 +45,14 @@ EQUIV_OPTIONS_panaro_sni = --blackbox sni_lane
 EQUIV_X_panaro_sni = free
 # several clocks: the guard against pulses on crossings would refuse the synchronizers
 EQUIV_JOB_panaro_sni = control_rule: off
+# The layout's proof pairs registers one to one. The top's chains cross clock domains through lockup latches
+# that synth.v lacks, and strict pairing stops at them (unmatched-registers, exit 2), so the top's layout
+# proof frees the registers and starts from the reset, as the synthesis proof does.
+EQUIV_LAYOUT_sni_lane = strict
+EQUIV_LAYOUT_panaro_sni = replace
+equiv_layout_mode = echo "mode: $(EQUIV_LAYOUT_$(1))" \
+	$(if $(filter replace,$(EQUIV_LAYOUT_$(1))),; echo "golden_x: free"; echo "reset: {$(EQUIV_RESET_$(1))}"; \
+	echo "reset_cycles: 64"; echo "unset_registers: chosen_after_reset")
 
 # what both jobs of a level share
 equiv_common = echo "verilog_design1_top: '$(1)'"; echo "verilog_design2_top: '$(1)'"; \
@@ -70,7 +78,7 @@ $(1)-equivalence: $(BUILD_DIR)/$(1)/synth.v $(BUILD_DIR)/$(1)/$(EQUIV_STAGE).odb
 # the layout's netlist against synthesis
 	@cd $$(realpath $(BUILD_DIR))/$(1)/equiv && { echo "input_paths:"; \
 	   echo "  - ['in/synth.v'$(equiv_boxes)]"; echo "  - ['in/net.v'$(equiv_boxes)]"; \
-	   $$(call equiv_common,$(1)); echo "mode: strict"; echo "control_rule: off"; \
+	   $$(call equiv_common,$(1)); $$(call equiv_layout_mode,$(1)); echo "control_rule: off"; \
 	   echo "report_json: layout.json"; } > layout.yaml
 	cd $$(realpath $(BUILD_DIR))/$(1)/equiv && $(PIN) $(EQUIV_CMD) layout.yaml >> $$(realpath $(BUILD_DIR))/$(1)/equiv.log 2>&1 \
 		|| { tail -20 $$(realpath $(BUILD_DIR))/$(1)/equiv.log; exit 1; }
