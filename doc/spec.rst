@@ -688,6 +688,31 @@ the outer lanes stand about 240 um from the staging banks.
 The budgets leave the lane most of the cycle for its side of each path, and the top checks its side in
 flat timing, with skew at the port registers measured across the boundary.
 
+The skew across the boundary is the capture register's clock arrival less the launch register's, with
+the common clock path's pessimism taken off. Every boundary path is a flop, an inverter (the scan flops
+have only QN), a short route and a flop, so a capture clock later than the launch clock eats hold, and
+one earlier eats setup. The budgets give the limit on each side.
+
+- Top to lane (dispatch bus, res_grant, slot_free). The lane closed hold against a minimum input delay of
+  0, its own hold time and uncertainty included, so the top's data must not reach the lane pin before the
+  lane's mean clock arrival. A lane register clocked s later than the top's launch register therefore
+  needs s at most the launch side's minimum clock-to-pin delay. At the fast corner with the early derate,
+  a lightly loaded SDFHx1 gives 42.3 ps from clock to QN and an inverter behind it 6.6 ps (flat timing of
+  run r24), so no such path is shorter than 48.9 ps and s must stay below that. The shortest dispatch
+  path of run r24 takes 49.2 ps.
+- Lane to top (disp_credit, result bus). The lane promises no more than its minimum output delay of 0,
+  so that side is covered by the lane's own clock-to-pin delay in its fast view (61.3 ps, run r24), less
+  the top's hold uncertainty of 8 ps and its flop's hold time (-0.7 ps), which leaves 54.0 ps.
+- Setup. A capture clock earlier than the launch clock by s leaves the lane 150 ps less s for a dispatch
+  input and the top 150 ps (100 ps for disp_credit) less s for a result. The dispatch route of run r24
+  already takes up to 282 ps from the top's clock to the lane pin at the slow corner, more than the
+  150 ps budget with no skew at all, so setup across the boundary rests on flat timing, which gives the
+  lane's input register the rest of the cycle, and not on the budget.
+
+At the slow corner the same delays are 104.4 ps and 129.4 ps, so the fast corner binds. The bar is kept at
+5% of the core period, 44.5 ps, at both corners, which is 4.4 ps inside the tighter fast-corner limit of
+48.9 ps and leaves that for the route's own spread.
+
 Power
 ~~~~~
 
