@@ -12,6 +12,10 @@ set ::clock_tree_built 1
 flow_constraints
 
 estimate_parasitics -placement
+if {[info procs cts_after_tree] ne ""} {
+    cts_after_tree
+    estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -19,6 +23,9 @@ check_placement
 
 estimate_parasitics -placement
 report_clock_skew > $build/cts.skew.rpt
+if {[info procs cts_report] ne ""} {
+    cts_report
+}
 report_checks -path_delay max -group_path_count 5 -format end > $build/cts.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $build/cts.hold.rpt
 flow_report cts

@@ -31,3 +31,315 @@ foreach term [$block getBTerms] {
     }
 }
 utl::info FLW 14 "buffered $rebuffered inputs again"
+
+# lane boundary: the top's registers on each lane's dispatch and result pins take their clock from the
+# net at the lane's clock pin, through a delay line that brings them to the lane's own registers, which
+# the lane's view puts between its earliest and latest clock tree path. On the main tree they branched
+# off 200 ps or more above the lane pin, and the derates on those unshared branches alone gave 30 ps of
+# skew at the slow corner (run r24).
+set boundary_lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set boundary_inputs {disp_valid disp_data* disp_side* res_grant slot_free*}
+set boundary_outputs {disp_credit res_valid res_seq res_record res_ctx* res_slot res_data* res_meta*}
+set boundary_levels 8
+set boundary_root_cell BUFx12_ASAP7_75t_L
+set boundary_cell BUFx4_ASAP7_75t_L
+set boundary_repeater_cell BUFx8_ASAP7_75t_L
+set boundary_repeater_step 80.0
+set boundary_stages_max 14
+set boundary_groups {}
+
+proc boundary_view_latency {{corner SLOW}} {
+    set file [open [lindex [split [string trim $::env(FLOW_BLOCK_LIBS_$corner)]] 0]]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach kind {min max} {
+        if {![regexp "timing_type\\s*:\\s*${kind}_clock_tree_path\\s*;\[^\"\]*\"(\[-0-9.e\]+)" $text match value]} {
+            utl::error FLW 31 "the lane's $corner view gives no $kind clock tree path"
+        }
+        lappend values $value
+    }
+    return $values
+}
+
+proc is_register {inst} {
+    expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]}
+}
+
+# registers within a few cells of a lane pin, walking back from its inputs or on from its outputs
+proc boundary_registers {pins direction} {
+    set found [dict create]
+    set front $pins
+    for {set level 0} {$level < $::boundary_levels && $front ne {}} {incr level} {
+        set next {}
+        foreach iterm $front {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {[[$inst getMaster] isBlock]} {
+                    continue
+                }
+                if {$direction eq "back" && [$other isOutputSignal]} {
+                    if {[is_register $inst]} {
+                        dict set found [$inst getName] $inst
+                    } else {
+                        foreach input [$inst getITerms] {
+                            if {[$input isInputSignal]} {
+                                lappend next $input
+                            }
+                        }
+                    }
+                } elseif {$direction eq "on" && [$other isInputSignal]} {
+                    if {[is_register $inst]} {
+                        if {[[$other getMTerm] getName] eq "D"} {
+                            dict set found [$inst getName] $inst
+                        }
+                    } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal]} {
+                                lappend next $output
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    dict values $found
+}
+
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return $other
+        }
+    }
+    return NULL
+}
+
+# the clock gate above a register, through the tree's buffers, or the register's own clock pin
+proc clock_unit {register} {
+    set iterm [$register findITerm CLK]
+    set pin $iterm
+    while {1} {
+        set driver [clock_driver $pin]
+        if {$driver eq "NULL"} {
+            return $iterm
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst findITerm CLK]
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            return $iterm
+        }
+        set pin [$inst findITerm A]
+    }
+}
+
+# register clock pins below a clock pin, through buffers and gates
+proc clock_leaves {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_register $inst]} {
+        return [list $iterm]
+    }
+    set leaves {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] in {A CLK}} {
+                lappend leaves {*}[clock_leaves $load]
+            }
+        }
+    }
+    return $leaves
+}
+
+proc sta_pin {iterm} {
+    get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc mean_arrival {iterms kind} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [get_property [sta_pin $iterm] $kind]}]
+    }
+    expr {$sum / [llength $iterms]}
+}
+
+# repeaters evenly from the line's first buffer to the registers, the last inserted nearest to them
+proc place_line {buffer line x y} {
+    lassign [$buffer getLocation] root_x root_y
+    set count [llength $line]
+    set i 0
+    foreach inst $line {
+        incr i
+        $inst setLocation [expr {round($root_x + ($x - $root_x) * $i / $count)}] [expr {round($root_y + ($y - $root_y) * $i / $count)}]
+    }
+}
+
+proc cts_after_tree {} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [boundary_view_latency] view_min view_max
+    set view_mid [expr {1.05 * ($view_min + $view_max) / 2.0}]
+    set master [[ord::get_db] findMaster $::boundary_root_cell]
+    foreach lane_name $::boundary_lanes {
+        set lane [$block findInst $lane_name]
+        set lane_clock [$lane findITerm core_clk]
+        set lane_net [$lane_clock getNet]
+        set middle [expr {([[$lane getBBox] yMin] + [[$lane getBBox] yMax]) / 2}]
+        set inputs {}
+        set outputs {}
+        foreach iterm [$lane getITerms] {
+            set name [[$iterm getMTerm] getName]
+            foreach pattern $::boundary_inputs {
+                if {[string match $pattern $name]} {
+                    lappend inputs $iterm
+                }
+            }
+            foreach pattern $::boundary_outputs {
+                if {[string match $pattern $name]} {
+                    lappend outputs $iterm
+                }
+            }
+        }
+        set registers [concat [boundary_registers $inputs back] [boundary_registers $outputs on]]
+
+        # one group a side of the lane, gated and free registers apart, since a gate's subtree has a delay of its own
+        set units [dict create]
+        foreach register $registers {
+            set unit [clock_unit $register]
+            set side [expr {[lindex [[$unit getInst] getLocation] 1] < $middle ? "south" : "north"}]
+            set kind [expr {[string match ICG* [[[$unit getInst] getMaster] getName]] ? "gated" : "free"}]
+            dict set units "$side $kind" [[$unit getInst] getName] $unit
+        }
+        set target [expr {[get_property [get_pins $lane_name/core_clk] arrival_max_rise] + $view_mid}]
+        dict for {key members} $units {
+            lassign $key side kind
+            set name ${lane_name}_${side}_${kind}_clock
+            set sinks [dict values $members]
+            set leaves {}
+            foreach unit $sinks {
+                lappend leaves {*}[clock_leaves $unit]
+            }
+            set net [odb::dbNet_create $block $name]
+            $net setSigType CLOCK
+            set buffer [odb::dbInst_create $block $master $name]
+            [$buffer findITerm A] connect $lane_net
+            [$buffer findITerm Y] connect $net
+            # the line starts beside the lane's clock pin, so that the lane and its registers share the tree down to there
+            set pin_box [$lane_clock getBBox]
+            $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] - 2 * $dbu}]
+            $buffer setPlacementStatus PLACED
+            set old_nets {}
+            foreach unit $sinks {
+                lappend old_nets [$unit getNet]
+                $unit disconnect
+                $unit connect $net
+            }
+
+            # a tree buffer left without loads goes, with its net
+            foreach old [lsort -unique $old_nets] {
+                set loads 0
+                set driver NULL
+                foreach other [$old getITerms] {
+                    if {[$other isInputSignal]} {
+                        incr loads
+                    } elseif {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+                if {$loads == 0 && $driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+                    odb::dbInst_destroy $driver
+                    odb::dbNet_destroy $old
+                }
+            }
+
+            # repeaters every 80 um from the pin to the registers, some of which stand by the name store or
+            # the staging banks, then delay stages beside the registers until they reach the lane's
+            set x 0
+            set y 0
+            foreach unit $sinks {
+                set x [expr {$x + [lindex [[$unit getInst] getLocation] 0]}]
+                set y [expr {$y + [lindex [[$unit getInst] getLocation] 1]}]
+            }
+            set x [expr {$x / [llength $sinks]}]
+            set y [expr {$y / [llength $sinks]}]
+            lassign [$buffer getLocation] root_x root_y
+            set repeaters [expr {int((abs($x - $root_x) + abs($y - $root_y)) / $dbu / $::boundary_repeater_step)}]
+            set loads [lmap unit $sinks { sta_pin $unit }]
+            set line {}
+            for {set i 1} {$i <= $repeaters} {incr i} {
+                set added [insert_buffer -load_pins $loads -buffer_cell $::boundary_repeater_cell -buffer_name ${name}_repeater -net_name ${name}_repeater]
+                set inst [$block findInst [get_full_name $added]]
+                lappend line $inst
+                $inst setDoNotTouch 1
+            }
+            place_line $buffer $line $x $y
+            estimate_parasitics -placement
+            set stages [expr {1 + $repeaters}]
+            set mean [mean_arrival $leaves arrival_max_rise]
+
+            # a group that the line makes too late branches off one tree level higher, up to three
+            set source $lane_net
+            set level 0
+            while {$mean > $target + 12.0 && $level < 3} {
+                set driver [clock_driver [lindex [$source getITerms] 0]]
+                if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+                    break
+                }
+                set source [[[$driver getInst] findITerm A] getNet]
+                [$buffer findITerm A] disconnect
+                [$buffer findITerm A] connect $source
+                $buffer setLocation {*}[[$driver getInst] getLocation]
+                place_line $buffer $line $x $y
+                incr level
+                estimate_parasitics -placement
+                set mean [mean_arrival $leaves arrival_max_rise]
+            }
+            $buffer setDoNotTouch 1
+            while {$mean < $target - 12.0 && $stages < $::boundary_stages_max} {
+                set added [insert_buffer -load_pins $loads -buffer_cell $::boundary_cell -buffer_name ${name}_delay -net_name ${name}_delay]
+                set inst [$block findInst [get_full_name $added]]
+                $inst setLocation [expr {round($x)}] [expr {round($y)}]
+                $inst setDoNotTouch 1
+                incr stages
+                estimate_parasitics -placement
+                set mean [mean_arrival $leaves arrival_max_rise]
+            }
+            utl::info FLW 32 [format "%s: %d clock pins, %d registers, %d stages from %d levels above the lane pin, mean arrival %.1f ps against %.1f (lane pin and view)" \
+                $name [llength $sinks] [llength $leaves] $stages $level $mean $target]
+            lappend ::boundary_groups [list $name $lane_name $leaves]
+        }
+    }
+}
+
+# each group's registers against the lane pin and the view's range, at both corners
+proc cts_report {} {
+    lassign [boundary_view_latency] view_min view_max
+    lassign [boundary_view_latency FAST] fast_min fast_max
+    set file [open $::build/cts.boundary.rpt w]
+    foreach group $::boundary_groups {
+        lassign $group name lane leaves
+        set pin [get_pins $lane/core_clk]
+        puts $file [format "%-32s registers %4d  late %.1f against %.1f to %.1f  early %.1f against %.1f to %.1f" $name [llength $leaves] \
+            [mean_arrival $leaves arrival_max_rise] [expr {[get_property $pin arrival_max_rise] + $view_min}] \
+            [expr {[get_property $pin arrival_max_rise] + $view_max}] \
+            [mean_arrival $leaves arrival_min_rise] [expr {[get_property $pin arrival_min_rise] + $fast_min}] \
+            [expr {[get_property $pin arrival_min_rise] + $fast_max}]]
+    }
+    close $file
+}
