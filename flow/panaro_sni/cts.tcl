@@ -45,8 +45,14 @@ set boundary_root_cell BUFx12_ASAP7_75t_L
 set boundary_cell BUFx4_ASAP7_75t_L
 set boundary_repeater_cell BUFx8_ASAP7_75t_L
 set boundary_repeater_step 80.0
+set boundary_channel_offset 5.0
 set boundary_stages_max 14
 set boundary_groups {}
+# where in the view's range each group aims: the lane's input registers are its latest and its result
+# registers its earliest (flat timing of run r24 at the fast corner: 177.6 and 160.0 ps inside the lane,
+# against a range of 155.7 to 178.1), so the dispatch data aims at the latest and the result data at the
+# earliest; the free groups mix both directions and aim at the middle
+set boundary_aim {south,gated 1.0 north,gated 0.0 south,free 0.5 north,free 0.5}
 
 proc boundary_view_latency {{corner SLOW}} {
     set file [open [lindex [split [string trim $::env(FLOW_BLOCK_LIBS_$corner)]] 0]]
@@ -179,14 +185,48 @@ proc mean_arrival {iterms kind} {
     expr {$sum / [llength $iterms]}
 }
 
-# repeaters evenly from the line's first buffer to the registers, the last inserted nearest to them
-proc place_line {buffer line x y} {
+# the line's way from its first buffer to the registers: straight, or up the channel beside the lane
+# where the registers lie beyond the lane's south edge, since no cell can stand over the lane
+proc line_path {buffer x y lane} {
     lassign [$buffer getLocation] root_x root_y
+    set box [$lane getBBox]
+    if {$y <= [$box yMin]} {
+        return [list [list $root_x $root_y] [list $x $y]]
+    }
+    set offset [expr {round($::boundary_channel_offset * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set west [expr {[$box xMin] - $offset}]
+    set east [expr {[$box xMax] + $offset}]
+    set core [[ord::get_db_block] getCoreArea]
+    set channel [expr {abs($x - $west) <= abs($x - $east) || $east > [$core xMax] ? $west : $east}]
+    list [list $root_x $root_y] [list $channel $root_y] [list $channel $y] [list $x $y]
+}
+
+proc path_length {path} {
+    set length 0.0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    return $length
+}
+
+# repeaters evenly along the way, the last inserted nearest to the registers
+proc place_line {line path} {
+    set total [path_length $path]
     set count [llength $line]
     set i 0
     foreach inst $line {
         incr i
-        $inst setLocation [expr {round($root_x + ($x - $root_x) * $i / $count)}] [expr {round($root_y + ($y - $root_y) * $i / $count)}]
+        set left [expr {$total * $i / $count}]
+        foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+            set step [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+            if {$left <= $step || $to eq [lindex $path end]} {
+                set share [expr {$step > 0 ? min(1.0, $left / $step) : 1.0}]
+                $inst setLocation [expr {round([lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $share)}] \
+                    [expr {round([lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $share)}]
+                break
+            }
+            set left [expr {$left - $step}]
+        }
     }
 }
 
@@ -194,7 +234,6 @@ proc cts_after_tree {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     lassign [boundary_view_latency] view_min view_max
-    set view_mid [expr {1.05 * ($view_min + $view_max) / 2.0}]
     set master [[ord::get_db] findMaster $::boundary_root_cell]
     foreach lane_name $::boundary_lanes {
         set lane [$block findInst $lane_name]
@@ -226,9 +265,11 @@ proc cts_after_tree {} {
             set kind [expr {[string match ICG* [[[$unit getInst] getMaster] getName]] ? "gated" : "free"}]
             dict set units "$side $kind" [[$unit getInst] getName] $unit
         }
-        set target [expr {[get_property [get_pins $lane_name/core_clk] arrival_max_rise] + $view_mid}]
+        set pin_arrival [get_property [get_pins $lane_name/core_clk] arrival_max_rise]
         dict for {key members} $units {
             lassign $key side kind
+            set aim [dict get $::boundary_aim $side,$kind]
+            set target [expr {$pin_arrival + 1.05 * ($view_min + $aim * ($view_max - $view_min))}]
             set name ${lane_name}_${side}_${kind}_clock
             set sinks [dict values $members]
             set leaves {}
@@ -278,8 +319,7 @@ proc cts_after_tree {} {
             }
             set x [expr {$x / [llength $sinks]}]
             set y [expr {$y / [llength $sinks]}]
-            lassign [$buffer getLocation] root_x root_y
-            set repeaters [expr {int((abs($x - $root_x) + abs($y - $root_y)) / $dbu / $::boundary_repeater_step)}]
+            set repeaters [expr {int([path_length [line_path $buffer $x $y $lane]] / $dbu / $::boundary_repeater_step)}]
             set loads [lmap unit $sinks { sta_pin $unit }]
             set line {}
             for {set i 1} {$i <= $repeaters} {incr i} {
@@ -288,7 +328,7 @@ proc cts_after_tree {} {
                 lappend line $inst
                 $inst setDoNotTouch 1
             }
-            place_line $buffer $line $x $y
+            place_line $line [line_path $buffer $x $y $lane]
             estimate_parasitics -placement
             set stages [expr {1 + $repeaters}]
             set mean [mean_arrival $leaves arrival_max_rise]
@@ -305,7 +345,7 @@ proc cts_after_tree {} {
                 [$buffer findITerm A] disconnect
                 [$buffer findITerm A] connect $source
                 $buffer setLocation {*}[[$driver getInst] getLocation]
-                place_line $buffer $line $x $y
+                place_line $line [line_path $buffer $x $y $lane]
                 incr level
                 estimate_parasitics -placement
                 set mean [mean_arrival $leaves arrival_max_rise]
