@@ -574,16 +574,43 @@ are placed R0 or MY only. The final outline and the top's own utilization come f
 The first placement of the top (run r04) used a lane of 244.9 x 136.08 um, and the outline came to
 1,082 x 282 um, an aspect ratio of 3.8. The lane holds four times the planned cells (`Lane outline`_), so at
 the planned height the row of lanes alone is over 1 mm wide. The lane is therefore made taller and
-narrower, until the outline comes to 1.6 to 1. With the flow's west column of 64.0 um, channels of 10.0 um,
-an east margin of 4.0 um, a south strip of 127.98 um, a north strip of 64.8 um and 2.16 um of edge
+narrower, until the outline comes to 1.6 to 1.
+
+Each strip holds its macros with a 2.0 um halo on either side, and a band for the east-west wires that
+cross the middle of the die. Over a lane only M7 is free, and it runs north to south. Over an SRAM only
+M6 runs east to west, so the wires that cross the middle pass over the macro on M6 or beside it in the
+band on M2, M4 and M6. The router's layer adjustment, the rails and the straps leave about 65% of the
+tracks, which are 15.6 a micron on M6 and 64.2 on the three layers together, and the band is sized to
+fill 70% of what is left. In run r24, 1,530 wires cross the middle of the south strip (the staging read
+data and the dispatch buses) and 800 that of the north strip (the result buses). The north strip must
+also hold the fuse square with a halo, so that it cuts no lane.
+
+.. table:: Strip heights
+
+   ====== ================ ========== ============================= ======================= ==============
+   strip  macro            height     crossing over the macro (M6)  band                    strip
+   ====== ================ ========== ============================= ======================= ==============
+   south  staging banks    84.0 um    84.0 x 15.6 x 0.65 = 853      (1,530 - 853) / 29.2    111.24 um,
+                                                                    = 23.2 um               412 rows
+   north  name store       46.8 um    46.8 x 15.6 x 0.65 = 475      (800 - 475) / 29.2      61.83 um,
+                                                                    = 11.1 um               229 rows
+   ====== ================ ========== ============================= ======================= ==============
+
+Here 29.2 is 64.2 x 0.65 x 0.70 tracks a micron, and each strip is 2 x 2.0 um of halo, the macro and the
+band, on whole rows. The north strip's 61.83 um is more than the fuse square's 42 um with its halo. The
+flow takes the macros' heights from their abstracts. In run r24 the south strip was 127.98 um, with a
+fixed band of 40 um, and the north strip 64.8 um.
+
+With the flow's west column of 64.0 um, channels of 10.0 um, an east margin of 4.0 um and 2.16 um of edge
 clearance on each side, lanes of width w and height h give an outline of
 
-   W = 102.32 + 4 w and H = 197.1 + h um.
+   W = 102.32 + 4 w and H = 177.39 + h um.
 
-The lane's area is fixed by its cells, so W = 1.6 H sets its core height at 238.3 um, which rounds to 882
-rows. Run r24 gives a lane of 149.15 x 239.22 um and an outline of 698.9 x 436.3 um, an aspect ratio of
-1.60, with channels of 9.97 to 10.02 um. The top's own cells (6,539 um² routed) fill 4.6% of its rows.
-The north strip is 64.8 um tall, so the fuse square lies inside it and cuts no lane.
+The lane's area is fixed by its cells, so W = 1.6 H sets its height. Run r24 took the lane's 882 rows
+from the former H = 197.1 + h, and gave a lane of 149.15 x 239.22 um and an outline of 698.9 x 436.3 um
+(304,950 um²), an aspect ratio of 1.60, with channels of 9.97 to 10.02 um. The top's own cells (6,539 um²
+routed) filled 4.6% of its rows. The derived strips with the same lane give 698.9 x 416.6 um (291,180
+um²) and an aspect ratio of 1.68, until the lane's height is derived again from the formula above.
 
 Lane outline
 ~~~~~~~~~~~~

@@ -31,7 +31,9 @@ TARGETS = {
     "panaro_sni": {
         "utilization": None,
         "placed_utilization": None,
-        "height_um": (430.0, 445.0),
+        # the strips and edge clearance above and below the lane row, as the floorplan derives them from
+        # the macros (Top outline): 2.16 + 111.24 + 61.83 + 2.16 um
+        "height_over_block_um": (175.0, 180.0),
         "aspect": (1.5, 1.7),
         "top_layer": "M7",
         "supply_layer": "M9",
@@ -240,9 +242,18 @@ def check(level, def_path, settings_path, lef_paths, other_chains, block_chains)
     height = (die[3] - die[1]) / dbu
     notes.append("outline %.2f x %.2f um" % (width, height))
 
-    low, high = target["height_um"]
-    if not low <= height <= high:
-        failures.append("height %.2f um outside %.0f to %.0f" % (height, low, high))
+    if "height_um" in target:
+        low, high = target["height_um"]
+        if not low <= height <= high:
+            failures.append("height %.2f um outside %.0f to %.0f" % (height, low, high))
+    if "height_over_block_um" in target:
+        low, high = target["height_over_block_um"]
+        block = sizes.get(target["blocks"])
+        if block is None:
+            failures.append("no abstract of %s to hold the height to" % target["blocks"])
+        elif not low <= height - block[1] <= high:
+            failures.append("height %.2f um is %.2f um over the %s row, outside %.0f to %.0f"
+                            % (height, height - block[1], target["blocks"], low, high))
     if "aspect" in target:
         aspect = width / height
         if not target["aspect"][0] <= aspect <= target["aspect"][1]:

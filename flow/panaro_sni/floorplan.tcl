@@ -9,6 +9,28 @@ set lanes [macro_insts sni_lane]
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
+set bank_height [expr {double([[[ord::get_db] findMaster fakeram7_256x256] getHeight]) / $dbu}]
+set store_height [expr {double([[[ord::get_db] findMaster fakeram7_64x256] getHeight]) / $dbu}]
+
+# Each strip holds its macros with their halos and a band for the east-west wires that cross the middle
+# of the die, since over a lane only M7 (north to south) is free and over an SRAM only M6 runs east to
+# west. The band takes what the macro's M6 cannot carry, at the horizontal tracks of M2, M4 and M6 a
+# micron, of which the router's adjustment, the rails and the straps leave 65%, filled to 70%.
+set usable 0.65
+set fill 0.70
+set tracks_m6 [expr {1.0 / 0.064}]
+set tracks_all [expr {1.0 / 0.036 + 1.0 / 0.048 + 1.0 / 0.064}]
+proc crossing_band {wires macro_height} {
+    set over [expr {$macro_height * $::tracks_m6 * $::usable}]
+    expr {max(0.0, $wires - $over) / ($::tracks_all * $::usable * $::fill)}
+}
+# wires across the die's middle in run r24: 1,530 in the south strip (staging read data and the
+# dispatch buses) and 800 in the north strip (the result buses)
+set south_crossing 1530
+set north_crossing 800
+set south_strip [on_rows [expr {2 * $macro_halo + $bank_height + [crossing_band $south_crossing $bank_height]}]]
+set north_strip [on_rows [expr {max(2 * $macro_halo + $store_height + [crossing_band $north_crossing $store_height], $fuse_square + $macro_halo)}]]
+utl::info FLW 23 [format "south strip %.2f um, north strip %.2f um" $south_strip $north_strip]
 set east_margin 4.0
 set width [on_sites [expr {$west_column + 4 * $lane_width + 3 * $channel + $east_margin}]]
 set height [on_rows [expr {$south_strip + $lane_height + $north_strip}]]
@@ -46,7 +68,7 @@ place_macro -macro_name [[lindex $banks 1] getName] -location [list [expr {$east
 
 # name store in the north strip, above the middle of the lane row
 set store [lindex [macro_insts fakeram7_64x256] 0]
-set store_y [on_rows [expr {$core_margin + $height - $macro_halo - 46.8}]]
+set store_y [on_rows [expr {$core_margin + $height - $macro_halo - $store_height}]]
 place_macro -macro_name [$store getName] -location [list [expr {$centre - 33.25 / 2}] $store_y] -orientation R0
 
 # fuse bank's corner: no cells and no wires on M1 to M7
