@@ -202,7 +202,9 @@ fixed height move that by a few tenths of a point, so half a point is allowed. T
 and hold buffers add area after the floorplan, and the lane leaves room for 13% more cell area, which is 60%
 routed. Scan wire is the routed wire of every net that only scan uses, and for a net that a flop's output
 shares between its function and the next scan input, the distance from the flop to that input. The boundary
-skew is held to 5% of the core period, the bar that sign-off puts on registers at a level's ports. The top's
-clock tree is balanced to the latency in the lane's view, so an error in that latency larger than the hold
-uncertainty of 8 ps would eat hold margin that nothing else covers. The bad case, tests/cases/targets_bad,
+skew is held to 5% of the core period, the bar that sign-off puts on registers at a level's ports. The
+port budgets allow at most 48.9 ps at the fast corner (Panaro-SNI specification, Lane boundary), so the
+bar leaves 4.4 ps for the spread of the routes. The top's clock tree is balanced to the latency in the
+lane's view, so an error in that latency larger than the hold uncertainty of 8 ps would eat hold margin
+that nothing else covers. The bad case, tests/cases/targets_bad,
 breaks every one of these targets.
