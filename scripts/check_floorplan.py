@@ -12,7 +12,7 @@ TARGETS = {
     "sni_lane": {
         "utilization": 0.53,
         "placed_utilization": (0.49, 0.62),
-        "height_um": (237.0, 241.0),
+        "height_um": (247.0, 251.0),
         "top_layer": "M6",
         "supply_layer": "M6",
         "sides": [

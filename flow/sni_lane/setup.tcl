@@ -2,7 +2,7 @@ set top_layer M6
 
 # outline
 set utilization 0.53
-set core_rows 882
+set core_rows 919
 set core_margin 0.54
 set macro_halo 2.0
 
