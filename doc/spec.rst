@@ -647,7 +647,10 @@ The lane's area is fixed by its cells, so W = 1.6 H sets its height. Run r24 too
 from the former H = 197.1 + h, and gave a lane of 149.15 x 239.22 um and an outline of 698.9 x 436.3 um
 (304,950 um²), an aspect ratio of 1.60, with channels of 9.97 to 10.02 um. The top's own cells (6,539 um²
 routed) filled 4.6% of its rows. The derived strips with the same lane give 698.9 x 416.6 um (291,180
-um²) and an aspect ratio of 1.68, until the lane's height is derived again from the formula above.
+um²) and an aspect ratio of 1.68. Run r25 derives the lane's height again from the formula above, with
+the lane's 17,068 um² of cells after the register tables were reshaped: W = 1.6 H gives a core height of
+248.0 um, which rounds up to 919 rows, a lane of 145.15 x 249.21 um and an outline of 682.9 x 426.6 um
+(291,340 um²), 1.60 to 1.
 
 Lane outline
 ~~~~~~~~~~~~
@@ -658,7 +661,7 @@ maps sit back to back at mid height in the centre, each facing its bank's merge 
 map and trimmer are in the south, the merge in the middle, and the walker, name unit and result
 registers in the north. Four 33.6 um register files take 134.4 um, the least height a lane can have,
 and the plan's lane is 136.08 um tall. The lane's height is set instead by the top's outline (`Top
-outline`_): 882 rows of 0.27 um (238.14 um) and a 0.54 um margin on each side make it 239.22 um tall, with
+outline`_): 919 rows of 0.27 um (248.13 um) and a 0.54 um margin on each side make it 249.21 um tall, with
 the register file columns at mid height.
 
 The width follows from a standard-cell utilization of 53% in the rows left by the macros. With A the
@@ -670,19 +673,20 @@ files with their halos (2 x 10.36 x 138.4 = 2,868 um²) and a centre block of (2
 
 With the planned 26,000 cells, an average cell of 0.16 um² gives A = 4,200 um² and, at the planned height,
 a lane of about 85 um. The measured figures below are those of the first synthesis and floorplan of the
-lane with the reworked walker (run r05) and of run r24, whose height follows from the top's outline.
+lane with the reworked walker (run r05) and of runs r24 and r25, whose heights follow from the top's
+outline.
 
 .. table:: Lane outline
 
-   ============================ =================== ===================== ===================
-   figure                       plan                run r05               run r24
-   ============================ =================== ===================== ===================
-   cells                        26,000              102,126 at synthesis  99,087 at synthesis
-   standard-cell area A         4,200 um²           16,068 um²            16,812 um²
-   height                       136.08 um           136.08 um             239.22 um
-   width W                      about 85 um         251.3 um              149.15 um
-   utilization at floorplan     53%                 53%                   53.1%
-   ============================ =================== ===================== ===================
+   ============================ =================== ===================== =================== ===================
+   figure                       plan                run r05               run r24             run r25
+   ============================ =================== ===================== =================== ===================
+   cells                        26,000              102,126 at synthesis  99,097 at synthesis 101,028 at synthesis
+   standard-cell area A         4,200 um²           16,068 um²            16,812 um²          17,068 um²
+   height                       136.08 um           136.08 um             239.22 um           249.21 um
+   width W                      about 85 um         251.3 um              149.15 um           145.15 um
+   utilization at floorplan     53%                 53%                   53.1%               53.0%
+   ============================ =================== ===================== =================== ===================
 
 The synthesis report gives 17,165 um² for the same netlist, while the floorplan counts 16,068 um² of
 standard cells, and W is computed from the latter. The average cell is 0.157 um², as planned, so the width
