@@ -30,3 +30,5 @@ r22,panaro_sni,commit 00cdc67 (lane of r19),final,5.3,0.0,11.0,none,0,23247,,114
 r23,panaro_sni,commit 310beb8 (lane of r19),final,5.3,0.0,11.0,none,0,23247,,1149.066 x 333.18,runs/r20_r22_name_stream.rst
 r24,sni_lane,commit 700e7ae,final,15.8,0.0,10.0,,0,99097,17966,149.148 x 239.22,runs/r24_outline.rst
 r24,panaro_sni,commit 4e5e44d (lane of r24),final,6.7,0.0,10.3,none,0,23319,6549,698.922 x 436.32,runs/r24_outline.rst
+r25a,panaro_sni,commit 4554065 (lane of r24),final,5.3,0.0,5.8,,0,23319,7140,698.922 x 436.32,runs/r25_top_boundary.rst
+r25b,panaro_sni,commit b55ceaa (lane of r24),final,5.8,0.0,10.5,,0,23319,7086,698.922 x 416.61,runs/r25_top_boundary.rst
