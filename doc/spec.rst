@@ -610,7 +610,7 @@ The lane's area is fixed by its cells, so W = 1.6 H sets its height. Run r24 too
 from the former H = 197.1 + h, and gave a lane of 149.15 x 239.22 um and an outline of 698.9 x 436.3 um
 (304,950 um²), an aspect ratio of 1.60, with channels of 9.97 to 10.02 um. The top's own cells (6,539 um²
 routed) filled 4.6% of its rows. The derived strips with the same lane give 698.9 x 416.6 um (291,180
-um²) and an aspect ratio of 1.68, until the lane's height is derived again from the formula above.
+um², run r25) and an aspect ratio of 1.68, until the lane's height is derived again from the formula above.
 
 Lane outline
 ~~~~~~~~~~~~
@@ -739,6 +739,14 @@ one earlier eats setup. The budgets give the limit on each side.
 At the slow corner the same delays are 104.4 ps and 129.4 ps, so the fast corner binds. The bar is kept at
 5% of the core period, 44.5 ps, at both corners, which is 4.4 ps inside the tighter fast-corner limit of
 48.9 ps and leaves that for the route's own spread.
+
+The top's registers on each lane's dispatch and result pins take their clock from the net that drives that
+lane's clock pin, through a line of buffers that runs up the channel beside the lane to the north strip.
+The line is sized so that the dispatch registers clock with the lane's latest registers in its view and
+the result registers with its earliest, so the two ends of a boundary path share the tree down to the lane
+pin. In run r25 this gave 44.0 ps at the fast corner and 71.8 ps at the slow corner, where the credit
+counters and the grant registers, which sit by the staging banks and the name store, are still over the
+bar.
 
 Power
 ~~~~~
