@@ -33,3 +33,5 @@ r24,panaro_sni,commit 4e5e44d (lane of r24),final,6.7,0.0,10.3,none,0,23319,6549
 r25,sni_lane,commit d70d176 with CONTEXTS 6,synth,-140.3,-28270.2,,,,95346,17154,,runs/r25_contexts.rst
 r25,sni_lane,commit d70d176 (CONTEXTS 8),synth,-78.4,-3155.2,,,,99097,17878,,runs/r25_contexts.rst
 r25,sni_lane,commit d70d176 with CONTEXTS 12,synth,-87.3,-202.1,,,,106584,19326,,runs/r25_contexts.rst
+r25a,panaro_sni,commit 4554065 (lane of r24),final,5.3,0.0,5.8,,0,23319,7140,698.922 x 436.32,runs/r25_top_boundary.rst
+r25b,panaro_sni,commit b55ceaa (lane of r24),final,5.8,0.0,10.5,,0,23319,7086,698.922 x 416.61,runs/r25_top_boundary.rst
