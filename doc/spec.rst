@@ -673,13 +673,13 @@ files with their halos (2 x 10.36 x 138.4 = 2,868 um²) and a centre block of (2
 
 With the planned 26,000 cells, an average cell of 0.16 um² gives A = 4,200 um² and, at the planned height,
 a lane of about 85 um. The measured figures below are those of the first synthesis and floorplan of the
-lane with the reworked walker (run r05) and of runs r24 and r25, whose heights follow from the top's
+lane with the reworked walker (run r05) and of runs r24 and r26, whose heights follow from the top's
 outline.
 
 .. table:: Lane outline
 
    ============================ =================== ===================== =================== ===================
-   figure                       plan                run r05               run r24             run r25
+   figure                       plan                run r05               run r24             run r26
    ============================ =================== ===================== =================== ===================
    cells                        26,000              102,126 at synthesis  99,097 at synthesis 101,028 at synthesis
    standard-cell area A         4,200 um²           16,068 um²            16,812 um²          17,068 um²
