@@ -30,3 +30,5 @@ r22,panaro_sni,commit 00cdc67 (lane of r19),final,5.3,0.0,11.0,none,0,23247,,114
 r23,panaro_sni,commit 310beb8 (lane of r19),final,5.3,0.0,11.0,none,0,23247,,1149.066 x 333.18,runs/r20_r22_name_stream.rst
 r24,sni_lane,commit 700e7ae,final,15.8,0.0,10.0,,0,99097,17966,149.148 x 239.22,runs/r24_outline.rst
 r24,panaro_sni,commit 4e5e44d (lane of r24),final,6.7,0.0,10.3,none,0,23319,6549,698.922 x 436.32,runs/r24_outline.rst
+r25,sni_lane,commit 2487b4c,final,16.4,0.0,10.2,,0,101028,18036,151.2 x 239.22,runs/r25_register_names.rst
+r25,panaro_sni,commit 2487b4c (lane of r25),final,-23.9,-23.9,11.1,,0,23077,6334,707.13 x 436.32,runs/r25_register_names.rst
