@@ -35,3 +35,5 @@ r25,sni_lane,commit d70d176 (CONTEXTS 8),synth,-78.4,-3155.2,,,,99097,17878,,run
 r25,sni_lane,commit d70d176 with CONTEXTS 12,synth,-87.3,-202.1,,,,106584,19326,,runs/r25_contexts.rst
 r25a,panaro_sni,commit 4554065 (lane of r24),final,5.3,0.0,5.8,,0,23319,7140,698.922 x 436.32,runs/r25_top_boundary.rst
 r25b,panaro_sni,commit b55ceaa (lane of r24),final,5.8,0.0,10.5,,0,23319,7086,698.922 x 416.61,runs/r25_top_boundary.rst
+r25,sni_lane,commit 2487b4c,final,16.4,0.0,10.2,,0,101028,18036,151.2 x 239.22,runs/r25_register_names.rst
+r25,panaro_sni,commit 2487b4c (lane of r25),final,-23.9,-23.9,11.1,,0,23077,6334,707.13 x 436.32,runs/r25_register_names.rst
