@@ -278,7 +278,7 @@ proc cts_after_tree {} {
             }
             set net [odb::dbNet_create $block $name]
             $net setSigType CLOCK
-            set buffer [odb::dbInst_create $block $master $name]
+            set buffer [odb::dbInst_create $block $master ${name}_root]
             [$buffer findITerm A] connect $lane_net
             [$buffer findITerm Y] connect $net
             # the line starts beside the lane's clock pin, so that the lane and its registers share the tree down to there
