@@ -37,3 +37,5 @@ r25a,panaro_sni,commit 4554065 (lane of r24),final,5.3,0.0,5.8,,0,23319,7140,698
 r25b,panaro_sni,commit b55ceaa (lane of r24),final,5.8,0.0,10.5,,0,23319,7086,698.922 x 416.61,runs/r25_top_boundary.rst
 r25,sni_lane,commit 2487b4c,final,16.4,0.0,10.2,,0,101028,18036,151.2 x 239.22,runs/r25_register_names.rst
 r25,panaro_sni,commit 2487b4c (lane of r25),final,-23.9,-23.9,11.1,,0,23077,6334,707.13 x 436.32,runs/r25_register_names.rst
+r26,sni_lane,commit c53f193,final,24.3,0.0,9.5,,0,101028,18013,145.152 x 249.21,runs/r26_integrated.rst
+r26,panaro_sni,commit 234b83b (lane of r26),final,6.4,0.0,10.9,,0,24410,7283,682.938 x 426.6,runs/r26_integrated.rst
