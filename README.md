@@ -9,98 +9,64 @@ ClientHello, on a 64-bit stream to the policy engine. Configuration, counters an
 over AHB-Lite on a 500 MHz fabric clock. The specification is doc/spec.rst, and what is seen at the ports
 and registers is in doc/interface.rst.
 
-![sni_lane after routing](doc/images/sni_lane_routed.png)
+![panaro_sni after routing](doc/images/panaro_sni_routed_small.png)
 
-The picture shows one lane after routing in run r24 (runs/), from commit 700e7ae: the bank-0 register
-files on the west edge, bank 1 on the east edge and the two valid maps at the centre. The routed top of
-r24 is doc/images/panaro_sni_routed.png.
+The picture shows the top after routing in run r26 (commit 234b83b): the four lanes in one row, the
+staging banks below the middle of the row, the name store above it and the fuse square at the northeast
+corner. Full-size pictures of both levels are in doc/images/.
 
 ## Status
 
-The design is **not signed off**. RTL freeze was declared at commit a1c793f. Four changes have followed
-it, two for failing tests and two for setup misses of the top's name stream (Panaro-SNI specification,
-RTL freeze). The head's layout is run r24 (commits 700e7ae and 4e5e44d): the lane is 239.22 um tall, so
-that the top's outline is 698.9 x 436.3 um, 1.60 to 1. No sign-off run has been made on r24. The last
-whole sign-off runs are of the earlier, 136 um lane: r19 for the lane (commit a89b08d) and r23 for the top
-(commit 310beb8, with r19's lane).
+The design is **not signed off**. The head's layout is run r26 (runs/r26_integrated.rst): the lane from
+commit c53f193 and the top from commit 234b83b. RTL freeze was declared at commit a1c793f, and the
+changes since are listed in the specification (Panaro-SNI specification, RTL freeze).
 
-- Run r24 (runs/r24_outline.rst), flow figures: lane +15.8 ps setup and +10.0 ps hold, top +6.7 ps and
-  +10.3 ps, 0 router violations at both levels. The shift stage now also gives the output ports a 45 ps
-  hold margin.
-- Own checks on r24: flat timing passes in every mode and corner (setup +15.4 ps, hold +9.9 ps), and so do
-  the floorplan check at both levels, scan shift (252 chains) and the reset check. The targets check
-  passes everything but the skew across the lane boundary (57.2 ps fast, 79.7 ps slow, against 44.5) and
-  the IR sum, which waits for the top's sign-off report. The boundary paths all capture later than they
-  launch, so hold gains the skew.
-- Lane, whole sign-off of r19 (signoff run signoff/sni_lane.toml -j 5 --record): SIGNOFF FAIL on rtl
-  alone, open on mutants and size. The other 25 checks pass: setup +12.4 ps and hold +9.8 ps in every
-  mode and corner, static IR drop 0.39% VDD and 0.55% VSS, DRC, LVS, routing, equivalence, gate-level
-  simulation, power (118.1 mW), coverage, crossings and electrical.
-  - rtl: 3,961 of 21,694 registers differ from the RTL. The check leaves registers unpaired that carry
-    the same name in the RTL and in the netlist (u_walker.u_parse.flags_table[3][0]), all in the context
-    tables, and so it is listed as a tool item. The own stand-in is the project's equivalence proof of
-    the lane, which is decided equal on r24 (below), and the gate-level simulation of every testbench run.
-  - mutants: the testbench now has sections for the survivors 10 and 11, and the lane's mutant check
-    (--only mutants, on the head's testbench) catches 27 of 30 (90%) and 20 of 20 in control logic. The
-    survivors 5, 22 and 23 are expected to change no port (Panaro-SNI verification, Weaknesses).
-- Top, whole sign-off of r23 (signoff run signoff/panaro_sni.toml -j 6 --record, 19:39 to 01:00): the
-  kernel stopped it at 01:00, when the sign-off command's own process held 30 GB and a timing run 19 GB
-  of the machine's 47 GB, so it has no verdict. It had passed lock, size, structure, design, equivalence,
-  bench (17 of 17), coverage, gate-level simulation (24 of 24), mutants, grid, LVS (7 of 7), power (5 of
-  5), macros (15 of 15) and DRC (3 of 3). rtl is open on the listed tool item (1,311 of 7,224 registers,
-  all fed from the name store's two-dimensional arrays). Of the timing reports written, function mode at
-  the slow corner shows one miss of -0.7 ps, the clock gating check from seg_valid to
-  u_seg_in.u_skid_gate's enable. r24's flat timing reads every core_clk end at +15.4 ps or better. The
-  routing check had found 14 markers in two strips, M3 spacing and end-of-line keep-out at x = 53.0 um
-  and M3 and M5 minimum width, each on a piece of a single wire. Where it was looked at (x = 53.0 um) the
-  stream holds one 18 nm rectangle and no other M3 shape within 72 nm, and DRC on the stream passed. IR
-  drop, slack, electrical, corners and routing did not finish. The top's run of r22 was stopped the same
-  way, three hours in, so a whole top run does not fit this machine's memory and its remaining checks
-  must run in groups (--only).
-- Each known miss stands in signoff/pending or below.
+What run r26 gives (runs/r26_integrated.rst):
 
-| target (requirements) | limit | measured | source | state |
+- Flow: lane +24.3 ps setup and +9.5 ps hold, top +6.4 ps and +10.9 ps, 0 router violations at both
+  levels. The top is 682.94 x 426.60 um (1.60 to 1, 291,340 um²), the lane 145.15 x 249.21 um.
+- Own checks: flat timing passes in every mode and corner (setup +5.9 ps, hold +9.5 ps), and so do scan
+  shift (252 chains), the reset check, the floorplan check at both levels and the BIST sweep (43 of 43
+  macros). The targets check fails on the boundary skew at the slow corner (46.7 ps against 44.5).
+- Lane, whole sign-off run (`signoff run signoff/sni_lane.toml -j 4 --record`): no verdict at landing. It started at 06:07 (a first run at five jobs beside the top's groups was stopped by the kernel for memory at 05:42) and had passed 19 checks at 07:50: lock, size, structure, design, crossings, equiv, lvs, placement, grid, bench, coverage, electrical, parasitics, slack (setup +31.2 ps, hold +9.3 ps), corners, rtl, macros, power and ir (0.79% VDD, 0.69% VSS). Mutants, gate-level simulation, routing, DRC, the clock, constraint and exception audits and the project checks were still running.
+- Top, in groups with `--only` (each with its own --out): logic (size, structure, equiv, rtl, crossings) and function (design, bench 17 of 17, coverage, gate-level simulation 24 of 24, mutants 27 of 30 and 16 of 20) pass. In the timing group slack (setup +13.0 ps, hold +10.9 ps), electrical, parasitics and corners pass, and the audits had not ended at landing. Power passes (5 of 5, the top's own cells 35.7 mW) and ir passes: 0.70% on VDD and 0.67% on VSS. The decks group was stopped after 30 minutes to free memory, and the layout and project groups were not run on r26.
+- The rtl check now passes at both levels. The register tables are packed arrays, so the check pairs
+  every register by name (run r25), and the pending rows that called it a tool item are gone.
+
+| target (requirements) | limit | measured | run and commit | state |
 |---|---|---|---|---|
-| core clock, slow corner, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane: sign-off +12.4 ps in every mode and corner (r19); flow +15.8 ps (r24). Top: flow +6.7 ps (r24); flat timing +15.4 ps (r24) | lane sign-off of r19; run r24 and its flat timing | lane met at sign-off; r24 pending its sign-off |
-| hold | slack >= 0 | lane: sign-off +9.8 ps (r19); flow +10.0 ps (r24). Top: flow +10.3 ps; flat timing +9.9 ps in every mode (r24) | as above | lane met at sign-off; r24 pending its sign-off |
-| routing | no router violations | 0 at both levels (flow, r24); lane routing check passes (r19) | run r24; lane sign-off of r19 | met in the flow |
-| throughput, workload run | 1000 beats per 1000 cycles | 1000 | bench check at sign-off | met |
-| latency | at most 20 cycles | 20 | bench latency run | met |
-| BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | bench bist run | met |
-| BIST pass or fail per macro | 43 fail bits | a planted fault sets exactly its macro's bit | bench bist run; gate-level simulation at sign-off of r19 (lane) | met |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.9% of branches (own script on 00cdc67); sign-off's check passed on the lane of r19 | make coverage; sign-off | met |
-| mutants | sign-off's bars (85% of 30, 14 of 20 in control) | lane 27 of 30 (90%), 20 of 20 in control (mutant check alone, head's bench); top: both bars met | sign-off | met |
-| scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 377 to 378; 252 chains of the block, 368 to 378 flops (within 2.6%) | own scan shift check on r24 | met |
-| scan shift through every chain | every flop shifts | 252 chains, 94,841 flops, pass | own scan shift check on r24 | met |
-| outputs known after reset | no unknown control output | pass | own four-state check on r24 | met |
-| static IR drop | 1.0% lane, 2.0% top, 3% together | lane 0.39% VDD, 0.55% VSS (r19, 136 um lane); top: not yet reported | lane sign-off of r19 | lane met on r19; r24 not run |
-| lane utilization | 53% | 53.1% at the floorplan, 56.7% routed | run r24 | met at the floorplan |
-| outline aspect ratio | about 1.6 | 1.60 (698.9 x 436.3 um) | run r24, floorplan check | met in the flow |
-| channels between lanes | at most 12 um | 9.97 to 10.02 um | floorplan check on r24 | met |
-| SLVT share | at most 28% of cells | lane 15.8%, top's own cells 8.7%, block 15.1% | own targets check on r24 | met |
-| scan wire share | under 5% | 4.90% of signal wire (lane 5.31%, top 3.84%) | own targets check on r24 | met, with little room |
-| skew across the lane boundary | at most 44.5 ps | 57.2 ps at the fast corner, 79.7 ps at the slow, less the shared clock path's pessimism (capture later than launch on every path) | own targets check on r24, from flat timing | open |
-| lanes' insertion delay against their views | within 8 ps of the views' range | inside 155.7 to 178.1 ps (fast) and 263.3 to 303.2 ps (slow) | own targets check on r24 | met |
-| flat timing, every mode and corner | slack >= 0 | setup +15.4 ps, hold +9.9 ps | own flat timing check on r24 | met |
-| cells | 26,000 a lane, 15,000 at the top | 99,087 a lane, 23,319 at the top (synthesis) | runs r19, r24 | open |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane +31.2 ps in every mode (sign-off); top +13.0 ps (sign-off, u_lane3/core_rst_n); flat timing +5.9 ps in func and mbist | r26 sign-off (lane whole run, top timing group); own flat timing, c53f193 / 234b83b | slack met at both levels; the top's audits open |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +9.3 ps (FF); top +10.9 ps (FF); flat timing +9.5 ps | as above | slack met at both levels; the top's audits open |
+| routing | no router violations, routing check passes | 0 router violations at both levels (r26); the lane's routing check had not ended at landing; top's routing check passed on r24 (0 of 51,052 nets open, 0 violations), not run on r26 | r26 flow; sign-off | met in the flow; checks open on r26 |
+| throughput, workload run | 1000 beats per 1000 cycles | 1000 | top function group and lane bench check, r26 | met |
+| latency | at most 20 cycles | 20 | as above | met |
+| BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | bench bist run, r26 | met |
+| BIST pass or fail per macro | 43 fail bits | 76 of 76 sweep cases; each of the 43 macros sets its own bit alone, also at the first and last address and data bit of each macro type | own BIST sweep, a868735 | met |
+| coverage | 90% of lines and branches | top 99.89% of lines, 99.82% of branches | top function group, r26 | met |
+| mutants | 85% of 30, 70% of 20 in control | top 27 of 30 (90%), 16 of 20 (80%); lane 29 of 30, 19 of 20 in control on run r25's lane netlist (mutant check alone); r26's had not ended at landing | top function group; lane whole run, r26 | top met; lane met on r25 |
+| gate-level simulation | every run on both netlists | top 24 of 24; lane running at landing | as above | top met; lane open |
+| RTL against final netlist | every register pairs and matches | top 7,374 registers proved (logic group); lane 21,663 of 21,867 registers proved, 0 unpaired, the rest by random runs (rtl check passes) | r26 | met |
+| scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 377 to 378; block 252 chains of 368 to 378 (2.6%) | own scan shift check, r26 | met |
+| scan shift through every chain | every flop shifts | 252 chains, 94,837 flops, pass | own scan shift check, r26 | met |
+| scan wire | under 5% of routed signal wire | 4.47% (lane 4.86%, top 3.52%) | own targets check, r26 | met |
+| outputs known after reset | no unknown control output | pass | own four-state check, r26 | met |
+| static IR drop | 1.0% lane, 2.0% top, 3% per rail together | lane 0.79% VDD, 0.69% VSS; top 0.70% VDD, 0.67% VSS; together 1.49% VDD, 1.36% VSS (added from the two runs' logs; the targets check reads the sum from the lane's report, which the running lane run had not written) | lane whole run and top ir group, r26 | met |
+| lane utilization | 53% | 53.0% at the floorplan, 56.0% routed | r26, floorplan and targets checks | met |
+| outline | about 1.6 to 1; die area goals 36,000 and 308,000 um² | top 682.94 x 426.60 um (1.60, 291,340 um²); lane 145.15 x 249.21 um (36,173 um² die) | r26, floorplan check | aspect and top area met; the lane's die is over its 36,000 um² goal (listed) |
+| channels between lanes | at most 12 um | 9.98 um | own targets check, r26 | met |
+| SLVT share | at most 28% of cells | lane 13.0%, top's own cells 7.8%, block 12.4% | own targets check, r26 | met |
+| skew across the lane boundary | at most 44.5 ps | 39.4 ps fast, 46.7 ps slow | own targets check, r26 | open |
+| cells | estimate 26,000 a lane, 15,000 at the top | 101,028 a lane, 24,410 at the top, at synthesis | r26 | open (stated) |
 
-Testbench figures come from the sign-off command's bench check, which passes on the head's testbench at
-both levels (lock, design and bench only: 15 of 15 items on the lane, 17 of 17 on the top). The locked
-planned sizes (52,000 cells for the lane, 30,000 for the top) are twice the requirements' estimates, and
-signoff/pending lists that as well. The project's equivalence proof of the lane, which CI runs on the
-placed netlist, is now decided equal in two steps that meet at the synthesis netlist (tools/README.rst):
-the RTL against the synthesis netlist, with the RTL's unknown values as don't-care (40 table reads can
-pass the end of their table), and the synthesis netlist against the placed or final netlist, register by
-register. Both steps passed on r24's placed and final netlists in under three minutes each. Sign-off's
-own equivalence check (synthesis against final netlist) passed on the lane of r19 and on the top of r23.
-
-runs/signoff.csv holds the figures that the lane's whole sign-off of r19 recorded (--record).
-
-Main open items are:
-- a whole sign-off run of r24 at both levels (the layout changed with the outline);
-- the skew across the lane boundary (runs/r24_outline.rst);
-- the rtl check's tool items at both levels, and the cell counts of both levels against the estimates;
-- `make signoff` has not yet run through in one call.
+Open items:
+- No whole sign-off run of the top has finished. The top was judged in groups with `--only`, each with its own
+  folder, because the whole run of r22 and r23 was stopped by the kernel for memory, and on this machine
+  the groups ran beside the lane's whole run. Groups not run on r26: decks (DRC and LVS), layout (routing, placement, macros, grid) and project (levels, goals, record). They passed on earlier layouts: DRC and LVS on r23, the routing check on r24.
+- The skew across the lane boundary at the slow corner (46.7 ps against 44.5, signoff/pending).
+- The lane's die area against its goal (36,173 um² against 36,000, signoff/pending).
+- `make signoff` has not run through in one call, and no release run has been made (runs/r26_integrated.rst,
+  Memory and time).
+- The cell counts stay off the requirements' estimates, as stated above.
 
 ## Contexts and lane size
 
