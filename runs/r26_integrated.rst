@@ -79,8 +79,8 @@ stopped by the kernel for memory at 05:42 after passing 20 checks. The top was j
    * - sni_lane
      - lock, size, structure, design, crossings, equiv, lvs, placement, grid, bench (15 of 15), coverage,
        electrical, parasitics, slack (setup +31.2 ps, hold +9.3 ps), corners, rtl, macros, power, ir
-       (0.79% VDD, 0.69% VSS)
-     - mutants, gatesim, routing, drc, clocks, sdc, constrained, exceptions, levels, goals, faults,
+       (0.79% VDD, 0.69% VSS), routing, gatesim (24 of 24, at 08:00)
+     - mutants, drc, clocks, sdc, constrained, exceptions, levels, goals, faults,
        record (still running)
    * - panaro_sni
      - size, structure, equiv, rtl (7,374 registers), crossings, design, bench (17 of 17), coverage

@@ -28,7 +28,7 @@ What run r26 gives (runs/r26_integrated.rst):
 - Own checks: flat timing passes in every mode and corner (setup +5.9 ps, hold +9.5 ps), and so do scan
   shift (252 chains), the reset check, the floorplan check at both levels and the BIST sweep (43 of 43
   macros). The targets check fails on the boundary skew at the slow corner (46.7 ps against 44.5).
-- Lane, whole sign-off run (`signoff run signoff/sni_lane.toml -j 4 --record`): no verdict at landing. It started at 06:07 (a first run at five jobs beside the top's groups was stopped by the kernel for memory at 05:42) and had passed 19 checks at 07:50: lock, size, structure, design, crossings, equiv, lvs, placement, grid, bench, coverage, electrical, parasitics, slack (setup +31.2 ps, hold +9.3 ps), corners, rtl, macros, power and ir (0.79% VDD, 0.69% VSS). Mutants, gate-level simulation, routing, DRC, the clock, constraint and exception audits and the project checks were still running.
+- Lane, whole sign-off run (`signoff run signoff/sni_lane.toml -j 4 --record`): no verdict at landing. It started at 06:07 (a first run at five jobs beside the top's groups was stopped by the kernel for memory at 05:42) and had passed 21 checks at 08:00: lock, size, structure, design, crossings, equiv, lvs, placement, grid, bench, coverage, electrical, parasitics, slack (setup +31.2 ps, hold +9.3 ps), corners, rtl, macros, power, ir (0.79% VDD, 0.69% VSS), routing and gate-level simulation (24 of 24). Mutants, DRC, the clock, constraint and exception audits and the project checks were still running.
 - Top, in groups with `--only` (each with its own --out): logic (size, structure, equiv, rtl, crossings) and function (design, bench 17 of 17, coverage, gate-level simulation 24 of 24, mutants 27 of 30 and 16 of 20) pass. In the timing group slack (setup +13.0 ps, hold +10.9 ps), electrical, parasitics and corners pass, and the audits had not ended at landing. Power passes (5 of 5, the top's own cells 35.7 mW) and ir passes: 0.70% on VDD and 0.67% on VSS. The decks group was stopped after 30 minutes to free memory, and the layout and project groups were not run on r26.
 - The rtl check now passes at both levels. The register tables are packed arrays, so the check pairs
   every register by name (run r25), and the pending rows that called it a tool item are gone.
@@ -37,14 +37,14 @@ What run r26 gives (runs/r26_integrated.rst):
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane +31.2 ps in every mode (sign-off); top +13.0 ps (sign-off, u_lane3/core_rst_n); flat timing +5.9 ps in func and mbist | r26 sign-off (lane whole run, top timing group); own flat timing, c53f193 / 234b83b | slack met at both levels; the top's audits open |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +9.3 ps (FF); top +10.9 ps (FF); flat timing +9.5 ps | as above | slack met at both levels; the top's audits open |
-| routing | no router violations, routing check passes | 0 router violations at both levels (r26); the lane's routing check had not ended at landing; top's routing check passed on r24 (0 of 51,052 nets open, 0 violations), not run on r26 | r26 flow; sign-off | met in the flow; checks open on r26 |
+| routing | no router violations, routing check passes | 0 router violations at both levels (r26); the lane's routing check passes (r26); top's routing check passed on r24 (0 of 51,052 nets open, 0 violations), not run on r26 | r26 flow; sign-off | met in the flow; checks open on r26 |
 | throughput, workload run | 1000 beats per 1000 cycles | 1000 | top function group and lane bench check, r26 | met |
 | latency | at most 20 cycles | 20 | as above | met |
 | BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | bench bist run, r26 | met |
 | BIST pass or fail per macro | 43 fail bits | 76 of 76 sweep cases; each of the 43 macros sets its own bit alone, also at the first and last address and data bit of each macro type | own BIST sweep, a868735 | met |
 | coverage | 90% of lines and branches | top 99.89% of lines, 99.82% of branches | top function group, r26 | met |
 | mutants | 85% of 30, 70% of 20 in control | top 27 of 30 (90%), 16 of 20 (80%); lane 29 of 30, 19 of 20 in control on run r25's lane netlist (mutant check alone); r26's had not ended at landing | top function group; lane whole run, r26 | top met; lane met on r25 |
-| gate-level simulation | every run on both netlists | top 24 of 24; lane running at landing | as above | top met; lane open |
+| gate-level simulation | every run on both netlists | top 24 of 24; lane 24 of 24 | as above | met |
 | RTL against final netlist | every register pairs and matches | top 7,374 registers proved (logic group); lane 21,663 of 21,867 registers proved, 0 unpaired, the rest by random runs (rtl check passes) | r26 | met |
 | scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 377 to 378; block 252 chains of 368 to 378 (2.6%) | own scan shift check, r26 | met |
 | scan shift through every chain | every flop shifts | 252 chains, 94,837 flops, pass | own scan shift check, r26 | met |
