@@ -17,14 +17,21 @@ if {[info procs shift_after_repair] ne ""} {
 }
 detailed_placement
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $build/shift.drc.rpt
 
+# fill and decap of every threshold go in ahead of the wires, as in the route stage, so that the router
+# sees them; plain fill alone came to 4.0 million cells of one and two sites in the top's empty strips
+# (run r26), four times the route stage's database, and every check that reads the layout holds them all
 set fillers {}
 foreach vt {L R SL} {
-    lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
 }
 filler_placement $fillers
 global_connect
+check_placement
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $build/shift.drc.rpt
 check_placement
 flow_save shift
 

@@ -1,6 +1,8 @@
 # sign-off read the name stream 1.8 ps worse than the flow in run r18, and r21 ended at +2.2 ps in the flow
 set eco_setup_margin 5
 set eco_hold_margin 5
+# fill and decap ahead of the ECO's wires (flow/lib/eco.tcl): the strips' plain fill was 4.0 million cells
+set eco_fill_ahead 1
 
 # the last misses are single endpoints of a few picoseconds, which the repair's default price of area
 # per picosecond leaves open
