@@ -74,6 +74,9 @@ $(BUILD_DIR)/$(1)/$(2).odb: $(BUILD_DIR)/$(1)/$(2).inputs
 	$$(PIN) $$(PNR_CMD) flow/lib/$(2).tcl > $(BUILD_DIR)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
 	@cat $(BUILD_DIR)/$(1)/$(2).summary
 
+# the stage writes its DEF beside its database
+$(BUILD_DIR)/$(1)/$(2).def: $(BUILD_DIR)/$(1)/$(2).odb ;
+
 $(1)-$(2): $(BUILD_DIR)/$(1)/$(2).odb
 .PHONY: $(1)-$(2)
 endef
