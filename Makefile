@@ -1,3 +1,4 @@
+# threads of each step, and the cores that every step and sign-off run is pinned to (0 to NUM-1 unless given)
 NUM ?= 8
 CPUS ?= 0-$(shell expr $(NUM) - 1)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -174,9 +175,9 @@ handoff:
 handoff-views: sni_lane-handoff panaro_sni-handoff
 
 # a lane's views from another stage would also start the top's layout again, since its stages read them
-ifneq ($(filter sni_lane-handoff handoff-views,$(MAKECMDGOALS)),)
+ifneq ($(filter sni_lane-handoff handoff-views build/signoff/%,$(MAKECMDGOALS)),)
 ifneq ($(VIEW_SOURCE_sni_lane),final)
-$(error the lane's hand-off views come from its final stage: run make handoff, or give VIEW_SOURCE=final)
+$(error the lane's hand-off views come from its final stage: run make handoff or make signoff-LEVEL, or give VIEW_SOURCE=final)
 endif
 endif
 
@@ -242,7 +243,55 @@ include model/model.mk
 ci:
 	bash scripts/ci.sh
 
-# every level to the stream, the sign-off command and the project's own checks
-.PHONY: signoff
+# whole sign-off runs
+# Two jobs, because the lane then peaks near 33 GB (the command's own process 12 GB beside mutant proofs of
+# 12 and 9 GB) and the top's own process held up to 31 GB in older layouts beside timing sessions of 3 to
+# 10 GB, so more jobs, or both levels at once, would pass the machine's 47 GB.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_LEVELS = sni_lane panaro_sni
+
+# the configurations name build/ themselves, so sign-off reads and reports there whatever BUILD_DIR says
+SIGNOFF_DIR = build/signoff
+signoff_inputs = $(shell python3 scripts/signoff_inputs.py $(1))$(if $(filter-out 0,$(.SHELLSTATUS)),$(error no input list for $(1)))
+signoff_due = $(shell python3 scripts/signoff_inputs.py $(1) --check $(SIGNOFF_DIR)/$(1)/report.json --due)$(if \
+	$(filter-out 0,$(.SHELLSTATUS)),$(error the report of $(1) could not be judged))
+
+# a failed run's report is kept for reading
+.PRECIOUS: $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_DIR)/$(level)/report.json)
+.SECONDEXPANSION:
+FORCE:
+
+# A level's run is due when the content of what it reads moves (its stamp), or when its report is not a
+# whole run that passed or is open on the files there now. A FAIL, an ERROR or a run cut short is therefore
+# run again by the next call, and an --only run written to the same folder does not count.
+define signoff_rules
+$(SIGNOFF_DIR)/$(1).signoff.inputs: $$$$(call signoff_inputs,$(1))
+	$$(call stamp,)
+
+$(SIGNOFF_DIR)/$(1)/report.json: $(SIGNOFF_DIR)/$(1).signoff.inputs $$$$(call signoff_due,$(1))
+	@rm -f $$@
+	$$(PIN) signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) --record > $(SIGNOFF_DIR)/$(1).log 2>&1 \
+		|| { tail -20 $(SIGNOFF_DIR)/$(1).log; exit 1; }
+	@tail -1 $(SIGNOFF_DIR)/$(1).log
+	python3 scripts/signoff_inputs.py $(1) --check $$@
+
+signoff-$(1):
+	$$(MAKE) VIEW_SOURCE=final $(SIGNOFF_DIR)/$(1)/report.json
+.PHONY: signoff-$(1)
+endef
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_rules,$(level))))
+
+# every level to the stream with its hand-off views, the levels' runs where due, the project's own checks
+# and the table of checks; every step runs, and any that fails fails the target
+.PHONY: signoff signoff-table
 signoff:
-	NUM=$(NUM) bash scripts/signoff.sh
+	@status=0; \
+	$(MAKE) -k VIEW_SOURCE=final handoff-views $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_DIR)/$(level)/report.json) || status=1; \
+	$(MAKE) VIEW_SOURCE=final check-own || status=1; \
+	$(MAKE) check-bist-sweep || status=1; \
+	$(MAKE) signoff-table || status=1; \
+	exit $$status
+
+signoff-table:
+	python3 scripts/signoff_table.py runs/signoff_checks.csv $(wildcard $(SIGNOFF_LEVELS:%=$(SIGNOFF_DIR)/%/report.json))
+	@for level in $(SIGNOFF_LEVELS); do test -f $(SIGNOFF_DIR)/$$level/report.json || { echo "no sign-off report for $$level"; exit 1; }; done
