@@ -263,7 +263,8 @@ FORCE:
 
 # A level's run is due when the content of what it reads moves (its stamp), or when its report is not a
 # whole run that passed or is open on the files there now. A FAIL, an ERROR or a run cut short is therefore
-# run again by the next call, and an --only run written to the same folder does not count.
+# run again by the next call, and an --only run written to the same folder does not count. A run that
+# fails also drops its stamp, so that the next call starts it again whatever its report says.
 define signoff_rules
 $(SIGNOFF_DIR)/$(1).signoff.inputs: $$$$(call signoff_inputs,$(1))
 	$$(call stamp,)
@@ -271,7 +272,7 @@ $(SIGNOFF_DIR)/$(1).signoff.inputs: $$$$(call signoff_inputs,$(1))
 $(SIGNOFF_DIR)/$(1)/report.json: $(SIGNOFF_DIR)/$(1).signoff.inputs $$$$(call signoff_due,$(1))
 	@rm -f $$@
 	$$(PIN) signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) --record > $(SIGNOFF_DIR)/$(1).log 2>&1 \
-		|| { tail -20 $(SIGNOFF_DIR)/$(1).log; exit 1; }
+		|| { tail -20 $(SIGNOFF_DIR)/$(1).log; rm -f $$<; exit 1; }
 	@tail -1 $(SIGNOFF_DIR)/$(1).log
 	python3 scripts/signoff_inputs.py $(1) --check $$@
 
