@@ -107,6 +107,16 @@ check-own-bad:
 check-bist-sweep-bad:
 	$(call expect_failure,check-bist-sweep BIST_CASES=tests/cases/bist_sweep_bad/cases.txt CHECKS_DIR=$(BAD)/bist_sweep,bist_sweep_bad)
 
+# a level's whole sign-off run stands while its report passed or is open on the files there now, and is
+# otherwise due again
+SIGNOFF_LEVEL ?= sni_lane
+.PHONY: check-signoff-resume check-signoff-resume-bad
+check-signoff-resume:
+	python3 scripts/signoff_inputs.py $(SIGNOFF_LEVEL) --check $(SIGNOFF_OUT)/$(SIGNOFF_LEVEL)/report.json
+
+check-signoff-resume-bad:
+	$(call expect_failure,check-signoff-resume SIGNOFF_OUT=tests/cases/signoff_resume_bad,signoff_resume_bad)
+
 # the flat timing case carries its own constraints and parasitics
 .PHONY: check-flat-timing-bad
 check-flat-timing-bad:
