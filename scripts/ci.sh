@@ -52,6 +52,7 @@ step flow_sni_lane make NUM="$cores" sni_lane-place
 step equivalence_sni_lane make NUM="$cores" EQUIV_BUDGET=900 sni_lane-equivalence
 step floorplan_sni_lane make check-floorplan
 step floorplan_bad_case make check-floorplan-bad
+step signoff_resume_bad_case make check-signoff-resume-bad
 
 # constraints of both levels before routing; the top is synthesized against the placed lane's views
 step early_sni_lane signoff run signoff/sni_lane.toml -j "$cores" --early build/sni_lane/place.def --out "$out/early_sni_lane"

@@ -95,7 +95,7 @@ The test command, which CI runs through .ci/run, is:
 
 It runs the sign-off command's lock, design, bench and mutant checks at both levels, the coverage script and its
 bad case, the lane through placement, the equivalence of its placed netlist, the floorplan and scan check
-with its bad case, and the early sign-off of both levels. A failing step that is listed in signoff/pending is reported as a listed miss.
+with its bad case, the bad case of the sign-off resume check, and the early sign-off of both levels. A failing step that is listed in signoff/pending is reported as a listed miss.
 
 Other targets:
 
@@ -107,15 +107,20 @@ Other targets:
 | `make build/LEVEL/final.gds`, `build/LEVEL/STAGE.png` | GDS and pictures |
 | `make handoff` | hand-off views of both levels from their routed databases (GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of each mode) under build/handoff/LEVEL, then flat timing on them in every mode and corner (doc/integration.rst) |
 | `make LEVEL-handoff`, `LEVEL-gds`, `LEVEL-lef`, `LEVEL-liberty`, `LEVEL-netlist`, `LEVEL-spef`, `LEVEL-sdc`, `handoff-flat-timing` | one level's hand-off views, one kind of view, or flat timing on the collected views |
-| `make signoff` | both levels to GDS, the sign-off command on each with --record (runs/signoff.csv), the own checks, and runs/signoff_checks.csv (not yet run through in one call) |
+| `make signoff` | both levels to GDS with their hand-off views, each level's whole sign-off run where it is due, the own checks, and runs/signoff_checks.csv (not yet run through in one call) |
+| `make signoff-sni_lane`, `signoff-panaro_sni` | one level's whole sign-off run with --record (runs/signoff.csv), after building what it reads; the top's also needs the lane's run. The report, build/signoff/LEVEL/report.json, is redone when the content of the level's inputs changes or when it is not a whole run that passed or is open |
+| `make check-signoff-resume`, `check-signoff-resume-bad` | whether a level's sign-off report still stands (SIGNOFF_LEVEL), and its bad case |
 | `make check-own`, `check-own-bad` | scan shift, outputs known after reset, flat timing and the targets sign-off does not measure, and their bad cases |
 | `make check-bist-sweep`, `check-bist-sweep-bad` | memory BIST with a fault planted in each of the 43 macros in turn and at the edges of each macro type, one bench run each, and its bad case |
 | `make coverage`, `coverage-bad` | line and branch coverage of the RTL under the testbench, and its bad case |
 | `make check-floorplan`, `check-floorplan-all`, `check-floorplan-bad` | floorplan and scan targets |
 | `make model`, `make model-faults` | the Murphi models, outside CI |
 
-Set NUM for the thread count; a stage is redone only when the content of its inputs changes. Build
-results go to build/, which may be a link to a cache folder.
+Set NUM for the thread count and CPUS for the cores that steps and sign-off runs are pinned to.
+SIGNOFF_JOBS sets the sign-off command's jobs (2 by default, for the memory of a 47 GB machine). A stage
+is redone only when the content of its inputs changes, and a level's sign-off run also when its last run
+did not pass or stay open, so a call of `make signoff` that is cut short resumes at the level whose run
+has not finished. Build results go to build/, which may be a link to a cache folder.
 
 ## Tools
 
