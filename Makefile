@@ -243,10 +243,10 @@ include model/model.mk
 ci:
 	bash scripts/ci.sh
 
-# whole sign-off runs
-# Two jobs, because the lane then peaks near 33 GB (the command's own process 12 GB beside mutant proofs of
-# 12 and 9 GB) and the top's own process held up to 31 GB in older layouts beside timing sessions of 3 to
-# 10 GB, so more jobs, or both levels at once, would pass the machine's 47 GB.
+# Sign-off takes two jobs. The lane's whole run then peaks near 33 GB (the command's own process 12 GB beside
+# mutant proofs of 12 and 9 GB). The top's own process held up to 31 GB on older layouts, with 4.0 million
+# fill cells, so two of its timing sessions (3 to 10 GB each) reach the machine's 47 GB, and more jobs, or
+# both levels at once, would pass it.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LEVELS = sni_lane panaro_sni
 
