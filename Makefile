@@ -96,8 +96,10 @@ $(eval $(call level_rules,sni_lane,,))
 $(eval $(call level_rules,panaro_sni,$(BUILD_DIR)/sni_lane/sni_lane_slow.lib,$(LANE_VIEWS)))
 
 # abstract and one timing view a corner, each corner in a session of its own so that each view keeps its
-# own corner's clock-to-output; the lane's come from the stage named by VIEW_SOURCE, the top's from the end
-VIEW_SOURCE ?= place
+# own corner's clock-to-output; the lane's come from the stage named by VIEW_SOURCE, the top's from the end.
+# The sign-off build takes the lane's routed views. VIEW_SOURCE=place starts the top early, and any target
+# made without it then lays out the top again, as a picture did in run r27.
+VIEW_SOURCE ?= final
 VIEW_SOURCE_sni_lane = $(VIEW_SOURCE)
 VIEW_SOURCE_panaro_sni = final
 VIEW_CORNERS = slow typical fast
