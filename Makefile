@@ -21,7 +21,8 @@ RTL_sni_lane ?= $(call design_files,sni_lane)
 RTL_panaro_sni ?= $(call design_files,panaro_sni)
 
 # A stage runs again only when its inputs change in content. Its stamp holds a hash of them and is
-# rewritten only when that hash moves, so a file written again with the same bytes starts nothing.
+# rewritten only when that hash moves, so a file written again with the same bytes starts nothing. Every
+# call hashes them again (FORCE), since a variable such as VIEW_SOURCE can name an older file.
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
@@ -43,7 +44,7 @@ previous_eco_panaro_sni = shift
 
 # per level: synthesis, then one layout stage after another
 define level_rules
-$(BUILD_DIR)/$(1)/synth.inputs: $$(RTL_$(1)) constraints/$(1)/func.sdc tools/synth.tcl $(2)
+$(BUILD_DIR)/$(1)/synth.inputs: $$(RTL_$(1)) constraints/$(1)/func.sdc tools/synth.tcl $(2) FORCE
 	$$(call stamp,$$(RTL_$(1)) $$(SYNTH_ENV_$(1)))
 
 $(BUILD_DIR)/$(1)/synth.v: $(BUILD_DIR)/$(1)/synth.inputs
@@ -66,7 +67,7 @@ endef
 define stage_rules
 $(BUILD_DIR)/$(1)/$(2).inputs: $(BUILD_DIR)/$(1)/$(3)$(if $(filter synth,$(3)),.v,.odb) $(FLOW_LIB) flow/lib/$(2).tcl \
 		$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(if $(filter floorplan,$(2)),flow/$(1)/pdn.tcl) \
-		$(if $(filter shift,$(2)),constraints/$(1)/shift.sdc)) $(BUILD_DIR)/$(1)/flow.sdc $(4)
+		$(if $(filter shift,$(2)),constraints/$(1)/shift.sdc)) $(BUILD_DIR)/$(1)/flow.sdc $(4) FORCE
 	$$(call stamp,)
 
 $(BUILD_DIR)/$(1)/$(2).odb: $(BUILD_DIR)/$(1)/$(2).inputs
@@ -114,7 +115,7 @@ define view_rules
 $(BUILD_DIR)/$(1)/views.sdc: $(BUILD_DIR)/$(1)/flow.sdc
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(BUILD_DIR)/$(1)/views.inputs: $(BUILD_DIR)/$(1)/$$(VIEW_SOURCE_$(1)).odb flow/lib/abstract.tcl $(FLOW_LIB) $(BUILD_DIR)/$(1)/views.sdc
+$(BUILD_DIR)/$(1)/views.inputs: $(BUILD_DIR)/$(1)/$$(VIEW_SOURCE_$(1)).odb flow/lib/abstract.tcl $(FLOW_LIB) $(BUILD_DIR)/$(1)/views.sdc FORCE
 	$$(call stamp,$$(VIEW_SOURCE_$(1)))
 
 $(BUILD_DIR)/$(1)/$(1)_slow.lib $(BUILD_DIR)/$(1)/$(1).lef &: $(BUILD_DIR)/$(1)/views.inputs
@@ -132,7 +133,7 @@ $(1)-views: $(BUILD_DIR)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_
 
 # parasitics a corner, extracted from the final database with the corner's model of the kit's rules
 $(foreach corner,$(SPEF_CORNERS),$(BUILD_DIR)/$(1)/spef_$(corner).inputs): $(BUILD_DIR)/$(1)/spef_%.inputs: \
-		$(BUILD_DIR)/$(1)/final.odb scripts/extract_spef.tcl
+		$(BUILD_DIR)/$(1)/final.odb scripts/extract_spef.tcl FORCE
 	$$(call stamp,$$* $$(SPEF_MODEL_$$*))
 
 $(foreach corner,$(SPEF_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).spef): $(BUILD_DIR)/$(1)/$(1)_%.spef: $(BUILD_DIR)/$(1)/spef_%.inputs
