@@ -39,3 +39,5 @@ r25,sni_lane,commit 2487b4c,final,16.4,0.0,10.2,,0,101028,18036,151.2 x 239.22,r
 r25,panaro_sni,commit 2487b4c (lane of r25),final,-23.9,-23.9,11.1,,0,23077,6334,707.13 x 436.32,runs/r25_register_names.rst
 r26,sni_lane,commit c53f193,final,24.3,0.0,9.5,,0,101028,18013,145.152 x 249.21,runs/r26_integrated.rst
 r26,panaro_sni,commit 234b83b (lane of r26),final,6.4,0.0,10.9,,0,24410,7283,682.938 x 426.6,runs/r26_integrated.rst
+r28,sni_lane,commit 9a45665,final,23.6,0.0,9.7,,0,101028,18148,145.152 x 249.21,runs/r28_boundary_budget.rst
+r28,panaro_sni,commit 9a45665 (lane of r28),final,14.5,0.0,10.1,,0,23170,7160,682.938 x 426.6,runs/r28_boundary_budget.rst
