@@ -175,3 +175,33 @@ VIEW_SOURCE=final NUM=3 CPUS=12-14 handoff`` (28 min 23 s, 4.1 GB at most; it st
 failure), and ``make VIEW_SOURCE=final NUM=3 CPUS=12-14 check-targets
 BOUNDARY_REPORTS="build/handoff/flat_timing/func.[sf]*.boundary.rpt"``. The lane's output slack came from
 a session of the router on the lane's final database with its flow constraints and extracted wires.
+
+Review and decision
+-------------------
+
+A review of the new derivation against the port budgets, made after the run, found the structure right
+(direction, corner and sign, and the arithmetic) but the bars not yet derived from the budgets:
+
+- The lane-to-top bars (54.7 and 50.1 ps) count on 75 ps that the lane holds only at its constrained load
+  of 15 fF. At the light loads the top hangs on these pins the fast view gives 13 to 21 ps less, so a lane
+  that closed at +0 ps would leave about 46 ps against the 54.7 ps bar.
+- They also assume that no launch register clocks more than 8 ps after the lane's mean arrival, which
+  nothing checks; the credit register was never measured.
+- The top-to-lane fast bar rests on the shortest clock-to-pin delay among reported paths (46.0 ps in
+  r27), while r28's own reports hold an SDFHx1 at 35.3 ps, which with an inverter leaves 0.3 to 3.0 ps of
+  the 4.4 ps spread allowance.
+- The hold times taken (7.9 and 12.5 ps) are maxima over reported paths. The cell's Liberty gives 9.1 ps
+  fast and 15.1 ps slow at a 40 ps clock slew.
+- The capture-earlier bar of 44.5 ps is not derived, and measured on hold reports, where the capture
+  clock is late-derated, it can hardly fail. On u_lane3/u_name.res_data[1] the check reads +18.9 ps where
+  setup derates give about -62 ps.
+- The bad case has a slow report only, so neither fast bar is seen to fail.
+
+The review also found a weakness that the targets check on the main line shares: flat timing reports
+the five hold paths of least slack for each lane through disp_* and res_* only, so slot_free,
+slot_free_ctx, res_grant, disp_credit, res_valid, res_seq and res_meta are never measured, and the check
+does not say so.
+
+With flat setup missed by 22.1 ps and these faults open, the change is not taken into the main line. Its
+commits stay on the branch wt_skew (9a45665 lane budget, dbad502 derivation, 5bdc073 targets check). The
+boundary skew stays a listed miss at its r26 figure, 46.7 ps at the slow corner against 44.5.
