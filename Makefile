@@ -198,11 +198,20 @@ $(foreach level,sni_lane panaro_sni,$(eval $(call equiv_rules,$(level))))
 lane: sni_lane-place
 top: panaro_sni-place
 
-# the stream of the final layout; cells take their drawn layout and a block its own stream
-$(BUILD_DIR)/%/final.gds: $(BUILD_DIR)/%/final.odb flow/lib/gds.py
-	FLOW_DEF=$(BUILD_DIR)/$*/final.def FLOW_GDS=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(if $(filter panaro_sni,$*),FLOW_BLOCK_LEFS=$(BUILD_DIR)/sni_lane/sni_lane.lef FLOW_BLOCK_GDS=$(BUILD_DIR)/sni_lane/final.gds) \
-	klayout -zz -r flow/lib/gds.py > $(BUILD_DIR)/$*/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/$*/gds.log; exit 1; }
+# the stream of the final layout; cells take their drawn layout and a block its own stream. It is made
+# again only when its inputs change in content: the stream carries the time it was written, so a stream
+# written again in a new work tree would no longer be the one that a level's sign-off report names.
+define gds_rules
+$(BUILD_DIR)/$(1)/gds.inputs: $(BUILD_DIR)/$(1)/final.odb flow/lib/gds.py $(2) FORCE
+	$$(call stamp,)
+
+$(BUILD_DIR)/$(1)/final.gds: $(BUILD_DIR)/$(1)/gds.inputs
+	FLOW_DEF=$(BUILD_DIR)/$(1)/final.def FLOW_GDS=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(if $(2),FLOW_BLOCK_LEFS=$(BUILD_DIR)/sni_lane/sni_lane.lef FLOW_BLOCK_GDS=$(BUILD_DIR)/sni_lane/final.gds) \
+	klayout -zz -r flow/lib/gds.py > $(BUILD_DIR)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/gds.log; exit 1; }
+endef
+$(eval $(call gds_rules,sni_lane,))
+$(eval $(call gds_rules,panaro_sni,$(BUILD_DIR)/sni_lane/sni_lane.lef $(BUILD_DIR)/sni_lane/final.gds))
 
 # pictures of a stage, drawn from its DEF
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/lib/picture.tcl
