@@ -56,7 +56,7 @@ step signoff_resume_bad_case make check-signoff-resume-bad
 
 # constraints of both levels before routing; the top is synthesized against the placed lane's views
 step early_sni_lane signoff run signoff/sni_lane.toml -j "$cores" --early build/sni_lane/place.def --out "$out/early_sni_lane"
-step synth_panaro_sni make NUM="$cores" sni_lane-views panaro_sni-synth
+step synth_panaro_sni make NUM="$cores" VIEW_SOURCE=place sni_lane-views panaro_sni-synth
 step early_panaro_sni signoff run signoff/panaro_sni.toml -j "$cores" --early build/panaro_sni/synth.v --out "$out/early_panaro_sni"
 
 if [ "$failed" -gt 0 ]; then
