@@ -2489,6 +2489,60 @@ module panaro_sni_tb;
       drain(5000);
     end
     section = "";
+
+    // records committed back to back behind a stalled output
+    // the other lanes' records fill the record queue, and every context of one lane then gets a hello whose
+    // last beat waits until all the others are sent, so the walker commits records on consecutive entries and,
+    // with the output running slowly, stops and starts again between them. the hellos take turns to end in an
+    // extension that runs past the handshake, to have no extension block and to be whole
+    section = "records back to back behind a stalled output";
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [15:0] handles[CONTEXTS];
+      logic [31:0] sequences[CONTEXTS];
+      byte_queue_t streams[CONTEXTS];
+      int last_at[CONTEXTS];
+      ready_mode = READY_NEVER;
+      for (int i = 0; i < 9; i++) begin
+        hello_builder builder = new();
+        builder.realistic(300);
+        builder.host = random_host(random_range(4, 30));
+        send_hello_flow((lane + 1 + i % (LANES - 1)) % LANES, builder.stream(), 1460);
+      end
+      wait_sent(3000);
+      core_wait(100);
+      for (int k = 0; k < CONTEXTS; k++) begin
+        hello_builder builder = new();
+        int kind = (k + lane) % 3;
+        builder.realistic(random_range(200, 320));
+        builder.with_ech = 0;
+        builder.host = random_host(random_range(4, 32));
+        if (kind == 0)
+          builder.overrun = OVERRUN_EXTENSION;
+        if (kind == 1)
+          builder.with_extensions = 0;
+        streams[k] = builder.stream();
+        if (walk(streams[k]).overrun != (kind == 0))
+          bench_fail($sformatf("reference walk of hello %0d on lane %0d sees overrun %0b", k, lane,
+                               walk(streams[k]).overrun));
+        last_at[k] = (streams[k].size() - 1) / BEAT_BYTES * BEAT_BYTES;
+        handles[k] = source.new_handle(lane);
+        sequences[k] = random_word();
+        source.push_open(handles[k], sequences[k]);
+        source.push_piece(handles[k], sequences[k], streams[k], 0, last_at[k]);
+      end
+      for (int k = 0; k < CONTEXTS; k++)
+        source.push_piece(handles[k], sequences[k], streams[k], last_at[k], streams[k].size() - last_at[k]);
+      for (int k = 0; k < CONTEXTS; k++)
+        source.push_close(handles[k], sequences[k] + 32'(streams[k].size()));
+      wait_sent(3000);
+      core_wait(100);
+      ready_mode = READY_RANDOM;
+      ready_low_percent = 70;
+      wait_records(6000);
+      ready_mode = READY_ALWAYS;
+      drain(3000);
+    end
+    section = "";
   endtask
 
   // stream rule breaks and unknown handles
