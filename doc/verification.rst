@@ -76,6 +76,13 @@ below send their stimulus to every lane, and to every context of a lane where it
                                                  to 7, steps to position 12 and skips 32 to 63 bytes into
                                                  the next beat, on every entry of every lane (Records,
                                                  rule 3).
+   backpressure  records back to back behind a   The other lanes' records fill the record queue, then every
+                 stalled output                  context of a lane gets a hello whose last beat waits until
+                                                 the others are sent. Their records are committed on
+                                                 consecutive entries while the output runs slowly. The
+                                                 hellos end in an extension that runs past the handshake,
+                                                 have no extension block or are whole, and each status must
+                                                 match (Records, rules 3 and 6).
    ============= =============================== ===========================================================
 
 The conflict check waits 80 cycles after the held bytes before the changed copies arrive, because
@@ -359,6 +366,50 @@ and with the sizes of the reorder, contexts and backpressure runs derived from t
 27 of 30 (90%) and 20 of 20 in control logic, proved 2 more equivalent (1 in control logic), and left
 5, 22 and 23.
 
+Lane survivors of run r27
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's mutant check in the whole sign-off run r27 met both bars and left two survivors, 4 of the draw
+over all modules and 108 of the control draw.
+
+Mutant 108 holds the load enable of s9_check_landing in the walker's parse stage at 1, so while the name
+unit holds name_ready low the last stage keeps its own entry but takes the landing flag of the entry
+behind it. A record committed on that entry then gets the wrong overrun bit. A hello whose last extension
+runs past the handshake loses the bit when the entry behind has no landing check, and a hello without an
+extension block gains it when a whole hello follows. This needs the walker to stop with such a commit in
+its last stage, and so two records committed on consecutive entries while the lane's record queue is
+full. The backpressure run stalled only whole hellos, whose commits land, and the walker run's malformed
+hellos met no stall. The section records back to back behind a stalled output now provides the case on
+every lane.
+
+Mutant 4 is mutant 5 of runs r16 and r19, which Weaknesses explains. The proof given there was repeated on
+the RTL of commit 7ca6390 and holds: the mask of the chain's last header changes only where the chain's
+exit is neither mark, and without that condition the proof finds a change (a beat of 19 bytes with the
+chain starting at position 18). A probe in a copy of the RTL saw the mask change on 123 entries of the
+walker run, every one with an ordinary exit, so the mutant is reached and changes nothing that is read.
+No test was added for it.
+
+Each mutant was made by hand in a copy of the RTL outside the repository and run in all twelve runs with
+the simulator, and 108 also in the backpressure run with each lane alone. The copy of 108 in every lane
+was run again in all twelve runs with the testbench built by Verilator, as the sign-off bench builds it,
+and so were lanes 0 and 3 alone in the backpressure run. With no mutant every run passes, and the twelve
+runs take 28.1 s of processor time in the Verilator build. The backpressure run lasts 17,978 cycles there.
+
+.. table:: Lane survivors of run r27 made by hand
+
+   ===== ============================================= ============== ================================
+   draw  change made                                   caught         failing run
+   ===== ============================================= ============== ================================
+   108   s9_check_landing loads in every cycle, in     yes            backpressure, 8 records (status
+         every lane                                                   10 for 00 and 01 for 11), for
+                                                                      seeds 1 to 5 and three random
+                                                                      initial states
+   108   the same in lane 0, 1, 2 or 3 alone           yes            backpressure, 1, 3, 3 and 1
+                                                                      records
+   4     bit 4 of position 18's step cleared in the    no             none of the twelve
+         end compare of u_strip's record table
+   ===== ============================================= ============== ================================
+
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
@@ -391,7 +442,7 @@ the mutant.
    * - place
      - mutation
      - what a test needs
-   * - rtl/sni_lane_walk_table.sv:59 (lane draw, 5)
+   * - rtl/sni_lane_walk_table.sv:59 (lane draw, 5, and 4 in run r27)
      - bit 4 of the step of byte 18 cleared in the end compare of the record table
      - None is expected to exist. Position 18 of the record table is byte 14 of the beat, because the table
        counts four bytes carried from the beat before. The mutant clears the end flag of position 18 only in
