@@ -41,3 +41,6 @@ r26,sni_lane,commit c53f193,final,24.3,0.0,9.5,,0,101028,18013,145.152 x 249.21,
 r26,panaro_sni,commit 234b83b (lane of r26),final,6.4,0.0,10.9,,0,24410,7283,682.938 x 426.6,runs/r26_integrated.rst
 r28,sni_lane,commit 9a45665,final,23.6,0.0,9.7,,0,101028,18148,145.152 x 249.21,runs/r28_boundary_budget.rst
 r28,panaro_sni,commit 9a45665 (lane of r28),final,14.5,0.0,10.1,,0,23170,7160,682.938 x 426.6,runs/r28_boundary_budget.rst
+r27,sni_lane,commit 90fd081 (r26's lane built again),final,24.3,0.0,9.5,,0,101028,18013,145.152 x 249.21,runs/r27_signoff.rst
+r27,panaro_sni,commit 90fd081 (lane of r27),final,6.3,0.0,10.9,,0,24410,7282,682.938 x 426.6,runs/r27_signoff.rst
+r29,panaro_sni,commit 03c552d (lane of r27),final,5.9,0.0,12.4,,0,24410,7499,682.938 x 426.6,runs/r29_top_grid.rst
