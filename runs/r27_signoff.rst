@@ -36,8 +36,8 @@ the reset pins. This time is the command's own cost at this size, about an hour 
 
 The routing check of r24 (69 minutes, 18.4 GB in the command's own process) and the decks group of r26
 (13.9 GB in that process after 25 minutes, before DRC had started) were set by the layout instead. The
-top's final DEF held 4,121,664 components, 4,045,471 of them plain fill of one and two sites
-(FILLER and FILLERxp5 of each threshold), because the shift and ECO stages removed the route stage's fill and decap
+top's final DEF held 4,121,664 components, 4,045,471 of them plain fill of one and two sites (FILLER and
+FILLERxp5 of each threshold), because the shift and ECO stages removed the route stage's fill and decap
 and filled again with plain cells only. The route stage's database, with decap of up to ten sites, was a
 quarter of the size.
 
@@ -58,9 +58,10 @@ quarter of the size.
 Run r26's top was made again from commit 90fd081 to check that the fill alone changed: synthesis,
 floorplan, placement, clock tree and routing gave byte for byte r26's databases, and the shift and ECO
 stages differ by the fill and by 511 lines of the netlist (hold buffers that the ECO chose differently
-around the decap). Flat timing on the hand-off views passes in every mode and corner (func and mbist: setup
-+5.8 ps at the slow corner, hold +9.5 ps at the fast; shift: +512.1 ps and +9.5 ps), and so do the scan
-shift check (252 chains of 368 to 378 flops), the reset check and the floorplan check of both levels.
+around the decap). Flat timing on the hand-off views passes in every mode and corner (func and mbist:
+setup +5.8 ps at the slow corner, hold +9.5 ps at the fast; shift: +512.1 ps and +9.5 ps), and so do the
+scan shift check (252 chains of 368 to 378 flops), the reset check and the floorplan check of both
+levels.
 
 A picture made with ``make build/panaro_sni/final.png`` and no VIEW_SOURCE laid the top out again against
 the placed lane's views in the middle of this work, and a later ``make VIEW_SOURCE=final handoff`` kept
@@ -90,17 +91,17 @@ The two surviving mutants are a stuck-at-0 on bit 4 of a step count in the recor
 (rtl/sni_lane_walk_table.sv, line 59), and name_ready stuck at 1 as the enable of s9_check_landing
 (rtl/sni_lane_walk_parse.sv, line 1276). The first changes a mask that no later stage reads on the paths
 where it differs, the same survivor as in runs r16 and r19. The second lets the landing flag of the next
-entry through while the name output stalls. A section added to the backpressure run, on the branch wt_mut,
-fails on the second mutant applied by hand in every lane and in each lane alone, and passes on the RTL. It
-changes the bench that both levels' runs read, so it joins the main line after these runs.
+entry through while the name output stalls. A section added to the backpressure run, on the branch
+wt_mut, fails on the second mutant applied by hand in every lane and in each lane alone, and passes on
+the RTL. It changes the bench that both levels' runs read, so it joins the main line after these runs.
 
 The top's whole run
 -------------------
 
-``signoff run signoff/panaro_sni.toml -j 3 --record`` from commit 7ca6390, 11:10, after the lane's run had
-ended, with the lane's report linked under build/signoff. It was stopped at 13:06, 1 h 56 min in, because
-what remained could not end before the session's landing: DRC had read 72 of 594 windows, two at a time,
-the mutant runs 7 of 50, and of the three audits only the func audit had started (at 11:58)::
+``signoff run signoff/panaro_sni.toml -j 3 --record`` from commit 7ca6390, 11:10, after the lane's run
+had ended, with the lane's report linked under build/signoff. It was stopped at 13:06, 1 h 56 min in,
+because what remained could not end before the session's landing: DRC had read 72 of 594 windows, two at
+a time, the mutant runs 7 of 50, and of the three audits only the func audit had started (at 11:58)::
 
    PASS  slack        66 of 66 items passed, 2914 s
    PASS  grid         7 of 7 items passed, 3025 s
@@ -112,19 +113,20 @@ the mutant runs 7 of 50, and of the three audits only the func audit had started
    PASS  gatesim      24 of 24 items passed, 5826 s
 
 Twenty checks passed: lock, size, structure, design, placement, crossings, equiv, rtl, lvs, coverage,
-bench, power, parasitics, electrical, slack (setup +13.0 ps at the slow corner, hold +10.9 ps at the fast),
-corners, grid, macros, routing and gatesim. The IR check fails. Run r26's IR group read 0.70% because no
-lane report existed then to give the lanes' power. With the lane's run in place each lane counts with its
-117.9 mW, the top carries 0.51 W from its M9 pins to the lanes' M6 pins, and the worst drop is at the
-middle of a lane. Within u_lane3 the largest currents run in the M8 straps (7.1 mA in one segment), fed
-from M9 straps 21.6 um apart.
+bench, power, parasitics, electrical, slack (setup +13.0 ps at the slow corner, hold +10.9 ps at the
+fast), corners, grid, macros, routing and gatesim. The IR check fails. Run r26's IR group read 0.70%
+because no lane report existed then to give the lanes' power. With the lane's run in place each lane
+counts with its 117.9 mW, the top carries 0.51 W from its M9 pins to the lanes' M6 pins, and the worst
+drop is at the middle of a lane. Within u_lane3 the largest currents run in the M8 straps (7.1 mA in one
+segment), fed from M9 straps 21.6 um apart.
 
 The rest of the top was then run in groups on the same layout, each with its own --out, from commit
 e29f4d4 (whose changes since 7ca6390 touch the Makefile, CI and records only): DRC at five jobs, and the
-clocks, sdc, constrained and exceptions checks at five jobs. A third group, the mutants, was stopped after
-five minutes when the machine reached 42.9 GB. The mutants are drawn from the RTL and judged by the bench,
-both unchanged since run r26, whose function group passed them (27 of 30, 16 of 20). At landing the DRC group had read 98 of 594 windows and the func and mbist audits were running, with
-the shift audit not yet started, so neither group had a verdict.
+clocks, sdc, constrained and exceptions checks at five jobs. A third group, the mutants, was stopped
+after five minutes when the machine reached 42.9 GB. The mutants are drawn from the RTL and judged by the
+bench, both unchanged since run r26, whose function group passed them (27 of 30, 16 of 20). At landing
+the DRC group had read 98 of 594 windows and the func and mbist audits were running, with the shift audit
+not yet started, so neither group had a verdict.
 
 Where the time and memory go
 ----------------------------
@@ -153,22 +155,23 @@ sample, of the processes working in that folder (scripts/run_memory.py, over a p
    machine      30.8 GB at most                40.8 GB at most (with other work beside it)
    ============ ============================== ===============================================
 
-The command's own process at the top peaked at 18 to 21 GB in its first twenty minutes and then held
-9.8 GB through the routing check and to the end. With plain fill (4.0 million cells in r26) the routing
-check alone had taken it to 18.4 GB on r24, and the whole runs of r22 and r23 to about 31 GB. The routing check itself still takes about an
-hour and a half at the top, most of it in the command's own trace of the routed nets.
+The command's own process at the top peaked at 18 to 21 GB in its first twenty minutes and then held 9.8
+GB through the routing check and to the end. With plain fill (4.0 million cells in r26) the routing check
+alone had taken it to 18.4 GB on r24, and the whole runs of r22 and r23 to about 31 GB. The routing check
+itself still takes about an hour and a half at the top, most of it in the command's own trace of the
+routed nets.
 
 What is the command's own cost, with its figure:
 
-- Audits: one thread each, seen to run at most two at a time in every run, over an hour each at the top (67 minutes for func in
-  r26), from a search of every port bit on its own, twice. At five jobs the three need about two and a
-  half hours after the timing sessions.
+- Audits: one thread each, seen to run at most two at a time in every run, over an hour each at the top
+  (67 minutes for func in r26), from a search of every port bit on its own, twice. At five jobs the three
+  need about two and a half hours after the timing sessions.
 - DRC: 594 windows of the top's stream, about 50 seconds each at five at a time, so about 100 minutes.
 - The routing check: about 95 minutes at the top.
 
 Together with the mutants (two proofs of about 10 GB each) they put the top's whole run at an estimated
-four to five hours at five jobs, which fits a session only when it starts at the session's beginning with the lane's
-run already recorded.
+four to five hours at five jobs, which fits a session only when it starts at the session's beginning with
+the lane's run already recorded.
 
 Not run or not ended
 --------------------

@@ -19,7 +19,8 @@ Change
 The top's grid (flow/panaro_sni/pdn.tcl, branch wt_grid, commit 03c552d) puts its M7 straps every 5.4 um
 in place of 10.8 um, and its M8 and M9 straps at 2.0 um, the widest the technology allows, every 10.8 um
 in place of 1.6 um every 21.6 um. M8 and M9 carry no signals, and M7 keeps three quarters of its tracks.
-The top was laid out again from its floorplan on three threads from commit e29f4d4 with that file changed.
+The top was laid out again from its floorplan on three threads from commit e29f4d4 with that file
+changed.
 
 Results
 -------
