@@ -124,9 +124,10 @@ The rest of the top was then run in groups on the same layout, each with its own
 e29f4d4 (whose changes since 7ca6390 touch the Makefile, CI and records only): DRC at five jobs, and the
 clocks, sdc, constrained and exceptions checks at five jobs. A third group, the mutants, was stopped
 after five minutes when the machine reached 42.9 GB. The mutants are drawn from the RTL and judged by the
-bench, both unchanged since run r26, whose function group passed them (27 of 30, 16 of 20). At landing
-the DRC group had read 98 of 594 windows and the func and mbist audits were running, with the shift audit
-not yet started, so neither group had a verdict.
+bench, both unchanged since run r26, whose function group passed them (27 of 30, 16 of 20). The two
+groups were stopped at 13:45, 40 minutes in, to free the machine for the landing checks. DRC had read 127
+of 594 windows, and the func and mbist audits had written 18,690 rows each of the 37,725 that r26's func
+audit wrote, with the shift audit not yet started.
 
 Where the time and memory go
 ----------------------------

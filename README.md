@@ -28,7 +28,7 @@ in the specification (Panaro-SNI specification, RTL freeze).
 |---|---|---|---|
 | sni_lane | `signoff run signoff/sni_lane.toml -j 5 --record` | **SIGNOFF PASS**: 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | 2 h 20 min; the command's own process 13.2 GB; the machine at most 30.8 GB |
 | panaro_sni | `signoff run signoff/panaro_sni.toml -j 3 --record`, stopped after 1 h 56 min | no verdict: 20 checks pass, **ir fails** (3.27% on VDD and 3.28% on VSS against 2%); DRC, mutants, the four audits and the project checks had not ended | the command's own process 20.9 GB at most, the machine 40.8 GB |
-| panaro_sni | groups with `--only`, each with its own --out, on the same layout | no verdict: DRC (five jobs) and the clocks, sdc, constrained and exceptions checks (five jobs) were still running at landing; the mutant group was stopped for memory | DRC about 50 s a window of 594; the audits over an hour each, two at a time |
+| panaro_sni | groups with `--only`, each with its own --out, on the same layout | no verdict: DRC (five jobs) and the clocks, sdc, constrained and exceptions checks (five jobs) were stopped after 40 minutes for the landing checks; the mutant group was stopped for memory | DRC about 50 s a window of 594; the audits over an hour each, two at a time |
 
 The top's IR drop is a true miss that the earlier runs did not show. Run r26's IR check read 0.70% with no
 lane report to take the lanes' power from. With the lane's run in place, each lane counts with its 117.9 mW
