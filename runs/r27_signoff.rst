@@ -84,8 +84,9 @@ commit b59643f, 08:55 to 11:15::
    PASS  goals        2 of 2 items passed, 0 s
    SIGNOFF PASS sni_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Setup +31.2 ps and hold +9.3 ps, IR drop 0.79%, 0 DRC violations, 29 of 30 mutants and 19 of 20 in
-control, 99.86% of lines and 99.77% of branches, 101,018 cells at synthesis and a die of 36,173 um².
+Setup +31.2 ps and hold +9.3 ps, IR drop 0.79%, 0 DRC violations (on 75 of the die's 375 windows, which
+the check draws), 29 of 30 mutants and 19 of 20 in control, 99.86% of lines and 99.77% of branches,
+101,018 cells at synthesis and a die of 36,173 um².
 
 The two surviving mutants are a stuck-at-0 on bit 4 of a step count in the record stripper's end compare
 (rtl/sni_lane_walk_table.sv, line 59), and name_ready stuck at 1 as the enable of s9_check_landing

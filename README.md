@@ -42,7 +42,7 @@ paths, so the change waits on its branch.
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane +31.2 ps; top +13.0 ps; flat timing +5.8 ps (func and mbist, slow) | r27 sign-off (lane whole run, top whole run), hand-off flat timing | met |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +9.3 ps; top +10.9 ps; flat timing +9.5 ps (fast) | as above | met |
 | routing | no router violations, routing check passes | 0 router violations at both levels; routing check passes at both levels | r27 | met |
-| DRC and LVS | no violation | lane 0 DRC violations, LVS passes; top LVS passes, DRC not judged on r27 (r23's passed) | r27 | open (top DRC) |
+| DRC and LVS | no violation | lane 0 DRC violations on the 75 of 375 windows the check reads, LVS passes; top LVS passes, DRC not judged on r27 (r23's passed) | r27 | open (top DRC) |
 | throughput, workload run | 1000 beats per 1000 cycles | 1000 | r27 bench check, both levels | met |
 | latency | at most 20 cycles | 20 | as above | met |
 | BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | r27 bench check | met |
@@ -50,7 +50,7 @@ paths, so the change waits on its branch.
 | coverage | 90% of lines and branches | lane 99.86% and 99.77%; top passes (r27) | r27 | met |
 | mutants | 85% of 30, 70% of 20 in control | lane 29 of 30, 19 of 20 (r27); top 27 of 30, 16 of 20 on the same RTL and bench (r26 function group; the r27 mutant runs were stopped for memory) | r27, r26 | met |
 | gate-level simulation | every run on both netlists | lane 24 of 24; top 24 of 24 | r27 | met |
-| RTL against final netlist | every register pairs and matches | passes at both levels (lane: 199 of 67,397 compare points on random cycles) | r27 | met |
+| RTL against final netlist | every register pairs and matches | passes at both levels (lane: 1,315 of 67,397 compare points rest on random cycles) | r27 | met |
 | scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 377 to 378; block 252 chains of 368 to 378 (2.6%) | own scan shift check, r27 | met |
 | scan shift through every chain | every flop shifts | 252 chains, 94,837 flops, pass | own scan shift check, r27 | met |
 | scan wire | under 5% of routed signal wire | 4.47% (lane 4.86%, top 3.52%) | own targets check, r26 | met |
