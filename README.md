@@ -77,6 +77,8 @@ Open items:
 - A section of the backpressure run that kills the lane's surviving control mutant (name_ready held at 1
   as the enable of s9_check_landing) joined the bench after these runs (commit fc86901), so the head's bench is
   not the one the r27 runs read. The other survivor changes a mask that nothing reads where it differs.
+- The top's mutant check passes its bars but leaves survivors (3 of 30 and 4 of 20 in the landing checks:
+  1, 6 and 16, and 93, 97, 107 and 109) that have no better test yet.
 - No release run has been made, and `make signoff` has not run through in one call from a clean checkout.
 - The cell counts stay off the requirements' estimates, as stated above.
 
