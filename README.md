@@ -48,7 +48,7 @@ paths, so the change waits on its branch.
 | BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | r27 bench check | met |
 | BIST pass or fail per macro | 43 fail bits | 76 of 76 sweep cases; each of the 43 macros sets its own bit alone | own BIST sweep, a868735 | met |
 | coverage | 90% of lines and branches | lane 99.86% and 99.77%; top passes (r27) | r27 | met |
-| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30, 19 of 20 (r27); top 27 of 30, 16 of 20 on the same RTL and bench (r26 function group; the r27 mutant runs were stopped for memory) | r27, r26 | met |
+| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30, 19 of 20 (r27), and 29 of 30, 20 of 20 with the head's bench (landing checks, only the unobservable survivor 4 left); top 27 of 30, 16 of 20 on the same RTL and bench (r26 function group; the r27 mutant runs were stopped for memory) | r27, r26 | met |
 | gate-level simulation | every run on both netlists | lane 24 of 24; top 24 of 24 | r27 | met |
 | RTL against final netlist | every register pairs and matches | passes at both levels (lane: 1,315 of 67,397 compare points rest on random cycles) | r27 | met |
 | scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 377 to 378; block 252 chains of 368 to 378 (2.6%) | own scan shift check, r27 | met |
