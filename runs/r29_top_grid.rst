@@ -19,6 +19,13 @@ Change
 The top's grid (flow/panaro_sni/pdn.tcl, branch wt_grid, commit 03c552d) puts its M7 straps every 5.4 um
 in place of 10.8 um, and its M8 and M9 straps at 2.0 um, the widest the technology allows, every 10.8 um
 in place of 1.6 um every 21.6 um. M8 and M9 carry no signals, and M7 keeps three quarters of its tracks.
+
+.. code-block:: text
+
+   add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
+   add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0
+   add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0
+
 The top was laid out again from its floorplan on three threads from commit e29f4d4 with that file
 changed.
 
