@@ -918,6 +918,13 @@ module panaro_sni_tb;
     end
   endtask
 
+  // long names, rate and latency
+  task automatic test_name_rate();
+    section = "name_rate";
+    bench_fail("not written");
+    section = "";
+  endtask
+
   // builders for hellos whose bytes matter to the record
   function automatic hello_builder dense_builder(int size, int name_bytes);
     hello_builder builder = new();
@@ -1422,6 +1429,13 @@ module panaro_sni_tb;
     model_cases_reassembly();
     section = "";
     check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+  endtask
+
+  // beat waiting at the window limit
+  task automatic test_deadlock();
+    section = "deadlock";
+    bench_fail("not written");
+    section = "";
   endtask
 
   // walker corner cases
@@ -2015,6 +2029,13 @@ module panaro_sni_tb;
     check_counters(CHECK_FLOWS | CHECK_CONFLICTS);
   endtask
 
+  // walker parse rules
+  task automatic test_parse_rules();
+    section = "parse_rules";
+    bench_fail("not written");
+    section = "";
+  endtask
+
   // records of length zero at the start of the handshake, inside its header, inside the fixed part and
   // two in a row ahead of the name, on every lane
   task automatic test_empty_records();
@@ -2451,6 +2472,13 @@ module panaro_sni_tb;
       drain(4000);
     end
     check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+    section = "";
+  endtask
+
+  // lane rate, interleaved and reordered flows
+  task automatic test_stream_rate();
+    section = "stream_rate";
+    bench_fail("not written");
     section = "";
   endtask
 
@@ -2992,6 +3020,13 @@ module panaro_sni_tb;
       bench_fail($sformatf("BIST_CYCLES before BIST reads %08x response %b", data, error));
   endtask
 
+  // byte counters at saturation
+  task automatic test_saturation();
+    section = "saturation";
+    bench_fail("not written");
+    section = "";
+  endtask
+
   // resets
   logic [31:0] timeout_value = IDLE_TIMEOUT_RESET;
 
@@ -3381,6 +3416,13 @@ module panaro_sni_tb;
     reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
   endtask
 
+  // register request raised as hresetn falls
+  task automatic test_fabric_race();
+    section = "fabric_race";
+    bench_fail("not written");
+    section = "";
+  endtask
+
   // memory BIST
   function automatic string bist_macro_name(int index);
     int lane;
@@ -3637,10 +3679,59 @@ module panaro_sni_tb;
   end
 
   initial begin
-    string known[11];
+    wait (started);
+    if (test_name == "deadlock") begin
+      test_deadlock();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "name_rate") begin
+      test_name_rate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "stream_rate") begin
+      test_stream_rate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "parse_rules") begin
+      test_parse_rules();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fabric_race") begin
+      test_fabric_race();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "saturation") begin
+      test_saturation();
+      finish_run();
+    end
+  end
+
+  initial begin
+    string known[17];
     bit found;
     known = '{"workload", "latency", "reorder", "walker", "empty_records", "contexts", "backpressure", "rules",
-              "registers", "resets", "bist"};
+              "registers", "resets", "bist", "deadlock", "name_rate", "stream_rate", "parse_rules",
+              "fabric_race", "saturation"};
     found = 0;
     wait (started);
     foreach (known[i])
