@@ -161,9 +161,9 @@ treated as follows:
 
 A retransmitted byte that is still held when it arrives is compared, and one that has already been
 delivered counts in BYTES_BELOW. Which of the two applies depends on how far delivery has got, which is
-not visible at the ports. The two counters are therefore exact only for retransmissions that arrive
-after the lane has had 64 cycles without a beat while name_ready was high. The delivered bytes, and so the
-records, do not depend on it.
+not visible at the ports. The two counters are therefore exact only for retransmissions that arrive after
+the lane has had 64 + 2 x floor(128 / CONTEXTS) x CONTEXTS cycles (320 with 8 contexts) without a beat
+while name_ready was high. The delivered bytes, and so the records, do not depend on it.
 
 Close and timeout
 ~~~~~~~~~~~~~~~~~
@@ -171,10 +171,12 @@ Close and timeout
 A close ends the flow after every byte that the lane holds contiguously from the next expected byte has
 been delivered. Bytes held beyond a gap are discarded. A flow also ends when no beat for it has reached
 the lane for a time set by IDLE_TIMEOUT (T, in units of 64 core cycles). The timeout comes between
-(T - 1) x 64 and T x 64 cycles after the flow's last beat reached the lane, later by a few cycles when
-several flows time out together, since the lane takes one timeout a cycle. It counts in TIMEOUTS and is
-then handled like a close. T = 0 turns the timeout off. A close and a timeout of one flow in the same
-cycle end it as a close.
+(T - 1) x 64 and T x 64 cycles after the flow's last beat reached the lane, later by a few cycles when several
+flows time out together, since the lane takes one timeout a cycle. The count also runs while a stalled
+name_ready keeps the flow's beats in staging. A new IDLE_TIMEOUT applies once its write has completed, and
+a flow whose idle count has already reached it then times out. A timeout counts in TIMEOUTS and is then
+handled like a close. T = 0 turns the timeout off. A close and a timeout of one flow in the same cycle end
+it as a close.
 
 Records
 -------
@@ -197,11 +199,14 @@ The walker reads the flow's byte stream as TLS records and the ClientHello insid
    are skipped.
 4. The first server_name extension (type 0) with a nonzero length holds a two-byte list length and
    entries of a one-byte type and a two-byte length. The first entry of type 0 is the host name. Other
-   entries, and later server_name extensions, are skipped.
+   entries, and later server_name extensions, are skipped. Entries after the host name are not read.
 5. An encrypted_client_hello extension (type 0xfe0d) anywhere among the extensions sets the encrypted
-   status.
+   status. It sets the encrypted status even when its length then overruns.
 6. A length that reaches beyond the structure holding it (the body, the extensions, one extension or the
-   name list) is an overrun, and the walker stops there. So is a session ID length above 32.
+   name list) is an overrun, and the walker stops there. So is a session ID length above 32. A body that
+   ends inside a field of the fixed part, or inside the extensions length, is an overrun. An extension
+   header that the end of the extensions cuts short is an overrun. A server_name extension too short for
+   its list length holds no name.
 7. The ClientHello ends when L bytes of body have been read. Bytes after it are ignored.
 
 .. table:: Record status bits
@@ -256,7 +261,8 @@ Registers
 ---------
 
 The slave answers 32-bit transfers (hsize 2). haddr[1:0] are ignored. hburst and hprot are ignored, so a
-burst is served as a sequence of single transfers. IDLE and BUSY transfers get a zero-wait OKAY.
+burst is served as a sequence of single transfers. IDLE and BUSY transfers get a zero-wait OKAY. A
+transfer with hsize other than 2 ends with ERROR and has no effect.
 
 Addresses 0x000 to 0x03F are on hclk and answer with no wait state, whether the core is in reset or not.
 All other addresses, mapped or not, are on the core side and are reached through a request and acknowledge
@@ -450,7 +456,7 @@ Where requests meet
    * - a counter read and its increment
      - The read returns the value before or after the increment.
    * - an IDLE_TIMEOUT write and running timeouts
-     - The new value applies from the next 64-cycle tick.
+     - The new value applies once the write has completed.
 
 Lane partition
 --------------
@@ -520,8 +526,9 @@ Measured figures
    seg_beats_per_kcycle   beats taken per 1000 core cycles while seg_valid is held high, on      1000
                           the sustained workload
    sni_latency_cycles     cycles from the edge that takes the last beat of an in-order segment  at most 20
-                          ending the ClientHello to the edge at which the record header is
-                          first offered, with name_ready high and no other traffic
+                          ending the ClientHello to the edge at which the record header, which
+                          is the first word that the name stream sends for the flow, is first
+                          offered, with name_ready high and no other traffic
    bist_cycles            core cycles from the BIST start write reaching the core to done       at most
                                                                                                 12,000
    ====================== ===================================================================== =========

@@ -190,11 +190,12 @@ Only when every context is open does the open get a record with status no contex
 entry through the in-order queue so that records keep the walker's order. An open whose handle maps to an
 open context first closes that context, as a close beat would, and is then handled as above.
 
-A context stays held after its close for the drain of its held rows, the close's 10 cycles through the
-in-order queue and the walker, and its record's departure. Reordered flows therefore enter a lane at one
-beat a cycle while at most CONTEXTS / 2 of them are in flight (four with 8 contexts), because all of them
-can close within one release time and as many new flows can open behind them. Beyond that bound an open
-can wait for a context, which is a stall that this specification allows.
+A context stays held after its close for the drain of its held rows, the close's 10 cycles through the in-
+order queue and the walker, and its record's departure. Reordered flows therefore enter a lane at one beat
+a cycle while at most CONTEXTS / 2 of them are in flight, from the open's transfer to the close's transfer
+on the segment stream (four with 8 contexts), because all of them can close within one release time and as
+many new flows can open behind them. Beyond that bound an open can wait for a context, which is a stall
+that this specification allows.
 
 A close does not free its context. It sets the pending close in the context table and moves the context
 to closing, and from then on the handle no longer maps. The close entry enters the in-order queue only

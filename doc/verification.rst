@@ -85,8 +85,9 @@ below send their stimulus to every lane, and to every context of a lane where it
                                                  match (Records, rules 3 and 6).
    ============= =============================== ===========================================================
 
-The conflict check waits 80 cycles after the held bytes before the changed copies arrive, because
-CONFLICTS is exact only for retransmissions that arrive after the lane has been idle for 64 cycles.
+The conflict check waits 80 cycles after the held bytes before the changed copies arrive. The lane then
+holds only a few rows, so that wait is long enough here, while Panaro-SNI interface, Reassembly gives the
+quiet time that a lane with full windows needs.
 
 The sections below reach the limits that follow from the context count. Their sizes are derived from
 CONTEXTS, so they hold at any allowed value, and the figures given are those of 8 contexts.
