@@ -106,7 +106,13 @@ def read_def(path):
                             entry["orient"] = statement[index + 5]
                     design["components"][unescape(statement[1])] = entry
                 elif section == "PINS":
-                    design["pins"][unescape(statement[1])] = {"supply": "POWER" in statement or "GROUND" in statement}
+                    entry = {"supply": "POWER" in statement or "GROUND" in statement, "direction": None, "location": None}
+                    for index, word in enumerate(statement):
+                        if word == "DIRECTION":
+                            entry["direction"] = statement[index + 1]
+                        elif word in ("PLACED", "FIXED", "COVER") and statement[index + 1] == "(":
+                            entry["location"] = (int(statement[index + 2]), int(statement[index + 3]))
+                    design["pins"][unescape(statement[1])] = entry
                 elif section == "NETS":
                     name = unescape(statement[1])
                     connections = []
@@ -114,7 +120,8 @@ def read_def(path):
                     while index < len(statement) and statement[index] == "(":
                         connections.append((unescape(statement[index + 1]), unescape(statement[index + 2])))
                         index += 4
-                    design["nets"][name] = {"connections": connections, "layers": set()}
+                    routed = any(word in ("ROUTED", "FIXED", "COVER") for word in statement[index:])
+                    design["nets"][name] = {"connections": connections, "layers": set(), "routed": routed}
                     design["wire"][name] = route_length(statement[index:])
             statement = []
     return design
@@ -138,33 +145,212 @@ def slvt_share(design, classes):
     return slvt, len(cells)
 
 
-def scan_wire(design):
-    """Routed wire of the nets that only scan uses, and for a net that a flop's output shares with its
-    function, the distance from its driver to the scan input that it feeds."""
+def read_lef_pins(paths):
+    """Class and signal pin directions of every macro in the abstracts."""
+    cells, macro, pin = {}, None, None
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin = words[1], None
+                    cells[macro] = {"class": None, "pins": {}}
+                elif macro is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    cells[macro]["class"] = words[1]
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    cells[macro]["pins"][pin] = None
+                elif words[0] == "DIRECTION" and pin:
+                    cells[macro]["pins"][pin] = words[1]
+                elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+                    del cells[macro]["pins"][pin]
+                    pin = None
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro, pin = None, None
+    return cells
+
+
+# kit cells by family; a latch passes its D pin, which is how a lockup latch sits in a chain
+FLOPS = re.compile(r"^(SDF|DFF|DFH|ASYNC_DFF)")
+LATCHES = re.compile(r"^(DLL|DHL)")
+CLOCK_GATES = re.compile(r"^ICG")
+GATES = re.compile(r"^(A2O1A1|AND|AO|BUF|CKINV|FA|HA|HB|INV|MAJ|NAND|NOR|O2A1O1|OA|OR|TIE|XNOR|XOR)")
+SCAN_IN = re.compile(r"^scan_in(\[\d+\])?$")
+SCAN_OUT = re.compile(r"^scan_out(\[\d+\])?$")
+
+
+def scan_wire(design, cells):
+    """Scan wire and routed signal wire of one level, in um, and what could not be classified.
+
+    Scan wire is followed from each scan source (a scan_in port, a flop's output, a block's scan_out pin)
+    through buffers, inverters, gates and latches up to the next scan input (a scan flop's SI pin, a
+    block's scan_in pin) or a scan_out port. A net counts whole when every one of its loads lies on such
+    a path. Of a net that also feeds functional logic only the distance from its driver to each of its
+    loads on such a path counts, taken between the cells' origins."""
     dbu = design["dbu"]
-    drivers = {}
+    total = sum(design["wire"].values())
+    problems = []
+    loads, driver = {}, {}
     for name, net in design["nets"].items():
         for instance, pin in net["connections"]:
-            if pin in ("QN", "Q", "Y") or (instance == "PIN" and pin.startswith("scan_in")):
-                drivers[name] = (instance, pin)
-    total, scan = 0, 0
+            if instance == "PIN":
+                direction = design["pins"].get(pin, {}).get("direction")
+                if direction == "INPUT":
+                    driver[name] = (instance, pin)
+                else:
+                    loads.setdefault(name, []).append((instance, pin, direction))
+                continue
+            master = design["components"].get(instance, {}).get("master")
+            direction = cells.get(master, {}).get("pins", {}).get(pin)
+            if direction == "OUTPUT":
+                driver[name] = (instance, pin)
+            else:
+                loads.setdefault(name, []).append((instance, pin, direction))
+    outputs = {}
+    for name, (instance, pin) in driver.items():
+        outputs.setdefault(instance, []).append(name)
+
+    # each load as a scan input, a cell that passes the bit on, or the end of a functional path
+    def kind(instance, pin, direction):
+        if instance == "PIN":
+            if direction != "OUTPUT":
+                return "unknown", "port %s has no direction" % pin
+            return ("scan", None) if SCAN_OUT.match(pin) else ("function", None)
+        master = design["components"].get(instance, {}).get("master")
+        if master is None:
+            return "unknown", "%s is not among the components" % instance
+        if master not in cells:
+            return "unknown", "%s (%s) is in no abstract" % (instance, master)
+        if direction is None:
+            return "unknown", "pin %s of %s (%s) is not a signal pin of its abstract" % (pin, instance, master)
+        if direction != "INPUT":
+            return "unknown", "pin %s of %s (%s) is %s" % (pin, instance, master, direction)
+        if cells[master]["class"] == "BLOCK":
+            return ("scan", None) if SCAN_IN.match(pin) else ("function", None)
+        if FLOPS.match(master):
+            return ("scan", None) if pin == "SI" else ("function", None)
+        if LATCHES.match(master):
+            return ("pass", None) if pin == "D" else ("function", None)
+        if CLOCK_GATES.match(master):
+            return "function", None
+        if GATES.match(master):
+            return "pass", None
+        return "unknown", "%s (%s) is of no known kind" % (instance, master)
+
+    classified = {}
+
+    def classify(name):
+        if name not in classified:
+            found = []
+            for instance, pin, direction in loads.get(name, []):
+                what, problem = kind(instance, pin, direction)
+                if problem:
+                    problems.append("net %s: %s" % (name, problem))
+                found.append((instance, pin, what))
+            classified[name] = found
+        return classified[name]
+
+    # a net is scan-only when every load is a scan input or a cell all of whose outputs are scan-only;
+    # a loop through latches reads as functional
+    only = {}
+
+    def scan_only(name):
+        if name in only:
+            return only[name]
+        only[name] = False
+        found = classify(name)
+        result = bool(found)
+        for instance, pin, what in found:
+            if what == "pass":
+                following = outputs.get(instance, [])
+                result = bool(following) and all(scan_only(net) for net in following)
+            elif what != "scan":
+                result = False
+            if not result:
+                break
+        only[name] = result
+        return result
+
+    def location(instance, pin):
+        if instance == "PIN":
+            return design["pins"].get(pin, {}).get("location")
+        return design["components"].get(instance, {}).get("location")
+
+    counted = set()
+    scan = 0
+
+    def follow(name):
+        nonlocal scan
+        if name in counted:
+            return
+        counted.add(name)
+        if scan_only(name):
+            length = design["wire"][name]
+            branches = [(instance, pin, outputs.get(instance, []) if what == "pass" else [])
+                        for instance, pin, what in classify(name)]
+        else:
+            length = 0
+            branches = []
+            start = location(*driver[name]) if name in driver else None
+            for instance, pin, what in classify(name):
+                following = [net for net in outputs.get(instance, []) if what == "pass" and scan_only(net)]
+                if what != "scan" and not following:
+                    continue
+                end = location(instance, pin)
+                if start is None or end is None:
+                    problems.append("net %s: no placement to measure its scan branch to %s %s" % (name, instance, pin))
+                else:
+                    length += abs(start[0] - end[0]) + abs(start[1] - end[1])
+                branches.append((instance, pin, following))
+            if not branches:
+                return
+        if not design["nets"][name]["routed"]:
+            problems.append("net %s carries scan and has no routing" % name)
+        scan += length
+        for instance, pin, following in branches:
+            for net in following:
+                follow(net)
+
+    # every port or block pin named as a scan port must have its direction
     for name, net in design["nets"].items():
-        total += design["wire"][name]
-        scan_loads = [(instance, pin) for instance, pin in net["connections"]
-                      if pin == "SI" or pin.startswith(("scan_in[", "scan_out[")) or (instance == "PIN" and pin.startswith("scan_"))]
-        if not scan_loads:
+        for instance, pin in net["connections"]:
+            if (SCAN_IN.match(pin) or SCAN_OUT.match(pin)) and instance == "PIN" \
+                    and design["pins"].get(pin, {}).get("direction") not in ("INPUT", "OUTPUT"):
+                problems.append("net %s: scan port %s has no direction" % (name, pin))
+
+    sources = []
+    for name, (instance, pin) in driver.items():
+        if instance == "PIN":
+            if SCAN_IN.match(pin):
+                sources.append(name)
             continue
-        other = [connection for connection in net["connections"] if connection not in scan_loads and connection != drivers.get(name)]
-        if not other:
-            scan += design["wire"][name]
+        master = design["components"][instance]["master"]
+        if (cells[master]["class"] == "BLOCK" and SCAN_OUT.match(pin)) or FLOPS.match(master):
+            sources.append(name)
+    for name in sorted(sources):
+        follow(name)
+
+    # a scan input that no source reached is followed from its own driver, and without one it is unknown
+    for name, net in sorted(design["nets"].items()):
+        if name in counted:
             continue
-        driver = drivers.get(name)
-        start = design["components"].get(driver[0], {}).get("location") if driver else None
-        for instance, pin in scan_loads:
-            end = design["components"].get(instance, {}).get("location")
-            if start and end:
-                scan += abs(start[0] - end[0]) + abs(start[1] - end[1])
-    return scan / dbu, total / dbu
+        for instance, pin in net["connections"]:
+            master = design["components"].get(instance, {}).get("master", "")
+            if (instance == "PIN" and SCAN_OUT.match(pin)) or (pin == "SI" and FLOPS.match(master)) \
+                    or (instance != "PIN" and SCAN_IN.match(pin)):
+                if name in driver:
+                    follow(name)
+                else:
+                    problems.append("net %s: scan input %s %s has no driver that its abstract names" % (name, instance, pin))
+                break
+    return scan / dbu, total / dbu, problems
 
 
 def report_figure(path, figure):
@@ -274,7 +460,9 @@ def main():
     arguments = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
-    sizes, classes = read_lef_sizes(sorted(glob.glob(os.path.join(platform, "lef", "*.lef"))) + [arguments.lane_lef])
+    abstracts = sorted(glob.glob(os.path.join(platform, "lef", "*.lef"))) + [arguments.lane_lef]
+    sizes, classes = read_lef_sizes(abstracts)
+    macros = read_lef_pins(abstracts)
     failures, notes = [], []
 
     def result(ok, text):
@@ -329,17 +517,23 @@ def main():
                % (shortest, longest, 100 * spread, 100 * CHAIN_BALANCE))
 
     # scan wire against routed signal wire, the lane counted four times
-    lane_scan, lane_wire = scan_wire(lane)
-    top_scan, top_wire = scan_wire(top)
+    lane_scan, lane_wire, lane_problems = scan_wire(lane, macros)
+    top_scan, top_wire, top_problems = scan_wire(top, macros)
+    for path, problems in ((arguments.lane_def, lane_problems), (arguments.top_def, top_problems)):
+        if problems:
+            failures.append("scan wire cannot be measured in %s (%d findings): %s" % (path, len(problems), "; ".join(problems[:6])
+                                                                                     + ("; ..." if len(problems) > 6 else "")))
     if not lane_wire or not top_wire:
         failures.append("no routed signal wire in %s" % " and ".join(
             path for path, wire in ((arguments.lane_def, lane_wire), (arguments.top_def, top_wire)) if not wire))
     scan = top_scan + 4 * lane_scan
     wire = top_wire + 4 * lane_wire
     if wire:
-        result(scan / wire <= SCAN_WIRE_MAX, "scan wire %.0f of %.0f um of signal wire, %.2f%% against under %.0f%% (lane %.2f%%, top %.2f%%)"
-               % (scan, wire, 100 * scan / wire, 100 * SCAN_WIRE_MAX,
-                  100 * lane_scan / lane_wire if lane_wire else 0, 100 * top_scan / top_wire if top_wire else 0))
+        result(scan / wire <= SCAN_WIRE_MAX and not lane_problems + top_problems,
+               "scan wire %.0f of %.0f um of signal wire, %.2f%% against under %.0f%% (lane %.1f of %.1f um, %.2f%%; "
+               "top %.1f of %.1f um, %.2f%%)"
+               % (scan, wire, 100 * scan / wire, 100 * SCAN_WIRE_MAX, lane_scan, lane_wire,
+                  100 * lane_scan / lane_wire if lane_wire else 0, top_scan, top_wire, 100 * top_scan / top_wire if top_wire else 0))
 
     # IR drop of the two levels together
     lane_drop = report_figure(arguments.lane_report, "ir_drop_pct")

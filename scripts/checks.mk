@@ -91,18 +91,35 @@ define expect_failure
 		{ echo "the check of tests/cases/$(2) did not print: $$line"; exit 1; }; done < tests/cases/$(2)/expected.txt
 	@echo "tests/cases/$(2) is rejected as expected"
 endef
-check-own-bad:
+
+check-own-bad: check-targets-bad
 	$(call expect_failure,check-scan-shift-lane LANE_NETLIST=tests/cases/scan_shift_bad/lane.v \
 		LANE_CHAIN_RECORD=tests/cases/scan_shift_bad/place.log CHECKS_DIR=$(BAD)/scan_shift,scan_shift_bad)
 	$(call expect_failure,check-reset-known TOP_NETLIST=tests/cases/reset_known_bad/top.v \
 		LANE_NETLIST=tests/cases/reset_known_bad/lane.v CHECKS_DIR=$(BAD)/reset_known,reset_known_bad)
 	$(call expect_failure,check-flat-timing-bad,flat_timing_bad)
-	$(call expect_failure,check-targets LANE_DEF=tests/cases/targets_bad/lane.def \
-		LANE_FLOORPLAN_DEF=tests/cases/targets_bad/lane_floorplan.def TOP_DEF=tests/cases/targets_bad/top.def \
-		LANE_LEF=tests/cases/targets_bad/sni_lane.lef \
-		LANE_LIBERTY="tests/cases/targets_bad/sni_lane_slow.lib tests/cases/targets_bad/sni_lane_typical.lib" \
-		LANE_REPORT=tests/cases/targets_bad/lane_report.json TOP_REPORT=tests/cases/targets_bad/top_report.json \
-		BOUNDARY_REPORTS=tests/cases/targets_bad/func.*.boundary.rpt,targets_bad)
+
+# the targets check's bad cases; each scan wire case brings the level that holds its scan routes and takes
+# the other from a level without scan
+TARGETS_BAD = tests/cases/targets_bad
+TARGETS_BAD_VIEWS = LANE_FLOORPLAN_DEF=$(TARGETS_BAD)/lane_floorplan.def \
+	LANE_LIBERTY="$(TARGETS_BAD)/sni_lane_slow.lib $(TARGETS_BAD)/sni_lane_typical.lib" \
+	LANE_REPORT=$(TARGETS_BAD)/lane_report.json TOP_REPORT=$(TARGETS_BAD)/top_report.json \
+	BOUNDARY_REPORTS=$(TARGETS_BAD)/func.*.boundary.rpt
+TARGETS_BAD_SCAN = LANE_LEF=$(TARGETS_BAD)/sni_lane_scan.lef $(TARGETS_BAD_VIEWS)
+.PHONY: check-targets-bad
+check-targets-bad:
+	$(call expect_failure,check-targets LANE_DEF=$(TARGETS_BAD)/lane.def TOP_DEF=$(TARGETS_BAD)/top.def \
+		LANE_LEF=$(TARGETS_BAD)/sni_lane.lef $(TARGETS_BAD_VIEWS),targets_bad)
+	@mkdir -p $(BAD)/targets_bad
+	$(call expect_failure,check-targets LANE_DEF=$(TARGETS_BAD)/scan_buffered/lane.def \
+		TOP_DEF=$(TARGETS_BAD)/scan_buffered/top.def $(TARGETS_BAD_SCAN),targets_bad/scan_buffered)
+	$(call expect_failure,check-targets LANE_DEF=$(TARGETS_BAD)/neutral_lane.def \
+		TOP_DEF=$(TARGETS_BAD)/scan_lane_end/top.def $(TARGETS_BAD_SCAN),targets_bad/scan_lane_end)
+	$(call expect_failure,check-targets LANE_DEF=$(TARGETS_BAD)/scan_hold_link/lane.def \
+		TOP_DEF=$(TARGETS_BAD)/neutral_top.def $(TARGETS_BAD_SCAN),targets_bad/scan_hold_link)
+	$(call expect_failure,check-targets LANE_DEF=$(TARGETS_BAD)/scan_unknown/lane.def \
+		TOP_DEF=$(TARGETS_BAD)/neutral_top.def $(TARGETS_BAD_SCAN),targets_bad/scan_unknown)
 
 check-bist-sweep-bad:
 	$(call expect_failure,check-bist-sweep BIST_CASES=tests/cases/bist_sweep_bad/cases.txt CHECKS_DIR=$(BAD)/bist_sweep,bist_sweep_bad)
