@@ -318,7 +318,7 @@ def scan_wire(design, cells):
             for net in following:
                 follow(net)
 
-    # every port or block pin named as a scan port must have its direction
+    # every scan port must have its direction
     for name, net in design["nets"].items():
         for instance, pin in net["connections"]:
             if (SCAN_IN.match(pin) or SCAN_OUT.match(pin)) and instance == "PIN" \
