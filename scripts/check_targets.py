@@ -184,16 +184,24 @@ CLOCK_GATES = re.compile(r"^ICG")
 GATES = re.compile(r"^(A2O1A1|AND|AO|BUF|CKINV|FA|HA|HB|INV|MAJ|NAND|NOR|O2A1O1|OA|OR|TIE|XNOR|XOR)")
 SCAN_IN = re.compile(r"^scan_in(\[\d+\])?$")
 SCAN_OUT = re.compile(r"^scan_out(\[\d+\])?$")
+SCAN_ENABLE = "scan_en"
 
 
 def scan_wire(design, cells):
-    """Scan wire and routed signal wire of one level, in um, and what could not be classified.
+    """Chain wire, scan enable wire and routed signal wire of one level, in um, and what could not be
+    classified.
 
-    Scan wire is followed from each scan source (a scan_in port, a flop's output, a block's scan_out pin)
+    Chain wire is followed from each scan source (a scan_in port, a flop's output, a block's scan_out pin)
     through buffers, inverters, gates and latches up to the next scan input (a scan flop's SI pin, a
     block's scan_in pin) or a scan_out port. A net counts whole when every one of its loads lies on such
     a path. Of a net that also feeds functional logic only the distance from its driver to each of its
-    loads on such a path counts, taken between the cells' origins."""
+    loads on such a path counts, taken between the cells' origins.
+
+    Scan enable wire is followed from the scan_en port through buffers and inverters. A net of that tree
+    counts whole when every load is a scan enable pin (a scan flop's SE, a clock gate's SE, a block's
+    scan_en pin) or a cell whose outputs all carry scan alone, such as the gates on the chain ends. A net
+    of the tree that feeds no such load is functional and is not counted, and one that feeds both cannot
+    be classified."""
     dbu = design["dbu"]
     total = sum(design["wire"].values())
     problems = []
@@ -233,13 +241,17 @@ def scan_wire(design, cells):
         if direction != "INPUT":
             return "unknown", "pin %s of %s (%s) is %s" % (pin, instance, master, direction)
         if cells[master]["class"] == "BLOCK":
+            if pin == SCAN_ENABLE:
+                return "enable", None
             return ("scan", None) if SCAN_IN.match(pin) else ("function", None)
         if FLOPS.match(master):
+            if pin == "SE":
+                return "enable", None
             return ("scan", None) if pin == "SI" else ("function", None)
         if LATCHES.match(master):
             return ("pass", None) if pin == "D" else ("function", None)
         if CLOCK_GATES.match(master):
-            return "function", None
+            return ("enable", None) if pin == "SE" else ("function", None)
         if GATES.match(master):
             return "pass", None
         return "unknown", "%s (%s) is of no known kind" % (instance, master)
@@ -257,8 +269,8 @@ def scan_wire(design, cells):
             classified[name] = found
         return classified[name]
 
-    # a net is scan-only when every load is a scan input or a cell all of whose outputs are scan-only;
-    # a loop through latches reads as functional
+    # a net is scan-only when every load is a scan input, a scan enable pin or a cell all of whose outputs
+    # are scan-only; a loop through latches reads as functional
     only = {}
 
     def scan_only(name):
@@ -271,7 +283,7 @@ def scan_wire(design, cells):
             if what == "pass":
                 following = outputs.get(instance, [])
                 result = bool(following) and all(scan_only(net) for net in following)
-            elif what != "scan":
+            elif what not in ("scan", "enable"):
                 result = False
             if not result:
                 break
@@ -318,6 +330,57 @@ def scan_wire(design, cells):
             for net in following:
                 follow(net)
 
+    # scan enable tree, through cells of one input
+    enable = 0
+    functional = []
+
+    def single(instance):
+        master = design["components"].get(instance, {}).get("master")
+        pins = cells.get(master, {}).get("pins", {})
+        return sum(1 for direction in pins.values() if direction == "INPUT") == 1
+
+    def reaches_enable(name, seen):
+        if name in seen:
+            return False
+        seen.add(name)
+        for instance, pin, what in classify(name):
+            if what == "enable" or (what == "pass" and scan_only_outputs(instance)):
+                return True
+            if what == "pass" and single(instance) and any(reaches_enable(net, seen) for net in outputs.get(instance, [])):
+                return True
+        return False
+
+    def scan_only_outputs(instance):
+        following = outputs.get(instance, [])
+        return bool(following) and all(scan_only(net) for net in following)
+
+    def follow_enable(name):
+        nonlocal enable
+        if name in counted:
+            return
+        counted.add(name)
+        found = classify(name)
+        if scan_only(name):
+            if not design["nets"][name]["routed"]:
+                problems.append("net %s carries scan enable and has no routing" % name)
+            enable += design["wire"][name]
+        elif reaches_enable(name, set()):
+            # a buffer that leads on to the shared net is not named here, as that net is named itself
+            others = ["%s %s" % (instance, pin) for instance, pin, what in found
+                      if what not in ("scan", "enable") and not (what == "pass" and scan_only_outputs(instance))
+                      and not (what == "pass" and single(instance)
+                               and any(reaches_enable(net, set()) for net in outputs.get(instance, [])))]
+            if others:
+                problems.append("net %s of the scan enable tree also feeds %s" % (name, ", ".join(others[:4])
+                                                                                 + (", ..." if len(others) > 4 else "")))
+        else:
+            functional.append(name)
+            return
+        for instance, pin, what in found:
+            if what == "pass" and single(instance):
+                for net in outputs.get(instance, []):
+                    follow_enable(net)
+
     # every scan port must have its direction
     for name, net in design["nets"].items():
         for instance, pin in net["connections"]:
@@ -336,21 +399,31 @@ def scan_wire(design, cells):
             sources.append(name)
     for name in sorted(sources):
         follow(name)
+    for name, (instance, pin) in sorted(driver.items()):
+        if instance == "PIN" and pin == SCAN_ENABLE:
+            follow_enable(name)
 
-    # a scan input that no source reached is followed from its own driver, and without one it is unknown
+    # a scan input or scan enable pin that no source reached is followed from its own driver, and without
+    # one it is unknown
     for name, net in sorted(design["nets"].items()):
         if name in counted:
             continue
         for instance, pin in net["connections"]:
             master = design["components"].get(instance, {}).get("master", "")
-            if (instance == "PIN" and SCAN_OUT.match(pin)) or (pin == "SI" and FLOPS.match(master)) \
-                    or (instance != "PIN" and SCAN_IN.match(pin)):
-                if name in driver:
+            chain = (instance == "PIN" and SCAN_OUT.match(pin)) or (pin == "SI" and FLOPS.match(master)) \
+                or (instance != "PIN" and SCAN_IN.match(pin))
+            enabled = pin in ("SE", SCAN_ENABLE) and instance != "PIN" \
+                and kind(instance, pin, cells.get(master, {}).get("pins", {}).get(pin))[0] == "enable"
+            if chain or enabled:
+                if name not in driver:
+                    problems.append("net %s: scan %s %s %s has no driver that its abstract names"
+                                    % (name, "input" if chain else "enable pin", instance, pin))
+                elif chain:
                     follow(name)
                 else:
-                    problems.append("net %s: scan input %s %s has no driver that its abstract names" % (name, instance, pin))
+                    follow_enable(name)
                 break
-    return scan / dbu, total / dbu, problems
+    return scan / dbu, enable / dbu, functional, total / dbu, problems
 
 
 def report_figure(path, figure):
@@ -517,8 +590,14 @@ def main():
                % (shortest, longest, 100 * spread, 100 * CHAIN_BALANCE))
 
     # scan wire against routed signal wire, the lane counted four times
-    lane_scan, lane_wire, lane_problems = scan_wire(lane, macros)
-    top_scan, top_wire, top_problems = scan_wire(top, macros)
+    lane_chain, lane_enable, lane_functional, lane_wire, lane_problems = scan_wire(lane, macros)
+    top_chain, top_enable, top_functional, top_wire, top_problems = scan_wire(top, macros)
+    lane_scan = lane_chain + lane_enable
+    top_scan = top_chain + top_enable
+    for path, nets in ((arguments.lane_def, lane_functional), (arguments.top_def, top_functional)):
+        if nets:
+            notes.append("%s: the scan enable tree from net %s on feeds functional logic alone and is not counted" % (
+                path, ", ".join(nets[:6]) + (", ..." if len(nets) > 6 else "")))
     for path, problems in ((arguments.lane_def, lane_problems), (arguments.top_def, top_problems)):
         if problems:
             failures.append("scan wire cannot be measured in %s (%d findings): %s" % (path, len(problems), "; ".join(problems[:6])
@@ -530,10 +609,12 @@ def main():
     wire = top_wire + 4 * lane_wire
     if wire:
         result(scan / wire <= SCAN_WIRE_MAX and not lane_problems + top_problems,
-               "scan wire %.0f of %.0f um of signal wire, %.2f%% against under %.0f%% (lane %.1f of %.1f um, %.2f%%; "
-               "top %.1f of %.1f um, %.2f%%)"
-               % (scan, wire, 100 * scan / wire, 100 * SCAN_WIRE_MAX, lane_scan, lane_wire,
-                  100 * lane_scan / lane_wire if lane_wire else 0, top_scan, top_wire, 100 * top_scan / top_wire if top_wire else 0))
+               "scan wire %.0f of %.0f um of signal wire, %.2f%% against under %.0f%%, chains %.0f and scan enable %.0f "
+               "(lane %.1f of %.1f um, %.2f%%, chains %.1f and scan enable %.1f; top %.1f of %.1f um, %.2f%%, chains %.1f "
+               "and scan enable %.1f)"
+               % (scan, wire, 100 * scan / wire, 100 * SCAN_WIRE_MAX, top_chain + 4 * lane_chain, top_enable + 4 * lane_enable,
+                  lane_scan, lane_wire, 100 * lane_scan / lane_wire if lane_wire else 0, lane_chain, lane_enable,
+                  top_scan, top_wire, 100 * top_scan / top_wire if top_wire else 0, top_chain, top_enable))
 
     # IR drop of the two levels together
     lane_drop = report_figure(arguments.lane_report, "ir_drop_pct")

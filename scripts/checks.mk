@@ -120,6 +120,10 @@ check-targets-bad:
 		TOP_DEF=$(TARGETS_BAD)/neutral_top.def $(TARGETS_BAD_SCAN),targets_bad/scan_hold_link)
 	$(call expect_failure,check-targets LANE_DEF=$(TARGETS_BAD)/scan_unknown/lane.def \
 		TOP_DEF=$(TARGETS_BAD)/neutral_top.def $(TARGETS_BAD_SCAN),targets_bad/scan_unknown)
+	$(call expect_failure,check-targets LANE_DEF=$(TARGETS_BAD)/scan_enable/lane.def \
+		TOP_DEF=$(TARGETS_BAD)/scan_enable/top.def $(TARGETS_BAD_SCAN),targets_bad/scan_enable)
+	$(call expect_failure,check-targets LANE_DEF=$(TARGETS_BAD)/scan_enable_shared/lane.def \
+		TOP_DEF=$(TARGETS_BAD)/neutral_top.def $(TARGETS_BAD_SCAN),targets_bad/scan_enable_shared)
 
 check-bist-sweep-bad:
 	$(call expect_failure,check-bist-sweep BIST_CASES=tests/cases/bist_sweep_bad/cases.txt CHECKS_DIR=$(BAD)/bist_sweep,bist_sweep_bad)

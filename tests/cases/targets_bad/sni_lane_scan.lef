@@ -23,6 +23,10 @@ MACRO sni_lane
     DIRECTION INPUT ;
     USE SIGNAL ;
   END slot_free
+  PIN scan_en
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END scan_en
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
