@@ -406,8 +406,23 @@ level are dealt evenly over its chains.
    flops on chains, block             94,841 on 252 chains
    longest against shortest           378 and 368, 2.6% apart
    lockup latches                     2, in two top chains that change clock
-   scan wire share of signal wire     4.90% (lane 5.31%, top 3.84%)
    ================================== ===================================================
+
+Scan wire, as the own targets check counts it (Panaro-SNI integration, Targets), was 13.67% of routed
+signal wire on run r34 against the requirements' bar of under 5%, which is missed:
+
+.. table:: Scan wire of run r34 (own targets check on the routed DEFs)
+
+   ======== ================ ================ =================== ===========
+   level    chains, um       scan_en tree, um routed signal, um   share
+   ======== ================ ================ =================== ===========
+   lane     42,229           28,986           794,280             8.97%
+   top      308,862          12,757           1,259,969           25.53%
+   block    477,780          128,702          4,437,088           13.67%
+   ======== ================ ================ =================== ===========
+
+The block counts the lane four times. At the top the 464 lane chain ends hold 271,840 um, and in each lane
+40,230 um of the chain wire is flop-to-SI distance on links that the flop's function shares.
 
 Chain order
 ~~~~~~~~~~~

@@ -451,7 +451,14 @@ The floorplan sizes the lane's rows so that its netlist fills 53% of them, and w
 fixed height move that by a few tenths of a point, so half a point is allowed. Timing repair, the clock tree
 and hold buffers add area after the floorplan, and the lane leaves room for 13% more cell area, which is 60%
 routed. Scan wire is the routed wire of every net that only scan uses, and for a net that a flop's output
-shares between its function and the next scan input, the distance from the flop to that input. The boundary
+shares between its function and the next scan input, the distance from the flop to that input. The check
+follows scan from every scan source (a scan_in port, a flop's output, a lane's scan_out pin) through the
+buffers, inverters, gates and lockup latches that pass the bit, up to the next scan input (an SI pin, a
+lane's scan_in pin) or scan_out port. It also follows the scan_en tree from its port through buffers and
+inverters to the SE pins of scan flops and clock gates, the lanes' scan_en pins and the chain-end gates. A
+net counts whole when all its loads lie on such paths. A cell or pin that the check cannot classify, a
+scan net without routing, a scan input without a known driver and a scan_en net that also feeds
+functional logic fail the check. The boundary
 skew is held to 5% of the core period, the bar that sign-off puts on registers at a level's ports. The
 port budgets allow at most 48.9 ps at the fast corner (Panaro-SNI specification, Lane boundary), so the
 bar leaves 4.4 ps for the spread of the routes. The top's clock tree is balanced to the latency in the

@@ -849,12 +849,13 @@ two drops add. SRAM power is taken as 1.0 mW for each 128x64, 0.6 mW for each 64
 Cells and scan wire
 ~~~~~~~~~~~~~~~~~~~
 
-SLVT cells are at most 28% of the cells at each level, so they are at most 28% of the block. Scan wire
-is held under 5% of routed signal wire by stitching chains by location within each level. The longest
-scan routes are the lanes' chain ends, which run from the west pins along the south strip, each up to
-about 400 um long in the planned outline. In the first top placement (run r04) those of u_lane3 are about
-1 mm long, and their scan_out ports missed the 4 ns budget by up to 156 ps. The share has not yet been
-measured.
+SLVT cells are at most 28% of the cells at each level, so they are at most 28% of the block. Chains are
+stitched by location within each level, but scan wire is not held under 5% of routed signal wire. The
+lanes' 464 chain ends run from the west pins along the south strip to the lanes' south pins, up to about
+1 mm each for u_lane3, and the scan_en trees reach every scan flop. Run r34 measured 13.67% (lane 8.97%,
+top 25.53%). Joining lane chains does not help, because the 400-flop limit leaves at least 219 chains
+with lane flops, each with both ends at a west pin. Meeting the target needs test compression in each
+lane with single-pass lane chains, which is an architecture change that has not been made.
 
 Models and tests
 ----------------

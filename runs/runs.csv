@@ -48,3 +48,5 @@ r30,panaro_sni,commit afaa3f0 (lane of r27),final,6.5,0.0,11.2,,0,24410,7791,682
 r31,panaro_sni,commit 6f57eed (lane of r27),final,10.4,0.0,9.5,,0,24410,7567,682.938 x 426.6,runs/r31_tree_balance.rst
 r32,panaro_sni,commit 3bbe3a5 with a change to flow/panaro_sni/procs.tcl that was not kept (lane of r27),final,5.8,0.0,5.6,,0,24410,7461,682.938 x 426.6,runs/r31_tree_balance.rst
 r33,sni_lane,commit 72a6fd9 (layout of r27),release run,31.2,0.0,9.3,,0,101018,18013,145.152 x 249.21,runs/r33_lane_release.rst
+r34,sni_lane,commit 278ff94 (a new machine; layout inputs as at 396a955),final,24.0,0.0,9.1,,0,101028,18003,145.152 x 249.21,runs/r34_rebuild_scan_wire.rst
+r34,panaro_sni,commit 278ff94 (lane of r34),final,10.4,0.0,9.5,,0,24410,7567,682.938 x 426.6,runs/r34_rebuild_scan_wire.rst

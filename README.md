@@ -49,7 +49,7 @@ release report in place.
 | gate-level simulation | every run on both netlists | lane 24 of 24; top 24 of 24 (r27) | lane release run, r27 | met |
 | scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 377 to 378; block 252 chains of 368 to 378 (2.6%) | own scan shift check, r31 | met |
 | scan shift through every chain | every flop shifts | 252 chains, 94,837 flops, pass | own scan shift check, r31 | met |
-| scan wire | under 5% of routed signal wire | 4.51% (lane 4.86%, top 3.64%) | own targets check, r31 | met |
+| scan wire | under 5% of routed signal wire | 13.67% (lane 8.97%, top 25.53%), chains and scan_en tree counted whole | own targets check, r34 | **missed** (signoff/pending) |
 | outputs known after reset | no unknown control output | pass | own four-state check, r31 | met |
 | static IR drop | 1.0% lane, 2.0% top, 3% per rail together | lane 0.79% VDD, 0.69% VSS; top 1.31% VDD, 1.40% VSS (507.4 mW); together 2.10% and 2.09% | lane release run; top r31 `--only ir,power` | met |
 | lane utilization | 53% | 53.0% at the floorplan, 56.0% routed | own targets check, r31 | met |
