@@ -146,9 +146,10 @@ module sni_ahb
     end
   end
 
-  // held request, no reset: the core side samples it only after the request
+  // held request, no reset: the core side samples it only after the request. The enable is made of
+  // flops alone, because hresetn falls asynchronously and would let each field load on its own.
   always_ff @(posedge hclk) begin
-    if (hresetn && state == CORE && !xfer_req && !ack_seen && core_up) begin
+    if (state == CORE && !xfer_req && !ack_seen && core_up) begin
       xfer_addr <= core_addr;
       xfer_write <= core_write;
       xfer_wdata <= hwdata;
