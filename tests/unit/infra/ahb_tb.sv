@@ -81,6 +81,46 @@ module ahb_tb;
     .xfer_rdata(xfer_rdata)
   );
 
+  // A fabric reset that falls inside the setup and hold window of an hclk edge reaches each flop of the
+  // fabric side on its own, before or after that edge. This second fabric side runs in step with u_ahb
+  // but sees the reset before the race edge, while u_ahb sees it after, so every flop whose D input
+  // depends on the reset holds a different value in the two after the edge. Each such bit of u_ahb is
+  // then set at random to one of the two values. This models flops that resolve to either value within
+  // the cycle. It does not model a flop that stays metastable past the next edge, nor the reset
+  // synchronizer's own timing.
+  logic race_early = 1'b0;
+  logic race_hreadyout;
+  logic race_hresp;
+  logic [31:0] race_hrdata;
+  logic race_xfer_req;
+  logic race_xfer_write;
+  logic [11:0] race_xfer_addr;
+  logic [31:0] race_xfer_wdata;
+
+  sni_ahb u_race_ahb (
+    .hclk(hclk),
+    .hresetn(hresetn && !race_early),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hburst(3'b000),
+    .hprot(4'b0011),
+    .hwdata(hwdata),
+    .hready(hreadyout),
+    .hreadyout(race_hreadyout),
+    .hresp(race_hresp),
+    .hrdata(race_hrdata),
+    .core_rst_n(core_rst_n),
+    .xfer_req(race_xfer_req),
+    .xfer_write(race_xfer_write),
+    .xfer_addr(race_xfer_addr),
+    .xfer_wdata(race_xfer_wdata),
+    .xfer_ack(xfer_ack),
+    .xfer_rdata(xfer_rdata)
+  );
+
   logic         ev_seg_beat = 1'b0;
   logic         ev_rule_drop = 1'b0;
   logic [3:0]   lreg_valid;
@@ -91,6 +131,7 @@ module ahb_tb;
   logic [15:0]  timeout_cfg [4];
   logic [3:0]   lane_beat = '0;
   logic [5:0]   lane_below = '0;
+  logic [5:0]   lane_beyond = '0;
   logic         bist_hold;
   logic         bist_mode;
   logic         bist_start;
@@ -132,7 +173,8 @@ module ahb_tb;
       .lreg_rdata(lreg_rdata[32*l +: 32]),
       .timeout_cfg(timeout_cfg[l]),
       .ev_beat(lane_beat[l]),
-      .ev_bytes_below(l == 2 ? lane_below : 6'd0)
+      .ev_bytes_below(l == 2 ? lane_below : 6'd0),
+      .ev_bytes_beyond(l == 2 ? lane_beyond : 6'd0)
     );
   end
 
@@ -598,6 +640,282 @@ module ahb_tb;
     end
   endtask
 
+  // fabric reset falling at the edge that raises a request
+  typedef struct packed {
+    logic ready;
+    logic response;
+    logic [31:0] rdata;
+    logic scratch_pending;
+    logic [31:0] scratch;
+    logic request;
+    logic write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [11:0] core_address;
+    logic core_write;
+  } fabric_flops_t;
+
+  function automatic fabric_flops_t block_flops();
+    fabric_flops_t flops;
+    flops.ready = u_ahb.ready_q;
+    flops.response = u_ahb.hresp;
+    flops.rdata = u_ahb.hrdata;
+    flops.scratch_pending = u_ahb.scratch_pending;
+    flops.scratch = u_ahb.scratch;
+    flops.request = u_ahb.xfer_req;
+    flops.write = u_ahb.xfer_write;
+    flops.address = u_ahb.xfer_addr;
+    flops.wdata = u_ahb.xfer_wdata;
+    flops.core_address = u_ahb.core_addr;
+    flops.core_write = u_ahb.core_write;
+    return flops;
+  endfunction
+
+  function automatic fabric_flops_t copy_flops();
+    fabric_flops_t flops;
+    flops.ready = u_race_ahb.ready_q;
+    flops.response = u_race_ahb.hresp;
+    flops.rdata = u_race_ahb.hrdata;
+    flops.scratch_pending = u_race_ahb.scratch_pending;
+    flops.scratch = u_race_ahb.scratch;
+    flops.request = u_race_ahb.xfer_req;
+    flops.write = u_race_ahb.xfer_write;
+    flops.address = u_race_ahb.xfer_addr;
+    flops.wdata = u_race_ahb.xfer_wdata;
+    flops.core_address = u_race_ahb.core_addr;
+    flops.core_write = u_race_ahb.core_write;
+    return flops;
+  endfunction
+
+  function automatic bit copies_in_step();
+    return block_flops() === copy_flops() && u_ahb.state === u_race_ahb.state && u_ahb.core_up === u_race_ahb.core_up
+           && u_ahb.ack_seen === u_race_ahb.ack_seen;
+  endfunction
+
+  // each bit that differs keeps u_ahb's value (reset seen late) or takes the copy's (seen early)
+  function automatic bit resolve_race(output int differing);
+    fabric_flops_t late;
+    fabric_flops_t early;
+    fabric_flops_t pick;
+    fabric_flops_t mixed;
+    late = block_flops();
+    early = copy_flops();
+    for (int i = 0; i < $bits(pick); i++)
+      pick[i] = 1'($urandom_range(0, 1));
+    mixed = (late & pick) | (early & ~pick);
+    differing = $countones(late ^ early) + int'(u_ahb.state !== u_race_ahb.state);
+    u_ahb.ready_q = mixed.ready;
+    u_ahb.hresp = mixed.response;
+    u_ahb.hrdata = mixed.rdata;
+    u_ahb.scratch_pending = mixed.scratch_pending;
+    u_ahb.scratch = mixed.scratch;
+    u_ahb.xfer_req = mixed.request;
+    u_ahb.xfer_write = mixed.write;
+    u_ahb.xfer_addr = mixed.address;
+    u_ahb.xfer_wdata = mixed.wdata;
+    u_ahb.core_addr = mixed.core_address;
+    u_ahb.core_write = mixed.core_write;
+
+    // CORE and IDLE differ in bit 0 alone
+    if ($urandom_range(0, 1) == 1)
+      u_ahb.state = u_race_ahb.state;
+    return mixed.request;
+  endfunction
+
+  // accesses that the core side decodes after the race edge
+  bit race_watch = 1'b0;
+  int race_accesses = 0;
+  string race_wrong = "";
+  time core_edge_at = 0;
+
+  always @(posedge core_clk) begin
+    core_edge_at = $time;
+    if (race_watch && u_regs.state == u_regs.DECODE) begin
+      race_accesses++;
+      if (!(u_regs.access_write && u_regs.access_addr == REG_IDLE_TIMEOUT && u_regs.access_wdata == 32'h0000_0401)
+          && race_wrong == "")
+        race_wrong = $sformatf("%s of %h with data %h", u_regs.access_write ? "write" : "read", u_regs.access_addr,
+                               u_regs.access_wdata);
+    end
+  end
+
+  // The fabric side is in CORE with no request and no acknowledge, the last access was a read of
+  // BIST_CYCLES, and hresetn falls at the edge that raises the request for a write of 0x401 to
+  // IDLE_TIMEOUT. The core side must take that write whole or nothing, and BIST must never start.
+  task automatic test_fabric_race();
+    int trials;
+    int kept;
+    int broken;
+    int bist_runs;
+    int differing_trials;
+    int coincident;
+    trials = 96;
+    kept = 0;
+    broken = 0;
+    bist_runs = 0;
+    differing_trials = 0;
+    coincident = 0;
+    void'($value$plusargs("race_trials=%d", trials));
+    for (int trial = 0; trial < trials; trial++) begin
+      logic [31:0] previous;
+      logic [31:0] expected;
+      logic [31:0] rdata;
+      bit error;
+      int waits;
+      bit raised;
+      bit edge_shared;
+      int differing;
+      string problem;
+      time edge_at;
+      previous = {16'd0, 16'($urandom_range(1, 16'hffff))};
+      if (previous == 32'h0000_0401)
+        previous = 32'h0000_0402;
+      write_ok(REG_IDLE_TIMEOUT, previous, "race setup");
+      single(1'b0, REG_BIST_CYCLES, '0, rdata, error, waits);
+      repeat (8) @(posedge hclk);
+
+      // address phase, then the data phase that ends at the race edge
+      @(negedge hclk);
+      hsel = 1'b1;
+      htrans = 2'b10;
+      haddr = REG_IDLE_TIMEOUT;
+      hwrite = 1'b1;
+      hsize = 3'b010;
+      hwdata = $urandom;
+      @(negedge hclk);
+      bus_idle();
+      hwdata = 32'h0000_0401;
+      check(copies_in_step() && !u_ahb.xfer_req, $sformatf("race trial %0d: copy out of step before the edge", trial));
+      race_early = 1'b1;
+      @(posedge hclk);
+      edge_at = $time;
+      #1;
+      check(u_ahb.xfer_req && !u_race_ahb.xfer_req, $sformatf("race trial %0d: request did not rise at the edge", trial));
+      race_accesses = 0;
+      race_wrong = "";
+      race_watch = 1'b1;
+      raised = resolve_race(differing);
+      hresetn_pin = 1'b0;
+      race_early = 1'b0;
+
+      // a core edge in the step of the deposit may have sampled the request before it resolved
+      #1;
+      edge_shared = core_edge_at == edge_at + 1;
+      repeat (fabric_reset_cycles + 1) @(posedge hclk_pin);
+      #1;
+      hresetn_pin = 1'b1;
+      wait_fabric_released();
+      repeat (2) @(posedge hclk);
+      race_watch = 1'b0;
+
+      // a request that rose is completed whole, one that did not leaves no trace
+      problem = "";
+      expected = race_accesses == 1 && race_wrong == "" ? 32'h0000_0401 : previous;
+      start_now = 1'b0;
+      single(1'b0, REG_IDLE_TIMEOUT, '0, rdata, error, waits);
+      if (race_wrong != "")
+        problem = {"core side decoded a ", race_wrong};
+      else if (!edge_shared && race_accesses != int'(raised))
+        problem = $sformatf("request %s and the core side decoded %0d accesses", raised ? "rose" : "did not rise",
+                            race_accesses);
+      else if (error || rdata != expected)
+        problem = $sformatf("IDLE_TIMEOUT reads %h, expected %h", rdata, expected);
+      single(1'b0, REG_BIST_CTRL, '0, rdata, error, waits);
+      if (rdata != 0) begin
+        bist_runs++;
+        problem = {problem, ", and BIST started"};
+        core_reset(core_reset_cycles);
+        wait_core_up();
+      end
+      if (problem != "") begin
+        broken++;
+        $display("race trial %0d, request %s: %s", trial, raised ? "kept" : "lost", problem);
+      end
+      kept += int'(raised);
+      differing_trials += int'(differing > 0);
+      coincident += int'(edge_shared);
+      check_crossing_idle("fabric race");
+    end
+    $display("fabric race: %0d trials, %0d requests kept, %0d with flops that differ, %0d broken, %0d started BIST, %0d with a core edge at the deposit",
+             trials, kept, differing_trials, broken, bist_runs, coincident);
+    check(broken == 0, $sformatf("%0d of %0d race trials did not give the whole write or none", broken, trials));
+    check(bist_runs == 0, $sformatf("%0d of %0d race trials started BIST", bist_runs, trials));
+    check(kept > 0 && kept < trials, "race trials kept and lost the request");
+  endtask
+
+  // lane counters at saturation
+
+  // BYTES_BELOW saturates only after 2^32 / 32 beats, so lane 2's counters are preset through the
+  // hierarchy, between core edges since the counters are written on every edge
+  task automatic preset_lane_counter(input logic [5:0] word, input logic [31:0] value);
+    @(negedge core_clk);
+    g_lane[2].u_lane.u_regs.count[int'(word - sni_lane_pkg::LREG_BEATS)] = value;
+  endtask
+
+  task automatic lane_step(input logic [5:0] below, input logic [5:0] beyond, input logic beat);
+    @(negedge core_clk);
+    lane_below = below;
+    lane_beyond = beyond;
+    lane_beat = {1'b0, beat, 2'b00};
+    @(negedge core_clk);
+    lane_below = '0;
+    lane_beyond = '0;
+    lane_beat = '0;
+  endtask
+
+  task automatic test_saturation();
+    logic [11:0] below;
+    logic [11:0] beyond;
+    logic [11:0] beats;
+    below = 12'(REG_LANE_BASE + 2 * REG_LANE_STRIDE + 4 * sni_lane_pkg::LREG_BYTES_BELOW);
+    beyond = 12'(REG_LANE_BASE + 2 * REG_LANE_STRIDE + 4 * sni_lane_pkg::LREG_BYTES_BEYOND);
+    beats = 12'(REG_LANE_BASE + 2 * REG_LANE_STRIDE + 4 * sni_lane_pkg::LREG_BEATS);
+
+    // byte counters step onto the top, stay there, and step over it by up to a full beat
+    preset_lane_counter(sni_lane_pkg::LREG_BYTES_BELOW, 32'hffff_ffff - 32'd20);
+    lane_step(6'd20, 6'd0, 1'b0);
+    read_expect(below, 32'hffff_ffff, "BYTES_BELOW stepped onto the top");
+    lane_step(6'd7, 6'd0, 1'b0);
+    read_expect(below, 32'hffff_ffff, "BYTES_BELOW held at the top");
+    for (int step = 1; step <= 32; step++) begin
+      preset_lane_counter(sni_lane_pkg::LREG_BYTES_BELOW, 32'hffff_ffff - 32'(step) + 32'd1);
+      lane_step(6'(step), 6'd0, 1'b0);
+      read_expect(below, 32'hffff_ffff, $sformatf("BYTES_BELOW stepped over the top by %0d", step));
+    end
+    preset_lane_counter(sni_lane_pkg::LREG_BYTES_BEYOND, 32'hffff_ffff - 32'd32);
+    lane_step(6'd0, 6'd32, 1'b0);
+    read_expect(beyond, 32'hffff_ffff, "BYTES_BEYOND stepped onto the top");
+    lane_step(6'd0, 6'd5, 1'b0);
+    read_expect(beyond, 32'hffff_ffff, "BYTES_BEYOND held at the top");
+    for (int step = 1; step <= 32; step++) begin
+      preset_lane_counter(sni_lane_pkg::LREG_BYTES_BEYOND, 32'hffff_ffff - 32'(step) + 32'd1);
+      lane_step(6'd0, 6'(step), 1'b0);
+      read_expect(beyond, 32'hffff_ffff, $sformatf("BYTES_BEYOND stepped over the top by %0d", step));
+    end
+
+    // back to back increments at the top, while below it the counters still add exactly
+    preset_lane_counter(sni_lane_pkg::LREG_BYTES_BELOW, 32'hffff_ff00);
+    for (int i = 0; i < 12; i++) begin
+      @(negedge core_clk);
+      lane_below = 6'd32;
+    end
+    @(negedge core_clk);
+    lane_below = '0;
+    read_expect(below, 32'hffff_ffff, "BYTES_BELOW after twelve full beats from ffffff00");
+    preset_lane_counter(sni_lane_pkg::LREG_BYTES_BEYOND, 32'hffff_ff00);
+    lane_step(6'd0, 6'd32, 1'b0);
+    read_expect(beyond, 32'hffff_ff20, "BYTES_BEYOND below the top");
+
+    // an event counter steps by one onto the top and stays there
+    preset_lane_counter(sni_lane_pkg::LREG_BEATS, 32'hffff_fffe);
+    lane_step(6'd0, 6'd0, 1'b1);
+    read_expect(beats, 32'hffff_ffff, "BEATS stepped onto the top");
+    lane_step(6'd0, 6'd0, 1'b1);
+    read_expect(beats, 32'hffff_ffff, "BEATS held at the top");
+    read_expect(12'(REG_LANE_BASE + 1 * REG_LANE_STRIDE + 4 * sni_lane_pkg::LREG_BYTES_BELOW), 32'd0,
+                "other lane bytes below");
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) test = "all";
@@ -623,6 +941,8 @@ module ahb_tb;
     if (test == "all" || test == "core_reset") test_core_reset();
     if (test == "all" || test == "fabric_reset") test_fabric_reset();
     if (test == "all" || test == "both_resets") test_both_resets();
+    if (test == "all" || test == "fabric_race") test_fabric_race();
+    if (test == "all" || test == "saturation") test_saturation();
 
     $display("%0d checks, %0d mismatches", checks, errors);
     if (errors == 0) begin

@@ -8,7 +8,8 @@ module lane_regs_stage (
   output logic [31:0] lreg_rdata,
   output logic [15:0] timeout_cfg,
   input  logic        ev_beat,
-  input  logic [5:0]  ev_bytes_below
+  input  logic [5:0]  ev_bytes_below,
+  input  logic [5:0]  ev_bytes_beyond
 );
 
   // port registers as in the lane
@@ -50,7 +51,7 @@ module lane_regs_stage (
     .ev_record(1'b0),
     .ev_conflict(1'b0),
     .ev_bytes_below(ev_bytes_below),
-    .ev_bytes_beyond(6'd0)
+    .ev_bytes_beyond(ev_bytes_beyond)
   );
 
 endmodule

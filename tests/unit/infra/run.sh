@@ -45,6 +45,8 @@ run ahb_basic "$out/ahb/ahb_tb" +test=basic
 run ahb_core_reset "$out/ahb/ahb_tb" +test=core_reset
 run ahb_fabric_reset "$out/ahb/ahb_tb" +test=fabric_reset
 run ahb_both_resets "$out/ahb/ahb_tb" +test=both_resets
+run ahb_fabric_race "$out/ahb/ahb_tb" +test=fabric_race
+run ahb_saturation "$out/ahb/ahb_tb" +test=saturation
 run bist_clean "$out/bist/bist_tb"
 run bist_idle_output "$out/bist/bist_tb" +busy_cycles=0
 run bist_fault_top "$out/bist/bist_tb" +sram_fault=u_top.u_stage1 +sram_fault_bit=200 +expect_fail=1
