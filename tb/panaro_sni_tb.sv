@@ -3021,9 +3021,13 @@ module panaro_sni_tb;
   endtask
 
   // byte counters at saturation
+
+  // BYTES_BELOW reaches 0xFFFFFFFF only after 2^32 / 32 full beats (0.12 s at 1.125 GHz), and the bench
+  // may not preset a counter inside the design, so no run of this bench can reach the saturation. The
+  // infrastructure unit bench's saturation test presets the lane counters and steps them onto and over it.
   task automatic test_saturation();
     section = "saturation";
-    bench_fail("not written");
+    bench_fail("counter saturation is out of reach of the ports in a run");
     section = "";
   endtask
 
@@ -3417,9 +3421,78 @@ module panaro_sni_tb;
   endtask
 
   // register request raised as hresetn falls
+
+  // The bench may not reach inside the design, and in this simulation every flop sees the reset on the
+  // same side of an edge, so this run checks the outcome at the ports only: hresetn falls at offsets
+  // around each edge of a write's transfer, and the write lands whole or not at all and BIST never
+  // starts. The infrastructure unit bench's fabric_race test lets each flop resolve on its own.
+  task automatic race_at(int edge_index, int offset_ps);
+    logic [31:0] previous = {16'h0, 16'(random_range(1, 16'hffff))};
+    logic [31:0] data;
+    if (previous == 32'h0000_0401)
+      previous = 32'h0000_0402;
+    reg_write(REG_IDLE_TIMEOUT, previous);
+    reg_read(REG_BIST_CYCLES, data);
+    hclk_wait(8);
+
+    // address phase at the first edge, hresetn falling near edge edge_index
+    @(negedge hclk);
+    fork
+      begin
+        hsel = 1'b1;
+        htrans = TRANS_NONSEQ;
+        haddr = REG_IDLE_TIMEOUT;
+        hwrite = 1'b1;
+        hsize = 3'b010;
+        hwdata = source.noise_word();
+        @(negedge hclk);
+        hsel = 1'b0;
+        htrans = TRANS_IDLE;
+        haddr = source.noise_word();
+        hwrite = source.noise_word() & 1;
+        hwdata = 32'h0000_0401;
+      end
+      begin
+        #(1.0 + 2.0 * edge_index + real'(offset_ps) / 1000.0);
+        hresetn = 1'b0;
+      end
+    join
+    repeat (FABRIC_RESET_CYCLES + 1) begin
+      @(negedge hclk);
+      hsel = source.noise_word() & 1;
+      htrans = 2'(source.noise_word());
+      haddr = source.noise_word();
+      hwrite = source.noise_word() & 1;
+      hwdata = source.noise_word();
+    end
+    ahb_idle_bus();
+    hresetn = 1'b1;
+    fabric_release = $realtime;
+    fabric_release_cycle = hclk_cycle;
+    hclk_wait(2);
+
+    reg_read(REG_IDLE_TIMEOUT, data);
+    if (data !== previous && data !== 32'h0000_0401)
+      bench_fail($sformatf("IDLE_TIMEOUT reads %08x with hresetn %0d ps from edge %0d, expected %08x or 00000401",
+                           data, offset_ps, edge_index, previous));
+    reg_read(REG_BIST_CTRL, data);
+    if (data !== 32'h0) begin
+      bench_fail($sformatf("BIST started with hresetn %0d ps from edge %0d", offset_ps, edge_index));
+      core_reset(CORE_RESET_CYCLES);
+      wait_core_ready();
+      expect_core_state();
+    end
+    reg_expect(REG_BIST_STATUS, 0, $sformatf("BIST_STATUS with hresetn %0d ps from edge %0d", offset_ps, edge_index));
+  endtask
+
   task automatic test_fabric_race();
+    int offsets[6] = '{-300, -1, 0, 1, 300, 0};
     section = "fabric_race";
-    bench_fail("not written");
+    ready_mode = READY_ALWAYS;
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+      foreach (offsets[k])
+        race_at(edge_index, k == 5 ? random_range(-999, 999) : offsets[k]);
+    reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
     section = "";
   endtask
 
