@@ -126,4 +126,4 @@ reason = "every macro of a controller is as wide as the controller (64 bits in a
 [[coverage.exclude]]
 module = "sni_lane_regs"
 text = ["end else if (sum[32]) begin"]
-reason = "a lane counter saturates only after 2^32 events, over 3.8 s of traffic at the core clock"
+reason = "BYTES_BELOW and BYTES_BEYOND step by up to 32 a cycle and saturate only after 2^32 / 32 beats (0.12 s at 1.125 GHz), and the event counters only after 2^32 events (3.8 s), far beyond the testbench's runs, which may not preset a counter inside the design. The infrastructure unit bench presets the counters and steps them onto and over 0xFFFFFFFF."
