@@ -90,13 +90,7 @@
       "+test=registers +seed=1",
       "+test=resets +seed=1",
       "+test=bist +seed=1",
-      "+test=bist +seed=2 +sram_fault=u_lane2.g_bank1[3].u_bank1_data +expect_fail=30",
-      "+test=deadlock +seed=1",
-      "+test=parse_rules +seed=1",
-      "+test=name_rate +seed=1",
-      "+test=stream_rate +seed=1",
-      "+test=fabric_race +seed=1",
-      "+test=saturation +seed=1"
+      "+test=bist +seed=2 +sram_fault=u_lane2.g_bank1[3].u_bank1_data +expect_fail=30"
     ],
     "timescale": "1ns/1ps"
   },

@@ -25,7 +25,8 @@ sign-off configuration takes.
    ============== ========================================== ==============================================
    sni_bist       default of the march table                 every step that the controller runs is listed
    sni_bist       bits beyond a macro's width                every macro is as wide as its controller
-   sni_lane_regs  counter saturation                         needs 2^32 events, over 3.8 s of traffic
+   sni_lane_regs  counter saturation                         byte counters need 2^32 / 32 beats (0.12 s),
+                                                             the others 2^32 events (3.8 s)
    ============== ========================================== ==============================================
 
 Points still uncovered

@@ -453,7 +453,9 @@ address is on core_clk and is reached through a four-phase request and acknowled
 side holds the address, direction and write data, raises the request and inserts wait states, and the core
 side captures the fields, performs the access, holds the read data and raises the acknowledge. Both
 request and acknowledge pass a two-flop synchronizer. The held fields have no reset and load only with the
-request or the acknowledge, so a reset on one side cannot change what the other side samples. The fabric
+request or the acknowledge, so a reset on one side cannot change what the other side samples. Their load
+enables are made of flops alone and leave out the synchronized reset, which falls asynchronously, so a
+reset that falls at the edge that raises a request loads the fields whole or not at all. The fabric
 side raises a new request only when it sees the acknowledge low, so a transfer cut by a fabric reset
 finishes on the core side before the next one starts. CORE_STATE bit 0 is the synchronized core reset, and
 the fabric side ends a transfer with ERROR when it sees the core in reset.

@@ -169,7 +169,20 @@ sections, in this order.
                                   ends. SCRATCH must read 0 after a fabric reset and its own value after a
                                   core reset alone, IDLE_TIMEOUT 0x400 after a core reset and its own value
                                   after a fabric reset alone, and records and counters must be exact.
+   request edge race              hresetn falls 300 ps and 1 ps before, at, 1 ps and 300 ps after, and at a
+                                  random offset from each of the first four hclk edges of an IDLE_TIMEOUT
+                                  write of 0x401 that follows a read of BIST_CYCLES. IDLE_TIMEOUT must read
+                                  its old value or 0x401, and BIST_CTRL and BIST_STATUS must read 0.
    ============================== ============================================================================
+
+In this simulation every flop sees the fabric reset on the same side of an edge, so the request edge race
+cannot tell a load enable that holds the asynchronous reset from one that does not. The fabric_race test
+of the infrastructure unit bench (tests/unit/infra) does: a second copy of the AHB slave sees the reset
+one edge early, and at the race edge each held bit that differs between the copies takes one of the two
+values at random. Before the held fields' enable left out the reset, 39 to 50 of 96 trials tore the
+write and up to 7 started BIST, and none did after it. The unit bench's saturation test presets the lane
+counters and steps them onto 0xFFFFFFFF and over it by 1 to 32, which the top-level testbench cannot do
+because it may not preset a register inside the design.
 
 .. list-table:: Reset cases of Panaro-SNI interface, Resets, and the runs that cover them
    :header-rows: 1
