@@ -43,6 +43,9 @@ step lock signoff lock
 step function_panaro_sni signoff run signoff/panaro_sni.toml -j "$cores" --only lock,design,bench,mutants --out "$out/signoff_panaro_sni"
 step function_sni_lane signoff run signoff/sni_lane.toml -j "$cores" --only lock,design,bench,mutants --out "$out/signoff_sni_lane"
 
+# unit bench of the register crossing, counters and BIST, which can preset what the top-level bench can't reach
+step unit_infra sh tests/unit/infra/run.sh
+
 # line and branch coverage of the RTL, run in CI from the RTL freeze on
 step coverage make NUM="$cores" coverage
 step coverage_bad_case make NUM="$cores" coverage-bad
