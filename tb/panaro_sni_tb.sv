@@ -2030,9 +2030,109 @@ module panaro_sni_tb;
   endtask
 
   // walker parse rules
+  function automatic byte_queue_t hex_bytes(string text);
+    byte_queue_t bytes;
+    for (int i = 0; i + 1 < text.len(); i += 2)
+      bytes.push_back(8'(text.substr(i, i + 1).atohex()));
+    return bytes;
+  endfunction
+
+  localparam int RULE_CLOSE = 0;
+  localparam int RULE_OPEN_END = 1;
+  localparam int RULE_REOPEN = 2;
+
+  // one flow: open, the stream as one segment of back-to-back beats, then a close, a reopen or nothing
+  task automatic parse_rule_case(string what, string text, byte unsigned status, string name, int ending);
+    byte_queue_t stream = hex_bytes(text);
+    byte_queue_t host = text_bytes(name);
+    logic [15:0] handle = source.new_handle(random_range(0, LANES - 1));
+    logic [31:0] first_sequence = random_word();
+    longint last_beat;
+    longint stalls_before;
+    bit found = 0;
+
+    section = $sformatf("parse_rules %s", what);
+    model.expect_walk(stream, status, host, what);
+    wait_sent(1000);
+    core_wait(4);
+    stalls_before = stall_cycles;
+    source.push_open(handle, first_sequence);
+    source.push_piece(handle, first_sequence, stream, 0, stream.size());
+    if (ending == RULE_CLOSE)
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+    if (ending == RULE_REOPEN)
+      source.push_open(handle, first_sequence + 32'(stream.size()));
+    wait_sent(200);
+    last_beat = last_accept_cycle;
+    if (stall_cycles != stalls_before)
+      bench_fail($sformatf("%s: the input stalled for %0d cycles", what, stall_cycles - stalls_before));
+
+    // first record of the handle
+    repeat (200) begin
+      @(posedge core_clk);
+      foreach (model.actual[i])
+        if (model.actual[i].handle == handle)
+          found = 1;
+      if (found)
+        break;
+    end
+    if (!found)
+      bench_fail($sformatf("%s: no record within 200 cycles of the last beat", what));
+    else begin
+      int count = 0;
+      foreach (model.actual[i])
+        if (model.actual[i].handle == handle) begin
+          count++;
+          if (count == 1 && (model.actual[i].status != status || !model.names_equal(model.actual[i].name, host)))
+            bench_fail($sformatf("%s: status %02x name \"%s\", expected %02x \"%s\"", what, model.actual[i].status,
+                                 bytes_text(model.actual[i].name), status, name));
+          if (count == 1 && ending == RULE_OPEN_END && header_seen[int'(handle)] > last_beat + 40)
+            bench_fail($sformatf("%s: record %0d cycles after the last beat with the flow still open", what,
+                                 header_seen[int'(handle)] - last_beat));
+        end
+    end
+
+    // a flow left open is closed once its record is out, which frees its context and gives no record
+    if (ending == RULE_OPEN_END)
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+    if (ending == RULE_REOPEN)
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+    drain(2000);
+  endtask
+
   task automatic test_parse_rules();
-    section = "parse_rules";
-    bench_fail("not written");
+    ready_mode = READY_ALWAYS;
+    reg_write(REG_IDLE_TIMEOUT, 0);
+
+    parse_rule_case("reference",
+      "16030100430100003f0303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f00000213010100001400000010000e00000b6578616d706c652e636f6d",
+      8'h01, "example.com", RULE_CLOSE);
+    parse_rule_case("a, body bytes after the extensions",
+      "1603010047010000430303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f00000213010100001400000010000e00000b6578616d706c652e636f6d00000000",
+      8'h01, "example.com", RULE_CLOSE);
+    parse_rule_case("b, an empty server_name extension first",
+      "1603010047010000430303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f0000021301010000180000000000000010000e00000b6578616d706c652e636f6d",
+      8'h01, "example.com", RULE_CLOSE);
+    parse_rule_case("c, a later record of type 23",
+      "1603010043010000460303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f00000213010100001b00000010000e00000b6578616d706c652e636f6d1703010007002b0003020304",
+      8'h08, "", RULE_CLOSE);
+    parse_rule_case("d, a server_name length beyond the extensions",
+      "160301004a010000460303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f00000213010100001b002b000302030400000040000e00000b6578616d706c652e636f6d",
+      8'h10, "", RULE_CLOSE);
+    parse_rule_case("d, a name list length beyond its extension",
+      "160301004b010000470303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f00000213010100001c00000010002000000b6578616d706c652e636f6dfe0d000401020304",
+      8'h10, "", RULE_CLOSE);
+    parse_rule_case("d, a close after an extension length beyond the extensions",
+      "160301004a010000460303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f00000213010100001b00000010000e00000b6578616d706c652e636f6d002b0100",
+      8'h11, "example.com", RULE_CLOSE);
+    parse_rule_case("d, a reopen after an extension length beyond the extensions",
+      "160301004a010000460303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f00000213010100001b00000010000e00000b6578616d706c652e636f6d002b0100",
+      8'h11, "example.com", RULE_REOPEN);
+    parse_rule_case("d, a name list length beyond its extension and no close",
+      "160301004a010000460303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f00000213010100001b00000010002000000b6578616d706c",
+      8'h10, "", RULE_OPEN_END);
+
+    reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
     section = "";
   endtask
 
