@@ -127,10 +127,12 @@ module sni_lane_walk_parse
   always_comb begin
     for (int i = 0; i < SPAN; i++) begin
       logic [15:0] kind_field;
+      logic [15:0] size_field;
       logic        complete;
       kind_field = {byte_at(window, PW'(i)), byte_at(window, PW'(i + 1))};
+      size_field = {byte_at(window, PW'(i + 2)), byte_at(window, PW'(i + 3))};
       complete = (i < int'(count_now));
-      is_name[i] = complete && (kind_field == EXT_SERVER_NAME);
+      is_name[i] = complete && (kind_field == EXT_SERVER_NAME) && (size_field != 16'd0);
       is_ech[i] = complete && (kind_field == EXT_ECH);
     end
   end
@@ -150,6 +152,7 @@ module sni_lane_walk_parse
   logic [7:0]  session_length;
   logic [23:0] suites_here;
   logic        session_bad;
+  logic        body_short;
   logic        suites_valid;
   logic [23:0] suites_offset;
   logic [RW-1:0] suites_index;
@@ -178,7 +181,16 @@ module sni_lane_walk_parse
   assign session_index = 6'd38 - chunk_offset[5:0];
   assign session_length = chunk_bytes[8*session_index[4:0] +: 8];
   assign suites_here = 24'd39 + 24'(session_length);
-  assign session_bad = session_here && (session_length > 8'd32);
+  // the body must hold the session id length, and then the session id and the suites length
+  logic [23:0] body_length;
+  logic [24:0] session_room;
+
+  assign body_length = {header_new[15:8], header_new[23:16], header_new[31:24]};
+  assign session_room = {1'b0, body_length} - 25'd37;
+  assign body_short = chunk_data && (chunk_offset <= 24'd3) && (25'd3 < chunk_end) && (body_length < 24'd35);
+  assign session_bad = (session_here && ((session_length > 8'd32) || session_room[24]
+                                         || (25'(session_length) > session_room)))
+                    || body_short;
 
   always_comb begin
     suites_valid = session_here || suites_known_table[chunk_ctx];
@@ -343,6 +355,7 @@ module sni_lane_walk_parse
   logic [CONTEXT_COUNT-1:0][2:0]    phase_table;
   logic [CONTEXT_COUNT-1:0][RW-1:0] point_table;
   logic [CONTEXT_COUNT-1:0]         pending_table;
+  logic [CONTEXT_COUNT-1:0][RW-1:0] ext_end_table;
 
   logic         s6_valid;
   logic         s6_data;
@@ -370,10 +383,12 @@ module sni_lane_walk_parse
   logic [2:0]   s6_phase_read;
   logic [RW-1:0] s6_point_read;
   logic         s6_pending_read;
+  logic [RW-1:0] s6_ext_end_read;
   logic         s6_forward;
   logic [2:0]   phase_written;
   logic [RW-1:0] point_written;
   logic         pending_written;
+  logic [RW-1:0] ext_end_written;
   logic         resolve_valid;
   logic [3:0]   resolve_ctx;
   logic [RW-1:0] resolve_skip;
@@ -434,6 +449,7 @@ module sni_lane_walk_parse
        s6_end_inside, s6_type_bad, s6_length_bad, s6_methods_valid, s6_methods_index,
        s6_bad, s6_close, s6_noctx, s6_handle} <= s6_next;
       s6_phase_read <= phase_table[s6_next_ctx];
+      s6_ext_end_read <= ext_end_table[s6_next_ctx];
       if (resolve_valid && (resolve_ctx == s6_next_ctx)) begin
         s6_point_read <= resolved_point;
         s6_pending_read <= 1'b0;
@@ -449,7 +465,9 @@ module sni_lane_walk_parse
   logic [2:0]    work_phase;
   logic [RW-1:0] work_point;
   logic          work_check;
+  logic          work_bound;
   logic [PW-1:0] work_extlen;
+  logic [RW-1:0] work_ext_end;
   logic          check_step;
   logic [RW-1:0] first_after_methods;
   logic [15:0]   extlen_checked;
@@ -483,9 +501,9 @@ module sni_lane_walk_parse
   logic          commit_parse;
   logic          commit_type;
   logic          commit_overrun;
-  logic          check_landing;
-  logic          exit_at_end;
-  logic          entry_at_end;
+  logic          ext_check;
+  logic [RW-1:0] ext_exit;
+  logic          ext_far;
   logic          step_bad_seen;
 
   assign limit = RW'(s6_count) + RW'(2);
@@ -522,13 +540,14 @@ module sni_lane_walk_parse
   endfunction
 
   // next field position and its checks against the handshake end
-  function automatic logic [RW+2:0] view(input logic [RW-1:0] index, input logic [15:0] pair, input logic [RW-1:0] last);
+  function automatic logic [RW+1:0] view(input logic [RW-1:0] index, input logic [15:0] pair, input logic [RW-1:0] last);
     logic [RW-1:0] after;
     after = index + RW'(1) + RW'(pair[15:8]);
-    view = {after, after == last, after + RW'(2) > last, index + RW'(2) + RW'(pair) != last};
+    view = {after, after == last, after + RW'(2) > last};
   endfunction
 
-  logic [RW+2:0] view_now;
+  logic [RW+1:0] view_now;
+  logic [RW-1:0] ext_end_step;
 
   assign pair_work = pair_at(s6_window, work_point);
   assign pair_written = pair_at(s6_window, point_written);
@@ -567,8 +586,9 @@ module sni_lane_walk_parse
 
   assign methods_length = pair_now[15:8];
   assign extensions_length = pair_now;
-  assign extlen_at = view_now[RW+2:3];
+  assign extlen_at = view_now[RW+1:2];
   assign first_extension = point_now + RW'(2);
+  assign ext_end_step = first_extension + RW'(extensions_length);
 
   // the compression methods step also passes the extensions length when the beat holds it, and the
   // length is checked in the next cycle, so the fixed part usually costs one cycle and never more than two
@@ -586,9 +606,9 @@ module sni_lane_walk_parse
     step_bad = 1'b0;
     check_step = 1'b0;
     if (methods_go) begin
-      if (view_now[2]) begin
+      if (view_now[1]) begin
         phase_step = PH_WAIT;
-      end else if (view_now[1]) begin
+      end else if (view_now[0]) begin
         phase_step = PH_DONE;
         step_bad = 1'b1;
       end else if (extlen_fits) begin
@@ -601,10 +621,7 @@ module sni_lane_walk_parse
       end
     end
     if (extlen_go) begin
-      if (view_now[0]) begin
-        phase_step = PH_DONE;
-        step_bad = 1'b1;
-      end else if (extensions_length == 16'd0) begin
+      if (extensions_length == 16'd0) begin
         phase_step = PH_WAIT;
       end else begin
         phase_step = PH_EXT;
@@ -613,10 +630,49 @@ module sni_lane_walk_parse
     end
   end
 
-  // extensions length passed by the methods step: it must reach the end of the handshake exactly
+  // the extensions must end inside the body, checked in the cycle after the step that reads their length
+  logic [RW-1:0] ext_end_work;
+  logic [RW-1:0] ext_end_now;
+  logic [RW-1:0] ext_end_next;
+  logic          ext_end_inside;
+
+  // the length is compared with the room left after the first extension, so no sum comes before a compare
+  logic [RW-1:0] room_body;
+  logic [RW-1:0] room_chunk;
+  logic          ext_end_beyond;
+
   assign extlen_checked = pair_at(s6_window, RW'(work_extlen));
-  assign extlen_bad = work_active && work_check && s6_valid && s6_data && !s6_noctx
-                   && (work_point + RW'(extlen_checked) != s6_end_index);
+  assign ext_end_work = work_check ? work_point + RW'(extlen_checked) : work_ext_end;
+  assign room_body = s6_end_index - work_point;
+  assign room_chunk = RW'(s6_count) + RW'(3) - work_point;
+  assign ext_end_beyond = work_check ? (RW'(extlen_checked) > room_body) : (work_ext_end > s6_end_index);
+  assign extlen_bad = work_active && (work_check || work_bound) && s6_valid && s6_data && !s6_noctx && ext_end_beyond;
+  assign ext_end_now = work_active ? ext_end_work : (s6_forward ? ext_end_written : s6_ext_end_read);
+
+  always_comb begin
+    if (work_active && work_check) begin
+      ext_end_inside = (RW'(extlen_checked) <= room_chunk);
+    end else if (work_active) begin
+      ext_end_inside = (work_ext_end <= RW'(s6_count) + RW'(3));
+    end else if (s6_forward) begin
+      ext_end_inside = (ext_end_written <= RW'(s6_count) + RW'(3));
+    end else begin
+      ext_end_inside = (s6_ext_end_read <= RW'(s6_count) + RW'(3));
+    end
+  end
+
+  // in the coordinates of the flow's next entry, with the count taken off ahead of the length
+  always_comb begin
+    if (work_active && work_check) begin
+      ext_end_next = (work_point - RW'(s6_count)) + RW'(extlen_checked);
+    end else if (work_active) begin
+      ext_end_next = work_ext_end - RW'(s6_count);
+    end else if (s6_forward) begin
+      ext_end_next = ext_end_written - RW'(s6_count);
+    end else begin
+      ext_end_next = s6_ext_end_read - RW'(s6_count);
+    end
+  end
 
   // extension chain: one lookup of the exit table
   assign pending_in = work_active ? 1'b0 : (s6_forward ? pending_written : s6_pending_read);
@@ -650,13 +706,17 @@ module sni_lane_walk_parse
     end
   end
 
+  // the chain against the end of the extensions, judged in the next stage
+  assign ext_check = chain_live && (phase_now == PH_EXT) && !pending_in;
+  assign ext_exit = chain_here ? RW'(exit_code[6:0]) + RW'(s6_count) : point_now;
+  assign ext_far = chain_here && exit_code[7];
+
   always_comb begin
     phase_next = phase_now;
     point_next = point_now;
     commit_parse = 1'b0;
     commit_type = 1'b0;
     commit_overrun = 1'b0;
-    check_landing = 1'b0;
     if (s6_data && !s6_noctx && (phase_in != PH_DONE)) begin
       if (s6_type_bad) begin
         phase_next = PH_DONE;
@@ -678,13 +738,14 @@ module sni_lane_walk_parse
           end else begin
             point_next = point_now - RW'(s6_count);
           end
+          if (!pending_in && ext_end_inside) begin
+            phase_next = PH_WAIT;
+          end
         end
         if (s6_end_inside && (phase_now != PH_DONE)) begin
           phase_next = PH_DONE;
           commit_parse = 1'b1;
-          if (phase_now == PH_EXT) begin
-            check_landing = 1'b1;
-          end else if (phase_now != PH_WAIT) begin
+          if ((phase_now != PH_EXT) && (phase_now != PH_WAIT)) begin
             commit_overrun = 1'b1;
           end
         end else if (s6_bad && (phase_now != PH_DONE)) begin
@@ -702,12 +763,8 @@ module sni_lane_walk_parse
       commit_parse = 1'b1;
       commit_type = 1'b0;
       commit_overrun = 1'b1;
-      check_landing = 1'b0;
     end
   end
-
-  assign exit_at_end = chain_here && !exit_code[7] && (RW'(exit_code[6:0]) + RW'(s6_count) == s6_end_index);
-  assign entry_at_end = !pending_in && (point_now == s6_end_index);
 
   assign s6_take = s7_take && !step;
 
@@ -730,7 +787,9 @@ module sni_lane_walk_parse
       work_phase <= phase_step;
       work_point <= point_step;
       work_check <= check_step;
+      work_bound <= extlen_go;
       work_extlen <= extlen_near[PW-1:0];
+      work_ext_end <= ext_end_step;
     end
   end
 
@@ -740,6 +799,7 @@ module sni_lane_walk_parse
         phase_table[c] <= PH_FIXED;
         point_table[c] <= '0;
         pending_table[c] <= 1'b0;
+        ext_end_table[c] <= '0;
       end
     end else begin
       if (s7_take && resolve_valid) begin
@@ -750,6 +810,7 @@ module sni_lane_walk_parse
         phase_table[s6_ctx] <= phase_next;
         point_table[s6_ctx] <= point_next;
         pending_table[s6_ctx] <= pending_next;
+        ext_end_table[s6_ctx] <= ext_end_next;
       end
       if (open_valid) begin
         phase_table[open_ctx] <= PH_FIXED;
@@ -764,6 +825,7 @@ module sni_lane_walk_parse
       phase_written <= phase_next;
       point_written <= point_next;
       pending_written <= pending_next;
+      ext_end_written <= ext_end_next;
     end
   end
 
@@ -782,9 +844,11 @@ module sni_lane_walk_parse
   logic         s7_commit;
   logic         s7_commit_type;
   logic         s7_commit_overrun;
-  logic         s7_check_landing;
-  logic         s7_exit_at_end;
-  logic         s7_entry_at_end;
+  logic         s7_ext_check;
+  logic [RW-1:0] s7_ext_end;
+  logic [RW-1:0] s7_ext_exit;
+  logic         s7_ext_far;
+  logic [RW-1:0] s7_ext_entry;
   logic [1:0]   s7_close;
   logic         s7_noctx;
   logic [15:0]  s7_handle;
@@ -814,9 +878,11 @@ module sni_lane_walk_parse
       s7_commit <= commit_parse || step_bad_seen;
       s7_commit_type <= commit_type;
       s7_commit_overrun <= commit_overrun || step_bad_seen;
-      s7_check_landing <= check_landing;
-      s7_exit_at_end <= exit_at_end;
-      s7_entry_at_end <= entry_at_end;
+      s7_ext_check <= ext_check;
+      s7_ext_end <= ext_end_now;
+      s7_ext_exit <= ext_exit;
+      s7_ext_far <= ext_far;
+      s7_ext_entry <= point_now;
       s7_close <= s6_close;
       s7_noctx <= s6_noctx;
       s7_handle <= s6_handle;
@@ -834,34 +900,42 @@ module sni_lane_walk_parse
     end
   end
 
-  // chain members, extension flags and the landing on the handshake end
+  // chain members and extension flags, headers cut by the end of the extensions excluded
   logic [SPAN-1:0] member;
   logic [SPAN-1:0] flag_ok;
   logic [SPAN-1:0] name_hits;
   logic [SPAN-1:0] ech_hits;
   logic            name_here;
   logic [PW-1:0]   name_start;
-  logic            ech_here;
+  logic            ech_before;
+  logic            ech_after;
   logic            landed;
 
   always_comb begin
     member = SPAN'(s7_member);
     for (int p = 0; p < SPAN; p++) begin
-      flag_ok[p] = !s7_end_inside || (RW'(p) + RW'(4) <= s7_end_index);
+      flag_ok[p] = (RW'(p) + RW'(4) <= s7_ext_end);
     end
     name_hits = member & s7_name & flag_ok;
     ech_hits = member & s7_ech & flag_ok;
     name_here = (name_hits != '0);
-    ech_here = (ech_hits != '0);
     name_start = '0;
     for (int p = SPAN - 1; p >= 0; p--) begin
       if (name_hits[p]) begin
         name_start = PW'(p);
       end
     end
-    landed = s7_exit_at_end || s7_entry_at_end;
+    ech_before = 1'b0;
+    ech_after = 1'b0;
     for (int p = 0; p < SPAN; p++) begin
-      if (member[p] && (RW'(p) == s7_end_index)) begin
+      logic named_up_to;
+      named_up_to = ((name_hits & ({SPAN{1'b1}} >> (SPAN - 1 - p))) != '0);
+      ech_before = ech_before || (ech_hits[p] && !named_up_to);
+      ech_after = ech_after || (ech_hits[p] && named_up_to);
+    end
+    landed = (s7_ext_entry == s7_ext_end) || (!s7_ext_far && (s7_ext_exit == s7_ext_end));
+    for (int p = 0; p < SPAN; p++) begin
+      if (member[p] && (RW'(p) == s7_ext_end)) begin
         landed = 1'b1;
       end
     end
@@ -881,6 +955,18 @@ module sni_lane_walk_parse
       end
     end
   end
+
+  // a chain that passes the end of the extensions, or a header that it cuts short. A long skip is
+  // compared in the next stage, after its sum.
+  logic [RW-1:0] far_reach;
+  logic          far_check;
+  logic          ext_overrun;
+
+  assign far_reach = RW'(last_length) + RW'(last_at) + RW'(4);
+  assign far_check = s7_valid && s7_ext_check && s7_ext_far && !landed;
+  assign ext_overrun = s7_valid && s7_ext_check && !s7_ext_far && !landed
+                    && ((s7_ext_end < s7_ext_exit)
+                        || ((s7_ext_end < s7_ext_exit + RW'(4)) && (s7_ext_exit <= RW'(s7_count) + RW'(3))));
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -909,7 +995,7 @@ module sni_lane_walk_parse
 
   // server_name list and entry headers, read from a seven-byte field when the chunk holds their last byte;
   // positions are kept as the first byte of that field
-  localparam int S8_BITS = 1 + 4 + 8*SPAN + 6 + 1 + RW + 1 + 1 + RW + 4 + 2 + 1 + 16;
+  localparam int S8_BITS = 1 + 4 + 8*SPAN + 6 + 1 + RW + 1 + 1 + RW + RW + 1 + RW + 3 + 2 + 1 + 16;
 
   logic [CONTEXT_COUNT-1:0][1:0]    head_phase_table;
   logic [CONTEXT_COUNT-1:0]         head_entry_table;
@@ -923,13 +1009,16 @@ module sni_lane_walk_parse
   logic [5:0]    s8_count;
   logic          s8_name_here;
   logic [RW-1:0] s8_name_field;
-  logic          s8_ech_here;
-  logic          s8_landed;
+  logic          s8_ech_before;
+  logic          s8_ech_after;
   logic [RW-1:0] s8_stop;
+  logic [RW-1:0] s8_ext_end;
+  logic          s8_far_check;
+  logic [RW-1:0] s8_far_reach;
   logic          s8_commit;
   logic          s8_commit_type;
   logic          s8_commit_overrun;
-  logic          s8_check_landing;
+  logic          s8_again;
   logic [1:0]    s8_close;
   logic          s8_noctx;
   logic [15:0]   s8_handle;
@@ -954,12 +1043,13 @@ module sni_lane_walk_parse
   logic [RW-1:0] head_first_written;
   logic [15:0]   list_left_written;
 
-  assign s8_in = {s7_data, s7_ctx, s7_window, s7_count, name_here, RW'(name_start) + RW'(2), ech_here, landed,
-                  stop_seven, s7_commit, s7_commit_type, s7_commit_overrun, s7_check_landing, s7_close,
-                  s7_noctx, s7_handle};
-  assign s8_own = {s8_data, s8_ctx, s8_window, s8_count, s8_name_here, s8_name_field, s8_ech_here, s8_landed,
-                   s8_stop, s8_commit, s8_commit_type, s8_commit_overrun, s8_check_landing, s8_close,
-                   s8_noctx, s8_handle};
+  // an overrun of the chain comes before a bad record header later in the chunk
+  assign s8_in = {s7_data, s7_ctx, s7_window, s7_count, name_here, RW'(name_start) + RW'(2), ech_before, ech_after,
+                  stop_seven, s7_ext_end, far_check, far_reach, s7_commit || ext_overrun, s7_commit_type && !ext_overrun,
+                  s7_commit_overrun || ext_overrun, s7_close, s7_noctx, s7_handle};
+  assign s8_own = {s8_data, s8_ctx, s8_window, s8_count, s8_name_here, s8_name_field, s8_ech_before, s8_ech_after,
+                   s8_stop, s8_ext_end, s8_far_check, s8_far_reach, s8_commit, s8_commit_type, s8_commit_overrun,
+                   s8_close, s8_noctx, s8_handle};
   assign s8_next = s8_skid_valid ? s8_skid : s8_in;
   assign s8_next_ctx = s8_next[S8_BITS-2 -: 4];
 
@@ -1077,9 +1167,10 @@ module sni_lane_walk_parse
     logic [17:0] rest;
     extension = {bytes[7:0], bytes[15:8]};
     listed = {bytes[23:16], bytes[31:24]};
-    overrun = (17'(listed) + 17'd2 > 17'(extension)) || ((listed != 16'd0) && (listed < 16'd3));
+    overrun = (extension > 16'd1)
+           && ((17'(listed) + 17'd2 > 17'(extension)) || ((listed != 16'd0) && (listed < 16'd3)));
     rest = 18'(listed) - 18'({bytes[47:40], bytes[55:48]});
-    list_check = {overrun, !overrun && (listed != 16'd0), listed, rest};
+    list_check = {overrun, !overrun && (extension > 16'd1) && (listed != 16'd0), listed, rest};
   endfunction
 
   logic [35:0] check_start;
@@ -1105,8 +1196,22 @@ module sni_lane_walk_parse
     end
   end
 
+  // a server_name extension that reaches beyond the extensions is not read, the chain stops there
+  logic [RW-1:0] extension_room;
+  logic          name_beyond;
+  logic          cut_entry;
+  logic          far_overrun;
+
+  assign extension_room = s8_ext_end - s8_name_field - RW'(2);
+  assign name_beyond = starting && (RW'({field_start[7:0], field_start[15:8]}) > extension_room);
+  assign far_overrun = s8_far_check && (s8_ext_end < s8_far_reach);
+
+  // an entry header that the end of the list cuts short, once the chunk holds the byte before it
+  assign cut_entry = seen_head && seen_entry && (sni_left != 16'd0) && (sni_left < 16'd3)
+                  && !sni_first[RW-1] && ($signed(sni_first) < $signed(s8_stop));
+
   // an entry of another kind goes round once more, which also covers a list that ends early
-  assign redo_want = seen_head && (seen_entry ? near_here : far_here)
+  assign redo_want = seen_head && !name_beyond && (seen_entry ? near_here : far_here)
                   && ((seen_entry ? field[15:8] : field[39:32]) != 8'd0);
 
   always_comb begin
@@ -1136,12 +1241,37 @@ module sni_lane_walk_parse
         result_named = 1'b1;
       end else if (entry_rest == 18'd3) begin
         result_phase = SNI_DONE;
-      end else if (entry_rest < 18'd6) begin
-        result_phase = SNI_DONE;
-        result_overrun = 1'b1;
       end else begin
         skip = 1'b1;
       end
+    end
+    if (cut_entry) begin
+      result_phase = SNI_DONE;
+      result_overrun = 1'b1;
+      skip = 1'b0;
+    end
+    if (name_beyond) begin
+      result_phase = SNI_DONE;
+      result_overrun = 1'b0;
+      result_named = 1'b0;
+      skip = 1'b0;
+    end
+  end
+
+  // encrypted_client_hello headers behind a server_name extension count unless its list overruns
+  logic ech_sure;
+  logic ech_held;
+
+  always_comb begin
+    if (s8_again || starting) begin
+      ech_sure = s8_ech_before;
+      ech_held = s8_ech_after;
+    end else if (sni_phase == SNI_HEAD) begin
+      ech_sure = 1'b0;
+      ech_held = s8_ech_before || s8_ech_after;
+    end else begin
+      ech_sure = s8_ech_before || s8_ech_after;
+      ech_held = 1'b0;
     end
   end
 
@@ -1169,18 +1299,20 @@ module sni_lane_walk_parse
   // an entry going round restarts at the header after the skipped one
   always_ff @(posedge core_clk) begin
     if (name_ready && redo) begin
-      {s8_data, s8_ctx, s8_window, s8_count, s8_name_here, s8_name_field, s8_ech_here, s8_landed,
-       s8_stop, s8_commit, s8_commit_type, s8_commit_overrun, s8_check_landing, s8_close,
-       s8_noctx, s8_handle} <= s9_own;
+      {s8_data, s8_ctx, s8_window, s8_count, s8_name_here, s8_name_field, s8_ech_before, s8_ech_after,
+       s8_stop, s8_ext_end, s8_far_check, s8_far_reach, s8_commit, s8_commit_type, s8_commit_overrun,
+       s8_close, s8_noctx, s8_handle} <= s9_own;
+      s8_again <= 1'b1;
       s8_overrun_before <= s9_name_overrun;
       s8_phase_read <= s9_skip ? SNI_HEAD : SNI_DONE;
       s8_entry_read <= 1'b1;
       s8_first_read <= s9_name_at - RW'(1) + RW'(s9_name_length);
       s8_left_read <= s9_left;
     end else if (s8_take) begin
-      {s8_data, s8_ctx, s8_window, s8_count, s8_name_here, s8_name_field, s8_ech_here, s8_landed,
-       s8_stop, s8_commit, s8_commit_type, s8_commit_overrun, s8_check_landing, s8_close,
-       s8_noctx, s8_handle} <= s8_next;
+      {s8_data, s8_ctx, s8_window, s8_count, s8_name_here, s8_name_field, s8_ech_before, s8_ech_after,
+       s8_stop, s8_ext_end, s8_far_check, s8_far_reach, s8_commit, s8_commit_type, s8_commit_overrun,
+       s8_close, s8_noctx, s8_handle} <= s8_next;
+      s8_again <= 1'b0;
       s8_overrun_before <= 1'b0;
       s8_phase_read <= head_phase_table[s8_next_ctx];
       s8_entry_read <= head_entry_table[s8_next_ctx];
@@ -1238,13 +1370,12 @@ module sni_lane_walk_parse
   logic [8*SPAN-1:0] s9_window;
   logic [5:0]   s9_count;
   logic         s9_named;
-  logic         s9_ech_here;
-  logic         s9_landed;
+  logic         s9_ech_sure;
+  logic         s9_ech_held;
   logic [RW-1:0] s9_stop;
   logic         s9_commit;
   logic         s9_commit_type;
   logic         s9_commit_overrun;
-  logic         s9_check_landing;
   logic [1:0]   s9_close;
   logic         s9_noctx;
   logic [15:0]  s9_handle;
@@ -1268,8 +1399,8 @@ module sni_lane_walk_parse
 
   // the entry in s9 is not delivered while it goes round again
   assign s9_live = s9_valid && !redo;
-  assign s9_own = {s9_data, s9_ctx, s9_window, s9_count, 1'b0, RW'(0), s9_ech_here, s9_landed,
-                   s9_stop, s9_commit, s9_commit_type, s9_commit_overrun, s9_check_landing, s9_close,
+  assign s9_own = {s9_data, s9_ctx, s9_window, s9_count, 1'b0, RW'(0), s9_ech_sure, s9_ech_held,
+                   s9_stop, RW'(0), 1'b0, RW'(0), s9_commit, s9_commit_type, s9_commit_overrun, s9_close,
                    s9_noctx, s9_handle};
 
   always_ff @(posedge core_clk) begin
@@ -1284,13 +1415,12 @@ module sni_lane_walk_parse
       s9_name_overrun <= (head_go && result_overrun) || s8_overrun_before;
       s9_skip <= skip;
       s9_left <= 16'(entry_rest - 18'd3);
-      s9_ech_here <= s8_ech_here;
-      s9_landed <= s8_landed;
+      s9_ech_sure <= ech_sure;
+      s9_ech_held <= ech_held;
       s9_stop <= s8_stop;
-      s9_commit <= s8_commit;
-      s9_commit_type <= s8_commit_type;
-      s9_commit_overrun <= s8_commit_overrun;
-      s9_check_landing <= s8_check_landing;
+      s9_commit <= s8_commit || far_overrun;
+      s9_commit_type <= s8_commit_type && !far_overrun;
+      s9_commit_overrun <= s8_commit_overrun || far_overrun;
       s9_close <= s8_close;
       s9_noctx <= s8_noctx;
       s9_handle <= s8_handle;
@@ -1386,7 +1516,7 @@ module sni_lane_walk_parse
     if (live && cut) begin
       flags_final[F_TRUNC] = 1'b1;
     end
-    if (live && s9_ech_here) begin
+    if (live && (s9_ech_sure || (s9_ech_held && !s9_name_overrun))) begin
       flags_final[F_ECH] = 1'b1;
     end
     if (live && s9_name_overrun) begin
@@ -1402,11 +1532,15 @@ module sni_lane_walk_parse
       status_now[ST_TRUNC] = flags_final[F_TRUNC];
       status_now[ST_ECH] = flags_final[F_ECH];
       status_now[ST_OVERRUN] = flags_final[F_OVERRUN];
-      if (s9_data && s9_commit) begin
+      if (s9_data && (s9_commit || s9_name_overrun)) begin
         commit_now = 1'b1;
-        status_now[ST_NOT_CH] = s9_commit_type;
-        if (s9_commit_overrun || (s9_check_landing && !s9_landed)) begin
+        if (s9_commit_overrun || s9_name_overrun) begin
           status_now[ST_OVERRUN] = 1'b1;
+        end
+        // a record that is not a ClientHello carries no other bit, and so no name
+        if (s9_commit_type && !s9_name_overrun) begin
+          status_now = '0;
+          status_now[ST_NOT_CH] = 1'b1;
         end
       end else if (s9_close == CLOSE_END) begin
         commit_now = 1'b1;

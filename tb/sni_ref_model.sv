@@ -45,6 +45,7 @@ package sni_ref_model;
     bit overrun;
     bit ech;
     bit name_seen;
+    bit name_taken;
     int name_length;
     byte_queue_t name;
 
@@ -71,6 +72,7 @@ package sni_ref_model;
       overrun = 0;
       ech = 0;
       name_seen = 0;
+      name_taken = 0;
       name_length = 0;
       header_count = 0;
       record_type = 0;
@@ -158,23 +160,32 @@ package sni_ref_model;
         field_done();
     endfunction
 
+    // a header that the end of its structure cuts short stops the walk at the byte before it
     function void next_extension();
       if (extensions_left == 0) begin
         if (handshake_left == 0)
           finish();
         else
           start(TRAILING, handshake_left);
-      end else
+      end else if (extensions_left < 4)
+        stop_overrun();
+      else
         start(EXT_TYPE, 2);
     endfunction
 
+    function void rest_of_extension();
+      if (extension_left != 0)
+        start(EXT_BODY, extension_left);
+      else
+        next_extension();
+    endfunction
+
     function void next_entry();
-      if (list_left == 0) begin
-        if (extension_left != 0)
-          start(EXT_BODY, extension_left);
-        else
-          next_extension();
-      end else
+      if (list_left == 0)
+        rest_of_extension();
+      else if (list_left < 3)
+        stop_overrun();
+      else
         start(ENTRY_TYPE, 1);
     endfunction
 
@@ -209,20 +220,32 @@ package sni_ref_model;
             need = 3;
             value = 0;
           end
+        // each length is checked with the fixed field that follows it
         HS_LENGTH: begin
           handshake_left = value;
-          start(FIXED, 34);
+          if (value < 35)
+            stop_overrun();
+          else
+            start(FIXED, 34);
         end
         FIXED: start(SESSION_LENGTH, 1);
         SESSION_LENGTH:
-          if (value > 32)
+          if (value > 32 || value + 2 > handshake_left)
             stop_overrun();
           else
             start(SESSION, value);
         SESSION: start(SUITES_LENGTH, 2);
-        SUITES_LENGTH: start(SUITES, value);
+        SUITES_LENGTH:
+          if (value + 1 > handshake_left)
+            stop_overrun();
+          else
+            start(SUITES, value);
         SUITES: start(METHODS_LENGTH, 1);
-        METHODS_LENGTH: start(METHODS, value);
+        METHODS_LENGTH:
+          if (value > handshake_left || handshake_left - value == 1)
+            stop_overrun();
+          else
+            start(METHODS, value);
         METHODS:
           if (handshake_left == 0)
             finish();
@@ -240,18 +263,23 @@ package sni_ref_model;
           extension_type = value;
           start(EXT_LENGTH, 2);
         end
-        EXT_LENGTH:
+        EXT_LENGTH: begin
+          if (extension_type == 'hfe0d)
+            ech = 1;
           if (value > extensions_left)
             stop_overrun();
           else begin
             extension_left = value;
-            if (extension_type == 'hfe0d)
-              ech = 1;
-            if (extension_type == 'h0000 && !name_seen && value != 0)
-              start(NAME_LIST_LENGTH, 2);
-            else
+            if (extension_type == 'h0000 && !name_taken && value != 0) begin
+              name_taken = 1;
+              if (value >= 2)
+                start(NAME_LIST_LENGTH, 2);
+              else
+                start(EXT_BODY, value);
+            end else
               start(EXT_BODY, value);
           end
+        end
         EXT_BODY: next_extension();
         NAME_LIST_LENGTH:
           if (value > extension_left)
@@ -266,14 +294,15 @@ package sni_ref_model;
           start(ENTRY_LENGTH, 2);
         end
         ENTRY_LENGTH:
-          if (entry_type == 0 && !name_seen) begin
+          if (entry_type == 0) begin
             name_length = value;
             start(ENTRY_NAME, value);
           end else
             start(ENTRY_SKIP, value);
+        // entries after the host name are not read
         ENTRY_NAME: begin
           name_seen = 1;
-          next_entry();
+          rest_of_extension();
         end
         ENTRY_SKIP: next_entry();
         TRAILING: finish();

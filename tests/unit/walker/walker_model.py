@@ -34,6 +34,9 @@ class Flow:
         self.methods_at = None
         self.extlen_at = None
         self.next_ext = None
+        self.ext_end = None
+        self.cut_at = None
+        self.entry_cut_at = None
         self.flags = 0
         self.name_state = "idle"
         self.sni_base = None
@@ -49,7 +52,8 @@ class Flow:
             return
         self.committed = True
         self.commit_entry = entry
-        self.status = status | self.flags
+        # a record that is not a ClientHello has no other bit
+        self.status = status if status == ST_NOT_CH else status | self.flags
 
     def feed(self, entry, data, empties):
         for offset, value in enumerate(data):
@@ -87,20 +91,30 @@ class Flow:
             return
         if position == 3:
             self.end = 4 + ((p[1] << 16) | (p[2] << 8) | p[3])
+            # the body must hold version, random and the session id length
+            if self.end < 39:
+                self.commit(entry, ST_OVERRUN)
+                return
         end = self.end
         before_end = end is not None and position < end
         if before_end:
             self.field_events(entry, position)
             if self.committed:
                 return
-            self.name_events(position)
+            self.name_events(entry, position)
+            if self.committed:
+                return
+            if self.cut_at == position:
+                self.commit(entry, ST_OVERRUN)
+                return
         if end is not None and position == end - 1:
             self.end_event(entry)
 
     def field_events(self, entry, position):
         p = self.payload
         if position == 38:
-            if p[38] > 32:
+            # the session id and the suites length must fit in the body
+            if p[38] > 32 or 39 + p[38] + 2 > self.end:
                 self.commit(entry, ST_OVERRUN)
                 return
             self.suites_at = 39 + p[38]
@@ -124,7 +138,9 @@ class Flow:
         if self.phase == PH_EXTLEN and position == self.extlen_at + 1:
             length = (p[position - 1] << 8) | p[position]
             first = self.extlen_at + 2
-            if first + length != self.end:
+            # bytes between the extensions and the end of the body are skipped
+            self.ext_end = first + length
+            if self.ext_end > self.end:
                 self.commit(entry, ST_OVERRUN)
                 return
             if length == 0:
@@ -132,18 +148,32 @@ class Flow:
             else:
                 self.phase = PH_EXT
                 self.next_ext = first
+                self.header_cut(position)
         if self.phase == PH_EXT and position == self.next_ext + 3:
             start = self.next_ext
             kind = (p[start] << 8) | p[start + 1]
             length = (p[start + 2] << 8) | p[start + 3]
+            reach = start + 4 + length
             if kind == 0xFE0D:
                 self.flags |= ST_ECH
-            if kind == 0x0000 and self.name_state == "idle":
-                self.name_state = "list"
+            if reach > self.ext_end:
+                self.commit(entry, ST_OVERRUN)
+                return
+            if kind == 0x0000 and length != 0 and self.name_state == "idle":
+                self.name_state = "list" if length >= 2 else "done"
                 self.sni_base = start
-            self.next_ext = start + 4 + length
+            self.next_ext = reach
+            if reach == self.ext_end:
+                self.phase = PH_WAIT
+            else:
+                self.header_cut(reach - 1)
 
-    def name_events(self, position):
+    # an extension header that the end of the extensions cuts short stops the walk at the byte before it
+    def header_cut(self, before):
+        if self.ext_end - self.next_ext < 4:
+            self.cut_at = before
+
+    def name_events(self, entry, position):
         p = self.payload
         if self.name_state == "list" and position == self.sni_base + 5:
             base = self.sni_base
@@ -152,12 +182,14 @@ class Flow:
             self.list_end = base + 6 + list_length
             if self.list_end > base + 4 + ext_length:
                 self.name_state = "done"
-                self.flags |= ST_OVERRUN
+                self.commit(entry, ST_OVERRUN)
+                return
             elif list_length == 0:
                 self.name_state = "done"
             elif base + 9 > self.list_end:
                 self.name_state = "done"
-                self.flags |= ST_OVERRUN
+                self.commit(entry, ST_OVERRUN)
+                return
             else:
                 self.name_state = "entry"
                 self.entry_at = base + 6
@@ -168,8 +200,10 @@ class Flow:
             entry_end = at + 3 + length
             if entry_end > self.list_end:
                 self.name_state = "done"
-                self.flags |= ST_OVERRUN
+                self.commit(entry, ST_OVERRUN)
+                return
             elif kind == 0:
+                # entries after the host name are not read
                 self.name_state = "name"
                 self.name_start = at + 3
                 self.name_end = entry_end
@@ -179,11 +213,15 @@ class Flow:
                 return
             elif entry_end == self.list_end:
                 self.name_state = "done"
-            elif entry_end + 3 > self.list_end:
-                self.name_state = "done"
-                self.flags |= ST_OVERRUN
             else:
                 self.entry_at = entry_end
+                if entry_end + 3 > self.list_end:
+                    self.name_state = "cut"
+                    self.entry_cut_at = entry_end - 1
+        if self.name_state == "cut" and position == self.entry_cut_at:
+            self.name_state = "done"
+            self.commit(entry, ST_OVERRUN)
+            return
         if self.name_state == "name" and self.name_start <= position < self.name_end:
             self.name_seen += 1
             if len(self.name) < 255:
@@ -197,8 +235,6 @@ class Flow:
     def end_event(self, entry):
         if self.phase == PH_WAIT:
             self.commit(entry, 0)
-        elif self.phase == PH_EXT:
-            self.commit(entry, 0 if self.next_ext == self.end else ST_OVERRUN)
         else:
             self.commit(entry, ST_OVERRUN)
 
@@ -225,7 +261,7 @@ def host_name(rng, length):
     return bytes(rng.choice(alphabet) for _ in range(length))
 
 
-def client_hello(rng, extensions, session=None, suites=None, methods=b"\x00", hs_type=1):
+def client_hello(rng, extensions, session=None, suites=None, methods=b"\x00", hs_type=1, trailing=b""):
     if session is None:
         session = bytes(rng.randrange(256) for _ in range(rng.choice([0, 32])))
     if suites is None:
@@ -235,14 +271,16 @@ def client_hello(rng, extensions, session=None, suites=None, methods=b"\x00", hs
     body += bytes([len(session)]) + session
     body += u16(len(suites)) + suites
     body += bytes([len(methods)]) + methods
-    body += u16(len(block)) + block
+    body += u16(len(block)) + block + trailing
     return bytes([hs_type]) + len(body).to_bytes(3, "big") + body
 
 
-def records(rng, message, style, content=22):
+def records(rng, message, style, content=22, later=None):
     out = bytearray()
     at = 0
     while at < len(message):
+        if later is not None and at > 0:
+            content = later
         if style == "one":
             size = len(message)
         elif style == "tiny":
@@ -341,6 +379,48 @@ def make_flow_bytes(rng, case, plain_end=False, style=None):
         message = bytes(message)
     elif case == "short":
         message = client_hello(rng, [server_name(host_name(rng, 4))], session=b"", suites=b"\x13\x01")
+    elif case == "trailing":
+        ext.insert(rng.randrange(len(ext) + 1), server_name(host_name(rng, name_length)))
+        message = client_hello(rng, ext, trailing=bytes(rng.randrange(256) for _ in range(rng.randrange(1, 40))))
+    elif case == "emptysni":
+        ext.insert(rng.randrange(len(ext) + 1), server_name(host_name(rng, name_length)))
+        ext.insert(0, extension(0x0000, rng.choice([b"", b"", b"\x00"])))
+        message = client_hello(rng, ext)
+    elif case == "beyond":
+        ext.insert(rng.randrange(len(ext) + 1), server_name(host_name(rng, name_length)))
+        if rng.random() < 0.3:
+            ext.insert(rng.randrange(len(ext) + 1), extension(0xFE0D, bytes(rng.randrange(256) for _ in range(rng.randrange(0, 200)))))
+        pick = rng.randrange(len(ext))
+        body = ext[pick][4:]
+        stated = len(body) + rng.choice([1, 2, 3, 4, rng.randrange(5, 100), rng.randrange(100, 400)])
+        ext[pick] = ext[pick][:2] + u16(stated) + body
+        message = client_hello(rng, ext, trailing=bytes(rng.randrange(256) for _ in range(rng.choice([0, 0, 5]))))
+    elif case == "cut":
+        ext.insert(rng.randrange(len(ext) + 1), server_name(host_name(rng, name_length)))
+        if rng.random() < 0.3:
+            ext.append(extension(0xFE0D, bytes(rng.randrange(256) for _ in range(rng.randrange(0, 120)))))
+        if rng.random() < 0.2:
+            ext = []
+        ext.append(bytes(rng.randrange(256) for _ in range(rng.randrange(1, 4))))
+        message = client_hello(rng, ext, trailing=bytes(rng.randrange(256) for _ in range(rng.choice([0, 0, 7]))))
+    elif case == "listcut":
+        host = host_name(rng, name_length)
+        listing = bytes([1]) + u16(3) + b"abc"
+        if rng.random() < 0.5:
+            listing += bytes([0]) + u16(len(host)) + host
+        listing += bytes(rng.randrange(256) for _ in range(rng.randrange(1, 3)))
+        ext.insert(rng.randrange(len(ext) + 1), extension(0x0000, u16(len(listing)) + listing))
+        message = client_hello(rng, ext)
+    elif case == "afterhost":
+        host = host_name(rng, name_length)
+        listing = bytes([0]) + u16(len(host)) + host + bytes([1]) + u16(200) + b"x" + bytes([2])
+        ext.insert(rng.randrange(len(ext) + 1), extension(0x0000, u16(len(listing)) + listing))
+        message = client_hello(rng, ext)
+    elif case == "late23":
+        ext.insert(rng.randrange(len(ext) + 1), server_name(host_name(rng, name_length)))
+        if rng.random() < 0.5:
+            ext.insert(0, extension(0xFE0D, bytes(rng.randrange(256) for _ in range(rng.randrange(0, 40)))))
+        message = client_hello(rng, ext)
     else:
         raise ValueError(case)
 
@@ -351,7 +431,11 @@ def make_flow_bytes(rng, case, plain_end=False, style=None):
     content = 22
     if not plain_end and rng.random() < 0.03:
         content = 23
-    raw = records(rng, message, style, content)
+    later = None
+    if case == "late23":
+        style = "random"
+        later = 23
+    raw = records(rng, message, style, content, later)
     if plain_end:
         return raw, ending
     if rng.random() < 0.05:
@@ -380,7 +464,8 @@ def split_entries(rng, raw, dense):
 
 
 CASES = ["plain", "plain", "nosni", "long33", "long300", "len255", "dense", "ech", "entries",
-         "nothello", "overrun", "overrun", "short"]
+         "nothello", "overrun", "overrun", "short", "trailing", "emptysni", "beyond", "beyond", "cut", "listcut",
+         "afterhost", "late23"]
 
 
 def build(args):
