@@ -2132,6 +2132,26 @@ module panaro_sni_tb;
       "160301004a010000460303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f00000213010100001b00000010002000000b6578616d706c",
       8'h10, "", RULE_OPEN_END);
 
+    // fields cut by the end of their structure, and lengths that overrun with the flow left open
+    parse_rule_case("an encrypted_client_hello length beyond the extensions",
+      "1603010049010000450303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f00000213010100001a00000010000e00000b6578616d706c652e636f6dfe0d00400102",
+      8'h15, "example.com", RULE_CLOSE);
+    parse_rule_case("an extension header cut by the end of the extensions",
+      "1603010045010000410303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f00000213010100001600000010000e00000b6578616d706c652e636f6d0017",
+      8'h11, "example.com", RULE_CLOSE);
+    parse_rule_case("a server_name extension too short for its list length first",
+      "1603010048010000440303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f000002130101000019000000010000000010000e00000b6578616d706c652e636f6d",
+      8'h00, "", RULE_CLOSE);
+    parse_rule_case("an entry beyond the list after the host name",
+      "1603010046010000420303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f00000213010100001700000013001100000b6578616d706c652e636f6d010100",
+      8'h01, "example.com", RULE_CLOSE);
+    parse_rule_case("a body shorter than the fixed part and no close",
+      "16030100240100002003030001020304050607",
+      8'h10, "", RULE_OPEN_END);
+    parse_rule_case("a session id beyond the body and no close",
+      "1603010028010000240303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f20",
+      8'h10, "", RULE_OPEN_END);
+
     reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
     section = "";
   endtask
