@@ -540,9 +540,9 @@ module sni_lane_walk_parse
   endfunction
 
   // next field position and its checks against the handshake end
-  function automatic logic [RW+1:0] view(input logic [RW-1:0] index, input logic [15:0] pair, input logic [RW-1:0] last);
+  function automatic logic [RW+1:0] view(input logic [RW-1:0] index, input logic [7:0] length, input logic [RW-1:0] last);
     logic [RW-1:0] after;
-    after = index + RW'(1) + RW'(pair[15:8]);
+    after = index + RW'(1) + RW'(length);
     view = {after, after == last, after + RW'(2) > last};
   endfunction
 
@@ -562,19 +562,19 @@ module sni_lane_walk_parse
     if ((phase_in == PH_FIXED) && s6_methods_valid) begin
       pair_now = pair_methods;
       fits_now = fits_methods;
-      view_now = view(s6_methods_index, pair_methods, s6_end_index);
+      view_now = view(s6_methods_index, pair_methods[15:8], s6_end_index);
     end else if (work_active) begin
       pair_now = pair_work;
       fits_now = fits_work;
-      view_now = view(work_point, pair_work, s6_end_index);
+      view_now = view(work_point, pair_work[15:8], s6_end_index);
     end else if (s6_forward) begin
       pair_now = pair_written;
       fits_now = fits_written;
-      view_now = view(point_written, pair_written, s6_end_index);
+      view_now = view(point_written, pair_written[15:8], s6_end_index);
     end else begin
       pair_now = pair_read;
       fits_now = fits_read;
-      view_now = view(s6_point_read, pair_read, s6_end_index);
+      view_now = view(s6_point_read, pair_read[15:8], s6_end_index);
     end
   end
 
