@@ -2100,6 +2100,28 @@ module panaro_sni_tb;
     drain(2000);
   endtask
 
+  // a realistic hello with a few bytes changed, most of them to small values, and sometimes cut short
+  function automatic byte_queue_t mutated_hello();
+    hello_builder builder = new();
+    byte_queue_t stream;
+    int changes;
+    int keep;
+    builder.realistic(random_range(120, 400));
+    builder.with_ech = random_chance(40);
+    builder.extra_entry = random_chance(20);
+    builder.list_tail_bytes = random_chance(20) ? random_range(1, 5) : 0;
+    stream = builder.stream();
+    changes = random_range(1, 3);
+    for (int i = 0; i < changes; i++) begin
+      int at = random_range(3, stream.size() - 1);
+      stream[at] = random_chance(60) ? 8'(random_range(0, 4)) : 8'(random_range(0, 255));
+    end
+    keep = random_chance(20) ? random_range(10, stream.size() - 1) : stream.size();
+    while (stream.size() > keep)
+      void'(stream.pop_back());
+    return stream;
+  endfunction
+
   task automatic test_parse_rules();
     ready_mode = READY_ALWAYS;
     reg_write(REG_IDLE_TIMEOUT, 0);
@@ -2151,6 +2173,22 @@ module panaro_sni_tb;
     parse_rule_case("a session id beyond the body and no close",
       "1603010028010000240303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f20",
       8'h10, "", RULE_OPEN_END);
+
+    // changed hellos against the reference model, closed at once or after the walker has had time to stop
+    section = "parse_rules changed hellos";
+    for (int i = 0; i < 300; i++) begin
+      byte_queue_t stream = mutated_hello();
+      logic [15:0] handle = source.new_handle(random_range(0, LANES - 1));
+      logic [31:0] first_sequence = random_word();
+      source.push_open(handle, first_sequence);
+      source.push_piece(handle, first_sequence, stream, 0, stream.size());
+      if (random_chance(50))
+        source.push_idle(60);
+      source.push_close(handle, first_sequence + 32'(stream.size()));
+      if (i % 20 == 19)
+        drain(5000);
+    end
+    drain(5000);
 
     reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
     section = "";
