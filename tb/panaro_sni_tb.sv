@@ -2027,6 +2027,8 @@ module panaro_sni_tb;
     end
 
     check_counters(CHECK_FLOWS | CHECK_CONFLICTS);
+
+    test_parse_rules();
   endtask
 
   // walker parse rules
