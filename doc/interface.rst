@@ -199,14 +199,19 @@ The walker reads the flow's byte stream as TLS records and the ClientHello insid
    are skipped.
 4. The first server_name extension (type 0) with a nonzero length holds a two-byte list length and
    entries of a one-byte type and a two-byte length. The first entry of type 0 is the host name. Other
-   entries, and later server_name extensions, are skipped. Entries after the host name are not read.
+   entries, and later server_name extensions, are skipped. Entries after the host name are not read. A
+   server_name extension that holds no name still counts as the first, and later server_name extensions
+   are skipped.
 5. An encrypted_client_hello extension (type 0xfe0d) anywhere among the extensions sets the encrypted
    status. It sets the encrypted status even when its length then overruns.
 6. A length that reaches beyond the structure holding it (the body, the extensions, one extension or the
    name list) is an overrun, and the walker stops there. So is a session ID length above 32. A body that
    ends inside a field of the fixed part, or inside the extensions length, is an overrun. An extension
    header that the end of the extensions cuts short is an overrun. A server_name extension too short for
-   its list length holds no name.
+   its list length holds no name. The walker stops at the length that overruns, or at the last byte before
+   a field that the end of its structure cuts short, and the record is committed there without waiting for
+   the flow to end. A body shorter than 35 bytes is an overrun once its length is read, and so is a session
+   ID or cipher suites length that leaves no room for the next length field.
 7. The ClientHello ends when L bytes of body have been read. Bytes after it are ignored.
 
 .. table:: Record status bits
@@ -219,7 +224,8 @@ The walker reads the flow's byte stream as TLS records and the ClientHello insid
                            or a name word found no free word in the name store
    2     encrypted         an encrypted_client_hello extension was seen
    3     not a ClientHello a record type other than 22, or a handshake type other than 1
-   4     overrun           a length reached beyond its structure
+   4     overrun           a length reached beyond its structure, or the end of a structure cut a
+                           field short
    5     timed out         the flow timed out before the record was committed
    6     closed early      the flow was closed, or reopened, before the record was committed
    7     no context        the open found every context held by an unfinished flow

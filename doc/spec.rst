@@ -320,8 +320,10 @@ ClientHello, whatever number of extension headers a beat holds (a beat can hold 
 The chained fields of the fixed part cost it one extra cycle for each ClientHello when the compression
 methods field and the extensions length are in the same beat, and at most two when a beat boundary
 falls between them. The session ID and cipher suites fields are resolved without a stall. The methods
-step moves straight to the first extension and the extensions length is checked against the end of the
-ClientHello in the extra cycle, which also walks that beat's extension chain. The queue absorbs the extra
+step moves straight to the first extension, and the extensions length is checked against the end of the
+body in the cycle after the step that reads it, which also walks that beat's extension chain. Each
+context keeps the end of its extensions, and the chain is judged against it in the stage after the exit
+table, a long skip one stage later. The queue absorbs the extra
 cycles, and the two data-free control beats of each flow give them back. The walker's state
 for each context is saved and restored on a context switch without a lost cycle. Its parse rules and the
 statuses are those of Panaro-SNI interface, Records.
@@ -334,7 +336,9 @@ Sizing parameter
 ~~~~~~~~~~~~~~~~
 
 CONTEXTS is 8, the planned value, and every value from 6 to 12 is allowed. Run r25 synthesized the lane
-at 6, 8 and 12 contexts, with only CONTEXTS changed.
+at 6, 8 and 12 contexts, with only CONTEXTS changed, before the parse rules of Panaro-SNI interface,
+Records were mended and the result bus took credits, which added about 340 registers at 8 contexts. The
+figures below are those of run r25.
 
 .. table:: Lane at synthesis by context count (run r25)
 
