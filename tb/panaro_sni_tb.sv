@@ -919,9 +919,176 @@ module panaro_sni_tb;
   endtask
 
   // long names, rate and latency
+  // a hello whose name extension sits at a chosen place: 0 first, 1 between two paddings, 2 last, so
+  // that the name ends on the hello's final byte
+  int placed_end;
+
+  function automatic byte_queue_t placed_hello(int name_bytes, int place, int size);
+    hello_builder builder = new();
+    byte_queue_t fixed;
+    byte_queue_t name;
+    byte_queue_t extensions;
+    byte_queue_t handshake;
+    byte_queue_t stream;
+    byte_queue_t padding;
+    int spare;
+    int lead;
+
+    builder.host = random_host(name_bytes);
+    name = builder.name_extension();
+    put16(fixed, 'h0303);
+    put_random(fixed, 32);
+    put8(fixed, 32);
+    put_random(fixed, 32);
+    put16(fixed, 2 * 4);
+    for (int i = 0; i < 4; i++)
+      put16(fixed, 'h1301 + i);
+    put8(fixed, 1);
+    put8(fixed, 0);
+
+    // two padding extensions share what the name leaves of the size
+    spare = size - 9 - fixed.size() - 2 - name.size() - 8;
+    if (spare < 0)
+      spare = 0;
+    lead = place == 0 ? 0 : place == 2 ? spare : random_range(0, spare);
+    repeat (lead)
+      padding.push_back(0);
+    append(extensions, extension('h0015, padding));
+    if (place == 2)
+      padding = {};
+    else begin
+      padding = {};
+      repeat (spare - lead)
+        padding.push_back(0);
+    end
+    if (place == 2) begin
+      append(extensions, extension('h0017, padding));
+      append(extensions, name);
+    end else begin
+      append(extensions, name);
+      append(extensions, extension('h0017, padding));
+    end
+
+    put16(fixed, extensions.size());
+    append(fixed, extensions);
+    put8(handshake, 1);
+    put24(handshake, fixed.size());
+    append(handshake, fixed);
+    put8(stream, 'h16);
+    put16(stream, 'h0301);
+    put16(stream, handshake.size());
+    append(stream, handshake);
+    placed_end = find_bytes(stream, builder.host) + name_bytes;
+    return stream;
+  endfunction
+
+  // one hello of a single segment at a time, so its record header follows its last beat within 20 cycles
+  task automatic name_latency_part(output longint worst);
+    int lengths[4] = '{33, 64, 100, 255};
+    worst = 0;
+    foreach (lengths[n]) begin
+      longint length_worst = 0;
+      int late = 0;
+      string first_late = "";
+      for (int i = 0; i < 12; i++) begin
+        logic [15:0] handle = source.new_handle(i % LANES);
+        logic [31:0] first_sequence = random_word();
+        int place = i % 3;
+        byte_queue_t stream = placed_hello(lengths[n], place, random_range(400, 500));
+        longint latency;
+        source.push_open(handle, first_sequence);
+        wait_sent(100);
+        core_wait(30);
+        source.push_piece(handle, first_sequence, stream, 0, stream.size());
+        wait_sent(200);
+        wait_records(500);
+        if (!header_seen.exists(int'(handle))) begin
+          bench_fail($sformatf("no record for the %0d-byte name of flow %04x", lengths[n], handle));
+          continue;
+        end
+        latency = header_seen[int'(handle)] - 1 - last_accept_cycle;
+        $display("name_rate: %0d-byte name, place %0d, ending at byte %0d of %0d, %0d cycles", lengths[n], place,
+                 placed_end, stream.size(), latency);
+        if (latency > length_worst)
+          length_worst = latency;
+        if (latency > 20) begin
+          if (late == 0)
+            first_late = $sformatf("place %0d, ending at byte %0d of %0d, %0d cycles", place, placed_end,
+                                   stream.size(), latency);
+          late++;
+        end
+        source.push_close(handle, first_sequence + 32'(stream.size()));
+        drain(500);
+        core_wait(30);
+      end
+      if (late > 0)
+        bench_fail($sformatf("%0d of 12 hellos with a %0d-byte name over 20 cycles, worst %0d, first %s", late,
+                             lengths[n], length_worst, first_late));
+      if (length_worst > worst)
+        worst = length_worst;
+    end
+  endtask
+
+  // four in-order flows at a time into one lane, interleaved by segment, with seg_valid held high
+  task automatic name_rate_part(output longint figure);
+    int total = 8000;
+    int lane = random_range(0, LANES - 1);
+    workload_flow active[$];
+    void'($value$plusargs("name_beats=%d", total));
+    while (source.queue.size() < total || active.size() > 0) begin
+      if (active.size() < 4 && source.queue.size() < total) begin
+        workload_flow flow = new();
+        hello_builder builder = new();
+        int name_bytes = random_range(33, 255);
+        builder.realistic(random_range(4 * name_bytes + 300, 4 * name_bytes + 500));
+        builder.host = random_host(name_bytes);
+        builder.with_ech = 0;
+        flow.handle = source.new_handle(lane);
+        flow.lane = lane;
+        flow.first_sequence = random_word();
+        flow.stream = builder.stream();
+        flow.pieces = cut_random(flow.stream.size(), 32, 200);
+        flow.next_piece = 0;
+        source.push_open(flow.handle, flow.first_sequence);
+        active.push_back(flow);
+        continue;
+      end
+      begin
+        int pick = random_range(0, active.size() - 1);
+        workload_flow flow = active[pick];
+        piece_t piece = flow.pieces[flow.next_piece];
+        source.push_piece(flow.handle, flow.first_sequence, flow.stream, piece.offset, piece.length);
+        flow.next_piece++;
+        if (flow.next_piece == flow.pieces.size()) begin
+          source.push_close(flow.handle, flow.first_sequence + 32'(flow.stream.size()));
+          active.delete(pick);
+        end
+      end
+    end
+    $display("name_rate: %0d beats into lane %0d", source.queue.size(), lane);
+    measure_cycles = 0;
+    measure_beats = 0;
+    measuring = 1;
+    wait_sent(total * 4);
+    measuring = 0;
+    figure = measure_cycles == 0 ? 0 : measure_beats * 1000 / measure_cycles;
+    $display("name_rate: %0d beats in %0d cycles", measure_beats, measure_cycles);
+    wait_records(20000);
+  endtask
+
   task automatic test_name_rate();
+    longint worst;
+    longint figure;
     section = "name_rate";
-    bench_fail("not written");
+    ready_mode = READY_ALWAYS;
+    name_latency_part(worst);
+    $display("name_rate: worst latency %0d cycles for names of 33 to 255 bytes", worst);
+    name_rate_part(figure);
+    $display("name_rate: %0d beats per 1000 cycles with names of 33 to 255 bytes", figure);
+    if (figure < 1000)
+      bench_fail($sformatf("%0d beats per 1000 cycles into one lane with long names, below 1000", figure));
+    core_wait(50);
+    check_counters(CHECK_TOP | CHECK_FLOWS);
     section = "";
   endtask
 
