@@ -1,7 +1,8 @@
 module sni_lane_name
   import sni_lane_pkg::*;
 #(
-  parameter int CONTEXT_COUNT = CONTEXTS
+  parameter int CONTEXT_COUNT = CONTEXTS,
+  parameter int RESULT_CREDITS = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -118,8 +119,11 @@ module sni_lane_name
   logic [1:0]  record_fill_next;
   logic [1:0]  waiting_next;
 
+  // one credit for each entry of the store's result buffer, back with each grant
+  logic [2:0] credits;
+
   // a fragment that ends the name exactly on a word boundary leaves with its record
-  assign out_free = !res_valid || res_grant;
+  assign out_free = (credits != 3'd0) || res_grant;
   assign carry_full = word_full && (reach == 6'd32) && record_direct && rec_valid && out_free && (waiting == 2'd0);
   assign send_waiting = out_free && (waiting != 2'd0);
   assign send_full = out_free && (waiting == 2'd0) && word_full && !carry_full;
@@ -193,17 +197,17 @@ module sni_lane_name
       record_fill <= '0;
       res_valid <= 1'b0;
       res_seq <= 1'b0;
+      credits <= 3'(RESULT_CREDITS);
     end else begin
       if (send_record && !record_direct) begin
         record_read <= RW'((int'(record_read) + 1) % RECORDS);
       end
       record_fill <= record_fill_next;
+      res_valid <= send_waiting || send_full || send_record;
       if (send_waiting || send_full || send_record) begin
-        res_valid <= 1'b1;
         res_seq <= !res_seq;
-      end else if (res_grant) begin
-        res_valid <= 1'b0;
       end
+      credits <= credits + 3'(res_grant) - 3'(send_waiting || send_full || send_record);
     end
   end
 

@@ -1,4 +1,6 @@
-module sni_name_store (
+module sni_name_store #(
+  parameter int RESULT_ENTRIES = 4
+) (
   input  logic                                        core_clk,
   input  logic                                        core_rst_n,
   input  logic                                        scan_en,
@@ -44,56 +46,81 @@ module sni_name_store (
   localparam int POOL_WORDS = NAME_WORDS - OWNED_WORDS;
   localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_BITS = 3;
+  localparam int ENTRY_BITS = $clog2(RESULT_ENTRIES);
 
-  // result bus register
+  // result buffers, one per lane, written straight from the result bus
+  // each lane holds one credit for each entry and gets it back with res_grant
   logic [LANES-1:0]     bus_valid;
-  logic [LANES-1:0]     bus_seq;
   logic [LANES-1:0]     bus_record;
   logic [3:0]           bus_ctx [LANES];
   logic [LANES-1:0]     bus_slot;
   logic [BEAT_BITS-1:0] bus_data [LANES];
   logic [31:0]          bus_meta [LANES];
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      bus_valid <= '0;
-    end else begin
-      bus_valid <= res_valid;
-    end
-  end
+  logic [BEAT_BITS-1:0] written_data [LANES];
+  logic [LANES-1:0]     grant;
 
   for (genvar l = 0; l < LANES; l++) begin : g_bus
-    logic gclk_bus;
+    logic [ENTRY_BITS-1:0] head;
+    logic [ENTRY_BITS-1:0] tail;
+    logic [ENTRY_BITS:0]   count;
+    logic [ENTRY_BITS-1:0] written;
 
-    sni_clock_gate u_bus_gate (
-      .clk(core_clk),
-      .en(res_valid[l]),
-      .test_en(scan_en),
-      .gclk(gclk_bus)
-    );
+    logic                 record_q [RESULT_ENTRIES];
+    logic [3:0]           ctx_q [RESULT_ENTRIES];
+    logic                 slot_q [RESULT_ENTRIES];
+    logic [BEAT_BITS-1:0] data_q [RESULT_ENTRIES];
+    logic [31:0]          meta_q [RESULT_ENTRIES];
 
-    logic                 seq_q;
-    logic                 record_q;
-    logic [3:0]           ctx_q;
-    logic                 slot_q;
-    logic [BEAT_BITS-1:0] data_q;
-    logic [31:0]          meta_q;
+    for (genvar e = 0; e < RESULT_ENTRIES; e++) begin : g_entry
+      logic gclk_entry;
 
-    always_ff @(posedge gclk_bus) begin
-      seq_q <= res_seq[l];
-      record_q <= res_record[l];
-      ctx_q <= res_ctx[4*l +: 4];
-      slot_q <= res_slot[l];
-      data_q <= res_data[BEAT_BITS*l +: BEAT_BITS];
-      meta_q <= res_meta[32*l +: 32];
+      sni_clock_gate u_entry_gate (
+        .clk(core_clk),
+        .en(res_valid[l] & (tail == ENTRY_BITS'(e))),
+        .test_en(scan_en),
+        .gclk(gclk_entry)
+      );
+
+      always_ff @(posedge gclk_entry) begin
+        record_q[e] <= res_record[l];
+        ctx_q[e] <= res_ctx[4*l +: 4];
+        slot_q[e] <= res_slot[l];
+        data_q[e] <= res_data[BEAT_BITS*l +: BEAT_BITS];
+        meta_q[e] <= res_meta[32*l +: 32];
+      end
     end
 
-    assign bus_seq[l] = seq_q;
-    assign bus_record[l] = record_q;
-    assign bus_ctx[l] = ctx_q;
-    assign bus_slot[l] = slot_q;
-    assign bus_data[l] = data_q;
-    assign bus_meta[l] = meta_q;
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        head <= '0;
+        tail <= '0;
+        count <= '0;
+      end else begin
+        if (res_valid[l]) begin
+          tail <= tail + 1'b1;
+        end
+        if (grant[l]) begin
+          head <= head + 1'b1;
+        end
+        count <= count + (ENTRY_BITS+1)'(res_valid[l]) - (ENTRY_BITS+1)'(grant[l]);
+      end
+    end
+
+    // a record's word is written in the next cycle from its entry, which the lane cannot refill
+    // before its credit has come back
+    always_ff @(posedge core_clk) begin
+      if (grant[l]) begin
+        written <= head;
+      end
+    end
+
+    assign bus_valid[l] = count != '0;
+    assign bus_record[l] = record_q[head];
+    assign bus_ctx[l] = ctx_q[head];
+    assign bus_slot[l] = slot_q[head];
+    assign bus_data[l] = data_q[head];
+    assign bus_meta[l] = meta_q[head];
+    assign written_data[l] = data_q[written];
   end
 
   // context state: words stored and truncation
@@ -144,8 +171,6 @@ module sni_name_store (
   assign read_finish = read_skip | (read_want & (4'(read_word) + 4'd1 == queue_words[read_entry]));
 
   // transfers waiting per lane, with their context state looked up
-  logic [LANES-1:0] taken_once;
-  logic [LANES-1:0] taken_seq;
   logic [LANES-1:0] pending;
   logic [LANES-1:0] candidate;
   logic [LANES-1:0] lane_carry;
@@ -159,20 +184,18 @@ module sni_name_store (
     for (int l = 0; l < LANES; l++) begin
       logic [7:0] length;
       length = bus_meta[l][31:24];
-      pending[l] = bus_valid[l] & (~taken_once[l] | (bus_seq[l] != taken_seq[l]));
+      pending[l] = bus_valid[l];
       lane_words[l] = context_words[l][bus_ctx[l][CONTEXT_BITS-1:0]];
       lane_trunc[l] = context_trunc[l][bus_ctx[l][CONTEXT_BITS-1:0]];
       lane_carry[l] = bus_record[l] & bus_slot[l] & bus_meta[l][16 + ST_FOUND] & (length != 8'd0) &
                       ~lane_trunc[l] & (lane_words[l] == name_words(length) - 4'd1);
       lane_read[l] = bus_record[l] & bus_slot[l] & bus_meta[l][16 + ST_FOUND] & (length != 8'd0) & (lane_words[l] != '0);
       lane_bypass[l] = lane_carry[l] & (length <= 8'd32);
-      candidate[l] = pending[l] & (bus_record[l] ? ~queue_full : 1'b1) &
-                     ((~bus_record[l] | lane_carry[l]) ? ~read_want : 1'b1);
+      candidate[l] = pending[l] & (bus_record[l] ? ~queue_full & (~lane_carry[l] | ~read_want) : ~port_busy);
     end
   end
 
   // lane arbitration, one transfer a cycle, round robin
-  logic [LANES-1:0] grant;
   logic             take;
   logic [1:0]       round_robin;
   logic [1:0]       winner;
@@ -196,17 +219,9 @@ module sni_name_store (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       round_robin <= '0;
-      taken_once <= '0;
-      taken_seq <= '0;
     end else begin
       if (take) begin
         round_robin <= winner + 2'd1;
-      end
-      for (int l = 0; l < LANES; l++) begin
-        if (grant[l]) begin
-          taken_once[l] <= 1'b1;
-          taken_seq[l] <= bus_seq[l];
-        end
       end
     end
   end
@@ -502,9 +517,13 @@ module sni_name_store (
     assign pool_index[w] = index_q;
   end
 
-  // store port, decided a cycle ahead: a reader read or the write of the granted word
-  // the written word is still on the result bus register then, because the lane holds it
-  // until it has seen the grant
+  // store port: a name word is written in the cycle of its grant, so that a record right behind it
+  // can read its first word at once; reads and the word a record carries are decided a cycle ahead
+  logic word_now;
+  logic carry_write;
+
+  assign word_now = word_write & ~win_record;
+  assign carry_write = word_write & win_record;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -513,13 +532,13 @@ module sni_name_store (
       port_lane <= '0;
     end else begin
       port_read <= read_want;
-      port_write <= word_write;
+      port_write <= carry_write;
       port_lane <= grant;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (read_want || word_write) begin
+    if (read_want || carry_write) begin
       port_address <= read_want ? read_address : word_address;
     end
   end
@@ -527,15 +546,18 @@ module sni_name_store (
   assign port_busy = port_read | port_write;
 
   always_comb begin
-    store_wdata = '0;
-    for (int l = 0; l < LANES; l++) begin
-      store_wdata = store_wdata | ({BEAT_BITS{port_lane[l]}} & bus_data[l]);
+    store_wdata = win_data;
+    if (port_write) begin
+      store_wdata = '0;
+      for (int l = 0; l < LANES; l++) begin
+        store_wdata = store_wdata | ({BEAT_BITS{port_lane[l]}} & written_data[l]);
+      end
     end
   end
 
-  assign store_ce = port_busy | arrive_read;
-  assign store_we = port_write;
-  assign store_addr = port_busy ? port_address : owned(winner, win_ctx);
+  assign store_ce = port_busy | arrive_read | word_now;
+  assign store_we = port_write | word_now;
+  assign store_addr = port_busy ? port_address : win_record ? owned(winner, win_ctx) : word_address;
 
   // word buffer of two store words, filled in read order; a word still on the store's
   // output is offered as it arrives

@@ -43,12 +43,12 @@ module sni_lane (
   logic [15:0] opens [$];
   logic        busy [16];
   logic        grant_q;
+  int          credits;
   int          word;
   int          words;
   logic [15:0] handle;
   logic [3:0]  ctx;
   bit          active;
-  bit          waiting;
 
   bit carry;
 
@@ -64,8 +64,8 @@ module sni_lane (
       res_valid <= 1'b0;
       res_seq <= 1'b0;
       grant_q <= 1'b0;
+      credits = 4;
       active = 0;
-      waiting = 0;
       opens.delete();
       for (int c = 0; c < 16; c++) busy[c] = 0;
     end else begin
@@ -81,13 +81,10 @@ module sni_lane (
 
       if (slot_free) busy[slot_free_ctx] = 0;
 
-      // result transfers: name words, then the record
+      // result transfers, name words and then the record, one a cycle while a credit is left
       grant_q <= res_grant;
-      if (waiting && grant_q) begin
-        waiting = 0;
-        res_valid <= 1'b0;
-        if (word > words) active = 0;
-      end
+      if (grant_q) credits++;
+      res_valid <= 1'b0;
       if (!active && opens.size() > 0) begin
         int free;
         free = -1;
@@ -102,7 +99,7 @@ module sni_lane (
           active = 1;
         end
       end
-      if (active && !waiting) begin
+      if (active && credits > 0) begin
         res_valid <= 1'b1;
         res_seq <= ~res_seq;
         res_ctx <= ctx;
@@ -119,7 +116,8 @@ module sni_lane (
           res_meta <= {8'(name_length), 8'h01, handle};
         end
         word++;
-        waiting = 1;
+        credits--;
+        if (word > words) active = 0;
       end
     end
   end

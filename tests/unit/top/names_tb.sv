@@ -169,7 +169,10 @@ module names_tb;
   bit   lane_done [4];
   int   lane_sent [4];
   int   record_cycle [4][$];
-  logic grant_seen [4];
+  int   credits [4] = '{4, 4, 4, 4};
+  int   sent [4];
+  int   granted [4];
+  int   most_held;
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     initial begin
@@ -226,11 +229,15 @@ module names_tb;
     end
   end
 
-  // present one transfer and hold it until the registered grant comes back
+  // one transfer for one cycle, with one of the lane's credits; a grant returns the credit after the
+  // lane's own grant register
   task automatic send(input int l, input bit record, input logic [3:0] ctx, input bit slot,
                       input logic [255:0] data, input logic [31:0] meta);
     while ($urandom_range(0, 99) < gap_percent) @(negedge clk);
     @(negedge clk);
+    while (credits[l] == 0) @(negedge clk);
+    credits[l]--;
+    sent[l]++;
     res_valid[l] = 1'b1;
     res_seq[l] = ~res_seq[l];
     res_record[l] = record;
@@ -239,21 +246,25 @@ module names_tb;
     res_data[256*l +: 256] = data;
     res_meta[32*l +: 32] = meta;
     if (record) record_cycle[l].push_back(cycle);
-    grant_seen[l] = 0;
-    while (!grant_seen[l]) @(negedge clk);
-    // the lane's own grant register adds a cycle before the next transfer
-    res_valid[l] = $urandom_range(0, 1);
   endtask
+
+  // a transfer stays on the bus for one cycle only; the data is left as it was
+  always @(posedge clk) begin
+    #1;
+    res_valid = '0;
+  end
 
   always @(posedge clk) begin
     for (int l = 0; l < 4 && rst_n; l++) begin
       if (res_grant[l]) begin
-        if (grant_seen[l]) begin
-          $display("ERROR lane %0d granted twice", l);
+        granted[l]++;
+        credits[l]++;
+        if (granted[l] > sent[l]) begin
+          $display("ERROR lane %0d granted %0d transfers of %0d sent", l, granted[l], sent[l]);
           errors++;
         end
-        grant_seen[l] <= 1;
       end
+      if (sent[l] - granted[l] > most_held) most_held = sent[l] - granted[l];
       if (slot_free[l]) begin
         slot_frees++;
         if (!context_busy[l][slot_free_ctx[4*l +: 4]]) begin
@@ -431,8 +442,14 @@ module names_tb;
       $display("ERROR %0d names truncated", trunc_seen);
       errors++;
     end
-    $display("records %0d in %0d cycles, %0d truncated, %0d carried a word, %0d slots freed, latency %0d to %0d cycles, %0d idle cycles with a record queued",
-             records_out, cycle - start_cycle, trunc_seen, carried, slot_frees, latency_min, latency_max, waiting_idle);
+    for (int l = 0; l < 4; l++) begin
+      if (sent[l] != granted[l]) begin
+        $display("ERROR lane %0d: %0d transfers sent, %0d granted", l, sent[l], granted[l]);
+        errors++;
+      end
+    end
+    $display("records %0d in %0d cycles, %0d truncated, %0d carried a word, %0d slots freed, latency %0d to %0d cycles, %0d idle cycles with a record queued, at most %0d transfers in flight",
+             records_out, cycle - start_cycle, trunc_seen, carried, slot_frees, latency_min, latency_max, waiting_idle, most_held);
     if (errors == 0) $display("TEST PASS");
     else $display("TEST FAIL %0d errors", errors);
     $finish;
