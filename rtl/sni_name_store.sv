@@ -517,8 +517,9 @@ module sni_name_store #(
     assign pool_index[w] = index_q;
   end
 
-  // store port: a name word is written in the cycle of its grant, so that a record right behind it
-  // can read its first word at once; reads and the word a record carries are decided a cycle ahead
+  // store port
+  // A name word is written in the cycle of its grant, so that a record right behind it can read its
+  // first word at once. Reads and the word that a record carries take the port a cycle after the decision.
   logic word_now;
   logic carry_write;
 
