@@ -114,12 +114,33 @@ module sni_name_store #(
       end
     end
 
+    // The head's control fields are kept in flops of their own, loaded from the bus when the buffer
+    // is about to be empty. This keeps the entry select out of the arbitration.
+    logic                  refill;
+    logic [ENTRY_BITS-1:0] next;
+    logic                  head_record;
+    logic [3:0]            head_ctx;
+    logic                  head_slot;
+    logic [31:0]           head_meta;
+
+    assign refill = count == (ENTRY_BITS+1)'(grant[l]);
+    assign next = head + 1'b1;
+
+    always_ff @(posedge core_clk) begin
+      if (refill ? res_valid[l] : grant[l]) begin
+        head_record <= refill ? res_record[l] : record_q[next];
+        head_ctx <= refill ? res_ctx[4*l +: 4] : ctx_q[next];
+        head_slot <= refill ? res_slot[l] : slot_q[next];
+        head_meta <= refill ? res_meta[32*l +: 32] : meta_q[next];
+      end
+    end
+
     assign bus_valid[l] = count != '0;
-    assign bus_record[l] = record_q[head];
-    assign bus_ctx[l] = ctx_q[head];
-    assign bus_slot[l] = slot_q[head];
+    assign bus_record[l] = head_record;
+    assign bus_ctx[l] = head_ctx;
+    assign bus_slot[l] = head_slot;
     assign bus_data[l] = data_q[head];
-    assign bus_meta[l] = meta_q[head];
+    assign bus_meta[l] = head_meta;
     assign written_data[l] = data_q[written];
   end
 
