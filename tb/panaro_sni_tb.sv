@@ -919,8 +919,8 @@ module panaro_sni_tb;
   endtask
 
   // long names, rate and latency
-  // a hello whose name extension sits at a chosen place: 0 first, 1 between two paddings, 2 last, so
-  // that the name ends on the hello's final byte
+  // A hello whose name extension sits at a chosen place, 0 first, 1 between two paddings or 2 last. In
+  // the last place the name ends on the hello's final byte.
   int placed_end;
 
   function automatic byte_queue_t placed_hello(int name_bytes, int place, int size);
@@ -954,13 +954,9 @@ module panaro_sni_tb;
     repeat (lead)
       padding.push_back(0);
     append(extensions, extension('h0015, padding));
-    if (place == 2)
-      padding = {};
-    else begin
-      padding = {};
-      repeat (spare - lead)
-        padding.push_back(0);
-    end
+    padding = {};
+    repeat (spare - lead)
+      padding.push_back(0);
     if (place == 2) begin
       append(extensions, extension('h0017, padding));
       append(extensions, name);
