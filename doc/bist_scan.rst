@@ -385,12 +385,12 @@ location after the first global placement, so the RTL ties scan_out low.
    ============ ======================= =============================================================
    level        chains                  ports
    ============ ======================= =============================================================
-   top          SCAN_CHAINS_TOP (20)    scan_in and scan_out bits 0 to 19, west edge
-   each lane    SCAN_CHAINS_LANE (58)   block bits 20 + 58 l to 77 + 58 l for lane l, passed to the
+   top          SCAN_CHAINS_TOP (30)    scan_in and scan_out bits 0 to 29, west edge
+   each lane    SCAN_CHAINS_LANE (58)   block bits 30 + 58 l to 87 + 58 l for lane l, passed to the
                                         lane's scan pins on its south edge
    ============ ======================= =============================================================
 
-The block's scan_in and scan_out are 20 + 4 x 58 = 252 bits wide. A chain holds at most 400 flops, and
+The block's scan_in and scan_out are 30 + 4 x 58 = 262 bits wide. A chain holds at most 400 flops, and
 all chains of the block are within 5% of one another, so the lane and the top use one chain length L.
 With F_lane and F_top the flop counts of the first synthesis, each level gets ceil(F / L) chains. L is
 370, which leaves room for 8% more flops at either level before a chain passes 400. The flops of each
@@ -444,7 +444,7 @@ pins, so the tester controls both resets. Each clock mux and each reset bypass i
 and an AO22 kit cell, so that case analysis on test_mode cuts the other arc in each mode. scan_en is left
 free, so the constraints time both shift and capture at scan_clk (10 ns), with the scan ports at 4 ns
 input and output delay. Every clock gate is an ICG cell whose test enable is scan_en, so the gated clocks
-run during shift. The top gates the ports of its own 20 chains with scan_en, as the RTL gates the lanes'
+run during shift. The top gates the ports of its own 30 chains with scan_en, as the RTL gates the lanes'
 chains, so that outside shift no functional register reaches scan_out.
 
 Scan shift check

@@ -54,7 +54,7 @@ below. The spans are measured from the block's southwest corner in the abstract 
    west   M4    602    y = 12.5 to 423.8 um  hclk, hresetn, hsel, haddr[11:0], htrans[1:0], hwrite,
                                              hsize[2:0], hburst[2:0], hprot[3:0], hwdata[31:0], hready,
                                              hreadyout, hresp, hrdata[31:0], scan_clk, scan_en, test_mode,
-                                             scan_in[251:0], scan_out[251:0]
+                                             scan_in[261:0], scan_out[261:0]
    ====== ===== ====== ===================== ============================================================
 
 The south span is centred on the lane row, 120 um either side, and the north span 40 um either side. The
@@ -373,7 +373,7 @@ quiet and the name stream drained, normally at power-up.
 Scan
 ----
 
-The block has 252 scan chains, 20 at the top and 58 in each lane, so scan_in and scan_out are 252 bits
+The block has 262 scan chains, 30 at the top and 58 in each lane, so scan_in and scan_out are 262 bits
 wide. For shift, set test_mode to 1, run scan_clk at up to 100 MHz and raise scan_en. The chains stay
 within the block, and each lane's chains are reached through the block's own scan_in and scan_out bits.
 Panaro-SNI BIST and scan gives the chain map.

@@ -46,7 +46,7 @@ Ports
    scan_out       out   SCAN_CHAINS  scan_clk   W    chain outputs
    ============== ===== ============ ========== ==== =========================================================
 
-SCAN_CHAINS is SCAN_CHAINS_TOP + 4 x SCAN_CHAINS_LANE (sni_pkg and sni_lane_pkg), 20 + 4 x 58 = 252 in
+SCAN_CHAINS is SCAN_CHAINS_TOP + 4 x SCAN_CHAINS_LANE (sni_pkg and sni_lane_pkg), 30 + 4 x 58 = 262 in
 this build. Bits from SCAN_CHAINS_TOP + l x SCAN_CHAINS_LANE upward belong to lane l. In the RTL scan_out
 is tied low, and the chains are stitched in layout.
 

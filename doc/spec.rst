@@ -542,7 +542,7 @@ slow corner. Hold buffers cannot make up that difference on the register crossin
 mode bounds at one core period. The layout therefore puts a delay line on the scan clock's input of the
 fabric clock mux, sized so that the fabric registers reach the mean clock arrival of the core registers
 at the slow corner. The line is passed only in shift, since test_mode selects it, and function and BIST
-timing do not see it. The layout gates the ports of the top's own 20 chains with scan_en, as the RTL gates
+timing do not see it. The layout gates the ports of the top's own 30 chains with scan_en, as the RTL gates
 the lanes' chains, so that outside shift no functional register reaches scan_out.
 
 Memory BIST and scan
@@ -582,13 +582,13 @@ more flops at either level before a chain passes the limit.
    ==================== ========= ======== =============== ==========
 
 The top first had 18 chains from run r04's 6,549 flops, and run r08 stitched them at 406 flops, since the
-name path's later changes added flops, so the top now has 20. The two chain lengths differ by about 1%. The
-counts are set as SCAN_CHAINS_LANE in sni_lane_pkg and
-SCAN_CHAINS_TOP in sni_pkg, so the block has 20 + 4 x 58 = 252 chains and its scan_in and scan_out are
-252 bits wide. Chains are stitched by location after the first placement. The top's count includes the
+name path's later changes added flops, so the top had 20. The name store's result buffers, four
+transfers for each lane, took the top from about 7,400 to about 11,100 flops, so the top now has 30. The
+counts are set as SCAN_CHAINS_LANE in sni_lane_pkg and SCAN_CHAINS_TOP in sni_pkg, so the block has
+30 + 4 x 58 = 262 chains and its scan_in and scan_out are 262 bits wide. Chains are stitched by location after the first placement. The top's count includes the
 four flops of the reset synchronizers, which are not on a chain. The lane's 58 chains measured 369 to 370
 flops on run r06's stitched placement and 375 to 376 on run r12's. Run r12 stitched the top at 25 chains for a
-trial and counted 7,312 flops on them, so its 20 chains hold 365 to 366, 2.8% shorter than the lane's.
+trial and counted 7,312 flops on them, so its 20 chains then held 365 to 366, 2.8% shorter than the lane's.
 
 Floorplan
 ---------

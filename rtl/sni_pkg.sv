@@ -41,7 +41,7 @@ package sni_pkg;
   localparam int ALL_MACROS = 43;
 
   // scan chains at the top level and in total
-  localparam int SCAN_CHAINS_TOP = 20;
+  localparam int SCAN_CHAINS_TOP = 30;
   localparam int SCAN_CHAINS = SCAN_CHAINS_TOP + LANES * sni_lane_pkg::SCAN_CHAINS_LANE;
 
   // register map, byte addresses
