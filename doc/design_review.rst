@@ -57,8 +57,8 @@ Plan review
        the name is marked truncated while most words are free. Buffering instead lets a record overtake
        its last name word.
      - serious
-     - Each result bus carries name words and records in order and holds a transfer until the store
-       grants it. The plan gave the output read the port once in four cycles. The RTL gives it to the
+     - Each result bus carries name words and records in order. A lane sends a transfer only with one of
+       four credits, and the store keeps up to four of each lane's transfers until it grants them. The plan gave the output read the port once in four cycles. The RTL gives it to the
        output's read-ahead into a two-word buffer first, whenever the buffer has room, and to the lanes
        round robin in the other cycles.
      - workload (no truncation), backpressure (names on two lanes in the same cycle)

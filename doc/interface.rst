@@ -429,8 +429,9 @@ Where requests meet
      - The output's read-ahead goes first. It reads the next name word of the records queued for output
        whenever its buffer of two store words has room. The lanes are served round robin, one transfer a
        cycle, and a name word, or a record carrying one, is granted only in a cycle that the read-ahead
-       does not claim. A lane's transfer waits at its result bus until it is taken. No word is lost, and
-       a lane's words and records keep their order.
+       does not claim. A lane's transfers wait in its result buffer at the top until they are taken, and
+       the lane sends at most four ahead of the grants. No word is lost, and a lane's words and records
+       keep their order.
    * - a merge and a drain on one window bank
      - The merge goes first. The drain uses the cycles that the merge leaves free, and the merge's read
        of held data for a compare also goes ahead of the drain. The delivered bytes are the same in every
@@ -484,15 +485,16 @@ its outputs come straight from flops, except core_clk, core_rst_n, scan_en and s
    disp_data      in    256               S    beat bytes as on seg_data
    disp_side      in    64                S    beat sideband as on seg_side, rule-checked
    disp_credit    out   1                 S    pulse for each beat taken out of the input buffer
-   res_valid      out   1                 N    a result transfer is offered
-   res_seq        out   1                 N    toggles with each new transfer
+   res_valid      out   1                 N    one cycle for each result transfer
+   res_seq        out   1                 N    toggles with each transfer, not used by the top
    res_record     out   1                 N    1 record, 0 name word
    res_ctx        out   4                 N    context of the transfer
    res_slot       out   1                 N    record only, 1 when the record frees the context's name word
    res_data       out   256               N    name word, bytes from res_data[7:0] upward
    res_meta       out   32                N    name word [5:0] byte count 1 to 32, [8:6] word index,
                                                record [15:0] handle, [23:16] status, [31:24] name length
-   res_grant      in    1                 N    pulse, the top has taken the transfer
+   res_grant      in    1                 N    pulse, the top has taken one transfer from the lane's
+                                               result buffer, which returns one credit
    slot_free      in    1                 N    pulse, the record of context slot_free_ctx has left name_data
    slot_free_ctx  in    4                 N    context of slot_free
    lreg_valid     in    1                 W    lane register read or write
@@ -510,9 +512,9 @@ The top holds LANE_CREDITS (8) credits for each lane after reset, sends a beat o
 one back for each disp_credit pulse. The lane's input buffer holds LANE_CREDITS beats, so the dispatch bus
 has no ready.
 
-A result transfer stays on res_* unchanged until res_grant for it has arrived. The top takes a transfer
-when res_valid is high and res_seq differs from the value it last took from that lane, and writes a name
-word into the name store in the cycle after its grant, from its register of the bus. A name's words go
+The lane holds four credits after reset and sends a result transfer, for one cycle, only with a credit.
+The top writes each transfer into a result buffer of four entries for that lane, takes the entries in
+order and returns a credit with res_grant for each one it takes. A name's words go
 before its record, in word order, except that the record carries the name's last word in res_data. The
 store takes that word when the record has status bit 0 and a name length n above 0 and the store holds
 ceil(n / 32) - 1 words of the name, none of them lost. Otherwise res_data of a record is ignored. The store

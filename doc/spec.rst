@@ -38,7 +38,8 @@ Units
    sni_stage        a ring of 128 beats for each lane across the two staging banks, 4 segment
                     records for each lane, read arbitration and the empty-ring bypass
    sni_dispatch     four dispatch buses with one register stage each, and the credit return
-   sni_name_store   four result buses, the 64x256 name store, word ownership and pool, record queue
+   sni_name_store   four result buses, each with a buffer of four transfers, the 64x256 name store, word
+                    ownership and pool, record queue
    sni_name_out     64-bit output stream
    sni_ahb          AHB-Lite slave on hclk and the fabric side of the register crossing
    sni_regs         core side of the crossing, top registers and counters, lane register bus, BIST
@@ -113,7 +114,7 @@ The sustained rate is one beat a
 cycle at the input and in each lane, whether the beats are in order or not. A lane stalls only when its
 in-order queue is full, which needs a ClientHello that breaks the walker's bound, when it holds an open
 for a context (`Contexts`_), when it holds a beat at the window limit (`Trim`_), or when the name store
-holds a result transfer.
+has not yet taken the lane's last four result transfers.
 
 The rate holds while window data is delivered under in-order traffic. An in-order flow of N data beats
 arrives in N + 2 beats, with its open and close. The walker spends N + e cycles on it, where e is at most
@@ -371,11 +372,14 @@ the name in 8-byte words (Panaro-SNI interface, Name stream, and Records for the
 supplies the handle from its context table and the status and length from the walker, and the name
 store corrects the length and sets the truncated bit when a name lost words to an empty pool.
 
-Each lane drives its result bus from flops and holds a transfer until res_grant for it returns, so a
-lane's name words and records stay in order. The name store registers each bus and takes a transfer when
-res_valid is high and res_seq differs from the value it last took from that lane. A name word is written
-into the store in the cycle after its grant, from the bus register, which still holds it because the lane
-keeps the transfer until the grant has come back.
+Each lane drives its result bus from flops and sends a name word or record in any cycle in which it
+holds a credit. It holds four credits after reset, spends one on each transfer and gets one back with each
+res_grant pulse, so its name words and records stay in order and can leave one a cycle. The name store
+writes each transfer into a buffer of four entries for its lane and grants from the head of the buffer.
+Four credits cover the loop from the lane's result register through the buffer, the grant register and
+the lane's input register. A name word is written into the store in the cycle of its grant. The word that
+a record carries is written in the next cycle from the record's entry, which the lane cannot refill before
+its credit has returned.
 
 A record may carry its name's last word in res_data. The store takes the word from a record that has the
 found bit and a name length n above 0 when it holds ceil(n / 32) - 1 words of that name and none was lost,
