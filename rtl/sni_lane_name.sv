@@ -112,6 +112,8 @@ module sni_lane_name
   logic        send_full;
   logic        keep_full;
   logic        carry_full;
+  logic        ahead;
+  logic        tail_sure;
   logic        record_ready;
   logic        send_record;
   logic        record_new;
@@ -125,24 +127,34 @@ module sni_lane_name
   // a fragment that ends the name exactly on a word boundary leaves with its record
   assign out_free = (credits != 3'd0) || res_grant;
   assign carry_full = word_full && (reach == 6'd32) && record_direct && rec_valid && out_free && (waiting == 2'd0);
+
+  // A fragment that fills a word and spills past it in the record's own cycle sends the record first,
+  // carrying the full word, and the partial last word as the next transfer. This saves the record a
+  // cycle on the result bus. The last word waits only for a credit, which the record's own grant
+  // returns at the latest, and the store counts on that to keep the name stream free of gaps.
+  assign ahead = word_full && (reach > 6'd32) && record_direct && rec_valid && rec_slot && rec_status[sni_pkg::ST_FOUND] &&
+                 (rec_ctx == nm_ctx) && out_free && (waiting == 2'd0);
+  assign tail_sure = (credits >= 3'd2) || ((credits == 3'd1) && res_grant);
+
   assign send_waiting = out_free && (waiting != 2'd0);
-  assign send_full = out_free && (waiting == 2'd0) && word_full && !carry_full;
-  assign keep_full = word_full && !send_full && !carry_full;
-  assign record_ready = record_present && (waiting == 2'd0) && (!word_full || carry_full);
+  assign send_full = out_free && (waiting == 2'd0) && word_full && !carry_full && !ahead;
+  assign keep_full = word_full && !send_full && !carry_full && !ahead;
+  assign record_ready = record_present && (waiting == 2'd0) && (!word_full || carry_full || ahead);
   assign port_free = !nm_valid || record_direct;
   assign send_record = out_free && record_ready && port_free;
 
   assign record_new = rec_valid && !(record_direct && send_record);
   assign record_fill_next = record_fill + 2'(record_new) - 2'(send_record && !record_direct);
-  assign waiting_next = waiting + 2'(keep_full) - 2'(send_waiting);
+  assign waiting_next = waiting + 2'(keep_full) + 2'(ahead) - 2'(send_waiting);
   assign record_write = RW'((int'(record_read) + int'(record_fill)) % RECORDS);
 
   // ready is registered, so it leaves room for what may arrive in each of the next two cycles
+  // the last word left behind by a record sent ahead takes no room when a credit is sure for it
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       name_ready <= 1'b0;
     end else begin
-      name_ready <= (waiting_next == 2'd0) && (record_fill_next < 2'(RECORDS - 1));
+      name_ready <= ((waiting_next == 2'd0) || (ahead && tail_sure)) && (record_fill_next < 2'(RECORDS - 1));
     end
   end
 
@@ -157,10 +169,10 @@ module sni_lane_name
   end
 
   always_ff @(posedge core_clk) begin
-    if (keep_full) begin
+    if (keep_full || ahead) begin
       word_ctx[waiting_read ^ waiting[0]] <= nm_ctx;
-      word_data[waiting_read ^ waiting[0]] <= merged;
-      word_index[waiting_read ^ waiting[0]] <= index_now;
+      word_data[waiting_read ^ waiting[0]] <= ahead ? spill : merged;
+      word_index[waiting_read ^ waiting[0]] <= ahead ? index_now + 3'd1 : index_now;
     end
   end
 
@@ -229,7 +241,7 @@ module sni_lane_name
       res_ctx <= record_ctx;
       res_slot <= record_slot;
       res_data <= merged;
-      res_meta <= record_head[31:0];
+      res_meta <= record_head[31:0] | (32'(ahead) << (16 + sni_pkg::ST_NOT_CH));
     end
   end
 

@@ -181,15 +181,28 @@ module sni_name_store #(
     return 4'((9'(length) + 9'd31) >> 5);
   endfunction
 
+  // last word of a record sent ahead, expected as its lane's next transfer
+  logic [LANES-1:0]     follower_pending;
+  logic [LANES-1:0]     follower_keep;
+  logic [3:0]           follower_ctx [LANES];
+  logic [WORD_BITS-1:0] follower_address [LANES];
+
   // reader: the next store word the output will need, one read ahead in a two-word buffer
+  // it does not read a last word that has not arrived yet
   logic [1:0] buffer_count;
   logic       read_want;
   logic       read_skip;
   logic       read_finish;
+  logic       read_blocked;
+  logic [1:0] read_lane;
+  logic [3:0] read_ctx;
+
+  assign read_blocked = (read_count != '0) & follower_pending[read_lane] & follower_keep[read_lane] &
+                        (follower_ctx[read_lane] == read_ctx) & (4'(read_word) + 4'd1 == queue_words[read_entry]);
 
   assign read_skip = read_count != '0 && queue_words[read_entry] == '0;
-  assign read_want = read_count != '0 && queue_words[read_entry] != '0 && buffer_count != 2'd2;
-  assign read_finish = read_skip | (read_want & (4'(read_word) + 4'd1 == queue_words[read_entry]));
+  assign read_want = read_count != '0 && queue_words[read_entry] != '0 && buffer_count != 2'd2 && !read_blocked;
+  assign read_finish = read_skip | (read_want & (4'(read_word) + 4'd1 == queue_words[read_entry])) | follower_bypass;
 
   // transfers waiting per lane, with their context state looked up
   logic [LANES-1:0] pending;
@@ -197,10 +210,18 @@ module sni_name_store #(
   logic [LANES-1:0] lane_carry;
   logic [LANES-1:0] lane_read;
   logic [LANES-1:0] lane_bypass;
+  logic [LANES-1:0] lane_ahead;
   logic [3:0]       lane_words [LANES];
   logic             lane_trunc [LANES];
+  logic [LANES-1:0] follower_head;
+  logic [LANES-1:0] follower_urgent;
+  logic [LANES-1:0] follower_direct;
+  logic [LANES-1:0] allowed;
+  logic             follower_bypass;
 
   // a record whose name still lacks its last word carries that word in res_data
+  // A record sent ahead (marked by the not-a-ClientHello bit beside found) carries the second-to-last
+  // word instead, and the last word follows as its lane's next transfer.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [7:0] length;
@@ -208,13 +229,27 @@ module sni_name_store #(
       pending[l] = bus_valid[l];
       lane_words[l] = context_words[l][bus_ctx[l][CONTEXT_BITS-1:0]];
       lane_trunc[l] = context_trunc[l][bus_ctx[l][CONTEXT_BITS-1:0]];
-      lane_carry[l] = bus_record[l] & bus_slot[l] & bus_meta[l][16 + ST_FOUND] & (length != 8'd0) &
-                      ~lane_trunc[l] & (lane_words[l] == name_words(length) - 4'd1);
+      lane_ahead[l] = bus_record[l] & bus_meta[l][16 + ST_NOT_CH] & bus_meta[l][16 + ST_FOUND];
+      lane_carry[l] = bus_record[l] & bus_slot[l] & bus_meta[l][16 + ST_FOUND] & (length != 8'd0) & ~lane_trunc[l] &
+                      (lane_words[l] == name_words(length) - 4'd1 - 4'(lane_ahead[l]));
       lane_read[l] = bus_record[l] & bus_slot[l] & bus_meta[l][16 + ST_FOUND] & (length != 8'd0) & (lane_words[l] != '0);
-      lane_bypass[l] = lane_carry[l] & (length <= 8'd32);
-      candidate[l] = pending[l] & (bus_record[l] ? ~queue_full & (~lane_carry[l] | ~read_want) : ~port_busy);
+      lane_bypass[l] = lane_carry[l] & (length <= (lane_ahead[l] ? 8'd64 : 8'd32));
+      follower_head[l] = follower_pending[l] & bus_valid[l] & ~bus_record[l];
+      follower_urgent[l] = follower_head[l] & follower_keep[l] & (read_count != '0) & (read_lane == 2'(l)) &
+                           (read_ctx == follower_ctx[l]);
+      // a last word that the reader waits for goes straight into the word buffer and needs no port
+      follower_direct[l] = follower_head[l] & read_blocked & (read_lane == 2'(l)) & ~port_read & (buffer_count != 2'd2);
+    end
+    // a last word that the output will need soon goes first, then any last word, so that no carried
+    // word or other name word takes the port ahead of it
+    allowed = |follower_urgent ? follower_urgent : |follower_head ? follower_head : '1;
+    for (int l = 0; l < LANES; l++) begin
+      candidate[l] = pending[l] & allowed[l] &
+                     (bus_record[l] ? ~queue_full & (~lane_carry[l] | ~read_want) : ~port_busy | follower_direct[l]);
     end
   end
+
+  assign follower_bypass = |(grant & follower_direct);
 
   // lane arbitration, one transfer a cycle, round robin
   logic             take;
@@ -256,6 +291,8 @@ module sni_name_store #(
   logic [3:0]           win_words;
   logic                 win_trunc;
   logic                 win_carry;
+  logic                 win_ahead;
+  logic                 win_follower;
 
   always_comb begin
     win_data = '0;
@@ -269,19 +306,33 @@ module sni_name_store #(
     win_words = lane_words[winner];
     win_trunc = lane_trunc[winner];
     win_carry = lane_carry[winner];
+    win_ahead = lane_ahead[winner];
+    win_follower = follower_pending[winner] & ~bus_record[winner];
   end
 
   // free pool word, lowest first
   logic [POOL_WORDS-1:0] free_select;
   logic [WORD_BITS-1:0]  free_word;
   logic                  pool_empty;
+  logic [POOL_WORDS-1:0] second_select;
+  logic [WORD_BITS-1:0]  second_word;
+  logic                  pool_two;
 
   always_comb begin
     logic found;
+    logic found_second;
     free_select = '0;
     free_word = '0;
+    second_select = '0;
+    second_word = '0;
     found = 1'b0;
+    found_second = 1'b0;
     for (int w = 0; w < POOL_WORDS; w++) begin
+      if (!pool_used[w] && found && !found_second) begin
+        second_select[w] = 1'b1;
+        second_word = WORD_BITS'(OWNED_WORDS + w);
+        found_second = 1'b1;
+      end
       if (!pool_used[w] && !found) begin
         free_select[w] = 1'b1;
         free_word = WORD_BITS'(OWNED_WORDS + w);
@@ -289,6 +340,7 @@ module sni_name_store #(
       end
     end
     pool_empty = &pool_used;
+    pool_two = found_second;
   end
 
   // placement of a name word or of the word a record carries
@@ -307,8 +359,8 @@ module sni_name_store #(
   assign record_take = take & win_record;
   assign win_length = win_meta[31:24];
   assign win_need = name_words(win_length);
-  assign place_index = win_record ? 3'(win_need - 4'd1) : win_meta[8:6];
-  assign place_take = word_take | (record_take & win_carry);
+  assign place_index = win_record ? 3'(win_need - 4'd1 - 4'(win_ahead)) : win_meta[8:6];
+  assign place_take = (word_take & ~win_follower) | (record_take & win_carry);
   assign first_word = place_index == 3'd0;
   assign word_alloc = place_take & ~first_word & ~win_trunc & ~pool_empty;
   assign word_write = place_take & (first_word | word_alloc);
@@ -325,7 +377,7 @@ module sni_name_store #(
     end else begin
       for (int l = 0; l < LANES; l++) begin
         for (int c = 0; c < CONTEXTS; c++) begin
-          if (grant[l] && win_ctx == 4'(c)) begin
+          if (grant[l] && win_ctx == 4'(c) && !win_follower) begin
             if (record_take) begin
               if (win_slot) begin
                 context_words[l][c] <= '0;
@@ -355,13 +407,49 @@ module sni_name_store #(
   logic [7:0] push_length;
   logic [7:0] push_status;
 
+  // the last word of a record sent ahead takes its pool word with the record, so that the record's
+  // length and status are final when it enters the queue
+  logic                  follower_take;
+  logic [POOL_WORDS-1:0] follower_select;
+  logic [WORD_BITS-1:0]  follower_word;
+
+  assign follower_take = record_take & win_ahead & win_carry & word_write & (first_word ? ~pool_empty : pool_two);
+  assign follower_select = first_word ? free_select : second_select;
+  assign follower_word = first_word ? free_word : second_word;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      follower_pending <= '0;
+      follower_keep <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (grant[l] && record_take && win_ahead) begin
+          follower_pending[l] <= 1'b1;
+          follower_keep[l] <= follower_take;
+        end else if (grant[l] && win_follower) begin
+          follower_pending[l] <= 1'b0;
+          follower_keep[l] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (grant[l] && record_take && win_ahead) begin
+        follower_ctx[l] <= win_ctx;
+        follower_address[l] <= follower_word;
+      end
+    end
+  end
+
   assign win_named = win_slot & win_meta[16 + ST_FOUND] & (win_length != 8'd0);
-  assign win_stored = win_words + 4'(win_carry & word_write);
+  assign win_stored = win_words + 4'(win_carry & word_write) + 4'(follower_take);
   assign win_whole = win_stored >= win_need;
   assign win_cut = win_named & ~win_whole;
   assign push_words = ~win_named ? 4'd0 : win_whole ? win_need : win_stored;
   assign push_length = ~win_named ? 8'd0 : win_whole ? win_length : {win_stored[2:0], 5'd0};
-  assign push_status = win_meta[23:16] | (8'(win_cut) << ST_TRUNC);
+  assign push_status = (win_meta[23:16] & ~(8'(win_ahead) << ST_NOT_CH)) | (8'(win_cut) << ST_TRUNC);
 
   logic queue_push;
   logic queue_pop;
@@ -488,8 +576,6 @@ module sni_name_store #(
   logic [POOL_WORDS-1:0] head_release;
   logic [WORD_BITS-1:0]  pool_read_word;
   logic [WORD_BITS-1:0]  read_address;
-  logic [1:0]            read_lane;
-  logic [3:0]            read_ctx;
 
   assign read_lane = queue_lane[read_entry];
   assign read_ctx = queue_ctx[read_entry];
@@ -510,7 +596,8 @@ module sni_name_store #(
     if (!core_rst_n) begin
       pool_used <= '0;
     end else begin
-      pool_used <= (pool_used | (free_select & {POOL_WORDS{word_alloc}})) & ~head_release;
+      pool_used <= (pool_used | (free_select & {POOL_WORDS{word_alloc}}) | (follower_select & {POOL_WORDS{follower_take}})) &
+                   ~head_release;
     end
   end
 
@@ -522,7 +609,7 @@ module sni_name_store #(
 
     sni_clock_gate u_tag_gate (
       .clk(core_clk),
-      .en(word_alloc & free_select[w]),
+      .en((word_alloc & free_select[w]) | (follower_take & follower_select[w])),
       .test_en(scan_en),
       .gclk(gclk_tag)
     );
@@ -530,7 +617,7 @@ module sni_name_store #(
     always_ff @(posedge gclk_tag) begin
       lane_q <= winner;
       ctx_q <= win_ctx;
-      index_q <= place_index;
+      index_q <= (follower_take & follower_select[w]) ? place_index + 3'd1 : place_index;
     end
 
     assign pool_lane[w] = lane_q;
@@ -544,7 +631,7 @@ module sni_name_store #(
   logic word_now;
   logic carry_write;
 
-  assign word_now = word_write & ~win_record;
+  assign word_now = (word_write & ~win_record) | (word_take & win_follower & follower_keep[winner] & ~follower_bypass);
   assign carry_write = word_write & win_record;
 
   always_ff @(posedge core_clk) begin
@@ -579,7 +666,8 @@ module sni_name_store #(
 
   assign store_ce = port_busy | arrive_read | word_now;
   assign store_we = port_write | word_now;
-  assign store_addr = port_busy ? port_address : win_record ? owned(winner, win_ctx) : word_address;
+  assign store_addr = port_busy ? port_address : win_record ? owned(winner, win_ctx) :
+                      win_follower ? follower_address[winner] : word_address;
 
   // word buffer of two store words, filled in read order; a word still on the store's
   // output is offered as it arrives
@@ -593,7 +681,7 @@ module sni_name_store #(
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       fill[s] = (in_flight & (fill_pointer == 1'(s))) |
-                (arrive_bypass & ((fill_pointer ^ in_flight) == 1'(s)));
+                ((arrive_bypass | follower_bypass) & ((fill_pointer ^ in_flight) == 1'(s)));
     end
   end
 
@@ -609,11 +697,11 @@ module sni_name_store #(
       for (int s = 0; s < 2; s++) begin
         buffer_filled[s] <= (buffer_filled[s] | fill[s]) & ~(word_pop & (front_pointer == 1'(s)));
       end
-      fill_pointer <= fill_pointer ^ in_flight ^ arrive_bypass;
+      fill_pointer <= fill_pointer ^ in_flight ^ arrive_bypass ^ follower_bypass;
       if (word_pop) begin
         front_pointer <= ~front_pointer;
       end
-      buffer_count <= buffer_count + 2'(read_want) + 2'(arrive_fetch) - 2'(word_pop);
+      buffer_count <= buffer_count + 2'(read_want) + 2'(arrive_fetch) + 2'(follower_bypass) - 2'(word_pop);
     end
   end
 
