@@ -102,33 +102,56 @@ module walker_tb;
   int errors;
   longint cycle;
 
-  // result bus: the top's side of the handshake
-  logic taken_seq;
-  logic seq_seen;
-  logic grant_late;
-  int   grant_wait;
+  // result bus: the top's side, a buffer of four transfers that returns a credit with each grant
+  typedef struct packed {
+    logic         record;
+    logic [3:0]   ctx;
+    logic         slot;
+    logic [255:0] data;
+    logic [31:0]  meta;
+  } transfer_t;
+
+  transfer_t ring [8];
+  int        ring_head;
+  int        ring_count;
+  transfer_t taken;
+  logic      take;
+  int        grant_wait;
 
   always_comb begin
-    res_grant = 1'b0;
+    take = 1'b0;
+    taken = '0;
     if (grant_mode == 0) begin
-      res_grant = res_valid && (!seq_seen || (res_seq != taken_seq));
-    end else begin
-      res_grant = grant_late;
+      take = res_valid;
+      taken = '{res_record, res_ctx, res_slot, res_data, res_meta};
+    end else if (ring_count > 0 && grant_wait == 0) begin
+      take = 1'b1;
+      taken = ring[ring_head];
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      grant_late <= 1'b0;
+      res_grant <= 1'b0;
       grant_wait <= 0;
+      ring_head <= 0;
+      ring_count <= 0;
     end else begin
-      grant_late <= 1'b0;
-      if (grant_mode != 0 && res_valid && (!seq_seen || (res_seq != taken_seq)) && !grant_late) begin
-        if (grant_wait == 0) begin
-          grant_late <= 1'b1;
-          grant_wait <= (grant_mode == 2) ? $urandom_range(0, 4) : 0;
-        end else begin
+      res_grant <= take;
+      if (grant_mode != 0) begin
+        if (take) begin
+          grant_wait <= (grant_mode == 2) ? $urandom_range(0, 4) : 1;
+        end else if (grant_wait > 0) begin
           grant_wait <= grant_wait - 1;
+        end
+        if (res_valid) begin
+          ring[(ring_head + ring_count) % 8] <= '{res_record, res_ctx, res_slot, res_data, res_meta};
+        end
+        ring_head <= (ring_head + int'(take)) % 8;
+        ring_count <= ring_count + int'(res_valid) - int'(take);
+        if (ring_count + int'(res_valid) - int'(take) > 4) begin
+          $display("ERROR more than four transfers held: %0d", ring_count + int'(res_valid) - int'(take));
+          errors++;
         end
       end
     end
@@ -140,63 +163,114 @@ module walker_tb;
   int            next_word [16];
   int            record_index;
   longint        first_record_cycle;
+  // a record sent ahead of its last word: found and not-a-ClientHello together
+  logic          ahead_waiting;
+  logic [3:0]    ahead_ctx;
+  int            ahead_row;
+  int            ahead_records;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      taken_seq <= 1'b0;
-      seq_seen <= 1'b0;
       record_index <= 0;
+      ahead_waiting <= 1'b0;
+      ahead_records <= 0;
       for (int c = 0; c < 16; c++) begin
         name_bytes[c] <= '0;
         name_length[c] <= 0;
         next_word[c] <= 0;
       end
-    end else if (res_grant) begin
-      taken_seq <= res_seq;
-      seq_seen <= 1'b1;
-      if (!res_record) begin
-        int count;
-        count = int'(res_meta[5:0]);
-        if (int'(res_meta[8:6]) != next_word[res_ctx] || count == 0 || count > 32 || (name_length[res_ctx] % 32) != 0) begin
-          $display("ERROR word ctx %0d index %0d count %0d at %0d bytes", res_ctx, res_meta[8:6], count, name_length[res_ctx]);
+    end else if (take) begin
+      if (ahead_waiting && (taken.record || taken.ctx != ahead_ctx)) begin
+        $display("ERROR record %0d sent ahead is not followed by its last word", ahead_row);
+        errors++;
+      end
+      if (!taken.record && ahead_waiting && taken.ctx == ahead_ctx) begin
+        logic [2095:0] row;
+        int want_length;
+        int rest;
+        row = expect_rows[ahead_row];
+        want_length = int'(row[2055:2048]);
+        rest = want_length - name_length[taken.ctx];
+        if (int'(taken.meta[8:6]) != next_word[taken.ctx] || rest < 1 || rest > 31) begin
+          $display("ERROR record %0d: last word index %0d after %0d of %0d bytes", ahead_row, taken.meta[8:6],
+                   name_length[taken.ctx], want_length);
           errors++;
         end
         for (int b = 0; b < 32; b++) begin
-          if (b < count && name_length[res_ctx] + b < 256) begin
-            name_bytes[res_ctx][8*(name_length[res_ctx] + b) +: 8] <= res_data[8*b +: 8];
+          if (b >= rest && taken.data[8*b +: 8] != 8'd0) begin
+            $display("ERROR record %0d: last word has nonzero byte %0d beyond its name", ahead_row, b);
+            errors++;
+            break;
           end
-          if (b >= count && res_data[8*b +: 8] != 8'd0) begin
-            $display("ERROR word ctx %0d has nonzero byte %0d beyond its count", res_ctx, b);
+        end
+        for (int b = 0; b < 255; b++) begin
+          logic [7:0] seen;
+          seen = (b < name_length[taken.ctx]) ? name_bytes[taken.ctx][8*b +: 8] : taken.data[8*(b - name_length[taken.ctx]) +: 8];
+          if (b < want_length && seen != row[8*b +: 8]) begin
+            $display("ERROR record %0d: name byte %0d is %h, expected %h", ahead_row, b, seen, row[8*b +: 8]);
+            errors++;
+            break;
+          end
+        end
+        ahead_waiting <= 1'b0;
+        name_length[taken.ctx] <= 0;
+        next_word[taken.ctx] <= 0;
+        name_bytes[taken.ctx] <= '0;
+      end else if (!taken.record) begin
+        int count;
+        count = int'(taken.meta[5:0]);
+        if (int'(taken.meta[8:6]) != next_word[taken.ctx] || count == 0 || count > 32 || (name_length[taken.ctx] % 32) != 0) begin
+          $display("ERROR word ctx %0d index %0d count %0d at %0d bytes", taken.ctx, taken.meta[8:6], count, name_length[taken.ctx]);
+          errors++;
+        end
+        for (int b = 0; b < 32; b++) begin
+          if (b < count && name_length[taken.ctx] + b < 256) begin
+            name_bytes[taken.ctx][8*(name_length[taken.ctx] + b) +: 8] <= taken.data[8*b +: 8];
+          end
+          if (b >= count && taken.data[8*b +: 8] != 8'd0) begin
+            $display("ERROR word ctx %0d has nonzero byte %0d beyond its count", taken.ctx, b);
             errors++;
           end
         end
-        name_length[res_ctx] <= name_length[res_ctx] + count;
-        next_word[res_ctx] <= next_word[res_ctx] + 1;
+        name_length[taken.ctx] <= name_length[taken.ctx] + count;
+        next_word[taken.ctx] <= next_word[taken.ctx] + 1;
       end else begin
         logic [2095:0] row;
         int want_length;
         int carried;
+        logic ahead;
+        logic [7:0] status;
         row = expect_rows[record_index];
         want_length = int'(row[2055:2048]);
+        ahead = taken.meta[16 + sni_pkg::ST_FOUND] && taken.meta[16 + sni_pkg::ST_NOT_CH];
+        status = taken.meta[23:16] & ~(8'(ahead) << sni_pkg::ST_NOT_CH);
         if (record_index >= records) begin
-          $display("ERROR extra record ctx %0d handle %h status %h", res_ctx, res_meta[15:0], res_meta[23:16]);
+          $display("ERROR extra record ctx %0d handle %h status %h", taken.ctx, taken.meta[15:0], taken.meta[23:16]);
           errors++;
         end else begin
-          if (res_ctx != row[2091:2088] || res_slot != row[2080] || res_meta[15:0] != row[2079:2064]
-              || res_meta[23:16] != row[2063:2056] || int'(res_meta[31:24]) != want_length) begin
+          if (taken.ctx != row[2091:2088] || taken.slot != row[2080] || taken.meta[15:0] != row[2079:2064]
+              || status != row[2063:2056] || int'(taken.meta[31:24]) != want_length) begin
             $display("ERROR record %0d: ctx %0d/%0d slot %0d/%0d handle %h/%h status %h/%h length %0d/%0d",
-                     record_index, res_ctx, row[2091:2088], res_slot, row[2080], res_meta[15:0], row[2079:2064],
-                     res_meta[23:16], row[2063:2056], res_meta[31:24], want_length);
+                     record_index, taken.ctx, row[2091:2088], taken.slot, row[2080], taken.meta[15:0], row[2079:2064],
+                     taken.meta[23:16], row[2063:2056], taken.meta[31:24], want_length);
             errors++;
           end
-          // the record carries the bytes past the name's last full word
-          carried = want_length - name_length[res_ctx];
-          if (res_slot && (carried < 0 || carried > 32 || (name_length[res_ctx] % 32) != 0)) begin
-            $display("ERROR record %0d: %0d name bytes arrived in words, %0d expected in all", record_index, name_length[res_ctx], want_length);
+          // the record carries the bytes past the name's last full word, or the second-to-last word when
+          // it is sent ahead, and the last word follows it
+          carried = want_length - name_length[taken.ctx];
+          if (ahead && (carried <= 32 || carried >= 64 || (name_length[taken.ctx] % 32) != 0)) begin
+            $display("ERROR record %0d: sent ahead with %0d of %0d name bytes in words", record_index,
+                     name_length[taken.ctx], want_length);
+            errors++;
+          end
+          if (ahead) begin
+            carried = 32;
+          end else if (taken.slot && (carried < 0 || carried > 32 || (name_length[taken.ctx] % 32) != 0)) begin
+            $display("ERROR record %0d: %0d name bytes arrived in words, %0d expected in all", record_index, name_length[taken.ctx], want_length);
             errors++;
           end
           for (int b = 0; b < 32; b++) begin
-            if (res_slot && b >= carried && res_data[8*b +: 8] != 8'd0) begin
+            if (taken.slot && b >= carried && taken.data[8*b +: 8] != 8'd0) begin
               $display("ERROR record %0d has nonzero byte %0d beyond its name", record_index, b);
               errors++;
               break;
@@ -204,8 +278,8 @@ module walker_tb;
           end
           for (int b = 0; b < 255; b++) begin
             logic [7:0] seen;
-            seen = (b < name_length[res_ctx]) ? name_bytes[res_ctx][8*b +: 8] : res_data[8*(b - name_length[res_ctx]) +: 8];
-            if (res_slot && b < want_length && seen != row[8*b +: 8]) begin
+            seen = (b < name_length[taken.ctx]) ? name_bytes[taken.ctx][8*b +: 8] : taken.data[8*(b - name_length[taken.ctx]) +: 8];
+            if (taken.slot && b < want_length && b < name_length[taken.ctx] + carried && seen != row[8*b +: 8]) begin
               $display("ERROR record %0d: name byte %0d is %h, expected %h", record_index, b, seen, row[8*b +: 8]);
               errors++;
               break;
@@ -216,10 +290,20 @@ module walker_tb;
           first_record_cycle = cycle;
         end
         record_index <= record_index + 1;
-        if (res_slot) begin
-          name_length[res_ctx] <= 0;
-          next_word[res_ctx] <= 0;
-          name_bytes[res_ctx] <= '0;
+        if (ahead) begin
+          for (int b = 0; b < 32; b++) begin
+            name_bytes[taken.ctx][8*(name_length[taken.ctx] + b) +: 8] <= taken.data[8*b +: 8];
+          end
+          name_length[taken.ctx] <= name_length[taken.ctx] + 32;
+          next_word[taken.ctx] <= next_word[taken.ctx] + 1;
+          ahead_waiting <= 1'b1;
+          ahead_records <= ahead_records + 1;
+          ahead_ctx <= taken.ctx;
+          ahead_row <= record_index;
+        end else if (taken.slot) begin
+          name_length[taken.ctx] <= 0;
+          next_word[taken.ctx] <= 0;
+          name_bytes[taken.ctx] <= '0;
         end
       end
     end
@@ -326,7 +410,7 @@ module walker_tb;
       if (nm_valid) $display("%0d nm ctx %0d count %0d data %h", cycle, nm_ctx, nm_count, nm_data);
       if (rec_valid) $display("%0d rec ctx %0d slot %0d handle %h status %h", cycle, rec_ctx, rec_slot, rec_handle, rec_status);
       if (close_done) $display("%0d close_done ctx %0d", cycle, close_done_ctx);
-      if (res_valid && res_grant) $display("%0d res record %0d ctx %0d meta %h", cycle, res_record, res_ctx, res_meta);
+      if (take) $display("%0d res record %0d ctx %0d meta %h", cycle, res_record, res_ctx, res_meta);
     end
   end
 
@@ -386,6 +470,7 @@ module walker_tb;
     $display("FIGURE walker_entry_cycles %0d", last_sent_cycle - first_sent_cycle + 1);
     $display("FIGURE walker_blocked_cycles %0d", blocked_cycles);
     $display("FIGURE walker_hold_cycles %0d", hold_cycles);
+    $display("FIGURE walker_ahead_records %0d", ahead_records);
     $display("FIGURE walker_name_full_cycles %0d", full_cycles);
     $display("FIGURE walker_entries_per_kcycle %0d", (1000 * entries) / (last_sent_cycle - first_sent_cycle + 1));
     $display("FIGURE walker_latency_cycles %0d", record_seen_cycle - last_data_cycle);
