@@ -143,6 +143,8 @@ module names_tb;
   int slot_frees;
   int slot_records;
   int carry_percent;
+  int ahead_percent;
+  int ahead_sent;
   int carried;
   int inside_gaps;
   int waiting_idle;
@@ -180,7 +182,9 @@ module names_tb;
       int           words;
       int           free_count;
       bit           carry;
+      bit           ahead;
       logic [255:0] record_data;
+      logic [255:0] last_data;
       wait (rst_n);
       if (((lane_mask >> l) & 1) == 0) begin
         lane_done[l] = 1;
@@ -191,6 +195,8 @@ module names_tb;
           for (int c = 0; c < CONTEXTS; c++) if (!context_busy[l][c]) free_count++;
           r.handle = 16'($urandom);
           r.status = 8'($urandom) & 8'b1111_1101;
+          // a lane never sets not-a-ClientHello beside found, which marks a record sent ahead
+          if (r.status[0]) r.status[3] = 1'b0;
           if (free_count == 0 || $urandom_range(0, 15) == 0) begin
             r.slot = 0;
             r.ctx = 4'($urandom_range(0, 15));
@@ -207,6 +213,10 @@ module names_tb;
           words = (r.length + 31) / 32;
           // the record may carry the name's last word
           carry = words > 0 && $urandom_range(0, 99) < carry_percent;
+          // or the record goes ahead of the last word, carrying the full word before it; the last word
+          // follows as soon as a credit allows
+          ahead = r.slot && r.status[0] && words >= 2 && (r.length % 32) != 0 && $urandom_range(0, 99) < ahead_percent;
+          if (ahead) carry = 0;
           record_data = {8{$urandom}};
           for (int w = 0; w < words; w++) begin
             logic [255:0] data;
@@ -217,11 +227,15 @@ module names_tb;
             // bytes above the count are left as noise; the top must not send them
             for (int k = count; k < 32; k++) data[8*k +: 8] = 8'($urandom);
             if (carry && w == words - 1) record_data = data;
+            else if (ahead && w == words - 2) record_data = data;
+            else if (ahead && w == words - 1) last_data = data;
             else send(l, 1'b0, r.ctx, 1'b0, data, {23'd0, 3'(w), 6'(count)});
           end
           if (carry) carried++;
+          if (ahead) ahead_sent++;
           expected[l].push_back(r);
-          send(l, 1'b1, r.ctx, r.slot, record_data, {r.length, r.status, r.handle});
+          send(l, 1'b1, r.ctx, r.slot, record_data, {r.length, r.status | (ahead ? 8'h08 : 8'h00), r.handle});
+          if (ahead) send(l, 1'b0, r.ctx, 1'b0, last_data, {23'd0, 3'(words - 1), 6'(r.length - 32 * (words - 1))}, 1'b1);
           lane_sent[l]++;
         end
         lane_done[l] = 1;
@@ -232,8 +246,8 @@ module names_tb;
   // one transfer for one cycle, with one of the lane's credits; a grant returns the credit after the
   // lane's own grant register
   task automatic send(input int l, input bit record, input logic [3:0] ctx, input bit slot,
-                      input logic [255:0] data, input logic [31:0] meta);
-    while ($urandom_range(0, 99) < gap_percent) @(negedge clk);
+                      input logic [255:0] data, input logic [31:0] meta, input bit follow = 1'b0);
+    while (!follow && $urandom_range(0, 99) < gap_percent) @(negedge clk);
     @(negedge clk);
     while (credits[l] == 0) @(negedge clk);
     credits[l]--;
@@ -393,6 +407,7 @@ module names_tb;
     if (!$value$plusargs("hold_from=%d", hold_from)) hold_from = -1;
     if (!$value$plusargs("hold_to=%d", hold_to)) hold_to = -1;
     if (!$value$plusargs("carry=%d", carry_percent)) carry_percent = 0;
+    if (!$value$plusargs("ahead=%d", ahead_percent)) ahead_percent = 0;
     repeat (5) @(posedge clk);
     #1;
     if (name_valid !== 1'b0) begin
@@ -448,8 +463,8 @@ module names_tb;
         errors++;
       end
     end
-    $display("records %0d in %0d cycles, %0d truncated, %0d carried a word, %0d slots freed, latency %0d to %0d cycles, %0d idle cycles with a record queued, at most %0d transfers in flight",
-             records_out, cycle - start_cycle, trunc_seen, carried, slot_frees, latency_min, latency_max, waiting_idle, most_held);
+    $display("records %0d in %0d cycles, %0d truncated, %0d carried a word, %0d sent ahead, %0d slots freed, latency %0d to %0d cycles, %0d idle cycles with a record queued, at most %0d transfers in flight",
+             records_out, cycle - start_cycle, trunc_seen, carried, ahead_sent, slot_frees, latency_min, latency_max, waiting_idle, most_held);
     if (errors == 0) $display("TEST PASS");
     else $display("TEST FAIL %0d errors", errors);
     $finish;

@@ -71,9 +71,13 @@ run names_bist_hold "$out/names/names_tb" +seed=30 +long=50 +hold_from=300 +hold
 run names_bist_hold_sparse "$out/names/names_tb" +seed=31 +long=20 +gap=95 +hold_from=300 +hold_to=1500 +records=40
 run names_carry "$out/names/names_tb" +seed=32 +long=30 +carry=60
 run names_carry_exhaust "$out/names/names_tb" +seed=33 +long=100 +gap=0 +carry=50 +stall_from=100 +stall_to=3000 +records=60 +expect_trunc
+run names_ahead "$out/names/names_tb" +seed=34 +long=40 +carry=30 +ahead=60
+run names_ahead_exhaust "$out/names/names_tb" +seed=35 +long=100 +gap=0 +carry=30 +ahead=60 +stall_from=100 +stall_to=3000 +records=60 +expect_trunc
+run names_ahead_ready "$out/names/names_tb" +seed=36 +ready=40 +long=60 +ahead=80
 run names_one_lane "$out/names/names_tb" +seed=25 +lanes=2 +long=50 +expect_whole
 run names_contexts_6 "$out/names_6/names_tb" +seed=26 +long=40
 run names_contexts_12 "$out/names_12/names_tb" +seed=27 +long=40 +carry=50
+run names_contexts_12_ahead "$out/names_12/names_tb" +seed=29 +long=60 +carry=20 +ahead=60
 run names_contexts_12_exhaust "$out/names_12/names_tb" +seed=28 +long=100 +gap=0 +stall_from=100 +stall_to=2000 +records=40 +expect_trunc
 run stage_contexts_12 "$out/stage_12/stage_tb" +seed=29 +pop=85
 run top_latency "$out/top/top_tb" +seed=31 +spaced +flows=20 +name_length=0
