@@ -916,6 +916,8 @@ module panaro_sni_tb;
       drain(500);
       core_wait(30);
     end
+
+    test_name_rate();
   endtask
 
   // long names, rate and latency
@@ -1022,6 +1024,24 @@ module panaro_sni_tb;
                              lengths[n], length_worst, first_late));
       if (length_worst > worst)
         worst = length_worst;
+    end
+
+    // names that end on the hello's last byte, held back by a stopped output until the pool runs out, so
+    // that records sent ahead of their last word meet a short pool and a record queue that is full
+    begin
+      longint cuts_before = model.pool_cuts;
+      bit may_cut = model.pool_may_cut;
+      model.pool_may_cut = 1;
+      ready_mode = READY_NEVER;
+      for (int i = 0; i < 24; i++) begin
+        int name_bytes = i % 4 == 0 ? random_range(33, 64) : random_range(65, 253);
+        send_hello_flow(i % LANES, placed_hello(name_bytes, 2, random_range(300, 480)), 1460);
+      end
+      core_wait(3000);
+      ready_mode = READY_ALWAYS;
+      drain(20000);
+      $display("name_rate: %0d of 24 names ending their hellos cut for lack of name words", model.pool_cuts - cuts_before);
+      model.pool_may_cut = may_cut;
     end
   endtask
 
