@@ -260,7 +260,10 @@ module sni_lane_drain
           end else if (head_state == ROW_PARTIAL) begin
             read_valid = !blocked && !trim_vmap_read[cur_bank];
           end else if (closing) begin
+            // a beat of this context may stand behind a beat that waits for the drain at the trimmer, so
+            // the context is let go and picked again while it stays closing
             send_close = quiet && credit_ok;
+            release_ctx = !quiet;
           end else begin
             release_ctx = 1'b1;
           end

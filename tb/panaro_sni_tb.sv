@@ -1432,9 +1432,194 @@ module panaro_sni_tb;
   endtask
 
   // beat waiting at the window limit
+  typedef struct packed {
+    int cycle;
+    int flow;
+    int offset;
+    int length;
+  } timed_segment_t;
+
+  // two flows of one lane, flow 1's last data beat waiting at the window limit around flow 0's close; the
+  // cycle is counted from the first open, a length of -1 is the open and -2 a close at the offset
+  localparam int SCHEDULE_ROWS = 25;
+  localparam timed_segment_t WINDOW_WAIT_SCHEDULE[SCHEDULE_ROWS] = '{
+    '{0, 0, 0, -1}, '{23, 0, 452, 53}, '{45, 0, 0, 95}, '{173, 0, 59, 210}, '{234, 0, 505, 49},
+    '{279, 0, 211, 134}, '{320, 0, 345, 107}, '{335, 0, 554, 149}, '{621, 1, 0, -1}, '{897, 1, 0, 297},
+    '{960, 0, 674, 157}, '{1156, 1, 297, 245}, '{1169, 1, 928, 158}, '{1214, 0, 1207, 168},
+    '{1316, 1, 542, 171}, '{1567, 0, 1041, 169}, '{1591, 0, 1387, 104}, '{1600, 1, 680, 47},
+    '{1623, 1, 725, 144}, '{1662, 0, 827, 230}, '{1684, 0, 1375, 12}, '{1686, 1, 826, 192},
+    '{1697, 1, 1986, 8}, '{1700, 0, 1690, -2}, '{1755, 1, 1994, -2}};
+
+  longint lane_beats_before;
+  logic [31:0] lane_read_before;
+
+  task automatic lane_mark(int lane);
+    lane_beats_before = model.counters[lane].beats;
+    reg_read(lane_register(lane, LREG_BEATS), lane_read_before);
+  endtask
+
+  // a flow sent behind the others shows whether the lane still takes beats; a lane that stopped is reported
+  // and cleared by a core reset
+  task automatic lane_went_on(int lane, int limit, string what, output bit went_on);
+    byte_queue_t stream = realistic_hello(300, 1);
+    logic [31:0] read_after;
+    source.push_flow(source.new_handle(lane), random_word(), stream, cut(stream.size(), 1460), 1);
+    wait_sent(limit);
+    wait_records(limit);
+    reg_read(lane_register(lane, LREG_BEATS), read_after);
+    went_on = model.pending() == 0 && read_after - lane_read_before == 32'(model.counters[lane].beats - lane_beats_before);
+    if (!went_on) begin
+      bench_fail($sformatf("lane %0d stopped after %0d of %0d beats (%s)", lane, read_after - lane_read_before,
+                           model.counters[lane].beats - lane_beats_before, what));
+      model.give_up();
+      core_reset(CORE_RESET_CYCLES);
+      wait_core_ready();
+      hclk_wait(8);
+      reg_write(REG_IDLE_TIMEOUT, 0);
+      core_wait(20);
+    end
+  endtask
+
+  // the schedule with the waiting beat and both closes moved by tail_shift, and flow 0's close by a further
+  // close_shift
+  task automatic window_wait_flows(int lane, int tail_shift, int close_shift, output bit went_on);
+    logic [15:0] handles[2];
+    logic [31:0] sequences[2] = '{32'hc84d_3d45, 32'h6a8a_2456};
+    byte_queue_t streams[2];
+    int now = 0;
+    lane_mark(lane);
+    for (int f = 0; f < 2; f++) begin
+      handles[f] = source.new_handle(lane);
+      put_random(streams[f], 2048);
+      streams[f][0] = 8'h15;
+    end
+    for (int i = 0; i < SCHEDULE_ROWS; i++) begin
+      timed_segment_t row = WINDOW_WAIT_SCHEDULE[i];
+      if (row.cycle >= 1697)
+        row.cycle += tail_shift;
+      if (row.flow == 0 && row.length == -2)
+        row.cycle += close_shift;
+      source.push_idle(row.cycle - now);
+      now = row.cycle + (row.length < 0 ? 1 : (row.length + BEAT_BYTES - 1) / BEAT_BYTES);
+      if (row.length == -1)
+        source.push_open(handles[row.flow], sequences[row.flow]);
+      else if (row.length == -2)
+        source.push_close(handles[row.flow], sequences[row.flow] + 32'(row.offset));
+      else
+        source.push_piece(handles[row.flow], sequences[row.flow], streams[row.flow], row.offset, row.length);
+    end
+    lane_went_on(lane, 2500, $sformatf("tail moved %0d, close %0d more", tail_shift, close_shift), went_on);
+  endtask
+
+  // more flows into one lane, in order and reordered, taken at line rate
+  task automatic lane_goes_on(int lane, int flows);
+    longint stalls_before = stall_cycles;
+    for (int i = 0; i < flows; i++) begin
+      byte_queue_t stream = realistic_hello(random_range(300, 600), 1);
+      piece_queue_t pieces = cut_random(stream.size(), 32, 200);
+      if (i % 2 == 1)
+        pieces = shuffled(pieces);
+      source.push_flow(source.new_handle(lane), random_word(), stream, pieces, 1);
+    end
+    wait_sent(4000);
+    wait_records(4000);
+    if (stall_cycles != stalls_before)
+      bench_fail($sformatf("lane %0d stalled the input for %0d cycles", lane, stall_cycles - stalls_before));
+  endtask
+
+  // flows longer than their window, interleaved by reordered segments, so that beats wait at the window limit
+  // while others close, reopen, or end with bytes missing
+  function automatic workload_flow window_wait_flow(logic [15:0] handle);
+    workload_flow flow = new();
+    flow.handle = handle;
+    flow.lane = lane_of(handle);
+    flow.first_sequence = random_word();
+    flow.stream = realistic_hello(random_range(WINDOW_BYTES - 200, 2 * WINDOW_BYTES), random_range(1, 3));
+    flow.pieces = cut_random(flow.stream.size(), 8, 200);
+    flow.pieces = shuffled(flow.pieces);
+    if (random_chance(20))
+      flow.pieces = flow.pieces[0:flow.pieces.size() - 2];
+    flow.next_piece = 0;
+    source.push_open(flow.handle, flow.first_sequence);
+    return flow;
+  endfunction
+
+  task automatic window_wait_mix(int lane, int flows, int most_active);
+    workload_flow active[$];
+    int flows_left = flows;
+    while (flows_left > 0 || active.size() > 0) begin
+      if (flows_left > 0 && active.size() < most_active && (active.size() == 0 || random_chance(25))) begin
+        active.push_back(window_wait_flow(source.new_handle(lane)));
+        flows_left--;
+      end else begin
+        int pick = random_range(0, active.size() - 1);
+        workload_flow flow = active[pick];
+        if (random_chance(5))
+          source.push_idle(random_range(1, 12));
+        if (flow.next_piece < flow.pieces.size()) begin
+          source.push_piece(flow.handle, flow.first_sequence, flow.stream, flow.pieces[flow.next_piece].offset,
+                            flow.pieces[flow.next_piece].length);
+          flow.next_piece++;
+        end
+        if (flow.next_piece == flow.pieces.size() || random_chance(1)) begin
+          if (random_chance(10))
+            active[pick] = window_wait_flow(flow.handle);
+          else begin
+            source.push_close(flow.handle, flow.first_sequence + 32'(flow.stream.size()));
+            active.delete(pick);
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic test_deadlock();
-    section = "deadlock";
-    bench_fail("not written");
+    int lane = random_range(0, LANES - 1);
+    int stops = 0;
+    bit went_on;
+    ready_mode = READY_ALWAYS;
+    reg_write(REG_IDLE_TIMEOUT, 0);
+    core_wait(20);
+
+    // the schedule as found, then the lane must go on
+    section = "window limit wait";
+    check_counters(CHECK_FLOWS);
+    window_wait_flows(lane, 0, 0, went_on);
+    if (went_on) begin
+      check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+      lane_goes_on(lane, 8);
+      check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+    end
+
+    // the wait and flow 0's close moved against the drain's progress
+    section = "window limit wait, moved";
+    for (int tail = -5; tail <= 6; tail++) begin
+      window_wait_flows(lane, tail, 0, went_on);
+      stops += !went_on;
+    end
+    for (int close = 1; close <= 12; close++) begin
+      window_wait_flows(lane, 0, close, went_on);
+      stops += !went_on;
+    end
+    $display("deadlock: %0d of 24 moved schedules stopped the lane", stops);
+
+    // random flows that reach past their window, with name_ready high and then with stalls
+    section = "window limit mix";
+    stops = 0;
+    for (int round = 0; round < 8; round++) begin
+      ready_mode = round < 4 ? READY_ALWAYS : READY_RANDOM;
+      ready_low_percent = 20;
+      lane_mark(lane);
+      window_wait_mix(lane, 6, round % 2 == 0 ? CONTEXTS / 2 : CONTEXTS);
+      lane_went_on(lane, 6000, $sformatf("round %0d", round), went_on);
+      stops += !went_on;
+    end
+    ready_mode = READY_ALWAYS;
+    $display("deadlock: %0d of 8 random rounds stopped the lane", stops);
+    lane_goes_on(lane, 8);
+    check_counters(CHECK_FLOWS | CHECK_CONFLICTS);
+
+    reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
     section = "";
   endtask
 
