@@ -1573,6 +1573,42 @@ module panaro_sni_tb;
     end
   endtask
 
+  // flow A's held run becomes deliverable, then flow B's, then B's beat past its window waits at the trimmer
+  // while A's close arrives, so that the drain is still on A when A turns closing
+  task automatic close_behind_wait(int lane, output bit went_on);
+    logic [15:0] handle_a = source.new_handle(lane);
+    logic [15:0] handle_b = source.new_handle(lane);
+    logic [31:0] first_a = random_word();
+    logic [31:0] first_b = random_word();
+    byte_queue_t stream_a = realistic_hello(random_range(WINDOW_BYTES / 2, WINDOW_BYTES - 40), 1);
+    byte_queue_t stream_b = realistic_hello(random_range(WINDOW_BYTES + 400, 2 * WINDOW_BYTES), 1);
+    int gap_a = random_range(32, 96);
+    int gap_b = random_range(100, 200);
+    int fill_b = random_range(8, 64);
+    int head_row = int'(((first_b + 32'(gap_b)) & ~32'h1f) - first_b);
+    int held_b = random_range(gap_b + fill_b + 64, head_row + WINDOW_BYTES - 32);
+    int far = head_row + WINDOW_BYTES + random_range(0, 64);
+    int far_bytes = random_range(1, 32);
+    lane_mark(lane);
+    source.push_open(handle_a, first_a);
+    source.push_piece(handle_a, first_a, stream_a, gap_a, stream_a.size() - gap_a);
+    source.push_open(handle_b, first_b);
+    source.push_piece(handle_b, first_b, stream_b, 0, gap_b);
+    source.push_piece(handle_b, first_b, stream_b, gap_b + fill_b, held_b - gap_b - fill_b);
+    source.push_idle(30);
+    source.push_piece(handle_a, first_a, stream_a, 0, gap_a);
+    source.push_idle(random_range(0, 4));
+    source.push_piece(handle_b, first_b, stream_b, gap_b, fill_b);
+    source.push_idle(random_range(0, 4));
+    source.push_piece(handle_b, first_b, stream_b, far, far_bytes);
+    source.push_idle(random_range(0, 8));
+    source.push_close(handle_a, first_a + 32'(stream_a.size()));
+    source.push_piece(handle_b, first_b, stream_b, held_b, far - held_b);
+    source.push_piece(handle_b, first_b, stream_b, far + far_bytes, stream_b.size() - far - far_bytes);
+    source.push_close(handle_b, first_b + 32'(stream_b.size()));
+    lane_went_on(lane, 2000, $sformatf("A from %0d, B from %0d, beat at %0d", gap_a, held_b, far), went_on);
+  endtask
+
   task automatic test_deadlock();
     int lane = random_range(0, LANES - 1);
     int stops = 0;
@@ -1602,6 +1638,15 @@ module panaro_sni_tb;
       stops += !went_on;
     end
     $display("deadlock: %0d of 24 moved schedules stopped the lane", stops);
+
+    // the same pattern with random sizes and gaps
+    section = "close behind a wait";
+    stops = 0;
+    for (int i = 0; i < 24; i++) begin
+      close_behind_wait(lane, went_on);
+      stops += !went_on;
+    end
+    $display("deadlock: %0d of 24 closes behind a wait stopped the lane", stops);
 
     // random flows that reach past their window, with name_ready high and then with stalls
     section = "window limit mix";
