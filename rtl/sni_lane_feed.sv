@@ -48,18 +48,20 @@ module sni_lane_feed
 );
 
   // credits for the queue entries
-  logic [2:0] credits;
+  localparam int CREDIT_BITS = $clog2(IQ_DEPTH + 1);
+
+  logic [CREDIT_BITS-1:0] credits;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      credits <= 3'(IQ_DEPTH);
+      credits <= CREDIT_BITS'(IQ_DEPTH);
     end else begin
-      credits <= credits - {2'd0, trim_claim} - {2'd0, drain_claim} + {1'd0, iq_credit};
+      credits <= credits - CREDIT_BITS'(trim_claim) - CREDIT_BITS'(drain_claim) + CREDIT_BITS'(iq_credit);
     end
   end
 
-  assign credit_one = credits != 3'd0;
-  assign credit_two = credits > 3'd1;
+  assign credit_one = credits != '0;
+  assign credit_two = credits > CREDIT_BITS'(1);
 
   // a trimmer entry that meets a drain or parked entry waits here one cycle instead of stalling the
   // trimmer or falling back to the window, and the drain leaves the next cycle free for it

@@ -18,7 +18,7 @@ package sni_lane_pkg;
   localparam logic [1:0] ROW_COMPLETE = 2'd2;
 
   // in-order queue
-  localparam int IQ_DEPTH = 6;
+  localparam int IQ_DEPTH = 7;
   localparam logic [2:0] IQ_DATA = 3'd0;
   localparam logic [2:0] IQ_OPEN = 3'd1;
   localparam logic [2:0] IQ_CLOSE = 3'd2;

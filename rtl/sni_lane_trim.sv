@@ -269,6 +269,8 @@ module sni_lane_trim
   logic        needs_queue;
   logic        close_now;
   logic        queue_ok;
+  logic        in_order;
+  logic        credit_wait;
   logic        bypass;
   logic        window;
   logic [63:0] range_mask;
@@ -349,16 +351,20 @@ module sni_lane_trim
     // straight to the in-order queue, through the feed's parking register when its port is taken; a
     // direct close also waits out a drain entry in the feed, so that it stays behind the drained bytes
     queue_ok = queue_credit && !queue_draining;
-    bypass = judge && is_data && !stale && !hold && near && (distance_now[12] || distance_now == 13'd0)
-             && any_kept && (!kept[0] || half_empty[0]) && (!kept[1] || half_empty[1]) && queue_credit;
-    window = judge && is_data && !stale && !hold && !bypass && |(kept & in_window);
+    in_order = judge && is_data && !stale && !hold && near && (distance_now[12] || distance_now == 13'd0)
+               && any_kept && (!kept[0] || half_empty[0]) && (!kept[1] || half_empty[1]);
+    // an in-order beat waits here for a queue credit rather than go to the window, because its flow's
+    // later bytes and close would then wait for the drain, which gets few queue slots under load
+    credit_wait = in_order && !queue_credit;
+    bypass = in_order && queue_credit;
+    window = judge && is_data && !stale && !hold && !in_order && |(kept & in_window);
     // an open takes no queue entry and passes beside the port
     needs_queue = kind == IQ_NOCTX;
 
     // a close with nothing left in the window goes straight to the queue
     close_now = judge && kind == IQ_CLOSE && ctx_closing && half_empty[row_step]
                 && !(merge_busy && merge_busy_ctx == ctx) && queue_ok;
-    take = judge && !hold && !(needs_queue && !queue_credit);
+    take = judge && !hold && !credit_wait && !(needs_queue && !queue_credit);
 
     range_mask = below_bits(keep_end[5:0]) & ~below_bits(keep_start[5:0]);
     below_wide = below_bits({1'b0, head_low_now});

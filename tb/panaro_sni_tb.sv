@@ -2706,9 +2706,81 @@ module panaro_sni_tb;
   endtask
 
   // lane rate, interleaved and reordered flows
+  function automatic workload_flow rate_flow(int lane, int smallest, int largest, bit reorder);
+    workload_flow flow = new();
+    hello_builder builder = new();
+    int size = random_range(smallest, largest);
+    builder.realistic(size - 9);
+    builder.session_id_bytes = 32;
+    builder.host = random_host(random_range(4, 31));
+    flow.handle = source.new_handle(lane);
+    flow.lane = lane;
+    flow.first_sequence = random_word();
+    flow.stream = builder.stream();
+    flow.pieces = cut_random(flow.stream.size(), 32, 200);
+    if (reorder)
+      flow.pieces = shuffled(flow.pieces);
+    flow.next_piece = 0;
+    source.push_open(flow.handle, flow.first_sequence);
+    return flow;
+  endfunction
+
+  // flows_in_flight flows at a time into one lane, a segment of each in turn, until at least total beats are queued
+  function automatic void build_rate_stream(int lane, int total, int flows_in_flight, int smallest, int largest,
+                                            bit reorder);
+    workload_flow active[$];
+    int turn = 0;
+    for (int i = 0; i < flows_in_flight; i++)
+      active.push_back(rate_flow(lane, smallest, largest, reorder));
+    while (active.size() > 0) begin
+      int pick = turn % active.size();
+      workload_flow flow = active[pick];
+      turn++;
+      source.push_piece(flow.handle, flow.first_sequence, flow.stream, flow.pieces[flow.next_piece].offset,
+                        flow.pieces[flow.next_piece].length);
+      flow.next_piece++;
+      if (flow.next_piece == flow.pieces.size()) begin
+        source.push_close(flow.handle, flow.first_sequence + 32'(flow.stream.size()));
+        if (source.queue.size() < total)
+          active[pick] = rate_flow(lane, smallest, largest, reorder);
+        else
+          active.delete(pick);
+      end
+    end
+  endfunction
+
+  // sends the queued beats with seg_valid held high and fails below one beat a cycle
+  task automatic measure_rate(string what);
+    longint stalls_before = stall_cycles;
+    int tenths;
+    measure_cycles = 0;
+    measure_beats = 0;
+    measuring = 1;
+    wait_sent(20000);
+    measuring = 0;
+    tenths = measure_cycles == 0 ? 0 : int'(measure_beats * 10000 / measure_cycles);
+    $display("stream_rate: %s, %0d beats in %0d cycles, %0d stall cycles, %0d.%0d beats per 1000 cycles", what,
+             measure_beats, measure_cycles, stall_cycles - stalls_before, tenths / 10, tenths % 10);
+    if (tenths < 10000)
+      bench_fail($sformatf("%s: %0d.%0d beats per 1000 cycles, below 1000", what, tenths / 10, tenths % 10));
+    wait_records(5000);
+  endtask
+
   task automatic test_stream_rate();
-    section = "stream_rate";
-    bench_fail("not written");
+    int lane = random_range(0, LANES - 1);
+    ready_mode = READY_ALWAYS;
+
+    // four in-order flows at a time, interleaved by segment
+    section = "interleaved in-order";
+    build_rate_stream(lane, 6000, 4, 300, 700, 0);
+    measure_rate("interleaved in-order flows");
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+
+    // CONTEXTS / 2 reordered flows in flight, each within its window less 100 bytes
+    section = "reordered at the bound";
+    build_rate_stream(lane, 6000, CONTEXTS / 2, 300, WINDOW_BYTES - 100, 1);
+    measure_rate("reordered flows at the bound");
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
     section = "";
   endtask
 
