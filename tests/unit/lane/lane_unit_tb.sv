@@ -514,10 +514,11 @@ module lane_unit_tb;
     check("bypass_onto_held", start_errors);
   endtask
 
-  // queue credits withheld: in-order data fills the window and waits, none is dropped
+  // queue credits withheld: in-order data waits at the trimmer, none goes to the window or is dropped
   task automatic case_drain_behind();
     int f;
     int start_errors;
+    int window_beats;
     start_errors = errors;
     snapshot_counters();
     f = new_flow(32'h0005_0000);
@@ -528,9 +529,17 @@ module lane_unit_tb;
       begin
         force dut.u_feed.credit_one = 1'b0;
         force dut.u_feed.credit_two = 1'b0;
-        repeat (600) @(posedge core_clk);
-        if (dut.u_trim.hold !== 1'b1 && dut.u_trim.refresh !== 1'b1) begin
-          $display("ERROR drain behind: no beat waiting at the window limit");
+        window_beats = 0;
+        repeat (600) begin
+          @(posedge core_clk);
+          if (dut.u_trim.window === 1'b1) window_beats++;
+        end
+        if (dut.u_trim.credit_wait !== 1'b1) begin
+          $display("ERROR drain behind: no in-order beat waiting for a queue credit");
+          errors++;
+        end
+        if (window_beats != 0) begin
+          $display("ERROR drain behind: %0d in-order beats went to the window without a credit", window_beats);
           errors++;
         end
         release dut.u_feed.credit_one;
