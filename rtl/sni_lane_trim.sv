@@ -474,9 +474,18 @@ module sni_lane_trim
   assign queue_open = take && kind == IQ_OPEN;
   assign close_sent = close_now;
   assign close_sent_ctx = ctx;
-  // the drain leaves the port free in the cycle after one in which the trimmer may park an entry
+  // the drain leaves the port free in the cycle after one in which the trimmer may park an entry; a beat
+  // whose rows hold bytes goes to the window, so it leaves the port to the drain
+  logic spans;
+  logic potential_head;
+  logic potential_below;
+
+  assign spans = {1'b0, seq[4:0]} + {1'b0, len} > 7'd32;
+  assign potential_head = distance_now == 13'd0 && half_state_empty[0] && (!spans || half_state_empty[1]);
+  assign potential_below = distance_now[12] && (half_state_empty[0] || half_state_empty[1]);
   assign queue_potential = judge
-                           && (needs_queue || kind == IQ_CLOSE || (is_data && (distance_now[12] || distance_now == 13'd0)));
+                           && (needs_queue || (kind == IQ_CLOSE && (half_state_empty[0] || half_state_empty[1]))
+                               || (is_data && (potential_head || potential_below)));
   assign queue_wait = queue_potential && queue_busy;
   assign queue_kind = bypass ? IQ_DATA : kind;
   assign queue_ctx = ctx;
