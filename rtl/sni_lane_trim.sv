@@ -484,7 +484,7 @@ module sni_lane_trim
   assign potential_head = distance_now == 13'd0 && half_state_empty[0] && (!spans || half_state_empty[1]);
   assign potential_below = distance_now[12] && (half_state_empty[0] || half_state_empty[1]);
   assign queue_potential = judge
-                           && (needs_queue || (kind == IQ_CLOSE && (half_state_empty[0] || half_state_empty[1]))
+                           && (needs_queue || (kind == IQ_CLOSE && half_state_empty[row_step])
                                || (is_data && (potential_head || potential_below)));
   assign queue_wait = queue_potential && queue_busy;
   assign queue_kind = bypass ? IQ_DATA : kind;
