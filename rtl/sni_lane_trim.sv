@@ -474,8 +474,8 @@ module sni_lane_trim
   assign queue_open = take && kind == IQ_OPEN;
   assign close_sent = close_now;
   assign close_sent_ctx = ctx;
-  // the drain leaves the port free in the cycle after one in which the trimmer may park an entry; a beat
-  // whose rows hold bytes goes to the window, so it leaves the port to the drain
+  // the drain leaves the port free in the cycle after one in which the trimmer may park an entry, and a
+  // beat whose rows hold bytes goes to the window and leaves the port to the drain
   logic spans;
   logic potential_head;
   logic potential_below;

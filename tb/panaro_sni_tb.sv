@@ -1439,8 +1439,8 @@ module panaro_sni_tb;
     int length;
   } timed_segment_t;
 
-  // two flows of one lane, flow 1's last data beat waiting at the window limit around flow 0's close; the
-  // cycle is counted from the first open, a length of -1 is the open and -2 a close at the offset
+  // two flows of one lane, cycles counted from the first open
+  // a length of -1 is the open and -2 a close at the offset
   localparam int SCHEDULE_ROWS = 25;
   localparam timed_segment_t WINDOW_WAIT_SCHEDULE[SCHEDULE_ROWS] = '{
     '{0, 0, 0, -1}, '{23, 0, 452, 53}, '{45, 0, 0, 95}, '{173, 0, 59, 210}, '{234, 0, 505, 49},
@@ -1458,8 +1458,8 @@ module panaro_sni_tb;
     reg_read(lane_register(lane, LREG_BEATS), lane_read_before);
   endtask
 
-  // a flow sent behind the others shows whether the lane still takes beats; a lane that stopped is reported
-  // and cleared by a core reset
+  // a flow sent behind the others shows whether the lane still takes beats, and a lane that stopped is
+  // cleared by a core reset so that the run goes on
   task automatic lane_went_on(int lane, int limit, string what, output bit went_on);
     byte_queue_t stream = realistic_hello(300, 1);
     logic [31:0] read_after;
@@ -1480,8 +1480,7 @@ module panaro_sni_tb;
     end
   endtask
 
-  // the schedule with the waiting beat and both closes moved by tail_shift, and flow 0's close by a further
-  // close_shift
+  // the schedule, its tail and flow 0's close moved
   task automatic window_wait_flows(int lane, int tail_shift, int close_shift, output bit went_on);
     logic [15:0] handles[2];
     logic [31:0] sequences[2] = '{32'hc84d_3d45, 32'h6a8a_2456};
@@ -1511,7 +1510,7 @@ module panaro_sni_tb;
     lane_went_on(lane, 2500, $sformatf("tail moved %0d, close %0d more", tail_shift, close_shift), went_on);
   endtask
 
-  // more flows into one lane, in order and reordered, taken at line rate
+  // more flows at line rate
   task automatic lane_goes_on(int lane, int flows);
     longint stalls_before = stall_cycles;
     for (int i = 0; i < flows; i++) begin
@@ -1527,8 +1526,7 @@ module panaro_sni_tb;
       bench_fail($sformatf("lane %0d stalled the input for %0d cycles", lane, stall_cycles - stalls_before));
   endtask
 
-  // flows longer than their window, interleaved by reordered segments, so that beats wait at the window limit
-  // while others close, reopen, or end with bytes missing
+  // reordered flows longer than their window
   function automatic workload_flow window_wait_flow(logic [15:0] handle);
     workload_flow flow = new();
     flow.handle = handle;
@@ -1573,8 +1571,7 @@ module panaro_sni_tb;
     end
   endtask
 
-  // flow A's held run becomes deliverable, then flow B's, then B's beat past its window waits at the trimmer
-  // while A's close arrives, so that the drain is still on A when A turns closing
+  // flow A's close behind flow B's beat at the window limit, while the drain is still on A
   task automatic close_behind_wait(int lane, output bit went_on);
     logic [15:0] handle_a = source.new_handle(lane);
     logic [15:0] handle_b = source.new_handle(lane);
@@ -1617,7 +1614,7 @@ module panaro_sni_tb;
     reg_write(REG_IDLE_TIMEOUT, 0);
     core_wait(20);
 
-    // the schedule as found, then the lane must go on
+    // schedule as found
     section = "window limit wait";
     check_counters(CHECK_FLOWS);
     window_wait_flows(lane, 0, 0, went_on);
@@ -1627,7 +1624,7 @@ module panaro_sni_tb;
       check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
     end
 
-    // the wait and flow 0's close moved against the drain's progress
+    // schedule moved
     section = "window limit wait, moved";
     for (int tail = -5; tail <= 6; tail++) begin
       window_wait_flows(lane, tail, 0, went_on);
@@ -1639,7 +1636,7 @@ module panaro_sni_tb;
     end
     $display("deadlock: %0d of 24 moved schedules stopped the lane", stops);
 
-    // the same pattern with random sizes and gaps
+    // random sizes and gaps
     section = "close behind a wait";
     stops = 0;
     for (int i = 0; i < 24; i++) begin
@@ -1648,7 +1645,7 @@ module panaro_sni_tb;
     end
     $display("deadlock: %0d of 24 closes behind a wait stopped the lane", stops);
 
-    // random flows that reach past their window, with name_ready high and then with stalls
+    // random flows, then name_ready stalls
     section = "window limit mix";
     stops = 0;
     for (int round = 0; round < 8; round++) begin
@@ -2725,7 +2722,7 @@ module panaro_sni_tb;
     return flow;
   endfunction
 
-  // flows_in_flight flows at a time into one lane, a segment of each in turn, until at least total beats are queued
+  // flows in flight into one lane, a segment of each in turn
   function automatic void build_rate_stream(int lane, int total, int flows_in_flight, int smallest, int largest,
                                             bit reorder);
     workload_flow active[$];
@@ -2749,7 +2746,7 @@ module panaro_sni_tb;
     end
   endfunction
 
-  // sends the queued beats with seg_valid held high and fails below one beat a cycle
+  // rate with seg_valid held high
   task automatic measure_rate(string what);
     longint stalls_before = stall_cycles;
     int tenths;
@@ -2770,13 +2767,13 @@ module panaro_sni_tb;
     int lane = random_range(0, LANES - 1);
     ready_mode = READY_ALWAYS;
 
-    // four in-order flows at a time, interleaved by segment
+    // four in-order flows
     section = "interleaved in-order";
     build_rate_stream(lane, 6000, 4, 300, 700, 0);
     measure_rate("interleaved in-order flows");
     check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
 
-    // CONTEXTS / 2 reordered flows in flight, each within its window less 100 bytes
+    // reordered flows at the bound
     section = "reordered at the bound";
     build_rate_stream(lane, 6000, CONTEXTS / 2, 300, WINDOW_BYTES - 100, 1);
     measure_rate("reordered flows at the bound");
