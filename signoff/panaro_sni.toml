@@ -74,6 +74,11 @@ reason = "transfers are 32 bits wide, so the low address bits are ignored; SEQ a
 figure = "bench_bist_cycles"
 max = 12000
 
+# reordered flows at CONTEXTS / 2 in flight into one lane (Panaro-SNI specification, Contexts)
+[[goal]]
+figure = "bench_reorder_beats_per_kcycle"
+min = 1000
+
 # coverage exclusions, each with its reason
 [[coverage.exclude]]
 module = "sni_bist"

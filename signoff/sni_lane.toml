@@ -112,6 +112,11 @@ reason = "the lane's only writable field, IDLE_TIMEOUT, is bits 15:0 of the regi
 figure = "bench_bist_cycles"
 max = 12000
 
+# reordered flows at CONTEXTS / 2 in flight into one lane (Panaro-SNI specification, Contexts)
+[[goal]]
+figure = "bench_reorder_beats_per_kcycle"
+min = 1000
+
 # coverage exclusions, each with its reason
 [[coverage.exclude]]
 module = "sni_bist"

@@ -1612,6 +1612,8 @@ module panaro_sni_tb;
     model_cases_reassembly();
     section = "";
     check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+
+    test_stream_rate();
   endtask
 
   // beat waiting at the window limit
@@ -3043,6 +3045,8 @@ module panaro_sni_tb;
     end
     check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
     section = "";
+
+    test_deadlock();
   endtask
 
   // lane rate, interleaved and reordered flows
@@ -3090,7 +3094,8 @@ module panaro_sni_tb;
   endfunction
 
   // rate with seg_valid held high
-  task automatic measure_rate(string what);
+  // a rate with a figure name is judged by the sign-off goal on that figure, not here
+  task automatic measure_rate(string what, string figure = "");
     longint stalls_before = stall_cycles;
     int tenths;
     measure_cycles = 0;
@@ -3101,7 +3106,9 @@ module panaro_sni_tb;
     tenths = measure_cycles == 0 ? 0 : int'(measure_beats * 10000 / measure_cycles);
     $display("stream_rate: %s, %0d beats in %0d cycles, %0d stall cycles, %0d.%0d beats per 1000 cycles", what,
              measure_beats, measure_cycles, stall_cycles - stalls_before, tenths / 10, tenths % 10);
-    if (tenths < 10000)
+    if (figure != "")
+      $display("FIGURE %s %0d", figure, tenths / 10);
+    else if (tenths < 10000)
       bench_fail($sformatf("%s: %0d.%0d beats per 1000 cycles, below 1000", what, tenths / 10, tenths % 10));
     wait_records(5000);
   endtask
@@ -3119,7 +3126,7 @@ module panaro_sni_tb;
     // reordered flows at the bound
     section = "reordered at the bound";
     build_rate_stream(lane, 6000, CONTEXTS / 2, 300, WINDOW_BYTES - 100, 1);
-    measure_rate("reordered flows at the bound");
+    measure_rate("reordered flows at the bound", "reorder_beats_per_kcycle");
     check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
     section = "";
   endtask

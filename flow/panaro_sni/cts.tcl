@@ -345,6 +345,10 @@ proc cts_after_tree {} {
                 if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
                     break
                 }
+                set above [clock_driver [[$driver getInst] findITerm A]]
+                if {$above eq "NULL" || ![regexp {^BUF} [[[$above getInst] getMaster] getName]]} {
+                    break
+                }
                 set source [[[$driver getInst] findITerm A] getNet]
                 [$buffer findITerm A] disconnect
                 [$buffer findITerm A] connect $source

@@ -296,6 +296,11 @@ proc balance_lane {lane where} {
         if {$upper eq "NULL" || ![regexp {^(BUF|clkbuf)} [[[$upper getInst] getMaster] getName]]} {
             break
         }
+        # the root buffer's input is the clock mux's output, whose small gate must not take a branch's wire
+        set above [clock_driver [[$upper getInst] findITerm A]]
+        if {$above eq "NULL" || ![regexp {^(BUF|clkbuf)} [[[$above getInst] getMaster] getName]]} {
+            break
+        }
         # the lane's boundary lines, where they stand, climb with it, so that they stay aimed at its registers
         set source [[[$upper getInst] findITerm A] getNet]
         foreach load [[$head getNet] getITerms] {
