@@ -78,8 +78,9 @@ crossing inside and divides no clock. Its core tree starts at the clock mux in t
 the top and the four lanes. The insertion delay at each corner is in the block's Liberty views.
 
 core_rst_n and hresetn are active low and may be asserted at any time, asynchronously. Each is released
-through a two-flop synchronizer inside, so the logic behind it leaves reset two clock edges after the pin
-rises. Each must be held low for at least its minimum length with its clock running (Panaro-SNI
+through a two-flop synchronizer inside. The logic behind hresetn leaves reset two hclk edges after the pin
+rises, and the logic behind core_rst_n three core_clk edges after it, because each unit takes the core
+reset from a register of its own. Each must be held low for at least its minimum length with its clock running (Panaro-SNI
 specification, Resets, derives both lengths).
 
 .. table:: Resets

@@ -390,8 +390,9 @@ block takes no traffic in it, and only a core reset leaves it, because the run o
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a synchronizer, so the logic behind a pin
-leaves reset two clock edges after the pin rises. Each reset must be held low for a minimum length, which
+Both resets are asserted asynchronously and released through a synchronizer. The logic behind hresetn
+leaves reset two hclk edges after the pin rises, and the logic behind core_rst_n three core_clk edges
+after it. Each reset must be held low for a minimum length, which
 covers every synchronizer, pipeline and handshake that it clears (Panaro-SNI specification, Resets).
 
 .. table:: Resets

@@ -489,9 +489,12 @@ test_mode and an AO22 cell of the kit, one AND term taking the pin and the other
 case analysis on test_mode cuts the other arc in each mode. A mux left to synthesis was mapped with a
 consensus term, which kept the raw pin on every func-mode path. No other flop has an asynchronous
 reset, because ASAP7 has no scan flop with one. Datapath registers have no reset, and every control flop
-(valid bits, states, pointers, counters) has a synchronous reset. seg_ready and name_valid are gated with
-the synchronized core reset, so they fall with the reset pin. The lanes take the synchronized core reset
-on their core_rst_n port.
+(valid bits, states, pointers, counters) has a synchronous reset. Each unit of the top and each lane's
+core_rst_n port takes the synchronized core reset from a register of its own, which placement puts among
+the unit's flops, so every unit leaves reset on the same edge, one after the synchronizer. A single
+buffered net from the synchronizer to about 11,000 top flops and the lanes' pins took over a core period
+at the slow corner in run r35. seg_ready and name_valid are gated with the synchronizer's output itself,
+so they fall with the reset pin.
 
 A core reset alone clears every flow, staged beat, record and counter on the core side and ends BIST
 mode. Because every row state becomes empty, the window needs no clearing. It must last until every

@@ -54,6 +54,38 @@ module panaro_sni (
     .hresetn_sync(fabric_reset_n)
   );
 
+  // The core reset reaches each unit through a register of its own, which placement puts among the
+  // unit's flops, since one net from the synchronizer across the die took longer than a core period. Every
+  // unit leaves reset on the same edge, one after the synchronizer, and seg_ready and name_valid still
+  // drop with the synchronizer's output.
+  logic             regs_reset_n;
+  logic             bus_reset_n;
+  logic             bist_reset_n;
+  logic             seg_in_reset_n;
+  logic             stage_reset_n;
+  logic             dispatch_reset_n;
+  logic             store_reset_n;
+  logic             out_reset_n;
+  logic [LANES-1:0] lane_reset_n;
+
+  always_ff @(posedge core_clock) begin
+    regs_reset_n <= core_reset_n;
+    bus_reset_n <= core_reset_n;
+    bist_reset_n <= core_reset_n;
+    seg_in_reset_n <= core_reset_n;
+    stage_reset_n <= core_reset_n;
+    dispatch_reset_n <= core_reset_n;
+    store_reset_n <= core_reset_n;
+    out_reset_n <= core_reset_n;
+    lane_reset_n <= {LANES{core_reset_n}};
+  end
+
+  logic seg_in_ready;
+  logic name_out_valid;
+
+  assign seg_ready = seg_in_ready & core_reset_n;
+  assign name_valid = name_out_valid & core_reset_n;
+
   // top chains are stitched in layout
   assign scan_out[SCAN_CHAINS_TOP-1:0] = '0;
 
@@ -117,7 +149,7 @@ module panaro_sni (
     .LANE_PIPE_STAGES(2)
   ) u_regs (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(regs_reset_n),
     .xfer_req(xfer_req),
     .xfer_write(xfer_write),
     .xfer_addr(xfer_addr),
@@ -156,7 +188,7 @@ module panaro_sni (
     logic [31:0] rdata_q;
 
     always_ff @(posedge core_clock) begin
-      if (!core_reset_n) begin
+      if (!bus_reset_n) begin
         lane_lreg_valid[l] <= 1'b0;
         lane_lreg_write[l] <= 1'b0;
         lane_bist_start[l] <= 1'b0;
@@ -203,7 +235,7 @@ module panaro_sni (
   logic [BEAT_BITS-1:0] store_rdata;
 
   always_ff @(posedge core_clock) begin
-    if (!core_reset_n) begin
+    if (!bist_reset_n) begin
       bist_start_stage <= 1'b0;
       bist_start_top <= 1'b0;
     end else begin
@@ -221,7 +253,7 @@ module panaro_sni (
     .MACRO_DATA_BITS({3{10'd256}})
   ) u_bist (
     .clk(core_clock),
-    .rst_n(core_reset_n),
+    .rst_n(bist_reset_n),
     .start(bist_start_top),
     .done(bist_done[0]),
     .fail(bist_fail[TOP_MACROS-1:0]),
@@ -242,11 +274,11 @@ module panaro_sni (
 
   sni_seg_in u_seg_in (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(seg_in_reset_n),
     .scan_en(scan_en),
     .bist_hold(bist_hold),
     .seg_valid(seg_valid),
-    .seg_ready(seg_ready),
+    .seg_ready(seg_in_ready),
     .seg_data(seg_data),
     .seg_side(seg_side),
     .beat_valid(beat_valid),
@@ -272,7 +304,7 @@ module panaro_sni (
 
   sni_stage u_stage (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(stage_reset_n),
     .scan_en(scan_en),
     .beat_valid(beat_valid),
     .beat_lane(beat_lane),
@@ -327,7 +359,7 @@ module panaro_sni (
 
   sni_dispatch u_dispatch (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(dispatch_reset_n),
     .scan_en(scan_en),
     .read_valid(read_valid),
     .read_lane(read_lane),
@@ -355,7 +387,7 @@ module panaro_sni (
 
   sni_lane u_lane0 (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(lane_reset_n[0]),
     .scan_en(scan_en),
     .scan_in(lane_scan_in[0*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out(lane_scan_out[0*LANE_CHAINS +: LANE_CHAINS]),
@@ -386,7 +418,7 @@ module panaro_sni (
 
   sni_lane u_lane1 (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(lane_reset_n[1]),
     .scan_en(scan_en),
     .scan_in(lane_scan_in[1*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out(lane_scan_out[1*LANE_CHAINS +: LANE_CHAINS]),
@@ -417,7 +449,7 @@ module panaro_sni (
 
   sni_lane u_lane2 (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(lane_reset_n[2]),
     .scan_en(scan_en),
     .scan_in(lane_scan_in[2*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out(lane_scan_out[2*LANE_CHAINS +: LANE_CHAINS]),
@@ -448,7 +480,7 @@ module panaro_sni (
 
   sni_lane u_lane3 (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(lane_reset_n[3]),
     .scan_en(scan_en),
     .scan_in(lane_scan_in[3*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out(lane_scan_out[3*LANE_CHAINS +: LANE_CHAINS]),
@@ -500,7 +532,7 @@ module panaro_sni (
 
   sni_name_store u_name_store (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(store_reset_n),
     .scan_en(scan_en),
     .res_valid(res_valid),
     .res_seq(res_seq),
@@ -551,7 +583,7 @@ module panaro_sni (
 
   sni_name_out u_name_out (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(out_reset_n),
     .bist_hold(bist_hold),
     .record_valid(record_valid),
     .record_handle(record_handle),
@@ -568,7 +600,7 @@ module panaro_sni (
     .word_pop(word_pop),
     .record_start(record_start),
     .record_done(record_done),
-    .name_valid(name_valid),
+    .name_valid(name_out_valid),
     .name_ready(name_ready),
     .name_data(name_data),
     .name_last(name_last),
