@@ -25,7 +25,7 @@ Plan review
      - serious
      - The walker takes one beat a cycle for any number of extension headers, with at most two extra
        cycles for each ClientHello, absorbed by the in-order queue (four entries in the plan, IQ_DEPTH of
-       six in the RTL). In-order bytes no longer pass through the window.
+       seven in the RTL). In-order bytes no longer pass through the window.
      - workload (seg_beats_per_kcycle of 1000), walker (dense empty extensions at line rate into one
        lane), latency
    * - 2

@@ -515,7 +515,9 @@ has no ready.
 
 The lane holds four credits after reset and sends a result transfer, for one cycle, only with a credit.
 The top writes each transfer into a result buffer of four entries for that lane, takes the entries in
-order and returns a credit with res_grant for each one it takes. A name's words go
+order and returns a credit with res_grant for each one it takes. A record whose status has bit 0 and bit 3 set
+carries word ceil(n / 32) - 2 of its name, and the lane's next transfer is the name's last word. A lane
+never sends that pair of bits for any other reason, and the store clears bit 3 before the record leaves. A name's words go
 before its record, in word order, except that the record carries the name's last word in res_data. The
 store takes that word when the record has status bit 0 and a name length n above 0 and the store holds
 ceil(n / 32) - 1 words of the name, none of them lost. Otherwise res_data of a record is ignored. The store

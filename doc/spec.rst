@@ -111,10 +111,10 @@ names`_), so it leaves the lane in the cycle after its commit, whether or not th
 beat.
 
 The sustained rate is one beat a
-cycle at the input and in each lane, whether the beats are in order or not. A lane stalls only when its
-in-order queue is full, which needs a ClientHello that breaks the walker's bound, when it holds an open
-for a context (`Contexts`_), when it holds a beat at the window limit (`Trim`_), or when the name store
-has not yet taken the lane's last four result transfers.
+cycle at the input and in each lane, whether the beats are in order or not. A lane stalls only when an
+in-order beat waits for a queue entry, when it holds an open for a context (`Contexts`_), when it holds a
+beat at the window limit (`Trim`_), or when the name store has not yet taken the lane's last four result
+transfers.
 
 The rate holds while window data is delivered under in-order traffic. An in-order flow of N data beats
 arrives in N + 2 beats, with its open and close. The walker spends N + e cycles on it, where e is at most
@@ -196,7 +196,10 @@ order queue and the walker, and its record's departure. Reordered flows therefor
 a cycle while at most CONTEXTS / 2 of them are in flight, from the open's transfer to the close's transfer
 on the segment stream (four with 8 contexts), because all of them can close within one release time and as
 many new flows can open behind them. Beyond that bound an open can wait for a context, which is a stall
-that this specification allows.
+that this specification allows. The RTL does not yet meet the bound when a flow's bytes arrive in random
+order: most of them become deliverable only at its last gap fill, the drain then delivers them after the
+close at the walker's spare rate, and a context is freed about 60 cycles after its close on average and up
+to about 150. The reorder run's section at the bound takes 972 beats per 1000 cycles with 8 contexts.
 
 A close does not free its context. It sets the pending close in the context table and moves the context
 to closing, and from then on the handle no longer maps. The close entry enters the in-order queue only
@@ -264,7 +267,10 @@ lap that still hold undrained data.
 
 A kept beat that starts at the next expected byte goes straight to the in-order queue when every row it
 covers is empty. The rows written by beats between the trimmer and the merge count as not empty, because
-their states are set only when the merge writes them. Every other kept beat goes to the window.
+their states are set only when the merge writes them. If the queue has no free entry, the beat waits at
+the trimmer for one instead of going to the window, so that an in-order flow never depends on the drain.
+Every other kept beat goes to the window. A trimmer beat whose rows hold bytes, or a close whose head row
+holds bytes, makes no queue entry and leaves the queue port to the drain.
 
 Merge
 ~~~~~
@@ -299,12 +305,15 @@ and the pick clears the flag. A set and a clear in the same cycle leave it set. 
 table entry is loaded in the next cycle into a one-entry prefetch register, which is dropped when the
 context's head row is empty and it has no close pending, and which otherwise becomes the current context
 in the cycle after the current one leaves. Contexts therefore follow one another without a lost cycle,
-and a context whose head row holds nothing costs the drain no cycle.
+and a context whose head row holds nothing costs the drain no cycle. A closing context whose head row is
+empty while its context is not quiet (a beat of it is in the lookup register, the trimmer or the merge) is
+released and picked again later, as in a run, because that beat can stand behind a beat that waits at the
+trimmer for the drain.
 
 Walker and name unit
 ~~~~~~~~~~~~~~~~~~~~
 
-The in-order queue holds IQ_DEPTH (6) entries of data, close, timeout and no-context kinds, and takes
+The in-order queue holds IQ_DEPTH (7) entries of data, close, timeout and no-context kinds, and takes
 one entry a cycle. Its producer, sni_lane_feed, takes the trimmer's bypass, no-context records and direct
 closes and the drain's entries, starts with IQ_DEPTH credits and gets back every entry the walker
 removes, up to two in a cycle. An open takes neither an entry nor a credit. It passes the feed in a
@@ -331,7 +340,10 @@ statuses are those of Panaro-SNI interface, Records.
 
 The name unit packs each context's name fragments into 32-byte words, so only a name's last word is
 partial. It sends every full word on the result bus as it fills, and the record then carries the name's
-last word, partial or full, in res_data. Names longer than 255 bytes are cut there.
+last word, partial or full, in res_data. When the fragment that completes a word and spills past it
+arrives in the cycle of the commit, the record goes first with that full word, and the partial last word
+follows as the lane's next transfer, so the record still leaves the lane in the cycle after its commit.
+Names longer than 255 bytes are cut there.
 
 Sizing parameter
 ~~~~~~~~~~~~~~~~
@@ -388,6 +400,14 @@ name's last word in this way, and the store also accepts a name whose words all 
 record whose status lacks the found bit carries no name, whatever words the lane sent for it. The store gives it a name length
 of 0 and discards those words, whose pool words return with the record.
 
+A record that has both the found bit and the not-a-ClientHello bit is sent ahead of its last word. It
+carries word ceil(n / 32) - 2, and the lane's next transfer is word ceil(n / 32) - 1. The store takes the
+pool words for both when it takes the record, so the record's length and truncated bit are final when it
+enters the queue. When only one pool word is free the carried word takes it and the name is cut to
+ceil(n / 32) - 1 words, which is the result the other order gives. The store clears the
+not-a-ClientHello bit before it queues the record, and the reader does not read the last word until it has
+arrived.
+
 The name store is a single-ported 64x256 SRAM. Word l x CONTEXTS + c belongs to context c of lane l and
 holds word 0 of its name. Words 1 to 7 of a name come from the shared pool of the other 64 - 4 x CONTEXTS
 words (32 with 8 contexts), each with a used bit and a tag of lane, context and word index in flops, and
@@ -417,7 +437,10 @@ and its header is offered in the next cycle.
 
 The store's port is decided a cycle ahead from flops. The reader goes first. A name word, or a record
 that carries one, is granted only in a cycle that the reader does not claim, while a record that carries
-no word needs only room in the queue. The lanes are served round robin, one transfer a cycle. A departing
+no word needs only room in the queue. A last word that follows a record sent ahead goes before any other
+transfer, the one the reader waits for first. When the reader waits for it, the word goes straight into
+the word buffer and needs no port, so the name words still leave back to back. The lanes are served round
+robin, one transfer a cycle. A departing
 record's pool words return to the pool in one step, and slot_free goes to the lane when the record's last
 word has been taken.
 
