@@ -313,6 +313,52 @@ layout runs.
      - The log counts the stages and repeaters in the netlist. The specification states that the typical
        corner rests on flat timing. Each corner's view rule writes its figure with its view.
      - flat timing at the typical corner
+   * - 33
+     - A closing context whose head row is empty waits in the drain's evaluate phase until it is quiet, while
+       its close beat waits in the lookup register behind another flow's beat, which waits at the trimmer
+       for the drain to deliver that flow's run. The lane stops for good (BEATS 104 of 105).
+     - serious
+     - The drain releases such a context as it does in a run, and picks it again later. Every other wait
+       behind the trimmer was read and needs no change.
+     - contexts (deadlock section: the schedule, 24 moved schedules, 24 closes behind a wait)
+   * - 34
+     - With four in-order flows interleaved by segment the walker falls more than the queue's depth behind,
+       an in-order beat without a queue credit goes to the window, and its flow's close then waits for the
+       drain, which gets the queue port only in cycles the trimmer leaves free (996.8 beats per 1000 cycles).
+     - medium
+     - An in-order beat waits at the trimmer for a queue entry, and IQ_DEPTH is seven.
+     - reorder (interleaved in-order section, 1000)
+   * - 35
+     - A lane offers a name word only when the grant of the last has returned, three to four cycles, so
+       names of 33 to 255 bytes stall the walker (841 beats per 1000 cycles) and come 22 to 42 cycles after
+       the segment end.
+     - serious
+     - Four credits for each lane and a buffer of four transfers for each lane in the name store. A record
+       whose last fragment fills a word and spills past it in the final beat goes ahead of its last word.
+       The name store's buffers take the top to about 11,100 flops and 30 chains.
+     - latency (name rate section: 20 cycles, 1000 beats per 1000 cycles)
+   * - 36
+     - The fabric side's held request fields load under an enable that holds the synchronized hresetn,
+       which falls asynchronously, so a reset at the request edge can tear a write (0x044 with data bit 0
+       starts BIST).
+     - serious
+     - The enable is made of flops alone.
+     - infrastructure unit bench (fabric_race); resets (request edge race, at the ports only)
+   * - 37
+     - The walker required the extensions to end at the body's end, took a server_name of length 0, kept
+       found and truncated on a record that is not a ClientHello, and checked an extension's length only at
+       the ClientHello's end.
+     - serious
+     - Each context keeps the end of its extensions. Every overrunning or cut length commits at once, and a
+       record with bit 3 or bit 7 carries no other bit.
+     - walker (parse rules section, with 300 changed hellos against the reference model)
+   * - 38
+     - One net from the core reset synchronizer reaches about 11,000 top flops and the lanes' pins. On the
+       top with the name store's buffers it took 870 ps at the slow corner and failed setup by 490 ps.
+     - serious
+     - Each unit and each lane's pin take the reset from a register of their own, so every unit leaves
+       reset one edge after the synchronizer. seg_ready and name_valid stay gated by the synchronizer.
+     - every run (the reset sequence of each), resets; the top's flow timing (run r35)
 
 Every run of the testbench passes on the current RTL in the sign-off command's bench check at both
 levels. The rows above are closed by their runs only as far as that check reaches, since no whole sign-off
