@@ -89,6 +89,42 @@ The conflict check waits 80 cycles after the held bytes before the changed copie
 holds only a few rows, so that wait is long enough here, while Panaro-SNI interface, Reassembly gives the
 quiet time that a lane with full windows needs.
 
+.. table:: Sections at the ends of runs
+
+   ============= =============================== ===========================================================
+   run           section                         what is checked
+   ============= =============================== ===========================================================
+   walker        parse rules                     Exact streams for each parse rule of Records: body bytes
+                                                 after the extensions, an empty server_name first, a later
+                                                 record of type 23, lengths beyond the extensions, the
+                                                 extension or the list, cut fields, and two flows left
+                                                 open after an overrun, whose records must come within 40
+                                                 cycles. Then 300 changed hellos judged by the reference
+                                                 model, closed at once or 60 cycles later.
+   contexts      deadlock                        The schedule of two flows in one lane in which a close
+                                                 waits behind a beat at the window limit, 24 copies moved
+                                                 by 1 to 5 cycles, 24 random closes behind a waiting beat
+                                                 and 8 random rounds. Each ends with a flow that must get
+                                                 its record, and BEATS must match the model.
+   reorder       interleaved in-order flows      Four in-order flows into one lane, interleaved by segment,
+                                                 with seg_valid held high for about 6,000 beats. The lane
+                                                 must take 1000 beats per 1000 cycles.
+   reorder       reordered flows at the bound    CONTEXTS / 2 reordered flows in flight into one lane,
+                                                 hellos of 300 bytes to the window less 100. The rate is
+                                                 printed as reorder_beats_per_kcycle, which a sign-off goal
+                                                 holds to 1000.
+   latency       long names                      Names of 33, 64, 100 and 255 bytes placed first, between
+                                                 paddings and last, one flow at a time. Each record header
+                                                 must come within 20 cycles. Then four in-order flows
+                                                 with long names into one lane at 1000 beats per 1000
+                                                 cycles, and names that end on the hello's last byte
+                                                 behind a stopped output until the pool runs out.
+   ============= =============================== ===========================================================
+
+The reorder run's rate at the bound is judged by the sign-off goal rather than by the run, so that a miss
+of the figure leaves the bench's other checks and the mutant check in force. On seed 1 it reads 972, which
+is listed as missed.
+
 The sections below reach the limits that follow from the context count. Their sizes are derived from
 CONTEXTS, so they hold at any allowed value, and the figures given are those of 8 contexts.
 
