@@ -50,3 +50,8 @@ r32,panaro_sni,commit 3bbe3a5 with a change to flow/panaro_sni/procs.tcl that wa
 r33,sni_lane,commit 72a6fd9 (layout of r27),release run,31.2,0.0,9.3,,0,101018,18013,145.152 x 249.21,runs/r33_lane_release.rst
 r34,sni_lane,commit 278ff94 (a new machine; layout inputs as at 396a955),final,24.0,0.0,9.1,,0,101028,18003,145.152 x 249.21,runs/r34_rebuild_scan_wire.rst
 r34,panaro_sni,commit 278ff94 (lane of r34),final,10.4,0.0,9.5,,0,24410,7567,682.938 x 426.6,runs/r34_rebuild_scan_wire.rst
+r35,sni_lane,trial 1 at 5855ef4,final,2.9,0.0,10.3,,0,102359,,146.772 x 249.21,runs/r35_repair_trials.rst
+r35,panaro_sni,trial 1 at 5855ef4,cts (stopped in route),-29.4,,8.6,,,,8573,,runs/r35_repair_trials.rst
+r35,sni_lane,trial 2 at d2e4f62,final,23.3,0.0,9.9,,0,,18330,147.852 x 249.21,runs/r35_repair_trials.rst
+r35,panaro_sni,trial 2b at d2e4f62 with the climb stopped below the clock mux,final,-300.4,,5.3,,,31275,,693.738 x 426.6,runs/r35_repair_trials.rst
+r35,panaro_sni,trial 2c with the core reset registered by unit,cts (stopped in route),-0.0,-0.0,10.0,,,,8275,693.738 x 426.6,runs/r35_repair_trials.rst
