@@ -104,8 +104,9 @@ The test command, which CI runs through .ci/run, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at both levels, the coverage script and its
-bad case, the lane through placement, the equivalence of its placed netlist, the floorplan and scan check
+It runs the sign-off command's lock, design, bench and mutant checks at both levels, the infrastructure
+unit bench (the register crossing's request edge race and the lane counters' saturation), the coverage
+script and its bad case, the lane through placement, the equivalence of its placed netlist, the floorplan and scan check
 with its bad case, the bad case of the sign-off resume check, and the early sign-off of both levels. A failing step that is listed in signoff/pending is reported as a listed miss.
 
 Other targets:
