@@ -25,9 +25,11 @@ proc crossing_band {wires macro_height} {
     expr {max(0.0, $wires - $over) / ($::tracks_all * $::usable * $::fill)}
 }
 # wires across the die's middle in run r24: 1,530 in the south strip (staging read data and the
-# dispatch buses) and 800 in the north strip (the result buses)
+# dispatch buses) and 800 in the north strip (the result buses); the name store's result buffers of four
+# transfers a lane put 3,150 nets across the middle against 3,018 tracks in run r36, so the north strip
+# takes 400 more
 set south_crossing 1530
-set north_crossing 800
+set north_crossing 1200
 set south_strip [on_rows [expr {2 * $macro_halo + $bank_height + [crossing_band $south_crossing $bank_height]}]]
 set north_strip [on_rows [expr {max(2 * $macro_halo + $store_height + [crossing_band $north_crossing $store_height], $fuse_square + $macro_halo)}]]
 utl::info FLW 23 [format "south strip %.2f um, north strip %.2f um" $south_strip $north_strip]
