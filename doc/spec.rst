@@ -656,8 +656,10 @@ M6 runs east to west, so the wires that cross the middle pass over the macro on 
 band on M2, M4 and M6. The router's layer adjustment, the rails and the straps leave about 65% of the
 tracks, which are 15.6 a micron on M6 and 64.2 on the three layers together, and the band is sized to
 fill 70% of what is left. In run r24, 1,530 wires cross the middle of the south strip (the staging read
-data and the dispatch buses) and 800 that of the north strip (the result buses). The north strip must
-also hold the fuse square with a halo, so that it cuts no lane.
+data and the dispatch buses) and 800 that of the north strip (the result buses). The name store's result
+buffers, four transfers for each lane, put 3,150 nets across the middle against 3,018 tracks in run r36,
+and global routing failed, so the north strip takes 1,200 wires. The north strip must also hold the fuse
+square with a halo, so that it cuts no lane.
 
 .. table:: Strip heights
 
@@ -666,19 +668,19 @@ also hold the fuse square with a halo, so that it cuts no lane.
    ====== ================ ========== ============================= ======================= ==============
    south  staging banks    84.0 um    84.0 x 15.6 x 0.65 = 853      (1,530 - 853) / 29.2    111.24 um,
                                                                     = 23.2 um               412 rows
-   north  name store       46.8 um    46.8 x 15.6 x 0.65 = 475      (800 - 475) / 29.2      61.83 um,
-                                                                    = 11.1 um               229 rows
+   north  name store       46.8 um    46.8 x 15.6 x 0.65 = 475      (1,200 - 475) / 29.2    75.60 um,
+                                                                    = 24.8 um               280 rows
    ====== ================ ========== ============================= ======================= ==============
 
 Here 29.2 is 64.2 x 0.65 x 0.70 tracks a micron, and each strip is 2 x 2.0 um of halo, the macro and the
-band, on whole rows. The north strip's 61.83 um is more than the fuse square's 42 um with its halo. The
+band, on whole rows. The north strip's 75.60 um is more than the fuse square's 42 um with its halo. The
 flow takes the macros' heights from their abstracts. In run r24 the south strip was 127.98 um, with a
 fixed band of 40 um, and the north strip 64.8 um.
 
 With the flow's west column of 64.0 um, channels of 10.0 um, an east margin of 4.0 um and 2.16 um of edge
 clearance on each side, lanes of width w and height h give an outline of
 
-   W = 102.32 + 4 w and H = 177.39 + h um.
+   W = 102.32 + 4 w and H = 191.16 + h um.
 
 The lane's area is fixed by its cells, so W = 1.6 H sets its height. Run r24 took the lane's 882 rows
 from the former H = 197.1 + h, and gave a lane of 149.15 x 239.22 um and an outline of 698.9 x 436.3 um
@@ -687,7 +689,9 @@ routed) filled 4.6% of its rows. The derived strips with the same lane give 698.
 um², run r25b) and an aspect ratio of 1.68. Run r26 derives the lane's height again from the formula above, with
 the lane's 17,068 um² of cells after the register tables were reshaped (run r25): W = 1.6 H gives a core height of
 248.0 um, which rounds up to 919 rows, a lane of 145.15 x 249.21 um and an outline of 682.9 x 426.6 um
-(291,340 um²), 1.60 to 1.
+(291,340 um²), 1.60 to 1. The lane's height stays 249.21 um since then. With the repairs of this release
+the lane is 149.15 um wide (its cells at 53% utilization), and with the north strip for 1,200 wires the
+outline is 698.9 x 440.4 um (307,790 um², run r36), 1.59 to 1, over the die area goal of 294,000 um².
 
 Lane outline
 ~~~~~~~~~~~~

@@ -32,8 +32,8 @@ TARGETS = {
         "utilization": None,
         "placed_utilization": None,
         # the strips and edge clearance above and below the lane row, as the floorplan derives them from
-        # the macros (Top outline): 2.16 + 111.24 + 61.83 + 2.16 um
-        "height_over_block_um": (175.0, 180.0),
+        # the macros (Top outline): 2.16 + 111.24 + 75.60 + 2.16 um
+        "height_over_block_um": (189.0, 194.0),
         "aspect": (1.5, 1.7),
         "top_layer": "M7",
         "supply_layer": "M9",
