@@ -48,6 +48,40 @@ module sni_name_store #(
   localparam int QUEUE_BITS = 3;
   localparam int ENTRY_BITS = $clog2(RESULT_ENTRIES);
 
+  function automatic logic [WORD_BITS-1:0] owned(input logic [1:0] lane, input logic [3:0] ctx);
+    return WORD_BITS'(lane) * WORD_BITS'(CONTEXTS) + WORD_BITS'(ctx);
+  endfunction
+
+  // words a name of this many bytes fills
+  function automatic logic [3:0] name_words(input logic [7:0] length);
+    return 4'((9'(length) + 9'd31) >> 5);
+  endfunction
+
+  // context state: words stored and truncation
+  logic [LANES-1:0][CONTEXTS-1:0][3:0] context_words;
+  logic [LANES-1:0][CONTEXTS-1:0]      context_trunc;
+
+  // the granted transfer's context state after its grant
+  logic [3:0] update_words;
+  logic       update_trunc;
+
+  // last word of a record sent ahead, expected as its lane's next transfer
+  logic [LANES-1:0]     follower_pending;
+  logic [LANES-1:0]     follower_keep;
+  logic [3:0]           follower_ctx [LANES];
+  logic [WORD_BITS-1:0] follower_address [LANES];
+
+  // head fields worked out when the head is loaded, so that the arbitration starts from flops
+  logic [LANES-1:0]   head_ahead;
+  logic [LANES-1:0]   head_named;
+  logic [3:0]         head_need [LANES];
+  logic [3:0]         head_place [LANES];
+  logic [2:0]         head_index [LANES];
+  logic [LANES-1:0]   head_short;
+  logic [3:0]         head_words [LANES];
+  logic [LANES-1:0]   head_trunc;
+  logic [LANES-1:0]   head_follower;
+
   // result buffers, one per lane, written straight from the result bus
   // each lane holds one credit for each entry and gets it back with res_grant
   logic [LANES-1:0]     bus_valid;
@@ -118,6 +152,18 @@ module sni_name_store #(
     // is about to be empty. This keeps the entry select out of the arbitration.
     logic                  refill;
     logic [ENTRY_BITS-1:0] next;
+    logic                  load;
+    logic                  load_record;
+    logic [3:0]            load_ctx;
+    logic                  load_slot;
+    logic [31:0]           load_meta;
+    logic [7:0]            load_length;
+    logic                  load_ahead;
+    logic [3:0]            load_need;
+    logic [3:0]            load_place;
+    logic [3:0]            load_words;
+    logic                  load_trunc;
+    logic                  load_update;
     logic                  head_record;
     logic [3:0]            head_ctx;
     logic                  head_slot;
@@ -125,16 +171,43 @@ module sni_name_store #(
 
     assign refill = count == (ENTRY_BITS+1)'(grant[l]);
     assign next = head + 1'b1;
+    assign load = refill ? res_valid[l] : grant[l];
+    assign load_record = refill ? res_record[l] : record_q[next];
+    assign load_ctx = refill ? res_ctx[4*l +: 4] : ctx_q[next];
+    assign load_slot = refill ? res_slot[l] : slot_q[next];
+    assign load_meta = refill ? res_meta[32*l +: 32] : meta_q[next];
+
+    // derived fields of the next head
+    assign load_length = load_meta[31:24];
+    assign load_ahead = load_record & load_meta[16 + ST_NOT_CH] & load_meta[16 + ST_FOUND];
+    assign load_need = name_words(load_length);
+    assign load_place = load_need - 4'd1 - 4'(load_ahead);
+
+    // The head's context state is loaded with the head and taken from this cycle's update when the
+    // granted transfer writes that context. Only a grant of this lane changes its contexts, and every
+    // such grant loads a new head or empties the buffer.
+    assign load_update = grant[l] & ~head_follower[l] & (head_ctx == 4'(load_ctx[CONTEXT_BITS-1:0]));
+    assign load_words = load_update ? update_words : context_words[l][load_ctx[CONTEXT_BITS-1:0]];
+    assign load_trunc = load_update ? update_trunc : context_trunc[l][load_ctx[CONTEXT_BITS-1:0]];
 
     always_ff @(posedge core_clk) begin
-      if (refill ? res_valid[l] : grant[l]) begin
-        head_record <= refill ? res_record[l] : record_q[next];
-        head_ctx <= refill ? res_ctx[4*l +: 4] : ctx_q[next];
-        head_slot <= refill ? res_slot[l] : slot_q[next];
-        head_meta <= refill ? res_meta[32*l +: 32] : meta_q[next];
+      if (load) begin
+        head_record <= load_record;
+        head_ctx <= load_ctx;
+        head_slot <= load_slot;
+        head_meta <= load_meta;
+        head_ahead[l] <= load_ahead;
+        head_named[l] <= load_slot & load_meta[16 + ST_FOUND] & (load_length != 8'd0);
+        head_need[l] <= load_need;
+        head_place[l] <= load_place;
+        head_index[l] <= load_record ? 3'(load_place) : load_meta[8:6];
+        head_short[l] <= load_length <= (load_ahead ? 8'd64 : 8'd32);
+        head_words[l] <= load_words;
+        head_trunc[l] <= load_trunc;
       end
     end
 
+    assign head_follower[l] = follower_pending[l] & ~head_record;
     assign bus_valid[l] = count != '0;
     assign bus_record[l] = head_record;
     assign bus_ctx[l] = head_ctx;
@@ -143,10 +216,6 @@ module sni_name_store #(
     assign bus_meta[l] = head_meta;
     assign written_data[l] = data_q[written];
   end
-
-  // context state: words stored and truncation
-  logic [LANES-1:0][CONTEXTS-1:0][3:0] context_words;
-  logic [LANES-1:0][CONTEXTS-1:0]      context_trunc;
 
   // pool words, tagged with the lane, context and word index that took them
   logic [POOL_WORDS-1:0] pool_used;
@@ -172,47 +241,37 @@ module sni_name_store #(
   logic [QUEUE_BITS:0]   read_count;
   logic [2:0]            read_word;
 
-  function automatic logic [WORD_BITS-1:0] owned(input logic [1:0] lane, input logic [3:0] ctx);
-    return WORD_BITS'(lane) * WORD_BITS'(CONTEXTS) + WORD_BITS'(ctx);
-  endfunction
-
-  // words a name of this many bytes fills
-  function automatic logic [3:0] name_words(input logic [7:0] length);
-    return 4'((9'(length) + 9'd31) >> 5);
-  endfunction
-
-  // last word of a record sent ahead, expected as its lane's next transfer
-  logic [LANES-1:0]     follower_pending;
-  logic [LANES-1:0]     follower_keep;
-  logic [3:0]           follower_ctx [LANES];
-  logic [WORD_BITS-1:0] follower_address [LANES];
-
   // reader: the next store word the output will need, one read ahead in a two-word buffer
   // it does not read a last word that has not arrived yet
-  logic [1:0] buffer_count;
-  logic       read_want;
-  logic       read_skip;
-  logic       read_finish;
-  logic       read_blocked;
-  logic [1:0] read_lane;
-  logic [3:0] read_ctx;
+  logic [1:0]       buffer_count;
+  logic             read_want;
+  logic             read_skip;
+  logic             read_finish;
+  logic             read_last;
+  logic             read_blocked;
+  logic [LANES-1:0] read_waits;
+  logic [1:0]       read_lane;
+  logic [3:0]       read_ctx;
+  logic [3:0]       read_words;
 
-  assign read_blocked = (read_count != '0) & follower_pending[read_lane] & follower_keep[read_lane] &
-                        (follower_ctx[read_lane] == read_ctx) & (4'(read_word) + 4'd1 == queue_words[read_entry]);
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      read_waits[l] = follower_pending[l] & follower_keep[l] & (read_lane == 2'(l)) & (follower_ctx[l] == read_ctx);
+    end
+  end
 
-  assign read_skip = read_count != '0 && queue_words[read_entry] == '0;
-  assign read_want = read_count != '0 && queue_words[read_entry] != '0 && buffer_count != 2'd2 && !read_blocked;
-  assign read_finish = read_skip | (read_want & (4'(read_word) + 4'd1 == queue_words[read_entry])) | follower_bypass;
+  assign read_last = 4'(read_word) + 4'd1 == read_words;
+  assign read_blocked = (read_count != '0) & |read_waits & read_last;
+  assign read_skip = read_count != '0 && read_words == '0;
+  assign read_want = read_count != '0 && read_words != '0 && buffer_count != 2'd2 && !read_blocked;
+  assign read_finish = read_skip | (read_want & read_last) | follower_bypass;
 
-  // transfers waiting per lane, with their context state looked up
+  // transfers waiting per lane
   logic [LANES-1:0] pending;
   logic [LANES-1:0] candidate;
   logic [LANES-1:0] lane_carry;
   logic [LANES-1:0] lane_read;
   logic [LANES-1:0] lane_bypass;
-  logic [LANES-1:0] lane_ahead;
-  logic [3:0]       lane_words [LANES];
-  logic             lane_trunc [LANES];
   logic [LANES-1:0] follower_head;
   logic [LANES-1:0] follower_urgent;
   logic [LANES-1:0] follower_direct;
@@ -224,19 +283,12 @@ module sni_name_store #(
   // word instead, and the last word follows as its lane's next transfer.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [7:0] length;
-      length = bus_meta[l][31:24];
       pending[l] = bus_valid[l];
-      lane_words[l] = context_words[l][bus_ctx[l][CONTEXT_BITS-1:0]];
-      lane_trunc[l] = context_trunc[l][bus_ctx[l][CONTEXT_BITS-1:0]];
-      lane_ahead[l] = bus_record[l] & bus_meta[l][16 + ST_NOT_CH] & bus_meta[l][16 + ST_FOUND];
-      lane_carry[l] = bus_record[l] & bus_slot[l] & bus_meta[l][16 + ST_FOUND] & (length != 8'd0) & ~lane_trunc[l] &
-                      (lane_words[l] == name_words(length) - 4'd1 - 4'(lane_ahead[l]));
-      lane_read[l] = bus_record[l] & bus_slot[l] & bus_meta[l][16 + ST_FOUND] & (length != 8'd0) & (lane_words[l] != '0);
-      lane_bypass[l] = lane_carry[l] & (length <= (lane_ahead[l] ? 8'd64 : 8'd32));
+      lane_carry[l] = bus_record[l] & head_named[l] & ~head_trunc[l] & (head_words[l] == head_place[l]);
+      lane_read[l] = bus_record[l] & head_named[l] & (head_words[l] != '0);
+      lane_bypass[l] = lane_carry[l] & head_short[l];
       follower_head[l] = follower_pending[l] & bus_valid[l] & ~bus_record[l];
-      follower_urgent[l] = follower_head[l] & follower_keep[l] & (read_count != '0) & (read_lane == 2'(l)) &
-                           (read_ctx == follower_ctx[l]);
+      follower_urgent[l] = follower_head[l] & read_waits[l] & (read_count != '0);
       // a last word that the reader waits for goes straight into the word buffer and needs no port
       follower_direct[l] = follower_head[l] & read_blocked & (read_lane == 2'(l)) & ~port_read & (buffer_count != 2'd2);
     end
@@ -303,11 +355,11 @@ module sni_name_store #(
     win_ctx = bus_ctx[winner];
     win_slot = bus_slot[winner];
     win_meta = bus_meta[winner];
-    win_words = lane_words[winner];
-    win_trunc = lane_trunc[winner];
+    win_words = head_words[winner];
+    win_trunc = head_trunc[winner];
     win_carry = lane_carry[winner];
-    win_ahead = lane_ahead[winner];
-    win_follower = follower_pending[winner] & ~bus_record[winner];
+    win_ahead = head_ahead[winner];
+    win_follower = head_follower[winner];
   end
 
   // free pool word, lowest first
@@ -346,8 +398,6 @@ module sni_name_store #(
   // placement of a name word or of the word a record carries
   logic                 word_take;
   logic                 record_take;
-  logic [7:0]           win_length;
-  logic [3:0]           win_need;
   logic [2:0]           place_index;
   logic                 place_take;
   logic                 first_word;
@@ -357,14 +407,30 @@ module sni_name_store #(
 
   assign word_take = take & ~win_record;
   assign record_take = take & win_record;
-  assign win_length = win_meta[31:24];
-  assign win_need = name_words(win_length);
-  assign place_index = win_record ? 3'(win_need - 4'd1 - 4'(win_ahead)) : win_meta[8:6];
+  assign place_index = head_index[winner];
   assign place_take = (word_take & ~win_follower) | (record_take & win_carry);
   assign first_word = place_index == 3'd0;
   assign word_alloc = place_take & ~first_word & ~win_trunc & ~pool_empty;
   assign word_write = place_take & (first_word | word_alloc);
   assign word_address = first_word ? owned(winner, win_ctx) : free_word;
+
+  always_comb begin
+    update_words = win_words;
+    update_trunc = win_trunc;
+    if (record_take) begin
+      if (win_slot) begin
+        update_words = '0;
+        update_trunc = 1'b0;
+      end
+    end else if (first_word) begin
+      update_words = 4'd1;
+      update_trunc = 1'b0;
+    end else if (word_alloc) begin
+      update_words = win_words + 1'b1;
+    end else begin
+      update_trunc = 1'b1;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -378,42 +444,67 @@ module sni_name_store #(
       for (int l = 0; l < LANES; l++) begin
         for (int c = 0; c < CONTEXTS; c++) begin
           if (grant[l] && win_ctx == 4'(c) && !win_follower) begin
-            if (record_take) begin
-              if (win_slot) begin
-                context_words[l][c] <= '0;
-                context_trunc[l][c] <= 1'b0;
-              end
-            end else if (first_word) begin
-              context_words[l][c] <= 4'd1;
-              context_trunc[l][c] <= 1'b0;
-            end else if (word_alloc) begin
-              context_words[l][c] <= context_words[l][c] + 1'b1;
-            end else begin
-              context_trunc[l][c] <= 1'b1;
-            end
+            context_words[l][c] <= update_words;
+            context_trunc[l][c] <= update_trunc;
           end
         end
       end
     end
   end
 
-  // record as it enters the queue
+  // record as it enters the queue, worked out for each lane ahead of the grant
   // a record without a found name sends no name, and its words go back with the record
-  logic       win_named;
-  logic [3:0] win_stored;
-  logic       win_whole;
-  logic       win_cut;
-  logic [3:0] push_words;
-  logic [7:0] push_length;
-  logic [7:0] push_status;
+  // The last word of a record sent ahead takes its pool word with the record, so that the record's
+  // length and status are final when it enters the queue.
+  logic [LANES-1:0] lane_write;
+  logic [LANES-1:0] lane_follower;
+  logic [LANES-1:0] lane_cut;
+  logic [LANES-1:0] lane_silent;
+  logic [3:0]       lane_push_words [LANES];
+  logic [7:0]       lane_push_length [LANES];
+  logic [7:0]       lane_push_status [LANES];
 
-  // the last word of a record sent ahead takes its pool word with the record, so that the record's
-  // length and status are final when it enters the queue
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic       first;
+      logic [3:0] stored;
+      logic       whole;
+      first = head_index[l] == 3'd0;
+      lane_write[l] = lane_carry[l] & (first | (~head_trunc[l] & ~pool_empty));
+      lane_follower[l] = head_ahead[l] & lane_write[l] & (first ? ~pool_empty : pool_two);
+      stored = head_words[l] + 4'(lane_write[l]) + 4'(lane_follower[l]);
+      whole = stored >= head_need[l];
+      lane_cut[l] = head_named[l] & ~whole;
+      lane_push_words[l] = ~head_named[l] ? 4'd0 : whole ? head_need[l] : stored;
+      lane_push_length[l] = ~head_named[l] ? 8'd0 : whole ? bus_meta[l][31:24] : {stored[2:0], 5'd0};
+      lane_push_status[l] = (bus_meta[l][23:16] & ~(8'(head_ahead[l]) << ST_NOT_CH)) | (8'(lane_cut[l]) << ST_TRUNC);
+      lane_silent[l] = lane_push_length[l] == 8'd0;
+    end
+  end
+
+  logic                  win_cut;
+  logic                  push_silent;
+  logic [3:0]            push_words;
+  logic [7:0]            push_length;
+  logic [7:0]            push_status;
   logic                  follower_take;
   logic [POOL_WORDS-1:0] follower_select;
   logic [WORD_BITS-1:0]  follower_word;
 
-  assign follower_take = record_take & win_ahead & win_carry & word_write & (first_word ? ~pool_empty : pool_two);
+  always_comb begin
+    push_words = '0;
+    push_length = '0;
+    push_status = '0;
+    for (int l = 0; l < LANES; l++) begin
+      push_words = push_words | ({4{grant[l]}} & lane_push_words[l]);
+      push_length = push_length | ({8{grant[l]}} & lane_push_length[l]);
+      push_status = push_status | ({8{grant[l]}} & lane_push_status[l]);
+    end
+  end
+
+  assign win_cut = |(grant & lane_cut);
+  assign push_silent = |(grant & lane_silent);
+  assign follower_take = |(grant & lane_follower);
   assign follower_select = first_word ? free_select : second_select;
   assign follower_word = first_word ? free_word : second_word;
 
@@ -442,14 +533,6 @@ module sni_name_store #(
       end
     end
   end
-
-  assign win_named = win_slot & win_meta[16 + ST_FOUND] & (win_length != 8'd0);
-  assign win_stored = win_words + 4'(win_carry & word_write) + 4'(follower_take);
-  assign win_whole = win_stored >= win_need;
-  assign win_cut = win_named & ~win_whole;
-  assign push_words = ~win_named ? 4'd0 : win_whole ? win_need : win_stored;
-  assign push_length = ~win_named ? 8'd0 : win_whole ? win_length : {win_stored[2:0], 5'd0};
-  assign push_status = (win_meta[23:16] & ~(8'(win_ahead) << ST_NOT_CH)) | (8'(win_cut) << ST_TRUNC);
 
   logic queue_push;
   logic queue_pop;
@@ -509,8 +592,29 @@ module sni_name_store #(
   assign arrive_bypass = arrive_idle & |(grant & lane_bypass);
   assign arrive_read = arrive_idle & |(grant & lane_read) & ~port_busy;
   assign arrive_fetch = arrive_read | arrive_bypass;
-  assign arrive_valid = record_take & (out_count == '0) & ((push_length == '0) | arrive_fetch);
+  assign arrive_valid = record_take & (out_count == '0) & (push_silent | arrive_fetch);
   assign arrive_header = {30'd0, winner, push_length, push_status, win_meta[15:0]};
+
+  // the reader's entry is kept in flops of its own, written with the queue entry when the record is
+  // pushed to the place the reader moves to
+  logic                  read_advance;
+  logic [QUEUE_BITS-1:0] read_after;
+
+  assign read_advance = (queue_push && read_count == '0) ? (push_words == '0 || (arrive_fetch && push_words == 4'd1)) :
+                        read_finish;
+  assign read_after = read_entry + 1'b1;
+
+  always_ff @(posedge core_clk) begin
+    if (queue_push && queue_tail == (read_advance ? read_after : read_entry)) begin
+      read_lane <= winner;
+      read_ctx <= win_ctx;
+      read_words <= push_words;
+    end else if (read_advance) begin
+      read_lane <= queue_lane[read_after];
+      read_ctx <= queue_ctx[read_after];
+      read_words <= queue_words[read_after];
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -540,16 +644,16 @@ module sni_name_store #(
       out_count <= out_count + (QUEUE_BITS+1)'(queue_push) - (QUEUE_BITS+1)'(record_start);
 
       // reader position, which passes records without a name in one cycle each
+      if (read_advance) begin
+        read_entry <= read_entry + 1'b1;
+      end
       if (queue_push && read_count == '0) begin
-        if (push_words == '0 || (arrive_fetch && push_words == 4'd1)) begin
-          read_entry <= read_entry + 1'b1;
-        end else begin
+        if (!read_advance) begin
           read_count <= (QUEUE_BITS+1)'(1);
           read_word <= 3'(arrive_fetch);
         end
       end else begin
         if (read_finish) begin
-          read_entry <= read_entry + 1'b1;
           read_word <= '0;
         end else if (read_want) begin
           read_word <= read_word + 1'b1;
@@ -577,8 +681,6 @@ module sni_name_store #(
   logic [WORD_BITS-1:0]  pool_read_word;
   logic [WORD_BITS-1:0]  read_address;
 
-  assign read_lane = queue_lane[read_entry];
-  assign read_ctx = queue_ctx[read_entry];
 
   always_comb begin
     pool_read_word = '0;
