@@ -75,12 +75,13 @@ module sni_name_store #(
   logic [LANES-1:0]   head_ahead;
   logic [LANES-1:0]   head_named;
   logic [3:0]         head_need [LANES];
-  logic [3:0]         head_place [LANES];
   logic [2:0]         head_index [LANES];
-  logic [LANES-1:0]   head_short;
   logic [3:0]         head_words [LANES];
   logic [LANES-1:0]   head_trunc;
   logic [LANES-1:0]   head_follower;
+  logic [LANES-1:0]   head_carry;
+  logic [LANES-1:0]   head_read;
+  logic [LANES-1:0]   head_bypass;
 
   // result buffers, one per lane, written straight from the result bus
   // each lane holds one credit for each entry and gets it back with res_grant
@@ -164,6 +165,9 @@ module sni_name_store #(
     logic [3:0]            load_words;
     logic                  load_trunc;
     logic                  load_update;
+    logic                  load_named;
+    logic                  load_short;
+    logic                  load_carry;
     logic                  head_record;
     logic [3:0]            head_ctx;
     logic                  head_slot;
@@ -189,6 +193,9 @@ module sni_name_store #(
     assign load_update = grant[l] & ~head_follower[l] & (head_ctx == 4'(load_ctx[CONTEXT_BITS-1:0]));
     assign load_words = load_update ? update_words : context_words[l][load_ctx[CONTEXT_BITS-1:0]];
     assign load_trunc = load_update ? update_trunc : context_trunc[l][load_ctx[CONTEXT_BITS-1:0]];
+    assign load_named = load_slot & load_meta[16 + ST_FOUND] & (load_length != 8'd0);
+    assign load_short = load_length <= (load_ahead ? 8'd64 : 8'd32);
+    assign load_carry = load_record & load_named & ~load_trunc & (load_words == load_place);
 
     always_ff @(posedge core_clk) begin
       if (load) begin
@@ -197,13 +204,14 @@ module sni_name_store #(
         head_slot <= load_slot;
         head_meta <= load_meta;
         head_ahead[l] <= load_ahead;
-        head_named[l] <= load_slot & load_meta[16 + ST_FOUND] & (load_length != 8'd0);
+        head_named[l] <= load_named;
         head_need[l] <= load_need;
-        head_place[l] <= load_place;
         head_index[l] <= load_record ? 3'(load_place) : load_meta[8:6];
-        head_short[l] <= load_length <= (load_ahead ? 8'd64 : 8'd32);
         head_words[l] <= load_words;
         head_trunc[l] <= load_trunc;
+        head_carry[l] <= load_carry;
+        head_read[l] <= load_record & load_named & (load_words != '0);
+        head_bypass[l] <= load_carry & load_short;
       end
     end
 
@@ -284,9 +292,9 @@ module sni_name_store #(
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       pending[l] = bus_valid[l];
-      lane_carry[l] = bus_record[l] & head_named[l] & ~head_trunc[l] & (head_words[l] == head_place[l]);
-      lane_read[l] = bus_record[l] & head_named[l] & (head_words[l] != '0);
-      lane_bypass[l] = lane_carry[l] & head_short[l];
+      lane_carry[l] = head_carry[l];
+      lane_read[l] = head_read[l];
+      lane_bypass[l] = head_bypass[l];
       follower_head[l] = follower_pending[l] & bus_valid[l] & ~bus_record[l];
       follower_urgent[l] = follower_head[l] & read_waits[l] & (read_count != '0);
       // a last word that the reader waits for goes straight into the word buffer and needs no port
@@ -391,8 +399,6 @@ module sni_name_store #(
         found = 1'b1;
       end
     end
-    pool_empty = &pool_used;
-    pool_two = found_second;
   end
 
   // placement of a name word or of the word a record carries
@@ -694,12 +700,23 @@ module sni_name_store #(
 
   assign read_address = (read_word == '0) ? owned(read_lane, read_ctx) : pool_read_word;
 
+  // the pool's empty and two-free flags are kept beside the used bits, out of the arbitration
+  logic [POOL_WORDS-1:0] pool_next;
+  logic [POOL_WORDS-1:0] pool_free;
+
+  assign pool_next = (pool_used | (free_select & {POOL_WORDS{word_alloc}}) | (follower_select & {POOL_WORDS{follower_take}})) &
+                     ~head_release;
+  assign pool_free = ~pool_next;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       pool_used <= '0;
+      pool_empty <= 1'b0;
+      pool_two <= 1'b1;
     end else begin
-      pool_used <= (pool_used | (free_select & {POOL_WORDS{word_alloc}}) | (follower_select & {POOL_WORDS{follower_take}})) &
-                   ~head_release;
+      pool_used <= pool_next;
+      pool_empty <= pool_free == '0;
+      pool_two <= (pool_free & (pool_free - 1'b1)) != '0;
     end
   end
 
