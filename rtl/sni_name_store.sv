@@ -61,9 +61,9 @@ module sni_name_store #(
   logic [LANES-1:0][CONTEXTS-1:0][3:0] context_words;
   logic [LANES-1:0][CONTEXTS-1:0]      context_trunc;
 
-  // the granted transfer's context state after its grant
-  logic [3:0] update_words;
-  logic       update_trunc;
+  // each head's context state after a grant of its transfer
+  logic [3:0]         lane_update_words [LANES];
+  logic [LANES-1:0]   lane_update_trunc;
 
   // last word of a record sent ahead, expected as its lane's next transfer
   logic [LANES-1:0]     follower_pending;
@@ -191,8 +191,8 @@ module sni_name_store #(
     // granted transfer writes that context. Only a grant of this lane changes its contexts, and every
     // such grant loads a new head or empties the buffer.
     assign load_update = grant[l] & ~head_follower[l] & (head_ctx == 4'(load_ctx[CONTEXT_BITS-1:0]));
-    assign load_words = load_update ? update_words : context_words[l][load_ctx[CONTEXT_BITS-1:0]];
-    assign load_trunc = load_update ? update_trunc : context_trunc[l][load_ctx[CONTEXT_BITS-1:0]];
+    assign load_words = load_update ? lane_update_words[l] : context_words[l][load_ctx[CONTEXT_BITS-1:0]];
+    assign load_trunc = load_update ? lane_update_trunc[l] : context_trunc[l][load_ctx[CONTEXT_BITS-1:0]];
     assign load_named = load_slot & load_meta[16 + ST_FOUND] & (load_length != 8'd0);
     assign load_short = load_length <= (load_ahead ? 8'd64 : 8'd32);
     assign load_carry = load_record & load_named & ~load_trunc & (load_words == load_place);
@@ -348,9 +348,6 @@ module sni_name_store #(
   logic                 win_slot;
   logic [31:0]          win_meta;
   logic [BEAT_BITS-1:0] win_data;
-  logic [3:0]           win_words;
-  logic                 win_trunc;
-  logic                 win_carry;
   logic                 win_ahead;
   logic                 win_follower;
 
@@ -363,9 +360,6 @@ module sni_name_store #(
     win_ctx = bus_ctx[winner];
     win_slot = bus_slot[winner];
     win_meta = bus_meta[winner];
-    win_words = head_words[winner];
-    win_trunc = head_trunc[winner];
-    win_carry = lane_carry[winner];
     win_ahead = head_ahead[winner];
     win_follower = head_follower[winner];
   end
@@ -401,42 +395,50 @@ module sni_name_store #(
     end
   end
 
-  // placement of a name word or of the word a record carries
+  // placement of a name word or of the word a record carries, worked out for each lane ahead of the grant
+  logic [LANES-1:0]     lane_first;
+  logic [LANES-1:0]     lane_place;
+  logic [LANES-1:0]     lane_alloc;
+  logic [LANES-1:0]     lane_write;
   logic                 word_take;
   logic                 record_take;
   logic [2:0]           place_index;
-  logic                 place_take;
   logic                 first_word;
   logic                 word_alloc;
   logic                 word_write;
   logic [WORD_BITS-1:0] word_address;
 
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_first[l] = head_index[l] == 3'd0;
+      lane_place[l] = bus_record[l] ? lane_carry[l] : ~head_follower[l];
+      lane_alloc[l] = lane_place[l] & ~lane_first[l] & ~head_trunc[l] & ~pool_empty;
+      lane_write[l] = lane_place[l] & (lane_first[l] | lane_alloc[l]);
+      lane_update_words[l] = head_words[l];
+      lane_update_trunc[l] = head_trunc[l];
+      if (bus_record[l]) begin
+        if (bus_slot[l]) begin
+          lane_update_words[l] = '0;
+          lane_update_trunc[l] = 1'b0;
+        end
+      end else if (lane_first[l]) begin
+        lane_update_words[l] = 4'd1;
+        lane_update_trunc[l] = 1'b0;
+      end else if (lane_alloc[l]) begin
+        lane_update_words[l] = head_words[l] + 1'b1;
+      end else begin
+        lane_update_trunc[l] = 1'b1;
+      end
+    end
+  end
+
   assign word_take = take & ~win_record;
   assign record_take = take & win_record;
   assign place_index = head_index[winner];
-  assign place_take = (word_take & ~win_follower) | (record_take & win_carry);
-  assign first_word = place_index == 3'd0;
-  assign word_alloc = place_take & ~first_word & ~win_trunc & ~pool_empty;
-  assign word_write = place_take & (first_word | word_alloc);
+  assign first_word = |(grant & lane_first);
+  assign word_alloc = |(grant & lane_alloc);
+  assign word_write = |(grant & lane_write);
   assign word_address = first_word ? owned(winner, win_ctx) : free_word;
-
-  always_comb begin
-    update_words = win_words;
-    update_trunc = win_trunc;
-    if (record_take) begin
-      if (win_slot) begin
-        update_words = '0;
-        update_trunc = 1'b0;
-      end
-    end else if (first_word) begin
-      update_words = 4'd1;
-      update_trunc = 1'b0;
-    end else if (word_alloc) begin
-      update_words = win_words + 1'b1;
-    end else begin
-      update_trunc = 1'b1;
-    end
-  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -449,9 +451,9 @@ module sni_name_store #(
     end else begin
       for (int l = 0; l < LANES; l++) begin
         for (int c = 0; c < CONTEXTS; c++) begin
-          if (grant[l] && win_ctx == 4'(c) && !win_follower) begin
-            context_words[l][c] <= update_words;
-            context_trunc[l][c] <= update_trunc;
+          if (grant[l] && bus_ctx[l] == 4'(c) && !head_follower[l]) begin
+            context_words[l][c] <= lane_update_words[l];
+            context_trunc[l][c] <= lane_update_trunc[l];
           end
         end
       end
@@ -462,7 +464,6 @@ module sni_name_store #(
   // a record without a found name sends no name, and its words go back with the record
   // The last word of a record sent ahead takes its pool word with the record, so that the record's
   // length and status are final when it enters the queue.
-  logic [LANES-1:0] lane_write;
   logic [LANES-1:0] lane_follower;
   logic [LANES-1:0] lane_cut;
   logic [LANES-1:0] lane_silent;
@@ -472,12 +473,9 @@ module sni_name_store #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic       first;
       logic [3:0] stored;
       logic       whole;
-      first = head_index[l] == 3'd0;
-      lane_write[l] = lane_carry[l] & (first | (~head_trunc[l] & ~pool_empty));
-      lane_follower[l] = head_ahead[l] & lane_write[l] & (first ? ~pool_empty : pool_two);
+      lane_follower[l] = head_ahead[l] & lane_write[l] & (lane_first[l] ? ~pool_empty : pool_two);
       stored = head_words[l] + 4'(lane_write[l]) + 4'(lane_follower[l]);
       whole = stored >= head_need[l];
       lane_cut[l] = head_named[l] & ~whole;
@@ -700,13 +698,38 @@ module sni_name_store #(
 
   assign read_address = (read_word == '0) ? owned(read_lane, read_ctx) : pool_read_word;
 
-  // the pool's empty and two-free flags are kept beside the used bits, out of the arbitration
+  // The pool's empty and two-free flags are kept beside the used bits, out of the arbitration. A grant
+  // takes no pool word, the lowest free one, or the lowest two, so the flags are found for each case
+  // before the grant.
   logic [POOL_WORDS-1:0] pool_next;
-  logic [POOL_WORDS-1:0] pool_free;
+  logic [POOL_WORDS-1:0] free_none;
+  logic [POOL_WORDS-1:0] free_one;
+  logic [POOL_WORDS-1:0] free_two;
+  logic                  next_empty;
+  logic                  next_two;
 
   assign pool_next = (pool_used | (free_select & {POOL_WORDS{word_alloc}}) | (follower_select & {POOL_WORDS{follower_take}})) &
                      ~head_release;
-  assign pool_free = ~pool_next;
+  assign free_none = ~pool_used | head_release;
+  assign free_one = (~pool_used & ~free_select) | head_release;
+  assign free_two = (~pool_used & ~free_select & ~second_select) | head_release;
+
+  always_comb begin
+    case ({word_alloc, follower_take})
+      2'b00: begin
+        next_empty = free_none == '0;
+        next_two = (free_none & (free_none - 1'b1)) != '0;
+      end
+      2'b11: begin
+        next_empty = free_two == '0;
+        next_two = (free_two & (free_two - 1'b1)) != '0;
+      end
+      default: begin
+        next_empty = free_one == '0;
+        next_two = (free_one & (free_one - 1'b1)) != '0;
+      end
+    endcase
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -715,8 +738,8 @@ module sni_name_store #(
       pool_two <= 1'b1;
     end else begin
       pool_used <= pool_next;
-      pool_empty <= pool_free == '0;
-      pool_two <= (pool_free & (pool_free - 1'b1)) != '0;
+      pool_empty <= next_empty;
+      pool_two <= next_two;
     end
   end
 
