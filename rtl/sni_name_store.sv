@@ -52,6 +52,21 @@ module sni_name_store #(
     return WORD_BITS'(lane) * WORD_BITS'(CONTEXTS) + WORD_BITS'(ctx);
   endfunction
 
+  // whether a set of pool words holds any and at least two, by a tree
+  function automatic logic [1:0] free_count(input logic [POOL_WORDS-1:0] free);
+    logic [63:0] any;
+    logic [63:0] two;
+    any = 64'(free);
+    two = '0;
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        two[i] = two[2*i] | two[2*i+1] | (any[2*i] & any[2*i+1]);
+        any[i] = any[2*i] | any[2*i+1];
+      end
+    end
+    return {two[0], any[0]};
+  endfunction
+
   // words a name of this many bytes fills
   function automatic logic [3:0] name_words(input logic [7:0] length);
     return 4'((9'(length) + 9'd31) >> 5);
@@ -467,6 +482,8 @@ module sni_name_store #(
   logic [LANES-1:0] lane_follower;
   logic [LANES-1:0] lane_cut;
   logic [LANES-1:0] lane_silent;
+  logic [LANES-1:0] lane_none;
+  logic [LANES-1:0] lane_one;
   logic [3:0]       lane_push_words [LANES];
   logic [7:0]       lane_push_length [LANES];
   logic [7:0]       lane_push_status [LANES];
@@ -483,11 +500,15 @@ module sni_name_store #(
       lane_push_length[l] = ~head_named[l] ? 8'd0 : whole ? bus_meta[l][31:24] : {stored[2:0], 5'd0};
       lane_push_status[l] = (bus_meta[l][23:16] & ~(8'(head_ahead[l]) << ST_NOT_CH)) | (8'(lane_cut[l]) << ST_TRUNC);
       lane_silent[l] = lane_push_length[l] == 8'd0;
+      lane_none[l] = lane_push_words[l] == 4'd0;
+      lane_one[l] = lane_push_words[l] == 4'd1;
     end
   end
 
   logic                  win_cut;
   logic                  push_silent;
+  logic                  push_none;
+  logic                  push_one;
   logic [3:0]            push_words;
   logic [7:0]            push_length;
   logic [7:0]            push_status;
@@ -508,6 +529,8 @@ module sni_name_store #(
 
   assign win_cut = |(grant & lane_cut);
   assign push_silent = |(grant & lane_silent);
+  assign push_none = |(grant & lane_none);
+  assign push_one = |(grant & lane_one);
   assign follower_take = |(grant & lane_follower);
   assign follower_select = first_word ? free_select : second_select;
   assign follower_word = first_word ? free_word : second_word;
@@ -604,8 +627,7 @@ module sni_name_store #(
   logic                  read_advance;
   logic [QUEUE_BITS-1:0] read_after;
 
-  assign read_advance = (queue_push && read_count == '0) ? (push_words == '0 || (arrive_fetch && push_words == 4'd1)) :
-                        read_finish;
+  assign read_advance = (queue_push && read_count == '0) ? (push_none || (arrive_fetch && push_one)) : read_finish;
   assign read_after = read_entry + 1'b1;
 
   always_ff @(posedge core_clk) begin
@@ -715,19 +737,16 @@ module sni_name_store #(
   assign free_two = (~pool_used & ~free_select & ~second_select) | head_release;
 
   always_comb begin
+    logic [1:0] count_none;
+    logic [1:0] count_one;
+    logic [1:0] count_two;
+    count_none = free_count(free_none);
+    count_one = free_count(free_one);
+    count_two = free_count(free_two);
     case ({word_alloc, follower_take})
-      2'b00: begin
-        next_empty = free_none == '0;
-        next_two = (free_none & (free_none - 1'b1)) != '0;
-      end
-      2'b11: begin
-        next_empty = free_two == '0;
-        next_two = (free_two & (free_two - 1'b1)) != '0;
-      end
-      default: begin
-        next_empty = free_one == '0;
-        next_two = (free_one & (free_one - 1'b1)) != '0;
-      end
+      2'b00: {next_two, next_empty} = {count_none[1], ~count_none[0]};
+      2'b11: {next_two, next_empty} = {count_two[1], ~count_two[0]};
+      default: {next_two, next_empty} = {count_one[1], ~count_one[0]};
     endcase
   end
 
