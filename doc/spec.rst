@@ -435,6 +435,13 @@ none. A record that arrives while the output and the reader are idle and the por
 word read in the cycle of its grant, or taken from the bus when the record carries it and n is at most 32,
 and its header is offered in the next cycle.
 
+Each result buffer keeps, beside its head entry's control fields, the head context's stored word count and
+truncated bit, and whether the record carries a word that the store takes, holds its first word in the
+store, or can pass it straight to the word buffer. These are loaded with the head, and when the transfer
+granted in the same cycle writes the head's context, they are taken from that update, so the arbitration
+starts from flops. The reader keeps the lane, context and word count of its queue entry in flops of its
+own, and the pool's empty and two-free flags are registered with the used bits.
+
 The store's port is decided a cycle ahead from flops. The reader goes first. A name word, or a record
 that carries one, is granted only in a cycle that the reader does not claim, while a record that carries
 no word needs only room in the queue. A last word that follows a record sent ahead goes before any other
