@@ -55,3 +55,7 @@ r35,panaro_sni,trial 1 at 5855ef4,cts (stopped in route),-29.4,,8.6,,,,8573,,run
 r35,sni_lane,trial 2 at d2e4f62,final,23.3,0.0,9.9,,0,,18330,147.852 x 249.21,runs/r35_repair_trials.rst
 r35,panaro_sni,trial 2b at d2e4f62 with the climb stopped below the clock mux,final,-300.4,,5.3,,,31275,,693.738 x 426.6,runs/r35_repair_trials.rst
 r35,panaro_sni,trial 2c with the core reset registered by unit,cts (stopped in route),-0.0,-0.0,10.0,,,,8275,693.738 x 426.6,runs/r35_repair_trials.rst
+r36,sni_lane,commit d5507fc,final,15.7,0.0,10.3,,0,106072,18618,149.148 x 249.21,runs/r36_release_layout.rst
+r36,panaro_sni,commit d5507fc (lane of r36),global route failed (GRT-0116),,,,3150 nets across 3018 tracks,,32490,,698.922 x 426.6,runs/r36_release_layout.rst
+r36,panaro_sni,commit d5507fc with a north strip for 1200 wires (lane of r36),final,-18.9,-985.6,5.4,,0,32490,10346,698.922 x 440.37,runs/r36_release_layout.rst
+r36,panaro_sni,commit 5e304e7 (lane of r36),final,12.0,0.0,9.6,,0,32433,9885,698.922 x 440.37,runs/r36_release_layout.rst
