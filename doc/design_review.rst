@@ -360,9 +360,9 @@ layout runs.
        reset one edge after the synchronizer. seg_ready and name_valid stay gated by the synchronizer.
      - every run (the reset sequence of each), resets; the top's flow timing (run r35)
 
-Every run of the testbench passes on the current RTL in the sign-off command's bench check at both
-levels. The rows above are closed by their runs only as far as that check reaches, since no whole sign-off
-run has been made.
+Every run of the testbench passes in the sign-off command's bench check, at the lane in its release run
+of run r36 and at the top in its function group on the final RTL. The rows above are closed by their runs
+only as far as that check reaches, since the top has no whole sign-off run.
 
 Sizing review
 -------------

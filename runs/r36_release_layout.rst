@@ -72,10 +72,56 @@ Own checks on r36
 Sign-off
 --------
 
-The top's function group ran at commit f535f76, whose RTL is that of d5507fc
-(``signoff run signoff/panaro_sni.toml -j 3 --only lock,design,bench,mutants``, 12 min, 12.8 GB in one
-process): lock, design, bench (17 of 17) and mutants (2 of 2) pass. The store's retiming came after it.
+The lane's release run (``make NUM=8 CPUS=0-7 SIGNOFF_JOBS=5 signoff-release-sni_lane`` from d5507fc,
+1 h 48 min, 17.9 GB in the command's own process) ended::
+
+   PASS  slack        54 of 54 items passed, 1909 s
+   PASS  ir           2 of 2 items passed, 2944 s      VDD 0.61586 %, VSS 0.44471 % (at most 1)
+   PASS  gatesim      24 of 24 items passed, 3497 s
+   PASS  drc          3 of 3 items passed, 3512 s      the deck ran on 75 of the die's 375 windows
+   PASS  routing      6 of 6 items passed, 3616 s
+   PASS  mutants      2 of 2 items passed, 4072 s
+   FAIL  goals        1 of 3 items passed, 0 s
+           fail die_area_um2: 37169 (at most 36400) [open: ...]
+           fail bench_reorder_beats_per_kcycle: 972 (at least 1000) [open: ...]
+   FAIL  record       10 of 17 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_reorder_beats_per_kcycle
+           fail cell_area_um2: 18618, recorded as 18012 (within 360)
+           fail die_area_um2: 37169, recorded as 36173 (within 723)
+           fail synth_cells: 1.0606e+05, recorded as 1.0102e+05 (within 2.02e+03)
+           fail wire_length_um: 8.5189e+05, recorded as 7.9428e+05 (within 1.59e+04)
+   SIGNOFF FAIL sni_lane (not signed off): 27 passed; failed: goals, record; not applicable: frozen,
+   antenna, rebuilt, levels, faults
+
+Setup slack is +20.6 ps and hold slack +10.2 ps. Coverage reads 100% of lines and 99.89% of branches.
+The mutants caught 29 of 30 (survivor 4, proved equivalent in an earlier run) and 18 of 20 in control
+(survivors 90 and 109), and power is 119.4 mW. The goals' two failures are listed in signoff/pending. The
+record check compares the figures with runs/signoff.csv, which holds those of r27's lane. The repairs moved
+them, and a run with --record, which renews that file, was not made.
 
 The lane's first release run was killed by the machine's out-of-memory handler six minutes in, when the
 machine reached 40 GB with the top's mutant run, a top layout and testbench builds beside it. It was run
-again alone with the top's layouts, from 08:45.
+again from 08:45 with only layouts and light checks beside it.
+
+The top's function group (``signoff run signoff/panaro_sni.toml -j 2 --only lock,design,bench,mutants``,
+own --out) ran on the final RTL at commit d579c39 in 16 min 50 s (12.9 GB): lock, design, bench (17 of 17)
+and mutants pass, with 27 of 30 and 18 of 20 caught (survivors 2, 6, 16, 92 and 109). An earlier run at
+f535f76, before the store's retiming, passed the same checks.
+
+The own targets check on r36's DEFs and hand-off reports (it fails, as no sign-off report of the top
+exists for its IR item):
+
+- scan wire 13.71% (lane 8.77%, top 25.72%) against under 5%;
+- SLVT 11.6% in the lane, 8.4% of the top's own cells, 11.2% of the block;
+- chains 58 of 388 to 389 in the lane and 262 of 373 to 389 in the block, 4.1% apart;
+- boundary skew, capture later on hold paths, 117.7 ps at the slow corner and 85.0 ps at the fast (res_slot,
+  u_lane0) against 44.5; the pin group res_seq has no path, since the top no longer reads it;
+- the lane's insertion delay inside its views' range at both corners.
+
+The top's scan shift passed: every flop of the 262 chains held its bit and every scan_out matched.
+
+Not run
+-------
+
+The top's whole sign-off run (timing, audits, routing, DRC, LVS, IR drop, gate-level simulation,
+coverage) and a --record run at either level.

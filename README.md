@@ -11,72 +11,89 @@ and registers is in doc/interface.rst.
 
 ![panaro_sni after routing](doc/images/panaro_sni_routed_small.png)
 
-The picture shows the top after routing in run r31 (commit 6f57eed): the four lanes in one row, the
+The picture shows the top after routing in run r36 (commit 5e304e7): the four lanes in one row, the
 staging banks below the middle of the row, the name store above it and the fuse square at the northeast
 corner. Full-size pictures of both levels are in doc/images/.
 
 ## Status
 
-The lane is **signed off**: its release run (`signoff run signoff/sni_lane.toml -j 5 --release`, run r33,
-runs/r33_lane_release.rst) gave SIGNOFF PASS at commit 72a6fd9 on r27's lane layout, with the head's bench.
+This release mends a lane stop when a close waits behind a beat at the window limit, the walker's parse
+rules, the result bus's round trip that throttled long names, the in-order bypass without a queue credit,
+and the register crossing's load enable under a falling fabric reset. Both levels were laid out again as
+run r36 (runs/r36_release_layout.rst). **Neither level is signed off in this release.**
 
-The top is **not signed off** and has no whole run. Its layout is run r31 (runs/r31_tree_balance.rst),
-built from commit 6f57eed against r27's lane: the top's clock tree is balanced to the lanes' insertion
-delay (Panaro-SNI specification, Tree balance) and takes run r29's denser grid. Flat timing passes in every
-mode and corner on r31, where r29's tree had missed by 19.4 ps. The checks below ran on r31 with `--only`
-and their own --out, or are the project's own. The top's whole run, which takes four to five hours
-(runs/r27_signoff.rst, Where the time goes), is next run at the start of a session with the lane's
-release report in place.
+- **Lane:** its release run (r36, commit d5507fc) ends **SIGNOFF FAIL**. 27 checks pass. The goals check
+  fails on two listed items (the die area, 37,169 against 36,400 um², and the reordered-flow rate, 972
+  against 1000), and the record check fails because runs/signoff.csv holds the figures of the earlier
+  layout, which the repairs moved (cells +5.0%, die area +2.8%, routed wire +7.3%); a --record run was not
+  made.
+- **Top:** no whole run. Its layout (r36, commit 5e304e7, against r36's lane) meets timing in its flow
+  (+12.0 ps setup, +9.6 ps hold) and in flat timing in every mode and corner (+12.1 ps setup at the slow
+  corner, +9.6 ps hold at the fast). Its function group (lock, design, bench 17 of 17, mutants 27 of 30
+  and 18 of 20) passes on the final RTL. Its timing, audits, routing, DRC, LVS, IR drop and the other
+  checks of a whole run were not run on r36. The whole run takes four to five hours (runs/r27_signoff.rst,
+  Where the time goes), more than was left once the layout had settled.
+- Listed in signoff/pending: both die areas over the locked goals, the rate of reordered flows at the
+  in-flight bound (972 of 1000), scan wire (13.71%) and the skew across the lane boundary (117.7 ps).
 
 | level | run | verdict | time and memory |
 |---|---|---|---|
-| sni_lane | r33: `make signoff-release-sni_lane SIGNOFF_JOBS=5`, commit 72a6fd9 | **SIGNOFF PASS**: 29 checks pass; frozen, antenna, rebuilt, levels and faults not applicable | 2 h 7 min; the command's own process 15.8 GB; the machine at most 39.2 GB with the top's runs beside it |
-| panaro_sni | r31: `--only ir,power` and `--only drc,lvs`, each with its own --out, at commit 3bbe3a5 | ir, power, drc and lvs pass | IR 43 min at two jobs; DRC and LVS 1 h 57 min at five jobs |
+| sni_lane | r36: `make signoff-release-sni_lane SIGNOFF_JOBS=5`, commit d5507fc | **SIGNOFF FAIL**: 27 pass; goals (2 listed items) and record fail; frozen, antenna, rebuilt, levels and faults not applicable | 1 h 48 min; the command's own process 17.9 GB. A first attempt was killed by the out-of-memory handler with the top's mutant run beside it |
+| panaro_sni | r36: `signoff run signoff/panaro_sni.toml --only lock,design,bench,mutants`, own --out, commit d579c39 | lock, design, bench and mutants pass (SIGNOFF PARTIAL) | 17 min at two jobs |
 
 | target (requirements) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane +31.2 ps; top flow +10.4 ps; flat timing +10.3 ps (func and mbist, slow) | lane release run; r31 flow and hand-off flat timing | met (top's sign-off not run) |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +9.3 ps; top flow +9.5 ps; flat timing +9.5 ps (fast) | as above | met (top's sign-off not run) |
-| routing | no router violations, routing check passes | 0 router violations at both levels; the lane's routing check passes | lane release run, r31 | met (top's check not run on r31) |
-| DRC and LVS | no violation | lane 0 DRC violations on the 75 of 375 windows the check reads, LVS passes; top: DRC passes on the 594 of 2,967 windows the check reads, LVS passes (metal and vias traced to the pins, as ASAP7 has no LVS deck) | lane release run; top r31 `--only drc,lvs` | met |
-| throughput, workload run | 1000 beats per 1000 cycles | 1000 | bench check, head's bench | met |
-| latency | at most 20 cycles | 20 | as above | met |
-| BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | as above | met |
-| BIST pass or fail per macro | 43 fail bits | 76 of 76 sweep cases; each of the 43 macros sets its own bit alone | own BIST sweep, a868735 | met |
-| SRAM paths, collars included | slack >= 0 | worst setup +19.3 ps (fakeram7_256x256 address, slow), worst hold +19.5 ps (fakeregfile_128x64, fast); by type, mode and corner in Panaro-SNI BIST and scan | flat timing, r31 hand-off views (estimates: abstract SRAM models) | met |
-| coverage | 90% of lines and branches | lane 99.86% and 99.77%; top passes (r27) | lane release run, r27 | met |
-| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 20 of 20 (survivor 4, proved equivalent); top 27 of 30 and 19 of 20 (mutant check on the head's bench) | lane release run; top `--only mutants` | met |
-| gate-level simulation | every run on both netlists | lane 24 of 24; top 24 of 24 (r27) | lane release run, r27 | met |
-| scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 377 to 378; block 252 chains of 368 to 378 (2.6%) | own scan shift check, r31 | met |
-| scan shift through every chain | every flop shifts | 252 chains, 94,837 flops, pass | own scan shift check, r31 | met |
-| scan wire | under 5% of routed signal wire | 13.67% (lane 8.97%, top 25.53%), chains and scan_en tree counted whole | own targets check, r34 | **missed** (signoff/pending) |
-| outputs known after reset | no unknown control output | pass | own four-state check, r31 | met |
-| static IR drop | 1.0% lane, 2.0% top, 3% per rail together | lane 0.79% VDD, 0.69% VSS; top 1.31% VDD, 1.40% VSS (507.4 mW); together 2.10% and 2.09% | lane release run; top r31 `--only ir,power` | met |
-| lane utilization | 53% | 53.0% at the floorplan, 56.0% routed | own targets check, r31 | met |
-| outline | about 1.6 to 1; die area goals 36,400 and 294,000 um² | top 682.94 x 426.60 um (1.60, 291,340 um²); lane 145.15 x 249.21 um (36,173 um²) | r31 | met |
-| channels between lanes | at most 12 um | 9.98 um | own targets check, r31 | met |
-| SLVT share | at most 28% of cells | lane 13.0%, block 12.5% | own targets check, r31 | met |
-| skew across the lane boundary | at most 44.5 ps, capture later than launch (hold side) | every lane pin, hold paths: 129.0 ps slow (slot_free_ctx), 72.2 ps fast (res_valid) | own targets check on r31's hand-off reports (runs/r31_tree_balance.rst) | **open** |
-| cells | estimate 26,000 a lane, 15,000 at the top | 101,018 a lane, 24,410 at the top, at synthesis | r27 | open (stated) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane +20.6 ps (sign-off); top flow +12.0 ps; flat timing +12.1 ps (func, slow) | lane release run; r36 flow and hand-off flat timing | met at the lane and in the top's flow and flat timing (top's sign-off not run) |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +10.2 ps (sign-off); top flow +9.6 ps; flat timing +9.6 ps (fast) | as above | met at the lane and in the top's flow and flat timing (top's sign-off not run) |
+| routing | no router violations, routing check passes | 0 router violations at both levels; the lane's routing check passes | lane release run, r36 | met at the lane (top's check not run on r36) |
+| DRC and LVS | no violation | lane: DRC and LVS pass in the release run (the check reads a share of the windows; metal and vias traced to the pins, as ASAP7 has no LVS deck) | lane release run | met at the lane (top not run on r36) |
+| throughput, workload run | 1000 beats per 1000 cycles | 1000 | bench, seed 1 | met |
+| throughput, four in-order flows interleaved into one lane; long names into one lane | 1000 beats per 1000 cycles | 1000 and 1000 | reorder and latency runs, seed 1 | met |
+| throughput, CONTEXTS / 2 reordered flows in flight into one lane | 1000 beats per 1000 cycles | 972 (figure reorder_beats_per_kcycle, sign-off goal) | reorder run, seed 1 | **missed** (signoff/pending) |
+| latency | at most 20 cycles | 20 on seed 1, names of up to 255 bytes included; seeds 3 and 6 of the latency run give 21 | latency run | **open**: seed 1 meets it, other seeds do not |
+| BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | bench | met |
+| BIST pass or fail per macro | 43 fail bits | 76 of 76 sweep cases; each of the 43 macros sets its own bit alone | own BIST sweep, a868735 (not run again) | met at a868735 |
+| coverage | 90% of lines and branches | lane run: lines 100%, branches 99.89% | lane release run | met at the lane |
+| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 18 of 20 (survivors 4, proved equivalent before, 90 and 109); top 27 of 30 and 18 of 20 (survivors 2, 6, 16, 92 and 109) | lane release run; top function group | met; the survivors have no better test yet |
+| gate-level simulation | every run on both netlists | lane 24 of 24 | lane release run | met at the lane (top not run on r36) |
+| scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 388 to 389; block 262 chains of 373 to 389 (4.1%) | own floorplan and scan shift checks, r36 | met |
+| scan shift through every chain | every flop shifts | lane and top (262 chains) pass | own scan shift check, r36 | met |
+| scan wire | under 5% of routed signal wire | 13.71% (lane 8.77%, top 25.72%), chains and scan_en tree counted whole | own targets check, r36 | **missed** (signoff/pending) |
+| outputs known after reset | no unknown control output | 0 unknown samples | own four-state check, r36 | met |
+| static IR drop | 1.0% lane, 2.0% top, 3% per rail together | lane 0.62% VDD, 0.44% VSS (119.4 mW) | lane release run (top not run on r36) | met at the lane (top not run on r36) |
+| lane utilization | 53% | 53.1% at the floorplan, 56.1% routed | r36 | met |
+| outline | about 1.6 to 1; die area goals 36,400 and 294,000 um² | top 698.92 x 440.37 um (1.59, 307,788 um²); lane 149.15 x 249.21 um (37,169 um²) | r36 | aspect met; **die areas missed** (signoff/pending) |
+| channels between lanes | at most 12 um | 9.97 to 10.02 um | own floorplan check, r36 | met |
+| SLVT share | at most 28% of cells | lane 11.6%, top 8.4%, block 11.2% | own targets check, r36 | met |
+| skew across the lane boundary | at most 44.5 ps, capture later than launch (hold side) | every lane pin, hold paths: 117.7 ps slow, 85.0 ps fast (res_slot); res_seq, which the top no longer reads, has no path | own targets check on r36's hand-off reports | **open** (signoff/pending) |
+| cells | estimate 26,000 a lane, 15,000 at the top | 106,072 a lane, 32,433 at the top, at synthesis | r36 | open (stated) |
 
 Open items:
-- The top has no verdict: its whole run has not been made on r31, and no release run at the top.
-- The skew across the lane boundary (signoff/pending). The bar applies where the capture clock is later
-  than the launch clock, read on hold paths over every signal pin group of each lane. r27 read 80.4 ps
-  (slow) and 58.1 ps (fast); the tree balance made it worse, because a lane's driver still changes after
-  its boundary lines are aimed at it, and the register bus, BIST and reset groups are not on the lines.
-  Run r32's attempt to move the lines with every change failed flat setup by 17.4 ps and was not kept
-  (runs/r31_tree_balance.rst). Flat hold passes on every boundary path.
-- Lane 3's branch of the tree keeps more wire than the top's tree, so its gap to the top's mean splits
-  between the corners (-22.2 ps slow, +3.7 ps fast in flat timing on r31), and lane 0 came out 17.8 ps
-  late at the slow corner in the ECO. Flat timing's reference sits 1.0 ps before the top's mean at the slow
-  corner and 4.1 ps after it at the fast corner.
-- Mutants: the top's check leaves 1, 6, 16 and 107. Mutants 6 and 16 are proved equivalent at module level;
-  1 and 107 are argued equivalent from the RTL with probes in the twelve runs, which is no proof (Panaro-SNI
-  verification, Top survivors of the landing checks). The lane leaves 4, which is proved equivalent.
-- `make signoff` has not run through in one call from a clean checkout. The top's whole run alone takes
-  four to five hours, so from a clean checkout it takes two sessions: the build, the lane's run and the
-  own checks in one, and the top's run at the start of the next, which `make signoff` resumes.
+- The top has no whole run and no release run on r36, and the lane's release verdict is as above.
+- The rate of CONTEXTS / 2 reordered flows in flight into one lane is 972 beats per 1000 cycles. Held data
+  drains at the walker's spare rate, so a context is freed about 60 cycles after its close on average and up
+  to about 150, and opens wait for a context. The drain and trimmer changes of this release raised it from
+  about 950. Reaching 1000 needs structural work in the drain or a second queue write a cycle.
+- Latency: the latency run gives 21 cycles on seeds 3 and 6, where the walker's commit comes a cycle late;
+  the sign-off bench runs seed 1, which gives 20. The long-name rate gives 998 or 999 on some seeds other
+  than the bench's.
+- Scan wire counted whole is 13.71% on r36. Joining lane chains cannot help under the 400-flop limit; test
+  compression in each lane with single-pass chains is the change the estimates point to, and it has not
+  been made.
+- The die areas: the lane's width follows the requirements' 53% utilization, and the repairs added cells.
+  The top's north strip also took 1,200 wires across the middle for the name store's result buffers.
+- The skew across the lane boundary (signoff/pending): 117.7 ps at the slow corner and 85.0 ps at the fast on r36,
+  where the name store's result buffers capture the lanes' result pins. The lane's res_seq output is no
+  longer read by the top and has no path, which the boundary check also fails on.
+- Mutants: survivors as the verification page lists; the top's mutants 1 and 107 are argued equivalent
+  only.
+- At 12 contexts (not the built value) the reorder run stalls and the name pool can cut long names with
+  name_ready high; both were seen before this release too.
+- The Murphi pipeline model still describes the one-transfer result handshake and was not run again.
+- The fabric reset race at the request edge is told apart from the old RTL only by the infrastructure unit
+  bench; the top-level testbench's section checks the outcome at the ports.
+- `make signoff` has not run through in one call from a clean checkout; the top's whole run alone takes
+  four to five hours.
 - The cell counts stay off the requirements' estimates, as stated above.
 
 ## Contexts and lane size
