@@ -120,8 +120,21 @@ exists for its IR item):
 
 The top's scan shift passed: every flop of the 262 chains held its bit and every scan_out matched.
 
+The top's slack, electrical and clocks checks ran on r36 from commit 5e304e7
+(``signoff run signoff/panaro_sni.toml -j 3 --only slack,electrical,clocks``, own --out)::
+
+   PASS  electrical   19 of 19 items passed, 707 s
+   PASS  slack        66 of 66 items passed, 708 s
+
+Setup slack is +88.7 ps at the slow corner and hold slack +9.2 ps at the fast corner in func mode, with the
+lane timed by its Liberty views rather than flat. The clocks check, whose audit of func mode at the slow
+corner runs on one thread, had not ended when the release landed, and it was stopped.
+
+Landing checks: ``.ci/run`` with an empty build folder passed 14 of 14 at commit 5a0bda7, whose code is
+that of the landing commit.
+
 Not run
 -------
 
-The top's whole sign-off run (timing, audits, routing, DRC, LVS, IR drop, gate-level simulation,
-coverage) and a --record run at either level.
+The top's whole sign-off run (its audits, routing, DRC, LVS, IR drop, gate-level simulation, coverage and
+the rest) and a --record run at either level.

@@ -30,8 +30,9 @@ run r36 (runs/r36_release_layout.rst). **Neither level is signed off in this rel
 - **Top:** no whole run. Its layout (r36, commit 5e304e7, against r36's lane) meets timing in its flow
   (+12.0 ps setup, +9.6 ps hold) and in flat timing in every mode and corner (+12.1 ps setup at the slow
   corner, +9.6 ps hold at the fast). Its function group (lock, design, bench 17 of 17, mutants 27 of 30
-  and 18 of 20) passes on the final RTL. Its timing, audits, routing, DRC, LVS, IR drop and the other
-  checks of a whole run were not run on r36. The whole run takes four to five hours (runs/r27_signoff.rst,
+  and 18 of 20) passes on the final RTL. Its slack and electrical checks pass on r36 (setup +88.7 ps at
+  the slow corner and hold +9.2 ps at the fast, with the lane timed by its Liberty views). Its audits,
+  routing, DRC, LVS, IR drop and the other checks of a whole run were not run on r36. The whole run takes four to five hours (runs/r27_signoff.rst,
   Where the time goes), more than was left once the layout had settled.
 - Listed in signoff/pending: both die areas over the locked goals, the rate of reordered flows at the
   in-flight bound (972 of 1000), scan wire (13.71%) and the skew across the lane boundary (117.7 ps).
@@ -40,11 +41,12 @@ run r36 (runs/r36_release_layout.rst). **Neither level is signed off in this rel
 |---|---|---|---|
 | sni_lane | r36: `make signoff-release-sni_lane SIGNOFF_JOBS=5`, commit d5507fc | **SIGNOFF FAIL**: 27 pass; goals (2 listed items) and record fail; frozen, antenna, rebuilt, levels and faults not applicable | 1 h 48 min; the command's own process 17.9 GB. A first attempt was killed by the out-of-memory handler with the top's mutant run beside it |
 | panaro_sni | r36: `signoff run signoff/panaro_sni.toml --only lock,design,bench,mutants`, own --out, commit d579c39 | lock, design, bench and mutants pass (SIGNOFF PARTIAL) | 17 min at two jobs |
+| panaro_sni | r36: `--only slack,electrical,clocks`, own --out, commit 5e304e7 | slack (66 of 66) and electrical (19 of 19) pass; clocks had not ended when the release landed and was stopped | 12 min to slack |
 
 | target (requirements) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane +20.6 ps (sign-off); top flow +12.0 ps; flat timing +12.1 ps (func, slow) | lane release run; r36 flow and hand-off flat timing | met at the lane and in the top's flow and flat timing (top's sign-off not run) |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +10.2 ps (sign-off); top flow +9.6 ps; flat timing +9.6 ps (fast) | as above | met at the lane and in the top's flow and flat timing (top's sign-off not run) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane +20.6 ps (sign-off); top +88.7 ps (sign-off slack check, lane as Liberty views), flow +12.0 ps, flat timing +12.1 ps (func, slow) | lane release run; top `--only slack`; r36 flow and hand-off flat timing | met at the lane and in the top's flow and flat timing (top's sign-off not run) |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +10.2 ps (sign-off); top +9.2 ps (sign-off slack check), flow +9.6 ps, flat timing +9.6 ps (fast) | as above | met at the lane and in the top's flow and flat timing (top's sign-off not run) |
 | routing | no router violations, routing check passes | 0 router violations at both levels; the lane's routing check passes | lane release run, r36 | met at the lane (top's check not run on r36) |
 | DRC and LVS | no violation | lane: DRC and LVS pass in the release run (the check reads a share of the windows; metal and vias traced to the pins, as ASAP7 has no LVS deck) | lane release run | met at the lane (top not run on r36) |
 | throughput, workload run | 1000 beats per 1000 cycles | 1000 | bench, seed 1 | met |
