@@ -45,8 +45,8 @@ run r36 (runs/r36_release_layout.rst). **Neither level is signed off in this rel
 
 | target (requirements) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane +20.6 ps (sign-off); top +88.7 ps (sign-off slack check, lane as Liberty views), flow +12.0 ps, flat timing +12.1 ps (func, slow) | lane release run; top `--only slack`; r36 flow and hand-off flat timing | met at the lane and in the top's flow and flat timing (top's sign-off not run) |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +10.2 ps (sign-off); top +9.2 ps (sign-off slack check), flow +9.6 ps, flat timing +9.6 ps (fast) | as above | met at the lane and in the top's flow and flat timing (top's sign-off not run) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane +20.6 ps (sign-off); top +88.7 ps (sign-off slack check, lane as Liberty views), flow +12.0 ps, flat timing +12.1 ps (func, slow) | lane release run; top `--only slack`; r36 flow and hand-off flat timing | met (the top's slack check passes; its whole run was not made) |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +10.2 ps (sign-off); top +9.2 ps (sign-off slack check), flow +9.6 ps, flat timing +9.6 ps (fast) | as above | met (the top's slack check passes; its whole run was not made) |
 | routing | no router violations, routing check passes | 0 router violations at both levels; the lane's routing check passes | lane release run, r36 | met at the lane (top's check not run on r36) |
 | DRC and LVS | no violation | lane: DRC and LVS pass in the release run (the check reads a share of the windows; metal and vias traced to the pins, as ASAP7 has no LVS deck) | lane release run | met at the lane (top not run on r36) |
 | throughput, workload run | 1000 beats per 1000 cycles | 1000 | bench, seed 1 | met |
@@ -84,11 +84,12 @@ Open items:
   been made.
 - The die areas: the lane's width follows the requirements' 53% utilization, and the repairs added cells.
   The top's north strip also took 1,200 wires across the middle for the name store's result buffers.
-- The skew across the lane boundary (signoff/pending): 117.7 ps at the slow corner and 85.0 ps at the fast on r36,
-  where the name store's result buffers capture the lanes' result pins. The lane's res_seq output is no
+- The skew across the lane boundary (signoff/pending): 117.7 ps at the slow corner and 85.0 ps at the
+  fast on r36, where the name store's result buffers capture the lanes' result pins. The lane's res_seq output is no
   longer read by the top and has no path, which the boundary check also fails on.
-- Mutants: survivors as the verification page lists; the top's mutants 1 and 107 are argued equivalent
-  only.
+- Mutants: the lane's survivors 90 and 109 and the top's 2, 92 and 109 have no better test yet. The
+  lane's 4 was proved equivalent in an earlier run, and the top's 6 and 16 were proved equivalent at module
+  level in an earlier draw, which was not checked again for this one.
 - At 12 contexts (not the built value) the reorder run stalls and the name pool can cut long names with
   name_ready high; both were seen before this release too.
 - The Murphi pipeline model still describes the one-transfer result handshake and was not run again.
