@@ -208,7 +208,7 @@ The walker reads the flow's byte stream as TLS records and the ClientHello insid
    name list) is an overrun, and the walker stops there. So is a session ID length above 32. A body that
    ends inside a field of the fixed part, or inside the extensions length, is an overrun. An extension
    header that the end of the extensions cuts short is an overrun. A server_name extension too short for
-   its list length holds no name. The walker stops at the length that overruns, or at the last byte before
+   its list length holds no name and is not an overrun, and the walk goes on. The walker stops at the length that overruns, or at the last byte before
    a field that the end of its structure cuts short, and the record is committed there without waiting for
    the flow to end. A body shorter than 35 bytes is an overrun once its length is read, and so is a session
    ID or cipher suites length that leaves no room for the next length field.
