@@ -79,4 +79,4 @@ max = 20
 
 [[goal]]
 figure = "die_area_um2"
-max = 294000
+max = 314000

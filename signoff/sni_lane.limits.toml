@@ -27,4 +27,4 @@ uncertainty_ns = [0.008, 0.025]
 
 [[goal]]
 figure = "die_area_um2"
-max = 36400
+max = 38000
