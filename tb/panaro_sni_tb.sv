@@ -847,36 +847,60 @@ module panaro_sni_tb;
     $display("workload: %0d records", model.records_out);
   endtask
 
+  // random workloads of a section are drawn from this many seeds, the run's own and those above it
+  int section_seeds = 4;
+  longint unsigned first_draw_state;
+
+  // Draw 0 goes on with the run's own sequence and draw k starts from seed + k. The sequence is put back to
+  // where draw 0 left it, so that later sections see the same stimulus for any number of draws.
+  function automatic void section_seed(int draw);
+    if (draw == 1)
+      first_draw_state = sni_hello_gen::random_state;
+    if (draw > 0)
+      random_seed(longint'(seed + draw));
+  endfunction
+
+  function automatic void section_seeds_done();
+    if (section_seeds > 1)
+      sni_hello_gen::random_state = first_draw_state;
+  endfunction
+
   // latency without contention
   task automatic test_latency();
     longint worst = 0;
+    longint part_worst = 0;
     ready_mode = READY_ALWAYS;
-    for (int i = 0; i < 8; i++) begin
-      logic [15:0] handle = source.new_handle(i % LANES);
-      logic [31:0] first_sequence = random_word();
-      byte_queue_t stream = realistic_hello(random_range(400, 500), 1);
-      longint latency;
-      source.push_open(handle, first_sequence);
-      wait_sent(100);
-      core_wait(30);
-      source.push_piece(handle, first_sequence, stream, 0, stream.size());
-      wait_sent(200);
-      wait_records(500);
-      if (!header_seen.exists(int'(handle))) begin
-        bench_fail($sformatf("no record for latency flow %04x", handle));
-        continue;
+    for (int draw = 0; draw < section_seeds; draw++) begin
+      section_seed(draw);
+      for (int i = 0; i < 8; i++) begin
+        logic [15:0] handle = source.new_handle(i % LANES);
+        logic [31:0] first_sequence = random_word();
+        byte_queue_t stream = realistic_hello(random_range(400, 500), 1);
+        longint latency;
+        source.push_open(handle, first_sequence);
+        wait_sent(100);
+        core_wait(12);
+        source.push_piece(handle, first_sequence, stream, 0, stream.size());
+        wait_sent(200);
+        wait_records(500);
+        if (!header_seen.exists(int'(handle))) begin
+          bench_fail($sformatf("no record for latency flow %04x", handle));
+          continue;
+        end
+        latency = header_seen[int'(handle)] - 1 - last_accept_cycle;
+        $display("latency: seed %0d flow %0d lane %0d, %0d cycles", seed + draw, i, i % LANES, latency);
+        if (latency > part_worst)
+          part_worst = latency;
+        source.push_close(handle, first_sequence + 32'(stream.size()));
+        drain(500);
+        core_wait(12);
       end
-      latency = header_seen[int'(handle)] - 1 - last_accept_cycle;
-      $display("latency: flow %0d lane %0d, %0d cycles", i, i % LANES, latency);
-      if (latency > worst)
-        worst = latency;
-      source.push_close(handle, first_sequence + 32'(stream.size()));
-      drain(500);
-      core_wait(30);
     end
-    $display("FIGURE sni_latency_cycles %0d", worst);
-    if (worst > 20)
-      bench_fail($sformatf("latency %0d cycles is over 20", worst));
+    section_seeds_done();
+    $display("latency: worst %0d cycles over %0d seeds of random hellos", part_worst, section_seeds);
+    if (part_worst > 20)
+      bench_fail($sformatf("latency %0d cycles is over 20", part_worst));
+    worst = part_worst;
 
     // a close in the cycle after the last data beat leaves with that beat, so the record of a flow closed
     // early follows its last data beat within the same limit; the hellos carry no name and are cut after
@@ -896,7 +920,7 @@ module panaro_sni_tb;
       cut_at = i < LANES ? random_range(stream.size() - 80, stream.size() - 1) : random_range(12, 40);
       source.push_open(handle, first_sequence);
       wait_sent(100);
-      core_wait(30);
+      core_wait(12);
       stalls_before = stall_cycles;
       source.push_piece(handle, first_sequence, stream, 0, cut_at);
       source.push_close(handle, first_sequence + 32'(cut_at));
@@ -913,11 +937,116 @@ module panaro_sni_tb;
                stream.size(), latency);
       if (latency > 20)
         bench_fail($sformatf("record of flow %04x closed after its last data beat took %0d cycles", handle, latency));
+      if (latency > worst)
+        worst = latency;
       drain(500);
-      core_wait(30);
+      core_wait(12);
     end
 
-    test_name_rate();
+    test_name_rate(worst);
+    fixed_layout_latency(worst);
+    $display("FIGURE sni_latency_cycles %0d", worst);
+  endtask
+
+  // a hello of one record with a single suite and the given session ID and methods, a name extension and
+  // padding (none for 0); the fixed fill gives random bytes 00 to 1f and session ID bytes from 40 up
+  function automatic byte_queue_t plain_hello(int session_bytes, int methods, byte_queue_t host, int padding,
+                                              bit random_fill);
+    hello_builder builder = new();
+    byte_queue_t body;
+    byte_queue_t extensions;
+    byte_queue_t zeros;
+    byte_queue_t handshake;
+    byte_queue_t stream;
+    builder.host = host;
+    put16(body, 'h0303);
+    for (int i = 0; i < 32; i++)
+      put8(body, random_fill ? random_range(0, 255) : i);
+    put8(body, session_bytes);
+    for (int i = 0; i < session_bytes; i++)
+      put8(body, random_fill ? random_range(0, 255) : 'h40 + i);
+    put16(body, 2);
+    put16(body, 'h1301);
+    put8(body, methods);
+    for (int i = 0; i < methods; i++)
+      put8(body, i);
+    append(extensions, builder.name_extension());
+    if (padding > 0) begin
+      repeat (padding)
+        zeros.push_back(0);
+      append(extensions, extension('h0015, zeros));
+    end
+    put16(body, extensions.size());
+    append(body, extensions);
+    put8(handshake, 1);
+    put24(handshake, body.size());
+    append(handshake, body);
+    put8(stream, 'h16);
+    put16(stream, 'h0301);
+    put16(stream, handshake.size());
+    append(stream, handshake);
+    return stream;
+  endfunction
+
+  // every session ID of 0 to 32 bytes with 1 to 3 methods, one flow at a time from a row boundary
+  task automatic fixed_layout_latency(inout longint worst);
+    string base_hello = {"16030100520100004e0303000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d",
+                         "1e1f0f404142434445464748494a4b4c4d4e000213010100001400000010000e00000b6578616d706c",
+                         "652e636f6d"};
+    byte_queue_t host = text_bytes("example.com");
+    longint layout_worst = 0;
+    int late = 0;
+    string late_layouts = "";
+    int index = 0;
+    section = "fixed layouts";
+    if (!model.names_equal(plain_hello(15, 1, host, 0, 0), hex_bytes(base_hello)))
+      bench_fail("fixed layouts: the base hello is not the 87-byte reference hello");
+    for (int session_bytes = 0; session_bytes <= 32; session_bytes++)
+      for (int methods = 1; methods <= 3; methods++) begin
+        int lane = index % LANES;
+        logic [15:0] handle = source.new_handle(lane);
+        logic [31:0] first_sequence = random_word() & ~32'h1f;
+        byte_queue_t stream = plain_hello(session_bytes, methods, host, 0, 0);
+        longint stalls_before;
+        longint latency;
+        index++;
+        model.expect_walk(stream, 8'h01, host, $sformatf("fixed layout %0d+%0d", session_bytes, methods));
+        source.push_open(handle, first_sequence);
+        wait_sent(100);
+        core_wait(12);
+        stalls_before = stall_cycles;
+        source.push_piece(handle, first_sequence, stream, 0, stream.size());
+        wait_sent(100);
+        for (int waited = 0; waited < 100 && !header_seen.exists(int'(handle)); waited++)
+          @(posedge core_clk);
+        if (stall_cycles != stalls_before)
+          bench_fail($sformatf("fixed layout %0d+%0d was stalled for %0d cycles", session_bytes, methods,
+                               stall_cycles - stalls_before));
+        if (!header_seen.exists(int'(handle)))
+          bench_fail($sformatf("no record for fixed layout %0d+%0d", session_bytes, methods));
+        else begin
+          latency = header_seen[int'(handle)] - 1 - last_accept_cycle;
+          if (trace)
+            $display("fixed_layout: session ID %0d, methods %0d, %0d bytes, lane %0d, %0d cycles", session_bytes,
+                     methods, stream.size(), lane, latency);
+          if (latency > layout_worst)
+            layout_worst = latency;
+          if (latency > 20) begin
+            late++;
+            late_layouts = {late_layouts, $sformatf(" %0d+%0d", session_bytes, methods)};
+          end
+        end
+        source.push_close(handle, first_sequence + 32'(stream.size()));
+      end
+    $display("fixed_layout: worst %0d cycles over %0d layouts, %0d over 20", layout_worst, index, late);
+    if (late > 0)
+      bench_fail($sformatf("fixed layouts: %0d of %0d over 20 cycles, worst %0d, session ID + methods:%s", late,
+                           index, layout_worst, late_layouts));
+    if (layout_worst > worst)
+      worst = layout_worst;
+    wait_records(500);
+    check_counters(CHECK_TOP | CHECK_FLOWS);
+    section = "";
   endtask
 
   // long names, rate and latency
@@ -996,7 +1125,7 @@ module panaro_sni_tb;
         longint latency;
         source.push_open(handle, first_sequence);
         wait_sent(100);
-        core_wait(30);
+        core_wait(12);
         source.push_piece(handle, first_sequence, stream, 0, stream.size());
         wait_sent(200);
         wait_records(500);
@@ -1017,7 +1146,7 @@ module panaro_sni_tb;
         end
         source.push_close(handle, first_sequence + 32'(stream.size()));
         drain(500);
-        core_wait(30);
+        core_wait(12);
       end
       if (late > 0)
         bench_fail($sformatf("%0d of 12 hellos with a %0d-byte name over 20 cycles, worst %0d, first %s", late,
@@ -1046,11 +1175,9 @@ module panaro_sni_tb;
   endtask
 
   // four in-order flows at a time into one lane, interleaved by segment, with seg_valid held high
-  task automatic name_rate_part(output longint figure);
-    int total = 8000;
+  task automatic name_rate_part(int total, output int tenths);
     int lane = random_range(0, LANES - 1);
     workload_flow active[$];
-    void'($value$plusargs("name_beats=%d", total));
     while (source.queue.size() < total || active.size() > 0) begin
       if (active.size() < 4 && source.queue.size() < total) begin
         workload_flow flow = new();
@@ -1081,28 +1208,44 @@ module panaro_sni_tb;
         end
       end
     end
-    $display("name_rate: %0d beats into lane %0d", source.queue.size(), lane);
     measure_cycles = 0;
     measure_beats = 0;
     measuring = 1;
     wait_sent(total * 4);
     measuring = 0;
-    figure = measure_cycles == 0 ? 0 : measure_beats * 1000 / measure_cycles;
-    $display("name_rate: %0d beats in %0d cycles", measure_beats, measure_cycles);
+    tenths = measure_cycles == 0 ? 0 : int'(measure_beats * 10000 / measure_cycles);
+    $display("name_rate: lane %0d, %0d beats in %0d cycles, %0d.%0d beats per 1000 cycles", lane, measure_beats,
+             measure_cycles, tenths / 10, tenths % 10);
     wait_records(20000);
   endtask
 
-  task automatic test_name_rate();
-    longint worst;
-    longint figure;
+  task automatic test_name_rate(inout longint worst);
+    longint latency;
+    int total = 2000;
+    int rate_worst = 10000;
     section = "name_rate";
     ready_mode = READY_ALWAYS;
-    name_latency_part(worst);
-    $display("name_rate: worst latency %0d cycles for names of 33 to 255 bytes", worst);
-    name_rate_part(figure);
-    $display("name_rate: %0d beats per 1000 cycles with names of 33 to 255 bytes", figure);
-    if (figure < 1000)
-      bench_fail($sformatf("%0d beats per 1000 cycles into one lane with long names, below 1000", figure));
+    name_latency_part(latency);
+    $display("name_rate: worst latency %0d cycles for names of 33 to 255 bytes", latency);
+    if (latency > worst)
+      worst = latency;
+
+    // rate over the draws of several seeds
+    void'($value$plusargs("name_beats=%d", total));
+    for (int draw = 0; draw < section_seeds; draw++) begin
+      int tenths;
+      section_seed(draw);
+      name_rate_part(total, tenths);
+      if (tenths < 10000)
+        bench_fail($sformatf("seed %0d: %0d.%0d beats per 1000 cycles into one lane with long names, below 1000",
+                             seed + draw, tenths / 10, tenths % 10));
+      if (tenths < rate_worst)
+        rate_worst = tenths;
+    end
+    section_seeds_done();
+    $display("name_rate: worst %0d.%0d beats per 1000 cycles over %0d seeds with names of 33 to 255 bytes",
+             rate_worst / 10, rate_worst % 10, section_seeds);
+    $display("FIGURE long_name_beats_per_kcycle %0d", rate_worst / 10);
     core_wait(50);
     check_counters(CHECK_TOP | CHECK_FLOWS);
     section = "";
@@ -3094,10 +3237,8 @@ module panaro_sni_tb;
   endfunction
 
   // rate with seg_valid held high
-  // a rate with a figure name is judged by the sign-off goal on that figure, not here
-  task automatic measure_rate(string what, string figure = "");
+  task automatic measure_rate(string what, output int tenths);
     longint stalls_before = stall_cycles;
-    int tenths;
     measure_cycles = 0;
     measure_beats = 0;
     measuring = 1;
@@ -3106,28 +3247,124 @@ module panaro_sni_tb;
     tenths = measure_cycles == 0 ? 0 : int'(measure_beats * 10000 / measure_cycles);
     $display("stream_rate: %s, %0d beats in %0d cycles, %0d stall cycles, %0d.%0d beats per 1000 cycles", what,
              measure_beats, measure_cycles, stall_cycles - stalls_before, tenths / 10, tenths % 10);
-    if (figure != "")
-      $display("FIGURE %s %0d", figure, tenths / 10);
-    else if (tenths < 10000)
-      bench_fail($sformatf("%s: %0d.%0d beats per 1000 cycles, below 1000", what, tenths / 10, tenths % 10));
     wait_records(5000);
   endtask
 
+  // one record: the fixed part with a 15-byte session ID and one suite, a name of 4 to 31 bytes and a padding
+  // extension of 200 to 600 bytes, sent as bytes 0 to 95 and then segments of 32 to 200 bytes
+  function automatic workload_flow padded_flow(int lane);
+    workload_flow flow = new();
+    piece_t first;
+    piece_queue_t rest;
+    flow.handle = source.new_handle(lane);
+    flow.lane = lane;
+    flow.first_sequence = random_word();
+    flow.stream = plain_hello(15, 1, random_host(random_range(4, 31)), random_range(200, 600), 1);
+    first.offset = 0;
+    first.length = 96;
+    flow.pieces = {first};
+    rest = cut_random(flow.stream.size() - 96, 32, 200);
+    if (rest.size() > 1 && rest[rest.size() - 1].length < 32) begin
+      int tail = rest[rest.size() - 2].length + rest[rest.size() - 1].length;
+      void'(rest.pop_back());
+      if (tail <= 200)
+        rest[rest.size() - 1].length = tail;
+      else begin
+        piece_t last;
+        rest[rest.size() - 1].length = tail - 32;
+        last.offset = rest[rest.size() - 1].offset + tail - 32;
+        last.length = 32;
+        rest.push_back(last);
+      end
+    end
+    foreach (rest[i]) begin
+      rest[i].offset += 96;
+      flow.pieces.push_back(rest[i]);
+    end
+    flow.next_piece = 0;
+    source.push_open(flow.handle, flow.first_sequence);
+    return flow;
+  endfunction
+
+  // four flows in one lane, the next segment from a random one, and a new flow opened as each closes
+  function automatic void build_padded_stream(int lane, int total);
+    workload_flow active[$];
+    for (int i = 0; i < 4; i++)
+      active.push_back(padded_flow(lane));
+    while (active.size() > 0) begin
+      int pick = random_range(0, active.size() - 1);
+      workload_flow flow = active[pick];
+      source.push_piece(flow.handle, flow.first_sequence, flow.stream, flow.pieces[flow.next_piece].offset,
+                        flow.pieces[flow.next_piece].length);
+      flow.next_piece++;
+      if (flow.next_piece == flow.pieces.size()) begin
+        source.push_close(flow.handle, flow.first_sequence + 32'(flow.stream.size()));
+        if (source.queue.size() < total)
+          active[pick] = padded_flow(lane);
+        else
+          active.delete(pick);
+      end
+    end
+  endfunction
+
+  // each rate is drawn from several seeds, and its worst goes into a figure
+  // the in-order rates fail here below 1000, the reordered rate is judged by the sign-off goal on its figure
   task automatic test_stream_rate();
-    int lane = random_range(0, LANES - 1);
+    int inorder_worst = 10000;
+    int reorder_worst = 10000;
+    int rate_beats = 1000;
+    int padded_beats = 3000;
+    int tenths;
+    void'($value$plusargs("rate_beats=%d", rate_beats));
     ready_mode = READY_ALWAYS;
 
     // four in-order flows
     section = "interleaved in-order";
-    build_rate_stream(lane, 6000, 4, 300, 700, 0);
-    measure_rate("interleaved in-order flows");
+    for (int draw = 0; draw < section_seeds; draw++) begin
+      int lane;
+      section_seed(draw);
+      lane = random_range(0, LANES - 1);
+      build_rate_stream(lane, rate_beats, 4, 300, 700, 0);
+      measure_rate($sformatf("interleaved in-order flows, seed %0d", seed + draw), tenths);
+      if (tenths < 10000)
+        bench_fail($sformatf("interleaved in-order flows, seed %0d: %0d.%0d beats per 1000 cycles, below 1000",
+                             seed + draw, tenths / 10, tenths % 10));
+      if (tenths < inorder_worst)
+        inorder_worst = tenths;
+    end
+    section_seeds_done();
     check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
 
     // reordered flows at the bound
     section = "reordered at the bound";
-    build_rate_stream(lane, 6000, CONTEXTS / 2, 300, WINDOW_BYTES - 100, 1);
-    measure_rate("reordered flows at the bound", "reorder_beats_per_kcycle");
+    for (int draw = 0; draw < section_seeds; draw++) begin
+      int lane;
+      section_seed(draw);
+      lane = random_range(0, LANES - 1);
+      build_rate_stream(lane, rate_beats, CONTEXTS / 2, 300, WINDOW_BYTES - 100, 1);
+      measure_rate($sformatf("reordered flows at the bound, seed %0d", seed + draw), tenths);
+      if (tenths < reorder_worst)
+        reorder_worst = tenths;
+    end
+    section_seeds_done();
     check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+
+    // in-order flows with padding, in random order
+    section = "padded in-order";
+    void'($value$plusargs("padded_beats=%d", padded_beats));
+    build_padded_stream(random_range(0, LANES - 1), padded_beats);
+    measure_rate("padded in-order flows", tenths);
+    if (tenths < 10000)
+      bench_fail($sformatf("padded in-order flows: %0d.%0d beats per 1000 cycles, below 1000", tenths / 10,
+                           tenths % 10));
+    if (tenths < inorder_worst)
+      inorder_worst = tenths;
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+
+    $display("stream_rate: worst %0d.%0d beats per 1000 cycles in order, %0d.%0d reordered", inorder_worst / 10,
+             inorder_worst % 10, reorder_worst / 10, reorder_worst % 10);
+    $display("FIGURE inorder_beats_per_kcycle %0d", inorder_worst / 10);
+    $display("FIGURE reorder_beats_per_kcycle %0d", reorder_worst / 10);
     section = "";
   endtask
 
@@ -4274,6 +4511,7 @@ module panaro_sni_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("section_seeds=%d", section_seeds));
     trace = $test$plusargs("trace");
     void'($value$plusargs("debug_handle=%h", model.debug_handle));
     random_seed(longint'(seed));
