@@ -106,24 +106,86 @@ quiet time that a lane with full windows needs.
                                                  by 1 to 5 cycles, 24 random closes behind a waiting beat
                                                  and 8 random rounds. Each ends with a flow that must get
                                                  its record, and BEATS must match the model.
-   reorder       interleaved in-order flows      Four in-order flows into one lane, interleaved by segment,
-                                                 with seg_valid held high for about 6,000 beats. The lane
+   reorder       interleaved in-order flows      Four in-order flows into one lane, a segment of each in
+                                                 turn, hellos of 300 to 700 bytes, with seg_valid held high
+                                                 for about 1,000 beats on each of four seeds. Each draw
                                                  must take 1000 beats per 1000 cycles.
    reorder       reordered flows at the bound    CONTEXTS / 2 reordered flows in flight into one lane,
-                                                 hellos of 300 bytes to the window less 100. The rate is
-                                                 printed as reorder_beats_per_kcycle, which a sign-off goal
-                                                 holds to 1000.
+                                                 hellos of 300 bytes to the window less 100, about 1,000
+                                                 beats on each of four seeds. The worst draw gives
+                                                 reorder_beats_per_kcycle.
+   reorder       padded in-order flows           Four in-order flows into one lane, each segment taken from
+                                                 a random flow, and a new flow opened as one closes. A flow
+                                                 sends bytes 0 to 95 first and the rest in segments of 32
+                                                 to 200 bytes. Each hello is one record with a 15-byte
+                                                 session ID, suite 1301, method 0, a name of 4 to 31 bytes
+                                                 and a padding extension (type 0x0015) of 200 to 600 zero
+                                                 bytes. About 3,000 beats with seg_valid held high must be
+                                                 taken at 1000 beats per 1000 cycles.
    latency       long names                      Names of 33, 64, 100 and 255 bytes placed first, between
                                                  paddings and last, one flow at a time. Each record header
-                                                 must come within 20 cycles. Then four in-order flows
-                                                 with long names into one lane at 1000 beats per 1000
-                                                 cycles, and names that end on the hello's last byte
-                                                 behind a stopped output until the pool runs out.
+                                                 must come within 20 cycles. Then names that end on the
+                                                 hello's last byte behind a stopped output until the pool
+                                                 runs out, and four in-order flows with names of 33 to 255
+                                                 bytes in hellos of 4n + 300 to 4n + 500 bytes into one
+                                                 lane, about 2,000 beats on each of four seeds, which must
+                                                 be taken at 1000 beats per 1000 cycles.
+   latency       fixed layouts                   One record with random bytes 00 to 1f, suite 1301, the
+                                                 name example.com and no other extension, for every session
+                                                 ID of 0 to 32 bytes and 1 to 3 compression methods (99
+                                                 layouts of 72 to 106 bytes). Each flow is opened on a row
+                                                 boundary and sent 12 cycles later as one segment, one beat
+                                                 a cycle, on the lanes in turn and with no other traffic.
+                                                 The record must have status found and the name, and its
+                                                 header must be offered within 20 cycles of the edge that
+                                                 takes the last beat. The layout with 15 bytes and one
+                                                 method must equal the 87-byte hello held in hex.
    ============= =============================== ===========================================================
 
-The reorder run's rate at the bound is judged by the sign-off goal rather than by the run, so that a miss
-of the figure leaves the bench's other checks and the mutant check in force. On seed 1 it reads 972, which
-is listed as missed.
+Figures and seeds
+~~~~~~~~~~~~~~~~~
+
+A run that prints a figure bounded by a sign-off goal prints it once, at its end, as the worst of the cases
+it runs. The random sections behind these figures are drawn from four seeds (plusarg +section_seeds). Draw
+0 goes on with the run's own random sequence, and draw k starts from the run's seed plus k. After the last
+draw the sequence is set back to where draw 0 left it, so the sections that follow see the same stimulus
+for any number of draws. The first section of the latency run, eight random hellos of 400 to 500 bytes
+each sent as one segment, is drawn in the same way.
+
+.. table:: Figures and the cases behind them
+
+   ========================== ======== ============================================================ =========
+   figure                     run      worst over                                                   goal
+   ========================== ======== ============================================================ =========
+   seg_beats_per_kcycle       workload the sustained workload, one draw of 12,000 beats             min 1000
+   sni_latency_cycles         latency  32 random hellos, 8 closed flows, 48 long names and the 99   max 20
+                                       fixed layouts
+   long_name_beats_per_kcycle latency  four draws of long names                                     min 1000
+   inorder_beats_per_kcycle   reorder  four draws of interleaved in-order flows and the padded       min 1000
+                                       in-order flows
+   reorder_beats_per_kcycle   reorder  four draws of reordered flows at the bound                   min 1000
+   ========================== ======== ============================================================ =========
+
+Every latency case and every in-order rate also fails the run when it misses its limit. The rate of
+reordered flows at the bound is judged by the sign-off goal alone, so that a miss of the figure leaves the
+bench's other checks and the mutant check in force.
+
+On the RTL of commit cfd3b65 with +seed=1, the latency and reorder runs fail with the figures below, and
+the other ten runs pass.
+
+.. table:: Figures on the RTL of commit cfd3b65, seed 1
+
+   ========================== ======= ==============================================================
+   figure                     value   worst case
+   ========================== ======= ==============================================================
+   sni_latency_cycles         21      12 of the 99 fixed layouts (session ID of 11 bytes with 3
+                                      methods, 12 with 2 or 3, 13 to 15 with 1 to 3), and one random
+                                      hello of draw 2
+   long_name_beats_per_kcycle 1000    every draw at 1000.0
+   inorder_beats_per_kcycle   981     padded in-order flows, 3,054 beats in 3,110 cycles (981.9), the
+                                      interleaved draws at 1000.0
+   reorder_beats_per_kcycle   958     draw 2, 1,066 beats in 1,112 cycles (958.6)
+   ========================== ======= ==============================================================
 
 The sections below reach the limits that follow from the context count. Their sizes are derived from
 CONTEXTS, so they hold at any allowed value, and the figures given are those of 8 contexts.
@@ -505,7 +567,7 @@ from random initial values.
 Mutant 93 changes timing alone. A close that follows its flow's last data entry into the record-header
 stage leaves with that entry (Panaro-SNI specification, Lane), and without the chase it takes an entry of
 its own one cycle later. The record of a flow closed before its ClientHello ends is committed with the
-close, so the cycle shows at the name port. The latency run now ends with the section closed flows. On
+close, so the cycle shows at the name port. The latency run has a section of closed flows. On
 every lane, ClientHellos without a name are cut after their fixed part or within their first 40 bytes,
 the close follows in the next cycle, and the record header must be offered within 20 cycles of the edge
 that takes the last data beat, as for a ClientHello that ends. The design gives 20 cycles after the fixed
