@@ -1044,7 +1044,7 @@ module panaro_sni_tb;
                            index, layout_worst, late_layouts));
     if (layout_worst > worst)
       worst = layout_worst;
-    wait_records(500);
+    drain(500);
     check_counters(CHECK_TOP | CHECK_FLOWS);
     section = "";
   endtask
