@@ -851,8 +851,8 @@ module panaro_sni_tb;
   int section_seeds = 4;
   longint unsigned first_draw_state;
 
-  // Draw 0 goes on with the run's own sequence and draw k starts from seed + k. The sequence is put back to
-  // where draw 0 left it, so that later sections see the same stimulus for any number of draws.
+  // draw 0 goes on with the run's own sequence and draw k starts from seed + k
+  // the sequence is then put back where draw 0 left it, so later sections see the same stimulus
   function automatic void section_seed(int draw);
     if (draw == 1)
       first_draw_state = sni_hello_gen::random_state;
@@ -948,8 +948,8 @@ module panaro_sni_tb;
     $display("FIGURE sni_latency_cycles %0d", worst);
   endtask
 
-  // a hello of one record with a single suite and the given session ID and methods, a name extension and
-  // padding (none for 0); the fixed fill gives random bytes 00 to 1f and session ID bytes from 40 up
+  // one record with a single suite, a name extension and padding (none for 0)
+  // the fixed fill gives random bytes 00 to 1f and session ID bytes from 40 up
   function automatic byte_queue_t plain_hello(int session_bytes, int methods, byte_queue_t host, int padding,
                                               bit random_fill);
     hello_builder builder = new();
