@@ -460,33 +460,30 @@ module sni_lane_walk_parse
     end
   end
 
-  // parse loop: compression methods and extensions length take one step each
+  // parse loop: the compression methods step is the only field step
   logic          work_active;
   logic [2:0]    work_phase;
   logic [RW-1:0] work_point;
   logic          work_check;
-  logic          work_bound;
-  logic [PW-1:0] work_extlen;
-  logic [RW-1:0] work_ext_end;
   logic          check_step;
   logic [RW-1:0] first_after_methods;
-  logic [15:0]   extlen_checked;
   logic          extlen_bad;
   logic [2:0]    phase_now;
   logic [RW-1:0] point_now;
   logic [2:0]    phase_in;
   logic [RW-1:0] point_in;
   logic [RW-1:0] limit;
+  logic [RW-1:0] chunk_stop;
+  logic          methods_phase;
   logic          methods_go;
-  logic          extlen_go;
   logic          step;
   logic [2:0]    phase_step;
   logic [RW-1:0] point_step;
   logic          step_bad;
   logic [7:0]    methods_length;
-  logic [15:0]   extensions_length;
-  logic [RW-1:0] extlen_at;
-  logic [RW-1:0] first_extension;
+  logic          length_here;
+  logic          check_on;
+  logic          ext_phase;
   logic          chain_here;
   logic          chain_live;
   logic          pending_in;
@@ -507,8 +504,21 @@ module sni_lane_walk_parse
   logic          step_bad_seen;
 
   assign limit = RW'(s6_count) + RW'(2);
+  assign chunk_stop = RW'(s6_count) + RW'(3);
   assign phase_in = work_active ? work_phase : (s6_forward ? phase_written : s6_phase_read);
   assign point_in = work_active ? work_point : (s6_forward ? point_written : s6_point_read);
+
+  // PH_EXTLEN keeps the position of the first extension, so the extensions length lies in the chunk when
+  // that position is at most one past the chunk's last byte. The step has compared it for its own entry.
+  logic length_here_written;
+  logic length_here_read;
+
+  assign length_here_written = !point_written[RW-1] && (point_written <= chunk_stop);
+  assign length_here_read = !s6_point_read[RW-1] && (s6_point_read <= chunk_stop);
+  assign length_here = work_active ? work_check : (s6_forward ? length_here_written : length_here_read);
+  assign check_on = (phase_in == PH_EXTLEN) && length_here;
+  assign ext_phase = (phase_in == PH_EXT) || check_on;
+  assign methods_phase = (phase_in == PH_METHODS) || ((phase_in == PH_FIXED) && s6_methods_valid);
 
   always_comb begin
     phase_now = phase_in;
@@ -516,173 +526,170 @@ module sni_lane_walk_parse
     if ((phase_in == PH_FIXED) && s6_methods_valid) begin
       phase_now = PH_METHODS;
       point_now = s6_methods_index;
+    end else if (check_on) begin
+      phase_now = PH_EXT;
     end
   end
 
-  // field bytes and bounds for every source of the position, chosen afterwards
-  logic [15:0] pair_work;
-  logic [15:0] pair_written;
-  logic [15:0] pair_read;
-  logic [15:0] pair_methods;
-  logic [15:0] pair_now;
-  logic [1:0]  fits_work;
-  logic [1:0]  fits_written;
-  logic [1:0]  fits_read;
-  logic [1:0]  fits_methods;
-  logic [1:0]  fits_now;
+  // methods length and bound for every source of the position, chosen afterwards
+  logic [7:0] byte_written;
+  logic [7:0] byte_read;
+  logic [7:0] byte_methods;
+  logic       fits_written;
+  logic       fits_read;
+  logic       fits_methods;
+  logic       fits_now;
 
-  function automatic logic [15:0] pair_at(input logic [8*SPAN-1:0] bytes, input logic [RW-1:0] index);
-    pair_at = {byte_at(bytes, index[PW-1:0]), byte_at(bytes, index[PW-1:0] + PW'(1))};
-  endfunction
-
-  function automatic logic [1:0] fits(input logic [RW-1:0] index, input logic [RW-1:0] bound);
-    fits = {!index[RW-1] && (index < bound), !index[RW-1] && (index <= bound)};
+  function automatic logic fits(input logic [RW-1:0] index, input logic [RW-1:0] bound);
+    fits = !index[RW-1] && (index <= bound);
   endfunction
 
   // next field position and its checks against the handshake end
-  function automatic logic [RW+1:0] view(input logic [RW-1:0] index, input logic [7:0] length, input logic [RW-1:0] last);
+  function automatic logic [1:0] view(input logic [RW-1:0] index, input logic [7:0] length, input logic [RW-1:0] last);
     logic [RW-1:0] after;
     after = index + RW'(1) + RW'(length);
-    view = {after, after == last, after + RW'(2) > last};
+    view = {after == last, after + RW'(2) > last};
   endfunction
 
-  logic [RW+1:0] view_now;
-  logic [RW-1:0] ext_end_step;
+  logic [1:0] view_now;
 
-  assign pair_work = pair_at(s6_window, work_point);
-  assign pair_written = pair_at(s6_window, point_written);
-  assign pair_read = pair_at(s6_window, s6_point_read);
-  assign pair_methods = pair_at(s6_window, s6_methods_index);
-  assign fits_work = fits(work_point, limit);
+  assign byte_written = byte_at(s6_window, point_written[PW-1:0]);
+  assign byte_read = byte_at(s6_window, s6_point_read[PW-1:0]);
+  assign byte_methods = byte_at(s6_window, s6_methods_index[PW-1:0]);
   assign fits_written = fits(point_written, limit);
   assign fits_read = fits(s6_point_read, limit);
   assign fits_methods = fits(s6_methods_index, limit);
 
   always_comb begin
     if ((phase_in == PH_FIXED) && s6_methods_valid) begin
-      pair_now = pair_methods;
+      methods_length = byte_methods;
       fits_now = fits_methods;
-      view_now = view(s6_methods_index, pair_methods[15:8], s6_end_index);
-    end else if (work_active) begin
-      pair_now = pair_work;
-      fits_now = fits_work;
-      view_now = view(work_point, pair_work[15:8], s6_end_index);
+      view_now = view(s6_methods_index, byte_methods, s6_end_index);
     end else if (s6_forward) begin
-      pair_now = pair_written;
+      methods_length = byte_written;
       fits_now = fits_written;
-      view_now = view(point_written, pair_written[15:8], s6_end_index);
+      view_now = view(point_written, byte_written, s6_end_index);
     end else begin
-      pair_now = pair_read;
+      methods_length = byte_read;
       fits_now = fits_read;
-      view_now = view(s6_point_read, pair_read[15:8], s6_end_index);
+      view_now = view(s6_point_read, byte_read, s6_end_index);
     end
   end
 
-  assign methods_go = s6_valid && s6_data && !s6_noctx && !s6_type_bad && !s6_length_bad
-                   && (phase_now == PH_METHODS) && fits_now[0];
-  assign extlen_go = s6_valid && s6_data && !s6_noctx && !s6_type_bad && !s6_length_bad
-                  && (phase_now == PH_EXTLEN) && fits_now[1];
-  assign step = methods_go || extlen_go;
+  assign methods_go = s6_valid && s6_data && !s6_noctx && !s6_type_bad && !s6_length_bad && methods_phase && fits_now;
+  assign step = methods_go;
 
-  assign methods_length = pair_now[15:8];
-  assign extensions_length = pair_now;
-  assign extlen_at = view_now[RW+1:2];
-  assign first_extension = point_now + RW'(2);
-  assign ext_end_step = first_extension + RW'(extensions_length);
-
-  // the compression methods step also passes the extensions length when the beat holds it, and the
-  // length is checked in the next cycle, so the fixed part usually costs one cycle and never more than two
+  // the step finds the first extension. Its length is read in the step's second cycle when the chunk
+  // holds it, or else in the flow's chunk that does, so the fixed part costs one cycle in every layout.
   // a methods field that passes the check lies in the window, so nine bits hold these positions
   logic [8:0] extlen_near;
-  logic       extlen_fits;
 
-  assign extlen_near = 9'(point_now[PW-1:0]) + 9'd1 + 9'(pair_now[15:8]);
-  assign extlen_fits = (extlen_near < 9'(limit));
+  assign extlen_near = 9'(point_now[PW-1:0]) + 9'd1 + 9'(methods_length);
   assign first_after_methods = RW'(extlen_near) + RW'(2);
 
   always_comb begin
-    phase_step = phase_now;
-    point_step = point_now;
+    phase_step = PH_EXTLEN;
+    point_step = first_after_methods;
     step_bad = 1'b0;
-    check_step = 1'b0;
-    if (methods_go) begin
-      if (view_now[1]) begin
-        phase_step = PH_WAIT;
-      end else if (view_now[0]) begin
-        phase_step = PH_DONE;
-        step_bad = 1'b1;
-      end else if (extlen_fits) begin
-        phase_step = PH_EXT;
-        point_step = first_after_methods;
-        check_step = 1'b1;
-      end else begin
-        phase_step = PH_EXTLEN;
-        point_step = extlen_at;
-      end
-    end
-    if (extlen_go) begin
-      if (extensions_length == 16'd0) begin
-        phase_step = PH_WAIT;
-      end else begin
-        phase_step = PH_EXT;
-        point_step = first_extension;
-      end
+    check_step = (extlen_near < 9'(limit));
+    if (view_now[1]) begin
+      phase_step = PH_WAIT;
+      check_step = 1'b0;
+    end else if (view_now[0]) begin
+      phase_step = PH_DONE;
+      check_step = 1'b0;
+      step_bad = methods_go;
     end
   end
 
-  // the extensions must end inside the body, checked in the cycle after the step that reads their length
-  logic [RW-1:0] ext_end_work;
+  // extensions length, the two bytes before the first extension
+  function automatic logic [15:0] pair_before(input logic [8*SPAN-1:0] bytes, input logic [PW-1:0] index);
+    pair_before = '0;
+    for (int k = 0; k + 1 < SPAN; k++) begin
+      if (index == PW'(k + 2)) begin
+        pair_before = {bytes[8*k +: 8], bytes[8*(k + 1) +: 8]};
+      end
+    end
+  endfunction
+
+  // the extensions must end inside the body. The length is compared with the room left after the first
+  // extension, taken from each source of the position, so no sum comes before a compare.
+  logic [15:0]   length_work;
+  logic [15:0]   length_written;
+  logic [15:0]   length_read;
+  logic [15:0]   ext_length;
+  logic [RW-1:0] room_body_work;
+  logic [RW-1:0] room_body_written;
+  logic [RW-1:0] room_body_read;
+  logic [RW-1:0] room_body;
+  logic [PW-1:0] room_chunk_work;
+  logic [PW-1:0] room_chunk_written;
+  logic [PW-1:0] room_chunk_read;
+  logic [PW-1:0] room_chunk;
+  logic          ext_end_beyond;
+  logic [RW-1:0] ext_end_held;
   logic [RW-1:0] ext_end_now;
   logic [RW-1:0] ext_end_next;
   logic          ext_end_inside;
 
-  // the length is compared with the room left after the first extension, so no sum comes before a compare
-  logic [RW-1:0] room_body;
-  logic [RW-1:0] room_chunk;
-  logic          ext_end_beyond;
-
-  assign extlen_checked = pair_at(s6_window, RW'(work_extlen));
-  assign ext_end_work = work_check ? work_point + RW'(extlen_checked) : work_ext_end;
-  assign room_body = s6_end_index - work_point;
-  assign room_chunk = RW'(s6_count) + RW'(3) - work_point;
-  assign ext_end_beyond = work_check ? (RW'(extlen_checked) > room_body) : (work_ext_end > s6_end_index);
-  assign extlen_bad = work_active && (work_check || work_bound) && s6_valid && s6_data && !s6_noctx && ext_end_beyond;
-  assign ext_end_now = work_active ? ext_end_work : (s6_forward ? ext_end_written : s6_ext_end_read);
+  assign length_work = pair_before(s6_window, work_point[PW-1:0]);
+  assign length_written = pair_before(s6_window, point_written[PW-1:0]);
+  assign length_read = pair_before(s6_window, s6_point_read[PW-1:0]);
+  assign room_body_work = s6_end_index - RW'(work_point[PW-1:0]);
+  assign room_body_written = s6_end_index - RW'(point_written[PW-1:0]);
+  assign room_body_read = s6_end_index - RW'(s6_point_read[PW-1:0]);
+  assign room_chunk_work = PW'(chunk_stop) - work_point[PW-1:0];
+  assign room_chunk_written = PW'(chunk_stop) - point_written[PW-1:0];
+  assign room_chunk_read = PW'(chunk_stop) - s6_point_read[PW-1:0];
 
   always_comb begin
-    if (work_active && work_check) begin
-      ext_end_inside = (RW'(extlen_checked) <= room_chunk);
-    end else if (work_active) begin
-      ext_end_inside = (work_ext_end <= RW'(s6_count) + RW'(3));
+    if (work_active) begin
+      ext_length = length_work;
+      room_body = room_body_work;
+      room_chunk = room_chunk_work;
     end else if (s6_forward) begin
-      ext_end_inside = (ext_end_written <= RW'(s6_count) + RW'(3));
+      ext_length = length_written;
+      room_body = room_body_written;
+      room_chunk = room_chunk_written;
     end else begin
-      ext_end_inside = (s6_ext_end_read <= RW'(s6_count) + RW'(3));
+      ext_length = length_read;
+      room_body = room_body_read;
+      room_chunk = room_chunk_read;
+    end
+  end
+
+  assign ext_end_beyond = (RW'(ext_length) > room_body);
+  assign extlen_bad = check_on && s6_valid && s6_data && !s6_noctx && ext_end_beyond;
+  assign ext_end_held = s6_forward ? ext_end_written : s6_ext_end_read;
+  assign ext_end_now = check_on ? point_in + RW'(ext_length) : ext_end_held;
+
+  always_comb begin
+    if (check_on) begin
+      ext_end_inside = (ext_length[15:PW] == '0) && (ext_length[PW-1:0] <= room_chunk);
+    end else begin
+      ext_end_inside = (ext_end_held <= chunk_stop);
     end
   end
 
   // in the coordinates of the flow's next entry, with the count taken off ahead of the length
   always_comb begin
-    if (work_active && work_check) begin
-      ext_end_next = (work_point - RW'(s6_count)) + RW'(extlen_checked);
-    end else if (work_active) begin
-      ext_end_next = work_ext_end - RW'(s6_count);
-    end else if (s6_forward) begin
-      ext_end_next = ext_end_written - RW'(s6_count);
+    if (check_on) begin
+      ext_end_next = (point_in - RW'(s6_count)) + RW'(ext_length);
     end else begin
-      ext_end_next = s6_ext_end_read - RW'(s6_count);
+      ext_end_next = ext_end_held - RW'(s6_count);
     end
   end
 
   // extension chain: one lookup of the exit table
   assign pending_in = work_active ? 1'b0 : (s6_forward ? pending_written : s6_pending_read);
-  assign chain_here = (phase_now == PH_EXT) && !pending_in && !point_now[RW-1] && (point_now < RW'(s6_count));
+  assign chain_here = ((phase_in == PH_EXT) || (phase_in == PH_EXTLEN)) && !pending_in && !point_in[RW-1]
+                   && (point_in < RW'(s6_count));
   assign chain_live = s6_data && !s6_noctx && (phase_in != PH_DONE) && !s6_type_bad && !s6_length_bad && !extlen_bad;
-  assign exit_code = s6_leave[8*point_now[4:0] +: 8];
+  assign exit_code = s6_leave[8*point_in[4:0] +: 8];
   assign resolve_here = resolve_valid && (resolve_ctx == s6_ctx);
 
   sni_lane_walk_member u_member (
-    .start      (point_now[4:0]),
+    .start      (point_in[4:0]),
     .active     (chain_here && chain_live),
     .count      (s6_count),
     .follow     (s6_follow),
@@ -707,7 +714,7 @@ module sni_lane_walk_parse
   end
 
   // the chain against the end of the extensions, judged in the next stage
-  assign ext_check = chain_live && (phase_now == PH_EXT) && !pending_in;
+  assign ext_check = chain_live && ext_phase && !pending_in;
   assign ext_exit = chain_here ? RW'(exit_code[6:0]) + RW'(s6_count) : point_now;
   assign ext_far = chain_here && exit_code[7];
 
@@ -787,9 +794,6 @@ module sni_lane_walk_parse
       work_phase <= phase_step;
       work_point <= point_step;
       work_check <= check_step;
-      work_bound <= extlen_go;
-      work_extlen <= extlen_near[PW-1:0];
-      work_ext_end <= ext_end_step;
     end
   end
 
