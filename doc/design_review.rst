@@ -23,8 +23,8 @@ Plan review
        the walker needs seven extra cycles, the latency reaches 24 cycles and the lane takes 783 beats in
        1000 cycles. A 10 KB ClientHello of empty extensions throttles the whole block.
      - serious
-     - The walker takes one beat a cycle for any number of extension headers, with at most two extra
-       cycles for each ClientHello, absorbed by the in-order queue (four entries in the plan, IQ_DEPTH of
+     - The walker takes one beat a cycle for any number of extension headers, with at most one extra
+       cycle for each ClientHello, absorbed by the in-order queue (four entries in the plan, IQ_DEPTH of
        seven in the RTL). In-order bytes no longer pass through the window.
      - workload (seg_beats_per_kcycle of 1000), walker (dense empty extensions at line rate into one
        lane), latency

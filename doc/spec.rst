@@ -117,9 +117,9 @@ beat at the window limit (`Trim`_), or when the name store has not yet taken the
 transfers.
 
 The rate holds while window data is delivered under in-order traffic. An in-order flow of N data beats
-arrives in N + 2 beats, with its open and close. The walker spends N + e cycles on it, where e is at most
-two (`Walker and name unit`_), because the open takes no queue entry and the close leaves with the last
-data entry. This leaves 2 - e spare walker cycles for each flow. The queue port takes one entry a cycle
+arrives in N + 2 beats, with its open and close. The walker spends at most N + 1 cycles on it (`Walker
+and name unit`_), because the open takes no queue entry and the close leaves with the last data entry.
+This leaves at least one spare walker cycle for each flow. The queue port takes one entry a cycle
 and the trimmer fills it with every data beat and close of such a stream, but the open beat leaves it free,
 so the drain can send one entry at each open. Held data of other flows therefore drains at about the
 walker's spare rate, and the in-order flows end without the drain, so they never hold a context that an
@@ -327,16 +327,16 @@ A pipelined stage ahead of the walker removes the five-byte TLS record headers f
 and checks their content type. It takes one beat a cycle for any number of record boundaries in a beat,
 so fragmented ClientHellos cost the walker nothing. The walker then takes one beat a cycle for every legal
 ClientHello, whatever number of extension headers a beat holds (a beat can hold eight empty extensions).
-The chained fields of the fixed part cost it one extra cycle for each ClientHello when the compression
-methods field and the extensions length are in the same beat, and at most two when a beat boundary
-falls between them. The session ID and cipher suites fields are resolved without a stall. The methods
-step moves straight to the first extension, and the extensions length is checked against the end of the
-body in the cycle after the step that reads it, which also walks that beat's extension chain. Each
-context keeps the end of its extensions, and the chain is judged against it in the stage after the exit
-table, a long skip one stage later. The queue absorbs the extra
-cycles, and the two data-free control beats of each flow give them back. The walker's state
-for each context is saved and restored on a context switch without a lost cycle. Its parse rules and the
-statuses are those of Panaro-SNI interface, Records.
+The chained fields of the fixed part cost it at most one extra cycle for each ClientHello, wherever the
+beat boundaries fall among them. The session ID and cipher suites fields are resolved without a stall.
+The compression methods step holds its beat for one cycle and finds the first extension, whose position
+the context keeps. The extensions length is the two bytes before that position. It is read in the step's
+second cycle when the beat holds it, or else when the flow's beat that holds it is walked, and it is
+checked against the end of the body in the same cycle, which also walks that beat's extension chain.
+Each context keeps the end of its extensions, and the chain is judged against it in the stage after the
+exit table, a long skip one stage later. The queue absorbs the extra cycle, and the two data-free control
+beats of each flow give it back. The walker's state for each context is saved and restored on a context
+switch without a lost cycle. Its parse rules and the statuses are those of Panaro-SNI interface, Records.
 
 The name unit packs each context's name fragments into 32-byte words, so only a name's last word is
 partial. It sends every full word on the result bus as it fills, and the record then carries the name's
