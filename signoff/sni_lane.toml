@@ -117,6 +117,16 @@ max = 12000
 figure = "bench_reorder_beats_per_kcycle"
 min = 1000
 
+# interleaved in-order flows into one lane, the worst of the reorder run's draws and its padded flows
+[[goal]]
+figure = "bench_inorder_beats_per_kcycle"
+min = 1000
+
+# long names into one lane, the worst of the latency run's draws
+[[goal]]
+figure = "bench_long_name_beats_per_kcycle"
+min = 1000
+
 # coverage exclusions, each with its reason
 [[coverage.exclude]]
 module = "sni_bist"
