@@ -3,16 +3,20 @@ model_seconds := 300
 model_threads := 4
 
 # sizes: the model file, then the constants changed from the file's values
-model_runs := messages_contexts messages_reorder pipeline_reorder pipeline_contexts pipeline_opens
+model_runs := messages_contexts messages_reorder pipeline_reorder pipeline_contexts pipeline_opens \
+  pipeline_names pipeline_words
 model_messages_contexts := messages
 model_messages_reorder := messages FLOWS=1 FIRST_FLOW_BEATS=3 INPUT_DEPTH=2
 model_pipeline_reorder := pipeline
 model_pipeline_contexts := pipeline FLOWS=2 HANDLES=2 FIRST_FLOW_BEATS=1 CHECK_PROGRESS=false
-model_pipeline_opens := pipeline FLOWS=3 HANDLES=3 FIRST_FLOW_BEATS=0 SECOND_FLOW_BEATS=0 CHECK_PROGRESS=false
+model_pipeline_opens := pipeline FLOWS=3 HANDLES=3 FIRST_FLOW_BEATS=0 SECOND_FLOW_BEATS=0 CHECK_PROGRESS=false \
+  NAME_WORDS=1
+model_pipeline_names := pipeline FLOWS=2 HANDLES=2 FIRST_FLOW_BEATS=1 SECOND_FLOW_BEATS=0 NAME_WORDS=2
+model_pipeline_words := pipeline FIRST_FLOW_BEATS=2 NAME_WORDS=3
 
 # faults: a size with one fix switched off, and the error the model must report
 model_faults := messages_close messages_limit messages_open messages_clear \
-  pipeline_trim pipeline_close pipeline_limit pipeline_open
+  pipeline_trim pipeline_close pipeline_limit pipeline_open pipeline_credit pipeline_free
 model_messages_close := $(model_messages_reorder) CLOSE_AFTER_DATA=false
 model_messages_limit := $(model_messages_reorder) HOLD_AT_LIMIT=false
 model_messages_open := $(model_messages_contexts) HOLD_OPEN=false
@@ -21,6 +25,8 @@ model_pipeline_trim := $(model_pipeline_reorder) TRIM_SEES_FLIGHT=false
 model_pipeline_close := $(model_pipeline_reorder) CLOSE_AFTER_DATA=false
 model_pipeline_limit := $(model_pipeline_reorder) HOLD_AT_LIMIT=false
 model_pipeline_open := $(model_pipeline_opens) HOLD_OPEN=false
+model_pipeline_credit := $(model_pipeline_names) CREDIT_PER_ENTRY=false
+model_pipeline_free := $(model_pipeline_opens) FREE_AFTER_LEAVE=false
 model_error_messages_close := flow closed before its contiguous bytes were delivered
 model_error_messages_limit := in-order bytes dropped at the window limit
 model_error_messages_open := no-context record while a context was finishing
@@ -29,6 +35,8 @@ model_error_pipeline_trim := byte is not the first copy
 model_error_pipeline_close := merge writes a context whose close has passed
 model_error_pipeline_limit := in-order bytes dropped at the window limit
 model_error_pipeline_open := no-context record while a context was finishing
+model_error_pipeline_credit := transfer arrives at a full result buffer
+model_error_pipeline_free := context reused before its record left
 
 .PHONY: model model-faults model-tools
 

@@ -12,6 +12,10 @@ const
   FIRST_FLOW_BEATS: 3;
   SECOND_FLOW_BEATS: 1;
   QUEUE_DEPTH: 2;
+  RESULT_ENTRIES: 2;
+  NAME_QUEUE_DEPTH: 2;
+  NAME_WORDS: 0;
+  NAME_CHOICES: NAME_WORDS > 0 ? 4 : 0;
   CHECK_PROGRESS: true;
 
 -- each fix can be set false to reproduce the fault it removes
@@ -19,6 +23,8 @@ const
   CLOSE_AFTER_DATA: true;
   HOLD_AT_LIMIT: true;
   HOLD_OPEN: true;
+  CREDIT_PER_ENTRY: true;
+  FREE_AFTER_LEAVE: true;
 
 type
   context_t: 0..CONTEXTS-1;
@@ -35,6 +41,12 @@ type
   queue_count_t: 0..QUEUE_DEPTH;
   record_index_t: 0..FLOWS-1;
   record_count_t: 0..FLOWS;
+  credit_t: 0..RESULT_ENTRIES+1;
+  result_index_t: 0..RESULT_ENTRIES-1;
+  result_count_t: 0..RESULT_ENTRIES;
+  name_queue_index_t: 0..NAME_QUEUE_DEPTH-1;
+  name_queue_count_t: 0..NAME_QUEUE_DEPTH;
+  word_count_t: 0..NAME_WORDS;
 
   beat_kind_t: enum { BEAT_OPEN, BEAT_DATA, BEAT_CLOSE, BEAT_NOCTX };
   beat_t: record
@@ -118,14 +130,24 @@ type
     phase: walker_phase_t;
     flow: flow_t;
     next: seq_t;
+    words: word_count_t;
   end;
 
-  result_t: record
-    full: boolean;
-    seq: boolean;
+  -- name of a record: none found, last word carried, every word sent before it,
+  -- or sent ahead of its last word
+  name_t: enum { NAME_NONE, NAME_CARRIED, NAME_BEFORE, NAME_AHEAD };
+  transfer_t: record
+    is_record: boolean;
     ctx: context_t;
-    slot: boolean;
     flow: flow_t;
+    slot: boolean;
+    name: name_t;
+    index: word_count_t;
+  end;
+
+  bus_t: record
+    full: boolean;
+    transfer: transfer_t;
   end;
 
   pulse_t: record
@@ -150,7 +172,10 @@ type
     credit_return: boolean;
     walker: array [context_t] of walker_entry_t;
     close_done: pulse_t;
-    result: result_t;
+    name_queue: array [name_queue_index_t] of transfer_t;
+    name_queue_count: name_queue_count_t;
+    result: bus_t;
+    result_credits: credit_t;
     grant: boolean;
     slot_free: pulse_t;
   end;
@@ -160,13 +185,29 @@ type
     flow: flow_t;
     ctx: context_t;
     slot: boolean;
+    complete: boolean;
+  end;
+
+  stored_t: record
+    words: word_count_t;
+    flow: flow_t;
+  end;
+
+  follower_t: record
+    pending: boolean;
+    ctx: context_t;
+    flow: flow_t;
+    index: word_count_t;
   end;
 
 var
   source: array [flow_t] of source_phase_t;
   beats_left: array [flow_t] of 0..DATA_BEATS;
   lane: lane_t;
-  top_seq: boolean;
+  top_buffer: array [result_index_t] of transfer_t;
+  top_buffer_count: result_count_t;
+  top_stored: array [context_t] of stored_t;
+  top_follower: follower_t;
   top_grant: boolean;
   top_records: array [record_index_t] of record_t;
   top_count: record_count_t;
@@ -319,6 +360,11 @@ begin
   return beat.count;
 end;
 
+function initial_credits(): credit_t;
+begin
+  return CREDIT_PER_ENTRY ? RESULT_ENTRIES : RESULT_ENTRIES + 1;
+end;
+
 function queue_free(old: lane_t): boolean;
 begin
   return old.credits > 0;
@@ -364,29 +410,93 @@ begin
   end;
 end;
 
-procedure commit_record(f: flow_t; c: context_t; slot: boolean);
+-- name unit, transfers in the order the walker makes them
+procedure push_transfer(is_record: boolean; c: context_t; f: flow_t; slot: boolean; name: name_t; index: word_count_t);
 begin
-  assert !lane.result.full "record committed while the result register is busy";
-  lane.result.full := true;
-  lane.result.seq := !lane.result.seq;
-  lane.result.ctx := c;
-  lane.result.slot := slot;
-  lane.result.flow := f;
+  assert lane.name_queue_count < NAME_QUEUE_DEPTH "name unit overflow";
+  undefine lane.name_queue[lane.name_queue_count];
+  lane.name_queue[lane.name_queue_count].is_record := is_record;
+  lane.name_queue[lane.name_queue_count].ctx := c;
+  lane.name_queue[lane.name_queue_count].flow := f;
+  lane.name_queue[lane.name_queue_count].slot := slot;
+  if is_record then
+    lane.name_queue[lane.name_queue_count].name := name;
+  end;
+  if !is_record | name != NAME_NONE then
+    lane.name_queue[lane.name_queue_count].index := index;
+  end;
+  lane.name_queue_count := lane.name_queue_count + 1;
+end;
+
+-- the record's index is its name length in words
+procedure commit_record(f: flow_t; c: context_t; slot: boolean; name: name_t; words: word_count_t);
+begin
+  switch name
+  case NAME_NONE:
+    push_transfer(true, c, f, slot, name, 0);
+  case NAME_CARRIED:
+    push_transfer(true, c, f, slot, name, words + 1);
+  case NAME_BEFORE:
+    push_transfer(true, c, f, slot, name, words);
+  case NAME_AHEAD:
+    push_transfer(true, c, f, slot, name, words + 2);
+    push_transfer(false, c, f, false, NAME_NONE, words + 1);
+  end;
+end;
+
+-- names the walker may give a record it commits with this many words sent
+function name_allowed(name: name_t; words: word_count_t; data: boolean): boolean;
+begin
+  switch name
+  case NAME_NONE:
+    return true;
+  case NAME_CARRIED:
+    return words + 1 <= NAME_WORDS;
+  case NAME_BEFORE:
+    return words >= 1;
+  case NAME_AHEAD:
+    return data & words + 2 <= NAME_WORDS;
+  end;
+end;
+
+-- the walker stalls while the name unit cannot take a record and the word behind it
+function walker_ready(old: lane_t): boolean;
+begin
+  return old.queue_count > 0 & old.name_queue_count + 2 <= NAME_QUEUE_DEPTH;
+end;
+
+-- the walker's commit and name choices for the entry at the queue head
+function walker_commits(old: lane_t; finish: boolean): boolean;
+var e: entry_t;
+begin
+  if !walker_ready(old) then
+    return false;
+  end;
+  e := old.queue[0];
+  return old.walker[e.ctx].phase = WALK_OPEN
+       & ((e.kind = IQ_DATA & finish) | e.kind = IQ_CLOSE | e.kind = IQ_TIMEOUT);
+end;
+
+function walker_names(old: lane_t; finish: boolean): boolean;
+var e: entry_t;
+begin
+  if !walker_ready(old) then
+    return false;
+  end;
+  e := old.queue[0];
+  return e.kind = IQ_DATA & !finish & old.walker[e.ctx].phase = WALK_OPEN
+       & old.walker[e.ctx].words < NAME_WORDS;
 end;
 
 -- walker, one entry a cycle
-procedure walker_cycle(old: lane_t; finish: boolean);
+procedure walker_cycle(old: lane_t; finish: boolean; word: boolean; name: name_t);
 var e: entry_t; c: context_t;
 begin
-  if old.queue_count = 0 then
+  if !walker_ready(old) then
     return;
   end;
   e := old.queue[0];
   c := e.ctx;
-  if (e.kind = IQ_NOCTX | ((e.kind = IQ_CLOSE | e.kind = IQ_TIMEOUT) & old.walker[c].phase = WALK_OPEN)
-      | (e.kind = IQ_DATA & finish & old.walker[c].phase = WALK_OPEN)) & old.result.full then
-    return;
-  end;
 
   for i: queue_index_t do
     if i + 1 < QUEUE_DEPTH then
@@ -403,6 +513,7 @@ begin
     lane.walker[c].phase := WALK_OPEN;
     lane.walker[c].flow := e.flow;
     lane.walker[c].next := FLOW_START;
+    lane.walker[c].words := 0;
   case IQ_DATA:
     assert old.walker[c].phase != WALK_IDLE "data for a context the walker does not hold";
     assert e.flow = old.walker[c].flow "data entry of another flow";
@@ -414,22 +525,26 @@ begin
     end;
     lane.walker[c].next := add(old.walker[c].next, e.count);
     if finish & old.walker[c].phase = WALK_OPEN then
-      commit_record(e.flow, c, true);
+      commit_record(e.flow, c, true, name, old.walker[c].words);
       lane.walker[c].phase := WALK_COMMITTED;
+      undefine lane.walker[c].words;
+    elsif word then
+      push_transfer(false, c, e.flow, false, NAME_NONE, old.walker[c].words);
+      lane.walker[c].words := old.walker[c].words + 1;
     end;
   case IQ_CLOSE, IQ_TIMEOUT:
     assert old.walker[c].phase != WALK_IDLE "close for a context the walker does not hold";
     assert offset_of(old.walker[c].next) = contiguous_end(old.walker[c].flow)
       "flow closed before its contiguous bytes were delivered";
     if old.walker[c].phase = WALK_OPEN then
-      commit_record(old.walker[c].flow, c, true);
+      commit_record(old.walker[c].flow, c, true, name, old.walker[c].words);
     end;
     undefine lane.walker[c];
     lane.walker[c].phase := WALK_IDLE;
     lane.close_done.full := true;
     lane.close_done.ctx := c;
   case IQ_NOCTX:
-    commit_record(e.flow, 0, false);
+    commit_record(e.flow, 0, false, NAME_NONE, 0);
   end;
 end;
 
@@ -606,8 +721,91 @@ begin
   return HOLD_OPEN & exists c: context_t do old.contexts[c].phase != ACTIVE endexists;
 end;
 
+-- a record of the context that has not left the store
+function record_waits(c: context_t): boolean;
+begin
+  return (exists i: record_index_t do
+            i < top_count & top_records[i].slot & top_records[i].ctx = c endexists)
+       | (exists i: result_index_t do
+            i < top_buffer_count & top_buffer[i].is_record & top_buffer[i].slot & top_buffer[i].ctx = c endexists)
+       | (lane.result.full & lane.result.transfer.is_record & lane.result.transfer.slot
+          & lane.result.transfer.ctx = c)
+       | (exists i: name_queue_index_t do
+            i < lane.name_queue_count & lane.name_queue[i].is_record & lane.name_queue[i].slot & lane.name_queue[i].ctx = c endexists);
+end;
+
+-- name store, the transfer at the head of the result buffer
+procedure store_take(t: transfer_t);
+var c: context_t; r: record_t;
+begin
+  c := t.ctx;
+  if top_follower.pending then
+    assert !t.is_record & c = top_follower.ctx & t.flow = top_follower.flow & t.index = top_follower.index
+      "last word of a record sent ahead is not the lane's next transfer";
+    for i: record_index_t do
+      if i < top_count & top_records[i].flow = t.flow then
+        top_records[i].complete := true;
+      end;
+    end;
+    undefine top_follower;
+    top_follower.pending := false;
+    return;
+  end;
+
+  if !t.is_record | t.slot then
+    assert !exists i: record_index_t do
+             i < top_count & top_records[i].slot & top_records[i].ctx = c & top_records[i].flow != t.flow
+           endexists "context reused before its record left";
+  end;
+
+  -- name word
+  if !t.is_record then
+    if top_stored[c].words = 0 then
+      top_stored[c].flow := t.flow;
+    end;
+    assert top_stored[c].flow = t.flow "name word of another flow";
+    assert t.index = top_stored[c].words "name word lost or out of order";
+    top_stored[c].words := top_stored[c].words + 1;
+    return;
+  end;
+
+  -- record
+  assert records_of[t.flow] = 0 "second record for a flow";
+  records_of[t.flow] := 1;
+  if t.slot then
+    if top_stored[c].words > 0 then
+      assert top_stored[c].flow = t.flow "name word of another flow";
+    end;
+    switch t.name
+    case NAME_NONE:
+    case NAME_CARRIED:
+      assert top_stored[c].words + 1 = t.index "name word lost or out of order";
+    case NAME_BEFORE:
+      assert top_stored[c].words = t.index "name word lost or out of order";
+    case NAME_AHEAD:
+      assert top_stored[c].words + 2 = t.index "name word lost or out of order";
+      top_follower.pending := true;
+      top_follower.ctx := c;
+      top_follower.flow := t.flow;
+      top_follower.index := t.index - 1;
+    end;
+    undefine top_stored[c];
+    top_stored[c].words := 0;
+  end;
+  r.flow := t.flow;
+  r.ctx := c;
+  r.slot := t.slot;
+  r.complete := !t.slot | t.name != NAME_AHEAD;
+  top_records[top_count] := r;
+  top_count := top_count + 1;
+  if !FREE_AFTER_LEAVE & t.slot then
+    lane.slot_free.full := true;
+    lane.slot_free.ctx := c;
+  end;
+end;
+
 -- one core clock cycle
-procedure cycle(expire: 0..CONTEXTS; grant: boolean; leave: boolean; finish: boolean);
+procedure cycle(expire: 0..CONTEXTS; grant: boolean; leave: boolean; finish: boolean; word: boolean; name: name_t);
 var old: lane_t; c: context_t; beat: beat_t; port_taken: boolean; trim_moves: boolean;
     low: 0..ROW_BYTES; high: 0..ROW_BYTES; s: seq_t; n: count_t; r: record_t; b: bank_t;
     lookup_moves: boolean; drain_reads: boolean; head_set: flags_t; head_clear: flags_t;
@@ -650,26 +848,28 @@ begin
     end;
   end;
 
-  -- result handshake
-  if old.grant then
-    assert old.result.full "grant without a transfer";
-    lane.result.full := false;
-    undefine lane.result.ctx;
-    undefine lane.result.slot;
-    undefine lane.result.flow;
+  -- result bus into the store
+  -- A transfer must find room before this cycle's grant, because the word of a granted record is
+  -- written from its entry in the next cycle.
+  if old.result.full then
+    assert top_buffer_count < RESULT_ENTRIES "transfer arrives at a full result buffer";
   end;
   lane.grant := top_grant;
   top_grant := false;
   if grant then
-    r.flow := old.result.flow;
-    r.ctx := old.result.ctx;
-    r.slot := old.result.slot;
-    assert records_of[r.flow] = 0 "second record for a flow";
-    records_of[r.flow] := 1;
-    top_records[top_count] := r;
-    top_count := top_count + 1;
-    top_seq := old.result.seq;
+    store_take(top_buffer[0]);
+    for i: result_index_t do
+      if i + 1 < RESULT_ENTRIES then
+        top_buffer[i] := top_buffer[i + 1];
+      end;
+    end;
+    undefine top_buffer[RESULT_ENTRIES - 1];
+    top_buffer_count := top_buffer_count - 1;
     top_grant := true;
+  end;
+  if old.result.full then
+    top_buffer[top_buffer_count] := old.result.transfer;
+    top_buffer_count := top_buffer_count + 1;
   end;
   if leave then
     r := top_records[0];
@@ -680,14 +880,31 @@ begin
     end;
     undefine top_records[FLOWS - 1];
     top_count := top_count - 1;
-    if r.slot then
+    if r.slot & FREE_AFTER_LEAVE then
       lane.slot_free.full := true;
       lane.slot_free.ctx := r.ctx;
     end;
   end;
 
   -- walker
-  walker_cycle(old, finish);
+  walker_cycle(old, finish, word, name);
+
+  -- result register, one transfer a cycle on a credit or on the credit returning in this cycle
+  undefine lane.result;
+  lane.result.full := false;
+  lane.result_credits := old.result_credits + (old.grant ? 1 : 0);
+  if lane.name_queue_count > 0 & (old.result_credits > 0 | old.grant) then
+    lane.result.full := true;
+    lane.result.transfer := lane.name_queue[0];
+    for i: name_queue_index_t do
+      if i + 1 < NAME_QUEUE_DEPTH then
+        lane.name_queue[i] := lane.name_queue[i + 1];
+      end;
+    end;
+    undefine lane.name_queue[NAME_QUEUE_DEPTH - 1];
+    lane.name_queue_count := lane.name_queue_count - 1;
+    lane.result_credits := lane.result_credits - 1;
+  end;
 
   -- idle timeout
   if expire < CONTEXTS then
@@ -865,6 +1082,7 @@ begin
         lane.contexts[c].ending := IQ_CLOSE;
       elsif exists i: context_t do old.contexts[i].phase = FREE endexists then
         c := lowest_free(old);
+        assert !record_waits(c) "context reused before its record left";
         lane.contexts[c].phase := ACTIVE;
         lane.contexts[c].handle := beat.handle;
         lane.contexts[c].flow := beat.flow;
@@ -925,8 +1143,9 @@ end;
 function quiescent(): boolean;
 begin
   return !lane.input.full & !lane.lookup.full & !lane.trim.full & !lane.merge1.full
-       & !lane.merge2.full & !lane.drain.full & lane.queue_count = 0 & !lane.result.full
-       & !lane.grant & !top_grant & top_count = 0 & !lane.credit_return & !lane.close_done.full & !lane.slot_free.full
+       & !lane.merge2.full & !lane.drain.full & lane.queue_count = 0 & lane.name_queue_count = 0
+       & !lane.result.full & top_buffer_count = 0 & !lane.grant & !top_grant & top_count = 0
+       & !lane.credit_return & !lane.close_done.full & !lane.slot_free.full
        & (forall f: flow_t do source[f] = ENDED endforall)
        & (forall c: context_t do lane.contexts[c].phase = FREE endforall);
 end;
@@ -940,6 +1159,7 @@ begin
     records_of[f] := 0;
   end;
   undefine lane;
+  undefine top_stored;
   lane.input.full := false;
   lane.lookup.full := false;
   lane.trim.full := false;
@@ -957,16 +1177,21 @@ begin
       clear_row(c, b);
     end;
     lane.walker[c].phase := WALK_IDLE;
+    top_stored[c].words := 0;
   end;
   lane.queue_count := 0;
   lane.credits := QUEUE_DEPTH;
   lane.credit_return := false;
   lane.close_done.full := false;
+  lane.name_queue_count := 0;
   lane.result.full := false;
-  lane.result.seq := false;
+  lane.result_credits := initial_credits();
   lane.grant := false;
   lane.slot_free.full := false;
-  top_seq := false;
+  undefine top_buffer;
+  top_buffer_count := 0;
+  undefine top_follower;
+  top_follower.pending := false;
   top_grant := false;
   undefine top_records;
   top_count := 0;
@@ -1032,17 +1257,36 @@ ruleset f: flow_t; start: offset_t; n: 1..ROW_BYTES; v: value_t do
 end;
 
 -- clock, with the inputs the environment chooses for this cycle
-ruleset expire: 0..CONTEXTS; grant: boolean; leave: boolean; finish: boolean do
+-- walker choice: 0 nothing, 1 a name word, 2 to 4 the name of the record it commits
+function name_of(choice: 0..4): name_t;
+begin
+  switch choice
+  case 2:
+    return NAME_CARRIED;
+  case 3:
+    return NAME_BEFORE;
+  case 4:
+    return NAME_AHEAD;
+  else
+    return NAME_NONE;
+  end;
+end;
+
+ruleset expire: 0..CONTEXTS; grant: boolean; leave: boolean; finish: boolean; choice: 0..NAME_CHOICES do
   rule "core clock"
     !quiescent()
     & (expire = CONTEXTS | lane.contexts[expire].phase = ACTIVE)
-    & (!grant | (lane.result.full & lane.result.seq != top_seq))
-    & (!leave | top_count > 0)
-    & (!finish | (lane.queue_count > 0 & lane.queue[0].kind = IQ_DATA
+    & (!grant | (top_buffer_count > 0 & (!top_buffer[0].is_record | top_count < FLOWS)))
+    & (!leave | (top_count > 0 & top_records[0].complete))
+    & (!finish | (walker_ready(lane) & lane.queue[0].kind = IQ_DATA
                   & lane.walker[lane.queue[0].ctx].phase = WALK_OPEN))
+    & (choice = 0
+       | (choice = 1 & walker_names(lane, finish))
+       | (choice >= 2 & walker_commits(lane, finish)
+          & name_allowed(name_of(choice), lane.walker[lane.queue[0].ctx].words, lane.queue[0].kind = IQ_DATA)))
   ==>
   begin
-    cycle(expire, grant, leave, finish);
+    cycle(expire, grant, leave, finish, choice = 1, name_of(choice));
   end;
 end;
 
@@ -1064,6 +1308,21 @@ invariant "a held head byte has the drain pending"
     & lane.window[c][bank_of(lane.contexts[c].next)].valid[position_of(lane.contexts[c].next)]
     -> lane.contexts[c].head_ready
   endforall;
+
+invariant "result credits are conserved"
+  lane.result_credits + (lane.result.full ? 1 : 0) + top_buffer_count
+  + (top_grant ? 1 : 0) + (lane.grant ? 1 : 0) = initial_credits();
+
+-- the result bus cases are reached at every size with names
+cover "a transfer waits with no credit and the result buffer full"
+  NAME_WORDS = 0
+  | (lane.name_queue_count > 0 & lane.result_credits = 0 & top_buffer_count = RESULT_ENTRIES);
+
+cover "a transfer is sent on the credit returning in this cycle"
+  NAME_WORDS = 0 | (lane.name_queue_count > 0 & lane.result_credits = 0 & lane.grant);
+
+cover "a record sent ahead waits for its last word"
+  NAME_WORDS < 2 | top_follower.pending;
 
 liveness "the lane can always return to idle"
   !CHECK_PROGRESS | quiescent();
