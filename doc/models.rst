@@ -9,18 +9,43 @@ message at a time, and a message that its receiver does not expect in its
 current state is an error. ``model/pipeline.m`` describes the same lane cycle
 by cycle, with the lookup, trim, two merge stages, two drain stages, the
 context table, the row-state flops, the window macros with their read latency,
-the in-order queue with its credits, the walker and the result handshake.
+the in-order queue with its credits, the walker, and the result bus with its
+credits into the name store's result buffer.
 
 ``make model`` builds and runs both models at the sizes below with the
 verifier generator rumur (Debian package ``rumur``, installed by the target if
 it is missing). Each verifier is compiled with ``cc -O2 -mcx16``, runs with 4
-threads and is stopped after 5 minutes, which counts as a failure. The target
-fails on any error. It is not part of CI.
+threads (``model_threads``) and is stopped after 5 minutes, which counts as a
+failure. The target fails on any error. It is not part of CI.
+
+Result bus
+----------
+
+In the pipeline model the walker may send a name word with any data entry of a
+flow whose record it has not committed, and it gives each record that it
+commits one of four names: none found, the last word carried by the record,
+every word sent before the record, or the record sent ahead of its last word.
+A record is sent ahead only from a data entry, and its last word is queued
+right behind it. The name unit is one queue of two transfers, and the walker
+stalls while the queue holds any transfer.
+
+The lane sends the transfer at the head of that queue into its result register
+in a cycle in which it holds a credit or a grant pulse arrives, and it sends
+it in the same cycle as the walker makes it when the queue was empty. In the
+next cycle the store writes it into the lane's result buffer. The store may
+grant the head of the buffer in any cycle, except a record while its record
+queue is full. The grant passes the store's grant register and the lane's
+input register before its credit can be spent. The store then checks each
+transfer as it takes it, keeps the stored word count of each context, and
+expects the lane's next transfer after a record sent ahead to be that record's
+last word. A queued record can leave the store only once its last word has
+arrived.
 
 Properties
 ----------
 
-Both models check the same properties.
+Both models check the properties in the first table. The pipeline model also
+checks those of the result bus in the second.
 
 ========== ====================================================================
 property   check
@@ -39,6 +64,26 @@ records    every opened flow gives exactly one record, the top takes each
 deadlock   the lane can always return to idle with every record out
 ========== ====================================================================
 
+========== ====================================================================
+property   check
+========== ====================================================================
+buffer     a transfer never arrives at a full result buffer, and an entry
+           that the store grants in the same cycle still counts as taken
+credits    the lane's credits, the transfer in its result register, the
+           entries of the result buffer and the grants in the two registers
+           back to the lane always add up to the lane's credit count
+names      the store takes the name words of a context in index order and all
+           of one flow, a record finds before it exactly the words of its
+           name that it neither carries nor is followed by, and a record sent
+           ahead is directly followed by its last word
+reuse      a context is allocated, and the store takes a transfer of a new
+           flow for it, only when no record of the context is in the lane's
+           name unit, on the bus, in the result buffer or in the record queue
+========== ====================================================================
+
+Order is checked per context, because the queue, the register and the buffer
+keep the lane's transfers in order by construction.
+
 The first copy of a byte is the copy of the first beat, in stream order, whose
 trim kept that byte. The models record it when the trimmer decides, so a later
 copy that overwrites it or bypasses it is caught. Valid bits and data of a row
@@ -48,11 +93,11 @@ that such bits are never used and keeps the state count down.
 
 Deadlock is checked as a state from which no rule leads to another state. In
 the pipeline model a stalled lane shows up as a clock cycle that changes
-nothing. At the ``pipeline_reorder`` size the pipeline model also checks that
-from every reachable state the idle state can be reached, which rules out
-livelock. The message model needs no such check, because each of its rules
-except the idle rule consumes a beat, an entry or a record or advances a phase,
-so its state graph has no cycles.
+nothing. At the ``pipeline_reorder``, ``pipeline_names`` and ``pipeline_words``
+sizes the pipeline model also checks that from every reachable state the idle
+state can be reached, which rules out livelock. The message model needs no such
+check, because each of its rules except the idle rule consumes a beat, an entry
+or a record or advances a phase, so its state graph has no cycles.
 
 Sizes
 -----
@@ -72,34 +117,52 @@ beat                 1 to 32 bytes            1 or 2 bytes, any alignment
 sequence number      32 bits                  4 bits, serial arithmetic
 flow                 any length               5 bytes from sequence 14,
                                               so every flow crosses the wrap
-in-order queue       6 entries                2 entries
+in-order queue       7 entries                2 entries
 lane input buffer    8 beats                  1 beat (2 in messages_reorder)
 allocation number    not fixed by the plan    1 bit
+result credits       4                        2
+result buffer        4 entries                2 entries
+name unit            2 words and 3 records    one queue of 2 transfers
+name                 up to 8 words of 32      0 to 3 words, by run
+                     bytes
 ==================== ======================== =================================
+
+Two credits and two entries are the smallest size at which a transfer arrives
+while another waits in the buffer, and a grant pulse and a send meet in one
+cycle.
 
 Every data beat is chosen freely by the model within its flow: its start, its
 length and one of two contents. The first data beat of a flow always carries
 the first content, since the two contents are symmetric. A flow can close, go
 silent and time out, or be replaced by a new open on the same handle. The
 timeout can fire in any cycle, the walker can end the ClientHello at any data
-entry, the top can grant a result and let a record leave in any cycle.
+entry, the store can grant a transfer and let a record leave in any cycle.
 
 Each model runs at more than one size, chosen by constants at the top of the
 file, because the largest size that holds every case at once does not finish
 within the limit.
 
-===================== ====== ========= ============================================
-run                   flows  data      purpose
-                             beats
-===================== ====== ========= ============================================
-messages_contexts     3      1, 0, 1   context reuse, handle reuse, open held while
-                                       a context finishes, record and slot_free order
-messages_reorder      1      3         reordering, overlap, window limit, close
-pipeline_reorder      1      3         the same, cycle by cycle, with the progress
-                                       check
-pipeline_contexts     2      1, 1      two flows in flight in two contexts
-pipeline_opens        3      0         opens against full and finishing contexts
-===================== ====== ========= ============================================
+===================== ====== ========= ====== =====================================
+run                   flows  data      name   purpose
+                             beats     words
+===================== ====== ========= ====== =====================================
+messages_contexts     3      1, 0, 1          context reuse, handle reuse, open held
+                                              while a context finishes, record and
+                                              slot_free order
+messages_reorder      1      3                reordering, overlap, window limit,
+                                              close
+pipeline_reorder      1      3         0      the same, cycle by cycle, with the
+                                              progress check
+pipeline_contexts     2      1, 1      0      two flows in flight in two contexts
+pipeline_opens        3      0         1      opens against full and finishing
+                                              contexts, reuse behind the record
+                                              queue
+pipeline_names        2      1, 0      2      name words and records of two flows
+                                              against two credits, with the
+                                              progress check
+pipeline_words        1      2         3      a name word before a record sent
+                                              ahead, with the progress check
+===================== ====== ========= ====== =====================================
 
 In the three-flow sizes the third flow uses the first flow's handle in the
 message model and a handle of its own in the pipeline model. It opens only after
@@ -108,20 +171,32 @@ the first flow has ended at the source.
 Results
 -------
 
-Results of ``make model`` with all fixes in place, on the project machine with
-4 threads. Times are wall-clock seconds of the verifier alone. Compiling the
-generated C takes a further 12 s for the message model and 22 s for the
-pipeline model.
+Results of ``make model model_threads=2`` with all fixes in place, on the
+project machine with the verifiers held to two cores. Times are wall-clock
+seconds of the verifier alone. Generating and compiling the seven verifiers
+took a further 191 s, and the whole target 9 minutes 21 s.
 
-===================== ============ ========= ==============
-run                   states       seconds   result
-===================== ============ ========= ==============
-messages_contexts     989,016      7         no error
-messages_reorder      163,682      1         no error
-pipeline_reorder      1,113,717    151       no error
-pipeline_contexts     3,499,309    76        no error
-pipeline_opens        297,379      7         no error
-===================== ============ ========= ==============
+===================== ============ ============= ========= ==============
+run                   states       rules fired   seconds   result
+===================== ============ ============= ========= ==============
+messages_contexts     989,016      4,397,345     11        no error
+messages_reorder      163,682      608,888       1         no error
+pipeline_reorder      1,109,914    2,857,792     128       no error
+pipeline_contexts     3,923,957    13,278,431    117       no error
+pipeline_opens        554,521      2,189,296     29        no error
+pipeline_names        335,474      1,162,350     69        no error
+pipeline_words        105,349      279,244       15        no error
+===================== ============ ============= ========= ==============
+
+Three cover properties of the pipeline model show that the result bus reaches
+its limits: a transfer waits with no credit while the buffer is full, a
+transfer leaves on the credit that returns in its cycle, and a record sent
+ahead waits in the record queue for its last word. A run fails when one is
+never reached. Each is written to hold in every state of a run whose names
+cannot reach it: all three in ``pipeline_reorder`` and ``pipeline_contexts``,
+which have no names, and the third in ``pipeline_opens``, whose names have one
+word. Every other cover is reached, in ``pipeline_names`` 5,216, 8,736 and
+17,720 times.
 
 The message model was also run once at three flows with three, zero and one
 data beats (the union of both message sizes). It explored 31,808,152 states in
@@ -131,7 +206,7 @@ data beats (the union of both message sizes). It explored 31,808,152 states in
 Faults of the plan
 ------------------
 
-The plan before its fixes had four faults in the lane. Each fix is a constant
+The plan before its fixes had five faults in the lane. Each fix is a constant
 in the models, and ``make model-faults`` runs every model with one fix switched
 off and passes only when the model stops with the expected error.
 
@@ -156,8 +231,47 @@ CLEAR_ON_ALLOCATE  allocation clears the row      messages_clear    byte of anot
                    states of the context
 ================== ============================== ================= =====================================
 
-Each fault run stops within 5 s of checking. With every fix on, the same sizes
-pass (see Results). A full ``make model`` took 7 minutes including the builds.
+Two rules of the result bus, which the plan states, have constants of the same
+kind, so that the checks of the result bus are seen to fail.
+
+================== ============================== ================= =====================================
+constant           rule                           runs              error with the rule off
+================== ============================== ================= =====================================
+CREDIT_PER_ENTRY   the lane holds one credit for  pipeline_credit   transfer arrives at a full result
+                   each entry of its result                         buffer
+                   buffer (one more with the
+                   rule off)
+FREE_AFTER_LEAVE   slot_free is sent when the     pipeline_free     context reused before its record left
+                   record leaves the record
+                   queue, not when the store
+                   takes it
+================== ============================== ================= =====================================
+
+Results of ``make model-faults model_threads=2`` on the project machine, with
+the verifiers held to two cores, are below. Each run stopped with its expected
+error, and the whole target took 4 minutes 20 s including the builds. With
+every fix and rule on, the same sizes pass (see Results).
+
+===================== ============ ============= =========
+run                   states       rules fired   seconds
+===================== ============ ============= =========
+messages_close        7,044        14,653        0
+messages_limit        39,572       106,144       0
+messages_open         1,179        2,326         0
+messages_clear        239,992      906,084       2
+pipeline_trim         103,487      142,903       1
+pipeline_close        38,053       44,320        0
+pipeline_limit        219,414      378,416       4
+pipeline_open         156          180           0
+pipeline_credit       22,535       49,100        0
+pipeline_free         10,679       21,393        1
+===================== ============ ============= =========
+
+In ``pipeline_credit`` a record of a flow that timed out, a record sent ahead
+and its last word reach the buffer of two entries before the store grants any.
+In ``pipeline_free`` the store takes the record of a flow that timed out, the
+lane frees its context, and the next open is given that context while the
+record waits in the record queue.
 
 Findings
 --------
@@ -166,8 +280,7 @@ Writing and running the pipeline model settled the following rules, which
 the plan left open. The specification adopts them as the models state them.
 The pipeline model has no holding register in front of the in-order queue,
 which the RTL adds, so a trimmer entry that waits there is not modelled. Nor
-is the open's path beside the queue's entry port, and the models were not run
-again after it was added.
+is the open's path beside the queue's entry port.
 
 Drain flag. Each context has a flag that tells the drain to look at its head
 row. A merge write of a new byte sets it, and so does a bypass that moves the
@@ -221,18 +334,43 @@ that flow as a close beat would, and is then handled as an open.
 Allocation number. One bit is enough, because a context is only freed after
 every beat of its flow has left the pipeline.
 
+Result buffer. A transfer must find a free entry without counting the entry
+that the store grants in the same cycle, because the word that a granted record
+carries is written from its entry in the next cycle. With one credit for each
+entry this always holds. The lane's credits, its result register, the buffer
+and the two grant registers always hold exactly the credit count, and an
+arrival at a full buffer beside a grant would need one more. The credit count
+and the buffer depth are separate parameters of the lane's name unit and of the
+name store, and they must be kept equal.
+
+Record before reuse. slot_free must follow the record's departure from the
+record queue rather than its grant into the store. The name's first word stays
+in the context's own store word until the record has left, and a context freed
+at the grant is given to the next open while the record still waits.
+
 What the models leave out
 -------------------------
 
-The models do not contain the walker's parsing, name words and the name store,
-byte and event counters, the staging buffer and dispatch, the lane register bus,
-resets, BIST and more than one lane. The walker takes one entry a cycle unless
-the result register is busy, so its extra cycles are covered only as result
-back-pressure. The sizes above are far below the design's, and the window wraps
-after one row per bank. The pipeline model's two drain stages are its own
-choice, since the plan gives no drain latency. Progress is checked only at
-the ``pipeline_reorder`` size. The conflict count is modelled only as the read
-that blocks the drain, and its value is not checked.
+The models do not contain the walker's parsing, the name store's pool,
+truncation, reader, port and output, byte and event counters, the staging
+buffer and dispatch, the lane register bus, resets, BIST and more than one
+lane. The store's round robin between lanes and the priority that it gives a
+last word sent ahead are therefore not modelled, and its grants are covered
+only as a delay chosen freely in each cycle. The message model has no result
+bus, and its records and slot_free pulses are single messages. A name word of
+the pipeline model stands for 32 bytes and carries no bytes, only its flow,
+context and index, so the packing of fragments into words is not checked. The
+name unit's registered ready, which leaves room for what arrives in the next
+two cycles, is modelled as a stall while its queue holds a transfer, and the
+walker takes one entry a cycle otherwise, so its extra cycles are covered only
+as result back-pressure. The sizes above are far below the design's, and the
+window wraps after one row per bank. The pipeline model's two drain stages are
+its own choice, since the plan gives no drain latency. Progress is checked only
+at the ``pipeline_reorder``, ``pipeline_names`` and ``pipeline_words`` sizes.
+Only ``pipeline_opens``, ``pipeline_names`` and ``pipeline_words`` have names,
+and their flows have at most two data beats, so name words meet little
+reordered data. The conflict count is modelled only as the read that
+blocks the drain, and its value is not checked.
 
 Tests from the counterexamples
 ------------------------------
@@ -338,3 +476,24 @@ cycle     kind      sequence      bytes   content
 The gap g runs from 0 to 6 so that the bypass of the second beat meets the
 drain's first look at the context. All 48 bytes are delivered before the
 record.
+
+M7, result buffer full (pipeline_credit)
+
+name_ready is held low until the name store's record queue holds eight
+records from lanes 1 to 3, so that a record at the head of lane 0's result
+buffer cannot be granted. Lane 0 then closes five flows with names of 40 bytes,
+each a name word and a record. Lane 0 must stop with four transfers in its
+buffer and none on its result bus, and after name_ready rises every record
+must carry its own name. The counterexample had three transfers (a record, a
+record sent ahead and its last word) arrive at a buffer of two entries with no
+grant.
+
+M8, record before reuse (pipeline_free)
+
+The case M4 is run with a name of 20 bytes for the first flow and a different
+name for the ninth. The ninth flow may get the first flow's context only after
+the first record has left, and the first record must carry its own name.
+
+The testbench does not run M7 or M8 yet, and no assertion in the RTL or the
+testbench watches a lane's result buffer for a transfer that arrives while it
+is full.

@@ -909,7 +909,8 @@ Models and tests
 
 The reassembly rules and the lane's trim, merge, drain and walker pipeline with its row states are
 model-checked in Murphi before their RTL, at the smallest sizes at which segments collide, for data,
-order and deadlock. The models and what they leave out are described in Panaro-SNI protocol models. The
+order and deadlock. The pipeline model also holds the result bus with its credits and buffer, at two
+credits and two entries. The models and what they leave out are described in Panaro-SNI protocol models. The
 rules they fixed are stated above where they apply: the pending close, the held open, the hold at the
 window limit, the closing of a context by a second open, and the clearing of row states at allocation.
 Each counterexample is a test.
