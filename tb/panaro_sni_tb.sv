@@ -948,7 +948,7 @@ module panaro_sni_tb;
     $display("FIGURE sni_latency_cycles %0d", worst);
   endtask
 
-  // one record with a single suite, a name extension and padding (none for 0)
+  // one record with a single suite, a name extension (none for an empty host) and padding (none for 0)
   // the fixed fill gives random bytes 00 to 1f and session ID bytes from 40 up
   function automatic byte_queue_t plain_hello(int session_bytes, int methods, byte_queue_t host, int padding,
                                               bit random_fill);
@@ -970,7 +970,8 @@ module panaro_sni_tb;
     put8(body, methods);
     for (int i = 0; i < methods; i++)
       put8(body, i);
-    append(extensions, builder.name_extension());
+    if (host.size() > 0)
+      append(extensions, builder.name_extension());
     if (padding > 0) begin
       repeat (padding)
         zeros.push_back(0);
@@ -2584,6 +2585,7 @@ module panaro_sni_tb;
     check_counters(CHECK_FLOWS | CHECK_CONFLICTS);
 
     test_parse_rules();
+    extensions_length_at_beat_end();
   endtask
 
   // walker parse rules
@@ -2748,6 +2750,74 @@ module panaro_sni_tb;
     drain(5000);
 
     reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+    section = "";
+  endtask
+
+  // an extensions length that ends one byte before a beat's end, at it, one byte past it (split) or two bytes
+  // past it, ahead of an empty extension list or a server_name. Methods of 29 to 63 bytes in full beats, or a
+  // segment that starts at the only method, put the methods length in an earlier beat, so the walker reads the
+  // extensions length from the flow's saved state: from the context table for two flows with the same hello
+  // sent one beat each in turn, forwarded for a third sent alone. An empty list either ends the stream, and
+  // so its last beat, or is followed by four handshake bytes after the hello that the walker must ignore.
+  task automatic extensions_length_at_beat_end();
+    byte_queue_t empty;
+    section = "extensions length at a beat end";
+    for (int variant = 0; variant < 24; variant++) begin
+      int past = variant % 4 - 1;
+      int kind = variant / 4 % 3;
+      bit full_beats = variant < 12;
+      int session_bytes = random_range(0, 32);
+      int beat_end = BEAT_BYTES * ((48 + session_bytes) / BEAT_BYTES + 2);
+      int methods = full_beats ? beat_end + past - 51 - session_bytes : 1;
+      int beat_start = full_beats ? beat_end - BEAT_BYTES : 49 + session_bytes;
+      byte_queue_t host = kind == 2 ? random_host(random_range(4, 40)) : empty;
+      byte_queue_t stream = plain_hello(session_bytes, methods, host, 0, 1);
+      piece_queue_t pieces;
+      logic [15:0] handles[3];
+      logic [31:0] sequences[3];
+
+      // an empty list with nothing behind it also ends its beat
+      if (kind == 0 && past < 0)
+        continue;
+      if (!full_beats)
+        beat_end = 52 + session_bytes - past;
+      if (kind == 1) begin
+        int record_bytes = {stream[3], stream[4]} + 4;
+        stream[3] = 8'(record_bytes >> 8);
+        stream[4] = 8'(record_bytes);
+        put_random(stream, 4);
+      end
+      model.expect_walk(stream, kind == 2 ? 8'(1 << ST_FOUND) : 8'h00, host,
+                        $sformatf("extensions length %0d bytes past a beat end", past));
+
+      // one-beat segments, one of them from beat_start to beat_end
+      for (int at = 0; at < stream.size(); ) begin
+        piece_t piece;
+        int next = at == beat_start ? beat_end : at + BEAT_BYTES;
+        if (at < beat_start && next > beat_start)
+          next = beat_start;
+        if (next > stream.size())
+          next = stream.size();
+        piece.offset = at;
+        piece.length = next - at;
+        pieces.push_back(piece);
+        at = next;
+      end
+
+      for (int f = 0; f < 3; f++) begin
+        handles[f] = source.new_handle((variant + variant / 4) % LANES);
+        sequences[f] = random_word() & ~32'h1f;
+      end
+      for (int f = 0; f < 2; f++)
+        source.push_open(handles[f], sequences[f]);
+      foreach (pieces[i])
+        for (int f = 0; f < 2; f++)
+          source.push_piece(handles[f], sequences[f], stream, pieces[i].offset, pieces[i].length);
+      for (int f = 0; f < 2; f++)
+        source.push_close(handles[f], sequences[f] + 32'(stream.size()));
+      source.push_flow(handles[2], sequences[2], stream, pieces, 1);
+    end
+    drain(4000);
     section = "";
   endtask
 
