@@ -101,6 +101,15 @@ quiet time that a lane with full windows needs.
                                                  open after an overrun, whose records must come within 40
                                                  cycles. Then 300 changed hellos judged by the reference
                                                  model, closed at once or 60 cycles later.
+   walker        extensions length at a beat end An extensions length that ends one byte before the end
+                                                 of a beat, at it, split by it or two bytes past it, ahead
+                                                 of an empty list with or without four handshake bytes
+                                                 after the hello, or of a server_name. The methods length
+                                                 lies in the beat before, so the length is read from the
+                                                 context table for two flows sent one beat each in turn and
+                                                 forwarded for a third sent alone (Records, rules 3 and 6).
+                                                 An empty list that ends a beat must give status 0x00 and
+                                                 not an overrun.
    contexts      deadlock                        The schedule of two flows in one lane in which a close
                                                  waits behind a beat at the window limit, 24 copies moved
                                                  by 1 to 5 cycles, 24 random closes behind a waiting beat
