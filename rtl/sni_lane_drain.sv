@@ -79,6 +79,25 @@ module sni_lane_drain
   localparam logic [1:0] PH_EVAL = 2'd0;
   localparam logic [1:0] PH_WAIT = 2'd1;
   localparam logic [1:0] PH_RUN = 2'd2;
+  localparam logic [1:0] AH_NONE = 2'd0;
+  localparam logic [1:0] AH_SENT = 2'd1;
+  localparam logic [1:0] AH_HELD = 2'd2;
+
+  // first byte not held in a valid word, and whether a held byte lies above that gap
+  function automatic logic [5:0] first_gap(input logic [31:0] word);
+    logic [5:0] found;
+    found = 6'd32;
+    for (int i = 31; i >= 0; i--) begin
+      if (!word[i]) begin
+        found = 6'(i);
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic held_above_gap(input logic [31:0] word);
+    return |(word[31:1] & ~word[30:0]);
+  endfunction
 
   // work hints
   logic [CONTEXTS-1:0] work;
@@ -111,12 +130,50 @@ module sni_lane_drain
   logic                load_valid;
   logic [CTX_BITS-1:0] load_ctx;
 
-  // choice of the next context, round robin
+  // choice of the next context
   logic                pick_valid;
   logic [CTX_BITS-1:0] pick_ctx;
 
   // contexts already loaded or loading are not picked again
   logic [CONTEXTS-1:0] taken;
+
+  // order of closes, older[i][j] set when context i closed before context j
+  logic [CONTEXTS-1:0] closing_seen;
+  logic [CONTEXTS-1:0] closed_now;
+  logic [CONTEXTS-1:0] older [CONTEXTS];
+
+  assign closed_now = table_closing & ~closing_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      closing_seen <= '0;
+    end else begin
+      closing_seen <= table_closing;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if (closed_now[j] && !closed_now[i]) begin
+          older[i][j] <= 1'b1;
+        end else if (closed_now[i] && !closed_now[j]) begin
+          older[i][j] <= 1'b0;
+        end else if (closed_now[i] && closed_now[j]) begin
+          older[i][j] <= i < j;
+        end
+      end
+    end
+  end
+
+  // a closing context goes first, oldest close first, because only its release frees a context;
+  // open contexts with work follow round robin
+  logic [CONTEXTS-1:0] want_close;
+  logic [CONTEXTS-1:0] oldest;
+  logic                close_valid;
+  logic [CTX_BITS-1:0] close_ctx;
+  logic                work_valid_any;
+  logic [CTX_BITS-1:0] work_pick;
 
   always_comb begin
     logic                above_valid;
@@ -125,15 +182,32 @@ module sni_lane_drain
       taken[c] = (cur_valid && cur_ctx == CTX_BITS'(c)) || (next_valid && next_ctx == CTX_BITS'(c))
                  || (load_valid && load_ctx == CTX_BITS'(c));
     end
-    want = (work | table_closing) & ~taken;
-    pick_valid = 1'b0;
-    pick_ctx = '0;
+    want = work & ~table_closing & ~taken;
+    want_close = table_closing & ~taken;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      oldest[c] = want_close[c];
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if (want_close[j] && older[j][c]) begin
+          oldest[c] = 1'b0;
+        end
+      end
+    end
+    close_valid = 1'b0;
+    close_ctx = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (oldest[c]) begin
+        close_valid = 1'b1;
+        close_ctx = CTX_BITS'(c);
+      end
+    end
+    work_valid_any = 1'b0;
+    work_pick = '0;
     above_valid = 1'b0;
     above_ctx = '0;
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
       if (want[c]) begin
-        pick_valid = 1'b1;
-        pick_ctx = CTX_BITS'(c);
+        work_valid_any = 1'b1;
+        work_pick = CTX_BITS'(c);
       end
       if (want[c] && CTX_BITS'(c) > last_pick) begin
         above_valid = 1'b1;
@@ -141,8 +215,10 @@ module sni_lane_drain
       end
     end
     if (above_valid) begin
-      pick_ctx = above_ctx;
+      work_pick = above_ctx;
     end
+    pick_valid = close_valid || work_valid_any;
+    pick_ctx = close_valid ? close_ctx : work_pick;
   end
 
   // head row
@@ -156,21 +232,23 @@ module sni_lane_drain
   logic        closing;
   logic        quiet;
   logic [ROW_BITS-1:0] follow_row;
+  logic [ROW_BITS-1:0] row_after;
+  logic [1:0]          far_state;
 
-  // head row and the row after it, one in each bank
-  logic [ROW_BITS-1:0] bank_row [2];
-  logic [1:0]          bank_state [2];
+  // head row, the row after it in the other bank and the row after that in the head's bank
+  logic [1:0] state_here [2];
+  logic [1:0] state_after [2];
 
   always_comb begin
-    bank_row[0] = cur_bank ? follow_row : cur_row;
-    bank_row[1] = cur_row;
     for (int b = 0; b < 2; b++) begin
-      bank_state[b] = row_state[2 * (b * BANK_ROWS + int'(bank_row[b])) +: 2];
+      state_here[b] = row_state[2 * (b * BANK_ROWS + int'(cur_row)) +: 2];
+      state_after[b] = row_state[2 * (b * BANK_ROWS + int'(row_after)) +: 2];
     end
   end
 
-  assign head_state = bank_state[cur_bank];
-  assign follow_state = bank_state[!cur_bank];
+  assign head_state = state_here[cur_bank];
+  assign follow_state = cur_bank ? state_after[0] : state_here[1];
+  assign far_state = state_after[cur_bank];
   assign blocked = (trim_block && trim_row[ROW_BITS*cur_bank +: ROW_BITS] == cur_row)
                    || (merge_write[cur_bank] && merge_row[ROW_BITS*cur_bank +: ROW_BITS] == cur_row);
   assign follow_blocked = (trim_block && trim_row[ROW_BITS*(!cur_bank) +: ROW_BITS] == follow_row)
@@ -193,7 +271,8 @@ module sni_lane_drain
   end
   assign quiet = !(look_valid && look_ctx == cur_ctx) && !(trim_valid && trim_ctx == cur_ctx)
                  && !(merge_busy && merge_busy_ctx == cur_ctx);
-  assign follow_row = cur_bank ? (cur_row == cur_last ? cur_base : cur_row + ROW_BITS'(1)) : cur_row;
+  assign row_after = cur_row == cur_last ? cur_base : cur_row + ROW_BITS'(1);
+  assign follow_row = cur_bank ? row_after : cur_row;
 
   // an unaligned head takes the rest of its row and the start of the next in one entry
   assign span_ok = cur_head[4:0] != 5'd0 && follow_state == ROW_COMPLETE && !follow_blocked && !read_busy[!cur_bank];
@@ -223,13 +302,42 @@ module sni_lane_drain
     logic [31:0] stored;
     stored = cur_row[0] ? vmap_rdata[64*cur_bank + 32 +: 32] : vmap_rdata[64*cur_bank +: 32];
     run_word = stored | head_below;
-    run_found = 6'd32;
-    for (int i = 31; i >= 0; i--) begin
-      if (!run_word[i]) begin
-        run_found = 6'(i);
-      end
-    end
-    run_alone = !(|(run_word[31:1] & ~run_word[30:0]));
+    run_found = first_gap(run_word);
+    run_alone = !held_above_gap(run_word);
+  end
+
+  // read ahead: while complete rows are delivered, the valid word of the first partial row within
+  // the next two rows is read on a free port, so that the head enters that row ready to deliver
+  logic [1:0]          ahead_phase;
+  logic                ahead_bank;
+  logic [ROW_BITS-1:0] ahead_row;
+  logic [5:0]          ahead_end;
+  logic                ahead_alone;
+  logic                ahead_touched;
+  logic                target_follow;
+  logic                target_far;
+  logic                target_bank;
+  logic [ROW_BITS-1:0] target_row;
+  logic                target_blocked;
+  logic                ahead_blocked;
+  logic                ahead_read;
+  logic [5:0]          ahead_found;
+  logic                ahead_found_alone;
+
+  assign target_follow = follow_state == ROW_PARTIAL;
+  assign target_far = follow_state == ROW_COMPLETE && far_state == ROW_PARTIAL;
+  assign target_bank = target_follow ? !cur_bank : cur_bank;
+  assign target_row = target_follow ? follow_row : row_after;
+  assign target_blocked = (trim_block && trim_row[ROW_BITS*target_bank +: ROW_BITS] == target_row)
+                          || (merge_write[target_bank] && merge_row[ROW_BITS*target_bank +: ROW_BITS] == target_row);
+  assign ahead_blocked = (trim_block && trim_row[ROW_BITS*ahead_bank +: ROW_BITS] == ahead_row)
+                         || (merge_write[ahead_bank] && merge_row[ROW_BITS*ahead_bank +: ROW_BITS] == ahead_row);
+
+  always_comb begin
+    logic [31:0] stored;
+    stored = ahead_row[0] ? vmap_rdata[64*ahead_bank + 32 +: 32] : vmap_rdata[64*ahead_bank +: 32];
+    ahead_found = first_gap(stored);
+    ahead_found_alone = !held_above_gap(stored);
   end
 
   // actions
@@ -238,6 +346,7 @@ module sni_lane_drain
   logic deliver_part;
   logic read_valid;
   logic send_close;
+  logic close_with;
   logic release_ctx;
   logic run_ready;
   logic cur_lost;
@@ -284,6 +393,10 @@ module sni_lane_drain
     end
   end
 
+  assign ahead_read = cur_valid && !cur_lost && !test_hold && phase == PH_EVAL && head_state == ROW_COMPLETE
+                      && (target_follow || target_far) && !target_blocked && !trim_vmap_read[target_bank]
+                      && !(ahead_phase != AH_NONE && ahead_bank == target_bank && ahead_row == target_row);
+
   // head advance
   logic        fire;
   logic        pass;
@@ -291,6 +404,11 @@ module sni_lane_drain
 
   assign fire = deliver_full || deliver_part;
   assign pass = deliver_full || (deliver_part && run_end == 6'd32);
+
+  // the close of a quiet closing context leaves with the entry after which nothing is held at the head
+  assign close_with = closing && quiet
+                      && ((deliver_full && !deliver_span && follow_state == ROW_EMPTY)
+                          || (deliver_part && (pass ? follow_state == ROW_EMPTY : !touched)));
   assign row_start_next = {cur_head[31:5] + 27'd1, 5'd0};
 
   assign drain_valid = fire;
@@ -309,12 +427,13 @@ module sni_lane_drain
       drain_data_row[ROW_BITS*b +: ROW_BITS] = cur_bank == b[0] ? cur_row : follow_row;
     end
   end
-  assign drain_vmap_read = read_valid;
-  assign drain_vmap_bank = cur_bank;
-  assign drain_vmap_word = cur_row[ROW_BITS-1:1];
+  assign drain_vmap_read = read_valid || ahead_read;
+  assign drain_vmap_bank = read_valid ? cur_bank : target_bank;
+  assign drain_vmap_word = read_valid ? cur_row[ROW_BITS-1:1] : target_row[ROW_BITS-1:1];
+
 
   assign queue_claim = fire || send_close;
-  assign close_sent = send_close;
+  assign close_sent = send_close || close_with;
   assign close_sent_ctx = cur_ctx;
 
   // a picked context is loaded in the next cycle and then waits as the next context, so that it
@@ -367,19 +486,31 @@ module sni_lane_drain
     if (cur_valid && !cur_lost) begin
       case (phase)
         PH_EVAL: begin
-          leave = !read_valid && (send_close || release_ctx);
+          leave = !read_valid && (send_close || close_with || release_ctx);
         end
         PH_WAIT: begin
           leave = 1'b0;
         end
         default: begin
-          leave = !(pass || (deliver_part && closing)) && (deliver_part || send_close || release_ctx);
+          leave = close_with || (!(pass || (deliver_part && closing)) && (deliver_part || send_close || release_ctx));
         end
       endcase
     end
   end
 
   assign promote = leave && next_ready;
+
+  // the head entering the row that was read ahead, at its start
+  logic landing;
+  logic ahead_match;
+  logic ahead_hit;
+  logic ahead_into;
+
+  assign landing = pass && !deliver_span && !leave;
+  assign ahead_match = ahead_phase != AH_NONE && ahead_bank == !cur_bank && ahead_row == follow_row;
+  assign ahead_hit = landing && ahead_match;
+  assign ahead_into = landing && ahead_read && target_follow;
+
   assign load_move = load_valid && (!next_valid || next_drop || promote);
   assign picking = !load_valid || load_move;
 
@@ -394,8 +525,10 @@ module sni_lane_drain
     end else begin
       case (phase)
         PH_EVAL: begin
-          if (read_valid) begin
+          if (read_valid || ahead_into) begin
             phase <= PH_WAIT;
+          end else if (ahead_hit) begin
+            phase <= PH_RUN;
           end
         end
         PH_WAIT: begin
@@ -403,7 +536,9 @@ module sni_lane_drain
         end
         default: begin
           // a closing context stays, so that its close follows the partial run at once
-          if (pass || (deliver_part && closing)) begin
+          if (ahead_hit) begin
+            phase <= PH_RUN;
+          end else if (pass || (deliver_part && closing)) begin
             phase <= PH_EVAL;
           end
         end
@@ -421,7 +556,7 @@ module sni_lane_drain
       if (picking) begin
         load_valid <= pick_valid;
       end
-      if (picking && pick_valid) begin
+      if (picking && !close_valid && work_valid_any) begin
         last_pick <= pick_ctx;
       end
       if (load_move) begin
@@ -461,15 +596,49 @@ module sni_lane_drain
     if (phase == PH_WAIT) begin
       run_end <= run_found;
       run_last <= run_alone;
+    end else if (ahead_hit) begin
+      run_end <= ahead_phase == AH_SENT ? ahead_found : ahead_end;
+      run_last <= ahead_phase == AH_SENT ? ahead_found_alone : ahead_alone;
     end
   end
 
   // a beat that may write the head row after its valid word was read keeps the row from emptying
   always_ff @(posedge core_clk) begin
-    if (read_valid) begin
+    if (read_valid || ahead_into) begin
       touched <= 1'b0;
+    end else if (ahead_hit) begin
+      touched <= ahead_touched || ahead_blocked;
     end else if (blocked) begin
       touched <= 1'b1;
+    end
+  end
+
+  // read-ahead state, dropped when the head passes its row or the context leaves
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ahead_phase <= AH_NONE;
+    end else if (leave || !cur_valid || cur_lost) begin
+      ahead_phase <= AH_NONE;
+    end else if (ahead_read && !ahead_into) begin
+      ahead_phase <= AH_SENT;
+    end else if (ahead_into || (pass && ahead_match)) begin
+      ahead_phase <= AH_NONE;
+    end else if (ahead_phase == AH_SENT) begin
+      ahead_phase <= AH_HELD;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (ahead_read) begin
+      ahead_bank <= target_bank;
+      ahead_row <= target_row;
+      ahead_touched <= 1'b0;
+    end else if (ahead_blocked) begin
+      ahead_touched <= 1'b1;
+    end
+    if (ahead_phase == AH_SENT) begin
+      ahead_end <= ahead_found;
+      ahead_alone <= ahead_found_alone;
     end
   end
 
@@ -498,7 +667,13 @@ module sni_lane_drain
   end
 
   always_ff @(posedge core_clk) begin
-    entry_kind <= send_close ? (cur_timeout ? IQ_TIMEOUT : IQ_CLOSE) : IQ_DATA;
+    if (send_close) begin
+      entry_kind <= cur_timeout ? IQ_TIMEOUT : IQ_CLOSE;
+    end else if (close_with) begin
+      entry_kind <= cur_timeout ? IQ_DATA_TIMEOUT : IQ_DATA_CLOSE;
+    end else begin
+      entry_kind <= IQ_DATA;
+    end
     entry_ctx <= cur_ctx;
     entry_count <= drain_count;
     entry_shift <= cur_head[4:0];

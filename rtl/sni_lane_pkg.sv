@@ -24,6 +24,8 @@ package sni_lane_pkg;
   localparam logic [2:0] IQ_CLOSE = 3'd2;
   localparam logic [2:0] IQ_TIMEOUT = 3'd3;
   localparam logic [2:0] IQ_NOCTX = 3'd4;
+  localparam logic [2:0] IQ_DATA_CLOSE = 3'd5;
+  localparam logic [2:0] IQ_DATA_TIMEOUT = 3'd6;
 
   // lane register block, word addresses
   localparam int LREG_LATENCY = 3;

@@ -67,6 +67,11 @@ module sni_lane_walk_queue
     wrap = IW'(index % IQ_DEPTH);
   endfunction
 
+  // kinds that carry bytes, with the close of their flow or without
+  function automatic logic carries_data(input logic [2:0] kind);
+    return kind == IQ_DATA || kind == IQ_DATA_CLOSE || kind == IQ_DATA_TIMEOUT;
+  endfunction
+
   assign write_index = wrap(int'(read_index) + int'(fill));
   assign next_index = wrap(int'(read_index) + 1);
   assign first_kind = entry_kind[read_index];
@@ -90,7 +95,7 @@ module sni_lane_walk_queue
   assign arriving_bytes = (iq_kind == IQ_NOCTX) ? {240'd0, iq_handle} : iq_data;
   assign queued_bytes = entry_bytes[read_index];
   assign head_valid = direct ? store : 1'b1;
-  assign head_data = direct ? (iq_kind == IQ_DATA) : (first_kind == IQ_DATA);
+  assign head_data = carries_data(direct ? iq_kind : first_kind);
   assign head_ctx = direct ? iq_ctx : entry_ctx[read_index];
   assign head_count = !head_data ? 6'd0 : direct ? iq_count : entry_count[read_index];
   assign head_tail = direct ? tail_before : entry_tail[read_index];
@@ -108,10 +113,10 @@ module sni_lane_walk_queue
     logic [2:0] kind;
     kind = direct ? iq_kind : first_kind;
     head_close = CLOSE_NONE;
-    if (kind == IQ_CLOSE) begin
+    if (kind == IQ_CLOSE || kind == IQ_DATA_CLOSE) begin
       head_close = CLOSE_END;
     end
-    if (kind == IQ_TIMEOUT) begin
+    if (kind == IQ_TIMEOUT || kind == IQ_DATA_TIMEOUT) begin
       head_close = CLOSE_TIMEOUT;
     end
     if (merge) begin
@@ -165,7 +170,7 @@ module sni_lane_walk_queue
         raw_tail[c] <= '0;
       end else if (opening && (iq_open_ctx == 4'(c))) begin
         raw_tail[c] <= '0;
-      end else if (store && (iq_kind == IQ_DATA) && (iq_ctx == 4'(c))) begin
+      end else if (store && carries_data(iq_kind) && (iq_ctx == 4'(c))) begin
         raw_tail[c] <= tail_after;
       end
     end

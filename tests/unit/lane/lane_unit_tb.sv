@@ -296,7 +296,7 @@ module lane_unit_tb;
           if (f >= 0) flow_noctx[f] = 1;
           noctx_count++;
         end
-        IQ_DATA: begin
+        IQ_DATA, IQ_DATA_CLOSE, IQ_DATA_TIMEOUT: begin
           f = ctx_flow[dut.iq_ctx];
           if (flow_closed[f]) begin
             $display("ERROR data after close, flow %0d", f);
@@ -311,6 +311,11 @@ module lane_unit_tb;
             latency_sum += cycle - probe_cycle;
             latency_count++;
             if (cycle - probe_cycle > latency_max) latency_max = int'(cycle - probe_cycle);
+          end
+          if (dut.iq_kind != IQ_DATA) begin
+            flow_closed[f] = 1;
+            flow_timed_out[f] = dut.iq_kind == IQ_DATA_TIMEOUT;
+            flow_close_bytes[f] = got_count[f];
           end
         end
         IQ_CLOSE, IQ_TIMEOUT: begin
