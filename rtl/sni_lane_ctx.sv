@@ -117,7 +117,10 @@ module sni_lane_ctx
     free_ctx = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       match[c] = state[c] == ST_ACTIVE && handle[c] == beat_handle;
-      free[c] = state[c] == ST_FREE;
+      // a closed context is taken in the cycle its last release event arrives
+      free[c] = state[c] == ST_FREE
+                || (state[c] == ST_CLOSED && (done_seen[c] || (close_done && close_done_ctx == CTX_BITS'(c)))
+                    && (slot_seen[c] || (slot_free && slot_free_ctx == CTX_BITS'(c))));
       if (state[c] == ST_CLOSING || state[c] == ST_CLOSED) begin
         any_ended = 1'b1;
       end
