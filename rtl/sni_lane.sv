@@ -131,6 +131,9 @@ module sni_lane
   logic [CONTEXTS-1:0]        table_timeout;
   logic                       alloc_valid;
   logic [CTX_BITS-1:0]        alloc_ctx;
+  logic                       side_open;
+  logic [CTX_BITS-1:0]        side_open_ctx;
+  logic [15:0]                side_open_handle;
   logic                       bypass_valid;
   logic [CTX_BITS-1:0]        bypass_ctx;
   logic [31:0]                bypass_head;
@@ -187,6 +190,9 @@ module sni_lane
     .table_timeout(table_timeout),
     .alloc_valid(alloc_valid),
     .alloc_ctx(alloc_ctx),
+    .side_open(side_open),
+    .side_open_ctx(side_open_ctx),
+    .side_open_handle(side_open_handle),
     .bypass_valid(bypass_valid),
     .bypass_ctx(bypass_ctx),
     .bypass_head(bypass_head),
@@ -217,7 +223,7 @@ module sni_lane
   logic                   merge_busy;
   logic [CTX_BITS-1:0]    merge_busy_ctx;
   logic                   credit_one;
-  logic                   credit_two;
+  logic                   credit_spare;
   logic                   feed_busy;
   logic                   feed_draining;
   logic                   queue_open;
@@ -443,7 +449,7 @@ module sni_lane
     .read_busy(read_busy),
     .trim_vmap_read(trim_vmap_read),
     .credit_one(credit_one),
-    .credit_two(credit_two),
+    .credit_spare(credit_spare),
     .queue_potential(queue_potential),
     .queue_wait(queue_wait),
     .vmap_rdata(vmap_rdata),
@@ -496,6 +502,9 @@ module sni_lane
     .trim_data(queue_data),
     .trim_claim(queue_valid),
     .trim_open(queue_open),
+    .side_open(side_open),
+    .side_open_ctx(side_open_ctx),
+    .side_open_handle(side_open_handle),
     .drain_valid(entry_valid),
     .drain_kind(entry_kind),
     .drain_ctx(entry_ctx),
@@ -505,7 +514,7 @@ module sni_lane
     .drain_claim(drain_claim),
     .window_data(data_rdata),
     .credit_one(credit_one),
-    .credit_two(credit_two),
+    .credit_spare(credit_spare),
     .busy(feed_busy),
     .draining(feed_draining),
     .iq_valid(iq_valid),

@@ -40,6 +40,11 @@ module sni_lane_ctx
   output logic                         alloc_valid,
   output logic [CTX_BITS-1:0]          alloc_ctx,
 
+  // held open toward the in-order queue's open port
+  output logic                         side_open,
+  output logic [CTX_BITS-1:0]          side_open_ctx,
+  output logic [15:0]                  side_open_handle,
+
   // head advance
   input  logic                         bypass_valid,
   input  logic [CTX_BITS-1:0]          bypass_ctx,
@@ -157,6 +162,9 @@ module sni_lane_ctx
   // decision for the head beat
   logic look_ready;
   logic wait_free;
+  logic hold_open;
+  logic held_same;
+  logic held_go;
   logic drop_unknown;
   logic do_alloc;
   logic do_noctx;
@@ -165,15 +173,26 @@ module sni_lane_ctx
   logic pop;
   logic send;
 
+  // an open that finds every context busy while one is ending waits in the holding register, and
+  // the beats of other flows pass it; a second such open or a beat of the held flow waits in the buffer.
+  // The held open takes a context beside the beat stream and reaches the in-order queue's open port
+  // directly, in a cycle in which no open in the lookup register can reach that port.
+  logic                held_valid;
+  logic [15:0]         held_handle;
+  logic [31:0]         held_seq;
+
   // an open on a handle that still maps sends a close for that flow first and stays one cycle
   assign look_ready = !look_valid || look_take;
-  assign wait_free = beat_open && !hit && !any_free && any_ended;
+  assign wait_free = beat_open && !hit && held_valid;
+  assign hold_open = beat_open && !hit && !any_free && any_ended && !held_valid;
+  assign held_same = held_valid && beat_handle == held_handle;
+  assign held_go = held_valid && any_free && !test_hold && !(look_valid && look_kind == IQ_OPEN);
   assign drop_unknown = !beat_open && !hit;
   assign do_alloc = beat_open && !hit && any_free;
   assign do_noctx = beat_open && !hit && !any_free && !any_ended;
   assign do_close = beat_close && hit;
   assign reopen = beat_open && hit;
-  assign pop = head_valid && look_ready && !wait_free && !reopen && !test_hold;
+  assign pop = head_valid && look_ready && !wait_free && !held_same && !reopen && !test_hold;
   assign send = head_valid && look_ready && reopen && !test_hold;
   assign head_pop = pop;
 
@@ -181,7 +200,48 @@ module sni_lane_ctx
     if (!core_rst_n) begin
       look_valid <= 1'b0;
     end else if (look_ready) begin
-      look_valid <= (pop && !drop_unknown) || send;
+      look_valid <= (pop && !drop_unknown && !hold_open) || send;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      held_valid <= 1'b0;
+    end else if (held_go) begin
+      held_valid <= 1'b0;
+    end else if (pop && hold_open) begin
+      held_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (pop && hold_open) begin
+      held_handle <= beat_handle;
+      held_seq <= beat_seq;
+    end
+  end
+
+  // beat or held open allocating a context
+  logic        alloc_now;
+  logic [15:0] alloc_handle;
+  logic [31:0] alloc_seq;
+
+  assign alloc_now = (pop && do_alloc) || held_go;
+  assign alloc_handle = held_go ? held_handle : beat_handle;
+  assign alloc_seq = held_go ? held_seq : beat_seq;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      side_open <= 1'b0;
+    end else begin
+      side_open <= held_go;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (held_go) begin
+      side_open_ctx <= free_ctx;
+      side_open_handle <= held_handle;
     end
   end
 
@@ -259,7 +319,7 @@ module sni_lane_ctx
     for (int c = 0; c < CONTEXTS; c++) begin
       logic claimed;
       logic closed_here;
-      claimed = pop && do_alloc && free_ctx == CTX_BITS'(c);
+      claimed = alloc_now && free_ctx == CTX_BITS'(c);
       closed_here = ((pop && do_close) || send) && hit_ctx == CTX_BITS'(c);
 
       // flow state
@@ -309,12 +369,12 @@ module sni_lane_ctx
 
       // handle and head
       if (claimed) begin
-        handle[c] <= beat_handle;
-        head[c] <= beat_seq;
-        lap[c] <= beat_seq[13:6];
-        offset0[c] <= 8'(c * R) - beat_seq[13:6];
-        offset1[c] <= 8'(c * R - R) - beat_seq[13:6];
-        offset2[c] <= 8'(c * R - 2 * R) - beat_seq[13:6];
+        handle[c] <= alloc_handle;
+        head[c] <= alloc_seq;
+        lap[c] <= alloc_seq[13:6];
+        offset0[c] <= 8'(c * R) - alloc_seq[13:6];
+        offset1[c] <= 8'(c * R - R) - alloc_seq[13:6];
+        offset2[c] <= 8'(c * R - 2 * R) - alloc_seq[13:6];
       end else if (drain_valid && drain_ctx == CTX_BITS'(c)) begin
         head[c] <= drain_head;
         if (drain_wrap) begin
@@ -349,6 +409,13 @@ module sni_lane_ctx
     end
   end
 
+  // an open of the stream never claims a context beside the held open
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (!(pop && do_alloc && held_go));
+    end
+  end
+
   // allocation notice and events
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -360,11 +427,11 @@ module sni_lane_ctx
       ev_noctx <= 1'b0;
       ev_timeout <= 1'b0;
     end else begin
-      alloc_valid <= pop && do_alloc;
+      alloc_valid <= alloc_now;
       alloc_ctx <= free_ctx;
       ev_beat <= pop;
       ev_unknown <= pop && drop_unknown;
-      ev_open <= pop && do_alloc;
+      ev_open <= alloc_now;
       ev_noctx <= pop && do_noctx;
       ev_timeout <= |timeout_now;
     end

@@ -38,7 +38,7 @@ module sni_lane_drain
   input  logic [1:0]                   read_busy,
   input  logic [1:0]                   trim_vmap_read,
   input  logic                         credit_one,
-  input  logic                         credit_two,
+  input  logic                         credit_spare,
   input  logic                         queue_potential,
   input  logic                         queue_wait,
   input  logic [127:0]                 vmap_rdata,
@@ -253,8 +253,8 @@ module sni_lane_drain
                    || (merge_write[cur_bank] && merge_row[ROW_BITS*cur_bank +: ROW_BITS] == cur_row);
   assign follow_blocked = (trim_block && trim_row[ROW_BITS*(!cur_bank) +: ROW_BITS] == follow_row)
                         || (merge_write[!cur_bank] && merge_row[ROW_BITS*(!cur_bank) +: ROW_BITS] == follow_row);
-  // an open or refusal waiting for the queue port gets the next slot
-  assign credit_ok = (credit_two || (credit_one && !queue_potential)) && !queue_wait;
+  // two credits stay with the trimmer, so that in-order beats pass it at full rate across a walker stall
+  assign credit_ok = credit_spare && !queue_wait;
   assign port_ok = !read_busy[cur_bank];
   // table entries of the current context
   logic        cur_timeout;

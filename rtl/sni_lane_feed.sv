@@ -16,6 +16,11 @@ module sni_lane_feed
   input  logic                         trim_claim,
   input  logic                         trim_open,
 
+  // held open from the context stage
+  input  logic                         side_open,
+  input  logic [CTX_BITS-1:0]          side_open_ctx,
+  input  logic [15:0]                  side_open_handle,
+
   // entry from the drain, data from the window read
   input  logic                         drain_valid,
   input  logic [2:0]                   drain_kind,
@@ -28,7 +33,7 @@ module sni_lane_feed
 
   // credit state
   output logic                         credit_one,
-  output logic                         credit_two,
+  output logic                         credit_spare,
   output logic                         busy,
   output logic                         draining,
 
@@ -61,7 +66,7 @@ module sni_lane_feed
   end
 
   assign credit_one = credits != '0;
-  assign credit_two = credits > CREDIT_BITS'(1);
+  assign credit_spare = credits > CREDIT_BITS'(2);
 
   // a trimmer entry that meets a drain or parked entry waits here one cycle instead of stalling the
   // trimmer or falling back to the window, and the drain leaves the next cycle free for it
@@ -151,7 +156,7 @@ module sni_lane_feed
     if (!core_rst_n) begin
       iq_open_valid <= 1'b0;
     end else begin
-      iq_open_valid <= trim_open;
+      iq_open_valid <= trim_open || side_open;
     end
   end
 
@@ -159,6 +164,16 @@ module sni_lane_feed
     if (trim_open) begin
       iq_open_ctx <= trim_ctx;
       iq_open_handle <= trim_handle;
+    end else if (side_open) begin
+      iq_open_ctx <= side_open_ctx;
+      iq_open_handle <= side_open_handle;
+    end
+  end
+
+  // the context stage sends a held open only when no open can reach the port in the same cycle
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (!(trim_open && side_open));
     end
   end
 
