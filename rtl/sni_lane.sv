@@ -139,6 +139,7 @@ module sni_lane
   logic [31:0]                bypass_head;
   logic [5:0]                 bypass_count;
   logic                       drain_valid;
+  logic                       drain_closing;
   logic [CTX_BITS-1:0]        drain_ctx;
   logic [31:0]                drain_head;
   logic                       drain_wrap;
@@ -287,6 +288,7 @@ module sni_lane
     .merge_row(merge_row),
     .merge_busy(merge_busy),
     .merge_busy_ctx(merge_busy_ctx),
+    .drain_closing(drain_closing),
     .drain_valid(drain_valid),
     .drain_ctx(drain_ctx),
     .drain_count(drain_count),
@@ -475,7 +477,8 @@ module sni_lane
     .entry_shift(entry_shift),
     .entry_bank(entry_bank),
     .close_sent(close_sent),
-    .close_sent_ctx(close_sent_ctx)
+    .close_sent_ctx(close_sent_ctx),
+    .closing_current(drain_closing)
   );
 
   // in-order queue producer

@@ -72,7 +72,8 @@ module sni_lane_drain
 
   // end of flow
   output logic                         close_sent,
-  output logic [CTX_BITS-1:0]          close_sent_ctx
+  output logic [CTX_BITS-1:0]          close_sent_ctx,
+  output logic                         closing_current
 );
 
   localparam int R = ROWS_PER_CTX;
@@ -269,6 +270,7 @@ module sni_lane_drain
       end
     end
   end
+  assign closing_current = cur_valid && closing;
   assign quiet = !(look_valid && look_ctx == cur_ctx) && !(trim_valid && trim_ctx == cur_ctx)
                  && !(merge_busy && merge_busy_ctx == cur_ctx);
   assign row_after = cur_row == cur_last ? cur_base : cur_row + ROW_BITS'(1);

@@ -40,6 +40,7 @@ module sni_lane_trim
   input  logic [CTX_BITS-1:0]          merge_busy_ctx,
 
   // head advance by the drain
+  input  logic                         drain_closing,
   input  logic                         drain_valid,
   input  logic [CTX_BITS-1:0]          drain_ctx,
   input  logic [5:0]                   drain_count,
@@ -355,9 +356,11 @@ module sni_lane_trim
                && any_kept && (!kept[0] || half_empty[0]) && (!kept[1] || half_empty[1]);
     // an in-order beat waits here for a queue credit rather than go to the window, because its flow's
     // later bytes and close would then wait for the drain, which gets few queue slots under load
-    credit_wait = in_order && !queue_credit;
-    bypass = in_order && queue_credit;
-    window = judge && is_data && !stale && !hold && !in_order && |(kept & in_window);
+    // while the drain delivers a closing context, in-order beats of open flows go to the window, so that
+    // the walker serves the flow whose end frees a context
+    credit_wait = in_order && !queue_credit && !drain_closing;
+    bypass = in_order && queue_credit && !drain_closing;
+    window = judge && is_data && !stale && !hold && (!in_order || drain_closing) && |(kept & in_window);
     // an open takes no queue entry and passes beside the port
     needs_queue = kind == IQ_NOCTX;
 
@@ -485,7 +488,7 @@ module sni_lane_trim
   assign potential_below = distance_now[12] && (half_state_empty[0] || half_state_empty[1]);
   assign queue_potential = judge
                            && (needs_queue || (kind == IQ_CLOSE && half_state_empty[row_step])
-                               || (is_data && (potential_head || potential_below)));
+                               || (is_data && !drain_closing && (potential_head || potential_below)));
   assign queue_wait = queue_potential && queue_busy;
   assign queue_kind = bypass ? IQ_DATA : kind;
   assign queue_ctx = ctx;

@@ -533,7 +533,7 @@ module lane_unit_tb;
     fork
       begin
         force dut.u_feed.credit_one = 1'b0;
-        force dut.u_feed.credit_two = 1'b0;
+        force dut.u_feed.credit_spare = 1'b0;
         window_beats = 0;
         repeat (600) begin
           @(posedge core_clk);
@@ -548,7 +548,7 @@ module lane_unit_tb;
           errors++;
         end
         release dut.u_feed.credit_one;
-        release dut.u_feed.credit_two;
+        release dut.u_feed.credit_spare;
       end
       begin
         push_segment(f, 0, WINDOW_BYTES + 700);
