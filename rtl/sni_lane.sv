@@ -336,9 +336,8 @@ module sni_lane
   );
 
   // merge and window memories
-  logic                   drain_vmap_read;
-  logic                   drain_vmap_bank;
-  logic [5:0]             drain_vmap_word;
+  logic [1:0]             drain_vmap_read;
+  logic [11:0]            drain_vmap_word;
   logic [1:0]             drain_data_read;
   logic [2*ROW_BITS-1:0]  drain_data_row;
   logic                   drain_clear;
@@ -380,7 +379,6 @@ module sni_lane
     .trim_vmap_read(trim_vmap_read),
     .trim_vmap_word(trim_vmap_word),
     .drain_vmap_read(drain_vmap_read),
-    .drain_vmap_bank(drain_vmap_bank),
     .drain_vmap_word(drain_vmap_word),
     .drain_data_read(drain_data_read),
     .drain_data_row(drain_data_row),
@@ -467,7 +465,6 @@ module sni_lane
     .drain_data_read(drain_data_read),
     .drain_data_row(drain_data_row),
     .drain_vmap_read(drain_vmap_read),
-    .drain_vmap_bank(drain_vmap_bank),
     .drain_vmap_word(drain_vmap_word),
     .queue_claim(drain_claim),
     .entry_valid(entry_valid),

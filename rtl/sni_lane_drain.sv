@@ -57,9 +57,8 @@ module sni_lane_drain
   output logic [ROW_BITS-1:0]          drain_clear_row,
   output logic [1:0]                   drain_data_read,
   output logic [2*ROW_BITS-1:0]        drain_data_row,
-  output logic                         drain_vmap_read,
-  output logic                         drain_vmap_bank,
-  output logic [5:0]                   drain_vmap_word,
+  output logic [1:0]                   drain_vmap_read,
+  output logic [11:0]                  drain_vmap_word,
 
   // entry toward the in-order queue, a cycle after the read
   output logic                         queue_claim,
@@ -330,8 +329,18 @@ module sni_lane_drain
   assign target_far = follow_state == ROW_COMPLETE && far_state == ROW_PARTIAL;
   assign target_bank = target_follow ? !cur_bank : cur_bank;
   assign target_row = target_follow ? follow_row : row_after;
-  assign target_blocked = (trim_block && trim_row[ROW_BITS*target_bank +: ROW_BITS] == target_row)
-                          || (merge_write[target_bank] && merge_row[ROW_BITS*target_bank +: ROW_BITS] == target_row);
+  logic far_blocked;
+
+  assign far_blocked = (trim_block && trim_row[ROW_BITS*cur_bank +: ROW_BITS] == row_after)
+                       || (merge_write[cur_bank] && merge_row[ROW_BITS*cur_bank +: ROW_BITS] == row_after);
+  assign target_blocked = target_follow ? follow_blocked : far_blocked;
+
+  // the row already read ahead, compared with both candidates in parallel
+  logic ahead_on_follow;
+  logic ahead_on_far;
+
+  assign ahead_on_follow = ahead_phase != AH_NONE && ahead_bank == !cur_bank && ahead_row == follow_row;
+  assign ahead_on_far = ahead_phase != AH_NONE && ahead_bank == cur_bank && ahead_row == row_after;
   assign ahead_blocked = (trim_block && trim_row[ROW_BITS*ahead_bank +: ROW_BITS] == ahead_row)
                          || (merge_write[ahead_bank] && merge_row[ROW_BITS*ahead_bank +: ROW_BITS] == ahead_row);
 
@@ -397,7 +406,7 @@ module sni_lane_drain
 
   assign ahead_read = cur_valid && !cur_lost && !test_hold && phase == PH_EVAL && head_state == ROW_COMPLETE
                       && (target_follow || target_far) && !target_blocked && !trim_vmap_read[target_bank]
-                      && !(ahead_phase != AH_NONE && ahead_bank == target_bank && ahead_row == target_row);
+                      && !(target_follow ? ahead_on_follow : ahead_on_far);
 
   // head advance
   logic        fire;
@@ -429,9 +438,18 @@ module sni_lane_drain
       drain_data_row[ROW_BITS*b +: ROW_BITS] = cur_bank == b[0] ? cur_row : follow_row;
     end
   end
-  assign drain_vmap_read = read_valid || ahead_read;
-  assign drain_vmap_bank = read_valid ? cur_bank : target_bank;
-  assign drain_vmap_word = read_valid ? cur_row[ROW_BITS-1:1] : target_row[ROW_BITS-1:1];
+  // each bank has one candidate row besides the head row, so the word address waits only on the head
+  // row's state
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      drain_vmap_read[b] = (read_valid && cur_bank == b[0]) || (ahead_read && target_bank == b[0]);
+      if (cur_bank == b[0]) begin
+        drain_vmap_word[6*b +: 6] = head_state == ROW_PARTIAL ? cur_row[ROW_BITS-1:1] : row_after[ROW_BITS-1:1];
+      end else begin
+        drain_vmap_word[6*b +: 6] = follow_row[ROW_BITS-1:1];
+      end
+    end
+  end
 
 
   assign queue_claim = fire || send_close;
@@ -509,7 +527,7 @@ module sni_lane_drain
   logic ahead_into;
 
   assign landing = pass && !deliver_span && !leave;
-  assign ahead_match = ahead_phase != AH_NONE && ahead_bank == !cur_bank && ahead_row == follow_row;
+  assign ahead_match = ahead_on_follow;
   assign ahead_hit = landing && ahead_match;
   assign ahead_into = landing && ahead_read && target_follow;
 

@@ -21,9 +21,8 @@ module sni_lane_merge
   // valid map reads, trimmer before drain
   input  logic [1:0]                   trim_vmap_read,
   input  logic [11:0]                  trim_vmap_word,
-  input  logic                         drain_vmap_read,
-  input  logic                         drain_vmap_bank,
-  input  logic [5:0]                   drain_vmap_word,
+  input  logic [1:0]                   drain_vmap_read,
+  input  logic [11:0]                  drain_vmap_word,
 
   // data reads, held-byte compare before drain
   input  logic [1:0]                   drain_data_read,
@@ -287,8 +286,8 @@ module sni_lane_merge
     for (int b = 0; b < 2; b++) begin
       data_ren[b] = read_bank[b] || drain_data_read[b];
       data_raddr[ROW_BITS*b +: ROW_BITS] = read_bank[b] ? read_row[b] : drain_data_row[ROW_BITS*b +: ROW_BITS];
-      vmap_ren[b] = trim_vmap_read[b] || (drain_vmap_read && drain_vmap_bank == b[0]);
-      vmap_raddr[6*b +: 6] = trim_vmap_read[b] ? trim_vmap_word[6*b +: 6] : drain_vmap_word;
+      vmap_ren[b] = trim_vmap_read[b] || drain_vmap_read[b];
+      vmap_raddr[6*b +: 6] = trim_vmap_read[b] ? trim_vmap_word[6*b +: 6] : drain_vmap_word[6*b +: 6];
     end
   end
 
