@@ -360,6 +360,24 @@ layout runs.
        reset one edge after the synchronizer. seg_ready and name_valid stay gated by the synchronizer.
      - every run (the reset sequence of each), resets; the top's flow timing (run r35)
 
+   * - 39
+     - The reorder run's section at the bound (four reordered flows in flight into one lane, 8 contexts)
+       took 972 beats per 1000 cycles. Most of a flow's bytes become contiguous only at its last segment,
+       so the drain delivers about 13 rows after each close. It was busy in nearly every cycle that the
+       trimmer's in-order beats left free, because a partial row cost two cycles of valid-word read and
+       a close took a queue entry and a walker cycle of its own. Closes that came close together therefore
+       waited behind one another and behind the in-order beats of open flows, a context was freed about 60
+       cycles after its close, and an open that found none free stopped the lane.
+     - serious
+     - The drain takes closing contexts first, in close order, and the close leaves on the last data
+       entry. The valid word of a partial row is read ahead while complete rows are delivered. While a
+       closing context is drained, in-order beats of open flows go through the window. Two queue credits
+       stay with the trimmer. An open that finds no free context waits in a holding register while the
+       beats of other flows pass it, and a closed context can be taken in the cycle its last release
+       event arrives.
+     - reorder (reordered at the bound, 1000 on seeds 1 to 10), contexts, workload, and the lane unit
+       cases line_rate_reorder and drain_behind
+
 Every run of the testbench passes in the sign-off command's bench check, at the lane in its release run
 of run r36 and at the top in its function group on the final RTL. The rows above are closed by their runs
 only as far as that check reaches, since the top has no whole sign-off run.
@@ -413,7 +431,7 @@ is built with 8 contexts.
      - contexts, window laps (three window lengths on every context), reorder, sequence wrap
    * - every context busy
      - With six flows open, a seventh open gets a no-context record through the in-order queue. With
-       five open and one closing, the open waits at the context stage and the lane takes no beat. Once
+       five open and one closing, the open waits in the holding register while other flows' beats pass. Once
        close_done and slot_free have reached the closing context, the open takes it, clears its 21 rows
        in each bank and steps its allocation number.
      - The same with eight flows and 16 rows.

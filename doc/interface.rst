@@ -119,7 +119,9 @@ by its handle. The counters named below are the lane's registers (`Lane register
      - A record with status no context, and no context is taken.
      - NO_CONTEXT
    * - open, no context is free, but one is closing or waits for its record
-     - The open waits, and the lane takes no further beat, until a context is free.
+     - The open waits until a context is free, and the lane goes on taking the beats of other flows. A
+       second such open, or a beat of the waiting open's flow, waits, and the lane takes no further beat
+       until the waiting open has its context.
      -
    * - open for a handle with an unfinished flow
      - The earlier flow is closed as by a close beat, and the open is then handled as above.

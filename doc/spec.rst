@@ -110,20 +110,21 @@ because its beats follow at the full rate. The record carries its name's last wo
 names`_), so it leaves the lane in the cycle after its commit, whether or not the name ends in the final
 beat.
 
-The sustained rate is one beat a
-cycle at the input and in each lane, whether the beats are in order or not. A lane stalls only when an
-in-order beat waits for a queue entry, when it holds an open for a context (`Contexts`_), when it holds a
-beat at the window limit (`Trim`_), or when the name store has not yet taken the lane's last four result
-transfers.
+The sustained rate is one beat a cycle at the input and in each lane, whether the beats are in order or
+not. A lane stalls only when an in-order beat waits for a queue entry, when an open already waits for a
+context and a second open or a beat of the waiting flow arrives (`Contexts`_), when it holds a beat at the
+window limit (`Trim`_), or when the name store has not yet taken the lane's last four result transfers.
 
-The rate holds while window data is delivered under in-order traffic. An in-order flow of N data beats
-arrives in N + 2 beats, with its open and close. The walker spends N + e cycles on it, where e is at most
-two (`Walker and name unit`_), because the open takes no queue entry and the close leaves with the last
-data entry. This leaves 2 - e spare walker cycles for each flow. The queue port takes one entry a cycle
-and the trimmer fills it with every data beat and close of such a stream, but the open beat leaves it free,
-so the drain can send one entry at each open. Held data of other flows therefore drains at about the
-walker's spare rate, and the in-order flows end without the drain, so they never hold a context that an
-open waits for.
+Every byte reaches the walker through the in-order queue, which takes one entry a cycle, either a
+trimmer's in-order beat or a drain row. An in-order flow of N data beats arrives in N + 2 beats, with its
+open and close, and the walker spends at most N + e cycles on it, where e is at most two (`Walker and name
+unit`_), because the open takes no queue entry and the close leaves with the last data entry. Held data of
+open flows drains in the cycles that in-order beats leave free. A reordered flow's bytes mostly become
+contiguous only at its last segment, so most of them drain after its close, and the context is held until
+then. A closing context therefore takes the queue first: the drain delivers it ahead of open contexts, and
+while it does, in-order beats of open flows go through the window instead of the queue (`Trim`_). The
+walker then spends its cycles on the flow whose end frees a context, and the diverted beats drain later in
+the cycles the walker would have spent on them anyway.
 
 Segment input
 ~~~~~~~~~~~~~
@@ -185,8 +186,12 @@ map compares a beat's handle with every context in the open state in one cycle.
 
 An open beat allocates the lowest free context, sets its next expected byte to the open's sequence
 number, clears all of its row states and steps its allocation number. It also sends an open to the
-in-order queue, which starts the walker's state for the context. If no context is free, the open
-waits at the context stage, and the lane takes no further beat, while any context is closing or closed.
+in-order queue, which starts the walker's state for the context. If no context is free while any context
+is closing or closed, the open waits in a holding register of the context stage, and the beats of other
+flows pass it. A second open, or a beat of the waiting open's flow, waits in the input buffer, and the lane
+takes no further beat until the waiting open has its context. The waiting open takes the first context
+that becomes free beside the beat stream, and its open goes straight to the in-order queue's open port, in
+a cycle in which no open in the lookup register can reach that port, so it costs no cycle of the stream.
 Only when every context is open does the open get a record with status no context, sent as a no-context
 entry through the in-order queue so that records keep the walker's order. An open whose handle maps to an
 open context first closes that context, as a close beat would, and is then handled as above.
@@ -195,21 +200,21 @@ A context stays held after its close for the drain of its held rows, the close's
 order queue and the walker, and its record's departure. Reordered flows therefore enter a lane at one beat
 a cycle while at most CONTEXTS / 2 of them are in flight, from the open's transfer to the close's transfer
 on the segment stream (four with 8 contexts), because all of them can close within one release time and as
-many new flows can open behind them. Beyond that bound an open can wait for a context, which is a stall
-that this specification allows. The RTL does not yet meet the bound when a flow's bytes arrive in random
-order: most of them become deliverable only at its last gap fill, the drain then delivers them after the
-close at the walker's spare rate, and a context is freed about 60 cycles after its close on average and up
-to about 150. The reorder run's section at the bound takes 972 beats per 1000 cycles with 8 contexts.
+many new flows can open behind them. The holding register lets the stream go on while the first waiting
+open's context is released. Beyond that bound an open can stop the lane, which is a stall that this
+specification allows. The reorder run's section at the bound takes 1000 beats per 1000 cycles with 8
+contexts (seeds 1 to 10).
 
 A close does not free its context. It sets the pending close in the context table and moves the context
-to closing, and from then on the handle no longer maps. The close entry enters the in-order queue only
-once no earlier beat of the context is in the trimmer, the merge or the drain, and the drain has delivered
-every byte that the window holds contiguously from the next expected byte.
+to closing, and from then on the handle no longer maps. The close enters the in-order queue only once no
+earlier beat of the context is in the trimmer, the merge or the drain, and the drain has delivered every
+byte that the window holds contiguously from the next expected byte. It goes on the drain's last data
+entry of the context (`Drain`_), or alone when the window held nothing at the next expected byte.
 When the walker has processed it, it reports close_done, the record is committed if it was not already,
 and the context is closed. The context is free when both close_done and slot_free have arrived for it,
-that is when the flow's last data has passed the walker and its record has left name_data. The record can
-leave first, when the ClientHello ended before the close. A timeout takes the same path with a timeout
-entry.
+that is when the flow's last data has passed the walker and its record has left name_data, and an open
+can take it in the cycle in which the second of them arrives. The record can leave first, when the
+ClientHello ended before the close. A timeout takes the same path with a timeout entry.
 
 The idle count of each context is cleared by every beat that maps to it and steps on a tick every 64
 cycles. The context times out when the count reaches IDLE_TIMEOUT. Every beat carries its context's
@@ -268,9 +273,11 @@ lap that still hold undrained data.
 A kept beat that starts at the next expected byte goes straight to the in-order queue when every row it
 covers is empty. The rows written by beats between the trimmer and the merge count as not empty, because
 their states are set only when the merge writes them. If the queue has no free entry, the beat waits at
-the trimmer for one instead of going to the window, so that an in-order flow never depends on the drain.
-Every other kept beat goes to the window. A trimmer beat whose rows hold bytes, or a close whose head row
-holds bytes, makes no queue entry and leaves the queue port to the drain.
+the trimmer for one instead of going to the window, so that an in-order flow does not depend on the drain.
+While the drain delivers a closing context, an in-order beat goes to the window instead, so that the
+walker's cycles go to the flow whose end frees a context (`Data path and latency`_). Every other kept beat
+goes to the window. A trimmer beat whose rows hold bytes, or a close whose head row holds bytes, makes no
+queue entry and leaves the queue port to the drain.
 
 Merge
 ~~~~~
@@ -296,12 +303,23 @@ no later than that row's data, so that a byte landing between the two reads is d
 Delivery moves the next expected byte, and a row whose bytes are all delivered becomes empty. This holds
 for a partial row too: when the valid word shows no held byte above the delivered run and no beat of the
 context has reached the row since the read, the row is set to empty, so that the flow's next in-order
-beat can bypass the window again. The drain sends an entry only with an in-order queue credit, and only
-in a cycle in which the queue port is free of trimmer entries (`Walker and name unit`_).
+beat can bypass the window again. The drain sends an entry only in a cycle in which the queue port is free
+of trimmer entries (`Walker and name unit`_), and only while at least three queue credits are left, so
+that two stay with the trimmer and its in-order beats pass at one a cycle across a stall of the walker.
+
+While it delivers complete rows, the drain reads on a free valid-map port the valid word of the first
+partial row within the next two rows. When the head then enters that row at its start, the run is already
+known and the row is delivered in the next cycle, so the last partial row of a flow costs no read cycles.
+A beat that reaches the row after that read keeps it from emptying, as after the drain's own read.
+
+The close of a closing context leaves on the drain's entry after which no byte is held at the next
+expected byte and no beat of the context is in flight. Such an entry is a data entry that carries the
+close or timeout, so the close takes neither a queue entry nor a cycle of the walker.
 
 Each context has a work flag, set by a merge write of one of its rows and by a bypass that moves its next
-expected byte. The drain picks contexts round robin among those with the flag set or a pending close,
-and the pick clears the flag. A set and a clear in the same cycle leave it set. The picked context's
+expected byte. The drain picks a closing context first, the one whose close came first, because only its
+release frees a context. Otherwise it picks round robin among the open contexts with the flag set, and the
+pick clears the flag. A set and a clear in the same cycle leave it set. The picked context's
 table entry is loaded in the next cycle into a one-entry prefetch register, which is dropped when the
 context's head row is empty and it has no close pending, and which otherwise becomes the current context
 in the cycle after the current one leaves. Contexts therefore follow one another without a lost cycle,
@@ -313,8 +331,8 @@ trimmer for the drain.
 Walker and name unit
 ~~~~~~~~~~~~~~~~~~~~
 
-The in-order queue holds IQ_DEPTH (7) entries of data, close, timeout and no-context kinds, and takes
-one entry a cycle. Its producer, sni_lane_feed, takes the trimmer's bypass, no-context records and direct
+The in-order queue holds IQ_DEPTH (7) entries of data, close, timeout and no-context kinds, and data
+entries that carry their flow's close or timeout, and takes one entry a cycle. Its producer, sni_lane_feed, takes the trimmer's bypass, no-context records and direct
 closes and the drain's entries, starts with IQ_DEPTH credits and gets back every entry the walker
 removes, up to two in a cycle. An open takes neither an entry nor a credit. It passes the feed in a
 register of its own beside the entry port and starts the walker's state for its context one cycle after
