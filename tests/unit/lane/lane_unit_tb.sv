@@ -608,6 +608,72 @@ module lane_unit_tb;
     check("context_exhaustion", start_errors);
   endtask
 
+  // an open waiting for a context lets other flows' beats pass; a second open and the waiting flow's data wait
+  task automatic case_held_open();
+    int f [CONTEXTS];
+    int held;
+    int second;
+    int passed;
+    int start_errors;
+    start_errors = errors;
+    snapshot_counters();
+    hold_slot_free = 1;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      f[i] = new_flow(32'h0040_0000 + 32'(i) * 32'h1000);
+      push_open(f[i]);
+      push_segment(f[i], 0, 40);
+    end
+    wait_idle();
+    push_close(f[0]);
+    wait_idle();
+    held = new_flow(32'h0050_0000);
+    push_open(held);
+    passed = got_count[f[1]];
+    push_segment(f[1], 40, 64);
+    wait_idle();
+    if (got_count[f[1]] != passed + 64) begin
+      $display("ERROR held open: %0d bytes of another flow passed the waiting open, expected 64",
+               got_count[f[1]] - passed);
+      errors++;
+    end
+    if (flow_opened[held] || flow_noctx[held]) begin
+      $display("ERROR held open: open did not wait for the closed flow's record");
+      errors++;
+    end
+    second = new_flow(32'h0060_0000);
+    push_open(second);
+    push_segment(held, 0, 96);
+    push_segment(f[2], 40, 32);
+    repeat (150) @(posedge core_clk);
+    if (flow_opened[second] || flow_noctx[second]) begin
+      $display("ERROR held open: a second open passed the waiting one");
+      errors++;
+    end
+    if (got_count[f[2]] != 40 || got_count[held] != 0) begin
+      $display("ERROR held open: beats behind the second open were taken");
+      errors++;
+    end
+    hold_slot_free = 0;
+    wait_idle();
+    if (!flow_opened[held]) begin
+      $display("ERROR held open: waiting open never got a context");
+      errors++;
+    end
+    if (!flow_noctx[second]) begin
+      $display("ERROR held open: second open not refused with every context active");
+      errors++;
+    end
+    expect_count("no context", LREG_NO_CONTEXT, 1);
+    for (int i = 1; i < CONTEXTS; i++) push_close(f[i]);
+    push_close(held);
+    wait_idle();
+    expect_stream("held open", f[1], 104, 1);
+    expect_stream("held open", f[2], 72, 1);
+    for (int i = 3; i < CONTEXTS; i++) expect_stream("held open", f[i], 40, 1);
+    expect_stream("held open", held, 96, 1);
+    check("held_open", start_errors);
+  endtask
+
   // identical retransmission back to back counts nothing, a differing one counts once
   task automatic case_retransmission();
     int f;
@@ -913,6 +979,7 @@ module lane_unit_tb;
     if (which == "all" || which == "drain_behind") case_drain_behind();
     if (which == "all" || which == "timeout_reuse") case_timeout_reuse();
     if (which == "all" || which == "context_exhaustion") case_context_exhaustion();
+    if (which == "all" || which == "held_open") case_held_open();
     if (which == "all" || which == "line_rate") case_line_rate();
     if (which == "all" || which == "sustained") case_sustained();
     if (which == "all" || which == "drain_under_stream") case_drain_under_stream();
