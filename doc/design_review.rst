@@ -376,7 +376,8 @@ layout runs.
        beats of other flows pass it, and a closed context can be taken in the cycle its last release
        event arrives.
      - reorder (reordered at the bound, 1000 on seeds 1 to 10), contexts, workload, and the lane unit
-       cases line_rate_reorder and drain_behind
+       cases held_open (beats of another flow pass a waiting open, which fails on a lane whose waiting
+       open stops the stream), line_rate_reorder and drain_behind
 
 Every run of the testbench passes in the sign-off command's bench check, at the lane in its release run
 of run r36 and at the top in its function group on the final RTL. The rows above are closed by their runs
