@@ -179,23 +179,6 @@ Every latency case and every in-order rate also fails the run when it misses its
 reordered flows at the bound is judged by the sign-off goal alone, so that a miss of the figure leaves the
 bench's other checks and the mutant check in force.
 
-On the RTL of commit cfd3b65 with +seed=1, the latency and reorder runs fail with the figures below, and
-the other ten runs pass.
-
-.. table:: Figures on the RTL of commit cfd3b65, seed 1
-
-   ========================== ======= ==============================================================
-   figure                     value   worst case
-   ========================== ======= ==============================================================
-   sni_latency_cycles         21      12 of the 99 fixed layouts (session ID of 11 bytes with 3
-                                      methods, 12 with 2 or 3, 13 to 15 with 1 to 3), and one random
-                                      hello of draw 2
-   long_name_beats_per_kcycle 1000    every draw at 1000.0
-   inorder_beats_per_kcycle   981     padded in-order flows, 3,054 beats in 3,110 cycles (981.9), the
-                                      interleaved draws at 1000.0
-   reorder_beats_per_kcycle   958     draw 2, 1,066 beats in 1,112 cycles (958.6)
-   ========================== ======= ==============================================================
-
 The sections below reach the limits that follow from the context count. Their sizes are derived from
 CONTEXTS, so they hold at any allowed value, and the figures given are those of 8 contexts.
 

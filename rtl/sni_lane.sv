@@ -131,11 +131,15 @@ module sni_lane
   logic [CONTEXTS-1:0]        table_timeout;
   logic                       alloc_valid;
   logic [CTX_BITS-1:0]        alloc_ctx;
+  logic                       side_open;
+  logic [CTX_BITS-1:0]        side_open_ctx;
+  logic [15:0]                side_open_handle;
   logic                       bypass_valid;
   logic [CTX_BITS-1:0]        bypass_ctx;
   logic [31:0]                bypass_head;
   logic [5:0]                 bypass_count;
   logic                       drain_valid;
+  logic                       drain_closing;
   logic [CTX_BITS-1:0]        drain_ctx;
   logic [31:0]                drain_head;
   logic                       drain_wrap;
@@ -187,6 +191,9 @@ module sni_lane
     .table_timeout(table_timeout),
     .alloc_valid(alloc_valid),
     .alloc_ctx(alloc_ctx),
+    .side_open(side_open),
+    .side_open_ctx(side_open_ctx),
+    .side_open_handle(side_open_handle),
     .bypass_valid(bypass_valid),
     .bypass_ctx(bypass_ctx),
     .bypass_head(bypass_head),
@@ -217,7 +224,7 @@ module sni_lane
   logic                   merge_busy;
   logic [CTX_BITS-1:0]    merge_busy_ctx;
   logic                   credit_one;
-  logic                   credit_two;
+  logic                   credit_spare;
   logic                   feed_busy;
   logic                   feed_draining;
   logic                   queue_open;
@@ -281,6 +288,7 @@ module sni_lane
     .merge_row(merge_row),
     .merge_busy(merge_busy),
     .merge_busy_ctx(merge_busy_ctx),
+    .drain_closing(drain_closing),
     .drain_valid(drain_valid),
     .drain_ctx(drain_ctx),
     .drain_count(drain_count),
@@ -328,9 +336,8 @@ module sni_lane
   );
 
   // merge and window memories
-  logic                   drain_vmap_read;
-  logic                   drain_vmap_bank;
-  logic [5:0]             drain_vmap_word;
+  logic [1:0]             drain_vmap_read;
+  logic [11:0]            drain_vmap_word;
   logic [1:0]             drain_data_read;
   logic [2*ROW_BITS-1:0]  drain_data_row;
   logic                   drain_clear;
@@ -372,7 +379,6 @@ module sni_lane
     .trim_vmap_read(trim_vmap_read),
     .trim_vmap_word(trim_vmap_word),
     .drain_vmap_read(drain_vmap_read),
-    .drain_vmap_bank(drain_vmap_bank),
     .drain_vmap_word(drain_vmap_word),
     .drain_data_read(drain_data_read),
     .drain_data_row(drain_data_row),
@@ -443,7 +449,7 @@ module sni_lane
     .read_busy(read_busy),
     .trim_vmap_read(trim_vmap_read),
     .credit_one(credit_one),
-    .credit_two(credit_two),
+    .credit_spare(credit_spare),
     .queue_potential(queue_potential),
     .queue_wait(queue_wait),
     .vmap_rdata(vmap_rdata),
@@ -459,7 +465,6 @@ module sni_lane
     .drain_data_read(drain_data_read),
     .drain_data_row(drain_data_row),
     .drain_vmap_read(drain_vmap_read),
-    .drain_vmap_bank(drain_vmap_bank),
     .drain_vmap_word(drain_vmap_word),
     .queue_claim(drain_claim),
     .entry_valid(entry_valid),
@@ -469,7 +474,8 @@ module sni_lane
     .entry_shift(entry_shift),
     .entry_bank(entry_bank),
     .close_sent(close_sent),
-    .close_sent_ctx(close_sent_ctx)
+    .close_sent_ctx(close_sent_ctx),
+    .closing_current(drain_closing)
   );
 
   // in-order queue producer
@@ -496,6 +502,9 @@ module sni_lane
     .trim_data(queue_data),
     .trim_claim(queue_valid),
     .trim_open(queue_open),
+    .side_open(side_open),
+    .side_open_ctx(side_open_ctx),
+    .side_open_handle(side_open_handle),
     .drain_valid(entry_valid),
     .drain_kind(entry_kind),
     .drain_ctx(entry_ctx),
@@ -505,7 +514,7 @@ module sni_lane
     .drain_claim(drain_claim),
     .window_data(data_rdata),
     .credit_one(credit_one),
-    .credit_two(credit_two),
+    .credit_spare(credit_spare),
     .busy(feed_busy),
     .draining(feed_draining),
     .iq_valid(iq_valid),
