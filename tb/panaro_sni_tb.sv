@@ -1454,6 +1454,156 @@ module panaro_sni_tb;
     section = "";
   endtask
 
+  // records of one lane leave in the order their walker committed them
+  function automatic void expect_order(logic [15:0] handles[$]);
+    for (int i = 0; i < handles.size(); i++) begin
+      if (!header_seen.exists(int'(handles[i])))
+        bench_fail($sformatf("%s: no record header for flow %0d (handle %04x)", section, i, handles[i]));
+      else if (i > 0 && header_seen.exists(int'(handles[i - 1])) &&
+               header_seen[int'(handles[i])] <= header_seen[int'(handles[i - 1])])
+        bench_fail($sformatf("%s: record of flow %0d (handle %04x) left ahead of flow %0d", section, i, handles[i],
+                             i - 1));
+    end
+  endfunction
+
+  // M7, result buffer full: the other lanes' records fill the record queue, so that a record at the head of
+  // lane 0's result buffer cannot be granted, and five flows with 40-byte names fill the buffer behind it. The
+  // second and fourth hellos end 9 to 31 bytes into their last beat, inside the name, so that a record can go
+  // ahead of its last word. A sixth flow sent one beat a segment must then stop the segment stream.
+  task automatic model_case_full_buffer();
+    logic [15:0] handles[$];
+    logic [31:0] records_before;
+    logic [31:0] records_held;
+    logic [31:0] records_later;
+    longint taken;
+    int low = 0;
+    section = "case M7";
+    ready_mode = READY_NEVER;
+    for (int i = 0; i < 9; i++) begin
+      hello_builder builder = new();
+      builder.realistic(300);
+      builder.host = random_host(random_range(4, 30));
+      send_hello_flow(1 + i % (LANES - 1), builder.stream(), 1460);
+    end
+    wait_sent(3000);
+    core_wait(100);
+    reg_read(lane_register(0, LREG_RECORDS), records_before);
+
+    for (int i = 0; i < 5; i++) begin
+      byte_queue_t stream = i % 2 == 1 ? placed_hello(40, 2, 9 * ROW_BYTES + random_range(9, 31))
+                                       : placed_hello(40, 0, random_range(300, 400));
+      logic [15:0] handle = source.new_handle(0);
+      source.push_flow(handle, random_word() & ~32'(ROW_BYTES - 1), stream, cut(stream.size(), 1460), 1);
+      handles.push_back(handle);
+    end
+    wait_sent(3000);
+    core_wait(200);
+
+    // the stopped lane backs up to seg_ready
+    begin
+      byte_queue_t stream = realistic_hello(1200, 1);
+      logic [15:0] handle = source.new_handle(0);
+      source.push_flow(handle, random_word(), stream, cut(stream.size(), BEAT_BYTES), 1);
+      handles.push_back(handle);
+    end
+    taken = beats_accepted;
+    for (int waited = 0; waited < 1000 && low < 200; waited++) begin
+      @(posedge core_clk);
+      low = (presenting && seg_ready !== 1'b1) ? low + 1 : 0;
+    end
+    taken = beats_accepted - taken;
+    reg_read(lane_register(0, LREG_RECORDS), records_held);
+    core_wait(100);
+    reg_read(lane_register(0, LREG_RECORDS), records_later);
+    if (low < 200)
+      bench_fail($sformatf("%s: the segment stream did not stop behind lane 0, %0d beats taken", section, taken));
+    else if (records_later != records_held)
+      bench_fail($sformatf("%s: lane 0 committed %0d records while stopped", section, records_later - records_held));
+    else
+      $display("case M7: lane 0 stopped after %0d records, the segment stream after %0d beats of the sixth flow",
+               records_held - records_before, taken);
+
+    ready_mode = READY_ALWAYS;
+    drain(5000);
+    expect_order(handles);
+    check_counters(CHECK_TOP | CHECK_FLOWS | CHECK_CONFLICTS);
+    section = "";
+  endtask
+
+  // M8, record before reuse: M4 with a 20-byte name for the first flow and another for the ninth. Records of
+  // the other lanes with 100-byte names hold the store's reader, so the first record's name stays in its
+  // context's own store word while the record waits in the record queue, and the ninth open must wait for it.
+  task automatic model_case_reuse();
+    logic [15:0] handles[CONTEXTS];
+    logic [31:0] sequences[CONTEXTS];
+    byte_queue_t streams[CONTEXTS];
+    logic [15:0] order[$];
+    logic [31:0] opens_before;
+    logic [31:0] opens_held;
+    section = "case M8";
+    ready_mode = READY_ALWAYS;
+    drain(3000);
+    if (model.open_flows(0) != 0)
+      bench_fail($sformatf("%s: lane 0 holds %0d flows before the case", section, model.open_flows(0)));
+    reg_read(lane_register(0, LREG_OPENS), opens_before);
+
+    ready_mode = READY_NEVER;
+    for (int l = 1; l < LANES; l++) begin
+      hello_builder builder = new();
+      builder.realistic(400);
+      builder.with_ech = 0;
+      builder.host = random_host(100);
+      send_hello_flow(l, builder.stream(), 1460);
+    end
+    wait_sent(2000);
+    core_wait(100);
+
+    // the first flow's hello is whole and the others stop before their names
+    for (int c = 0; c < CONTEXTS; c++) begin
+      hello_builder builder = new();
+      builder.realistic(400);
+      builder.with_ech = 0;
+      builder.host = random_host(20);
+      handles[c] = source.new_handle(0);
+      sequences[c] = random_word();
+      streams[c] = builder.stream();
+      source.push_open(handles[c], sequences[c]);
+      source.push_piece(handles[c], sequences[c], streams[c], 0, c == 0 ? streams[c].size() : 40);
+    end
+    source.push_close(handles[0], sequences[0] + 32'(streams[0].size()));
+    order.push_back(handles[0]);
+
+    // ninth flow
+    begin
+      hello_builder builder = new();
+      byte_queue_t stream;
+      logic [15:0] handle = source.new_handle(0);
+      builder.realistic(400);
+      builder.with_ech = 0;
+      builder.host = random_host(20);
+      stream = builder.stream();
+      source.push_flow(handle, random_word(), stream, cut(stream.size(), 1460), 1);
+      order.push_back(handle);
+    end
+    wait_sent(2000);
+    core_wait(300);
+    reg_read(lane_register(0, LREG_OPENS), opens_held);
+    if (opens_held - opens_before != CONTEXTS)
+      bench_fail($sformatf("%s: %0d opens got a context while the first record waited, expected %0d", section,
+                           opens_held - opens_before, CONTEXTS));
+
+    ready_mode = READY_ALWAYS;
+    wait_records(3000);
+    for (int c = 1; c < CONTEXTS; c++) begin
+      source.push_piece(handles[c], sequences[c], streams[c], 40, streams[c].size() - 40);
+      source.push_close(handles[c], sequences[c] + 32'(streams[c].size()));
+    end
+    drain(3000);
+    expect_order(order);
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS);
+    section = "";
+  endtask
+
   // reordering, overlaps and retransmissions
   task automatic test_reorder();
     int lane = random_range(0, LANES - 1);
@@ -3260,6 +3410,7 @@ module panaro_sni_tb;
     section = "";
 
     test_deadlock();
+    model_case_reuse();
   endtask
 
   // lane rate, interleaved and reordered flows
@@ -3708,6 +3859,8 @@ module panaro_sni_tb;
       drain(3000);
     end
     section = "";
+
+    model_case_full_buffer();
   endtask
 
   // stream rule breaks and unknown handles
