@@ -494,6 +494,8 @@ The case M4 is run with a name of 20 bytes for the first flow and a different
 name for the ninth. The ninth flow may get the first flow's context only after
 the first record has left, and the first record must carry its own name.
 
-The testbench does not run M7 or M8 yet, and no assertion in the RTL or the
-testbench watches a lane's result buffer for a transfer that arrives while it
-is full.
+M7 runs at the end of the testbench's backpressure run and M8 at the end of its
+contexts run. The ports cannot show a lane's result buffer, so M7 checks that
+the lane stops and loses nothing, and M8 that the ninth open waits. No
+assertion in the RTL or the testbench watches a lane's result buffer for a
+transfer that arrives while it is full.

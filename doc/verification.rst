@@ -149,7 +149,80 @@ quiet time that a lane with full windows needs.
                                                  header must be offered within 20 cycles of the edge that
                                                  takes the last beat. The layout with 15 bytes and one
                                                  method must equal the 87-byte hello held in hex.
+   backpressure  case M7, result buffer full     With name_ready low, nine hellos of lanes 1 to 3 fill the
+                                                 record queue, then lane 0 closes five flows with 40-byte
+                                                 names, two of them ending their hellos inside the name.
+                                                 A sixth flow sent one beat a segment must stop the segment
+                                                 stream for 200 cycles while lane 0's RECORDS stays still.
+                                                 After name_ready rises every record must match the
+                                                 reference model, and lane 0's six records must leave in
+                                                 commit order (Panaro-SNI protocol models, M7).
+   contexts      case M8, record before reuse    Case M4 with a 20-byte name for the first flow and
+                                                 another for the ninth, behind three records of lanes 1 to
+                                                 3 with 100-byte names. While name_ready is low lane 0's
+                                                 OPENS must rise by eight, not nine, and afterwards the
+                                                 first record must carry its own name and leave ahead of
+                                                 the ninth (Panaro-SNI protocol models, M8).
    ============= =============================== ===========================================================
+
+Cases M7 and M8
+~~~~~~~~~~~~~~~
+
+The ports cannot show what the two cases of Panaro-SNI protocol models state about the inside of the name
+path. For M7 they cannot show that lane 0 stops with four transfers in its result buffer and none on its
+result bus, so the section checks that the lane stops and loses nothing. Its walker commits no record for
+100 cycles, the segment stream stops behind the lane, and every record that follows is exact and in
+order. For M8 they cannot show which context the ninth flow is given. The section checks that no ninth
+open takes a context while the first record waits, and that the first record's name is still whole when
+it leaves.
+
+M8 shows a reuse only while the first record's name is still in its context's own store word. A record
+that arrives at an idle store has its first word read or taken from the bus at once, so a later write to
+that word changes nothing at the port. The three records of the other lanes fill the store's word buffer
+ahead of it, which keeps the first name in the store while its record waits in the record queue.
+
+A probe in a copy of the RTL outside the repository watched the name path during both sections at seed 1.
+In M7, lane 0's buffer held four transfers with a record at its head and the record queue full for 597
+cycles, and no transfer arrived at a full buffer. One of the two records that could go ahead of its last
+word did so. Lane 0 stopped after committing 4 of the five records, and the segment stream after 24 beats
+of the sixth flow. In M8 the first record was taken into the record queue behind three others while the
+word buffer was full, and its slot_free came only after name_ready rose.
+
+Each section was seen to fail on a change made by hand in that copy, with every other section of its run
+skipped so that the section ran from a quiet design. Seeds 1 to 6 were run, and the unchanged RTL passed
+both sections on all six.
+
+.. table:: Changes caught by cases M7 and M8
+
+   ============================================= ======= ==================================================
+   change made                                   case    what failed, seeds 1 to 6
+   ============================================= ======= ==================================================
+   the lane starts with five result credits for  M7      1 or 2 records whose name held another flow's
+   a buffer of four (the model's                         word, because a transfer arrived at the full
+   CREDIT_PER_ENTRY off)                                 buffer and overwrote the head record's entry
+   a result buffer of three entries whose        M7      1 or 2 records, as above
+   pointers wrap after entry 2, with four
+   credits
+   the lane sends without a credit               M7      the segment stream did not stop (all 40 beats
+                                                         of the sixth flow taken), and records were lost
+                                                         or wrong
+   slot_free sent when the store takes the       M8      9 opens got a context while the first record
+   record instead of when it leaves the record           waited, and the first record carried the ninth
+   queue (the model's FREE_AFTER_LEAVE off)              flow's name
+   ============================================= ======= ==================================================
+
+In the whole twelve runs at seed 1 the three changes of M7 already fail the latency run and the first
+section of the backpressure run, which stops at 20 failures before it reaches M7. The change of M8 fails
+the latency and backpressure runs with wrong names, and the contexts run only in the case M8 section,
+with the two failures of the table. Setting RESULT_ENTRIES of the name store to 3 alone is not a buffer of
+three entries, because its pointers still count to four and the fourth entry is missing. That copy fails
+eleven of the twelve runs, and M7 alone with 5 or 6 failures.
+
+The sections stand at the ends of their runs, so the stimulus before them is unchanged. The backpressure
+run grows from 18,329 to 20,224 core cycles and the contexts run from 105,298 to 107,033. With the
+testbench built by Verilator as the sign-off bench builds it and three runs at a time on three shared
+cores, all twelve runs pass at seed 1 and take 37.0 s of processor time, against 35.2 s before. The
+backpressure and contexts runs each gained 0.5 s, and the rest is the spread between repeats.
 
 Figures and seeds
 ~~~~~~~~~~~~~~~~~
