@@ -20,6 +20,8 @@ const
   HOLD_AT_LIMIT: true;
   HOLD_OPEN: true;
   CLEAR_ON_ALLOCATE: true;
+  HOLD_WAITING_FLOW: true;
+  CLOSE_ON_LAST_ENTRY: true;
 
 type
   context_t: 0..CONTEXTS-1;
@@ -37,6 +39,8 @@ type
   queue_count_t: 0..QUEUE_DEPTH;
   record_index_t: 0..FLOWS-1;
   record_count_t: 0..FLOWS;
+  close_index_t: 0..CONTEXTS-1;
+  close_count_t: 0..CONTEXTS;
 
   beat_kind_t: enum { BEAT_OPEN, BEAT_DATA, BEAT_CLOSE };
   beat_t: record
@@ -48,7 +52,7 @@ type
     flow: flow_t;
   end;
 
-  entry_kind_t: enum { IQ_OPEN, IQ_DATA, IQ_CLOSE, IQ_TIMEOUT, IQ_NOCTX };
+  entry_kind_t: enum { IQ_OPEN, IQ_DATA, IQ_CLOSE, IQ_TIMEOUT, IQ_NOCTX, IQ_DATA_CLOSE, IQ_DATA_TIMEOUT };
   entry_t: record
     kind: entry_kind_t;
     ctx: context_t;
@@ -97,17 +101,22 @@ var
   beats_left: array [flow_t] of 0..DATA_BEATS;
   input: array [input_index_t] of beat_t;
   input_count: input_count_t;
+  held: beat_t;
+  held_full: boolean;
   contexts: array [context_t] of context_entry_t;
   queue: array [queue_index_t] of entry_t;
   queue_count: queue_count_t;
   walker: array [context_t] of walker_entry_t;
   records: array [record_index_t] of record_t;
+  close_order: array [close_index_t] of context_t;
+  close_count: close_count_t;
   record_count: record_count_t;
   finished: boolean;
 
   -- reference state, not in the design
   first_copy: array [flow_t] of array [offset_t] of value_t;
   records_of: array [flow_t] of 0..1;
+  open_taken: array [flow_t] of boolean;
 
 -- sequence arithmetic
 function serial(a: seq_t; b: seq_t): -8..7;
@@ -262,13 +271,22 @@ end;
 -- lane hold conditions
 function open_held(beat: beat_t): boolean;
 begin
+  if held_full then
+    return true;
+  end;
   if free_context_exists() then
     return !queue_space();
   end;
   if HOLD_OPEN & exists c: context_t do contexts[c].phase != ACTIVE endexists then
-    return true;
+    return false;
   end;
   return !queue_space();
+end;
+
+-- a beat of the waiting open's handle stays in the input buffer
+function behind_held(beat: beat_t): boolean;
+begin
+  return HOLD_WAITING_FLOW & held_full & beat.handle = held.handle;
 end;
 
 function data_held(beat: beat_t): boolean;
@@ -290,10 +308,27 @@ begin
   case BEAT_OPEN:
     return mapped(input[0].handle) | open_held(input[0]);
   case BEAT_DATA:
-    return data_held(input[0]);
+    return behind_held(input[0]) | data_held(input[0]);
   else
-    return false;
+    return behind_held(input[0]);
   end;
+end;
+
+-- closing contexts drain first, oldest close first
+function drain_picks(c: context_t): boolean;
+begin
+  if contexts[c].phase = CLOSING then
+    for i: close_index_t do
+      if i < close_count & close_order[i] != c & head_held(close_order[i]) then
+        return false;
+      end;
+      if i < close_count & close_order[i] = c then
+        return true;
+      end;
+    end;
+    error "closing context missing from the close order";
+  end;
+  return !exists i: close_index_t do i < close_count & head_held(close_order[i]) endexists;
 end;
 
 -- queues
@@ -399,6 +434,33 @@ begin
     clear_rows(c);
   end;
   push_entry(IQ_OPEN, c, beat.flow);
+  open_taken[beat.flow] := true;
+end;
+
+procedure start_closing(c: context_t; ending: entry_kind_t);
+begin
+  contexts[c].phase := CLOSING;
+  contexts[c].ending := ending;
+  close_order[close_count] := c;
+  close_count := close_count + 1;
+end;
+
+procedure close_queued(c: context_t);
+var found: boolean;
+begin
+  contexts[c].phase := CLOSE_QUEUED;
+  found := false;
+  for i: close_index_t do
+    if i < close_count & close_order[i] = c then
+      found := true;
+    end;
+    if found & i + 1 < close_count then
+      close_order[i] := close_order[i + 1];
+    end;
+  end;
+  assert found "closing context missing from the close order";
+  undefine close_order[close_count - 1];
+  close_count := close_count - 1;
 end;
 
 procedure accept_first_copy(f: flow_t; s: seq_t; v: value_t);
@@ -475,23 +537,44 @@ begin
   case BEAT_OPEN:
     if free_context_exists() then
       allocate(beat);
+    elsif HOLD_OPEN & exists i: context_t do contexts[i].phase != ACTIVE endexists then
+      held := beat;
+      held_full := true;
     else
       assert forall i: context_t do contexts[i].phase = ACTIVE endforall
         "no-context record while a context was finishing";
       push_entry(IQ_NOCTX, 0, beat.flow);
+      open_taken[beat.flow] := true;
     end;
   case BEAT_CLOSE:
+    assert open_taken[beat.flow] "beat of a flow passed its waiting open";
     if mapped(beat.handle) then
       c := context_of(beat.handle);
-      contexts[c].phase := CLOSING;
-      contexts[c].ending := IQ_CLOSE;
+      start_closing(c, IQ_CLOSE);
     end;
   case BEAT_DATA:
+    assert open_taken[beat.flow] "beat of a flow passed its waiting open";
     take_data(beat);
   end;
 end;
 
 -- walker
+procedure walk_close(c: context_t);
+begin
+  assert offset_of(walker[c].flow, walker[c].next) = contiguous_end(walker[c].flow)
+    "flow closed before its contiguous bytes were delivered";
+  if walker[c].phase = WALK_OPEN then
+    commit_record(walker[c].flow, c, true);
+  end;
+  undefine walker[c];
+  walker[c].phase := WALK_IDLE;
+  assert contexts[c].phase = CLOSE_QUEUED "close_done for a context that is not closing";
+  contexts[c].phase := CLOSED;
+  if contexts[c].record_left then
+    free_context(c);
+  end;
+end;
+
 procedure walk_entry();
 var e: entry_t; c: context_t;
 begin
@@ -504,7 +587,7 @@ begin
     walker[c].phase := WALK_OPEN;
     walker[c].flow := e.flow;
     walker[c].next := FLOW_START;
-  case IQ_DATA:
+  case IQ_DATA, IQ_DATA_CLOSE, IQ_DATA_TIMEOUT:
     assert walker[c].phase != WALK_IDLE "data for a context the walker does not hold";
     assert e.flow = walker[c].flow "data entry of another flow";
     assert e.seq = walker[c].next "data out of order";
@@ -514,20 +597,12 @@ begin
            & e.value[k] = first_copy[e.flow][offset_of(e.flow, add(e.seq, k))] "byte is not the first copy";
     end;
     walker[c].next := add(walker[c].next, e.count);
+    if e.kind != IQ_DATA then
+      walk_close(c);
+    end;
   case IQ_CLOSE, IQ_TIMEOUT:
     assert walker[c].phase != WALK_IDLE "close for a context the walker does not hold";
-    assert offset_of(walker[c].flow, walker[c].next) = contiguous_end(walker[c].flow)
-      "flow closed before its contiguous bytes were delivered";
-    if walker[c].phase = WALK_OPEN then
-      commit_record(walker[c].flow, c, true);
-    end;
-    undefine walker[c];
-    walker[c].phase := WALK_IDLE;
-    assert contexts[c].phase = CLOSE_QUEUED "close_done for a context that is not closing";
-    contexts[c].phase := CLOSED;
-    if contexts[c].record_left then
-      free_context(c);
-    end;
+    walk_close(c);
   case IQ_NOCTX:
     commit_record(e.flow, 0, false);
   end;
@@ -536,7 +611,7 @@ end;
 -- quiescence
 function quiescent(): boolean;
 begin
-  return input_count = 0 & queue_count = 0 & record_count = 0
+  return input_count = 0 & !held_full & queue_count = 0 & record_count = 0
        & (forall f: flow_t do source[f] = ENDED endforall)
        & (forall c: context_t do contexts[c].phase = FREE endforall);
 end;
@@ -548,9 +623,14 @@ begin
     beats_left[f] := 0;
     undefine first_copy[f];
     records_of[f] := 0;
+    open_taken[f] := false;
   end;
   undefine input;
   input_count := 0;
+  undefine held;
+  held_full := false;
+  undefine close_order;
+  close_count := 0;
   for c: context_t do
     undefine contexts[c];
     contexts[c].phase := FREE;
@@ -613,8 +693,16 @@ rule "lane closes a reused handle"
 var c: context_t;
 begin
   c := context_of(input[0].handle);
-  contexts[c].phase := CLOSING;
-  contexts[c].ending := IQ_CLOSE;
+  start_closing(c, IQ_CLOSE);
+end;
+
+rule "held open takes a freed context"
+  held_full & free_context_exists() & queue_space()
+==>
+begin
+  allocate(held);
+  undefine held;
+  held_full := false;
 end;
 
 rule "lane takes a beat"
@@ -626,7 +714,7 @@ end;
 
 ruleset c: context_t do
   rule "drain delivers the head run"
-    contexts[c].phase != FREE & head_held(c) & queue_space()
+    contexts[c].phase != FREE & head_held(c) & queue_space() & drain_picks(c)
   ==>
   var b: bank_t; p: position_t; n: count_t;
   begin
@@ -650,22 +738,25 @@ ruleset c: context_t do
       undefine contexts[c].rows[b].value;
       undefine contexts[c].rows[b].owner;
     end;
+    if contexts[c].phase = CLOSING & (!CLOSE_ON_LAST_ENTRY | !head_held(c)) then
+      queue[queue_count - 1].kind := contexts[c].ending = IQ_TIMEOUT ? IQ_DATA_TIMEOUT : IQ_DATA_CLOSE;
+      close_queued(c);
+    end;
   end;
 
   rule "context times out"
     contexts[c].phase = ACTIVE
   ==>
   begin
-    contexts[c].phase := CLOSING;
-    contexts[c].ending := IQ_TIMEOUT;
+    start_closing(c, IQ_TIMEOUT);
   end;
 
-  rule "pending close enters the queue"
+  rule "pending close enters the queue alone"
     contexts[c].phase = CLOSING & (!CLOSE_AFTER_DATA | !head_held(c)) & queue_space()
   ==>
   begin
     push_entry(contexts[c].ending, c, contexts[c].flow);
-    contexts[c].phase := CLOSE_QUEUED;
+    close_queued(c);
   end;
 
   rule "walker ends the ClientHello"
@@ -718,3 +809,12 @@ end;
 
 invariant "every flow has exactly one record"
   quiescent() -> forall f: flow_t do records_of[f] = 1 endforall;
+
+cover "an open waits in the holding register while the lane takes a beat behind it"
+  FLOWS = 1 | (held_full & input_count > 0 & input[0].handle != held.handle);
+
+cover "a close leaves on a data entry"
+  FLOWS > 1
+  | exists i: queue_index_t do
+      i < queue_count & (queue[i].kind = IQ_DATA_CLOSE | queue[i].kind = IQ_DATA_TIMEOUT)
+    endexists;

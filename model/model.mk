@@ -15,12 +15,14 @@ model_pipeline_names := pipeline FLOWS=2 HANDLES=2 FIRST_FLOW_BEATS=1 SECOND_FLO
 model_pipeline_words := pipeline FIRST_FLOW_BEATS=2 NAME_WORDS=3
 
 # faults: a size with one fix switched off, and the error the model must report
-model_faults := messages_close messages_limit messages_open messages_clear \
+model_faults := messages_close messages_limit messages_open messages_clear messages_flow messages_last \
   pipeline_trim pipeline_close pipeline_limit pipeline_open pipeline_credit pipeline_free
 model_messages_close := $(model_messages_reorder) CLOSE_AFTER_DATA=false
 model_messages_limit := $(model_messages_reorder) HOLD_AT_LIMIT=false
 model_messages_open := $(model_messages_contexts) HOLD_OPEN=false
 model_messages_clear := $(model_messages_contexts) CLEAR_ON_ALLOCATE=false
+model_messages_flow := $(model_messages_contexts) HOLD_WAITING_FLOW=false
+model_messages_last := $(model_messages_reorder) CLOSE_ON_LAST_ENTRY=false
 model_pipeline_trim := $(model_pipeline_reorder) TRIM_SEES_FLIGHT=false
 model_pipeline_close := $(model_pipeline_reorder) CLOSE_AFTER_DATA=false
 model_pipeline_limit := $(model_pipeline_reorder) HOLD_AT_LIMIT=false
@@ -31,6 +33,8 @@ model_error_messages_close := flow closed before its contiguous bytes were deliv
 model_error_messages_limit := in-order bytes dropped at the window limit
 model_error_messages_open := no-context record while a context was finishing
 model_error_messages_clear := byte of another flow
+model_error_messages_flow := beat of a flow passed its waiting open
+model_error_messages_last := flow closed before its contiguous bytes were delivered
 model_error_pipeline_trim := byte is not the first copy
 model_error_pipeline_close := merge writes a context whose close has passed
 model_error_pipeline_limit := in-order bytes dropped at the window limit
