@@ -16,7 +16,8 @@ model_pipeline_words := pipeline FIRST_FLOW_BEATS=2 NAME_WORDS=3
 
 # faults: a size with one fix switched off, and the error the model must report
 model_faults := messages_close messages_limit messages_open messages_clear messages_flow messages_last \
-  pipeline_trim pipeline_close pipeline_limit pipeline_open pipeline_credit pipeline_free
+  pipeline_trim pipeline_close pipeline_limit pipeline_open pipeline_credit pipeline_free pipeline_flow \
+  pipeline_last pipeline_divert pipeline_release
 model_messages_close := $(model_messages_reorder) CLOSE_AFTER_DATA=false
 model_messages_limit := $(model_messages_reorder) HOLD_AT_LIMIT=false
 model_messages_open := $(model_messages_contexts) HOLD_OPEN=false
@@ -29,6 +30,10 @@ model_pipeline_limit := $(model_pipeline_reorder) HOLD_AT_LIMIT=false
 model_pipeline_open := $(model_pipeline_opens) HOLD_OPEN=false
 model_pipeline_credit := $(model_pipeline_names) CREDIT_PER_ENTRY=false
 model_pipeline_free := $(model_pipeline_opens) FREE_AFTER_LEAVE=false
+model_pipeline_flow := $(model_pipeline_opens) HOLD_WAITING_FLOW=false
+model_pipeline_last := $(model_pipeline_reorder) CLOSE_ON_LAST_ENTRY=false
+model_pipeline_divert := $(model_pipeline_contexts) DIVERT_TO_WINDOW=false
+model_pipeline_release := $(model_pipeline_opens) FREE_ON_BOTH_EVENTS=false
 model_error_messages_close := flow closed before its contiguous bytes were delivered
 model_error_messages_limit := in-order bytes dropped at the window limit
 model_error_messages_open := no-context record while a context was finishing
@@ -41,6 +46,10 @@ model_error_pipeline_limit := in-order bytes dropped at the window limit
 model_error_pipeline_open := no-context record while a context was finishing
 model_error_pipeline_credit := transfer arrives at a full result buffer
 model_error_pipeline_free := context reused before its record left
+model_error_pipeline_flow := beat of a flow passed its waiting open
+model_error_pipeline_last := flow closed before its contiguous bytes were delivered
+model_error_pipeline_divert := flow closed before its contiguous bytes were delivered
+model_error_pipeline_release := context reused before its record left
 
 .PHONY: model model-faults model-tools
 

@@ -11,7 +11,8 @@ const
   DATA_BEATS: 3;
   FIRST_FLOW_BEATS: 3;
   SECOND_FLOW_BEATS: 1;
-  QUEUE_DEPTH: 2;
+  QUEUE_DEPTH: 3;
+  SPARE_CREDITS: 2;
   RESULT_ENTRIES: 2;
   NAME_QUEUE_DEPTH: 2;
   NAME_WORDS: 0;
@@ -25,6 +26,10 @@ const
   HOLD_OPEN: true;
   CREDIT_PER_ENTRY: true;
   FREE_AFTER_LEAVE: true;
+  HOLD_WAITING_FLOW: true;
+  CLOSE_ON_LAST_ENTRY: true;
+  DIVERT_TO_WINDOW: true;
+  FREE_ON_BOTH_EVENTS: true;
 
 type
   context_t: 0..CONTEXTS-1;
@@ -47,6 +52,8 @@ type
   name_queue_index_t: 0..NAME_QUEUE_DEPTH-1;
   name_queue_count_t: 0..NAME_QUEUE_DEPTH;
   word_count_t: 0..NAME_WORDS;
+  close_index_t: 0..CONTEXTS-1;
+  close_count_t: 0..CONTEXTS;
 
   beat_kind_t: enum { BEAT_OPEN, BEAT_DATA, BEAT_CLOSE, BEAT_NOCTX };
   beat_t: record
@@ -94,7 +101,7 @@ type
     owner: array [position_t] of flow_t;
   end;
 
-  entry_kind_t: enum { IQ_OPEN, IQ_DATA, IQ_CLOSE, IQ_TIMEOUT, IQ_NOCTX };
+  entry_kind_t: enum { IQ_DATA, IQ_CLOSE, IQ_TIMEOUT, IQ_NOCTX, IQ_DATA_CLOSE, IQ_DATA_TIMEOUT };
   entry_t: record
     kind: entry_kind_t;
     ctx: context_t;
@@ -155,9 +162,23 @@ type
     ctx: context_t;
   end;
 
+  held_t: record
+    full: boolean;
+    beat: beat_t;
+  end;
+
+  open_t: record
+    full: boolean;
+    ctx: context_t;
+    flow: flow_t;
+  end;
+
   lane_t: record
     input: stage_t;
     lookup: stage_t;
+    held: held_t;
+    side_open: open_t;
+    open_port: open_t;
     trim: stage_t;
     merge1: merge_t;
     merge2: merge_t;
@@ -165,6 +186,8 @@ type
     conflict_read: boolean;
     drain: drain_t;
     contexts: array [context_t] of context_entry_t;
+    close_order: array [close_index_t] of context_t;
+    close_count: close_count_t;
     window: array [context_t] of array [bank_t] of row_t;
     queue: array [queue_index_t] of entry_t;
     queue_count: queue_count_t;
@@ -216,6 +239,7 @@ var
   -- reference state, not in the design
   first_copy: array [flow_t] of array [offset_t] of value_t;
   records_of: array [flow_t] of 0..1;
+  open_taken: array [flow_t] of boolean;
 
 -- sequence arithmetic
 function serial(a: seq_t; b: seq_t): -8..7;
@@ -302,15 +326,30 @@ begin
   error "handle not mapped";
 end;
 
-function lowest_free(old: lane_t): context_t;
+-- free for an open in this cycle, after this cycle's release events
+function free_now(c: context_t): boolean;
+begin
+  return lane.contexts[c].phase = FREE
+       | (!FREE_ON_BOTH_EVENTS
+          & (lane.contexts[c].phase = CLOSED
+             | (lane.contexts[c].phase = CLOSE_QUEUED & lane.contexts[c].record_left)));
+end;
+
+function any_free(): boolean;
+begin
+  return exists c: context_t do free_now(c) endexists;
+end;
+
+function lowest_free(): context_t;
 begin
   for c: context_t do
-    if old.contexts[c].phase = FREE then
+    if free_now(c) then
       return c;
     end;
   end;
   error "no free context";
 end;
+
 
 function in_flight(old: lane_t; c: context_t): boolean;
 begin
@@ -327,6 +366,12 @@ end;
 function current(old: lane_t; c: context_t; a: alloc_t): boolean;
 begin
   return old.contexts[c].phase != FREE & old.contexts[c].alloc = a;
+end;
+
+-- no beat of the context between the lookup and the merge write
+function quiet(old: lane_t; c: context_t): boolean;
+begin
+  return !(old.trim.full & old.trim.ctx = c) & !in_flight(old, c);
 end;
 
 function below(old: lane_t; c: context_t; s: seq_t): boolean;
@@ -473,8 +518,12 @@ begin
     return false;
   end;
   e := old.queue[0];
-  return old.walker[e.ctx].phase = WALK_OPEN
-       & ((e.kind = IQ_DATA & finish) | e.kind = IQ_CLOSE | e.kind = IQ_TIMEOUT);
+  return old.walker[e.ctx].phase = WALK_OPEN & (e.kind != IQ_NOCTX) & (e.kind != IQ_DATA | finish);
+end;
+
+function carries_data(kind: entry_kind_t): boolean;
+begin
+  return kind = IQ_DATA | kind = IQ_DATA_CLOSE | kind = IQ_DATA_TIMEOUT;
 end;
 
 function walker_names(old: lane_t; finish: boolean): boolean;
@@ -489,14 +538,39 @@ begin
 end;
 
 -- walker, one entry a cycle
+procedure walk_close(old: lane_t; c: context_t; name: name_t);
+begin
+  assert offset_of(lane.walker[c].next) = contiguous_end(old.walker[c].flow)
+    "flow closed before its contiguous bytes were delivered";
+  if old.walker[c].phase = WALK_OPEN then
+    commit_record(old.walker[c].flow, c, true, name, old.walker[c].words);
+  end;
+  undefine lane.walker[c];
+  lane.walker[c].phase := WALK_IDLE;
+  lane.close_done.full := true;
+  lane.close_done.ctx := c;
+end;
+
 procedure walker_cycle(old: lane_t; finish: boolean; word: boolean; name: name_t);
 var e: entry_t; c: context_t;
 begin
+  -- open port, beside the queue
+  if old.open_port.full then
+    c := old.open_port.ctx;
+    assert old.walker[c].phase = WALK_IDLE "open for a context the walker holds";
+    lane.walker[c].phase := WALK_OPEN;
+    lane.walker[c].flow := old.open_port.flow;
+    lane.walker[c].next := FLOW_START;
+    lane.walker[c].words := 0;
+  end;
+
   if !walker_ready(old) then
     return;
   end;
   e := old.queue[0];
   c := e.ctx;
+  assert e.kind = IQ_NOCTX | !(old.open_port.full & old.open_port.ctx = c)
+    "entry of a context whose open has not reached the walker";
 
   for i: queue_index_t do
     if i + 1 < QUEUE_DEPTH then
@@ -508,13 +582,7 @@ begin
   lane.credit_return := true;
 
   switch e.kind
-  case IQ_OPEN:
-    assert old.walker[c].phase = WALK_IDLE "open for a context the walker holds";
-    lane.walker[c].phase := WALK_OPEN;
-    lane.walker[c].flow := e.flow;
-    lane.walker[c].next := FLOW_START;
-    lane.walker[c].words := 0;
-  case IQ_DATA:
+  case IQ_DATA, IQ_DATA_CLOSE, IQ_DATA_TIMEOUT:
     assert old.walker[c].phase != WALK_IDLE "data for a context the walker does not hold";
     assert e.flow = old.walker[c].flow "data entry of another flow";
     assert e.seq = old.walker[c].next "data out of order";
@@ -524,7 +592,9 @@ begin
            & e.value[k] = first_copy[e.flow][offset_of(add(e.seq, k))] "byte is not the first copy";
     end;
     lane.walker[c].next := add(old.walker[c].next, e.count);
-    if finish & old.walker[c].phase = WALK_OPEN then
+    if e.kind != IQ_DATA then
+      walk_close(old, c, name);
+    elsif finish & old.walker[c].phase = WALK_OPEN then
       commit_record(e.flow, c, true, name, old.walker[c].words);
       lane.walker[c].phase := WALK_COMMITTED;
       undefine lane.walker[c].words;
@@ -534,15 +604,7 @@ begin
     end;
   case IQ_CLOSE, IQ_TIMEOUT:
     assert old.walker[c].phase != WALK_IDLE "close for a context the walker does not hold";
-    assert offset_of(old.walker[c].next) = contiguous_end(old.walker[c].flow)
-      "flow closed before its contiguous bytes were delivered";
-    if old.walker[c].phase = WALK_OPEN then
-      commit_record(old.walker[c].flow, c, true, name, old.walker[c].words);
-    end;
-    undefine lane.walker[c];
-    lane.walker[c].phase := WALK_IDLE;
-    lane.close_done.full := true;
-    lane.close_done.ctx := c;
+    walk_close(old, c, name);
   case IQ_NOCTX:
     commit_record(e.flow, 0, false, NAME_NONE, 0);
   end;
@@ -688,20 +750,7 @@ begin
        & (old.contexts[old.trim.ctx].head_ready | in_flight(old, old.trim.ctx));
 end;
 
--- close waits for every byte of its context ahead of it
-function close_ready(old: lane_t; c: context_t): boolean;
-begin
-  if old.contexts[c].phase != CLOSING then
-    return false;
-  end;
-  if !CLOSE_AFTER_DATA then
-    return true;
-  end;
-  return !old.contexts[c].head_ready & !in_flight(old, c)
-       & !(old.trim.full & old.trim.ctx = c & old.trim.beat.kind = BEAT_DATA)
-       & !(old.drain.full & old.drain.ctx = c);
-end;
-
+-- a second open, or a beat of the waiting open's handle, stays in the lookup register
 function lookup_holds(old: lane_t): boolean;
 var beat: beat_t;
 begin
@@ -709,16 +758,37 @@ begin
     return false;
   end;
   beat := old.lookup.beat;
-  if beat.kind != BEAT_OPEN then
-    return false;
+  if beat.kind = BEAT_OPEN then
+    return mapped(old, beat.handle) | old.held.full;
   end;
-  if mapped(old, beat.handle) then
-    return true;
+  return HOLD_WAITING_FLOW & old.held.full & beat.handle = old.held.beat.handle;
+end;
+
+-- an ending context leaves the close order once its close is queued
+procedure update_close_order(old: lane_t);
+var n: close_count_t;
+begin
+  n := 0;
+  for i: close_index_t do
+    if i < old.close_count then
+      if lane.contexts[old.close_order[i]].phase = CLOSING then
+        lane.close_order[n] := old.close_order[i];
+        n := n + 1;
+      end;
+    end;
   end;
-  if exists c: context_t do old.contexts[c].phase = FREE endexists then
-    return false;
+  for c: context_t do
+    if lane.contexts[c].phase = CLOSING & old.contexts[c].phase != CLOSING then
+      lane.close_order[n] := c;
+      n := n + 1;
+    end;
   end;
-  return HOLD_OPEN & exists c: context_t do old.contexts[c].phase != ACTIVE endexists;
+  for i: close_index_t do
+    if i >= n then
+      undefine lane.close_order[i];
+    end;
+  end;
+  lane.close_count := n;
 end;
 
 -- a record of the context that has not left the store
@@ -732,6 +802,22 @@ begin
           & lane.result.transfer.ctx = c)
        | (exists i: name_queue_index_t do
             i < lane.name_queue_count & lane.name_queue[i].is_record & lane.name_queue[i].slot & lane.name_queue[i].ctx = c endexists);
+end;
+
+procedure allocate(c: context_t; beat: beat_t);
+begin
+  assert !record_waits(c) "context reused before its record left";
+  lane.contexts[c].phase := ACTIVE;
+  lane.contexts[c].handle := beat.handle;
+  lane.contexts[c].flow := beat.flow;
+  lane.contexts[c].alloc := (lane.contexts[c].alloc + 1) % 2;
+  lane.contexts[c].next := beat.seq;
+  lane.contexts[c].record_left := false;
+  lane.contexts[c].head_ready := false;
+  for i: bank_t do
+    clear_row(c, i);
+  end;
+  open_taken[beat.flow] := true;
 end;
 
 -- name store, the transfer at the head of the result buffer
@@ -804,11 +890,27 @@ begin
   end;
 end;
 
+procedure drain_read(old: lane_t; c: context_t; b: bank_t);
+begin
+  lane.drain.full := true;
+  lane.drain.ctx := c;
+  lane.drain.touched := old.merge2.full & old.merge2.ctx = c;
+  lane.drain.valid := old.window[c][b].valid;
+  for q: position_t do
+    if old.window[c][b].valid[q] then
+      lane.drain.value[q] := old.window[c][b].value[q];
+      lane.drain.owner[q] := old.window[c][b].owner[q];
+    end;
+  end;
+end;
+
 -- one core clock cycle
-procedure cycle(expire: 0..CONTEXTS; grant: boolean; leave: boolean; finish: boolean; word: boolean; name: name_t);
+procedure cycle(expire: 0..CONTEXTS; grant: boolean; leave: boolean; finish: boolean; word: boolean; name: name_t;
+                divert: boolean);
 var old: lane_t; c: context_t; beat: beat_t; port_taken: boolean; trim_moves: boolean;
     low: 0..ROW_BYTES; high: 0..ROW_BYTES; s: seq_t; n: count_t; r: record_t; b: bank_t;
-    lookup_moves: boolean; drain_reads: boolean; head_set: flags_t; head_clear: flags_t;
+    lookup_moves: boolean; drain_picked: boolean; head_set: flags_t; head_clear: flags_t;
+    pass: boolean; last: boolean;
 begin
   old := lane;
   for i: context_t do
@@ -826,6 +928,15 @@ begin
     undefine lane.forward[i].ctx;
     undefine lane.forward[i].word;
   end;
+
+  -- held open one cycle behind its allocation, then at the open port
+  undefine lane.open_port;
+  lane.open_port.full := false;
+  if old.side_open.full then
+    lane.open_port := old.side_open;
+  end;
+  undefine lane.side_open;
+  lane.side_open.full := false;
 
   -- registered pulses into the context table
   if old.credit_return then
@@ -916,7 +1027,7 @@ begin
   merge_write(old, head_set);
   merge_read(old);
 
-  -- queue write port: drain first, then trim, then pending closes
+  -- queue write port: drain first, then trim, then the drain's close alone
   port_taken := false;
 
   -- drain delivery
@@ -930,7 +1041,13 @@ begin
       if !old.drain.touched then
         head_clear[c] := true;
       end;
-    elsif old.credits > 0 then
+      if old.contexts[c].phase = CLOSING & quiet(old, c) & !old.drain.touched
+         & old.credits > SPARE_CREDITS then
+        port_taken := true;
+        push_entry(old.contexts[c].ending, c, old.contexts[c].flow);
+        lane.contexts[c].phase := CLOSE_QUEUED;
+      end;
+    elsif old.credits > SPARE_CREDITS then
       port_taken := true;
       push_entry(IQ_DATA, c, old.contexts[c].flow);
       lane.queue[lane.queue_count - 1].seq := old.contexts[c].next;
@@ -941,10 +1058,23 @@ begin
       end;
       lane.contexts[c].next := add(old.contexts[c].next, n);
       lane.drain.full := false;
-      if position_of(old.contexts[c].next) + n = ROW_BYTES then
+      pass := position_of(old.contexts[c].next) + n = ROW_BYTES;
+      if pass then
         clear_row(c, bank_of(old.contexts[c].next));
       elsif !old.drain.touched then
         head_clear[c] := true;
+      end;
+
+      -- the close leaves on the entry after which nothing is held at the head
+      if pass then
+        last := old.contexts[c].rows[bank_of(add(old.contexts[c].next, n))] = ROW_EMPTY;
+      else
+        last := !old.drain.touched;
+      end;
+      if old.contexts[c].phase = CLOSING & (!CLOSE_ON_LAST_ENTRY | (quiet(old, c) & last)) then
+        lane.queue[lane.queue_count - 1].kind :=
+          old.contexts[c].ending = IQ_TIMEOUT ? IQ_DATA_TIMEOUT : IQ_DATA_CLOSE;
+        lane.contexts[c].phase := CLOSE_QUEUED;
       end;
     else
       lane.drain.touched := old.drain.touched | (old.merge2.full & old.merge2.ctx = c);
@@ -961,18 +1091,28 @@ begin
     beat := old.trim.beat;
     c := old.trim.ctx;
     switch beat.kind
-    case BEAT_OPEN, BEAT_NOCTX:
+    case BEAT_OPEN:
+      -- an open takes no queue entry and passes beside the port
+      assert !lane.open_port.full "two opens at the open port";
+      lane.open_port.full := true;
+      lane.open_port.ctx := c;
+      lane.open_port.flow := beat.flow;
+      trim_moves := true;
+    case BEAT_NOCTX:
       if !port_taken & old.credits > 0 then
         port_taken := true;
-        push_entry(beat.kind = BEAT_OPEN ? IQ_OPEN : IQ_NOCTX, c, beat.flow);
+        push_entry(IQ_NOCTX, c, beat.flow);
         trim_moves := true;
       end;
     case BEAT_CLOSE:
-      if !port_taken & old.credits > 0 then
+      -- a close with nothing at the head goes straight to the queue, otherwise the drain sends it
+      trim_moves := true;
+      b := bank_of(old.contexts[c].next);
+      if old.contexts[c].phase = CLOSING & !port_taken & old.credits > 0
+         & (!CLOSE_AFTER_DATA | (old.contexts[c].rows[b] = ROW_EMPTY & !in_flight(old, c))) then
         port_taken := true;
         push_entry(IQ_CLOSE, c, beat.flow);
         lane.contexts[c].phase := CLOSE_QUEUED;
-        trim_moves := true;
       end;
     case BEAT_DATA:
       if !current(old, c, old.trim.alloc) then
@@ -980,7 +1120,7 @@ begin
       elsif !trim_holds_for_limit(old) then
         low := kept_first(old, c, beat);
         high := kept_end(old, c, beat);
-        if trim_straight(old) then
+        if trim_straight(old) & !divert then
           if !port_taken & old.credits > 0 then
             port_taken := true;
             trim_moves := true;
@@ -999,6 +1139,7 @@ begin
             end;
           end;
         else
+          -- while a closing context drains, an in-order beat goes through the window
           trim_moves := true;
           if high < beat.count then
             assert offset_of(beat.seq) > contiguous_end(beat.flow) "in-order bytes dropped at the window limit";
@@ -1007,48 +1148,57 @@ begin
             for k := low to high - 1 do
               accept_first_copy(beat.flow, add(beat.seq, k), beat.value);
             end;
-            lane.merge1.full := true;
-            lane.merge1.ctx := c;
-            lane.merge1.alloc := old.trim.alloc;
-            lane.merge1.flow := beat.flow;
-            lane.merge1.seq := add(beat.seq, low);
-            lane.merge1.count := high - low;
-            lane.merge1.value := beat.value;
+            if DIVERT_TO_WINDOW | !trim_straight(old) then
+              lane.merge1.full := true;
+              lane.merge1.ctx := c;
+              lane.merge1.alloc := old.trim.alloc;
+              lane.merge1.flow := beat.flow;
+              lane.merge1.seq := add(beat.seq, low);
+              lane.merge1.count := high - low;
+              lane.merge1.value := beat.value;
+            end;
           end;
         end;
       end;
     end;
   end;
 
-  -- pending close into the queue
-  for i: context_t do
-    if !port_taken & old.credits > 0 & close_ready(old, i) then
-      port_taken := true;
-      push_entry(old.contexts[i].ending, i, old.contexts[i].flow);
-      lane.contexts[i].phase := CLOSE_QUEUED;
-    end;
-  end;
-
-  -- drain read, only in a cycle the merge leaves the ports free
-  drain_reads := false;
-  if !merge_reads(old) & !old.conflict_read & (!old.drain.full | !lane.drain.full) then
-    for i: context_t do
-      if !drain_reads & old.contexts[i].phase != FREE & old.contexts[i].head_ready
-         & !(old.drain.full & old.drain.ctx = i) then
-        drain_reads := true;
-        b := bank_of(old.contexts[i].next);
-        if old.contexts[i].rows[b] = ROW_EMPTY then
-          head_clear[i] := true;
-        else
-          lane.drain.full := true;
-          lane.drain.ctx := i;
-          lane.drain.touched := old.merge2.full & old.merge2.ctx = i;
-          lane.drain.valid := old.window[i][b].valid;
-          for q: position_t do
-            if old.window[i][b].valid[q] then
-              lane.drain.value[q] := old.window[i][b].value[q];
-              lane.drain.owner[q] := old.window[i][b].owner[q];
+  -- drain pick: closing contexts first, oldest close first, then open contexts with the drain flag
+  drain_picked := false;
+  if !old.drain.full | !lane.drain.full then
+    for j: close_index_t do
+      if !drain_picked & j < old.close_count then
+        c := old.close_order[j];
+        if old.contexts[c].phase = CLOSING & !(old.drain.full & old.drain.ctx = c) then
+          b := bank_of(old.contexts[c].next);
+          if old.contexts[c].rows[b] = ROW_EMPTY then
+            -- a closing context that is not quiet gives way and is picked again later
+            head_clear[c] := true;
+            if quiet(old, c) & !port_taken & old.credits > SPARE_CREDITS then
+              drain_picked := true;
+              port_taken := true;
+              push_entry(old.contexts[c].ending, c, old.contexts[c].flow);
+              lane.contexts[c].phase := CLOSE_QUEUED;
             end;
+          else
+            drain_picked := true;
+            if !merge_reads(old) & !old.conflict_read then
+              drain_read(old, c, b);
+            end;
+          end;
+        end;
+      end;
+    end;
+    if !drain_picked & !merge_reads(old) & !old.conflict_read then
+      for i: context_t do
+        if !drain_picked & old.contexts[i].phase = ACTIVE & old.contexts[i].head_ready
+           & !(old.drain.full & old.drain.ctx = i) then
+          drain_picked := true;
+          b := bank_of(old.contexts[i].next);
+          if old.contexts[i].rows[b] = ROW_EMPTY then
+            head_clear[i] := true;
+          else
+            drain_read(old, i, b);
           end;
         end;
       end;
@@ -1066,6 +1216,17 @@ begin
     end;
   end;
 
+  -- the waiting open takes the first context that becomes free, beside the beat stream
+  if old.held.full & any_free() & !(old.trim.full & old.trim.beat.kind = BEAT_OPEN) then
+    c := lowest_free();
+    allocate(c, old.held.beat);
+    lane.side_open.full := true;
+    lane.side_open.ctx := c;
+    lane.side_open.flow := old.held.beat.flow;
+    undefine lane.held;
+    lane.held.full := false;
+  end;
+
   -- lookup
   lookup_moves := old.lookup.full & trim_moves & !lookup_holds(old);
   if trim_moves then
@@ -1074,32 +1235,35 @@ begin
   end;
   if old.lookup.full & trim_moves then
     beat := old.lookup.beat;
+    if beat.kind != BEAT_OPEN & lookup_moves then
+      assert open_taken[beat.flow] "beat of a flow passed its waiting open";
+    end;
     switch beat.kind
     case BEAT_OPEN:
       if mapped(old, beat.handle) then
         c := context_of(old, beat.handle);
         lane.contexts[c].phase := CLOSING;
         lane.contexts[c].ending := IQ_CLOSE;
-      elsif exists i: context_t do old.contexts[i].phase = FREE endexists then
-        c := lowest_free(old);
-        assert !record_waits(c) "context reused before its record left";
-        lane.contexts[c].phase := ACTIVE;
-        lane.contexts[c].handle := beat.handle;
-        lane.contexts[c].flow := beat.flow;
-        lane.contexts[c].alloc := (old.contexts[c].alloc + 1) % 2;
-        lane.contexts[c].next := beat.seq;
-        lane.contexts[c].record_left := false;
-        lane.contexts[c].head_ready := false;
-        for i: bank_t do
-          clear_row(c, i);
-        end;
+        lane.trim.full := true;
+        lane.trim.beat := beat;
+        lane.trim.beat.kind := BEAT_CLOSE;
+        lane.trim.ctx := c;
+        lane.trim.alloc := old.contexts[c].alloc;
+      elsif old.held.full then
+      elsif any_free() then
+        c := lowest_free();
+        allocate(c, beat);
         lane.trim.full := true;
         lane.trim.beat := beat;
         lane.trim.ctx := c;
         lane.trim.alloc := lane.contexts[c].alloc;
-      elsif !lookup_holds(old) then
+      elsif HOLD_OPEN & exists i: context_t do old.contexts[i].phase != ACTIVE endexists then
+        lane.held.full := true;
+        lane.held.beat := beat;
+      else
         assert forall i: context_t do old.contexts[i].phase = ACTIVE endforall
           "no-context record while a context was finishing";
+        open_taken[beat.flow] := true;
         lane.trim.full := true;
         lane.trim.beat := beat;
         lane.trim.beat.kind := BEAT_NOCTX;
@@ -1109,14 +1273,12 @@ begin
     case BEAT_CLOSE:
       if mapped(old, beat.handle) then
         c := context_of(old, beat.handle);
-        lane.contexts[c].phase := CLOSE_AFTER_DATA ? CLOSING : CLOSE_QUEUED;
+        lane.contexts[c].phase := CLOSING;
         lane.contexts[c].ending := IQ_CLOSE;
-        if !CLOSE_AFTER_DATA then
-          lane.trim.full := true;
-          lane.trim.beat := beat;
-          lane.trim.ctx := c;
-          lane.trim.alloc := old.contexts[c].alloc;
-        end;
+        lane.trim.full := true;
+        lane.trim.beat := beat;
+        lane.trim.ctx := c;
+        lane.trim.alloc := old.contexts[c].alloc;
       end;
     case BEAT_DATA:
       if mapped(old, beat.handle) then
@@ -1137,12 +1299,15 @@ begin
     undefine lane.input;
     lane.input.full := false;
   end;
+
+  update_close_order(old);
 end;
 
 -- quiescence
 function quiescent(): boolean;
 begin
-  return !lane.input.full & !lane.lookup.full & !lane.trim.full & !lane.merge1.full
+  return !lane.input.full & !lane.lookup.full & !lane.held.full & !lane.side_open.full & !lane.open_port.full
+       & !lane.trim.full & !lane.merge1.full
        & !lane.merge2.full & !lane.drain.full & lane.queue_count = 0 & lane.name_queue_count = 0
        & !lane.result.full & top_buffer_count = 0 & !lane.grant & !top_grant & top_count = 0
        & !lane.credit_return & !lane.close_done.full & !lane.slot_free.full
@@ -1157,8 +1322,13 @@ begin
     beats_left[f] := 0;
     undefine first_copy[f];
     records_of[f] := 0;
+    open_taken[f] := false;
   end;
   undefine lane;
+  lane.held.full := false;
+  lane.side_open.full := false;
+  lane.open_port.full := false;
+  lane.close_count := 0;
   undefine top_stored;
   lane.input.full := false;
   lane.lookup.full := false;
@@ -1272,9 +1442,18 @@ begin
   end;
 end;
 
-ruleset expire: 0..CONTEXTS; grant: boolean; leave: boolean; finish: boolean; choice: 0..NAME_CHOICES do
+-- the drain may hold a closing context while an in-order beat is judged
+function may_divert(): boolean;
+begin
+  return lane.trim.full & lane.trim.beat.kind = BEAT_DATA & current(lane, lane.trim.ctx, lane.trim.alloc)
+       & exists c: context_t do lane.contexts[c].phase = CLOSING endexists;
+end;
+
+ruleset expire: 0..CONTEXTS; grant: boolean; leave: boolean; finish: boolean; choice: 0..NAME_CHOICES;
+        divert: boolean do
   rule "core clock"
     !quiescent()
+    & (!divert | may_divert())
     & (expire = CONTEXTS | lane.contexts[expire].phase = ACTIVE)
     & (!grant | (top_buffer_count > 0 & (!top_buffer[0].is_record | top_count < FLOWS)))
     & (!leave | (top_count > 0 & top_records[0].complete))
@@ -1283,10 +1462,10 @@ ruleset expire: 0..CONTEXTS; grant: boolean; leave: boolean; finish: boolean; ch
     & (choice = 0
        | (choice = 1 & walker_names(lane, finish))
        | (choice >= 2 & walker_commits(lane, finish)
-          & name_allowed(name_of(choice), lane.walker[lane.queue[0].ctx].words, lane.queue[0].kind = IQ_DATA)))
+          & name_allowed(name_of(choice), lane.walker[lane.queue[0].ctx].words, carries_data(lane.queue[0].kind))))
   ==>
   begin
-    cycle(expire, grant, leave, finish, choice = 1, name_of(choice));
+    cycle(expire, grant, leave, finish, choice = 1, name_of(choice), divert);
   end;
 end;
 
@@ -1326,3 +1505,13 @@ cover "a record sent ahead waits for its last word"
 
 liveness "the lane can always return to idle"
   !CHECK_PROGRESS | quiescent();
+
+cover "an open waits in the holding register while a beat of another flow passes"
+  FLOWS < 3
+  | (lane.held.full & lane.trim.full & lane.trim.beat.flow != lane.held.beat.flow);
+
+cover "a close leaves on a data entry"
+  FIRST_FLOW_BEATS < 2
+  | exists i: queue_index_t do
+      i < lane.queue_count & (lane.queue[i].kind = IQ_DATA_CLOSE | lane.queue[i].kind = IQ_DATA_TIMEOUT)
+    endexists;
