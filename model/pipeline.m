@@ -30,6 +30,7 @@ const
   CLOSE_ON_LAST_ENTRY: true;
   DIVERT_TO_WINDOW: true;
   FREE_ON_BOTH_EVENTS: true;
+  AHEAD_SEES_WRITES: true;
 
 type
   context_t: 0..CONTEXTS-1;
@@ -99,6 +100,11 @@ type
     valid: word_t;
     value: array [position_t] of value_t;
     owner: array [position_t] of flow_t;
+    ahead: boolean;
+    ahead_touched: boolean;
+    ahead_valid: word_t;
+    ahead_value: array [position_t] of value_t;
+    ahead_owner: array [position_t] of flow_t;
   end;
 
   entry_kind_t: enum { IQ_DATA, IQ_CLOSE, IQ_TIMEOUT, IQ_NOCTX, IQ_DATA_CLOSE, IQ_DATA_TIMEOUT };
@@ -890,6 +896,11 @@ begin
   end;
 end;
 
+function writes_row(old: lane_t; c: context_t; b: bank_t): boolean;
+begin
+  return old.merge2.full & old.merge2.ctx = c & covers(old.merge2.seq, old.merge2.count, b);
+end;
+
 procedure drain_read(old: lane_t; c: context_t; b: bank_t);
 begin
   lane.drain.full := true;
@@ -902,6 +913,38 @@ begin
       lane.drain.owner[q] := old.window[c][b].owner[q];
     end;
   end;
+
+  -- with a complete head row, the valid word of a partial row after it is read ahead
+  lane.drain.ahead := false;
+  if old.contexts[c].rows[b] = ROW_COMPLETE & old.contexts[c].rows[1 - b] = ROW_PARTIAL
+     & !writes_row(old, c, 1 - b) then
+    lane.drain.ahead := true;
+    lane.drain.ahead_touched := false;
+    lane.drain.ahead_valid := old.window[c][1 - b].valid;
+    for q: position_t do
+      if old.window[c][1 - b].valid[q] then
+        lane.drain.ahead_value[q] := old.window[c][1 - b].value[q];
+        lane.drain.ahead_owner[q] := old.window[c][1 - b].owner[q];
+      end;
+    end;
+  end;
+end;
+
+-- the head enters the row read ahead, which is delivered in the next cycle without a read
+procedure drain_land(old: lane_t; c: context_t; b: bank_t);
+begin
+  undefine lane.drain;
+  lane.drain.full := true;
+  lane.drain.ctx := c;
+  lane.drain.touched := old.drain.ahead_touched | (AHEAD_SEES_WRITES & writes_row(old, c, b));
+  lane.drain.valid := old.drain.ahead_valid;
+  for q: position_t do
+    if old.drain.ahead_valid[q] then
+      lane.drain.value[q] := old.drain.ahead_value[q];
+      lane.drain.owner[q] := old.drain.ahead_owner[q];
+    end;
+  end;
+  lane.drain.ahead := false;
 end;
 
 -- one core clock cycle
@@ -1059,10 +1102,16 @@ begin
       lane.contexts[c].next := add(old.contexts[c].next, n);
       lane.drain.full := false;
       pass := position_of(old.contexts[c].next) + n = ROW_BYTES;
+      b := bank_of(old.contexts[c].next);
       if pass then
-        clear_row(c, bank_of(old.contexts[c].next));
+        clear_row(c, b);
       elsif !old.drain.touched then
         head_clear[c] := true;
+        -- a partial row with nothing held above the run becomes empty, unless the merge writes it now
+        if !exists q: position_t do q >= position_of(old.contexts[c].next) + n & old.drain.valid[q] endexists
+           & !writes_row(old, c, b) then
+          clear_row(c, b);
+        end;
       end;
 
       -- the close leaves on the entry after which nothing is held at the head
@@ -1076,8 +1125,15 @@ begin
           old.contexts[c].ending = IQ_TIMEOUT ? IQ_DATA_TIMEOUT : IQ_DATA_CLOSE;
         lane.contexts[c].phase := CLOSE_QUEUED;
       end;
+      if pass & old.drain.ahead & lane.contexts[c].phase != CLOSE_QUEUED then
+        drain_land(old, c, 1 - b);
+      end;
     else
       lane.drain.touched := old.drain.touched | (old.merge2.full & old.merge2.ctx = c);
+      if old.drain.ahead then
+        lane.drain.ahead_touched := old.drain.ahead_touched
+                                    | (AHEAD_SEES_WRITES & writes_row(old, c, 1 - bank_of(old.contexts[c].next)));
+      end;
     end;
     if !lane.drain.full then
       undefine lane.drain;
@@ -1509,6 +1565,9 @@ liveness "the lane can always return to idle"
 cover "an open waits in the holding register while a beat of another flow passes"
   FLOWS < 3
   | (lane.held.full & lane.trim.full & lane.trim.beat.flow != lane.held.beat.flow);
+
+cover "a valid word is read ahead"
+  FIRST_FLOW_BEATS < 3 | (lane.drain.full & lane.drain.ahead);
 
 cover "a close leaves on a data entry"
   FIRST_FLOW_BEATS < 2
