@@ -3,13 +3,15 @@ Protocol models
 
 The reassembly protocol of the lane is checked by two Murphi models before
 its RTL is final. ``model/messages.m`` describes the units as processes that
-exchange messages: beats into the lane, entries of the in-order queue, the
-close_done pulse, records and the slot_free pulse. Every unit handles one
-message at a time, and a message that its receiver does not expect in its
-current state is an error. ``model/pipeline.m`` describes the same lane cycle
-by cycle, with the lookup, trim, two merge stages, two drain stages, the
-context table, the row-state flops, the window macros with their read latency,
-the in-order queue with its credits, the walker, and the result bus with its
+exchange messages: beats into the lane, the holding register of an open that
+waits for a context, entries of the in-order queue, the close_done pulse,
+records and the slot_free pulse. Every unit handles one message at a time, and
+a message that its receiver does not expect in its current state is an error.
+``model/pipeline.m`` describes the same lane cycle by cycle, with the lookup
+and its holding register, trim, two merge stages, two drain stages with the
+close order and the valid word read ahead, the context table, the row-state
+flops, the window macros with their read latency, the in-order queue with its
+credits and the open port beside it, the walker, and the result bus with its
 credits into the name store's result buffer.
 
 ``make model`` builds and runs both models at the sizes below with the
@@ -51,8 +53,9 @@ checks those of the result bus in the second.
 property   check
 ========== ====================================================================
 ownership  every byte the walker receives was written by the flow that owns
-           the context, and no entry of a flow reaches the walker after that
-           flow's close or before its open
+           the context, no entry of a flow reaches the walker after that
+           flow's close or before its open, and no beat of a flow passes the
+           lookup while the flow's open waits for a context
 data       every delivered byte equals the first copy of that byte the
            trimmer kept, and an in-order beat is never cut at the window limit
 order      the walker receives each flow's bytes in sequence order with no
@@ -117,8 +120,11 @@ beat                 1 to 32 bytes            1 or 2 bytes, any alignment
 sequence number      32 bits                  4 bits, serial arithmetic
 flow                 any length               5 bytes from sequence 14,
                                               so every flow crosses the wrap
-in-order queue       7 entries                2 entries
+in-order queue       7 entries                3 entries (2 in the message
+                                              model)
+spare queue credits  2 (kept from the drain)  2 (pipeline model)
 lane input buffer    8 beats                  1 beat (2 in messages_reorder)
+held opens           1                        1
 allocation number    not fixed by the plan    1 bit
 result credits       4                        2
 result buffer        4 entries                2 entries
@@ -153,10 +159,14 @@ messages_reorder      1      3                reordering, overlap, window limit,
                                               close
 pipeline_reorder      1      3         0      the same, cycle by cycle, with the
                                               progress check
-pipeline_contexts     2      1, 1      0      two flows in flight in two contexts
+pipeline_contexts     2      1, 1      0      two flows in flight in two contexts,
+                                              in-order beats through the window
+                                              while the other context closes
 pipeline_opens        3      0         1      opens against full and finishing
-                                              contexts, reuse behind the record
-                                              queue
+                                              contexts, the open in the holding
+                                              register, reuse behind the record
+                                              queue and in the cycle of the last
+                                              release event
 pipeline_names        2      1, 0      2      name words and records of two flows
                                               against two credits, with the
                                               progress check
@@ -166,7 +176,9 @@ pipeline_words        1      2         3      a name word before a record sent
 
 In the three-flow sizes the third flow uses the first flow's handle in the
 message model and a handle of its own in the pipeline model. It opens only after
-the first flow has ended at the source.
+the first flow has ended at the source. A queue of three entries is the
+smallest at which the drain, which sends only while more than two credits are
+left, can deliver at all.
 
 Results
 -------
@@ -174,18 +186,18 @@ Results
 Results of ``make model model_threads=2`` with all fixes in place, on the
 project machine with the verifiers held to two cores. Times are wall-clock
 seconds of the verifier alone. Generating and compiling the seven verifiers
-took a further 191 s, and the whole target 9 minutes 21 s.
+took a further 335 s, and the whole target 15 minutes 37 s.
 
 ===================== ============ ============= ========= ==============
 run                   states       rules fired   seconds   result
 ===================== ============ ============= ========= ==============
-messages_contexts     989,016      4,397,345     11        no error
-messages_reorder      163,682      608,888       1         no error
-pipeline_reorder      1,109,914    2,857,792     128       no error
-pipeline_contexts     3,923,957    13,278,431    117       no error
-pipeline_opens        554,521      2,189,296     29        no error
-pipeline_names        335,474      1,162,350     69        no error
-pipeline_words        105,349      279,244       15        no error
+messages_contexts     1,559,736    6,935,503     19        no error
+messages_reorder      167,252      620,028       1         no error
+pipeline_reorder      1,140,362    3,118,939     233       no error
+pipeline_contexts     3,906,609    13,403,607    172       no error
+pipeline_opens        549,859      2,160,115     43        no error
+pipeline_names        307,850      1,057,019     103       no error
+pipeline_words        106,842      285,159       31        no error
 ===================== ============ ============= ========= ==============
 
 Three cover properties of the pipeline model show that the result bus reaches
@@ -195,13 +207,25 @@ ahead waits in the record queue for its last word. A run fails when one is
 never reached. Each is written to hold in every state of a run whose names
 cannot reach it: all three in ``pipeline_reorder`` and ``pipeline_contexts``,
 which have no names, and the third in ``pipeline_opens``, whose names have one
-word. Every other cover is reached, in ``pipeline_names`` 5,216, 8,736 and
-17,720 times.
+word. Every other cover is reached, in ``pipeline_names`` 5,424, 9,184 and
+18,038 times.
 
-The message model was also run once at three flows with three, zero and one
-data beats (the union of both message sizes). It explored 31,808,152 states in
-252 s without an error, which is too close to the limit to be part of
-``make model``.
+Three more covers show that the changed protocol is exercised: an open waits
+in the holding register while a beat of another flow passes it (1,944 times in
+``pipeline_opens``, and in ``messages_contexts`` while the lane takes a beat
+behind it, 118,250 times), the valid word of a partial row is read ahead
+(2,685 times in ``pipeline_reorder``), and a close leaves on a data entry
+(10,320 times in ``pipeline_reorder``, 1,084 in ``pipeline_words`` and 3,570
+in ``messages_reorder``). Each holds in every state of a run whose flows
+cannot reach it.
+
+``pipeline_reorder`` is the longest run. Most of its time goes to the progress
+check, and it used 233 s of the 300 s limit, so a larger size at that check
+would have to give up another case.
+
+The union of both message sizes (three flows with three, zero and one data
+beats) is not part of ``make model``, because it comes close to the limit, and
+it was not run with the current message model.
 
 Faults of the plan
 ------------------
@@ -224,8 +248,10 @@ CLOSE_AFTER_DATA   a close or timeout enters the  messages_close,   flow closed 
 HOLD_AT_LIMIT      a beat that reaches rows       messages_limit,   in-order bytes dropped at the window
                    holding undrained contiguous   pipeline_limit    limit
                    data is held
-HOLD_OPEN          an open waits while a context  messages_open,    no-context record while a context was
-                   is closing or waits for its    pipeline_open     finishing
+HOLD_OPEN          an open that finds no free     messages_open,    no-context record while a context was
+                   context waits, in the holding  pipeline_open     finishing
+                   register, while a context is
+                   closing or waits for its
                    record
 CLEAR_ON_ALLOCATE  allocation clears the row      messages_clear    byte of another flow
                    states of the context
@@ -247,40 +273,92 @@ FREE_AFTER_LEAVE   slot_free is sent when the     pipeline_free     context reus
                    takes it
 ================== ============================== ================= =====================================
 
+Rules of the changed protocol
+-----------------------------
+
+The lane now drains closing contexts first, sends the close on the last data
+entry, reads a partial row's valid word ahead, sends in-order beats through
+the window while a context closes, keeps two queue credits from the drain and
+holds an open that finds no free context in a holding register. The rules of
+these changes that a fault would break have constants of the same kind.
+
+=================== ============================== ================= =====================================
+constant            rule                           runs              error with the rule off
+=================== ============================== ================= =====================================
+HOLD_WAITING_FLOW   a beat of the waiting open's   messages_flow,    beat of a flow passed its waiting open
+                    handle stays behind the open   pipeline_flow
+CLOSE_ON_LAST_ENTRY the close goes only on the     messages_last,    flow closed before its contiguous
+                    drain entry after which        pipeline_last     bytes were delivered
+                    nothing is held at the head
+DIVERT_TO_WINDOW    an in-order beat that is not   pipeline_divert   flow closed before its contiguous
+                    sent to the queue while a                        bytes were delivered
+                    context closes is written to
+                    the window
+FREE_ON_BOTH_EVENTS a closed context counts as     pipeline_release  context reused before its record left
+                    free only once close_done and
+                    slot_free have both arrived
+AHEAD_SEES_WRITES   a merge write into the row     none              none found (see below)
+                    read ahead marks it as touched
+=================== ============================== ================= =====================================
+
+With ``AHEAD_SEES_WRITES`` off, ``pipeline_reorder`` ran to its end with no
+error (1,140,362 states). At one row per bank the merge can write the row read
+ahead only while the drain waits for queue credits, and that case did not lead
+to a lost byte at this size. The rule is kept as the RTL has it, and it has no
+fault run.
+
+The closing-first pick and the two spare credits have no constant. Without
+them the lane is slower but not wrong, which the models do not measure.
+
 Results of ``make model-faults model_threads=2`` on the project machine, with
 the verifiers held to two cores, are below. Each run stopped with its expected
-error, and the whole target took 4 minutes 20 s including the builds. With
+error, and the whole target took 11 minutes 28 s including the builds. With
 every fix and rule on, the same sizes pass (see Results).
 
 ===================== ============ ============= =========
 run                   states       rules fired   seconds
 ===================== ============ ============= =========
-messages_close        7,044        14,653        0
-messages_limit        39,572       106,144       0
-messages_open         1,179        2,326         0
-messages_clear        239,992      906,084       2
-pipeline_trim         103,487      142,903       1
-pipeline_close        38,053       44,320        0
-pipeline_limit        219,414      378,416       4
-pipeline_open         156          180           0
-pipeline_credit       22,535       49,100        0
-pipeline_free         10,679       21,393        1
+messages_close        14,424       33,828        0
+messages_limit        38,897       101,044       0
+messages_open         1,837        3,908         0
+messages_clear        274,906      1,015,397     3
+messages_flow         1,710        3,358         0
+messages_last         6,652        13,015        0
+pipeline_trim         83,517       138,993       2
+pipeline_close        77,656       128,640       3
+pipeline_limit        105,702      184,976       3
+pipeline_open         323          392           0
+pipeline_credit       22,486       48,310        2
+pipeline_free         5,454        9,773         0
+pipeline_flow         2,104        3,076         0
+pipeline_last         190,847      361,523       6
+pipeline_divert       8,670        12,620        1
+pipeline_release      1,756        2,525         0
 ===================== ============ ============= =========
 
 In ``pipeline_credit`` a record of a flow that timed out, a record sent ahead
 and its last word reach the buffer of two entries before the store grants any.
+In ``messages_flow`` and ``pipeline_flow`` the third flow's open waits while
+the first flow's context closes, and its close beat passes the open. In
+``messages_last`` and ``pipeline_last`` the window holds two rows of
+contiguous bytes of a closing flow, and the close leaves on the first of them. In
+``pipeline_divert`` the only data beat of a flow is in order while its own
+context times out, and the trimmer keeps it without writing it to the window.
+In ``pipeline_release`` a flow that timed out has passed the walker, and the
+waiting open takes its context on close_done while its record is still in the
+lane's name unit.
 In ``pipeline_free`` the store takes the record of a flow that timed out, the
-lane frees its context, and the next open is given that context while the
-record waits in the record queue.
+lane frees its context, and the open that waits in the holding register is
+given that context while the record waits in the record queue.
 
 Findings
 --------
 
 Writing and running the pipeline model settled the following rules, which
 the plan left open. The specification adopts them as the models state them.
-The pipeline model has no holding register in front of the in-order queue,
-which the RTL adds, so a trimmer entry that waits there is not modelled. Nor
-is the open's path beside the queue's entry port.
+The pipeline model has no holding register of the feed in front of the
+in-order queue, which the RTL adds, so a trimmer entry that waits there is not
+modelled, and such an entry waits at the trimmer instead.
 
 Drain flag. Each context has a flag that tells the drain to look at its head
 row. A merge write of a new byte sets it, and so does a bypass that moves the
@@ -299,9 +377,54 @@ is in the merge stages. Otherwise those bytes are dropped and counted. Beats
 in flight must count, because an in-order beat can reach the limit while the
 bytes in front of it have been kept by the trimmer but not yet written.
 
-Close entry. A pending close or timeout enters the in-order queue when the
-context's drain flag is clear and no beat of the context is in the trim, merge
-or drain stages.
+Close entry. A context is quiet when no beat of it is in the trim or merge
+stages. The close of a quiet closing context leaves on the drain's data entry
+after which nothing is held at the next expected byte: the entry ends its row
+and the next row is empty, or it ends inside its row and the merge has written
+no byte of the context since the drain's read. Such an entry is a data entry
+that carries the close or timeout. The close goes alone when the drain finds
+the head row empty, or finds no run in it, while the context is quiet. A close
+beat that reaches the trimmer while the head row is empty, no beat of the
+context is in the merge stages and the drain sends nothing in that cycle goes
+straight to the queue.
+
+Drain pick. The drain takes closing contexts first, in the order of their
+closes, and open contexts with the drain flag set only when no closing context
+can use it. A closing context whose head row is empty and which is not quiet
+gives way to the next. Each pick of a context whose head row is empty clears
+its drain flag, closing or open. The first version of the updated pipeline
+model left the flag set when it passed over such a closing context. A beat of
+that context held at the window limit then waited for the flag, and the close
+waited for the beat, which the model reported as a deadlock. The RTL clears the
+work flag at every pick and judges the window limit from the row states, so it
+does not have this fault.
+
+Held open. An open that finds no free context while a context is closing or
+closed waits in the holding register, and the lookup goes on with the next
+beat. A second open, or a beat of the waiting open's handle, stays in the
+lookup register until the waiting open has its context. The waiting open takes
+the lowest context that is free after the cycle's release events, so a closed
+context is taken in the cycle in which its last release event arrives. The
+open then reaches the open port two cycles later, and the walker starts the
+context's state in the following cycle, one cycle before the first data entry
+of the flow can reach the walker.
+
+In-order beats while a context closes. While the drain delivers a closing
+context, a beat that would go straight to the in-order queue goes through the
+window. The model lets the trimmer divert any in-order beat in a cycle in
+which some context is closing, which covers every cycle in which the RTL's
+drain holds a closing context. The diverted bytes are then delivered by the
+drain in order.
+
+Read ahead. When the drain reads a complete head row and the row after it is
+partial, it reads that row's valid word as well, unless the merge writes that
+row in the same cycle. When the head then passes into that row, its run is
+delivered in the next cycle without another read. A merge write into that row
+after the read marks it as touched, as after the drain's own read.
+
+Partial row. A delivered run that ends inside its row empties the row when the
+drain's valid word shows nothing held above the run, no beat of the context
+was written since the read, and the merge does not write the row in that cycle.
 
 Merge write. In its write cycle the merge takes the old valid word as zero when
 the row state is empty, whatever it read or forwarded, and it writes only
@@ -318,18 +441,22 @@ Drain port. The drain starts a read only in a cycle in which the merge reads
 neither a valid word (first merge stage, row not empty) nor held data for a
 conflict check. The drain delivers one cycle after its read.
 
-Queue write port. One entry enters the in-order queue in each cycle. The drain
-goes first, then the trim stage (open, no context, in-order data), then pending
-closes, lowest context first.
+Queue write port. One entry enters the in-order queue in each cycle. The drain's
+data entry goes first, then the trim stage (no context, direct close, in-order
+data), then the drain's close alone. The drain sends only while more than two
+credits are left. An open takes no entry and no credit, and passes to the
+walker on the open port beside the queue.
 
 Freeing. close_done and slot_free can arrive in either order, and in the same
 cycle. The context is freed once both have arrived, which the RTL must check
 after both updates of a cycle. The first version of the pipeline model freed
 the context on whichever arrived second, and a context lost both pulses in one
-cycle.
+cycle. An open may take the context in the cycle in which the second of them
+arrives, but not on the first (``pipeline_release``).
 
 Reused handle. An open for a handle that still maps to a context first closes
-that flow as a close beat would, and is then handled as an open.
+that flow as a close beat would, with a close beat sent to the trimmer, and is
+then handled as an open.
 
 Allocation number. One bit is enough, because a context is only freed after
 every beat of its flow has left the pipeline.
@@ -369,8 +496,24 @@ its own choice, since the plan gives no drain latency. Progress is checked only
 at the ``pipeline_reorder``, ``pipeline_names`` and ``pipeline_words`` sizes.
 Only ``pipeline_opens``, ``pipeline_names`` and ``pipeline_words`` have names,
 and their flows have at most two data beats, so name words meet little
-reordered data. The conflict count is modelled only as the read that
-blocks the drain, and its value is not checked.
+reordered data. The conflict count is modelled only as the read that blocks the
+drain, and its value is not checked.
+
+The drain of the pipeline model has one read in flight, not the RTL's pick,
+load and prefetch registers, so its timing between contexts differs, and it
+picks the lowest open context with the flag set instead of round robin. A
+closing context that is not quiet gives way in the same cycle, which stands for
+the RTL's release and later pick. The read ahead reaches only the next row,
+because a context has one row per bank, and the run that spans two rows from an
+unaligned head is not modelled. A write into the row read ahead after its read
+can only happen while the drain waits for credits, and no run reaches it, so
+the touched mark of the read ahead is not shown to be needed (see Rules of the
+changed protocol). The trimmer's diversion is a free choice while a context is
+closing rather than the drain's own state. The message model serves closing
+contexts strictly in close order and lets no open context drain while a closing
+context holds data at its head. No run has a fourth flow, so a second open that
+arrives while one waits in the holding register is never reached, and the held
+open is never raced by another open for the freed context.
 
 Tests from the counterexamples
 ------------------------------
@@ -440,10 +583,11 @@ M4, open while a context finishes (messages_open, pipeline_open)
 
 name_ready is held low. Eight flows open in lane 0 on eight different handles.
 The first is closed, and its record cannot leave. A ninth flow then opens. The
-lane must hold the open, and seg_ready falls once the credits are used. When
-name_ready rises and the first record has left, the ninth flow gets the freed
-context. No record carries the no-context status. In a second part all eight
-flows stay open, and a ninth open gets a no-context record at once.
+open waits in the holding register, and the lane goes on taking beats of the
+other flows. When name_ready rises and the first record has left, the ninth
+flow gets the freed context. No record carries the no-context status. In a
+second part all eight flows stay open, and a ninth open gets a no-context
+record at once.
 
 M5, stale rows after reuse (messages_clear)
 
@@ -493,6 +637,52 @@ M8, record before reuse (pipeline_free)
 The case M4 is run with a name of 20 bytes for the first flow and a different
 name for the ninth. The ninth flow may get the first flow's context only after
 the first record has left, and the first record must carry its own name.
+
+M9, beat behind the waiting open (messages_flow, pipeline_flow)
+
+name_ready is held low. Eight flows open in lane 0 on eight different handles,
+and the first times out or is closed, so its record cannot leave. A ninth flow
+then opens on a new handle. A data beat of the second flow follows and passes
+the waiting open, and then the ninth flow's close arrives. The close waits,
+and seg_ready falls once the input buffer is full.
+When name_ready rises and the first record has left, the ninth flow gets the
+freed context, and its record follows. No beat is counted as a beat of an
+unknown handle, and no record carries the no-context status.
+
+M10, close on the last entry (messages_last, pipeline_last)
+
+========= ========= ============= ======= =========
+cycle     kind      sequence      bytes   content
+========= ========= ============= ======= =========
+0         open      S
+1         data      S+32          32      A
+2         data      S+16          32      B
+3         data      S             16      A
+4         close
+========= ========= ============= ======= =========
+
+The window holds two rows when the close arrives, and both are drained after
+it. All 64 bytes from S reach the walker before the record, with S+16 to S+31
+from B and everything else from A, and one conflicting retransmission is
+counted. A second run sets the idle timeout to its minimum and sends no close.
+
+M11, in-order beats while a context closes (pipeline_divert)
+
+Flow X sends 512 bytes from S+32 in beats of 32 bytes and then the 32 bytes
+from S, so that its whole stream becomes contiguous at once, and then closes.
+Flow Y, opened earlier on another handle of lane 0, sends eight in-order beats
+of 32 bytes from its open's sequence number in the cycles after X's close,
+while the drain delivers X. Both records hold every byte of their flows in
+order. A second run times out X instead of closing it, and a third sends Y's
+beats from the flow of X's own context before its close reaches the lane.
+
+M12, release in the cycle of the last event (pipeline_release)
+
+The case M8 is run with the first flow timing out instead of closing, and with
+a ninth open that waits in the holding register. The first flow's close
+passes the walker while its record is still on the result bus. The ninth flow
+may take the context only after the record has left, and the first record
+must carry its own name.
 
 The testbench does not run M7 or M8 yet, and no assertion in the RTL or the
 testbench watches a lane's result buffer for a transfer that arrives while it
