@@ -433,9 +433,10 @@ The model includes both rules. It was not run without the second one, so it
 does not show whether that rule is needed.
 
 Row-state priority. When several units write one row state in the same cycle,
-allocation wins over the drain's clear, and the drain's clear wins over the
-merge's set. The merge can only rewrite bytes that are already held in a row
-that the drain is passing, so nothing is lost.
+allocation wins over the drain's clear, and in the models the drain's clear
+wins over the merge's set. In the RTL the merge's set wins. Either order is
+safe, because the drain never delivers a row that the merge writes in the same
+cycle.
 
 Drain port. The drain starts a read only in a cycle in which the merge reads
 neither a valid word (first merge stage, row not empty) nor held data for a
