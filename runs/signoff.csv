@@ -1,16 +1,19 @@
 name,figure,value
 sni_lane,bench_bist_cycles,5138
+sni_lane,bench_inorder_beats_per_kcycle,1000
+sni_lane,bench_long_name_beats_per_kcycle,1000
+sni_lane,bench_reorder_beats_per_kcycle,1000
 sni_lane,bench_seg_beats_per_kcycle,1000
 sni_lane,bench_sni_latency_cycles,20
-sni_lane,cell_area_um2,18012.5
-sni_lane,core_area_um2,35748.6
-sni_lane,die_area_um2,36173.3
+sni_lane,cell_area_um2,18612.5
+sni_lane,core_area_um2,36927.7
+sni_lane,die_area_um2,37357.6
 sni_lane,excepted_endpoints,0
 sni_lane,exceptions,6
-sni_lane,hold_slack_ns,0.009321
+sni_lane,hold_slack_ns,0.009643
 sni_lane,period_ns,0.889
-sni_lane,power_mw,117.921
-sni_lane,setup_slack_ns,0.031217
-sni_lane,synth_cells,101018
+sni_lane,power_mw,120.023
+sni_lane,setup_slack_ns,0.025383
+sni_lane,synth_cells,105926
 sni_lane,timed_endpoints,158547
-sni_lane,wire_length_um,794280
+sni_lane,wire_length_um,843751
