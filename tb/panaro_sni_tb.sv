@@ -1604,6 +1604,265 @@ module panaro_sni_tb;
     section = "";
   endtask
 
+  // lane 0 counters that the cases M9 to M12 make exact, compared as changes since their last reading
+  longint case_read[4];
+  longint case_model[4];
+
+  task automatic case_counters(bit check);
+    logic [5:0] words[4] = '{LREG_UNKNOWN_DROPS, LREG_NO_CONTEXT, LREG_CONFLICTS, LREG_OPENS};
+    string labels[4] = '{"UNKNOWN_DROPS", "NO_CONTEXT", "CONFLICTS", "OPENS"};
+    longint values[4];
+    values = '{model.counters[0].unknown, model.counters[0].no_context, model.counters[0].conflicts,
+               model.counters[0].opens};
+    foreach (words[i]) begin
+      logic [31:0] data;
+      reg_read(lane_register(0, words[i]), data);
+      if (check && longint'(data) - case_read[i] != values[i] - case_model[i])
+        bench_fail($sformatf("%s: lane 0 %s rose by %0d, expected %0d", section, labels[i],
+                             longint'(data) - case_read[i], values[i] - case_model[i]));
+      case_read[i] = longint'(data);
+      case_model[i] = values[i];
+    end
+  endtask
+
+  task automatic lane_zero_idle();
+    ready_mode = READY_ALWAYS;
+    drain(3000);
+    if (model.open_flows(0) != 0)
+      bench_fail($sformatf("%s: lane 0 holds %0d flows before the case", section, model.open_flows(0)));
+  endtask
+
+  // M9, beat behind the waiting open: M4 with the ninth flow's close right behind its open and the last beat
+  // of the second hello between them. That beat passes the waiting open, so the second record is committed
+  // while the open waits, and the close holds back every later beat until the segment stream stops.
+  task automatic model_case_held_flow();
+    logic [15:0] handles[CONTEXTS];
+    logic [31:0] sequences[CONTEXTS];
+    byte_queue_t streams[CONTEXTS];
+    logic [15:0] order[$];
+    logic [15:0] ninth;
+    logic [31:0] ninth_sequence;
+    logic [31:0] records_before;
+    logic [31:0] records_held;
+    logic [31:0] opens_held;
+    int low = 0;
+    section = "case M9";
+    lane_zero_idle();
+    case_counters(0);
+    reg_read(lane_register(0, LREG_RECORDS), records_before);
+
+    ready_mode = READY_NEVER;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      handles[c] = source.new_handle(0);
+      sequences[c] = random_word();
+      streams[c] = c == 1 ? placed_hello(20, 2, 300) : realistic_hello(400, 1);
+      source.push_open(handles[c], sequences[c]);
+      source.push_piece(handles[c], sequences[c], streams[c], 0, c == 1 ? streams[c].size() - 24 : 40);
+    end
+    source.push_close(handles[0], sequences[0] + 32'(40));
+    ninth = source.new_handle(0);
+    ninth_sequence = random_word();
+    source.push_open(ninth, ninth_sequence);
+    source.push_piece(handles[1], sequences[1], streams[1], streams[1].size() - 24, 24);
+    source.push_close(ninth, ninth_sequence);
+    order = '{handles[0], handles[1], ninth};
+    for (int c = 2; c < CONTEXTS; c++) begin
+      source.push_piece(handles[c], sequences[c], streams[c], 40, 32);
+      source.push_piece(handles[c], sequences[c], streams[c], 72, 32);
+      source.push_close(handles[c], sequences[c] + 32'(104));
+      order.push_back(handles[c]);
+    end
+    source.push_close(handles[1], sequences[1] + 32'(streams[1].size()));
+
+    // the close of the waiting flow stops the lane, and the top's buffer for it fills
+    for (int waited = 0; waited < 1000 && low < 100; waited++) begin
+      @(posedge core_clk);
+      low = (presenting && seg_ready !== 1'b1) ? low + 1 : 0;
+    end
+    reg_read(lane_register(0, LREG_RECORDS), records_held);
+    reg_read(lane_register(0, LREG_OPENS), opens_held);
+    if (low < 100)
+      bench_fail($sformatf("%s: the segment stream did not stop behind the waiting flow's close", section));
+    if (records_held - records_before != 2)
+      bench_fail($sformatf("%s: lane 0 committed %0d records while the open waited, expected 2", section,
+                           records_held - records_before));
+    if (longint'(opens_held) - case_read[3] != CONTEXTS)
+      bench_fail($sformatf("%s: %0d opens got a context while the first record waited, expected %0d", section,
+                           longint'(opens_held) - case_read[3], CONTEXTS));
+
+    ready_mode = READY_ALWAYS;
+    drain(3000);
+    expect_order(order);
+    case_counters(1);
+    section = "";
+  endtask
+
+  // M10, close on the last entry: two rows of a closing flow held in the window, with the close right
+  // behind the beat that makes them contiguous; the four gaps are sent back to back on four contexts
+  task automatic last_entry_beats(int gap);
+    case_open(4, 44, 0, 1);
+    case_beat(32, 32, 0, gap);
+    case_beat(16, 32, 1, gap);
+    case_beat(0, 16, 0, gap);
+  endtask
+
+  task automatic model_case_last_entry();
+    section = "case M10";
+    lane_zero_idle();
+    for (int gap = 0; gap < 4; gap++) begin
+      last_entry_beats(gap);
+      case_close();
+    end
+    drain(3000);
+    case_counters(1);
+    section = "";
+  endtask
+
+  // M11, in-order beats while a context closes. X's stream becomes contiguous at once, 544 bytes from S with
+  // its name near the end, and then closes, while Y sends the first 256 bytes of its hello in order, with its
+  // name among them, in eight beats. In
+  // the third part the in-order beats are X's own, from S + 544 with its name in the last of them, and its
+  // close follows the last beat.
+  task automatic divert_contiguous(int name_shift, int empties);
+    case_open(name_shift, 40, empties, 1);
+    if (case_prefix < 0)
+      bench_fail($sformatf("%s: the name lies %0d bytes short of its place", section, -case_prefix));
+    for (int k = 0; k < 16; k++)
+      case_beat(32 + 32 * k, 32, 0, 0);
+  endtask
+
+  function automatic void divert_in_order(logic [15:0] handle, logic [31:0] first_sequence, byte_queue_t stream,
+                                          int from, int gap);
+    for (int k = 0; k < 8; k++) begin
+      source.push_piece(handle, first_sequence, stream, from + 32 * k, 32);
+      source.push_idle(gap);
+    end
+  endfunction
+
+  task automatic divert_other(int gap, bit close);
+    byte_queue_t other = placed_hello(40, 0, 400);
+    logic [15:0] handle = source.new_handle(0);
+    logic [31:0] first_sequence = random_word();
+    source.push_open(handle, first_sequence);
+    divert_contiguous(480, 130);
+    case_beat(0, 32, 0, 0);
+    if (close)
+      case_close();
+    divert_in_order(handle, first_sequence, other, 0, gap);
+    push_rest(handle, first_sequence, other, 256);
+    if (close)
+      source.push_close(handle, first_sequence + 32'(other.size()));
+  endtask
+
+  task automatic model_case_divert();
+    section = "case M11";
+    lane_zero_idle();
+    for (int gap = 0; gap < 4; gap++)
+      divert_other(gap, 1);
+    drain(3000);
+    case_counters(1);
+
+    section = "case M11 own beats";
+    for (int gap = 0; gap < 4; gap++) begin
+      divert_contiguous(760, 200);
+      case_beat(0, 32, 0, 40);
+      divert_in_order(case_handle, case_first, case_stream, case_prefix + 544, gap);
+      case_close();
+    end
+    drain(3000);
+    case_counters(1);
+    section = "";
+  endtask
+
+  // M10 and M11 with the shortest timeout in place of the closes, on eight flows at once; a timeout may fall
+  // between any two beats, so every such ending is accepted, and counters are not read after it
+  task automatic model_cases_timeout_ends();
+    section = "case M10 and M11 timeouts";
+    lane_zero_idle();
+    reg_write(REG_IDLE_TIMEOUT, 1);
+    model.track_timeouts = 1;
+    for (int gap = 0; gap < 4; gap++)
+      last_entry_beats(gap);
+    for (int gap = 0; gap < 2; gap++)
+      divert_other(gap, 0);
+    wait_sent(500);
+    core_wait(160);
+    model.expire(core_cycle, 150);
+    wait_records(1000);
+    model.track_timeouts = 0;
+    reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+    section = "";
+  endtask
+
+  // M12, release in the cycle of the last event: M8 with every flow of lane 0 timing out, the first after its
+  // whole hello, so that its close passes the walker while its record waits. The ninth open waits in the
+  // holding register and may take the first context only when that record has left.
+  task automatic model_case_release();
+    logic [15:0] handles[CONTEXTS];
+    logic [31:0] sequences[CONTEXTS];
+    byte_queue_t streams[CONTEXTS];
+    logic [15:0] order[$];
+    logic [31:0] opens_before;
+    logic [31:0] opens_held;
+    longint refused;
+    section = "case M12";
+    lane_zero_idle();
+    refused = model.counters[0].no_context;
+    reg_read(lane_register(0, LREG_OPENS), opens_before);
+
+    ready_mode = READY_NEVER;
+    for (int l = 1; l < LANES; l++) begin
+      hello_builder builder = new();
+      builder.realistic(400);
+      builder.with_ech = 0;
+      builder.host = random_host(100);
+      send_hello_flow(l, builder.stream(), 1460);
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      hello_builder builder = new();
+      builder.realistic(400);
+      builder.with_ech = 0;
+      builder.host = random_host(20);
+      handles[c] = source.new_handle(0);
+      sequences[c] = random_word();
+      streams[c] = builder.stream();
+      source.push_open(handles[c], sequences[c]);
+      source.push_piece(handles[c], sequences[c], streams[c], 0, c == 0 ? streams[c].size() : 40);
+      order.push_back(handles[c]);
+    end
+    wait_sent(2000);
+
+    // every flow of lane 0 times out before the ninth open arrives
+    reg_write(REG_IDLE_TIMEOUT, 1);
+    core_wait(160);
+    model.expire(core_cycle, 150);
+    reg_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+    begin
+      hello_builder builder = new();
+      byte_queue_t stream;
+      logic [15:0] handle = source.new_handle(0);
+      builder.realistic(400);
+      builder.with_ech = 0;
+      builder.host = random_host(20);
+      stream = builder.stream();
+      source.push_flow(handle, random_word(), stream, cut(stream.size(), 1460), 1);
+      order.push_back(handle);
+    end
+    wait_sent(2000);
+    core_wait(100);
+    reg_read(lane_register(0, LREG_OPENS), opens_held);
+    if (opens_held - opens_before != CONTEXTS)
+      bench_fail($sformatf("%s: %0d opens got a context while the first record waited, expected %0d", section,
+                           opens_held - opens_before, CONTEXTS));
+
+    ready_mode = READY_ALWAYS;
+    drain(3000);
+    expect_order(order);
+    if (model.counters[0].no_context != refused)
+      bench_fail($sformatf("%s: the reference refused %0d opens", section, model.counters[0].no_context - refused));
+    section = "";
+  endtask
+
   // reordering, overlaps and retransmissions
   task automatic test_reorder();
     int lane = random_range(0, LANES - 1);
@@ -3411,6 +3670,11 @@ module panaro_sni_tb;
 
     test_deadlock();
     model_case_reuse();
+    model_case_held_flow();
+    model_case_last_entry();
+    model_case_divert();
+    model_cases_timeout_ends();
+    model_case_release();
   endtask
 
   // lane rate, interleaved and reordered flows
