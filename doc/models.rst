@@ -689,4 +689,5 @@ M7 runs at the end of the testbench's backpressure run and M8 at the end of its
 contexts run. The ports cannot show a lane's result buffer, so M7 checks that
 the lane stops and loses nothing, and M8 that the ninth open waits. No
 assertion in the RTL or the testbench watches a lane's result buffer for a
-transfer that arrives while it is full. The testbench does not run M9 to M12.
+transfer that arrives while it is full. M9 to M12 follow M8 at the end of the
+contexts run.

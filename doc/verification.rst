@@ -163,6 +163,32 @@ quiet time that a lane with full windows needs.
                                                  OPENS must rise by eight, not nine, and afterwards the
                                                  first record must carry its own name and leave ahead of
                                                  the ninth (Panaro-SNI protocol models, M8).
+   contexts      case M9, beat behind the        Case M4 with the ninth flow's close right behind its open
+                 waiting open                    and the last beat of the second hello between them, then
+                                                 two beats and a close of each of six other flows. With
+                                                 name_ready low the segment stream must stop for 100
+                                                 cycles, while lane 0's OPENS has risen by eight and its
+                                                 RECORDS by two. Afterwards the records must leave in
+                                                 stream order, and UNKNOWN_DROPS and NO_CONTEXT must not
+                                                 rise (Panaro-SNI protocol models, M9).
+   contexts      case M10, close on the last     The table of M10 at gaps of 0 to 3 idle cycles, on four
+                 entry                           flows sent back to back. Each record must hold the 64
+                                                 bytes with S + 16 to S + 31 from the second copy, and
+                                                 CONFLICTS must rise by four (protocol models, M10).
+   contexts      case M11, in-order beats while  Four flows whose 544 bytes from S become contiguous at
+                 a context closes                once and then close, each followed by eight in-order beats
+                                                 of another flow of lane 0 whose name lies in them, at gaps
+                                                 of 0 to 3. In a second part the eight in-order beats are
+                                                 the flow's own, from S + 544 with its name ending in the
+                                                 last, and its close follows them (protocol models, M11).
+   contexts      cases M10 and M11 with          Four flows of M10 and two pairs of M11 with no close and
+                 timeouts                        IDLE_TIMEOUT at 1. Any ending at a timeout between two
+                                                 beats is accepted, and no counter is read after it.
+   contexts      case M12, release in the cycle  Case M8 with all eight flows of lane 0 timing out, the
+                 of the last event               first after its whole hello, before the ninth open
+                                                 arrives. OPENS must rise by eight, not nine, while
+                                                 name_ready is low, and the first record must carry its own
+                                                 name and leave ahead of the ninth (protocol models, M12).
    ============= =============================== ===========================================================
 
 Cases M7 and M8
@@ -223,6 +249,75 @@ run grows from 18,329 to 20,224 core cycles and the contexts run from 105,298 to
 testbench built by Verilator as the sign-off bench builds it and three runs at a time on three shared
 cores, all twelve runs pass at seed 1 and take 37.0 s of processor time, against 35.2 s before. The
 backpressure and contexts runs each gained 0.5 s, and the rest is the spread between repeats.
+
+Cases M9 to M12
+~~~~~~~~~~~~~~~
+
+Cases M9 to M12 of Panaro-SNI protocol models follow M8 at the end of the contexts run. Each section
+starts when lane 0 holds no flow, and checks every record against the reference model and lane 0's
+UNKNOWN_DROPS, NO_CONTEXT, CONFLICTS and OPENS as changes over the section. The ports cannot show
+several of the states that the cases name, so the sections check these instead:
+
+* M9. Which beat passes the waiting open cannot be seen. The last beat of the second hello completes that
+  flow, so lane 0's RECORDS rising by two while OPENS has risen by only eight shows that it passed. The
+  fill of the lane's input buffer cannot be seen either. seg_ready falls only once that buffer, the
+  dispatch credits and lane 0's four segment records of the staging buffer are taken, so the six other
+  flows send two one-beat segments and a close each behind the waiting close.
+* M10. The rows that the window holds when the close arrives, and the entry that carries the close, cannot
+  be seen. The record shows that every byte reached the walker before the close. To keep the run short
+  the four gaps go out back to back on four contexts, rather than one flow at a time.
+* M11. Whether the drain holds a closing context while a beat is judged at the trimmer cannot be seen or
+  placed from the ports. The records show that no in-order byte was lost or delivered out of order.
+* M10 and M11 with timeouts. With IDLE_TIMEOUT at 1 a flow times out at the first idle tick, so the time
+  of each timeout against the drain is not under the testbench's control. The eight flows go out at
+  once, every ending at a timeout between two beats is accepted, and these parts catch none of the
+  changes below.
+* M12. The cycle in which the context is freed and the context that the ninth flow gets cannot be seen.
+  The section checks that no ninth open takes a context in the 100 cycles after it arrives, while the
+  first record waits behind the three records of the other lanes, and that the first record leaves
+  whole and ahead of the ninth.
+
+Each section was seen to fail on a change made by hand in a copy of the RTL outside the repository, at
+seed 1, in two ways: with the four sections alone from a quiet design (every other section of the contexts
+run skipped) and in the whole contexts run.
+
+.. table:: Changes caught by cases M9 to M12
+
+   ============================================= ======= ==================================================
+   change made                                   case    what failed with the four sections alone
+   ============================================= ======= ==================================================
+   a beat of the waiting open's handle passes    M9      the segment stream did not stop, lane 0
+   the holding register (its handle compare              committed 8 records while the open waited, and
+   off, the model's HOLD_WAITING_FLOW off)               the ninth flow's close was dropped as a beat of
+                                                         an unknown handle, so its record was missing
+   the close of a quiet closing context goes     M10     M10's records came without their names (status
+   alone when the drain finds a complete head            40 for 41), and one did not come. M11's records
+   row with an empty row after it, in place of           of the contiguous flows failed the same way
+   that row's data entry (CLOSE_ON_LAST_ENTRY
+   off)
+   an in-order beat that the trimmer keeps from  M11     two records of M11's contiguous flows and one of
+   the queue while the drain holds a closing             M10 came without their names
+   context is not written to the window
+   (DIVERT_TO_WINDOW off)
+   a closed context is free once close_done has  M12     9 opens got a context while the first record
+   arrived, without slot_free                            waited, in M12 and in M9. The first record of
+   (FREE_ON_BOTH_EVENTS off)                             M12 still carried its own name
+   ============================================= ======= ==================================================
+
+In the whole contexts run the change of M9 fails the exhaustion section, and the run stops at 20
+failures before it reaches M9. The change of M10 fails four records of earlier sections and then M10 and
+M11 as in the table. The change of M11 fails the section of full windows on every context and stops there.
+The change of M12 fails M8 with 9 opens and a first record that carries the ninth flow's name, and then M9
+and M12 as in the table. Under that change M12 shows the early reuse only through OPENS. Its first record
+kept its name, and the name path was not probed to find why, so M12 does not repeat the name check of M8.
+
+The sections add 2,446 core cycles to the contexts run, which grows from 106,860 to 109,306, and the other
+eleven runs are unchanged. With the four sections alone from a quiet design (in the copy with the M11
+change) the run took 0.45 to 0.47 s of processor time for 2,542 core cycles. At the contexts run's own
+rate of about 7,200 cycles a second the sections cost about 0.34 s. The twelve runs at seed 1, two at a
+time on two cores of a shared machine, all pass and took 45.2 s of processor time, against 41.7 s for the
+testbench before the sections. The contexts run took 14.8 s in both, and the rest of the difference is the
+spread between repeats on that machine.
 
 Figures and seeds
 ~~~~~~~~~~~~~~~~~
