@@ -25,6 +25,11 @@ proc eco_before_repair {} {
     balance_sizes_again ""
     balance_report eco
 
+    # The segment inputs' hold budget counts from the core clock's mean arrival, which flat timing takes
+    # over the lanes' registers too. Run r37 read these inputs 8.3 ps worse flat than here (-3.2 against
+    # +5.1 ps), so the repair pads them as if they arrived 10 ps earlier.
+    set_input_delay {*}[at_mean_arrival core_clk] -min -10 [get_ports {seg_valid seg_data* seg_side*}]
+
     set skewed 0
     foreach d [get_pins -hierarchical */D] {
         set setup [get_property $d slack_max]
