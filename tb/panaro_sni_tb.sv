@@ -1908,6 +1908,58 @@ module panaro_sni_tb;
     check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
 
     test_stream_rate();
+    close_order();
+  endtask
+
+  // Closing contexts are drained oldest close first. On every lane two long held flows take the drain's
+  // current and next places, then each other context gets its first row and closes, so that its records
+  // leave in close order. The opens take the contexts in turn, and the rounds move the long flows and
+  // reverse the close order, so that every ordered pair of contexts meets as the two oldest closes.
+  task automatic close_order();
+    section = "close order";
+    ready_mode = READY_ALWAYS;
+    for (int round = 0; round < CONTEXTS; round++) begin
+      logic [15:0] handles[LANES][CONTEXTS];
+      logic [31:0] firsts[LANES][CONTEXTS];
+      byte_queue_t streams[LANES][CONTEXTS];
+      logic [15:0] expected[LANES][$];
+      int long_at = 2 * (round / 2) < CONTEXTS - 1 ? 2 * (round / 2) : CONTEXTS - 2;
+
+      // opens and held bytes past the first row
+      for (int lane = 0; lane < LANES; lane++)
+        for (int c = 0; c < CONTEXTS; c++) begin
+          bit long_flow = c == long_at || c == long_at + 1;
+          streams[lane][c] = realistic_hello(long_flow ? WINDOW_BYTES - 80 : 160, 1);
+          handles[lane][c] = source.new_handle(lane);
+          firsts[lane][c] = random_word() & ~32'(ROW_BYTES - 1);
+          source.push_open(handles[lane][c], firsts[lane][c]);
+          source.push_piece(handles[lane][c], firsts[lane][c], streams[lane][c], ROW_BYTES,
+                            streams[lane][c].size() - ROW_BYTES);
+        end
+
+      // first rows and closes, lane by lane
+      for (int lane = 0; lane < LANES; lane++) begin
+        int order[$];
+        for (int c = 0; c < CONTEXTS; c++)
+          if (c != long_at && c != long_at + 1)
+            order.push_back(c);
+        if (round % 2 == 1)
+          order.reverse();
+        order.push_front(long_at + 1);
+        order.push_front(long_at);
+        foreach (order[k]) begin
+          int c = order[k];
+          source.push_piece(handles[lane][c], firsts[lane][c], streams[lane][c], 0, ROW_BYTES);
+          source.push_close(handles[lane][c], firsts[lane][c] + 32'(streams[lane][c].size()));
+          expected[lane].push_back(handles[lane][c]);
+        end
+      end
+      drain(4000);
+      for (int lane = 0; lane < LANES; lane++)
+        expect_order(expected[lane]);
+    end
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+    section = "";
   endtask
 
   // beat waiting at the window limit
@@ -3529,7 +3581,7 @@ module panaro_sni_tb;
   endfunction
 
   // each rate is drawn from several seeds, and its worst goes into a figure
-  // the in-order rates fail here below 1000, the reordered rate is judged by the sign-off goal on its figure
+  // every rate fails here below 1000
   task automatic test_stream_rate();
     int inorder_worst = 10000;
     int reorder_worst = 10000;
@@ -3564,6 +3616,9 @@ module panaro_sni_tb;
       lane = random_range(0, LANES - 1);
       build_rate_stream(lane, rate_beats, CONTEXTS / 2, 300, WINDOW_BYTES - 100, 1);
       measure_rate($sformatf("reordered flows at the bound, seed %0d", seed + draw), tenths);
+      if (tenths < 10000)
+        bench_fail($sformatf("reordered flows at the bound, seed %0d: %0d.%0d beats per 1000 cycles, below 1000",
+                             seed + draw, tenths / 10, tenths % 10));
       if (tenths < reorder_worst)
         reorder_worst = tenths;
     end
@@ -3861,6 +3916,57 @@ module panaro_sni_tb;
     section = "";
 
     model_case_full_buffer();
+    record_behind_name_word();
+  endtask
+
+  // A record of lane 1 without a name reaches the idle store as lane 0's first name word does, so that the
+  // word can take the port first and the record waits a cycle at the head of its result buffer. The last
+  // beat of lane 1's hello is placed before each beat of lane 0's in turn to make the two meet. Three lane 1
+  // flows with short names follow each time, so that the entry behind the record once held a record that
+  // passes its word straight to the output.
+  task automatic record_behind_name_word();
+    section = "record behind a name word";
+    ready_mode = READY_ALWAYS;
+    for (int place = 0; place < 12; place++) begin
+      hello_builder builder = new();
+      byte_queue_t plain;
+      byte_queue_t named = placed_hello(100, 0, 300);
+      logic [15:0] plain_handle = source.new_handle(1);
+      logic [15:0] named_handle = source.new_handle(0);
+      logic [31:0] plain_first = random_word() & ~32'(ROW_BYTES - 1);
+      logic [31:0] named_first = random_word() & ~32'(ROW_BYTES - 1);
+      int plain_last;
+      builder.realistic(200);
+      builder.with_name = 0;
+      plain = builder.stream();
+      plain_last = (plain.size() - 1) / BEAT_BYTES * BEAT_BYTES;
+      source.push_open(plain_handle, plain_first);
+      source.push_piece(plain_handle, plain_first, plain, 0, plain_last);
+      source.push_open(named_handle, named_first);
+      for (int position = 0; position < named.size(); position += BEAT_BYTES) begin
+        if (position == place * BEAT_BYTES) begin
+          source.push_piece(plain_handle, plain_first, plain, plain_last, plain.size() - plain_last);
+          source.push_close(plain_handle, plain_first + 32'(plain.size()));
+        end
+        source.push_piece(named_handle, named_first, named, position,
+                          named.size() - position < BEAT_BYTES ? named.size() - position : BEAT_BYTES);
+      end
+      if (place * BEAT_BYTES >= named.size()) begin
+        source.push_piece(plain_handle, plain_first, plain, plain_last, plain.size() - plain_last);
+        source.push_close(plain_handle, plain_first + 32'(plain.size()));
+      end
+      source.push_close(named_handle, named_first + 32'(named.size()));
+      drain(3000);
+      for (int k = 0; k < 3; k++) begin
+        hello_builder short_builder = new();
+        short_builder.realistic(200);
+        short_builder.host = random_host(random_range(4, 30));
+        send_hello_flow(1, short_builder.stream(), 1460);
+      end
+      drain(3000);
+    end
+    check_counters(CHECK_TOP | CHECK_FLOWS | CHECK_CONFLICTS);
+    section = "";
   endtask
 
   // stream rule breaks and unknown handles
