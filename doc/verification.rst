@@ -121,7 +121,8 @@ quiet time that a lane with full windows needs.
                                                  must take 1000 beats per 1000 cycles.
    reorder       reordered flows at the bound    CONTEXTS / 2 reordered flows in flight into one lane,
                                                  hellos of 300 bytes to the window less 100, about 1,000
-                                                 beats on each of four seeds. The worst draw gives
+                                                 beats on each of four seeds. Each draw must take 1000
+                                                 beats per 1000 cycles, and the worst gives
                                                  reorder_beats_per_kcycle.
    reorder       padded in-order flows           Four in-order flows into one lane, each segment taken from
                                                  a random flow, and a new flow opened as one closes. A flow
@@ -163,6 +164,18 @@ quiet time that a lane with full windows needs.
                                                  OPENS must rise by eight, not nine, and afterwards the
                                                  first record must carry its own name and leave ahead of
                                                  the ninth (Panaro-SNI protocol models, M8).
+   reorder       close order                     On every lane two long held flows take the drain, then
+                                                 the other contexts get their first row and close one
+                                                 after another. Their records must leave in close order.
+                                                 Eight rounds move the long flows over the contexts and
+                                                 reverse the order, so that every ordered pair of contexts
+                                                 meets as the two oldest closes (Panaro-SNI
+                                                 specification, Drain).
+   backpressure  record behind a name word       A lane 1 record without a name reaches the idle store as
+                                                 lane 0's first name word does, with the last beat of its
+                                                 hello placed before each of lane 0's first 12 beats in
+                                                 turn. Three lane 1 records with short names follow each
+                                                 time. Every record must match (Results and names).
    ============= =============================== ===========================================================
 
 Cases M7 and M8
@@ -248,9 +261,9 @@ each sent as one segment, is drawn in the same way.
    reorder_beats_per_kcycle   reorder  four draws of reordered flows at the bound                   min 1000
    ========================== ======== ============================================================ =========
 
-Every latency case and every in-order rate also fails the run when it misses its limit. The rate of
-reordered flows at the bound is judged by the sign-off goal alone, so that a miss of the figure leaves the
-bench's other checks and the mutant check in force.
+Every latency case and every rate also fails the run when it misses its limit. The rate of reordered flows
+at the bound was first judged by the sign-off goal alone, while the RTL did not yet reach it, and the run
+now fails below 1000 as well.
 
 The sections below reach the limits that follow from the context count. Their sizes are derived from
 CONTEXTS, so they hold at any allowed value, and the figures given are those of 8 contexts.
