@@ -168,9 +168,9 @@ quiet time that a lane with full windows needs.
                                                  the other contexts get their first row and close one
                                                  after another. Their records must leave in close order.
                                                  Eight rounds move the long flows over the contexts and
-                                                 reverse the order, so that every ordered pair of contexts
-                                                 meets as the two oldest closes (Panaro-SNI
-                                                 specification, Drain).
+                                                 reverse the order (Panaro-SNI specification, Drain). The
+                                                 first short flow to close waits in the drain's load
+                                                 stage, so not every pair of contexts is compared.
    backpressure  record behind a name word       A lane 1 record without a name reaches the idle store as
                                                  lane 0's first name word does, with the last beat of its
                                                  hello placed before each of lane 0's first 12 beats in

@@ -1914,7 +1914,7 @@ module panaro_sni_tb;
   // Closing contexts are drained oldest close first. On every lane two long held flows take the drain's
   // current and next places, then each other context gets its first row and closes, so that its records
   // leave in close order. The opens take the contexts in turn, and the rounds move the long flows and
-  // reverse the close order, so that every ordered pair of contexts meets as the two oldest closes.
+  // reverse the close order.
   task automatic close_order();
     section = "close order";
     ready_mode = READY_ALWAYS;
