@@ -812,11 +812,12 @@ Equivalent mutants
      - bit 0 of length held at 0 in the mask compare of byte 3
      - The netlist shows the compare 3 >= length[2:0]. For an odd byte index k, k >= n and k >= n with bit 0
        cleared agree for every n from 0 to 7, so the mask of the last name word never changes.
-   * - rtl/sni_name_store.sv:523 (top draw, 5, and 6 of the landing checks)
+   * - rtl/sni_name_store.sv:523, now line 812 (top draw, 5, and 6 of the landing checks and of run r37)
      - bit 0 of port_address held at 1 on its hold path
      - The store address takes port_address only while port_busy is high, and port_busy is the registered
        copy of the condition that loads port_address. The held value therefore never reaches the macro.
-   * - rtl/sni_lane_walk_parse.sv:661 (top draw of the landing checks, 1, u_lane0)
+   * - rtl/sni_lane_walk_parse.sv:661, now line 728 (top draw of the landing checks and of run r37, 1,
+       u_lane0)
      - bit 0 of phase_now held at 1 where phase_next keeps the phase of an entry that is no data of a live
        flow
      - The mux input is the phase written back for a close or timeout entry (a no-context entry writes
@@ -824,6 +825,18 @@ Equivalent mutants
        only on the close or timeout of a flow whose walk has not ended. That entry is its flow's last, and
        the context is freed only after it has left s9, so the next open writes PH_FIXED to the table before
        any entry reads it, and the forwarded phase cannot reach the new flow's first entry either.
+   * - rtl/sni_lane_drain.sv:445 (top draw of run r37, 2)
+     - read_valid held at 1 in the valid-map read enable of the drain's bank
+     - Every reader of a valid-map word uses it in the cycle after its own read (the merge, the drain's
+       partial row and its read-ahead). The held enable adds a read only in a cycle with no other read of
+       that bank, and when the trimmer reads, the address stays the trimmer's, so no reader sees a
+       different word.
+   * - rtl/sni_lane_walk_parse.sv:595 (top control draw of run r37, 105)
+     - the bit of view_now that check_step tests taken as bit 0 instead of bit 1
+     - check_step is stored only on the compression methods step, whose position is then at most 34, so the
+       position after the field is at most 290. In 19-bit arithmetic a field that ends exactly at the
+       handshake's end then also leaves no room for the extensions length, so both bits agree wherever
+       the step is taken.
    * - rtl/sni_lane_ctx.sv:321 (top control draw of the landing checks, 107, u_lane3, context 5)
      - offset2 stepped by 18 instead of R = 16 when the drain wraps the head
      - offset2 places a row whose index k lies 2R to 3R - 1 above the lap's base. The head's index stays
@@ -837,6 +850,14 @@ Weaknesses
 
 No run shows these survivors yet. Each entry gives what a test needs, or why no port is expected to show
 the mutant.
+
+- Top draw of run r37, 96 (rtl/sni_lane_drain.sv:190, one bit of the close-order matrix inverted in the
+  pick of the oldest closing context). The close-order section at the end of the reorder run compares the
+  order in which closing contexts are drained, but the first short flow to close waits in the drain's load
+  stage behind the two long flows and is never compared, so a change in the cells of context 0 against
+  contexts 2 to 7 does not show. A test needs three closing contexts ahead of the compared ones. Mutants
+  90 and 101 of the same draw are caught by that section, and 93 by the section record behind a name word
+  at the end of the backpressure run. Each was made by hand in a copy of the RTL, outside the repository.
 
 .. list-table::
    :header-rows: 1
