@@ -59,3 +59,6 @@ r36,sni_lane,commit d5507fc,final,15.7,0.0,10.3,,0,106072,18618,149.148 x 249.21
 r36,panaro_sni,commit d5507fc (lane of r36),global route failed (GRT-0116),,,,3150 nets across 3018 tracks,,32490,,698.922 x 426.6,runs/r36_release_layout.rst
 r36,panaro_sni,commit d5507fc with a north strip for 1200 wires (lane of r36),final,-18.9,-985.6,5.4,,0,32490,10346,698.922 x 440.37,runs/r36_release_layout.rst
 r36,panaro_sni,commit 5e304e7 (lane of r36),final,12.0,0.0,9.6,,0,32433,9885,698.922 x 440.37,runs/r36_release_layout.rst
+r37,sni_lane,layout inputs of commit 75b5eb1,final,19.6,0.0,9.7,,0,105936,18613,149.904 x 249.21,runs/r37_rate_latency.rst
+r37,panaro_sni,layout inputs of commit 75b5eb1 (lane of r37),final,5.2,0.0,5.1,,0,33512,10768,701.946 x 440.37,runs/r37_rate_latency.rst
+r37,panaro_sni,commit d24fb2f (segment inputs' ECO; lane of r37),final,5.2,0.0,5.9,,0,33512,10791,701.946 x 440.37,runs/r37_rate_latency.rst
