@@ -851,13 +851,16 @@ Weaknesses
 No run shows these survivors yet. Each entry gives what a test needs, or why no port is expected to show
 the mutant.
 
-- Top draw of run r37, 96 (rtl/sni_lane_drain.sv:190, one bit of the close-order matrix inverted in the
-  pick of the oldest closing context). The close-order section at the end of the reorder run compares the
-  order in which closing contexts are drained, but the first short flow to close waits in the drain's load
-  stage behind the two long flows and is never compared, so a change in the cells of context 0 against
-  contexts 2 to 7 does not show. A test needs three closing contexts ahead of the compared ones. Mutants
-  90 and 101 of the same draw are caught by that section, and 93 by the section record behind a name word
-  at the end of the backpressure run. Each was made by hand in a copy of the RTL, outside the repository.
+- Top control draw on the bench of commit 10cf965, 90 and 101 (rtl/sni_lane_drain.sv:159 and 160, one
+  cell each of the close-order matrix in u_lane0, 'closed_now[i] && !closed_now[j]' inverted, and its
+  second term held at 0). The close-order section at the end of the reorder run compares the order in
+  which closing contexts are drained, and it catches both changes when they are made in every cell of
+  the matrix, but the first short flow to close waits in the drain's load stage behind the two long flows
+  and is never compared, so a change in one cell can escape. A test needs three closing contexts ahead of
+  the compared ones. The same draw's 93 (the name store's head bypass) and 96 (one bit of the matrix in
+  the pick of the oldest closing context) are caught, by the section record behind a name word at the end
+  of the backpressure run and in the reorder run. Each change was also made by hand in a copy of the RTL,
+  outside the repository.
 
 .. list-table::
    :header-rows: 1
