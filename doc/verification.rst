@@ -858,8 +858,8 @@ the mutant.
   the matrix, but the first short flow to close waits in the drain's load stage behind the two long flows
   and is never compared, so a change in one cell can escape. A test needs three closing contexts ahead of
   the compared ones. The same draw's 93 (the name store's head bypass) and 96 (one bit of the matrix in
-  the pick of the oldest closing context) are caught, by the section record behind a name word at the end
-  of the backpressure run and in the reorder run. Each change was also made by hand in a copy of the RTL,
+  the pick of the oldest closing context) are caught in this draw. 93 was shown by hand to fail the section
+  record behind a name word at the end of the backpressure run; which run caught 96 was not read. Each change was also made by hand in a copy of the RTL,
   outside the repository.
 
 .. list-table::
