@@ -2,7 +2,7 @@ Panaro-SNI integration
 ======================
 
 Panaro-SNI is a hard block in ASAP7 that contains four placed copies of one lane partition, sni_lane. The
-outline of run r36 is 698.92 x 440.37 um, 1.59 times as wide as tall. Segments enter on the south edge,
+outline of run r37 is 701.95 x 440.37 um, 1.59 times as wide as tall. Segments enter on the south edge,
 names leave on the north edge, and AHB-Lite, the fabric and scan clocks and test are on the west edge. The
 block is not yet signed off, and the README gives its state and the figures of each level.
 
@@ -15,7 +15,7 @@ share no signal. Both are placed R0, so that each has its fuse square at its nor
 pins on the edges given below. A mirrored copy moves the fuse square and the pin edges and has not been
 built or checked.
 
-The 40 x 40 um square at the northeast corner, from (658.92, 400.37) to (698.92, 440.37) um in the block's
+The 40 x 40 um square at the northeast corner, from (661.95, 400.37) to (701.95, 440.37) um in the block's
 coordinates, belongs to the chip's fuse bank. Inside the block it is a placement blockage and a routing
 obstruction on M1 to M7, so it holds no cell and no wire of the block on those layers. The block's power
 mesh crosses it on M8 and M9. The result bus of u_lane3 goes round the square through the north strip.
@@ -186,8 +186,8 @@ name, or -clock with the clock's name in its place.
 Lane abstract
 -------------
 
-sni_lane is 149.15 x 249.21 um in run r36 and is placed four times, R0, as u_lane0 to u_lane3 from west to
-east, with channels of 9.97 to 10.02 um. Its abstract obstructs M1 to M6 over its whole area, so the top
+sni_lane is 149.90 x 249.21 um in run r37 and is placed four times, R0, as u_lane0 to u_lane3 from west to
+east, with channels of 9.98 um. Its abstract obstructs M1 to M6 over its whole area, so the top
 routes over it on M7 only.
 
 .. table:: Lane pins by edge

@@ -714,9 +714,9 @@ routed) filled 4.6% of its rows. The derived strips with the same lane give 698.
 um², run r25b) and an aspect ratio of 1.68. Run r26 derives the lane's height again from the formula above, with
 the lane's 17,068 um² of cells after the register tables were reshaped (run r25): W = 1.6 H gives a core height of
 248.0 um, which rounds up to 919 rows, a lane of 145.15 x 249.21 um and an outline of 682.9 x 426.6 um
-(291,340 um²), 1.60 to 1. The lane's height stays 249.21 um since then. With the repairs of this release
-the lane is 149.15 um wide (its cells at 53% utilization), and with the north strip for 1,200 wires the
-outline is 698.9 x 440.4 um (307,790 um², run r36), 1.59 to 1, over the die area goal of 294,000 um².
+(291,340 um²), 1.60 to 1. The lane's height stays 249.21 um since then. With the repairs of runs r36 and r37
+the lane is 149.90 um wide (its cells at 53% utilization), and with the north strip for 1,200 wires the
+outline is 701.9 x 440.4 um (309,118 um², run r37), 1.59 to 1, within the die area goal of 314,000 um².
 
 Lane outline
 ~~~~~~~~~~~~
