@@ -945,7 +945,83 @@ module panaro_sni_tb;
 
     test_name_rate(worst);
     fixed_layout_latency(worst);
+    drained_partial_row();
     $display("FIGURE sni_latency_cycles %0d", worst);
+  endtask
+
+  // A held run that ends in a partial row has that row's valid word read ahead, so the row is delivered
+  // as soon as a complete row would be. The row is then empty, while beats of another flow pass the
+  // trimmer, and the flow's next beat goes straight to the in-order queue. The lanes work side by side, and
+  // the measured beats are sent one at a time, six or eight cycles apart, so that their records do not meet.
+  task automatic drained_partial_row();
+    byte_queue_t host = text_bytes("example.com");
+    logic [15:0] handles[LANES][4];
+    logic [31:0] firsts[LANES][4];
+    byte_queue_t streams[LANES][4];
+    longint accepted[LANES][3];
+    section = "drained partial row";
+    ready_mode = READY_ALWAYS;
+
+    // hellos of 144 and 160 bytes held from byte 32, a third of 176 bytes held from byte 32 to 143, and a
+    // fourth flow whose beats pass the trimmer while the third is drained
+    for (int lane = 0; lane < LANES; lane++)
+      for (int f = 0; f < 4; f++) begin
+        handles[lane][f] = source.new_handle(lane);
+        firsts[lane][f] = random_word() & ~32'(ROW_BYTES - 1);
+        streams[lane][f] = plain_hello(0, 1, host, f == 0 ? 68 : f == 1 ? 84 : f == 2 ? 100 : 350, 1);
+        source.push_open(handles[lane][f], firsts[lane][f]);
+        if (f < 3)
+          source.push_piece(handles[lane][f], firsts[lane][f], streams[lane][f], ROW_BYTES,
+                            f == 2 ? 112 : streams[lane][f].size() - ROW_BYTES);
+      end
+    wait_sent(200);
+    core_wait(12);
+
+    // first rows of the first two flows, the partial last row one first
+    for (int f = 0; f < 2; f++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        source.push_piece(handles[lane][f], firsts[lane][f], streams[lane][f], 0, ROW_BYTES);
+        wait_sent(100);
+        accepted[lane][f] = last_accept_cycle;
+        core_wait(7);
+      end
+
+    // first row of the third flow and ten beats of the fourth, then the third flow's last beat
+    for (int lane = 0; lane < LANES; lane++) begin
+      source.push_piece(handles[lane][2], firsts[lane][2], streams[lane][2], 0, ROW_BYTES);
+      source.push_piece(handles[lane][3], firsts[lane][3], streams[lane][3], 2 * ROW_BYTES, 10 * ROW_BYTES);
+    end
+    wait_sent(200);
+    core_wait(24);
+    for (int lane = 0; lane < LANES; lane++) begin
+      source.push_piece(handles[lane][2], firsts[lane][2], streams[lane][2], 144, streams[lane][2].size() - 144);
+      wait_sent(100);
+      accepted[lane][2] = last_accept_cycle;
+      core_wait(5);
+    end
+    core_wait(24);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint latency[3];
+      for (int f = 0; f < 3; f++)
+        latency[f] = header_seen.exists(int'(handles[lane][f])) ? header_seen[int'(handles[lane][f])] - 1 - accepted[lane][f] : -1;
+      if (trace)
+        $display("drained_partial_row: lane %0d, %0d and %0d cycles from the first row, %0d from the last beat", lane,
+                 latency[0], latency[1], latency[2]);
+      if (latency[0] < 0 || latency[1] < 0 || latency[0] > latency[1])
+        bench_fail($sformatf("lane %0d: record %0d cycles after the first row with a partial last row, %0d with a complete one",
+                             lane, latency[0], latency[1]));
+      if (latency[2] < 0 || latency[2] > 20)
+        bench_fail($sformatf("lane %0d: record %0d cycles after the in-order beat that follows a drained partial row",
+                             lane, latency[2]));
+      source.push_piece(handles[lane][3], firsts[lane][3], streams[lane][3], 0, 2 * ROW_BYTES);
+      source.push_piece(handles[lane][3], firsts[lane][3], streams[lane][3], 12 * ROW_BYTES,
+                        streams[lane][3].size() - 12 * ROW_BYTES);
+      for (int f = 0; f < 4; f++)
+        source.push_close(handles[lane][f], firsts[lane][f] + 32'(streams[lane][f].size()));
+    end
+    drain(500);
+    section = "";
   endtask
 
   // one record with a single suite, a name extension (none for an empty host) and padding (none for 0)
@@ -2168,6 +2244,7 @@ module panaro_sni_tb;
 
     test_stream_rate();
     close_order();
+    close_order_pairs();
   endtask
 
   // Closing contexts are drained oldest close first. On every lane two long held flows take the drain's
@@ -2218,6 +2295,58 @@ module panaro_sni_tb;
         expect_order(expected[lane]);
     end
     check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+    section = "";
+  endtask
+
+  // Every ordered pair of lane 0's contexts closes with both waiting for the drain's pick. A long flow holds
+  // the drain's current place and two flows with one held row its next and load places, so that every
+  // closing context is compared when the oldest is picked. Each round moves the three and reverses the
+  // close order, and eight rounds cover every pair of eight contexts.
+  task automatic close_order_pairs();
+    section = "close order of every pair";
+    ready_mode = READY_ALWAYS;
+    for (int round = 0; round < (CONTEXTS < 8 ? 2 * CONTEXTS : 8); round++) begin
+      logic [15:0] handles[CONTEXTS];
+      logic [31:0] firsts[CONTEXTS];
+      byte_queue_t streams[CONTEXTS];
+      logic [15:0] expected[$];
+      int closers[$];
+      for (int k = 3; k < CONTEXTS; k++)
+        closers.push_back((round + k) % CONTEXTS);
+      if (round % 2 == 1)
+        closers.reverse();
+
+      // opens in context order, 10 held rows of the long flow and one of every other
+      for (int c = 0; c < CONTEXTS; c++) begin
+        streams[c] = realistic_hello(400, 1);
+        handles[c] = source.new_handle(0);
+        firsts[c] = random_word() & ~32'(ROW_BYTES - 1);
+        source.push_open(handles[c], firsts[c]);
+        source.push_piece(handles[c], firsts[c], streams[c], ROW_BYTES, (c == round % CONTEXTS ? 10 : 1) * ROW_BYTES);
+      end
+      wait_sent(200);
+      core_wait(8);
+
+      // first rows of the three, then a first row and a close for each other context, then the three
+      // close behind them
+      for (int k = 0; k < 3; k++) begin
+        int c = (round + k) % CONTEXTS;
+        source.push_piece(handles[c], firsts[c], streams[c], 0, ROW_BYTES);
+      end
+      source.push_idle(2);
+      foreach (closers[k]) begin
+        int c = closers[k];
+        source.push_piece(handles[c], firsts[c], streams[c], 0, ROW_BYTES);
+        source.push_close(handles[c], firsts[c] + 32'(2 * ROW_BYTES));
+        expected.push_back(handles[c]);
+      end
+      for (int k = 0; k < 3; k++) begin
+        int c = (round + k) % CONTEXTS;
+        source.push_close(handles[c], firsts[c] + 32'(streams[c].size()));
+      end
+      drain(400);
+      expect_order(expected);
+    end
     section = "";
   endtask
 
