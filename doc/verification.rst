@@ -150,6 +150,16 @@ quiet time that a lane with full windows needs.
                                                  header must be offered within 20 cycles of the edge that
                                                  takes the last beat. The layout with 15 bytes and one
                                                  method must equal the 87-byte hello held in hex.
+   latency       drained partial row             On every lane, hellos of 144 and 160 bytes are held from
+                                                 byte 32 and then get their first row, eight cycles apart
+                                                 over the lanes. The record of the hello that ends in a
+                                                 partial row must come no later after its first row than
+                                                 that of the hello that ends on a row boundary (Panaro-SNI
+                                                 specification, Drain). A third hello is held from byte 32
+                                                 to 143 and gets its first row while ten beats of another
+                                                 flow of its lane pass the trimmer. Its last beat, from
+                                                 byte 144, follows at least 24 cycles later, and its record
+                                                 header must be offered within 20 cycles (Trim).
    backpressure  case M7, result buffer full     With name_ready low, nine hellos of lanes 1 to 3 fill the
                                                  record queue, then lane 0 closes five flows with 40-byte
                                                  names, two of them ending their hellos inside the name.
@@ -197,6 +207,14 @@ quiet time that a lane with full windows needs.
                                                  reverse the order (Panaro-SNI specification, Drain). The
                                                  first short flow to close waits in the drain's load
                                                  stage, so not every pair of contexts is compared.
+   reorder       close order of every pair       On lane 0 a long held flow takes the drain's current
+                                                 place and two flows with one held row its next and load
+                                                 places, then the five other contexts get their first row
+                                                 and close one after another. Their records must leave in
+                                                 close order. Eight rounds move the three over the
+                                                 contexts and reverse the order, so that every ordered
+                                                 pair of the eight contexts waits for the drain's pick
+                                                 together (Drain).
    backpressure  record behind a name word       A lane 1 record without a name reaches the idle store as
                                                  lane 0's first name word does, with the last beat of its
                                                  hello placed before each of lane 0's first 12 beats in
@@ -797,6 +815,82 @@ the name. TLS limits the session ID to 32 bytes, and Panaro-SNI interface, Recor
 Rules 3 and 6 there now state it, the reference model stops with an overrun on a longer session ID, and the
 walker run ends with a section that sends session IDs of 32, 33, 40 and 64 bytes. The RTL is unchanged.
 
+Survivors of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's control draw of the release run, which places each mutant in all four lanes, left 90, 95, 97
+and 102. The top's control draw left 90 and 101, each in one cell (i, j) of the close-order matrix of
+u_lane0, and the description does not say which cell. The same top draw's 93 (the name store's head
+bypass) and 96 (one bit of the matrix in the pick of the oldest closing context) are caught. 93 was shown
+by hand to fail the section record behind a name word at the end of the backpressure run, and which run
+caught 96 was not read.
+
+Each survivor was made by hand in a copy of the RTL outside the repository and selected by a plusarg, the
+top's two in each of the 56 cells with i and j different and in u_lane0 alone. The testbench was built by
+Verilator with the sign-off bench's options. On the bench of commit 5b5ec8a the four lane mutants pass all
+twelve runs at seed 1. Two sections were then added at the ends of runs, and the table gives what they
+catch.
+
+.. table:: Survivors of the release run made by hand
+
+   ====== ============================================= ============== ================================
+   draw   change made                                   caught         failing run
+   ====== ============================================= ============== ================================
+   95     the drain never lands on the row it read      yes            latency, drained partial row,
+          ahead (deliver_span held at 1 in                             30 cycles against 28 on every
+          !deliver_span), in every lane                                lane
+   102    the trimmer's row compare in ahead_blocked    yes            latency, drained partial row,
+          inverted, in every lane                                      27 cycles (limit 20) on lanes
+                                                                       0 to 2, none within the wait on
+                                                                       lane 3
+   90     is_data held at 1 in u_trim.in_order, in      no             none, equivalent (see below)
+          every lane
+   97     the closed-state test held at 1 in            no             none, equivalent (see below)
+          u_ctx.free, in every lane
+   90     the set condition of one cell of older        56 of 56       reorder, close order of every
+   (top)  inverted, each cell in u_lane0                               pair, lane 0 stops and the
+                                                                       section's records are missing
+   101    the clear condition of one cell of older      56 of 56       reorder, as for 90
+   (top)  held at 0, each cell in u_lane0
+   ====== ============================================= ============== ================================
+
+Mutant 95 leaves the valid word that the drain reads ahead unused, so the head enters a partial row with a
+read of its own and a cycle of wait, and the row leaves two cycles later than Panaro-SNI specification,
+Drain, allows, where the last partial row of a flow costs no read cycles. Nothing else changes, so only
+the time shows at the ports. The section drained partial row compares a hello that ends 16 bytes into its
+fifth row with one that ends at the end of that row, both held from byte 32, and the first must give its
+record no later after its first row than the second. The design gives 28 cycles for both.
+
+Mutant 102 marks the row read ahead as touched whenever a beat of another context is judged at the
+trimmer, and no longer when a beat of the same row is (the merge's write in the next cycle still marks it,
+and the drain does not deliver a row that the merge writes). A touched row is not set to empty after its
+run is delivered, so the flow's next in-order beat goes through the window and the drain instead of
+straight to the in-order queue. In the section that beat's record comes 19 cycles after it in the design
+and 27 with the mutant, against the limit of 20.
+
+With the top's 90 or 101 in cell (i, j), context i counts as closed before j even when j closed first.
+While both wait for the drain's pick, neither is then the oldest, so the drain picks no closing context and
+lane 0 stops. The close order section reaches a pair only when the drain's current, next and load places
+are held by other contexts, which its first closing context never is. The section close order of every
+pair holds the three places with a long flow and two flows of one held row, so that the five closing
+contexts behind them are compared, and its eight rounds give every ordered pair.
+
+Mutants 90 and 97 of the lane draw are equivalent by the arguments in the table below, read from the RTL
+and backed by probes in the hand-made copy over the twelve runs at seed 1, not by a formal proof. For 90 the
+probe counted 8,781 entries that are not data judged at the trimmer, over the four lanes, none of them with
+a length, and the mutated condition never differed from the design's. For 97 it found no cycle in which an
+open or closing context had done_seen set or its close_done arriving, and the mutated free never differed.
+
+Each section was also run alone, with every other section of its run skipped, in the hand-made copy: on
+the design both pass, and each mutant of the table fails there as in the whole run. In the whole reorder
+run, cells that the close order section already reaches fail there first, and cell (7, 0) of 90 fails
+only in the new section. The new sections stand at the end of their runs, so the stimulus before them is
+unchanged. The latency run grows from 25,399 to 25,728 core cycles and the reorder run from 48,543 to
+49,282, 1,068 cycles in all, which is about 0.16 s of processor time at the two runs' own rates of about
+5,900 and 6,900 cycles a second. The twelve runs at seed 1 all pass, and took 46.7 s of processor time,
+two at a time on a shared machine, against 47.6 s for the bench of commit 5b5ec8a in the same conditions,
+a difference within the spread between repeats.
+
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
@@ -844,6 +938,20 @@ Equivalent mutants
        the trimmer keeps a byte only below the head's row plus 2R rows, or one row more when the head moves
        in the judged cycle. A kept byte therefore lies below the base plus 2R, and offset2 places only bytes
        below the head or beyond the window, which are dropped.
+   * - rtl/sni_lane_trim.sv:355 (lane control draw of the release run, 90, every lane)
+     - is_data held at 1 in the in-order condition of u_trim (judge && is_data)
+     - The condition also needs a kept byte, and no byte is kept from an entry of length 0. Only data beats
+       reach the trimmer with a length: the segment input drops every open or close beat whose length is
+       not 0 (Panaro-SNI interface, Segment stream, rule 2), the context stage passes that length on with
+       the open, close and no-context entries it makes from them, and timeouts do not pass the trimmer. So
+       the condition stays 0 for every entry that is not data.
+   * - rtl/sni_lane_ctx.sv:127 (lane control draw of the release run, 97, every lane)
+     - the test for the closed state held at 1 in the release term of u_ctx.free
+     - The term would also free an open or closing context that has its close_done and slot_free. done_seen
+       is cleared when the context is allocated and set only by close_done, which the walker reports for
+       the close or timeout entry of a context (never for a no-context entry). That entry is sent only as
+       the context moves from closing to closed, so close_done never meets an open or closing context,
+       and for a free or closed context the term is unchanged.
 
 Weaknesses
 ~~~~~~~~~~
@@ -851,16 +959,11 @@ Weaknesses
 No run shows these survivors yet. Each entry gives what a test needs, or why no port is expected to show
 the mutant.
 
-- Top control draw on the bench of commit 10cf965, 90 and 101 (rtl/sni_lane_drain.sv:159 and 160, one
-  cell each of the close-order matrix in u_lane0, 'closed_now[i] && !closed_now[j]' inverted, and its
-  second term held at 0). The close-order section at the end of the reorder run compares the order in
-  which closing contexts are drained, and it catches both changes when they are made in every cell of
-  the matrix, but the first short flow to close waits in the drain's load stage behind the two long flows
-  and is never compared, so a change in one cell can escape. A test needs three closing contexts ahead of
-  the compared ones. The same draw's 93 (the name store's head bypass) and 96 (one bit of the matrix in
-  the pick of the oldest closing context) are caught in this draw. 93 was shown by hand to fail the section
-  record behind a name word at the end of the backpressure run; which run caught 96 was not read. Each change was also made by hand in a copy of the RTL,
-  outside the repository.
+- Top control draw of the release run, 90, if its inverted condition is the clear condition of its cell
+  rather than the set (older[i][j] cleared in every cycle without a set). A pair then shows the change
+  only when it closes one right after the other and both are the oldest closing contexts, and the close
+  order of every pair catches it in 8 of the 56 cells, those of contexts that close in turn in its rounds.
+  The description places the inversion in the set, and that change is caught in every cell.
 
 .. list-table::
    :header-rows: 1
