@@ -881,15 +881,18 @@ probe counted 8,781 entries that are not data judged at the trimmer, over the fo
 a length, and the mutated condition never differed from the design's. For 97 it found no cycle in which an
 open or closing context had done_seen set or its close_done arriving, and the mutated free never differed.
 
-Each section was also run alone, with every other section of its run skipped, in the hand-made copy: on
-the design both pass, and each mutant of the table fails there as in the whole run. In the whole reorder
-run, cells that the close order section already reaches fail there first, and cell (7, 0) of 90 fails
-only in the new section. The new sections stand at the end of their runs, so the stimulus before them is
+Each section was also run alone, with every other section of its run skipped, in the hand-made copy: on the
+design both pass, and each mutant of the table fails there as in the whole run. Alone, both sections also
+pass on the design at seeds 2 to 5, and 95 and 102 fail on every lane at each of them. The reorder run of
+commit 5b5ec8a, run for every cell, misses 14 cells of each of the top's two, (i, 0) with i from 1 to 7 and
+(i, 7) with i from 0 to 6. Of the four cells tried in the whole new reorder run, (0, 1) and (7, 0) of 90 and
+(3, 4) and (5, 2) of 101, the three that the close order section reaches fail there first, and (7, 0) fails
+in the new section. The new sections stand at the end of their runs, so the stimulus before them is
 unchanged. The latency run grows from 25,399 to 25,728 core cycles and the reorder run from 48,543 to
 49,282, 1,068 cycles in all, which is about 0.16 s of processor time at the two runs' own rates of about
-5,900 and 6,900 cycles a second. The twelve runs at seed 1 all pass, and took 46.7 s of processor time,
-two at a time on a shared machine, against 47.6 s for the bench of commit 5b5ec8a in the same conditions,
-a difference within the spread between repeats.
+5,900 and 6,900 cycles a second. The twelve runs at seed 1 all pass, and took 46.7 s of processor time, two
+at a time on a shared machine, against 47.6 s for the bench of commit 5b5ec8a in the same conditions, a
+difference within the spread between repeats.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
