@@ -159,7 +159,7 @@ quiet time that a lane with full windows needs.
                                                  to 143 and gets its first row while ten beats of another
                                                  flow of its lane pass the trimmer. Its last beat, from
                                                  byte 144, follows at least 24 cycles later, and its record
-                                                 header must be offered within 20 cycles (Trim).
+                                                 header must be offered within 20 cycles (Drain).
    backpressure  case M7, result buffer full     With name_ready low, nine hellos of lanes 1 to 3 fill the
                                                  record queue, then lane 0 closes five flows with 40-byte
                                                  names, two of them ending their hellos inside the name.
@@ -873,7 +873,10 @@ While both wait for the drain's pick, neither is then the oldest, so the drain p
 lane 0 stops. The close order section reaches a pair only when the drain's current, next and load places
 are held by other contexts, which its first closing context never is. The section close order of every
 pair holds the three places with a long flow and two flows of one held row, so that the five closing
-contexts behind them are compared, and its eight rounds give every ordered pair.
+contexts behind them are compared, and its eight rounds give every ordered pair. The description of 90
+names the clear condition's text in the statement of the set. The term closed_now[j] && !closed_now[i] is
+both the set of cell (i, j) and the clear of cell (j, i), so the change was also made in both uses at
+once, and the section catches that in all 56 cells too.
 
 Mutants 90 and 97 of the lane draw are equivalent by the arguments in the table below, read from the RTL
 and backed by probes in the hand-made copy over the twelve runs at seed 1, not by a formal proof. For 90 the
