@@ -970,6 +970,11 @@ the mutant.
   only when it closes one right after the other and both are the oldest closing contexts, and the close
   order of every pair catches it in 8 of the 56 cells, those of contexts that close in turn in its rounds.
   The description places the inversion in the set, and that change is caught in every cell.
+- A change in one cell of the close-order matrix of u_lane1, u_lane2 or u_lane3. The close order of every
+  pair runs on lane 0 alone, to keep it to about 740 cycles. In lane 0 the close order section without it
+  misses 14 cells of each of the top's 90 and 101, and it treats the lanes alike, so the same cells are
+  expected to escape in the other lanes, which was not run. A test needs the same section on those lanes,
+  at about 740 cycles each.
 
 .. list-table::
    :header-rows: 1
