@@ -152,3 +152,57 @@ Own checks
   lane registers behind core_rst_n (fast) and res_grant (slow) see their clock 18.1 and 17.5 ps outside
   the range of the lane's timing views, against at most 8. All three are listed under boundary_skew.
 - Floorplan check of both levels (``make check-floorplan-all``): pass.
+
+Sign-off
+--------
+
+The lane's record run (``signoff run signoff/sni_lane.toml -j 5 --record --only
+bench,size,placement,routing,exceptions,slack,power``, own --out, commit 8037257, 67 min) passed its seven
+checks and renewed their figures in runs/signoff.csv: setup slack +25.4 ps, hold +9.6 ps, 105,926 cells at
+synthesis, a die of 37,358 um², 843,751 um of wire and 120.0 mW. Its --only list left out the constrained
+check, which gives timed_endpoints.
+
+The lane's release run (``make SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--release build/signoff/sni_lane/report.json``,
+commit 3dfb533, 1 h 24 min, 17.0 GB in the command's own process) ended::
+
+   PASS  coverage     6 of 6 items passed, 1656 s
+   PASS  slack        54 of 54 items passed, 2080 s
+   PASS  gatesim      24 of 24 items passed, 3062 s
+   PASS  ir           2 of 2 items passed, 3167 s
+   PASS  routing      6 of 6 items passed, 3706 s
+   PASS  drc          3 of 3 items passed, 3747 s
+   PASS  mutants      2 of 2 items passed, 4213 s
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  record       19 of 20 items passed, 0 s
+           fail timed_endpoints: 1.6401e+05, recorded as 1.5855e+05 (within 3.17e+03)
+   SIGNOFF FAIL sni_lane (not signed off): 28 passed; failed: record; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+Coverage reads 99.91% of lines and 99.79% of branches, IR drop 0.72% on VDD and 0.70% on VSS, and DRC ran
+on 75 of the die's 375 windows. The mutants caught 29 of 30 (the other proved equivalent) and 16 of 20 in
+control logic, whose survivors are 90 (the trimmer's in-order test), 95 (the drain's landing), 97 (the
+context table's free test) and 102 (the drain's read-ahead block). 95 and 102 are caught since by the
+section drained partial row at the end of the latency run, and 90 and 97 are equivalent at the ports
+(Verification plan, Survivors of the release run), shown by argument and probes, not by proof. The goals check passed on every goal:
+the die area, the three lane rates, the latency and the BIST length. The record check's one miss is the
+figure that the record run had not renewed. A record run of the constrained check alone
+(``--record --only constrained``, commit 5b5ec8a) renewed it afterwards, and the release run was not made
+again.
+
+The top's function group (``signoff run signoff/panaro_sni.toml -j 2 --only lock,design,bench,mutants``,
+own --out, commit 8037257, 22 min) passed, with 26 of 30 mutants and 15 of 20 in control logic caught. The
+landing check of commit 10cf965, on the final bench, caught 26 of 30 and 17 of 20: survivors 1, 2, 6, 16
+and 105 are equivalent at the ports (Verification plan, Equivalent mutants), and 90 and 101, one cell each
+of the drain's close-order matrix, are caught since by the section close order of every pair at the end of
+the reorder run, which holds the drain's current, next and load places so that every closing context
+behind them is compared.
+
+The top's slack and electrical checks (``--only slack,electrical``, own --out) passed on the first top of
+r37 (setup +13.3 ps, hold +3.1 ps) and on the top after its segment inputs' ECO (setup +7.1 ps, hold +5.2
+ps), with the lane timed by its Liberty views.
+
+Not run
+-------
+
+The top's whole sign-off run (its audits, routing, DRC, LVS, IR drop, gate-level simulation, coverage and
+the rest), a --record run of the top, and a second release run of the lane after its record was renewed.
