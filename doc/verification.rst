@@ -965,11 +965,13 @@ Weaknesses
 No run shows these survivors yet. Each entry gives what a test needs, or why no port is expected to show
 the mutant.
 
-- Top control draw of the release run, 90, if its inverted condition is the clear condition of its cell
-  rather than the set (older[i][j] cleared in every cycle without a set). A pair then shows the change
-  only when it closes one right after the other and both are the oldest closing contexts, and the close
-  order of every pair catches it in 8 of the 56 cells, those of contexts that close in turn in its rounds.
-  The description places the inversion in the set, and that change is caught in every cell.
+- Top control draw, 90 (rtl/sni_lane_drain.sv:159, in u_lane0). The top's mutant check on the bench of
+  commit 36981af still reports it, so its inverted condition is taken to be the clear condition of its
+  cell rather than the set (older[i][j] cleared in every cycle without a set). A pair then shows the
+  change only when it closes one right after the other and both are the oldest closing contexts, and the
+  close order of every pair catches it in 8 of the 56 cells, those of contexts that close in turn in its
+  rounds. A test needs every ordered pair to close back to back as the two oldest closing contexts. The
+  same check caught 101, and the set reading of 90 is caught in every cell.
 - A change in one cell of the close-order matrix of u_lane1, u_lane2 or u_lane3. The close order of every
   pair runs on lane 0 alone, to keep it to about 740 cycles. In lane 0 the close order section without it
   misses 14 cells of each of the top's 90 and 101, and it treats the lanes alike, so the same cells are

@@ -192,10 +192,12 @@ again.
 The top's function group (``signoff run signoff/panaro_sni.toml -j 2 --only lock,design,bench,mutants``,
 own --out, commit 8037257, 22 min) passed, with 26 of 30 mutants and 15 of 20 in control logic caught. The
 landing check of commit 10cf965, on the final bench, caught 26 of 30 and 17 of 20: survivors 1, 2, 6, 16
-and 105 are equivalent at the ports (Verification plan, Equivalent mutants), and 90 and 101, one cell each
-of the drain's close-order matrix, are caught since by the section close order of every pair at the end of
-the reorder run, which holds the drain's current, next and load places so that every closing context
-behind them is compared.
+and 105 are equivalent at the ports (Verification plan, Equivalent mutants), and 90 and 101 are one cell
+each of the drain's close-order matrix. The section close order of every pair was then added at the end of
+the reorder run. It holds the drain's current, next and load places so that every closing context behind
+them is compared. On the final bench (commit 36981af, ``-j 4``, 14 min) the top's function group passed
+with 26 of 30 and 18 of 20: 101 is caught, and 90 survives, which fits a change of the cell's clear
+condition, caught in only 8 of the 56 cells by that section.
 
 The top's slack and electrical checks (``--only slack,electrical``, own --out) passed on the first top of
 r37 (setup +13.3 ps, hold +3.1 ps) and on the top after its segment inputs' ECO (setup +7.1 ps, hold +5.2
