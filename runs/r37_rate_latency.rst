@@ -183,7 +183,9 @@ on 75 of the die's 375 windows. The mutants caught 29 of 30 (the other proved eq
 control logic, whose survivors are 90 (the trimmer's in-order test), 95 (the drain's landing), 97 (the
 context table's free test) and 102 (the drain's read-ahead block). 95 and 102 are caught since by the
 section drained partial row at the end of the latency run, and 90 and 97 are equivalent at the ports
-(Verification plan, Survivors of the release run), shown by argument and probes, not by proof. The goals check passed on every goal:
+(Verification plan, Survivors of the release run), shown by argument and probes, not by proof. The
+lane's function group on the final bench (commit 403740e, ``-j 4``, 15 min) caught 29 of 30 (the other
+proved equivalent) and 18 of 20, leaving 90 and 97. The goals check passed on every goal:
 the die area, the three lane rates, the latency and the BIST length. The record check's one miss is the
 figure that the record run had not renewed. A record run of the constrained check alone
 (``--record --only constrained``, commit 5b5ec8a) renewed it afterwards, and the release run was not made

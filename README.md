@@ -39,6 +39,7 @@ r37 (runs/r37_rate_latency.rst). **Neither level is signed off in this release.*
 | sni_lane | r37: `signoff run signoff/sni_lane.toml --record --only bench,size,placement,routing,exceptions,slack,power`, own --out, commit 8037257 | 7 pass; runs/signoff.csv renewed for these checks | 67 min at five jobs |
 | sni_lane | r37: `make signoff-release-sni_lane SIGNOFF_JOBS=5`, commit 3dfb533 | **SIGNOFF FAIL**: 28 pass; record fails on timed_endpoints alone; frozen, antenna, rebuilt, levels and faults not applicable | 1 h 24 min; the command's own process 17.0 GB |
 | panaro_sni | r37: `signoff run signoff/panaro_sni.toml -j 2 --only lock,design,bench,mutants`, own --out, commit 8037257 | lock, design, bench and mutants pass (SIGNOFF PARTIAL) | 22 min at two jobs |
+| sni_lane | r37: `signoff run signoff/sni_lane.toml -j 4 --only lock,design,bench,mutants`, own --out, final bench, commit 403740e | lock, design, bench (15 of 15) and mutants (29 of 30 with the other proved equivalent, 18 of 20) pass (SIGNOFF PARTIAL) | 15 min at four jobs |
 | panaro_sni | r37: the same at four jobs on the final bench, commit 36981af | lock, design, bench (17 of 17) and mutants (26 of 30, 18 of 20) pass (SIGNOFF PARTIAL) | 14 min at four jobs |
 | panaro_sni | r37: `--only slack,electrical`, commit d24fb2f | slack (66 of 66) and electrical (19 of 19) pass (SIGNOFF PARTIAL) | 20 min at two jobs |
 
@@ -59,7 +60,7 @@ its four seeded draws, on the bench of commit 36981af.
 | BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | bench | met |
 | BIST pass or fail per macro | 43 fail bits | 76 of 76 sweep cases; each of the 43 macros sets its own bit alone | own BIST sweep, a868735 (not run again) | met at a868735 |
 | coverage | 90% of lines and branches | lane run: lines 99.91%, branches 99.79% | lane release run | met at the lane |
-| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 (the other proved equivalent) and 16 of 20 (survivors 95 and 102, caught since by the section drained partial row; 90 and 97, equivalent at the ports); top 26 of 30 and 18 of 20 on the final bench (survivors 1, 2, 6, 16 and 105, equivalent at the ports; 90, one cell of the drain's close-order matrix, no test) | lane release run; top function group of commit 36981af | met; top survivor 90 has no test |
+| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 (the other proved equivalent) and 16 of 20 in the release run, 18 of 20 on the final bench (95 and 102 caught by the section drained partial row; survivors 90 and 97, equivalent at the ports); top 26 of 30 and 18 of 20 on the final bench (survivors 1, 2, 6, 16 and 105, equivalent at the ports; 90, one cell of the drain's close-order matrix, no test) | lane release run and lane function group of commit 403740e; top function group of commit 36981af | met; top survivor 90 has no test |
 | gate-level simulation | every run on both netlists | lane 24 of 24 | lane release run | met at the lane (top not run on r37) |
 | scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 390 to 391; block 262 chains of 373 to 391 (4.6%) | own floorplan and scan shift checks | met |
 | scan shift through every chain | every flop shifts | lane and top (262 chains) pass | own scan shift check | met |
@@ -84,8 +85,8 @@ Open items:
   boundary check also fails on.
 - Mutants: the top's survivor 90 (one cell of the drain's close-order matrix in u_lane0, read as its clear
   condition) has no test on the final bench. The lane's release-run survivors 95 and 102 are caught since
-  by a new section, and its 90 and 97 are equivalent by argument and probes, not by proof; the lane's
-  draw was not run again on the final bench. The section close order of every pair runs on lane 0 alone.
+  by a new section (18 of 20 on the final bench), and its 90 and 97 are equivalent by argument and
+  probes, not by proof. The section close order of every pair runs on lane 0 alone.
 - Protocol models: the drain's pick, load and prefetch registers and its round robin, the feed's holding
   register and a second open waiting behind a held one are not modelled, and pipeline_reorder takes 233 of
   its 300 s. No assertion watches a lane's result buffer for a transfer that arrives while it is full, and
