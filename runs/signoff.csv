@@ -15,5 +15,5 @@ sni_lane,period_ns,0.889
 sni_lane,power_mw,120.023
 sni_lane,setup_slack_ns,0.025383
 sni_lane,synth_cells,105926
-sni_lane,timed_endpoints,158547
+sni_lane,timed_endpoints,164008
 sni_lane,wire_length_um,843751
