@@ -41,7 +41,7 @@ r37 (runs/r37_rate_latency.rst). **Neither level is signed off in this release.*
 | sni_lane | r37: `signoff run signoff/sni_lane.toml -j 4 --record --only constrained`, own --out, commit 5b5ec8a | constrained passes; timed_endpoints (164,008) renewed in runs/signoff.csv | 67 min |
 | panaro_sni | r37: `signoff run signoff/panaro_sni.toml -j 2 --only lock,design,bench,mutants`, own --out, commit 8037257 | lock, design, bench and mutants pass (SIGNOFF PARTIAL) | 22 min at two jobs |
 | sni_lane | r37: `signoff run signoff/sni_lane.toml -j 4 --only lock,design,bench,mutants`, own --out, final bench, commit 403740e | lock, design, bench (15 of 15) and mutants (29 of 30 with the other proved equivalent, 18 of 20) pass (SIGNOFF PARTIAL) | 15 min at four jobs |
-| panaro_sni | r37: the same at four jobs on the final bench, commit 36981af | lock, design, bench (17 of 17) and mutants (26 of 30, 18 of 20) pass (SIGNOFF PARTIAL) | 14 min at four jobs |
+| panaro_sni | r37: `signoff run signoff/panaro_sni.toml -j 4 --only lock,design,bench,mutants`, own --out, final bench, commit 36981af | lock, design, bench (17 of 17) and mutants (26 of 30, 18 of 20) pass (SIGNOFF PARTIAL) | 14 min at four jobs |
 | panaro_sni | r37: `--only slack,electrical`, commit d24fb2f | slack (66 of 66) and electrical (19 of 19) pass (SIGNOFF PARTIAL) | 20 min at two jobs |
 
 Every figure in the table below comes from run r37 (layout inputs of commit 75b5eb1, the top's ECO of
