@@ -318,7 +318,8 @@ close or timeout, so the close takes neither a queue entry nor a cycle of the wa
 
 Each context has a work flag, set by a merge write of one of its rows and by a bypass that moves its next
 expected byte. The drain picks a closing context first, the one whose close came first, because only its
-release frees a context. Otherwise it picks round robin among the open contexts with the flag set. Every
+release frees a context. A close counts in that order from the cycle after it reaches the context table, so
+a pick in the cycle of a close takes the context just closed ahead of those that closed before it. Otherwise it picks round robin among the open contexts with the flag set. Every
 pick clears the picked context's flag, a closing context's too. A set and a clear in the same cycle leave it set. The picked context's
 table entry is loaded in the next cycle into a one-entry prefetch register, which is dropped when the
 context's head row is empty and it has no close pending, and which otherwise becomes the current context
