@@ -511,8 +511,9 @@ can only happen while the drain waits for credits, and no run reaches it, so
 the touched mark of the read ahead is not shown to be needed (see Rules of the
 changed protocol). The trimmer's diversion is a free choice while a context is
 closing rather than the drain's own state. The message model serves closing
-contexts strictly in close order and lets no open context drain while a closing
-context holds data at its head. No run has a fourth flow, so a second open that
+contexts strictly in close order, where the RTL takes a context in the cycle of
+its close ahead of earlier closes (Panaro-SNI specification, Drain), and lets no
+open context drain while a closing context holds data at its head. No run has a fourth flow, so a second open that
 arrives while one waits in the holding register is never reached, and the held
 open is never raced by another open for the freed context.
 
