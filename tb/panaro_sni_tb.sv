@@ -2245,6 +2245,7 @@ module panaro_sni_tb;
     test_stream_rate();
     close_order();
     close_order_pairs();
+    close_pair_back_to_back();
   endtask
 
   // Closing contexts are drained oldest close first. On every lane two long held flows take the drain's
@@ -2346,6 +2347,57 @@ module panaro_sni_tb;
       end
       drain(400);
       expect_order(expected);
+    end
+    section = "";
+  endtask
+
+  // Contexts 2 and 1 of lane 0 close in consecutive cycles, in that order, while a long flow and two flows
+  // of one held row hold the drain's current, next and load places, and an open flow whose held rows end its
+  // ClientHello waits for the drain beside them. The closes move over the five cycles before the long flow
+  // leaves its place, so that the drain's pick meets both closing contexts in each cycle after the closes.
+  // Closing contexts are picked ahead of open ones, so the open flow's record must leave after both of theirs.
+  task automatic close_pair_back_to_back();
+    section = "close pair back to back";
+    ready_mode = READY_ALWAYS;
+    for (int delay = 5; delay < 10; delay++) begin
+      logic [15:0] handles[6];
+      logic [31:0] firsts[6];
+      byte_queue_t streams[6];
+      int sent[6];
+      int first_rows[6] = '{0, 3, 4, 2, 1, 5};
+
+      // contexts 0 to 5 in open order: the long flow, the later and the earlier closer, the two flows of
+      // one held row and the open flow
+      for (int f = 0; f < 6; f++) begin
+        streams[f] = realistic_hello(f == 5 ? 160 : 400, 1);
+        sent[f] = f == 0 ? 11 * ROW_BYTES : f == 5 ? streams[f].size() : 2 * ROW_BYTES;
+        handles[f] = source.new_handle(0);
+        firsts[f] = random_word() & ~32'(ROW_BYTES - 1);
+        source.push_open(handles[f], firsts[f]);
+        source.push_piece(handles[f], firsts[f], streams[f], ROW_BYTES, sent[f] - ROW_BYTES);
+      end
+      wait_sent(200);
+      core_wait(8);
+
+      // first rows, the place holders first, then the two closes back to back
+      foreach (first_rows[k])
+        source.push_piece(handles[first_rows[k]], firsts[first_rows[k]], streams[first_rows[k]], 0, ROW_BYTES);
+      source.push_idle(delay);
+      source.push_close(handles[2], firsts[2] + 32'(sent[2]));
+      source.push_close(handles[1], firsts[1] + 32'(sent[1]));
+      wait_sent(100);
+      core_wait(40);
+      foreach (first_rows[k])
+        if (first_rows[k] != 1 && first_rows[k] != 2)
+          source.push_close(handles[first_rows[k]], firsts[first_rows[k]] + 32'(sent[first_rows[k]]));
+      drain(400);
+
+      for (int c = 1; c < 3; c++)
+        if (!header_seen.exists(int'(handles[c])) || !header_seen.exists(int'(handles[5])))
+          bench_fail($sformatf("%s: no record header for context %0d or the open flow", section, c));
+        else if (header_seen[int'(handles[5])] <= header_seen[int'(handles[c])])
+          bench_fail($sformatf("%s: record of the open flow left ahead of closing context %0d, closes after %0d idle cycles",
+                               section, c, delay));
     end
     section = "";
   endtask
