@@ -852,6 +852,10 @@ catch.
                                                                        section's records are missing
    101    the clear condition of one cell of older      56 of 56       reorder, as for 90
    (top)  held at 0, each cell in u_lane0
+   90     the clear condition of cell (1, 2) of older   yes            reorder, close pair back to
+   (top)  inverted, in u_lane0                                         back, the open flow's record
+                                                                       ahead of both closing contexts
+                                                                       at 8 idle cycles, seeds 1 to 4
    ====== ============================================= ============== ================================
 
 Mutant 95 leaves the valid word that the drain reads ahead unused, so the head enters a partial row with a
@@ -877,6 +881,35 @@ contexts behind them are compared, and its eight rounds give every ordered pair.
 names the clear condition's text in the statement of the set. The term closed_now[j] && !closed_now[i] is
 both the set of cell (i, j) and the clear of cell (j, i), so the change was also made in both uses at
 once, and the section catches that in all 56 cells too.
+
+The top's mutant check on the bench of commit 36981af still reported 90, and the netlist that it simulated
+has the change in cell (1, 2) of u_lane0 alone, with the clear condition inverted. The cell is then cleared
+in every cycle in which neither context closes and kept in a cycle in which context 1 closes alone. It
+differs from the design only in the cycle after context 1 closes right behind context 2, when both cells
+of the pair are set. If both contexts wait for the drain's pick in that cycle, neither is the oldest, and
+the drain picks an open context with work, or none. The section close pair back to back, at the end of the
+reorder run, builds that case on lane 0. A long flow and two flows of one held row hold the drain's
+current, next and load places, contexts 2 and 1 close in consecutive cycles, and an open flow (context 5)
+whose held rows end its ClientHello waits beside them. The drain picks closing contexts first
+(Panaro-SNI specification, Drain), so the open flow's record must leave after both of theirs. The closes
+are sent 5 to 9 idle cycles after the first rows. A probe in the hand-made copy showed that the long flow
+then leaves its place 5 to 1 cycles after context 2's close reaches the context table, the same at seeds
+1 to 4, and 2 cycles after it at 8 idle cycles, where the mutant's drain picks the open flow. Closes sent
+later than 9 idle cycles reach the table after the place frees, and the open flow is then rightly drained
+first.
+
+The section does not check the order of the two closing contexts. A close reaches the close-order matrix
+only in the cycle after it arrives, so in the cycle of its close a context counts as older than every
+context that closed before it. At 9 idle cycles the pick falls in the cycle of context 1's close, and the
+design drains context 1 first, so its record leaves a cycle ahead of context 2's (probe on the design at
+seed 1). This differs from the oldest close first of Panaro-SNI specification, Drain, and no run checks it.
+
+The reorder run was run with the new section at seeds 1 to 4, built by Verilator from the repository's
+RTL. It passes at each seed, with both line-rate figures at 1000 beats per 1000 cycles, and in the
+hand-made copy with the mutant it fails at each seed, in the new section alone. The run grows from 49,282
+to 49,909 core cycles at seed 1, about 0.1 s at its rate of about 5,800 cycles a second. On one core of a
+shared machine the run at seed 1 took 8.55, 8.16 and 9.29 s before the section and 8.53, 8.43 and 8.83 s
+with it, a difference within the spread between repeats.
 
 Mutants 90 and 97 of the lane draw are equivalent by the arguments in the table below, read from the RTL
 and backed by probes in the hand-made copy over the twelve runs at seed 1, not by a formal proof. For 90 the
@@ -965,13 +998,6 @@ Weaknesses
 No run shows these survivors yet. Each entry gives what a test needs, or why no port is expected to show
 the mutant.
 
-- Top control draw, 90 (rtl/sni_lane_drain.sv:159, in u_lane0). The top's mutant check on the bench of
-  commit 36981af still reports it, so its inverted condition is taken to be the clear condition of its
-  cell rather than the set (older[i][j] cleared in every cycle without a set). A pair then shows the
-  change only when it closes one right after the other and both are the oldest closing contexts, and the
-  close order of every pair catches it in 8 of the 56 cells, those of contexts that close in turn in its
-  rounds. A test needs every ordered pair to close back to back as the two oldest closing contexts. The
-  same check caught 101, and the set reading of 90 is caught in every cell.
 - A change in one cell of the close-order matrix of u_lane1, u_lane2 or u_lane3. The close order of every
   pair runs on lane 0 alone, to keep it to about 740 cycles. In lane 0 the close order section without it
   misses 14 cells of each of the top's 90 and 101, and it treats the lanes alike, so the same cells are
