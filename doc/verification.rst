@@ -215,6 +215,12 @@ quiet time that a lane with full windows needs.
                                                  contexts and reverse the order, so that every ordered
                                                  pair of the eight contexts waits for the drain's pick
                                                  together (Drain).
+   reorder       close pair back to back         On lane 0 the three places are held as in the section
+                                                 above, contexts 2 and 1 close in consecutive cycles, and
+                                                 an open flow whose held rows end its hello waits beside
+                                                 them. Its record must leave after both closing contexts'
+                                                 records. The closes move over 5 to 9 idle cycles after
+                                                 the first rows (Drain).
    backpressure  record behind a name word       A lane 1 record without a name reaches the idle store as
                                                  lane 0's first name word does, with the last beat of its
                                                  hello placed before each of lane 0's first 12 beats in
