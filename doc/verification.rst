@@ -861,7 +861,7 @@ catch.
    90     the clear condition of cell (1, 2) of older   yes            reorder, close pair back to
    (top)  inverted, in u_lane0                                         back, the open flow's record
                                                                        ahead of both closing contexts
-                                                                       at 8 idle cycles, seeds 1 to 4
+                                                                       at 8 idle cycles, seeds 1 to 10
    ====== ============================================= ============== ================================
 
 Mutant 95 leaves the valid word that the drain reads ahead unused, so the head enters a partial row with a
@@ -910,7 +910,7 @@ context that closed before it. At 9 idle cycles the pick falls in the cycle of c
 design drains context 1 first, so its record leaves a cycle ahead of context 2's (probe on the design at
 seed 1). This differs from the oldest close first of Panaro-SNI specification, Drain, and no run checks it.
 
-The reorder run was run with the new section at seeds 1 to 4, built by Verilator from the repository's
+The reorder run was run with the new section at seeds 1 to 10, built by Verilator from the repository's
 RTL. It passes at each seed, with both line-rate figures at 1000 beats per 1000 cycles, and in the
 hand-made copy with the mutant it fails at each seed, in the new section alone. The run grows from 49,282
 to 49,909 core cycles at seed 1, about 0.1 s at its rate of about 5,800 cycles a second. On one core of a
