@@ -1004,6 +1004,11 @@ Weaknesses
 No run shows these survivors yet. Each entry gives what a test needs, or why no port is expected to show
 the mutant.
 
+- The clear condition of older inverted in a cell of u_lane0 other than (1, 2). The section close pair back
+  to back reaches cell (1, 2) alone, and close order of every pair closes contexts back to back only in
+  the order of their indices, so by reading the two sections most other cells are not reached. No run
+  tried them. A test needs every ordered pair to close back to back as the two oldest closing contexts,
+  with the pick falling in the cycle after the second close and an open context with work waiting.
 - A change in one cell of the close-order matrix of u_lane1, u_lane2 or u_lane3. The close order of every
   pair runs on lane 0 alone, to keep it to about 740 cycles. In lane 0 the close order section without it
   misses 14 cells of each of the top's 90 and 101, and it treats the lanes alike, so the same cells are
