@@ -2246,6 +2246,7 @@ module panaro_sni_tb;
     close_order();
     close_order_pairs();
     close_pair_back_to_back();
+    short_flow_rate();
   endtask
 
   // Closing contexts are drained oldest close first. On every lane two long held flows take the drain's
@@ -2399,6 +2400,121 @@ module panaro_sni_tb;
           bench_fail($sformatf("%s: record of the open flow left ahead of closing context %0d, closes after %0d idle cycles",
                                section, c, delay));
     end
+    section = "";
+  endtask
+
+  // one flow of an open, data beats of 32 bytes from the start of a realistic hello, and a close
+  function automatic workload_flow short_flow(int lane, int data_beats);
+    workload_flow flow = new();
+    hello_builder builder = new();
+    byte_queue_t full;
+    builder.realistic(300 - 9);
+    builder.session_id_bytes = 32;
+    builder.host = random_host(random_range(4, 31));
+    full = builder.stream();
+    flow.handle = source.new_handle(lane);
+    flow.lane = lane;
+    flow.first_sequence = random_word();
+    flow.stream = {};
+    for (int i = 0; i < 32 * data_beats && i < full.size(); i++)
+      flow.stream.push_back(full[i]);
+    flow.pieces = {};
+    for (int b = 0; b < data_beats; b++) begin
+      piece_t piece;
+      piece.offset = 32 * b;
+      piece.length = 32;
+      flow.pieces.push_back(piece);
+    end
+    flow.next_piece = -1;
+    return flow;
+  endfunction
+
+  // four flows in flight, the next beat from a random one, and a new flow in place of each that closes
+  // next_piece -1 stands for the open and pieces.size() for the close
+  function automatic void build_short_stream(int lane, int total, int data_beats);
+    workload_flow active[$];
+    for (int i = 0; i < 4; i++)
+      active.push_back(short_flow(lane, data_beats));
+    while (active.size() > 0) begin
+      int pick = random_range(0, active.size() - 1);
+      workload_flow flow = active[pick];
+      if (flow.next_piece < 0)
+        source.push_open(flow.handle, flow.first_sequence);
+      else if (flow.next_piece < flow.pieces.size())
+        source.push_piece(flow.handle, flow.first_sequence, flow.stream, flow.pieces[flow.next_piece].offset,
+                          flow.pieces[flow.next_piece].length);
+      else
+        source.push_close(flow.handle, flow.first_sequence + 32'(flow.stream.size()));
+      flow.next_piece++;
+      if (flow.next_piece > flow.pieces.size()) begin
+        if (source.queue.size() < total)
+          active[pick] = short_flow(lane, data_beats);
+        else
+          active.delete(pick);
+      end
+    end
+  endfunction
+
+  task automatic accepted_wait(longint beats, int limit);
+    int waited = 0;
+    while (beats_accepted < beats) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        bench_fail($sformatf("%s: segment stream stalled at %0d beats", section, beats_accepted));
+        return;
+      end
+    end
+  endtask
+
+  // Flows of 3, 4 and 6 beats into one lane with seg_valid held high. A context stays taken for some
+  // cycles after its close, so these flows can run out of contexts. The rate goes into a figure for the
+  // sign-off goal to judge and does not fail the run.
+  task automatic short_flow_rate();
+    int data_beats[3] = '{1, 2, 4};
+    int warm = 64;
+    int window = 256;
+    int worst = 10000;
+    void'($value$plusargs("short_warm=%d", warm));
+    void'($value$plusargs("short_window=%d", window));
+    section = "short flows";
+    ready_mode = READY_ALWAYS;
+    foreach (data_beats[d]) begin
+      int case_worst = 10000;
+      for (int draw = 0; draw < section_seeds; draw++) begin
+        int lane;
+        int tenths;
+        longint start_beats;
+        longint stalls_before;
+        section_seed(draw);
+        lane = random_range(0, LANES - 1);
+        build_short_stream(lane, warm + window + 16, data_beats[d]);
+
+        // warm-up, then a window of accepted beats
+        start_beats = beats_accepted;
+        accepted_wait(start_beats + warm, 20 * warm);
+        measure_cycles = 0;
+        measure_beats = 0;
+        stalls_before = stall_cycles;
+        measuring = 1;
+        accepted_wait(start_beats + warm + window, 20 * window);
+        measuring = 0;
+        tenths = measure_cycles == 0 ? 0 : int'(measure_beats * 10000 / measure_cycles);
+        $display("short_flows: %0d-beat flows, seed %0d, lane %0d, %0d beats in %0d cycles, %0d stall cycles, %0d.%0d beats per 1000 cycles",
+                 data_beats[d] + 2, seed + draw, lane, measure_beats, measure_cycles, stall_cycles - stalls_before,
+                 tenths / 10, tenths % 10);
+        if (tenths < case_worst)
+          case_worst = tenths;
+        drain(5000);
+      end
+      section_seeds_done();
+      $display("short_flows: %0d-beat flows, worst %0d.%0d beats per 1000 cycles over %0d seeds", data_beats[d] + 2,
+               case_worst / 10, case_worst % 10, section_seeds);
+      if (case_worst < worst)
+        worst = case_worst;
+    end
+    check_counters(CHECK_FLOWS | CHECK_BYTES | CHECK_CONFLICTS | CHECK_BELOW);
+    $display("FIGURE short_flow_beats_per_kcycle %0d", worst / 10);
     section = "";
   endtask
 
