@@ -221,6 +221,15 @@ quiet time that a lane with full windows needs.
                                                  them. Its record must leave after both closing contexts'
                                                  records. The closes move over 5 to 9 idle cycles after
                                                  the first rows (Drain).
+   reorder       short flows                     Flows of an open, one, two or four beats of 32 bytes from
+                                                 the start of a realistic hello and a close, four in flight
+                                                 into one lane. The beats of the four are sent in random
+                                                 order, each flow's own in order, and a new flow opens as
+                                                 one closes. With seg_valid held high, 256 beats after 64
+                                                 of warm-up are measured on each of four seeds for each
+                                                 length, and the records and counters must match. The
+                                                 worst gives short_flow_beats_per_kcycle, and the run does
+                                                 not fail on the rate.
    backpressure  record behind a name word       A lane 1 record without a name reaches the idle store as
                                                  lane 0's first name word does, with the last beat of its
                                                  hello placed before each of lane 0's first 12 beats in
@@ -368,21 +377,29 @@ each sent as one segment, is drawn in the same way.
 
 .. table:: Figures and the cases behind them
 
-   ========================== ======== ============================================================ =========
-   figure                     run      worst over                                                   goal
-   ========================== ======== ============================================================ =========
-   seg_beats_per_kcycle       workload the sustained workload, one draw of 12,000 beats             min 1000
-   sni_latency_cycles         latency  32 random hellos, 8 closed flows, 48 long names and the 99   max 20
-                                       fixed layouts
-   long_name_beats_per_kcycle latency  four draws of long names                                     min 1000
-   inorder_beats_per_kcycle   reorder  four draws of interleaved in-order flows and the padded       min 1000
-                                       in-order flows
-   reorder_beats_per_kcycle   reorder  four draws of reordered flows at the bound                   min 1000
-   ========================== ======== ============================================================ =========
+   =========================== ======== ============================================================ =========
+   figure                      run      worst over                                                   goal
+   =========================== ======== ============================================================ =========
+   seg_beats_per_kcycle        workload the sustained workload, one draw of 12,000 beats             min 1000
+   sni_latency_cycles          latency  32 random hellos, 8 closed flows, 48 long names and the 99   max 20
+                                        fixed layouts
+   long_name_beats_per_kcycle  latency  four draws of long names                                     min 1000
+   inorder_beats_per_kcycle    reorder  four draws of interleaved in-order flows and the padded       min 1000
+                                        in-order flows
+   reorder_beats_per_kcycle    reorder  four draws of reordered flows at the bound                   min 1000
+   short_flow_beats_per_kcycle reorder  four draws each of short flows of 3, 4 and 6 beats           none
+   =========================== ======== ============================================================ =========
 
-Every latency case and every rate also fails the run when it misses its limit. The rate of reordered flows
-at the bound was first judged by the sign-off goal alone, while the RTL did not yet reach it, and the run
-now fails below 1000 as well.
+Every latency case and every rate but that of short flows also fails the run when it misses its limit.
+The rate of reordered flows at the bound was first judged by the sign-off goal alone, while the RTL did not
+yet reach it, and the run now fails below 1000 as well.
+
+The figure short_flow_beats_per_kcycle misses the bound of 1000 beats per 1000 cycles. A context stays
+taken for some cycles after its close, so flows this short run out of contexts while seg_valid is held
+high. In the reorder run at seeds 1 to 4 (commit 5abea53) the figure was 797 to 820, set by the 3-beat
+flows, while the 4-beat flows gave 934 to 958 and the 6-beat flows 1000. The RTL is not changed for it,
+so the run prints the figure and does not fail on it. The section adds 5,922 core cycles to the reorder
+run at seed 1, which grows from 49,909 to 55,831.
 
 The sections below reach the limits that follow from the context count. Their sizes are derived from
 CONTEXTS, so they hold at any allowed value, and the figures given are those of 8 contexts.
