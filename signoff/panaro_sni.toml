@@ -89,6 +89,11 @@ min = 1000
 figure = "bench_long_name_beats_per_kcycle"
 min = 1000
 
+# in-order flows of 3, 4 and 6 beats, four in flight into one lane, the worst of the reorder run's draws
+[[goal]]
+figure = "bench_short_flow_beats_per_kcycle"
+min = 1000
+
 # coverage exclusions, each with its reason
 [[coverage.exclude]]
 module = "sni_bist"
