@@ -111,7 +111,7 @@ names`_), so it leaves the lane in the cycle after its commit, whether or not th
 beat.
 
 The sustained rate is one beat a cycle at the input and in each lane, whether the beats are in order or
-not. A lane stalls only when an in-order beat waits for a queue entry, when an open already waits for a
+not, except for flows of a few beats (`Contexts`_). A lane stalls only when an in-order beat waits for a queue entry, when an open already waits for a
 context and a second open or a beat of the waiting flow arrives (`Contexts`_), when it holds a beat at the
 window limit (`Trim`_), or when the name store has not yet taken the lane's last four result transfers.
 
@@ -202,7 +202,14 @@ a cycle while at most CONTEXTS / 2 of them are in flight, from the open's transf
 on the segment stream (four with 8 contexts), because all of them can close within one release time and as
 many new flows can open behind them. The holding register lets the stream go on while the first waiting
 open's context is released. Beyond that bound an open can stop the lane, which is a stall that this
-specification allows. The reorder run's section at the bound takes 1000 beats per 1000 cycles with 8
+specification allows.
+
+Flows of a few beats close faster than their contexts are released, and that bound does not cover them.
+With four in flight and seg_valid held high, in-order flows of 3 beats enter a lane at about 800 beats per
+1000 cycles and flows of 4 beats at about 930 (the reorder run's short flows section, seeds 1 to 4). A
+longer measurement gave about 990 for 6-beat flows and the full rate for 10-beat flows. Such flows miss
+the one beat a cycle of each lane that the requirements set, because a context stays taken about 19
+cycles after its close. The reorder run's section at the bound takes 1000 beats per 1000 cycles with 8
 contexts (seeds 1 to 10).
 
 A close does not free its context. It sets the pending close in the context table and moves the context

@@ -387,7 +387,7 @@ each sent as one segment, is drawn in the same way.
    inorder_beats_per_kcycle    reorder  four draws of interleaved in-order flows and the padded       min 1000
                                         in-order flows
    reorder_beats_per_kcycle    reorder  four draws of reordered flows at the bound                   min 1000
-   short_flow_beats_per_kcycle reorder  four draws each of short flows of 3, 4 and 6 beats           none
+   short_flow_beats_per_kcycle reorder  four draws each of short flows of 3, 4 and 6 beats           min 1000
    =========================== ======== ============================================================ =========
 
 Every latency case and every rate but that of short flows also fails the run when it misses its limit.
@@ -397,8 +397,9 @@ yet reach it, and the run now fails below 1000 as well.
 The figure short_flow_beats_per_kcycle misses the bound of 1000 beats per 1000 cycles. A context stays
 taken for some cycles after its close, so flows this short run out of contexts while seg_valid is held
 high. In the reorder run at seeds 1 to 4 (commit 5abea53) the figure was 797 to 820, set by the 3-beat
-flows, while the 4-beat flows gave 934 to 958 and the 6-beat flows 1000. The RTL is not changed for it,
-so the run prints the figure and does not fail on it. The section adds 5,922 core cycles to the reorder
+flows, while the 4-beat flows gave 934 to 958 and the 6-beat flows 1000 over the section's window of 256
+beats (a probe over 3,000 beats gave 990 to 993 for 6-beat flows). The RTL is not changed for it, so the
+run prints the figure and does not fail on it, and the sign-off goal's miss is listed as pending. The section adds 5,922 core cycles to the reorder
 run at seed 1, which grows from 49,909 to 55,831.
 
 The sections below reach the limits that follow from the context count. Their sizes are derived from
