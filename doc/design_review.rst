@@ -379,6 +379,16 @@ layout runs.
        cases held_open (beats of another flow pass a waiting open, which fails on a lane whose waiting
        open stops the stream), line_rate_reorder and drain_behind
 
+   * - 40
+     - In-order flows of three beats (an open, one data beat and a close), four in flight into one lane
+       with seg_valid held high, take about 800 beats per 1000 cycles, and flows of four beats about 930.
+       A context stays taken about 19 cycles after its close (12 to close_done, 6 more to slot_free), so
+       such flows close faster than contexts are released and an open waits for a free one.
+     - serious
+     - Not fixed. A shorter hold after the close, or more contexts, is needed for the lane to take one
+       beat a cycle on such flows.
+     - reorder (short flows, short_flow_beats_per_kcycle against a goal of 1000, listed as pending)
+
 Every run of the testbench passes in the sign-off command's bench check, at the lane in its release run
 of run r36 and at the top in its function group on the final RTL. The rows above are closed by their runs
 only as far as that check reaches, since the top has no whole sign-off run.
