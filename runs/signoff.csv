@@ -4,6 +4,7 @@ sni_lane,bench_inorder_beats_per_kcycle,1000
 sni_lane,bench_long_name_beats_per_kcycle,1000
 sni_lane,bench_reorder_beats_per_kcycle,1000
 sni_lane,bench_seg_beats_per_kcycle,1000
+sni_lane,bench_short_flow_beats_per_kcycle,820
 sni_lane,bench_sni_latency_cycles,20
 sni_lane,cell_area_um2,18612.5
 sni_lane,core_area_um2,36927.7
