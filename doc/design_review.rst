@@ -390,8 +390,8 @@ layout runs.
      - reorder (short flows, short_flow_beats_per_kcycle against a goal of 1000, listed as pending)
 
 Every run of the testbench passes in the sign-off command's bench check, at the lane in its release run
-of run r36 and at the top in its function group on the final RTL. The rows above are closed by their runs
-only as far as that check reaches, since the top has no whole sign-off run.
+of run r38 and at the top in its whole run of run r38, which fails on other checks (README, Status). Row 40
+stays open.
 
 Sizing review
 -------------

@@ -928,6 +928,9 @@ context that closed before it. At 9 idle cycles the pick falls in the cycle of c
 design drains context 1 first, so its record leaves a cycle ahead of context 2's (probe on the design at
 seed 1). This differs from the oldest close first of Panaro-SNI specification, Drain, and no run checks it.
 
+The top's whole run of run r38, on the bench with this section, reports 19 of 20 in its control draw, with
+90 caught and 105 the survivor.
+
 The reorder run was run with the new section at seeds 1 to 10, built by Verilator from the repository's
 RTL. It passes at each seed, with both line-rate figures at 1000 beats per 1000 cycles, and in the
 hand-made copy with the mutant it fails at each seed, in the new section alone. The run grows from 49,282

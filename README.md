@@ -23,51 +23,64 @@ flows in flight, where opens waited for contexts held by the drain. The drain no
 first, and an open that finds no free context waits in a holding register while other flows' beats pass
 it (Panaro-SNI specification, Contexts and Drain; design review row 39). The testbench prints each
 sign-off figure as the worst of the cases and seeds its run holds. Both levels were laid out again as run
-r37 (runs/r37_rate_latency.rst). **Neither level is signed off in this release.**
+r37 (runs/r37_rate_latency.rst), and run r38 (runs/r38_signoff.rst) is their sign-off. **The lane is signed off (its release run passed, on the bench before the two newest sections); the top is not.**
 
-- **Lane:** its release run (r37, commit 3dfb533, 1 h 24 min) ends **SIGNOFF FAIL** on the record check alone: 28 checks pass, goals included (die area, the three rates and latency), and timed_endpoints (164,008) lies 3.4% from the figure in runs/signoff.csv, which the record run before it had not renewed (`--only` left out the check that gives it). That figure has since been renewed by a record run of its own (`--record --only constrained`), and the release run was not made again.
-- **Top:** no whole run. Its layout (r37, against r37's lane) meets timing in its flow (+5.2 ps setup, +5.9 ps hold) and
-  in the own flat timing check with sign-off parasitics in every mode (+3.9 ps setup at the slow corner, +5.3 ps hold at the fast), after an ECO that repairs the segment inputs' hold against an input 10 ps early. Its function group (lock, design, bench 17 of 17, mutants) passes on commit 8037257 and
-  again on the final bench of commit 36981af (mutants 26 of 30 and 18 of 20), and its slack and electrical checks pass on r37 with the segment inputs' ECO (+7.1 ps setup, +5.2 ps hold,
-  with the lane timed by its Liberty views). Its audits, routing, DRC, LVS, IR drop and the other checks of
-  a whole run, and a --record run, were not made: the whole run takes four to five hours.
-- Listed in signoff/pending: scan wire (13.83%), the skew across the lane boundary and the two planned
-  cell counts.
+- **Lane: SIGNOFF PASS** in its release run (r38, commit fb18e96, 1 h 15 min at seven jobs), 29 checks.
+  The testbench has since gained two sections in the reorder run (close pair back to back, and short
+  flows) and a goal at both levels for the rate of short in-order flows, which the lane misses (820 beats
+  per 1000 cycles against 1000, signoff/pending). On the current bench the lane's bench check passes (15 of
+  15) and that goal fails, so a whole run of the lane would now end OPEN; its RTL, layout and views are
+  those the release run passed.
+- **Top:** its whole record run (r38, commit 5217062, 2 h 21 min at five jobs) ends **SIGNOFF FAIL**: 25
+  checks pass (slack +7.1 ps setup at the slow corner and +5.2 ps hold at the fast with the lane as Liberty
+  views, DRC on 639 of the die's 3,195 windows, LVS, routing, IR drop 1.33% and 1.42%, coverage 99.94% and
+  99.84%, mutants 26 of 30 and 19 of 20, levels), goals is open on the short flows' rate, and three checks
+  fail. Gate-level simulation: every run from the all-ones start stops at time 0 on a lane assertion,
+  while all 72 runs from random starts pass. rtl: the command's memory mapping stops at the name store's
+  result buffers, and the own equivalence of RTL, synthesis and final netlist stands in. clocks: clock
+  slew 129.4 ps against 60 at the typical corner on 266 pins of the boundary lines' north free groups.
+  The three were listed in signoff/pending after the run had read the list, so its verdict is FAIL rather
+  than OPEN. Mending the clock slew needs a new top layout, and the assertion a change of the lane's RTL,
+  and then both whole runs again.
+- Listed in signoff/pending: the short flows' rate at both levels, the top's rtl check (a limit of the
+  sign-off command, with the own equivalence standing in), its gate-level runs and its clock slew, scan wire
+  (13.83%), the skew across the lane boundary and the two planned cell counts.
 
 | level | run | verdict | time and memory |
 |---|---|---|---|
-| sni_lane | r37: `signoff run signoff/sni_lane.toml --record --only bench,size,placement,routing,exceptions,slack,power`, own --out, commit 8037257 | 7 pass; runs/signoff.csv renewed for these checks | 67 min at five jobs |
-| sni_lane | r37: `make signoff-release-sni_lane SIGNOFF_JOBS=5`, commit 3dfb533 | **SIGNOFF FAIL**: 28 pass; record fails on timed_endpoints alone; frozen, antenna, rebuilt, levels and faults not applicable | 1 h 24 min; the command's own process 17.0 GB |
-| sni_lane | r37: `signoff run signoff/sni_lane.toml -j 4 --record --only constrained`, own --out, commit 5b5ec8a | constrained passes; timed_endpoints (164,008) renewed in runs/signoff.csv | 67 min |
-| panaro_sni | r37: `signoff run signoff/panaro_sni.toml -j 2 --only lock,design,bench,mutants`, own --out, commit 8037257 | lock, design, bench and mutants pass (SIGNOFF PARTIAL) | 22 min at two jobs |
-| sni_lane | r37: `signoff run signoff/sni_lane.toml -j 4 --only lock,design,bench,mutants`, own --out, final bench, commit 403740e | lock, design, bench (15 of 15) and mutants (29 of 30 with the other proved equivalent, 18 of 20) pass (SIGNOFF PARTIAL) | 15 min at four jobs |
-| panaro_sni | r37: `signoff run signoff/panaro_sni.toml -j 4 --only lock,design,bench,mutants`, own --out, final bench, commit 36981af | lock, design, bench (17 of 17) and mutants (26 of 30, 18 of 20) pass (SIGNOFF PARTIAL) | 14 min at four jobs |
-| panaro_sni | r37: `--only slack,electrical`, commit d24fb2f | slack (66 of 66) and electrical (19 of 19) pass (SIGNOFF PARTIAL) | 20 min at two jobs |
+| sni_lane | r38: `make signoff-release-sni_lane SIGNOFF_JOBS=7`, commit fb18e96 | **SIGNOFF PASS**: 29 pass; frozen, antenna, rebuilt, levels and faults not applicable | 1 h 15 min; the command's own process 17.5 GB |
+| sni_lane | r38: `signoff run signoff/sni_lane.toml -j 2 --record --only bench,goals`, own --out, commit 5217062 | bench passes (15 of 15); goals fails on bench_short_flow_beats_per_kcycle (820, pending) and on the figures this run does not measure; the bench figures renewed in runs/signoff.csv | 4 min |
+| panaro_sni | r38: `signoff run signoff/panaro_sni.toml -j 5 --record`, commit 5217062 | **SIGNOFF FAIL**: 25 pass; gatesim, rtl and clocks fail; goals open (short flows); frozen, antenna, rebuilt, faults and record not applicable; its 20 figures written to runs/signoff.csv | 2 h 21 min; the command's own process 22.8 GB, the machine 36.8 GB at most |
+| panaro_sni | r38: `make EQUIV_STAGE=final panaro_sni-equivalence`, commit 2e3fc51 | the RTL equal to synth.v and synth.v equal to the final netlist, the lanes as boxes (the own check that stands in for the rtl check) | 25 s |
 
-Every figure in the table below comes from run r37 (layout inputs of commit 75b5eb1, the top's ECO of
-commit d24fb2f) unless the row says otherwise. Rates and latency are the worst over each run's cases and
-its four seeded draws, on the bench of commit 36981af.
+Earlier runs on these layouts are in runs/r37_rate_latency.rst.
+
+Every figure in the table below comes from the layouts of run r37 (layout inputs of commit 75b5eb1, the
+top's ECO of commit d24fb2f) and the sign-off runs of run r38 unless the row says otherwise. Rates and
+latency are the worst over each run's cases and its four seeded draws, on the bench of commit 5217062.
 
 | target (requirements) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane +25.4 ps (sign-off); top +7.1 ps (sign-off slack check, lane as Liberty views), flow +5.2 ps, flat timing +3.9 ps (func, slow) | lane record run; top `--only slack`; own flat timing check | met (the top's slack check and the own flat timing check pass; the top's whole run was not made) |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +9.6 ps (sign-off); top +5.2 ps (sign-off slack check), flat timing +5.3 ps (fast) | as above | met (the top's slack check and the own flat timing check pass; the top's whole run was not made) |
-| routing | no router violations, routing check passes | 0 router violations at both levels; the lane's routing check passes | lane record run | met at the lane (top's check not run on r37) |
-| DRC and LVS | no violation | lane: DRC and LVS pass in the release run (the check reads 75 of 375 windows; metal and vias traced to the pins, as ASAP7 has no LVS deck) | lane release run | met at the lane (top not run on r37) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane +25.4 ps, top +7.1 ps (sign-off, the lane as Liberty views); flat timing of the top +3.9 ps (func, slow) | lane release run and top whole run (r38); own flat timing check (r37) | met |
+| clock slew (sign-off clocks check) | at most 60 ps at the typical corner | lane passes; top 129.4 ps on 266 of 11,215 clock pins, the boundary lines' north free groups | lane release run, top whole run | **missed at the top** (signoff/pending) |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +9.6 ps, top +5.2 ps (sign-off); flat timing of the top +5.3 ps (fast) | as above | met |
+| routing | no router violations, routing check passes | 0 router violations at both levels; the routing check passes at both | lane release run, top whole run | met |
+| DRC and LVS | no violation | DRC passes at both levels (the lane's check reads 75 of 375 windows, the top's 639 of 3,195); LVS passes at both (metal and vias traced to the pins, as ASAP7 has no LVS deck) | lane release run, top whole run | met on the windows read |
 | throughput, workload run | 1000 beats per 1000 cycles | 1000 | workload run | met |
 | throughput, in-order flows interleaved into one lane, padded in-order flows, long names into one lane | 1000 beats per 1000 cycles | 1000 and 1000 (figures inorder_beats_per_kcycle and long_name_beats_per_kcycle) | reorder and latency runs, four draws each | met |
 | throughput, CONTEXTS / 2 reordered flows in flight into one lane | 1000 beats per 1000 cycles | 1000 (reorder_beats_per_kcycle), also 1000 at 12 contexts on seeds 1 to 4 | reorder run, four draws | met |
+| throughput, short in-order flows (3, 4 and 6 beats, four in flight) into one lane | 1000 beats per 1000 cycles | 820 at seed 1 (3-beat flows; 4-beat 934, 6-beat 1000), 797 with the run at seed 3; a longer probe gave 990 for 6-beat and 1000 for 10-beat flows | reorder run, four draws | **missed** (signoff/pending; design review row 40) |
 | latency | at most 20 cycles | 20 (worst of 32 random hellos, 8 closed flows, 48 long names and 99 fixed layouts) | latency run | met |
 | BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | bench | met |
 | BIST pass or fail per macro | 43 fail bits | 76 of 76 sweep cases; each of the 43 macros sets its own bit alone | own BIST sweep, a868735 (not run again) | met at a868735 |
-| coverage | 90% of lines and branches | lane run: lines 99.91%, branches 99.79% | lane release run | met at the lane |
-| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 (the other proved equivalent) and 16 of 20 in the release run, 18 of 20 on the final bench (95 and 102 caught by the section drained partial row; survivors 90 and 97, equivalent at the ports); top 26 of 30 and 18 of 20 on the final bench (survivors 1, 2, 6, 16 and 105, equivalent at the ports; 90, one cell of the drain's close-order matrix, no test) | lane release run and lane function group of commit 403740e; top function group of commit 36981af | met; top survivor 90 has no test |
-| gate-level simulation | every run on both netlists | lane 24 of 24 | lane release run | met at the lane (top not run on r37) |
+| coverage | 90% of lines and branches | lane run: lines 99.91%, branches 99.79%; top: 99.94% and 99.84% | lane release run, top whole run | met |
+| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 (the other proved equivalent) and 18 of 20 (survivors 90 and 97, equivalent at the ports), in the release run and again on the current bench in the landing checks; top 26 of 30 (survivors 1, 2, 6 and 16, equivalent at the ports) and 19 of 20 (105, equivalent at the ports), 90 now caught by the section close pair back to back | lane release run, top whole run, landing checks of commit bb5829f | met |
+| gate-level simulation | every run on both netlists | lane 24 of 24; top: all 72 runs from the three random starts pass on both netlists, and every run from the all-ones start stops at time 0 on a lane assertion (0 of 24 items) | lane release run, top whole run | **missed at the top** (signoff/pending) |
 | scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 390 to 391; block 262 chains of 373 to 391 (4.6%) | own floorplan and scan shift checks | met |
 | scan shift through every chain | every flop shifts | lane and top (262 chains) pass | own scan shift check | met |
 | scan wire | under 5% of routed signal wire | 13.83% (lane 8.90%, top 25.36%), chains and scan_en tree counted whole | own targets check | **missed** (signoff/pending) |
 | outputs known after reset | no unknown control output | 0 unknown samples | own four-state check | met |
-| static IR drop | 1.0% lane, 2.0% top, 3% per rail together | lane 0.72% VDD, 0.70% VSS (120.0 mW) | lane release run (top not run on r37) | met at the lane (top not run on r37) |
+| static IR drop | 1.0% lane, 2.0% top, 3% per rail together | lane 0.72% VDD, 0.70% VSS (120.0 mW); top 1.33% VDD, 1.42% VSS (517.3 mW); 2.05% and 2.12% together | lane release run, top whole run | met |
 | lane utilization | 53% | 53.0% at the floorplan, 55.8% routed | r37 | met |
 | outline | about 1.6 to 1; die area goals 38,000 and 314,000 um² | top 701.95 x 440.37 um (1.59, 309,118 um²); lane 149.90 x 249.21 um (37,358 um²) | r37 | met |
 | channels between lanes | at most 12 um | 9.98 um | own floorplan check | met |
@@ -76,30 +89,42 @@ its four seeded draws, on the bench of commit 36981af.
 | cells | estimate 26,000 a lane, 15,000 at the top | 105,936 a lane, 33,512 at the top, at synthesis | r37 | open (stated) |
 
 Open items:
-- The top has no whole run, no release run and no --record run on r37.
-- The lane's release run fails on the record check alone (timed_endpoints), whose figure was renewed after it; the release run was not made again.
+- In-order flows of a few beats into one lane miss one beat a cycle: 820 beats per 1000 cycles for 3-beat
+  flows and 934 for 4-beat flows with four in flight (reorder run, short flows; goal pending at both
+  levels). A probe of the context table showed a context taken about 19 cycles after its close, so such
+  flows need more than 8 contexts. Neither a shorter hold after the close nor more contexts has been built.
+- The top's whole run (r38) ends SIGNOFF FAIL on gatesim, rtl and clocks, with goals open; no whole run
+  was made after the three were listed as pending, and the top has no release run. The clock slew needs a
+  stronger last stage, or one a cluster, on the boundary lines' north free groups and a new top layout.
+- The top's gate-level runs stop at time 0 from the all-ones start, on the lane's assertion that no drain
+  entry meets a parked entry: the top's reset synchronizer starts released and the lanes see a clock edge
+  before the core reset reaches them. The assertion is not gated by a seen reset; gating it changes the
+  lane's RTL and needs the lane's sign-off again (signoff/pending).
+- The top's rtl check stops on the name store's result buffers, which the command's memory mapping leaves
+  as memories because each entry is written on its own gated clock. The own equivalence of the RTL, the
+  synthesis netlist and the final netlist stands in (signoff/pending, a limit of the command).
+- In the cycle of its close a context is picked ahead of contexts that closed before it (Panaro-SNI
+  specification, Drain), so two records can leave a cycle out of close order. A probe showed it; no run
+  checks the order in that cycle.
 - Scan wire counted whole is 13.83% on r37. Joining lane chains cannot help under the 400-flop limit; test
   compression in each lane with single-pass chains is the change the estimates point to, and it has not
   been made.
 - The skew across the lane boundary (signoff/pending), where the name store's result buffers capture the
   lanes' result pins. The lane's res_seq output is no longer read by the top and has no path, which the
   boundary check also fails on.
-- Mutants: the top's survivor 90 (one cell of the drain's close-order matrix in u_lane0, read as its clear
-  condition) has no test on the final bench. The lane's release-run survivors 95 and 102 are caught since
-  by a new section (18 of 20 on the final bench), and its 90 and 97 are equivalent by argument and
-  probes, not by proof. The section close order of every pair runs on lane 0 alone.
+- Mutants: the section close pair back to back catches the top's 90 (cell (1, 2) of u_lane0's close-order
+  matrix, its clear condition inverted), in the top's whole run and in a hand-made copy at seeds 1 to 10;
+  the same change in other cells of that matrix, and in lanes 1 to 3, is not reached by any section. The lane's survivors 90 and 97
+  are equivalent by argument and probes, not by proof.
 - Protocol models: the drain's pick, load and prefetch registers and its round robin, the feed's holding
   register and a second open waiting behind a held one are not modelled, and pipeline_reorder takes 233 of
   its 300 s. No assertion watches a lane's result buffer for a transfer that arrives while it is full, and
   RESULT_CREDITS (lane) and RESULT_ENTRIES (store) are two parameters that must be set equal.
-- The testbench's twelve runs take 40 to 48 s one after another on this machine's cores (the bench of
-  commit 9412f72, before the model cases and the mutant sections, took 37.7 s on the core where that of
-  commit 5b5ec8a took 45.8 s), over the 40 s the sign-off command asks
-  for, and the contexts run ends at about 97 us of its 100 us watchdog.
-- Very short flows into one lane (three beats each, four in flight) took 872 beats per 1000 cycles in a
-  probe with the walker's repair alone (854 before it). They were not measured after the drain's changes,
-  the cause was not shown, and no run of the testbench sends them. At
-  12 contexts (not the built value) the reorder run's line-rate section stalls at the window limit.
+- The testbench's twelve runs took 45.4 s one after another on one core of this machine beside a sign-off
+  run (commit 5217062), over the 40 s the sign-off command asks for, and the contexts run ends at about
+  97 us of its 100 us watchdog. The short flows section's guard against a stalled stream has not been seen
+  to fail.
+- At 12 contexts (not the built value) the reorder run's line-rate section stalls at the window limit.
 - The fabric reset race at the request edge is told apart from the old RTL only by the infrastructure unit
   bench; the top-level testbench's section checks the outcome at the ports.
 - `make signoff` has not run through in one call from a clean checkout.
