@@ -140,10 +140,11 @@ Three checks fail:
   the command, listed with a 'tool:' reason. `make EQUIV_STAGE=final panaro_sni-equivalence` stands in:
   the RTL is proved equal to synth.v and synth.v to the final netlist, the lanes as boxes (both
   EQUIVALENT, 25 s).
-- gatesim. Every run from the all-ones start stops at time 0 on the feed's assertion that no drain entry
-  meets a parked entry. The top's reset synchronizer starts released from all ones, and the lanes' clock
-  cells give an edge in the first evaluation, before the core reset reaches the lanes, so their all-ones
-  state is judged as if out of reset. The assertion has no reset-seen guard. All 72 runs from the three
+- gatesim. Every run from the all-ones start stops at the first clock edge on the feed's assertion that
+  no drain entry meets a parked entry. The lanes' reset is a register of the top behind its reset
+  synchronizer, which starts released from all ones, so the lanes' first edges judge their all-ones state
+  as if out of reset. The testbench on the RTL, built with unique x-initial values and run from all ones
+  (register run), stops on the same assertion. The assertion has no reset-seen guard. All 72 runs from the three
   random starts pass on both netlists, and the lane's own gate-level runs, whose reset is a port, pass
   from all four starts. A guard changes the lane's RTL and needs the lane's sign-off again.
 - clocks. The four north free groups of the boundary lines (the name store's slot_free, slot_free_ctx and

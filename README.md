@@ -35,8 +35,8 @@ r37 (runs/r37_rate_latency.rst), and run r38 (runs/r38_signoff.rst) is their sig
   checks pass (slack +7.1 ps setup at the slow corner and +5.2 ps hold at the fast with the lane as Liberty
   views, DRC on 639 of the die's 3,195 windows, LVS, routing, IR drop 1.33% and 1.42%, coverage 99.94% and
   99.84%, mutants 26 of 30 and 19 of 20, levels), goals is open on the short flows' rate, and three checks
-  fail. Gate-level simulation: every run from the all-ones start stops at time 0 on a lane assertion,
-  while all 72 runs from random starts pass. rtl: the command's memory mapping stops at the name store's
+  fail. Gate-level simulation: every run from the all-ones start stops at the first clock edge on a lane
+  assertion, while all 72 runs from random starts pass. rtl: the command's memory mapping stops at the name store's
   result buffers, and the own equivalence of RTL, synthesis and final netlist stands in. clocks: clock
   slew 129.4 ps against 60 at the typical corner on 266 pins of the boundary lines' north free groups.
   The three were listed in signoff/pending after the run had read the list, so its verdict is FAIL rather
@@ -75,7 +75,7 @@ latency are the worst over each run's cases and its four seeded draws, on the be
 | BIST pass or fail per macro | 43 fail bits | 76 of 76 sweep cases; each of the 43 macros sets its own bit alone | own BIST sweep, a868735 (not run again) | met at a868735 |
 | coverage | 90% of lines and branches | lane run: lines 99.91%, branches 99.79%; top: 99.94% and 99.84% | lane release run, top whole run | met |
 | mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 (the other proved equivalent) and 18 of 20 (survivors 90 and 97, equivalent at the ports), in the release run and again on the current bench in the landing checks; top 26 of 30 (survivors 1, 2, 6 and 16, equivalent at the ports) and 19 of 20 (105, equivalent at the ports), 90 now caught by the section close pair back to back | lane release run, top whole run, landing checks of commit bb5829f | met |
-| gate-level simulation | every run on both netlists | lane 24 of 24; top: all 72 runs from the three random starts pass on both netlists, and every run from the all-ones start stops at time 0 on a lane assertion (0 of 24 items) | lane release run, top whole run | **missed at the top** (signoff/pending) |
+| gate-level simulation | every run on both netlists | lane 24 of 24; top: all 72 runs from the three random starts pass on both netlists, and every run from the all-ones start stops at the first clock edge on a lane assertion (0 of 24 items) | lane release run, top whole run | **missed at the top** (signoff/pending) |
 | scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 390 to 391; block 262 chains of 373 to 391 (4.6%) | own floorplan and scan shift checks | met |
 | scan shift through every chain | every flop shifts | lane and top (262 chains) pass | own scan shift check | met |
 | scan wire | under 5% of routed signal wire | 13.83% (lane 8.90%, top 25.36%), chains and scan_en tree counted whole | own targets check | **missed** (signoff/pending) |
@@ -96,9 +96,9 @@ Open items:
 - The top's whole run (r38) ends SIGNOFF FAIL on gatesim, rtl and clocks, with goals open; no whole run
   was made after the three were listed as pending, and the top has no release run. The clock slew needs a
   stronger last stage, or one a cluster, on the boundary lines' north free groups and a new top layout.
-- The top's gate-level runs stop at time 0 from the all-ones start, on the lane's assertion that no drain
-  entry meets a parked entry: the top's reset synchronizer starts released and the lanes see a clock edge
-  before the core reset reaches them. The assertion is not gated by a seen reset; gating it changes the
+- The top's gate-level runs stop at the first clock edge from the all-ones start, on the lane's assertion
+  that no drain entry meets a parked entry: the lanes' reset, a register of the top behind its reset
+  synchronizer, starts released, so the lanes' all-ones state is checked before the reset reaches them. The assertion is not gated by a seen reset; gating it changes the
   lane's RTL and needs the lane's sign-off again (signoff/pending).
 - The top's rtl check stops on the name store's result buffers, which the command's memory mapping leaves
   as memories because each entry is written on its own gated clock. The own equivalence of the RTL, the
