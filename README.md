@@ -98,8 +98,9 @@ Open items:
   stronger last stage, or one a cluster, on the boundary lines' north free groups and a new top layout.
 - The top's gate-level runs stop at the first clock edge from the all-ones start, on the lane's assertion
   that no drain entry meets a parked entry: the lanes' reset, a register of the top behind its reset
-  synchronizer, starts released, so the lanes' all-ones state is checked before the reset reaches them. The assertion is not gated by a seen reset; gating it changes the
-  lane's RTL and needs the lane's sign-off again (signoff/pending).
+  synchronizer, starts released, so the lanes' all-ones state is checked before the reset reaches them.
+  The assertion is not gated by a seen reset; gating it changes the lane's RTL and needs the lane's
+  sign-off again (signoff/pending).
 - The top's rtl check stops on the name store's result buffers, which the command's memory mapping leaves
   as memories because each entry is written on its own gated clock. The own equivalence of the RTL, the
   synthesis netlist and the final netlist stands in (signoff/pending, a limit of the command).
@@ -114,8 +115,8 @@ Open items:
   boundary check also fails on.
 - Mutants: the section close pair back to back catches the top's 90 (cell (1, 2) of u_lane0's close-order
   matrix, its clear condition inverted), in the top's whole run and in a hand-made copy at seeds 1 to 10;
-  the same change in other cells of that matrix, and in lanes 1 to 3, is not reached by any section. The lane's survivors 90 and 97
-  are equivalent by argument and probes, not by proof.
+  the same change in other cells of that matrix, and in lanes 1 to 3, is not reached by any section. The
+  lane's survivors 90 and 97 are equivalent by argument and probes, not by proof.
 - Protocol models: the drain's pick, load and prefetch registers and its round robin, the feed's holding
   register and a second open waiting behind a held one are not modelled, and pipeline_reorder takes 233 of
   its 300 s. No assertion watches a lane's result buffer for a transfer that arrives while it is full, and
