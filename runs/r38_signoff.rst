@@ -67,6 +67,54 @@ The testbench changed after the release run: the reorder run gained the sections
 short flows (commits 0265bb7 and 5abea53), and both configurations a goal for the short flows' rate. The
 RTL, the layout and the lane's views did not change, so the top's levels check reads this report.
 
+The lane's whole run on the current bench
+-----------------------------------------
+
+`make signoff-sni_lane` at seven jobs (`signoff run signoff/sni_lane.toml -j 7`), commit 0a31487, on cores 0 to
+13, from 22:52 to 00:02 (1 h 11 min), after the top's run had ended. It reads the bench with both new
+sections and the goal for the short flows' rate, which is pending.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 59 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 93 s
+   PASS  structure    7 of 7 items passed, 105 s
+   PASS  design       14 of 14 items passed, 115 s
+   PASS  grid         7 of 7 items passed, 157 s
+   PASS  equiv        6 of 6 items passed, 217 s
+   PASS  lvs          7 of 7 items passed, 960 s
+   PASS  bench        15 of 15 items passed, 1239 s
+   PASS  coverage     6 of 6 items passed, 1622 s
+   PASS  parasitics   3 of 3 items passed, 1873 s
+   PASS  electrical   19 of 19 items passed, 1873 s
+   PASS  slack        54 of 54 items passed, 1890 s
+   PASS  corners      14 of 14 items passed, 1890 s
+   PASS  macros       11 of 11 items passed, 1892 s
+   PASS  crossings    6 of 6 items passed, 2031 s
+   PASS  rtl          7 of 7 items passed, 2166 s
+   PASS  power        3 of 3 items passed, 2999 s
+   PASS  drc          3 of 3 items passed, 3297 s
+   PASS  gatesim      24 of 24 items passed, 3374 s
+   PASS  ir           2 of 2 items passed, 3433 s
+   PASS  exceptions   3 of 3 items passed, 3870 s
+   PASS  constrained  26 of 26 items passed, 3873 s
+   PASS  clocks       15 of 15 items passed, 3874 s
+   PASS  sdc          29 of 29 items passed, 3875 s
+   PASS  mutants      2 of 2 items passed, 3963 s
+   PASS  routing      6 of 6 items passed, 4203 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        5 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN sni_lane (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures are those of the release run, with bench_short_flow_beats_per_kcycle at 820 added; mutants
+29 of 30 (the other proved equivalent) and 18 of 20, gate-level 24 of 24 from all four starts.
+
 The top's whole record run
 --------------------------
 
@@ -167,6 +215,5 @@ Other runs
 - The twelve bench runs one after another on one core beside the top's run: 45.4 s (contexts 15.4 s,
   reorder 8.7 s), over the 40 s that the sign-off command asks for.
 
-Not run: a whole run of the lane on the current bench (its bench and goals checks were run, above), a
-whole run of the top after the pending rows, the top's release run, and the own flat timing and targets
+Not run: a whole run of the top after the pending rows, the top's release run, and the own flat timing and targets
 checks on these reports (the layouts and parasitics are those of r37, where they were run).

@@ -23,14 +23,14 @@ flows in flight, where opens waited for contexts held by the drain. The drain no
 first, and an open that finds no free context waits in a holding register while other flows' beats pass
 it (Panaro-SNI specification, Contexts and Drain; design review row 39). The testbench prints each
 sign-off figure as the worst of the cases and seeds its run holds. Both levels were laid out again as run
-r37 (runs/r37_rate_latency.rst), and run r38 (runs/r38_signoff.rst) is their sign-off. **The lane is signed off (its release run passed, on the bench before the two newest sections); the top is not.**
+r37 (runs/r37_rate_latency.rst), and run r38 (runs/r38_signoff.rst) is their sign-off. **The lane's release run passed, on the bench before the two newest sections, and its whole run on the current bench is open on the short flows' rate alone; the top is not signed off.**
 
 - **Lane: SIGNOFF PASS** in its release run (r38, commit fb18e96, 1 h 15 min at seven jobs), 29 checks.
   The testbench has since gained two sections in the reorder run (close pair back to back, and short
   flows) and a goal at both levels for the rate of short in-order flows, which the lane misses (820 beats
-  per 1000 cycles against 1000, signoff/pending). On the current bench the lane's bench check passes (15 of
-  15) and that goal fails, so a whole run of the lane would now end OPEN; its RTL, layout and views are
-  those the release run passed.
+  per 1000 cycles against 1000, signoff/pending). The lane's whole run on the current bench (commit
+  0a31487, 1 h 11 min) ends **SIGNOFF OPEN**: 28 checks pass and goals is open on that rate alone. Its RTL,
+  layout and views are those the release run passed.
 - **Top:** its whole record run (r38, commit 5217062, 2 h 21 min at five jobs) ends **SIGNOFF FAIL**: 25
   checks pass (slack +7.1 ps setup at the slow corner and +5.2 ps hold at the fast with the lane as Liberty
   views, DRC on 639 of the die's 3,195 windows, LVS, routing, IR drop 1.33% and 1.42%, coverage 99.94% and
@@ -49,6 +49,7 @@ r37 (runs/r37_rate_latency.rst), and run r38 (runs/r38_signoff.rst) is their sig
 | level | run | verdict | time and memory |
 |---|---|---|---|
 | sni_lane | r38: `make signoff-release-sni_lane SIGNOFF_JOBS=7`, commit fb18e96 | **SIGNOFF PASS**: 29 pass; frozen, antenna, rebuilt, levels and faults not applicable | 1 h 15 min; the command's own process 17.5 GB |
+| sni_lane | r38: `make signoff-sni_lane SIGNOFF_JOBS=7`, current bench, commit 0a31487 | **SIGNOFF OPEN**: 28 pass; goals open on bench_short_flow_beats_per_kcycle (820, pending); record passes (21 of 21) | 1 h 11 min; the command's own process 15.4 GB |
 | sni_lane | r38: `signoff run signoff/sni_lane.toml -j 2 --record --only bench,goals`, own --out, commit 5217062 | bench passes (15 of 15); goals fails on bench_short_flow_beats_per_kcycle (820, pending) and on the figures this run does not measure; the bench figures renewed in runs/signoff.csv | 4 min |
 | panaro_sni | r38: `signoff run signoff/panaro_sni.toml -j 5 --record`, commit 5217062 | **SIGNOFF FAIL**: 25 pass; gatesim, rtl and clocks fail; goals open (short flows); frozen, antenna, rebuilt, faults and record not applicable; its 20 figures written to runs/signoff.csv | 2 h 21 min; the command's own process 22.8 GB, the machine 36.8 GB at most |
 | panaro_sni | r38: `make EQUIV_STAGE=final panaro_sni-equivalence`, commit 2e3fc51 | the RTL equal to synth.v and synth.v equal to the final netlist, the lanes as boxes (the own check that stands in for the rtl check) | 25 s |
