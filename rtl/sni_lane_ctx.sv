@@ -409,9 +409,18 @@ module sni_lane_ctx
     end
   end
 
+  // judged only after a reset, since the lane's reset can start released at power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // an open of the stream never claims a context beside the held open
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       assert (!(pop && do_alloc && held_go));
     end
   end

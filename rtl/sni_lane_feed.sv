@@ -170,16 +170,26 @@ module sni_lane_feed
     end
   end
 
+  // The assertions below judge only states reached through a reset, because the lane's reset can start
+  // released at power-up. The flag has an initial value and drives nothing else.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the context stage sends a held open only when no open can reach the port in the same cycle
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       assert (!(trim_open && side_open));
     end
   end
 
   // the drain never meets a parked entry
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       assert (!(drain_valid && park_valid));
     end
   end

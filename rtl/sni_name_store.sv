@@ -115,11 +115,11 @@ module sni_name_store #(
     logic [ENTRY_BITS:0]   count;
     logic [ENTRY_BITS-1:0] written;
 
-    logic                 record_q [RESULT_ENTRIES];
-    logic [3:0]           ctx_q [RESULT_ENTRIES];
-    logic                 slot_q [RESULT_ENTRIES];
-    logic [BEAT_BITS-1:0] data_q [RESULT_ENTRIES];
-    logic [31:0]          meta_q [RESULT_ENTRIES];
+    logic [RESULT_ENTRIES-1:0]                record_q;
+    logic [RESULT_ENTRIES-1:0][3:0]           ctx_q;
+    logic [RESULT_ENTRIES-1:0]                slot_q;
+    logic [RESULT_ENTRIES-1:0][BEAT_BITS-1:0] data_q;
+    logic [RESULT_ENTRIES-1:0][31:0]          meta_q;
 
     for (genvar e = 0; e < RESULT_ENTRIES; e++) begin : g_entry
       logic gclk_entry;
@@ -131,13 +131,26 @@ module sni_name_store #(
         .gclk(gclk_entry)
       );
 
+      // each entry's registers are declared here, on the entry's own gated clock, and not as one memory
+      logic                 entry_record;
+      logic [3:0]           entry_ctx;
+      logic                 entry_slot;
+      logic [BEAT_BITS-1:0] entry_data;
+      logic [31:0]          entry_meta;
+
       always_ff @(posedge gclk_entry) begin
-        record_q[e] <= res_record[l];
-        ctx_q[e] <= res_ctx[4*l +: 4];
-        slot_q[e] <= res_slot[l];
-        data_q[e] <= res_data[BEAT_BITS*l +: BEAT_BITS];
-        meta_q[e] <= res_meta[32*l +: 32];
+        entry_record <= res_record[l];
+        entry_ctx <= res_ctx[4*l +: 4];
+        entry_slot <= res_slot[l];
+        entry_data <= res_data[BEAT_BITS*l +: BEAT_BITS];
+        entry_meta <= res_meta[32*l +: 32];
       end
+
+      assign record_q[e] = entry_record;
+      assign ctx_q[e] = entry_ctx;
+      assign slot_q[e] = entry_slot;
+      assign data_q[e] = entry_data;
+      assign meta_q[e] = entry_meta;
     end
 
     always_ff @(posedge core_clk) begin

@@ -40,9 +40,12 @@ package sni_pkg;
   localparam int MACRO_NAMES = 2;
   localparam int ALL_MACROS = 43;
 
-  // scan chains at the top level and in total
+  // scan chains at the top level, in a lane and in total
+  // the lane's count is repeated here, since not every reader takes one package's constant into another,
+  // and must equal the lane package's SCAN_CHAINS_LANE
   localparam int SCAN_CHAINS_TOP = 30;
-  localparam int SCAN_CHAINS = SCAN_CHAINS_TOP + LANES * sni_lane_pkg::SCAN_CHAINS_LANE;
+  localparam int LANE_SCAN_CHAINS = 58;
+  localparam int SCAN_CHAINS = SCAN_CHAINS_TOP + LANES * LANE_SCAN_CHAINS;
 
   // register map, byte addresses
   localparam logic [11:0] REG_ID = 12'h000;
