@@ -385,8 +385,16 @@ layout runs.
        A context stays taken about 19 cycles after its close (12 to close_done, 6 more to slot_free), so
        such flows close faster than contexts are released and an open waits for a free one.
      - serious
-     - Not fixed. A shorter hold after the close, or more contexts, is needed for the lane to take one
-       beat a cycle on such flows.
+     - Not fixed. More contexts do not mend it, since the bound on flows in flight is half of them, so
+       the hold after a close must become shorter than a short flow's span. Three per-context resources
+       hold the context after its close: the walker's tables, which an open clears beside the in-order
+       queue, the name unit's partial word and counts, and the name store's owned word of the lane and
+       context, freed only when the record leaves name_data. The context table can free a context once
+       its close has entered the in-order queue only if the walker applies an open in the queue's order,
+       after the earlier flow's entries have left its stages, the name unit keeps a record's last partial
+       word with the record, and a word of a reused context waits for the slot_free of the flow before
+       it. That changes the context table, the walker and the name unit, and needs both levels laid out
+       and signed off again.
      - reorder (short flows, short_flow_beats_per_kcycle against a goal of 1000, listed as pending)
 
 Every run of the testbench passes in the sign-off command's bench check, at the lane in its release run
