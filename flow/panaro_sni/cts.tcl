@@ -49,6 +49,9 @@ set boundary_repeater_cell BUFx8_ASAP7_75t_L
 set boundary_repeater_step 80.0
 set boundary_channel_offset 5.0
 set boundary_stages_max 14
+set boundary_cluster_cell BUFx6f_ASAP7_75t_L
+set boundary_cluster_size 16
+set boundary_cluster_diameter 40.0
 set boundary_groups {}
 # where in the view's range each group aims: the lane's input registers are its latest and its result
 # registers its earliest (flat timing of run r24 at the fast corner: 177.6 and 160.0 ps inside the lane,
@@ -211,6 +214,38 @@ proc path_length {path} {
     return $length
 }
 
+proc centroid {units} {
+    set x 0.0
+    set y 0.0
+    foreach unit $units {
+        lassign [[$unit getInst] getLocation] unit_x unit_y
+        set x [expr {$x + $unit_x}]
+        set y [expr {$y + $unit_y}]
+    }
+    list [expr {round($x / [llength $units])}] [expr {round($y / [llength $units])}]
+}
+
+# clock pins cut in halves across the wider side until each part holds a cluster's count and spans
+# no more than its diameter
+proc boundary_clusters {units} {
+    set count [expr {int(ceil(double([llength $units]) / $::boundary_cluster_size))}]
+    set xs [lmap unit $units { lindex [[$unit getInst] getLocation] 0 }]
+    set ys [lmap unit $units { lindex [[$unit getInst] getLocation] 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set diameter [expr {$::boundary_cluster_diameter * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    if {[llength $units] < 2 || ($count < 2 && max($width, $height) <= $diameter)} {
+        return [list $units]
+    }
+    set count [expr {max(2, $count)}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $units]
+    set cut [expr {round(double([llength $units]) * ($count / 2) / $count)}]
+    concat [boundary_clusters [lrange $sorted 0 $cut-1]] [boundary_clusters [lrange $sorted $cut end]]
+}
+
 # repeaters evenly along the way, the last inserted nearest to the registers
 proc place_line {line path} {
     set total [path_length $path]
@@ -315,14 +350,7 @@ proc cts_after_tree {} {
 
             # repeaters every 80 um from the pin to the registers, some of which stand by the name store or
             # the staging banks, then delay stages beside the registers until they reach the lane's
-            set x 0
-            set y 0
-            foreach unit $sinks {
-                set x [expr {$x + [lindex [[$unit getInst] getLocation] 0]}]
-                set y [expr {$y + [lindex [[$unit getInst] getLocation] 1]}]
-            }
-            set x [expr {$x / [llength $sinks]}]
-            set y [expr {$y / [llength $sinks]}]
+            lassign [centroid $sinks] x y
             set repeaters [expr {int([path_length [line_path $buffer $x $y $lane]] / $dbu / $::boundary_repeater_step)}]
             set loads [lmap unit $sinks { sta_pin $unit }]
             set line {}
@@ -333,8 +361,25 @@ proc cts_after_tree {} {
                 $inst setDoNotTouch 1
             }
             place_line $line [line_path $buffer $x $y $lane]
-            estimate_parasitics -placement
             set stages [expr {1 + $repeaters}]
+
+            # the line ends in one driver for each cluster of nearby clock pins, at the cluster's centroid,
+            # since one buffer on all 66 pins of a north free group gave them 129 ps of slew at the typical corner
+            set clusters [boundary_clusters $sinks]
+            set cluster_drivers {}
+            if {[llength $clusters] > 1} {
+                foreach cluster $clusters {
+                    set added [insert_buffer -load_pins [lmap unit $cluster { sta_pin $unit }] -buffer_cell $::boundary_cluster_cell \
+                        -buffer_name ${name}_cluster -net_name ${name}_cluster]
+                    set inst [$block findInst [get_full_name $added]]
+                    $inst setLocation {*}[centroid $cluster]
+                    $inst setPlacementStatus PLACED
+                    lappend cluster_drivers $inst
+                }
+                set loads [lmap inst $cluster_drivers { sta_pin [$inst findITerm A] }]
+                incr stages
+            }
+            estimate_parasitics -placement
             set mean [mean_arrival $leaves arrival_max_rise]
 
             # a group that the line makes too late branches off one tree level higher, up to three
@@ -368,8 +413,12 @@ proc cts_after_tree {} {
                 estimate_parasitics -placement
                 set mean [mean_arrival $leaves arrival_max_rise]
             }
-            utl::info FLW 32 [format "%s: %d clock pins, %d registers, %d stages from %d levels above the lane pin, mean arrival %.1f ps against %.1f (lane pin and view)" \
-                $name [llength $sinks] [llength $leaves] $stages $level $mean $target]
+            # the cluster drivers take don't-touch only now, since insert_buffer refuses a load under it
+            foreach inst $cluster_drivers {
+                $inst setDoNotTouch 1
+            }
+            utl::info FLW 32 [format "%s: %d clock pins in %d clusters, %d registers, %d stages from %d levels above the lane pin, mean arrival %.1f ps against %.1f (lane pin and view)" \
+                $name [llength $sinks] [llength $clusters] [llength $leaves] $stages $level $mean $target]
             lappend ::boundary_groups [list $name $lane_name $leaves]
         }
     }
