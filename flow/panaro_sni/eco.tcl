@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] procs.tcl]
 
-# sign-off read the name stream 1.8 ps worse than the flow in run r18, and r21 ended at +2.2 ps in the flow
-set eco_setup_margin 5
+# sign-off read the name stream 1.8 ps worse than the flow in run r18, and in run r39 a path from a
+# boundary line's register into the name SRAM 9.2 ps worse (-4.1 against +5.1 ps)
+set eco_setup_margin 12
 set eco_hold_margin 5
 # fill and decap ahead of the ECO's wires (flow/lib/eco.tcl): the strips' plain fill was 4.0 million cells
 set eco_fill_ahead 1

@@ -282,6 +282,7 @@ proc balance_lane {lane where} {
     set driver [lane_driver $lane]
     $driver setDoNotTouch 0
     set climbed 0
+    set followers {}
     while {[balance_earliest $lane] > $::balance_late} {
         set stages [lane_branch $lane delay]
         if {$stages ne {}} {
@@ -301,7 +302,10 @@ proc balance_lane {lane where} {
         if {$above eq "NULL" || ![regexp {^(BUF|clkbuf)} [[[$above getInst] getMaster] getName]]} {
             break
         }
-        # the lane's boundary lines, where they stand, climb with it, so that they stay aimed at its registers
+        # The lane's boundary lines, where they stand, climb with it, so that they stay aimed at its
+        # registers. Their roots take the driver's input again after the climb, at the end of the branch's
+        # repeaters, since on the upper net itself they drew it across the die (615 ps of slew at lane 3's
+        # roots in run r39).
         set source [[[$upper getInst] findITerm A] getNet]
         foreach load [[$head getNet] getITerms] {
             if {$load eq $head || ([$load isInputSignal] && [string match ${lane}_*_clock_root [[$load getInst] getName]])} {
@@ -310,10 +314,20 @@ proc balance_lane {lane where} {
                 $load disconnect
                 $load connect $source
                 [$load getInst] setDoNotTouch $kept
+                if {$load ne $head} {
+                    lappend followers $load
+                }
             }
         }
         repeat_branch $lane
         incr climbed
+    }
+    foreach load [lsort -unique $followers] {
+        set kept [[$load getInst] isDoNotTouch]
+        [$load getInst] setDoNotTouch 0
+        $load disconnect
+        $load connect [[$driver findITerm A] getNet]
+        [$load getInst] setDoNotTouch $kept
     }
     lassign [balance_size $lane] size gap slow fast
     while {$gap < -$::balance_early && [llength [lane_branch $lane delay]] < $::balance_stages_max} {
