@@ -857,9 +857,10 @@ At the slow corner the same delays are 104.4 ps and 129.4 ps, so the fast corner
 
 The top's registers on each lane's dispatch and result pins take their clock from the net that drives that
 lane's clock pin, through a line of buffers that runs up the channel beside the lane to the north strip.
-The line is sized so that the dispatch registers clock with the lane's latest registers in its view and
-the result registers with its earliest, so the two ends of a boundary path share the tree down to the lane
-pin. In run r25 this gave 44.0 ps at the fast corner and 71.8 ps at the slow corner, where the credit
+The line ends in one BUFx6f for each cluster of at most 16 clock pins within 40 um, which keeps the slew
+at the name store's registers under the 60 ps bar. The line is sized so that the dispatch registers clock
+with the lane's latest registers in its view and the result registers with its earliest, so the two ends
+of a boundary path share the tree down to the lane pin. In run r25 this gave 44.0 ps at the fast corner and 71.8 ps at the slow corner, where the credit
 counters and the grant registers, which sit by the staging banks and the name store, are still over the
 bar.
 
@@ -900,7 +901,8 @@ level up, at most six, with a BUFx12 repeater every 160 um from the tree buffer 
 the branch keeps a slew far under the limit. A lane early by more than 8 ps takes a BUFx2 delay stage
 ahead of its driver, up to eight. The boundary lines of the lane then branch off ahead of the driver, and
 after them, since they move 627 of the top's registers a lane, the choice is made again, with the lines
-climbing together with their lane. The ECO sizes each driver again on the extracted wires of the routed
+climbing together with their lane. A line's root then takes the driver's input again, at the end of the
+branch's repeaters, because left on the upper net it would draw that net across the die. The ECO sizes each driver again on the extracted wires of the routed
 top. The typical corner is not balanced and rests on flat timing.
 
 Lane 3 stands furthest from the tree's root. Its branch climbs five levels with three repeaters and still

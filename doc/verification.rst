@@ -444,6 +444,12 @@ is low and at the first two edges after it rises. hreadyout must be low 50 ps af
 every hclk edge while it is low, and at the first two edges after it rises. The resets run has these
 sections, in this order.
 
+The RTL's own assertions (two in the lane's feed, one in its context stage) judge a cycle only once the
+lane has seen its reset. The lane's reset comes from a register of the top that can start released, so
+from an all-ones start the lane runs unreset until the top's reset reaches it, and its state there is not
+one that the assertions describe. The top's testbench built with unique initial values passes its
+workload, resets and contexts runs from all ones and from random values with this guard (commit 22458c6).
+
 .. table:: Sections of the resets run
 
    ============================== ============================================================================
