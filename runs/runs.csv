@@ -62,3 +62,7 @@ r36,panaro_sni,commit 5e304e7 (lane of r36),final,12.0,0.0,9.6,,0,32433,9885,698
 r37,sni_lane,layout inputs of commit 75b5eb1,final,19.6,0.0,9.7,,0,105936,18613,149.904 x 249.21,runs/r37_rate_latency.rst
 r37,panaro_sni,layout inputs of commit 75b5eb1 (lane of r37),final,5.2,0.0,5.1,,0,33512,10768,701.946 x 440.37,runs/r37_rate_latency.rst
 r37,panaro_sni,commit d24fb2f (segment inputs' ECO; lane of r37),final,5.2,0.0,5.9,,0,33512,10791,701.946 x 440.37,runs/r37_rate_latency.rst
+r39,panaro_sni,commit 1cefc3b (layout r39a; lane of r37),final,5.1,0.0,9.7,,0,33512,10121,701.946 x 440.37,runs/r39_signoff.rst
+r39,panaro_sni,commit 0433be9 with the ECO margin at 12 ps and a far source moving the roots (layout r39b; lane of r37),final,8.1,0.0,9.5,,0,33512,10477,701.946 x 440.37,runs/r39_signoff.rst
+r39,panaro_sni,commit 0433be9 with the ECO margin at 12 ps and climbing roots moved up (layout r39c; lane of r37),final,11.9,0.0,10.0,,0,33512,9728,701.946 x 440.37,runs/r39_signoff.rst
+r39,panaro_sni,commit 40439bd (layout r39d; lane of r37),final,2.9,0.0,10.9,,0,33512,9676,701.946 x 440.37,runs/r39_signoff.rst

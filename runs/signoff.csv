@@ -6,19 +6,19 @@ panaro_sni,bench_reorder_beats_per_kcycle,1000
 panaro_sni,bench_seg_beats_per_kcycle,1000
 panaro_sni,bench_short_flow_beats_per_kcycle,820
 panaro_sni,bench_sni_latency_cycles,20
-panaro_sni,cell_area_um2,10791.1
+panaro_sni,cell_area_um2,9675.9
 panaro_sni,core_area_um2,304200
 panaro_sni,die_area_um2,309116
-panaro_sni,excepted_endpoints,280
+panaro_sni,excepted_endpoints,284
 panaro_sni,exceptions,25
-panaro_sni,hold_slack_ns,0.005247
+panaro_sni,hold_slack_ns,0.010376
 panaro_sni,max_delays_ns,2.889
 panaro_sni,period_ns,0.889
-panaro_sni,power_mw,517.335
-panaro_sni,setup_slack_ns,0.007123
+panaro_sni,power_mw,516.919
+panaro_sni,setup_slack_ns,0.00023
 panaro_sni,synth_cells,33505
-panaro_sni,timed_endpoints,86085
-panaro_sni,wire_length_um,1.44252e+06
+panaro_sni,timed_endpoints,86088
+panaro_sni,wire_length_um,1.38267e+06
 sni_lane,bench_bist_cycles,5138
 sni_lane,bench_inorder_beats_per_kcycle,1000
 sni_lane,bench_long_name_beats_per_kcycle,1000

@@ -11,62 +11,60 @@ and registers is in doc/interface.rst.
 
 ![panaro_sni after routing](doc/images/panaro_sni_routed_small.png)
 
-The picture shows the top after routing in run r37: the four lanes in one row, the staging banks below
+The picture shows the top after routing in run r39: the four lanes in one row, the staging banks below
 the middle of the row, the name store above it and the fuse square at the northeast corner. Full-size
 pictures of both levels are in doc/images/.
 
 ## Status
 
-This release mends the walker's compression methods step, which cost a second cycle when a beat boundary
-fell between the methods length and the extensions length, and the reordered-flow rate at CONTEXTS / 2
-flows in flight, where opens waited for contexts held by the drain. The drain now takes closing contexts
-first, and an open that finds no free context waits in a holding register while other flows' beats pass
-it (Panaro-SNI specification, Contexts and Drain; design review row 39). The testbench prints each
-sign-off figure as the worst of the cases and seeds its run holds. Both levels were laid out again as run
-r37 (runs/r37_rate_latency.rst), and run r38 (runs/r38_signoff.rst) is their sign-off. **The lane's release run passed, on the bench before the two newest sections, and its whole run on the current bench is open on the short flows' rate alone; the top is not signed off.**
+This release gates the lanes' three RTL assertions by a reset that has been seen, so that the top's
+gate-level runs from the all-ones start no longer stop at the first clock edge. The name store's result
+buffer registers are declared in each entry's own scope and the lane's scan chain count is repeated in the
+top's package, so that the sign-off command's RTL reader takes both. The top's boundary lines end in one
+clock driver for each cluster of at most 16 pins, and a line's root that climbs the tree with its lane
+takes the lane driver's input again. The lane keeps its layout of run r37, since its netlist did not
+change. The top was laid out again in run r39, and run r39 (runs/r39_signoff.rst) signs off both levels.
+**Both levels end SIGNOFF OPEN: every check passes but goals, which is open on the short flows' rate
+(pending), and at the top levels, which stays open while the lane is open. Neither level is signed off.**
 
-- **Lane: SIGNOFF PASS** in its release run (r38, commit fb18e96, 1 h 15 min at seven jobs), 29 checks.
-  The testbench has since gained two sections in the reorder run (close pair back to back, and short
-  flows) and a goal at both levels for the rate of short in-order flows, which the lane misses (820 beats
-  per 1000 cycles against 1000, signoff/pending). The lane's whole run on the current bench (commit
-  0a31487, 1 h 11 min) ends **SIGNOFF OPEN**: 28 checks pass and goals is open on that rate alone. Its RTL,
-  layout and views are those the release run passed.
-- **Top:** its whole record run (r38, commit 5217062, 2 h 21 min at five jobs) ends **SIGNOFF FAIL**: 25
-  checks pass (slack +7.1 ps setup at the slow corner and +5.2 ps hold at the fast with the lane as Liberty
-  views, DRC on 639 of the die's 3,195 windows, LVS, routing, IR drop 1.33% and 1.42%, coverage 99.94% and
-  99.84%, mutants 26 of 30 and 19 of 20, levels), goals is open on the short flows' rate, and three checks
-  fail. Gate-level simulation: every run from the all-ones start stops at the first clock edge on a lane
-  assertion, while all 72 runs from random starts pass. rtl: the command's memory mapping stops at the name store's
-  result buffers, and the own equivalence of RTL, synthesis and final netlist stands in. clocks: clock
-  slew 129.4 ps against 60 at the typical corner on 266 pins of the boundary lines' north free groups.
-  The three were listed in signoff/pending after the run had read the list, so its verdict is FAIL rather
-  than OPEN. Mending the clock slew needs a new top layout, and the assertion a change of the lane's RTL,
-  and then both whole runs again.
-- Listed in signoff/pending: the short flows' rate at both levels, the top's rtl check (a limit of the
-  sign-off command, with the own equivalence standing in), its gate-level runs and its clock slew, scan wire
-  (13.83%), the skew across the lane boundary and the two planned cell counts.
+- **Lane: SIGNOFF OPEN** in its whole record run (r39, commit 22458c6, 1 h 27 min at seven jobs). 27
+  checks pass, and goals is open on the short flows' rate alone (820 beats per 1000 cycles against 1000,
+  signoff/pending). Setup +25.4 ps, hold +9.6 ps, IR drop 0.72% and 0.70%, coverage 99.91% and 99.79%,
+  mutants 29 of 30 and 18 of 20, gate-level 24 of 24.
+- **Top: SIGNOFF OPEN** in its whole record run on layout r39d (r39, commit 40439bd, 1 h 50 min at eight
+  jobs): 27 checks pass, goals is open on the short flows' rate, and levels is open because the lane's
+  run is open. Setup +0.2 ps at the slow corner and hold +10.4 ps at the fast with the lane as Liberty
+  views, clock slew 33.7 ps at most, IR drop 1.33% and 1.42% at 516.9 mW, coverage 99.93% and 99.84%,
+  mutants 26 of 30 and 18 of 20, gate-level 24 of 24 from all four starts, rtl 6 of 6, DRC on 639 of
+  3,195 windows, LVS and routing pass. The first layout of the run (r39a) failed electrical and slack,
+  and two more layouts found the cause (runs/r39_signoff.rst).
+- In-order flows of a few beats into one lane still miss one beat a cycle (820 beats per 1000 cycles for
+  3-beat flows with four in flight). Mending it frees a context when its close enters the in-order queue,
+  which changes the context table, the walker and the name unit (design review row 40). That change has
+  not been made.
+- Listed in signoff/pending: the short flows' rate at both levels, scan wire (13.81%), the skew across the
+  lane boundary and the two planned cell counts.
 
 | level | run | verdict | time and memory |
 |---|---|---|---|
-| sni_lane | r38: `make signoff-release-sni_lane SIGNOFF_JOBS=7`, commit fb18e96 | **SIGNOFF PASS**: 29 pass; frozen, antenna, rebuilt, levels and faults not applicable | 1 h 15 min; the command's own process 17.5 GB |
-| sni_lane | r38: `make signoff-sni_lane SIGNOFF_JOBS=7`, current bench, commit 0a31487 | **SIGNOFF OPEN**: 28 pass; goals open on bench_short_flow_beats_per_kcycle (820, pending); record passes (21 of 21) | 1 h 11 min; the command's own process 15.4 GB |
-| sni_lane | r38: `signoff run signoff/sni_lane.toml -j 2 --record --only bench,goals`, own --out, commit 5217062 | bench passes (15 of 15); goals fails on bench_short_flow_beats_per_kcycle (820, pending) and on the figures this run does not measure; the bench figures renewed in runs/signoff.csv | 4 min |
-| panaro_sni | r38: `signoff run signoff/panaro_sni.toml -j 5 --record`, commit 5217062 | **SIGNOFF FAIL**: 25 pass; gatesim, rtl and clocks fail; goals open (short flows); frozen, antenna, rebuilt, faults and record not applicable; its 20 figures written to runs/signoff.csv | 2 h 21 min; the command's own process 22.8 GB, the machine 36.8 GB at most |
-| panaro_sni | r38: `make EQUIV_STAGE=final panaro_sni-equivalence`, commit 2e3fc51 | the RTL equal to synth.v and synth.v equal to the final netlist, the lanes as boxes (the own check that stands in for the rtl check) | 25 s |
+| sni_lane | r39: `signoff run signoff/sni_lane.toml -j 7 --record`, commit 22458c6 | **SIGNOFF OPEN**: 27 pass; goals open on bench_short_flow_beats_per_kcycle (820, pending); frozen, antenna, rebuilt, levels, faults and record not applicable; its 19 figures written to runs/signoff.csv, unchanged from run r38 | 1 h 27 min; the command's own process 15.4 GB |
+| panaro_sni | r39: `signoff run signoff/panaro_sni.toml -j 8 --record`, layout r39d, commit 40439bd | **SIGNOFF OPEN**: 27 pass; goals open (short flows, pending) and levels open (the lane's run is open); frozen, antenna, rebuilt, faults and record not applicable; its 20 figures written to runs/signoff.csv | 1 h 50 min; the command's own process 22.9 GB |
+| panaro_sni | r39: `make EQUIV_STAGE=final panaro_sni-equivalence`, commit 40439bd | the RTL equal to synth.v and synth.v equal to the final netlist, the lanes as boxes (both EQUIVALENT) | under 1 min |
+| both | r39: `.ci/run` at commit c887bdf, six cores, empty HOME | 14 of 14 steps pass | 49 min |
 
-Earlier runs on these layouts are in runs/r37_rate_latency.rst.
+Earlier runs are in runs/r38_signoff.rst and runs/r37_rate_latency.rst.
 
-Every figure in the table below comes from the layouts of run r37 (layout inputs of commit 75b5eb1, the
-top's ECO of commit d24fb2f) and the sign-off runs of run r38 unless the row says otherwise. Rates and
-latency are the worst over each run's cases and its four seeded draws, on the bench of commit 5217062.
+Every figure in the table below comes from the lane's layout of run r37 (layout inputs of commit 75b5eb1),
+the top's layout r39d of run r39 (commit 40439bd) and the sign-off runs of run r39 unless the row says
+otherwise. Rates and latency are the worst over each run's cases and its four seeded draws.
 
 | target (requirements) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane +25.4 ps, top +7.1 ps (sign-off, the lane as Liberty views); flat timing of the top +3.9 ps (func, slow) | lane release run and top whole run (r38); own flat timing check (r37) | met |
-| clock slew (sign-off clocks check) | at most 60 ps at the typical corner | lane passes; top 129.4 ps on 266 of 11,215 clock pins, the boundary lines' north free groups | lane release run, top whole run | **missed at the top** (signoff/pending) |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +9.6 ps, top +5.2 ps (sign-off); flat timing of the top +5.3 ps (fast) | as above | met |
-| routing | no router violations, routing check passes | 0 router violations at both levels; the routing check passes at both | lane release run, top whole run | met |
-| DRC and LVS | no violation | DRC passes at both levels (the lane's check reads 75 of 375 windows, the top's 639 of 3,195); LVS passes at both (metal and vias traced to the pins, as ASAP7 has no LVS deck) | lane release run, top whole run | met on the windows read |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 889 ps | lane +25.4 ps, top +0.2 ps (sign-off, the lane as Liberty views); flat timing of the top +8.7 ps (func, slow) | lane and top whole runs (r39); own flat timing check (r39) | met |
+| clock slew (sign-off clocks check) | at most 60 ps at the typical corner | lane passes; top 33.7 ps at most over every register clock pin | lane and top whole runs | met |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +9.6 ps, top +10.4 ps (sign-off); flat timing of the top +9.6 ps (fast) | as above | met |
+| routing | no router violations, routing check passes | 0 router violations at both levels; the routing check passes at both | lane and top whole runs | met |
+| DRC and LVS | no violation | DRC passes at both levels (the lane's check reads 75 of 375 windows, the top's 639 of 3,195); LVS passes at both (metal and vias traced to the pins, as ASAP7 has no LVS deck) | lane and top whole runs | met on the windows read |
 | throughput, workload run | 1000 beats per 1000 cycles | 1000 | workload run | met |
 | throughput, in-order flows interleaved into one lane, padded in-order flows, long names into one lane | 1000 beats per 1000 cycles | 1000 and 1000 (figures inorder_beats_per_kcycle and long_name_beats_per_kcycle) | reorder and latency runs, four draws each | met |
 | throughput, CONTEXTS / 2 reordered flows in flight into one lane | 1000 beats per 1000 cycles | 1000 (reorder_beats_per_kcycle), also 1000 at 12 contexts on seeds 1 to 4 | reorder run, four draws | met |
@@ -74,37 +72,33 @@ latency are the worst over each run's cases and its four seeded draws, on the be
 | latency | at most 20 cycles | 20 (worst of 32 random hellos, 8 closed flows, 48 long names and 99 fixed layouts) | latency run | met |
 | BIST length in simulation | at most 12,000 cycles | 5,138 (abstract SRAM models, an estimate) | bench | met |
 | BIST pass or fail per macro | 43 fail bits | 76 of 76 sweep cases; each of the 43 macros sets its own bit alone | own BIST sweep, a868735 (not run again) | met at a868735 |
-| coverage | 90% of lines and branches | lane run: lines 99.91%, branches 99.79%; top: 99.94% and 99.84% | lane release run, top whole run | met |
-| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 (the other proved equivalent) and 18 of 20 (survivors 90 and 97, equivalent at the ports), in the release run and again on the current bench in the landing checks; top 26 of 30 (survivors 1, 2, 6 and 16, equivalent at the ports) and 19 of 20 (105, equivalent at the ports), 90 now caught by the section close pair back to back | lane release run, top whole run, landing checks of commit bb5829f | met |
-| gate-level simulation | every run on both netlists | lane 24 of 24; top: all 72 runs from the three random starts pass on both netlists, and every run from the all-ones start stops at the first clock edge on a lane assertion (0 of 24 items) | lane release run, top whole run | **missed at the top** (signoff/pending) |
+| coverage | 90% of lines and branches | lane run: lines 99.91%, branches 99.79%; top: 99.93% and 99.84% | lane and top whole runs | met |
+| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 (the other proved equivalent) and 18 of 20 (survivors 90 and 97, equivalent at the ports); top 26 of 30 (survivors 1, 2, 6 and 16, as in run r38) and 18 of 20 (survivors 93, a name store head load stuck at 1 in lane 3's bus, and 105) | lane and top whole runs | met |
+| gate-level simulation | every run on both netlists | lane 24 of 24; top 24 of 24 items, each from the three random starts and from all ones, on both netlists | lane and top whole runs | met |
+| RTL against the final netlist | proved equal | lane 7 of 7 items; top 6 of 6 items (101 outputs, 11,214 registers, 2,519 macro inputs proved equal) | lane and top whole runs | met |
 | scan chain length and balance | at most 400 flops, within 5% | lane 58 chains of 390 to 391; block 262 chains of 373 to 391 (4.6%) | own floorplan and scan shift checks | met |
-| scan shift through every chain | every flop shifts | lane and top (262 chains) pass | own scan shift check | met |
-| scan wire | under 5% of routed signal wire | 13.83% (lane 8.90%, top 25.36%), chains and scan_en tree counted whole | own targets check | **missed** (signoff/pending) |
+| scan shift through every chain | every flop shifts | lane (58 chains) and top (262 chains) pass | own scan shift check | met |
+| scan wire | under 5% of routed signal wire | 13.81% (lane 8.90%, top 25.81%), chains and scan_en tree counted whole | own targets check | **missed** (signoff/pending) |
 | outputs known after reset | no unknown control output | 0 unknown samples | own four-state check | met |
-| static IR drop | 1.0% lane, 2.0% top, 3% per rail together | lane 0.72% VDD, 0.70% VSS (120.0 mW); top 1.33% VDD, 1.42% VSS (517.3 mW); 2.05% and 2.12% together | lane release run, top whole run | met |
+| static IR drop | 1.0% lane, 2.0% top, 3% per rail together | lane 0.72% VDD, 0.70% VSS (120.0 mW); top 1.33% VDD, 1.42% VSS (516.9 mW); 2.14% together | lane and top whole runs | met |
 | lane utilization | 53% | 53.0% at the floorplan, 55.8% routed | r37 | met |
-| outline | about 1.6 to 1; die area goals 38,000 and 314,000 um² | top 701.95 x 440.37 um (1.59, 309,118 um²); lane 149.90 x 249.21 um (37,358 um²) | r37 | met |
+| outline | about 1.6 to 1; die area goals 38,000 and 314,000 um² | top 701.95 x 440.37 um (1.59, 309,118 um²); lane 149.90 x 249.21 um (37,358 um²) | r37, r39 | met |
 | channels between lanes | at most 12 um | 9.98 um | own floorplan check | met |
-| SLVT share | at most 28% of cells | lane 13.5%, top 16.1%, block 13.9% | own targets check | met |
-| skew across the lane boundary | at most 44.5 ps, capture later than launch (hold side) | every lane pin, hold paths: 128.0 ps slow (disp_valid), 72.9 ps fast (res_ctx); lane registers behind core_rst_n and res_grant 18.1 and 17.5 ps outside the lane views' latency range (against 8); res_seq, which the top no longer reads, has no path | own targets check | **open** (signoff/pending) |
-| cells | estimate 26,000 a lane, 15,000 at the top | 105,936 a lane, 33,512 at the top, at synthesis | r37 | open (stated) |
+| SLVT share | at most 28% of cells | lane 13.5%, top 8.6%, block 12.9% | own targets check | met |
+| skew across the lane boundary | at most 44.5 ps, capture later than launch (hold side) | every lane pin, hold paths: 121.7 ps slow and 91.8 ps fast (res_meta of lane 3); lane registers behind disp_data and res_grant 18.6 and 17.4 ps outside the lane views' latency range (against 8); res_seq, which the top no longer reads, has no path | own targets check | **open** (signoff/pending) |
+| cells | estimate 26,000 a lane, 15,000 at the top | 105,936 a lane, 33,512 at the top, at synthesis | r37, r39 | open (stated) |
 
 Open items:
 - In-order flows of a few beats into one lane miss one beat a cycle: 820 beats per 1000 cycles for 3-beat
   flows and 934 for 4-beat flows with four in flight (reorder run, short flows; goal pending at both
-  levels). A probe of the context table showed a context taken about 19 cycles after its close, so such
-  flows need more than 8 contexts. Neither a shorter hold after the close nor more contexts has been built.
-- The top's whole run (r38) ends SIGNOFF FAIL on gatesim, rtl and clocks, with goals open; no whole run
-  was made after the three were listed as pending, and the top has no release run. The clock slew needs a
-  stronger last stage, or one a cluster, on the boundary lines' north free groups and a new top layout.
-- The top's gate-level runs stop at the first clock edge from the all-ones start, on the lane's assertion
-  that no drain entry meets a parked entry: the lanes' reset, a register of the top behind its reset
-  synchronizer, starts released, so the lanes' all-ones state is checked before the reset reaches them.
-  The assertion is not gated by a seen reset; gating it changes the lane's RTL and needs the lane's
-  sign-off again (signoff/pending).
-- The top's rtl check stops on the name store's result buffers, which the command's memory mapping leaves
-  as memories because each entry is written on its own gated clock. The own equivalence of the RTL, the
-  synthesis netlist and the final netlist stands in (signoff/pending, a limit of the command).
+  levels). A context stays taken about 19 cycles after its close, held by the walker's per-context tables,
+  the name unit's partial word and the name store's owned word. More contexts do not mend it, since the
+  bound on flows in flight grows with them. The change that frees a context when its close enters the
+  in-order queue (design review row 40) has not been made.
+- The top's setup slack in sign-off is +0.2 ps at the slow corner (flow +2.9 ps, flat timing +8.7 ps).
+  The top's mutant 93 of this run (u_name_store.g_bus[3].load stuck at 1) survives, as a new draw of the
+  changed name store; no section has been written for it yet.
+- The top has no release run, and `make signoff` has not run through in one call from a clean checkout.
 - In the cycle of its close a context is picked ahead of contexts that closed before it (Panaro-SNI
   specification, Drain), so two records can leave a cycle out of close order. A probe showed it; no run
   checks the order in that cycle.
@@ -114,10 +108,10 @@ Open items:
 - The skew across the lane boundary (signoff/pending), where the name store's result buffers capture the
   lanes' result pins. The lane's res_seq output is no longer read by the top and has no path, which the
   boundary check also fails on.
-- Mutants: the section close pair back to back catches the top's 90 (cell (1, 2) of u_lane0's close-order
-  matrix, its clear condition inverted), in the top's whole run and in a hand-made copy at seeds 1 to 10;
-  the same change in other cells of that matrix, and in lanes 1 to 3, is not reached by any section. The
-  lane's survivors 90 and 97 are equivalent by argument and probes, not by proof.
+- Mutants: the section close pair back to back catches the top's mutant 90 of run r38 (cell (1, 2) of
+  u_lane0's close-order matrix, its clear condition inverted); the same change in other cells of that
+  matrix, and in lanes 1 to 3, is not reached by any section. The lane's survivors 90 and 97 are
+  equivalent by argument and probes, not by proof.
 - Protocol models: the drain's pick, load and prefetch registers and its round robin, the feed's holding
   register and a second open waiting behind a held one are not modelled, and pipeline_reorder takes 233 of
   its 300 s. No assertion watches a lane's result buffer for a transfer that arrives while it is full, and
@@ -129,7 +123,6 @@ Open items:
 - At 12 contexts (not the built value) the reorder run's line-rate section stalls at the window limit.
 - The fabric reset race at the request edge is told apart from the old RTL only by the infrastructure unit
   bench; the top-level testbench's section checks the outcome at the ports.
-- `make signoff` has not run through in one call from a clean checkout.
 - The cell counts stay off the requirements' estimates, as stated above.
 
 ## Contexts and lane size
@@ -159,8 +152,10 @@ The test command, which CI runs through .ci/run, is:
 
 It runs the sign-off command's lock, design, bench and mutant checks at both levels, the infrastructure
 unit bench (the register crossing's request edge race and the lane counters' saturation), the coverage
-script and its bad case, the lane through placement, the equivalence of its placed netlist, the floorplan and scan check
-with its bad case, the bad case of the sign-off resume check, and the early sign-off of both levels. A failing step that is listed in signoff/pending is reported as a listed miss.
+script and its bad case, the lane through placement, the equivalence of its placed netlist, the floorplan
+and scan check
+with its bad case, the bad case of the sign-off resume check, and the early sign-off of both levels. A
+failing step that is listed in signoff/pending is reported as a listed miss.
 
 Other targets:
 
