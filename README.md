@@ -102,7 +102,7 @@ Open items:
 - In the cycle of its close a context is picked ahead of contexts that closed before it (Panaro-SNI
   specification, Drain), so two records can leave a cycle out of close order. A probe showed it; no run
   checks the order in that cycle.
-- Scan wire counted whole is 13.83% on r37. Joining lane chains cannot help under the 400-flop limit; test
+- Scan wire counted whole is 13.81% on run r39's layouts. Joining lane chains cannot help under the 400-flop limit; test
   compression in each lane with single-pass chains is the change the estimates point to, and it has not
   been made.
 - The skew across the lane boundary (signoff/pending), where the name store's result buffers capture the
